@@ -11,6 +11,11 @@ foreach file $::env(SBM_RTL) {
 }
 hierarchy -top $top -chparam LANES $::env(LANES) -chparam GRADE $::env(GRADE)
 
+# unit reset copies stay apart
+yosys proc
+setattr -set keep 1 {sbm_reset_local/t:$adff}
+select -assert-min 1 sbm_reset_local/a:keep
+
 synth_ecp5 -top $top -nowidelut -json $out/netlist.json
 
 tee -q -o $out/utilization.txt stat

@@ -7,12 +7,16 @@ SIGNOFF_LPF   ?= constr/sbm.lpf
 signoff_args   = --json $(FLOW_BUILD)/pnr-$(DESIGN)-s$(1)/routed.json \
                  --sdf $(FLOW_BUILD)/pnr-$(DESIGN)-s$(1)/routed.sdf --lpf $(SIGNOFF_LPF) --speed $(GRADE)
 
-.PHONY: signoff-hold signoff-hold-seeds signoff-cdc signoff-test
+.PHONY: signoff-setup signoff-hold signoff-hold-seeds signoff-cdc signoff-test
 
 # ---- routed design, committed seed --------------------------------
 signoff-hold:
 	python3 flow/signoff/hold.py $(call signoff_args,$(SEED)) \
 	    --report $(SIGNOFF_BUILD)/hold-$(DESIGN)-s$(SEED).txt
+
+signoff-setup:
+	python3 flow/signoff/setup.py $(call signoff_args,$(SEED)) \
+	    --report $(SIGNOFF_BUILD)/setup-$(DESIGN)-s$(SEED).txt
 
 signoff-cdc:
 	python3 flow/signoff/cdc.py $(call signoff_args,$(SEED)) --rules flow/signoff/sbm.cdc \
@@ -30,7 +34,7 @@ signoff-hold-seeds:
 	  fi; \
 	done; [ -z "$$committed_failed" ] && [ $$passed -ge 1 ]
 
-RELEASE_TARGETS += signoff-hold signoff-cdc signoff-hold-seeds
+RELEASE_TARGETS += signoff-setup signoff-hold signoff-cdc signoff-hold-seeds
 
 # ---- bench designs and self-test ----------------------------------
 BENCH_RTL := flow/signoff/bench_top.v $(addprefix rtl/common/,sbm_async_fifo.v sbm_bus_sync.v \

@@ -30,6 +30,12 @@ hold() {
     python3 flow/signoff/hold.py --json "$build/$run/routed.json" --sdf "$sdf" --lpf "$lpf" "$@"
 }
 
+setup() {
+    run=$1 sdf=$2 lpf=$3
+    shift 3
+    python3 flow/signoff/setup.py --json "$build/$run/routed.json" --sdf "$sdf" --lpf "$lpf" "$@"
+}
+
 cdc() {
     run=$1 sdf=$2
     shift 2
@@ -43,6 +49,23 @@ lpf=flow/signoff/bench.lpf
 # ---- clean bench --------------------------------------------------
 check hold-clean  PASS "verdict: PASS"      hold bench-clean "$clean" $lpf
 check cdc-clean   PASS "worst bus skew"     cdc  bench-clean "$clean"
+
+check setup-clean PASS "verdict: PASS"      setup bench-clean "$clean" $lpf
+
+# The worst setup slack must give the Fmax that nextpnr reported
+setup bench-clean "$clean" $lpf --report "$out/setup-fmax.txt" > /dev/null 2>&1
+if python3 - "$build/bench-clean/report.json" "$out/setup-fmax.txt" <<'PY'
+import json, re, sys
+achieved = {name.replace("$glbnet$", ""): value["achieved"] for name, value in json.load(open(sys.argv[1]))["fmax"].items()}
+found = dict(re.findall(r"^(\S+) .* ([0-9.]+) MHz", open(sys.argv[2]).read(), re.M))
+sys.exit(0 if achieved and all(abs(float(found.get(name, 0)) - fmax) < 0.02 for name, fmax in achieved.items()) else 1)
+PY
+then
+    echo "setup-fmax       PASS as expected (Fmax agrees with nextpnr)"
+else
+    echo "setup-fmax       MISS, Fmax differs from nextpnr's report"
+    misses=$((misses + 1))
+fi
 
 # A falling-edge capture must be held to the falling edge before launch
 hold bench-clean "$clean" $lpf --show half_capture --report "$out/falling.txt" > /dev/null 2>&1
@@ -77,6 +100,9 @@ fi
 # ---- missing inputs -----------------------------------------------
 check hold-nosdf  FAIL "missing"            hold bench-clean "$out/absent.sdf" $lpf
 grep -v 'NET "clk_b" ' $lpf > "$out/no_clk_b.lpf"
+sed 's/NET "clk_b" *125 MHZ/NET "clk_b" 400 MHZ/' $lpf > "$out/fast_clk_b.lpf"
+check setup-fast  FAIL "failing endpoints of clk_b" setup bench-clean "$clean" "$out/fast_clk_b.lpf"
+check setup-noclk FAIL "no FREQUENCY"       setup bench-clean "$clean" "$out/no_clk_b.lpf"
 check hold-noclk  FAIL "no FREQUENCY"       hold bench-clean "$clean" "$out/no_clk_b.lpf"
 
 echo "misses: $misses"

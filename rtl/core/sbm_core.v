@@ -146,10 +146,20 @@ module sbm_core #(
     wire [2*`TASK_W-1:0] task_data;
 
     // ---------------------------------------------------------------
+    // Unit reset copies
+    // ---------------------------------------------------------------
+    wire rst_link, rst_costing, rst_derive, rst_store;
+
+    sbm_reset_local reset_link    (.clk(clk), .rst_in(rst), .rst(rst_link));
+    sbm_reset_local reset_costing (.clk(clk), .rst_in(rst), .rst(rst_costing));
+    sbm_reset_local reset_derive  (.clk(clk), .rst_in(rst), .rst(rst_derive));
+    sbm_reset_local reset_store   (.clk(clk), .rst_in(rst), .rst(rst_store));
+
+    // ---------------------------------------------------------------
     // Parser and registers
     // ---------------------------------------------------------------
     sbm_parser u_parser (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_link),
         .rxq_valid(rxq_valid), .rxq_ready(rxq_ready), .rxq_kind(rxq_kind), .rxq_data(rxq_data),
         .rx_heartbeat(rx_heartbeat),
         .pp_bank0(pp_bank0), .pp_bank1(pp_bank1), .pp_valid(pp_valid), .pp_nobwd(pp_nobwd),
@@ -171,7 +181,7 @@ module sbm_core #(
     );
 
     sbm_regfile #(.LANES(LANES), .GRADE(GRADE)) u_regfile (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_link),
         .reg_wr(reg_wr), .reg_rd(reg_rd), .reg_addr(reg_addr), .reg_wr_data(reg_wr_data),
         .reg_rd_data(reg_rd_data),
         .cfg_bad_run_limit(cfg_bad_run_limit), .cfg_watchdog(cfg_watchdog),
@@ -185,7 +195,7 @@ module sbm_core #(
     // Costing
     // ---------------------------------------------------------------
     sbm_costing #(.LANES(LANES)) u_costing (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_costing),
         .pp_bank0(pp_bank0), .pp_bank1(pp_bank1), .pp_valid(pp_valid), .pp_busy(pp_busy),
         .cs_wr_en(cs_wr_en), .cs_wr_slot(cs_wr_slot), .cs_wr_job(cs_wr_job),
         .cs_wr_addr(cs_wr_addr), .cs_wr_data(cs_wr_data),
@@ -213,7 +223,7 @@ module sbm_core #(
     // Derivation engines and collocated loader
     // ---------------------------------------------------------------
     sbm_derive u_derive (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_derive),
         .pp_bank0(pp_bank0), .pp_bank1(pp_bank1), .pp_nobwd(pp_nobwd),
         .ctu_col_req_valid(ctu_col_req_valid), .ctu_col_req_ready(ctu_col_req_ready),
         .ctu_col_req_slot(ctu_col_req_slot), .ctu_col_req_bank(ctu_col_req_bank),
@@ -230,7 +240,7 @@ module sbm_core #(
     // Store manager
     // ---------------------------------------------------------------
     store_manager u_store_manager (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_store),
         .rb_valid(rb_valid), .rb_ready(rb_ready), .rb_first(rb_first), .rb_last(rb_last),
         .rb_drop(rb_drop), .rb_data(rb_data), .flush(flush), .count_restart(count_restart),
         .pp_bank0(pp_bank0), .pp_bank1(pp_bank1), .pp_valid(pp_valid),
