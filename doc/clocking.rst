@@ -255,11 +255,13 @@ place-and-route run. They are run as shown below.
 ===========================  ======================================================
 Target                       Check
 ===========================  ======================================================
+``make signoff-setup``       setup on every clock of the committed seed, failing
+                             endpoints grouped by launch and capture unit
 ``make signoff-hold``        hold on every clock of the committed seed (``SEED``, 1)
 ``make signoff-hold-seeds``  hold on each seed of ``SEEDS``, all reported, passing
                              when the committed seed and one other pass
 ``make signoff-cdc``         crossing list against ``flow/signoff/sbm.cdc``
-``make signoff-test``        both checks on the two-clock bench and its planted
+``make signoff-test``        the checks on the two-clock bench and its planted
                              faults
 ===========================  ======================================================
 
@@ -283,7 +285,20 @@ hold check, a connection without a routed delay, a clock it cannot
 trace or name, and a clocked input that data of its own clock reaches
 but that has no hold check in the SDF.
 
-5.2 Model limits
+5.2 Setup by unit
+-----------------
+
+nextpnr reports one critical path per clock. The setup check walks the
+same graph at the maximum delays, in topological order, and compares
+every endpoint with the next capture edge less the SDF setup time and
+plus the capture clock's earliest arrival. Failing endpoints are
+counted by the instance names of their launch and capture registers (the
+first two levels, ``core.u_parser`` for example), and the worst path of
+each pair is printed, so that one run gives every boundary that needs a
+register stage. On the bench its Fmax agrees with nextpnr's to the
+hundredth of a MHz, which the self-test checks.
+
+5.3 Model limits
 ----------------
 
 The checks use nextpnr's own delay model, with the consequences below.
@@ -301,7 +316,7 @@ The checks use nextpnr's own delay model, with the consequences below.
 - Pad-to-register paths are outside both checks. They are budgeted in
   the SDRAM channel and link documents.
 
-5.3 Self-test
+5.4 Self-test
 -------------
 
 ``make signoff-test`` places a bench of two PLL clocks (100 and
@@ -315,6 +330,8 @@ Case            Verdict  Input
 ==============  =======  ==================================================
 hold-clean      PASS     bench as built
 cdc-clean       PASS     bench as built
+setup-clean     PASS     bench as built
+setup-fmax      PASS     Fmax per clock within 0.02 MHz of nextpnr's report
 hold-falling    PASS     falling-edge capture held to the falling edge
                          before launch (slack above 3 ns)
 hold-late       FAIL     one capture flop clocked through four LUTs
@@ -324,6 +341,8 @@ hold-gate       FAIL     one flop clocked through an AND gate with a
 hold-sdf        FAIL     SDF with an INCREMENT delay block
 cdc-skew        FAIL     SDF with one gray-pointer bit 9 ns late
 hold-nosdf      FAIL     SDF missing
+setup-fast      FAIL     constraints with clk_b at 400 MHz
+setup-noclk     FAIL     constraints without the clk_b frequency
 hold-noclk      FAIL     constraints without the clk_b frequency
 ==============  =======  ==================================================
 
@@ -347,5 +366,5 @@ The open points of the plan and its checks are listed below.
   5 MHz phase detector, which the specification (section 5.1) does not
   accept. The specification also feeds the tx PLL from the sdram PLL and
   resets tx on sdram PLL lock loss, which the clock module does not do.
-- Skew on global clocks is zero in the delay model (section 5.2), so
+- Skew on global clocks is zero in the delay model (section 5.3), so
   the hold margin on those clocks carries no allowance for it.
