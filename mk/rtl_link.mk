@@ -42,7 +42,7 @@ link-lint:
 	$(LINK_LINT) tests/unit/link/lint_core.vlt --top-module sbm_top rtl/top/sbm_top.v rtl/top/clocks.v \
 	  $(filter-out $(CORE_ALL),$(LINK_RTL) $(LINK_COMMON)) \
 	  $(LINK_MEM) tests/unit/mem/io_cells.v $(CORE_ALL)
-	$(LINK_LINT) --top-module sbm_parser rtl/link/sbm_parser.v
+	$(LINK_LINT) --top-module sbm_parser rtl/link/sbm_parser.v rtl/common/sbm_skid.v
 	$(LINK_LINT) --top-module sbm_regfile rtl/link/sbm_regfile.v
 	$(LINK_LINT) --top-module sbm_async_fifo $(LINK_COMMON)
 	$(LINK_LINT) -GPACKET=1 --top-module sbm_async_fifo $(LINK_COMMON)

@@ -36,12 +36,12 @@ module sbm_parser #(
     input  wire [1:0]   slot_free,
 
     // ---- reference blocks -----------------------------------------
-    output reg          rb_valid,
+    output wire         rb_valid,
     input  wire         rb_ready,
-    output reg          rb_first,
-    output reg          rb_last,
-    output reg          rb_drop,
-    output reg  [63:0]  rb_data,
+    output wire         rb_first,
+    output wire         rb_last,
+    output wire         rb_drop,
+    output wire [63:0]  rb_data,
 
     // ---- flush and link control -----------------------------------
     output reg          flush,
@@ -50,10 +50,10 @@ module sbm_parser #(
     input  wire         tx_restarted,
 
     // ---- outbound messages ----------------------------------------
-    output reg          pob_valid,
+    output wire         pob_valid,
     input  wire         pob_ready,
-    output reg  [1:0]   pob_kind,
-    output reg  [63:0]  pob_data,
+    output wire [1:0]   pob_kind,
+    output wire [63:0]  pob_data,
 
     // ---- register file --------------------------------------------
     output reg          reg_wr,
@@ -110,14 +110,19 @@ module sbm_parser #(
     wire        consume;
     wire        push       = rxq_valid && rxq_ready;
 
-    assign rxq_ready = skid_count != 2'd2;
+    reg         skid_room;
+    wire [1:0]  skid_next  = skid_count + {1'b0, push} - {1'b0, consume};
+
+    assign rxq_ready = skid_room;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             skid_count <= 2'd0;
+            skid_room  <= 1'b0;
             skid[0]    <= 67'h0;
             skid[1]    <= 67'h0;
         end else begin
+            skid_room <= skid_next != 2'd2;
             case ({push, consume})
             2'b10: begin
                 skid[skid_count[0]] <= {rxq_kind, rxq_data};
@@ -137,6 +142,36 @@ module sbm_parser #(
             end
             default: ;
             endcase
+        end
+    end
+
+    // ---- inputs from other units ----------------------------------
+    // Levels from the scheduler, the transmitter and the register file
+    // are registered before any decision uses them. A slot shown free
+    // one clock late is only taken one clock late, and a slot taken here
+    // stays pending until the registered copy shows it used.
+    reg  [1:0]   slot_free_seen;
+    reg  [1:0]   pp_busy_seen;
+    reg          tx_restart_seen;
+    reg          heartbeat_seen;
+    reg  [7:0]   bad_run_limit;
+    reg  [15:0]  watchdog_limit;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            slot_free_seen  <= 2'b00;
+            pp_busy_seen    <= 2'b00;
+            tx_restart_seen <= 1'b0;
+            heartbeat_seen  <= 1'b0;
+            bad_run_limit   <= 8'd0;
+            watchdog_limit  <= 16'hFFFF;
+        end else begin
+            slot_free_seen  <= slot_free;
+            pp_busy_seen    <= pp_busy;
+            tx_restart_seen <= tx_restarted;
+            heartbeat_seen  <= rx_heartbeat;
+            bad_run_limit   <= cfg_bad_run_limit;
+            watchdog_limit  <= cfg_watchdog;
         end
     end
 
@@ -208,7 +243,15 @@ module sbm_parser #(
     // ---- REG_DATA reply -------------------------------------------
     reg  [1:0]   reply_step;
     reg  [15:0]  reply_addr;
+    reg  [31:0]  reply_data;
+    reg          reply_loaded;
+    reg  [1:0]   read_delay;
     wire         reply_busy = reply_step != 2'd0;
+
+    // ---- output slices --------------------------------------------
+    wire         rb_room;
+    wire         pob_room;
+    reg          rb_discard;
 
     // ---- watchdog -------------------------------------------------
     reg  [15:0]  watchdog;
@@ -228,26 +271,21 @@ module sbm_parser #(
     wire         ctu_of_open  = open && h_ctu == open_index;
 
     // Messages started by the host that never arrived, as far as this
-    // header tells.
-    reg  [7:0]   ctu_missing;
-    reg  [7:0]   ref_missing;
-    always @* begin
-        ctu_missing = 8'd0;
-        ref_missing = 8'd0;
-        if (!ctu_ahead[7]) begin
-            if (h_type == `MSG_CTU_HEADER)
-                ctu_missing = ctu_ahead;
-            else if (is_ctu_frame)
-                ctu_missing = ctu_of_open ? 8'd0 : ctu_ahead + 8'd1;
-            else
-                ctu_missing = ctu_ahead;
-        end
-        if (!ref_ahead[7])
-            ref_missing = ref_ahead;
-    end
-
-    wire header_needs_drop = ctu_missing != 8'd0 || ref_missing != 8'd0 ||
+    // header tells. The check clock keeps the signs of the count
+    // differences, and the drop clock moves the counts to the header's
+    // own, so no adder follows the subtraction in one clock.
+    wire ctu_gap = !ctu_ahead[7] && (is_ctu_frame ? !ctu_of_open : h_ctu != ctu_next);
+    wire ref_gap = !ref_ahead[7] && h_ref != ref_next;
+    wire header_needs_drop = ctu_gap || ref_gap ||
                              (h_type == `MSG_CTU_HEADER && open && !ctu_ahead[7]);
+
+    reg          ctu_behind;
+    reg          ref_behind;
+    reg  [7:0]   ref_gap_count;
+    wire [7:0]   ctu_resume = ctu_behind                  ? ctu_next :
+                              !is_ctu_frame               ? h_ctu :
+                              ctu_of_open                 ? ctu_next :
+                                                            h_ctu + 8'd1;
 
     // ---- CTU header beat checks -----------------------------------
     wire [7:0]   c_picnum = head_data[`CH_PICNUM];
@@ -271,7 +309,7 @@ module sbm_parser #(
     // The scheduler may hold a free slot back, so the lowest slot that it
     // shows free is taken. A slot taken here stays pending until the
     // scheduler has seen its header and lowered slot_free.
-    wire [1:0]   slot_open      = slot_free & ~slot_pending;
+    wire [1:0]   slot_open      = slot_free_seen & ~slot_pending;
     wire         slot_available = slot_open != 2'b00;
     wire         new_slot       = !slot_open[0];
     wire [2:0]   c_status = !matched_known                      ? STATUS_UNKNOWN[2:0] :
@@ -327,7 +365,7 @@ module sbm_parser #(
         (head_kind == `RXK_HEADER && !head_checked) ||
         (head_kind == `RXK_HEADER && head_drops) ||
         (head_is_beat && mode == M_CTU && frame_beat == 9'd0 && (!slot_available || !ctu_judged)) ||
-        (head_is_beat && mode == M_REF && !rb_ready);
+        (head_is_beat && mode == M_REF && !rb_room);
 
     // Both trips are registered, so they act a clock after the count.
     reg watchdog_over;
@@ -339,23 +377,102 @@ module sbm_parser #(
                      (link_state != L_UP || (!stall_up && !watchdog_trip && !run_trip));
 
     // ---- reference block stream -----------------------------------
+    reg  rb_put;
+    reg  rb_put_first;
+    reg  rb_put_last;
+    reg  rb_put_drop;
+    wire rb_held;
+
     always @* begin
-        rb_valid = 1'b0;
-        rb_first = 1'b0;
-        rb_last  = 1'b0;
-        rb_drop  = 1'b0;
-        rb_data  = head_data;
+        rb_put       = 1'b0;
+        rb_put_first = 1'b0;
+        rb_put_last  = 1'b0;
+        rb_put_drop  = 1'b0;
         if (link_state == L_UP && ref_drops != 8'd0 && !drop_open &&
             ctu_drop_next == ctu_drop_end) begin
-            rb_valid = 1'b1;
-            rb_drop  = 1'b1;
+            rb_put      = 1'b1;
+            rb_put_drop = 1'b1;
         end else if (link_state == L_UP && head_valid && head_is_beat && mode == M_REF &&
                      !drop_busy && !reply_busy && !watchdog_trip && !run_trip) begin
-            rb_valid = 1'b1;
-            rb_first = frame_beat == 9'd0;
-            rb_last  = frame_beat == frame_length - 1'b1;
+            rb_put       = 1'b1;
+            rb_put_first = frame_beat == 9'd0;
+            rb_put_last  = frame_beat == frame_length - 1'b1;
         end
     end
+
+    // Beats still held here when a flush pulses are discarded, as if the
+    // flush had come before they were taken. The store manager has
+    // already cancelled its open block by then, and count_restart sets
+    // the credits afresh.
+    sbm_skid #(.WIDTH(67)) rb_slice (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (rb_put),
+        .in_ready  (rb_room),
+        .in_data   ({rb_put_first, rb_put_last, rb_put_drop, head_data}),
+        .out_valid (rb_held),
+        .out_ready (rb_ready || rb_discard),
+        .out_data  ({rb_first, rb_last, rb_drop, rb_data})
+    );
+
+    assign rb_valid = rb_held && !rb_discard;
+
+    // ---- outbound messages ----------------------------------------
+    reg         pob_put;
+    reg  [1:0]  pob_put_kind;
+    reg  [63:0] pob_put_data;
+
+    always @* begin
+        pob_put      = 1'b0;
+        pob_put_kind = 2'd0;
+        pob_put_data = 64'h0;
+        if (link_state == L_FLUSH) begin
+            case (flush_step)
+            3'd1: begin
+                pob_put      = 1'b1;
+                pob_put_data = {47'h0, 9'd1, `MSG_FLUSH};
+            end
+            3'd2: begin
+                pob_put      = 1'b1;
+                pob_put_kind = 2'd1;
+                pob_put_data = {44'h0, flush_count, flush_dropped, flush_reason};
+            end
+            3'd3: begin
+                pob_put      = 1'b1;
+                pob_put_kind = 2'd2;
+            end
+            default: ;
+            endcase
+        end else if (link_state == L_UP) begin
+            case (reply_step)
+            2'd1: begin
+                pob_put      = 1'b1;
+                pob_put_data = {47'h0, 9'd1, `MSG_REG_DATA};
+            end
+            2'd2: begin
+                pob_put      = reply_loaded;
+                pob_put_kind = 2'd1;
+                pob_put_data = {16'h0, reply_data, reply_addr};
+            end
+            2'd3: begin
+                pob_put      = 1'b1;
+                pob_put_kind = 2'd2;
+            end
+            default: ;
+            endcase
+        end
+    end
+
+    sbm_skid #(.WIDTH(66)) pob_slice (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (pob_put),
+        .in_ready  (pob_room),
+        .in_data   ({pob_put_kind, pob_put_data}),
+        .out_valid (pob_valid),
+        .out_ready (pob_ready),
+        .out_data  ({pob_kind, pob_data})
+    );
 
     // ---- main sequence --------------------------------------------
     always @(posedge clk or posedge rst) begin
@@ -374,6 +491,9 @@ module sbm_parser #(
             bad_run        <= 8'd0;
             head_checked   <= 1'b0;
             head_drops     <= 1'b0;
+            ctu_behind     <= 1'b0;
+            ref_behind     <= 1'b0;
+            ref_gap_count  <= 8'd0;
             last_bank      <= 1'b0;
             mode           <= M_IGNORE;
             frame_length   <= 9'd0;
@@ -418,6 +538,10 @@ module sbm_parser #(
             named_y[1]     <= 4'd0;
             reply_step     <= 2'd0;
             reply_addr     <= 16'h0;
+            reply_data     <= 32'h0;
+            reply_loaded   <= 1'b0;
+            read_delay     <= 2'b00;
+            rb_discard     <= 1'b1;
             watchdog       <= 16'd0;
             heartbeat_last <= 1'b0;
             watchdog_over  <= 1'b0;
@@ -438,9 +562,6 @@ module sbm_parser #(
             flush          <= 1'b0;
             count_restart  <= 1'b0;
             realign        <= 1'b0;
-            pob_valid      <= 1'b0;
-            pob_kind       <= 2'd0;
-            pob_data       <= 64'h0;
             reg_wr         <= 1'b0;
             reg_rd         <= 1'b0;
             reg_addr       <= 16'h0;
@@ -468,20 +589,26 @@ module sbm_parser #(
             ev_flush         <= 1'b0;
 
             // ---- slots taken, until the scheduler shows them used --
-            slot_pending <= slot_pending & slot_free;
+            slot_pending <= slot_pending & slot_free_seen;
 
             // ---- clock-loss watchdog ------------------------------
-            heartbeat_last <= rx_heartbeat;
-            watchdog_over  <= link_state == L_UP && watchdog >= cfg_watchdog;
-            run_over       <= link_state == L_UP && bad_run >= cfg_bad_run_limit &&
-                              cfg_bad_run_limit != 8'd0;
-            if (link_state != L_UP || rx_heartbeat != heartbeat_last)
+            heartbeat_last <= heartbeat_seen;
+            watchdog_over  <= link_state == L_UP && watchdog >= watchdog_limit;
+            run_over       <= link_state == L_UP && bad_run >= bad_run_limit &&
+                              bad_run_limit != 8'd0;
+            if (link_state != L_UP || heartbeat_seen != heartbeat_last)
                 watchdog <= 16'd0;
             else if (watchdog != 16'hFFFF)
                 watchdog <= watchdog + 1'b1;
 
-            if (pob_valid && pob_ready)
-                pob_valid <= 1'b0;
+            rb_discard <= link_state == L_FLUSH;
+
+            // The register file answers two clocks after reg_rd.
+            read_delay <= {read_delay[0], reg_rd};
+            if (read_delay[1]) begin
+                reply_data   <= reg_rd_data;
+                reply_loaded <= 1'b1;
+            end
 
             case (link_state)
 
@@ -509,26 +636,11 @@ module sbm_parser #(
                     ctu_judged    <= 1'b0;
                     flush_step    <= 3'd1;
                 end
-                3'd1: if (!pob_valid || pob_ready) begin
-                    pob_valid  <= 1'b1;
-                    pob_kind   <= 2'd0;
-                    pob_data   <= {47'h0, 9'd1, `MSG_FLUSH};
-                    flush_step <= 3'd2;
-                end
-                3'd2: if (!pob_valid || pob_ready) begin
-                    pob_valid  <= 1'b1;
-                    pob_kind   <= 2'd1;
-                    pob_data   <= {44'h0, flush_count, flush_dropped, flush_reason};
-                    flush_step <= 3'd3;
-                end
-                3'd3: if (!pob_valid || pob_ready) begin
-                    pob_valid  <= 1'b1;
-                    pob_kind   <= 2'd2;
-                    pob_data   <= 64'h0;
-                    flush_step <= 3'd4;
-                end
+                3'd1: if (pob_room) flush_step <= 3'd2;
+                3'd2: if (pob_room) flush_step <= 3'd3;
+                3'd3: if (pob_room) flush_step <= 3'd4;
                 default: begin
-                    if (realign_count == REALIGN_CLOCKS[7:0] && (!pob_valid || pob_ready)) begin
+                    if (realign_count == REALIGN_CLOCKS[7:0] && !pob_valid) begin
                         realign    <= 1'b0;
                         link_state <= L_WAIT;
                     end
@@ -540,7 +652,7 @@ module sbm_parser #(
 
             // ---- wait for training --------------------------------
             L_WAIT: begin
-                if (tx_restarted) begin
+                if (tx_restart_seen) begin
                     pending_reason <= R_TX;
                     flush_step     <= 3'd0;
                     link_state     <= L_FLUSH;
@@ -561,9 +673,9 @@ module sbm_parser #(
 
             // ---- link up ------------------------------------------
             default: begin
-                if (tx_restarted || watchdog_trip || run_trip ||
+                if (tx_restart_seen || watchdog_trip || run_trip ||
                     (head_valid && head_kind == `RXK_LINK_DOWN)) begin
-                    pending_reason <= tx_restarted  ? R_TX :
+                    pending_reason <= tx_restart_seen ? R_TX :
                                       watchdog_trip ? R_CLOCK :
                                       run_trip      ? R_CRC :
                                       (head_data[1:0] == 2'd1) ? R_CLOCK : R_CRC;
@@ -587,7 +699,7 @@ module sbm_parser #(
                     ctu_ev_slot    <= 1'b0;
                     ctu_ev_hdr     <= {ctu_drop_next, STATUS_DROPPED[2:0], 53'h0};
                     ev_ctu_dropped <= 1'b1;
-                end else if (ref_drops != 8'd0 && rb_ready) begin
+                end else if (ref_drops != 8'd0 && rb_room) begin
                     ref_drops        <= ref_drops - 1'b1;
                     ev_block_dropped <= 1'b1;
                 end
@@ -597,8 +709,11 @@ module sbm_parser #(
                 // whether it names lost messages, and the drops are set up
                 // in the next one.
                 if (head_valid && head_kind == `RXK_HEADER && !head_checked && !drop_busy) begin
-                    head_checked <= 1'b1;
-                    head_drops   <= header_needs_drop;
+                    head_checked  <= 1'b1;
+                    head_drops    <= header_needs_drop;
+                    ctu_behind    <= ctu_ahead[7];
+                    ref_behind    <= ref_ahead[7];
+                    ref_gap_count <= ref_ahead;
                     if (h_seq != expected_seq) begin
                         ev_seq_gap <= 1'b1;
                         if (open) drop_open <= 1'b1;
@@ -610,10 +725,10 @@ module sbm_parser #(
                     if (h_type == `MSG_CTU_HEADER && open)
                         drop_open <= 1'b1;
                     ctu_drop_next <= ctu_next;
-                    ctu_drop_end  <= ctu_next + ctu_missing;
-                    ctu_next      <= ctu_next + ctu_missing;
-                    ref_drops     <= ref_missing;
-                    ref_next      <= ref_next + ref_missing;
+                    ctu_drop_end  <= ctu_resume;
+                    ctu_next      <= ctu_resume;
+                    ref_drops     <= ref_behind ? 8'd0 : ref_gap_count;
+                    ref_next      <= ref_behind ? ref_next : h_ref;
                 end
 
                 if (head_valid && head_is_beat && mode == M_CTU && frame_beat == 9'd0 && !ctu_matched) begin
@@ -773,10 +888,11 @@ module sbm_parser #(
                             reg_wr_data <= head_data[47:16];
                         end
                         M_REGR: begin
-                            reg_rd     <= 1'b1;
-                            reg_addr   <= head_data[15:0];
-                            reply_addr <= head_data[15:0];
-                            reply_step <= 2'd1;
+                            reg_rd       <= 1'b1;
+                            reg_addr     <= head_data[15:0];
+                            reply_addr   <= head_data[15:0];
+                            reply_step   <= 2'd1;
+                            reply_loaded <= 1'b0;
                         end
                         default: ;
                         endcase
@@ -789,7 +905,7 @@ module sbm_parser #(
                         if (mode == M_JOBS && record_beat != 6'd0)
                             open_status <= STATUS_BAD_CU[2:0];
                         if (mode == M_PIC) begin
-                            if (pp_busy[staging[`PP_BANK]] ||
+                            if (pp_busy_seen[staging[`PP_BANK]] ||
                                 (open && open_header[`CH_BANK] == staging[`PP_BANK]))
                                 ev_pic_rejected <= 1'b1;
                             else
@@ -854,27 +970,8 @@ module sbm_parser #(
                 end
 
                 // ---- REG_DATA reply ------------------------------
-                case (reply_step)
-                2'd1: if (!pob_valid || pob_ready) begin
-                    pob_valid  <= 1'b1;
-                    pob_kind   <= 2'd0;
-                    pob_data   <= {47'h0, 9'd1, `MSG_REG_DATA};
-                    reply_step <= 2'd2;
-                end
-                2'd2: if (!pob_valid || pob_ready) begin
-                    pob_valid  <= 1'b1;
-                    pob_kind   <= 2'd1;
-                    pob_data   <= {16'h0, reg_rd_data, reply_addr};
-                    reply_step <= 2'd3;
-                end
-                2'd3: if (!pob_valid || pob_ready) begin
-                    pob_valid  <= 1'b1;
-                    pob_kind   <= 2'd2;
-                    pob_data   <= 64'h0;
-                    reply_step <= 2'd0;
-                end
-                default: ;
-                endcase
+                if (pob_put && pob_room)
+                    reply_step <= reply_step + 1'b1;
             end
             endcase
         end

@@ -50,6 +50,58 @@ module sbm_regfile #(
 
     localparam [31:0] ID = 32'h5342_4D43;
 
+    // ---- boundary registers ---------------------------------------
+    // Every input is registered once, so a read answers two clocks
+    // after reg_rd and the counters follow their events a clock late.
+    reg        write_seen;
+    reg        read_seen;
+    reg [15:0] address;
+    reg [15:0] write_data;
+    reg [7:0]  bad_frame_events;
+    reg        seq_gap_event;
+    reg        ctu_drop_event;
+    reg        block_drop_event;
+    reg        unknown_pic_event;
+    reg        pic_reject_event;
+    reg        flush_event;
+    reg [3:0]  flush_reason_seen;
+    reg [7:0]  flush_count_seen;
+    reg [1:0]  link_state_seen;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            write_seen        <= 1'b0;
+            read_seen         <= 1'b0;
+            address           <= 16'h0;
+            write_data        <= 16'h0;
+            bad_frame_events  <= 8'd0;
+            seq_gap_event     <= 1'b0;
+            ctu_drop_event    <= 1'b0;
+            block_drop_event  <= 1'b0;
+            unknown_pic_event <= 1'b0;
+            pic_reject_event  <= 1'b0;
+            flush_event       <= 1'b0;
+            flush_reason_seen <= 4'd0;
+            flush_count_seen  <= 8'd0;
+            link_state_seen   <= 2'd0;
+        end else begin
+            write_seen        <= reg_wr;
+            read_seen         <= reg_rd;
+            address           <= reg_addr;
+            write_data        <= reg_wr_data[15:0];
+            bad_frame_events  <= ev_bad_frames;
+            seq_gap_event     <= ev_seq_gap;
+            ctu_drop_event    <= ev_ctu_dropped;
+            block_drop_event  <= ev_block_dropped;
+            unknown_pic_event <= ev_unknown_pic;
+            pic_reject_event  <= ev_pic_rejected;
+            flush_event       <= ev_flush;
+            flush_reason_seen <= flush_reason;
+            flush_count_seen  <= flush_count;
+            link_state_seen   <= link_state;
+        end
+    end
+
     reg [31:0] bad_frames;
     reg [31:0] seq_gaps;
     reg [31:0] ctu_dropped;
@@ -71,28 +123,28 @@ module sbm_regfile #(
             pic_rejected      <= 32'd0;
             last_reason       <= 4'd0;
         end else begin
-            if (reg_wr && reg_addr == A_BAD_RUN_LIMIT)
-                cfg_bad_run_limit <= reg_wr_data[7:0];
-            if (reg_wr && reg_addr == A_WATCHDOG)
-                cfg_watchdog <= (reg_wr_data[15:0] < 16'd64) ? 16'd64 : reg_wr_data[15:0];
+            if (write_seen && address == A_BAD_RUN_LIMIT)
+                cfg_bad_run_limit <= write_data[7:0];
+            if (write_seen && address == A_WATCHDOG)
+                cfg_watchdog <= (write_data[15:0] < 16'd64) ? 16'd64 : write_data[15:0];
 
-            bad_frames    <= bad_frames    + {24'd0, ev_bad_frames};
-            seq_gaps      <= seq_gaps      + {31'd0, ev_seq_gap};
-            ctu_dropped   <= ctu_dropped   + {31'd0, ev_ctu_dropped};
-            block_dropped <= block_dropped + {31'd0, ev_block_dropped};
-            unknown_pic   <= unknown_pic   + {31'd0, ev_unknown_pic};
-            pic_rejected  <= pic_rejected  + {31'd0, ev_pic_rejected};
-            if (ev_flush)
-                last_reason <= flush_reason;
+            bad_frames    <= bad_frames    + {24'd0, bad_frame_events};
+            seq_gaps      <= seq_gaps      + {31'd0, seq_gap_event};
+            ctu_dropped   <= ctu_dropped   + {31'd0, ctu_drop_event};
+            block_dropped <= block_dropped + {31'd0, block_drop_event};
+            unknown_pic   <= unknown_pic   + {31'd0, unknown_pic_event};
+            pic_rejected  <= pic_rejected  + {31'd0, pic_reject_event};
+            if (flush_event)
+                last_reason <= flush_reason_seen;
         end
     end
 
-    // ---- reads, one clock after the strobe ------------------------
+    // ---- reads ----------------------------------------------------
     always @(posedge clk or posedge rst) begin
         if (rst)
             reg_rd_data <= 32'd0;
-        else if (reg_rd) begin
-            case (reg_addr)
+        else if (read_seen) begin
+            case (address)
             A_ID:            reg_rd_data <= ID;
             A_VERSION:       reg_rd_data <= VERSION;
             A_BUILD:         reg_rd_data <= {24'd0, GRADE[3:0], LANES[3:0]};
@@ -104,9 +156,9 @@ module sbm_regfile #(
             A_BLOCK_DROPPED: reg_rd_data <= block_dropped;
             A_UNKNOWN_PIC:   reg_rd_data <= unknown_pic;
             A_PIC_REJECTED:  reg_rd_data <= pic_rejected;
-            A_FLUSH_COUNT:   reg_rd_data <= {24'd0, flush_count};
+            A_FLUSH_COUNT:   reg_rd_data <= {24'd0, flush_count_seen};
             A_FLUSH_REASON:  reg_rd_data <= {28'd0, last_reason};
-            A_LINK_STATE:    reg_rd_data <= {30'd0, link_state};
+            A_LINK_STATE:    reg_rd_data <= {30'd0, link_state_seen};
             default:         reg_rd_data <= 32'd0;
             endcase
         end
