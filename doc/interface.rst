@@ -1410,11 +1410,15 @@ tx_restarted   1      one-clock pulse when a tx reset begins
 14.3 Parser
 -----------
 
-The parser reads the receive FIFO through a two-entry register slice and
-takes one entry per clock when nothing stalls it. A frame header is held
-for one clock while its sequence number and counts are checked, and a
-CTU_HEADER beat for two while its picture and status are judged. Its ports are listed
-below, and the ports of sections 7.1 to 7.3 keep their meaning there.
+The parser reads the receive FIFO through an input register and a
+two-entry register slice and takes one entry per clock when nothing
+stalls it. ``rxq_ready`` is a register that stays high while at most two
+of the three places hold an entry. A frame header is held for one clock
+while its sequence number and counts are checked, and a CTU_HEADER beat
+for two while its picture and status are judged. The judgement waits
+for an open slot and names the slot with the status. The ports are
+listed below, and the ports of sections 7.1 to 7.3 keep their meaning
+there.
 
 ===================  =====  ==================================================
 Signal               Width  Meaning
@@ -1442,31 +1446,53 @@ pob_kind, pob_data   2, 64  as ``ob_kind`` and ``ob_data``
 reg_wr, reg_rd       1      register strobes
 reg_addr             16     register address
 reg_wr_data          32     write data
-reg_rd_data          32     read data, one clock after ``reg_rd``
+reg_rd_data          32     read data, two clocks after ``reg_rd``
 cfg_bad_run_limit    8      from the register file
 cfg_watchdog         16     from the register file
 ev_*, flush_*                to the register file, section 14.5
 link_state           2      to the register file, section 14.5
 ===================  =====  ==================================================
 
+Every output of the parser comes from a register, and every input from
+another unit reaches a register through at most two LUT levels. The
+reference blocks and the outbound messages each leave through an output
+register with a skid register behind it, so ``rb_valid`` and
+``pob_valid`` are registers and ``rb_ready`` and ``pob_ready`` only
+enable the output register. ``slot_free``, ``pp_busy``,
+``tx_restarted``, ``rx_heartbeat`` and the two limits are registered
+before use and act one clock after they change. Beats still held for the
+store manager when the parser enters its flush are discarded, and
+``rb_valid`` is low from the ``flush`` pulse on, because the store
+manager cancels its open block on the pulse and ``count_restart`` sets
+the credits again.
+
 A CTU_HEADER takes the lowest slot that ``slot_free`` shows and that the
 parser has not already taken. A slot it takes stays unavailable until
-the scheduler lowers its ``slot_free`` bit. The header event carries
-status 2, 3 or 5 as in section 11.4, and the complete event repeats the
-header with the final status. A dropped event for a CTU without a slot
-has ``ctu_ev_slot`` 0 and an NCU field of 0.
+the scheduler lowers its ``slot_free`` bit. The beat is judged on the
+registered ``slot_free`` and taken a clock later, so a slot is taken up
+to two clocks after its bit was last seen set. The scheduler lowers a
+bit for a single clock only after a drop event, a flush or a count
+restart, and the parser takes no CTU_HEADER beat earlier than four
+clocks after any of them. The header event carries status 2, 3 or 5 as
+in section 11.4, and the complete event repeats the header with the
+final status. A dropped event for a CTU without a slot has
+``ctu_ev_slot`` 0 and an NCU field of 0.
 
 A CU record is written at ``{CU, beat}``, with its affine blocks at beat
 ``15 + 4k`` for neighbour k. A CU record header sets status 5 when its
 index is not the count of records so far, the CTU already has all its
 records, a size is below 8, the CU leaves the CTU or the picture, or a
-CTU_LUMA frame has already arrived. Luma beat b of the frame whose
-sub-header names row r is written at ``16 r + b``.
+CTU_LUMA frame has already arrived. The header is checked in the two
+clocks after it is written, which no other write of the status can
+meet, because a record has at least 15 beats. Luma beat b of the frame
+whose sub-header names row r is written at ``16 r + b``.
 
-A PICTURE_START is held until its END and then loads its bank, unless
-``pp_busy`` is set for that bank or the open CTU message uses it, in
-which case it is counted as rejected. NoBackwardPredFlag is set when no
-active reference of either list has a POC above the current POC.
+A PICTURE_START is held until its END and loads its bank two clocks
+later, unless ``pp_busy`` is set for that bank or the open CTU message
+uses it, in which case it is counted as rejected. NoBackwardPredFlag is
+set when no active reference of either list has a POC above the current
+POC. It is registered in two stages from the held beats, which are
+stable by the time the bank loads.
 
 The error rules of section 8.3 are applied as follows. A sequence gap in
 a header or in a COUNTS entry drops the open CTU message. The counts of a
@@ -1516,7 +1542,9 @@ ctu_slot_busy, lane_*, ref_users     left open, for observation
 
 Registers are 32 bits wide and addressed in bytes. REG_WRITE to a
 read-only or unknown address is ignored, and REG_READ of an unknown
-address returns 0. The registers are listed below. Every counter is
+address returns 0. The register file registers each of its inputs, so
+a read answers two clocks after ``reg_rd`` and a counter follows its
+event one clock later. The registers are listed below. Every counter is
 cleared by a core reset only and wraps at 2^32.
 
 =======  ===============  ======  ============  ===============================

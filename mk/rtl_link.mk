@@ -42,7 +42,7 @@ link-lint:
 	$(LINK_LINT) tests/unit/link/lint_core.vlt --top-module sbm_top rtl/top/sbm_top.v rtl/top/clocks.v \
 	  $(filter-out $(CORE_ALL),$(LINK_RTL) $(LINK_COMMON)) \
 	  $(LINK_MEM) tests/unit/mem/io_cells.v $(CORE_ALL)
-	$(LINK_LINT) --top-module sbm_parser rtl/link/sbm_parser.v rtl/common/sbm_skid.v
+	$(LINK_LINT) --top-module sbm_parser rtl/link/sbm_parser.v
 	$(LINK_LINT) --top-module sbm_regfile rtl/link/sbm_regfile.v
 	$(LINK_LINT) --top-module sbm_async_fifo $(LINK_COMMON)
 	$(LINK_LINT) -GPACKET=1 --top-module sbm_async_fifo $(LINK_COMMON)
@@ -52,6 +52,44 @@ link-lint:
 	  $(LINK_LINT) tests/unit/link/lint_tb.vlt --top-module $$tb tests/unit/link/$$tb.v \
 	    $(LINK_RTL) $(LINK_COMMON) rtl/top/clocks.v || exit 1; \
 	done
+
+# ---- out-of-context timing ----------------------------------------
+# The parser and the register file are each placed and routed alone at
+# 140 MHz, a third above the 105 MHz core clock, on the committed seed
+# and one other. Every run must report its routed clock at or above the
+# target, and a run that stops before routing ends fails.
+LINK_OOC_FREQ  ?= 140
+LINK_OOC_SEEDS ?= 1 2
+LINK_OOC_UNITS := sbm_parser sbm_regfile
+
+.PHONY: link-ooc
+link-ooc:
+	mkdir -p $(LINK_BUILD)/ooc
+	yosys -q -l $(LINK_BUILD)/ooc/sbm_parser.yosys.log \
+	  -p "read_verilog -Irtl/common rtl/link/sbm_parser.v" \
+	  -p "synth_ecp5 -top sbm_parser -json $(LINK_BUILD)/ooc/sbm_parser.json" > /dev/null
+	yosys -q -l $(LINK_BUILD)/ooc/sbm_regfile.yosys.log \
+	  -p "read_verilog rtl/link/sbm_regfile.v" \
+	  -p "synth_ecp5 -top sbm_regfile -json $(LINK_BUILD)/ooc/sbm_regfile.json" > /dev/null
+	for unit in $(LINK_OOC_UNITS); do \
+	  for seed in $(LINK_OOC_SEEDS); do \
+	    rm -f $(LINK_BUILD)/ooc/$$unit.$$seed.log; \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	      --threads 1 --seed $$seed --freq $(LINK_OOC_FREQ) --json $(LINK_BUILD)/ooc/$$unit.json \
+	      --log $(LINK_BUILD)/ooc/$$unit.$$seed.log > /dev/null 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@fail=0; \
+	for unit in $(LINK_OOC_UNITS); do \
+	  for seed in $(LINK_OOC_SEEDS); do \
+	    line=$$(sed -n '/Routing complete/,$$p' $(LINK_BUILD)/ooc/$$unit.$$seed.log | \
+	            grep "Max frequency for clock 'clk'" | tail -1); \
+	    echo "$$unit seed $$seed: $${line:-no routed timing line}"; \
+	    case "$$line" in *"PASS at"*) ;; *) fail=1 ;; esac; \
+	  done; \
+	done; \
+	[ $$fail = 0 ] || { echo "FAIL out-of-context timing at $(LINK_OOC_FREQ) MHz"; exit 1; }
 
 # ---- planted faults -----------------------------------------------
 link-plant:

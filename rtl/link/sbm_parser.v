@@ -81,14 +81,15 @@ module sbm_parser #(
     localparam [1:0] L_WAIT  = 2'd1;
     localparam [1:0] L_UP    = 2'd2;
 
-    localparam [3:0] M_IGNORE = 4'd0;
-    localparam [3:0] M_CTU    = 4'd1;
-    localparam [3:0] M_JOBS   = 4'd2;
-    localparam [3:0] M_LUMA   = 4'd3;
-    localparam [3:0] M_PIC    = 4'd4;
-    localparam [3:0] M_REGW   = 4'd5;
-    localparam [3:0] M_REGR   = 4'd6;
-    localparam [3:0] M_REF    = 4'd7;
+    // Frame modes are one-hot, so each test is one register bit.
+    localparam [6:0] M_IGNORE = 7'h00;
+    localparam [6:0] M_CTU    = 7'h01;
+    localparam [6:0] M_JOBS   = 7'h02;
+    localparam [6:0] M_LUMA   = 7'h04;
+    localparam [6:0] M_PIC    = 7'h08;
+    localparam [6:0] M_REGW   = 7'h10;
+    localparam [6:0] M_REGR   = 7'h20;
+    localparam [6:0] M_REF    = 7'h40;
 
     localparam [3:0] STATUS_GOOD    = `ST_GOOD;
     localparam [3:0] STATUS_DROPPED = `ST_DROPPED;
@@ -101,31 +102,55 @@ module sbm_parser #(
     localparam [3:0] R_CORE  = 4'd3;
     localparam [3:0] R_TX    = 4'd4;
 
-    // ---- input skid buffer ----------------------------------------
-    reg  [66:0] skid [0:1];
+    // ---- input register and skid buffer ---------------------------
+    // An entry from the receive FIFO lands in the input register and
+    // moves on into the two-entry skid buffer, so the FIFO outputs only
+    // load registers. rxq_ready is registered and stays high while at
+    // most two of the three places are in use, which keeps one entry
+    // per clock flowing. Entry kinds are held one-hot, indexed by their
+    // RXK codes.
+    reg  [70:0] entry;
+    reg         entry_valid;
+    reg  [70:0] skid [0:1];
     reg  [1:0]  skid_count;
     wire        head_valid = skid_count != 2'd0;
-    wire [2:0]  head_kind  = skid[0][66:64];
+    wire [6:0]  head_kinds = skid[0][70:64];
     wire [63:0] head_data  = skid[0][63:0];
     wire        consume;
-    wire        push       = rxq_valid && rxq_ready;
+    wire        take       = rxq_valid && rxq_ready;
+    wire        push       = entry_valid && skid_count != 2'd2;
 
-    reg         skid_room;
-    wire [1:0]  skid_next  = skid_count + {1'b0, push} - {1'b0, consume};
+    reg         input_room;
+    wire [1:0]  used       = {1'b0, entry_valid} + skid_count;
+    wire        room_next  = used == 2'd3 ? consume :
+                             used == 2'd2 ? consume || !take : 1'b1;
 
-    assign rxq_ready = skid_room;
+    assign rxq_ready = input_room;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            entry       <= 71'h0;
+            entry_valid <= 1'b0;
+            input_room  <= 1'b0;
+        end else begin
+            input_room <= room_next;
+            if (take) begin
+                entry       <= {7'd1 << rxq_kind, rxq_data};
+                entry_valid <= 1'b1;
+            end else if (push)
+                entry_valid <= 1'b0;
+        end
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             skid_count <= 2'd0;
-            skid_room  <= 1'b0;
-            skid[0]    <= 67'h0;
-            skid[1]    <= 67'h0;
+            skid[0]    <= 71'h0;
+            skid[1]    <= 71'h0;
         end else begin
-            skid_room <= skid_next != 2'd2;
             case ({push, consume})
             2'b10: begin
-                skid[skid_count[0]] <= {rxq_kind, rxq_data};
+                skid[skid_count[0]] <= entry;
                 skid_count          <= skid_count + 1'b1;
             end
             2'b01: begin
@@ -134,10 +159,10 @@ module sbm_parser #(
             end
             2'b11: begin
                 if (skid_count == 2'd1)
-                    skid[0] <= {rxq_kind, rxq_data};
+                    skid[0] <= entry;
                 else begin
                     skid[0] <= skid[1];
-                    skid[1] <= {rxq_kind, rxq_data};
+                    skid[1] <= entry;
                 end
             end
             default: ;
@@ -187,11 +212,21 @@ module sbm_parser #(
     reg  [7:0]   bad_run;
     reg          head_checked;
     reg          head_drops;
+    reg          head_clear;
     reg          last_bank;
 
-    reg  [3:0]   mode;
+    reg  [6:0]   mode;
+    wire         mode_ctu  = mode[0];
+    wire         mode_jobs = mode[1];
+    wire         mode_luma = mode[2];
+    wire         mode_pic  = mode[3];
+    wire         mode_regw = mode[4];
+    wire         mode_regr = mode[5];
+    wire         mode_ref  = mode[6];
     reg  [8:0]   frame_length;
     reg  [8:0]   frame_beat;
+    reg          frame_first;
+    reg          frame_final;
 
     // ---- open CTU message -----------------------------------------
     reg          open;
@@ -204,13 +239,14 @@ module sbm_parser #(
     reg  [3:0]   luma_frames;
     reg  [5:0]   cu_index;
     reg  [5:0]   record_beat;
-    reg  [5:0]   record_length;
+    reg  [5:0]   record_last;
+    reg          record_check;
     reg  [4:0]   affine_left;
     reg  [2:0]   affine_block;
     reg  [1:0]   affine_beat;
     reg  [1:0]   slot_pending;
     reg          luma_started;
-    reg  [6:0]   luma_row;
+    reg  [11:0]  luma_address;
     reg  [11:0]  room_x;
     reg  [11:0]  room_y;
 
@@ -221,6 +257,7 @@ module sbm_parser #(
     reg          matched_known;
     reg          matched_bank;
     reg          ctu_judged;
+    reg          judged_slot;
     reg          judged_bank;
     reg  [2:0]   judged_status;
     reg  [11:0]  judged_room_x;
@@ -231,10 +268,13 @@ module sbm_parser #(
     reg  [7:0]   ctu_drop_next;
     reg  [7:0]   ctu_drop_end;
     reg  [7:0]   ref_drops;
-    wire         drop_busy = drop_open || ctu_drop_next != ctu_drop_end || ref_drops != 8'd0;
+    reg          ctu_drop_more;
+    reg          ref_drop_more;
+    wire         drop_busy = drop_open || ctu_drop_more || ref_drop_more;
 
     // ---- picture parameters being received ------------------------
     reg  [319:0] staging;
+    reg          pic_ready;
     reg          pic_load;
     reg  [1:0]   named;
     reg  [3:0]   named_x [0:1];
@@ -251,7 +291,6 @@ module sbm_parser #(
     // ---- output slices --------------------------------------------
     wire         rb_room;
     wire         pob_room;
-    reg          rb_discard;
 
     // ---- watchdog -------------------------------------------------
     reg  [15:0]  watchdog;
@@ -274,7 +313,7 @@ module sbm_parser #(
     // header tells. The check clock keeps the signs of the count
     // differences, and the drop clock moves the counts to the header's
     // own, so no adder follows the subtraction in one clock.
-    wire ctu_gap = !ctu_ahead[7] && (is_ctu_frame ? !ctu_of_open : h_ctu != ctu_next);
+    wire ctu_gap = !ctu_ahead[7] && (is_ctu_frame ? !ctu_of_open : ctu_ahead != 8'd0);
     wire ref_gap = !ref_ahead[7] && h_ref != ref_next;
     wire header_needs_drop = ctu_gap || ref_gap ||
                              (h_type == `MSG_CTU_HEADER && open && !ctu_ahead[7]);
@@ -318,19 +357,28 @@ module sbm_parser #(
                                                                   STATUS_GOOD[2:0];
 
     // ---- CU record header checks ----------------------------------
+    // A record header is checked in the two clocks after it is taken,
+    // from its copy in cs_wr_data. Nothing that the check reads can
+    // change in that time, because a record is at least 15 beats long.
     wire [5:0]   r_index  = head_data[`CU_ID];
-    wire [4:0]   r_x4     = head_data[`CU_X4];
-    wire [4:0]   r_y4     = head_data[`CU_Y4];
-    wire [2:0]   r_log2w  = head_data[`CU_LOG2W];
-    wire [2:0]   r_log2h  = head_data[`CU_LOG2H];
     wire [4:0]   r_mask   = head_data[`CU_AFFMASK];
     wire [2:0]   r_blocks = {2'd0, r_mask[0]} + r_mask[1] + r_mask[2] + r_mask[3] + r_mask[4];
-    wire [7:0]   r_right  = {1'b0, r_x4, 2'b00} + (8'd1 << r_log2w);
-    wire [7:0]   r_bottom = {1'b0, r_y4, 2'b00} + (8'd1 << r_log2h);
-    wire         r_bad    = {1'b0, r_index} != cu_count || cu_count >= cu_expected || luma_started ||
-                            r_log2w < 3'd3 || r_log2h < 3'd3 ||
-                            r_right > 8'd128 || r_bottom > 8'd128 ||
-                            {4'd0, r_right} > room_x || {4'd0, r_bottom} > room_y;
+
+    wire [5:0]   check_index  = cs_wr_data[`CU_ID];
+    wire [4:0]   check_x4     = cs_wr_data[`CU_X4];
+    wire [4:0]   check_y4     = cs_wr_data[`CU_Y4];
+    wire [2:0]   check_log2w  = cs_wr_data[`CU_LOG2W];
+    wire [2:0]   check_log2h  = cs_wr_data[`CU_LOG2H];
+    wire [7:0]   check_right  = {1'b0, check_x4, 2'b00} + (8'd1 << check_log2w);
+    wire [7:0]   check_bottom = {1'b0, check_y4, 2'b00} + (8'd1 << check_log2h);
+    wire         check_bad    = {1'b0, check_index} != cu_count || cu_count >= cu_expected ||
+                                luma_started || check_log2w < 3'd3 || check_log2h < 3'd3 ||
+                                check_right > 8'd128 || check_bottom > 8'd128;
+
+    reg          record_fit;
+    reg          record_flagged;
+    reg  [7:0]   record_right;
+    reg  [7:0]   record_bottom;
 
     // Affine blocks are stored at the beat of their neighbour whether
     // or not the mask names it, so readers use fixed addresses.
@@ -344,78 +392,121 @@ module sbm_parser #(
                                                   : `CU_AFF_BEAT(affine_block) + {4'd0, affine_beat};
 
     // ---- NoBackwardPredFlag of a staged bank ----------------------
-    reg nobwd;
+    // The POC compares and the flag are registered in turn every clock.
+    // The staged beats are stable from the clock after the last one, and
+    // the bank loads three clocks after that at the earliest.
+    reg  [7:0]   poc_later;
+    reg  [7:0]   poc_active;
+    reg          nobwd_seen;
     integer k;
-    always @* begin
-        nobwd = 1'b1;
-        for (k = 0; k < 4; k = k + 1) begin
-            if (k < staging[`PP_NREF_L0] &&
-                $signed({staging[`PP_REF_POC_L0(k)], 1'b0}) > $signed({staging[`PP_POC], 1'b0}))
-                nobwd = 1'b0;
-            if (k < staging[`PP_NREF_L1] &&
-                $signed({staging[`PP_REF_POC_L1(k)], 1'b0}) > $signed({staging[`PP_POC], 1'b0}))
-                nobwd = 1'b0;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            poc_later  <= 8'h0;
+            poc_active <= 8'h0;
+            nobwd_seen <= 1'b1;
+        end else begin
+            for (k = 0; k < 4; k = k + 1) begin
+                poc_later[k]      <= $signed(staging[`PP_REF_POC_L0(k)]) > $signed(staging[`PP_POC]);
+                poc_later[4 + k]  <= $signed(staging[`PP_REF_POC_L1(k)]) > $signed(staging[`PP_POC]);
+                poc_active[k]     <= k < staging[`PP_NREF_L0];
+                poc_active[4 + k] <= k < staging[`PP_NREF_L1];
+            end
+            nobwd_seen <= (poc_later & poc_active) == 8'h0;
         end
     end
 
+    // ---- CTU events -----------------------------------------------
+    // The header and complete events are sent the clock after their take,
+    // from the open CTU registers, so no event register waits for the
+    // take decision. The clock after a take never starts a drop.
+    reg         event_due;
+    reg         event_complete;
+    wire [2:0]  final_status = (cu_count != cu_expected && open_status == STATUS_GOOD[2:0])
+                               ? STATUS_BAD_CU[2:0] : open_status;
+    wire [2:0]  event_status = !event_due     ? STATUS_DROPPED[2:0] :
+                               event_complete ? final_status : open_status;
+    wire [1:0]  event_kind   = event_due ? {1'b0, event_complete} : 2'd2;
+    wire        event_slot   = (event_due || drop_open) && open_slot;
+    wire [63:0] event_hdr    = (event_due || drop_open) ? {open_index, event_status, open_header[52:0]}
+                                                        : {ctu_drop_next, STATUS_DROPPED[2:0], 53'h0};
+
     // ---- what the head entry needs --------------------------------
-    wire head_is_beat = head_kind == `RXK_BEAT;
+    wire head_is_beat = head_kinds[`RXK_BEAT];
     wire stall_up =
         drop_busy || reply_busy ||
-        (head_kind == `RXK_HEADER && !head_checked) ||
-        (head_kind == `RXK_HEADER && head_drops) ||
-        (head_is_beat && mode == M_CTU && frame_beat == 9'd0 && (!slot_available || !ctu_judged)) ||
-        (head_is_beat && mode == M_REF && !rb_room);
+        (head_kinds[`RXK_HEADER] && !head_clear) ||
+        (head_is_beat && mode_ctu && frame_first && !ctu_judged) ||
+        (head_is_beat && mode_ref && !rb_room);
 
     // Both trips are registered, so they act a clock after the count.
-    reg watchdog_over;
-    reg run_over;
-    wire watchdog_trip = link_state == L_UP && watchdog_over;
-    wire run_trip      = link_state == L_UP && run_over;
+    // tripped is their OR, kept as one register for the take decision.
+    reg  watchdog_over;
+    reg  run_over;
+    reg  tripped;
+    wire link_up       = link_state == L_UP;
+    wire watchdog_trip = link_up && watchdog_over;
+    wire run_trip      = link_up && run_over;
 
     assign consume = head_valid &&
-                     (link_state != L_UP || (!stall_up && !watchdog_trip && !run_trip));
+                     (!link_up || (!stall_up && !tripped));
 
     // ---- reference block stream -----------------------------------
-    reg  rb_put;
-    reg  rb_put_first;
-    reg  rb_put_last;
-    reg  rb_put_drop;
-    wire rb_held;
+    reg         rb_put;
+    reg         rb_put_first;
+    reg         rb_put_last;
+    reg         rb_put_drop;
 
     always @* begin
         rb_put       = 1'b0;
         rb_put_first = 1'b0;
         rb_put_last  = 1'b0;
         rb_put_drop  = 1'b0;
-        if (link_state == L_UP && ref_drops != 8'd0 && !drop_open &&
-            ctu_drop_next == ctu_drop_end) begin
+        if (link_state == L_UP && ref_drop_more && !drop_open && !ctu_drop_more) begin
             rb_put      = 1'b1;
             rb_put_drop = 1'b1;
-        end else if (link_state == L_UP && head_valid && head_is_beat && mode == M_REF &&
-                     !drop_busy && !reply_busy && !watchdog_trip && !run_trip) begin
+        end else if (link_up && head_valid && head_is_beat && mode_ref &&
+                     !drop_busy && !reply_busy && !tripped) begin
             rb_put       = 1'b1;
-            rb_put_first = frame_beat == 9'd0;
-            rb_put_last  = frame_beat == frame_length - 1'b1;
+            rb_put_first = frame_first;
+            rb_put_last  = frame_final;
         end
     end
 
-    // Beats still held here when a flush pulses are discarded, as if the
-    // flush had come before they were taken. The store manager has
-    // already cancelled its open block by then, and count_restart sets
-    // the credits afresh.
-    sbm_skid #(.WIDTH(67)) rb_slice (
-        .clk       (clk),
-        .rst       (rst),
-        .in_valid  (rb_put),
-        .in_ready  (rb_room),
-        .in_data   ({rb_put_first, rb_put_last, rb_put_drop, head_data}),
-        .out_valid (rb_held),
-        .out_ready (rb_ready || rb_discard),
-        .out_data  ({rb_first, rb_last, rb_drop, rb_data})
-    );
+    // The slice is an output register with a skid register behind it.
+    // rb_valid comes straight from the output register and rb_ready only
+    // enables it. A flush empties both at once, as if it had come before
+    // the beats were taken. The store manager cancels its open block on
+    // the flush, and count_restart sets the credits afresh.
+    reg         rb_out_valid;
+    reg  [66:0] rb_out;
+    reg         rb_skid_valid;
+    reg  [66:0] rb_skid;
+    wire [66:0] rb_next = {rb_put_first, rb_put_last, rb_put_drop, head_data};
+    wire        rb_in   = rb_put && rb_room;
+    wire        rb_move = !rb_out_valid || rb_ready;
 
-    assign rb_valid = rb_held && !rb_discard;
+    assign rb_room = !rb_skid_valid;
+    assign rb_valid = rb_out_valid;
+    assign {rb_first, rb_last, rb_drop, rb_data} = rb_out;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            rb_out_valid  <= 1'b0;
+            rb_out        <= 67'h0;
+            rb_skid_valid <= 1'b0;
+            rb_skid       <= 67'h0;
+        end else if (link_state == L_FLUSH) begin
+            rb_out_valid  <= 1'b0;
+            rb_skid_valid <= 1'b0;
+        end else if (rb_move) begin
+            rb_out_valid  <= rb_skid_valid || rb_in;
+            rb_out        <= rb_skid_valid ? rb_skid : rb_next;
+            rb_skid_valid <= 1'b0;
+        end else if (rb_in) begin
+            rb_skid_valid <= 1'b1;
+            rb_skid       <= rb_next;
+        end
+    end
 
     // ---- outbound messages ----------------------------------------
     reg         pob_put;
@@ -463,16 +554,35 @@ module sbm_parser #(
         end
     end
 
-    sbm_skid #(.WIDTH(66)) pob_slice (
-        .clk       (clk),
-        .rst       (rst),
-        .in_valid  (pob_put),
-        .in_ready  (pob_room),
-        .in_data   ({pob_put_kind, pob_put_data}),
-        .out_valid (pob_valid),
-        .out_ready (pob_ready),
-        .out_data  ({pob_kind, pob_data})
-    );
+    // Same slice as the reference blocks, without the flush clear,
+    // because the FLUSH message itself leaves through it.
+    reg         pob_out_valid;
+    reg  [65:0] pob_out;
+    reg         pob_skid_valid;
+    reg  [65:0] pob_skid;
+    wire [65:0] pob_next = {pob_put_kind, pob_put_data};
+    wire        pob_in   = pob_put && pob_room;
+    wire        pob_move = !pob_out_valid || pob_ready;
+
+    assign pob_room  = !pob_skid_valid;
+    assign pob_valid = pob_out_valid;
+    assign {pob_kind, pob_data} = pob_out;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pob_out_valid  <= 1'b0;
+            pob_out        <= 66'h0;
+            pob_skid_valid <= 1'b0;
+            pob_skid       <= 66'h0;
+        end else if (pob_move) begin
+            pob_out_valid  <= pob_skid_valid || pob_in;
+            pob_out        <= pob_skid_valid ? pob_skid : pob_next;
+            pob_skid_valid <= 1'b0;
+        end else if (pob_in) begin
+            pob_skid_valid <= 1'b1;
+            pob_skid       <= pob_next;
+        end
+    end
 
     // ---- main sequence --------------------------------------------
     always @(posedge clk or posedge rst) begin
@@ -491,6 +601,7 @@ module sbm_parser #(
             bad_run        <= 8'd0;
             head_checked   <= 1'b0;
             head_drops     <= 1'b0;
+            head_clear     <= 1'b0;
             ctu_behind     <= 1'b0;
             ref_behind     <= 1'b0;
             ref_gap_count  <= 8'd0;
@@ -498,6 +609,8 @@ module sbm_parser #(
             mode           <= M_IGNORE;
             frame_length   <= 9'd0;
             frame_beat     <= 9'd0;
+            frame_first    <= 1'b1;
+            frame_final    <= 1'b0;
             open           <= 1'b0;
             open_index     <= 8'd0;
             open_slot      <= 1'b0;
@@ -508,19 +621,25 @@ module sbm_parser #(
             luma_frames    <= 4'd0;
             cu_index       <= 6'd0;
             record_beat    <= 6'd0;
-            record_length  <= 6'd0;
+            record_last    <= 6'd0;
+            record_check   <= 1'b0;
+            record_fit     <= 1'b0;
+            record_flagged <= 1'b0;
+            record_right   <= 8'd0;
+            record_bottom  <= 8'd0;
             affine_left    <= 5'd0;
             affine_block   <= 3'd0;
             affine_beat    <= 2'd0;
             slot_pending   <= 2'b00;
             luma_started   <= 1'b0;
-            luma_row       <= 7'd0;
+            luma_address   <= 12'd0;
             room_x         <= 12'd0;
             room_y         <= 12'd0;
             ctu_matched    <= 1'b0;
             matched_known  <= 1'b0;
             matched_bank   <= 1'b0;
             ctu_judged     <= 1'b0;
+            judged_slot    <= 1'b0;
             judged_bank    <= 1'b0;
             judged_status  <= 3'd0;
             judged_room_x  <= 12'd0;
@@ -529,7 +648,10 @@ module sbm_parser #(
             ctu_drop_next  <= 8'd0;
             ctu_drop_end   <= 8'd0;
             ref_drops      <= 8'd0;
+            ctu_drop_more  <= 1'b0;
+            ref_drop_more  <= 1'b0;
             staging        <= 320'h0;
+            pic_ready      <= 1'b0;
             pic_load       <= 1'b0;
             named          <= 2'b00;
             named_x[0]     <= 4'd0;
@@ -541,11 +663,11 @@ module sbm_parser #(
             reply_data     <= 32'h0;
             reply_loaded   <= 1'b0;
             read_delay     <= 2'b00;
-            rb_discard     <= 1'b1;
             watchdog       <= 16'd0;
             heartbeat_last <= 1'b0;
             watchdog_over  <= 1'b0;
             run_over       <= 1'b0;
+            tripped        <= 1'b0;
             pp_bank0       <= 320'h0;
             pp_bank1       <= 320'h0;
             pp_valid       <= 2'b00;
@@ -556,6 +678,8 @@ module sbm_parser #(
             cs_wr_addr     <= 12'h0;
             cs_wr_data     <= 64'h0;
             ctu_ev_valid   <= 1'b0;
+            event_due      <= 1'b0;
+            event_complete <= 1'b0;
             ctu_ev_kind    <= 2'd0;
             ctu_ev_slot    <= 1'b0;
             ctu_ev_hdr     <= 64'h0;
@@ -588,6 +712,15 @@ module sbm_parser #(
             ev_pic_rejected  <= 1'b0;
             ev_flush         <= 1'b0;
 
+            // ---- CTU event of the last take -----------------------
+            event_due <= 1'b0;
+            if (event_due) begin
+                ctu_ev_valid <= 1'b1;
+                ctu_ev_kind  <= event_kind;
+                ctu_ev_slot  <= event_slot;
+                ctu_ev_hdr   <= event_hdr;
+            end
+
             // ---- slots taken, until the scheduler shows them used --
             slot_pending <= slot_pending & slot_free_seen;
 
@@ -596,12 +729,12 @@ module sbm_parser #(
             watchdog_over  <= link_state == L_UP && watchdog >= watchdog_limit;
             run_over       <= link_state == L_UP && bad_run >= bad_run_limit &&
                               bad_run_limit != 8'd0;
+            tripped        <= link_state == L_UP && (watchdog >= watchdog_limit ||
+                              (bad_run >= bad_run_limit && bad_run_limit != 8'd0));
             if (link_state != L_UP || heartbeat_seen != heartbeat_last)
                 watchdog <= 16'd0;
             else if (watchdog != 16'hFFFF)
                 watchdog <= watchdog + 1'b1;
-
-            rb_discard <= link_state == L_FLUSH;
 
             // The register file answers two clocks after reg_rd.
             read_delay <= {read_delay[0], reg_rd};
@@ -627,11 +760,14 @@ module sbm_parser #(
                     slot_pending  <= 2'b00;
                     drop_open     <= 1'b0;
                     ctu_drop_next <= ctu_drop_end;
+                    ctu_drop_more <= 1'b0;
                     ref_drops     <= 8'd0;
+                    ref_drop_more <= 1'b0;
                     reply_step    <= 2'd0;
                     mode          <= M_IGNORE;
                     head_checked  <= 1'b0;
                     head_drops    <= 1'b0;
+                    head_clear    <= 1'b0;
                     ctu_matched   <= 1'b0;
                     ctu_judged    <= 1'b0;
                     flush_step    <= 3'd1;
@@ -656,7 +792,7 @@ module sbm_parser #(
                     pending_reason <= R_TX;
                     flush_step     <= 3'd0;
                     link_state     <= L_FLUSH;
-                end else if (consume && head_kind == `RXK_LINK_UP) begin
+                end else if (consume && head_kinds[`RXK_LINK_UP]) begin
                     link_state    <= L_UP;
                     count_restart <= 1'b1;
                     expected_seq  <= 7'd0;
@@ -664,6 +800,7 @@ module sbm_parser #(
                     ref_next      <= 8'd0;
                     ctu_drop_next <= 8'd0;
                     ctu_drop_end  <= 8'd0;
+                    ctu_drop_more <= 1'b0;
                     bad_seen      <= 8'd0;
                     bad_run       <= 8'd0;
                     named         <= 2'b00;
@@ -674,7 +811,7 @@ module sbm_parser #(
             // ---- link up ------------------------------------------
             default: begin
                 if (tx_restart_seen || watchdog_trip || run_trip ||
-                    (head_valid && head_kind == `RXK_LINK_DOWN)) begin
+                    (head_valid && head_kinds[`RXK_LINK_DOWN])) begin
                     pending_reason <= tx_restart_seen ? R_TX :
                                       watchdog_trip ? R_CLOCK :
                                       run_trip      ? R_CRC :
@@ -688,19 +825,21 @@ module sbm_parser #(
                     drop_open      <= 1'b0;
                     open           <= 1'b0;
                     ctu_ev_valid   <= 1'b1;
-                    ctu_ev_kind    <= 2'd2;
-                    ctu_ev_slot    <= open_slot;
-                    ctu_ev_hdr     <= {open_index, STATUS_DROPPED[2:0], open_header[52:0]};
+                    ctu_ev_kind    <= event_kind;
+                    ctu_ev_slot    <= event_slot;
+                    ctu_ev_hdr     <= event_hdr;
                     ev_ctu_dropped <= 1'b1;
-                end else if (ctu_drop_next != ctu_drop_end) begin
+                end else if (ctu_drop_more) begin
                     ctu_drop_next  <= ctu_drop_next + 1'b1;
+                    ctu_drop_more  <= ctu_drop_next + 1'b1 != ctu_drop_end;
                     ctu_ev_valid   <= 1'b1;
-                    ctu_ev_kind    <= 2'd2;
-                    ctu_ev_slot    <= 1'b0;
-                    ctu_ev_hdr     <= {ctu_drop_next, STATUS_DROPPED[2:0], 53'h0};
+                    ctu_ev_kind    <= event_kind;
+                    ctu_ev_slot    <= event_slot;
+                    ctu_ev_hdr     <= event_hdr;
                     ev_ctu_dropped <= 1'b1;
-                end else if (ref_drops != 8'd0 && rb_room) begin
+                end else if (ref_drop_more && rb_room) begin
                     ref_drops        <= ref_drops - 1'b1;
+                    ref_drop_more    <= ref_drops != 8'd1;
                     ev_block_dropped <= 1'b1;
                 end
 
@@ -708,9 +847,10 @@ module sbm_parser #(
                 // A header is checked in its first clock, which registers
                 // whether it names lost messages, and the drops are set up
                 // in the next one.
-                if (head_valid && head_kind == `RXK_HEADER && !head_checked && !drop_busy) begin
+                if (head_valid && head_kinds[`RXK_HEADER] && !head_checked && !drop_busy) begin
                     head_checked  <= 1'b1;
                     head_drops    <= header_needs_drop;
+                    head_clear    <= !header_needs_drop;
                     ctu_behind    <= ctu_ahead[7];
                     ref_behind    <= ref_ahead[7];
                     ref_gap_count <= ref_ahead;
@@ -719,45 +859,65 @@ module sbm_parser #(
                         if (open) drop_open <= 1'b1;
                     end
                     expected_seq <= h_seq + 1'b1;
-                end else if (head_valid && head_kind == `RXK_HEADER && head_checked &&
+                end else if (head_valid && head_kinds[`RXK_HEADER] && head_checked &&
                              head_drops && !drop_busy) begin
                     head_drops    <= 1'b0;
+                    head_clear    <= 1'b1;
                     if (h_type == `MSG_CTU_HEADER && open)
                         drop_open <= 1'b1;
                     ctu_drop_next <= ctu_next;
                     ctu_drop_end  <= ctu_resume;
+                    ctu_drop_more <= ctu_resume != ctu_next;
                     ctu_next      <= ctu_resume;
                     ref_drops     <= ref_behind ? 8'd0 : ref_gap_count;
+                    ref_drop_more <= !ref_behind && ref_gap_count != 8'd0;
                     ref_next      <= ref_behind ? ref_next : h_ref;
                 end
 
-                if (head_valid && head_is_beat && mode == M_CTU && frame_beat == 9'd0 && !ctu_matched) begin
+                if (head_valid && head_is_beat && mode_ctu && frame_first && !ctu_matched) begin
                     ctu_matched   <= 1'b1;
                     matched_known <= match0 || match1;
                     matched_bank  <= !match0 && match1;
                 end
-                if (head_valid && head_is_beat && mode == M_CTU && frame_beat == 9'd0 && ctu_matched &&
-                    !ctu_judged) begin
+                // A beat is judged only while a slot is open, and the slot
+                // is chosen with the status. A slot that closes again undoes
+                // the judgement.
+                if (ctu_judged && !slot_available)
+                    ctu_judged <= 1'b0;
+                if (head_valid && head_is_beat && mode_ctu && frame_first && ctu_matched &&
+                    !ctu_judged && slot_available) begin
                     ctu_judged    <= 1'b1;
+                    judged_slot   <= new_slot;
                     judged_bank   <= c_bank;
                     judged_status <= c_status;
                     judged_room_x <= (c_width  > c_left) ? c_width  - c_left : 12'd0;
                     judged_room_y <= (c_height > c_top)  ? c_height - c_top  : 12'd0;
                 end
 
-                // A picture start loads its bank a clock after its END, so
-                // the wide load enable comes from one register.
-                pic_load <= 1'b0;
+                record_check   <= 1'b0;
+                record_fit     <= record_check;
+                record_flagged <= check_bad;
+                record_right   <= check_right;
+                record_bottom  <= check_bottom;
+                if (record_fit && (record_flagged || {4'd0, record_right} > room_x ||
+                                   {4'd0, record_bottom} > room_y))
+                    open_status <= STATUS_BAD_CU[2:0];
+
+                // A picture start loads its bank two clocks after its END,
+                // so the wide load enable comes from one register and the
+                // flag is settled.
+                pic_ready <= 1'b0;
+                pic_load  <= pic_ready;
                 if (pic_load) begin
                     if (staging[`PP_BANK]) begin
                         pp_bank1    <= staging;
                         pp_valid[1] <= 1'b1;
-                        pp_nobwd[1] <= nobwd;
+                        pp_nobwd[1] <= nobwd_seen;
                         named[1]    <= 1'b0;
                     end else begin
                         pp_bank0    <= staging;
                         pp_valid[0] <= 1'b1;
-                        pp_nobwd[0] <= nobwd;
+                        pp_nobwd[0] <= nobwd_seen;
                         named[0]    <= 1'b0;
                     end
                 end
@@ -765,19 +925,40 @@ module sbm_parser #(
                 // Wide data registers load without waiting for the take,
                 // because a stalled beat only loads the same value again.
                 cs_wr_data <= head_data;
-                if (head_valid && head_is_beat && mode == M_PIC)
+                if (head_valid && head_is_beat && mode_pic)
                     staging[64*frame_beat[2:0] +: 64] <= head_data;
+                if (head_valid && head_is_beat && (mode_jobs || mode_luma)) begin
+                    cs_wr_slot <= open_slot;
+                    cs_wr_job  <= mode_jobs;
+                    cs_wr_addr <= !mode_jobs          ? luma_address :
+                                  record_beat == 6'd0 ? {r_index, 6'd0} : {cu_index, job_beat};
+                end
+                if (head_valid && head_is_beat && (mode_regw || mode_regr)) begin
+                    reg_addr    <= head_data[15:0];
+                    reg_wr_data <= head_data[47:16];
+                    reply_addr  <= head_data[15:0];
+                end
+                if (head_valid && head_is_beat && mode_ctu) begin
+                    open_index  <= ctu_next - 1'b1;
+                    open_header <= {judged_bank, head_data[51:0]};
+                    cu_expected <= c_ncu;
+                    room_x      <= judged_room_x;
+                    room_y      <= judged_room_y;
+                end
 
                 if (consume) begin
                     head_checked <= 1'b0;
+                    head_clear   <= 1'b0;
                     ctu_matched  <= 1'b0;
                     ctu_judged   <= 1'b0;
-                    case (head_kind)
+                    case (1'b1)
 
                     // ---- frame header ----------------------------
-                    `RXK_HEADER: begin
+                    head_kinds[`RXK_HEADER]: begin
                         frame_length <= h_length;
                         frame_beat   <= 9'd0;
+                        frame_first  <= 1'b1;
+                        frame_final  <= h_length == 9'd1;
                         mode         <= M_IGNORE;
                         case (h_type)
                         `MSG_CTU_HEADER:
@@ -813,26 +994,21 @@ module sbm_parser #(
                     end
 
                     // ---- payload beat ----------------------------
-                    `RXK_BEAT: begin
-                        frame_beat <= frame_beat + 1'b1;
-                        case (mode)
-                        M_CTU: begin
+                    head_kinds[`RXK_BEAT]: begin
+                        frame_beat  <= frame_beat + 1'b1;
+                        frame_first <= 1'b0;
+                        frame_final <= frame_beat + 9'd2 == frame_length;
+                        case (1'b1)
+                        mode_ctu: begin
                             open          <= 1'b1;
-                            open_index    <= ctu_next - 1'b1;
-                            open_slot     <= new_slot;
+                            open_slot     <= judged_slot;
                             open_status   <= judged_status;
-                            open_header   <= {judged_bank, head_data[51:0]};
-                            cu_expected   <= c_ncu;
-                            room_x        <= judged_room_x;
-                            room_y        <= judged_room_y;
                             cu_count      <= 7'd0;
                             luma_frames   <= 4'd0;
                             luma_started  <= 1'b0;
-                            slot_pending[new_slot] <= 1'b1;
-                            ctu_ev_valid  <= 1'b1;
-                            ctu_ev_kind   <= 2'd0;
-                            ctu_ev_slot   <= new_slot;
-                            ctu_ev_hdr    <= {ctu_next - 1'b1, judged_status, judged_bank, head_data[51:0]};
+                            slot_pending[judged_slot] <= 1'b1;
+                            event_due      <= 1'b1;
+                            event_complete <= 1'b0;
                             if (judged_status == STATUS_UNKNOWN[2:0])
                                 ev_unknown_pic <= 1'b1;
                             else begin
@@ -842,20 +1018,16 @@ module sbm_parser #(
                                 last_bank            <= judged_bank;
                             end
                         end
-                        M_JOBS: begin
-                            cs_wr_en   <= 1'b1;
-                            cs_wr_slot <= open_slot;
-                            cs_wr_job  <= 1'b1;
+                        mode_jobs: begin
+                            cs_wr_en <= 1'b1;
                             if (record_beat == 6'd0) begin
                                 cu_index      <= r_index;
-                                record_length <= 6'd15 + {1'b0, r_blocks, 2'b00};
+                                record_last   <= 6'd14 + {1'b0, r_blocks, 2'b00};
+                                record_check  <= 1'b1;
                                 affine_left   <= r_mask;
                                 affine_block  <= first_set(r_mask);
                                 affine_beat   <= 2'd0;
-                                cs_wr_addr    <= {r_index, 6'd0};
-                                if (r_bad) open_status <= STATUS_BAD_CU[2:0];
-                            end else
-                                cs_wr_addr <= {cu_index, job_beat};
+                            end
                             if (record_beat >= 6'd15) begin
                                 affine_beat <= affine_beat + 1'b1;
                                 if (affine_beat == 2'd3) begin
@@ -863,34 +1035,27 @@ module sbm_parser #(
                                     affine_block <= first_set(affine_left & ~(5'd1 << affine_block));
                                 end
                             end
-                            if (record_beat != 6'd0 && record_beat + 1'b1 == record_length) begin
+                            if (record_beat != 6'd0 && record_beat == record_last) begin
                                 record_beat <= 6'd0;
                                 cu_count    <= cu_count + 1'b1;
                             end else
                                 record_beat <= record_beat + 1'b1;
                         end
-                        M_LUMA: begin
+                        mode_luma: begin
                             luma_started <= 1'b1;
-                            if (frame_beat == 9'd0) begin
-                                luma_row <= head_data[6:0];
+                            if (frame_first) begin
+                                luma_address <= {1'b0, head_data[6:0], 4'd0};
                                 if (head_data[6:0] != {luma_frames[2:0], 4'd0} || luma_frames[3])
                                     open_status <= STATUS_BAD_CU[2:0];
                             end else begin
-                                cs_wr_en   <= 1'b1;
-                                cs_wr_slot <= open_slot;
-                                cs_wr_job  <= 1'b0;
-                                cs_wr_addr <= {luma_row, 4'd0} + {3'd0, frame_beat - 1'b1};
-                                end
+                                cs_wr_en     <= 1'b1;
+                                luma_address <= luma_address + 1'b1;
+                            end
                         end
-                        M_REGW: begin
-                            reg_wr      <= 1'b1;
-                            reg_addr    <= head_data[15:0];
-                            reg_wr_data <= head_data[47:16];
-                        end
-                        M_REGR: begin
+                        mode_regw:
+                            reg_wr <= 1'b1;
+                        mode_regr: begin
                             reg_rd       <= 1'b1;
-                            reg_addr     <= head_data[15:0];
-                            reply_addr   <= head_data[15:0];
                             reply_step   <= 2'd1;
                             reply_loaded <= 1'b0;
                         end
@@ -899,35 +1064,30 @@ module sbm_parser #(
                     end
 
                     // ---- end of a good frame ---------------------
-                    `RXK_END: begin
+                    head_kinds[`RXK_END]: begin
                         bad_run <= 8'd0;
                         mode    <= M_IGNORE;
-                        if (mode == M_JOBS && record_beat != 6'd0)
+                        if (mode_jobs && record_beat != 6'd0)
                             open_status <= STATUS_BAD_CU[2:0];
-                        if (mode == M_PIC) begin
+                        if (mode_pic) begin
                             if (pp_busy_seen[staging[`PP_BANK]] ||
                                 (open && open_header[`CH_BANK] == staging[`PP_BANK]))
                                 ev_pic_rejected <= 1'b1;
                             else
-                                pic_load <= 1'b1;
+                                pic_ready <= 1'b1;
                         end
-                        if (mode == M_LUMA) begin
+                        if (mode_luma) begin
                             luma_frames <= luma_frames + 1'b1;
                             if (luma_frames == 4'd7) begin
                                 open         <= 1'b0;
-                                ctu_ev_valid <= 1'b1;
-                                ctu_ev_kind  <= 2'd1;
-                                ctu_ev_slot  <= open_slot;
-                                ctu_ev_hdr   <= {open_index,
-                                                 (cu_count != cu_expected && open_status == STATUS_GOOD[2:0])
-                                                     ? STATUS_BAD_CU[2:0] : open_status,
-                                                 open_header[52:0]};
+                                event_due      <= 1'b1;
+                                event_complete <= 1'b1;
                             end
                         end
                     end
 
                     // ---- idle word counts ------------------------
-                    `RXK_COUNTS: begin
+                    head_kinds[`RXK_COUNTS]: begin
                         if (head_data[6:0] != expected_seq) begin
                             ev_seq_gap   <= 1'b1;
                             expected_seq <= head_data[6:0];
@@ -936,16 +1096,18 @@ module sbm_parser #(
                         if (!counts_ctu_ahead[7] && counts_ctu_ahead != 8'd0) begin
                             ctu_drop_next <= ctu_next;
                             ctu_drop_end  <= head_data[15:8];
+                            ctu_drop_more <= 1'b1;
                             ctu_next      <= head_data[15:8];
                         end
                         if (!counts_ref_ahead[7]) begin
-                            ref_drops <= counts_ref_ahead;
-                            ref_next  <= head_data[23:16];
+                            ref_drops     <= counts_ref_ahead;
+                            ref_drop_more <= head_data[23:16] != ref_next;
+                            ref_next      <= head_data[23:16];
                         end
                     end
 
                     // ---- training without a flush (rx reset alone) -
-                    `RXK_LINK_UP: begin
+                    head_kinds[`RXK_LINK_UP]: begin
                         count_restart <= 1'b1;
                         expected_seq  <= 7'd0;
                         ctu_next      <= 8'd0;
@@ -958,7 +1120,7 @@ module sbm_parser #(
                     end
 
                     // ---- bad frames ------------------------------
-                    `RXK_BAD_FRAME: begin
+                    head_kinds[`RXK_BAD_FRAME]: begin
                         ev_bad_frames <= head_data[7:0] - bad_seen;
                         bad_seen      <= head_data[7:0];
                         bad_run       <= bad_run + (head_data[7:0] - bad_seen);

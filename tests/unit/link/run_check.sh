@@ -40,7 +40,7 @@ tx)
         rtl/link/sbm_tx_phy.v rtl/link/sbm_tx_frame.v rtl/link/sbm_link_crc.v rtl/top/clocks.v $common
     ;;
 parser)
-    run parser tests/unit/link/tb_parser.v rtl/link/sbm_parser.v rtl/link/sbm_regfile.v rtl/common/sbm_skid.v
+    run parser tests/unit/link/tb_parser.v rtl/link/sbm_parser.v rtl/link/sbm_regfile.v
     ;;
 clocks)
     for grade in 8 7; do

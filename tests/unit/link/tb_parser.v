@@ -65,6 +65,8 @@ module tb_parser;
     wire [1:0]   slot_free = ~occupied & ~held;
     wire         rb_valid, rb_first, rb_last, rb_drop;
     reg          rb_ready = 1;
+    reg          rb_hold = 0;
+    reg          rb_open = 0;
     wire [63:0]  rb_data;
     wire         flush, count_restart, realign;
     reg          tx_restarted = 0;
@@ -157,8 +159,23 @@ module tb_parser;
         end
         if (count_restart) restarts = restarts + 1;
         if (realign) realign_clocks = realign_clocks + 1;
-        rb_ready  <= {$random(seed)} % 3 != 0;
+        rb_ready  <= rb_open || (!rb_hold && {$random(seed)} % 3 != 0);
         pob_ready <= {$random(seed)} % 3 != 0;
+    end
+
+    // ---- invariants the parser's timing relies on ------------------
+    // A CTU event sent a clock after its take never meets a drop, and a
+    // slot is taken only while slot_free shows it.
+    always @(posedge clk) begin
+        if (!rst && parser.event_due && (parser.drop_open || parser.ctu_drop_more)) begin
+            errors = errors + 1;
+            $display("%0t FAIL CTU event meets a drop", $time);
+        end
+        if (!rst && parser.consume && parser.head_is_beat && parser.mode_ctu &&
+            !slot_free[parser.judged_slot]) begin
+            errors = errors + 1;
+            $display("%0t FAIL slot %0d taken while not free", $time, parser.judged_slot);
+        end
     end
 
     task check;
@@ -441,11 +458,26 @@ module tb_parser;
         entry(`RXK_LINK_UP, 64'h0);
         drain;
 
-        // tx reset is reported as a flush with reason 4
+        // tx reset is reported as a flush with reason 4, and block beats
+        // still held for the store manager are dropped with it
+        rb_hold = 1;
+        first_block = block_count;
+        header(`MSG_REF_BLOCK, 9'd3, 8'd0, 8'd0);
+        entry(`RXK_BEAT, 64'h4444);
+        entry(`RXK_BEAT, 64'h5555);
+        entry(`RXK_BEAT, 64'h6666);
+        entry(`RXK_END, 64'h0);
+        repeat (40) @(posedge clk);
+        check(rb_valid, "block beats held while the store manager waits");
         @(posedge clk) tx_restarted <= 1;
         @(posedge clk) tx_restarted <= 0;
+        @(posedge flush) rb_open = 1;
         wait_training;
+        rb_hold = 0;
+        rb_open = 0;
+        repeat (40) @(posedge clk);
         check(flushes == 4 && last_flush_reason(0) == 4'd4 && flush_count == 8'd4, "tx reset flush");
+        check(block_count == first_block, "held block beats dropped at a flush");
 
         $display("tb_parser: %0d events, %0d store writes, %0d block beats, %0d messages, %0d flushes",
                  event_count, cs_writes, block_count, message_count, flushes);
