@@ -1016,9 +1016,16 @@ otherwise. The loader requests grid rows 8r to 8r + 7 of CTU (c, r), cut
 at ceil(height / 16), one row at a time with entries 8c to 8c + 8, cut at
 width / 16. It issues the next row request only after the 2 x count
 beats of the previous one have arrived, so responses need no row tag.
-Accepting a request clears ``ctu_col_ready`` of its slot, and the bit is
-set again after the last beat. The scheduler must not request a slot
-while an engine still works on a CU of that slot.
+The scheduler must not request a slot while an engine still works on a
+CU of that slot.
+
+A request is taken into a one-entry register, together with the fields
+of its parameter bank, and is decoded on the two clocks that follow.
+Accepting a request clears ``ctu_col_ready`` of its slot on the same
+edge, so the scheduler never sees the previous grid of the slot as
+loaded. Responses are registered on entry and written to the buffer a
+clock later. The slot's bit is set on the clock after the last beat is
+written, and ``ctu_col_req_ready`` rises a clock after that.
 
 Each entry is written at buffer address {slot, row - 8r, column - 8c}.
 The first beat of an entry fills bits [53:0] and the second beat bits
@@ -1065,20 +1072,24 @@ Tasks                       N4, one per clock while the FIFO has room
 
 The next record is offered on the clock after the last task is issued,
 so the emitter gives 64 tasks in 74 clocks for a uni-predicted affine
-candidate of a 32x32 CU. A flagged candidate takes 1 clock. In the
-randomized testbench, the first record of a CU leaves on average 111
-clocks and at most 689 clocks (a 128x128 CU with SbTMVP) after the later
-of its ``cu_req`` and the engine's last task of the previous CU. The
+candidate of a 32x32 CU. A flagged candidate takes 1 clock. Over the 27
+runs of ``make derive-test``, the first record of a CU leaves on average
+107 clocks and at most 682 clocks after the latest of its ``cu_req``
+transfer, the engine's last task of the previous CU and the previous
+CU's first record. The last term is needed because a CU can wait in the
+request slice (section 12.3) until the previous list is handed over. The
 8x8 blocks of all CUs of a CTU number at most 256, so the scans of a
 CTU take at most 2 x 256 clocks in all, and the rest of a list takes
 at most about 200 clocks. An engine with 32 CUs of a CTU therefore needs
 at most about 32 x 200 + 512 = 6,912 clocks for its lists, within the
 12,963 clocks of a CTU period at 105 MHz even without the overlap.
 
-The efficiency bench of the costing block models each engine with these
-figures: a 203-clock list for a 32x32 CU, overlapped with the emission
-of the previous CU, 9 clocks of setup per candidate, and a 16-entry task
-FIFO with 4 clocks from issue to ``task_valid``.
+The efficiency bench of the costing block models each engine with a
+203-clock list for a 32x32 CU, overlapped with the emission of the
+previous CU, 9 clocks of setup per candidate, and a 16-entry task FIFO
+with 4 clocks from issue to ``task_valid``. The engine takes 5 clocks
+from issue to ``task_valid``, because its task port is registered
+(section 12.3).
 
 The SbTMVP scan reads every 8x8 entry once, to find the union of the
 lists used, which the wrong-reference flag and the record's direction
@@ -1088,10 +1099,11 @@ entry every other clock. The scan also stores each 8x8 result, with the
 centre motion filled in, in a 512 x 74 block RAM at {bank, row, column},
 so the SbTMVP tasks read it back and the collocated port serves only the
 derivation side. Tasks
-leave through a 16-entry FIFO, and the emitter issues a task only when
-the FIFO has room for every task in flight, so ``task_ready`` may drop
-at any clock. Each task carries its own fields through the three
-pipeline stages. A CU whose list size is 0 sends no record.
+leave through a 16-entry FIFO and the port slice of section 12.3, and
+the emitter issues a task only when the FIFO has room for every task in
+flight, so ``task_ready`` may drop at any clock. Each task carries its
+own fields through the three pipeline stages. A CU whose list size is 0
+sends no record.
 
 The affine setup of clause 8.5.5.9 is done one list at a time on one
 datapath, and a constructed candidate is built one list at a time as
@@ -1110,6 +1122,58 @@ col_data               106    entry, one clock after ``col_addr``
 
 The subblock task port of section 7.4 is named ``task_data`` because
 ``task`` is a Verilog keyword.
+
+12.3 Port registers
+-------------------
+
+Every output of the block comes straight from a flip-flop, and every
+input reaches a flip-flop through at most two LUT levels, with no carry
+chain or RAM on the way. The streams of section 7.4 pass through a
+two-entry slice (``sbm_derive_slice``) whose ``valid``, ``ready`` and
+data are all flip-flops. A word that meets a stalled output waits in the
+slice's second entry, and ``ready`` falls on the next clock. The cut at
+each port is listed below.
+
+==================================  ========================================
+Port                                Cut
+==================================  ========================================
+cu_req_valid/ready, cu_req, cu_ctx  request slice per engine, 1 clock to the
+                                    engine
+cand_valid/ready, cand              record slice per engine, 1 clock from the
+                                    emitter
+task_valid/ready, task_data         task slice per engine, after the task FIFO
+jr_addr                             engine register
+jr_data                             registered on entry, so a beat reaches
+                                    the record two clocks after its address
+ctu_col_req_*                       one-entry request register with a flop
+                                    ready (section 12.1)
+ctu_col_ready                       register (section 12.1)
+col_req_valid, col_req              registers, ``col_req_rdy`` only clears
+                                    ``col_req_valid``
+col_rsp_valid, col_rsp              registered on entry
+pp_bank0, pp_bank1, pp_nobwd        taken through the bank multiplexer into
+                                    registers when a CU or grid request is
+                                    accepted, and decoded on later clocks
+==================================  ========================================
+
+The parameter fields are read on the clock on which an engine starts a
+CU or the loader accepts a grid request. The parser loads a bank only while no CTU of the bank is
+queued (section 14.3), so the fields are stable on that clock.
+
+A CU request taken by the slice counts as accepted. The scheduler may
+therefore hand an engine up to two CUs beyond the one in derivation, and
+each of them sends its records and tasks even if its CTU is flushed
+meanwhile. The scheduler drops those tasks and waits for the last
+record of every accepted CU before it frees the slot (section 16.2).
+
+The block receives its own copy of the core reset, and each engine and
+the loader take a further copy of it (``sbm_reset_local``), so no reset
+net spans the block. A copy is released one clock after its source, so
+the block leaves reset two clocks after the core reset is released.
+``cu_req_ready`` and ``ctu_col_req_ready`` are low in reset and rise on
+the clock after the unit's copy is released, and no output stream is
+valid in reset. The testbench checks these ports on every clock of
+reset.
 
 13 Store manager and SDRAM channels
 ===================================

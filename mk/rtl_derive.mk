@@ -5,7 +5,8 @@
 DERIVE_BUILD := $(BUILD)/rtl_derive
 DERIVE_RTL   := rtl/derive/sbm_derive.v rtl/derive/sbm_derive_engine.v \
                 rtl/derive/sbm_col_loader.v rtl/derive/sbm_col_scale.v \
-                rtl/common/sbm_ram_sdp.v
+                rtl/derive/sbm_derive_slice.v rtl/common/sbm_ram_sdp.v \
+                rtl/common/sbm_reset_local.v
 DERIVE_TB    := tests/unit/derive/tb_derive.cpp
 DERIVE_SEEDS ?= 1 2 3
 DERIVE_CTUS  ?= 150
@@ -25,7 +26,7 @@ derive-lint:
 $(DERIVE_BUILD)/tb/Vsbm_derive: $(DERIVE_RTL) $(DERIVE_TB) $(SBM_MODEL_LIB) model/motion.h model/derive.h
 	@test -n "$(SBM_MODEL_LIB)" || { echo "SBM_MODEL_LIB is not defined"; exit 1; }
 	mkdir -p $(DERIVE_BUILD)
-	verilator --cc --exe --build -O2 -j 4 -Wno-fatal -Irtl/common -Irtl/derive \
+	verilator --cc --exe --build -O2 -j 3 -Wno-fatal -Irtl/common -Irtl/derive \
 	  --top-module sbm_derive --Mdir $(DERIVE_BUILD)/tb \
 	  -CFLAGS "-std=c++17 -O2 -I$(abspath $(SBM_MODEL_INC))" \
 	  -LDFLAGS "$(abspath $(SBM_MODEL_LIB))" \
@@ -57,25 +58,26 @@ derive-synth: $(DERIVE_BUILD)/ooc/engine.json
 $(DERIVE_BUILD)/ooc/engine.json: $(DERIVE_RTL)
 	mkdir -p $(DERIVE_BUILD)/ooc
 	yosys -q -l $(DERIVE_BUILD)/ooc/synth.log \
-	  -p "read_verilog -Irtl/common -Irtl/derive rtl/derive/sbm_derive_engine.v rtl/derive/sbm_col_scale.v rtl/common/sbm_ram_sdp.v" \
+	  -p "read_verilog -Irtl/common -Irtl/derive rtl/derive/sbm_derive_engine.v rtl/derive/sbm_col_scale.v rtl/derive/sbm_derive_slice.v rtl/common/sbm_ram_sdp.v" \
 	  -p "synth_ecp5 -top sbm_derive_engine -json $@" \
 	  -p "tee -o $(DERIVE_BUILD)/ooc/utilization.txt stat"
 
 # nextpnr exits non-zero when the clock misses its target. The first
 # seed is the committed one and must pass, and one of the others too.
+# The seeds run two at a time, because nextpnr uses one core each.
 DERIVE_PNR_SEEDS ?= 1 2 3 4
+DERIVE_PNR_JOBS  ?= 2
 
 derive-pnr: $(DERIVE_BUILD)/ooc/engine.json
-	@for seed in $(DERIVE_PNR_SEEDS); do \
-	  rm -f $(DERIVE_BUILD)/ooc/pnr.$$seed.log; \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-	    --json $< --freq $(DERIVE_FREQ) --seed $$seed \
-	    --report $(DERIVE_BUILD)/ooc/report.$$seed.json \
-	    --log $(DERIVE_BUILD)/ooc/pnr.$$seed.log > /dev/null 2>&1 & \
-	done; wait
+	@printf '%s\n' $(DERIVE_PNR_SEEDS) | xargs -P $(DERIVE_PNR_JOBS) -I SEED sh -c '\
+	  rm -f $(DERIVE_BUILD)/ooc/pnr.SEED.log; \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	    --json $< --freq $(DERIVE_FREQ) --seed SEED \
+	    --report $(DERIVE_BUILD)/ooc/report.SEED.json \
+	    --log $(DERIVE_BUILD)/ooc/pnr.SEED.log > /dev/null 2>&1; true'
 	@first=$(firstword $(DERIVE_PNR_SEEDS)); others=0; \
 	for seed in $(DERIVE_PNR_SEEDS); do \
-	  line=$$(grep -E "Max frequency for clock" $(DERIVE_BUILD)/ooc/pnr.$$seed.log | tail -1); \
+	  line=$$(grep -E "Max frequency for clock" $(DERIVE_BUILD)/ooc/pnr.$$seed.log 2>/dev/null | tail -1); \
 	  echo "seed $$seed: $${line:-no timing line}"; \
 	  case "$$line" in *PASS*) [ $$seed = $$first ] || others=1;; \
 	    *) [ $$seed = $$first ] && fail=1;; esac; \

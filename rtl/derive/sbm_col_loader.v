@@ -30,33 +30,66 @@ module sbm_col_loader (
     output wire [105:0] rd_data_1
 );
 
-    // ---- request decode -------------------------------------------
-    wire [319:0] pp = ctu_col_req_bank ? pp_bank1 : pp_bank0;
+    // ---- request register -----------------------------------------
+    // A request is taken into its own register with a flop ready, and
+    // only the bank multiplexer lies between the ports and the fields.
+    // The slot's ctu_col_ready falls on the accepting edge, so the
+    // scheduler never sees the old grid as loaded.
+    localparam S_IDLE    = 3'd0;
+    localparam S_DECODE1 = 3'd1;
+    localparam S_DECODE2 = 3'd2;
+    localparam S_REQ     = 3'd3;
+    localparam S_RSP     = 3'd4;
 
-    wire       col_list = ~pp[`PP_COL_FROM_L0] & ~pp[`PP_SLICE_P];
-    wire [1:0] col_idx  = pp[`PP_COL_REF_IDX];
-    wire [1:0] slot_l0  = pp[`PP_REF_SLOT_L0(col_idx)];
-    wire [1:0] slot_l1  = pp[`PP_REF_SLOT_L1(col_idx)];
+    reg [2:0]  state;
+    reg        request_ready;
+    reg        slot;
+    reg [3:0]  ctu_x;
+    reg [3:0]  ctu_y;
+    reg        col_l1;
+    reg [1:0]  col_idx;
+    reg [7:0]  slots_l0;
+    reg [7:0]  slots_l1;
+    reg [11:0] pic_w;
+    reg [11:0] pic_h;
+    reg        loaded;
 
-    // Grid columns are exact because the width is a multiple of 64.
-    // Rows round up so that a height of 8 mod 16 keeps its last row.
-    wire [11:0] width_16  = pp[`PP_WIDTH] >> 4;
-    wire [11:0] height_16 = (pp[`PP_HEIGHT] + 12'd15) >> 4;
-    wire [6:0]  grid_w    = width_16[6:0];
-    wire [6:0]  grid_h    = height_16[6:0];
-    wire [6:0] col0   = {ctu_col_req_x, 3'b000};
-    wire [6:0] row0   = {ctu_col_req_y, 3'b000};
-    wire [6:0] cols_left = grid_w - col0;
-    wire [6:0] rows_left = grid_h - row0;
+    wire         accept = ctu_col_req_valid & request_ready;
+    wire [319:0] pp     = ctu_col_req_bank ? pp_bank1 : pp_bank0;
+
+    assign ctu_col_req_ready = request_ready;
+
+    always @(posedge clk) begin
+        if (accept) begin
+            slot     <= ctu_col_req_slot;
+            ctu_x    <= ctu_col_req_x;
+            ctu_y    <= ctu_col_req_y;
+            col_l1   <= ~pp[`PP_COL_FROM_L0] & ~pp[`PP_SLICE_P];
+            col_idx  <= pp[`PP_COL_REF_IDX];
+            slots_l0 <= pp[263:256];
+            slots_l1 <= pp[271:264];
+            pic_w    <= pp[`PP_WIDTH];
+            pic_h    <= pp[`PP_HEIGHT];
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            ctu_col_ready <= 2'b00;
+        end else begin
+            if (accept)
+                ctu_col_ready[ctu_col_req_slot] <= 1'b0;
+            if (loaded)
+                ctu_col_ready[slot] <= 1'b1;
+        end
+    end
 
     // ---- fetch sequencer ------------------------------------------
-    localparam S_IDLE = 2'd0;
-    localparam S_REQ  = 2'd1;
-    localparam S_RSP  = 2'd2;
-
-    reg [1:0] state;
-    reg       slot;
+    // Grid columns are exact because the width is a multiple of 64.
+    // Rows round up so that a height of 8 mod 16 keeps its last row.
     reg [1:0] ref_slot;
+    reg [6:0] grid_w;
+    reg [6:0] grid_h;
     reg [6:0] grid_row;
     reg [6:0] grid_col;
     reg [3:0] count;
@@ -64,16 +97,28 @@ module sbm_col_loader (
     reg [2:0] row;
     reg [4:0] beats_left;
 
-    assign ctu_col_req_ready = (state == S_IDLE);
+    wire [6:0] cols_left = grid_w - grid_col;
+    wire [6:0] rows_left = grid_h - grid_row;
+
+    // responses are registered on entry
+    reg        rsp_valid;
+    reg [68:0] rsp;
+
+    always @(posedge clk) begin
+        rsp <= col_rsp;
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state         <= S_IDLE;
-            ctu_col_ready <= 2'b00;
+            request_ready <= 1'b0;
+            loaded        <= 1'b0;
+            rsp_valid     <= 1'b0;
             col_req_valid <= 1'b0;
             col_req       <= 32'd0;
-            slot          <= 1'b0;
             ref_slot      <= 2'd0;
+            grid_w        <= 7'd0;
+            grid_h        <= 7'd0;
             grid_row      <= 7'd0;
             grid_col      <= 7'd0;
             count         <= 4'd0;
@@ -81,37 +126,50 @@ module sbm_col_loader (
             row           <= 3'd0;
             beats_left    <= 5'd0;
         end else begin
-            case (state)
-            S_IDLE:
-                if (ctu_col_req_valid) begin
-                    slot     <= ctu_col_req_slot;
-                    ref_slot <= col_list ? slot_l1 : slot_l0;
-                    grid_row <= row0;
-                    grid_col <= col0;
-                    count    <= (cols_left > 7'd9) ? 4'd9 : cols_left[3:0];
-                    rows     <= (rows_left > 7'd8) ? 4'd8 : rows_left[3:0];
-                    row      <= 3'd0;
-                    ctu_col_ready[ctu_col_req_slot] <= 1'b0;
-                    state    <= S_REQ;
-                end
+            rsp_valid <= col_rsp_valid;
+            loaded    <= 1'b0;
+            if (col_req_valid && col_req_rdy)
+                col_req_valid <= 1'b0;
 
-            S_REQ:
-                if (!col_req_valid) begin
-                    col_req_valid <= 1'b1;
-                    col_req       <= {12'd0, count, grid_col, grid_row, ref_slot};
-                    beats_left    <= {count, 1'b0};
-                end else if (col_req_rdy) begin
-                    col_req_valid <= 1'b0;
-                    state         <= S_RSP;
-                end
+            case (state)
+            S_IDLE: begin
+                request_ready <= ~accept & ~loaded;
+                if (accept)
+                    state <= S_DECODE1;
+            end
+
+            S_DECODE1: begin
+                ref_slot <= col_l1 ? slots_l1[2*col_idx +: 2] : slots_l0[2*col_idx +: 2];
+                grid_w   <= pic_w[10:4];
+                grid_h   <= pic_h[10:4] + {6'd0, |pic_h[3:0]};
+                grid_row <= {ctu_y, 3'b000};
+                grid_col <= {ctu_x, 3'b000};
+                row      <= 3'd0;
+                state    <= S_DECODE2;
+            end
+
+            S_DECODE2: begin
+                count <= (cols_left > 7'd9) ? 4'd9 : cols_left[3:0];
+                rows  <= (rows_left > 7'd8) ? 4'd8 : rows_left[3:0];
+                state <= S_REQ;
+            end
+
+            // The request leaves on its own, and no response can come
+            // before the store manager has taken it.
+            S_REQ: begin
+                col_req_valid <= 1'b1;
+                col_req       <= {12'd0, count, grid_col, grid_row, ref_slot};
+                beats_left    <= {count, 1'b0};
+                state         <= S_RSP;
+            end
 
             S_RSP:
-                if (col_rsp_valid) begin
+                if (rsp_valid) begin
                     beats_left <= beats_left - 5'd1;
                     if (beats_left == 5'd1) begin
                         if ({1'b0, row} == rows - 4'd1) begin
-                            ctu_col_ready[slot] <= 1'b1;
-                            state <= S_IDLE;
+                            loaded <= 1'b1;
+                            state  <= S_IDLE;
                         end else begin
                             row      <= row + 3'd1;
                             grid_row <= grid_row + 7'd1;
@@ -130,9 +188,9 @@ module sbm_col_loader (
     // Each engine reads its own copy, so both can read on every clock.
     // The two beats of an entry go to separate halves, which keeps the
     // write independent of beat order.
-    wire [7:0] wr_addr  = {slot, row, col_rsp[`CR2_ENTRY]};
-    wire       wr_first = col_rsp_valid & ~col_rsp[`CR2_SECOND] & (state == S_RSP);
-    wire       wr_second = col_rsp_valid & col_rsp[`CR2_SECOND] & (state == S_RSP);
+    wire [7:0] wr_addr   = {slot, row, rsp[`CR2_ENTRY]};
+    wire       wr_first  = rsp_valid & ~rsp[`CR2_SECOND] & (state == S_RSP);
+    wire       wr_second = rsp_valid & rsp[`CR2_SECOND] & (state == S_RSP);
 
     wire [53:0] half0_0;
     wire [51:0] half1_0;
@@ -140,19 +198,19 @@ module sbm_col_loader (
     wire [51:0] half1_1;
 
     sbm_ram_sdp #(.WIDTH(54), .ADDR_WIDTH(8)) u_first_0 (
-        .wr_clk(clk), .wr_en(wr_first), .wr_addr(wr_addr), .wr_data(col_rsp[53:0]),
+        .wr_clk(clk), .wr_en(wr_first), .wr_addr(wr_addr), .wr_data(rsp[53:0]),
         .rd_clk(clk), .rd_en(1'b1), .rd_addr(rd_addr_0), .rd_data(half0_0));
 
     sbm_ram_sdp #(.WIDTH(52), .ADDR_WIDTH(8)) u_second_0 (
-        .wr_clk(clk), .wr_en(wr_second), .wr_addr(wr_addr), .wr_data(col_rsp[51:0]),
+        .wr_clk(clk), .wr_en(wr_second), .wr_addr(wr_addr), .wr_data(rsp[51:0]),
         .rd_clk(clk), .rd_en(1'b1), .rd_addr(rd_addr_0), .rd_data(half1_0));
 
     sbm_ram_sdp #(.WIDTH(54), .ADDR_WIDTH(8)) u_first_1 (
-        .wr_clk(clk), .wr_en(wr_first), .wr_addr(wr_addr), .wr_data(col_rsp[53:0]),
+        .wr_clk(clk), .wr_en(wr_first), .wr_addr(wr_addr), .wr_data(rsp[53:0]),
         .rd_clk(clk), .rd_en(1'b1), .rd_addr(rd_addr_1), .rd_data(half0_1));
 
     sbm_ram_sdp #(.WIDTH(52), .ADDR_WIDTH(8)) u_second_1 (
-        .wr_clk(clk), .wr_en(wr_second), .wr_addr(wr_addr), .wr_data(col_rsp[51:0]),
+        .wr_clk(clk), .wr_en(wr_second), .wr_addr(wr_addr), .wr_data(rsp[51:0]),
         .rd_clk(clk), .rd_en(1'b1), .rd_addr(rd_addr_1), .rd_data(half1_1));
 
     assign rd_data_0 = {half1_0, half0_0};

@@ -206,25 +206,6 @@ module sbm_col_scale #(
         end
     end
 
-    reg               s3_valid;
-    reg [TAG_W-1:0]   s3_tag;
-    reg               s3_avail;
-    reg               s3_same;
-    reg signed [18:0] s3_mvx;
-    reg signed [18:0] s3_mvy;
-    reg signed [15:0] s3_tx;
-    reg               s3_list;
-
-    always @(posedge clk) begin
-        s3_tag   <= s2_tag;
-        s3_list  <= s2_list;
-        s3_avail <= s2_avail;
-        s3_same  <= s2_same;
-        s3_mvx   <= compress(s2_mvx, s2_fx);
-        s3_mvy   <= compress(s2_mvy, s2_fy);
-        s3_tx    <= s2_tx;
-    end
-
     // ---- distScaleFactor ------------------------------------------
     // Both POC distances are fixed for a CU, so their clipped copies are
     // registered.
@@ -236,6 +217,8 @@ module sbm_col_scale #(
         end
     endfunction
 
+    // The list's distance is picked a stage early, so that both
+    // multiplier operands come straight from registers.
     reg signed [7:0] tb0;
     reg signed [7:0] tb1;
 
@@ -244,7 +227,26 @@ module sbm_col_scale #(
         tb1 <= clip_tb(cur_diff1);
     end
 
-    wire signed [7:0] tb = s3_list ? tb1 : tb0;
+    reg               s3_valid;
+    reg [TAG_W-1:0]   s3_tag;
+    reg               s3_avail;
+    reg               s3_same;
+    reg signed [18:0] s3_mvx;
+    reg signed [18:0] s3_mvy;
+    reg signed [15:0] s3_tx;
+    reg               s3_list;
+    reg signed [7:0]  s3_tb;
+
+    always @(posedge clk) begin
+        s3_tag   <= s2_tag;
+        s3_list  <= s2_list;
+        s3_avail <= s2_avail;
+        s3_same  <= s2_same;
+        s3_mvx   <= compress(s2_mvx, s2_fx);
+        s3_mvy   <= compress(s2_mvy, s2_fy);
+        s3_tx    <= s2_tx;
+        s3_tb    <= s2_list ? tb1 : tb0;
+    end
 
     reg               s4_valid;
     reg [TAG_W-1:0]   s4_tag;
@@ -262,7 +264,7 @@ module sbm_col_scale #(
         s4_same  <= s3_same;
         s4_mvx   <= s3_mvx;
         s4_mvy   <= s3_mvy;
-        s4_prod  <= tb * s3_tx;
+        s4_prod  <= s3_tb * s3_tx;
     end
 
     wire signed [23:0] dsf_raw = (s4_prod + 24'sd32) >>> 6;

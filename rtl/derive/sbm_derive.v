@@ -44,6 +44,13 @@ module sbm_derive (
     output wire [2*`TASK_W-1:0]    task_data
 );
 
+    // ---- reset copies ---------------------------------------------
+    wire rst_loader, rst_engine_0, rst_engine_1;
+
+    sbm_reset_local reset_loader   (.clk(clk), .rst_in(rst), .rst(rst_loader));
+    sbm_reset_local reset_engine_0 (.clk(clk), .rst_in(rst), .rst(rst_engine_0));
+    sbm_reset_local reset_engine_1 (.clk(clk), .rst_in(rst), .rst(rst_engine_1));
+
     wire [7:0]   col_addr_0;
     wire [7:0]   col_addr_1;
     wire [105:0] col_data_0;
@@ -51,7 +58,7 @@ module sbm_derive (
 
     sbm_col_loader u_loader (
         .clk               (clk),
-        .rst               (rst),
+        .rst               (rst_loader),
         .pp_bank0          (pp_bank0),
         .pp_bank1          (pp_bank1),
         .ctu_col_req_valid (ctu_col_req_valid),
@@ -74,7 +81,7 @@ module sbm_derive (
 
     sbm_derive_engine u_engine_0 (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (rst_engine_0),
         .pp_bank0     (pp_bank0),
         .pp_bank1     (pp_bank1),
         .pp_nobwd     (pp_nobwd),
@@ -96,7 +103,7 @@ module sbm_derive (
 
     sbm_derive_engine u_engine_1 (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (rst_engine_1),
         .pp_bank0     (pp_bank0),
         .pp_bank1     (pp_bank1),
         .pp_nobwd     (pp_nobwd),

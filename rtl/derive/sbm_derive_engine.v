@@ -172,9 +172,19 @@ module sbm_derive_engine (
     reg [63:0] ref_poc1;
     reg        no_backward;
 
-    wire [319:0] pp_sel = cu_req[7] ? pp_bank1 : pp_bank0;
+    // ---- CU request slice -----------------------------------------
+    wire        req_valid_in;
+    wire [15:0] req_word;
+    wire [3:0]  req_ctx;
 
-    assign cu_req_ready = (state == ST_IDLE);
+    sbm_derive_slice #(.WIDTH(20)) u_req_slice (
+        .clk(clk), .rst(rst),
+        .in_valid(cu_req_valid), .in_ready(cu_req_ready), .in_data({cu_ctx, cu_req}),
+        .out_valid(req_valid_in), .out_ready(state == ST_IDLE), .out_data({req_ctx, req_word}));
+
+    // The parameter fields are taken through the bank multiplexer alone
+    // and decoded on later clocks, because the banks sit in the parser.
+    wire [319:0] pp_sel = req_word[7] ? pp_bank1 : pp_bank0;
 
     // ================================================================
     // CU record
@@ -190,26 +200,30 @@ module sbm_derive_engine (
     reg         fetch_valid;
     reg [5:0]   fetch_beat_d;
 
+    // jr_data follows the registered address by one clock and is
+    // registered on entry, because the store's RAM has no output
+    // register. A beat therefore lands two clocks after its address.
     // Write enables are decoded one clock ahead, because each one
     // steers 64 flip-flops.
-    wire [5:0]  aff_offset = addr_beat - `CU_BEATS_FIXED;
+    reg  [63:0] jr_beat;
+    wire [5:0]  aff_offset = fetch_beat_d - `CU_BEATS_FIXED;
     reg  [18:0] fetch_we;
     integer     wb;
 
-    // jr_data follows the registered address by one clock
     always @(posedge clk) begin
+        jr_beat      <= jr_data;
         fetch_beat_d <= addr_beat;
         for (wb = 0; wb < `CU_BEATS_FIXED; wb = wb + 1)
-            fetch_we[wb] <= addr_valid && (addr_beat == wb[5:0]);
+            fetch_we[wb] <= fetch_valid && (fetch_beat_d == wb[5:0]);
         for (wb = 0; wb < 4; wb = wb + 1)
-            fetch_we[`CU_BEATS_FIXED + wb] <= addr_valid && (addr_beat >= `CU_BEATS_FIXED) &&
+            fetch_we[`CU_BEATS_FIXED + wb] <= fetch_valid && (fetch_beat_d >= `CU_BEATS_FIXED) &&
                                                (aff_offset[1:0] == wb[1:0]);
         for (wb = 0; wb < `CU_BEATS_FIXED; wb = wb + 1)
             if (fetch_we[wb])
-                rec[wb] <= jr_data;
+                rec[wb] <= jr_beat;
         for (wb = 0; wb < 4; wb = wb + 1)
             if (fetch_we[`CU_BEATS_FIXED + wb])
-                n_aff[64*wb +: 64] <= jr_data;
+                n_aff[64*wb +: 64] <= jr_beat;
     end
 
     // header fields, copied once the record is in
@@ -753,8 +767,14 @@ module sbm_derive_engine (
     reg [35:0]  g_p;
     reg [35:0]  g_q;
     reg [35:0]  g_r;
+    reg [35:0]  g_add;
+    reg [35:0]  g_sub;
     reg signed [32:0] g_sx;
     reg signed [32:0] g_sy;
+    reg signed [32:0] g_tx;
+    reg signed [32:0] g_ty;
+    reg signed [32:0] g_ux;
+    reg signed [32:0] g_uy;
     reg signed [25:0] g_rx;
     reg signed [25:0] g_ry;
     reg [35:0]        g_c;
@@ -868,17 +888,26 @@ module sbm_derive_engine (
     wire       e_final   = (e_idx == e_count - 3'd1);
     wire       handoff   = (state == ST_HANDOFF) && (emit_state == EM_IDLE);
 
-    assign cand_valid = (emit_state == EM_REC);
-    assign cand[`CD_CU]    = e_cu;
-    assign cand[`CD_IDX]   = e_idx;
-    assign cand[`CD_TYPE]  = c_type[e_addr];
-    assign cand[`CD_DIR]   = c_dir[e_addr];
-    assign cand[`CD_REF0]  = c_ref0[e_addr];
-    assign cand[`CD_REF1]  = c_ref1[e_addr];
-    assign cand[`CD_FLAGS] = {e_flags[2:1], 1'b0, e_flags[0]};
-    assign cand[`CD_SLOT]  = e_slot;
-    assign cand[`CD_LAST]  = e_final;
-    assign cand[`CD_NTASK] = e_flagged ? 11'd0 : e_ntask;
+    // ---- candidate record slice -----------------------------------
+    wire               rec_valid = (emit_state == EM_REC);
+    wire               rec_ready;
+    wire [`CAND_W-1:0] rec_word;
+
+    assign rec_word[`CD_CU]    = e_cu;
+    assign rec_word[`CD_IDX]   = e_idx;
+    assign rec_word[`CD_TYPE]  = c_type[e_addr];
+    assign rec_word[`CD_DIR]   = c_dir[e_addr];
+    assign rec_word[`CD_REF0]  = c_ref0[e_addr];
+    assign rec_word[`CD_REF1]  = c_ref1[e_addr];
+    assign rec_word[`CD_FLAGS] = {e_flags[2:1], 1'b0, e_flags[0]};
+    assign rec_word[`CD_SLOT]  = e_slot;
+    assign rec_word[`CD_LAST]  = e_final;
+    assign rec_word[`CD_NTASK] = e_flagged ? 11'd0 : e_ntask;
+
+    sbm_derive_slice #(.WIDTH(`CAND_W)) u_cand_slice (
+        .clk(clk), .rst(rst),
+        .in_valid(rec_valid), .in_ready(rec_ready), .in_data(rec_word),
+        .out_valid(cand_valid), .out_ready(cand_ready), .out_data(cand));
 
     // ---- affine vector field, one list at a time ------------------
     reg               set_list;
@@ -895,11 +924,20 @@ module sbm_derive_engine (
     reg [29:0] b_b;
     reg [29:0] b_c;
     reg [29:0] b_d;
+    reg [29:0] m_a;
+    reg [29:0] m_b;
+    reg [29:0] m_c;
+    reg [29:0] m_d;
+    reg [29:0] w_a;
+    reg [29:0] w_b;
+    reg [29:0] w_c;
+    reg [29:0] w_d;
     reg [4:0]  bx_w;
     reg [4:0]  bx_h;
     reg [4:0]  bx_wv;
     reg [4:0]  bx_hv;
     reg        set_fb;
+    reg        set_write;
     reg signed [32:0] t_hx;
     reg signed [32:0] t_vx;
     reg signed [32:0] t_hy;
@@ -998,6 +1036,75 @@ module sbm_derive_engine (
         end
     endfunction
 
+    // ---- affine field datapath ------------------------------------
+    // Every stage is loaded on every clock, so no control signal
+    // reaches these registers. The operands (set_cp, e_six, e_dir and
+    // the shifts) hold still through steps 0 to 7 of a list, so stage k
+    // is valid on the clock after step k.
+    wire set_bi = (e_dir == 2'b11);
+
+    always @(posedge clk) begin
+        // control point differences
+        f_ex <= diff20(set_cp[36 +: 18], set_cp[0 +: 18]);
+        f_ey <= diff20(set_cp[54 +: 18], set_cp[18 +: 18]);
+        // 4-parameter: dHorY = -dVerX and dVerY = dHorX
+        if (e_six) begin
+            f_fx <= diff20(set_cp[72 +: 18], set_cp[0 +: 18]);
+            f_fy <= diff20(set_cp[90 +: 18], set_cp[18 +: 18]);
+        end else begin
+            f_fx <= diff20(set_cp[18 +: 18], set_cp[54 +: 18]);
+            f_fy <= diff20(set_cp[36 +: 18], set_cp[0 +: 18]);
+        end
+
+        // dHorX, dVerX, dHorY, dVerY
+        d_hx <= sx20(f_ex) <<< e_shift_w;
+        d_vx <= sx20(f_ey) <<< e_shift_w;
+        d_hy <= sx20(f_fx) <<< (e_six ? e_shift_h : e_shift_w);
+        d_vy <= sx20(f_fy) <<< (e_six ? e_shift_h : e_shift_w);
+
+        // box sides of clause 8.5.5.9
+        b_a <= (sx26to30(d_hx) + 30'sd2048) <<< 2;
+        b_b <= sx26to30(d_hy) <<< 2;
+        b_c <= (sx26to30(d_vy) + 30'sd2048) <<< 2;
+        b_d <= sx26to30(d_vx) <<< 2;
+
+        m_a <= abs30(b_a);
+        m_b <= abs30(b_b);
+        m_c <= abs30(b_c);
+        m_d <= abs30(b_d);
+
+        // a bi-predicted box spans both gradients
+        w_a <= set_bi ? m_a + m_b : m_a;
+        w_d <= set_bi ? m_d + m_c : m_d;
+        w_b <= set_bi ? 30'd0 : m_b;
+        w_c <= set_bi ? 30'd0 : m_c;
+
+        bx_w  <= spread(w_a);
+        bx_h  <= spread(w_d);
+        bx_wv <= spread(w_b);
+        bx_hv <= spread(w_c);
+        // (w / 2) << (7 - log2 w) is 64 whatever the width
+        t_hx  <= $signed({{13{f_ex[19]}}, f_ex}) <<< 6;
+        t_vx  <= $signed({{13{f_ey[19]}}, f_ey}) <<< 6;
+        t_hy  <= sx26(d_hy) <<< e_half_h;
+        t_vy  <= sx26(d_vy) <<< e_half_h;
+
+        // fallback decision, both gradient terms of the start
+        if (set_bi)
+            set_fb <= (bx_h >= limit(bx_w, 1'b1));
+        else
+            set_fb <= (bx_h >= limit(bx_w, 1'b0)) || (bx_hv >= limit(bx_wv, 1'b0));
+        start_x  <= sx18(set_cp[0 +: 18]) <<< 7;
+        start_y  <= sx18(set_cp[18 +: 18]) <<< 7;
+        centre_x <= t_hx + t_hy;
+        centre_y <= t_vx + t_vy;
+        corner_x <= (sx26(d_hx) <<< 1) + (sx26(d_hy) <<< 1);
+        corner_y <= (sx26(d_vx) <<< 1) + (sx26(d_vy) <<< 1);
+
+        // step 7 strobe, decoded a clock ahead
+        set_write <= (emit_state == EM_SETUP) && (set_step == 4'd6);
+    end
+
     // ---- task issue -----------------------------------------------
     localparam FIFO_DEPTH = 16;
 
@@ -1088,9 +1195,15 @@ module sbm_derive_engine (
     reg [3:0] fifo_wr;
     reg [3:0] fifo_rd;
 
-    assign task_valid = (fifo_count != 5'd0);
-    assign task_data  = fifo_mem[fifo_rd];
-    assign fifo_pop   = task_valid & task_ready;
+    wire fifo_valid = (fifo_count != 5'd0);
+    wire fifo_ready;
+
+    assign fifo_pop = fifo_valid & fifo_ready;
+
+    sbm_derive_slice #(.WIDTH(`TASK_W)) u_task_slice (
+        .clk(clk), .rst(rst),
+        .in_valid(fifo_valid), .in_ready(fifo_ready), .in_data(fifo_mem[fifo_rd]),
+        .out_valid(task_valid), .out_ready(task_ready), .out_data(task_data));
 
     always @(posedge clk) begin
         if (push)
@@ -1198,14 +1311,14 @@ module sbm_derive_engine (
             case (state)
             // ---- accept CU -------------------------------------------
             ST_IDLE:
-                if (cu_req_valid) begin
-                    cu_slot     <= cu_req[0];
-                    cu_idx      <= cu_req[6:1];
-                    ctu_x       <= cu_req[11:8];
-                    ctu_y       <= cu_req[15:12];
-                    col_ok      <= cu_ctx[0];
-                    list_ok     <= cu_ctx[2:1];
-                    cu_error    <= cu_ctx[3];
+                if (req_valid_in) begin
+                    cu_slot     <= req_word[0];
+                    cu_idx      <= req_word[6:1];
+                    ctu_x       <= req_word[11:8];
+                    ctu_y       <= req_word[15:12];
+                    col_ok      <= req_ctx[0];
+                    list_ok     <= req_ctx[2:1];
+                    cu_error    <= req_ctx[3];
                     poc         <= pp_sel[`PP_POC];
                     slice_p     <= pp_sel[`PP_SLICE_P];
                     // collocated_from_l0 is inferred as 1 in a P slice
@@ -1216,16 +1329,15 @@ module sbm_derive_engine (
                     sbtmvp_en   <= pp_sel[`PP_SBTMVP_EN];
                     affine_en   <= pp_sel[`PP_AFFINE_EN];
                     six_en      <= pp_sel[`PP_SIXPARAM_EN];
-                    max_cand    <= (pp_sel[`PP_MAX_CAND] > 3'd5) ? 3'd5 : pp_sel[`PP_MAX_CAND];
+                    max_cand    <= pp_sel[`PP_MAX_CAND];
                     pic_w       <= pp_sel[`PP_WIDTH];
                     pic_h       <= pp_sel[`PP_HEIGHT];
                     ref_poc0    <= pp_sel[191:128];
                     ref_poc1    <= pp_sel[255:192];
-                    no_backward <= cu_req[7] ? pp_nobwd[1] : pp_nobwd[0];
+                    no_backward <= req_word[7] ? pp_nobwd[1] : pp_nobwd[0];
                     fetch_beat  <= 6'd0;
                     fetch_end   <= `CU_BEATS_FIXED;
                     count       <= 3'd0;
-                    list_full   <= (pp_sel[`PP_MAX_CAND] == 3'd0);
                     state       <= ST_FETCH;
                 end
 
@@ -1253,6 +1365,8 @@ module sbm_derive_engine (
                 shift_h   <= 3'd7 - hdr[`CU_LOG2H];
                 half_h    <= hdr[`CU_LOG2H] - 3'd1;
                 rot_shift <= 4'd7 + {1'b0, hdr[`CU_LOG2W]} - {1'b0, hdr[`CU_LOG2H]};
+                max_cand  <= (max_cand > 3'd5) ? 3'd5 : max_cand;
+                list_full <= (max_cand == 3'd0);
                 state     <= ST_PREP1;
             end
 
@@ -1512,6 +1626,8 @@ module sbm_derive_engine (
                         g_p    <= g_list ? q_mv1[sel_p] : q_mv0[sel_p];
                         g_q    <= g_list ? q_mv1[sel_q] : q_mv0[sel_q];
                         g_r    <= g_list ? q_mv1[sel_r] : q_mv0[sel_r];
+                        g_add  <= g_list ? q_mv1[sel_k4 ? sel_q : sel_r] : q_mv0[sel_k4 ? sel_q : sel_r];
+                        g_sub  <= g_list ? q_mv1[sel_k4 ? sel_r : sel_q] : q_mv0[sel_k4 ? sel_r : sel_q];
                     end
 
                     // derived corner before rounding and clipping
@@ -1522,47 +1638,28 @@ module sbm_derive_engine (
                             cst_step    <= 4'd0;
                         end
                         // Const6 subtracts, the others add, on 19 bits to
-                        // keep the carry chains short
-                        if (sel_k6) begin
-                            g_sx <= sx19(diff19(g_q[35:18], g_p[35:18]));
-                            g_sy <= sx19(diff19(g_p[17:0], g_q[17:0]));
-                        end else if (sel_k4) begin
-                            g_sx <= sx19(sum19(g_p[17:0], g_q[17:0]));
-                            g_sy <= sx19(sum19(g_p[35:18], g_q[35:18]));
-                        end else begin
-                            g_sx <= sx19(sum19(g_r[17:0], g_p[17:0]));
-                            g_sy <= sx19(sum19(g_r[35:18], g_p[35:18]));
-                        end
+                        // keep the carry chains short. Each step has its
+                        // own result register, so that no carry chain
+                        // feeds a multiplexer of the steps.
+                        g_sx <= sel_k6 ? sx19(diff19(g_q[35:18], g_p[35:18])) : sx19(sum19(g_p[17:0], g_add[17:0]));
+                        g_sy <= sel_k6 ? sx19(diff19(g_p[17:0], g_q[17:0])) : sx19(sum19(g_p[35:18], g_add[35:18]));
                     end
 
                     // subtracted corner, or the Const6 rotation
-                    4'd3:
-                        case (1'b1)
-                        sel_k23: begin
-                            g_sx <= g_sx - sx18(g_q[17:0]);
-                            g_sy <= g_sy - sx18(g_q[35:18]);
-                        end
-                        sel_k4: begin
-                            g_sx <= g_sx - sx18(g_r[17:0]);
-                            g_sy <= g_sy - sx18(g_r[35:18]);
-                        end
-                        sel_k6: begin
-                            g_sx <= g_sx <<< rot_shift;
-                            g_sy <= g_sy <<< rot_shift;
-                        end
-                        default: ;
-                        endcase
+                    4'd3: begin
+                        g_tx <= sel_k6 ? g_sx <<< rot_shift : g_sx - sx18(g_sub[17:0]);
+                        g_ty <= sel_k6 ? g_sy <<< rot_shift : g_sy - sx18(g_sub[35:18]);
+                    end
 
-                    4'd4:
-                        if (sel_k6) begin
-                            g_sx <= (sx18(g_p[17:0]) <<< 7) + g_sx;
-                            g_sy <= (sx18(g_p[35:18]) <<< 7) + g_sy;
-                        end
+                    4'd4: begin
+                        g_ux <= (sx18(g_p[17:0]) <<< 7) + g_tx;
+                        g_uy <= (sx18(g_p[35:18]) <<< 7) + g_ty;
+                    end
 
                     // Const6 rounds with rightShift 7, the others are exact
                     4'd5: begin
-                        g_rx <= sel_k6 ? round7(g_sx) : g_sx[25:0];
-                        g_ry <= sel_k6 ? round7(g_sy) : g_sy[25:0];
+                        g_rx <= sel_k6 ? round7(g_ux) : (sel_k23 | sel_k4) ? g_tx[25:0] : g_sx[25:0];
+                        g_ry <= sel_k6 ? round7(g_uy) : (sel_k23 | sel_k4) ? g_ty[25:0] : g_sy[25:0];
                     end
 
                     4'd6: begin
@@ -1660,7 +1757,7 @@ module sbm_derive_engine (
                 e_j     <= 5'd0;
                 row_end <= (e_nx_last == 5'd0);
                 col_end <= (e_ny_last == 5'd0);
-                if (cand_ready) begin
+                if (rec_ready) begin
                     if (e_flagged) begin
                         e_idx      <= e_idx + 3'd1;
                         emit_state <= e_final ? EM_IDLE : EM_REC;
@@ -1674,83 +1771,11 @@ module sbm_derive_engine (
             end
 
             // ---- affine field setup, one list at a time --------------
+            // The datapath runs freely below, and step 7 takes its
+            // result for the list.
             EM_SETUP: begin
                 set_step <= set_step + 4'd1;
-                case (set_step)
-                // control point differences
-                4'd0: begin
-                    f_ex <= diff20(set_cp[36 +: 18], set_cp[0 +: 18]);
-                    f_ey <= diff20(set_cp[54 +: 18], set_cp[18 +: 18]);
-                    // 4-parameter: dHorY = -dVerX and dVerY = dHorX
-                    if (e_six) begin
-                        f_fx <= diff20(set_cp[72 +: 18], set_cp[0 +: 18]);
-                        f_fy <= diff20(set_cp[90 +: 18], set_cp[18 +: 18]);
-                    end else begin
-                        f_fx <= diff20(set_cp[18 +: 18], set_cp[54 +: 18]);
-                        f_fy <= diff20(set_cp[36 +: 18], set_cp[0 +: 18]);
-                    end
-                end
-
-                // dHorX, dVerX, dHorY, dVerY
-                4'd1: begin
-                    d_hx <= sx20(f_ex) <<< e_shift_w;
-                    d_vx <= sx20(f_ey) <<< e_shift_w;
-                    d_hy <= sx20(f_fx) <<< (e_six ? e_shift_h : e_shift_w);
-                    d_vy <= sx20(f_fy) <<< (e_six ? e_shift_h : e_shift_w);
-                end
-
-                // box sides of clause 8.5.5.9
-                4'd2: begin
-                    b_a <= (sx26to30(d_hx) + 30'sd2048) <<< 2;
-                    b_b <= sx26to30(d_hy) <<< 2;
-                    b_c <= (sx26to30(d_vy) + 30'sd2048) <<< 2;
-                    b_d <= sx26to30(d_vx) <<< 2;
-                end
-
-                4'd3: begin
-                    b_a <= abs30(b_a);
-                    b_b <= abs30(b_b);
-                    b_c <= abs30(b_c);
-                    b_d <= abs30(b_d);
-                end
-
-                // a bi-predicted box spans both gradients
-                4'd4:
-                    if (e_dir == 2'b11) begin
-                        b_a <= b_a + b_b;
-                        b_d <= b_d + b_c;
-                        b_b <= 30'd0;
-                        b_c <= 30'd0;
-                    end
-
-                4'd5: begin
-                    bx_w  <= spread(b_a);
-                    bx_h  <= spread(b_d);
-                    bx_wv <= spread(b_b);
-                    bx_hv <= spread(b_c);
-                    // (w / 2) << (7 - log2 w) is 64 whatever the width
-                    t_hx  <= $signed({{13{f_ex[19]}}, f_ex}) <<< 6;
-                    t_vx  <= $signed({{13{f_ey[19]}}, f_ey}) <<< 6;
-                    t_hy  <= sx26(d_hy) <<< e_half_h;
-                    t_vy  <= sx26(d_vy) <<< e_half_h;
-                end
-
-                // fallback decision, both gradient terms of the start
-                4'd6: begin
-                    if (e_dir == 2'b11)
-                        set_fb <= (bx_h >= limit(bx_w, 1'b1));
-                    else
-                        set_fb <= (bx_h >= limit(bx_w, 1'b0)) || (bx_hv >= limit(bx_wv, 1'b0));
-                    start_x    <= sx18(set_cp[0 +: 18]) <<< 7;
-                    start_y    <= sx18(set_cp[18 +: 18]) <<< 7;
-                    centre_x  <= t_hx + t_hy;
-                    centre_y  <= t_vx + t_vy;
-                    corner_x  <= (sx26(d_hx) <<< 1) + (sx26(d_hy) <<< 1);
-                    corner_y  <= (sx26(d_vx) <<< 1) + (sx26(d_vy) <<< 1);
-                end
-
-                // start vector: centre in fallback, else (2, 2)
-                4'd7: begin
+                if (set_write) begin
                     row_x[set_list] <= start_x + (set_fb ? centre_x : corner_x);
                     row_y[set_list] <= start_y + (set_fb ? centre_y : corner_y);
                     if (set_fb) begin
@@ -1770,8 +1795,7 @@ module sbm_derive_engine (
                         set_step <= 4'd0;
                     end
                 end
-
-                default: begin
+                if (set_step == 4'd8) begin
                     for (q = 0; q < 2; q = q + 1) begin
                         col_x[q] <= row_x[q];
                         col_y[q] <= row_y[q];
@@ -1779,7 +1803,6 @@ module sbm_derive_engine (
                     running    <= 1'b1;
                     emit_state <= EM_RUN;
                 end
-                endcase
             end
 
             // ---- one task per clock ----------------------------------

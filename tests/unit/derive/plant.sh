@@ -27,7 +27,7 @@ echo "$faults" | while IFS='|' read -r file original faulty; do
     dir=$out/fault$number
     rm -rf "$dir"
     mkdir -p "$dir/rtl"
-    cp rtl/derive/*.v rtl/common/sbm_ram_sdp.v "$dir/rtl/"
+    cp rtl/derive/*.v rtl/common/sbm_ram_sdp.v rtl/common/sbm_reset_local.v "$dir/rtl/"
     if ! python3 - "$dir/rtl/$file" "$original" "$faulty" <<'PY'
 import sys
 path, original, faulty = sys.argv[1:]

@@ -404,6 +404,7 @@ struct Stream {
     size_t taskCu = 0, taskCand = 0, taskSb = 0;
     uint64_t firstTaskCycle = 0;
     uint64_t lastTaskCycle = 0;
+    uint64_t lastListCycle = 0;
 };
 
 class Bench {
@@ -415,8 +416,10 @@ public:
         top_ = new Vsbm_derive;
         top_->clk = 0;
         top_->rst = 1;
-        for (int k = 0; k < 4; ++k)
+        for (int k = 0; k < 4; ++k) {
             tick();
+            check_reset_ports();
+        }
         top_->rst = 0;
         tick();
     }
@@ -427,6 +430,7 @@ public:
 
 private:
     void tick();
+    void check_reset_ports();
     void drive_inputs();
     bool check_cand(int engine, const uint32_t* words);
     bool check_task(int engine, const uint32_t* words);
@@ -478,6 +482,22 @@ void Bench::tick()
     top_->clk = 0;
     top_->eval();
     ++cycle_;
+}
+
+// No port may take or offer a transfer while the block is in reset.
+void Bench::check_reset_ports()
+{
+    top_->eval();
+    if (top_->cu_req_ready || top_->ctu_col_req_ready || top_->cand_valid || top_->task_valid ||
+        top_->col_req_valid) {
+        char text[200];
+        snprintf(text, sizeof text,
+                 "port active in reset: cu_req_ready %d ctu_col_req_ready %d cand_valid %d task_valid %d "
+                 "col_req_valid %d",
+                 int(top_->cu_req_ready), int(top_->ctu_col_req_ready), int(top_->cand_valid),
+                 int(top_->task_valid), int(top_->col_req_valid));
+        fail(text);
+    }
 }
 
 void Bench::dump_cu(const Expected& e)
@@ -560,11 +580,14 @@ bool Bench::check_cand(int engine, const uint32_t* words)
         dump_cu(e);
         return false;
     }
-    // The list is timed from the later of the CU's acceptance and the
-    // engine's last task, since the emitter holds a finished list until
-    // the previous CU's tasks have been issued.
+    // The list is timed from the latest of the CU's acceptance, the
+    // engine's last task and the previous CU's first record. The emitter
+    // holds a finished list until the previous CU's tasks have been
+    // issued, and a CU that waits in the request slice starts only when
+    // the previous list is handed over.
     if (s.candIndex == 0) {
-        const long clocks = long(cycle_ - std::max(e.acceptCycle, s.lastTaskCycle));
+        const long clocks = long(cycle_ - std::max({e.acceptCycle, s.lastTaskCycle, s.lastListCycle}));
+        s.lastListCycle = cycle_;
         cov_.listClocks += clocks;
         cov_.listClocksMax = std::max(cov_.listClocksMax, clocks);
         ++cov_.lists;
@@ -779,9 +802,13 @@ int Bench::run()
                 top_->col_rsp_valid = 0;
                 top_->ctu_col_req_valid = 0;
                 top_->rst = 1;
-                for (int k = 0; k < 3; ++k)
+                for (int k = 0; k < 3; ++k) {
                     tick();
+                    check_reset_ports();
+                }
                 top_->rst = 0;
+                if (failed_)
+                    break;
                 for (int e = 0; e < 2; ++e) {
                     stream_[e].cus.clear();
                     stream_[e].candIndex = 0;
@@ -954,7 +981,7 @@ int Bench::run()
     printf("  CTU-row boundary neighbours %ld, fallback uni %ld bi %ld, bi without fallback %ld\n", cov_.boundary,
            cov_.fallbackUni, cov_.fallbackBi, cov_.noFallbackBi);
     if (cov_.lists)
-        printf("  clocks to the first record from the later of CU accept and the last task: mean %ld, max %ld\n", cov_.listClocks / cov_.lists,
+        printf("  clocks to the first record from the latest of CU accept, last task and last list: mean %ld, max %ld\n", cov_.listClocks / cov_.lists,
                cov_.listClocksMax);
     if (cov_.resets)
         printf("  resets in mid-traffic %ld\n", cov_.resets);
