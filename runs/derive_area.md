@@ -16,6 +16,8 @@ utilisation` lines that nextpnr prints after packing, at 140 MHz on the
 committed seed (1) and on one other. Each step below passed
 `make derive-test` before it was placed. Intermediate steps were placed
 on seeds 1 and 2 only, and the before and final netlists on seeds 1 to 4.
+The runs of sections 2 to 4 used nextpnr's default placer. Those of
+section 5 use `--placer static`, which `make derive-pnr` now passes.
 
 ## 2 Results
 
@@ -117,3 +119,55 @@ the per-task vector steps of both lists. Sharing one neighbour multiplexer betwe
 constructed corners and the inherited pick was tried and added 205 LUT4,
 so it was left out. None of the wide shifts has been moved to a
 MULT18X18D block, because the operands (19 to 26 bits) do not fit one.
+
+## 5 Port registers and margin
+
+The routed whole design showed 553 failing endpoints from the CTU
+store's job-record RAM into the engines' record registers (worst
+-1.41 ns at 105 MHz) and 3 from the core reset into engine 0's task
+issue (-0.12 ns). The RAM has no output register, and `jr_data` went
+through the store's multiplexer straight into about 1,200 record
+flip-flops per engine. The engine now registers `jr_data` on entry
+and writes the records a clock later, which uses the spare clock of
+the fetch. Every other port of the block was cut as well: the CU
+request, candidate and task streams pass through two-entry slices
+with flop valid and ready, the loader takes a grid request and the
+store manager's responses into registers, and each engine and the
+loader take their own copy of the block's reset.
+
+The engine alone was placed again with the static placer, which the
+whole-design flow uses (`--placer static` added to `make derive-pnr`,
+seeds 1 to 4, `make derive-synth derive-pnr`). Before the change it
+passed 140 MHz on every seed by 2 to 5 %. Three paths were restaged.
+The scaler's POC distance was chosen by a multiplexer in front of the
+multiplier, and is now chosen a stage earlier. The constructed sums
+fed one register through a multiplexer of three steps, and each step
+now has its own register with its operands chosen a clock ahead. The
+affine setup decoded its step counter into the clock enables of about
+400 flip-flops, and now runs as a free pipeline whose last step alone
+is enabled, by a strobe decoded a clock ahead. The clock counts of
+the list and of the emitter are unchanged.
+
+The table below gives the runs of this section, with cells from
+nextpnr's `Device utilisation` and the maximum frequency in MHz.
+
+| Step                        | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-----------------------------|-------------:|-----------:|-------:|-----------:|-------:|-------:|-------:|-------:|
+| Before, static placer       | 9,300        | 6,327      | 4      | 5          | 143.04 | 144.55 | 147.32 | 143.39 |
+| Port registers, restaged    | 9,706        | 7,062      | 4      | 5          | 155.06 | 165.10 | 155.30 | 161.97 |
+
+The report lines of the new run on seed 1 are below. Its worst path,
+and that of seed 3, runs from a register through a MULT18X18D into a
+register, so the rest of the engine has more margin than the figure.
+
+```
+Info: 	          TRELLIS_FF:    7062/  83640     8%
+Info: 	        TRELLIS_COMB:    9706/  83640    11%
+Info: Max frequency for clock 'clk': 155.06 MHz (PASS at 140.00 MHz)
+```
+
+The port registers and the restaged paths cost 406 TRELLIS_COMB and
+735 TRELLIS_FF per engine. `make derive-pnr DERIVE_FREQ=160 DERIVE_PNR_SEEDS="1 3"` was
+run to see the target fail when its first seed misses. Only the engine
+is placed out of context. The loader and the block's top level were
+not placed alone, and the whole design was not routed in this step.
