@@ -1131,8 +1131,9 @@ input reaches a flip-flop through at most two LUT levels, with no carry
 chain or RAM on the way. The streams of section 7.4 pass through a
 two-entry slice (``sbm_derive_slice``) whose ``valid``, ``ready`` and
 data are all flip-flops. A word that meets a stalled output waits in the
-slice's second entry, and ``ready`` falls on the next clock. The cut at
-each port is listed below.
+slice's second entry, and ``ready`` falls on the next clock. ``make
+derive-ports`` maps the block to the device cells and checks the rule at
+every port bit. The cut at each port is listed below.
 
 ==================================  ========================================
 Port                                Cut

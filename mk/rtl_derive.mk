@@ -11,10 +11,10 @@ DERIVE_TB    := tests/unit/derive/tb_derive.cpp
 DERIVE_SEEDS ?= 1 2 3
 DERIVE_CTUS  ?= 150
 
-TEST_TARGETS += derive-test
+TEST_TARGETS += derive-test derive-ports
 LINT_TARGETS += derive-lint
 
-.PHONY: derive-test derive-lint derive-plant derive-synth derive-pnr
+.PHONY: derive-test derive-lint derive-plant derive-synth derive-pnr derive-ports
 
 # ---- lint ---------------------------------------------------------
 derive-lint:
@@ -47,6 +47,18 @@ derive-test: $(DERIVE_BUILD)/tb/Vsbm_derive
 	  done; \
 	done; \
 	exit $$failed
+
+# ---- port registers -----------------------------------------------
+# The block is mapped to the device cells, and every output must come
+# from a flip-flop and every input reach one through two LUT levels.
+derive-ports: $(DERIVE_BUILD)/ports/block.json
+	python3 tests/unit/derive/port_check.py $< --top sbm_derive --levels 2
+
+$(DERIVE_BUILD)/ports/block.json: $(DERIVE_RTL)
+	mkdir -p $(DERIVE_BUILD)/ports
+	yosys -q -l $(DERIVE_BUILD)/ports/synth.log \
+	  -p "read_verilog -Irtl/common -Irtl/derive $(DERIVE_RTL)" \
+	  -p "synth_ecp5 -top sbm_derive -json $@"
 
 # ---- out-of-context timing ----------------------------------------
 # One engine with its scaling pipelines, placed and routed alone on the

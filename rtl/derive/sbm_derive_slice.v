@@ -25,6 +25,7 @@ module sbm_derive_slice #(
 
     wire take = in_valid & in_ready;
     wire move = ~out_valid | out_ready;
+    wire load = move & (spare_full | take);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -42,11 +43,10 @@ module sbm_derive_slice #(
         end
     end
 
+    // out_ready reaches the data registers only through their enables
     always @(posedge clk) begin
-        if (move && spare_full)
-            out_data <= spare;
-        else if (move && take)
-            out_data <= in_data;
+        if (load)
+            out_data <= spare_full ? spare : in_data;
         if (take && !move)
             spare <= in_data;
     end
