@@ -155,19 +155,26 @@ nextpnr's `Device utilisation` and the maximum frequency in MHz.
 |-----------------------------|-------------:|-----------:|-------:|-----------:|-------:|-------:|-------:|-------:|
 | Before, static placer       | 9,300        | 6,327      | 4      | 5          | 143.04 | 144.55 | 147.32 | 143.39 |
 | Port registers, restaged    | 9,706        | 7,062      | 4      | 5          | 155.06 | 165.10 | 155.30 | 161.97 |
+| Slice loads on an enable    | 9,669        | 7,062      | 4      | 5          | 156.25 | 172.86 | 156.74 | 168.44 |
 
-The report lines of the new run on seed 1 are below. Its worst path,
-and that of seed 3, runs from a register through a MULT18X18D into a
-register, so the rest of the engine has more margin than the figure.
+The last row is the committed netlist. `make derive-ports`, which
+checks the port rule on the mapped block, failed at first on
+`cand_ready` and `task_ready`, which reached the slices' data
+registers through three LUT levels. The slice now loads its output
+register on an enable, and the engine was placed again. The report
+lines of its run on seed 1 are below. The worst path of seed 1 runs
+from a register through a MULT18X18D into a register, and that of
+seed 3 from the constructed candidates' corner choice into an operand
+register.
 
 ```
 Info: 	          TRELLIS_FF:    7062/  83640     8%
-Info: 	        TRELLIS_COMB:    9706/  83640    11%
-Info: Max frequency for clock 'clk': 155.06 MHz (PASS at 140.00 MHz)
+Info: 	        TRELLIS_COMB:    9669/  83640    11%
+Info: Max frequency for clock 'clk': 156.25 MHz (PASS at 140.00 MHz)
 ```
 
-The port registers and the restaged paths cost 406 TRELLIS_COMB and
-735 TRELLIS_FF per engine. `make derive-pnr DERIVE_FREQ=160 DERIVE_PNR_SEEDS="1 3"` was
-run to see the target fail when its first seed misses. Only the engine
-is placed out of context. The loader and the block's top level were
-not placed alone, and the whole design was not routed in this step.
+The port registers and the restaged paths cost 369 TRELLIS_COMB and
+735 TRELLIS_FF per engine. On the second row's netlist, `make
+derive-pnr DERIVE_FREQ=160 DERIVE_PNR_SEEDS="1 3"` failed as it must
+(155.06 and 155.30 MHz). Only the engine is placed out of context. The
+loader and the block's top level were not placed alone.
