@@ -177,4 +177,7 @@ The port registers and the restaged paths cost 369 TRELLIS_COMB and
 735 TRELLIS_FF per engine. On the second row's netlist, `make
 derive-pnr DERIVE_FREQ=160 DERIVE_PNR_SEEDS="1 3"` failed as it must
 (155.06 and 155.30 MHz). Only the engine is placed out of context. The
-loader and the block's top level were not placed alone.
+loader and the block's top level were not placed alone. A whole-design
+run of seed 1 (`make synth pnr`) on this RTL was stopped after 18
+minutes of routing with 218,728 arcs still to route, so the block's
+boundary has not yet been seen in a routed whole design.
