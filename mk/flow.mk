@@ -8,6 +8,9 @@ RTL_HEADERS := $(sort $(shell find rtl -name '*.vh'))
 STAGE       := python3 flow/stage.py
 DESIGN      := g$(GRADE)-l$(LANES)
 SEEDS       ?= 1 2 3 4
+ROUTER      ?= router2
+FLOORPLAN   ?= none
+PNR_REGIONS := $(if $(filter none,$(FLOORPLAN)),,$(FLOORPLAN) flow/floorplan.py)
 
 .PHONY: synth pack pnr pnr-seeds bit lint-top flow-check-test
 
@@ -46,9 +49,10 @@ pack: synth
 # ---- place and route ----------------------------------------------
 pnr: synth
 	$(STAGE) pnr-$(DESIGN)-s$(SEED) --build $(FLOW_BUILD) \
-	    --inputs $(FLOW_BUILD)/synth-$(DESIGN)/netlist.json constr/sbm.lpf \
-	        flow/pnr.sh flow/check_pnr.py --tools nextpnr-ecp5 \
+	    --inputs $(FLOW_BUILD)/synth-$(DESIGN)/netlist.json constr/sbm.lpf $(PNR_REGIONS) \
+	        flow/pnr.sh flow/check_pnr.py flow/signoff/setup.py flow/signoff/routed.py --tools nextpnr-ecp5 \
 	    --env GRADE=$(GRADE) SEED=$(SEED) NETLIST=$(FLOW_BUILD)/synth-$(DESIGN)/netlist.json \
+	        FLOORPLAN=$(FLOORPLAN) ROUTER=$(ROUTER) \
 	    -- flow/pnr.sh
 
 pnr-seeds: synth
