@@ -1138,11 +1138,15 @@ flush                1      one-clock pulse: every slot is lost
 count_restart        1      one-clock pulse at training: grant back to 8
 ===================  =====  ==================================================
 
-Out of reset, ``rb_ready`` is low only on a sub-header while all eight
-block buffers are in use, which a host within its credits never sees.
+The beats enter a two-entry slice whose ``rb_ready`` is a register, and
+``flush`` and ``count_restart`` are registered on entry as well, so each
+acts one clock after the parser presents it. A beat taken at once by
+the intake also waits exactly one clock, which keeps a flush in its
+place among the beats. Out of reset, ``rb_ready`` falls only when the
+slice is full, which happens while a sub-header waits for one of the
+eight block buffers and which a host within its credits never sees.
 Like ``fill_req_rdy`` and ``col_req_rdy``, it is low in reset and in the
-first clock after it. A block counts
-as received at its last beat. It raises the watermark of its kind when
+first clock after it. A block counts as received at its last beat. It raises the watermark of its kind when
 it is the next row, that watermark is not stopped, its width (8 bytes
 per data beat) equals that of the slot's first block, and its row is
 below 1088 (luma) or 68 (grid). Any other block stops the watermark of
@@ -1181,11 +1185,13 @@ sdram reset                              every slot advances  all four pulse
 core reset                               every slot set to 0  low
 =======================================  ===================  ================
 
-``ref_grant`` is 8 after reset and after ``count_restart``, and it
-advances by one for every block committed to both devices, refused at
-its end, never arrived, cut by a flush, or lost with an sdram reset.
-Blocks still in a buffer at ``count_restart`` were granted before it,
-so their commit returns no credit.
+``ref_grant`` is 8 after reset and from the second clock after
+``count_restart``, and it advances by one for every block committed to
+both devices, refused at its end, never arrived, cut by a flush, or
+lost with an sdram reset. A credit reaches ``ref_grant`` three clocks
+after its event. Blocks still in a buffer at ``count_restart`` were
+granted before it, so their commit returns no credit, and events up to
+the clock in which the restart takes effect return none either.
 
 13.3 Fills and collocated runs
 ------------------------------
@@ -1194,6 +1200,12 @@ A fill request is clamped to rows 0 to ``height - 1``, where the height
 is that of parameter bank 0 when it is loaded and of bank 1 otherwise.
 It is issued as one burst on each channel once its generation is no
 longer current or its clamped row has been committed to both devices.
+The request is held raw in the clock after it is taken, clamped in the
+next and checked in the one after, so the burst of a committed fill is
+in the store manager's port register three clocks after the edge that
+took the request. ``fill_req_rdy`` and
+``col_req_rdy`` are registers, low for the clock after each take and
+while a request of their kind is held.
 A fill for a row that is never committed therefore waits until the slot
 is rewritten. A collocated run is issued at once, except that it waits
 while its grid row is received but not yet committed. Runs and fills
@@ -1221,21 +1233,27 @@ Block writes of one slot             written in arrival order
 
 Each channel has the core-domain ports below (prefix ``cha_`` or
 ``chb_`` on the store manager). Channel A holds the even chunks and
-channel B the odd ones.
+channel B the odd ones. Every one of them leaves a register on one side
+and enters a register on the other, so the route from the store
+manager to a channel beside its pins carries no logic. A transfer takes
+place at a core edge where ``valid`` and ``ready`` are both high at the
+channel's port.
 
 =====================  =====  =================================================
 Signal                 Width  Meaning
 =====================  =====  =================================================
-rd_req_valid/ready     1      one burst of 8 words
+rd_req_valid/ready     1      one burst of 8 words, one burst per clock high
 rd_req                 23     [22:21] bank, [20:8] device row, [7:0] column
-rd_rsp_valid           1      a 64-bit beat is waiting, two words, low first
+rd_rsp_valid           1      a 64-bit beat in this clock, two words, low
+                              first
 rd_rsp_data            64     beat
-rd_rsp_pop             1      take the beat
+rd_rsp_pop             1      one-clock pulse: one beat credit returned
 wb_wr_en               1      write-buffer write
 wb_wr_addr             10     [9:7] buffer, [6:2] chunk of this channel,
                               [1:0] beat within the chunk
 wb_wr_data             64     beat
-blk_valid/ready        1      a block is in the write buffer
+blk_valid/ready        1      a block is in the write buffer, one block per
+                              clock high
 blk                    24     [23:21] buffer, [20:19] bank, [18:6] device row,
                               [5:0] chunks for this channel (1 to 32)
 blk_done               1      a block's last burst has left the buffer,
@@ -1247,14 +1265,50 @@ ready                  1      the channel is initialised and both halves of
                               its crossings are out of reset
 =====================  =====  =================================================
 
-``rd_req_ready`` is low while 16 bursts are outstanding, while the
-channel is not ready, and while either clock domain is in reset.
+``rd_req_ready`` and ``blk_ready`` are the channel's ``ready``. The
+store manager sees them a clock late and holds no request high for a
+second clock, so a request or block sent as ``ready`` falls is lost
+with the channel, and the store manager treats it as part of the sdram
+reset (section 13.2).
+The channel does not count read credits. The store manager keeps at
+most 16 bursts outstanding per channel, from the clock it sends a burst
+to the clock it merges the burst's last beat, so the 16-entry read
+queue and the 64-beat response queue never refuse a word. It sends a
+burst only while its count of the clock before was below 15.
+
+Read data is pushed. The channel sends a beat only while it holds one
+of 8 beat credits into an 8-beat buffer per channel in the store
+manager, which returns a credit with ``rd_rsp_pop`` for every beat it
+merges. While the channel is not ready, its credits are reset to 8 and
+the store manager empties its buffers. A beat that arrives while no
+burst is outstanding is reported as an error in simulation. The port
+latencies are listed below, in core clocks.
+
+===================================  =======  =================================
+Path                                 Clocks   Between
+===================================  =======  =================================
+Read request                         2        store manager decision to the
+                                              read queue write
+Read beat                            3        response queue head to the merge
+Write-buffer word                    2        intake of the beat to the buffer
+                                              RAM write
+Block record                         4        intake of the last beat to the
+                                              block queue write, at least
+Block done                           2        done queue head to the store
+                                              manager's wait flag
+===================================  =======  =================================
+
+A block record therefore enters its queue at least two clocks after
+the last word of its block is written, and it then crosses the gray
+pointer synchronizer, so the sdram side never reads a word before it
+is in the buffer.
 
 A channel chooses a write burst only when no read waits in it, that is,
 when its read queue is empty and no read is held for the pending slot.
-A read enters the queue at the core edge where ``rd_req_valid`` and
-``rd_req_ready`` are both high, and it counts as waiting no later than
-64 ns after that edge, which covers the queue's crossing. Fills and
+A read is taken at the core edge where ``rd_req_valid`` and
+``rd_req_ready`` are both high, enters the queue a clock later, and
+counts as waiting no later than 64 ns after the edge at the port,
+which covers the port register and the queue's crossing. Fills and
 runs whose rows are not committed are held in the store manager, so
 they never hold back the writes that commit them. Where a read and a
 block write meet in one channel the outcome is as follows.
@@ -1305,8 +1359,12 @@ to 72 or 256 to 360 degrees. Every pin register carries ``syn_useioff``
 and must be placed in the I/O cell of its pin. Each output pin register
 is a separate ``sdram_pin_ff`` instance, kept in the hierarchy, so no
 register drives two pins even when both channels hold equal values. The
-three DQ registers of a pin run on ``clk_capture`` and share
-``rst_sdram``.
+three DQ registers of a pin run on ``clk_capture``.
+
+Each channel makes its own copies of the domain resets with
+``sbm_reset_local``, one each for the controller, the pin registers and
+the core side. A copy is asserted with its domain reset and released
+one clock after it, so no reset net spans the die.
 
 14 Host link units and registers
 ================================

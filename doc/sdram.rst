@@ -293,10 +293,21 @@ Write data to capture      sdram,       fixed phase, section 5.4
                            capture
 =========================  ===========  =============================================
 
-The core holds at most 16 read bursts outstanding per channel, which is
-the depth of the read data FIFO, so that FIFO never refuses a word. An
-sdram reset empties the FIFOs, so the credits are returned while the
-channel reports not ready.
+Every core-side port of the channel is registered where it enters the
+channel and again where it leaves the store manager, so the crossings
+start and end on registers beside the pins. The store manager holds at
+most 16 read bursts outstanding per channel, which is the depth of the
+read data FIFO, so that FIFO never refuses a word. Read data is pushed
+to the store manager against 8 beat credits, which it returns one per
+beat. An sdram reset empties the FIFOs, so both kinds of credit are
+returned while the channel reports not ready. The port latencies are
+listed in section 13.4 of the interface document (Subblock-Merge
+Coprocessor: Interfaces).
+
+The controller, the pin registers and the core side each take a local
+copy of their domain reset (``sbm_reset_local``), asserted with it and
+released one clock later. The domain reset nets then end at three
+registers per channel instead of spanning the die.
 
 7 Verification
 ==============
@@ -313,8 +324,9 @@ Testbench                   What it checks
                             waits, blocks held behind 200 reads, mixed load
                             with reads on half the bus over 5 refresh
                             intervals, data against a shadow, zero device
-                            errors; run at capture phases 135, 270 and 387
-                            with board delays
+                            errors, the FPGA and the device never driving
+                            DQ together; run at capture phases 135, 270 and
+                            387 with board delays
 ``tb_store_manager``        blocks to the devices and back through fills and
                             collocated runs, row clamping, watermark and
                             generation rules (rows out of order, below the
@@ -325,7 +337,11 @@ Testbench                   What it checks
                             blocks of those rows must still be written), a
                             fill racing a rewrite, flush, and the
                             sdram and core resets alone in mid-traffic with an
-                            access in the first clock after each
+                            access in the first clock after each, the core
+                            reset landing while a read is pending in channel
+                            A; no read beat without a burst outstanding, no
+                            beat buffer overflow and at most 16 bursts
+                            outstanding per channel
 ==========================  =====================================================
 
 ``make mem-timing`` places the channel alone at 165 MHz, about a third

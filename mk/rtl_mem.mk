@@ -5,7 +5,7 @@
 MEM_BUILD  := $(BUILD)/mem
 MEM_COMMON := rtl/common/sbm_sync.v rtl/common/sbm_reset_sync.v \
               rtl/common/sbm_ram_sdp.v rtl/common/sbm_async_fifo.v \
-              rtl/common/sbm_bus_sync.v
+              rtl/common/sbm_bus_sync.v rtl/common/sbm_reset_local.v
 MEM_RTL    := rtl/mem/sdram_channel.v rtl/mem/sdram_pin_ff.v $(MEM_COMMON)
 MEM_STORE  := rtl/mem/store_manager.v
 MEM_SIM    := tests/unit/mem/io_cells.v tests/sim/sdram_model.v
@@ -36,11 +36,14 @@ mem-plant:
 	BUILD=$(MEM_BUILD) sh tests/unit/mem/plant.sh
 
 # ---- out-of-context timing ----------------------------------------
-# The channel is placed alone at about a third above 125 MHz. Pin
+# The channel is placed alone at 166 MHz, a third above 125 MHz, and the
+# store manager at 140 MHz, a third above the 105 MHz core clock.
+# nextpnr exits with an error when a clock misses its target. Pin
 # registers stay in the fabric here (SDRAM_FABRIC_IO), because nextpnr
 # packs I/O registers only next to placed pins.
-MEM_OOC_FREQ ?= 165
-MEM_OOC_SEED ?= 1
+MEM_OOC_FREQ       ?= 166
+MEM_STORE_OOC_FREQ ?= 140
+MEM_OOC_SEED       ?= 1
 
 .PHONY: mem-timing
 mem-timing:
@@ -50,10 +53,10 @@ mem-timing:
 	  -p "synth_ecp5 -top sdram_channel -json $(MEM_BUILD)/ooc/channel.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
 	  --json $(MEM_BUILD)/ooc/channel.json --freq $(MEM_OOC_FREQ) --seed $(MEM_OOC_SEED) \
-	  --log $(MEM_BUILD)/ooc/pnr_seed$(MEM_OOC_SEED).log
+	  --placer static --log $(MEM_BUILD)/ooc/pnr_seed$(MEM_OOC_SEED).log
 	grep -E "Max frequency|Max delay" $(MEM_BUILD)/ooc/pnr_seed$(MEM_OOC_SEED).log | tail -6
 
-# ---- store manager, out of context at the core clock --------------
+# ---- store manager, out of context --------------------------------
 .PHONY: mem-store-timing
 mem-store-timing:
 	mkdir -p $(MEM_BUILD)/ooc
@@ -61,8 +64,8 @@ mem-store-timing:
 	  -p "read_verilog -DSYNTHESIS -Irtl/common $(MEM_STORE)" \
 	  -p "synth_ecp5 -top store_manager -json $(MEM_BUILD)/ooc/store.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-	  --json $(MEM_BUILD)/ooc/store.json --freq 105 --seed $(MEM_OOC_SEED) \
-	  --log $(MEM_BUILD)/ooc/store_pnr_seed$(MEM_OOC_SEED).log
+	  --json $(MEM_BUILD)/ooc/store.json --freq $(MEM_STORE_OOC_FREQ) --seed $(MEM_OOC_SEED) \
+	  --placer static --log $(MEM_BUILD)/ooc/store_pnr_seed$(MEM_OOC_SEED).log
 	grep -E "Max frequency" $(MEM_BUILD)/ooc/store_pnr_seed$(MEM_OOC_SEED).log | tail -1
 
 # ---- channel A on its pins ----------------------------------------

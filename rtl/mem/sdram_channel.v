@@ -77,7 +77,6 @@ module sdram_channel #(
     localparam integer READ_LATENCY  = CAS_LATENCY + 2 + CAPTURE_WHOLE +
                                        ((CAPTURE_FRACT > 180) ? 1 : 0);
     localparam [12:0]  MODE_VALUE   = 13'h0033;
-    localparam [5:0]   READ_CREDITS = 6'd16;
 
     // Minimum command spacings, loaded as spacing minus one.
     localparam [3:0] N_ACT_CAS = T_RCD[3:0] - 4'd1;
@@ -98,6 +97,102 @@ module sdram_channel #(
     localparam [3:0] N_RD_WR   = CAS_LATENCY[3:0] + BURST[3:0] + 4'd1;
 
     // ---------------------------------------------------------------
+    // Local resets
+    // ---------------------------------------------------------------
+    // The controller, the pin registers and the core side each take
+    // their own copy, so no reset net runs from the clock block to
+    // every register of the channel.
+    wire rst_control;
+    wire rst_pins;
+    wire rst_side;
+
+    sbm_reset_local reset_control (.clk (clk_sdram), .rst_in (rst_sdram), .rst (rst_control));
+    sbm_reset_local reset_pins    (.clk (clk_sdram), .rst_in (rst_sdram), .rst (rst_pins));
+    sbm_reset_local reset_side    (.clk (clk_core),  .rst_in (rst_core),  .rst (rst_side));
+
+    // ---------------------------------------------------------------
+    // Core-side port registers
+    // ---------------------------------------------------------------
+    // Every core input is registered before the queue logic and every
+    // core output leaves a register, so only wire runs between the
+    // store manager and the channel. The store manager keeps at most
+    // 16 bursts outstanding, so the read and response queues
+    // never refuse a word (checked in simulation below).
+    localparam [3:0] RESPONSE_CREDITS = 4'd8;
+
+    wire        ready_core;
+
+    reg         req_in_valid;
+    reg  [22:0] req_in;
+    reg         wb_in_en;
+    reg  [9:0]  wb_in_addr;
+    reg  [63:0] wb_in_data;
+    reg         blk_in_valid;
+    reg  [23:0] blk_in;
+    reg         pop_in;
+
+    reg         rsp_out_valid;
+    reg  [63:0] rsp_out_data;
+    reg  [3:0]  rsp_credits;
+    reg         rsp_credit_ok;
+    reg         done_out;
+    reg  [2:0]  done_out_buffer;
+
+    wire        rsp_queue_valid;
+    wire [63:0] rsp_queue_data;
+    wire        rsp_send = rsp_queue_valid && rsp_credit_ok && ready_core;
+    wire        done_valid;
+    wire [2:0]  done_queue_data;
+
+    assign rd_req_ready    = ready_core;
+    assign blk_ready       = ready_core;
+    assign ready           = ready_core;
+    assign rd_rsp_valid    = rsp_out_valid;
+    assign rd_rsp_data     = rsp_out_data;
+    assign blk_done        = done_out;
+    assign blk_done_buffer = done_out_buffer;
+
+    always @(posedge clk_core or posedge rst_side) begin
+        if (rst_side) begin
+            req_in_valid  <= 1'b0;
+            wb_in_en      <= 1'b0;
+            blk_in_valid  <= 1'b0;
+            pop_in        <= 1'b0;
+            rsp_out_valid <= 1'b0;
+            rsp_credits   <= RESPONSE_CREDITS;
+            rsp_credit_ok <= 1'b1;
+            done_out      <= 1'b0;
+        end else begin
+            req_in_valid  <= rd_req_valid && ready_core;
+            wb_in_en      <= wb_wr_en;
+            blk_in_valid  <= blk_valid && ready_core;
+            pop_in        <= rd_rsp_pop;
+            rsp_out_valid <= rsp_send;
+            done_out      <= done_valid;
+
+            // One credit per beat the store manager can still buffer. A
+            // channel that is not ready has an empty response queue, and
+            // the store manager drops its own buffer at the same time.
+            if (!ready_core) begin
+                rsp_credits   <= RESPONSE_CREDITS;
+                rsp_credit_ok <= 1'b1;
+            end else begin
+                rsp_credits   <= rsp_credits - {3'd0, rsp_send} + {3'd0, pop_in};
+                rsp_credit_ok <= (rsp_credits - {3'd0, rsp_send} + {3'd0, pop_in}) != 4'd0;
+            end
+        end
+    end
+
+    always @(posedge clk_core) begin
+        req_in          <= rd_req;
+        wb_in_addr      <= wb_wr_addr;
+        wb_in_data      <= wb_wr_data;
+        blk_in          <= blk;
+        rsp_out_data    <= rsp_queue_data;
+        done_out_buffer <= done_queue_data;
+    end
+
+    // ---------------------------------------------------------------
     // Core-side crossings
     // ---------------------------------------------------------------
     wire [3:0]  unused_room;
@@ -108,6 +203,7 @@ module sdram_channel #(
 
     wire        blq_valid;
     wire [23:0] blq_data;
+    wire        blq_wr_ready;
     reg         blq_pop;
 
     reg         done_push;
@@ -117,73 +213,50 @@ module sdram_channel #(
     wire [63:0] rsp_push_data;
     wire        rsp_wr_ready;
 
-    reg  [5:0]  credits_used;
-    reg  [1:0]  pop_count;
-    wire        ready_core;
-    wire        credit_free = (credits_used < READ_CREDITS);
-    wire        rd_req_take = rd_req_valid && rd_req_ready;
-    wire        burst_popped = rd_rsp_valid && rd_rsp_pop && (pop_count == 2'd3);
-
-    assign rd_req_ready = rdq_wr_ready && credit_free && ready_core;
-
-    // An sdram reset empties the response queue, so the credits held
-    // against it are returned while the channel is not ready.
-    always @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) begin
-            credits_used <= 6'd0;
-            pop_count    <= 2'd0;
-        end else if (!ready_core) begin
-            credits_used <= 6'd0;
-            pop_count    <= 2'd0;
-        end else begin
-            credits_used <= credits_used + {5'd0, rd_req_take} - {5'd0, burst_popped};
-            if (rd_rsp_valid && rd_rsp_pop)
-                pop_count <= pop_count + 2'd1;
-        end
-    end
-
     sbm_async_fifo #(.WIDTH(23), .ADDR_WIDTH(4)) read_queue (
-        .wr_clk (clk_core),    .wr_rst (rst_core),
-        .wr_valid (rd_req_valid && credit_free && ready_core),
-        .wr_ready (rdq_wr_ready), .wr_room (unused_room[0]), .wr_data (rd_req),
+        .wr_clk (clk_core),    .wr_rst (rst_side),
+        .wr_valid (req_in_valid), .wr_ready (rdq_wr_ready), .wr_room (unused_room[0]), .wr_data (req_in),
         .wr_commit (1'b1), .wr_discard (1'b0),
-        .rd_clk (clk_sdram),   .rd_rst (rst_sdram),
+        .rd_clk (clk_sdram),   .rd_rst (rst_control),
         .rd_valid (rdq_valid), .rd_ready (rdq_pop), .rd_data (rdq_data)
     );
 
+    // A block record trails the last word of its block. That word is
+    // written to the buffer two core clocks after the store manager
+    // registers it (its port register, then this one), and the record
+    // needs at least four (the store manager's judgement, descriptor
+    // queue and port register, then this one) plus the pointer
+    // crossing, so the sdram side never reads a word before it is
+    // written.
     sbm_async_fifo #(.WIDTH(24), .ADDR_WIDTH(3)) block_queue (
-        .wr_clk (clk_core),    .wr_rst (rst_core),
-        .wr_valid (blk_valid), .wr_ready (blk_ready), .wr_room (unused_room[1]), .wr_data (blk),
+        .wr_clk (clk_core),    .wr_rst (rst_side),
+        .wr_valid (blk_in_valid), .wr_ready (blq_wr_ready), .wr_room (unused_room[1]), .wr_data (blk_in),
         .wr_commit (1'b1), .wr_discard (1'b0),
-        .rd_clk (clk_sdram),   .rd_rst (rst_sdram),
+        .rd_clk (clk_sdram),   .rd_rst (rst_control),
         .rd_valid (blq_valid), .rd_ready (blq_pop), .rd_data (blq_data)
     );
 
-    wire done_valid;
     wire done_ready;
     sbm_async_fifo #(.WIDTH(3), .ADDR_WIDTH(3)) done_queue (
-        .wr_clk (clk_sdram),   .wr_rst (rst_sdram),
+        .wr_clk (clk_sdram),   .wr_rst (rst_control),
         .wr_valid (done_push), .wr_ready (done_ready), .wr_room (unused_room[2]), .wr_data (done_buffer),
         .wr_commit (1'b1), .wr_discard (1'b0),
-        .rd_clk (clk_core),    .rd_rst (rst_core),
-        .rd_valid (done_valid), .rd_ready (1'b1), .rd_data (blk_done_buffer)
+        .rd_clk (clk_core),    .rd_rst (rst_side),
+        .rd_valid (done_valid), .rd_ready (1'b1), .rd_data (done_queue_data)
     );
-    assign blk_done = done_valid;
 
-    // The core holds at most READ_CREDITS bursts outstanding, so the
-    // response queue (64 beats) never refuses a word.
     sbm_async_fifo #(.WIDTH(64), .ADDR_WIDTH(6)) response_queue (
-        .wr_clk (clk_sdram),   .wr_rst (rst_sdram),
+        .wr_clk (clk_sdram),   .wr_rst (rst_control),
         .wr_valid (rsp_push),  .wr_ready (rsp_wr_ready), .wr_room (unused_room[3]), .wr_data (rsp_push_data),
         .wr_commit (1'b1), .wr_discard (1'b0),
-        .rd_clk (clk_core),    .rd_rst (rst_core),
-        .rd_valid (rd_rsp_valid), .rd_ready (rd_rsp_pop), .rd_data (rd_rsp_data)
+        .rd_clk (clk_core),    .rd_rst (rst_side),
+        .rd_valid (rsp_queue_valid), .rd_ready (rsp_send), .rd_data (rsp_queue_data)
     );
 
     wire [63:0] wb_rd_data;
     wire [9:0]  wb_rd_addr;
     sbm_ram_sdp #(.WIDTH(64), .ADDR_WIDTH(10)) write_buffer (
-        .wr_clk (clk_core),  .wr_en (wb_wr_en), .wr_addr (wb_wr_addr), .wr_data (wb_wr_data),
+        .wr_clk (clk_core),  .wr_en (wb_in_en), .wr_addr (wb_in_addr), .wr_data (wb_in_data),
         .rd_clk (clk_sdram), .rd_en (1'b1),     .rd_addr (wb_rd_addr), .rd_data (wb_rd_data)
     );
 
@@ -193,22 +266,21 @@ module sdram_channel #(
     reg  core_alive;
     wire core_up;
 
-    always @(posedge clk_core or posedge rst_core) begin
-        if (rst_core)
+    always @(posedge clk_core or posedge rst_side) begin
+        if (rst_side)
             core_alive <= 1'b0;
         else
             core_alive <= 1'b1;
     end
 
     sbm_sync #(.WIDTH(1)) sync_core_up (
-        .clk (clk_sdram), .rst (rst_sdram), .d (core_alive), .q (core_up)
+        .clk (clk_sdram), .rst (rst_control), .d (core_alive), .q (core_up)
     );
 
     reg run;
     sbm_sync #(.WIDTH(1)) sync_ready (
-        .clk (clk_core), .rst (rst_core), .d (run), .q (ready_core)
+        .clk (clk_core), .rst (rst_side), .d (run), .q (ready_core)
     );
-    assign ready = ready_core;
 
     // ---------------------------------------------------------------
     // Initialisation and refresh
@@ -374,8 +446,8 @@ module sdram_channel #(
     integer b;
 
     // ---- power-up and refresh -------------------------------------
-    always @(posedge clk_sdram or posedge rst_sdram) begin
-        if (rst_sdram) begin
+    always @(posedge clk_sdram or posedge rst_control) begin
+        if (rst_control) begin
             init_step      <= I_WAIT;
             init_count     <= INIT_WAIT[15:0];
             init_fire      <= 1'b0;
@@ -422,8 +494,8 @@ module sdram_channel #(
     // Counters load without a max() against the remaining count. That
     // holds because tRAS + tRP covers tRC and every burst spacing covers
     // the previous one, checked at elaboration below.
-    always @(posedge clk_sdram or posedge rst_sdram) begin
-        if (rst_sdram) begin
+    always @(posedge clk_sdram or posedge rst_control) begin
+        if (rst_control) begin
             for (b = 0; b < 4; b = b + 1) begin
                 bank_open[b] <= 1'b0;
                 bank_row[b]  <= 13'd0;
@@ -508,8 +580,8 @@ module sdram_channel #(
     wire lookup_open = bank_open[pend_bank] && !cmd_pall;
     wire lookup_hit  = lookup_open && (bank_row[pend_bank] == pend_row);
 
-    always @(posedge clk_sdram or posedge rst_sdram) begin
-        if (rst_sdram) begin
+    always @(posedge clk_sdram or posedge rst_control) begin
+        if (rst_control) begin
             pend_valid        <= 1'b0;
             pend_fresh        <= 1'b0;
             pend_open         <= 1'b0;
@@ -595,8 +667,8 @@ module sdram_channel #(
     end
 
     // ---- pins and write data --------------------------------------
-    always @(posedge clk_sdram or posedge rst_sdram) begin
-        if (rst_sdram) begin
+    always @(posedge clk_sdram or posedge rst_control) begin
+        if (rst_control) begin
             stage_command <= 4'b1111;
             stage_ba    <= 2'd0;
             stage_a     <= 13'd0;
@@ -673,8 +745,8 @@ module sdram_channel #(
     wire [31:0] dq_in;
     reg  [31:0] dq_word;
 
-    always @(posedge clk_capture or posedge rst_sdram) begin
-        if (rst_sdram)
+    always @(posedge clk_capture or posedge rst_pins) begin
+        if (rst_pins)
             dq_capture <= 32'd0;
         else
             dq_capture <= dq_in;
@@ -698,8 +770,8 @@ module sdram_channel #(
     reg [31:0]             pack_low;
     wire                   word_valid = |read_shift[READ_LATENCY+7:READ_LATENCY];
 
-    always @(posedge clk_sdram or posedge rst_sdram) begin
-        if (rst_sdram) begin
+    always @(posedge clk_sdram or posedge rst_control) begin
+        if (rst_control) begin
             read_shift <= {(READ_LATENCY+8){1'b0}};
             pack_half  <= 1'b0;
             pack_low   <= 32'd0;
@@ -743,32 +815,35 @@ module sdram_channel #(
     generate
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : command_pin
             sdram_pin_ff #(.RESET_VALUE (1'b1)) pin (
-                .clk (clk_sdram), .rst (rst_sdram), .d (stage_command[bit_index]),
+                .clk (clk_sdram), .rst (rst_pins), .d (stage_command[bit_index]),
                 .q (command_q[bit_index])
             );
         end
 
         for (bit_index = 0; bit_index < 2; bit_index = bit_index + 1) begin : ba_pin
             sdram_pin_ff pin (
-                .clk (clk_sdram), .rst (rst_sdram), .d (stage_ba[bit_index]), .q (ba_q[bit_index])
+                .clk (clk_sdram), .rst (rst_pins), .d (stage_ba[bit_index]), .q (ba_q[bit_index])
             );
         end
 
         for (bit_index = 0; bit_index < 13; bit_index = bit_index + 1) begin : a_pin
             sdram_pin_ff pin (
-                .clk (clk_sdram), .rst (rst_sdram), .d (stage_a[bit_index]), .q (a_q[bit_index])
+                .clk (clk_sdram), .rst (rst_pins), .d (stage_a[bit_index]), .q (a_q[bit_index])
             );
         end
 
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : dqm_pin
             sdram_pin_ff #(.RESET_VALUE (1'b1)) pin (
-                .clk (clk_sdram), .rst (rst_sdram), .d (!run), .q (dqm_q[bit_index])
+                .clk (clk_sdram), .rst (rst_pins), .d (!run), .q (dqm_q[bit_index])
             );
         end
     endgenerate
 
-    // DQ is driven from the WRITE clock to the end of its burst.
-    assign hiz_next = !(cmd_write || wseq_active);
+    // DQ is driven to the end of a burst from the first clock a pending
+    // write could issue, which may be before its WRITE. The read-to-write
+    // spacing already keeps the bus free then, and the enable reads
+    // registers only, so the command choice stays off this path.
+    assign hiz_next = !((pend_valid && pend_write && ok_write) || wseq_active);
 
     // ---- write data into the capture domain -----------------------
     // Word w sits in dq_out_q for the clock after E + w, and the device
@@ -789,7 +864,7 @@ module sdram_channel #(
                 dq_out_capture = dq_out_half;
             for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : enable
                 sdram_pin_ff #(.RESET_VALUE (1'b1), .IN_IO_CELL (0), .FALLING (1)) half (
-                    .clk (clk_capture), .rst (rst_sdram), .d (dq_hiz_s),
+                    .clk (clk_capture), .rst (rst_pins), .d (dq_hiz_s),
                     .q (hiz_capture[bit_index])
                 );
             end
@@ -801,20 +876,20 @@ module sdram_channel #(
 
         for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : dq_enable
             sdram_pin_ff #(.RESET_VALUE (1'b1)) pin (
-                .clk (clk_capture), .rst (rst_sdram), .d (hiz_capture[bit_index]),
+                .clk (clk_capture), .rst (rst_pins), .d (hiz_capture[bit_index]),
                 .q (dq_hiz_q[bit_index])
             );
         end
     endgenerate
 
     // The three registers of a DQ cell share its clock and its reset.
-    // rst_sdram is released on the sdram clock, which is harmless here
+    // rst_pins is released on the sdram clock, which is harmless here
     // because every input of these registers equals its reset value for
     // several clocks after the release.
     generate
         for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : dq_out
             sdram_pin_ff pin (
-                .clk (clk_capture), .rst (rst_sdram), .d (dq_out_capture[bit_index]),
+                .clk (clk_capture), .rst (rst_pins), .d (dq_out_capture[bit_index]),
                 .q (dq_pin_out[bit_index])
             );
         end
@@ -836,6 +911,15 @@ module sdram_channel #(
     initial begin
         if (T_RAS + T_RP < T_RC || T_RCD + BURST < T_RAS || T_RP < 1 || T_RFC < 1 || T_MRD < 1)
             $display("SDRAM CHANNEL ERROR: device timing outside what the counters assume");
+    end
+
+    always @(posedge clk_core) begin
+        if (req_in_valid && !rdq_wr_ready && read_queue.wr_peer_up)
+            $display("SDRAM CHANNEL ERROR: read queue overflow at %0t", $realtime);
+        if (blk_in_valid && !blq_wr_ready && block_queue.wr_peer_up)
+            $display("SDRAM CHANNEL ERROR: block queue overflow at %0t", $realtime);
+        if (pop_in && rsp_credits == RESPONSE_CREDITS && ready_core)
+            $display("SDRAM CHANNEL ERROR: response credit returned twice at %0t", $realtime);
     end
 
     always @(posedge clk_sdram) begin

@@ -9,7 +9,7 @@ module store_manager (
 
     // reference blocks and flush (parser)
     input  wire         rb_valid,
-    output wire         rb_ready,
+    output reg          rb_ready,
     input  wire         rb_first,
     input  wire         rb_last,
     input  wire         rb_drop,
@@ -26,13 +26,13 @@ module store_manager (
 
     // window fills and collocated reads
     input  wire         fill_req_valid,
-    output wire         fill_req_rdy,
+    output reg          fill_req_rdy,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [47:0]  fill_req,
     output reg          fill_rsp_valid,
     output reg  [79:0]  fill_rsp,
     input  wire         col_req_valid,
-    output wire         col_req_rdy,
+    output reg          col_req_rdy,
     input  wire [31:0]  col_req,
     /* verilator lint_on UNUSEDSIGNAL */
     output reg          col_rsp_valid,
@@ -47,35 +47,35 @@ module store_manager (
     output reg  [7:0]   ref_grant,
 
     // channel A (chunks 0, 2, 4 ...)
-    output wire         cha_rd_req_valid,
+    output reg          cha_rd_req_valid,
     input  wire         cha_rd_req_ready,
-    output wire [22:0]  cha_rd_req,
+    output reg  [22:0]  cha_rd_req,
     input  wire         cha_rd_rsp_valid,
     input  wire [63:0]  cha_rd_rsp_data,
-    output wire         cha_rd_rsp_pop,
+    output reg          cha_rd_rsp_pop,
     output reg          cha_wb_wr_en,
     output reg  [9:0]   cha_wb_wr_addr,
     output reg  [63:0]  cha_wb_wr_data,
-    output wire         cha_blk_valid,
+    output reg          cha_blk_valid,
     input  wire         cha_blk_ready,
-    output wire [23:0]  cha_blk,
+    output reg  [23:0]  cha_blk,
     input  wire         cha_blk_done,
     input  wire [2:0]   cha_blk_done_buffer,
     input  wire         cha_ready,
 
     // channel B (chunks 1, 3, 5 ...)
-    output wire         chb_rd_req_valid,
+    output reg          chb_rd_req_valid,
     input  wire         chb_rd_req_ready,
-    output wire [22:0]  chb_rd_req,
+    output reg  [22:0]  chb_rd_req,
     input  wire         chb_rd_rsp_valid,
     input  wire [63:0]  chb_rd_rsp_data,
-    output wire         chb_rd_rsp_pop,
+    output reg          chb_rd_rsp_pop,
     output reg          chb_wb_wr_en,
     output reg  [9:0]   chb_wb_wr_addr,
     output reg  [63:0]  chb_wb_wr_data,
-    output wire         chb_blk_valid,
+    output reg          chb_blk_valid,
     input  wire         chb_blk_ready,
-    output wire [23:0]  chb_blk,
+    output reg  [23:0]  chb_blk,
     input  wire         chb_blk_done,
     input  wire [2:0]   chb_blk_done_buffer,
     input  wire         chb_ready,
@@ -89,22 +89,96 @@ module store_manager (
     localparam [7:0]  MAX_BEATS     = 8'd240;
     localparam [11:0] LUMA_ROWS     = 12'd1088;
     localparam [11:0] GRID_ROWS     = 12'd68;
-    localparam [12:0] LINES_PER_SLOT = 13'd1156;
 
     // A slot's lines are its 1088 luma rows then its 68 grid rows. Line
     // l sits in bank l mod 4, device row l div 4, one page per channel.
+    // The base is a table, because a product by 1156 is mapped to a
+    // multiplier.
     function [14:0] line_of;
         input [1:0]  slot;
         input        motion;
         input [11:0] row;
+        reg   [12:0] base;
         reg   [12:0] line;
         begin
-            line    = slot * LINES_PER_SLOT + (motion ? {1'b0, LUMA_ROWS} : 13'd0) + {1'b0, row};
+            case ({slot, motion})
+            3'd0:    base = 13'd0;
+            3'd1:    base = 13'd1088;
+            3'd2:    base = 13'd1156;
+            3'd3:    base = 13'd2244;
+            3'd4:    base = 13'd2312;
+            3'd5:    base = 13'd3400;
+            3'd6:    base = 13'd3468;
+            default: base = 13'd4556;
+            endcase
+            line    = base + {1'b0, row};
             line_of = {line[1:0], 2'b00, line[12:2]};
         end
     endfunction
 
-    wire sdram_up = cha_ready && chb_ready;
+    // ---------------------------------------------------------------
+    // Port registers
+    // ---------------------------------------------------------------
+    // Inputs from the channels and the other core units are registered
+    // before any logic uses them. The channels sit by their pins, so
+    // only wire crosses the die between the two register stages.
+    reg        a_up, b_up;
+    reg        a_req_ready, b_req_ready;
+    reg        a_blk_ready, b_blk_ready;
+    reg        a_done, b_done;
+    reg [2:0]  a_done_buffer, b_done_buffer;
+    reg        a_beat_valid, b_beat_valid;
+    reg [63:0] a_beat_data, b_beat_data;
+    reg        flush_q;
+    reg        restart_q;
+    reg [11:0] height;
+    reg [11:0] height_last;
+    reg        height_set;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            a_up         <= 1'b0;
+            b_up         <= 1'b0;
+            a_req_ready  <= 1'b0;
+            b_req_ready  <= 1'b0;
+            a_blk_ready  <= 1'b0;
+            b_blk_ready  <= 1'b0;
+            a_done       <= 1'b0;
+            b_done       <= 1'b0;
+            a_beat_valid <= 1'b0;
+            b_beat_valid <= 1'b0;
+            flush_q      <= 1'b0;
+            restart_q    <= 1'b0;
+            height       <= 12'd0;
+            height_last  <= 12'd0;
+            height_set   <= 1'b0;
+        end else begin
+            a_up         <= cha_ready;
+            b_up         <= chb_ready;
+            a_req_ready  <= cha_rd_req_ready;
+            b_req_ready  <= chb_rd_req_ready;
+            a_blk_ready  <= cha_blk_ready;
+            b_blk_ready  <= chb_blk_ready;
+            a_done       <= cha_blk_done;
+            b_done       <= chb_blk_done;
+            a_beat_valid <= cha_rd_rsp_valid;
+            b_beat_valid <= chb_rd_rsp_valid;
+            flush_q      <= flush;
+            restart_q    <= count_restart;
+            height       <= pp_valid[0] ? pp_bank0[`PP_HEIGHT] : pp_bank1[`PP_HEIGHT];
+            height_last  <= height - 12'd1;
+            height_set   <= height != 12'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        a_done_buffer <= cha_blk_done_buffer;
+        b_done_buffer <= chb_blk_done_buffer;
+        a_beat_data   <= cha_rd_rsp_data;
+        b_beat_data   <= chb_rd_rsp_data;
+    end
+
+    wire sdram_up = a_up && b_up;
     reg  sdram_up_q;
     wire sdram_lost = sdram_up_q && !sdram_up;
 
@@ -184,7 +258,9 @@ module store_manager (
     reg        open_kind;
     reg [10:0] open_row;
     reg        open_first;
-    reg [8:0]  open_beats;
+    reg [7:0]  open_beats;
+    reg [8:0]  open_count;
+    reg        open_room;
 
     // Blocks wait here for both channels, in arrival order. The queue
     // holds every buffer, so it never refuses a block, and the credits
@@ -195,22 +271,29 @@ module store_manager (
     reg        head_sent_a;
     reg        head_sent_b;
 
-    wire        desc_empty    = (desc_head == desc_tail);
-    wire [29:0] desc_out      = desc_queue[desc_head[2:0]];
+    // The queue head is held in a register, loaded when it is empty or
+    // leaves, so the record ports never read the queue RAM.
+    reg         desc_valid;
+    reg  [29:0] desc_out;
+    reg         desc_has_b;
+
+    wire        desc_empty    = !desc_valid;
     wire [2:0]  desc_buffer   = desc_out[29:27];
     wire [14:0] desc_line     = desc_out[26:12];
     wire [5:0]  desc_chunks_a = desc_out[11:6];
     wire [5:0]  desc_chunks_b = desc_out[5:0];
 
-    assign cha_blk_valid = !desc_empty && !head_sent_a;
-    assign chb_blk_valid = !desc_empty && !head_sent_b && (desc_chunks_b != 6'd0);
-    assign cha_blk       = {desc_buffer, desc_line, desc_chunks_a};
-    assign chb_blk       = {desc_buffer, desc_line, desc_chunks_b};
-
-    wire take_a   = cha_blk_valid && cha_blk_ready;
-    wire take_b   = chb_blk_valid && chb_blk_ready;
+    // A record leaves as a one-clock pulse from the port register while
+    // the channel shows ready. One sent as ready falls is lost with the
+    // channel, which the SDRAM loss below accounts for.
+    wire take_a   = !desc_empty && !head_sent_a && a_blk_ready;
+    wire take_b   = !desc_empty && !head_sent_b && desc_has_b && b_blk_ready;
     wire desc_pop = !desc_empty && (head_sent_a || take_a) &&
-                    (head_sent_b || take_b || desc_chunks_b == 6'd0);
+                    (head_sent_b || take_b || !desc_has_b);
+
+    // a block half taken by one channel is lost with it
+    wire desc_drop = sdram_lost && !desc_empty && (head_sent_a || head_sent_b || take_a || take_b);
+    wire desc_load = (desc_empty || desc_pop || desc_drop) && (desc_head != desc_tail);
 
     // No port takes a transfer while the store manager is in reset, so
     // every ready waits for the first clock after it.
@@ -223,30 +306,79 @@ module store_manager (
             running <= 1'b1;
     end
 
-    // a sub-header needs a free buffer
-    assign rb_ready = running && (rb_drop || !rb_first || free_found);
+    // ---- reference block slice ----------------------------------------
+    // Two entries with a registered ready cut the parser's stream. A
+    // beat waits here exactly one clock when the intake takes it at
+    // once, which is also the delay of flush_q, so a flush keeps its
+    // place among the beats.
+    reg [66:0] rb_entry [0:1];
+    reg [1:0]  rb_count;
 
-    wire       rb_take   = rb_valid && rb_ready;
-    wire       take_drop = rb_take && rb_drop;
-    wire       take_head = rb_take && !rb_drop && rb_first;
-    wire       take_data = rb_take && !rb_drop && !rb_first && open_valid;
-    wire       take_end  = rb_take && !rb_drop && rb_last && (rb_first || open_valid);
+    wire        rb_push  = rb_valid && rb_ready;
+    wire        rbv      = rb_count != 2'd0;
+    wire        rbf      = rb_entry[0][66];
+    wire        rbl      = rb_entry[0][65];
+    wire        rbd      = rb_entry[0][64];
+    wire [63:0] rbdata   = rb_entry[0][63:0];
+    wire [66:0] rb_in    = {rb_first, rb_last, rb_drop, rb_data};
+
+    // a sub-header needs a free buffer
+    // The free buffer is chosen a clock ahead. Only a sub-header makes a
+    // buffer busy, so a sub-header right after another one waits a
+    // clock for the choice to see it.
+    reg        head_free;
+    reg [2:0]  head_buffer;
+    reg        head_taken;
+
+    wire       rb_take   = rbv && running && (rbd || !rbf || (head_free && !head_taken));
+    wire       take_drop = rb_take && rbd;
+    wire       take_head = rb_take && !rbd && rbf;
+    wire       take_data = rb_take && !rbd && !rbf && open_valid;
+    wire       take_end  = rb_take && !rbd && rbl && (rbf || open_valid);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            rb_count <= 2'd0;
+            rb_ready <= 1'b0;
+        end else begin
+            rb_count <= rb_count + {1'b0, rb_push} - {1'b0, rb_take};
+            rb_ready <= !((rb_count == 2'd2 && !rb_take) ||
+                          (rb_count == 2'd1 && rb_push && !rb_take));
+        end
+    end
+
+    always @(posedge clk) begin
+        case ({rb_push, rb_take})
+        2'b10: rb_entry[rb_count[0]] <= rb_in;
+        2'b01: rb_entry[0] <= rb_entry[1];
+        2'b11: if (rb_count == 2'd1)
+                   rb_entry[0] <= rb_in;
+               else begin
+                   rb_entry[0] <= rb_entry[1];
+                   rb_entry[1] <= rb_in;
+               end
+        default: ;
+        endcase
+    end
 
     // A block is checked on its last beat and judged in the next clock.
     // Nothing between the two can move its slot's watermark except a
     // flush or an SDRAM loss, which cancel the judgement. A sub-header
     // in the judging clock is handled after it.
-    wire [1:0]  in_slot   = rb_first ? rb_data[`RB_SLOT]  : open_slot;
-    wire        in_kind   = rb_first ? rb_data[`RB_KIND]  : open_kind;
-    wire [10:0] in_row    = rb_first ? rb_data[`RB_ROW]   : open_row;
-    wire        in_first  = rb_first ? rb_data[`RB_FIRST] : open_first;
-    wire [8:0]  in_beats  = rb_first ? 9'd0 : open_beats + 9'd1;
-    wire [11:0] in_limit  = in_kind ? GRID_ROWS : LUMA_ROWS;
-    wire [11:0] in_mark   = in_kind ? {4'd0, wm_motion[in_slot]} : wm_luma[in_slot];
-    wire        in_fits   = in_beats != 9'd0 && in_beats <= {1'b0, MAX_BEATS} &&
-                            (in_first || in_beats[7:0] == width_beats[in_slot]) &&
-                            ({1'b0, in_row} < in_limit);
-    wire        in_stop   = in_kind ? stop_motion[in_slot] : stop_luma[in_slot];
+    wire [1:0]  in_slot   = rbf ? rbdata[`RB_SLOT]  : open_slot;
+    wire        in_kind   = rbf ? rbdata[`RB_KIND]  : open_kind;
+    wire [10:0] in_row    = rbf ? rbdata[`RB_ROW]   : open_row;
+    wire        in_first  = rbf ? rbdata[`RB_FIRST] : open_first;
+    wire [8:0]  in_beats  = rbf ? 9'd0 : open_count;
+
+    // A block without data never fits, so the checks read the open
+    // block's registers and skip the sub-header mux.
+    wire [11:0] in_limit  = open_kind ? GRID_ROWS : LUMA_ROWS;
+    wire [11:0] in_mark   = open_kind ? {4'd0, wm_motion[open_slot]} : wm_luma[open_slot];
+    wire        in_fits   = !rbf && open_count <= {1'b0, MAX_BEATS} &&
+                            (open_first || open_count[7:0] == width_beats[open_slot]) &&
+                            ({1'b0, open_row} < in_limit);
+    wire        in_stop   = open_kind ? stop_motion[open_slot] : stop_luma[open_slot];
 
     reg        end_valid;
     reg [1:0]  end_slot;
@@ -269,19 +401,18 @@ module store_manager (
     wire [14:0] end_line    = line_of(end_slot, end_kind, {1'b0, end_row});
 
     // data beat k goes to chunk k div 4, channel (k div 4) mod 2
-    wire [7:0]  data_index  = open_beats[7:0];
-    wire        data_store  = take_data && (open_beats < {1'b0, MAX_BEATS});
+    wire [7:0]  data_index  = open_beats;
+    wire        data_store  = take_data && open_room;
     wire [9:0]  data_addr   = {open_buffer, data_index[7:3], data_index[1:0]};
 
     // ---------------------------------------------------------------
     // Read requests
     // ---------------------------------------------------------------
-    wire [11:0] height0 = pp_bank0[`PP_HEIGHT];
-    wire [11:0] height1 = pp_bank1[`PP_HEIGHT];
-    wire [11:0] height  = pp_valid[0] ? height0 : height1;
-
-    // fill request register
+    // A fill is taken raw, clamped in the next clock, and its line and
+    // commit check follow a clock later, so the carry chains never see
+    // a port.
     reg        fq_valid;
+    reg        fq_clamped;
     reg        fq_list;
     reg [2:0]  fq_strip;
     reg [1:0]  fq_slot;
@@ -289,13 +420,11 @@ module store_manager (
     reg [7:0]  fq_srow;
     reg [11:0] fq_row;
     reg [4:0]  fq_pair;
+    reg [14:0] fq_line;
 
-    wire [11:0] req_row     = fill_req[`FQ_ROW];
-    wire [11:0] req_clamped = req_row[11] ? 12'd0 :
-                              (req_row >= height && height != 12'd0) ? height - 12'd1 : req_row;
-    wire [4:0]  req_pair    = fill_req[24:20];
-
-    assign fill_req_rdy = running && !fq_valid;
+    wire        fill_take   = fill_req_valid && fill_req_rdy;
+    wire [11:0] row_clamped = fq_row[11] ? 12'd0 :
+                              (fq_row >= height && height_set) ? height_last : fq_row;
 
     // collocated request register
     reg        cq_valid;
@@ -303,8 +432,10 @@ module store_manager (
     reg [6:0]  cq_row;
     reg [6:0]  cq_first;
     reg [3:0]  cq_count;
+    reg [14:0] cq_line;
+    reg [5:0]  col_end_chunk;
 
-    assign col_req_rdy = running && !cq_valid;
+    wire col_take = col_req_valid && col_req_rdy;
 
     // tracker of issued requests, in channel order
     localparam integer TRACK_DEPTH = 32;
@@ -312,9 +443,14 @@ module store_manager (
     reg [45:0] track [0:TRACK_DEPTH-1];
     reg [5:0]  track_head;
     reg [5:0]  track_tail;
-    wire       track_empty = (track_head == track_tail);
-    wire       track_space = ((track_tail - track_head) < 6'd30);
-    wire [45:0] track_out  = track[track_head[4:0]];
+    reg [5:0]  track_used;
+    reg        track_space;
+
+    // Bursts outstanding per channel, from issue to the last beat
+    // merged. The flag is a clock late, so it allows one burst below
+    // the limit of 16 that the channel's queues are sized for.
+    reg [4:0]  a_bursts, b_bursts;
+    reg        a_room, b_room;
 
     // issue of collocated chunks
     reg        col_busy;
@@ -323,52 +459,61 @@ module store_manager (
     reg        prefer_col;
 
     // The commit checks are registered, so a request is issued no
-    // earlier than the second clock after it was taken.
+    // earlier than the second clock after its row is clamped.
     reg  fill_committed;
     reg  col_committed;
     wire fill_committed_now = (fq_gen != gen[fq_slot]) || (fq_row < commit_luma[fq_slot]);
     wire col_committed_now  = !(({1'b0, cq_row} < wm_motion[cq_slot]) &&
                                 ({1'b0, cq_row} >= commit_motion[cq_slot]));
 
-    wire fill_can  = fq_valid && fill_committed && cha_rd_req_ready && chb_rd_req_ready &&
-                     track_space;
+    wire a_open  = a_req_ready && a_room;
+    wire b_open  = b_req_ready && b_room;
+    wire fill_can  = fq_valid && fill_committed && a_open && b_open && track_space;
     wire col_can   = cq_valid && col_committed && track_space;
     wire issue_fill = !col_busy && fill_can && !(col_can && prefer_col);
     wire start_col  = !col_busy && col_can && !issue_fill;
-    wire chunk_ready = col_chunk[0] ? chb_rd_req_ready : cha_rd_req_ready;
+    wire chunk_ready = col_chunk[0] ? b_open : a_open;
     wire issue_chunk = col_busy && chunk_ready;
+    wire col_done    = issue_chunk && col_chunk == col_last_chunk;
+    wire issue_a     = issue_fill || (issue_chunk && !col_chunk[0]);
+    wire issue_b     = issue_fill || (issue_chunk && col_chunk[0]);
 
-    wire [14:0] fq_line     = line_of(fq_slot, 1'b0, fq_row);
-    wire [14:0] cq_line     = line_of(cq_slot, 1'b1, {5'd0, cq_row});
     wire [22:0] fill_burst  = {fq_line[14:13], fq_line[12:0], fq_pair, 3'd0};
     wire [22:0] chunk_burst = {cq_line[14:13], cq_line[12:0], col_chunk[5:1], 3'd0};
-
-    assign cha_rd_req_valid = issue_fill || (issue_chunk && !col_chunk[0]);
-    assign chb_rd_req_valid = issue_fill || (issue_chunk && col_chunk[0]);
-    assign cha_rd_req       = issue_fill ? fill_burst : chunk_burst;
-    assign chb_rd_req       = issue_fill ? fill_burst : chunk_burst;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0] col_end_entry = {1'b0, cq_first} + {4'd0, cq_count} - 8'd1;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [5:0] col_end_chunk = col_end_entry[6:1];
 
     // ---------------------------------------------------------------
     // Response merge
     // ---------------------------------------------------------------
+    // Each channel pushes beats into its own buffer here and gets one
+    // credit back per beat merged (rd_rsp_pop). Eight credits cover the
+    // round trip, which is longer than the channel's beat interval.
+    reg [63:0] a_beats [0:7];
+    reg [63:0] b_beats [0:7];
+    reg [3:0]  a_wr, a_rd, b_wr, b_rd;
+    wire       a_has = a_wr != a_rd;
+    wire       b_has = b_wr != b_rd;
+
+    // The tracker head is held in a register, loaded whenever it is
+    // empty or retiring, so the merge never reads the tracker RAM.
     // Tracker entry: [0] collocated, then fill {list, strip, row in
     // strip, slot, generation} or collocated {first entry, count, first
     // chunk, last chunk}.
-    wire        t_col      = track_out[0];
-    wire        t_list     = track_out[1];
-    wire [2:0]  t_strip    = track_out[4:2];
-    wire [7:0]  t_srow     = track_out[12:5];
-    wire [1:0]  t_slot     = track_out[14:13];
-    wire [7:0]  t_gen      = track_out[22:15];
-    wire [6:0]  t_first    = track_out[29:23];
-    wire [3:0]  t_count    = track_out[33:30];
-    wire [5:0]  t_chunk0   = track_out[39:34];
-    wire [5:0]  t_chunk1   = track_out[45:40];
+    reg         head_valid;
+    reg  [45:0] head_entry;
+    wire        t_col      = head_entry[0];
+    wire        t_list     = head_entry[1];
+    wire [2:0]  t_strip    = head_entry[4:2];
+    wire [7:0]  t_srow     = head_entry[12:5];
+    wire [1:0]  t_slot     = head_entry[14:13];
+    wire [7:0]  t_gen      = head_entry[22:15];
+    wire [6:0]  t_first    = head_entry[29:23];
+    wire [3:0]  t_count    = head_entry[33:30];
+    wire [5:0]  t_chunk0   = head_entry[39:34];
+    wire [5:0]  t_chunk1   = head_entry[45:40];
 
     reg  [2:0]  merge_beat;
     reg  [5:0]  merge_chunk;
@@ -376,44 +521,69 @@ module store_manager (
 
     wire [5:0]  cur_chunk  = merge_started ? merge_chunk : t_chunk0;
     wire        from_b     = t_col ? cur_chunk[0] : merge_beat[2];
-    wire        beat_ready = !sdram_up || (from_b ? chb_rd_rsp_valid : cha_rd_rsp_valid);
-    wire        merge_take = !track_empty && beat_ready;
-    wire [63:0] beat_data  = !sdram_up ? 64'd0 : from_b ? chb_rd_rsp_data : cha_rd_rsp_data;
-
-    assign cha_rd_rsp_pop = merge_take && sdram_up && !from_b;
-    assign chb_rd_rsp_pop = merge_take && sdram_up && from_b;
+    wire        beat_ready = !sdram_up || (from_b ? b_has : a_has);
+    wire        merge_take = head_valid && beat_ready;
+    wire [63:0] beat_data  = !sdram_up ? 64'd0 : from_b ? b_beats[b_rd[2:0]] : a_beats[a_rd[2:0]];
+    wire        pop_a      = merge_take && sdram_up && !from_b;
+    wire        pop_b      = merge_take && sdram_up && from_b;
 
     wire [6:0]  entry      = {cur_chunk, merge_beat[1]};
     wire [6:0]  entry_rel  = entry - t_first;
     wire        entry_in   = (entry >= t_first) && (entry_rel < {3'd0, t_count});
     wire        fill_end   = !t_col && merge_beat == 3'd7;
     wire        col_end    = t_col && merge_beat[1:0] == 2'd3 && cur_chunk == t_chunk1;
+    wire        head_done  = merge_take && (fill_end || col_end);
+    wire        head_load  = (!head_valid || head_done) && (track_head != track_tail);
+    wire        burst_end  = merge_beat[1:0] == 2'd3;
+
+    // sub-header facts, one per slot
+    reg  [3:0] head_slot;
+    reg  [3:0] head_poc_differs;
+    reg  [7:0] head_gen;
+    reg  [7:0] gen_next [0:3];
+    integer    h;
+
+    always @(*) begin
+        for (h = 0; h < 4; h = h + 1) begin
+            head_slot[h]        = rbdata[`RB_SLOT] == h[1:0];
+            head_poc_differs[h] = rbdata[`RB_POC] != poc[h];
+            gen_next[h]         = gen[h] + 8'd1;
+        end
+        head_gen = (rbdata[`RB_FIRST] || head_poc_differs[rbdata[`RB_SLOT]]) ?
+                   gen_next[rbdata[`RB_SLOT]] : gen[rbdata[`RB_SLOT]];
+    end
 
     // ---------------------------------------------------------------
     // Sequential logic
     // ---------------------------------------------------------------
-    reg  [3:0] retire_count;
-    reg  [3:0] retire_total;
-    reg  [3:0] busy_count;
-    integer    b;
+    reg  [12:0] retire_events;
+    reg  [12:0] retire_events_q;
+    reg  [3:0]  retire_count;
+    reg  [3:0]  retire_total;
+    reg  [3:0]  busy_count;
+    integer     b;
 
     // Credits returned this clock: a commit, a block that never
     // arrived, a block refused at its end, a block cut by a flush, and
-    // blocks lost with an SDRAM reset.
+    // blocks lost with an SDRAM reset. The events are registered before
+    // they are counted, which keeps the count off the buffer logic.
     always @(*) begin
-        busy_count   = 4'd0;
-        retire_count = {3'd0, commit_found && !buf_stale[commit_index]} +
-                       {3'd0, take_drop} +
-                       {3'd0, end_valid && !end_fits} +
-                       {3'd0, (flush || sdram_lost) && open_valid && !take_end} +
-                       {3'd0, sdram_lost && !desc_empty && (take_a || take_b) &&
-                              !buf_handed[desc_buffer] && !buf_stale[desc_buffer]};
+        busy_count    = 4'd0;
+        retire_events = {commit_found && !buf_stale[commit_index],
+                         take_drop,
+                         end_valid && !end_fits,
+                         (flush_q || sdram_lost) && open_valid && !take_end,
+                         sdram_lost && !desc_empty && (take_a || take_b) &&
+                             !buf_handed[desc_buffer] && !buf_stale[desc_buffer],
+                         8'd0};
         for (b = 0; b < 8; b = b + 1) begin
             busy_count = busy_count + {3'd0, buf_busy[b]};
-            if (sdram_lost && buf_handed[b] && !buf_stale[b] &&
-                !(commit_found && commit_index == b[2:0]))
-                retire_count = retire_count + 4'd1;
+            retire_events[b] = sdram_lost && buf_handed[b] && !buf_stale[b] &&
+                               !(commit_found && commit_index == b[2:0]);
         end
+        retire_count = 4'd0;
+        for (b = 0; b < 13; b = b + 1)
+            retire_count = retire_count + {3'd0, retire_events_q[b]};
     end
 
     always @(posedge clk or posedge rst) begin
@@ -449,14 +619,20 @@ module store_manager (
             slot_rewrite      <= 4'd0;
             ref_grant         <= 8'd8;
             retire_total      <= 4'd0;
+            retire_events_q   <= 13'd0;
             wbuf_over_quarter <= 1'b0;
+            head_free         <= 1'b0;
+            head_buffer       <= 3'd0;
+            head_taken        <= 1'b0;
             open_valid        <= 1'b0;
             open_buffer       <= 3'd0;
             open_slot         <= 2'd0;
             open_kind         <= 1'b0;
             open_row          <= 11'd0;
             open_first        <= 1'b0;
-            open_beats        <= 9'd0;
+            open_beats        <= 8'd0;
+            open_count        <= 9'd1;
+            open_room         <= 1'b1;
             end_valid         <= 1'b0;
             end_slot          <= 2'd0;
             end_kind          <= 1'b0;
@@ -469,9 +645,12 @@ module store_manager (
             end_lower         <= 1'b0;
             end_cancel        <= 1'b0;
             desc_head         <= 4'd0;
+            desc_valid        <= 1'b0;
             desc_tail         <= 4'd0;
             head_sent_a       <= 1'b0;
             head_sent_b       <= 1'b0;
+            cha_blk_valid     <= 1'b0;
+            chb_blk_valid     <= 1'b0;
             cha_wb_wr_en      <= 1'b0;
             cha_wb_wr_addr    <= 10'd0;
             cha_wb_wr_data    <= 64'd0;
@@ -483,11 +662,18 @@ module store_manager (
             slot_rewrite      <= 4'd0;
             wbuf_over_quarter <= (busy_count > 4'd2);
 
-            // ---- descriptors accepted and blocks written ----------
+            // ---- descriptors sent and blocks written ---------------
+            cha_blk_valid <= take_a;
+            chb_blk_valid <= take_b;
             if (take_a || take_b)
                 buf_handed[desc_buffer] <= 1'b1;
+            if (desc_load) begin
+                desc_valid <= 1'b1;
+                desc_head  <= desc_head + 4'd1;
+            end else if (desc_pop || desc_drop) begin
+                desc_valid <= 1'b0;
+            end
             if (desc_pop) begin
-                desc_head   <= desc_head + 4'd1;
                 head_sent_a <= 1'b0;
                 head_sent_b <= 1'b0;
             end else begin
@@ -496,10 +682,10 @@ module store_manager (
                 if (take_b)
                     head_sent_b <= 1'b1;
             end
-            if (cha_blk_done)
-                buf_wait_a[cha_blk_done_buffer] <= 1'b0;
-            if (chb_blk_done)
-                buf_wait_b[chb_blk_done_buffer] <= 1'b0;
+            if (a_done)
+                buf_wait_a[a_done_buffer] <= 1'b0;
+            if (b_done)
+                buf_wait_b[b_done_buffer] <= 1'b0;
 
             // ---- commit -------------------------------------------
             // The buffer is freed at once and its row counted a clock
@@ -516,23 +702,25 @@ module store_manager (
             end
 
             // capped at the watermark, which a row below it lowers
-            if (commit_valid && commit_gen == gen[commit_slot]) begin
-                if (commit_kind) begin
-                    if (commit_motion[commit_slot] < wm_motion[commit_slot])
-                        commit_motion[commit_slot] <= commit_motion[commit_slot] + 8'd1;
-                end else begin
-                    if (commit_luma[commit_slot] < wm_luma[commit_slot])
-                        commit_luma[commit_slot] <= commit_luma[commit_slot] + 12'd1;
+            // compared per slot, so no slot mux sits before the chains
+            for (b = 0; b < 4; b = b + 1)
+                if (commit_valid && commit_slot == b[1:0] && commit_gen == gen[b]) begin
+                    if (commit_kind) begin
+                        if (commit_motion[b] < wm_motion[b])
+                            commit_motion[b] <= commit_motion[b] + 8'd1;
+                    end else begin
+                        if (commit_luma[b] < wm_luma[b])
+                            commit_luma[b] <= commit_luma[b] + 12'd1;
+                    end
                 end
-            end
 
             // ---- buffer writes ------------------------------------
             cha_wb_wr_en <= data_store && !data_index[2];
             chb_wb_wr_en <= data_store && data_index[2];
             cha_wb_wr_addr <= data_addr;
             chb_wb_wr_addr <= data_addr;
-            cha_wb_wr_data <= rb_data;
-            chb_wb_wr_data <= rb_data;
+            cha_wb_wr_data <= rbdata;
+            chb_wb_wr_data <= rbdata;
 
             // ---- block judgement ----------------------------------
             if (end_valid) begin
@@ -552,18 +740,19 @@ module store_manager (
 
                 // A row below the watermark overwrites a stored row, so
                 // the watermark falls to it and users see a rewrite.
-                if (end_below) begin
-                    slot_rewrite[end_slot] <= 1'b1;
-                    if (end_kind) begin
-                        wm_motion[end_slot] <= end_row[7:0];
-                        if (commit_motion[end_slot] > end_row[7:0])
-                            commit_motion[end_slot] <= end_row[7:0];
-                    end else begin
-                        wm_luma[end_slot] <= {1'b0, end_row};
-                        if (commit_luma[end_slot] > {1'b0, end_row})
-                            commit_luma[end_slot] <= {1'b0, end_row};
+                for (b = 0; b < 4; b = b + 1)
+                    if (end_below && end_slot == b[1:0]) begin
+                        slot_rewrite[b] <= 1'b1;
+                        if (end_kind) begin
+                            wm_motion[b] <= end_row[7:0];
+                            if (commit_motion[b] > end_row[7:0])
+                                commit_motion[b] <= end_row[7:0];
+                        end else begin
+                            wm_luma[b] <= {1'b0, end_row};
+                            if (commit_luma[b] > {1'b0, end_row})
+                                commit_luma[b] <= {1'b0, end_row};
+                        end
                     end
-                end
 
                 if (end_fits) begin
                     buf_sent[end_buffer]   <= 1'b1;
@@ -576,75 +765,74 @@ module store_manager (
             end
 
             // ---- block intake -------------------------------------
+            head_free   <= free_found;
+            head_buffer <= free_index;
+            head_taken  <= take_head;
+
             // after the judgement, so a first block here wins
             if (take_head) begin
-                open_valid  <= !rb_last;
-                open_buffer <= free_index;
-                open_slot   <= rb_data[`RB_SLOT];
-                open_kind   <= rb_data[`RB_KIND];
-                open_row    <= rb_data[`RB_ROW];
-                open_first  <= rb_data[`RB_FIRST];
-                open_beats  <= 9'd0;
-                buf_busy[free_index]    <= 1'b1;
-                buf_sent[free_index]    <= 1'b0;
-                buf_stale[free_index]   <= 1'b0;
-                buf_counted[free_index] <= 1'b0;
-                buf_slot[free_index]    <= rb_data[`RB_SLOT];
-                buf_kind[free_index]    <= rb_data[`RB_KIND];
-                if (rb_data[`RB_FIRST]) begin
-                    gen[rb_data[`RB_SLOT]]           <= gen[rb_data[`RB_SLOT]] + 8'd1;
-                    buf_gen[free_index]              <= gen[rb_data[`RB_SLOT]] + 8'd1;
-                    poc[rb_data[`RB_SLOT]]           <= rb_data[`RB_POC];
-                    wm_luma[rb_data[`RB_SLOT]]       <= 12'd0;
-                    wm_motion[rb_data[`RB_SLOT]]     <= 8'd0;
-                    commit_luma[rb_data[`RB_SLOT]]   <= 12'd0;
-                    commit_motion[rb_data[`RB_SLOT]] <= 8'd0;
-                    stop_luma[rb_data[`RB_SLOT]]     <= 1'b0;
-                    stop_motion[rb_data[`RB_SLOT]]   <= 1'b0;
-                    slot_rewrite[rb_data[`RB_SLOT]]  <= 1'b1;
-                end else if (rb_data[`RB_POC] != poc[rb_data[`RB_SLOT]]) begin
-                    // A block of another picture means its first block was
-                    // lost. The slot is rewritten and stays stopped until
-                    // the next first block. It takes the block's POC, so
-                    // the picture's later blocks do not step the
-                    // generation again and wrap it.
-                    gen[rb_data[`RB_SLOT]]           <= gen[rb_data[`RB_SLOT]] + 8'd1;
-                    poc[rb_data[`RB_SLOT]]           <= rb_data[`RB_POC];
-                    buf_gen[free_index]              <= gen[rb_data[`RB_SLOT]] + 8'd1;
-                    wm_luma[rb_data[`RB_SLOT]]       <= 12'd0;
-                    wm_motion[rb_data[`RB_SLOT]]     <= 8'd0;
-                    commit_luma[rb_data[`RB_SLOT]]   <= 12'd0;
-                    commit_motion[rb_data[`RB_SLOT]] <= 8'd0;
-                    stop_luma[rb_data[`RB_SLOT]]     <= 1'b1;
-                    stop_motion[rb_data[`RB_SLOT]]   <= 1'b1;
-                    slot_rewrite[rb_data[`RB_SLOT]]  <= 1'b1;
-                end else begin
-                    buf_gen[free_index] <= gen[rb_data[`RB_SLOT]];
-                end
+                open_valid  <= !rbl;
+                open_buffer <= head_buffer;
+                open_slot   <= rbdata[`RB_SLOT];
+                open_kind   <= rbdata[`RB_KIND];
+                open_row    <= rbdata[`RB_ROW];
+                open_first  <= rbdata[`RB_FIRST];
+                open_beats  <= 8'd0;
+                open_count  <= 9'd1;
+                open_room   <= 1'b1;
+                buf_busy[head_buffer]    <= 1'b1;
+                buf_sent[head_buffer]    <= 1'b0;
+                buf_stale[head_buffer]   <= 1'b0;
+                buf_counted[head_buffer] <= 1'b0;
+                buf_slot[head_buffer]    <= rbdata[`RB_SLOT];
+                buf_kind[head_buffer]    <= rbdata[`RB_KIND];
+                buf_gen[head_buffer]     <= head_gen;
+
+                // per slot, so the POC compare needs no slot mux
+                for (b = 0; b < 4; b = b + 1)
+                    if (head_slot[b] && (rbdata[`RB_FIRST] || head_poc_differs[b])) begin
+                        // A block of another picture means its first
+                        // block was lost. The slot is rewritten and stays
+                        // stopped until the next first block. It takes the
+                        // block's POC, so the picture's later blocks do
+                        // not step the generation again and wrap it.
+                        gen[b]           <= gen[b] + 8'd1;
+                        poc[b]           <= rbdata[`RB_POC];
+                        wm_luma[b]       <= 12'd0;
+                        wm_motion[b]     <= 8'd0;
+                        commit_luma[b]   <= 12'd0;
+                        commit_motion[b] <= 8'd0;
+                        stop_luma[b]     <= !rbdata[`RB_FIRST];
+                        stop_motion[b]   <= !rbdata[`RB_FIRST];
+                        slot_rewrite[b]  <= 1'b1;
+                    end
             end
 
-            if (take_data)
-                open_beats <= open_beats + 9'd1;
+            if (take_data) begin
+                open_beats <= open_count[7:0];
+                open_count <= open_count + 9'd1;
+                open_room  <= open_count < {1'b0, MAX_BEATS};
+            end
 
             end_valid  <= take_end;
-            end_cancel <= flush || sdram_lost;
+            end_cancel <= flush_q || sdram_lost;
             if (take_end) begin
                 open_valid <= 1'b0;
                 end_slot   <= in_slot;
                 end_kind   <= in_kind;
                 end_row    <= in_row;
                 end_first  <= in_first;
-                end_buffer <= rb_first ? free_index : open_buffer;
+                end_buffer <= rbf ? head_buffer : open_buffer;
                 end_beats  <= in_beats;
                 end_fits   <= in_fits;
-                end_next   <= !in_stop && ({1'b0, in_row} == in_mark);
-                end_lower  <= ({1'b0, in_row} < in_mark);
+                end_next   <= !in_stop && ({1'b0, open_row} == in_mark);
+                end_lower  <= ({1'b0, open_row} < in_mark);
             end
 
             // ---- flush and SDRAM loss -----------------------------
             // Both lose every slot. An SDRAM reset also loses the blocks
             // handed to the channels, so their buffers are returned.
-            if (flush || sdram_lost) begin
+            if (flush_q || sdram_lost) begin
                 for (b = 0; b < 4; b = b + 1) begin
                     gen[b]           <= gen[b] + 8'd1;
                     wm_luma[b]       <= 12'd0;
@@ -667,9 +855,7 @@ module store_manager (
                         buf_sent[b]   <= 1'b0;
                         buf_handed[b] <= 1'b0;
                     end
-                // a block half taken by one channel is lost with it
-                if (!desc_empty && (head_sent_a || head_sent_b || take_a || take_b)) begin
-                    desc_head                <= desc_head + 4'd1;
+                if (desc_drop) begin
                     buf_busy[desc_buffer]    <= 1'b0;
                     buf_sent[desc_buffer]    <= 1'b0;
                     buf_handed[desc_buffer]  <= 1'b0;
@@ -683,8 +869,11 @@ module store_manager (
             // busy at the restart were already granted, so their commit
             // returns no second credit.
             // Credits are added a clock after they are counted.
-            retire_total <= count_restart ? 4'd0 : retire_count;
-            if (count_restart) begin
+            // A restart drops every event up to its own clock, as the
+            // grant starts again from 8.
+            retire_events_q <= restart_q ? 13'd0 : retire_events;
+            retire_total    <= restart_q ? 4'd0 : retire_count;
+            if (restart_q) begin
                 ref_grant <= 8'd8;
                 buf_stale <= buf_busy;
             end else begin
@@ -703,68 +892,122 @@ module store_manager (
         else if (start_col)
             track[track_tail[4:0]] <= {col_end_chunk, cq_first[6:1], cq_count, cq_first,
                                        8'd0, 2'd0, 8'd0, 3'd0, 1'b0, 1'b1};
+        if (a_beat_valid)
+            a_beats[a_wr[2:0]] <= a_beat_data;
+        if (b_beat_valid)
+            b_beats[b_wr[2:0]] <= b_beat_data;
+    end
+
+    // ---- port data registers --------------------------------------
+    // col_busy selects the burst, because a fill issues only while no
+    // run is being issued.
+    always @(posedge clk) begin
+        if (desc_load) begin
+            desc_out   <= desc_queue[desc_head[2:0]];
+            desc_has_b <= desc_queue[desc_head[2:0]][5:0] != 6'd0;
+        end
+        cha_blk    <= {desc_buffer, desc_line, desc_chunks_a};
+        chb_blk    <= {desc_buffer, desc_line, desc_chunks_b};
+        cha_rd_req <= col_busy ? chunk_burst : fill_burst;
+        chb_rd_req <= col_busy ? chunk_burst : fill_burst;
+        if (head_load)
+            head_entry <= track[track_head[4:0]];
+        fq_line       <= line_of(fq_slot, 1'b0, fq_row);
+        cq_line       <= line_of(cq_slot, 1'b1, {5'd0, cq_row});
+        col_end_chunk <= col_end_entry[6:1];
     end
 
     // ---- read requests and merge ----------------------------------
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            fq_valid       <= 1'b0;
-            fq_list        <= 1'b0;
-            fq_strip       <= 3'd0;
-            fq_slot        <= 2'd0;
-            fq_gen         <= 8'd0;
-            fq_srow        <= 8'd0;
-            fq_row         <= 12'd0;
-            fill_committed <= 1'b0;
-            col_committed  <= 1'b0;
-            fq_pair        <= 5'd0;
-            cq_valid       <= 1'b0;
-            cq_slot        <= 2'd0;
-            cq_row         <= 7'd0;
-            cq_first       <= 7'd0;
-            cq_count       <= 4'd0;
-            col_busy       <= 1'b0;
-            col_chunk      <= 6'd0;
-            col_last_chunk <= 6'd0;
-            prefer_col     <= 1'b0;
-            track_head     <= 6'd0;
-            track_tail     <= 6'd0;
-            merge_beat     <= 3'd0;
-            merge_chunk    <= 6'd0;
-            merge_started  <= 1'b0;
-            fill_rsp_valid <= 1'b0;
-            fill_rsp       <= 80'd0;
-            col_rsp_valid  <= 1'b0;
-            col_rsp        <= 69'd0;
+            fill_req_rdy     <= 1'b0;
+            col_req_rdy      <= 1'b0;
+            fq_valid         <= 1'b0;
+            fq_clamped       <= 1'b0;
+            fq_list          <= 1'b0;
+            fq_strip         <= 3'd0;
+            fq_slot          <= 2'd0;
+            fq_gen           <= 8'd0;
+            fq_srow          <= 8'd0;
+            fq_row           <= 12'd0;
+            fq_pair          <= 5'd0;
+            fill_committed   <= 1'b0;
+            col_committed    <= 1'b0;
+            cq_valid         <= 1'b0;
+            cq_slot          <= 2'd0;
+            cq_row           <= 7'd0;
+            cq_first         <= 7'd0;
+            cq_count         <= 4'd0;
+            col_busy         <= 1'b0;
+            col_chunk        <= 6'd0;
+            col_last_chunk   <= 6'd0;
+            prefer_col       <= 1'b0;
+            track_head       <= 6'd0;
+            track_tail       <= 6'd0;
+            track_used       <= 6'd0;
+            track_space      <= 1'b1;
+            a_bursts         <= 5'd0;
+            b_bursts         <= 5'd0;
+            a_room           <= 1'b1;
+            b_room           <= 1'b1;
+            cha_rd_req_valid <= 1'b0;
+            chb_rd_req_valid <= 1'b0;
+            cha_rd_rsp_pop   <= 1'b0;
+            chb_rd_rsp_pop   <= 1'b0;
+            a_wr             <= 4'd0;
+            a_rd             <= 4'd0;
+            b_wr             <= 4'd0;
+            b_rd             <= 4'd0;
+            head_valid       <= 1'b0;
+            merge_beat       <= 3'd0;
+            merge_chunk      <= 6'd0;
+            merge_started    <= 1'b0;
+            fill_rsp_valid   <= 1'b0;
+            fill_rsp         <= 80'd0;
+            col_rsp_valid    <= 1'b0;
+            col_rsp          <= 69'd0;
         end else begin
             // ---- request registers --------------------------------
-            if (fill_req_valid && fill_req_rdy) begin
-                fq_valid <= 1'b1;
-                fq_list  <= fill_req[`FQ_LIST];
-                fq_strip <= fill_req[`FQ_STRIP];
-                fq_slot  <= fill_req[`FQ_SLOT];
-                fq_gen   <= fill_req[`FQ_GEN];
-                fq_srow  <= fill_req[`FQ_SROW];
-                fq_row   <= req_clamped;
-                fq_pair  <= req_pair;
+            // Each ready is registered and drops for the clock after a
+            // take, so one request at a time sits in each register.
+            fill_req_rdy <= running && !fill_take && (!fq_valid || issue_fill);
+            col_req_rdy  <= running && !col_take && (!cq_valid || col_done);
+
+            if (fill_take) begin
+                fq_valid   <= 1'b1;
+                fq_clamped <= 1'b0;
+                fq_list    <= fill_req[`FQ_LIST];
+                fq_strip   <= fill_req[`FQ_STRIP];
+                fq_slot    <= fill_req[`FQ_SLOT];
+                fq_gen     <= fill_req[`FQ_GEN];
+                fq_srow    <= fill_req[`FQ_SROW];
+                fq_row     <= fill_req[`FQ_ROW];
+                fq_pair    <= fill_req[24:20];
             end else if (issue_fill) begin
-                fq_valid <= 1'b0;
+                fq_valid   <= 1'b0;
+                fq_clamped <= 1'b0;
+            end else if (fq_valid && !fq_clamped) begin
+                fq_clamped <= 1'b1;
+                fq_row     <= row_clamped;
             end
 
-            if (col_req_valid && col_req_rdy) begin
+            if (col_take) begin
                 cq_valid <= 1'b1;
                 cq_slot  <= col_req[`CQ_SLOT];
                 cq_row   <= col_req[`CQ_GROW];
                 cq_first <= col_req[`CQ_GCOL];
                 cq_count <= col_req[`CQ_COUNT];
-            end else if (issue_chunk && col_chunk == col_last_chunk) begin
+            end else if (col_done) begin
                 cq_valid <= 1'b0;
             end
 
-            fill_committed <= fq_valid && !issue_fill && fill_committed_now;
-            col_committed  <= cq_valid && !start_col && !col_busy && col_committed_now;
+            fill_committed <= fq_clamped && !issue_fill && fill_committed_now;
+            col_committed  <= cq_valid && !col_take && !start_col && !col_busy && col_committed_now;
 
             // ---- issue --------------------------------------------
+            cha_rd_req_valid <= issue_a;
+            chb_rd_req_valid <= issue_b;
+
             if (issue_fill) begin
                 track_tail <= track_tail + 6'd1;
                 prefer_col <= 1'b1;
@@ -781,7 +1024,42 @@ module store_manager (
                     col_busy <= 1'b0;
             end
 
+            track_used  <= track_used + {5'd0, issue_fill || start_col} - {5'd0, head_done};
+            track_space <= track_used < 6'd29;
+
+            if (!sdram_up) begin
+                a_bursts <= 5'd0;
+                b_bursts <= 5'd0;
+            end else begin
+                a_bursts <= a_bursts + {4'd0, issue_a} - {4'd0, pop_a && burst_end};
+                b_bursts <= b_bursts + {4'd0, issue_b} - {4'd0, pop_b && burst_end};
+            end
+            a_room <= a_bursts < 5'd15;
+            b_room <= b_bursts < 5'd15;
+
+            // ---- beat buffers -------------------------------------
+            cha_rd_rsp_pop <= pop_a;
+            chb_rd_rsp_pop <= pop_b;
+            if (!sdram_up) begin
+                a_wr <= 4'd0;
+                a_rd <= 4'd0;
+                b_wr <= 4'd0;
+                b_rd <= 4'd0;
+            end else begin
+                a_wr <= a_wr + {3'd0, a_beat_valid};
+                b_wr <= b_wr + {3'd0, b_beat_valid};
+                a_rd <= a_rd + {3'd0, pop_a};
+                b_rd <= b_rd + {3'd0, pop_b};
+            end
+
             // ---- merge --------------------------------------------
+            if (head_load) begin
+                head_valid <= 1'b1;
+                track_head <= track_head + 6'd1;
+            end else if (head_done) begin
+                head_valid <= 1'b0;
+            end
+
             fill_rsp_valid <= 1'b0;
             col_rsp_valid  <= 1'b0;
             if (merge_take) begin
@@ -804,10 +1082,21 @@ module store_manager (
                 if (fill_end || col_end) begin
                     merge_beat    <= 3'd0;
                     merge_started <= 1'b0;
-                    track_head    <= track_head + 6'd1;
                 end
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // ---- simulation checks ----------------------------------------
+    always @(posedge clk) begin
+        if (sdram_up && ((a_beat_valid && a_bursts == 5'd0) || (b_beat_valid && b_bursts == 5'd0)))
+            $display("STORE MANAGER ERROR: beat with no burst outstanding at %0t", $realtime);
+        if ((a_beat_valid && a_wr - a_rd == 4'd8) || (b_beat_valid && b_wr - b_rd == 4'd8))
+            $display("STORE MANAGER ERROR: beat buffer overflow at %0t", $realtime);
+        if (a_bursts > 5'd16 || b_bursts > 5'd16)
+            $display("STORE MANAGER ERROR: more than 16 bursts outstanding at %0t", $realtime);
+    end
+`endif
 
 endmodule

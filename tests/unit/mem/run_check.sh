@@ -7,7 +7,7 @@ check=$1
 out=$2
 mkdir -p "$out"
 common="rtl/common/sbm_sync.v rtl/common/sbm_reset_sync.v rtl/common/sbm_ram_sdp.v
-        rtl/common/sbm_async_fifo.v rtl/common/sbm_bus_sync.v"
+        rtl/common/sbm_async_fifo.v rtl/common/sbm_bus_sync.v rtl/common/sbm_reset_local.v"
 sim="tests/unit/mem/io_cells.v tests/sim/sdram_model.v"
 
 # run <name> <top> <iverilog options and files>

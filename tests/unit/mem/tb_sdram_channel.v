@@ -75,7 +75,7 @@ module tb_sdram_channel;
         .sd_cas_n (sd_cas_n), .sd_we_n (sd_we_n), .sd_ba (sd_ba), .sd_a (sd_a),
         .sd_dqm (sd_dqm), .sd_dq (sd_dq),
         .rd_req_valid (rd_req_valid), .rd_req_ready (rd_req_ready), .rd_req (rd_req),
-        .rd_rsp_valid (rd_rsp_valid), .rd_rsp_data (rd_rsp_data), .rd_rsp_pop (1'b1),
+        .rd_rsp_valid (rd_rsp_valid), .rd_rsp_data (rd_rsp_data), .rd_rsp_pop (rd_rsp_valid),
         .wb_wr_en (wb_wr_en), .wb_wr_addr (wb_wr_addr), .wb_wr_data (wb_wr_data),
         .blk_valid (blk_valid), .blk_ready (blk_ready), .blk (blk),
         .blk_done (blk_done), .blk_done_buffer (blk_done_buffer),
@@ -90,6 +90,16 @@ module tb_sdram_channel;
         .cas_n (dev_cas_n), .we_n (dev_we_n), .ba (dev_ba), .a (dev_a),
         .dqm (dev_dqm), .dq (sd_dq)
     );
+
+    // The FPGA's DQ enable and the device's output enable must never
+    // be on together, sampled on both edges of both clocks.
+    integer contention = 0;
+    always @(clk_sdram or clk_capture)
+        if (!rst_sdram && device.dq_enable != 4'd0 && dut.dq_hiz_q != 32'hffffffff) begin
+            if (contention < 5)
+                $display("FAIL DQ driven by both sides at %0t", $realtime);
+            contention = contention + 1;
+        end
 
     // ---------------------------------------------------------------
     // Shadow store
@@ -141,13 +151,15 @@ module tb_sdram_channel;
     integer    beat_in_burst = 0;
     integer    bursts_checked = 0;
 
+    // The requester keeps at most 16 bursts outstanding, as the store
+    // manager does, because the channel's read port has no credit count.
     always @(posedge clk_core) begin
         if (rd_req_valid && rd_req_ready) begin
-            expect_index[expect_tail % 4096] <= req_index[req_head % 4096];
-            expect_tail <= expect_tail + 1;
-            req_head    =  req_head + 1;
+            expect_index[expect_tail % 4096] = req_index[req_head % 4096];
+            expect_tail = expect_tail + 1;
+            req_head    = req_head + 1;
         end
-        rd_req_valid <= (req_head != req_tail);
+        rd_req_valid <= (req_head != req_tail) && (expect_tail - expect_head < 16);
         rd_req       <= req_queue[req_head % 4096];
     end
 
@@ -482,7 +494,7 @@ module tb_sdram_channel;
         $display("device errors %0d", device.error_count);
         if (device.error_count != 0)
             failures = failures + 1;
-        failures = failures + rule_errors;
+        failures = failures + rule_errors + contention;
         if (refreshes < LOAD_US / 8)
             begin
                 $display("FAIL too few refreshes");

@@ -604,7 +604,7 @@ module tb_store_manager;
         count_restart <= 1'b1;
         @(posedge clk_core);
         count_restart <= 1'b0;
-        @(posedge clk_core);
+        repeat (2) @(posedge clk_core);
         expect_value("grant after a restart", ref_grant, 8);
         blocks_started = 0;
 
@@ -681,8 +681,16 @@ module tb_store_manager;
                     send_block(0, 1'b0, row, 1'b0, 16'd61, BEATS, 3100 + row);
             end
             begin
-                repeat (24) @(posedge clk_core);
-                rst_core <= 1'b1;
+                // The reset lands while a read is pending in channel A,
+                // so its READ goes out as the reset reaches the sdram
+                // side and its data returns after the core side is
+                // running again.
+                repeat (8) @(posedge clk_core);
+                @(posedge clk_sdram);
+                while (!(channel_a.pend_valid && !channel_a.pend_write && !channel_a.pend_fresh))
+                    @(posedge clk_sdram);
+                rst_core = 1'b1;
+                @(posedge clk_core);
                 disable sender;
             end
         join
