@@ -137,6 +137,12 @@ and collocated runs share the read queue so that both channels see the
 same read order, which lets the store manager pair their halves
 without tags. The ``wbuf_over_quarter`` input is not used.
 
+DQ is driven from the first clock at which a pending write could issue
+its WRITE until the end of its burst, which may be some clocks before
+the WRITE. The read-to-write spacing already keeps the bus free then.
+The enable therefore reads registers only and stays off the command
+choice.
+
 A write burst already chosen goes ahead of a read that arrives after
 it, and the block's next burst waits again. Writes therefore use the
 gaps between the fill bursts of successive CTUs, and the write buffer
@@ -227,9 +233,11 @@ inside the write range of section 5.5.
 ----------------------------------------------------
 
 Both directions use an edge that leaves at least half a period for
-every hop, chosen by the clock phase as listed below. Write data is
-held for one clock by the extra command register, which is what lets
-it reach the capture domain in time.
+every hop, chosen by the clock phase as listed below. Commands pass
+two fabric registers before their pin registers. The first gives each
+write beat a register beside the buffer RAM (the RAM's clock-to-out is
+slow), and the second lets write data reach the capture domain in
+time.
 
 =====================  =====================================  =====================================
 Phase                  Read data to the sdram clock           Write data to the DQ registers
@@ -241,13 +249,13 @@ Above 180 degrees      capture rising, falling capture        sdram, then the ne
 =====================  =====================================  =====================================
 
 The read latency, from the clock at which the READ is chosen to the
-word in the sdram domain, is ``CL + 2 + CAPTURE_PHASE div 360`` clocks,
-plus one when the clock phase exceeds 180 degrees (6 at the default).
+word in the sdram domain, is ``CL + 3 + CAPTURE_PHASE div 360`` clocks,
+plus one when the clock phase exceeds 180 degrees (7 at the default).
 The placement of channel A on its pins reports at most 1.8 ns from the
 capture to the sdram clock and 3.5 ns from the sdram clock to the
 falling capture edge, against 7.2 and 4.8 ns available at 36 degrees.
-The reset is released on the sdram clock and reaches the capture
-registers with an unknown phase. That is harmless, because every input
+The pin reset copy is released on the sdram clock and reaches the
+capture registers with an unknown phase. That is harmless, because every input
 of those registers equals its reset value for several clocks after the
 release.
 
@@ -344,34 +352,40 @@ Testbench                   What it checks
                             outstanding per channel
 ==========================  =====================================================
 
-``make mem-timing`` places the channel alone at 165 MHz, about a third
-above 125 MHz. The pin registers stay in the fabric in that build,
-because nextpnr packs I/O registers only next to placed pins.
-``make mem-pins`` places channel A on its pins from the project
-constraints instead, with 56 I/O cells holding every pin register and
-the forwarded clock, and checks the sdram clock at 125 MHz. Its clocks
-enter on spare pins rather than from the PLL. ``make mem-top-pack``
-packs the top level with the stand-in core of the link checks and the
-project constraints, and requires all 112 SDRAM I/O cells of both
-channels. ``make mem-store-timing`` places the store manager alone at
-the grade-8 core clock.
+``make mem-timing`` places the channel alone at 166 MHz, a third
+above 125 MHz, and ``make mem-store-timing`` places the store manager
+alone at 140 MHz, a third above the 105 MHz core clock. Both use the
+static placer, and nextpnr fails either target when a clock misses it.
+The channel target holds its core side to 166 MHz as well, above the
+140 MHz that the core clock needs. The pin registers stay in the
+fabric in the channel build, because nextpnr packs I/O registers only
+next to placed pins. ``make mem-pins`` places channel A on its pins
+from the project constraints instead, with 56 I/O cells holding every
+pin register and the forwarded clock, and checks the sdram clock at
+125 MHz. Its clocks enter on spare pins rather than from the PLL.
+``make mem-top-pack`` packs the top level with the stand-in core of the
+link checks and the project constraints, and requires all 112 SDRAM
+I/O cells of both channels.
 
 The results of these placements (nextpnr-ecp5, LFE5U-85F, speed 8) are
-listed below.
+listed below. The row of channel A on its pins dates from before the
+port registers and was not run again. ``make mem-top-pack`` still
+packs all 112 SDRAM I/O cells.
 
-==========================  ===========  =====================================
-Placement                   Target       Maximum frequency
-==========================  ===========  =====================================
-Channel alone, seeds 1-4    165 MHz      167.6, 167.7, 173.9, 167.8 MHz
-Channel A on its pins       125 MHz      160.2 MHz (sdram), 124.0 MHz (core)
-Store manager alone         105 MHz      113.5 MHz (seed 1)
-==========================  ===========  =====================================
+=============================  ===========  =====================================
+Placement                      Target       Maximum frequency
+=============================  ===========  =====================================
+Channel alone, seed 1          166 MHz      168.0 MHz (sdram), 197.0 MHz (core)
+Channel alone, seed 2          166 MHz      178.1 MHz (sdram), 195.7 MHz (core)
+Store manager alone, seed 1    140 MHz      142.1 MHz
+Store manager alone, seed 2    140 MHz      143.4 MHz
+Channel A on its pins          125 MHz      160.2 MHz (sdram), 124.0 MHz (core)
+=============================  ===========  =====================================
 
-The channel alone meets 165 MHz on all four seeds. Its critical paths
-run from the pending burst's bank through the command choice to the
-bank and spacing registers, about 6 ns. Synthesis gives about 640 LUTs,
-1000 registers and 6 block RAMs per channel (4 for the write buffer)
-and about 2030 LUTs and 870 registers for the store manager.
+Synthesis gives about 660 LUTs, 1160 registers and 6 block RAMs per
+channel (4 for the write buffer) and about 2090 LUTs, 1400 registers
+and 64 distributed RAM cells for the store manager.
+
 
 8 Run record: pin registers in the whole design
 ===============================================
@@ -416,3 +430,56 @@ with these registers were not. In the whole-design netlist the staging
 register of CS# is still one register for both channels, so it feeds
 pin registers on the top and on the right side of the die. That
 affects the whole-design timing, not the packing.
+
+9 Run record: store manager and channel boundaries
+==================================================
+
+The whole design at 105 MHz on the core clock failed most deeply
+between the store manager and the channels. The read request was
+chosen in the store manager from its tracker RAM, through the fill
+decision and the line adder, and written into each channel's read
+queue beside its pins in the same clock. The parser's block stream met
+the store manager's buffer choice and watermark checks in one clock,
+and the sdram reset reached channel B's controller and pin registers
+over 8.1 ns. The worst groups of that run are listed below.
+
+.. code-block:: text
+
+      16   -6.464  core.u_store_manager -> sdram_a.read_queue
+     283   -4.180  core.u_parser -> core.u_store_manager
+     108   -1.954  core.u_store_manager -> core.u_store_manager
+   endpoint clk_sdram   -0.782  clocks.rst_sdram_TRELLIS_FF_Q -> sdram_b.wseq_addr ...
+
+Every signal between the store manager and a channel now leaves a
+register and enters one (interface section 13.4), the read credits
+live in the store manager, and read data is pushed against beat
+credits. The parser's stream enters a two-entry slice with a
+registered ready. Inside the store manager, the fill request is
+clamped and checked in separate clocks, the tracker and block queue
+heads are held in registers, the free buffer is chosen a clock ahead,
+slot checks are made per slot instead of after a slot mux, the line
+base is a table instead of a product, and credit events are registered
+before they are counted. Each channel takes local reset copies, drives
+DQ from registers only, and gives write beats a register beside the
+buffer RAM.
+
+The out-of-context results before and after are listed below.
+
+=============================  ===========  ===============  ===============
+Placement                      Target       Before           After
+=============================  ===========  ===============  ===============
+Store manager alone, seed 1    140 MHz      113.5 MHz [1]_   142.1 MHz
+Store manager alone, seed 2    140 MHz      not run          143.4 MHz
+Channel alone, seed 1 (sdram)  166 MHz      167.6 MHz [2]_   168.0 MHz
+Channel alone, seed 2 (sdram)  166 MHz      167.7 MHz [2]_   178.1 MHz
+=============================  ===========  ===============  ===============
+
+.. [1] at a 105 MHz target, heap placer
+.. [2] at a 165 MHz target, heap placer
+
+The added port latency costs little rate. ``make top-rate`` gives
+8,126 CTUs/s with the worst CTU at 208.1 us, against 8,138 CTUs/s and
+208.1 us before, and all 25 cases of ``make top-test`` pass. The whole
+design was not placed again with these changes, so the boundary slacks
+above are not yet confirmed on the routed design. ``make mem-pins`` was
+not run again.

@@ -74,7 +74,7 @@ module sdram_channel #(
     localparam integer BURST        = 8;
     localparam integer CAPTURE_WHOLE = CAPTURE_PHASE / 360;
     localparam integer CAPTURE_FRACT = CAPTURE_PHASE % 360;
-    localparam integer READ_LATENCY  = CAS_LATENCY + 2 + CAPTURE_WHOLE +
+    localparam integer READ_LATENCY  = CAS_LATENCY + 3 + CAPTURE_WHOLE +
                                        ((CAPTURE_FRACT > 180) ? 1 : 0);
     localparam [12:0]  MODE_VALUE   = 13'h0033;
 
@@ -298,6 +298,7 @@ module sdram_channel #(
     reg [10:0] refresh_count;
     reg        refresh_due;
     reg        refresh_closed;
+    reg [1:0]  mrs_sent;
 
     wire init_pall = init_fire && (init_step == I_PALL);
     wire init_ref  = init_fire && (init_step == I_REF1 || init_step == I_REF2);
@@ -362,23 +363,26 @@ module sdram_channel #(
     // ---------------------------------------------------------------
     // Write data sequencer
     // ---------------------------------------------------------------
-    // The buffer RAM has a slow clock-to-out, so every beat passes a
-    // fabric register (wseq_beat) before the pins. A write is issued
-    // only after its first beat sits there and the second is on the RAM
-    // output, and the next write's prefetch starts at word 4.
+    // The buffer RAM has a slow clock-to-out, so every beat passes two
+    // fabric registers (wb_rd_q, next to the RAM, then wseq_beat) before
+    // the pins. Write data leaves a clock after the WRITE decision, and
+    // the command takes one more register to match. A write is issued
+    // only after its first beat sits in wseq_beat and the second is in
+    // wb_rd_q, and the next write's prefetch starts at word 3.
     reg        wseq_active;
     reg        wseq_last;
     reg [2:0]  wseq_buffer;
     reg [2:0]  wseq_word;
+    reg [63:0] wb_rd_q;
     reg [63:0] wseq_beat;
     reg [31:0] wseq_high;
     reg [9:0]  wseq_addr;
-    reg [1:0]  prefetch_step;
+    reg [2:0]  prefetch_step;
 
-    wire prefetch_ok    = (prefetch_step == 2'd3);
+    wire prefetch_ok    = (prefetch_step == 3'd4);
     wire hiz_next;
-    wire prefetch_start = pend_valid && pend_write && (prefetch_step == 2'd0) &&
-                          (!wseq_active || wseq_word >= 3'd4);
+    wire prefetch_start = pend_valid && pend_write && (prefetch_step == 3'd0) &&
+                          (!wseq_active || wseq_word >= 3'd3);
     assign wb_rd_addr = wseq_addr;
 
     // ---------------------------------------------------------------
@@ -432,12 +436,16 @@ module sdram_channel #(
 
     // An ECP5 I/O cell has one clock for its input and output registers,
     // so every DQ register runs on the capture clock (section 5 of the
-    // SDRAM channel document). Commands pass one more fabric register,
-    // which gives write data the clock it needs to reach that domain.
+    // SDRAM channel document). Commands pass two more fabric registers,
+    // which give write data the clocks it needs to leave the buffer RAM
+    // and reach that domain.
     reg        [31:0] dq_out_q;
     reg               dq_hiz_s;
     (* keep *) wire [31:0] dq_pin_out;
     (* keep *) wire [31:0] dq_hiz_q;
+    reg        [3:0]  issue_command;
+    reg        [1:0]  issue_ba;
+    reg        [12:0] issue_a;
     reg        [3:0]  stage_command;
     reg        [1:0]  stage_ba;
     reg        [12:0] stage_a;
@@ -452,6 +460,7 @@ module sdram_channel #(
             init_count     <= INIT_WAIT[15:0];
             init_fire      <= 1'b0;
             run            <= 1'b0;
+            mrs_sent       <= 2'd0;
             refresh_count  <= REFRESH_INTERVAL[10:0];
             refresh_due    <= 1'b0;
             refresh_closed <= 1'b0;
@@ -469,9 +478,13 @@ module sdram_channel #(
                     default:         init_count <= T_MRD[15:0];
                     endcase
                 end
-                if (init_mrs)
-                    run <= 1'b1;
             end
+
+            // run waits for the MODE REGISTER SET to reach its pin
+            // register, two clocks after it is chosen
+            mrs_sent <= {mrs_sent[0], init_mrs};
+            if (mrs_sent[1])
+                run <= 1'b1;
 
             if (run) begin
                 if (refresh_count == 11'd0) begin
@@ -669,6 +682,9 @@ module sdram_channel #(
     // ---- pins and write data --------------------------------------
     always @(posedge clk_sdram or posedge rst_control) begin
         if (rst_control) begin
+            issue_command <= 4'b1111;
+            issue_ba    <= 2'd0;
+            issue_a     <= 13'd0;
             stage_command <= 4'b1111;
             stage_ba    <= 2'd0;
             stage_a     <= 13'd0;
@@ -678,37 +694,43 @@ module sdram_channel #(
             wseq_last   <= 1'b0;
             wseq_buffer <= 3'd0;
             wseq_word   <= 3'd0;
+            wb_rd_q     <= 64'd0;
             wseq_beat   <= 64'd0;
             wseq_high   <= 32'd0;
             wseq_addr   <= 10'd0;
-            prefetch_step <= 2'd0;
+            prefetch_step <= 3'd0;
             done_push   <= 1'b0;
             done_buffer <= 3'd0;
         end else begin
-            stage_command <= next_command;
-            stage_ba      <= next_ba;
-            stage_a       <= next_a;
+            issue_command <= next_command;
+            issue_ba      <= next_ba;
+            issue_a       <= next_a;
+            stage_command <= issue_command;
+            stage_ba      <= issue_ba;
+            stage_a       <= issue_a;
             dq_hiz_s <= hiz_next;
 
             // prefetch of the pending write
             if (load_pending || issue_cas)
-                prefetch_step <= 2'd0;
-            else if (prefetch_start || prefetch_step == 2'd1 || prefetch_step == 2'd2)
-                prefetch_step <= prefetch_step + 2'd1;
+                prefetch_step <= 3'd0;
+            else if (prefetch_start || (prefetch_step != 3'd0 && prefetch_step != 3'd4))
+                prefetch_step <= prefetch_step + 3'd1;
 
-            // Beats 1 to 3 are read at words 1, 3 and 5 and addressed two
-            // clocks before, so the WRITE decision loads no data register.
-            if (wseq_active && wseq_word == 3'd1)
+            // Beats 1 to 3 are taken at words 1, 3 and 5 and addressed
+            // three clocks before, so the WRITE decision loads no data
+            // register.
+            if (wseq_active && wseq_word == 3'd0)
                 wseq_addr <= {wseq_addr[9:2], 2'd2};
-            else if (wseq_active && wseq_word == 3'd3)
+            else if (wseq_active && wseq_word == 3'd2)
                 wseq_addr <= {wseq_addr[9:2], 2'd3};
             else if (prefetch_start)
                 wseq_addr <= {pend_buffer, pend_chunk, 2'd0};
-            else if (prefetch_step == 2'd1)
+            else if (prefetch_step == 3'd1)
                 wseq_addr <= {pend_buffer, pend_chunk, 2'd1};
 
-            if ((wseq_active && wseq_word[0] && wseq_word != 3'd7) || prefetch_step == 2'd2)
-                wseq_beat <= wb_rd_data;
+            wb_rd_q <= wb_rd_data;
+            if ((wseq_active && wseq_word[0] && wseq_word != 3'd7) || prefetch_step == 3'd3)
+                wseq_beat <= wb_rd_q;
 
             // burst words
             if (wseq_active && wseq_word[0])
@@ -718,19 +740,21 @@ module sdram_channel #(
             if (!(wseq_active && wseq_word[0]))
                 wseq_high <= wseq_beat[63:32];
 
+            // A WRITE may come at the last word of the burst before it.
             done_push <= 1'b0;
+            if (wseq_active && wseq_word == 3'd7) begin
+                done_push   <= wseq_last;
+                done_buffer <= wseq_buffer;
+            end
             if (cmd_write) begin
                 wseq_active <= 1'b1;
-                wseq_word   <= 3'd1;
+                wseq_word   <= 3'd0;
                 wseq_last   <= pend_last;
                 wseq_buffer <= pend_buffer;
             end else if (wseq_active) begin
                 wseq_word <= wseq_word + 3'd1;
-                if (wseq_word == 3'd7) begin
+                if (wseq_word == 3'd7)
                     wseq_active <= 1'b0;
-                    done_push   <= wseq_last;
-                    done_buffer <= wseq_buffer;
-                end
             end
         end
     end
@@ -847,10 +871,11 @@ module sdram_channel #(
 
     // ---- write data into the capture domain -----------------------
     // Word w sits in dq_out_q for the clock after E + w, and the device
-    // takes it at E + 1.5 periods, E being the WRITE's fabric edge. Up
-    // to 180 degrees it crosses on the falling capture edge, so each hop
-    // keeps at least half a period, and the pin launches it at E + 1 +
-    // the phase. Above 180 degrees the rising edge takes it directly and
+    // takes it at E + 1.5 periods, E being the edge at which the WRITE
+    // enters stage_command, a clock after it is chosen. Up to 180
+    // degrees it crosses on the falling capture edge, so each hop keeps
+    // at least half a period, and the pin launches it at E + 1 + the
+    // phase. Above 180 degrees the rising edge takes it directly and
     // launches it a period minus the phase before E + 1.
     wire [31:0] hiz_capture;
     reg  [31:0] dq_out_capture;

@@ -306,7 +306,7 @@ module store_manager (
             running <= 1'b1;
     end
 
-    // ---- reference block slice ----------------------------------------
+    // ---- reference block slice -----------------------------------
     // Two entries with a registered ready cut the parser's stream. A
     // beat waits here exactly one clock when the intake takes it at
     // once, which is also the delay of flush_q, so a flush keeps its
@@ -662,7 +662,7 @@ module store_manager (
             slot_rewrite      <= 4'd0;
             wbuf_over_quarter <= (busy_count > 4'd2);
 
-            // ---- descriptors sent and blocks written ---------------
+            // ---- descriptors sent and blocks written --------------
             cha_blk_valid <= take_a;
             chb_blk_valid <= take_b;
             if (take_a || take_b)
@@ -1004,7 +1004,7 @@ module store_manager (
             fill_committed <= fq_clamped && !issue_fill && fill_committed_now;
             col_committed  <= cq_valid && !col_take && !start_col && !col_busy && col_committed_now;
 
-            // ---- issue --------------------------------------------
+            // ---- issue -------------------------------------------
             cha_rd_req_valid <= issue_a;
             chb_rd_req_valid <= issue_b;
 
@@ -1037,7 +1037,7 @@ module store_manager (
             a_room <= a_bursts < 5'd15;
             b_room <= b_bursts < 5'd15;
 
-            // ---- beat buffers -------------------------------------
+            // ---- beat buffers ------------------------------------
             cha_rd_rsp_pop <= pop_a;
             chb_rd_rsp_pop <= pop_b;
             if (!sdram_up) begin
@@ -1052,7 +1052,7 @@ module store_manager (
                 b_rd <= b_rd + {3'd0, pop_b};
             end
 
-            // ---- merge --------------------------------------------
+            // ---- merge -------------------------------------------
             if (head_load) begin
                 head_valid <= 1'b1;
                 track_head <= track_head + 6'd1;
@@ -1088,7 +1088,7 @@ module store_manager (
     end
 
 `ifndef SYNTHESIS
-    // ---- simulation checks ----------------------------------------
+    // ---- simulation checks ---------------------------------------
     always @(posedge clk) begin
         if (sdram_up && ((a_beat_valid && a_bursts == 5'd0) || (b_beat_valid && b_bursts == 5'd0)))
             $display("STORE MANAGER ERROR: beat with no burst outstanding at %0t", $realtime);
