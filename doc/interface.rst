@@ -1143,8 +1143,10 @@ The beats enter a two-entry slice whose ``rb_ready`` is a register, and
 acts one clock after the parser presents it. A beat taken at once by
 the intake also waits exactly one clock, which keeps a flush in its
 place among the beats. Out of reset, ``rb_ready`` falls only when the
-slice is full, which happens while a sub-header waits for one of the
-eight block buffers and which a host within its credits never sees.
+slice is full. That happens while a sub-header waits for one of the
+eight block buffers, which a host within its credits never sees, and
+for a clock when a sub-header follows another one directly, because
+the free buffer is chosen a clock ahead.
 Like ``fill_req_rdy`` and ``col_req_rdy``, it is low in reset and in the
 first clock after it. A block counts as received at its last beat. It raises the watermark of its kind when
 it is the next row, that watermark is not stopped, its width (8 bytes

@@ -251,8 +251,8 @@ Above 180 degrees      capture rising, falling capture        sdram, then the ne
 The read latency, from the clock at which the READ is chosen to the
 word in the sdram domain, is ``CL + 3 + CAPTURE_PHASE div 360`` clocks,
 plus one when the clock phase exceeds 180 degrees (7 at the default).
-The placement of channel A on its pins reports at most 1.8 ns from the
-capture to the sdram clock and 3.5 ns from the sdram clock to the
+The placement of channel A on its pins reports at most 1.9 ns from the
+capture to the sdram clock and 3.0 ns from the sdram clock to the
 falling capture edge, against 7.2 and 4.8 ns available at 36 degrees.
 The pin reset copy is released on the sdram clock and reaches the
 capture registers with an unknown phase. That is harmless, because every input
@@ -356,6 +356,8 @@ Testbench                   What it checks
 above 125 MHz, and ``make mem-store-timing`` places the store manager
 alone at 140 MHz, a third above the 105 MHz core clock. Both use the
 static placer, and nextpnr fails either target when a clock misses it.
+The channel build keeps its reset copies apart, as the whole-design
+synthesis does.
 The channel target holds its core side to 166 MHz as well, above the
 140 MHz that the core clock needs. The pin registers stay in the
 fabric in the channel build, because nextpnr packs I/O registers only
@@ -368,23 +370,28 @@ link checks and the project constraints, and requires all 112 SDRAM
 I/O cells of both channels.
 
 The results of these placements (nextpnr-ecp5, LFE5U-85F, speed 8) are
-listed below. The row of channel A on its pins dates from before the
-port registers and was not run again. ``make mem-top-pack`` still
-packs all 112 SDRAM I/O cells.
+listed below. ``make mem-top-pack`` still packs all 112 SDRAM I/O
+cells.
 
 =============================  ===========  =====================================
 Placement                      Target       Maximum frequency
 =============================  ===========  =====================================
 Channel alone, seed 1          166 MHz      168.0 MHz (sdram), 197.0 MHz (core)
 Channel alone, seed 2          166 MHz      178.1 MHz (sdram), 195.7 MHz (core)
-Store manager alone, seed 1    140 MHz      142.1 MHz
-Store manager alone, seed 2    140 MHz      143.4 MHz
-Channel A on its pins          125 MHz      160.2 MHz (sdram), 124.0 MHz (core)
+Store manager alone, seed 1    140 MHz      149.0 MHz
+Store manager alone, seed 2    140 MHz      147.6 MHz
+Channel A on its pins          125 MHz      172.1 MHz (sdram), 162.2 MHz (core)
 =============================  ===========  =====================================
 
 Synthesis gives about 660 LUTs, 1160 registers and 6 block RAMs per
 channel (4 for the write buffer) and about 2090 LUTs, 1400 registers
 and 64 distributed RAM cells for the store manager.
+
+The whole-design synthesis maps without wide LUTs (``-nowidelut``),
+which these targets do not. Built that way, the store manager reaches
+142.3 MHz on seed 1 but only 139.0 and 129.8 MHz on seeds 2 and 3, so
+its margin at 140 MHz rests on the wide-LUT mapping. Built that way,
+the channel reaches 186.5 and 192.6 MHz (sdram) on seeds 1 and 2.
 
 
 8 Run record: pin registers in the whole design
@@ -460,18 +467,20 @@ heads are held in registers, the free buffer is chosen a clock ahead,
 slot checks are made per slot instead of after a slot mux, the line
 base is a table instead of a product, and credit events are registered
 before they are counted. Each channel takes local reset copies, drives
-DQ from registers only, and gives write beats a register beside the
-buffer RAM.
+its DQ enable from registers only, and gives write beats a register
+beside the buffer RAM.
 
 The out-of-context results before and after are listed below.
 
 =============================  ===========  ===============  ===============
 Placement                      Target       Before           After
 =============================  ===========  ===============  ===============
-Store manager alone, seed 1    140 MHz      113.5 MHz [1]_   142.1 MHz
-Store manager alone, seed 2    140 MHz      not run          143.4 MHz
+Store manager alone, seed 1    140 MHz      113.5 MHz [1]_   149.0 MHz
+Store manager alone, seed 2    140 MHz      not run          147.6 MHz
 Channel alone, seed 1 (sdram)  166 MHz      167.6 MHz [2]_   168.0 MHz
 Channel alone, seed 2 (sdram)  166 MHz      167.7 MHz [2]_   178.1 MHz
+Channel A on its pins (sdram)  125 MHz      160.2 MHz        172.1 MHz
+Channel A on its pins (core)   105 MHz      124.0 MHz        162.2 MHz
 =============================  ===========  ===============  ===============
 
 .. [1] at a 105 MHz target, heap placer
@@ -481,5 +490,6 @@ The added port latency costs little rate. ``make top-rate`` gives
 8,126 CTUs/s with the worst CTU at 208.1 us, against 8,138 CTUs/s and
 208.1 us before, and all 25 cases of ``make top-test`` pass. The whole
 design was not placed again with these changes, so the boundary slacks
-above are not yet confirmed on the routed design. ``make mem-pins`` was
-not run again.
+above are not yet confirmed on the routed design. Built without wide
+LUTs, as the whole design is, the store manager misses 140 MHz on seeds
+2 and 3 (section 7), which remains open.

@@ -38,7 +38,8 @@ mem-plant:
 # ---- out-of-context timing ----------------------------------------
 # The channel is placed alone at 166 MHz, a third above 125 MHz, and the
 # store manager at 140 MHz, a third above the 105 MHz core clock.
-# nextpnr exits with an error when a clock misses its target. Pin
+# nextpnr exits with an error when a clock misses its target. The
+# channel keeps its reset copies apart, as the whole-design flow does. Pin
 # registers stay in the fabric here (SDRAM_FABRIC_IO), because nextpnr
 # packs I/O registers only next to placed pins.
 MEM_OOC_FREQ       ?= 166
@@ -50,6 +51,7 @@ mem-timing:
 	mkdir -p $(MEM_BUILD)/ooc
 	yosys -q -l $(MEM_BUILD)/ooc/synth.log \
 	  -p "read_verilog -DSYNTHESIS -DSDRAM_FABRIC_IO -Irtl/common $(MEM_RTL)" \
+	  -p "hierarchy -top sdram_channel; proc; setattr -set keep 1 {sbm_reset_local/t:\$$adff}" \
 	  -p "synth_ecp5 -top sdram_channel -json $(MEM_BUILD)/ooc/channel.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
 	  --json $(MEM_BUILD)/ooc/channel.json --freq $(MEM_OOC_FREQ) --seed $(MEM_OOC_SEED) \

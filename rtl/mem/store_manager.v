@@ -462,7 +462,15 @@ module store_manager (
     // earlier than the second clock after its row is clamped.
     reg  fill_committed;
     reg  col_committed;
-    wire fill_committed_now = (fq_gen != gen[fq_slot]) || (fq_row < commit_luma[fq_slot]);
+    reg  [3:0] fill_slot_done;
+    integer    c;
+
+    // per slot, so no slot mux sits before the chains
+    always @(*)
+        for (c = 0; c < 4; c = c + 1)
+            fill_slot_done[c] = (fq_gen != gen[c]) || (fq_row < commit_luma[c]);
+
+    wire fill_committed_now = fill_slot_done[fq_slot];
     wire col_committed_now  = !(({1'b0, cq_row} < wm_motion[cq_slot]) &&
                                 ({1'b0, cq_row} >= commit_motion[cq_slot]));
 
@@ -1001,7 +1009,8 @@ module store_manager (
                 cq_valid <= 1'b0;
             end
 
-            fill_committed <= fq_clamped && !issue_fill && fill_committed_now;
+            // left high for the clock after an issue, when fq_valid is low
+            fill_committed <= fq_clamped && fill_committed_now;
             col_committed  <= cq_valid && !col_take && !start_col && !col_busy && col_committed_now;
 
             // ---- issue -------------------------------------------

@@ -49,7 +49,7 @@ plant channel rtl/mem/sdram_channel.v "s/assign hiz_next = !((pend_valid \&\& pe
 plant store rtl/mem/store_manager.v "s/end_next   <= !in_stop \&\& ({1'b0, open_row} == in_mark);/end_next <= !in_stop;/"
 plant store rtl/mem/store_manager.v "s/^                        gen\[b\]           <= gen\[b\] + 8'd1;/                        gen[b] <= gen[b];/"
 plant store rtl/mem/store_manager.v "s/^                         take_drop,/                         1'b0,/"
-plant store rtl/mem/store_manager.v "s/wire fill_committed_now = (fq_gen != gen\[fq_slot\]) || (fq_row < commit_luma\[fq_slot\]);/wire fill_committed_now = 1'b1;/"
+plant store rtl/mem/store_manager.v "s/wire fill_committed_now = fill_slot_done\[fq_slot\];/wire fill_committed_now = 1'b1;/"
 plant store rtl/mem/store_manager.v "s/fill_rsp       <= {sdram_up \&\& (t_gen == gen\[t_slot\]), t_srow/fill_rsp <= {sdram_up, t_srow/"
 plant store rtl/mem/store_manager.v "s/                merge_chunk <= cur_chunk;//"
 plant store rtl/mem/store_manager.v "s/wire \[11:0\] row_clamped = fq_row\[11\] ? 12'd0 :/wire [11:0] row_clamped = fq_row[11] ? fq_row :/"

@@ -724,9 +724,14 @@ module tb_store_manager;
         // sent, while collocated runs keep reads entering both channels.
         // The fill waits outside the channels, so the blocks that commit
         // its row are written and the fill returns their data.
+        // The runs read grid rows written since the sdram reset, which
+        // may have lost every older row.
+        for (row = 0; row < 3; row = row + 1)
+            store_block(3, 1'b1, row, 1'b0, 16'd62, 3400 + row);
+        wait_committed;
         queue_fill(3, gen_of(3), 64, 6, 6, 1'b1, 1'b1, 1'b1);
         for (count = 0; count < 40; count = count + 1)
-            queue_col(1, count % 3, 0, 8);
+            queue_col(3, count % 3, 0, 8);
         repeat (100) @(posedge clk_core);
         expect_value("fill answered before its row was sent", fill_done, fill_tail - 1);
         for (row = 2; row < 7; row = row + 1)
