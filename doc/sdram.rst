@@ -137,6 +137,12 @@ and collocated runs share the read queue so that both channels see the
 same read order, which lets the store manager pair their halves
 without tags. The ``wbuf_over_quarter`` input is not used.
 
+DQ is driven from the first clock at which a pending write could issue
+its WRITE until the end of its burst, which may be some clocks before
+the WRITE. The read-to-write spacing already keeps the bus free then.
+The enable therefore reads registers only and stays off the command
+choice.
+
 A write burst already chosen goes ahead of a read that arrives after
 it, and the block's next burst waits again. Writes therefore use the
 gaps between the fill bursts of successive CTUs, and the write buffer
@@ -227,9 +233,11 @@ inside the write range of section 5.5.
 ----------------------------------------------------
 
 Both directions use an edge that leaves at least half a period for
-every hop, chosen by the clock phase as listed below. Write data is
-held for one clock by the extra command register, which is what lets
-it reach the capture domain in time.
+every hop, chosen by the clock phase as listed below. Commands pass
+two fabric registers before their pin registers. The first gives each
+write beat a register beside the buffer RAM (the RAM's clock-to-out is
+slow), and the second lets write data reach the capture domain in
+time.
 
 =====================  =====================================  =====================================
 Phase                  Read data to the sdram clock           Write data to the DQ registers
@@ -241,13 +249,13 @@ Above 180 degrees      capture rising, falling capture        sdram, then the ne
 =====================  =====================================  =====================================
 
 The read latency, from the clock at which the READ is chosen to the
-word in the sdram domain, is ``CL + 2 + CAPTURE_PHASE div 360`` clocks,
-plus one when the clock phase exceeds 180 degrees (6 at the default).
-The placement of channel A on its pins reports at most 1.8 ns from the
-capture to the sdram clock and 3.5 ns from the sdram clock to the
+word in the sdram domain, is ``CL + 3 + CAPTURE_PHASE div 360`` clocks,
+plus one when the clock phase exceeds 180 degrees (7 at the default).
+The placement of channel A on its pins reports at most 1.9 ns from the
+capture to the sdram clock and 3.0 ns from the sdram clock to the
 falling capture edge, against 7.2 and 4.8 ns available at 36 degrees.
-The reset is released on the sdram clock and reaches the capture
-registers with an unknown phase. That is harmless, because every input
+The pin reset copy is released on the sdram clock and reaches the
+capture registers with an unknown phase. That is harmless, because every input
 of those registers equals its reset value for several clocks after the
 release.
 
@@ -293,10 +301,21 @@ Write data to capture      sdram,       fixed phase, section 5.4
                            capture
 =========================  ===========  =============================================
 
-The core holds at most 16 read bursts outstanding per channel, which is
-the depth of the read data FIFO, so that FIFO never refuses a word. An
-sdram reset empties the FIFOs, so the credits are returned while the
-channel reports not ready.
+Every core-side port of the channel is registered where it enters the
+channel and again where it leaves the store manager, so the crossings
+start and end on registers beside the pins. The store manager holds at
+most 16 read bursts outstanding per channel, which is the depth of the
+read data FIFO, so that FIFO never refuses a word. Read data is pushed
+to the store manager against 8 beat credits, which it returns one per
+beat. An sdram reset empties the FIFOs, so both kinds of credit are
+returned while the channel reports not ready. The port latencies are
+listed in section 13.4 of the interface document (Subblock-Merge
+Coprocessor: Interfaces).
+
+The controller, the pin registers and the core side each take a local
+copy of their domain reset (``sbm_reset_local``), asserted with it and
+released one clock later. The domain reset nets then end at three
+registers per channel instead of spanning the die.
 
 7 Verification
 ==============
@@ -313,8 +332,9 @@ Testbench                   What it checks
                             waits, blocks held behind 200 reads, mixed load
                             with reads on half the bus over 5 refresh
                             intervals, data against a shadow, zero device
-                            errors; run at capture phases 135, 270 and 387
-                            with board delays
+                            errors, the FPGA and the device never driving
+                            DQ together; run at capture phases 135, 270 and
+                            387 with board delays
 ``tb_store_manager``        blocks to the devices and back through fills and
                             collocated runs, row clamping, watermark and
                             generation rules (rows out of order, below the
@@ -325,37 +345,54 @@ Testbench                   What it checks
                             blocks of those rows must still be written), a
                             fill racing a rewrite, flush, and the
                             sdram and core resets alone in mid-traffic with an
-                            access in the first clock after each
+                            access in the first clock after each, the core
+                            reset landing while a read is pending in channel
+                            A; no read beat without a burst outstanding, no
+                            beat buffer overflow and at most 16 bursts
+                            outstanding per channel
 ==========================  =====================================================
 
-``make mem-timing`` places the channel alone at 165 MHz, about a third
-above 125 MHz. The pin registers stay in the fabric in that build,
-because nextpnr packs I/O registers only next to placed pins.
-``make mem-pins`` places channel A on its pins from the project
-constraints instead, with 56 I/O cells holding every pin register and
-the forwarded clock, and checks the sdram clock at 125 MHz. Its clocks
-enter on spare pins rather than from the PLL. ``make mem-top-pack``
-packs the top level with the stand-in core of the link checks and the
-project constraints, and requires all 112 SDRAM I/O cells of both
-channels. ``make mem-store-timing`` places the store manager alone at
-the grade-8 core clock.
+``make mem-timing`` places the channel alone at 166 MHz, a third
+above 125 MHz, and ``make mem-store-timing`` places the store manager
+alone at 140 MHz, a third above the 105 MHz core clock. Both use the
+static placer, and nextpnr fails either target when a clock misses it.
+The channel build keeps its reset copies apart, as the whole-design
+synthesis does.
+The channel target holds its core side to 166 MHz as well, above the
+140 MHz that the core clock needs. The pin registers stay in the
+fabric in the channel build, because nextpnr packs I/O registers only
+next to placed pins. ``make mem-pins`` places channel A on its pins
+from the project constraints instead, with 56 I/O cells holding every
+pin register and the forwarded clock, and checks the sdram clock at
+125 MHz. Its clocks enter on spare pins rather than from the PLL.
+``make mem-top-pack`` packs the top level with the stand-in core of the
+link checks and the project constraints, and requires all 112 SDRAM
+I/O cells of both channels.
 
 The results of these placements (nextpnr-ecp5, LFE5U-85F, speed 8) are
-listed below.
+listed below. ``make mem-top-pack`` still packs all 112 SDRAM I/O
+cells.
 
-==========================  ===========  =====================================
-Placement                   Target       Maximum frequency
-==========================  ===========  =====================================
-Channel alone, seeds 1-4    165 MHz      167.6, 167.7, 173.9, 167.8 MHz
-Channel A on its pins       125 MHz      160.2 MHz (sdram), 124.0 MHz (core)
-Store manager alone         105 MHz      113.5 MHz (seed 1)
-==========================  ===========  =====================================
+=============================  ===========  =====================================
+Placement                      Target       Maximum frequency
+=============================  ===========  =====================================
+Channel alone, seed 1          166 MHz      168.0 MHz (sdram), 197.0 MHz (core)
+Channel alone, seed 2          166 MHz      178.1 MHz (sdram), 195.7 MHz (core)
+Store manager alone, seed 1    140 MHz      149.0 MHz
+Store manager alone, seed 2    140 MHz      147.6 MHz
+Channel A on its pins          125 MHz      172.1 MHz (sdram), 162.2 MHz (core)
+=============================  ===========  =====================================
 
-The channel alone meets 165 MHz on all four seeds. Its critical paths
-run from the pending burst's bank through the command choice to the
-bank and spacing registers, about 6 ns. Synthesis gives about 640 LUTs,
-1000 registers and 6 block RAMs per channel (4 for the write buffer)
-and about 2030 LUTs and 870 registers for the store manager.
+Synthesis gives about 660 LUTs, 1160 registers and 6 block RAMs per
+channel (4 for the write buffer) and about 2090 LUTs, 1400 registers
+and 64 distributed RAM cells for the store manager.
+
+The whole-design synthesis maps without wide LUTs (``-nowidelut``),
+which these targets do not. Built that way, the store manager reaches
+142.3 MHz on seed 1 but only 139.0 and 129.8 MHz on seeds 2 and 3, so
+its margin at 140 MHz rests on the wide-LUT mapping. Built that way,
+the channel reaches 186.5 and 192.6 MHz (sdram) on seeds 1 and 2.
+
 
 8 Run record: pin registers in the whole design
 ===============================================
@@ -400,3 +437,59 @@ with these registers were not. In the whole-design netlist the staging
 register of CS# is still one register for both channels, so it feeds
 pin registers on the top and on the right side of the die. That
 affects the whole-design timing, not the packing.
+
+9 Run record: store manager and channel boundaries
+==================================================
+
+The whole design at 105 MHz on the core clock failed most deeply
+between the store manager and the channels. The read request was
+chosen in the store manager from its tracker RAM, through the fill
+decision and the line adder, and written into each channel's read
+queue beside its pins in the same clock. The parser's block stream met
+the store manager's buffer choice and watermark checks in one clock,
+and the sdram reset reached channel B's controller and pin registers
+over 8.1 ns. The worst groups of that run are listed below.
+
+.. code-block:: text
+
+      16   -6.464  core.u_store_manager -> sdram_a.read_queue
+     283   -4.180  core.u_parser -> core.u_store_manager
+     108   -1.954  core.u_store_manager -> core.u_store_manager
+   endpoint clk_sdram   -0.782  clocks.rst_sdram_TRELLIS_FF_Q -> sdram_b.wseq_addr ...
+
+Every signal between the store manager and a channel now leaves a
+register and enters one (interface section 13.4), the read credits
+live in the store manager, and read data is pushed against beat
+credits. The parser's stream enters a two-entry slice with a
+registered ready. Inside the store manager, the fill request is
+clamped and checked in separate clocks, the tracker and block queue
+heads are held in registers, the free buffer is chosen a clock ahead,
+slot checks are made per slot instead of after a slot mux, the line
+base is a table instead of a product, and credit events are registered
+before they are counted. Each channel takes local reset copies, drives
+its DQ enable from registers only, and gives write beats a register
+beside the buffer RAM.
+
+The out-of-context results before and after are listed below.
+
+=============================  ===========  ===============  ===============
+Placement                      Target       Before           After
+=============================  ===========  ===============  ===============
+Store manager alone, seed 1    140 MHz      113.5 MHz [1]_   149.0 MHz
+Store manager alone, seed 2    140 MHz      not run          147.6 MHz
+Channel alone, seed 1 (sdram)  166 MHz      167.6 MHz [2]_   168.0 MHz
+Channel alone, seed 2 (sdram)  166 MHz      167.7 MHz [2]_   178.1 MHz
+Channel A on its pins (sdram)  125 MHz      160.2 MHz        172.1 MHz
+Channel A on its pins (core)   105 MHz      124.0 MHz        162.2 MHz
+=============================  ===========  ===============  ===============
+
+.. [1] at a 105 MHz target, heap placer
+.. [2] at a 165 MHz target, heap placer
+
+The added port latency costs little rate. ``make top-rate`` gives
+8,126 CTUs/s with the worst CTU at 208.1 us, against 8,138 CTUs/s and
+208.1 us before, and all 25 cases of ``make top-test`` pass. The whole
+design was not placed again with these changes, so the boundary slacks
+above are not yet confirmed on the routed design. Built without wide
+LUTs, as the whole design is, the store manager misses 140 MHz on seeds
+2 and 3 (section 7), which remains open.

@@ -604,7 +604,7 @@ module tb_store_manager;
         count_restart <= 1'b1;
         @(posedge clk_core);
         count_restart <= 1'b0;
-        @(posedge clk_core);
+        repeat (2) @(posedge clk_core);
         expect_value("grant after a restart", ref_grant, 8);
         blocks_started = 0;
 
@@ -681,8 +681,16 @@ module tb_store_manager;
                     send_block(0, 1'b0, row, 1'b0, 16'd61, BEATS, 3100 + row);
             end
             begin
-                repeat (24) @(posedge clk_core);
-                rst_core <= 1'b1;
+                // The reset lands while a read is pending in channel A,
+                // so its READ goes out as the reset reaches the sdram
+                // side and its data returns after the core side is
+                // running again.
+                repeat (8) @(posedge clk_core);
+                @(posedge clk_sdram);
+                while (!(channel_a.pend_valid && !channel_a.pend_write && !channel_a.pend_fresh))
+                    @(posedge clk_sdram);
+                rst_core = 1'b1;
+                @(posedge clk_core);
                 disable sender;
             end
         join
@@ -716,9 +724,14 @@ module tb_store_manager;
         // sent, while collocated runs keep reads entering both channels.
         // The fill waits outside the channels, so the blocks that commit
         // its row are written and the fill returns their data.
+        // The runs read grid rows written since the sdram reset, which
+        // may have lost every older row.
+        for (row = 0; row < 3; row = row + 1)
+            store_block(3, 1'b1, row, 1'b0, 16'd62, 3400 + row);
+        wait_committed;
         queue_fill(3, gen_of(3), 64, 6, 6, 1'b1, 1'b1, 1'b1);
         for (count = 0; count < 40; count = count + 1)
-            queue_col(1, count % 3, 0, 8);
+            queue_col(3, count % 3, 0, 8);
         repeat (100) @(posedge clk_core);
         expect_value("fill answered before its row was sent", fill_done, fill_tail - 1);
         for (row = 2; row < 7; row = row + 1)
