@@ -1615,8 +1615,10 @@ Strips of the named window are fetched one at a time, left to right. A
 strip row is requested only when ``slot_poc`` of the reference slot equals
 the POC of the cached index and ``slot_wm_luma`` is above the requested
 picture row. At most two block rows of six strip rows are requested
-ahead of the writes, so ``fill_rsp`` never needs a ready. Beats are
-collected into 6 x 6 blocks, which are written with one enable per bank.
+ahead of the writes, so ``fill_rsp`` never needs a ready. Requests leave
+through a two-entry skid buffer, and ``fill_rsp`` is registered as it
+enters the cache. Beats are collected into 6 x 6 blocks, which are
+written with one enable per bank.
 A beat whose ``fill_rsp[79]`` is low is dropped, and a change of
 ``slot_gen`` or a ``slot_rewrite`` pulse for the slot ends the fill. The
 strip is then left invalid and fetched again, or reported as not stored.
@@ -1659,9 +1661,11 @@ Lane ``i`` presents a request while ``tdm_phase`` equals ``i div 2``, and
 the cache samples it on port ``i mod 2``. Slots of ports past the last
 lane are free. A 6 x 6 block write takes a free slot or the slot of a
 lane that presented no request. A block that has waited four clocks takes
-the next lane slot: the cache raises ``win_stall`` of that lane in the
-same clock, does not serve the request, and the lane presents it again
-one frame later. With ``L`` up to 7 a free slot comes every frame, so
+the next lane slot. The cache does not serve that lane's request and
+raises its ``win_stall`` from a register in the clock after the slot.
+The lane registers the stall again, decides two clocks after its slot
+whether the request was served, and presents it again one frame later
+when it was not. With ``L`` up to 7 a free slot comes every frame, so
 ``win_stall`` is never raised.
 
 A block write and a patch read never use the same bank port in one
@@ -1681,7 +1685,8 @@ rd_valid[i]            1        lane ``i`` asks for a patch of this list
 rd_slot[i]             1        CTU slot of the patch
 rd_x[i], rd_y[i]       13       unclamped patch origin, picture samples,
                                 signed
-win_stall[i]           1        the slot is taken by a block write
+win_stall[i]           1        the slot of the clock before was taken by a
+                                block write
 win_valid[p]           1        patch on bus ``p`` (one per cache port)
 win_lane[p]            3        lane the patch belongs to
 win_data[p]            200      25 samples, sample (i, j) at bits
@@ -1720,6 +1725,11 @@ fault                  1        sticky: an expected patch or block was
                                 missing
 =====================  =======  ===============================================
 
+Every lane output is a register. Tasks enter through a two-entry skid
+buffer, so ``task_ready`` depends only on the lane's own state, and
+results leave through another. ``win_req_valid`` and ``lb_req_valid``
+are set in the clock before the slot and clear after it.
+
 A lane result closes a run at the task marked last, when the next waiting
 task belongs to another candidate, or when no task is waiting. A
 candidate can therefore be reported in more runs than its work items, and
@@ -1734,7 +1744,29 @@ The costing block (``sbm_costing``) holds the CTU store, the scheduler,
 the collector, both window caches and the ``L`` lanes. The core
 (``sbm_core``) adds the parser and register file, the derivation block
 and the store manager, and its outside ports are the core sides of the
-crossing FIFOs. ``tdm_phase`` counts 0 to 3 from the core reset.
+crossing FIFOs. The costing block gives every lane, both caches, the
+scheduler, the collector and the CTU store its own copy of the core
+reset, and every lane, cache and the store its own ``tdm_phase``
+counter. The copies all leave reset on one edge, so the counters count
+0 to 3 in step.
+
+Every signal between these units leaves a register, and at the far
+side it reaches a register through at most two LUT levels. A valid and
+ready stream enters a two-entry buffer whose ready is a register. The
+signals listed below are the exceptions.
+
+=========================  =================================================
+Signal                     Exception
+=========================  =================================================
+slot_free, pp_busy         decoded from registers of the scheduler, because
+                           the parser acts on them in the next clock
+ref_users                  summed from registers of the scheduler, because
+                           the store manager checks rewrites against it
+jr_addr, jr_data           timed by the derivation engines
+ctu_col_req_*              chosen from two slots by the scheduler
+slot_poc, slot_wm_*        compared with the header in one clock, because
+                           the rows-stored bits must match the model
+=========================  =================================================
 
 16.1 CTU store
 --------------
@@ -1795,8 +1827,12 @@ gets no CU dispatched and reports each CU with no candidate.
 The grant advances when the prefetch target is settled, both caches
 report the target's window ready or failed (list 1 only when the bank
 has list 1 references), a slot is open, and the result queue (8 entries)
-has room for every granted CTU. A settled target has been unchanged for
-3 clocks. A grant promises the open slot named in ``pf_target[9]`` to
+has room for every granted CTU. ``pf_valid`` and ``pf_target`` leave
+from registers, and ``win_ready`` and ``win_fail`` are registered on
+entry. A target is settled 5 clocks after the last header, dropped
+event, RESULT, refetch, grant or pointer move, which are the only events
+that change it. This covers both registers and the clock of section
+15.2. A grant promises the open slot named in ``pf_target[9]`` to
 the next CTU message, and ``pf_valid`` is low while no slot is open.
 
 ``slot_free[s]`` is high while slot ``s`` is unused, except that slot 0
@@ -1839,7 +1875,9 @@ slot has risen after the grid request.
 
 The tasks of each engine enter a two-entry buffer, so ``task_ready`` is
 a register. Each lane has a one-entry holding register in front of its
-``task_valid``. The engine with the older CU gets the lowest empty
+``task_valid``, and the lane's own skid buffer behind it. A lane
+therefore holds up to five tasks, which covers the clock that its
+registered ready needs to reach the scheduler. The engine with the older CU gets the lowest empty
 register, preferring a lane that it fed last, and the other engine gets
 the highest one in the same clock. This keeps the engines out of step,
 so one derives its next list while the other feeds the lanes. The
@@ -1855,8 +1893,10 @@ decision is taken as the task enters its buffer.
 16.5 Collector
 --------------
 
-Candidate records and lane results enter one per clock, records first
-and lane results in turn from a rotating pointer. A record clears its
+Candidate records and lane results enter through one skid buffer per
+engine and lane, and are taken one per clock, records first and lane
+results in turn from a rotating pointer. The lane is chosen a clock
+ahead, so a record that arrives after the choice waits one clock. A record clears its
 candidate's entry and keeps its type, direction and flags. A lane result
 adds its SAD and ORs its outside bit. The record's flag bits map to the
 result as follows: bit 0 wrong reference, bit 1 outside window, bit 2
@@ -1882,7 +1922,10 @@ SAD                    the sum of the lane results, or 0 when a flag is set
 
 Parser messages pass between messages of the collector. While the head
 of the result queue is a flushed CTU, parser messages wait, so the
-RESULTs of flushed CTUs precede the FLUSH.
+RESULTs of flushed CTUs precede the FLUSH. A parser message waits at
+least 3 clocks, because a flush marks the queue in the clock before the
+parser offers its next word and the mark reaches the collector 2 clocks
+later.
 
 16.6 Scheduler to collector
 ---------------------------
@@ -1912,6 +1955,13 @@ slot_hit             6      per slot, the rewritten lists, as ``cu_ctx``
 slot_nocand          2      per slot, the bank's list size is 0
 result_sent          2      one-clock pulse per slot: its RESULT is sent
 ===================  =====  ==================================================
+
+Every signal above leaves a register and is registered again where it
+enters. The scheduler updates the order signals and ``slot_finished`` 3
+clocks after an ``order_pop`` or ``result_sent`` pulse, and the
+collector's registered view follows one clock later. The collector
+therefore looks at the result queue no earlier than 5 clocks after it
+reports a CTU.
 
 16.7 Core ports
 ---------------

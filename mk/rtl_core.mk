@@ -113,27 +113,44 @@ core-synth:
 	fi
 
 # ---- out-of-context timing ----------------------------------------
-# Each unit is placed and routed alone against 140 MHz, a third above
-# the core clock. The target fails only below the 105 MHz core clock.
-CORE_OOC_FREQ := 140
+# Each unit is placed and routed alone with the static placer against
+# 140 MHz, a third above the core clock. A unit passes when the committed
+# seed and one other reach it. A run without a timing line fails.
+CORE_OOC_FREQ  := 140
+CORE_OOC_SEEDS := 1 2 3
+CORE_OOC_RTL   := rtl/common/sbm_skid.v $(CORE_UNITS)
+CORE_OOC_NAMES := $(basename $(notdir $(CORE_UNITS)))
 
 core-ooc:
 	mkdir -p $(CORE_BUILD)/ooc
-	for unit in $(basename $(notdir $(CORE_UNITS))); do \
-	  ( yosys -q -l $(CORE_BUILD)/ooc/$$unit.yosys.log \
-	      -p "read_verilog -Irtl/common $(CORE_UNITS)" \
-	      -p "chparam -set LANES $(LANES) $$unit" \
-	      -p "synth_ecp5 -top $$unit -json $(CORE_BUILD)/ooc/$$unit.json" > /dev/null && \
-	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer heap \
-	      --seed $(SEED) --freq $(CORE_OOC_FREQ) --json $(CORE_BUILD)/ooc/$$unit.json \
-	      > $(CORE_BUILD)/ooc/$$unit.pnr.log 2>&1 ) & \
+	for unit in $(CORE_OOC_NAMES); do \
+	  yosys -q -l $(CORE_BUILD)/ooc/$$unit.yosys.log \
+	    -p "read_verilog -Irtl/common $(CORE_OOC_RTL)" \
+	    -p "chparam -set LANES $(LANES) $$unit" \
+	    -p "synth_ecp5 -top $$unit -json $(CORE_BUILD)/ooc/$$unit.json" > /dev/null & \
 	done; wait
-	for unit in $(basename $(notdir $(CORE_UNITS))); do \
-	  fmax=$$(grep -o "Max frequency for clock 'clk': [0-9.]* MHz" $(CORE_BUILD)/ooc/$$unit.pnr.log | tail -1 | grep -o '[0-9.]* MHz'); \
-	  [ -n "$$fmax" ] || { echo "$$unit: no timing report"; exit 1; }; \
-	  echo "$$unit: $$fmax"; \
-	  awk -v f="$${fmax% MHz}" 'BEGIN { exit !(f >= 105) }' || { echo "$$unit below 105 MHz"; exit 1; }; \
-	done
+	for unit in $(CORE_OOC_NAMES); do \
+	  test -f $(CORE_BUILD)/ooc/$$unit.json || { echo "$$unit: no netlist"; exit 1; }; \
+	  for seed in $(CORE_OOC_SEEDS); do \
+	    echo "$(CORE_BUILD)/ooc/$$unit.json $$seed static $(CORE_BUILD)/ooc/$$unit-$$seed"; \
+	  done; \
+	done | xargs -P 3 -L 1 sh -c 'flow/ooc/ooc_pnr.sh "$$0" "$$1" "$$2" "$$3" > "$$3.out" 2>&1; true'
+	status=0; \
+	for unit in $(CORE_OOC_NAMES); do \
+	  met=0; first=0; \
+	  for seed in $(CORE_OOC_SEEDS); do \
+	    line=$$(grep -E "Max frequency for clock" $(CORE_BUILD)/ooc/$$unit-$$seed/pnr.log 2>/dev/null | tail -1); \
+	    mhz=$$(echo "$$line" | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
+	    [ -n "$$mhz" ] || mhz=0; \
+	    if awk -v f="$$mhz" 'BEGIN { exit !(f >= $(CORE_OOC_FREQ)) }'; then \
+	      verdict=PASS; met=$$((met + 1)); [ $$seed = $(SEED) ] && first=1; \
+	    else verdict=FAIL; fi; \
+	    printf "%-14s seed %s  %7s MHz  %s\n" $$unit $$seed $$mhz $$verdict; \
+	  done; \
+	  if [ $$first -eq 0 ] || [ $$met -lt 2 ]; then \
+	    echo "$$unit: $(CORE_OOC_FREQ) MHz not met on seed $(SEED) and one other"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # ---- planted faults -----------------------------------------------
 core-plant:

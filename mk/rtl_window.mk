@@ -105,8 +105,45 @@ window-plant:
 	sh tests/unit/lane/plant.sh $(WINDOW_BUILD)/plant-lane
 
 # ---- out-of-context timing, outside CI ----------------------------
+# The cache and one lane are placed alone with the static placer against
+# 140 MHz. A unit passes when seed 1 and one other reach it, and a run
+# without a timing line fails.
+WINDOW_OOC_FREQ  := 140
+WINDOW_OOC_SEEDS := 1 2 3
+WINDOW_OOC_CACHE := rtl/common/sbm_skid.v $(WINDOW_CACHE_RTL)
+WINDOW_OOC_LANE  := rtl/common/sbm_skid.v $(WINDOW_LANE_RTL)
+
 window-ooc:
-	sh flow/ooc/ooc_all.sh $(WINDOW_BUILD)/ooc
+	mkdir -p $(WINDOW_BUILD)/ooc
+	yosys -q -l $(WINDOW_BUILD)/ooc/cache.yosys.log -p "read_verilog -Irtl/common $(WINDOW_OOC_CACHE)" \
+	  -p "chparam -set LANES 7 -set LIST 0 sbm_window_cache" \
+	  -p "synth_ecp5 -top sbm_window_cache -json $(WINDOW_BUILD)/ooc/cache.json" > /dev/null & \
+	yosys -q -l $(WINDOW_BUILD)/ooc/lane.yosys.log -p "read_verilog -Irtl/common $(WINDOW_OOC_LANE)" \
+	  -p "chparam -set LANE 3 sbm_lane" \
+	  -p "synth_ecp5 -top sbm_lane -json $(WINDOW_BUILD)/ooc/lane.json" > /dev/null & \
+	wait
+	for unit in cache lane; do \
+	  test -f $(WINDOW_BUILD)/ooc/$$unit.json || { echo "$$unit: no netlist"; exit 1; }; \
+	  for seed in $(WINDOW_OOC_SEEDS); do \
+	    echo "$(WINDOW_BUILD)/ooc/$$unit.json $$seed static $(WINDOW_BUILD)/ooc/$$unit-$$seed"; \
+	  done; \
+	done | xargs -P 3 -L 1 sh -c 'flow/ooc/ooc_pnr.sh "$$0" "$$1" "$$2" "$$3" > "$$3.out" 2>&1; true'
+	status=0; \
+	for unit in cache lane; do \
+	  met=0; first=0; \
+	  for seed in $(WINDOW_OOC_SEEDS); do \
+	    line=$$(grep -E "Max frequency for clock" $(WINDOW_BUILD)/ooc/$$unit-$$seed/pnr.log 2>/dev/null | tail -1); \
+	    mhz=$$(echo "$$line" | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
+	    [ -n "$$mhz" ] || mhz=0; \
+	    if awk -v f="$$mhz" 'BEGIN { exit !(f >= $(WINDOW_OOC_FREQ)) }'; then \
+	      verdict=PASS; met=$$((met + 1)); [ $$seed = 1 ] && first=1; \
+	    else verdict=FAIL; fi; \
+	    printf "%-6s seed %s  %7s MHz  %s\n" $$unit $$seed $$mhz $$verdict; \
+	  done; \
+	  if [ $$first -eq 0 ] || [ $$met -lt 2 ]; then \
+	    echo "$$unit: $(WINDOW_OOC_FREQ) MHz not met on seed 1 and one other"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # ---- lint ---------------------------------------------------------
 window-lint:

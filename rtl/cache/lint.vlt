@@ -15,3 +15,6 @@ lint_off -rule CMPCONST -file "*sbm_window_fill.v" -match "*limited range*"
 
 // OUTREG selects the EBR output register, which the model does not have
 lint_off -rule UNUSEDPARAM -file "*sbm_window_bank.v" -match "*'OUTREG'*"
+
+// Skid buffers reset asynchronously, the unit synchronously
+lint_off -rule SYNCASYNCNET -file "*sbm_window_cache.v"

@@ -54,6 +54,26 @@ module sbm_window_cache #(
     wire [35:0]  blk_en;
     wire [287:0] blk_data;
 
+    // ---- store manager port registers ------------------------------
+    // Requests leave through a skid buffer and responses are registered
+    // on entry, so the store manager's logic stays out of the fill.
+    wire         req_valid;
+    wire         req_ready;
+    wire [47:0]  req_data;
+    reg          rsp_valid_q;
+    reg  [79:0]  rsp_q;
+
+    sbm_skid #(.WIDTH(48)) fill_skid (
+        .clk(clk), .rst(rst),
+        .in_valid(req_valid), .in_ready(req_ready), .in_data(req_data),
+        .out_valid(fill_req_valid), .out_ready(fill_req_rdy), .out_data(fill_req)
+    );
+
+    always @(posedge clk) begin
+        rsp_valid_q <= fill_rsp_valid & ~rst;
+        rsp_q       <= fill_rsp;
+    end
+
     sbm_window_fill #(.LIST(LIST), .LOOKAHEAD(LOOKAHEAD)) fill (
         .clk            (clk),
         .rst            (rst),
@@ -69,11 +89,11 @@ module sbm_window_cache #(
         .slot_poc       (slot_poc),
         .slot_gen       (slot_gen),
         .slot_rewrite   (slot_rewrite),
-        .fill_req_valid (fill_req_valid),
-        .fill_req_rdy   (fill_req_rdy),
-        .fill_req       (fill_req),
-        .fill_rsp_valid (fill_rsp_valid),
-        .fill_rsp       (fill_rsp),
+        .fill_req_valid (req_valid),
+        .fill_req_rdy   (req_ready),
+        .fill_req       (req_data),
+        .fill_rsp_valid (rsp_valid_q),
+        .fill_rsp       (rsp_q),
         .par_wlim0      (par_wlim0),
         .par_base0      (par_base0),
         .par_odd0       (par_odd0),
@@ -104,10 +124,12 @@ module sbm_window_cache #(
     wire         force0    = force_arm & lane0;
     wire         force1    = force_arm & ~lane0 & lane1;
 
-    always @* begin
-        win_stall = {LANES{1'b0}};
-        if (force0) win_stall[owner0] = 1'b1;
-        if (force1) win_stall[owner1] = 1'b1;
+    // The stall leaves one clock after the slot, from a register.
+    integer      sl;
+
+    always @(posedge clk) begin
+        for (sl = 0; sl < LANES; sl = sl + 1)
+            win_stall[sl] <= ~rst & ((force0 & (owner0 == sl[2:0])) | (force1 & (owner1 == sl[2:0])));
     end
 
     wire [12:0]  lane_x [0:7];

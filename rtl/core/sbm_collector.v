@@ -7,7 +7,11 @@ module sbm_collector #(
     parameter LANES = 7
 ) (
     input  wire                       clk,
+    // The skid buffers reset asynchronously and this unit synchronously.
+    // The reset is a register released on a clock edge, so both are safe.
+    /* verilator lint_off SYNCASYNCNET */
     input  wire                       rst,
+    /* verilator lint_on SYNCASYNCNET */
 
     // candidate records from the engines
     input  wire [1:0]                 cand_valid,
@@ -49,34 +53,127 @@ module sbm_collector #(
     input  wire [63:0]                pr_data,
 
     // outbound stream
-    output reg                        ob_valid,
+    output wire                       ob_valid,
     input  wire                       ob_ready,
-    output reg  [1:0]                 ob_kind,
-    output reg  [63:0]                ob_data
+    output wire [1:0]                 ob_kind,
+    output wire [63:0]                ob_data
 );
+
+    // ---------------------------------------------------------------
+    // Input registers
+    // ---------------------------------------------------------------
+    // Every engine and lane stream enters through its own skid buffer,
+    // so the ready signals are registers and the arbiter starts from
+    // registers of this unit.
+    wire [1:0]               cand_in_ready;
+    wire [1:0]               cand_held;
+    wire [1:0]               cand_grant;
+    wire [2*`CAND_W-1:0]     cand_q;
+    wire [LANES-1:0]         lres_in_ready;
+    wire [LANES-1:0]         lres_held;
+    wire [LANES-1:0]         lres_grant;
+    wire [LANES*`LRES_W-1:0] lres_q;
+
+    genvar e;
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : cand_in
+            sbm_skid #(.WIDTH(`CAND_W)) skid (
+                .clk(clk), .rst(rst),
+                .in_valid(cand_valid[e]), .in_ready(cand_in_ready[e]),
+                .in_data(cand_data[`CAND_W*e +: `CAND_W]),
+                .out_valid(cand_held[e]), .out_ready(cand_grant[e]),
+                .out_data(cand_q[`CAND_W*e +: `CAND_W])
+            );
+        end
+
+        for (e = 0; e < LANES; e = e + 1) begin : lres_in
+            sbm_skid #(.WIDTH(`LRES_W)) skid (
+                .clk(clk), .rst(rst),
+                .in_valid(lres_valid[e]), .in_ready(lres_in_ready[e]),
+                .in_data(lres_data[`LRES_W*e +: `LRES_W]),
+                .out_valid(lres_held[e]), .out_ready(lres_grant[e]),
+                .out_data(lres_q[`LRES_W*e +: `LRES_W])
+            );
+        end
+    endgenerate
+
+    // parser messages
+    wire        msg_in_ready;
+    wire        msg_valid;
+    wire        msg_take;
+    wire [1:0]  msg_kind;
+    wire [63:0] msg_data;
+
+    sbm_skid #(.WIDTH(66)) msg_in (
+        .clk(clk), .rst(rst),
+        .in_valid(pr_valid), .in_ready(msg_in_ready), .in_data({pr_kind, pr_data}),
+        .out_valid(msg_valid), .out_ready(msg_take), .out_data({msg_kind, msg_data})
+    );
+
+    // no transfer is taken while the collector is in reset
+    assign cand_ready = cand_in_ready & {2{~rst}};
+    assign lres_ready = lres_in_ready & {LANES{~rst}};
+    assign pr_ready   = msg_in_ready & ~rst;
 
     // ---------------------------------------------------------------
     // Input arbiter
     // ---------------------------------------------------------------
     // One record or lane result per clock. Records go first, lane
-    // results take turns from a rotating pointer.
+    // results take turns from a rotating pointer. The lane is chosen one
+    // clock ahead into a register, leaving out the lane taken in that
+    // clock, and a record waits for a lane already chosen.
+
+    function [LANES-1:0] lowest;
+        input [LANES-1:0] pool;
+        integer b;
+        begin
+            lowest = {LANES{1'b0}};
+            for (b = LANES - 1; b >= 0; b = b - 1)
+                if (pool[b])
+                    lowest = {{(LANES-1){1'b0}}, 1'b1} << b;
+        end
+    endfunction
+
+    function [LANES-1:0] above;
+        input [LANES-1:0] pick;
+        integer b;
+        begin
+            above[0] = 1'b0;
+            for (b = 1; b < LANES; b = b + 1)
+                above[b] = above[b-1] | pick[b-1];
+        end
+    endfunction
 
     reg  [LANES-1:0] rr_mask;
+    reg  [LANES-1:0] lane_next;
+    reg              lane_any;
 
-    wire [LANES-1:0] lres_high  = lres_valid & rr_mask;
-    wire [LANES-1:0] lres_pool  = (lres_high != 0) ? lres_high : lres_valid;
-    wire [LANES-1:0] lres_grant = (cand_valid != 2'b00) ? {LANES{1'b0}} : lres_pool & (~lres_pool + 1'b1);
-    wire [1:0]       cand_grant = cand_valid[0] ? 2'b01 : {cand_valid[1], 1'b0};
+    wire [LANES-1:0] lres_free  = lres_held & ~lane_next;
+    wire [LANES-1:0] lres_high  = lres_free & rr_mask;
+    wire [LANES-1:0] lres_pick1 = (lres_high != 0) ? lowest(lres_high) : lowest(lres_free);
+    wire             lres_more  = (lres_free != 0) & (cand_held == 2'b00);
 
-    // no transfer is taken while the collector is in reset
-    assign cand_ready = cand_grant & {2{~rst}};
-    assign lres_ready = lres_grant & {LANES{~rst}};
+    always @(posedge clk) begin
+        if (rst) begin
+            lane_next <= {LANES{1'b0}};
+            lane_any  <= 1'b0;
+            rr_mask   <= {LANES{1'b1}};
+        end else begin
+            lane_next <= lres_more ? lres_pick1 : {LANES{1'b0}};
+            lane_any  <= lres_more;
+            // lanes above the one chosen go first next time
+            if (lres_more)
+                rr_mask <= above(lres_pick1);
+        end
+    end
 
-    wire               take_cand = (cand_valid != 2'b00) & ~rst;
-    wire               take_lres = (lres_grant != 0) & ~rst;
+    wire               take_lres = lane_any;
+    wire               take_cand = (cand_held != 2'b00) & ~lane_any & ~rst;
+    assign             lres_grant = lane_next;
+    assign             cand_grant = ~take_cand ? 2'b00 : cand_held[0] ? 2'b01 : 2'b10;
     // The reference indices of a record are not reported.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [`CAND_W-1:0] cand_pick = cand_valid[0] ? cand_data[`CAND_W-1:0] : cand_data[2*`CAND_W-1:`CAND_W];
+    wire [`CAND_W-1:0] cand_pick = cand_held[0] ? cand_q[`CAND_W-1:0] : cand_q[2*`CAND_W-1:`CAND_W];
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg [`LRES_W-1:0] lres_pick;
@@ -85,7 +182,7 @@ module sbm_collector #(
         lres_pick = {`LRES_W{1'b0}};
         for (k = 0; k < LANES; k = k + 1)
             if (lres_grant[k])
-                lres_pick = lres_data[`LRES_W*k +: `LRES_W];
+                lres_pick = lres_q[`LRES_W*k +: `LRES_W];
     end
 
     // ---------------------------------------------------------------
@@ -110,7 +207,6 @@ module sbm_collector #(
 
     always @(posedge clk) begin
         if (rst) begin
-            rr_mask         <= {LANES{1'b1}};
             op1_valid       <= 1'b0;
             op1_cand        <= 1'b0;
             op1_last        <= 1'b0;
@@ -144,9 +240,6 @@ module sbm_collector #(
                 op1_info <= 9'd0;
             end
 
-            // lanes above the one served go first next time
-            if (take_lres)
-                rr_mask <= ~((lres_grant << 1) - 1'b1);
 
             cand_seen_valid <= take_cand;
             cand_seen_slot  <= cand_pick[`CD_SLOT];
@@ -168,7 +261,8 @@ module sbm_collector #(
     reg  [8:0]  op3_addr;
     reg  [22:0] op3_sad;
     reg  [8:0]  op3_info;
-    reg  [32:0] rmw_r;
+    reg  [32:0] rmw_r [0:3];
+    reg  [1:0]  op3_bank;
     wire [32:0] next_entry;
 
     genvar b;
@@ -192,14 +286,17 @@ module sbm_collector #(
     endgenerate
 
     // An entry is read two clocks before its new value is written, so the
-    // two writes before it are forwarded. The newer write wins.
-    reg        last1_valid, last2_valid;
-    reg [9:0]  last1_addr,  last2_addr;
+    // two writes before it are forwarded. The newer write wins. The
+    // address matches are taken a clock early, against the writes that
+    // will be the last two when the entry reaches the adder.
+    reg        last1_valid;
+    reg [9:0]  last1_addr;
     reg [32:0] last1_data,  last2_data;
+    reg        hit1, hit2;
 
+    wire [9:0]  op2_key = {op2_slot, op2_addr};
     wire [9:0]  op3_key = {op3_slot, op3_addr};
-    wire [32:0] base    = (last1_valid & (last1_addr == op3_key)) ? last1_data :
-                          (last2_valid & (last2_addr == op3_key)) ? last2_data : rmw_r;
+    wire [32:0] base    = hit1 ? last1_data : hit2 ? last2_data : rmw_r[op3_bank];
     wire [22:0] sum     = base[22:0] + op3_sad;
     assign next_entry   = op3_cand ? {op3_info, 1'b0, 23'd0}
                                    : {base[32:24], base[23] | op3_out, sum};
@@ -209,12 +306,14 @@ module sbm_collector #(
             op2_valid   <= 1'b0;
             op3_valid   <= 1'b0;
             last1_valid <= 1'b0;
-            last2_valid <= 1'b0;
+            hit1        <= 1'b0;
+            hit2        <= 1'b0;
         end else begin
+            hit1        <= op3_valid & (op3_key == op2_key);
+            hit2        <= last1_valid & (last1_addr == op2_key);
             op2_valid   <= op1_valid;
             op3_valid   <= op2_valid;
             last1_valid <= op3_valid;
-            last2_valid <= last1_valid;
         end
         op2_cand   <= op1_cand;
         op2_last   <= op1_last;
@@ -230,10 +329,15 @@ module sbm_collector #(
         op3_sad    <= op2_sad;
         op3_out    <= op2_out;
         op3_info   <= op2_info;
-        rmw_r      <= bank_q[{op2_slot, op2_addr[0]}];
+        // Every bank output is registered and chosen after the register,
+        // because the EBR output alone takes most of the period.
+        rmw_r[0]   <= bank_q[0];
+        rmw_r[1]   <= bank_q[1];
+        rmw_r[2]   <= bank_q[2];
+        rmw_r[3]   <= bank_q[3];
+        op3_bank   <= {op2_slot, op2_addr[0]};
         last1_addr <= op3_key;
         last1_data <= next_entry;
-        last2_addr <= last1_addr;
         last2_data <= last1_data;
     end
 
@@ -247,6 +351,32 @@ module sbm_collector #(
     // ---------------------------------------------------------------
     // Result assembly
     // ---------------------------------------------------------------
+    // The scheduler's order and slot state are registered on entry. With
+    // its own output and input registers they lag up to four clocks behind
+    // an order_pop or result_sent, so the assembly waits that long after
+    // every message before it looks at the order queue again.
+    localparam [2:0] GAP_CLOCKS = 3'd4;
+
+    reg         head_valid, head_has_slot, head_slot, head_flushed;
+    reg  [63:0] head_order_hdr;
+    reg  [1:0]  slot_done;
+    reg  [127:0] slot_hdr_q;
+    reg  [5:0]  slot_ctx_q, slot_hit_q;
+    reg  [1:0]  slot_nocand_q;
+
+    always @(posedge clk) begin
+        head_valid     <= order_valid & ~rst;
+        head_has_slot  <= order_has_slot;
+        head_slot      <= order_slot;
+        head_flushed   <= order_flushed;
+        head_order_hdr <= order_hdr;
+        slot_done      <= slot_finished & {2{~rst}};
+        slot_hdr_q     <= slot_hdr;
+        slot_ctx_q     <= slot_ctx;
+        slot_hit_q     <= slot_hit;
+        slot_nocand_q  <= slot_nocand;
+    end
+
     localparam A_IDLE  = 4'd0;
     localparam A_HEAD  = 4'd1;
     localparam A_CTU   = 4'd2;
@@ -259,7 +389,8 @@ module sbm_collector #(
 
     reg [3:0]  state;
     reg [32:0] pair_even, pair_odd;
-    reg        gap;
+    reg [2:0]  gap;
+    reg [1:0]  pass_wait;
     reg        msg_slot;
     reg        msg_has_slot;
     reg [23:0] msg_place;
@@ -272,28 +403,43 @@ module sbm_collector #(
     reg [2:0]  hit;
     reg        nocand;
 
-    wire adv = ~ob_valid | ob_ready;
+    // The outbound stream leaves through a skid buffer, so ob_ready
+    // meets only its registers.
+    reg         out_valid;
+    reg  [1:0]  out_kind;
+    reg  [63:0] out_data;
+    wire        out_ready;
+
+    sbm_skid #(.WIDTH(66)) out_skid (
+        .clk(clk), .rst(rst),
+        .in_valid(out_valid), .in_ready(out_ready), .in_data({out_kind, out_data}),
+        .out_valid(ob_valid), .out_ready(ob_ready), .out_data({ob_kind, ob_data})
+    );
+
+    wire adv = ~out_valid | out_ready;
 
     // with a list size of zero no record arrives, so the count is not read
     wire [2:0] cu_ncand = nocand ? 3'd0 : ncand_mem[{msg_slot, cu}];
 
     // head of the order queue, whose bank bit is not reported
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [63:0] head_hdr    = order_has_slot ? slot_hdr[64*order_slot +: 64] : order_hdr;
+    wire [63:0] head_hdr    = head_has_slot ? slot_hdr_q[64*head_slot +: 64] : head_order_hdr;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [2:0]  head_code   = head_hdr[`CH_STATUS];
-    wire [3:0]  head_status = order_flushed ? `ST_FLUSHED :
-                              (~order_has_slot & (head_code == 3'd0)) ? `ST_DROPPED :
+    wire [3:0]  head_status = head_flushed ? `ST_FLUSHED :
+                              (~head_has_slot & (head_code == 3'd0)) ? `ST_DROPPED :
                               {1'b0, head_code};
-    wire        head_busy   = (op1_valid & (op1_slot == order_slot)) |
-                              (op2_valid & (op2_slot == order_slot)) |
-                              (op3_valid & (op3_slot == order_slot));
-    wire        head_ready  = order_valid & ~gap &
-                              (~order_has_slot | (slot_finished[order_slot] & ~head_busy));
+    wire        head_busy   = (op1_valid & (op1_slot == head_slot)) |
+                              (op2_valid & (op2_slot == head_slot)) |
+                              (op3_valid & (op3_slot == head_slot));
+    wire        head_ready  = head_valid & (gap == 3'd0) &
+                              (~head_has_slot | (slot_done[head_slot] & ~head_busy));
 
-    // parser messages wait while flushed CTUs are still to be reported
-    wire pass_ok = ~gap & pr_valid & ~(order_valid & order_flushed);
-    assign pr_ready = (state == A_PASS) & adv & ~rst;
+    // Parser messages wait while flushed CTUs are still to be reported. A
+    // flush marks the order queue in the clock before the parser's next
+    // word, so a message waits until the registered view has caught up.
+    wire pass_ok = (gap == 3'd0) & (pass_wait == 2'd3) & msg_valid & ~(head_valid & head_flushed);
+    assign msg_take = (state == A_PASS) & adv & ~rst;
 
     // candidate result words
     function [31:0] cand_word;
@@ -328,7 +474,8 @@ module sbm_collector #(
     always @(posedge clk) begin
         if (rst) begin
             state        <= A_IDLE;
-            gap          <= 1'b0;
+            gap          <= 3'd0;
+            pass_wait    <= 2'd0;
             msg_slot     <= 1'b0;
             msg_has_slot <= 1'b0;
             msg_place    <= 24'd0;
@@ -345,56 +492,61 @@ module sbm_collector #(
             asm_addr     <= 8'd0;
             order_pop    <= 1'b0;
             result_sent  <= 2'b00;
-            ob_valid     <= 1'b0;
-            ob_kind      <= 2'd0;
-            ob_data      <= 64'd0;
+            out_valid     <= 1'b0;
+            out_kind      <= 2'd0;
+            out_data      <= 64'd0;
         end else begin
             order_pop   <= 1'b0;
             result_sent <= 2'b00;
-            gap         <= 1'b0;
-            if (ob_valid & ob_ready)
-                ob_valid <= 1'b0;
+            if (gap != 3'd0)
+                gap <= gap - 3'd1;
+            if (state != A_IDLE || !msg_valid)
+                pass_wait <= 2'd0;
+            else if (pass_wait != 2'd3)
+                pass_wait <= pass_wait + 2'd1;
+            if (out_valid & out_ready)
+                out_valid <= 1'b0;
 
             case (state)
             A_IDLE:
                 if (head_ready) begin
-                    msg_slot     <= order_slot;
-                    msg_has_slot <= order_has_slot;
+                    msg_slot     <= head_slot;
+                    msg_has_slot <= head_has_slot;
                     msg_place    <= {head_hdr[`CH_INDEX], head_hdr[15:0]};
                     msg_status   <= head_status;
                     msg_ncu      <= ((head_status == `ST_GOOD) | (head_status == `ST_OUT_OF_ORDER)) ?
                                     head_hdr[`CH_NCU] : 7'd0;
-                    nocand       <= slot_nocand[order_slot];
-                    ctx          <= slot_ctx[3*order_slot +: 3];
-                    hit          <= slot_hit[3*order_slot +: 3];
-                    asm_slot     <= order_slot;
-                    asm_on       <= order_has_slot;
+                    nocand       <= slot_nocand_q[head_slot];
+                    ctx          <= slot_ctx_q[3*head_slot +: 3];
+                    hit          <= slot_hit_q[3*head_slot +: 3];
+                    asm_slot     <= head_slot;
+                    asm_on       <= head_has_slot;
                     state        <= A_HEAD;
                 end else if (pass_ok)
                     state <= A_PASS;
 
             A_HEAD:
                 if (adv) begin
-                    ob_valid <= 1'b1;
-                    ob_kind  <= 2'd0;
-                    ob_data  <= {47'd0, msg_length, `MSG_RESULT};
+                    out_valid <= 1'b1;
+                    out_kind  <= 2'd0;
+                    out_data  <= {47'd0, msg_length, `MSG_RESULT};
                     state    <= A_CTU;
                 end
 
             A_CTU:
                 if (adv) begin
-                    ob_valid <= 1'b1;
-                    ob_kind  <= 2'd1;
-                    ob_data  <= {29'd0, msg_status, msg_place[23:16], msg_ncu, msg_place[15:0]};
+                    out_valid <= 1'b1;
+                    out_kind  <= 2'd1;
+                    out_data  <= {29'd0, msg_status, msg_place[23:16], msg_ncu, msg_place[15:0]};
                     cu       <= 6'd0;
                     state    <= (msg_ncu == 7'd0) ? A_END : A_CU;
                 end
 
             A_CU:
                 if (adv) begin
-                    ob_valid <= 1'b1;
-                    ob_kind  <= 2'd1;
-                    ob_data  <= {55'd0, cu_ncand, cu};
+                    out_valid <= 1'b1;
+                    out_kind  <= 2'd1;
+                    out_data  <= {55'd0, cu_ncand, cu};
                     ncand    <= cu_ncand;
                     pair     <= 2'd0;
                     asm_addr <= {cu, 2'd0};
@@ -412,9 +564,9 @@ module sbm_collector #(
 
             A_PAIR:
                 if (adv) begin
-                    ob_valid <= 1'b1;
-                    ob_kind  <= 2'd1;
-                    ob_data  <= {word_odd, word_even};
+                    out_valid <= 1'b1;
+                    out_kind  <= 2'd1;
+                    out_data  <= {word_odd, word_even};
                     if (pair == 2'd2) begin
                         cu    <= cu + 6'd1;
                         state <= ({1'b0, cu} == msg_ncu - 7'd1) ? A_END : A_CU;
@@ -427,24 +579,24 @@ module sbm_collector #(
 
             A_END:
                 if (adv) begin
-                    ob_valid  <= 1'b1;
-                    ob_kind   <= 2'd2;
-                    ob_data   <= 64'd0;
+                    out_valid  <= 1'b1;
+                    out_kind   <= 2'd2;
+                    out_data   <= 64'd0;
                     order_pop <= 1'b1;
                     if (msg_has_slot)
                         result_sent[msg_slot] <= 1'b1;
                     asm_on    <= 1'b0;
-                    gap       <= 1'b1;
+                    gap       <= GAP_CLOCKS;
                     state     <= A_IDLE;
                 end
 
             A_PASS:
-                if (adv & pr_valid) begin
-                    ob_valid <= 1'b1;
-                    ob_kind  <= pr_kind;
-                    ob_data  <= pr_data;
-                    if (pr_kind == 2'd2) begin
-                        gap   <= 1'b1;
+                if (adv & msg_valid) begin
+                    out_valid <= 1'b1;
+                    out_kind  <= msg_kind;
+                    out_data  <= msg_data;
+                    if (msg_kind == 2'd2) begin
+                        gap   <= GAP_CLOCKS;
                         state <= A_IDLE;
                     end
                 end

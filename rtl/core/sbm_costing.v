@@ -81,15 +81,26 @@ module sbm_costing #(
 );
 
     // ---------------------------------------------------------------
-    // Time-division phase
+    // Unit resets and time-division phases
     // ---------------------------------------------------------------
-    reg [1:0] tdm_phase;
+    // Each unit gets its own reset copy and its own phase counter. All
+    // copies leave reset on the same edge, so the counters stay in step.
+    wire             rst_store, rst_scheduler, rst_collector, rst_fill;
+    wire [1:0]       rst_cache;
+    wire [LANES-1:0] rst_lane;
+
+    sbm_reset_local reset_store     (.clk(clk), .rst_in(rst), .rst(rst_store));
+    sbm_reset_local reset_scheduler (.clk(clk), .rst_in(rst), .rst(rst_scheduler));
+    sbm_reset_local reset_collector (.clk(clk), .rst_in(rst), .rst(rst_collector));
+    sbm_reset_local reset_fill      (.clk(clk), .rst_in(rst), .rst(rst_fill));
+
+    reg [1:0] store_phase;
 
     always @(posedge clk) begin
-        if (rst)
-            tdm_phase <= 2'd0;
+        if (rst_store)
+            store_phase <= 2'd0;
         else
-            tdm_phase <= tdm_phase + 2'd1;
+            store_phase <= store_phase + 2'd1;
     end
 
     // ---------------------------------------------------------------
@@ -139,16 +150,16 @@ module sbm_costing #(
     // CTU store, scheduler and collector
     // ---------------------------------------------------------------
     sbm_ctu_store #(.LANES(LANES)) u_store (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_store),
         .cs_wr_en(cs_wr_en), .cs_wr_slot(cs_wr_slot), .cs_wr_job(cs_wr_job),
         .cs_wr_addr(cs_wr_addr), .cs_wr_data(cs_wr_data),
         .jr_addr(jr_addr), .jr_data(jr_data),
-        .tdm_phase(tdm_phase), .lb_req_valid(lb_req_valid), .lb_req_slot(lb_req_slot),
+        .tdm_phase(store_phase), .lb_req_valid(lb_req_valid), .lb_req_slot(lb_req_slot),
         .lb_req_sb(lb_req_sb), .lb_data(lb_data), .lb_lane(lb_lane), .lb_data_valid(lb_data_valid)
     );
 
     sbm_scheduler #(.LANES(LANES)) u_scheduler (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_scheduler),
         .pp_bank0(pp_bank0), .pp_bank1(pp_bank1), .pp_valid(pp_valid), .pp_busy(pp_busy),
         .ctu_ev_valid(ctu_ev_valid), .ctu_ev_kind(ctu_ev_kind), .ctu_ev_slot(ctu_ev_slot),
         .ctu_ev_hdr(ctu_ev_hdr), .slot_free(slot_free), .flush(flush), .count_restart(count_restart),
@@ -174,7 +185,7 @@ module sbm_costing #(
     );
 
     sbm_collector #(.LANES(LANES)) u_collector (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_collector),
         .cand_valid(cand_valid), .cand_ready(cand_ready), .cand_data(cand),
         .lres_valid(lres_valid), .lres_ready(lres_ready), .lres_data(lres_data),
         .cand_seen_valid(cand_seen_valid), .cand_seen_slot(cand_seen_slot),
@@ -196,13 +207,23 @@ module sbm_costing #(
     generate
         for (l = 0; l < 2; l = l + 1) begin : cache
             wire [LANES-1:0] rd_valid;
+            reg  [1:0]       phase;
+
+            sbm_reset_local reset (.clk(clk), .rst_in(rst), .rst(rst_cache[l]));
+
+            always @(posedge clk) begin
+                if (rst_cache[l])
+                    phase <= 2'd0;
+                else
+                    phase <= phase + 2'd1;
+            end
 
             for (i = 0; i < LANES; i = i + 1) begin : request
                 assign rd_valid[i] = lane_win_valid[2*i + l];
             end
 
             sbm_window_cache #(.LANES(LANES), .LIST(l)) u_cache (
-                .clk(clk), .rst(rst), .tdm_phase(tdm_phase),
+                .clk(clk), .rst(rst_cache[l]), .tdm_phase(phase),
                 .pp_bank0(pp_bank0), .pp_bank1(pp_bank1), .pp_valid(pp_valid),
                 .pf_valid(pf_valid), .pf_target(pf_target), .slot_free(slot_free),
                 .win_ready(win_ready[l]), .win_fail(win_fail[l]),
@@ -220,19 +241,27 @@ module sbm_costing #(
 
     // Both caches share the store manager's fill port. The port stays
     // with a cache until its request is taken, then passes to the other.
-    reg fill_owner;
+    // A skid buffer holds the port side, so fill_req_rdy meets registers.
+    reg         fill_owner;
+    wire        merge_valid = cache_fill_valid[fill_owner] | cache_fill_valid[~fill_owner];
+    wire        merge_ready;
+    wire        fill_pick   = cache_fill_valid[fill_owner] ? fill_owner : ~fill_owner;
+    wire [47:0] merge_req   = cache_fill_req[48*fill_pick +: 48];
 
-    assign fill_req_valid   = cache_fill_valid[fill_owner] | cache_fill_valid[~fill_owner];
-    wire   fill_pick        = cache_fill_valid[fill_owner] ? fill_owner : ~fill_owner;
-    assign fill_req         = cache_fill_req[48*fill_pick +: 48];
-    assign cache_fill_rdy   = {2{fill_req_rdy}} & {fill_pick, ~fill_pick};
+    assign cache_fill_rdy = {2{merge_ready}} & {fill_pick, ~fill_pick};
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst_fill)
             fill_owner <= 1'b0;
-        else if (fill_req_valid & fill_req_rdy)
+        else if (merge_valid & merge_ready)
             fill_owner <= ~fill_pick;
     end
+
+    sbm_skid #(.WIDTH(48)) fill_skid (
+        .clk(clk), .rst(rst_fill),
+        .in_valid(merge_valid), .in_ready(merge_ready), .in_data(merge_req),
+        .out_valid(fill_req_valid), .out_ready(fill_req_rdy), .out_data(fill_req)
+    );
 
     // ---------------------------------------------------------------
     // Lanes
@@ -242,9 +271,19 @@ module sbm_costing #(
     generate
         for (i = 0; i < LANES; i = i + 1) begin : lane
             localparam PORT = i % 2;
+            reg [1:0] phase;
+
+            sbm_reset_local reset (.clk(clk), .rst_in(rst), .rst(rst_lane[i]));
+
+            always @(posedge clk) begin
+                if (rst_lane[i])
+                    phase <= 2'd0;
+                else
+                    phase <= phase + 2'd1;
+            end
 
             sbm_lane #(.LANE(i)) u_lane (
-                .clk(clk), .rst(rst), .tdm_phase(tdm_phase),
+                .clk(clk), .rst(rst_lane[i]), .tdm_phase(phase),
                 .task_valid(lane_task_valid[i]), .task_ready(lane_task_ready[i]),
                 .task_data(lane_task[`TASK_W*i +: `TASK_W]), .ctu_pos(ctu_pos),
                 .win_req_valid(lane_win_valid[2*i +: 2]), .win_req_slot(lane_win_slot[i]),

@@ -28,6 +28,25 @@ module sbm_ctu_store #(
 );
 
     // ---------------------------------------------------------------
+    // Write port register
+    // ---------------------------------------------------------------
+    // Parser writes are registered on entry. A slot is read only after
+    // its header event, which leaves the parser after the last write.
+    reg        wr_en;
+    reg        wr_slot;
+    reg        wr_is_job;
+    reg [11:0] wr_addr;
+    reg [63:0] wr_data;
+
+    always @(posedge clk) begin
+        wr_en     <= cs_wr_en & ~rst;
+        wr_slot   <= cs_wr_slot;
+        wr_is_job <= cs_wr_job;
+        wr_addr   <= cs_wr_addr;
+        wr_data   <= cs_wr_data;
+    end
+
+    // ---------------------------------------------------------------
     // Job records
     // ---------------------------------------------------------------
     // Beats 0 to 31 of a record sit in the main array at {CU, beat},
@@ -36,9 +55,9 @@ module sbm_ctu_store #(
     // only writes a slot that the scheduler has freed, so a write never
     // meets an engine read of the same slot.
 
-    wire [5:0] wr_cu   = cs_wr_addr[11:6];
-    wire [5:0] wr_beat = cs_wr_addr[5:0];
-    wire       wr_job  = cs_wr_en & cs_wr_job;
+    wire [5:0] wr_cu   = wr_addr[11:6];
+    wire [5:0] wr_beat = wr_addr[5:0];
+    wire       wr_job  = wr_en & wr_is_job;
     wire       wr_main = wr_job & ~wr_beat[5];
     wire       wr_tail = wr_job & (wr_beat[5:2] == 4'b1000) & (wr_beat[1:0] != 2'b11);
 
@@ -61,13 +80,13 @@ module sbm_ctu_store #(
             reg [63:0] tail_mem [0:255];
             reg [63:0] main_qa, main_qb, tail_qa, tail_qb;
 
-            wire wsel = cs_wr_slot == s;
+            wire wsel = wr_slot == s;
             wire [10:0] main_addr_a = (wr_main & wsel) ? {wr_cu, wr_beat[4:0]} : {jr_addr0[11:6], jr_addr0[4:0]};
             wire [7:0]  tail_addr_a = (wr_tail & wsel) ? {wr_cu, wr_beat[1:0]} : {jr_addr0[11:6], jr_addr0[1:0]};
 
             always @(posedge clk) begin
                 if (wr_main & wsel)
-                    main_mem[main_addr_a] <= cs_wr_data;
+                    main_mem[main_addr_a] <= wr_data;
                 main_qa <= main_mem[main_addr_a];
             end
 
@@ -76,7 +95,7 @@ module sbm_ctu_store #(
 
             always @(posedge clk) begin
                 if (wr_tail & wsel)
-                    tail_mem[tail_addr_a] <= cs_wr_data;
+                    tail_mem[tail_addr_a] <= wr_data;
                 tail_qa <= tail_mem[tail_addr_a];
             end
 
@@ -107,9 +126,9 @@ module sbm_ctu_store #(
     // (8 samples of one row) then splits into an even and an odd block
     // that land in disjoint columns, each column with its own address.
 
-    wire [6:0] wr_row  = cs_wr_addr[10:4];
-    wire [3:0] wr_x8   = cs_wr_addr[3:0];
-    wire       wr_luma = cs_wr_en & ~cs_wr_job;
+    wire [6:0] wr_row  = wr_addr[10:4];
+    wire [3:0] wr_x8   = wr_addr[3:0];
+    wire       wr_luma = wr_en & ~wr_is_job;
     wire [1:0] row_even = wr_row[1:0];
     wire [1:0] row_odd  = wr_row[1:0] + 2'd2;
 
@@ -160,10 +179,10 @@ module sbm_ctu_store #(
                 localparam [1:0]  ROW = ROW_INT[1:0];
                 wire even_hit = row_even == ROW;
                 wire odd_hit  = row_odd  == ROW;
-                wire we = wr_luma & (cs_wr_slot == s) & (even_hit | odd_hit);
+                wire we = wr_luma & (wr_slot == s) & (even_hit | odd_hit);
                 wire [9:0]  waddr = {wr_row[6:2], wr_x8, odd_hit};
-                wire [15:0] wdata = odd_hit ? cs_wr_data[32 + 16 * (c % 2) +: 16]
-                                            : cs_wr_data[16 * (c % 2) +: 16];
+                wire [15:0] wdata = odd_hit ? wr_data[32 + 16 * (c % 2) +: 16]
+                                            : wr_data[16 * (c % 2) +: 16];
                 wire [9:0]  addr_a = we ? waddr : rq_sb[9:0];
 
                 always @(posedge clk) begin

@@ -33,8 +33,8 @@ module sbm_scheduler #(
     output wire [11:0]          ref_users,
 
     // prefetch and grants
-    output wire                 pf_valid,
-    output wire [9:0]           pf_target,
+    output reg                  pf_valid,
+    output reg  [9:0]           pf_target,
     input  wire [1:0]           win_ready,
     input  wire [1:0]           win_fail,
     output reg  [7:0]           ctu_grant,
@@ -77,13 +77,13 @@ module sbm_scheduler #(
     input  wire [10:0]          lres_seen_count,
 
     // result order to the collector
-    output wire                 order_valid,
-    output wire                 order_has_slot,
-    output wire                 order_slot,
-    output wire                 order_flushed,
-    output wire [63:0]          order_hdr,
+    output reg                  order_valid,
+    output reg                  order_has_slot,
+    output reg                  order_slot,
+    output reg                  order_flushed,
+    output reg  [63:0]          order_hdr,
     input  wire                 order_pop,
-    output wire [1:0]           slot_finished,
+    output reg  [1:0]           slot_finished,
     output wire [127:0]         slot_hdr,
     output wire [5:0]           slot_ctx,
     output wire [5:0]           slot_hit,
@@ -92,8 +92,23 @@ module sbm_scheduler #(
 );
 
     localparam ORDER_BITS = $clog2(ORDER_DEPTH);
+    localparam [2:0] PF_SETTLE = 3'd5;
 
     integer s, k, r;
+
+    // ---------------------------------------------------------------
+    // Parameter bank copies
+    // ---------------------------------------------------------------
+    // The parser loads a bank long before any event names it, so a copy
+    // one clock late keeps its decode away from the parser's registers.
+    reg [319:0] bank0, bank1;
+    reg [1:0]   bank_valid;
+
+    always @(posedge clk) begin
+        bank0      <= pp_bank0;
+        bank1      <= pp_bank1;
+        bank_valid <= pp_valid & {2{~rst}};
+    end
 
     // ---------------------------------------------------------------
     // Slot table
@@ -147,7 +162,6 @@ module sbm_scheduler #(
                                (returned[g] == sent[g]) &
                                (flushed[g] | ~derives[g] | nocand[g] | (cu_taken[g] == ncu[g]));
 
-            assign slot_finished[g]       = finish[g];
             assign slot_hdr[64*g +: 64]   = hdr[g];
             assign slot_ctx[3*g +: 3]     = ctx[g];
             assign slot_hit[3*g +: 3]     = hit[g];
@@ -157,6 +171,35 @@ module sbm_scheduler #(
             assign slot_ctu_y[4*g +: 4]   = hdr[g][`CH_CTU_Y];
         end
     endgenerate
+
+    // ---------------------------------------------------------------
+    // Collector and cache port registers
+    // ---------------------------------------------------------------
+    // Every input from the collector and the caches is registered before
+    // use. The counters follow one clock late, and a slot is finished one
+    // clock later, which only delays its report.
+    reg         seen_valid_q, seen_slot_q, seen_last_q;
+    reg  [10:0] seen_ntask_q;
+    reg         back_valid_q, back_slot_q;
+    reg  [10:0] back_count_q;
+    reg         order_pop_q;
+    reg  [1:0]  result_sent_q;
+    reg  [1:0]  win_ready_q, win_fail_q;
+
+    always @(posedge clk) begin
+        seen_valid_q  <= cand_seen_valid & ~rst;
+        seen_slot_q   <= cand_seen_slot;
+        seen_last_q   <= cand_seen_last;
+        seen_ntask_q  <= cand_seen_ntask;
+        back_valid_q  <= lres_seen_valid & ~rst;
+        back_slot_q   <= lres_seen_slot;
+        back_count_q  <= lres_seen_count;
+        order_pop_q   <= order_pop & ~rst;
+        result_sent_q <= result_sent & {2{~rst}};
+        win_ready_q   <= win_ready & {2{~rst}};
+        win_fail_q    <= win_fail & {2{~rst}};
+        slot_finished <= rst ? 2'b00 : {finish[1], finish[0]};
+    end
 
     // ---------------------------------------------------------------
     // Event pipeline
@@ -185,7 +228,7 @@ module sbm_scheduler #(
     end
 
     // bank decode for the header
-    wire [319:0] ev_pp      = ev1_hdr[`CH_BANK] ? pp_bank1 : pp_bank0;
+    wire [319:0] ev_pp      = ev1_hdr[`CH_BANK] ? bank1 : bank0;
     wire         ev_p_slice = ev_pp[`PP_SLICE_P];
     wire         ev_l1      = ev_pp[`PP_NREF_L1] != 3'd0;
     wire         ev_col_use = ev_pp[`PP_SBTMVP_EN] | ev_pp[`PP_AFFINE_EN];
@@ -308,11 +351,16 @@ module sbm_scheduler #(
     wire [ORDER_BITS-1:0] order_rd_next = order_rd + 1'b1;
     wire [ORDER_BITS-1:0] order_wr_next = order_wr + 1'b1;
 
-    assign order_valid    = order_count != 0;
-    assign order_has_slot = order_mem[order_rd][65];
-    assign order_slot     = order_mem[order_rd][64];
-    assign order_hdr      = order_mem[order_rd][63:0];
-    assign order_flushed  = order_fl[order_rd];
+    wire order_any = order_count != 0;
+
+    // the head leaves from registers, one clock behind the queue
+    always @(posedge clk) begin
+        order_valid    <= order_any & ~rst;
+        order_has_slot <= order_mem[order_rd][65];
+        order_slot     <= order_mem[order_rd][64];
+        order_hdr      <= order_mem[order_rd][63:0];
+        order_flushed  <= order_fl[order_rd];
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -326,10 +374,10 @@ module sbm_scheduler #(
                 order_fl[order_wr]  <= 1'b0;
                 order_wr            <= order_wr_next;
             end
-            if (order_pop & order_valid)
+            if (order_pop_q & order_any)
                 order_rd <= order_rd_next;
             order_count <= order_count + {{ORDER_BITS{1'b0}}, order_push}
-                                       - {{ORDER_BITS{1'b0}}, order_pop & order_valid};
+                                       - {{ORDER_BITS{1'b0}}, order_pop_q & order_any};
             if (flush)
                 order_fl <= {ORDER_DEPTH{1'b1}};
         end
@@ -349,27 +397,38 @@ module sbm_scheduler #(
     wire [23:0] sign [0:1];
     wire [1:0]  loaded;
 
-    assign sign[0]   = {pp_bank0[`PP_POC], pp_bank0[`PP_PICNUM]};
-    assign sign[1]   = {pp_bank1[`PP_POC], pp_bank1[`PP_PICNUM]};
-    assign loaded[0] = pp_valid[0] & (~valid_q[0] | (sign[0] != sign_q[0]));
-    assign loaded[1] = pp_valid[1] & (~valid_q[1] | (sign[1] != sign_q[1]));
+    assign sign[0]   = {bank0[`PP_POC], bank0[`PP_PICNUM]};
+    assign sign[1]   = {bank1[`PP_POC], bank1[`PP_PICNUM]};
+    assign loaded[0] = bank_valid[0] & (~valid_q[0] | (sign[0] != sign_q[0]));
+    assign loaded[1] = bank_valid[1] & (~valid_q[1] | (sign[1] != sign_q[1]));
 
     // prefetch pointer
     reg        pf_on;
     reg        pf_bank;
     reg [3:0]  pf_x, pf_y;
-    reg [1:0]  pf_settle;
-    reg [10:0] pf_seen;
+    reg [2:0]  pf_settle;
+    wire       pf_named;
+    wire [9:0] pf_next;
 
-    wire [11:0]  pf_width  = pf_bank ? pp_bank1[`PP_WIDTH]   : pp_bank0[`PP_WIDTH];
-    wire [11:0]  pf_height = pf_bank ? pp_bank1[`PP_HEIGHT]  : pp_bank0[`PP_HEIGHT];
-    wire [2:0]   pf_nref1  = pf_bank ? pp_bank1[`PP_NREF_L1] : pp_bank0[`PP_NREF_L1];
-    wire         pf_l1     = pf_nref1 != 3'd0;
+    // The picture size of the target's bank and the end tests are
+    // registered in two steps. They lag a move of the pointer by two
+    // clocks, and a grant waits longer than that for the target to settle.
+    reg  [11:0]  pf_width, pf_height;
+    reg  [2:0]   pf_nref1;
+    reg          pf_l1, pf_last_x, pf_last_y;
     wire [4:0]   pf_cols   = pf_width[11:7]  + {4'd0, |pf_width[6:0]};
     wire [4:0]   pf_rows   = pf_height[11:7] + {4'd0, |pf_height[6:0]};
-    wire         pf_last_x = {1'b0, pf_x} == pf_cols - 5'd1;
-    wire         pf_last   = pf_last_x & ({1'b0, pf_y} == pf_rows - 5'd1);
+    wire         pf_last   = pf_last_x & pf_last_y;
     wire [1:0]   pf_need   = {pf_l1, 1'b1};
+
+    always @(posedge clk) begin
+        pf_width  <= pf_bank ? bank1[`PP_WIDTH]   : bank0[`PP_WIDTH];
+        pf_height <= pf_bank ? bank1[`PP_HEIGHT]  : bank0[`PP_HEIGHT];
+        pf_nref1  <= pf_bank ? bank1[`PP_NREF_L1] : bank0[`PP_NREF_L1];
+        pf_l1     <= pf_nref1 != 3'd0;
+        pf_last_x <= {1'b0, pf_x} == pf_cols - 5'd1;
+        pf_last_y <= {1'b0, pf_y} == pf_rows - 5'd1;
+    end
 
     // promised slots: granted CTUs whose header has not arrived
     reg        promise_slot [0:1];
@@ -401,16 +460,29 @@ module sbm_scheduler #(
     wire       refetch_on   = |refetch;
     wire       refetch_slot = ~refetch[0];
     wire [1:0] refetch_need = {uses_l1[refetch_slot], 1'b1};
-    wire       settled      = (pf_settle == 2'd0) & ({pf_valid, pf_target} == pf_seen);
-    wire       refetch_done = refetch_on & settled & ((refetch_need & ~(win_ready | win_fail)) == 2'b00);
+    // The target is decoded from the pointer, the slot table, the
+    // promises and the refetch bits. The settle count restarts in the
+    // clock in which any of them changes, so the target decode stays out
+    // of the grant. The scheduler testbench checks that no grant comes
+    // within four clocks of a change of pf_valid or pf_target.
+    wire       pf_moved     = ev_header | drop_bare | (result_sent_q != 2'b00) | refetch_done;
+    wire       settled      = pf_settle == 3'd0;
+    wire       refetch_done = refetch_on & settled & ((refetch_need & ~(win_ready_q | win_fail_q)) == 2'b00);
 
-    wire grant = ~refetch_on & pf_valid & settled & order_room &
-                 ((pf_need & ~(win_ready | win_fail)) == 2'b00);
+    wire grant = ~refetch_on & pf_named & settled & order_room &
+                 ((pf_need & ~(win_ready_q | win_fail_q)) == 2'b00);
 
-    assign pf_valid  = refetch_on | (pf_on & (open_mask != 2'b00));
-    assign pf_target = refetch_on ? {refetch_slot, hdr[refetch_slot][`CH_CTU_Y], hdr[refetch_slot][`CH_CTU_X],
-                                     hdr[refetch_slot][`CH_BANK]}
-                                  : {pred_slot, pf_y, pf_x, pf_bank};
+    // The target reaches the caches one clock late and their answer is
+    // registered here, so the settle time covers both registers.
+    assign     pf_named = refetch_on | (pf_on & (open_mask != 2'b00));
+    assign     pf_next  = refetch_on ? {refetch_slot, hdr[refetch_slot][`CH_CTU_Y], hdr[refetch_slot][`CH_CTU_X],
+                                        hdr[refetch_slot][`CH_BANK]}
+                                     : {pred_slot, pf_y, pf_x, pf_bank};
+
+    always @(posedge clk) begin
+        pf_valid  <= pf_named & ~rst;
+        pf_target <= pf_next;
+    end
 
     always @(posedge clk) begin
         if (rst | flush | count_restart) begin
@@ -418,7 +490,7 @@ module sbm_scheduler #(
             refetch      <= 2'b00;
         end else begin
             if (grant)
-                grant_failed[pred_slot] <= |(pf_need & win_fail & ~win_ready);
+                grant_failed[pred_slot] <= |(pf_need & win_fail_q & ~win_ready_q);
             if (ev_header) begin
                 refetch[ev2_slot]      <= grant_failed[ev2_slot];
                 grant_failed[ev2_slot] <= 1'b0;
@@ -456,22 +528,20 @@ module sbm_scheduler #(
             pf_bank       <= 1'b0;
             pf_x          <= 4'd0;
             pf_y          <= 4'd0;
-            pf_settle     <= 2'd3;
-            pf_seen       <= 11'd0;
+            pf_settle     <= PF_SETTLE;
             promise_slot[0] <= 1'b0;
             promise_slot[1] <= 1'b0;
             promise_count <= 2'd0;
             ctu_grant     <= 8'd0;
         end else begin
-            valid_q   <= pp_valid;
+            valid_q   <= bank_valid;
             sign_q[0] <= sign[0];
             sign_q[1] <= sign[1];
             // the caches need a few clocks to drop win_ready for a new target
-            pf_seen <= {pf_valid, pf_target};
-            if ({pf_valid, pf_target} != pf_seen)
-                pf_settle <= 2'd3;
-            else if (pf_settle != 2'd0)
-                pf_settle <= pf_settle - 2'd1;
+            if (pf_moved)
+                pf_settle <= PF_SETTLE;
+            else if (pf_settle != 3'd0)
+                pf_settle <= pf_settle - 3'd1;
 
             // fresh banks in load order
             for (k = 0; k < 2; k = k + 1)
@@ -490,17 +560,25 @@ module sbm_scheduler #(
                 // again from its start, and its PICTURE_START may repeat
                 // the bank exactly.
                 pf_on       <= 1'b0;
-                fresh       <= {last_bank, ~last_bank} & pp_valid;
+                fresh       <= {last_bank, ~last_bank} & bank_valid;
                 older_fresh <= last_bank;
-                pf_settle   <= 2'd3;
+                pf_settle   <= PF_SETTLE;
             end else if (pf_on & loaded[pf_bank]) begin
                 // the current bank was loaded again: restart its picture
                 fresh[pf_bank] <= 1'b0;
                 pf_x      <= 4'd0;
                 pf_y      <= 4'd0;
-                pf_settle <= 2'd3;
+                pf_settle <= PF_SETTLE;
+            end else if (~pf_on & (fresh != 2'b00)) begin
+                // no grant without pf_on, so the start does not wait on it
+                pf_on     <= 1'b1;
+                pf_bank   <= (fresh == 2'b11) ? older_fresh : fresh[1];
+                fresh[(fresh == 2'b11) ? older_fresh : fresh[1]] <= 1'b0;
+                pf_x      <= 4'd0;
+                pf_y      <= 4'd0;
+                pf_settle <= PF_SETTLE;
             end else if (grant) begin
-                pf_settle <= 2'd3;
+                pf_settle <= PF_SETTLE;
                 if (pf_last)
                     pf_on <= 1'b0;
                 else if (pf_last_x) begin
@@ -508,13 +586,6 @@ module sbm_scheduler #(
                     pf_y <= pf_y + 4'd1;
                 end else
                     pf_x <= pf_x + 4'd1;
-            end else if (~pf_on & (fresh != 2'b00)) begin
-                pf_on     <= 1'b1;
-                pf_bank   <= (fresh == 2'b11) ? older_fresh : fresh[1];
-                fresh[(fresh == 2'b11) ? older_fresh : fresh[1]] <= 1'b0;
-                pf_x      <= 4'd0;
-                pf_y      <= 4'd0;
-                pf_settle <= 2'd3;
             end
 
             // promises and the grant count
@@ -725,9 +796,31 @@ module sbm_scheduler #(
         end
     endfunction
 
-    // Lanes are chosen one clock ahead from registered state, leaving
-    // out the lanes filled in this clock. A chosen lane stays empty until
-    // it is filled, because only a placement fills it. The elder picks
+    function [2*LANES-1:0] lowest2;
+        input [2*LANES-1:0] pool;
+        integer b;
+        begin
+            lowest2 = {(2*LANES){1'b0}};
+            for (b = 2*LANES - 1; b >= 0; b = b - 1)
+                if (pool[b])
+                    lowest2 = {{(2*LANES-1){1'b0}}, 1'b1} << b;
+        end
+    endfunction
+
+    function [2*LANES-1:0] highest2;
+        input [2*LANES-1:0] pool;
+        integer b;
+        begin
+            highest2 = {(2*LANES){1'b0}};
+            for (b = 0; b < 2*LANES; b = b + 1)
+                if (pool[b])
+                    highest2 = {{(2*LANES-1){1'b0}}, 1'b1} << b;
+        end
+    endfunction
+
+    // Lanes are chosen one clock ahead from registered state. A chosen
+    // lane stays empty until it is filled, because only a placement
+    // fills it. The elder picks
     // from the low end and the other engine from the high end, and the
     // other engine yields when both land on the one empty lane.
     reg  [LANES-1:0] target0, target1;
@@ -736,22 +829,38 @@ module sbm_scheduler #(
     wire [LANES-1:0] pick0      = task_place[0] ? target0 : {LANES{1'b0}};
     wire [LANES-1:0] pick1      = task_place[1] ? target1 : {LANES{1'b0}};
 
-    wire [LANES-1:0] avail    = ~hold_full & ~pick0 & ~pick1;
-    wire [LANES-1:0] own_old  = avail & (elder ? hold_aff : ~hold_aff);
-    wire [LANES-1:0] own_new  = avail & (elder ? ~hold_aff : hold_aff);
-    wire [LANES-1:0] pool_old = (own_old != 0) ? own_old : avail;
-    wire [LANES-1:0] pool_new = (own_new != 0) ? own_new : avail;
-    wire [LANES-1:0] next_old = lowest(pool_old);
-    wire [LANES-1:0] try_new  = highest(pool_new);
-    wire [LANES-1:0] next_new = ((try_new & next_old) != 0) ? {LANES{1'b0}} : try_new;
+    // next targets, {target1, target0}, from the lanes left empty. A
+    // lane of the engine's own kind goes first, then any empty lane.
+    function [2*LANES-1:0] choose;
+        input [LANES-1:0] avail;
+        input [LANES-1:0] aff;
+        input             older_is_1;
+        reg   [LANES-1:0] own_old, own_new, next_old, try_new, next_new;
+        reg   [2*LANES-1:0] order_old, order_new;
+        begin
+            own_old   = avail & (older_is_1 ? aff : ~aff);
+            own_new   = avail & (older_is_1 ? ~aff : aff);
+            order_old = lowest2({avail, own_old});
+            order_new = highest2({own_new, avail});
+            next_old  = order_old[LANES-1:0] | order_old[2*LANES-1:LANES];
+            try_new   = order_new[LANES-1:0] | order_new[2*LANES-1:LANES];
+            next_new  = ((try_new & next_old) != 0) ? {LANES{1'b0}} : try_new;
+            choose    = older_is_1 ? {next_old, next_new} : {next_new, next_old};
+        end
+    endfunction
+
+    // The targets of this clock are left out whether or not a task is
+    // placed on them, so the choice does not wait for the placement. An
+    // unused target can be chosen again a clock later.
+    wire [2*LANES-1:0] choice = choose(~hold_full & ~target0 & ~target1, hold_aff, elder);
 
     always @(posedge clk) begin
         if (rst) begin
             target0 <= {LANES{1'b0}};
             target1 <= {LANES{1'b0}};
         end else begin
-            target0 <= elder ? next_new : next_old;
-            target1 <= elder ? next_old : next_new;
+            target0 <= choice[LANES-1:0];
+            target1 <= choice[2*LANES-1:LANES];
         end
     end
 
@@ -873,15 +982,15 @@ module sbm_scheduler #(
                 if (cu_issue & (cu_slot == s[0]) & ~flush)
                     cu_next[s] <= cu_next[s] + 7'd1;
                 cu_taken[s] <= cu_taken[s] + {5'd0, taken_add[s]};
-                if (cand_seen_valid & (cand_seen_slot == s[0])) begin
-                    expected[s] <= expected[s] + {9'd0, cand_seen_ntask};
-                    if (cand_seen_last)
+                if (seen_valid_q & (seen_slot_q == s[0])) begin
+                    expected[s] <= expected[s] + {9'd0, seen_ntask_q};
+                    if (seen_last_q)
                         cu_done[s] <= cu_done[s] + 7'd1;
                 end
                 seen[s] <= seen[s] + {18'd0, seen_add[s]};
                 sent[s] <= sent[s] + {18'd0, sent_add[s]};
-                if (lres_seen_valid & (lres_seen_slot == s[0]))
-                    returned[s] <= returned[s] + {9'd0, lres_seen_count};
+                if (back_valid_q & (back_slot_q == s[0]))
+                    returned[s] <= returned[s] + {9'd0, back_count_q};
 
                 // a rewrite of a slot in use spoils the lists that read it
                 for (r = 0; r < 4; r = r + 1)
@@ -927,7 +1036,7 @@ module sbm_scheduler #(
                     hdr[s][`CH_STATUS] <= 3'd4;
                 end
 
-                if (result_sent[s]) begin
+                if (result_sent_q[s]) begin
                     used[s]    <= 1'b0;
                     first_slot <= ~s[0];
                 end

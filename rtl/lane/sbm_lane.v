@@ -19,7 +19,7 @@ module sbm_lane #(
     input  wire [15:0]       ctu_pos,
 
     // ---- window caches ---------------------------------------------
-    output wire [1:0]        win_req_valid,
+    output reg  [1:0]        win_req_valid,
     output wire              win_req_slot,
     output wire [12:0]       win_req_x,
     output wire [12:0]       win_req_y,
@@ -29,7 +29,7 @@ module sbm_lane #(
     input  wire [399:0]      win_data,
 
     // ---- CTU store -------------------------------------------------
-    output wire              lb_req_valid,
+    output reg               lb_req_valid,
     output wire              lb_req_slot,
     output wire [9:0]        lb_req_sb,
     input  wire [127:0]      lb_data,
@@ -45,15 +45,30 @@ module sbm_lane #(
     output reg               fault
 );
 
-    localparam [1:0] SLOT_PHASE = LANE / 2;
-    localparam [1:0] PREP_PHASE = SLOT_PHASE - 2'd1;
+    localparam [1:0] SLOT_PHASE  = LANE / 2;
+    localparam [1:0] PREP_PHASE  = SLOT_PHASE - 2'd1;
+    localparam [1:0] ISSUE_PHASE = SLOT_PHASE + 2'd2;
 
-    wire slot_cycle = tdm_phase == SLOT_PHASE;
-    wire prep_cycle = tdm_phase == PREP_PHASE;
+    wire slot_cycle  = tdm_phase == SLOT_PHASE;
+    wire prep_cycle  = tdm_phase == PREP_PHASE;
+    wire issue_cycle = tdm_phase == ISSUE_PHASE;
 
     // =================================================================
     // Task intake
     // =================================================================
+    // Tasks enter through a skid buffer, so task_ready is a register and
+    // the scheduler's holding register meets no logic of this lane.
+    wire               skid_ready;
+    wire               next_valid;
+    wire               next_ready;
+    wire [`TASK_W-1:0] next_task;
+
+    sbm_skid #(.WIDTH(`TASK_W)) task_skid (
+        .clk(clk), .rst(rst),
+        .in_valid(task_valid), .in_ready(skid_ready), .in_data(task_data),
+        .out_valid(next_valid), .out_ready(next_ready), .out_data(next_task)
+    );
+
     reg                intake_full;
     reg  [`TASK_W-1:0] intake_task;
 
@@ -74,7 +89,8 @@ module sbm_lane #(
     wire               issued;
     wire               intake_move = intake_full & (~job_full | job_free);
     // no transfer while in reset
-    assign task_ready = ~rst & (~intake_full | intake_move);
+    assign task_ready = ~rst & skid_ready;
+    assign next_ready = ~intake_full | intake_move;
 
     // ---- patch origin and window check -----------------------------
     // The window test needs only the offset inside the CTU, because the
@@ -106,9 +122,9 @@ module sbm_lane #(
             intake_full <= 1'b0;
             job_full <= 1'b0;
         end else begin
-            if (task_valid && task_ready) begin
+            if (next_valid && next_ready) begin
                 intake_full <= 1'b1;
-                intake_task <= task_data;
+                intake_task <= next_task;
             end else if (intake_move)
                 intake_full <= 1'b0;
 
@@ -147,31 +163,52 @@ module sbm_lane #(
     wire         job_list = job_bi ? job_second : job_uni_list;
     wire         credit   = job_second | ({1'b0, inflight} + {1'b0, res_count} < RES_DEPTH);
 
+    wire         read_now = job_full & credit & job_inside[job_list];
+
     always @(posedge clk) begin
-        if (rst || slot_cycle) begin
+        if (rst || issue_cycle) begin
             req_job  <= 1'b0;
             req_read <= 1'b0;
         end else if (prep_cycle) begin
             req_job  <= job_full & credit;
-            req_read <= job_full & credit & job_inside[job_list];
+            req_read <= read_now;
             req_list <= job_list;
             req_slot <= job_slot;
             req_pos  <= job_pos[job_list];
         end
     end
 
-    assign win_req_valid = {2{slot_cycle & req_read & ~rst}} & {req_list, ~req_list};
+    // The request is a register that is set for the slot clock only. It
+    // clears as the reset asserts, so no request leaves in reset.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            win_req_valid <= 2'b00;
+        else if (!prep_cycle)
+            win_req_valid <= 2'b00;
+        else
+            win_req_valid <= {2{read_now}} & {job_list, ~job_list};
+    end
+
     assign win_req_slot  = req_slot;
     assign win_req_x     = req_pos[12:0];
     assign win_req_y     = req_pos[25:13];
 
-    assign       issued   = slot_cycle & req_job & ~(req_read & win_stall[req_list]);
+    // The cache registers its stall, and the lane registers it again
+    // before use, so the issue is decided two clocks after the slot.
+    reg  [1:0]   stall_q;
+
+    always @(posedge clk)
+        stall_q <= rst ? 2'b00 : win_stall;
+
+    assign       issued   = issue_cycle & req_job & ~(req_read & stall_q[req_list]);
     wire         job_end  = ~job_bi | job_second;
     assign       job_free   = issued & job_end;
 
     // ---- in-flight context, one entry per frame --------------------
     // Patches return WIN_LATENCY clocks after the slot, a whole number of
     // frames, so the context rides a shift register of that many frames.
+    // It is written in the issue clock, two clocks after the slot, and
+    // read in a slot clock, which still falls within the same frame.
     localparam CTX_W      = 27;
     localparam CTX_FRAMES = WIN_LATENCY / 4;
     localparam CUR_FRAMES = (WIN_LATENCY - `LB_LATENCY) / 4;
@@ -189,7 +226,7 @@ module sbm_lane #(
         if (rst) begin
             for (f = 0; f < CTX_FRAMES; f = f + 1) ctx_q[f] <= {CTX_W{1'b0}};
             for (f = 0; f < CUR_FRAMES; f = f + 1) cur_q[f] <= 12'd0;
-        end else if (slot_cycle) begin
+        end else if (issue_cycle) begin
             ctx_q[0] <= issued ? ctx_new : {CTX_W{1'b0}};
             for (f = 1; f < CTX_FRAMES; f = f + 1) ctx_q[f] <= ctx_q[f-1];
             cur_q[0] <= {issued & ~job_second, job_slot, job_sb};
@@ -199,7 +236,15 @@ module sbm_lane #(
 
     // The current block is asked for CUR_FRAMES after the first patch,
     // so both arrive in the same clock.
-    assign lb_req_valid = slot_cycle & cur_q[CUR_FRAMES-1][11] & ~rst;
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            lb_req_valid <= 1'b0;
+        else if (!prep_cycle)
+            lb_req_valid <= 1'b0;
+        else
+            lb_req_valid <= cur_q[CUR_FRAMES-1][11];
+    end
+
     assign lb_req_slot  = cur_q[CUR_FRAMES-1][10];
     assign lb_req_sb    = cur_q[CUR_FRAMES-1][9:0];
 
@@ -458,7 +503,9 @@ module sbm_lane #(
     // ---- result FIFO -----------------------------------------------
     reg  [`LRES_W-1:0] res_mem [0:RES_DEPTH-1];
     reg  [3:0]   res_wr, res_rd;
-    wire         res_pop = res_valid & res_ready;
+    wire         fifo_valid = res_count != 5'd0;
+    wire         fifo_ready;
+    wire         res_pop = fifo_valid & fifo_ready;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -477,7 +524,11 @@ module sbm_lane #(
         end
     end
 
-    assign res_valid = ~rst & (res_count != 5'd0);
-    assign res_data  = res_mem[res_rd];
+    // ---- result register toward the collector ----------------------
+    sbm_skid #(.WIDTH(`LRES_W)) res_skid (
+        .clk(clk), .rst(rst),
+        .in_valid(fifo_valid), .in_ready(fifo_ready), .in_data(res_mem[res_rd]),
+        .out_valid(res_valid), .out_ready(res_ready), .out_data(res_data)
+    );
 
 endmodule

@@ -74,6 +74,7 @@ public:
     int fill_beat = 0;
     uint64_t fill_due = 0;
     int stalls = 0, patches_checked = 0, fill_requests = 0, stale_beats = 0;
+    uint32_t asked = 0;
     int wm_growth = 0;                 // slot whose watermark grows one row per 4 clocks
     bool busy_lanes = false;           // lanes keep reading during fills
     int busy_slot = 0;
@@ -190,19 +191,21 @@ public:
         dut->eval();
 
         // ---- observe ----
+        // A request is answered by the registered stall one clock later.
         for (int i = 0; i < LANE_COUNT; i++) {
-            if (!((dut->rd_valid >> i) & 1)) continue;
+            if (!((asked >> i) & 1)) continue;
             if ((dut->win_stall >> i) & 1) { stalls++; continue; }
             Patch p = lane_queue[i].front();
             lane_queue[i].pop_front();
-            p.due = cycle + WIN_LATENCY;
+            p.due = cycle - 1 + WIN_LATENCY;
             expected[i % 2].push_back(p);
         }
         for (int i = 0; i < LANE_COUNT; i++)
-            if (((dut->win_stall >> i) & 1) && i / 2 != phase) {
+            if (((dut->win_stall >> i) & 1) && i / 2 != ((phase + 3) & 3)) {
                 printf("ERROR cycle %llu: stall for lane %d outside its slot\n", (unsigned long long)cycle, i);
                 errors++;
             }
+        asked = dut->rd_valid;
         if (LANE_COUNT < 8 && dut->win_stall) {
             printf("ERROR cycle %llu: stall although free slots exist\n", (unsigned long long)cycle);
             errors++;

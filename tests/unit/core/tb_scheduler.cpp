@@ -81,6 +81,7 @@ struct Tb {
     // caches
     uint32_t pf_last = 0xffffffff;
     long pf_ready_at = 0;
+    long pf_changed_at = 0;
     bool win_ok = false;
     long blocked_waits = 0;
 
@@ -204,6 +205,7 @@ struct Tb {
         uint32_t pf = t.pf_valid ? (0x400 | t.pf_target) : 0;
         if (pf != pf_last) {
             pf_last = pf;
+            pf_changed_at = cycle;
             pf_ready_at = cycle + 10 + (rand() % 50);
         }
         bool blocked = cycle >= cfg.block_from && cycle < cfg.block_to;
@@ -269,7 +271,9 @@ struct Tb {
             if (pop_has_slot)
                 t.result_sent = 1 << pop_slot;
             pop_at = -1;
-            hold_until = cycle + 1;
+            // order_pop and result_sent are registered on entry, and the
+            // head and slot_finished leave from registers
+            hold_until = cycle + 3;
         }
 
         if (cycle == cfg.flush_at) {
@@ -451,6 +455,10 @@ struct Tb {
         int grant_now = t.ctu_grant;
         if (grant_now != grants % 256) {
             check.expect(win_ok, "grant %d while the caches were not ready", grants);
+            // The caches see the target one clock late and answer from a
+            // register, so the slot promised must have been named longer.
+            check.expect(cycle - pf_changed_at >= 4, "grant %d only %ld clocks after the target changed", grants,
+                         cycle - pf_changed_at);
             if (grant_pos < cfg.ctus.size()) {
                 int x, y;
                 ctu_position(grant_pos, x, y);

@@ -162,6 +162,7 @@ static int run(const Config &cfg) {
     size_t next_task = 0;
     uint64_t cycle = 0, busy = 0, first_accept = 0, last_result = 0;
     int results = 0, errors = 0, stalls = 0, checked_tasks = 0;
+    int asked = 0, asked_x = 0, asked_y = 0;
     const int slot_phase = LANE_INDEX / 2;
 
     // ---- reset, with a task and a result slot offered throughout ----
@@ -207,6 +208,7 @@ static int run(const Config &cfg) {
             dut->rst = 0;
             pending.clear();
             deliveries.clear();
+            asked = 0;
         }
 
         int phase = (int)(cycle % 4);
@@ -249,7 +251,10 @@ static int run(const Config &cfg) {
             it = deliveries.erase(it);
         }
         bool slot = phase == slot_phase;
-        dut->win_stall = slot && !cfg.efficiency ? ((rng.chance(cfg.stall_pct) ? 1 : 0) | (rng.chance(cfg.stall_pct) ? 2 : 0)) : 0;
+        // The cache answers a request with its registered stall one clock
+        // after the slot.
+        bool answer = phase == ((slot_phase + 1) & 3);
+        dut->win_stall = answer && !cfg.efficiency ? ((rng.chance(cfg.stall_pct) ? 1 : 0) | (rng.chance(cfg.stall_pct) ? 2 : 0)) : 0;
         dut->res_ready = cfg.efficiency || rng.chance(cfg.ready_pct);
 
         dut->clk = 0;
@@ -266,18 +271,22 @@ static int run(const Config &cfg) {
             errors++;
         }
         for (int l = 0; l < 2; l++) {
-            if (!((dut->win_req_valid >> l) & 1)) continue;
+            if (!answer || !((asked >> l) & 1)) continue;
             if ((dut->win_stall >> l) & 1) { stalls++; continue; }
             Delivery d;
-            d.cycle = cycle + WIN_LATENCY;
+            d.cycle = cycle - 1 + WIN_LATENCY;
             d.kind = l;
-            int ox = (int16_t)(dut->win_req_x << 3) >> 3;
-            int oy = (int16_t)(dut->win_req_y << 3) >> 3;
             for (int j = 0; j < 5; j++)
                 for (int i = 0; i < 5; i++)
-                    d.bytes[5 * j + i] = ref_pic[l][clampi(oy + j, 0, PIC_H - 1)][clampi(ox + i, 0, PIC_W - 1)];
+                    d.bytes[5 * j + i] = ref_pic[l][clampi(asked_y + j, 0, PIC_H - 1)][clampi(asked_x + i, 0, PIC_W - 1)];
             deliveries.push_back(d);
         }
+        if (slot) {
+            asked = dut->win_req_valid;
+            asked_x = (int16_t)(dut->win_req_x << 3) >> 3;
+            asked_y = (int16_t)(dut->win_req_y << 3) >> 3;
+        } else if (answer)
+            asked = 0;
         if (dut->lb_req_valid) {
             if (!slot) { printf("ERROR: block request outside the slot\n"); errors++; }
             Delivery d;
