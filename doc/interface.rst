@@ -1766,6 +1766,9 @@ jr_addr, jr_data           timed by the derivation engines
 ctu_col_req_*              chosen from two slots by the scheduler
 slot_poc, slot_wm_*        compared with the header in one clock, because
                            the rows-stored bits must match the model
+slot_poc, slot_wm_luma,    compared with the fill's next row and generation
+slot_gen, slot_rewrite     in one clock by each cache, to keep the rewrite
+                           rules of section 15.2 exact
 =========================  =================================================
 
 16.1 CTU store

@@ -74,12 +74,24 @@ module sbm_window_cache #(
         rsp_q       <= fill_rsp;
     end
 
+    // ---- parameter bank copies -------------------------------------
+    // The parser loads a bank long before a target names it, so the fill
+    // decodes a copy one clock late instead of the parser's registers.
+    reg  [319:0] bank0_q, bank1_q;
+    reg  [1:0]   bank_valid_q;
+
+    always @(posedge clk) begin
+        bank0_q      <= pp_bank0;
+        bank1_q      <= pp_bank1;
+        bank_valid_q <= pp_valid & {2{~rst}};
+    end
+
     sbm_window_fill #(.LIST(LIST), .LOOKAHEAD(LOOKAHEAD)) fill (
         .clk            (clk),
         .rst            (rst),
-        .pp_bank0       (pp_bank0),
-        .pp_bank1       (pp_bank1),
-        .pp_valid       (pp_valid),
+        .pp_bank0       (bank0_q),
+        .pp_bank1       (bank1_q),
+        .pp_valid       (bank_valid_q),
         .pf_valid       (pf_valid),
         .pf_target      (pf_target),
         .slot_free      (slot_free),

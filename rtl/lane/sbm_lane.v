@@ -95,8 +95,15 @@ module sbm_lane #(
     // ---- patch origin and window check -----------------------------
     // The window test needs only the offset inside the CTU, because the
     // window is the CTU widened by 64 columns and 32 rows each side.
+    // CTU positions are registered on entry. A slot's position is set at
+    // its header, long before a task of that CTU can reach a lane.
+    reg  [15:0]        ctu_pos_q;
+
+    always @(posedge clk)
+        ctu_pos_q <= ctu_pos;
+
     wire               intake_slot = intake_task[`TK_SLOT];
-    wire [7:0]         intake_ctu  = ctu_pos[8*intake_slot +: 8];
+    wire [7:0]         intake_ctu  = ctu_pos_q[8*intake_slot +: 8];
     reg  [12:0]        intake_ox   [0:1];
     reg  [12:0]        intake_oy   [0:1];
     reg  [1:0]         intake_inside;
