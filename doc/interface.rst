@@ -1662,6 +1662,14 @@ count_restart                        left open, the core uses it inside
 ctu_slot_busy, lane_*, ref_users     left open, for observation
 ===================================  ========================================
 
+Inside ``sbm_core`` the domain reset reaches each unit (parser and
+register file, costing block, derivation block, store manager) through a
+reset copy of its own (``sbm_reset_local``), which asserts with the
+domain reset and releases one clock after it. Units with further copies
+inside them release one clock later again. The outbound message stream
+passes a two-entry slice (``sbm_skid``) between the collector and the
+transmit FIFO, which adds one clock to every message.
+
 14.5 Register map
 -----------------
 
