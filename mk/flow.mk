@@ -8,7 +8,7 @@ RTL_HEADERS := $(sort $(shell find rtl -name '*.vh'))
 STAGE       := python3 flow/stage.py
 DESIGN      := g$(GRADE)-l$(LANES)
 SEEDS       ?= 1 2 3 4
-ROUTER      ?= router2
+ROUTER      ?= router1
 FLOORPLAN   ?= none
 PNR_REGIONS := $(if $(filter none,$(FLOORPLAN)),,$(FLOORPLAN) flow/floorplan.py)
 
