@@ -3,8 +3,8 @@
 # ===================================================================
 import os
 
-# Each line of the table holds an instance prefix and the tile box
-# (x0 y0 x1 y1, inclusive) that its cells are held to.
+# Each line of the table holds a cell name prefix and the tile box
+# (x0 y0 x1 y1, inclusive) that the matching cells are held to.
 table = os.environ.get("FLOORPLAN", "constr/sbm.floorplan")
 boxes = []
 with open(table) as handle:
@@ -22,7 +22,7 @@ for index, (prefix, x0, y0, x1, y1) in enumerate(boxes):
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     counts[prefix] = 0
     for name, cell in ctx.cells:
-        if name.startswith(prefix + "."):
+        if name.startswith(prefix):
             ctx.constrainCellToRegion(name, region)
             counts[prefix] += 1
 
