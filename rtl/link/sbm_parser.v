@@ -302,29 +302,110 @@ module sbm_parser #(
     wire [6:0]   h_seq    = head_data[23:17];
     wire [7:0]   h_ctu    = head_data[31:24];
     wire [7:0]   h_ref    = head_data[39:32];
-    wire [7:0]   ctu_ahead = h_ctu - ctu_next;
-    wire [7:0]   ref_ahead = h_ref - ref_next;
-    wire [7:0]   counts_ctu_ahead = head_data[15:8] - ctu_next;
-    wire [7:0]   counts_ref_ahead = head_data[23:16] - ref_next;
-    wire         is_ctu_frame = h_type == `MSG_CU_JOBS || h_type == `MSG_CTU_LUMA;
-    wire         ctu_of_open  = open && h_ctu == open_index;
+
+    // ---- compares staged one clock ahead --------------------------
+    // A header, an idle word count or a bad-frame count spends its first
+    // clock at the head loading these registers, and every decision on
+    // it reads them. The counts and the open CTU index that they compare
+    // against only change when the head entry itself is taken.
+    reg          head_staged;
+    reg          seq_differs;
+    reg  [6:0]   seq_following;
+    reg  [7:0]   ctu_ahead;
+    reg  [7:0]   ref_ahead;
+    reg          open_match;
+    reg  [7:0]   ctu_following;
+    reg  [7:0]   ref_following;
+    reg          counts_seq_differs;
+    reg  [7:0]   counts_ctu_ahead;
+    reg  [7:0]   counts_ref_ahead;
+    reg  [7:0]   bad_delta;
+    reg          type_ctu_header;
+    reg          type_jobs;
+    reg          type_luma;
+    reg          type_pic;
+    reg          type_reg_write;
+    reg          type_reg_read;
+    reg          type_ref;
+    reg          length_one;
+    reg          length_five;
+    reg          length_luma;
+    reg          length_zero;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            seq_differs        <= 1'b0;
+            seq_following      <= 7'd0;
+            ctu_ahead          <= 8'd0;
+            ref_ahead          <= 8'd0;
+            open_match         <= 1'b0;
+            ctu_following      <= 8'd0;
+            ref_following      <= 8'd0;
+            counts_seq_differs <= 1'b0;
+            counts_ctu_ahead   <= 8'd0;
+            counts_ref_ahead   <= 8'd0;
+            bad_delta          <= 8'd0;
+            type_ctu_header    <= 1'b0;
+            type_jobs          <= 1'b0;
+            type_luma          <= 1'b0;
+            type_pic           <= 1'b0;
+            type_reg_write     <= 1'b0;
+            type_reg_read      <= 1'b0;
+            type_ref           <= 1'b0;
+            length_one         <= 1'b0;
+            length_five        <= 1'b0;
+            length_luma        <= 1'b0;
+            length_zero        <= 1'b0;
+        end else if (!head_staged) begin
+            seq_differs        <= h_seq != expected_seq;
+            seq_following      <= h_seq + 7'd1;
+            ctu_ahead          <= h_ctu - ctu_next;
+            ref_ahead          <= h_ref - ref_next;
+            open_match         <= h_ctu == open_index;
+            ctu_following      <= h_ctu + 8'd1;
+            ref_following      <= h_ref + 8'd1;
+            counts_seq_differs <= head_data[6:0] != expected_seq;
+            counts_ctu_ahead   <= head_data[15:8] - ctu_next;
+            counts_ref_ahead   <= head_data[23:16] - ref_next;
+            bad_delta          <= head_data[7:0] - bad_seen;
+            type_ctu_header    <= h_type == `MSG_CTU_HEADER;
+            type_jobs          <= h_type == `MSG_CU_JOBS;
+            type_luma          <= h_type == `MSG_CTU_LUMA;
+            type_pic           <= h_type == `MSG_PICTURE_START;
+            type_reg_write     <= h_type == `MSG_REG_WRITE;
+            type_reg_read      <= h_type == `MSG_REG_READ;
+            type_ref           <= h_type == `MSG_REF_BLOCK;
+            length_one         <= h_length == 9'd1;
+            length_five        <= h_length == 9'd5;
+            length_luma        <= h_length == 9'd257;
+            length_zero        <= h_length == 9'd0;
+        end
+    end
+
+    wire         is_ctu_frame = type_jobs || type_luma;
+    wire         ctu_of_open  = open && open_match;
 
     // Messages started by the host that never arrived, as far as this
     // header tells. The check clock keeps the signs of the count
     // differences, and the drop clock moves the counts to the header's
-    // own, so no adder follows the subtraction in one clock.
+    // own.
     wire ctu_gap = !ctu_ahead[7] && (is_ctu_frame ? !ctu_of_open : ctu_ahead != 8'd0);
-    wire ref_gap = !ref_ahead[7] && h_ref != ref_next;
+    wire ref_gap = !ref_ahead[7] && ref_ahead != 8'd0;
     wire header_needs_drop = ctu_gap || ref_gap ||
-                             (h_type == `MSG_CTU_HEADER && open && !ctu_ahead[7]);
+                             (type_ctu_header && open && !ctu_ahead[7]);
 
+    // After the drop clock the counts equal the header's own or are
+    // still ahead of it, so the take reads the signs kept here.
     reg          ctu_behind;
     reg          ref_behind;
     reg  [7:0]   ref_gap_count;
     wire [7:0]   ctu_resume = ctu_behind                  ? ctu_next :
                               !is_ctu_frame               ? h_ctu :
                               ctu_of_open                 ? ctu_next :
-                                                            h_ctu + 8'd1;
+                                                            ctu_following;
+    wire         ctu_resume_moves = !ctu_behind &&
+                                    (!is_ctu_frame ? ctu_ahead != 8'd0 :
+                                                     !ctu_of_open && ctu_ahead != 8'hFF);
 
     // ---- CTU header beat checks -----------------------------------
     wire [7:0]   c_picnum = head_data[`CH_PICNUM];
@@ -432,9 +513,12 @@ module sbm_parser #(
 
     // ---- what the head entry needs --------------------------------
     wire head_is_beat = head_kinds[`RXK_BEAT];
+    wire head_staging = head_kinds[`RXK_HEADER] || head_kinds[`RXK_COUNTS] ||
+                        head_kinds[`RXK_BAD_FRAME];
     wire stall_up =
         drop_busy || reply_busy ||
         (head_kinds[`RXK_HEADER] && !head_clear) ||
+        (head_staging && !head_staged) ||
         (head_is_beat && mode_ctu && frame_first && !ctu_judged) ||
         (head_is_beat && mode_ref && !rb_room);
 
@@ -599,6 +683,7 @@ module sbm_parser #(
             ref_next       <= 8'd0;
             bad_seen       <= 8'd0;
             bad_run        <= 8'd0;
+            head_staged    <= 1'b0;
             head_checked   <= 1'b0;
             head_drops     <= 1'b0;
             head_clear     <= 1'b0;
@@ -765,6 +850,7 @@ module sbm_parser #(
                     ref_drop_more <= 1'b0;
                     reply_step    <= 2'd0;
                     mode          <= M_IGNORE;
+                    head_staged   <= 1'b0;
                     head_checked  <= 1'b0;
                     head_drops    <= 1'b0;
                     head_clear    <= 1'b0;
@@ -847,27 +933,30 @@ module sbm_parser #(
                 // A header is checked in its first clock, which registers
                 // whether it names lost messages, and the drops are set up
                 // in the next one.
-                if (head_valid && head_kinds[`RXK_HEADER] && !head_checked && !drop_busy) begin
+                if (head_valid && head_staging)
+                    head_staged <= 1'b1;
+                if (head_valid && head_kinds[`RXK_HEADER] && head_staged && !head_checked &&
+                    !drop_busy) begin
                     head_checked  <= 1'b1;
                     head_drops    <= header_needs_drop;
                     head_clear    <= !header_needs_drop;
                     ctu_behind    <= ctu_ahead[7];
                     ref_behind    <= ref_ahead[7];
                     ref_gap_count <= ref_ahead;
-                    if (h_seq != expected_seq) begin
+                    if (seq_differs) begin
                         ev_seq_gap <= 1'b1;
                         if (open) drop_open <= 1'b1;
                     end
-                    expected_seq <= h_seq + 1'b1;
+                    expected_seq <= seq_following;
                 end else if (head_valid && head_kinds[`RXK_HEADER] && head_checked &&
                              head_drops && !drop_busy) begin
                     head_drops    <= 1'b0;
                     head_clear    <= 1'b1;
-                    if (h_type == `MSG_CTU_HEADER && open)
+                    if (type_ctu_header && open)
                         drop_open <= 1'b1;
                     ctu_drop_next <= ctu_next;
                     ctu_drop_end  <= ctu_resume;
-                    ctu_drop_more <= ctu_resume != ctu_next;
+                    ctu_drop_more <= ctu_resume_moves;
                     ctu_next      <= ctu_resume;
                     ref_drops     <= ref_behind ? 8'd0 : ref_gap_count;
                     ref_drop_more <= !ref_behind && ref_gap_count != 8'd0;
@@ -947,6 +1036,7 @@ module sbm_parser #(
                 end
 
                 if (consume) begin
+                    head_staged  <= 1'b0;
                     head_checked <= 1'b0;
                     head_clear   <= 1'b0;
                     ctu_matched  <= 1'b0;
@@ -958,36 +1048,36 @@ module sbm_parser #(
                         frame_length <= h_length;
                         frame_beat   <= 9'd0;
                         frame_first  <= 1'b1;
-                        frame_final  <= h_length == 9'd1;
+                        frame_final  <= length_one;
                         mode         <= M_IGNORE;
-                        case (h_type)
-                        `MSG_CTU_HEADER:
-                            if (!ctu_ahead[7] && h_length == 9'd1) begin
+                        case (1'b1)
+                        type_ctu_header:
+                            if (!ctu_behind && length_one) begin
                                 mode     <= M_CTU;
-                                ctu_next <= h_ctu + 1'b1;
+                                ctu_next <= ctu_following;
                             end
-                        `MSG_CU_JOBS:
+                        type_jobs:
                             if (ctu_of_open) begin
                                 mode        <= M_JOBS;
                                 record_beat <= 6'd0;
                             end
-                        `MSG_CTU_LUMA:
+                        type_luma:
                             if (ctu_of_open) begin
-                                if (h_length == 9'd257)
+                                if (length_luma)
                                     mode <= M_LUMA;
                                 else
                                     open_status <= STATUS_BAD_CU[2:0];
                             end
-                        `MSG_PICTURE_START:
-                            if (h_length == 9'd5) mode <= M_PIC;
-                        `MSG_REG_WRITE:
-                            if (h_length == 9'd1) mode <= M_REGW;
-                        `MSG_REG_READ:
-                            if (h_length == 9'd1) mode <= M_REGR;
-                        `MSG_REF_BLOCK:
-                            if (!ref_ahead[7] && h_length != 9'd0) begin
+                        type_pic:
+                            if (length_five) mode <= M_PIC;
+                        type_reg_write:
+                            if (length_one) mode <= M_REGW;
+                        type_reg_read:
+                            if (length_one) mode <= M_REGR;
+                        type_ref:
+                            if (!ref_behind && !length_zero) begin
                                 mode     <= M_REF;
-                                ref_next <= h_ref + 1'b1;
+                                ref_next <= ref_following;
                             end
                         default: ;
                         endcase
@@ -1088,7 +1178,7 @@ module sbm_parser #(
 
                     // ---- idle word counts ------------------------
                     head_kinds[`RXK_COUNTS]: begin
-                        if (head_data[6:0] != expected_seq) begin
+                        if (counts_seq_differs) begin
                             ev_seq_gap   <= 1'b1;
                             expected_seq <= head_data[6:0];
                             if (open) drop_open <= 1'b1;
@@ -1101,7 +1191,7 @@ module sbm_parser #(
                         end
                         if (!counts_ref_ahead[7]) begin
                             ref_drops     <= counts_ref_ahead;
-                            ref_drop_more <= head_data[23:16] != ref_next;
+                            ref_drop_more <= counts_ref_ahead != 8'd0;
                             ref_next      <= head_data[23:16];
                         end
                     end
@@ -1121,9 +1211,9 @@ module sbm_parser #(
 
                     // ---- bad frames ------------------------------
                     head_kinds[`RXK_BAD_FRAME]: begin
-                        ev_bad_frames <= head_data[7:0] - bad_seen;
+                        ev_bad_frames <= bad_delta;
                         bad_seen      <= head_data[7:0];
-                        bad_run       <= bad_run + (head_data[7:0] - bad_seen);
+                        bad_run       <= bad_run + bad_delta;
                         mode          <= M_IGNORE;
                     end
 

@@ -53,9 +53,26 @@ module sbm_regfile #(
     // ---- boundary registers ---------------------------------------
     // Every input is registered once, so a read answers two clocks
     // after reg_rd and the counters follow their events a clock late.
+    // The address is decoded to one select per register on the way in,
+    // so the read mux is an AND-OR of registered terms.
+    localparam S_ID            = 0;
+    localparam S_VERSION       = 1;
+    localparam S_BUILD         = 2;
+    localparam S_BAD_RUN_LIMIT = 3;
+    localparam S_WATCHDOG      = 4;
+    localparam S_BAD_FRAMES    = 5;
+    localparam S_SEQ_GAPS      = 6;
+    localparam S_CTU_DROPPED   = 7;
+    localparam S_BLOCK_DROPPED = 8;
+    localparam S_UNKNOWN_PIC   = 9;
+    localparam S_PIC_REJECTED  = 10;
+    localparam S_FLUSH_COUNT   = 11;
+    localparam S_FLUSH_REASON  = 12;
+    localparam S_LINK_STATE    = 13;
+
     reg        write_seen;
     reg        read_seen;
-    reg [15:0] address;
+    reg [13:0] select;
     reg [15:0] write_data;
     reg [7:0]  bad_frame_events;
     reg        seq_gap_event;
@@ -72,7 +89,7 @@ module sbm_regfile #(
         if (rst) begin
             write_seen        <= 1'b0;
             read_seen         <= 1'b0;
-            address           <= 16'h0;
+            select            <= 14'd0;
             write_data        <= 16'h0;
             bad_frame_events  <= 8'd0;
             seq_gap_event     <= 1'b0;
@@ -87,7 +104,20 @@ module sbm_regfile #(
         end else begin
             write_seen        <= reg_wr;
             read_seen         <= reg_rd;
-            address           <= reg_addr;
+            select[S_ID]            <= reg_addr == A_ID;
+            select[S_VERSION]       <= reg_addr == A_VERSION;
+            select[S_BUILD]         <= reg_addr == A_BUILD;
+            select[S_BAD_RUN_LIMIT] <= reg_addr == A_BAD_RUN_LIMIT;
+            select[S_WATCHDOG]      <= reg_addr == A_WATCHDOG;
+            select[S_BAD_FRAMES]    <= reg_addr == A_BAD_FRAMES;
+            select[S_SEQ_GAPS]      <= reg_addr == A_SEQ_GAPS;
+            select[S_CTU_DROPPED]   <= reg_addr == A_CTU_DROPPED;
+            select[S_BLOCK_DROPPED] <= reg_addr == A_BLOCK_DROPPED;
+            select[S_UNKNOWN_PIC]   <= reg_addr == A_UNKNOWN_PIC;
+            select[S_PIC_REJECTED]  <= reg_addr == A_PIC_REJECTED;
+            select[S_FLUSH_COUNT]   <= reg_addr == A_FLUSH_COUNT;
+            select[S_FLUSH_REASON]  <= reg_addr == A_FLUSH_REASON;
+            select[S_LINK_STATE]    <= reg_addr == A_LINK_STATE;
             write_data        <= reg_wr_data[15:0];
             bad_frame_events  <= ev_bad_frames;
             seq_gap_event     <= ev_seq_gap;
@@ -123,9 +153,9 @@ module sbm_regfile #(
             pic_rejected      <= 32'd0;
             last_reason       <= 4'd0;
         end else begin
-            if (write_seen && address == A_BAD_RUN_LIMIT)
+            if (write_seen && select[S_BAD_RUN_LIMIT])
                 cfg_bad_run_limit <= write_data[7:0];
-            if (write_seen && address == A_WATCHDOG)
+            if (write_seen && select[S_WATCHDOG])
                 cfg_watchdog <= (write_data[15:0] < 16'd64) ? 16'd64 : write_data[15:0];
 
             bad_frames    <= bad_frames    + {24'd0, bad_frame_events};
@@ -140,28 +170,28 @@ module sbm_regfile #(
     end
 
     // ---- reads ----------------------------------------------------
+    // An address outside the map selects nothing and reads zero.
+    wire [31:0] read_value =
+        ({32{select[S_ID]}}            & ID) |
+        ({32{select[S_VERSION]}}       & VERSION) |
+        ({32{select[S_BUILD]}}         & {24'd0, GRADE[3:0], LANES[3:0]}) |
+        ({32{select[S_BAD_RUN_LIMIT]}} & {24'd0, cfg_bad_run_limit}) |
+        ({32{select[S_WATCHDOG]}}      & {16'd0, cfg_watchdog}) |
+        ({32{select[S_BAD_FRAMES]}}    & bad_frames) |
+        ({32{select[S_SEQ_GAPS]}}      & seq_gaps) |
+        ({32{select[S_CTU_DROPPED]}}   & ctu_dropped) |
+        ({32{select[S_BLOCK_DROPPED]}} & block_dropped) |
+        ({32{select[S_UNKNOWN_PIC]}}   & unknown_pic) |
+        ({32{select[S_PIC_REJECTED]}}  & pic_rejected) |
+        ({32{select[S_FLUSH_COUNT]}}   & {24'd0, flush_count_seen}) |
+        ({32{select[S_FLUSH_REASON]}}  & {28'd0, last_reason}) |
+        ({32{select[S_LINK_STATE]}}    & {30'd0, link_state_seen});
+
     always @(posedge clk or posedge rst) begin
         if (rst)
             reg_rd_data <= 32'd0;
-        else if (read_seen) begin
-            case (address)
-            A_ID:            reg_rd_data <= ID;
-            A_VERSION:       reg_rd_data <= VERSION;
-            A_BUILD:         reg_rd_data <= {24'd0, GRADE[3:0], LANES[3:0]};
-            A_BAD_RUN_LIMIT: reg_rd_data <= {24'd0, cfg_bad_run_limit};
-            A_WATCHDOG:      reg_rd_data <= {16'd0, cfg_watchdog};
-            A_BAD_FRAMES:    reg_rd_data <= bad_frames;
-            A_SEQ_GAPS:      reg_rd_data <= seq_gaps;
-            A_CTU_DROPPED:   reg_rd_data <= ctu_dropped;
-            A_BLOCK_DROPPED: reg_rd_data <= block_dropped;
-            A_UNKNOWN_PIC:   reg_rd_data <= unknown_pic;
-            A_PIC_REJECTED:  reg_rd_data <= pic_rejected;
-            A_FLUSH_COUNT:   reg_rd_data <= {24'd0, flush_count_seen};
-            A_FLUSH_REASON:  reg_rd_data <= {28'd0, last_reason};
-            A_LINK_STATE:    reg_rd_data <= {30'd0, link_state_seen};
-            default:         reg_rd_data <= 32'd0;
-            endcase
-        end
+        else if (read_seen)
+            reg_rd_data <= read_value;
     end
 
 endmodule
