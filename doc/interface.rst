@@ -1538,12 +1538,17 @@ tx_restarted   1      one-clock pulse when a tx reset begins
 The parser reads the receive FIFO through an input register and a
 two-entry register slice and takes one entry per clock when nothing
 stalls it. ``rxq_ready`` is a register that stays high while at most two
-of the three places hold an entry. A frame header is held for one clock
-while its sequence number and counts are checked, and a CTU_HEADER beat
-for two while its picture and status are judged. The judgement waits
-for an open slot and names the slot with the status. The ports are
-listed below, and the ports of sections 7.1 to 7.3 keep their meaning
-there.
+of the three places hold an entry. A frame header, a COUNTS entry and a
+BAD_FRAME entry spend their first clock at the head loading registers
+with their sequence compare, the differences of their counts from the
+parser's own and their type and length flags, and every decision on the
+entry reads those registers. A COUNTS or BAD_FRAME entry is taken in the
+next clock. A frame header is held one clock more while its sequence
+number and counts are checked, so it spends at least three clocks at the
+head. A CTU_HEADER beat is held for two clocks while its picture and
+status are judged. The judgement waits for an open slot and names the
+slot with the status. The ports are listed below, and the ports of
+sections 7.1 to 7.3 keep their meaning there.
 
 ===================  =====  ==================================================
 Signal               Width  Meaning
@@ -1675,9 +1680,9 @@ transmit FIFO, which adds one clock to every message.
 
 Registers are 32 bits wide and addressed in bytes. REG_WRITE to a
 read-only or unknown address is ignored, and REG_READ of an unknown
-address returns 0. The register file registers each of its inputs, so
-a read answers two clocks after ``reg_rd`` and a counter follows its
-event one clock later. The registers are listed below. Every counter is
+address returns 0. The register file registers each of its inputs, the
+address as one select line per register, so a read answers two clocks
+after ``reg_rd`` and a counter follows its event one clock later. The registers are listed below. Every counter is
 cleared by a core reset only and wraps at 2^32.
 
 =======  ===============  ======  ============  ===============================

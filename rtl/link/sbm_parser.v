@@ -108,14 +108,17 @@ module sbm_parser #(
     // load registers. rxq_ready is registered and stays high while at
     // most two of the three places are in use, which keeps one entry
     // per clock flowing. Entry kinds are held one-hot, indexed by their
-    // RXK codes.
-    reg  [70:0] entry;
+    // RXK codes, beside a flag for the kinds that are staged at the head.
+    reg  [71:0] entry;
     reg         entry_valid;
-    reg  [70:0] skid [0:1];
+    reg  [71:0] skid [0:1];
     reg  [1:0]  skid_count;
-    wire        head_valid = skid_count != 2'd0;
-    wire [6:0]  head_kinds = skid[0][70:64];
-    wire [63:0] head_data  = skid[0][63:0];
+    reg         head_valid;
+    wire        head_staging = skid[0][71];
+    wire [6:0]  head_kinds   = skid[0][70:64];
+    wire [63:0] head_data    = skid[0][63:0];
+    wire        staged_kind  = rxq_kind == `RXK_HEADER || rxq_kind == `RXK_COUNTS ||
+                               rxq_kind == `RXK_BAD_FRAME;
     wire        consume;
     wire        take       = rxq_valid && rxq_ready;
     wire        push       = entry_valid && skid_count != 2'd2;
@@ -129,13 +132,13 @@ module sbm_parser #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            entry       <= 71'h0;
+            entry       <= 72'h0;
             entry_valid <= 1'b0;
             input_room  <= 1'b0;
         end else begin
             input_room <= room_next;
             if (take) begin
-                entry       <= {7'd1 << rxq_kind, rxq_data};
+                entry       <= {staged_kind, 7'd1 << rxq_kind, rxq_data};
                 entry_valid <= 1'b1;
             end else if (push)
                 entry_valid <= 1'b0;
@@ -145,17 +148,20 @@ module sbm_parser #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             skid_count <= 2'd0;
-            skid[0]    <= 71'h0;
-            skid[1]    <= 71'h0;
+            head_valid <= 1'b0;
+            skid[0]    <= 72'h0;
+            skid[1]    <= 72'h0;
         end else begin
             case ({push, consume})
             2'b10: begin
                 skid[skid_count[0]] <= entry;
                 skid_count          <= skid_count + 1'b1;
+                head_valid          <= 1'b1;
             end
             2'b01: begin
                 skid[0]    <= skid[1];
                 skid_count <= skid_count - 1'b1;
+                head_valid <= skid_count[1];
             end
             2'b11: begin
                 if (skid_count == 2'd1)
@@ -286,7 +292,7 @@ module sbm_parser #(
     reg  [31:0]  reply_data;
     reg          reply_loaded;
     reg  [1:0]   read_delay;
-    wire         reply_busy = reply_step != 2'd0;
+    reg          reply_busy;
 
     // ---- output slices --------------------------------------------
     wire         rb_room;
@@ -513,12 +519,9 @@ module sbm_parser #(
 
     // ---- what the head entry needs --------------------------------
     wire head_is_beat = head_kinds[`RXK_BEAT];
-    wire head_staging = head_kinds[`RXK_HEADER] || head_kinds[`RXK_COUNTS] ||
-                        head_kinds[`RXK_BAD_FRAME];
     wire stall_up =
         drop_busy || reply_busy ||
-        (head_kinds[`RXK_HEADER] && !head_clear) ||
-        (head_staging && !head_staged) ||
+        (head_staging && !head_clear) ||
         (head_is_beat && mode_ctu && frame_first && !ctu_judged) ||
         (head_is_beat && mode_ref && !rb_room);
 
@@ -527,7 +530,7 @@ module sbm_parser #(
     reg  watchdog_over;
     reg  run_over;
     reg  tripped;
-    wire link_up       = link_state == L_UP;
+    reg  link_up;
     wire watchdog_trip = link_up && watchdog_over;
     wire run_trip      = link_up && run_over;
 
@@ -669,9 +672,12 @@ module sbm_parser #(
     end
 
     // ---- main sequence --------------------------------------------
+    integer part;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             link_state     <= L_FLUSH;
+            link_up        <= 1'b0;
             flush_step     <= 3'd0;
             pending_reason <= R_CORE;
             realign_count  <= 8'd0;
@@ -744,6 +750,7 @@ module sbm_parser #(
             named_x[1]     <= 4'd0;
             named_y[1]     <= 4'd0;
             reply_step     <= 2'd0;
+            reply_busy     <= 1'b0;
             reply_addr     <= 16'h0;
             reply_data     <= 32'h0;
             reply_loaded   <= 1'b0;
@@ -849,6 +856,7 @@ module sbm_parser #(
                     ref_drops     <= 8'd0;
                     ref_drop_more <= 1'b0;
                     reply_step    <= 2'd0;
+                    reply_busy    <= 1'b0;
                     mode          <= M_IGNORE;
                     head_staged   <= 1'b0;
                     head_checked  <= 1'b0;
@@ -880,6 +888,7 @@ module sbm_parser #(
                     link_state     <= L_FLUSH;
                 end else if (consume && head_kinds[`RXK_LINK_UP]) begin
                     link_state    <= L_UP;
+                    link_up       <= 1'b1;
                     count_restart <= 1'b1;
                     expected_seq  <= 7'd0;
                     ctu_next      <= 8'd0;
@@ -904,6 +913,7 @@ module sbm_parser #(
                                       (head_data[1:0] == 2'd1) ? R_CLOCK : R_CRC;
                     flush_step     <= 3'd0;
                     link_state     <= L_FLUSH;
+                    link_up        <= 1'b0;
                 end
 
                 // ---- drop engine ----------------------------------
@@ -933,8 +943,13 @@ module sbm_parser #(
                 // A header is checked in its first clock, which registers
                 // whether it names lost messages, and the drops are set up
                 // in the next one.
-                if (head_valid && head_staging)
+                // A count is taken in the clock after it is staged, a header
+                // once its check and drops are done.
+                if (head_valid && head_staging) begin
                     head_staged <= 1'b1;
+                    if (!head_kinds[`RXK_HEADER])
+                        head_clear <= 1'b1;
+                end
                 if (head_valid && head_kinds[`RXK_HEADER] && head_staged && !head_checked &&
                     !drop_busy) begin
                     head_checked  <= 1'b1;
@@ -1014,8 +1029,9 @@ module sbm_parser #(
                 // Wide data registers load without waiting for the take,
                 // because a stalled beat only loads the same value again.
                 cs_wr_data <= head_data;
-                if (head_valid && head_is_beat && mode_pic)
-                    staging[64*frame_beat[2:0] +: 64] <= head_data;
+                for (part = 0; part < 5; part = part + 1)
+                    if (head_valid && head_is_beat && mode_pic && {29'd0, frame_beat[2:0]} == part)
+                        staging[64*part +: 64] <= head_data;
                 if (head_valid && head_is_beat && (mode_jobs || mode_luma)) begin
                     cs_wr_slot <= open_slot;
                     cs_wr_job  <= mode_jobs;
@@ -1147,6 +1163,7 @@ module sbm_parser #(
                         mode_regr: begin
                             reg_rd       <= 1'b1;
                             reply_step   <= 2'd1;
+                            reply_busy   <= 1'b1;
                             reply_loaded <= 1'b0;
                         end
                         default: ;
@@ -1222,8 +1239,11 @@ module sbm_parser #(
                 end
 
                 // ---- REG_DATA reply ------------------------------
-                if (pob_put && pob_room)
+                if (pob_put && pob_room) begin
                     reply_step <= reply_step + 1'b1;
+                    if (reply_step == 2'd3)
+                        reply_busy <= 1'b0;
+                end
             end
             endcase
         end
