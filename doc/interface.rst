@@ -1542,8 +1542,8 @@ of the three places hold an entry. A frame header, a COUNTS entry and a
 BAD_FRAME entry spend their first clock at the head loading registers
 with their sequence compare, the differences of their counts from the
 parser's own and their type and length flags, and every decision on the
-entry reads those registers. A COUNTS or BAD_FRAME entry is taken in the
-next clock. A frame header is held one clock more while its sequence
+entry reads those registers. A COUNTS or BAD_FRAME entry can be taken in
+the next clock. A frame header is held one clock more while its sequence
 number and counts are checked, so it spends at least three clocks at the
 head. A CTU_HEADER beat is held for two clocks while its picture and
 status are judged. The judgement waits for an open slot and names the
