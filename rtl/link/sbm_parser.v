@@ -108,14 +108,17 @@ module sbm_parser #(
     // load registers. rxq_ready is registered and stays high while at
     // most two of the three places are in use, which keeps one entry
     // per clock flowing. Entry kinds are held one-hot, indexed by their
-    // RXK codes.
-    reg  [70:0] entry;
+    // RXK codes, beside a flag for the kinds that are staged at the head.
+    reg  [71:0] entry;
     reg         entry_valid;
-    reg  [70:0] skid [0:1];
+    reg  [71:0] skid [0:1];
     reg  [1:0]  skid_count;
-    wire        head_valid = skid_count != 2'd0;
-    wire [6:0]  head_kinds = skid[0][70:64];
-    wire [63:0] head_data  = skid[0][63:0];
+    reg         head_valid;
+    wire        head_staging = skid[0][71];
+    wire [6:0]  head_kinds   = skid[0][70:64];
+    wire [63:0] head_data    = skid[0][63:0];
+    wire        staged_kind  = rxq_kind == `RXK_HEADER || rxq_kind == `RXK_COUNTS ||
+                               rxq_kind == `RXK_BAD_FRAME;
     wire        consume;
     wire        take       = rxq_valid && rxq_ready;
     wire        push       = entry_valid && skid_count != 2'd2;
@@ -129,13 +132,13 @@ module sbm_parser #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            entry       <= 71'h0;
+            entry       <= 72'h0;
             entry_valid <= 1'b0;
             input_room  <= 1'b0;
         end else begin
             input_room <= room_next;
             if (take) begin
-                entry       <= {7'd1 << rxq_kind, rxq_data};
+                entry       <= {staged_kind, 7'd1 << rxq_kind, rxq_data};
                 entry_valid <= 1'b1;
             end else if (push)
                 entry_valid <= 1'b0;
@@ -145,17 +148,20 @@ module sbm_parser #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             skid_count <= 2'd0;
-            skid[0]    <= 71'h0;
-            skid[1]    <= 71'h0;
+            head_valid <= 1'b0;
+            skid[0]    <= 72'h0;
+            skid[1]    <= 72'h0;
         end else begin
             case ({push, consume})
             2'b10: begin
                 skid[skid_count[0]] <= entry;
                 skid_count          <= skid_count + 1'b1;
+                head_valid          <= 1'b1;
             end
             2'b01: begin
                 skid[0]    <= skid[1];
                 skid_count <= skid_count - 1'b1;
+                head_valid <= skid_count[1];
             end
             2'b11: begin
                 if (skid_count == 2'd1)
@@ -286,7 +292,7 @@ module sbm_parser #(
     reg  [31:0]  reply_data;
     reg          reply_loaded;
     reg  [1:0]   read_delay;
-    wire         reply_busy = reply_step != 2'd0;
+    reg          reply_busy;
 
     // ---- output slices --------------------------------------------
     wire         rb_room;
@@ -302,29 +308,110 @@ module sbm_parser #(
     wire [6:0]   h_seq    = head_data[23:17];
     wire [7:0]   h_ctu    = head_data[31:24];
     wire [7:0]   h_ref    = head_data[39:32];
-    wire [7:0]   ctu_ahead = h_ctu - ctu_next;
-    wire [7:0]   ref_ahead = h_ref - ref_next;
-    wire [7:0]   counts_ctu_ahead = head_data[15:8] - ctu_next;
-    wire [7:0]   counts_ref_ahead = head_data[23:16] - ref_next;
-    wire         is_ctu_frame = h_type == `MSG_CU_JOBS || h_type == `MSG_CTU_LUMA;
-    wire         ctu_of_open  = open && h_ctu == open_index;
+
+    // ---- compares staged one clock ahead --------------------------
+    // A header, an idle word count or a bad-frame count spends its first
+    // clock at the head loading these registers, and every decision on
+    // it reads them. The counts and the open CTU index that they compare
+    // against only change when the head entry itself is taken.
+    reg          head_staged;
+    reg          seq_differs;
+    reg  [6:0]   seq_following;
+    reg  [7:0]   ctu_ahead;
+    reg  [7:0]   ref_ahead;
+    reg          open_match;
+    reg  [7:0]   ctu_following;
+    reg  [7:0]   ref_following;
+    reg          counts_seq_differs;
+    reg  [7:0]   counts_ctu_ahead;
+    reg  [7:0]   counts_ref_ahead;
+    reg  [7:0]   bad_delta;
+    reg          type_ctu_header;
+    reg          type_jobs;
+    reg          type_luma;
+    reg          type_pic;
+    reg          type_reg_write;
+    reg          type_reg_read;
+    reg          type_ref;
+    reg          length_one;
+    reg          length_five;
+    reg          length_luma;
+    reg          length_zero;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            seq_differs        <= 1'b0;
+            seq_following      <= 7'd0;
+            ctu_ahead          <= 8'd0;
+            ref_ahead          <= 8'd0;
+            open_match         <= 1'b0;
+            ctu_following      <= 8'd0;
+            ref_following      <= 8'd0;
+            counts_seq_differs <= 1'b0;
+            counts_ctu_ahead   <= 8'd0;
+            counts_ref_ahead   <= 8'd0;
+            bad_delta          <= 8'd0;
+            type_ctu_header    <= 1'b0;
+            type_jobs          <= 1'b0;
+            type_luma          <= 1'b0;
+            type_pic           <= 1'b0;
+            type_reg_write     <= 1'b0;
+            type_reg_read      <= 1'b0;
+            type_ref           <= 1'b0;
+            length_one         <= 1'b0;
+            length_five        <= 1'b0;
+            length_luma        <= 1'b0;
+            length_zero        <= 1'b0;
+        end else if (!head_staged) begin
+            seq_differs        <= h_seq != expected_seq;
+            seq_following      <= h_seq + 7'd1;
+            ctu_ahead          <= h_ctu - ctu_next;
+            ref_ahead          <= h_ref - ref_next;
+            open_match         <= h_ctu == open_index;
+            ctu_following      <= h_ctu + 8'd1;
+            ref_following      <= h_ref + 8'd1;
+            counts_seq_differs <= head_data[6:0] != expected_seq;
+            counts_ctu_ahead   <= head_data[15:8] - ctu_next;
+            counts_ref_ahead   <= head_data[23:16] - ref_next;
+            bad_delta          <= head_data[7:0] - bad_seen;
+            type_ctu_header    <= h_type == `MSG_CTU_HEADER;
+            type_jobs          <= h_type == `MSG_CU_JOBS;
+            type_luma          <= h_type == `MSG_CTU_LUMA;
+            type_pic           <= h_type == `MSG_PICTURE_START;
+            type_reg_write     <= h_type == `MSG_REG_WRITE;
+            type_reg_read      <= h_type == `MSG_REG_READ;
+            type_ref           <= h_type == `MSG_REF_BLOCK;
+            length_one         <= h_length == 9'd1;
+            length_five        <= h_length == 9'd5;
+            length_luma        <= h_length == 9'd257;
+            length_zero        <= h_length == 9'd0;
+        end
+    end
+
+    wire         is_ctu_frame = type_jobs || type_luma;
+    wire         ctu_of_open  = open && open_match;
 
     // Messages started by the host that never arrived, as far as this
     // header tells. The check clock keeps the signs of the count
     // differences, and the drop clock moves the counts to the header's
-    // own, so no adder follows the subtraction in one clock.
+    // own.
     wire ctu_gap = !ctu_ahead[7] && (is_ctu_frame ? !ctu_of_open : ctu_ahead != 8'd0);
-    wire ref_gap = !ref_ahead[7] && h_ref != ref_next;
+    wire ref_gap = !ref_ahead[7] && ref_ahead != 8'd0;
     wire header_needs_drop = ctu_gap || ref_gap ||
-                             (h_type == `MSG_CTU_HEADER && open && !ctu_ahead[7]);
+                             (type_ctu_header && open && !ctu_ahead[7]);
 
+    // After the drop clock the counts equal the header's own or are
+    // still ahead of it, so the take reads the signs kept here.
     reg          ctu_behind;
     reg          ref_behind;
     reg  [7:0]   ref_gap_count;
     wire [7:0]   ctu_resume = ctu_behind                  ? ctu_next :
                               !is_ctu_frame               ? h_ctu :
                               ctu_of_open                 ? ctu_next :
-                                                            h_ctu + 8'd1;
+                                                            ctu_following;
+    wire         ctu_resume_moves = !ctu_behind &&
+                                    (!is_ctu_frame ? ctu_ahead != 8'd0 :
+                                                     !ctu_of_open && ctu_ahead != 8'hFF);
 
     // ---- CTU header beat checks -----------------------------------
     wire [7:0]   c_picnum = head_data[`CH_PICNUM];
@@ -434,7 +521,7 @@ module sbm_parser #(
     wire head_is_beat = head_kinds[`RXK_BEAT];
     wire stall_up =
         drop_busy || reply_busy ||
-        (head_kinds[`RXK_HEADER] && !head_clear) ||
+        (head_staging && !head_clear) ||
         (head_is_beat && mode_ctu && frame_first && !ctu_judged) ||
         (head_is_beat && mode_ref && !rb_room);
 
@@ -443,7 +530,7 @@ module sbm_parser #(
     reg  watchdog_over;
     reg  run_over;
     reg  tripped;
-    wire link_up       = link_state == L_UP;
+    reg  link_up;
     wire watchdog_trip = link_up && watchdog_over;
     wire run_trip      = link_up && run_over;
 
@@ -585,9 +672,12 @@ module sbm_parser #(
     end
 
     // ---- main sequence --------------------------------------------
+    integer part;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             link_state     <= L_FLUSH;
+            link_up        <= 1'b0;
             flush_step     <= 3'd0;
             pending_reason <= R_CORE;
             realign_count  <= 8'd0;
@@ -599,6 +689,7 @@ module sbm_parser #(
             ref_next       <= 8'd0;
             bad_seen       <= 8'd0;
             bad_run        <= 8'd0;
+            head_staged    <= 1'b0;
             head_checked   <= 1'b0;
             head_drops     <= 1'b0;
             head_clear     <= 1'b0;
@@ -659,6 +750,7 @@ module sbm_parser #(
             named_x[1]     <= 4'd0;
             named_y[1]     <= 4'd0;
             reply_step     <= 2'd0;
+            reply_busy     <= 1'b0;
             reply_addr     <= 16'h0;
             reply_data     <= 32'h0;
             reply_loaded   <= 1'b0;
@@ -764,7 +856,9 @@ module sbm_parser #(
                     ref_drops     <= 8'd0;
                     ref_drop_more <= 1'b0;
                     reply_step    <= 2'd0;
+                    reply_busy    <= 1'b0;
                     mode          <= M_IGNORE;
+                    head_staged   <= 1'b0;
                     head_checked  <= 1'b0;
                     head_drops    <= 1'b0;
                     head_clear    <= 1'b0;
@@ -794,6 +888,7 @@ module sbm_parser #(
                     link_state     <= L_FLUSH;
                 end else if (consume && head_kinds[`RXK_LINK_UP]) begin
                     link_state    <= L_UP;
+                    link_up       <= 1'b1;
                     count_restart <= 1'b1;
                     expected_seq  <= 7'd0;
                     ctu_next      <= 8'd0;
@@ -818,6 +913,7 @@ module sbm_parser #(
                                       (head_data[1:0] == 2'd1) ? R_CLOCK : R_CRC;
                     flush_step     <= 3'd0;
                     link_state     <= L_FLUSH;
+                    link_up        <= 1'b0;
                 end
 
                 // ---- drop engine ----------------------------------
@@ -847,27 +943,35 @@ module sbm_parser #(
                 // A header is checked in its first clock, which registers
                 // whether it names lost messages, and the drops are set up
                 // in the next one.
-                if (head_valid && head_kinds[`RXK_HEADER] && !head_checked && !drop_busy) begin
+                // A count is taken in the clock after it is staged, a header
+                // once its check and drops are done.
+                if (head_valid && head_staging) begin
+                    head_staged <= 1'b1;
+                    if (!head_kinds[`RXK_HEADER])
+                        head_clear <= 1'b1;
+                end
+                if (head_valid && head_kinds[`RXK_HEADER] && head_staged && !head_checked &&
+                    !drop_busy) begin
                     head_checked  <= 1'b1;
                     head_drops    <= header_needs_drop;
                     head_clear    <= !header_needs_drop;
                     ctu_behind    <= ctu_ahead[7];
                     ref_behind    <= ref_ahead[7];
                     ref_gap_count <= ref_ahead;
-                    if (h_seq != expected_seq) begin
+                    if (seq_differs) begin
                         ev_seq_gap <= 1'b1;
                         if (open) drop_open <= 1'b1;
                     end
-                    expected_seq <= h_seq + 1'b1;
+                    expected_seq <= seq_following;
                 end else if (head_valid && head_kinds[`RXK_HEADER] && head_checked &&
                              head_drops && !drop_busy) begin
                     head_drops    <= 1'b0;
                     head_clear    <= 1'b1;
-                    if (h_type == `MSG_CTU_HEADER && open)
+                    if (type_ctu_header && open)
                         drop_open <= 1'b1;
                     ctu_drop_next <= ctu_next;
                     ctu_drop_end  <= ctu_resume;
-                    ctu_drop_more <= ctu_resume != ctu_next;
+                    ctu_drop_more <= ctu_resume_moves;
                     ctu_next      <= ctu_resume;
                     ref_drops     <= ref_behind ? 8'd0 : ref_gap_count;
                     ref_drop_more <= !ref_behind && ref_gap_count != 8'd0;
@@ -925,8 +1029,9 @@ module sbm_parser #(
                 // Wide data registers load without waiting for the take,
                 // because a stalled beat only loads the same value again.
                 cs_wr_data <= head_data;
-                if (head_valid && head_is_beat && mode_pic)
-                    staging[64*frame_beat[2:0] +: 64] <= head_data;
+                for (part = 0; part < 5; part = part + 1)
+                    if (head_valid && head_is_beat && mode_pic && {29'd0, frame_beat[2:0]} == part)
+                        staging[64*part +: 64] <= head_data;
                 if (head_valid && head_is_beat && (mode_jobs || mode_luma)) begin
                     cs_wr_slot <= open_slot;
                     cs_wr_job  <= mode_jobs;
@@ -947,6 +1052,7 @@ module sbm_parser #(
                 end
 
                 if (consume) begin
+                    head_staged  <= 1'b0;
                     head_checked <= 1'b0;
                     head_clear   <= 1'b0;
                     ctu_matched  <= 1'b0;
@@ -958,36 +1064,36 @@ module sbm_parser #(
                         frame_length <= h_length;
                         frame_beat   <= 9'd0;
                         frame_first  <= 1'b1;
-                        frame_final  <= h_length == 9'd1;
+                        frame_final  <= length_one;
                         mode         <= M_IGNORE;
-                        case (h_type)
-                        `MSG_CTU_HEADER:
-                            if (!ctu_ahead[7] && h_length == 9'd1) begin
+                        case (1'b1)
+                        type_ctu_header:
+                            if (!ctu_behind && length_one) begin
                                 mode     <= M_CTU;
-                                ctu_next <= h_ctu + 1'b1;
+                                ctu_next <= ctu_following;
                             end
-                        `MSG_CU_JOBS:
+                        type_jobs:
                             if (ctu_of_open) begin
                                 mode        <= M_JOBS;
                                 record_beat <= 6'd0;
                             end
-                        `MSG_CTU_LUMA:
+                        type_luma:
                             if (ctu_of_open) begin
-                                if (h_length == 9'd257)
+                                if (length_luma)
                                     mode <= M_LUMA;
                                 else
                                     open_status <= STATUS_BAD_CU[2:0];
                             end
-                        `MSG_PICTURE_START:
-                            if (h_length == 9'd5) mode <= M_PIC;
-                        `MSG_REG_WRITE:
-                            if (h_length == 9'd1) mode <= M_REGW;
-                        `MSG_REG_READ:
-                            if (h_length == 9'd1) mode <= M_REGR;
-                        `MSG_REF_BLOCK:
-                            if (!ref_ahead[7] && h_length != 9'd0) begin
+                        type_pic:
+                            if (length_five) mode <= M_PIC;
+                        type_reg_write:
+                            if (length_one) mode <= M_REGW;
+                        type_reg_read:
+                            if (length_one) mode <= M_REGR;
+                        type_ref:
+                            if (!ref_behind && !length_zero) begin
                                 mode     <= M_REF;
-                                ref_next <= h_ref + 1'b1;
+                                ref_next <= ref_following;
                             end
                         default: ;
                         endcase
@@ -1057,6 +1163,7 @@ module sbm_parser #(
                         mode_regr: begin
                             reg_rd       <= 1'b1;
                             reply_step   <= 2'd1;
+                            reply_busy   <= 1'b1;
                             reply_loaded <= 1'b0;
                         end
                         default: ;
@@ -1088,7 +1195,7 @@ module sbm_parser #(
 
                     // ---- idle word counts ------------------------
                     head_kinds[`RXK_COUNTS]: begin
-                        if (head_data[6:0] != expected_seq) begin
+                        if (counts_seq_differs) begin
                             ev_seq_gap   <= 1'b1;
                             expected_seq <= head_data[6:0];
                             if (open) drop_open <= 1'b1;
@@ -1101,7 +1208,7 @@ module sbm_parser #(
                         end
                         if (!counts_ref_ahead[7]) begin
                             ref_drops     <= counts_ref_ahead;
-                            ref_drop_more <= head_data[23:16] != ref_next;
+                            ref_drop_more <= counts_ref_ahead != 8'd0;
                             ref_next      <= head_data[23:16];
                         end
                     end
@@ -1121,9 +1228,9 @@ module sbm_parser #(
 
                     // ---- bad frames ------------------------------
                     head_kinds[`RXK_BAD_FRAME]: begin
-                        ev_bad_frames <= head_data[7:0] - bad_seen;
+                        ev_bad_frames <= bad_delta;
                         bad_seen      <= head_data[7:0];
-                        bad_run       <= bad_run + (head_data[7:0] - bad_seen);
+                        bad_run       <= bad_run + bad_delta;
                         mode          <= M_IGNORE;
                     end
 
@@ -1132,8 +1239,11 @@ module sbm_parser #(
                 end
 
                 // ---- REG_DATA reply ------------------------------
-                if (pob_put && pob_room)
+                if (pob_put && pob_room) begin
                     reply_step <= reply_step + 1'b1;
+                    if (reply_step == 2'd3)
+                        reply_busy <= 1'b0;
+                end
             end
             endcase
         end
