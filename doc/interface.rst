@@ -1205,13 +1205,17 @@ count_restart        1      one-clock pulse at training: grant back to 8
 
 The beats enter a two-entry slice whose ``rb_ready`` is a register, and
 ``flush`` and ``count_restart`` are registered on entry as well, so each
-acts one clock after the parser presents it. A beat taken at once by
-the intake also waits exactly one clock, which keeps a flush in its
-place among the beats. Out of reset, ``rb_ready`` falls only when the
-slice is full. That happens while a sub-header waits for one of the
-eight block buffers, which a host within its credits never sees, and
-for a clock when a sub-header follows another one directly, because
-the free buffer is chosen a clock ahead.
+acts one clock after the parser presents it. A data beat taken at once
+by the intake also waits exactly one clock, which keeps a flush in its
+place among the beats. A sub-header waits at least two clocks, because
+its buffer and its POC compare are prepared a clock ahead from the
+entry that becomes the head. A flush that acts in the clock a
+sub-header is taken stops the slot, so that block is refused at its
+end as if the flush had come first. Out of reset, ``rb_ready`` falls
+only when the slice is full. That happens while a sub-header waits for
+one of the eight block buffers, which a host within its credits never
+sees, and for a clock when a sub-header follows another one directly
+or enters an empty slice.
 Like ``fill_req_rdy`` and ``col_req_rdy``, it is low in reset and in the
 first clock after it. A block counts as received at its last beat. It raises the watermark of its kind when
 it is the next row, that watermark is not stopped, its width (8 bytes
@@ -1333,10 +1337,11 @@ ready                  1      the channel is initialised and both halves of
 =====================  =====  =================================================
 
 ``rd_req_ready`` and ``blk_ready`` are the channel's ``ready``. The
-store manager sees them a clock late and holds no request high for a
-second clock, so a request or block sent as ``ready`` falls is lost
-with the channel, and the store manager treats it as part of the sdram
-reset (section 13.2).
+store manager registers them twice, so it sees them two clocks late,
+and it holds no request high for a second clock. A request or block
+sent in the two clocks after ``ready`` falls is lost with the channel,
+and the store manager treats it as part of the sdram reset (section
+13.2).
 The channel does not count read credits. The store manager keeps at
 most 16 bursts outstanding per channel, from the clock it sends a burst
 to the clock it merges the burst's last beat, so the 16-entry read

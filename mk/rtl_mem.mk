@@ -59,12 +59,14 @@ mem-timing:
 	grep -E "Max frequency|Max delay" $(MEM_BUILD)/ooc/pnr_seed$(MEM_OOC_SEED).log | tail -6
 
 # ---- store manager, out of context --------------------------------
+# Mapped with -nowidelut, as the whole design is, so the logic depth
+# here is the one that the whole design sees.
 .PHONY: mem-store-timing
 mem-store-timing:
 	mkdir -p $(MEM_BUILD)/ooc
 	yosys -q -l $(MEM_BUILD)/ooc/store_synth.log \
 	  -p "read_verilog -DSYNTHESIS -Irtl/common $(MEM_STORE)" \
-	  -p "synth_ecp5 -top store_manager -json $(MEM_BUILD)/ooc/store.json"
+	  -p "synth_ecp5 -top store_manager -nowidelut -json $(MEM_BUILD)/ooc/store.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
 	  --json $(MEM_BUILD)/ooc/store.json --freq $(MEM_STORE_OOC_FREQ) --seed $(MEM_OOC_SEED) \
 	  --placer static --log $(MEM_BUILD)/ooc/store_pnr_seed$(MEM_OOC_SEED).log

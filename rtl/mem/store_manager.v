@@ -122,9 +122,16 @@ module store_manager (
     // Inputs from the channels and the other core units are registered
     // before any logic uses them. The channels sit by their pins, so
     // only wire crosses the die between the two register stages.
+    // The readies come straight from each channel's synchronizer and
+    // take a second register here. The first stage is shared by the three
+    // ports and lands beside the channel, so only the second one feeds
+    // the issue and merge logic.
     reg        a_up, b_up;
+    reg        a_req_ready_port, b_req_ready_port;
+    reg        a_blk_ready_port, b_blk_ready_port;
     reg        a_req_ready, b_req_ready;
     reg        a_blk_ready, b_blk_ready;
+    reg        sdram_up;
     reg        a_done, b_done;
     reg [2:0]  a_done_buffer, b_done_buffer;
     reg        a_beat_valid, b_beat_valid;
@@ -137,37 +144,47 @@ module store_manager (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            a_up         <= 1'b0;
-            b_up         <= 1'b0;
-            a_req_ready  <= 1'b0;
-            b_req_ready  <= 1'b0;
-            a_blk_ready  <= 1'b0;
-            b_blk_ready  <= 1'b0;
-            a_done       <= 1'b0;
-            b_done       <= 1'b0;
-            a_beat_valid <= 1'b0;
-            b_beat_valid <= 1'b0;
-            flush_q      <= 1'b0;
-            restart_q    <= 1'b0;
-            height       <= 12'd0;
-            height_last  <= 12'd0;
-            height_set   <= 1'b0;
+            a_up             <= 1'b0;
+            b_up             <= 1'b0;
+            a_req_ready_port <= 1'b0;
+            b_req_ready_port <= 1'b0;
+            a_blk_ready_port <= 1'b0;
+            b_blk_ready_port <= 1'b0;
+            sdram_up         <= 1'b0;
+            a_req_ready      <= 1'b0;
+            b_req_ready      <= 1'b0;
+            a_blk_ready      <= 1'b0;
+            b_blk_ready      <= 1'b0;
+            a_done           <= 1'b0;
+            b_done           <= 1'b0;
+            a_beat_valid     <= 1'b0;
+            b_beat_valid     <= 1'b0;
+            flush_q          <= 1'b0;
+            restart_q        <= 1'b0;
+            height           <= 12'd0;
+            height_last      <= 12'd0;
+            height_set       <= 1'b0;
         end else begin
-            a_up         <= cha_ready;
-            b_up         <= chb_ready;
-            a_req_ready  <= cha_rd_req_ready;
-            b_req_ready  <= chb_rd_req_ready;
-            a_blk_ready  <= cha_blk_ready;
-            b_blk_ready  <= chb_blk_ready;
-            a_done       <= cha_blk_done;
-            b_done       <= chb_blk_done;
-            a_beat_valid <= cha_rd_rsp_valid;
-            b_beat_valid <= chb_rd_rsp_valid;
-            flush_q      <= flush;
-            restart_q    <= count_restart;
-            height       <= pp_valid[0] ? pp_bank0[`PP_HEIGHT] : pp_bank1[`PP_HEIGHT];
-            height_last  <= height - 12'd1;
-            height_set   <= height != 12'd0;
+            a_up             <= cha_ready;
+            b_up             <= chb_ready;
+            a_req_ready_port <= cha_rd_req_ready;
+            b_req_ready_port <= chb_rd_req_ready;
+            a_blk_ready_port <= cha_blk_ready;
+            b_blk_ready_port <= chb_blk_ready;
+            sdram_up         <= a_up && b_up;
+            a_req_ready      <= a_req_ready_port;
+            b_req_ready      <= b_req_ready_port;
+            a_blk_ready      <= a_blk_ready_port;
+            b_blk_ready      <= b_blk_ready_port;
+            a_done           <= cha_blk_done;
+            b_done           <= chb_blk_done;
+            a_beat_valid     <= cha_rd_rsp_valid;
+            b_beat_valid     <= chb_rd_rsp_valid;
+            flush_q          <= flush;
+            restart_q        <= count_restart;
+            height           <= pp_valid[0] ? pp_bank0[`PP_HEIGHT] : pp_bank1[`PP_HEIGHT];
+            height_last      <= height - 12'd1;
+            height_set       <= height != 12'd0;
         end
     end
 
@@ -178,7 +195,6 @@ module store_manager (
         b_beat_data   <= chb_rd_rsp_data;
     end
 
-    wire sdram_up = a_up && b_up;
     reg  sdram_up_q;
     wire sdram_lost = sdram_up_q && !sdram_up;
 
@@ -308,9 +324,11 @@ module store_manager (
 
     // ---- reference block slice -----------------------------------
     // Two entries with a registered ready cut the parser's stream. A
-    // beat waits here exactly one clock when the intake takes it at
+    // data beat waits here exactly one clock when the intake takes it at
     // once, which is also the delay of flush_q, so a flush keeps its
-    // place among the beats.
+    // place among the beats. A sub-header waits at least two clocks. A
+    // flush in the clock it is taken stops its slot, so that block is
+    // refused as if the flush had come first.
     reg [66:0] rb_entry [0:1];
     reg [1:0]  rb_count;
 
@@ -326,15 +344,34 @@ module store_manager (
     // The free buffer is chosen a clock ahead. Only a sub-header makes a
     // buffer busy, so a sub-header right after another one waits a
     // clock for the choice to see it.
-    reg        head_free;
+    // The POC compare of a sub-header is also made a clock ahead, on the
+    // entry that becomes the head, so a sub-header loaded from the port
+    // waits a clock too. The compare sees the POCs of the clock before.
+    // Only a sub-header changes a POC, and the one after it waits anyway.
+    reg        head_allowed;
     reg [2:0]  head_buffer;
-    reg        head_taken;
+    reg [3:0]  head_poc_differs;
 
-    wire       rb_take   = rbv && running && (rbd || !rbf || (head_free && !head_taken));
+    // rb_count stays zero until the first clock after reset, so an
+    // entry is only present while running
+    wire       rb_take   = rbv && (rbd || !rbf || head_allowed);
     wire       take_drop = rb_take && rbd;
     wire       take_head = rb_take && !rbd && rbf;
     wire       take_data = rb_take && !rbd && !rbf && open_valid;
     wire       take_end  = rb_take && !rbd && rbl && (rbf || open_valid);
+
+    // head entry loaded from the port or from the second entry
+    wire       head_from_port = rb_push && (rb_take ? rb_count == 2'd1 : rb_count == 2'd0);
+    wire       head_from_next = rb_take && !head_from_port;
+    reg  [3:0] head_differs_now;
+    reg  [3:0] next_differs_now;
+    integer    e;
+
+    always @(*)
+        for (e = 0; e < 4; e = e + 1) begin
+            head_differs_now[e] = rb_entry[0][`RB_POC] != poc[e];
+            next_differs_now[e] = rb_entry[1][`RB_POC] != poc[e];
+        end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -346,6 +383,9 @@ module store_manager (
                           (rb_count == 2'd1 && rb_push && !rb_take));
         end
     end
+
+    always @(posedge clk)
+        head_poc_differs <= head_from_next ? next_differs_now : head_differs_now;
 
     always @(posedge clk) begin
         case ({rb_push, rb_take})
@@ -546,16 +586,14 @@ module store_manager (
 
     // sub-header facts, one per slot
     reg  [3:0] head_slot;
-    reg  [3:0] head_poc_differs;
     reg  [7:0] head_gen;
     reg  [7:0] gen_next [0:3];
     integer    h;
 
     always @(*) begin
         for (h = 0; h < 4; h = h + 1) begin
-            head_slot[h]        = rbdata[`RB_SLOT] == h[1:0];
-            head_poc_differs[h] = rbdata[`RB_POC] != poc[h];
-            gen_next[h]         = gen[h] + 8'd1;
+            head_slot[h] = rbdata[`RB_SLOT] == h[1:0];
+            gen_next[h]  = gen[h] + 8'd1;
         end
         head_gen = (rbdata[`RB_FIRST] || head_poc_differs[rbdata[`RB_SLOT]]) ?
                    gen_next[rbdata[`RB_SLOT]] : gen[rbdata[`RB_SLOT]];
@@ -629,9 +667,8 @@ module store_manager (
             retire_total      <= 4'd0;
             retire_events_q   <= 13'd0;
             wbuf_over_quarter <= 1'b0;
-            head_free         <= 1'b0;
+            head_allowed      <= 1'b0;
             head_buffer       <= 3'd0;
-            head_taken        <= 1'b0;
             open_valid        <= 1'b0;
             open_buffer       <= 3'd0;
             open_slot         <= 2'd0;
@@ -773,9 +810,8 @@ module store_manager (
             end
 
             // ---- block intake -------------------------------------
-            head_free   <= free_found;
-            head_buffer <= free_index;
-            head_taken  <= take_head;
+            head_allowed <= free_found && !take_head && !head_from_port;
+            head_buffer  <= free_index;
 
             // after the judgement, so a first block here wins
             if (take_head) begin
