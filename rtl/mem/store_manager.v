@@ -333,7 +333,7 @@ module store_manager (
     reg [1:0]  rb_count;
 
     wire        rb_push  = rb_valid && rb_ready;
-    wire        rbv      = rb_count != 2'd0;
+    reg         rbv;
     wire        rbf      = rb_entry[0][66];
     wire        rbl      = rb_entry[0][65];
     wire        rbd      = rb_entry[0][64];
@@ -344,13 +344,14 @@ module store_manager (
     // The free buffer is chosen a clock ahead. Only a sub-header makes a
     // buffer busy, so a sub-header right after another one waits a
     // clock for the choice to see it.
-    // The POC compare of a sub-header is also made a clock ahead, on the
-    // entry that becomes the head, so a sub-header loaded from the port
-    // waits a clock too. The compare sees the POCs of the clock before.
-    // Only a sub-header changes a POC, and the one after it waits anyway.
+    // Whether a sub-header starts a picture in its slot (a first block or
+    // another POC) is also found a clock ahead, on the entry that becomes
+    // the head, so a sub-header loaded from the port waits a clock too.
+    // The POC compare sees the POCs of the clock before. Only a sub-header
+    // changes a POC, and the one after it waits anyway.
     reg        head_allowed;
     reg [2:0]  head_buffer;
-    reg [3:0]  head_poc_differs;
+    reg [3:0]  head_renews;
 
     // rb_count stays zero until the first clock after reset, so an
     // entry is only present while running
@@ -363,29 +364,33 @@ module store_manager (
     // head entry loaded from the port or from the second entry
     wire       head_from_port = rb_push && (rb_take ? rb_count == 2'd1 : rb_count == 2'd0);
     wire       head_from_next = rb_take && !head_from_port;
-    reg  [3:0] head_differs_now;
-    reg  [3:0] next_differs_now;
+    reg  [3:0] head_renews_now;
+    reg  [3:0] next_renews_now;
     integer    e;
 
     always @(*)
         for (e = 0; e < 4; e = e + 1) begin
-            head_differs_now[e] = rb_entry[0][`RB_POC] != poc[e];
-            next_differs_now[e] = rb_entry[1][`RB_POC] != poc[e];
+            head_renews_now[e] = rb_entry[0][`RB_SLOT] == e[1:0] &&
+                                 (rb_entry[0][`RB_FIRST] || rb_entry[0][`RB_POC] != poc[e]);
+            next_renews_now[e] = rb_entry[1][`RB_SLOT] == e[1:0] &&
+                                 (rb_entry[1][`RB_FIRST] || rb_entry[1][`RB_POC] != poc[e]);
         end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             rb_count <= 2'd0;
+            rbv      <= 1'b0;
             rb_ready <= 1'b0;
         end else begin
             rb_count <= rb_count + {1'b0, rb_push} - {1'b0, rb_take};
+            rbv      <= rb_count + {1'b0, rb_push} - {1'b0, rb_take} != 2'd0;
             rb_ready <= !((rb_count == 2'd2 && !rb_take) ||
                           (rb_count == 2'd1 && rb_push && !rb_take));
         end
     end
 
     always @(posedge clk)
-        head_poc_differs <= head_from_next ? next_differs_now : head_differs_now;
+        head_renews <= head_from_next ? next_renews_now : head_renews_now;
 
     always @(posedge clk) begin
         case ({rb_push, rb_take})
@@ -584,19 +589,15 @@ module store_manager (
     wire        head_load  = (!head_valid || head_done) && (track_head != track_tail);
     wire        burst_end  = merge_beat[1:0] == 2'd3;
 
-    // sub-header facts, one per slot
-    reg  [3:0] head_slot;
+    // generation of a sub-header's block
     reg  [7:0] head_gen;
     reg  [7:0] gen_next [0:3];
     integer    h;
 
     always @(*) begin
-        for (h = 0; h < 4; h = h + 1) begin
-            head_slot[h] = rbdata[`RB_SLOT] == h[1:0];
-            gen_next[h]  = gen[h] + 8'd1;
-        end
-        head_gen = (rbdata[`RB_FIRST] || head_poc_differs[rbdata[`RB_SLOT]]) ?
-                   gen_next[rbdata[`RB_SLOT]] : gen[rbdata[`RB_SLOT]];
+        for (h = 0; h < 4; h = h + 1)
+            gen_next[h] = gen[h] + 8'd1;
+        head_gen = (head_renews != 4'd0) ? gen_next[rbdata[`RB_SLOT]] : gen[rbdata[`RB_SLOT]];
     end
 
     // ---------------------------------------------------------------
@@ -832,9 +833,8 @@ module store_manager (
                 buf_kind[head_buffer]    <= rbdata[`RB_KIND];
                 buf_gen[head_buffer]     <= head_gen;
 
-                // per slot, so the POC compare needs no slot mux
                 for (b = 0; b < 4; b = b + 1)
-                    if (head_slot[b] && (rbdata[`RB_FIRST] || head_poc_differs[b])) begin
+                    if (head_renews[b]) begin
                         // A block of another picture means its first
                         // block was lost. The slot is rewritten and stays
                         // stopped until the next first block. It takes the

@@ -59,7 +59,7 @@ plant store rtl/mem/store_manager.v "s/end_lower  <= ({1'b0, open_row} < in_mark
 plant store rtl/mem/store_manager.v "s/wire        in_stop   = open_kind ? stop_motion\[open_slot\] : stop_luma\[open_slot\];/wire in_stop = stop_motion[open_slot] | stop_luma[open_slot];/"
 plant store rtl/mem/store_manager.v "s/wire        beat_ready = !sdram_up || (from_b/wire beat_ready = (from_b/"
 plant store rtl/mem/sdram_channel.v "s/read_shift <= core_up ? {read_shift\[READ_LATENCY+6:0\], cmd_read}/read_shift <= 1'b1 ? {read_shift[READ_LATENCY+6:0], cmd_read}/"
-plant store rtl/mem/store_manager.v "s/head_poc_differs\[h\] = rbdata\[\`RB_POC\] != poc\[h\];/head_poc_differs[h] = 1'b0;/"
+plant store rtl/mem/store_manager.v "s/rb_entry\[\([01]\)\]\[\`RB_POC\] != poc\[e\]/1'b0/"
 plant store rtl/mem/store_manager.v "s/fill_req_rdy <= running \&\& !fill_take \&\& /fill_req_rdy <= running \&\& /"
 plant store rtl/mem/store_manager.v "s/wire \[9:0\]  data_addr   = {open_buffer, data_index\[7:3\], data_index\[1:0\]};/wire [9:0] data_addr = {open_buffer, data_index[6:2], data_index[1:0]};/"
 plant store rtl/mem/store_manager.v "s/            if (desc_pop) begin/            if (desc_pop \&\& !fq_valid) begin/"
