@@ -1141,6 +1141,8 @@ module store_manager (
             $display("STORE MANAGER ERROR: beat buffer overflow at %0t", $realtime);
         if (a_bursts > 5'd16 || b_bursts > 5'd16)
             $display("STORE MANAGER ERROR: more than 16 bursts outstanding at %0t", $realtime);
+        if (take_head && head_renews != head_renews_now)
+            $display("STORE MANAGER ERROR: sub-header judged on a stale POC compare at %0t", $realtime);
     end
 `endif
 

@@ -64,6 +64,7 @@ plant store rtl/mem/store_manager.v "s/fill_req_rdy <= running \&\& !fill_take \
 plant store rtl/mem/store_manager.v "s/wire \[9:0\]  data_addr   = {open_buffer, data_index\[7:3\], data_index\[1:0\]};/wire [9:0] data_addr = {open_buffer, data_index[6:2], data_index[1:0]};/"
 plant store rtl/mem/store_manager.v "s/            if (desc_pop) begin/            if (desc_pop \&\& !fq_valid) begin/"
 plant store rtl/mem/store_manager.v "s/a_room <= a_bursts < 5'd15;/a_room <= 1'b1;/"
+plant store rtl/mem/store_manager.v "s/head_allowed <= free_found \&\& !take_head \&\& !head_from_port;/head_allowed <= free_found \&\& !take_head;/"
 
 echo "planted faults caught $caught, missed $missed"
 [ "$missed" -eq 0 ]
