@@ -356,6 +356,9 @@ Testbench                   What it checks
 above 125 MHz, and ``make mem-store-timing`` places the store manager
 alone at 140 MHz, a third above the 105 MHz core clock. Both use the
 static placer, and nextpnr fails either target when a clock misses it.
+The store manager is mapped without wide LUTs (``-nowidelut``), as the
+whole design is, so its logic depth is the one that the whole design
+sees.
 The channel build keeps its reset copies apart, as the whole-design
 synthesis does.
 The channel target holds its core side to 166 MHz as well, above the
@@ -378,8 +381,8 @@ Placement                      Target       Maximum frequency
 =============================  ===========  =====================================
 Channel alone, seed 1          166 MHz      168.0 MHz (sdram), 197.0 MHz (core)
 Channel alone, seed 2          166 MHz      178.1 MHz (sdram), 195.7 MHz (core)
-Store manager alone, seed 1    140 MHz      149.0 MHz
-Store manager alone, seed 2    140 MHz      147.6 MHz
+Store manager alone, seed 1    140 MHz      144.8 MHz
+Store manager alone, seed 2    140 MHz      147.0 MHz
 Channel A on its pins          125 MHz      172.1 MHz (sdram), 162.2 MHz (core)
 =============================  ===========  =====================================
 
@@ -387,11 +390,9 @@ Synthesis gives about 660 LUTs, 1160 registers and 6 block RAMs per
 channel (4 for the write buffer) and about 2090 LUTs, 1400 registers
 and 64 distributed RAM cells for the store manager.
 
-The whole-design synthesis maps without wide LUTs (``-nowidelut``),
-which these targets do not. Built that way, the store manager reaches
-142.3 MHz on seed 1 but only 139.0 and 129.8 MHz on seeds 2 and 3, so
-its margin at 140 MHz rests on the wide-LUT mapping. Built that way,
-the channel reaches 186.5 and 192.6 MHz (sdram) on seeds 1 and 2.
+The channel build still maps with wide LUTs, which the whole-design
+synthesis does not. Built without them, the channel reaches 186.5 and
+192.6 MHz (sdram) on seeds 1 and 2.
 
 
 8 Run record: pin registers in the whole design
@@ -493,3 +494,56 @@ design was not placed again with these changes, so the boundary slacks
 above are not yet confirmed on the routed design. Built without wide
 LUTs, as the whole design is, the store manager misses 140 MHz on seeds
 2 and 3 (section 7), which remains open.
+
+
+10 Run record: store manager paths in the whole design
+======================================================
+
+The whole design with the registered boundaries, routed on seed 1 and
+judged at 118 MHz to leave margin over 105 MHz, still failed in three
+groups that start or end in the store manager. The setup report of
+that run lists them as below.
+
+.. code-block:: text
+
+      34   -0.675  core.u_store_manager -> core.u_store_manager
+       9   -0.373  sdram_a.sync_ready -> core.u_store_manager
+       1   -0.018  core.u_store_manager -> core.u_costing
+
+The internal paths started at the head entry of the reference block
+slice and crossed seven LUT levels into the slot state and the buffer
+generations. The take of a sub-header decoded the slice count, and the
+sub-header's 16-bit POC compare against every slot and the generation
+mux sat in the same clock. Channel A's ready entered a store manager
+register that synthesis shared between the three ready ports, and that
+register was placed near the channel while it fed the merge and the
+burst counters through eleven more cells.
+
+The readies now take a second register in the store manager, and
+``sdram_up`` is a register, so the issue and merge logic start from
+registers among them. The extra clock falls under the sdram reset rule
+of the interface document (section 13.4). The slice's valid is a
+register, and whether the head entry starts a picture in each slot is
+registered from the entry that becomes the head, so the take of a
+sub-header reads one register per slot. A sub-header that enters an
+empty slice waits one more clock for this. A simulation check reports
+any sub-header taken on a stale decision, and a copy that skips the
+wait trips it 94 times in ``tb_store_manager``.
+
+The out-of-context results are listed below, with the store manager
+mapped without wide LUTs before and after.
+
+====================================  ===========  =============  =============
+Placement                             Target       Before         After
+====================================  ===========  =============  =============
+Store manager alone, seed 1           140 MHz      142.3 MHz      144.8 MHz
+Store manager alone, seed 2           140 MHz      139.0 MHz      147.0 MHz
+Store manager alone, seed 3           140 MHz      129.8 MHz      151.3 MHz
+====================================  ===========  =============  =============
+
+The out-of-context limit is now the collocated commit check, where the
+request's slot selects a watermark ahead of the compare. The whole
+design was not placed again with these changes, so the three groups
+above are not yet confirmed closed. The endpoint into the costing unit
+launches from a generation register and spends its six LUT levels in
+the window cache's fill check, so it is left to that unit.
