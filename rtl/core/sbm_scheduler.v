@@ -292,6 +292,8 @@ module sbm_scheduler #(
                    ((slot_poc[16*evd_slotc +: 16] == evd_pocc) &
                     (slot_wm_motion[8*evd_slotc +: 8] >= evd_need_motion));
 
+    wire       evd_same;
+
     reg        ev2_valid;
     reg [1:0]  ev2_kind;
     reg        ev2_slot;
@@ -300,6 +302,7 @@ module sbm_scheduler #(
     reg [1:0]  ev2_ref_l0, ev2_ref_l1, ev2_ref_col;
     reg        ev2_uses_l1;
     reg        ev2_nocand;
+    reg        ev2_same;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -313,6 +316,7 @@ module sbm_scheduler #(
             ev2_ref_col <= 2'd0;
             ev2_uses_l1 <= 1'b0;
             ev2_nocand  <= 1'b0;
+            ev2_same    <= 1'b0;
         end else begin
             ev2_valid   <= evd_valid & ~flush;
             ev2_kind    <= evd_kind;
@@ -324,6 +328,7 @@ module sbm_scheduler #(
             ev2_ref_col <= evd_slotc;
             ev2_uses_l1 <= evd_l1;
             ev2_nocand  <= evd_nocand;
+            ev2_same    <= evd_same;
         end
     end
 
@@ -335,9 +340,16 @@ module sbm_scheduler #(
     wire ev_header   = ev2_valid & ~flush & (ev2_kind == 2'd0);
     wire ev_complete = ev2_valid & ~flush & (ev2_kind == 2'd1);
     wire ev_drop     = ev2_valid & ~flush & (ev2_kind == 2'd2);
-    wire drop_slot   = ev_drop & used[ev2_slot] & ~closed[ev2_slot] &
-                       (hdr[ev2_slot][`CH_INDEX] == ev2_hdr[`CH_INDEX]);
+    wire drop_slot   = ev_drop & used[ev2_slot] & ~closed[ev2_slot] & ev2_same;
     wire drop_bare   = ev_drop & ~drop_slot;
+
+    // The index compare of a drop is made one stage early. A header in
+    // stage 2 for the same slot writes the index that the drop will meet,
+    // so that index is compared instead of the table entry.
+    wire [7:0] evd_index  = evd_hdr[`CH_INDEX];
+    wire       evd_bypass = ev_header & (ev2_slot == evd_slot);
+    assign     evd_same   = evd_bypass ? (ev2_hdr[`CH_INDEX] == evd_index)
+                                       : (hdr[evd_slot][`CH_INDEX] == evd_index);
 
     // ---------------------------------------------------------------
     // Result order queue
@@ -469,7 +481,19 @@ module sbm_scheduler #(
     wire       settled      = pf_settle == 3'd0;
     wire       refetch_done = refetch_on & settled & ((refetch_need & ~(win_ready_q | win_fail_q)) == 2'b00);
 
-    wire grant = ~refetch_on & pf_named & settled & order_room &
+    // Every input of the grant decision below restarts the settle count
+    // when it rises, so the decision is taken from registers one clock
+    // behind the table. A pop of the order queue only lowers occupancy,
+    // and the late copy then delays a grant by one clock at most.
+    reg grant_open;
+    reg grant_slot;
+
+    always @(posedge clk) begin
+        grant_open <= ~rst & ~refetch_on & pf_named & order_room;
+        grant_slot <= pred_slot;
+    end
+
+    wire grant = grant_open & settled &
                  ((pf_need & ~(win_ready_q | win_fail_q)) == 2'b00);
 
     // The target reaches the caches one clock late and their answer is
@@ -490,7 +514,7 @@ module sbm_scheduler #(
             refetch      <= 2'b00;
         end else begin
             if (grant)
-                grant_failed[pred_slot] <= |(pf_need & win_fail_q & ~win_ready_q);
+                grant_failed[grant_slot] <= |(pf_need & win_fail_q & ~win_ready_q);
             if (ev_header) begin
                 refetch[ev2_slot]      <= grant_failed[ev2_slot];
                 grant_failed[ev2_slot] <= 1'b0;
@@ -597,7 +621,7 @@ module sbm_scheduler #(
                     ctu_grant <= ctu_grant + 8'd1;
                 case ({grant, promise_pop & (promise_count != 0)})
                 2'b10: begin
-                    promise_slot[promise_count[0]] <= pred_slot;
+                    promise_slot[promise_count[0]] <= grant_slot;
                     promise_count <= promise_count + 2'd1;
                 end
                 2'b01: begin
@@ -606,10 +630,10 @@ module sbm_scheduler #(
                 end
                 2'b11: begin
                     if (promise_count == 2'd1) begin
-                        promise_slot[0] <= pred_slot;
+                        promise_slot[0] <= grant_slot;
                     end else begin
                         promise_slot[0] <= promise_slot[1];
-                        promise_slot[1] <= pred_slot;
+                        promise_slot[1] <= grant_slot;
                     end
                 end
                 default: ;
