@@ -90,7 +90,10 @@ module sbm_lane #(
     wire               intake_move = intake_full & (~job_full | job_free);
     // no transfer while in reset
     assign task_ready = ~rst & skid_ready;
-    assign next_ready = ~intake_full | intake_move;
+    // The intake loads only while it is empty. A job takes at least four
+    // clocks, so the intake refills well before the next issue, and the
+    // skid pop no longer waits on the issue decision.
+    assign next_ready = ~intake_full;
 
     // ---- patch origin and window check -----------------------------
     // The window test needs only the offset inside the CTU, because the
@@ -168,7 +171,8 @@ module sbm_lane #(
     reg          req_slot;
     reg  [25:0]  req_pos;
     wire         job_list = job_bi ? job_second : job_uni_list;
-    wire         credit   = job_second | ({1'b0, inflight} + {1'b0, res_count} < RES_DEPTH);
+    reg  [5:0]   held;
+    wire         credit   = job_second | (held < RES_DEPTH);
 
     wire         read_now = job_full & credit & job_inside[job_list];
 
@@ -520,6 +524,7 @@ module sbm_lane #(
             res_rd    <= 4'd0;
             res_count <= 5'd0;
             inflight  <= 5'd0;
+            held      <= 6'd0;
         end else begin
             if (emit) begin
                 res_mem[res_wr] <= emit_rec;
@@ -528,6 +533,8 @@ module sbm_lane #(
             if (res_pop) res_rd <= res_rd + 4'd1;
             res_count <= res_count + {4'd0, emit} - {4'd0, res_pop};
             inflight  <= inflight + {4'd0, issued & ~job_second} - {4'd0, task_done};
+            held      <= held + {5'd0, issued & ~job_second} + {5'd0, emit}
+                              - {5'd0, task_done} - {5'd0, res_pop};
         end
     end
 
