@@ -195,6 +195,8 @@ module sbm_window_fill #(
     reg  [11:0]  bank_height [0:1];
     reg  [7:0]   bank_picnum [0:1];
     reg  [2:0]   bank_span   [0:1];
+    reg  [2:0]   bank_rows6  [0:1];
+    reg  [2:0]   bank_cols6  [0:1];
     integer      s;
     reg  [319:0] pp;
     reg  [1:0]   idx;
@@ -215,7 +217,12 @@ module sbm_window_fill #(
             bank_wlim[s]   <= pp[75:64] - 12'd5;
             bank_height[s] <= pp[87:76];
             bank_picnum[s] <= pp[8:1];
-            bank_span[s]   <= mod6_product(mod6_small(rows), mod6_small(pp[74:70] + {4'd0, |pp[69:64]}));
+            bank_rows6[s]  <= mod6_small(rows);
+            bank_cols6[s]  <= mod6_small(pp[74:70] + {4'd0, |pp[69:64]});
+            // One clock behind the other bank fields. Only the other
+            // bank's span is read at a load, and banks are loaded by
+            // separate messages, far more than a clock apart.
+            bank_span[s]   <= mod6_product(bank_rows6[s], bank_cols6[s]);
         end
     end
 
@@ -536,15 +543,29 @@ module sbm_window_fill #(
     wire         req_more  = ~stop & (req_row < 8'd192);
     wire         half_ok  = ~half_busy[req_half] |
                             ((half_owner[req_half] == req_block_row) & ~half_closed[req_half]);
-    wire         wm_ok    = pick12(slot_wm_luma, fill_slot) > req_picture_row;
-    wire         poc_ok   = pick16(slot_poc, fill_slot) == fill_poc;
+
+    // The fill slot's watermark and POC are picked into registers, so the
+    // request test starts from flops. The picks lag a start by one clock,
+    // and no test is taken in that clock. A rewrite seen one clock late
+    // is still caught, because it stops the requests through gen_lost_q.
+    reg  [11:0]  fill_wm;
+    reg          fill_poc_same;
+    reg          fill_fresh;
+
+    always @(posedge clk) begin
+        fill_wm       <= pick12(slot_wm_luma, fill_slot);
+        fill_poc_same <= pick16(slot_poc, fill_slot) == fill_poc;
+    end
+
+    wire         wm_ok    = fill_wm > req_picture_row;
+    wire         poc_ok   = fill_poc_same;
     // The request test is registered, so a request can go out only on
     // every other clock, after its test saw the current row.
     reg          req_ok;
     wire         req_go;
 
     always @(posedge clk)
-        req_ok <= (state == FILL) & req_more & half_ok & wm_ok & poc_ok & ~req_go & ~rst;
+        req_ok <= (state == FILL) & ~fill_fresh & req_more & half_ok & wm_ok & poc_ok & ~req_go & ~rst;
 
     wire         gen_lost = (pick8(slot_gen, fill_slot) != fill_gen) | slot_rewrite[fill_slot];
 
@@ -563,7 +584,7 @@ module sbm_window_fill #(
     reg          fill_moved;
     reg          wait_lost_q;
     always @(posedge clk)
-        wait_lost_q <= (state == FILL) & ~fill_ahead & fill_moved & req_more & ~(wm_ok & poc_ok) & ~rst;
+        wait_lost_q <= (state == FILL) & ~fill_fresh & ~fill_ahead & fill_moved & req_more & ~(wm_ok & poc_ok) & ~rst;
 
     // ---- arrivals --------------------------------------------------
     reg          rsp_valid;
@@ -698,6 +719,7 @@ module sbm_window_fill #(
             bad            <= 1'b0;
             stop           <= 1'b0;
             fill_moved     <= 1'b0;
+            fill_fresh     <= 1'b0;
             for (hh = 0; hh < 2; hh = hh + 1) begin
                 half_count[hh]  <= 6'd0;
                 half_expect[hh]  <= 6'd0;
@@ -712,8 +734,10 @@ module sbm_window_fill #(
                 if (slot_rewrite[strip_slot[q]]) strip_valid[q] <= 1'b0;
 
             // ---- start a strip -------------------------------------
+            fill_fresh <= 1'b0;
             if (state == SCAN && start_q && active) begin
                 state                  <= FILL;
+                fill_fresh             <= 1'b1;
                 fill_ahead             <= start_ahead;
                 fill_pos               <= start_pos;
                 fill_slot              <= start_slot;
