@@ -134,13 +134,14 @@ module sbm_collector #(
         end
     endfunction
 
-    function [LANES-1:0] above;
-        input [LANES-1:0] pick;
+    // lanes above the lowest one in the pool, as a prefix OR
+    function [LANES-1:0] above_lowest;
+        input [LANES-1:0] pool;
         integer b;
         begin
-            above[0] = 1'b0;
+            above_lowest[0] = 1'b0;
             for (b = 1; b < LANES; b = b + 1)
-                above[b] = above[b-1] | pick[b-1];
+                above_lowest[b] = |(pool & ~({LANES{1'b1}} << b));
         end
     endfunction
 
@@ -163,7 +164,7 @@ module sbm_collector #(
             lane_any  <= lres_more;
             // lanes above the one chosen go first next time
             if (lres_more)
-                rr_mask <= above(lres_pick1);
+                rr_mask <= (lres_high != 0) ? above_lowest(lres_high) : above_lowest(lres_free);
         end
     end
 
