@@ -1888,7 +1888,9 @@ fault                  1        sticky: an expected patch or block was
 
 Every lane output is a register. Tasks enter through a two-entry skid
 buffer, so ``task_ready`` depends only on the lane's own state, and
-results leave through another. ``win_req_valid`` and ``lb_req_valid``
+results leave through another. The intake register behind the skid
+buffer is loaded only while it is empty. A job lasts at least four
+clocks, so it is refilled before the next issue and no rate is lost. ``win_req_valid`` and ``lb_req_valid``
 are set in the clock before the slot and clear after it.
 
 A lane result closes a run at the task marked last, when the next waiting

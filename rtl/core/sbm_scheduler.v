@@ -99,15 +99,33 @@ module sbm_scheduler #(
     // ---------------------------------------------------------------
     // Parameter bank copies
     // ---------------------------------------------------------------
-    // The parser loads a bank long before any event names it, so a copy
-    // one clock late keeps its decode away from the parser's registers.
+    // The parser loads a bank long before any event names it, so copies
+    // two clocks late keep its decode away from the parser's registers.
+    // A load is detected between the two copies and registered, so it
+    // marks the first clock in which the second copy holds the new bank.
+    reg [319:0] bank0_early, bank1_early;
+    reg [1:0]   valid_early;
     reg [319:0] bank0, bank1;
     reg [1:0]   bank_valid;
+    reg [1:0]   loaded;
+
+    wire [23:0] sign_early [0:1];
+    wire [23:0] sign       [0:1];
+
+    assign sign_early[0] = {bank0_early[`PP_POC], bank0_early[`PP_PICNUM]};
+    assign sign_early[1] = {bank1_early[`PP_POC], bank1_early[`PP_PICNUM]};
+    assign sign[0]       = {bank0[`PP_POC], bank0[`PP_PICNUM]};
+    assign sign[1]       = {bank1[`PP_POC], bank1[`PP_PICNUM]};
 
     always @(posedge clk) begin
-        bank0      <= pp_bank0;
-        bank1      <= pp_bank1;
-        bank_valid <= pp_valid & {2{~rst}};
+        bank0_early <= pp_bank0;
+        bank1_early <= pp_bank1;
+        valid_early <= pp_valid & {2{~rst}};
+        bank0       <= bank0_early;
+        bank1       <= bank1_early;
+        bank_valid  <= valid_early & {2{~rst}};
+        loaded[0]   <= ~rst & valid_early[0] & (~bank_valid[0] | (sign_early[0] != sign[0]));
+        loaded[1]   <= ~rst & valid_early[1] & (~bank_valid[1] | (sign_early[1] != sign[1]));
     end
 
     // ---------------------------------------------------------------
@@ -292,7 +310,7 @@ module sbm_scheduler #(
                    ((slot_poc[16*evd_slotc +: 16] == evd_pocc) &
                     (slot_wm_motion[8*evd_slotc +: 8] >= evd_need_motion));
 
-    wire       evd_same;
+    wire       evd_drop_hit;
 
     reg        ev2_valid;
     reg [1:0]  ev2_kind;
@@ -302,7 +320,8 @@ module sbm_scheduler #(
     reg [1:0]  ev2_ref_l0, ev2_ref_l1, ev2_ref_col;
     reg        ev2_uses_l1;
     reg        ev2_nocand;
-    reg        ev2_same;
+    reg        ev2_drop_hit;
+    reg        ev2_pops;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -316,7 +335,8 @@ module sbm_scheduler #(
             ev2_ref_col <= 2'd0;
             ev2_uses_l1 <= 1'b0;
             ev2_nocand  <= 1'b0;
-            ev2_same    <= 1'b0;
+            ev2_drop_hit <= 1'b0;
+            ev2_pops    <= 1'b0;
         end else begin
             ev2_valid   <= evd_valid & ~flush;
             ev2_kind    <= evd_kind;
@@ -328,7 +348,8 @@ module sbm_scheduler #(
             ev2_ref_col <= evd_slotc;
             ev2_uses_l1 <= evd_l1;
             ev2_nocand  <= evd_nocand;
-            ev2_same    <= evd_same;
+            ev2_drop_hit <= evd_drop_hit;
+            ev2_pops    <= (evd_kind == 2'd0) | ((evd_kind == 2'd2) & ~evd_drop_hit);
         end
     end
 
@@ -340,16 +361,21 @@ module sbm_scheduler #(
     wire ev_header   = ev2_valid & ~flush & (ev2_kind == 2'd0);
     wire ev_complete = ev2_valid & ~flush & (ev2_kind == 2'd1);
     wire ev_drop     = ev2_valid & ~flush & (ev2_kind == 2'd2);
-    wire drop_slot   = ev_drop & used[ev2_slot] & ~closed[ev2_slot] & ev2_same;
-    wire drop_bare   = ev_drop & ~drop_slot;
+    wire drop_slot   = ev_drop & ev2_drop_hit;
+    wire drop_bare   = ev_drop & ~ev2_drop_hit;
+    wire ev_pop      = ev2_valid & ~flush & ev2_pops;
 
-    // The index compare of a drop is made one stage early. A header in
-    // stage 2 for the same slot writes the index that the drop will meet,
-    // so that index is compared instead of the table entry.
+    // A drop is matched to its slot one stage early, against the slot
+    // state that the event in stage 2 leaves behind. A header there for
+    // the same slot opens it and writes the index that the drop will meet.
     wire [7:0] evd_index  = evd_hdr[`CH_INDEX];
     wire       evd_bypass = ev_header & (ev2_slot == evd_slot);
-    assign     evd_same   = evd_bypass ? (ev2_hdr[`CH_INDEX] == evd_index)
+    wire       evd_same   = evd_bypass ? (ev2_hdr[`CH_INDEX] == evd_index)
                                        : (hdr[evd_slot][`CH_INDEX] == evd_index);
+    wire       evd_closes = (ev_complete | drop_slot) & (ev2_slot == evd_slot);
+    wire       evd_open   = ~result_sent_q[evd_slot] &
+                            (evd_bypass | (used[evd_slot] & ~closed[evd_slot] & ~evd_closes));
+    assign     evd_drop_hit = evd_open & evd_same;
 
     // ---------------------------------------------------------------
     // Result order queue
@@ -359,7 +385,7 @@ module sbm_scheduler #(
     reg [ORDER_BITS-1:0] order_rd, order_wr;
     reg [ORDER_BITS:0]   order_count;
 
-    wire order_push = ev_header | drop_bare;
+    wire order_push = ev_pop;
     wire [ORDER_BITS-1:0] order_rd_next = order_rd + 1'b1;
     wire [ORDER_BITS-1:0] order_wr_next = order_wr + 1'b1;
 
@@ -401,18 +427,10 @@ module sbm_scheduler #(
     // A bank is fresh from a load until the prefetch pointer enters it.
     // A load shows as pp_valid rising or a new picture number and POC.
 
-    reg  [1:0]  valid_q;
-    reg  [23:0] sign_q [0:1];
     reg  [1:0]  fresh;
     reg         older_fresh;
     reg         last_bank;
-    wire [23:0] sign [0:1];
-    wire [1:0]  loaded;
 
-    assign sign[0]   = {bank0[`PP_POC], bank0[`PP_PICNUM]};
-    assign sign[1]   = {bank1[`PP_POC], bank1[`PP_PICNUM]};
-    assign loaded[0] = bank_valid[0] & (~valid_q[0] | (sign[0] != sign_q[0]));
-    assign loaded[1] = bank_valid[1] & (~valid_q[1] | (sign[1] != sign_q[1]));
 
     // prefetch pointer
     reg        pf_on;
@@ -446,7 +464,7 @@ module sbm_scheduler #(
     reg        promise_slot [0:1];
     reg [1:0]  promise_count;
 
-    wire       promise_pop = ev_header | drop_bare;
+    wire       promise_pop = ev_pop;
     wire [1:0] promised_mask;
     assign promised_mask[0] = ((promise_count != 0) & ~promise_slot[0]) |
                               ((promise_count == 2) & ~promise_slot[1]);
@@ -477,7 +495,7 @@ module sbm_scheduler #(
     // clock in which any of them changes, so the target decode stays out
     // of the grant. The scheduler testbench checks that no grant comes
     // within four clocks of a change of pf_valid or pf_target.
-    wire       pf_moved     = ev_header | drop_bare | (result_sent_q != 2'b00) | refetch_done;
+    wire       pf_moved     = ev_pop | (result_sent_q != 2'b00) | refetch_done;
     wire       settled      = pf_settle == 3'd0;
     wire       refetch_done = refetch_on & settled & ((refetch_need & ~(win_ready_q | win_fail_q)) == 2'b00);
 
@@ -542,9 +560,6 @@ module sbm_scheduler #(
 
     always @(posedge clk) begin
         if (rst) begin
-            valid_q       <= 2'b00;
-            sign_q[0]     <= 24'd0;
-            sign_q[1]     <= 24'd0;
             fresh         <= 2'b00;
             older_fresh   <= 1'b0;
             last_bank     <= 1'b0;
@@ -558,9 +573,6 @@ module sbm_scheduler #(
             promise_count <= 2'd0;
             ctu_grant     <= 8'd0;
         end else begin
-            valid_q   <= bank_valid;
-            sign_q[0] <= sign[0];
-            sign_q[1] <= sign[1];
             // the caches need a few clocks to drop win_ready for a new target
             if (pf_moved)
                 pf_settle <= PF_SETTLE;
@@ -664,14 +676,19 @@ module sbm_scheduler #(
     // Each engine has a one-entry request register, so the next CU is
     // waiting when an engine finishes. CUs go to the engines in turn.
 
+    // cu_more[s] equals cu_next[s] != ncu[s]. It is kept as a register,
+    // updated with cu_next, so the compare stays out of the issue.
+    reg        cu_more  [0:1];
+    reg  [6:0] ncu_less [0:1];
+
     wire can_cu [0:1];
     assign can_cu[0] = used[0] & closed[0] & ~flushed[0] & derives[0] & ~nocand[0] & col_ok[0] & ~refetch[0] &
-                       (cu_next[0] != ncu[0]);
+                       cu_more[0];
     assign can_cu[1] = used[1] & closed[1] & ~flushed[1] & derives[1] & ~nocand[1] & col_ok[1] & ~refetch[1] &
-                       (cu_next[1] != ncu[1]);
+                       cu_more[1];
 
     wire older_done = ~used[first_slot] | flushed[first_slot] | ~derives[first_slot] | nocand[first_slot] |
-                      (cu_next[first_slot] == ncu[first_slot]);
+                      ~cu_more[first_slot];
     wire cu_slot    = can_cu[first_slot] ? first_slot : ~first_slot;
     wire cu_avail   = can_cu[first_slot] | (can_cu[~first_slot] & older_done);
 
@@ -686,6 +703,18 @@ module sbm_scheduler #(
                            hdr[cu_slot][`CH_BANK], cu_next[cu_slot][5:0], cu_slot};
 
     wire [1:0] cu_taken_now = req_full & cu_req_ready;
+
+    always @(posedge clk) begin
+        for (k = 0; k < 2; k = k + 1)
+            if (rst) begin
+                cu_more[k]  <= 1'b0;
+                ncu_less[k] <= 7'd0;
+            end else if (ev_header & (ev2_slot == k[0])) begin
+                cu_more[k]  <= ev2_hdr[`CH_NCU] != 7'd0;
+                ncu_less[k] <= ev2_hdr[`CH_NCU] - 7'd1;
+            end else if (cu_issue & (cu_slot == k[0]) & ~flush)
+                cu_more[k]  <= cu_next[k] != ncu_less[k];
+    end
 
     assign cu_req_valid = req_full;
     assign cu_req       = {req_data[1], req_data[0]};
