@@ -61,27 +61,16 @@ core-efficiency-test: core-efficiency8-test
 core-efficiency8-test:
 	$(call core_vtb,efficiency,sbm_costing,$(CORE_COSTING),8)
 
-# The uni-predicted worst case is a listed miss: it must fail, and it
-# fails the target once it passes, so that the list is kept true. Its
-# steady efficiency must not fall below the floor, so that a scheduler
-# or engine change that loses rate is still caught.
-CORE_UNI_FLOOR := 87.5
-
+# The uni-predicted worst case must reach the lane efficiency target as
+# the bi-predicted one does. A miss listed for it fails the target, so
+# that the list is kept true.
 .PHONY: core-efficiency-uni-test
 core-efficiency-uni-test: core-efficiency-test
-	grep -q '^efficiency_uni ' $(CORE_TB)/known_misses.txt
-	if $(CORE_BUILD)/efficiency/tb_efficiency +dir=1 > $(CORE_BUILD)/efficiency/uni.log; then \
-	  tail -3 $(CORE_BUILD)/efficiency/uni.log; echo "efficiency_uni passes but is listed as a miss"; exit 1; \
-	else \
-	  grep -E '^(lane efficiency|FAIL)' $(CORE_BUILD)/efficiency/uni.log; \
-	  grep -q '^ERROR tb_efficiency: steady lane efficiency' $(CORE_BUILD)/efficiency/uni.log || exit 1; \
-	  [ $$(grep -c '^ERROR' $(CORE_BUILD)/efficiency/uni.log) -eq 1 ] || exit 1; \
-	  steady=$$(sed -n 's/^lane efficiency: \([0-9.]*\) % steady.*/\1/p' $(CORE_BUILD)/efficiency/uni.log); \
-	  [ -n "$$steady" ] || { echo "no steady efficiency line"; exit 1; }; \
-	  awk -v f="$$steady" 'BEGIN { exit !(f >= $(CORE_UNI_FLOOR)) }' || \
-	    { echo "efficiency_uni $$steady % below its floor of $(CORE_UNI_FLOOR) %"; exit 1; }; \
-	  echo "MISS efficiency_uni: listed ($$(sed -n 's/^efficiency_uni  *//p' $(CORE_TB)/known_misses.txt))"; \
-	fi
+	! grep -q '^efficiency_uni ' $(CORE_TB)/known_misses.txt
+	$(CORE_BUILD)/efficiency/tb_efficiency +dir=1 > $(CORE_BUILD)/efficiency/uni.log || \
+	  { grep -E '^(lane efficiency|ERROR|FAIL)' $(CORE_BUILD)/efficiency/uni.log; exit 1; }
+	grep -E '^(lane efficiency|PASS)' $(CORE_BUILD)/efficiency/uni.log
+	grep -q '^PASS tb_efficiency' $(CORE_BUILD)/efficiency/uni.log
 
 # ---- lint ---------------------------------------------------------
 core-lint:

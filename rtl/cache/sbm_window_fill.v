@@ -490,6 +490,11 @@ module sbm_window_fill #(
         start_col   <= missing ? need_col[pick] : 5'd0;
     end
 
+    // The start checks the target again from this unit's registers only.
+    // pf_valid was high when start_q was set, and a fill that starts as it
+    // falls is for the window still named, which stays valid.
+    wire         start_go     = (state == SCAN) & start_q & tgt_valid[named] & (settle == 4'd0) & ~tgt_new;
+
     wire [1:0]   start_slot   = start_ahead ? ahead_slot   : named_slot;
     wire [7:0]   start_gen    = start_ahead ? ahead_gen    : named_gen;
     wire [15:0]  start_refpoc = start_ahead ? ahead_refpoc : named_refpoc;
@@ -735,7 +740,7 @@ module sbm_window_fill #(
 
             // ---- start a strip -------------------------------------
             fill_fresh <= 1'b0;
-            if (state == SCAN && start_q && active) begin
+            if (start_go) begin
                 state                  <= FILL;
                 fill_fresh             <= 1'b1;
                 fill_ahead             <= start_ahead;
