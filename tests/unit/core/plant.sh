@@ -38,7 +38,7 @@ plant core-scheduler-test rtl/core/sbm_scheduler.v 's/((pf_need \& ~(win_ready_q
 plant core-scheduler-test rtl/core/sbm_scheduler.v 's/pf_y <= pf_y + 4.d1;/pf_y <= pf_y;/'
 plant core-scheduler-test rtl/core/sbm_scheduler.v 's/if (flush \& used\[s\]) begin/if (1'"'"'b0) begin/'
 plant core-scheduler-test rtl/core/sbm_scheduler.v 's/assign exposed\[0\] = ~used\[0\] \& ((promise_count == 0) | ~promise_slot\[0\]);/assign exposed[0] = ~used[0];/'
-plant core-scheduler-test rtl/core/sbm_scheduler.v 's/wire drop_bare   = ev_drop \& ~drop_slot;/wire drop_bare = 1'"'"'b0;/'
+plant core-scheduler-test rtl/core/sbm_scheduler.v 's/wire drop_bare   = ev_drop \& ~ev2_drop_hit;/wire drop_bare = 1'"'"'b0;/; s/ev2_pops    <= (evd_kind == 2.d0) | ((evd_kind == 2.d2) \& ~evd_drop_hit);/ev2_pops    <= (evd_kind == 2'"'"'d0);/'
 plant core-scheduler-test rtl/core/sbm_scheduler.v 's/(returned\[g\] == sent\[g\]) \&/1'"'"'b1 \&/'
 plant core-collector-test rtl/core/sbm_collector.v 's/= hit1 ? last1_data : /= /'
 plant core-collector-test rtl/core/sbm_collector.v 's/hit2 ? last2_data : rmw_r\[op3_bank\];/rmw_r[op3_bank];/'
