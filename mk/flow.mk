@@ -9,7 +9,7 @@ STAGE       := python3 flow/stage.py
 DESIGN      := g$(GRADE)-l$(LANES)
 SEEDS       ?= 1 2 3 4
 ROUTER      ?= router1
-FLOORPLAN   ?= none
+FLOORPLAN   ?= constr/sbm.floorplan
 PNR_REGIONS := $(if $(filter none,$(FLOORPLAN)),,$(FLOORPLAN) flow/floorplan.py)
 
 .PHONY: synth pack pnr pnr-seeds bit lint-top flow-check-test
