@@ -495,9 +495,9 @@ module sbm_scheduler #(
     // clock in which any of them changes, so the target decode stays out
     // of the grant. The scheduler testbench checks that no grant comes
     // within four clocks of a change of pf_valid or pf_target.
-    wire       pf_moved     = ev_pop | (result_sent_q != 2'b00) | refetch_done;
     wire       settled      = pf_settle == 3'd0;
     wire       refetch_done = refetch_on & settled & ((refetch_need & ~(win_ready_q | win_fail_q)) == 2'b00);
+    wire       pf_moved     = ev_pop | (result_sent_q != 2'b00) | refetch_done;
 
     // Every input of the grant decision below restarts the settle count
     // when it rises, so the decision is taken from registers one clock
