@@ -257,7 +257,7 @@ Target                       Check
 ===========================  ======================================================
 ``make signoff-setup``       setup on every clock of the committed seed, failing
                              endpoints grouped by launch and capture unit
-``make signoff-hold``        hold on every clock of the committed seed (``SEED``, 1)
+``make signoff-hold``        hold on every clock of the committed seed (``SEED``, 3)
 ``make signoff-hold-seeds``  hold on each seed of ``SEEDS``, all reported, passing
                              when the committed seed and one other pass
 ``make signoff-cdc``         crossing list against ``flow/signoff/sbm.cdc``
@@ -352,13 +352,14 @@ hold-noclk      FAIL     constraints without the clk_b frequency
 The open points of the plan and its checks are listed below.
 
 - The routed figures of section 3.1 come from the top level placed with
-  the stand-in core of the pin-plan build, because no place and route
-  of the full design has finished. Its crossings are those of the full
-  design, since the core has no clock of its own. The stand-in trims
-  the buffer-over-a-quarter level, which therefore has no routed figure.
-- The read data of channel A reaches the sdram clock with 0.958 ns of
-  setup slack in that build, because the DQ input registers sit at the
-  pins and ``dq_word`` was placed far from them.
+  the stand-in core of the pin-plan build. The whole design at 2172d59
+  (seed 3) passes the crossing check with a worst bus skew of 0.990 ns
+  (the grants) and fixed-phase slacks of at least 0.991 ns, and seeds 1,
+  2 and 4 pass as well (``runs/pnr_full_third.md``). The table was not
+  refilled from those runs.
+- Channel A's DQ pins spread over 66 columns, so its DQ-side registers
+  are held in a placement strip beside them (``constr/sbm.floorplan``).
+  Without the strip the fixed-phase hops failed by up to 1.07 ns.
 - nextpnr 0.11 reports the fixed-phase hops as cross-domain paths with
   no requirement, so placement does not protect their margins. They are
   checked only after routing, by the crossing check.

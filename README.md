@@ -38,7 +38,7 @@ also needs Debian's `rumur`.
 |---|---|
 | `make ci` | The CI test command (`.ci/run` calls it): lint, every model and unit test, the top-level testbench on the committed cases, whole-design synthesis, packing for the device, and the planted faults |
 | `make test` | Model tests, unit testbenches and the top-level testbench only |
-| `make synth`, `make pack`, `make pnr`, `make bit` | Flow stages for `GRADE=8 LANES=7 SEED=1` by default; each stage runs once per distinct input content under `build/flow/` |
+| `make synth`, `make pack`, `make pnr`, `make bit` | Flow stages for `GRADE=8 LANES=7 SEED=3` by default; each stage runs once per distinct input content under `build/flow/` |
 | `make model` | Murphi runs of both protocol models (outside CI) |
 | `make release` | Every full-size result from committed files: full-size cases, place and route on four seeds, bitstream, hold and crossing sign-off, coverage and full-length rates |
 
@@ -46,10 +46,15 @@ also needs Debian's `rumur`.
 
 ## Status
 
-The figures below come from the commit named with each (the latest
-code commit is 38ebfbe; later commits change documents only), and
-`runs/` holds the records. CI (`.ci/run`) passed on a clean clone of
-38ebfbe in 17 minutes.
+The figures below come from the commit named with each, and `runs/`
+holds the records. The place-and-route figures come from 2172d59. The
+latest code commit, 743be15, changes only the order of three wire
+declarations in the scheduler, which Icarus needs; a Yosys equivalence
+check of the scheduler between the two commits passes (5,666 of 5,666
+points proven), although the synthesized netlist differs by 51 LUTs
+because the mapping depends on that order. Later commits change
+documents and the committed seed only. CI (`.ci/run`) passed on a clean
+clone of 2172d59 in 20 minutes.
 
 The table below gives each target of the requirements and its state.
 Figures name the run that made them; "open" means not met or not yet
@@ -58,15 +63,15 @@ shown.
 | Target | State | Figure and source |
 |---|---|---|
 | Candidate derivation bit-exact to the model | met at unit level | `make derive-test`: every candidate record and subblock task of 27 runs equal to the model |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation | `make top-test`: all 25 cases pass at 38ebfbe (the CI run), one of them at bit level through the I/O primitive models |
-| 8,100 CTUs/s at 1080p, worst-case load | met in simulation (grade 8, 7 lanes), 0.5 % margin | `make top-rate` at 21ca56a (same RTL as 38ebfbe): 8,138 CTUs/s over 270 CTUs, all 86,400 candidates and 5,010,980 tasks equal to the model |
-| 250 us CTU latency | met in simulation | every top-level case within 250 us; `make top-rate` at 21ca56a: worst 208.1 us |
-| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met for bi-prediction, open for uni-prediction | core efficiency bench: 94.1 % bi, 87.8 % uni; 82.2 % on the 1080p full-length run, whose CTU rate is still met |
-| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | open | seed 1 at 38ebfbe routed: core 62.55 MHz, sdram 113.87 MHz, rx, tx, capture and ref clocks met (`runs/pnr_full_second.md`) |
-| Hold on every clock, crossings bounded | open on the full design | `make signoff-hold signoff-cdc` pass on the stand-in build only (`runs/signoff.md`) |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation | `make top-test`: all 25 cases pass at 2172d59 (the CI run), one of them at bit level through the I/O primitive models |
+| 8,100 CTUs/s at 1080p, worst-case load | met in simulation (grade 8, 7 lanes), 0.9 % margin | `make top-rate` at 2172d59: 8,173 CTUs/s over 270 CTUs, all 86,400 candidates and 5,010,980 tasks equal to the model |
+| 250 us CTU latency | met in simulation | every top-level case within 250 us; `make top-rate` at 2172d59: worst 206.7 us |
+| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on the core efficiency bench | `make core-test` at 2172d59: 100.0 % bi, 90.5 % uni (steady); 82.6 % on the 1080p full-length run, whose CTU rate is still met |
+| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | open for the core clock | seed 3 at 2172d59 routed: core 95.68 MHz, sdram 146.93 MHz, rx, tx, capture and ref clocks met; seeds 1, 2 and 4: core 85.81, 84.58 and 73.71 MHz (`runs/pnr_full_third.md`) |
+| Hold on every clock, crossings bounded | met on the routed design | `make signoff-hold signoff-cdc` pass on seed 3 at 2172d59 (worst hold slack 0.359 ns); hold passes on seeds 1 to 4 |
 | Every port with pin and I/O standard | met | `make lpf-check` |
-| 90 % RTL line coverage | met | `make top-coverage`: 95.7 % (`doc/verification.rst` section 8.4) |
-| No unknown control output after reset (Icarus) | met | `make top-icarus` |
+| 90 % RTL line coverage | met | `make top-coverage` at 2172d59: 95.8 % over the 25 cases (`doc/verification.rst` section 8.4) |
+| No unknown control output after reset (Icarus) | met | `make top-icarus` at 743be15 (it failed to elaborate at 2172d59) |
 | Murphi models of the slot protocol and window fill | met | `make model` (`runs/murphi.md`) |
 | Grade-7 image | not started | |
 | Per-8x8 SAD results | not started | |
@@ -76,24 +81,25 @@ shown.
 The list below gives every missed target, failing check and part not
 yet built, with its reason.
 
-1. **Timing closure of the full design is open.** At 38ebfbe the design
-   uses 75 % of the LUTs and routes (seed 1, `runs/pnr_full_second.md`),
-   but the core clock reaches 62.55 MHz against 105 MHz and the sdram
-   clock 113.87 MHz against 125 MHz. The core path runs from the store
-   manager's fill-issue logic into the read queue of SDRAM channel A,
-   across the die, in one clock; the sdram path is the release of the
-   sdram reset, routed 8.1 ns to channel B. Both fixes are named in the
-   record and not yet made. The first run, before the derivation
-   engines (13,922 to 9,300 LUT cells each) and window caches (10,589
-   to 8,034 each) were reworked, used 94 % of the LUTs and did not route
-   (`runs/pnr_full_first.md`). Hold and the clock-crossing bounds have
-   no full-design result, seeds 2 to 4 were not finished, and no
-   bitstream was packed from a routed design.
-2. **Lane efficiency on the uni-predicted worst case** is 87.8 %
-   against the 90.3 % that seven lanes at 105 MHz need (core efficiency
-   bench, listed miss of `make core-test`). The bi-predicted worst case
-   reaches 94.1 %, and the 1080p full-length run meets the CTU rate
-   with 0.5 % margin (8,138 CTUs/s at 21ca56a).
+1. **The core clock misses 105 MHz on the whole device.** Three
+   attempts have missed it: the area rework of the second run (62.55
+   MHz at 38ebfbe), registers on every unit boundary with a reset copy
+   per unit (85.60 MHz at ba53af4), and shorter paths inside the
+   scheduler, lanes, caches, parser and store manager (95.68 MHz at
+   2172d59, seed 3, 29 endpoints failing by up to 0.93 ns,
+   `runs/pnr_full_third.md`). Every unit meets 140 MHz alone. The
+   remaining paths are control decisions of 7 to 11 cells (the parser's
+   drop and busy decisions, the lane's intake move, the cache fill's
+   target test) that the whole die stretches by 40 to 60 %, and the
+   static placer's result varies by seed from 73.71 to 95.68 MHz on one
+   netlist. The sdram clock is met on every seed (128.12 to
+   149.59 MHz). The flow makes no bitstream from a failing run; seed
+   3's routed configuration was packed by hand to show that it is
+   complete.
+2. **Placement regions.** Regions for five control units did not
+   legalise in 20 minutes and were dropped. Only channel A's DQ-side
+   registers are held in a strip by their pins, because nextpnr does not
+   time the fixed-phase hops and placed them across the die.
 3. **Realignment after a lost link clock** waits for the receive PLL to
    lock again, and the ECP5 data sheet gives a maximum lock time of
    15 ms against the 1 ms limit of the requirements. The receiver keeps
@@ -109,15 +115,26 @@ yet built, with its reason.
    Lattice document. The capture phases must be set on the board. The
    PLL limits are those of the Project Trellis calculator, because the
    data sheet's table was not read here.
-5. **Unit timing margins.** Out of context, the store manager reaches
-   113.5 MHz, the scheduler and collector 129 MHz and the parser
-   119 MHz, below the 140 MHz margin the team uses for the 105 MHz core
-   clock. The derivation engine meets 140 MHz on two of four seeds.
+5. **Weaknesses of the boundary registers, found by reasoning and not
+   covered by a test.** A reference block accepted into the store
+   manager's input slice but held there (a sub-header waiting for a free
+   buffer) is processed after a later flush. A read request sent in the
+   two clocks after a channel's ready falls is lost and counted as part
+   of the SDRAM reset. The cache fill's bank span lags the other bank
+   fields by one clock, which is safe only while two bank loads are at
+   least two clocks apart. A fill that starts in the clock the prefetch
+   valid falls runs on for the window still named. Removing the
+   scheduler's prefetch-target change detection is not caught by its
+   unit testbench. Several signals still meet logic across a boundary
+   by design (`doc/interface.rst` section 16).
 6. **Resource estimates exceeded.** The CTU store uses 40 block RAMs
    against 16 (the job records were not in the estimate), and the store
-   manager about 2,030 LUTs against 1,500.
+   manager about 2,800 LUTs against 1,500. The design uses 80 % of the
+   LUT sites.
 7. **Derivation reference.** The model and its hand-worked tests come
    from one reading of ITU-T H.266 clause 8.5.5, cross-checked against
    a public decoder's behaviour. No conformance bitstream was run.
-8. **Not built yet:** the grade-7 image (eight lanes at 95 MHz) and the
+8. **Not rerun since the timing rework:** the gate-level smoke case
+   (`make top-gate`, passed at 38ebfbe).
+9. **Not built yet:** the grade-7 image (eight lanes at 95 MHz) and the
    per-8x8 SAD results.
