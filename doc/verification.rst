@@ -444,12 +444,13 @@ the model before, into a failure, and the RESULTs carry the flag.
 -----------------
 
 ``top-icarus`` passes since the nets that Icarus found used before
-their declaration were moved (commit a13ce3b). The run of 45 us checked
+their declaration were moved (commits a13ce3b and, after the timing
+rework, 743be15). The run of 45 us checked
 3,670 core, 4,369 sdram and 2,709 tx clocks with no unknown control
 output, and with ``+x_plant`` it failed with 11 errors.
 
-``top-coverage`` was run again on a clean export after the capture
-phase was set. It measured 95.7 % of 4,022 RTL lines over the 24
+``top-coverage`` was last run on a clean export of 2172d59, after the
+timing rework. It measured 95.8 % of 4,712 RTL lines over the 24
 word-link runs and the bit-level run of ra_basic, against the target of
 90 %. The table below lists the files under 90 %. The constant
 functions of ``sbm_link_crc.vh`` run only at elaboration, so their
@@ -459,7 +460,6 @@ lines count as never reached.
 File                      Lines  Hit  Cover
 ========================  =====  ===  ======
 rtl/link/sbm_link_crc.vh  42     0    0.0 %
-rtl/link/sbm_regfile.v    44     35   79.5 %
 rtl/common/sbm_skid.v     20     17   85.0 %
 rtl/link/sbm_rx_align.v   51     44   86.3 %
 ========================  =====  ===  ======

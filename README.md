@@ -68,7 +68,7 @@ shown.
 | 250 us CTU latency | met in simulation | every top-level case within 250 us; `make top-rate` at 2172d59: worst 206.7 us |
 | Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on the core efficiency bench | `make core-test` at 2172d59: 100.0 % bi, 90.5 % uni (steady); 82.6 % on the 1080p full-length run, whose CTU rate is still met |
 | Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | open for the core clock | seed 3 at 2172d59 routed: core 95.68 MHz, sdram 146.93 MHz, rx, tx, capture and ref clocks met; seeds 1, 2 and 4: core 85.81, 84.58 and 73.71 MHz (`runs/pnr_full_third.md`) |
-| Hold on every clock, crossings bounded | met on the routed design | `make signoff-hold signoff-cdc` pass on seed 3 at 2172d59 (worst hold slack 0.359 ns); hold passes on seeds 1 to 4 |
+| Hold on every clock, crossings bounded | met on the routed design | `flow/signoff/hold.py` and `cdc.py` pass on seeds 1 to 4 at 2172d59 (worst hold slack 0.304 ns, 0.359 ns on seed 3), run by hand because the make targets need a passing place-and-route stage |
 | Every port with pin and I/O standard | met | `make lpf-check` |
 | 90 % RTL line coverage | met | `make top-coverage` at 2172d59: 95.8 % over the 25 cases (`doc/verification.rst` section 8.4) |
 | No unknown control output after reset (Icarus) | met | `make top-icarus` at 743be15 (it failed to elaborate at 2172d59) |
@@ -93,9 +93,11 @@ yet built, with its reason.
    target test) that the whole die stretches by 40 to 60 %, and the
    static placer's result varies by seed from 73.71 to 95.68 MHz on one
    netlist. The sdram clock is met on every seed (128.12 to
-   149.59 MHz). The flow makes no bitstream from a failing run; seed
-   3's routed configuration was packed by hand to show that it is
-   complete.
+   149.59 MHz). The flow records a place-and-route stage only when it
+   passes, so `make bit` and the `signoff-*` targets find no run and
+   start placement again; the sign-off scripts and ecppack were run by
+   hand on the seed directories, and seed 3's routed configuration
+   packs into a bitstream without error.
 2. **Placement regions.** Regions for five control units did not
    legalise in 20 minutes and were dropped. Only channel A's DQ-side
    registers are held in a strip by their pins, because nextpnr does not
