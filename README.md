@@ -53,8 +53,8 @@ declarations in the scheduler, which Icarus needs; a Yosys equivalence
 check of the scheduler between the two commits passes (5,666 of 5,666
 points proven), although the synthesized netlist differs by 51 LUTs
 because the mapping depends on that order. Later commits change
-documents and the committed seed only. CI (`.ci/run`) passed on a clean
-clone of 2172d59 in 20 minutes.
+documents and the committed seed only. CI (`.ci/run`) passed on clean
+clones of 2172d59 (20 minutes) and 743be15 (21 minutes).
 
 The table below gives each target of the requirements and its state.
 Figures name the run that made them; "open" means not met or not yet
