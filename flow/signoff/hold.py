@@ -10,7 +10,8 @@ import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from routed import Design, SignoffError, check_points, launch_points, min_arrivals, unchecked_inputs
+from routed import (Design, SignoffError, capture_points, clock_pin_lookup, launch_groups, min_arrivals,
+                    unchecked_inputs)
 
 
 def hold_edge(launch_time, capture_offset, period):
@@ -27,26 +28,9 @@ def path_text(design, previous, node):
 
 
 def analyse(design, show):
-    clock_pins = {}
-    for (cell_name, pin) in design.clock_of_pin:
-        clock_pins.setdefault(cell_name, set()).add(pin)
-
-    def pins_of(cell_name):
-        return clock_pins.get(cell_name, ())
-
-    # ---- launch groups by clock and edge --------------------------
-    groups = {}
-    for cell_name, output, clock_name, low, _high, inverted, _pin in launch_points(design):
-        period = design.clocks[clock_name].period
-        edge = period / 2 if inverted else 0.0
-        groups.setdefault((clock_name, inverted), []).append(((cell_name, output), edge + low))
-
-    # ---- endpoints by clock ---------------------------------------
-    endpoints = {}
-    for cell_name, pin, clock_pin, edge, _setup, hold in check_points(design):
-        clock, _low, high, _inverted = design.clock_of_pin[(cell_name, clock_pin)]
-        falling = design.path_inverted[(cell_name, clock_pin)] ^ (edge == "negedge")
-        endpoints.setdefault(clock.name, []).append((cell_name, pin, high, falling, hold))
+    pins_of = clock_pin_lookup(design)
+    groups = launch_groups(design, late=False)
+    endpoints = capture_points(design, late=False)
 
     unchecked = unchecked_inputs(design)
     results = {name: {"endpoints": 0, "worst": None, "violations": [], "unchecked": []} for name in design.clocks}

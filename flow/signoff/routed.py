@@ -524,6 +524,36 @@ def launch_points(design):
     return points
 
 
+def clock_pin_lookup(design):
+    # clock pins of each cell, for the arc walk to stop at
+    clock_pins = {}
+    for (cell_name, pin) in design.clock_of_pin:
+        clock_pins.setdefault(cell_name, set()).add(pin)
+    return lambda cell_name: clock_pins.get(cell_name, ())
+
+
+def launch_groups(design, late):
+    # launch times by clock and edge, earliest or latest
+    groups = {}
+    for cell_name, output, clock_name, low, high, inverted, _pin in launch_points(design):
+        period = design.clocks[clock_name].period
+        edge = period / 2 if inverted else 0.0
+        groups.setdefault((clock_name, inverted), []).append(((cell_name, output), edge + (high if late else low)))
+    return groups
+
+
+def capture_points(design, late):
+    # endpoints by clock: the capture clock's earliest arrival and the
+    # setup time, or its latest arrival and the hold time
+    endpoints = {}
+    for cell_name, pin, clock_pin, edge, setup, hold in check_points(design):
+        clock, low, high, _inverted = design.clock_of_pin[(cell_name, clock_pin)]
+        falling = design.path_inverted[(cell_name, clock_pin)] ^ (edge == "negedge")
+        record = (cell_name, pin, low, falling, setup) if late else (cell_name, pin, high, falling, hold)
+        endpoints.setdefault(clock.name, []).append(record)
+    return endpoints
+
+
 def check_points(design):
     # timing checks on connected pins
     points = []

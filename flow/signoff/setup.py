@@ -10,7 +10,7 @@ import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from routed import Design, SignoffError, check_points, launch_points
+from routed import Design, SignoffError, capture_points, clock_pin_lookup, launch_groups
 
 
 def unit_of(cell_name, depth):
@@ -86,26 +86,9 @@ def path_of(design, previous, node):
 
 
 def analyse(design, depth):
-    clock_pins = {}
-    for (cell_name, pin) in design.clock_of_pin:
-        clock_pins.setdefault(cell_name, set()).add(pin)
-
-    def pins_of(cell_name):
-        return clock_pins.get(cell_name, ())
-
-    # ---- launch groups by clock and edge --------------------------
-    groups = {}
-    for cell_name, output, clock_name, _low, high, inverted, _pin in launch_points(design):
-        period = design.clocks[clock_name].period
-        edge = period / 2 if inverted else 0.0
-        groups.setdefault((clock_name, inverted), []).append(((cell_name, output), edge + high))
-
-    # ---- endpoints by clock ---------------------------------------
-    endpoints = {}
-    for cell_name, pin, clock_pin, edge, setup, _hold in check_points(design):
-        clock, low, _high, _inverted = design.clock_of_pin[(cell_name, clock_pin)]
-        falling = design.path_inverted[(cell_name, clock_pin)] ^ (edge == "negedge")
-        endpoints.setdefault(clock.name, []).append((cell_name, pin, low, falling, setup))
+    pins_of = clock_pin_lookup(design)
+    groups = launch_groups(design, late=True)
+    endpoints = capture_points(design, late=True)
 
     results = {name: {"endpoints": 0, "worst": None, "failing": {}} for name in design.clocks}
     for (clock_name, launch_inverted), sources in sorted(groups.items()):
