@@ -8,6 +8,12 @@ The key is a SHA-256 over the named input files, the command line and
 the versions of the tools it calls. The stage's folder is
 BUILD/NAME-KEY; a stage whose folder holds a stamp is not run again. The
 folder of the most recent run is linked as BUILD/NAME.
+
+With --keep-failed, a run that fails with exit status 1 keeps its folder and link and
+writes a failed mark in place of the stamp. A later call on the same
+inputs reports that failure again without running, so the checks that
+read the folder (timing sign-off of a seed that misses a clock) find
+it. Deleting the folder runs the stage afresh.
 """
 import argparse
 import hashlib
@@ -32,6 +38,8 @@ def main():
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--tools", nargs="*", default=[])
     parser.add_argument("--env", nargs="*", default=[], help="VAR=value pairs that enter the key")
+    parser.add_argument("--keep-failed", action="store_true",
+                        help="keep and link the folder of a failed run, and report it again without running")
     argv = sys.argv[1:]
     split = argv.index("--") if "--" in argv else len(argv)
     args = parser.parse_args(argv[:split])
@@ -55,10 +63,31 @@ def main():
 
     folder = os.path.join(args.build, f"{args.name}-{key}")
     stamp = os.path.join(folder, "stamp")
+    failed = os.path.join(folder, "failed")
     link = os.path.join(args.build, args.name)
     os.makedirs(folder, exist_ok=True)
 
+    def relink():
+        if os.path.islink(link) or os.path.exists(link):
+            os.remove(link)
+        os.symlink(os.path.basename(folder), link)
+
+    def report_failure(code):
+        with open(os.path.join(folder, "log.txt")) as log:
+            tail = log.read().splitlines()[-30:]
+        print("\n".join(tail), file=sys.stderr)
+        sys.exit(f"stage.py: {args.name} failed (exit {code}), log in {folder}/log.txt")
+
+    if args.keep_failed and not os.path.exists(stamp) and os.path.exists(failed):
+        with open(failed) as handle:
+            code = handle.read().split()[0]
+        relink()
+        print(f"stage.py: {args.name} failed before on these inputs, not run again", file=sys.stderr)
+        report_failure(code)
+
     if not os.path.exists(stamp):
+        if os.path.exists(failed):
+            os.remove(failed)
         env = dict(os.environ)
         env["STAGE_DIR"] = folder
         for pair in args.env:
@@ -68,16 +97,16 @@ def main():
         with open(os.path.join(folder, "log.txt"), "w") as log:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=env)
         if result.returncode != 0:
-            with open(os.path.join(folder, "log.txt")) as log:
-                tail = log.read().splitlines()[-30:]
-            print("\n".join(tail), file=sys.stderr)
-            sys.exit(f"stage.py: {args.name} failed (exit {result.returncode}), log in {folder}/log.txt")
+            # A killed or crashed run (exit above 1) is never marked
+            if args.keep_failed and result.returncode == 1:
+                with open(failed, "w") as handle:
+                    handle.write(f"{result.returncode} {time.time() - start:.0f} s\n")
+                relink()
+            report_failure(result.returncode)
         with open(stamp, "w") as handle:
             handle.write(f"{time.time() - start:.0f} s\n")
 
-    if os.path.islink(link) or os.path.exists(link):
-        os.remove(link)
-    os.symlink(os.path.basename(folder), link)
+    relink()
     print(folder)
 
 

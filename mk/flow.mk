@@ -12,7 +12,7 @@ ROUTER      ?= router1
 FLOORPLAN   ?= constr/sbm.floorplan
 PNR_REGIONS := $(if $(filter none,$(FLOORPLAN)),,$(FLOORPLAN) flow/floorplan.py)
 
-.PHONY: synth pack pnr pnr-seeds bit lint-top flow-check-test
+.PHONY: synth pack pnr pnr-seeds bit lint-top flow-stage-test
 
 # ---- lint ---------------------------------------------------------
 # Whole-design lint for integration faults. Each area's own lint target
@@ -48,7 +48,7 @@ pack: synth
 
 # ---- place and route ----------------------------------------------
 pnr: synth
-	$(STAGE) pnr-$(DESIGN)-s$(SEED) --build $(FLOW_BUILD) \
+	$(STAGE) pnr-$(DESIGN)-s$(SEED) --build $(FLOW_BUILD) --keep-failed \
 	    --inputs $(FLOW_BUILD)/synth-$(DESIGN)/netlist.json constr/sbm.lpf $(PNR_REGIONS) \
 	        flow/pnr.sh flow/check_pnr.py flow/signoff/setup.py flow/signoff/routed.py --tools nextpnr-ecp5 \
 	    --env GRADE=$(GRADE) SEED=$(SEED) NETLIST=$(FLOW_BUILD)/synth-$(DESIGN)/netlist.json \
@@ -72,3 +72,9 @@ RELEASE_TARGETS += pnr-seeds bit
 # ---- constraint check ---------------------------------------------
 lpf-check:
 	sh tests/unit/link/run_check.sh lpf $(BUILD)/link/lpf
+
+# ---- stage runner self-test ---------------------------------------
+flow-stage-test:
+	bash flow/stage_test.sh $(BUILD)/flow-stage-test
+
+TEST_TARGETS += flow-stage-test
