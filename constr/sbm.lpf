@@ -20,7 +20,7 @@ IOBUF  PORT "ref_clk" IO_TYPE=LVCMOS33;
 IOBUF  PORT "reset_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 FREQUENCY PORT "ref_clk" 25 MHZ;
 
-# ---- core clock, grade 8 ------------------------------------------
+# ---- core clock, grade 8 (95 MHz on grade 7, set by pnr.sh) -----
 FREQUENCY NET "clk_core" 105 MHZ;
 
 # ===================================================================
