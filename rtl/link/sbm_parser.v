@@ -109,19 +109,34 @@ module sbm_parser #(
     // most two of the three places are in use, which keeps one entry
     // per clock flowing. Entry kinds are held one-hot, indexed by their
     // RXK codes, beside a flag for the kinds that are staged at the head.
-    reg  [71:0] entry;
+    //
+    // The buffer data never moves. Each entry is written once at the
+    // write side and read at the read side, so only the two side flags
+    // wait for the take. The kinds and the staging flag of the head are
+    // registers of their own, cleared while the head is empty, so the
+    // decisions sit apart from the data and need no head_valid term.
+    reg  [63:0] entry_data;
+    reg  [7:0]  entry_tag;
     reg         entry_valid;
-    reg  [71:0] skid [0:1];
+    reg  [63:0] skid_data [0:1];
+    reg  [7:0]  second_tag;
     reg  [1:0]  skid_count;
+    reg         write_side;
+    reg         read_side;
+    reg         read_side_n;
     reg         head_valid;
-    wire        head_staging = skid[0][71];
-    wire [6:0]  head_kinds   = skid[0][70:64];
-    wire [63:0] head_data    = skid[0][63:0];
+    reg         head_staging;
+    reg  [6:0]  head_kinds;
     wire        staged_kind  = rxq_kind == `RXK_HEADER || rxq_kind == `RXK_COUNTS ||
                                rxq_kind == `RXK_BAD_FRAME;
     wire        consume;
     wire        take       = rxq_valid && rxq_ready;
     wire        push       = entry_valid && skid_count != 2'd2;
+
+    // Head data select, split over a true and an inverted copy of the
+    // read side so that each copy drives half of the multiplexers.
+    wire [63:0] head_data  = {read_side_n ? skid_data[0][63:32] : skid_data[1][63:32],
+                              read_side   ? skid_data[1][31:0]  : skid_data[0][31:0]};
 
     reg         input_room;
     wire [1:0]  used       = {1'b0, entry_valid} + skid_count;
@@ -132,45 +147,64 @@ module sbm_parser #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            entry       <= 72'h0;
+            entry_data  <= 64'h0;
+            entry_tag   <= 8'h0;
             entry_valid <= 1'b0;
             input_room  <= 1'b0;
         end else begin
             input_room <= room_next;
             if (take) begin
-                entry       <= {staged_kind, 7'd1 << rxq_kind, rxq_data};
+                entry_data  <= rxq_data;
+                entry_tag   <= {staged_kind, 7'd1 << rxq_kind};
                 entry_valid <= 1'b1;
             end else if (push)
                 entry_valid <= 1'b0;
         end
     end
 
+    // buffer data
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            skid_count <= 2'd0;
-            head_valid <= 1'b0;
-            skid[0]    <= 72'h0;
-            skid[1]    <= 72'h0;
+            skid_data[0] <= 64'h0;
+            skid_data[1] <= 64'h0;
+        end else if (push)
+            skid_data[write_side] <= entry_data;
+    end
+
+    // sides, count and head kinds
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            skid_count   <= 2'd0;
+            write_side   <= 1'b0;
+            read_side    <= 1'b0;
+            read_side_n  <= 1'b1;
+            head_valid   <= 1'b0;
+            second_tag   <= 8'h0;
+            head_staging <= 1'b0;
+            head_kinds   <= 7'h0;
         end else begin
+            if (push)
+                write_side <= !write_side;
+            if (consume) begin
+                read_side   <= !read_side;
+                read_side_n <= read_side;
+            end
             case ({push, consume})
             2'b10: begin
-                skid[skid_count[0]] <= entry;
-                skid_count          <= skid_count + 1'b1;
-                head_valid          <= 1'b1;
+                skid_count <= skid_count + 1'b1;
+                head_valid <= 1'b1;
+                if (skid_count[0])
+                    second_tag <= entry_tag;
+                else
+                    {head_staging, head_kinds} <= entry_tag;
             end
             2'b01: begin
-                skid[0]    <= skid[1];
                 skid_count <= skid_count - 1'b1;
                 head_valid <= skid_count[1];
+                {head_staging, head_kinds} <= skid_count[1] ? second_tag : 8'h0;
             end
-            2'b11: begin
-                if (skid_count == 2'd1)
-                    skid[0] <= entry;
-                else begin
-                    skid[0] <= skid[1];
-                    skid[1] <= entry;
-                end
-            end
+            2'b11:
+                {head_staging, head_kinds} <= entry_tag;
             default: ;
             endcase
         end
@@ -210,6 +244,7 @@ module sbm_parser #(
     reg  [2:0]   flush_step;
     reg  [3:0]   pending_reason;
     reg  [7:0]   realign_count;
+    reg          realign_done;
     reg  [7:0]   flush_dropped;
     reg  [6:0]   expected_seq;
     reg  [7:0]   ctu_next;
@@ -229,7 +264,7 @@ module sbm_parser #(
     wire         mode_regw = mode[4];
     wire         mode_regr = mode[5];
     wire         mode_ref  = mode[6];
-    reg  [8:0]   frame_length;
+    reg  [8:0]   beats_left;
     reg  [8:0]   frame_beat;
     reg          frame_first;
     reg          frame_final;
@@ -245,7 +280,12 @@ module sbm_parser #(
     reg  [3:0]   luma_frames;
     reg  [5:0]   cu_index;
     reg  [5:0]   record_beat;
-    reg  [5:0]   record_last;
+    reg  [5:0]   record_penult;
+    reg          record_head;
+    reg          record_affine;
+    reg          record_end;
+    reg          luma_check;
+    reg          cu_short;
     reg          record_check;
     reg  [4:0]   affine_left;
     reg  [2:0]   affine_block;
@@ -281,7 +321,7 @@ module sbm_parser #(
     // ---- picture parameters being received ------------------------
     reg  [319:0] staging;
     reg          pic_ready;
-    reg          pic_load;
+    reg  [1:0]   pic_load;
     reg  [1:0]   named;
     reg  [3:0]   named_x [0:1];
     reg  [3:0]   named_y [0:1];
@@ -323,8 +363,9 @@ module sbm_parser #(
     reg  [7:0]   ctu_following;
     reg  [7:0]   ref_following;
     reg          counts_seq_differs;
-    reg  [7:0]   counts_ctu_ahead;
     reg  [7:0]   counts_ref_ahead;
+    reg          counts_ctu_gap;
+    reg          counts_ref_gap;
     reg  [7:0]   bad_delta;
     reg          type_ctu_header;
     reg          type_jobs;
@@ -338,6 +379,9 @@ module sbm_parser #(
     reg          length_luma;
     reg          length_zero;
 
+    wire [7:0]   counts_ctu_diff = head_data[15:8] - ctu_next;
+    wire [7:0]   counts_ref_diff = head_data[23:16] - ref_next;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             seq_differs        <= 1'b0;
@@ -348,8 +392,9 @@ module sbm_parser #(
             ctu_following      <= 8'd0;
             ref_following      <= 8'd0;
             counts_seq_differs <= 1'b0;
-            counts_ctu_ahead   <= 8'd0;
             counts_ref_ahead   <= 8'd0;
+            counts_ctu_gap     <= 1'b0;
+            counts_ref_gap     <= 1'b0;
             bad_delta          <= 8'd0;
             type_ctu_header    <= 1'b0;
             type_jobs          <= 1'b0;
@@ -371,8 +416,9 @@ module sbm_parser #(
             ctu_following      <= h_ctu + 8'd1;
             ref_following      <= h_ref + 8'd1;
             counts_seq_differs <= head_data[6:0] != expected_seq;
-            counts_ctu_ahead   <= head_data[15:8] - ctu_next;
-            counts_ref_ahead   <= head_data[23:16] - ref_next;
+            counts_ref_ahead   <= counts_ref_diff;
+            counts_ctu_gap     <= !counts_ctu_diff[7] && counts_ctu_diff != 8'd0;
+            counts_ref_gap     <= !counts_ref_diff[7] && counts_ref_diff != 8'd0;
             bad_delta          <= head_data[7:0] - bad_seen;
             type_ctu_header    <= h_type == `MSG_CTU_HEADER;
             type_jobs          <= h_type == `MSG_CU_JOBS;
@@ -466,6 +512,9 @@ module sbm_parser #(
     reg          record_flagged;
     reg  [7:0]   record_right;
     reg  [7:0]   record_bottom;
+    reg          record_late;
+    reg          record_late_flagged;
+    reg          record_over;
 
     // Affine blocks are stored at the beat of their neighbour whether
     // or not the mask names it, so readers use fixed addresses.
@@ -475,7 +524,7 @@ module sbm_parser #(
                     mask[3] ? 3'd3 : mask[4] ? 3'd4 : 3'd0;
     endfunction
 
-    wire [5:0]   job_beat = (record_beat < 6'd15) ? record_beat
+    wire [5:0]   job_beat = !record_affine ? record_beat
                                                   : `CU_AFF_BEAT(affine_block) + {4'd0, affine_beat};
 
     // ---- NoBackwardPredFlag of a staged bank ----------------------
@@ -508,7 +557,7 @@ module sbm_parser #(
     // take decision. The clock after a take never starts a drop.
     reg         event_due;
     reg         event_complete;
-    wire [2:0]  final_status = (cu_count != cu_expected && open_status == STATUS_GOOD[2:0])
+    wire [2:0]  final_status = (cu_short && open_status == STATUS_GOOD[2:0])
                                ? STATUS_BAD_CU[2:0] : open_status;
     wire [2:0]  event_status = !event_due     ? STATUS_DROPPED[2:0] :
                                event_complete ? final_status : open_status;
@@ -518,46 +567,52 @@ module sbm_parser #(
                                                         : {ctu_drop_next, STATUS_DROPPED[2:0], 53'h0};
 
     // ---- what the head entry needs --------------------------------
-    wire head_is_beat = head_kinds[`RXK_BEAT];
-    wire stall_up =
-        drop_busy || reply_busy ||
-        (head_staging && !head_clear) ||
-        (head_is_beat && mode_ctu && frame_first && !ctu_judged) ||
-        (head_is_beat && mode_ref && !rb_room);
-
     // Both trips are registered, so they act a clock after the count.
-    // tripped is their OR, kept as one register for the take decision.
     reg  watchdog_over;
     reg  run_over;
-    reg  tripped;
     reg  link_up;
     wire watchdog_trip = link_up && watchdog_over;
     wire run_trip      = link_up && run_over;
 
-    assign consume = head_valid &&
-                     (!link_up || (!stall_up && !tripped));
+    // The take reads nine registers in two LUT levels. held stops it
+    // while the drop engine runs, while a register read is answered
+    // and on a trip. It is set by the same assignments that start the
+    // engines and cleared a clock after they end, so it may stall one
+    // extra clock but never lets a take through while they run.
+    // ctu_hold stands for a CTU header beat that is not yet judged
+    // (mode_ctu, frame_first and no ctu_judged).
+    reg  held;
+    reg  ctu_hold;
+    wire head_is_beat = head_kinds[`RXK_BEAT];
+    wire head_wait    = held || (head_staging && !head_clear);
+    wire beat_wait    = head_is_beat && (ctu_hold || (mode_ref && !rb_room));
+
+    assign consume = head_valid && !(link_up && (head_wait || beat_wait));
+
+    // Takes of each kind while the link is up. A kind bit is only set
+    // while the head is valid, a beat is never staged and the modes are
+    // one-hot, so each reads at most five registers.
+    wire take_staged = head_staging               && head_clear && !held;
+    wire take_header = head_kinds[`RXK_HEADER]    && head_clear && !held;
+    wire take_end    = head_kinds[`RXK_END]       && !held;
+    wire take_counts = head_kinds[`RXK_COUNTS]    && head_clear && !held;
+    wire take_up     = head_kinds[`RXK_LINK_UP]   && !held;
+    wire take_bad    = head_kinds[`RXK_BAD_FRAME] && head_clear && !held;
+    wire take_beat   = head_is_beat && !held && !ctu_hold && !(mode_ref && !rb_room);
+    wire take_ctu    = head_is_beat && mode_ctu  && !held && !ctu_hold;
+    wire take_jobs   = head_is_beat && mode_jobs && !held;
+    wire take_luma   = head_is_beat && mode_luma && !held;
+    wire take_regw   = head_is_beat && mode_regw && !held;
+    wire take_regr   = head_is_beat && mode_regr && !held;
+    wire take_ref    = head_is_beat && mode_ref  && !held && rb_room;
 
     // ---- reference block stream -----------------------------------
-    reg         rb_put;
-    reg         rb_put_first;
-    reg         rb_put_last;
-    reg         rb_put_drop;
-
-    always @* begin
-        rb_put       = 1'b0;
-        rb_put_first = 1'b0;
-        rb_put_last  = 1'b0;
-        rb_put_drop  = 1'b0;
-        if (link_state == L_UP && ref_drop_more && !drop_open && !ctu_drop_more) begin
-            rb_put      = 1'b1;
-            rb_put_drop = 1'b1;
-        end else if (link_up && head_valid && head_is_beat && mode_ref &&
-                     !drop_busy && !reply_busy && !tripped) begin
-            rb_put       = 1'b1;
-            rb_put_first = frame_first;
-            rb_put_last  = frame_final;
-        end
-    end
+    // The flags of a beat do not wait for its take, because rb_valid
+    // alone says whether the slice holds a block word.
+    wire        rb_put_drop  = link_up && ref_drop_more && !drop_open && !ctu_drop_more;
+    wire        rb_put       = rb_put_drop || (link_up && take_ref);
+    wire        rb_put_first = !rb_put_drop && frame_first;
+    wire        rb_put_last  = !rb_put_drop && frame_final;
 
     // The slice is an output register with a skid register behind it.
     // rb_valid comes straight from the output register and rb_ready only
@@ -681,6 +736,7 @@ module sbm_parser #(
             flush_step     <= 3'd0;
             pending_reason <= R_CORE;
             realign_count  <= 8'd0;
+            realign_done   <= REALIGN_CLOCKS[7:0] == 8'd0;
             flush_dropped  <= 8'd0;
             flush_reason   <= 4'd0;
             flush_count    <= 8'd0;
@@ -689,6 +745,8 @@ module sbm_parser #(
             ref_next       <= 8'd0;
             bad_seen       <= 8'd0;
             bad_run        <= 8'd0;
+            held           <= 1'b0;
+            ctu_hold       <= 1'b0;
             head_staged    <= 1'b0;
             head_checked   <= 1'b0;
             head_drops     <= 1'b0;
@@ -698,7 +756,7 @@ module sbm_parser #(
             ref_gap_count  <= 8'd0;
             last_bank      <= 1'b0;
             mode           <= M_IGNORE;
-            frame_length   <= 9'd0;
+            beats_left     <= 9'd0;
             frame_beat     <= 9'd0;
             frame_first    <= 1'b1;
             frame_final    <= 1'b0;
@@ -712,7 +770,15 @@ module sbm_parser #(
             luma_frames    <= 4'd0;
             cu_index       <= 6'd0;
             record_beat    <= 6'd0;
-            record_last    <= 6'd0;
+            record_penult  <= 6'd0;
+            record_head    <= 1'b1;
+            record_affine  <= 1'b0;
+            record_end     <= 1'b0;
+            luma_check     <= 1'b0;
+            cu_short       <= 1'b0;
+            record_late    <= 1'b0;
+            record_late_flagged <= 1'b0;
+            record_over    <= 1'b0;
             record_check   <= 1'b0;
             record_fit     <= 1'b0;
             record_flagged <= 1'b0;
@@ -743,7 +809,7 @@ module sbm_parser #(
             ref_drop_more  <= 1'b0;
             staging        <= 320'h0;
             pic_ready      <= 1'b0;
-            pic_load       <= 1'b0;
+            pic_load       <= 2'b00;
             named          <= 2'b00;
             named_x[0]     <= 4'd0;
             named_y[0]     <= 4'd0;
@@ -759,7 +825,6 @@ module sbm_parser #(
             heartbeat_last <= 1'b0;
             watchdog_over  <= 1'b0;
             run_over       <= 1'b0;
-            tripped        <= 1'b0;
             pp_bank0       <= 320'h0;
             pp_bank1       <= 320'h0;
             pp_valid       <= 2'b00;
@@ -813,6 +878,11 @@ module sbm_parser #(
                 ctu_ev_hdr   <= event_hdr;
             end
 
+            // ---- take hold, cleared a clock after the engines end ----
+            held <= drop_open || ctu_drop_more || ref_drop_more || reply_busy ||
+                    (link_state == L_UP && (watchdog >= watchdog_limit ||
+                     (bad_run >= bad_run_limit && bad_run_limit != 8'd0)));
+
             // ---- slots taken, until the scheduler shows them used --
             slot_pending <= slot_pending & slot_free_seen;
 
@@ -821,8 +891,6 @@ module sbm_parser #(
             watchdog_over  <= link_state == L_UP && watchdog >= watchdog_limit;
             run_over       <= link_state == L_UP && bad_run >= bad_run_limit &&
                               bad_run_limit != 8'd0;
-            tripped        <= link_state == L_UP && (watchdog >= watchdog_limit ||
-                              (bad_run >= bad_run_limit && bad_run_limit != 8'd0));
             if (link_state != L_UP || heartbeat_seen != heartbeat_last)
                 watchdog <= 16'd0;
             else if (watchdog != 16'hFFFF)
@@ -844,6 +912,7 @@ module sbm_parser #(
                     flush         <= 1'b1;
                     realign       <= 1'b1;
                     realign_count <= 8'd0;
+                    realign_done  <= REALIGN_CLOCKS[7:0] == 8'd0;
                     flush_reason  <= pending_reason;
                     flush_count   <= flush_count + 1'b1;
                     flush_dropped <= {7'd0, open};
@@ -864,29 +933,35 @@ module sbm_parser #(
                     head_clear    <= 1'b0;
                     ctu_matched   <= 1'b0;
                     ctu_judged    <= 1'b0;
+                    ctu_hold      <= 1'b0;
                     flush_step    <= 3'd1;
                 end
                 3'd1: if (pob_room) flush_step <= 3'd2;
                 3'd2: if (pob_room) flush_step <= 3'd3;
                 3'd3: if (pob_room) flush_step <= 3'd4;
                 default: begin
-                    if (realign_count == REALIGN_CLOCKS[7:0] && !pob_valid) begin
+                    if (realign_done && !pob_valid) begin
                         realign    <= 1'b0;
                         link_state <= L_WAIT;
                     end
                 end
                 endcase
-                if (realign_count != REALIGN_CLOCKS[7:0])
+                // realign_done is the count compare, made a clock ahead
+                if (!realign_done) begin
                     realign_count <= realign_count + 1'b1;
+                    realign_done  <= realign_count == REALIGN_CLOCKS[7:0] - 8'd1;
+                end
             end
 
             // ---- wait for training --------------------------------
+            // Every head is taken while the link waits, so the kind of
+            // the head alone decides.
             L_WAIT: begin
                 if (tx_restart_seen) begin
                     pending_reason <= R_TX;
                     flush_step     <= 3'd0;
                     link_state     <= L_FLUSH;
-                end else if (consume && head_kinds[`RXK_LINK_UP]) begin
+                end else if (head_kinds[`RXK_LINK_UP]) begin
                     link_state    <= L_UP;
                     link_up       <= 1'b1;
                     count_restart <= 1'b1;
@@ -900,6 +975,7 @@ module sbm_parser #(
                     bad_run       <= 8'd0;
                     named         <= 2'b00;
                     mode          <= M_IGNORE;
+                    ctu_hold      <= 1'b0;
                 end
             end
 
@@ -960,13 +1036,17 @@ module sbm_parser #(
                     ref_gap_count <= ref_ahead;
                     if (seq_differs) begin
                         ev_seq_gap <= 1'b1;
-                        if (open) drop_open <= 1'b1;
+                        if (open) begin
+                            drop_open <= 1'b1;
+                            held      <= 1'b1;
+                        end
                     end
                     expected_seq <= seq_following;
                 end else if (head_valid && head_kinds[`RXK_HEADER] && head_checked &&
                              head_drops && !drop_busy) begin
                     head_drops    <= 1'b0;
                     head_clear    <= 1'b1;
+                    held          <= 1'b1;
                     if (type_ctu_header && open)
                         drop_open <= 1'b1;
                     ctu_drop_next <= ctu_next;
@@ -978,7 +1058,7 @@ module sbm_parser #(
                     ref_next      <= ref_behind ? ref_next : h_ref;
                 end
 
-                if (head_valid && head_is_beat && mode_ctu && frame_first && !ctu_matched) begin
+                if (head_is_beat && ctu_hold && !ctu_matched) begin
                     ctu_matched   <= 1'b1;
                     matched_known <= match0 || match1;
                     matched_bank  <= !match0 && match1;
@@ -986,11 +1066,13 @@ module sbm_parser #(
                 // A beat is judged only while a slot is open, and the slot
                 // is chosen with the status. A slot that closes again undoes
                 // the judgement.
-                if (ctu_judged && !slot_available)
+                if (ctu_judged && !slot_available) begin
                     ctu_judged <= 1'b0;
-                if (head_valid && head_is_beat && mode_ctu && frame_first && ctu_matched &&
-                    !ctu_judged && slot_available) begin
+                    ctu_hold   <= 1'b1;
+                end
+                if (head_is_beat && ctu_hold && ctu_matched && slot_available) begin
                     ctu_judged    <= 1'b1;
+                    ctu_hold      <= 1'b0;
                     judged_slot   <= new_slot;
                     judged_bank   <= c_bank;
                     judged_status <= c_status;
@@ -998,32 +1080,45 @@ module sbm_parser #(
                     judged_room_y <= (c_height > c_top)  ? c_height - c_top  : 12'd0;
                 end
 
-                record_check   <= 1'b0;
-                record_fit     <= record_check;
-                record_flagged <= check_bad;
-                record_right   <= check_right;
-                record_bottom  <= check_bottom;
-                if (record_fit && (record_flagged || {4'd0, record_right} > room_x ||
-                                   {4'd0, record_bottom} > room_y))
+                // The room compares get a clock of their own, so the
+                // status enable reads only registered flags.
+                record_check        <= 1'b0;
+                record_fit          <= record_check;
+                record_flagged      <= check_bad;
+                record_right        <= check_right;
+                record_bottom       <= check_bottom;
+                record_late         <= record_fit;
+                record_late_flagged <= record_flagged;
+                record_over         <= {4'd0, record_right} > room_x ||
+                                       {4'd0, record_bottom} > room_y;
+                if (record_late && (record_late_flagged || record_over))
                     open_status <= STATUS_BAD_CU[2:0];
+
+                // The first luma beat is checked a clock after its take,
+                // from the offset that it loaded into luma_address.
+                luma_check <= 1'b0;
+                if (luma_check && (luma_address[10:4] != {luma_frames[2:0], 4'd0} ||
+                                   luma_frames[3]))
+                    open_status <= STATUS_BAD_CU[2:0];
+
+                cu_short <= cu_count != cu_expected;
 
                 // A picture start loads its bank two clocks after its END,
                 // so the wide load enable comes from one register and the
                 // flag is settled.
                 pic_ready <= 1'b0;
-                pic_load  <= pic_ready;
-                if (pic_load) begin
-                    if (staging[`PP_BANK]) begin
-                        pp_bank1    <= staging;
-                        pp_valid[1] <= 1'b1;
-                        pp_nobwd[1] <= nobwd_seen;
-                        named[1]    <= 1'b0;
-                    end else begin
-                        pp_bank0    <= staging;
-                        pp_valid[0] <= 1'b1;
-                        pp_nobwd[0] <= nobwd_seen;
-                        named[0]    <= 1'b0;
-                    end
+                pic_load  <= {pic_ready && staging[`PP_BANK], pic_ready && !staging[`PP_BANK]};
+                if (pic_load[1]) begin
+                    pp_bank1    <= staging;
+                    pp_valid[1] <= 1'b1;
+                    pp_nobwd[1] <= nobwd_seen;
+                    named[1]    <= 1'b0;
+                end
+                if (pic_load[0]) begin
+                    pp_bank0    <= staging;
+                    pp_valid[0] <= 1'b1;
+                    pp_nobwd[0] <= nobwd_seen;
+                    named[0]    <= 1'b0;
                 end
 
                 // Wide data registers load without waiting for the take,
@@ -1036,7 +1131,7 @@ module sbm_parser #(
                     cs_wr_slot <= open_slot;
                     cs_wr_job  <= mode_jobs;
                     cs_wr_addr <= !mode_jobs          ? luma_address :
-                                  record_beat == 6'd0 ? {r_index, 6'd0} : {cu_index, job_beat};
+                                  record_head         ? {r_index, 6'd0} : {cu_index, job_beat};
                 end
                 if (head_valid && head_is_beat && (mode_regw || mode_regr)) begin
                     reg_addr    <= head_data[15:0];
@@ -1051,191 +1146,210 @@ module sbm_parser #(
                     room_y      <= judged_room_y;
                 end
 
-                if (consume) begin
+                // Only a staged head sets the staging flags, and only a
+                // CTU header beat is matched and judged, so each set is
+                // cleared by its own take. Other takes leave mode,
+                // frame_first and ctu_judged as they are, and ctu_hold
+                // with them.
+                if (take_staged) begin
                     head_staged  <= 1'b0;
                     head_checked <= 1'b0;
                     head_clear   <= 1'b0;
-                    ctu_matched  <= 1'b0;
-                    ctu_judged   <= 1'b0;
+                end
+
+                // ---- frame header ----------------------------
+                if (take_header) begin
+                    beats_left   <= h_length;
+                    frame_beat   <= 9'd0;
+                    frame_first  <= 1'b1;
+                    frame_final  <= length_one;
+                    mode         <= M_IGNORE;
+                    ctu_hold     <= type_ctu_header && !ctu_behind && length_one;
                     case (1'b1)
-
-                    // ---- frame header ----------------------------
-                    head_kinds[`RXK_HEADER]: begin
-                        frame_length <= h_length;
-                        frame_beat   <= 9'd0;
-                        frame_first  <= 1'b1;
-                        frame_final  <= length_one;
-                        mode         <= M_IGNORE;
-                        case (1'b1)
-                        type_ctu_header:
-                            if (!ctu_behind && length_one) begin
-                                mode     <= M_CTU;
-                                ctu_next <= ctu_following;
-                            end
-                        type_jobs:
-                            if (ctu_of_open) begin
-                                mode        <= M_JOBS;
-                                record_beat <= 6'd0;
-                            end
-                        type_luma:
-                            if (ctu_of_open) begin
-                                if (length_luma)
-                                    mode <= M_LUMA;
-                                else
-                                    open_status <= STATUS_BAD_CU[2:0];
-                            end
-                        type_pic:
-                            if (length_five) mode <= M_PIC;
-                        type_reg_write:
-                            if (length_one) mode <= M_REGW;
-                        type_reg_read:
-                            if (length_one) mode <= M_REGR;
-                        type_ref:
-                            if (!ref_behind && !length_zero) begin
-                                mode     <= M_REF;
-                                ref_next <= ref_following;
-                            end
-                        default: ;
-                        endcase
-                    end
-
-                    // ---- payload beat ----------------------------
-                    head_kinds[`RXK_BEAT]: begin
-                        frame_beat  <= frame_beat + 1'b1;
-                        frame_first <= 1'b0;
-                        frame_final <= frame_beat + 9'd2 == frame_length;
-                        case (1'b1)
-                        mode_ctu: begin
-                            open          <= 1'b1;
-                            open_slot     <= judged_slot;
-                            open_status   <= judged_status;
-                            cu_count      <= 7'd0;
-                            luma_frames   <= 4'd0;
-                            luma_started  <= 1'b0;
-                            slot_pending[judged_slot] <= 1'b1;
-                            event_due      <= 1'b1;
-                            event_complete <= 1'b0;
-                            if (judged_status == STATUS_UNKNOWN[2:0])
-                                ev_unknown_pic <= 1'b1;
-                            else begin
-                                named[judged_bank]   <= 1'b1;
-                                named_x[judged_bank] <= c_x;
-                                named_y[judged_bank] <= c_y;
-                                last_bank            <= judged_bank;
-                            end
+                    type_ctu_header:
+                        if (!ctu_behind && length_one) begin
+                            mode     <= M_CTU;
+                            ctu_next <= ctu_following;
                         end
-                        mode_jobs: begin
-                            cs_wr_en <= 1'b1;
-                            if (record_beat == 6'd0) begin
-                                cu_index      <= r_index;
-                                record_last   <= 6'd14 + {1'b0, r_blocks, 2'b00};
-                                record_check  <= 1'b1;
-                                affine_left   <= r_mask;
-                                affine_block  <= first_set(r_mask);
-                                affine_beat   <= 2'd0;
-                            end
-                            if (record_beat >= 6'd15) begin
-                                affine_beat <= affine_beat + 1'b1;
-                                if (affine_beat == 2'd3) begin
-                                    affine_left  <= affine_left & ~(5'd1 << affine_block);
-                                    affine_block <= first_set(affine_left & ~(5'd1 << affine_block));
-                                end
-                            end
-                            if (record_beat != 6'd0 && record_beat == record_last) begin
-                                record_beat <= 6'd0;
-                                cu_count    <= cu_count + 1'b1;
-                            end else
-                                record_beat <= record_beat + 1'b1;
+                    type_jobs:
+                        if (ctu_of_open) begin
+                            mode          <= M_JOBS;
+                            record_beat   <= 6'd0;
+                            record_head   <= 1'b1;
+                            record_affine <= 1'b0;
+                            record_end    <= 1'b0;
                         end
-                        mode_luma: begin
-                            luma_started <= 1'b1;
-                            if (frame_first) begin
-                                luma_address <= {1'b0, head_data[6:0], 4'd0};
-                                if (head_data[6:0] != {luma_frames[2:0], 4'd0} || luma_frames[3])
-                                    open_status <= STATUS_BAD_CU[2:0];
-                            end else begin
-                                cs_wr_en     <= 1'b1;
-                                luma_address <= luma_address + 1'b1;
-                            end
-                        end
-                        mode_regw:
-                            reg_wr <= 1'b1;
-                        mode_regr: begin
-                            reg_rd       <= 1'b1;
-                            reply_step   <= 2'd1;
-                            reply_busy   <= 1'b1;
-                            reply_loaded <= 1'b0;
-                        end
-                        default: ;
-                        endcase
-                    end
-
-                    // ---- end of a good frame ---------------------
-                    head_kinds[`RXK_END]: begin
-                        bad_run <= 8'd0;
-                        mode    <= M_IGNORE;
-                        if (mode_jobs && record_beat != 6'd0)
-                            open_status <= STATUS_BAD_CU[2:0];
-                        if (mode_pic) begin
-                            if (pp_busy_seen[staging[`PP_BANK]] ||
-                                (open && open_header[`CH_BANK] == staging[`PP_BANK]))
-                                ev_pic_rejected <= 1'b1;
+                    type_luma:
+                        if (ctu_of_open) begin
+                            if (length_luma)
+                                mode <= M_LUMA;
                             else
-                                pic_ready <= 1'b1;
+                                open_status <= STATUS_BAD_CU[2:0];
                         end
-                        if (mode_luma) begin
-                            luma_frames <= luma_frames + 1'b1;
-                            if (luma_frames == 4'd7) begin
-                                open         <= 1'b0;
-                                event_due      <= 1'b1;
-                                event_complete <= 1'b1;
-                            end
+                    type_pic:
+                        if (length_five) mode <= M_PIC;
+                    type_reg_write:
+                        if (length_one) mode <= M_REGW;
+                    type_reg_read:
+                        if (length_one) mode <= M_REGR;
+                    type_ref:
+                        if (!ref_behind && !length_zero) begin
+                            mode     <= M_REF;
+                            ref_next <= ref_following;
                         end
-                    end
-
-                    // ---- idle word counts ------------------------
-                    head_kinds[`RXK_COUNTS]: begin
-                        if (counts_seq_differs) begin
-                            ev_seq_gap   <= 1'b1;
-                            expected_seq <= head_data[6:0];
-                            if (open) drop_open <= 1'b1;
-                        end
-                        if (!counts_ctu_ahead[7] && counts_ctu_ahead != 8'd0) begin
-                            ctu_drop_next <= ctu_next;
-                            ctu_drop_end  <= head_data[15:8];
-                            ctu_drop_more <= 1'b1;
-                            ctu_next      <= head_data[15:8];
-                        end
-                        if (!counts_ref_ahead[7]) begin
-                            ref_drops     <= counts_ref_ahead;
-                            ref_drop_more <= counts_ref_ahead != 8'd0;
-                            ref_next      <= head_data[23:16];
-                        end
-                    end
-
-                    // ---- training without a flush (rx reset alone) -
-                    head_kinds[`RXK_LINK_UP]: begin
-                        count_restart <= 1'b1;
-                        expected_seq  <= 7'd0;
-                        ctu_next      <= 8'd0;
-                        ref_next      <= 8'd0;
-                        bad_seen      <= 8'd0;
-                        bad_run       <= 8'd0;
-                        named         <= 2'b00;
-                        mode          <= M_IGNORE;
-                        if (open) drop_open <= 1'b1;
-                    end
-
-                    // ---- bad frames ------------------------------
-                    head_kinds[`RXK_BAD_FRAME]: begin
-                        ev_bad_frames <= bad_delta;
-                        bad_seen      <= head_data[7:0];
-                        bad_run       <= bad_run + bad_delta;
-                        mode          <= M_IGNORE;
-                    end
-
                     default: ;
                     endcase
+                end
+
+                // ---- payload beat ----------------------------
+                if (take_beat) begin
+                    frame_beat  <= frame_beat + 1'b1;
+                    frame_first <= 1'b0;
+                    ctu_hold    <= 1'b0;
+                    beats_left  <= beats_left - 1'b1;
+                    frame_final <= beats_left == 9'd2;
+                end
+                if (take_ctu) begin
+                    ctu_matched   <= 1'b0;
+                    ctu_judged    <= 1'b0;
+                    open          <= 1'b1;
+                    open_slot     <= judged_slot;
+                    open_status   <= judged_status;
+                    cu_count      <= 7'd0;
+                    luma_frames   <= 4'd0;
+                    luma_started  <= 1'b0;
+                    slot_pending[judged_slot] <= 1'b1;
+                    event_due      <= 1'b1;
+                    event_complete <= 1'b0;
+                    if (judged_status == STATUS_UNKNOWN[2:0])
+                        ev_unknown_pic <= 1'b1;
+                    else begin
+                        named[judged_bank]   <= 1'b1;
+                        named_x[judged_bank] <= c_x;
+                        named_y[judged_bank] <= c_y;
+                        last_bank            <= judged_bank;
+                    end
+                end
+                if (take_jobs) begin
+                    cs_wr_en <= 1'b1;
+                    if (record_head) begin
+                        cu_index      <= r_index;
+                        record_penult <= 6'd13 + {1'b0, r_blocks, 2'b00};
+                        record_check  <= 1'b1;
+                        affine_left   <= r_mask;
+                        affine_block  <= first_set(r_mask);
+                        affine_beat   <= 2'd0;
+                    end
+                    if (record_affine) begin
+                        affine_beat <= affine_beat + 1'b1;
+                        if (affine_beat == 2'd3) begin
+                            affine_left  <= affine_left & ~(5'd1 << affine_block);
+                            affine_block <= first_set(affine_left & ~(5'd1 << affine_block));
+                        end
+                    end
+                    if (record_end) begin
+                        record_beat   <= 6'd0;
+                        record_head   <= 1'b1;
+                        record_affine <= 1'b0;
+                        record_end    <= 1'b0;
+                        cu_count      <= cu_count + 1'b1;
+                    end else begin
+                        record_beat   <= record_beat + 1'b1;
+                        record_head   <= 1'b0;
+                        record_affine <= record_beat >= 6'd14;
+                        record_end    <= !record_head && record_beat == record_penult;
+                    end
+                end
+                if (take_luma) begin
+                    luma_started <= 1'b1;
+                    if (frame_first) begin
+                        luma_address <= {1'b0, head_data[6:0], 4'd0};
+                        luma_check   <= 1'b1;
+                    end else begin
+                        cs_wr_en     <= 1'b1;
+                        luma_address <= luma_address + 1'b1;
+                    end
+                end
+                if (take_regw)
+                    reg_wr <= 1'b1;
+                if (take_regr) begin
+                    reg_rd       <= 1'b1;
+                    reply_step   <= 2'd1;
+                    reply_busy   <= 1'b1;
+                    held         <= 1'b1;
+                    reply_loaded <= 1'b0;
+                end
+
+                // ---- end of a good frame ---------------------
+                if (take_end) begin
+                    bad_run  <= 8'd0;
+                    mode     <= M_IGNORE;
+                    ctu_hold <= 1'b0;
+                    if (mode_jobs && !record_head)
+                        open_status <= STATUS_BAD_CU[2:0];
+                    if (mode_pic) begin
+                        if (pp_busy_seen[staging[`PP_BANK]] ||
+                            (open && open_header[`CH_BANK] == staging[`PP_BANK]))
+                            ev_pic_rejected <= 1'b1;
+                        else
+                            pic_ready <= 1'b1;
+                    end
+                    if (mode_luma) begin
+                        luma_frames <= luma_frames + 1'b1;
+                        if (luma_frames == 4'd7) begin
+                            open         <= 1'b0;
+                            event_due      <= 1'b1;
+                            event_complete <= 1'b1;
+                        end
+                    end
+                end
+
+                // ---- idle word counts ------------------------
+                if (take_counts) begin
+                    if (counts_seq_differs) begin
+                        ev_seq_gap   <= 1'b1;
+                        expected_seq <= head_data[6:0];
+                        if (open) drop_open <= 1'b1;
+                    end
+                    if ((counts_seq_differs && open) || counts_ctu_gap || counts_ref_gap)
+                        held <= 1'b1;
+                    if (counts_ctu_gap) begin
+                        ctu_drop_next <= ctu_next;
+                        ctu_drop_end  <= head_data[15:8];
+                        ctu_drop_more <= 1'b1;
+                        ctu_next      <= head_data[15:8];
+                    end
+                    if (!counts_ref_ahead[7]) begin
+                        ref_drops     <= counts_ref_ahead;
+                        ref_drop_more <= counts_ref_ahead != 8'd0;
+                        ref_next      <= head_data[23:16];
+                    end
+                end
+
+                // ---- training without a flush (rx reset alone) -
+                if (take_up) begin
+                    count_restart <= 1'b1;
+                    expected_seq  <= 7'd0;
+                    ctu_next      <= 8'd0;
+                    ref_next      <= 8'd0;
+                    bad_seen      <= 8'd0;
+                    bad_run       <= 8'd0;
+                    named         <= 2'b00;
+                    mode          <= M_IGNORE;
+                    ctu_hold      <= 1'b0;
+                    if (open) begin
+                        drop_open <= 1'b1;
+                        held      <= 1'b1;
+                    end
+                end
+
+                // ---- bad frames ------------------------------
+                if (take_bad) begin
+                    ev_bad_frames <= bad_delta;
+                    bad_seen      <= head_data[7:0];
+                    bad_run       <= bad_run + bad_delta;
+                    mode          <= M_IGNORE;
+                    ctu_hold      <= 1'b0;
                 end
 
                 // ---- REG_DATA reply ------------------------------

@@ -178,6 +178,51 @@ module tb_parser;
         end
     end
 
+    // The take reads held and ctu_hold in place of the terms that they
+    // stand for, each take of one kind drops the terms that its kind
+    // rules out, and the record flags stand in for record_beat compares.
+    always @(posedge clk) begin
+        if (!rst && parser.link_up && !parser.held &&
+            (parser.drop_open || parser.ctu_drop_more || parser.ref_drop_more || parser.reply_busy)) begin
+            errors = errors + 1;
+            $display("%0t FAIL drop or reply runs without held", $time);
+        end
+        if (!rst && parser.link_up &&
+            parser.ctu_hold != (parser.mode_ctu && parser.frame_first && !parser.ctu_judged)) begin
+            errors = errors + 1;
+            $display("%0t FAIL ctu_hold differs from its terms", $time);
+        end
+        if (!rst && parser.link_up &&
+            (parser.take_staged != (parser.consume && parser.head_staging) ||
+             parser.take_header != (parser.consume && parser.head_kinds[`RXK_HEADER]) ||
+             parser.take_end    != (parser.consume && parser.head_kinds[`RXK_END]) ||
+             parser.take_counts != (parser.consume && parser.head_kinds[`RXK_COUNTS]) ||
+             parser.take_up     != (parser.consume && parser.head_kinds[`RXK_LINK_UP]) ||
+             parser.take_bad    != (parser.consume && parser.head_kinds[`RXK_BAD_FRAME]) ||
+             parser.take_beat   != (parser.consume && parser.head_is_beat) ||
+             parser.take_ctu    != (parser.consume && parser.head_is_beat && parser.mode_ctu) ||
+             parser.take_jobs   != (parser.consume && parser.head_is_beat && parser.mode_jobs) ||
+             parser.take_luma   != (parser.consume && parser.head_is_beat && parser.mode_luma) ||
+             parser.take_regw   != (parser.consume && parser.head_is_beat && parser.mode_regw) ||
+             parser.take_regr   != (parser.consume && parser.head_is_beat && parser.mode_regr) ||
+             parser.take_ref    != (parser.consume && parser.head_is_beat && parser.mode_ref))) begin
+            errors = errors + 1;
+            $display("%0t FAIL a take of one kind differs from the take", $time);
+        end
+        if (!rst && (parser.head_kinds != 7'd0 || parser.head_staging) && !parser.head_valid) begin
+            errors = errors + 1;
+            $display("%0t FAIL head kinds set while the head is empty", $time);
+        end
+        if (!rst && parser.mode_jobs &&
+            (parser.record_head   != (parser.record_beat == 6'd0) ||
+             parser.record_affine != (parser.record_beat >= 6'd15) ||
+             parser.record_end    != (parser.record_beat != 6'd0 &&
+                                      parser.record_beat == parser.record_penult + 6'd1))) begin
+            errors = errors + 1;
+            $display("%0t FAIL record flags differ from record_beat", $time);
+        end
+    end
+
     task check;
         input        condition;
         input [8*48-1:0] what;
