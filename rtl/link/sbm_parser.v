@@ -275,6 +275,7 @@ module sbm_parser #(
     reg          open_slot;
     reg  [2:0]   open_status;
     reg  [52:0]  open_header;
+    reg          open_bank;
     reg  [6:0]   cu_expected;
     reg  [6:0]   cu_count;
     reg  [3:0]   luma_frames;
@@ -320,6 +321,7 @@ module sbm_parser #(
 
     // ---- picture parameters being received ------------------------
     reg  [319:0] staging;
+    reg          staging_bank;
     reg          pic_ready;
     reg  [1:0]   pic_load;
     reg  [1:0]   named;
@@ -460,10 +462,26 @@ module sbm_parser #(
                                                      !ctu_of_open && ctu_ahead != 8'hFF);
 
     // ---- CTU header beat checks -----------------------------------
+    // The judgement and the take of a header beat come at least a clock
+    // after it reaches the head, so they read its fields from copies a
+    // clock behind the head instead of through the buffer select.
     wire [7:0]   c_picnum = head_data[`CH_PICNUM];
-    wire [3:0]   c_x      = head_data[`CH_CTU_X];
-    wire [3:0]   c_y      = head_data[`CH_CTU_Y];
-    wire [6:0]   c_ncu    = head_data[`CH_NCU];
+    reg  [3:0]   c_x;
+    reg  [3:0]   c_y;
+    reg  [6:0]   c_ncu;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            c_x   <= 4'd0;
+            c_y   <= 4'd0;
+            c_ncu <= 7'd0;
+        end else begin
+            c_x   <= head_data[`CH_CTU_X];
+            c_y   <= head_data[`CH_CTU_Y];
+            c_ncu <= head_data[`CH_NCU];
+        end
+    end
+
     wire         match0   = pp_valid[0] && pp_bank0[`PP_PICNUM] == c_picnum;
     wire         match1   = pp_valid[1] && pp_bank1[`PP_PICNUM] == c_picnum;
     wire         c_bank   = matched_bank;
@@ -634,19 +652,28 @@ module sbm_parser #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             rb_out_valid  <= 1'b0;
-            rb_out        <= 67'h0;
             rb_skid_valid <= 1'b0;
-            rb_skid       <= 67'h0;
         end else if (link_state == L_FLUSH) begin
             rb_out_valid  <= 1'b0;
             rb_skid_valid <= 1'b0;
         end else if (rb_move) begin
             rb_out_valid  <= rb_skid_valid || rb_in;
-            rb_out        <= rb_skid_valid ? rb_skid : rb_next;
             rb_skid_valid <= 1'b0;
-        end else if (rb_in) begin
+        end else if (rb_in)
             rb_skid_valid <= 1'b1;
-            rb_skid       <= rb_next;
+    end
+
+    // Data words load whenever their place is free, so only the valid
+    // flags wait for the put decision.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            rb_out  <= 67'h0;
+            rb_skid <= 67'h0;
+        end else begin
+            if (rb_move)
+                rb_out <= rb_skid_valid ? rb_skid : rb_next;
+            if (!rb_skid_valid)
+                rb_skid <= rb_next;
         end
     end
 
@@ -713,16 +740,23 @@ module sbm_parser #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             pob_out_valid  <= 1'b0;
-            pob_out        <= 66'h0;
             pob_skid_valid <= 1'b0;
-            pob_skid       <= 66'h0;
         end else if (pob_move) begin
             pob_out_valid  <= pob_skid_valid || pob_in;
-            pob_out        <= pob_skid_valid ? pob_skid : pob_next;
             pob_skid_valid <= 1'b0;
-        end else if (pob_in) begin
+        end else if (pob_in)
             pob_skid_valid <= 1'b1;
-            pob_skid       <= pob_next;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pob_out  <= 66'h0;
+            pob_skid <= 66'h0;
+        end else begin
+            if (pob_move)
+                pob_out <= pob_skid_valid ? pob_skid : pob_next;
+            if (!pob_skid_valid)
+                pob_skid <= pob_next;
         end
     end
 
@@ -765,6 +799,7 @@ module sbm_parser #(
             open_slot      <= 1'b0;
             open_status    <= 3'd0;
             open_header    <= 53'h0;
+            open_bank      <= 1'b0;
             cu_expected    <= 7'd0;
             cu_count       <= 7'd0;
             luma_frames    <= 4'd0;
@@ -808,6 +843,7 @@ module sbm_parser #(
             ctu_drop_more  <= 1'b0;
             ref_drop_more  <= 1'b0;
             staging        <= 320'h0;
+            staging_bank   <= 1'b0;
             pic_ready      <= 1'b0;
             pic_load       <= 2'b00;
             named          <= 2'b00;
@@ -1107,7 +1143,7 @@ module sbm_parser #(
                 // so the wide load enable comes from one register and the
                 // flag is settled.
                 pic_ready <= 1'b0;
-                pic_load  <= {pic_ready && staging[`PP_BANK], pic_ready && !staging[`PP_BANK]};
+                pic_load  <= {pic_ready && staging_bank, pic_ready && !staging_bank};
                 if (pic_load[1]) begin
                     pp_bank1    <= staging;
                     pp_valid[1] <= 1'b1;
@@ -1127,6 +1163,11 @@ module sbm_parser #(
                 for (part = 0; part < 5; part = part + 1)
                     if (head_valid && head_is_beat && mode_pic && {29'd0, frame_beat[2:0]} == part)
                         staging[64*part +: 64] <= head_data;
+
+                // The bank flags that decisions read have their own
+                // registers, apart from the wide words that hold them.
+                if (head_valid && head_is_beat && mode_pic && frame_beat[2:0] == 3'd0)
+                    staging_bank <= head_data[`PP_BANK];
                 if (head_valid && head_is_beat && (mode_jobs || mode_luma)) begin
                     cs_wr_slot <= open_slot;
                     cs_wr_job  <= mode_jobs;
@@ -1141,6 +1182,7 @@ module sbm_parser #(
                 if (head_valid && head_is_beat && mode_ctu) begin
                     open_index  <= ctu_next - 1'b1;
                     open_header <= {judged_bank, head_data[51:0]};
+                    open_bank   <= judged_bank;
                     cu_expected <= c_ncu;
                     room_x      <= judged_room_x;
                     room_y      <= judged_room_y;
@@ -1288,8 +1330,7 @@ module sbm_parser #(
                     if (mode_jobs && !record_head)
                         open_status <= STATUS_BAD_CU[2:0];
                     if (mode_pic) begin
-                        if (pp_busy_seen[staging[`PP_BANK]] ||
-                            (open && open_header[`CH_BANK] == staging[`PP_BANK]))
+                        if (pp_busy_seen[staging_bank] || (open && open_bank == staging_bank))
                             ev_pic_rejected <= 1'b1;
                         else
                             pic_ready <= 1'b1;

@@ -209,6 +209,13 @@ module tb_parser;
             errors = errors + 1;
             $display("%0t FAIL a take of one kind differs from the take", $time);
         end
+        if (!rst && parser.link_up && (parser.head_is_beat && parser.ctu_matched) &&
+            (parser.c_x   != parser.head_data[`CH_CTU_X] ||
+             parser.c_y   != parser.head_data[`CH_CTU_Y] ||
+             parser.c_ncu != parser.head_data[`CH_NCU])) begin
+            errors = errors + 1;
+            $display("%0t FAIL CTU header fields differ from the head", $time);
+        end
         if (!rst && (parser.head_kinds != 7'd0 || parser.head_staging) && !parser.head_valid) begin
             errors = errors + 1;
             $display("%0t FAIL head kinds set while the head is empty", $time);
