@@ -279,6 +279,7 @@ module sbm_parser #(
     reg  [6:0]   cu_expected;
     reg  [6:0]   cu_count;
     reg  [3:0]   luma_frames;
+    reg          luma_final;
     reg  [5:0]   cu_index;
     reg  [5:0]   record_beat;
     reg  [5:0]   record_penult;
@@ -586,9 +587,13 @@ module sbm_parser #(
 
     // ---- what the head entry needs --------------------------------
     // Both trips are registered, so they act a clock after the count.
+    // The link state is also kept one-hot in link_flush, link_wait and
+    // link_up, which the decisions read in place of link_state.
     reg  watchdog_over;
     reg  run_over;
     reg  link_up;
+    reg  link_flush;
+    reg  link_wait;
     wire watchdog_trip = link_up && watchdog_over;
     wire run_trip      = link_up && run_over;
 
@@ -653,7 +658,7 @@ module sbm_parser #(
         if (rst) begin
             rb_out_valid  <= 1'b0;
             rb_skid_valid <= 1'b0;
-        end else if (link_state == L_FLUSH) begin
+        end else if (link_flush) begin
             rb_out_valid  <= 1'b0;
             rb_skid_valid <= 1'b0;
         end else if (rb_move) begin
@@ -686,7 +691,7 @@ module sbm_parser #(
         pob_put      = 1'b0;
         pob_put_kind = 2'd0;
         pob_put_data = 64'h0;
-        if (link_state == L_FLUSH) begin
+        if (link_flush) begin
             case (flush_step)
             3'd1: begin
                 pob_put      = 1'b1;
@@ -703,7 +708,7 @@ module sbm_parser #(
             end
             default: ;
             endcase
-        end else if (link_state == L_UP) begin
+        end else if (link_up) begin
             case (reply_step)
             2'd1: begin
                 pob_put      = 1'b1;
@@ -767,6 +772,8 @@ module sbm_parser #(
         if (rst) begin
             link_state     <= L_FLUSH;
             link_up        <= 1'b0;
+            link_flush     <= 1'b1;
+            link_wait      <= 1'b0;
             flush_step     <= 3'd0;
             pending_reason <= R_CORE;
             realign_count  <= 8'd0;
@@ -803,6 +810,7 @@ module sbm_parser #(
             cu_expected    <= 7'd0;
             cu_count       <= 7'd0;
             luma_frames    <= 4'd0;
+            luma_final     <= 1'b0;
             cu_index       <= 6'd0;
             record_beat    <= 6'd0;
             record_penult  <= 6'd0;
@@ -916,7 +924,7 @@ module sbm_parser #(
 
             // ---- take hold, cleared a clock after the engines end ----
             held <= drop_open || ctu_drop_more || ref_drop_more || reply_busy ||
-                    (link_state == L_UP && (watchdog >= watchdog_limit ||
+                    (link_up && (watchdog >= watchdog_limit ||
                      (bad_run >= bad_run_limit && bad_run_limit != 8'd0)));
 
             // ---- slots taken, until the scheduler shows them used --
@@ -924,10 +932,10 @@ module sbm_parser #(
 
             // ---- clock-loss watchdog ------------------------------
             heartbeat_last <= heartbeat_seen;
-            watchdog_over  <= link_state == L_UP && watchdog >= watchdog_limit;
-            run_over       <= link_state == L_UP && bad_run >= bad_run_limit &&
+            watchdog_over  <= link_up && watchdog >= watchdog_limit;
+            run_over       <= link_up && bad_run >= bad_run_limit &&
                               bad_run_limit != 8'd0;
-            if (link_state != L_UP || heartbeat_seen != heartbeat_last)
+            if (!link_up || heartbeat_seen != heartbeat_last)
                 watchdog <= 16'd0;
             else if (watchdog != 16'hFFFF)
                 watchdog <= watchdog + 1'b1;
@@ -939,10 +947,8 @@ module sbm_parser #(
                 reply_loaded <= 1'b1;
             end
 
-            case (link_state)
-
             // ---- flush: drop, report, realign ---------------------
-            L_FLUSH: begin
+            if (link_flush) begin
                 case (flush_step)
                 3'd0: begin
                     flush         <= 1'b1;
@@ -979,6 +985,8 @@ module sbm_parser #(
                     if (realign_done && !pob_valid) begin
                         realign    <= 1'b0;
                         link_state <= L_WAIT;
+                        link_flush <= 1'b0;
+                        link_wait  <= 1'b1;
                     end
                 end
                 endcase
@@ -992,13 +1000,16 @@ module sbm_parser #(
             // ---- wait for training --------------------------------
             // Every head is taken while the link waits, so the kind of
             // the head alone decides.
-            L_WAIT: begin
+            if (link_wait) begin
                 if (tx_restart_seen) begin
                     pending_reason <= R_TX;
                     flush_step     <= 3'd0;
                     link_state     <= L_FLUSH;
+                    link_flush     <= 1'b1;
+                    link_wait      <= 1'b0;
                 end else if (head_kinds[`RXK_LINK_UP]) begin
                     link_state    <= L_UP;
+                    link_wait     <= 1'b0;
                     link_up       <= 1'b1;
                     count_restart <= 1'b1;
                     expected_seq  <= 7'd0;
@@ -1016,7 +1027,7 @@ module sbm_parser #(
             end
 
             // ---- link up ------------------------------------------
-            default: begin
+            if (link_up) begin
                 if (tx_restart_seen || watchdog_trip || run_trip ||
                     (head_valid && head_kinds[`RXK_LINK_DOWN])) begin
                     pending_reason <= tx_restart_seen ? R_TX :
@@ -1025,6 +1036,7 @@ module sbm_parser #(
                                       (head_data[1:0] == 2'd1) ? R_CLOCK : R_CRC;
                     flush_step     <= 3'd0;
                     link_state     <= L_FLUSH;
+                    link_flush     <= 1'b1;
                     link_up        <= 1'b0;
                 end
 
@@ -1259,6 +1271,7 @@ module sbm_parser #(
                     open_status   <= judged_status;
                     cu_count      <= 7'd0;
                     luma_frames   <= 4'd0;
+                    luma_final    <= 1'b0;
                     luma_started  <= 1'b0;
                     slot_pending[judged_slot] <= 1'b1;
                     event_due      <= 1'b1;
@@ -1337,7 +1350,8 @@ module sbm_parser #(
                     end
                     if (mode_luma) begin
                         luma_frames <= luma_frames + 1'b1;
-                        if (luma_frames == 4'd7) begin
+                        luma_final  <= luma_frames == 4'd6;
+                        if (luma_final) begin
                             open         <= 1'b0;
                             event_due      <= 1'b1;
                             event_complete <= 1'b1;
@@ -1400,7 +1414,6 @@ module sbm_parser #(
                         reply_busy <= 1'b0;
                 end
             end
-            endcase
         end
     end
 

@@ -216,6 +216,12 @@ module tb_parser;
             errors = errors + 1;
             $display("%0t FAIL CTU header fields differ from the head", $time);
         end
+        if (!rst && (parser.link_flush != (parser.link_state == 2'd0) ||
+                     parser.link_wait  != (parser.link_state == 2'd1) ||
+                     parser.link_up    != (parser.link_state == 2'd2))) begin
+            errors = errors + 1;
+            $display("%0t FAIL one-hot link state differs from link_state", $time);
+        end
         if (!rst && (parser.head_kinds != 7'd0 || parser.head_staging) && !parser.head_valid) begin
             errors = errors + 1;
             $display("%0t FAIL head kinds set while the head is empty", $time);
