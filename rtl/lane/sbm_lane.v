@@ -47,11 +47,23 @@ module sbm_lane #(
 
     localparam [1:0] SLOT_PHASE  = LANE / 2;
     localparam [1:0] PREP_PHASE  = SLOT_PHASE - 2'd1;
-    localparam [1:0] ISSUE_PHASE = SLOT_PHASE + 2'd2;
+    localparam [1:0] CHECK_PHASE = SLOT_PHASE + 2'd1;
 
-    wire slot_cycle  = tdm_phase == SLOT_PHASE;
-    wire prep_cycle  = tdm_phase == PREP_PHASE;
-    wire issue_cycle = tdm_phase == ISSUE_PHASE;
+    genvar g, l;
+
+    // =================================================================
+    // Frame decode
+    // =================================================================
+    // The phase counter advances every clock, so each decode is taken
+    // from the phase one clock early and leaves a register. The request
+    // block, the issue check and the context shift own their copies.
+    reg prep_cycle, check_cycle, issue_cycle, shift_cycle, cur_cycle;
+
+    (* keep *) always @(posedge clk) prep_cycle  <= tdm_phase == PREP_PHASE - 2'd1;
+    (* keep *) always @(posedge clk) check_cycle <= tdm_phase == SLOT_PHASE;
+    (* keep *) always @(posedge clk) issue_cycle <= tdm_phase == CHECK_PHASE;
+    (* keep *) always @(posedge clk) shift_cycle <= tdm_phase == CHECK_PHASE;
+    (* keep *) always @(posedge clk) cur_cycle   <= tdm_phase == CHECK_PHASE;
 
     // =================================================================
     // Task intake
@@ -69,9 +81,23 @@ module sbm_lane #(
         .out_valid(next_valid), .out_ready(next_ready), .out_data(next_task)
     );
 
-    reg                intake_full;
-    reg  [`TASK_W-1:0] intake_task;
+    // no transfer while in reset
+    assign task_ready = ~rst & skid_ready;
 
+    // The intake loads only while it is empty. A job takes at least four
+    // clocks, so the intake refills well before the next issue, and the
+    // skid pop no longer waits on the issue decision.
+    reg                intake_full;
+    reg  [21:0]        intake_task;
+    reg                intake_last;
+    reg  [9:0]         intake_key;
+    reg                intake_same;
+    wire               intake_load = next_valid & ~intake_full;
+    wire [9:0]         next_key    = {next_task[`TK_SLOT], next_task[`TK_IDX], next_task[`TK_CU]};
+
+    assign next_ready = ~intake_full;
+
+    // ---- job registers ---------------------------------------------
     reg                job_full;
     reg                job_second;
     reg                job_bi;
@@ -82,77 +108,57 @@ module sbm_lane #(
     reg                job_last;
     reg  [9:0]         job_sb;
     reg  [1:0]         job_inside;
-    reg  [25:0]        job_pos   [0:1];
-    reg  [7:0]         job_frac  [0:1];
+    reg  [51:0]        job_pos;
+    reg  [15:0]        job_frac;
 
-    wire               job_free;
-    wire               issued;
-    wire               intake_move = intake_full & (~job_full | job_free);
-    // no transfer while in reset
-    assign task_ready = ~rst & skid_ready;
-    // The intake loads only while it is empty. A job takes at least four
-    // clocks, so the intake refills well before the next issue, and the
-    // skid pop no longer waits on the issue decision.
-    assign next_ready = ~intake_full;
+    // ---- issue decision --------------------------------------------
+    // The stall is masked with the list that was asked for as it is
+    // registered. The take of the intake then depends on four registers
+    // only. Every register group has its own copy of the masked stall,
+    // so that each group gets its own take, and its own copy of the
+    // intake load.
+    localparam TAKES = 4;
+    reg              req_job;
+    reg              req_free;
+    reg  [1:0]       req_wait;
+    reg              issue_go;
+    reg              issue_free;
+    reg  [TAKES-1:0] stall_hit;
+    reg  [2:0]       intake_open;
+    wire [TAKES-1:0] take = {TAKES{intake_full}} &
+                            (~{TAKES{job_full}} | ({TAKES{issue_free}} & ~stall_hit));
+    wire             issued   = issue_go & ~stall_hit[0];
+    wire             job_free = issue_free & ~stall_hit[0];
+    wire             intake_next = intake_full ? ~take[0] : next_valid;
 
-    // ---- patch origin and window check -----------------------------
-    // The window test needs only the offset inside the CTU, because the
-    // window is the CTU widened by 64 columns and 32 rows each side.
-    // CTU positions are registered on entry. A slot's position is set at
-    // its header, long before a task of that CTU can reach a lane.
-    reg  [15:0]        ctu_pos_q;
-
-    always @(posedge clk)
-        ctu_pos_q <= ctu_pos;
-
-    wire               intake_slot = intake_task[`TK_SLOT];
-    wire [7:0]         intake_ctu  = ctu_pos_q[8*intake_slot +: 8];
-    reg  [12:0]        intake_ox   [0:1];
-    reg  [12:0]        intake_oy   [0:1];
-    reg  [1:0]         intake_inside;
-    reg  signed [14:0] dx, dy;
-    reg  [13:0]        mv_x, mv_y;
-    integer            l;
-
-    // integer parts of the vectors (mv >> 4)
-    always @* begin
-        for (l = 0; l < 2; l = l + 1) begin
-            mv_x = (l != 0) ? intake_task[75:62] : intake_task[39:26];
-            mv_y = (l != 0) ? intake_task[93:80] : intake_task[57:44];
-            dx = $signed({8'd0, intake_task[14:10], 2'b00}) + $signed(mv_x) + 15'sd64;
-            dy = $signed({8'd0, intake_task[19:15], 2'b00}) + $signed(mv_y) + 15'sd32;
-            intake_inside[l] = ~dx[14] & (dx <= 15'sd251) & ~dy[14] & (dy <= 15'sd187);
-            intake_ox[l] = {intake_ctu[3:0], 7'd0} - 13'd64 + dx[12:0];
-            intake_oy[l] = {intake_ctu[7:4], 7'd0} - 13'd32 + dy[12:0];
+    generate
+        for (g = 0; g < TAKES; g = g + 1) begin : take_copy
+            (* keep *) always @(posedge clk)
+                stall_hit[g] <= |(win_stall & req_wait);
         end
+
+        for (g = 0; g < 3; g = g + 1) begin : open_copy
+            (* keep *) always @(posedge clk)
+                intake_open[g] <= rst | ~intake_next;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        issue_go   <= ~rst & check_cycle & req_job;
+        issue_free <= ~rst & check_cycle & req_free;
     end
 
+    // ---- intake and job state --------------------------------------
     always @(posedge clk) begin
         if (rst) begin
             intake_full <= 1'b0;
-            job_full <= 1'b0;
+            job_full    <= 1'b0;
         end else begin
-            if (next_valid && next_ready) begin
-                intake_full <= 1'b1;
-                intake_task <= next_task;
-            end else if (intake_move)
-                intake_full <= 1'b0;
+            intake_full <= intake_next;
 
-            if (intake_move) begin
+            if (take[0]) begin
                 job_full   <= 1'b1;
                 job_second <= 1'b0;
-                job_bi     <= intake_task[21:20] == 2'd3;
-                job_uni_list   <= intake_task[21:20] == 2'd2;
-                job_cu     <= intake_task[`TK_CU];
-                job_idx    <= intake_task[`TK_IDX];
-                job_slot   <= intake_slot;
-                job_last   <= intake_task[`TK_LAST];
-                job_sb     <= {intake_task[19:15], intake_task[14:10]};
-                job_inside     <= intake_inside;
-                job_pos[0] <= {intake_oy[0], intake_ox[0]};
-                job_pos[1] <= {intake_oy[1], intake_ox[1]};
-                job_frac[0] <= {intake_task[43:40], intake_task[25:22]};
-                job_frac[1] <= {intake_task[79:76], intake_task[61:58]};
             end else if (job_free)
                 job_full <= 1'b0;
             else if (issued)
@@ -160,34 +166,113 @@ module sbm_lane #(
         end
     end
 
+    // ---- end of run ------------------------------------------------
+    // A waiting task continues the run of the job ahead when its key
+    // matches. The job ahead is the task loaded before it, so the key is
+    // compared as the task enters the intake.
+    always @(posedge clk)
+        if (intake_load) begin
+            intake_key  <= next_key;
+            intake_same <= next_key == intake_key;
+        end
+
+    // ---- task fields -----------------------------------------------
+    always @(posedge clk)
+        if (intake_open[0]) begin
+            intake_task <= next_task[21:0];
+            intake_last <= next_task[`TK_LAST];
+        end
+
+    always @(posedge clk)
+        if (take[1]) begin
+            job_bi       <= intake_task[`TK_DIR] == 2'd3;
+            job_uni_list <= intake_task[`TK_DIR] == 2'd2;
+            job_cu       <= intake_task[`TK_CU];
+            job_idx      <= intake_task[`TK_IDX];
+            job_slot     <= intake_task[`TK_SLOT];
+            job_last     <= intake_last;
+            job_sb       <= {intake_task[`TK_SBY], intake_task[`TK_SBX]};
+        end
+
+    // ---- patch origin and window check, per list -------------------
+    // The window test needs only the offset inside the CTU, because the
+    // window is the CTU widened by 64 columns and 32 rows each side.
+    // Offsets and origins are added as a task enters the intake, and the
+    // window bounds are compared as it moves on, so no adder feeds a
+    // compare within one clock. CTU positions are registered on entry. A
+    // slot's position is set at its header, long before a task of that
+    // CTU can reach a lane.
+    reg  [15:0]        ctu_pos_q;
+
+    always @(posedge clk)
+        ctu_pos_q <= ctu_pos;
+
+    wire [7:0]         next_ctu = ctu_pos_q[8*next_task[`TK_SLOT] +: 8];
+
+    generate
+        for (l = 0; l < 2; l = l + 1) begin : list
+            localparam MV = 22 + 36 * l;
+            wire [13:0] mv_x = next_task[MV+17:MV+4];
+            wire [13:0] mv_y = next_task[MV+35:MV+22];
+            reg  signed [14:0] dx, dy;
+            reg  [12:0] origin_x, origin_y;
+            reg  [7:0]  fraction;
+
+            // integer parts of the vectors (mv >> 4)
+            always @(posedge clk)
+                if (intake_open[1+l]) begin
+                    dx       <= $signed({8'd0, next_task[`TK_SBX], 2'b00}) + $signed(mv_x);
+                    dy       <= $signed({8'd0, next_task[`TK_SBY], 2'b00}) + $signed(mv_y);
+                    origin_x <= {2'b00, next_ctu[3:0], next_task[`TK_SBX], 2'b00} + mv_x[12:0];
+                    origin_y <= {2'b00, next_ctu[7:4], next_task[`TK_SBY], 2'b00} + mv_y[12:0];
+                    fraction <= {next_task[MV+21:MV+18], next_task[MV+3:MV]};
+                end
+
+            always @(posedge clk)
+                if (take[2+l]) begin
+                    job_inside[l]       <= (dx >= -15'sd64) & (dx <= 15'sd187) &
+                                           (dy >= -15'sd32) & (dy <= 15'sd155);
+                    job_pos[26*l +: 26] <= {origin_y, origin_x};
+                    job_frac[8*l +: 8]  <= fraction;
+                end
+        end
+    endgenerate
+
     // =================================================================
     // Slot requests
     // =================================================================
-    reg  [4:0]   inflight;
     reg  [4:0]   res_count;
-    reg          req_job;
     reg          req_read;
     reg          req_list;
     reg          req_slot;
     reg  [25:0]  req_pos;
     wire         job_list = job_bi ? job_second : job_uni_list;
+    wire         job_end  = ~job_bi | job_second;
     reg  [5:0]   held;
     wire         credit   = job_second | (held < RES_DEPTH);
-
-    wire         read_now = job_full & credit & job_inside[job_list];
+    wire         job_go   = job_full & credit;
+    wire         read_now = job_go & job_inside[job_list];
 
     always @(posedge clk) begin
-        if (rst || issue_cycle) begin
+        if (rst) begin
             req_job  <= 1'b0;
+            req_free <= 1'b0;
             req_read <= 1'b0;
+            req_wait <= 2'b00;
         end else if (prep_cycle) begin
-            req_job  <= job_full & credit;
+            req_job  <= job_go;
+            req_free <= job_go & job_end;
             req_read <= read_now;
-            req_list <= job_list;
-            req_slot <= job_slot;
-            req_pos  <= job_pos[job_list];
+            req_wait <= {2{read_now}} & {job_list, ~job_list};
         end
     end
+
+    always @(posedge clk)
+        if (prep_cycle) begin
+            req_list <= job_list;
+            req_slot <= job_slot;
+            req_pos  <= job_pos[26*job_list +: 26];
+        end
 
     // The request is a register that is set for the slot clock only. It
     // clears as the reset asserts, so no request leaves in reset.
@@ -204,46 +289,46 @@ module sbm_lane #(
     assign win_req_x     = req_pos[12:0];
     assign win_req_y     = req_pos[25:13];
 
-    // The cache registers its stall, and the lane registers it again
-    // before use, so the issue is decided two clocks after the slot.
-    reg  [1:0]   stall_q;
-
-    always @(posedge clk)
-        stall_q <= rst ? 2'b00 : win_stall;
-
-    assign       issued   = issue_cycle & req_job & ~(req_read & stall_q[req_list]);
-    wire         job_end  = ~job_bi | job_second;
-    assign       job_free   = issued & job_end;
-
     // ---- in-flight context, one entry per frame --------------------
     // Patches return WIN_LATENCY clocks after the slot, a whole number of
     // frames, so the context rides a shift register of that many frames.
     // It is written in the issue clock, two clocks after the slot, and
     // read in a slot clock, which still falls within the same frame.
+    // Only the valid bits are reset.
     localparam CTX_W      = 27;
     localparam CTX_FRAMES = WIN_LATENCY / 4;
     localparam CUR_FRAMES = (WIN_LATENCY - `LB_LATENCY) / 4;
-    reg  [CTX_W-1:0] ctx_q [0:CTX_FRAMES-1];
-    reg  [11:0]      cur_q [0:CUR_FRAMES-1];
-    integer          f;
-    wire             next_same = intake_full & (intake_task[`TK_CU] == job_cu) &
-                                 (intake_task[`TK_IDX] == job_idx) & (intake_slot == job_slot);
-    wire             end_run   = job_last | ~next_same;
-    wire [CTX_W-1:0] ctx_new   = {job_slot, job_idx, job_cu, ~job_inside[job_list], end_run,
-                                  job_end, job_bi, job_second, ~job_second, req_list,
-                                  req_read, job_frac[job_list], 1'b1};
+    reg  [CTX_W-1:0]      ctx_q [0:CTX_FRAMES-1];
+    reg  [CTX_FRAMES-1:0] ctx_valid;
+    reg  [10:0]           cur_q [0:CUR_FRAMES-1];
+    reg  [CUR_FRAMES-1:0] cur_valid;
+    integer               f;
+    wire                  end_run = job_last | ~(intake_full & intake_same);
+    wire [CTX_W-1:0]      ctx_new = {job_slot, job_idx, job_cu, ~job_inside[job_list], end_run,
+                                     job_end, job_bi, job_second, ~job_second, req_list,
+                                     req_read, job_frac[8*job_list +: 8], 1'b1};
 
     always @(posedge clk) begin
         if (rst) begin
-            for (f = 0; f < CTX_FRAMES; f = f + 1) ctx_q[f] <= {CTX_W{1'b0}};
-            for (f = 0; f < CUR_FRAMES; f = f + 1) cur_q[f] <= 12'd0;
+            ctx_valid <= {CTX_FRAMES{1'b0}};
+            cur_valid <= {CUR_FRAMES{1'b0}};
         end else if (issue_cycle) begin
-            ctx_q[0] <= issued ? ctx_new : {CTX_W{1'b0}};
-            for (f = 1; f < CTX_FRAMES; f = f + 1) ctx_q[f] <= ctx_q[f-1];
-            cur_q[0] <= {issued & ~job_second, job_slot, job_sb};
-            for (f = 1; f < CUR_FRAMES; f = f + 1) cur_q[f] <= cur_q[f-1];
+            ctx_valid <= {ctx_valid[CTX_FRAMES-2:0], issued};
+            cur_valid <= {cur_valid[CUR_FRAMES-2:0], issued & ~job_second};
         end
     end
+
+    always @(posedge clk)
+        if (shift_cycle) begin
+            ctx_q[0] <= ctx_new;
+            for (f = 1; f < CTX_FRAMES; f = f + 1) ctx_q[f] <= ctx_q[f-1];
+        end
+
+    always @(posedge clk)
+        if (cur_cycle) begin
+            cur_q[0] <= {job_slot, job_sb};
+            for (f = 1; f < CUR_FRAMES; f = f + 1) cur_q[f] <= cur_q[f-1];
+        end
 
     // The current block is asked for CUR_FRAMES after the first patch,
     // so both arrive in the same clock.
@@ -253,7 +338,7 @@ module sbm_lane #(
         else if (!prep_cycle)
             lb_req_valid <= 1'b0;
         else
-            lb_req_valid <= cur_q[CUR_FRAMES-1][11];
+            lb_req_valid <= cur_valid[CUR_FRAMES-1];
     end
 
     assign lb_req_slot  = cur_q[CUR_FRAMES-1][10];
@@ -262,37 +347,79 @@ module sbm_lane #(
     // =================================================================
     // Patch arrival
     // =================================================================
-    wire [CTX_W-1:0] arrival      = ctx_q[CTX_FRAMES-1];
-    wire             arrival_v    = slot_cycle & arrival[0];
-    wire             arrival_read = arrival[9];
-    wire             arrival_list = arrival[10];
-    wire             arrival_first= arrival[11];
+    // The arrival is known one clock before the slot. Each row group of
+    // the patch gets its own registered load, list and clear, because
+    // one enable for 200 registers is too wide a net.
+    wire [CTX_W-1:0] arrival = ctx_q[CTX_FRAMES-1];
+    wire             arriving = prep_cycle & ctx_valid[CTX_FRAMES-1];
 
     reg  [199:0]     patch;
     reg  [127:0]     cur;
     reg  [CTX_W-1:0] col_ctx;
     reg  [2:0]       cols_left;
-    reg  [1:0]       col;
+    reg  [11:0]      column;
+    reg              arrive, arrive_read, arrive_list, arrive_first;
+
+    generate
+        for (g = 0; g < 5; g = g + 1) begin : patch_row
+            reg load, source, clear;
+
+            (* keep *) always @(posedge clk) begin
+                load   <= arriving;
+                source <= arrival[10];
+                clear  <= ~arrival[9];
+            end
+
+            always @(posedge clk)
+                if (load)
+                    patch[40*g +: 40] <= clear ? 40'd0 : win_data[200*source + 40*g +: 40];
+        end
+
+        for (g = 0; g < 2; g = g + 1) begin : cur_half
+            reg load;
+
+            (* keep *) always @(posedge clk)
+                load <= arriving & arrival[11];
+
+            always @(posedge clk)
+                if (load)
+                    cur[64*g +: 64] <= lb_data[64*g +: 64];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        arrive       <= arriving;
+        arrive_read  <= arrival[9];
+        arrive_list  <= arrival[10];
+        arrive_first <= arrival[11];
+        if (arrive)
+            col_ctx <= arrival;
+    end
+
+    // The column counts from the arrival while the lane is busy. Each
+    // row of the patch and the current block select with their own copy.
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : column_copy
+            (* keep *) always @(posedge clk)
+                column[2*g +: 2] <= arrive ? 2'd0 : column[2*g +: 2] + 2'd1;
+        end
+    endgenerate
+
+    wire patch_missing = arrive_read &
+                         ~(win_valid[arrive_list] && win_lane[3*arrive_list +: 3] == LANE);
+    wire block_missing = arrive_first & ~(lb_data_valid && lb_lane == LANE);
 
     always @(posedge clk) begin
         if (rst) begin
-            fault    <= 1'b0;
+            fault     <= 1'b0;
             cols_left <= 3'd0;
         end else begin
-            if (arrival_v) begin
-                patch    <= arrival_read ? win_data[200*arrival_list +: 200] : 200'd0;
-                col_ctx     <= arrival;
+            if (arrive && (patch_missing || block_missing))
+                fault <= 1'b1;
+            if (arrive)
                 cols_left <= 3'd4;
-                col      <= 2'd0;
-                if (arrival_first) cur <= lb_data;
-                if (arrival_read && !(win_valid[arrival_list] && win_lane[3*arrival_list +: 3] == LANE))
-                    fault <= 1'b1;
-                if (arrival_first && !(lb_data_valid && lb_lane == LANE))
-                    fault <= 1'b1;
-            end else if (cols_left != 3'd0) begin
+            else if (cols_left != 3'd0)
                 cols_left <= cols_left - 3'd1;
-                col      <= col + 2'd1;
-            end
         end
     end
 
@@ -308,19 +435,29 @@ module sbm_lane #(
     reg  [59:0]       h1_base;
     reg  [44:0]       h1_diff;
     reg  [31:0]       h1_cur;
+    reg  [19:0]       h1_fx;
     integer           r;
+
+    // Each multiplier gets its own copy of the fraction, because the
+    // multipliers are spread over the DSP row.
+    generate
+        for (g = 0; g < 5; g = g + 1) begin : h1_fraction
+            (* keep *) always @(posedge clk)
+                h1_fx[4*g +: 4] <= col_ctx[4:1];
+        end
+    endgenerate
 
     always @(posedge clk) begin
         h1_v   <= busy & ~rst;
         h1_ctx <= col_ctx;
-        h1_col <= col;
+        h1_col <= column[10 +: 2];
         for (r = 0; r < 5; r = r + 1) begin
-            h1_base[12*r +: 12] <= {patch[8*(5*r+col) +: 8], 4'd0};
-            h1_diff[9*r +: 9]   <= {1'b0, patch[8*(5*r+col+1) +: 8]} -
-                                   {1'b0, patch[8*(5*r+col) +: 8]};
+            h1_base[12*r +: 12] <= {patch[8*(5*r+column[2*r +: 2]) +: 8], 4'd0};
+            h1_diff[9*r +: 9]   <= {1'b0, patch[8*(5*r+column[2*r +: 2]+1) +: 8]} -
+                                   {1'b0, patch[8*(5*r+column[2*r +: 2]) +: 8]};
         end
         for (r = 0; r < 4; r = r + 1)
-            h1_cur[8*r +: 8] <= cur[8*(4*r+col) +: 8];
+            h1_cur[8*r +: 8] <= cur[8*(4*r+column[10 +: 2]) +: 8];
     end
 
     // ---- h2: horizontal products -----------------------------------
@@ -341,7 +478,7 @@ module sbm_lane #(
         h2_cur  <= h1_cur;
         h2_base <= h1_base;
         for (hr = 0; hr < 5; hr = hr + 1)
-            h2_prod[14*hr +: 14] <= $signed({1'b0, h1_ctx[4:1]}) * $signed(h1_diff[9*hr +: 9]);
+            h2_prod[14*hr +: 14] <= $signed({1'b0, h1_fx[4*hr +: 4]}) * $signed(h1_diff[9*hr +: 9]);
     end
 
     // ---- h3: horizontal sums ---------------------------------------
@@ -368,7 +505,15 @@ module sbm_lane #(
     reg  [63:0]       v1_base;
     reg  [51:0]       v1_diff;
     reg  [31:0]       v1_cur;
+    reg  [15:0]       v1_fy;
     integer           vd;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : v1_fraction
+            (* keep *) always @(posedge clk)
+                v1_fy[4*g +: 4] <= h3_ctx[8:5];
+        end
+    endgenerate
 
     always @(posedge clk) begin
         v1_v   <= h3_v & ~rst;
@@ -397,7 +542,7 @@ module sbm_lane #(
         v2a_cur  <= v1_cur;
         v2a_base <= v1_base;
         for (vp = 0; vp < 4; vp = vp + 1)
-            v2a_prod[17*vp +: 17] <= $signed({1'b0, v1_ctx[8:5]}) * $signed(v1_diff[13*vp +: 13]);
+            v2a_prod[17*vp +: 17] <= $signed({1'b0, v1_fy[4*vp +: 4]}) * $signed(v1_diff[13*vp +: 13]);
     end
 
     // ---- v3: vertical sums and rounding ----------------------------
@@ -423,9 +568,14 @@ module sbm_lane #(
     // =================================================================
     // Bi-prediction average and SAD
     // =================================================================
+    // The list 1 pass of a bi-prediction task follows its list 0 pass
+    // column for column, so list 0 waits in a four-column shift register
+    // that both passes advance, and no column select is needed.
     wire         v2_bi     = v2_ctx[13];
     wire         v2_second = v2_ctx[12];
     reg  [127:0] list0_hold;
+    reg  [3:0]   hold_shift;
+    wire [127:0] hold_in = {list0_hold[95:0], v2_p};
     reg          avg_v;
     reg  [CTX_W-1:0] avg_ctx;
     reg  [31:0]  avg_pred;
@@ -437,13 +587,22 @@ module sbm_lane #(
         avg_v   <= v2_v & ~rst;
         avg_ctx <= v2_ctx;
         avg_cur <= v2_cur;
-        if (v2_v && v2_bi && !v2_second)
-            list0_hold[32*v2_col +: 32] <= v2_p;
         for (ar = 0; ar < 4; ar = ar + 1) begin
-            avg = {1'b0, list0_hold[32*v2_col + 8*ar +: 8]} + {1'b0, v2_p[8*ar +: 8]} + 9'd1;
+            avg = {1'b0, list0_hold[96 + 8*ar +: 8]} + {1'b0, v2_p[8*ar +: 8]} + 9'd1;
             avg_pred[8*ar +: 8] <= (v2_bi && v2_second) ? avg[8:1] : v2_p[8*ar +: 8];
         end
     end
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : hold_column
+            (* keep *) always @(posedge clk)
+                hold_shift[g] <= v2a_v & v2a_ctx[13];
+
+            always @(posedge clk)
+                if (hold_shift[g])
+                    list0_hold[32*g +: 32] <= hold_in[32*g +: 32];
+        end
+    endgenerate
 
     // ---- absolute differences --------------------------------------
     reg          s1_v;
@@ -461,87 +620,107 @@ module sbm_lane #(
     end
 
     // ---- column sum ------------------------------------------------
-    reg          s2_v;
-    reg  [CTX_W-1:0] s2_ctx;
+    // The run flags are decoded here, a clock ahead of their use. A
+    // column that is not counted, the list 0 pass of a bi-prediction
+    // task, enters the sum as zero.
+    reg          s2_done;
+    reg          s2_emit;
+    reg          s2_outside;
     reg  [9:0]   s2_sum;
-    reg  [1:0]   avg_col, s1_col, s2_col;
+    reg  [CTX_W-1:0] s2_ctx;
+    reg  [1:0]   avg_col, s1_col;
+    wire         s1_count = s1_v & ~(s1_ctx[13] & ~s1_ctx[12]);
+    wire         s1_done  = s1_v & s1_ctx[14] & (s1_col == 2'd3);
 
     always @(posedge clk) begin
-        avg_col  <= v2_col;
-        s1_col <= avg_col;
-        s2_col <= s1_col;
-        s2_v   <= s1_v & ~rst;
-        s2_ctx <= s1_ctx;
-        s2_sum <= ({2'b00, s1_abs[7:0]} + {2'b00, s1_abs[15:8]}) +
-                  ({2'b00, s1_abs[23:16]} + {2'b00, s1_abs[31:24]});
+        avg_col    <= v2_col;
+        s1_col     <= avg_col;
+        s2_done    <= ~rst & s1_done;
+        s2_emit    <= ~rst & s1_done & s1_ctx[15];
+        s2_outside <= s1_v & s1_ctx[16];
+        s2_ctx     <= s1_ctx;
+        s2_sum     <= s1_count ? ({2'b00, s1_abs[7:0]} + {2'b00, s1_abs[15:8]}) +
+                                 ({2'b00, s1_abs[23:16]} + {2'b00, s1_abs[31:24]}) : 10'd0;
     end
 
     // ---- run accumulation ------------------------------------------
-    wire         s2_bi     = s2_ctx[13];
-    wire         s2_second = s2_ctx[12];
-    wire         s2_count  = s2_v & ~(s2_bi & ~s2_second);
-    wire         s2_jobend = s2_ctx[14];
-    wire         s2_endrun = s2_ctx[15];
-    wire         s2_out    = s2_ctx[16];
-    wire         task_done = s2_v & s2_jobend & (s2_col == 2'd3);
-
     reg  [22:0]  run_sad;
     reg  [10:0]  run_tasks;
     reg          run_out;
-    wire [22:0]  sad_next   = run_sad + (s2_count ? {13'd0, s2_sum} : 23'd0);
+    wire [22:0]  sad_next   = run_sad + {13'd0, s2_sum};
     wire [10:0]  tasks_next = run_tasks + 11'd1;
-    wire         out_next   = run_out | (s2_v & s2_out);
-    wire         emit       = task_done & s2_endrun;
-    wire [`LRES_W-1:0] emit_rec = {tasks_next, out_next, sad_next,
-                                   s2_ctx[26], s2_ctx[25:23], s2_ctx[22:17]};
+    wire         out_next   = run_out | s2_outside;
 
     always @(posedge clk) begin
-        if (rst) begin
-            run_sad   <= 23'd0;
-            run_tasks <= 11'd0;
-            run_out   <= 1'b0;
-        end else if (emit) begin
+        if (rst || s2_emit) begin
             run_sad   <= 23'd0;
             run_tasks <= 11'd0;
             run_out   <= 1'b0;
         end else begin
             run_sad   <= sad_next;
             run_out   <= out_next;
-            if (task_done) run_tasks <= tasks_next;
+            if (s2_done) run_tasks <= tasks_next;
         end
     end
 
     // ---- result FIFO -----------------------------------------------
+    // A closed run is registered before it is written, and the FIFO
+    // keeps a registered not-empty flag, so the pop meets no adder or
+    // compare. held counts in-flight tasks and queued results together.
     reg  [`LRES_W-1:0] res_mem [0:RES_DEPTH-1];
+    reg  [`LRES_W-1:0] res_rec;
+    reg          res_push;
     reg  [3:0]   res_wr, res_rd;
-    wire         fifo_valid = res_count != 5'd0;
+    reg          res_any;
+    reg  [5:0]   held_step;
+    reg  [4:0]   count_step;
     wire         fifo_ready;
-    wire         res_pop = fifo_valid & fifo_ready;
+    wire         res_pop    = res_any & fifo_ready;
+    wire         issue_new  = issued & ~job_second;
+    wire         task_quiet = s2_done & ~s2_emit;
+
+    always @(posedge clk) begin
+        res_push <= ~rst & s2_emit;
+        res_rec  <= {tasks_next, out_next, sad_next, s2_ctx[26:17]};
+        if (res_push)
+            res_mem[res_wr] <= res_rec;
+    end
+
+    always @* begin
+        case ({issue_new, task_quiet, res_pop})
+        3'b100:         held_step = 6'd1;
+        3'b010, 3'b001,
+        3'b111:         held_step = 6'h3f;
+        3'b011:         held_step = 6'h3e;
+        default:        held_step = 6'd0;
+        endcase
+        case ({res_push, res_pop})
+        2'b10:   count_step = 5'd1;
+        2'b01:   count_step = 5'h1f;
+        default: count_step = 5'd0;
+        endcase
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             res_wr    <= 4'd0;
             res_rd    <= 4'd0;
             res_count <= 5'd0;
-            inflight  <= 5'd0;
+            res_any   <= 1'b0;
             held      <= 6'd0;
         end else begin
-            if (emit) begin
-                res_mem[res_wr] <= emit_rec;
-                res_wr <= res_wr + 4'd1;
-            end
-            if (res_pop) res_rd <= res_rd + 4'd1;
-            res_count <= res_count + {4'd0, emit} - {4'd0, res_pop};
-            inflight  <= inflight + {4'd0, issued & ~job_second} - {4'd0, task_done};
-            held      <= held + {5'd0, issued & ~job_second} + {5'd0, emit}
-                              - {5'd0, task_done} - {5'd0, res_pop};
+            if (res_push) res_wr <= res_wr + 4'd1;
+            if (res_pop)  res_rd <= res_rd + 4'd1;
+            res_count <= res_count + count_step;
+            res_any   <= res_push | (res_count > 5'd1) | (res_any & ~res_pop);
+            held      <= held + held_step;
         end
     end
 
     // ---- result register toward the collector ----------------------
     sbm_skid #(.WIDTH(`LRES_W)) res_skid (
         .clk(clk), .rst(rst),
-        .in_valid(fifo_valid), .in_ready(fifo_ready), .in_data(res_mem[res_rd]),
+        .in_valid(res_any), .in_ready(fifo_ready), .in_data(res_mem[res_rd]),
         .out_valid(res_valid), .out_ready(res_ready), .out_data(res_data)
     );
 

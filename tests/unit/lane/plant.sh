@@ -41,12 +41,12 @@ plant() {
 
 plant rounding      "s/+ 16'd128;/+ 16'd127;/"
 plant bi_average    "s/+ {1'b0, v2_p\[8\*ar +: 8\]} + 9'd1;/+ {1'b0, v2_p[8*ar +: 8]};/"
-plant window_right  "s/(dx <= 15'sd251)/(dx <= 15'sd252)/"
-plant window_bottom "s/(dy <= 15'sd187)/(dy <= 15'sd186)/"
-plant stall_ignored "s/~(req_read \& stall_q\[req_list\])/1'b1/"
+plant window_right  "s/(dx <= 15'sd187)/(dx <= 15'sd188)/"
+plant window_bottom "s/(dy <= 15'sd155)/(dy <= 15'sd154)/"
+plant stall_ignored "s/stall_hit\[g\] <= |(win_stall \& req_wait);/stall_hit[g] <= 1'b0;/"
 plant negative_mv   "s/\$signed(mv_x)/\$signed({1'b0, mv_x[12:0]})/"
 plant reset_ready   "s/assign task_ready = ~rst \& skid_ready;/assign task_ready = skid_ready;/"
-plant fraction_swap "s/job_frac\[0\] <= {intake_task\[43:40\], intake_task\[25:22\]};/job_frac[0] <= {intake_task[25:22], intake_task[43:40]};/"
+plant fraction_swap "s/fraction <= {next_task\[MV+21:MV+18\], next_task\[MV+3:MV\]};/fraction <= {next_task[MV+3:MV], next_task[MV+21:MV+18]};/"
 
 echo "lane planted faults missed: $missed"
 test $missed -eq 0
