@@ -76,15 +76,20 @@ module sbm_window_addr (
     endfunction
 
     // Offset of output column i inside the clamped patch: below the
-    // picture the low sample repeats, above it the high one.
+    // picture the low sample repeats, above it the high one. Both are
+    // tables of constants, so no adder is built for them.
     function [2:0] below_offset;
         input       near;
         input [3:0] low;
         input [2:0] i;
-        reg   [4:0] t;
+        integer     t, u;
         begin
-            t = {low[3], low} + {2'b00, i};
-            below_offset = (near && !t[4]) ? t[2:0] : 3'd0;
+            below_offset = 3'd0;
+            for (t = 0; t < 16; t = t + 1)
+                if (low == t) begin
+                    u = (t >= 8 ? t - 16 : t) + i;
+                    below_offset = (near && u >= 0) ? u % 8 : 3'd0;
+                end
         end
     endfunction
 
@@ -92,10 +97,11 @@ module sbm_window_addr (
         input       far;
         input [1:0] low;
         input [2:0] i;
-        reg   [3:0] t;
+        integer     t;
         begin
-            t = {2'b00, low} + {1'b0, i};
-            above_offset = (far || t > 4'd4) ? 3'd4 : t[2:0];
+            above_offset = 3'd4;
+            for (t = 0; t < 4; t = t + 1)
+                if (low == t && !far && t + i <= 4) above_offset = t + i;
         end
     endfunction
 
@@ -125,25 +131,27 @@ module sbm_window_addr (
 
     reg                s2_valid;
     reg  [2:0]         s2_lane;
-    reg  [13:0]        s2_x;
+    reg  [10:0]        s2_x;
     reg  [7:0]         s2_y;
     reg  [10:0]        s2_wlim;
     reg                s2_xlo, s2_xhi;
     reg  [1:0]         s2_xov;
     reg                s2_xfar;
+    reg                s2_xnear;
     reg  [2:0]         s2_base;
     reg                s2_odd;
 
     always @(posedge clk) begin
         s2_valid <= s1_valid & ~rst;
         s2_lane  <= s1_lane;
-        s2_x     <= s1_x;
+        s2_x     <= s1_x[10:0];
         s2_y     <= s1_y;
         s2_wlim  <= s1_wlim[10:0];
         s2_xlo   <= s1_x[13];
         s2_xhi   <= ~x_over[13] & (x_over != 14'sd0);
         s2_xov   <= x_over[1:0];
         s2_xfar  <= |x_over[12:2];
+        s2_xnear <= &s1_x[13:3];
         s2_base  <= s1_base;
         s2_odd   <= s1_odd;
     end
@@ -159,15 +167,13 @@ module sbm_window_addr (
     reg  [2:0]   s3_base;
     integer      i;
 
-    wire         x_near = &s2_x[13:3];
-
     always @(posedge clk) begin
         s3_valid <= s2_valid & ~rst;
         s3_lane  <= s2_lane;
         s3_xo    <= s2_xlo ? 11'd0 : s2_xhi ? s2_wlim : s2_x[10:0];
         s3_wrow  <= s2_y + 8'd32 - {s2_odd, 7'd0};
         for (i = 0; i < 5; i = i + 1)
-            s3_d[3*i +: 3] <= s2_xlo ? below_offset(x_near, s2_x[3:0], i[2:0]) :
+            s3_d[3*i +: 3] <= s2_xlo ? below_offset(s2_xnear, s2_x[3:0], i[2:0]) :
                               s2_xhi ? above_offset(s2_xfar, s2_xov, i[2:0]) : i[2:0];
         s3_base  <= s2_base;
     end

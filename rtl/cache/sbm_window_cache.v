@@ -208,12 +208,14 @@ module sbm_window_cache #(
         end
     end
 
-    // Write data follows the address to the bank copy stage.
+    // Write data follows the address to the bank copy stage. The block
+    // register holds its data for a clock after every take, so the copy
+    // needs no enable.
     reg  [287:0] wr_hold;
     reg  [287:0] wr_mid;
     reg  [287:0] wr_data;
     always @(posedge clk) begin
-        if (blk_take) wr_hold <= blk_data;
+        wr_hold <= blk_data;
         wr_mid  <= wr_hold;
         wr_data <= wr_mid;
     end

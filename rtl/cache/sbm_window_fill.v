@@ -158,31 +158,53 @@ module sbm_window_fill #(
     reg  [1:0]   slot_free_q;
     reg          tgt_new;
 
-    wire         pf_slot = pf_target[9];
-    wire         pf_diff = ~tgt_valid[pf_slot] | (tgt_bank[pf_slot] != pf_target[0]) |
-                           (tgt_col[pf_slot] != pf_target[4:1]) |
-                           (tgt_row[pf_slot] != pf_target[8:5]);
+    // The target is registered on entry and compared with the window of
+    // each CTU slot a clock ahead, so the target test starts from flops.
+    // pf_moved holds the outputs low in the clock the test is late.
+    reg          pf_valid_q;
+    reg  [9:0]   pf_target_q;
+    reg  [1:0]   pf_same;
+    reg          pf_moved;
+    integer      n;
+
+    wire         pf_slot = pf_target_q[9];
+    wire [1:0]   freed = slot_free & ~slot_free_q;
+    wire [1:0]   tgt_load;
+
+    assign tgt_load[0] = pf_valid_q & ~pf_same[0] & ~pf_slot;
+    assign tgt_load[1] = pf_valid_q & ~pf_same[1] & pf_slot;
+
+    always @(posedge clk) begin
+        pf_valid_q  <= pf_valid;
+        pf_target_q <= pf_target;
+        pf_moved    <= (pf_valid != pf_valid_q) | (pf_target != pf_target_q);
+        for (n = 0; n < 2; n = n + 1)
+            pf_same[n] <= ~rst & (tgt_load[n] ? pf_target[8:0] == pf_target_q[8:0] :
+                                  ~freed[n] & tgt_valid[n] &
+                                  (pf_target[8:0] == {tgt_row[n], tgt_col[n], tgt_bank[n]}));
+    end
 
     always @(posedge clk) begin
         slot_free_q <= slot_free;
         tgt_new     <= 1'b0;
         if (rst) begin
             tgt_valid <= 2'b00;
-            named       <= 1'b0;
+            named     <= 1'b0;
         end else begin
             // window released when slot freed
-            if (slot_free[0] & ~slot_free_q[0]) tgt_valid[0] <= 1'b0;
-            if (slot_free[1] & ~slot_free_q[1]) tgt_valid[1] <= 1'b0;
-            if (pf_valid) begin
+            if (freed[0]) tgt_valid[0] <= 1'b0;
+            if (freed[1]) tgt_valid[1] <= 1'b0;
+            if (pf_valid_q) begin
                 named <= pf_slot;
-                if (pf_diff | (named != pf_slot)) tgt_new <= 1'b1;
-                if (pf_diff) begin
-                    tgt_valid[pf_slot] <= 1'b1;
-                    tgt_bank[pf_slot]  <= pf_target[0];
-                    tgt_col[pf_slot]   <= pf_target[4:1];
-                    tgt_row[pf_slot]   <= pf_target[8:5];
-                end
+                if (~pf_same[pf_slot] | (named != pf_slot)) tgt_new <= 1'b1;
             end
+            for (n = 0; n < 2; n = n + 1)
+                if (tgt_load[n]) begin
+                    tgt_valid[n] <= 1'b1;
+                    tgt_bank[n]  <= pf_target_q[0];
+                    tgt_col[n]   <= pf_target_q[4:1];
+                    tgt_row[n]   <= pf_target_q[8:5];
+                end
         end
     end
 
@@ -194,6 +216,7 @@ module sbm_window_fill #(
     reg  [11:0]  bank_wlim   [0:1];
     reg  [11:0]  bank_height [0:1];
     reg  [7:0]   bank_picnum [0:1];
+    reg  [4:0]   bank_rows   [0:1];
     reg  [2:0]   bank_span   [0:1];
     reg  [2:0]   bank_rows6  [0:1];
     reg  [2:0]   bank_cols6  [0:1];
@@ -201,14 +224,12 @@ module sbm_window_fill #(
     reg  [319:0] pp;
     reg  [1:0]   idx;
     reg  [2:0]   nref;
-    reg  [4:0]   rows;
 
     always @(posedge clk) begin
         for (s = 0; s < 2; s = s + 1) begin
             pp   = s ? pp_bank1 : pp_bank0;
             idx  = LIST ? pp[38:37] : pp[36:35];
             nref = LIST ? pp[31:29] : pp[28:26];
-            rows = pp[87:83] + {4'd0, |pp[82:76]};
             bank_refpoc[s] <= pick16(pp[POC_BASE +: 64], idx);
             bank_slot[s]   <= pp[SLOT_BASE +: 8] >> {idx, 1'b0};
             bank_usable[s] <= pp_valid[s] & ({1'b0, idx} < nref);
@@ -217,11 +238,9 @@ module sbm_window_fill #(
             bank_wlim[s]   <= pp[75:64] - 12'd5;
             bank_height[s] <= pp[87:76];
             bank_picnum[s] <= pp[8:1];
-            bank_rows6[s]  <= mod6_small(rows);
-            bank_cols6[s]  <= mod6_small(pp[74:70] + {4'd0, |pp[69:64]});
-            // One clock behind the other bank fields. Only the other
-            // bank's span is read at a load, and banks are loaded by
-            // separate messages, far more than a clock apart.
+            bank_rows[s]   <= pp[87:83] + {4'd0, |pp[82:76]};
+            bank_rows6[s]  <= mod6_small(bank_rows[s]);
+            bank_cols6[s]  <= mod6_small(bank_w64[s]);
             bank_span[s]   <= mod6_product(bank_rows6[s], bank_cols6[s]);
         end
     end
@@ -230,11 +249,14 @@ module sbm_window_fill #(
     // A picture's first strip takes the ring position after the last
     // strip of the picture before it, so the last window of one picture
     // and the first of the next never need the same strip buffer. A load
-    // is pp_valid rising or a new picture number in the bank.
+    // is pp_valid rising or a new picture number in the bank. The span
+    // settles two clocks after the other bank fields, so the offset
+    // waits for it.
     reg  [1:0]   pp_valid_q;
     reg  [7:0]   picnum_q [0:1];
     reg  [2:0]   bank_offset [0:1];
     reg  [1:0]   bank_fresh;
+    reg  [1:0]   loaded_q, loaded_q2;
     wire [1:0]   loaded;
 
     assign loaded[0] = pp_valid_q[0] & (bank_picnum[0] != picnum_q[0]);
@@ -244,17 +266,19 @@ module sbm_window_fill #(
         pp_valid_q  <= pp_valid;
         picnum_q[0] <= pp_valid_q[0] ? bank_picnum[0] : ~bank_picnum[0];
         picnum_q[1] <= pp_valid_q[1] ? bank_picnum[1] : ~bank_picnum[1];
+        loaded_q    <= loaded & {2{~rst}};
+        loaded_q2   <= loaded_q & {2{~rst}};
         if (rst) begin
             bank_offset[0] <= 3'd0;
             bank_offset[1] <= 3'd0;
             bank_fresh     <= 2'b00;
         end else begin
             for (s = 0; s < 2; s = s + 1) begin
-                if (loaded[s]) begin
+                if (loaded_q2[s])
                     bank_offset[s] <= pp_valid_q[1-s] ? add_mod6(bank_offset[1-s], bank_span[1-s]) : 3'd0;
+                if (loaded[s])
                     bank_fresh[s]  <= 1'b1;
-                end
-                if (pf_valid && pf_target[0] == s[0])
+                if (pf_valid_q && pf_target_q[0] == s[0])
                     bank_fresh[s]  <= 1'b0;
             end
         end
@@ -323,12 +347,13 @@ module sbm_window_fill #(
     reg  [7:0]   named_gen;
     reg  [11:0]  named_wm;
     reg  [15:0]  named_poc;
+    reg  [11:0]  named_bottom;
+    reg          named_low;
     reg  [11:0]  named_need;
     reg          named_bank;
     reg          other_valid;
     reg  [3:0]   other_row;
     reg  [1:0]   other_slot;
-    wire [11:0]  named_bottom = {1'b0, named_row, 7'd0} + 12'd160;
 
     always @(posedge clk) begin
         named_slot   <= ref_slot[named];
@@ -337,12 +362,14 @@ module sbm_window_fill #(
         named_row    <= tgt_row[named];
         named_bank   <= tgt_bank[named];
         named_w64    <= w64[named];
-        named_height    <= height[named];
+        named_height <= height[named];
         named_usable <= usable[named];
         named_gen    <= pick8(slot_gen, named_slot);
         named_wm     <= pick12(slot_wm_luma, named_slot);
         named_poc    <= pick16(slot_poc, named_slot);
-        named_need   <= (named_bottom < named_height) ? named_bottom : named_height;
+        named_bottom <= {1'b0, named_row, 7'd0} + 12'd160;
+        named_low    <= named_bottom < named_height;
+        named_need   <= named_low ? named_bottom : named_height;
         other_valid  <= tgt_valid[~named];
         other_row    <= tgt_row[~named];
         other_slot   <= ref_slot[~named];
@@ -358,8 +385,8 @@ module sbm_window_fill #(
     // ---- look-ahead target ------------------------------------------
     // The last window of a CTU row leaves a strip buffer spare. It takes
     // the first strip of the next CTU row, or of a freshly loaded picture.
-    wire [11:0]  next_top  = {1'b0, named_row, 7'd0} + 12'd128;
-    wire         next_down = next_top < named_height;
+    reg          next_down;
+    reg          last_window;
     reg          ahead_valid;
     reg          ahead_bank;
     reg  [3:0]   ahead_row;
@@ -371,14 +398,20 @@ module sbm_window_fill #(
     reg  [7:0]   ahead_gen;
     reg  [11:0]  ahead_wm;
     reg  [15:0]  ahead_poc;
+    reg  [11:0]  ahead_bottom;
+    reg          ahead_low;
     reg  [11:0]  ahead_need;
+    reg          ahead_same;
+    reg          ahead_cover;
     reg          ahead_able;
     reg          ahead_res;
     reg          ahead_clash;
-    wire [11:0]  ahead_bottom = {1'b0, ahead_row, 7'd0} + 12'd160;
+    reg          ahead_ok;
 
     always @(posedge clk) begin
-        ahead_valid  <= (LOOKAHEAD != 0) & ({named_col, 1'b0} + 5'd2 >= named_w64) &
+        next_down    <= {1'b0, named_row, 7'd0} + 12'd128 < named_height;
+        last_window  <= {named_col, 1'b0} + 5'd2 >= named_w64;
+        ahead_valid  <= (LOOKAHEAD != 0) & last_window &
                         (next_down | (pp_valid[~named_bank] & bank_fresh[~named_bank]));
         ahead_bank   <= next_down ? named_bank : ~named_bank;
         ahead_row    <= next_down ? named_row + 4'd1 : 4'd0;
@@ -390,51 +423,65 @@ module sbm_window_fill #(
         ahead_gen    <= pick8(slot_gen, ahead_slot);
         ahead_wm     <= pick12(slot_wm_luma, ahead_slot);
         ahead_poc    <= pick16(slot_poc, ahead_slot);
-        ahead_need   <= (ahead_bottom < ahead_height) ? ahead_bottom : ahead_height;
+        ahead_bottom <= {1'b0, ahead_row, 7'd0} + 12'd160;
+        ahead_low    <= ahead_bottom < ahead_height;
+        ahead_need   <= ahead_low ? ahead_bottom : ahead_height;
         // The strip is fetched only when every row is stored already, so
         // a look-ahead never holds the fill while it waits for rows.
-        ahead_able   <= ahead_valid & ahead_usable & (ahead_poc == ahead_refpoc) & (ahead_wm >= ahead_need);
+        ahead_same   <= ahead_poc == ahead_refpoc;
+        ahead_cover  <= ahead_wm >= ahead_need;
+        ahead_able   <= ahead_valid & ahead_usable & ahead_same & ahead_cover;
         ahead_res    <= ahead_hit[ahead_pos];
         ahead_clash  <= pinned[ahead_pos] |
                         (need_in[0] & (need_pos[0] == ahead_pos)) | (need_in[1] & (need_pos[1] == ahead_pos)) |
                         (need_in[2] & (need_pos[2] == ahead_pos)) | (need_in[3] & (need_pos[3] == ahead_pos));
+        ahead_ok     <= ahead_able & ~ahead_res & ~ahead_clash;
     end
 
+    reg  [6:0]   need_sx   [0:3];
     reg  [4:0]   need_col  [0:3];
     reg  [2:0]   need_mod  [0:3];
     reg  [3:0]   need_res;
+    reg  [3:0]   need_held;
     reg  [6:0]   pin_lo;
     reg  [2:0]   pin_ref;
     reg  [6:0]   named_lo;
+    reg  [6:0]   hit_col  [0:5];
+    reg  [6:0]   pin_col  [0:5];
+    reg  [5:0]   pin_near;
     reg          named_able;
     reg          named_cover;
     integer      k, e;
     reg  signed [6:0] sx;
-    reg  [6:0]   rel;
+    reg  [2:0]   rel;
 
     // ---- strip columns, positions, tags, compare -------------------
     // Position e can hold strip k = (e - need_pos[1] + 1) mod 6 of the
     // named window. Strip 1 is the reference because strip 0 lies left of
-    // the picture in CTU column 0.
+    // the picture in CTU column 0. The strip columns, and the column each
+    // position must hold, are registered before they are decoded.
     always @(posedge clk) begin
         for (k = 0; k < 4; k = k + 1) begin
             sx = $signed({2'b00, named_col, 1'b0}) - 7'sd1 + k;
-            need_col[k] <= sx[4:0];
-            need_mod[k] <= mod6_small(sx[4:0]);
-            need_in[k]  <= ~sx[6] & (sx[5:0] < {1'b0, named_w64});
+            need_sx[k]  <= sx;
+            need_col[k] <= need_sx[k][4:0];
+            need_mod[k] <= mod6_small(need_sx[k][4:0]);
+            need_in[k]  <= ~need_sx[k][6] & (need_sx[k][5:0] < {1'b0, named_w64});
         end
         need_base <= named ? par_base1 : par_base0;
         named_lo  <= {2'b00, named_col, 1'b0} - 7'd1;
         for (e = 0; e < 6; e = e + 1) begin
-            rel = {2'b00, strip_col[e]} - named_lo;
+            rel = add_mod6(sub_mod6(e[2:0], need_pos[1]), 3'd1);
+            hit_col[e]   <= named_lo + {4'd0, rel};
             hit[e]       <= strip_valid[e] & (strip_slot[e] == named_slot) & (strip_gen[e] == named_gen) &
-                            (strip_row[e] == named_row) & (rel == {4'd0, add_mod6(sub_mod6(e[2:0], need_pos[1]), 3'd1)});
+                            (strip_row[e] == named_row) & ({2'b00, strip_col[e]} == hit_col[e]);
             ahead_hit[e] <= strip_valid[e] & ({strip_slot[e], strip_gen[e], strip_row[e], strip_col[e]} ==
                                               {ahead_slot, ahead_gen, ahead_row, 5'd0});
         end
         for (k = 0; k < 4; k = k + 1) begin
-            need_pos[k] <= add_mod6(need_mod[k], need_base);
-            need_res[k] <= ~need_in[k] | hit[need_pos[k]];
+            need_pos[k]  <= add_mod6(need_mod[k], need_base);
+            need_res[k]  <= ~need_in[k] | hit[need_pos[k]];
+            need_held[k] <= pinned[need_pos[k]];
         end
         // A strip of the other CTU slot's window stays until that slot
         // is freed, whatever its generation. Only that window's own ring
@@ -443,10 +490,11 @@ module sbm_window_fill #(
         pin_lo  <= {2'b00, tgt_col[~named], 1'b0} - 7'd1;
         pin_ref <= add_mod6(mod6_small({tgt_col[~named], 1'b0}), named ? par_base0 : par_base1);
         for (e = 0; e < 6; e = e + 1) begin
-            rel = {2'b00, strip_col[e]} - pin_lo;
-            pinned[e] <= other_valid & strip_valid[e] & (strip_row[e] == other_row) &
-                         (rel < 7'd4) & (strip_slot[e] == other_slot) &
-                         (rel == {4'd0, add_mod6(sub_mod6(e[2:0], pin_ref), 3'd1)});
+            rel = add_mod6(sub_mod6(e[2:0], pin_ref), 3'd1);
+            pin_col[e]  <= pin_lo + {4'd0, rel};
+            pin_near[e] <= rel < 3'd4;
+            pinned[e]   <= other_valid & strip_valid[e] & (strip_row[e] == other_row) & pin_near[e] &
+                           (strip_slot[e] == other_slot) & ({2'b00, strip_col[e]} == pin_col[e]);
         end
         named_able  <= named_usable & (named_poc == named_refpoc);
         named_cover <= named_wm >= named_need;
@@ -458,42 +506,68 @@ module sbm_window_fill #(
     localparam SCAN = 1'b0, FILL = 1'b1;
     reg          state;
     reg  [3:0]   settle;
-    reg  [1:0]   pick;
+    reg          settled;
     reg          missing;
+    reg  [2:0]   pick_pos;
+    reg  [4:0]   pick_col;
+    reg          pick_held;
 
-    always @* begin
-        missing = 1'b1;
-        if      (~need_res[0]) pick = 2'd0;
-        else if (~need_res[1]) pick = 2'd1;
-        else if (~need_res[2]) pick = 2'd2;
-        else if (~need_res[3]) pick = 2'd3;
-        else begin pick = 2'd0; missing = 1'b0; end
+    // ---- strip choice ----------------------------------------------
+    // The first strip of the window that is not resident, registered
+    // with the pin of its position.
+    always @(posedge clk) begin
+        missing   <= 1'b1;
+        pick_pos  <= need_pos[0];
+        pick_col  <= need_col[0];
+        pick_held <= need_held[0];
+        if (need_res[0]) begin
+            pick_pos  <= need_pos[1];
+            pick_col  <= need_col[1];
+            pick_held <= need_held[1];
+            if (need_res[1]) begin
+                pick_pos  <= need_pos[2];
+                pick_col  <= need_col[2];
+                pick_held <= need_held[2];
+                if (need_res[2]) begin
+                    pick_pos  <= need_pos[3];
+                    pick_col  <= need_col[3];
+                    pick_held <= need_held[3];
+                    if (need_res[3]) begin
+                        missing   <= 1'b0;
+                        pick_pos  <= need_pos[0];
+                        pick_col  <= need_col[0];
+                        pick_held <= need_held[0];
+                    end
+                end
+            end
+        end
     end
 
-    wire         active = pf_valid & tgt_valid[named] & (settle == 4'd0) & ~tgt_new;
     reg  [2:0]   rescan;
+    reg          rescan_done;
     reg          fill_ahead;
+    wire         active = pf_valid_q & ~pf_moved & tgt_valid[named] & settled & ~tgt_new;
 
     // The choice of strip is registered and acted on one clock later,
     // while the target is still settled. A look-ahead starts only once
     // the named window is resident.
-    reg          start_q;
+    reg          start_q /* verilator public_flat_rd */;
     reg          start_ahead;
     reg  [2:0]   start_pos;
     reg  [4:0]   start_col;
 
     always @(posedge clk) begin
-        start_q     <= ~rst & (state == SCAN) & active & (rescan == 3'd0) & named_able & ~start_q &
-                       (missing ? ~pinned[need_pos[pick]] : ahead_able & ~ahead_res & ~ahead_clash);
+        start_q     <= ~rst & (state == SCAN) & active & rescan_done & named_able & ~start_q &
+                       (missing ? ~pick_held : ahead_ok);
         start_ahead <= ~missing;
-        start_pos   <= missing ? need_pos[pick] : ahead_pos;
-        start_col   <= missing ? need_col[pick] : 5'd0;
+        start_pos   <= missing ? pick_pos : ahead_pos;
+        start_col   <= missing ? pick_col : 5'd0;
     end
 
-    // The start checks the target again from this unit's registers only.
-    // pf_valid was high when start_q was set, and a fill that starts as it
-    // falls is for the window still named, which stays valid.
-    wire         start_go     = (state == SCAN) & start_q & tgt_valid[named] & (settle == 4'd0) & ~tgt_new;
+    // The start checks the target again, and pf_valid must still be high,
+    // so no fill begins in the clock the prefetch valid falls.
+    wire         start_go /* verilator public_flat_rd */ = (state == SCAN) & start_q & pf_valid & ~pf_moved &
+                                                          tgt_valid[named] & settled & ~tgt_new;
 
     wire [1:0]   start_slot   = start_ahead ? ahead_slot   : named_slot;
     wire [7:0]   start_gen    = start_ahead ? ahead_gen    : named_gen;
@@ -507,8 +581,8 @@ module sbm_window_fill #(
             win_ready <= 1'b0;
             win_fail  <= 1'b0;
         end else begin
-            win_ready <= active & ((state == SCAN) | fill_ahead) & ~missing & named_able;
-            win_fail  <= active & missing & ~(named_able & named_cover);
+            win_ready <= pf_valid & active & ((state == SCAN) | fill_ahead) & ~missing & named_able;
+            win_fail  <= pf_valid & active & missing & ~(named_able & named_cover);
         end
     end
 
@@ -517,6 +591,7 @@ module sbm_window_fill #(
     reg  [1:0]   fill_slot;
     reg  [7:0]   fill_gen;
     reg  [15:0]  fill_poc;
+    reg  [3:0]   fill_row;
     reg  [4:0]   fill_col;
     reg  [11:0]  fill_last;
     reg  [11:0]  req_unclamped;
@@ -526,6 +601,7 @@ module sbm_window_fill #(
     reg  [4:0]   req_block_row;
     reg          bad;
     reg          stop;
+    reg          stopping;
 
     reg  [1:0]   half_busy;
     reg  [1:0]   half_closed;
@@ -545,57 +621,73 @@ module sbm_window_fill #(
     reg  [5:0]   drain_col;
 
     wire         req_half  = req_block_row[0];
-    wire         req_more  = ~stop & (req_row < 8'd192);
     wire         half_ok  = ~half_busy[req_half] |
                             ((half_owner[req_half] == req_block_row) & ~half_closed[req_half]);
 
-    // The fill slot's watermark and POC are picked into registers, so the
-    // request test starts from flops. The picks lag a start by one clock,
-    // and no test is taken in that clock. A rewrite seen one clock late
-    // is still caught, because it stops the requests through gen_lost_q.
+    // The fill slot's watermark, POC and generation are picked into
+    // registers, so the request test starts from flops. The picks lag a
+    // start by one clock and their compares by two, and no test is taken
+    // in those clocks.
     reg  [11:0]  fill_wm;
     reg          fill_poc_same;
+    reg  [7:0]   fill_gen_now;
+    reg  [3:0]   rewrite_q;
     reg          fill_fresh;
+    reg          fill_fresh2;
 
     always @(posedge clk) begin
         fill_wm       <= pick12(slot_wm_luma, fill_slot);
         fill_poc_same <= pick16(slot_poc, fill_slot) == fill_poc;
+        fill_gen_now  <= pick8(slot_gen, fill_slot);
+        rewrite_q     <= slot_rewrite & {4{~rst}};
     end
 
-    wire         wm_ok    = fill_wm > req_picture_row;
-    wire         poc_ok   = fill_poc_same;
-    // The request test is registered, so a request can go out only on
-    // every other clock, after its test saw the current row.
+    // ---- request test ----------------------------------------------
+    // Every input of the test is registered after the row it tests, so
+    // a request can go out only on every third clock. The fill is the
+    // only writer of the request register, so a register that is empty
+    // or handing over when the test is taken is empty a clock later.
+    reg          wm_ok;
+    reg          req_left;
+    reg          req_room;
     reg          req_ok;
-    wire         req_go;
-
-    always @(posedge clk)
-        req_ok <= (state == FILL) & ~fill_fresh & req_more & half_ok & wm_ok & poc_ok & ~req_go & ~rst;
-
-    wire         gen_lost = (pick8(slot_gen, fill_slot) != fill_gen) | slot_rewrite[fill_slot];
-
-    // A lost generation stops the requests one clock late, which keeps
-    // the slot pick out of their clock enables. A request made in that
-    // clock carries the old generation and its beats return stale.
+    reg          req_gap;
     reg          gen_lost_q;
-    always @(posedge clk)
-        gen_lost_q <= (state == FILL) & gen_lost;
+    reg          wait_lost_q;
+    reg          fill_moved;
+    wire         poc_ok   = fill_poc_same;
+    wire         req_go   = req_ok;
+    wire         req_more = req_left & ~stop;
 
-    assign       req_go    = req_ok & ~gen_lost_q & ~stop & (~fill_req_valid | fill_req_rdy);
+    always @(posedge clk) begin
+        wm_ok    <= fill_wm > req_picture_row;
+        req_left <= req_row < 8'd192;
+        req_room <= half_ok;
+        req_gap  <= req_go;
+        req_ok   <= (state == FILL) & ~fill_fresh & ~fill_fresh2 & req_more & req_room & wm_ok & poc_ok &
+                    ~req_go & ~req_gap & ~gen_lost_q & ~wait_lost_q & (~fill_req_valid | fill_req_rdy) & ~rst;
+    end
 
+    wire         gen_lost = (~fill_fresh & (fill_gen_now != fill_gen)) | rewrite_q[fill_slot];
+
+    // A lost generation stops the requests two clocks late, which keeps
+    // the slot pick out of their clock enables. A request made in those
+    // clocks carries the old generation and its beats return stale.
     // A fill of a window that is no longer named is ended while it waits
     // for rows, because a stopped watermark would hold the sequencer until
     // the slot is rewritten and no other window could be fetched.
-    reg          fill_moved;
-    reg          wait_lost_q;
-    always @(posedge clk)
-        wait_lost_q <= (state == FILL) & ~fill_fresh & ~fill_ahead & fill_moved & req_more & ~(wm_ok & poc_ok) & ~rst;
+    always @(posedge clk) begin
+        gen_lost_q  <= (state == FILL) & gen_lost;
+        wait_lost_q <= (state == FILL) & ~fill_fresh & ~fill_fresh2 & ~fill_ahead & fill_moved & req_more &
+                       ~(wm_ok & poc_ok) & ~rst;
+        stopping    <= (state == FILL) & (gen_lost_q | wait_lost_q) & ~rst;
+    end
 
     // ---- arrivals --------------------------------------------------
     reg          rsp_valid;
     reg  [63:0]  rsp_data;
     reg  [2:0]   rsp_beat;
-    reg  [7:0]   rsp_row;
+    reg  [3:0]   rsp_place;
     reg          rsp_current;
 
     always @(posedge clk) begin
@@ -603,11 +695,9 @@ module sbm_window_fill #(
                      (fill_rsp[70:68] == fill_pos) & (state == FILL) & ~rst;
         rsp_data    <= fill_rsp[63:0];
         rsp_beat    <= fill_rsp[66:64];
-        rsp_row     <= fill_rsp[78:71];
+        rsp_place   <= row_place(fill_rsp[78:71]);
         rsp_current <= fill_rsp[79];
     end
-
-    wire [3:0]   rsp_place = row_place(rsp_row);
 
     reg          buf_valid;
     reg          buf_current;
@@ -694,26 +784,124 @@ module sbm_window_fill #(
     end
 
     wire         drain_go   = ~drain_active & half_full[drain_next] & half_busy[drain_next];
+
     // ---- buffer read, then block select ----------------------------
     reg          pick_valid;
     reg  [63:0]  pick_span [0:5];
     reg  [10:0]  pick_addr;
     reg  [35:0]  pick_en;
     reg  [1:0]   pick_shift;
-    wire         blk_free   = ~blk_valid | blk_take;
-    wire         blk_load   = pick_valid & blk_free;
+    // A block is loaded only while the output is empty, so the take
+    // from the cache ports reaches no wide clock enable.
+    wire         blk_load   = pick_valid & ~blk_valid;
     wire         blk_step   = drain_active & (~pick_valid | blk_load);
-    wire         fill_done  = (state == FILL) & ~req_more & ~fill_req_valid & ~pick_valid &
-                              (half_busy == 2'b00) & ~drain_active & ~blk_valid;
+    wire         drain_end  = blk_step & (drain_block == drain_last);
     integer      bx, by, hh, q;
     reg  signed [7:0] column;
+
+    // A drained half is freed one clock after its last block, from a
+    // register, so the block handshake stays out of the half clears.
+    reg          half_free;
+    reg          half_free_which;
+    reg          finish;
+
+    always @(posedge clk) begin
+        half_free       <= drain_end & ~rst;
+        half_free_which <= drain_half;
+        finish          <= (state == FILL) & ~finish & ~fill_fresh & ~req_more & ~fill_req_valid & ~pick_valid &
+                           (half_busy == 2'b00) & ~drain_active & ~blk_valid & ~rst;
+    end
+
+    // ---- settle and rescan -----------------------------------------
+    // Both counters carry a registered flag for zero, so the start test
+    // reads no count.
+    always @(posedge clk) begin
+        if (rst) begin
+            settle      <= 4'd12;
+            settled     <= 1'b0;
+            rescan      <= 3'd0;
+            rescan_done <= 1'b0;
+        end else begin
+            if (tgt_new)
+                settle <= 4'd12;
+            else if (settle != 4'd0)
+                settle <= settle - 4'd1;
+            settled <= ~tgt_new & (settle <= 4'd1);
+            // The strip table reaches the strip choice three clocks later.
+            if (finish)
+                rescan <= 3'd5;
+            else if (rescan != 3'd0)
+                rescan <= rescan - 3'd1;
+            rescan_done <= ~finish & (rescan <= 3'd1);
+        end
+    end
+
+    // ---- data path of the block stages -----------------------------
+    always @(posedge clk) begin
+        if (blk_load) begin
+            blk_addr  <= pick_addr;
+            blk_en    <= pick_en;
+            for (by = 0; by < 6; by = by + 1)
+                for (bx = 0; bx < 6; bx = bx + 1)
+                    case (pick_shift)
+                        2'd0:    blk_data[8*(6*by+bx) +: 8] <= pick_span[by][8*bx +: 8];
+                        2'd1:    blk_data[8*(6*by+bx) +: 8] <= pick_span[by][8*((bx+2)%8) +: 8];
+                        2'd2:    blk_data[8*(6*by+bx) +: 8] <= pick_span[by][8*((bx+4)%8) +: 8];
+                        default: blk_data[8*(6*by+bx) +: 8] <= pick_span[by][8*((bx+6)%8) +: 8];
+                    endcase
+        end
+        if (blk_step) begin
+            pick_addr  <= {drain_row, drain_col};
+            pick_shift <= drain_shift;
+            for (by = 0; by < 6; by = by + 1) begin
+                pick_span[by] <= span[by];
+                for (bx = 0; bx < 6; bx = bx + 1) begin
+                    column = drain_start + bx;
+                    pick_en[6*by+bx] <= drain_rows[by] & ~column[7] & (column < 8'sd64);
+                end
+            end
+        end
+    end
+
+    // ---- fill target, loaded while the sequencer scans -------------
+    always @(posedge clk) begin
+        if (state == SCAN) begin
+            fill_ahead      <= start_ahead;
+            fill_pos        <= start_pos;
+            fill_slot       <= start_slot;
+            fill_gen        <= start_gen;
+            fill_poc        <= start_refpoc;
+            fill_row        <= start_row;
+            fill_col        <= start_col;
+            fill_last       <= start_height - 12'd1;
+            req_unclamped   <= start_top;
+            req_picture_row <= (start_row == 4'd0) ? 12'd0 : start_top;
+            req_row         <= 8'd0;
+            req_bank_row    <= 3'd0;
+            req_block_row   <= 5'd0;
+            drain_next      <= 1'b0;
+        end
+        if (req_go) begin
+            fill_req       <= {3'b000, req_row, req_picture_row, fill_col, 6'd0, fill_gen, fill_slot, fill_pos, LIST[0]};
+            // Every window row is fetched, and rows above and below
+            // the picture are requested as its edge rows.
+            req_unclamped  <= req_unclamped + 12'd1;
+            if (!req_unclamped[11] && req_picture_row != fill_last)
+                req_picture_row <= req_picture_row + 12'd1;
+            req_row <= req_row + 8'd1;
+            if (req_bank_row == 3'd5) begin
+                req_bank_row <= 3'd0;
+                req_block_row  <= req_block_row + 5'd1;
+            end else
+                req_bank_row <= req_bank_row + 3'd1;
+        end
+        if (drain_end)
+            drain_next <= ~drain_next;
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             state          <= SCAN;
-            settle         <= 4'd12;
-            rescan         <= 3'd0;
-            fill_ahead     <= 1'b0;
             strip_valid       <= 6'd0;
             fill_req_valid <= 1'b0;
             half_busy         <= 2'b00;
@@ -725,45 +913,32 @@ module sbm_window_fill #(
             stop           <= 1'b0;
             fill_moved     <= 1'b0;
             fill_fresh     <= 1'b0;
+            fill_fresh2    <= 1'b0;
             for (hh = 0; hh < 2; hh = hh + 1) begin
                 half_count[hh]  <= 6'd0;
                 half_expect[hh]  <= 6'd0;
                 half_rows[hh] <= 6'd0;
             end
         end else begin
-            if (settle != 4'd0) settle <= settle - 4'd1;
-            if (tgt_new) settle <= 4'd12;
-
-            // rewrite drops the slot's strips
-            for (q = 0; q < 6; q = q + 1)
-                if (slot_rewrite[strip_slot[q]]) strip_valid[q] <= 1'b0;
-
             // ---- start a strip -------------------------------------
-            fill_fresh <= 1'b0;
-            if (start_go) begin
-                state                  <= FILL;
-                fill_fresh             <= 1'b1;
-                fill_ahead             <= start_ahead;
-                fill_pos               <= start_pos;
-                fill_slot              <= start_slot;
-                fill_gen               <= start_gen;
-                fill_poc               <= start_refpoc;
-                fill_col               <= start_col;
-                fill_last              <= start_height - 12'd1;
-                req_unclamped          <= start_top;
-                req_picture_row        <= start_top[11] ? 12'd0 : start_top;
-                req_row                <= 8'd0;
-                req_bank_row           <= 3'd0;
-                req_block_row          <= 5'd0;
-                drain_next             <= 1'b0;
-                bad                    <= 1'b0;
-                stop                   <= 1'b0;
-                fill_moved             <= 1'b0;
-                strip_valid[start_pos] <= 1'b0;
-                strip_slot[start_pos]  <= start_slot;
-                strip_gen[start_pos]   <= start_gen;
-                strip_row[start_pos]   <= start_row;
-                strip_col[start_pos]   <= start_col;
+            fill_fresh  <= start_go;
+            fill_fresh2 <= fill_fresh;
+            if (start_go)
+                state <= FILL;
+            if (state == SCAN) begin
+                bad        <= 1'b0;
+                stop       <= 1'b0;
+                fill_moved <= 1'b0;
+            end
+
+            // The tag is written in the first clock of the fill, when
+            // the fill registers hold the start.
+            if (fill_fresh) begin
+                strip_valid[fill_pos] <= 1'b0;
+                strip_slot[fill_pos]  <= fill_slot;
+                strip_gen[fill_pos]   <= fill_gen;
+                strip_row[fill_pos]   <= fill_row;
+                strip_col[fill_pos]   <= fill_col;
             end
 
             // ---- generation lost or rows not coming ----------------
@@ -772,20 +947,17 @@ module sbm_window_fill #(
             if (state == FILL && (gen_lost_q || wait_lost_q)) begin
                 bad      <= 1'b1;
                 stop     <= 1'b1;
-                half_closed <= half_busy;
             end
+            // Halves close a clock after the stop, so they include a
+            // request made in the clock the loss was seen.
+            if (stopping)
+                half_closed <= half_busy;
 
             // ---- row requests --------------------------------------
             if (fill_req_valid && fill_req_rdy)
                 fill_req_valid <= 1'b0;
             if (req_go) begin
                 fill_req_valid <= 1'b1;
-                fill_req       <= {3'b000, req_row, req_picture_row, fill_col, 6'd0, fill_gen, fill_slot, fill_pos, LIST[0]};
-                // Every window row is fetched, and rows above and below
-                // the picture are requested as its edge rows.
-                req_unclamped  <= req_unclamped + 12'd1;
-                if (!req_unclamped[11] && req_picture_row != fill_last)
-                    req_picture_row <= req_picture_row + 12'd1;
                 if (!half_busy[req_half]) begin
                     half_busy[req_half]  <= 1'b1;
                     half_owner[req_half] <= req_block_row;
@@ -794,12 +966,6 @@ module sbm_window_fill #(
                 half_rows[req_half][req_bank_row]  <= 1'b1;
                 if (req_bank_row == 3'd5)
                     half_closed[req_half] <= 1'b1;
-                req_row <= req_row + 8'd1;
-                if (req_bank_row == 3'd5) begin
-                    req_bank_row <= 3'd0;
-                    req_block_row  <= req_block_row + 5'd1;
-                end else
-                    req_bank_row <= req_bank_row + 3'd1;
             end
 
             // ---- arrivals ------------------------------------------
@@ -825,54 +991,34 @@ module sbm_window_fill #(
             if (blk_load) begin
                 pick_valid  <= 1'b0;
                 blk_valid <= 1'b1;
-                blk_addr  <= pick_addr;
-                blk_en    <= pick_en;
-                for (by = 0; by < 6; by = by + 1)
-                    for (bx = 0; bx < 6; bx = bx + 1)
-                        case (pick_shift)
-                            2'd0:    blk_data[8*(6*by+bx) +: 8] <= pick_span[by][8*bx +: 8];
-                            2'd1:    blk_data[8*(6*by+bx) +: 8] <= pick_span[by][8*((bx+2)%8) +: 8];
-                            2'd2:    blk_data[8*(6*by+bx) +: 8] <= pick_span[by][8*((bx+4)%8) +: 8];
-                            default: blk_data[8*(6*by+bx) +: 8] <= pick_span[by][8*((bx+6)%8) +: 8];
-                        endcase
             end
             if (blk_step) begin
-                if (!bad) begin
+                if (!bad)
                     pick_valid <= 1'b1;
-                    pick_addr  <= {drain_row, drain_col};
-                    pick_shift    <= drain_shift;
-                    for (by = 0; by < 6; by = by + 1) begin
-                        pick_span[by] <= span[by];
-                        for (bx = 0; bx < 6; bx = bx + 1) begin
-                            column = drain_start + bx;
-                            pick_en[6*by+bx] <= drain_rows[by] & ~column[7] & (column < 8'sd64);
-                        end
-                    end
-                end
                 drain_block     <= drain_block + 4'd1;
                 drain_col     <= drain_col + 6'd1;
                 drain_start <= drain_start + 7'sd6;
                 drain_place <= block_place(drain_start + 7'sd6);
-                if (drain_block == drain_last) begin
-                    drain_active      <= 1'b0;
-                    drain_next             <= ~drain_next;
-                    half_busy[drain_half]   <= 1'b0;
-                    half_closed[drain_half] <= 1'b0;
-                    half_count[drain_half]    <= 6'd0;
-                    half_expect[drain_half]    <= 6'd0;
-                    half_rows[drain_half]   <= 6'd0;
-                end
+            end
+            if (drain_end)
+                drain_active <= 1'b0;
+            if (half_free) begin
+                half_busy[half_free_which]   <= 1'b0;
+                half_closed[half_free_which] <= 1'b0;
+                half_count[half_free_which]  <= 6'd0;
+                half_expect[half_free_which] <= 6'd0;
+                half_rows[half_free_which]   <= 6'd0;
             end
 
             // ---- strip complete ------------------------------------
-            // The strip table reaches the strip choice three clocks later.
-            if (rescan != 3'd0) rescan <= rescan - 3'd1;
-            if (fill_done) begin
+            if (finish) begin
                 state                 <= SCAN;
-                fill_ahead            <= 1'b0;
-                rescan                <= 3'd5;
-                strip_valid[fill_pos] <= ~bad & ~gen_lost & ~gen_lost_q;
+                strip_valid[fill_pos] <= ~bad & ~gen_lost_q;
             end
+
+            // rewrite drops the slot's strips
+            for (q = 0; q < 6; q = q + 1)
+                if (rewrite_q[strip_slot[q]]) strip_valid[q] <= 1'b0;
         end
     end
 

@@ -55,6 +55,8 @@ plant ahead_wrong_row sbm_window_fill.v 's/ahead_row    <= next_down ? named_row
 plant width_floor   sbm_window_fill.v 's/bank_w64\[s\]    <= pp\[74:70\] + {4.d0, |pp\[69:64\]};/bank_w64[s]    <= pp[74:70];/'
 plant bottom_row    sbm_window_fill.v 's/if (!req_unclamped\[11\] \&\& req_picture_row != fill_last)/if (!req_unclamped[11])/'
 plant unclamped_row sbm_window_fill.v 's/fill_req       <= {3.b000, req_row, req_picture_row,/fill_req       <= {3'"'"'b000, req_row, req_unclamped,/'
+plant offset_early  sbm_window_fill.v 's/                if (loaded_q2\[s\])$/                if (loaded[s])/'
+plant start_on_drop sbm_window_fill.v 's/(state == SCAN) \& start_q \& pf_valid \& ~pf_moved \&/(state == SCAN) \& start_q \& ~pf_moved \&/'
 
 echo "window cache planted faults missed: $missed"
 test $missed -eq 0

@@ -9,6 +9,7 @@
 #include <deque>
 #include <vector>
 #include "Vsbm_window_cache.h"
+#include "Vsbm_window_cache___024root.h"
 #include "verilated.h"
 
 #ifndef LANE_COUNT
@@ -80,6 +81,10 @@ public:
     int busy_slot = 0;
     bool fail_seen = false;
     bool live[2] = {false, false};     // CTU slot holds a readable window
+    bool named = false;                // a target is named
+    int drop_percent = 0;              // pf_valid low for single clocks
+    Rng drop_rng{99};
+    int drops_at_start = 0, late_starts = 0;
 
     explicit Bench(uint64_t seed) : rng(seed) {
         dut = new Vsbm_window_cache;
@@ -108,20 +113,21 @@ public:
         }
         dut->pf_valid = 0;
         dut->rst = 0;
+        named = false;
     }
 
     ~Bench() { delete dut; }
 
     // Bank b names reference index 1 of list 0 as POC poc in slot s.
-    void set_bank(int bank, int poc, int slot, int picnum = 0) {
+    void set_bank(int bank, int poc, int slot, int picnum = 0, int width = 0, int height = 0) {
         VlWide<10> &pp = bank ? dut->pp_bank1 : dut->pp_bank0;
         for (int w = 0; w < 10; w++) pp[w] = 0;
         put_bits(pp, 0, 1, bank);
         put_bits(pp, 1, 8, picnum);
         put_bits(pp, 26, 3, 2);           // two references in list 0
         put_bits(pp, 35, 2, 1);           // cached index 1
-        put_bits(pp, 64, 12, PIC_W);
-        put_bits(pp, 76, 12, PIC_H);
+        put_bits(pp, 64, 12, width ? width : PIC_W);
+        put_bits(pp, 76, 12, height ? height : PIC_H);
         put_bits(pp, 128 + 16 * 0, 16, 999);
         put_bits(pp, 128 + 16 * 1, 16, poc);
         put_bits(pp, 256 + 2 * 1, 2, slot);
@@ -187,10 +193,21 @@ public:
             put_bits(dut->rd_y, 13 * i, 13, (uint32_t)p.y & 0x1fff);
         }
 
+        if (drop_percent && named) dut->pf_valid = !drop_rng.chance(drop_percent);
+
         dut->clk = 0;
         dut->eval();
 
         // ---- observe ----
+        // A fill may begin only while pf_valid is high.
+        if (dut->rootp->sbm_window_cache__DOT__fill__DOT__start_q) {
+            if (!dut->pf_valid) drops_at_start++;
+            if (dut->rootp->sbm_window_cache__DOT__fill__DOT__start_go && !dut->pf_valid) {
+                if (late_starts++ < 5)
+                    printf("ERROR cycle %llu: a fill started while pf_valid was low\n", (unsigned long long)cycle);
+                errors++;
+            }
+        }
         // A request is answered by the registered stall one clock later.
         for (int i = 0; i < LANE_COUNT; i++) {
             if (!((asked >> i) & 1)) continue;
@@ -273,6 +290,7 @@ public:
     void target(int s, int bank, int col, int row) {
         ctu_col[s] = col;
         ctu_row[s] = row;
+        named = true;
         dut->pf_valid = 1;
         dut->pf_target = (uint16_t)((s << 9) | (row << 5) | (col << 1) | bank);
     }
@@ -339,12 +357,24 @@ public:
 // picture falls on ring positions of the last window of the first
 // unless the picture's ring offset moves it. At 720x408 the last strip
 // of a row and the last CTU row are partly outside the picture.
-static int raster_timing(uint64_t seed, int width, int height) {
+//
+// With quick set, bank 0 first holds a 640x360 picture, and the second
+// picture's bank is loaded one clock after the first picture's, so the
+// second ring offset must already use the new strip and row counts.
+static int raster_timing(uint64_t seed, int width, int height, bool quick = false) {
     const int COSTING = 6000;
     PIC_W = width;
     PIC_H = height;
     Bench t(seed);
-    t.set_bank(0, 10, 0, 1);
+    if (quick) {
+        t.set_bank(0, 10, 0, 3, 640, 360);
+        for (int i = 0; i < 8; i++) t.step();
+        t.set_bank(0, 10, 0, 1);
+        t.step();
+        t.set_bank(1, 11, 1, 2);
+    } else {
+        t.set_bank(0, 10, 0, 1);
+    }
     for (int i = 0; i < 4; i++) t.step();
 
     const int cols = (PIC_W + 127) / 128, rows = (PIC_H + 127) / 128;
@@ -354,7 +384,7 @@ static int raster_timing(uint64_t seed, int width, int height) {
             for (int col = 0; col < cols; col++, n++) {
                 int s = n % 2;
                 // The second picture is loaded while the first is costed.
-                if (pic == 0 && row == 1 && col == 0) t.set_bank(1, 11, 1, 2);
+                if (!quick && pic == 0 && row == 1 && col == 0) t.set_bank(1, 11, 1, 2);
                 t.ctu_slot_ref[s] = pic;
                 t.target(s, pic, col, row);
                 uint64_t start = t.cycle, ready = 0;
@@ -385,8 +415,8 @@ static int raster_timing(uint64_t seed, int width, int height) {
 
     // A change may cost a tenth more than the slowest ordinary CTU, which
     // covers the spread of the store's response times.
-    printf("fill clocks at %dx%d: ordinary CTU up to %d, row change up to %d, picture change %d\n", width, height,
-           ordinary, row_change, picture_change);
+    printf("fill clocks at %dx%d%s: ordinary CTU up to %d, row change up to %d, picture change %d\n", width, height,
+           quick ? " after quick loads" : "", ordinary, row_change, picture_change);
     int limit = ordinary + ordinary / 10;
     if (row_change > limit) {
         printf("ERROR: a row change fills in %d clocks, more than %d\n", row_change, limit);
@@ -398,6 +428,33 @@ static int raster_timing(uint64_t seed, int width, int height) {
     }
     printf("raster timing: %d patches, %d errors\n", t.patches_checked, t.errors);
     return t.errors;
+}
+
+// ---- prefetch valid dropping for single clocks -----------------------
+// The scheduler lowers pf_valid when no CTU slot is open. Here it falls
+// for one clock at random while CTUs are fetched in raster order, and a
+// fill must never begin in a clock where it is low.
+static int valid_drops(uint64_t seed) {
+    PIC_W = 640;
+    PIC_H = 360;
+    Bench b(seed);
+    b.drop_rng = Rng(seed + 1000);
+    b.drop_percent = 20;
+    const int cols = PIC_W / 128, rows = (PIC_H + 127) / 128;
+    for (int n = 0; n < cols * rows; n++) {
+        int s = n % 2;
+        if (n >= 2) b.free_slot(s);
+        b.target(s, 0, n % cols, n / cols);
+        if (b.wait_ready(400000)) b.live[s] = true;
+        b.read_random(300);
+    }
+    printf("pf_valid drops: %d met a pending start, %d fills started while low, %d patches, %d errors\n",
+           b.drops_at_start, b.late_starts, b.patches_checked, b.errors);
+    if (b.drops_at_start == 0) {
+        printf("ERROR: no drop of pf_valid met a pending start\n");
+        b.errors++;
+    }
+    return b.errors;
 }
 
 int main(int argc, char **argv) {
@@ -478,6 +535,7 @@ int main(int argc, char **argv) {
     // generation. CTU (1,0), whose strips were resident, is named on the
     // first clock after the reset and must be fetched again.
     b.dut->pf_valid = 0;
+    b.named = false;
     b.step();
     b.free_slot(0);
     b.free_slot(1);
@@ -506,7 +564,8 @@ int main(int argc, char **argv) {
     printf("reset in mid-fill: %d patches, %d errors\n", b.patches_checked, b.errors);
 
     if (LANE_COUNT == 8 && b.stalls == 0) { printf("ERROR: no fill ever took a lane slot\n"); b.errors++; }
-    int errors = b.errors + raster_timing(seed, 832, 480) + raster_timing(seed, 720, 408);
+    int errors = b.errors + raster_timing(seed, 832, 480) + raster_timing(seed, 720, 408) +
+                 raster_timing(seed, 832, 480, true) + valid_drops(seed);
     printf("%s tb_window_cache lanes %d seed %llu: %d patches, %d fill requests, %d stalls, %d errors\n",
            errors ? "FAIL" : "PASS", LANE_COUNT, (unsigned long long)seed, b.patches_checked, b.fill_requests,
            b.stalls, errors);
