@@ -244,23 +244,28 @@ module store_manager (
     reg [2:0] free_index;
     reg       commit_found;
     reg [2:0] commit_index;
+    reg       pick_found;
+    reg [2:0] pick_index;
     integer   k;
 
-    wire [7:0] buf_written = buf_busy & buf_sent & ~buf_wait_a & ~buf_wait_b;
+    // The written buffer to commit is picked a clock ahead, leaving out
+    // the one being committed now, so the buffer flags see a register.
+    wire [7:0] buf_committing = {7'd0, commit_found} << commit_index;
+    wire [7:0] buf_written    = buf_busy & buf_sent & ~buf_wait_a & ~buf_wait_b & ~buf_committing;
 
     always @(*) begin
-        free_found   = 1'b0;
-        free_index   = 3'd0;
-        commit_found = 1'b0;
-        commit_index = 3'd0;
+        free_found = 1'b0;
+        free_index = 3'd0;
+        pick_found = 1'b0;
+        pick_index = 3'd0;
         for (k = 7; k >= 0; k = k - 1) begin
             if (!buf_busy[k]) begin
                 free_found = 1'b1;
                 free_index = k[2:0];
             end
             if (buf_written[k]) begin
-                commit_found = 1'b1;
-                commit_index = k[2:0];
+                pick_found = 1'b1;
+                pick_index = k[2:0];
             end
         end
     end
@@ -328,15 +333,24 @@ module store_manager (
     // once, which is also the delay of flush_q, so a flush keeps its
     // place among the beats. A sub-header waits at least two clocks. A
     // flush in the clock it is taken stops its slot, so that block is
-    // refused as if the flush had come first.
+    // refused as if the flush had come first. An entry that a flush
+    // finds waiting behind the head is marked cut. A cut sub-header is
+    // taken without a buffer and returns its credit, so its block is
+    // lost to the flush as one already open would be.
     reg [66:0] rb_entry [0:1];
     reg [1:0]  rb_count;
 
+    // The head's flags have their own registers for the intake
+    // decisions, apart from the data entry.
+    (* keep *) reg rbf;
+    (* keep *) reg rbl;
+    (* keep *) reg rbd;
+    reg            rb_cut;
+    reg            rb_next_cut;
+    reg            rb_sub;
+
     wire        rb_push  = rb_valid && rb_ready;
     reg         rbv;
-    wire        rbf      = rb_entry[0][66];
-    wire        rbl      = rb_entry[0][65];
-    wire        rbd      = rb_entry[0][64];
     wire [63:0] rbdata   = rb_entry[0][63:0];
     wire [66:0] rb_in    = {rb_first, rb_last, rb_drop, rb_data};
 
@@ -355,11 +369,11 @@ module store_manager (
 
     // rb_count stays zero until the first clock after reset, so an
     // entry is only present while running
-    wire       rb_take   = rbv && (rbd || !rbf || head_allowed);
-    wire       take_drop = rb_take && rbd;
-    wire       take_head = rb_take && !rbd && rbf;
+    wire       rb_take   = rbv && (rbd || !rbf || head_allowed || rb_cut);
+    wire       take_drop = rb_take && (rbd || (rbf && rb_cut));
+    wire       take_head = rb_sub && head_allowed;
     wire       take_data = rb_take && !rbd && !rbf && open_valid;
-    wire       take_end  = rb_take && !rbd && rbl && (rbf || open_valid);
+    wire       take_end  = rb_take && !rbd && rbl && (rbf ? !rb_cut : open_valid);
 
     // head entry loaded from the port or from the second entry
     wire       head_from_port = rb_push && (rb_take ? rb_count == 2'd1 : rb_count == 2'd0);
@@ -367,6 +381,16 @@ module store_manager (
     reg  [3:0] head_renews_now;
     reg  [3:0] next_renews_now;
     integer    e;
+
+    // An uncut sub-header at the head, and the slots that it renews,
+    // are registers, so a renewal is one gate from the buffer choice.
+    reg  [3:0] head_renew_ready;
+    wire [3:0] renews_next = head_from_next ? next_renews_now : head_renews_now;
+    wire       rb_sub_next = head_from_port ? rb_first && !rb_drop :
+                             rb_take ? rb_count == 2'd2 && rb_entry[1][66] && !rb_entry[1][64] &&
+                                       !rb_next_cut && !flush_q :
+                             rbv && rbf && !rbd && !rb_cut && !flush_q;
+    wire [3:0] renew       = {4{head_allowed}} & head_renew_ready;
 
     always @(*)
         for (e = 0; e < 4; e = e + 1) begin
@@ -378,10 +402,33 @@ module store_manager (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            rb_count <= 2'd0;
-            rbv      <= 1'b0;
-            rb_ready <= 1'b0;
+            rb_count    <= 2'd0;
+            rbv         <= 1'b0;
+            rb_ready    <= 1'b0;
+            rb_cut      <= 1'b0;
+            rb_next_cut <= 1'b0;
+            rb_sub      <= 1'b0;
+            head_renew_ready <= 4'd0;
         end else begin
+            rb_sub           <= rb_sub_next;
+            head_renew_ready <= {4{rb_sub_next}} & renews_next;
+
+            case ({rb_push, rb_take})
+            2'b10: begin
+                rb_cut      <= rb_count[0] && (rb_cut || flush_q);
+                rb_next_cut <= 1'b0;
+            end
+            2'b01:
+                rb_cut <= rb_next_cut || flush_q;
+            2'b11: begin
+                rb_cut      <= rb_count != 2'd1 && (rb_next_cut || flush_q);
+                rb_next_cut <= 1'b0;
+            end
+            default: begin
+                rb_cut      <= rb_cut || flush_q;
+                rb_next_cut <= rb_next_cut || flush_q;
+            end
+            endcase
             rb_count <= rb_count + {1'b0, rb_push} - {1'b0, rb_take};
             rbv      <= rb_count + {1'b0, rb_push} - {1'b0, rb_take} != 2'd0;
             rb_ready <= !((rb_count == 2'd2 && !rb_take) ||
@@ -390,7 +437,7 @@ module store_manager (
     end
 
     always @(posedge clk)
-        head_renews <= head_from_next ? next_renews_now : head_renews_now;
+        head_renews <= renews_next;
 
     always @(posedge clk) begin
         case ({rb_push, rb_take})
@@ -404,6 +451,11 @@ module store_manager (
                end
         default: ;
         endcase
+
+        if ((rb_push && !rb_take && rb_count == 2'd0) || (rb_push && rb_take && rb_count == 2'd1))
+            {rbf, rbl, rbd} <= {rb_first, rb_last, rb_drop};
+        else if (rb_take)
+            {rbf, rbl, rbd} <= rb_entry[1][66:64];
     end
 
     // A block is checked on its last beat and judged in the next clock.
@@ -417,13 +469,32 @@ module store_manager (
     wire [8:0]  in_beats  = rbf ? 9'd0 : open_count;
 
     // A block without data never fits, so the checks read the open
-    // block's registers and skip the sub-header mux.
-    wire [11:0] in_limit  = open_kind ? GRID_ROWS : LUMA_ROWS;
-    wire [11:0] in_mark   = open_kind ? {4'd0, wm_motion[open_slot]} : wm_luma[open_slot];
-    wire        in_fits   = !rbf && open_count <= {1'b0, MAX_BEATS} &&
-                            (open_first || open_count[7:0] == width_beats[open_slot]) &&
-                            ({1'b0, open_row} < in_limit);
-    wire        in_stop   = open_kind ? stop_motion[open_slot] : stop_luma[open_slot];
+    // block's registers and skip the sub-header mux. The watermark and
+    // width compares run for every slot and kind, and one-hot selects
+    // of the open block pick the result.
+    reg  [7:0]  open_select;
+    reg  [3:0]  open_slot_select;
+    reg         open_row_ok;
+    reg  [7:0]  mark_equal;
+    reg  [7:0]  mark_above;
+    reg  [7:0]  mark_stop;
+    reg  [3:0]  width_equal;
+    integer     m;
+
+    always @(*)
+        for (m = 0; m < 4; m = m + 1) begin
+            mark_equal[m]     = {1'b0, open_row} == wm_luma[m];
+            mark_equal[4 + m] = {1'b0, open_row} == {4'd0, wm_motion[m]};
+            mark_above[m]     = {1'b0, open_row} < wm_luma[m];
+            mark_above[4 + m] = {1'b0, open_row} < {4'd0, wm_motion[m]};
+            mark_stop[m]      = stop_luma[m];
+            mark_stop[4 + m]  = stop_motion[m];
+            width_equal[m]    = open_count[7:0] == width_beats[m];
+        end
+
+    wire [11:0] head_limit = rbdata[`RB_KIND] ? GRID_ROWS : LUMA_ROWS;
+    wire        in_fits    = !rbf && open_room &&
+                             (open_first || |(open_slot_select & width_equal)) && open_row_ok;
 
     reg        end_valid;
     reg [1:0]  end_slot;
@@ -434,11 +505,23 @@ module store_manager (
     reg [8:0]  end_beats;
     reg        end_fits;
     reg        end_next;
-    reg        end_lower;
+    reg  [7:0] end_lower;
     reg        end_cancel;
 
     wire        end_in_order = end_fits && end_next && !end_cancel;
-    wire        end_below    = end_fits && end_lower && !end_cancel;
+    wire [7:0]  end_below    = {8{end_fits && !end_cancel}} & end_lower;
+
+    // A row below the watermark also lowers the commit mark when that
+    // mark is above the row. The compares are made on the last beat,
+    // for the commit mark as it is and as one more, and the judgement
+    // picks the one that a commit in between leaves true. No other
+    // event moves a commit mark between the two clocks.
+    reg  [7:0]  commit_step;
+    reg  [7:0]  commit_stepped;
+    reg  [7:0]  end_commit_above;
+    reg  [7:0]  end_commit_reached;
+    wire [7:0]  commit_lower = (commit_stepped & end_commit_reached) |
+                               (~commit_stepped & end_commit_above);
 
     wire [6:0]  end_chunks  = end_beats[8:2] + {6'd0, end_beats[1:0] != 2'd0};
     wire [5:0]  chunks_a    = end_chunks[6:1] + {5'd0, end_chunks[0]};
@@ -488,19 +571,31 @@ module store_manager (
     reg [45:0] track [0:TRACK_DEPTH-1];
     reg [5:0]  track_head;
     reg [5:0]  track_tail;
+    reg [5:0]  track_filled;
     reg [5:0]  track_used;
     reg        track_space;
+    reg        track_ready;
+
+    // An entry is written a clock after its issue, from registers, so
+    // the issue decision drives only the write enable's register.
+    reg        track_push;
+    reg [4:0]  track_address;
+    reg [45:0] track_data;
 
     // Bursts outstanding per channel, from issue to the last beat
-    // merged. The flag is a clock late, so it allows one burst below
-    // the limit of 16 that the channel's queues are sized for.
+    // merged. The count takes the issue from the port register and the
+    // retirement a clock late, and the flag is a clock late again, so
+    // it allows two bursts below the limit of 16 that the channel's
+    // queues are sized for.
     reg [4:0]  a_bursts, b_bursts;
     reg        a_room, b_room;
+    reg        a_retire, b_retire;
 
     // issue of collocated chunks
     reg        col_busy;
     reg [5:0]  col_chunk;
     reg [5:0]  col_last_chunk;
+    reg        col_chunk_last;
     reg        prefer_col;
 
     // The commit checks are registered, so a request is issued no
@@ -510,14 +605,41 @@ module store_manager (
     reg  [3:0] fill_slot_done;
     integer    c;
 
-    // per slot, so no slot mux sits before the chains
+    // The compares run a clock ahead, per slot and for each row that
+    // the clamp can give, so only a pick and the slot mux remain.
+    localparam [1:0] PICK_ROW  = 2'd0;
+    localparam [1:0] PICK_ZERO = 2'd1;
+    localparam [1:0] PICK_LAST = 2'd2;
+
+    reg  [3:0] fill_gen_stale;
+    reg  [3:0] fill_below_row;
+    reg  [3:0] fill_below_zero;
+    reg  [3:0] fill_below_last;
+    reg  [1:0] fill_pick;
+    reg  [3:0] col_slot_held;
+    reg        cq_fresh;
+
+    always @(posedge clk) begin
+        for (c = 0; c < 4; c = c + 1) begin
+            fill_gen_stale[c]  <= fq_gen != gen[c];
+            fill_below_row[c]  <= fq_row < commit_luma[c];
+            fill_below_zero[c] <= commit_luma[c] != 12'd0;
+            fill_below_last[c] <= height_last < commit_luma[c];
+            col_slot_held[c]   <= ({1'b0, cq_row} < wm_motion[c]) &&
+                                  ({1'b0, cq_row} >= commit_motion[c]);
+        end
+        fill_pick <= fq_row[11] ? PICK_ZERO :
+                     (fq_row >= height && height_set) ? PICK_LAST : PICK_ROW;
+    end
+
     always @(*)
         for (c = 0; c < 4; c = c + 1)
-            fill_slot_done[c] = (fq_gen != gen[c]) || (fq_row < commit_luma[c]);
+            fill_slot_done[c] = fill_gen_stale[c] ||
+                                (fill_pick == PICK_ZERO ? fill_below_zero[c] :
+                                 fill_pick == PICK_LAST ? fill_below_last[c] : fill_below_row[c]);
 
     wire fill_committed_now = fill_slot_done[fq_slot];
-    wire col_committed_now  = !(({1'b0, cq_row} < wm_motion[cq_slot]) &&
-                                ({1'b0, cq_row} >= commit_motion[cq_slot]));
+    wire col_committed_now  = !col_slot_held[cq_slot];
 
     wire a_open  = a_req_ready && a_room;
     wire b_open  = b_req_ready && b_room;
@@ -527,7 +649,7 @@ module store_manager (
     wire start_col  = !col_busy && col_can && !issue_fill;
     wire chunk_ready = col_chunk[0] ? b_open : a_open;
     wire issue_chunk = col_busy && chunk_ready;
-    wire col_done    = issue_chunk && col_chunk == col_last_chunk;
+    wire col_done    = issue_chunk && col_chunk_last;
     wire issue_a     = issue_fill || (issue_chunk && !col_chunk[0]);
     wire issue_b     = issue_fill || (issue_chunk && col_chunk[0]);
 
@@ -538,6 +660,11 @@ module store_manager (
     wire [7:0] col_end_entry = {1'b0, cq_first} + {4'd0, cq_count} - 8'd1;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // last chunk of a run, a clock ahead
+    wire [5:0] col_chunk_next = col_chunk + 6'd1;
+    wire       col_first_last = cq_first[6:1] == col_end_chunk;
+    wire       col_next_last  = col_chunk_next == col_last_chunk;
+
     // ---------------------------------------------------------------
     // Response merge
     // ---------------------------------------------------------------
@@ -547,8 +674,18 @@ module store_manager (
     reg [63:0] a_beats [0:7];
     reg [63:0] b_beats [0:7];
     reg [3:0]  a_wr, a_rd, b_wr, b_rd;
-    wire       a_has = a_wr != a_rd;
-    wire       b_has = b_wr != b_rd;
+    reg        a_has, b_has;
+
+    // Whether a beat waits in the next clock, for either outcome of
+    // this clock's merge, so the merge only selects the flag.
+    wire [3:0] a_wr_next  = a_wr + {3'd0, a_beat_valid};
+    wire [3:0] b_wr_next  = b_wr + {3'd0, b_beat_valid};
+    wire [3:0] a_rd_next  = a_rd + 4'd1;
+    wire [3:0] b_rd_next  = b_rd + 4'd1;
+    wire       a_has_kept = a_wr_next != a_rd;
+    wire       b_has_kept = b_wr_next != b_rd;
+    wire       a_has_left = a_wr_next != a_rd_next;
+    wire       b_has_left = b_wr_next != b_rd_next;
 
     // The tracker head is held in a register, loaded whenever it is
     // empty or retiring, so the merge never reads the tracker RAM.
@@ -556,7 +693,9 @@ module store_manager (
     // strip, slot, generation} or collocated {first entry, count, first
     // chunk, last chunk}.
     reg         head_valid;
+    /* verilator lint_off UNUSEDSIGNAL */
     reg  [45:0] head_entry;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        t_col      = head_entry[0];
     wire        t_list     = head_entry[1];
     wire [2:0]  t_strip    = head_entry[4:2];
@@ -565,29 +704,35 @@ module store_manager (
     wire [7:0]  t_gen      = head_entry[22:15];
     wire [6:0]  t_first    = head_entry[29:23];
     wire [3:0]  t_count    = head_entry[33:30];
-    wire [5:0]  t_chunk0   = head_entry[39:34];
     wire [5:0]  t_chunk1   = head_entry[45:40];
 
+    // The beat's channel, whether it ends the request, and whether its
+    // chunk is the run's last are registers, set a clock ahead from
+    // the beat count, so a merge decision reads registers only.
     reg  [2:0]  merge_beat;
     reg  [5:0]  merge_chunk;
-    reg         merge_started;
+    reg         merge_from_b;
+    reg         merge_final;
+    reg         merge_chunk_last;
+    reg         head_retire;
 
-    wire [5:0]  cur_chunk  = merge_started ? merge_chunk : t_chunk0;
-    wire        from_b     = t_col ? cur_chunk[0] : merge_beat[2];
-    wire        beat_ready = !sdram_up || (from_b ? b_has : a_has);
+    wire        beat_ready = !sdram_up || (merge_from_b ? b_has : a_has);
     wire        merge_take = head_valid && beat_ready;
-    wire [63:0] beat_data  = !sdram_up ? 64'd0 : from_b ? b_beats[b_rd[2:0]] : a_beats[a_rd[2:0]];
-    wire        pop_a      = merge_take && sdram_up && !from_b;
-    wire        pop_b      = merge_take && sdram_up && from_b;
+    wire [63:0] beat_data  = !sdram_up ? 64'd0 : merge_from_b ? b_beats[b_rd[2:0]] : a_beats[a_rd[2:0]];
+    wire        pop_a      = merge_take && sdram_up && !merge_from_b;
+    wire        pop_b      = merge_take && sdram_up && merge_from_b;
 
-    wire [6:0]  entry      = {cur_chunk, merge_beat[1]};
+    wire [6:0]  entry      = {merge_chunk, merge_beat[1]};
     wire [6:0]  entry_rel  = entry - t_first;
     wire        entry_in   = (entry >= t_first) && (entry_rel < {3'd0, t_count});
-    wire        fill_end   = !t_col && merge_beat == 3'd7;
-    wire        col_end    = t_col && merge_beat[1:0] == 2'd3 && cur_chunk == t_chunk1;
-    wire        head_done  = merge_take && (fill_end || col_end);
-    wire        head_load  = (!head_valid || head_done) && (track_head != track_tail);
+    wire        head_done  = merge_take && merge_final;
+    wire        head_load  = (!head_valid || head_done) && track_ready;
     wire        burst_end  = merge_beat[1:0] == 2'd3;
+
+    // next entry of the tracker and the beat after this one
+    wire [45:0] track_next      = track[track_head[4:0]];
+    wire [5:0]  merge_chunk_up  = merge_chunk + 6'd1;
+    wire        track_more      = track_filled != track_head + 6'd1;
 
     // generation of a sub-header's block
     reg  [7:0] head_gen;
@@ -599,6 +744,17 @@ module store_manager (
             gen_next[h] = gen[h] + 8'd1;
         head_gen = (head_renews != 4'd0) ? gen_next[rbdata[`RB_SLOT]] : gen[rbdata[`RB_SLOT]];
     end
+
+    // commits that advance a mark this clock, per kind and slot
+    integer    n;
+
+    always @(*)
+        for (n = 0; n < 4; n = n + 1) begin
+            commit_step[n]     = commit_valid && !commit_kind && commit_slot == n[1:0] &&
+                                 commit_gen == gen[n] && commit_luma[n] < wm_luma[n];
+            commit_step[4 + n] = commit_valid && commit_kind && commit_slot == n[1:0] &&
+                                 commit_gen == gen[n] && commit_motion[n] < wm_motion[n];
+        end
 
     // ---------------------------------------------------------------
     // Sequential logic
@@ -654,6 +810,8 @@ module store_manager (
             end
             buf_busy          <= 8'd0;
             commit_valid      <= 1'b0;
+            commit_found      <= 1'b0;
+            commit_index      <= 3'd0;
             commit_slot       <= 2'd0;
             commit_kind       <= 1'b0;
             commit_gen        <= 8'd0;
@@ -676,6 +834,9 @@ module store_manager (
             open_kind         <= 1'b0;
             open_row          <= 11'd0;
             open_first        <= 1'b0;
+            open_select       <= 8'd0;
+            open_slot_select  <= 4'd0;
+            open_row_ok       <= 1'b0;
             open_beats        <= 8'd0;
             open_count        <= 9'd1;
             open_room         <= 1'b1;
@@ -688,7 +849,10 @@ module store_manager (
             end_beats         <= 9'd0;
             end_fits          <= 1'b0;
             end_next          <= 1'b0;
-            end_lower         <= 1'b0;
+            end_lower         <= 8'd0;
+            commit_stepped    <= 8'd0;
+            end_commit_above  <= 8'd0;
+            end_commit_reached <= 8'd0;
             end_cancel        <= 1'b0;
             desc_head         <= 4'd0;
             desc_valid        <= 1'b0;
@@ -737,6 +901,8 @@ module store_manager (
             // The buffer is freed at once and its row counted a clock
             // later. A rewrite in between wins, because its generation
             // no longer matches and its own clear comes later below.
+            commit_found <= pick_found && !sdram_lost;
+            commit_index <= pick_index;
             commit_valid <= commit_found && buf_counted[commit_index];
             commit_slot  <= buf_slot[commit_index];
             commit_kind  <= buf_kind[commit_index];
@@ -749,16 +915,13 @@ module store_manager (
 
             // capped at the watermark, which a row below it lowers
             // compared per slot, so no slot mux sits before the chains
-            for (b = 0; b < 4; b = b + 1)
-                if (commit_valid && commit_slot == b[1:0] && commit_gen == gen[b]) begin
-                    if (commit_kind) begin
-                        if (commit_motion[b] < wm_motion[b])
-                            commit_motion[b] <= commit_motion[b] + 8'd1;
-                    end else begin
-                        if (commit_luma[b] < wm_luma[b])
-                            commit_luma[b] <= commit_luma[b] + 12'd1;
-                    end
-                end
+            commit_stepped <= commit_step;
+            for (b = 0; b < 4; b = b + 1) begin
+                if (commit_step[4 + b])
+                    commit_motion[b] <= commit_motion[b] + 8'd1;
+                if (commit_step[b])
+                    commit_luma[b] <= commit_luma[b] + 12'd1;
+            end
 
             // ---- buffer writes ------------------------------------
             cha_wb_wr_en <= data_store && !data_index[2];
@@ -786,19 +949,20 @@ module store_manager (
 
                 // A row below the watermark overwrites a stored row, so
                 // the watermark falls to it and users see a rewrite.
-                for (b = 0; b < 4; b = b + 1)
-                    if (end_below && end_slot == b[1:0]) begin
+                for (b = 0; b < 4; b = b + 1) begin
+                    if (end_below[4 + b]) begin
                         slot_rewrite[b] <= 1'b1;
-                        if (end_kind) begin
-                            wm_motion[b] <= end_row[7:0];
-                            if (commit_motion[b] > end_row[7:0])
-                                commit_motion[b] <= end_row[7:0];
-                        end else begin
-                            wm_luma[b] <= {1'b0, end_row};
-                            if (commit_luma[b] > {1'b0, end_row})
-                                commit_luma[b] <= {1'b0, end_row};
-                        end
+                        wm_motion[b]    <= end_row[7:0];
+                        if (commit_lower[4 + b])
+                            commit_motion[b] <= end_row[7:0];
                     end
+                    if (end_below[b]) begin
+                        slot_rewrite[b] <= 1'b1;
+                        wm_luma[b]      <= {1'b0, end_row};
+                        if (commit_lower[b])
+                            commit_luma[b] <= {1'b0, end_row};
+                    end
+                end
 
                 if (end_fits) begin
                     buf_sent[end_buffer]   <= 1'b1;
@@ -822,6 +986,9 @@ module store_manager (
                 open_kind   <= rbdata[`RB_KIND];
                 open_row    <= rbdata[`RB_ROW];
                 open_first  <= rbdata[`RB_FIRST];
+                open_select      <= 8'd1 << {rbdata[`RB_KIND], rbdata[`RB_SLOT]};
+                open_slot_select <= 4'd1 << rbdata[`RB_SLOT];
+                open_row_ok      <= {1'b0, rbdata[`RB_ROW]} < head_limit;
                 open_beats  <= 8'd0;
                 open_count  <= 9'd1;
                 open_room   <= 1'b1;
@@ -832,25 +999,24 @@ module store_manager (
                 buf_slot[head_buffer]    <= rbdata[`RB_SLOT];
                 buf_kind[head_buffer]    <= rbdata[`RB_KIND];
                 buf_gen[head_buffer]     <= head_gen;
-
-                for (b = 0; b < 4; b = b + 1)
-                    if (head_renews[b]) begin
-                        // A block of another picture means its first
-                        // block was lost. The slot is rewritten and stays
-                        // stopped until the next first block. It takes the
-                        // block's POC, so the picture's later blocks do
-                        // not step the generation again and wrap it.
-                        gen[b]           <= gen[b] + 8'd1;
-                        poc[b]           <= rbdata[`RB_POC];
-                        wm_luma[b]       <= 12'd0;
-                        wm_motion[b]     <= 8'd0;
-                        commit_luma[b]   <= 12'd0;
-                        commit_motion[b] <= 8'd0;
-                        stop_luma[b]     <= !rbdata[`RB_FIRST];
-                        stop_motion[b]   <= !rbdata[`RB_FIRST];
-                        slot_rewrite[b]  <= 1'b1;
-                    end
             end
+
+            // A block of another picture means its first block was lost.
+            // The slot is rewritten and stays stopped until the next first
+            // block. It takes the block's POC, so the picture's later
+            // blocks do not step the generation again and wrap it.
+            for (b = 0; b < 4; b = b + 1)
+                if (renew[b]) begin
+                    gen[b]           <= gen_next[b];
+                    poc[b]           <= rbdata[`RB_POC];
+                    wm_luma[b]       <= 12'd0;
+                    wm_motion[b]     <= 8'd0;
+                    commit_luma[b]   <= 12'd0;
+                    commit_motion[b] <= 8'd0;
+                    stop_luma[b]     <= !rbdata[`RB_FIRST];
+                    stop_motion[b]   <= !rbdata[`RB_FIRST];
+                    slot_rewrite[b]  <= 1'b1;
+                end
 
             if (take_data) begin
                 open_beats <= open_count[7:0];
@@ -869,8 +1035,14 @@ module store_manager (
                 end_buffer <= rbf ? head_buffer : open_buffer;
                 end_beats  <= in_beats;
                 end_fits   <= in_fits;
-                end_next   <= !in_stop && ({1'b0, open_row} == in_mark);
-                end_lower  <= ({1'b0, open_row} < in_mark);
+                end_next   <= |(open_select & mark_equal & ~mark_stop);
+                end_lower  <= open_select & mark_above;
+                for (b = 0; b < 4; b = b + 1) begin
+                    end_commit_above[b]       <= commit_luma[b] > {1'b0, open_row};
+                    end_commit_above[4 + b]   <= commit_motion[b] > open_row[7:0];
+                    end_commit_reached[b]     <= commit_luma[b] >= {1'b0, open_row};
+                    end_commit_reached[4 + b] <= commit_motion[b] >= open_row[7:0];
+                end
             end
 
             // ---- flush and SDRAM loss -----------------------------
@@ -930,12 +1102,8 @@ module store_manager (
     always @(posedge clk) begin
         if (end_valid && end_fits)
             desc_queue[desc_tail[2:0]] <= {end_buffer, end_line, chunks_a, chunks_b};
-        if (issue_fill)
-            track[track_tail[4:0]] <= {6'd0, 6'd0, 4'd0, 7'd0,
-                                       fq_gen, fq_slot, fq_srow, fq_strip, fq_list, 1'b0};
-        else if (start_col)
-            track[track_tail[4:0]] <= {col_end_chunk, cq_first[6:1], cq_count, cq_first,
-                                       8'd0, 2'd0, 8'd0, 3'd0, 1'b0, 1'b1};
+        if (track_push)
+            track[track_address] <= track_data;
         if (a_beat_valid)
             a_beats[a_wr[2:0]] <= a_beat_data;
         if (b_beat_valid)
@@ -955,7 +1123,13 @@ module store_manager (
         cha_rd_req <= col_busy ? chunk_burst : fill_burst;
         chb_rd_req <= col_busy ? chunk_burst : fill_burst;
         if (head_load)
-            head_entry <= track[track_head[4:0]];
+            head_entry <= track_next;
+
+        // A fill entry keeps the run fields of the request register and a
+        // run entry the fill fields, because each kind reads only its own.
+        track_address <= track_tail[4:0];
+        track_data    <= {col_end_chunk, cq_first[6:1], cq_count, cq_first,
+                          fq_gen, fq_slot, fq_srow, fq_strip, fq_list, !issue_fill};
         fq_line       <= line_of(fq_slot, 1'b0, fq_row);
         cq_line       <= line_of(cq_slot, 1'b1, {5'd0, cq_row});
         col_end_chunk <= col_end_entry[6:1];
@@ -977,6 +1151,7 @@ module store_manager (
             fq_pair          <= 5'd0;
             fill_committed   <= 1'b0;
             col_committed    <= 1'b0;
+            cq_fresh         <= 1'b0;
             cq_valid         <= 1'b0;
             cq_slot          <= 2'd0;
             cq_row           <= 7'd0;
@@ -985,13 +1160,21 @@ module store_manager (
             col_busy         <= 1'b0;
             col_chunk        <= 6'd0;
             col_last_chunk   <= 6'd0;
+            col_chunk_last   <= 1'b0;
             prefer_col       <= 1'b0;
             track_head       <= 6'd0;
             track_tail       <= 6'd0;
+            track_filled     <= 6'd0;
             track_used       <= 6'd0;
             track_space      <= 1'b1;
+            track_ready      <= 1'b0;
+            track_push       <= 1'b0;
             a_bursts         <= 5'd0;
             b_bursts         <= 5'd0;
+            a_retire         <= 1'b0;
+            b_retire         <= 1'b0;
+            a_has            <= 1'b0;
+            b_has            <= 1'b0;
             a_room           <= 1'b1;
             b_room           <= 1'b1;
             cha_rd_req_valid <= 1'b0;
@@ -1005,7 +1188,10 @@ module store_manager (
             head_valid       <= 1'b0;
             merge_beat       <= 3'd0;
             merge_chunk      <= 6'd0;
-            merge_started    <= 1'b0;
+            merge_from_b     <= 1'b0;
+            merge_final      <= 1'b0;
+            merge_chunk_last <= 1'b0;
+            head_retire      <= 1'b0;
             fill_rsp_valid   <= 1'b0;
             fill_rsp         <= 80'd0;
             col_rsp_valid    <= 1'b0;
@@ -1047,7 +1233,9 @@ module store_manager (
 
             // left high for the clock after an issue, when fq_valid is low
             fill_committed <= fq_clamped && fill_committed_now;
-            col_committed  <= cq_valid && !col_take && !start_col && !col_busy && col_committed_now;
+            cq_fresh       <= col_take;
+            col_committed  <= cq_valid && !col_take && !cq_fresh && !start_col && !col_busy &&
+                              col_committed_now;
 
             // ---- issue -------------------------------------------
             cha_rd_req_valid <= issue_a;
@@ -1061,43 +1249,59 @@ module store_manager (
                 col_busy       <= 1'b1;
                 col_chunk      <= cq_first[6:1];
                 col_last_chunk <= col_end_chunk;
+                col_chunk_last <= col_first_last;
                 prefer_col     <= 1'b0;
             end
             if (issue_chunk) begin
-                col_chunk <= col_chunk + 6'd1;
-                if (col_chunk == col_last_chunk)
+                col_chunk      <= col_chunk_next;
+                col_chunk_last <= col_next_last;
+                if (col_chunk_last)
                     col_busy <= 1'b0;
             end
 
-            track_used  <= track_used + {5'd0, issue_fill || start_col} - {5'd0, head_done};
-            track_space <= track_used < 6'd29;
+            // The used count lags the tracker by up to three entries,
+            // which the limit of 29 leaves room for.
+            track_push   <= issue_fill || start_col;
+            track_filled <= track_filled + {5'd0, track_push};
+            track_ready  <= track_push || (head_load ? track_more : track_ready);
+            track_used   <= track_used + {5'd0, track_push} - {5'd0, head_retire};
+            track_space  <= track_used < 6'd29;
 
+            a_retire <= pop_a && burst_end;
+            b_retire <= pop_b && burst_end;
             if (!sdram_up) begin
                 a_bursts <= 5'd0;
                 b_bursts <= 5'd0;
             end else begin
-                a_bursts <= a_bursts + {4'd0, issue_a} - {4'd0, pop_a && burst_end};
-                b_bursts <= b_bursts + {4'd0, issue_b} - {4'd0, pop_b && burst_end};
+                a_bursts <= a_bursts + {4'd0, cha_rd_req_valid} - {4'd0, a_retire};
+                b_bursts <= b_bursts + {4'd0, chb_rd_req_valid} - {4'd0, b_retire};
             end
-            a_room <= a_bursts < 5'd15;
-            b_room <= b_bursts < 5'd15;
+            a_room <= a_bursts < 5'd14;
+            b_room <= b_bursts < 5'd14;
 
             // ---- beat buffers ------------------------------------
             cha_rd_rsp_pop <= pop_a;
             chb_rd_rsp_pop <= pop_b;
             if (!sdram_up) begin
-                a_wr <= 4'd0;
-                a_rd <= 4'd0;
-                b_wr <= 4'd0;
-                b_rd <= 4'd0;
+                a_wr  <= 4'd0;
+                a_rd  <= 4'd0;
+                b_wr  <= 4'd0;
+                b_rd  <= 4'd0;
+                a_has <= 1'b0;
+                b_has <= 1'b0;
             end else begin
-                a_wr <= a_wr + {3'd0, a_beat_valid};
-                b_wr <= b_wr + {3'd0, b_beat_valid};
-                a_rd <= a_rd + {3'd0, pop_a};
-                b_rd <= b_rd + {3'd0, pop_b};
+                a_wr  <= a_wr_next;
+                b_wr  <= b_wr_next;
+                if (pop_a)
+                    a_rd <= a_rd_next;
+                if (pop_b)
+                    b_rd <= b_rd_next;
+                a_has <= pop_a ? a_has_left : a_has_kept;
+                b_has <= pop_b ? b_has_left : b_has_kept;
             end
 
             // ---- merge -------------------------------------------
+            head_retire <= head_done;
             if (head_load) begin
                 head_valid <= 1'b1;
                 track_head <= track_head + 6'd1;
@@ -1117,17 +1321,30 @@ module store_manager (
                                        t_list, merge_beat, beat_data};
                 end
 
-                merge_beat  <= merge_beat + 3'd1;
-                merge_chunk <= cur_chunk;
-                if (t_col && merge_beat[1:0] == 2'd3) begin
-                    merge_beat  <= 3'd0;
-                    merge_chunk <= cur_chunk + 6'd1;
+                merge_beat <= merge_beat + 3'd1;
+                if (t_col) begin
+                    merge_final <= merge_beat[1:0] == 2'd2 && merge_chunk_last;
+                    if (merge_beat[1:0] == 2'd3) begin
+                        merge_beat       <= 3'd0;
+                        merge_chunk      <= merge_chunk_up;
+                        merge_from_b     <= merge_chunk_up[0];
+                        merge_chunk_last <= merge_chunk_up == t_chunk1;
+                    end
+                end else begin
+                    merge_final  <= merge_beat == 3'd6;
+                    merge_from_b <= merge_beat[2] || merge_beat[1:0] == 2'd3;
                 end
-                merge_started <= 1'b1;
-                if (fill_end || col_end) begin
-                    merge_beat    <= 3'd0;
-                    merge_started <= 1'b0;
-                end
+                if (merge_final)
+                    merge_beat <= 3'd0;
+            end
+
+            // a new head starts at its first chunk and beat
+            if (head_load) begin
+                merge_beat       <= 3'd0;
+                merge_chunk      <= track_next[39:34];
+                merge_from_b     <= track_next[0] && track_next[34];
+                merge_final      <= 1'b0;
+                merge_chunk_last <= track_next[39:34] == track_next[45:40];
             end
         end
     end
@@ -1141,6 +1358,10 @@ module store_manager (
             $display("STORE MANAGER ERROR: beat buffer overflow at %0t", $realtime);
         if (a_bursts > 5'd16 || b_bursts > 5'd16)
             $display("STORE MANAGER ERROR: more than 16 bursts outstanding at %0t", $realtime);
+        if (take_head != (rb_take && !rbd && rbf && !rb_cut))
+            $display("STORE MANAGER ERROR: sub-header flag out of step at %0t", $realtime);
+        if (renew != ({4{take_head}} & head_renews))
+            $display("STORE MANAGER ERROR: slot renewal out of step at %0t", $realtime);
         if (take_head && head_renews != head_renews_now)
             $display("STORE MANAGER ERROR: sub-header judged on a stale POC compare at %0t", $realtime);
     end

@@ -599,6 +599,44 @@ module tb_store_manager;
         queue_fill(1, gen_before[7:0], 0, 3, 3, 1'b0, 1'b0, 1'b0);
         wait_requests;
 
+        // ---- flush behind a waiting sub-header -------------------
+        // A block without data is followed at once by the sub-header of
+        // a first block, which therefore waits in the input slice. The
+        // flush comes a clock later, while it still waits. The block was
+        // sent first, so the flush cuts it, its beats are dropped, its
+        // credit comes back and the slot stays stopped.
+        wait_committed;
+        blocks_started = blocks_started + 2;
+        rb_valid <= 1'b1;
+        rb_first <= 1'b1;
+        rb_last  <= 1'b1;
+        rb_data  <= {33'd0, 16'd70, 1'b0, 11'd5, 1'b0, 2'd0};
+        @(posedge clk_core);
+        while (!rb_ready)
+            @(posedge clk_core);
+        rb_last  <= 1'b0;
+        rb_data  <= {33'd0, 16'd70, 1'b1, 11'd0, 1'b0, 2'd2};
+        @(posedge clk_core);
+        while (!rb_ready)
+            @(posedge clk_core);
+        flush <= 1'b1;
+        for (beat = 0; beat < BEATS; beat = beat + 1) begin
+            rb_first <= 1'b0;
+            rb_last  <= (beat == BEATS - 1);
+            rb_data  <= beat_pattern(7000, beat);
+            @(posedge clk_core);
+            flush <= 1'b0;
+            while (!rb_ready)
+                @(posedge clk_core);
+        end
+        rb_valid <= 1'b0;
+        rb_last  <= 1'b0;
+        store_block(2, 1'b0, 1, 1'b0, 16'd70, 7001);
+        repeat (4) @(posedge clk_core);
+        expect_value("watermark, flush behind a sub-header", wm_luma(2), 0);
+        wait_committed;
+        expect_value("grant, flush behind a sub-header", ref_grant, (8 + blocks_started) & 255);
+
         // ---- credit restart ---------------------------------------
         @(posedge clk_core);
         count_restart <= 1'b1;
