@@ -397,6 +397,15 @@ module tb_store_manager;
         end
     endtask
 
+    // Every request and block record must meet a high ready at the
+    // channel's port, or the store manager counts a transfer that never
+    // took place.
+    integer port_misses = 0;
+    always @(posedge clk_core)
+        if ((a_rd_req_valid && !a_rd_req_ready) || (b_rd_req_valid && !b_rd_req_ready) ||
+            (a_blk_valid && !a_blk_ready) || (b_blk_valid && !b_blk_ready))
+            port_misses = port_misses + 1;
+
     task wait_committed;
         begin
             repeat (20) @(posedge clk_core);
@@ -705,6 +714,32 @@ module tb_store_manager;
         store_block(0, 1'b0, 1, 1'b0, 16'd61, 3101);
         queue_fill(0, gen_of(0), 64, 1, 1, 1'b1, 1'b1, 1'b1);
         wait_requests;
+
+        // ---- SDRAM reset as requests are sent --------------------
+        // Fills of a lost generation are issued at once, one every few
+        // clocks. The sdram domain is reset at six phases of that
+        // stream, so reads are sent in each of the clocks around the fall
+        // of ready. None may meet a low ready at the port.
+        for (count = 0; count < 6; count = count + 1) begin
+            for (row = 0; row < 40; row = row + 1) begin
+                queue_fill(1, 8'd200, 0, row, row, 1'b0, 1'b0, 1'b0);
+                fill_any[(fill_tail - 1) % 1024] = 1'b1;
+            end
+            @(posedge clk_core);
+            while (!a_rd_req_valid)
+                @(posedge clk_core);
+            repeat (10 + count) @(posedge clk_core);
+            rst_sdram <= 1'b1;
+            repeat (6) @(posedge clk_sdram);
+            rst_sdram <= 1'b0;
+            wait_requests;
+            while (!(a_ready && b_ready))
+                @(posedge clk_core);
+        end
+        expect_value("requests sent to a port not ready", port_misses, 0);
+        store_block(0, 1'b0, 0, 1'b1, 16'd61, 3100);
+        store_block(0, 1'b0, 1, 1'b0, 16'd61, 3101);
+        wait_committed;
 
         // ---- core reset in mid-traffic ----------------------------
         // The sdram side keeps running and refreshing. The core side
