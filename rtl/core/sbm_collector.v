@@ -123,16 +123,7 @@ module sbm_collector #(
     // clock ahead into a register, leaving out the lane taken in that
     // clock, and a record waits for a lane already chosen.
 
-    function [LANES-1:0] lowest;
-        input [LANES-1:0] pool;
-        integer b;
-        begin
-            lowest = {LANES{1'b0}};
-            for (b = LANES - 1; b >= 0; b = b - 1)
-                if (pool[b])
-                    lowest = {{(LANES-1){1'b0}}, 1'b1} << b;
-        end
-    endfunction
+    `include "sbm_lowest.vh"
 
     // lanes above the lowest one in the pool, as a prefix OR
     function [LANES-1:0] above_lowest;
@@ -147,6 +138,7 @@ module sbm_collector #(
 
     reg  [LANES-1:0] rr_mask;
     reg  [LANES-1:0] lane_next;
+    reg  [LANES-1:0] lane_pick;
     reg              lane_any;
 
     wire [LANES-1:0] lres_free  = lres_held & ~lane_next;
@@ -160,13 +152,21 @@ module sbm_collector #(
             lane_any  <= 1'b0;
             rr_mask   <= {LANES{1'b1}};
         end else begin
-            lane_next <= lres_more ? lres_pick1 : {LANES{1'b0}};
+            lane_next <= (cand_held == 2'b00) ? lres_pick1 : {LANES{1'b0}};
             lane_any  <= lres_more;
             // lanes above the one chosen go first next time
             if (lres_more)
                 rr_mask <= (lres_high != 0) ? above_lowest(lres_high) : above_lowest(lres_free);
         end
     end
+
+    // The result multiplexer has its own copy of the lane choice, so the
+    // skid buffers and the multiplexer do not share one wide net.
+    (* keep *) always @(posedge clk)
+        if (rst)
+            lane_pick <= {LANES{1'b0}};
+        else
+            lane_pick <= (cand_held == 2'b00) ? lres_pick1 : {LANES{1'b0}};
 
     wire               take_lres = lane_any;
     wire               take_cand = (cand_held != 2'b00) & ~lane_any & ~rst;
@@ -182,7 +182,7 @@ module sbm_collector #(
     always @(*) begin
         lres_pick = {`LRES_W{1'b0}};
         for (k = 0; k < LANES; k = k + 1)
-            if (lres_grant[k])
+            if (lane_pick[k])
                 lres_pick = lres_q[`LRES_W*k +: `LRES_W];
     end
 
@@ -387,6 +387,7 @@ module sbm_collector #(
     localparam A_PAIR  = 4'd6;
     localparam A_END   = 4'd7;
     localparam A_PASS  = 4'd8;
+    localparam A_WAIT  = 4'd9;
 
     reg [3:0]  state;
     reg [32:0] pair_even, pair_odd;
@@ -404,18 +405,35 @@ module sbm_collector #(
     reg [2:0]  hit;
     reg        nocand;
 
-    // The outbound stream leaves through a skid buffer, so ob_ready
-    // meets only its registers.
+    // The outbound stream leaves from a head register with one spare
+    // entry behind it. ob_ready comes from the transmit FIFO across the
+    // die, so it only enables the head register and sets the two flags.
     reg         out_valid;
     reg  [1:0]  out_kind;
     reg  [63:0] out_data;
     wire        out_ready;
 
-    sbm_skid #(.WIDTH(66)) out_skid (
-        .clk(clk), .rst(rst),
-        .in_valid(out_valid), .in_ready(out_ready), .in_data({out_kind, out_data}),
-        .out_valid(ob_valid), .out_ready(ob_ready), .out_data({ob_kind, ob_data})
-    );
+    reg         ob_full, spare_full;
+    reg  [65:0] ob_head, spare;
+
+    assign out_ready = ~spare_full;
+    assign ob_valid  = ob_full;
+    assign {ob_kind, ob_data} = ob_head;
+
+    always @(posedge clk) begin
+        if (~ob_full | ob_ready)
+            ob_head <= spare_full ? spare : {out_kind, out_data};
+        if (~spare_full)
+            spare <= {out_kind, out_data};
+        if (rst) begin
+            ob_full    <= 1'b0;
+            spare_full <= 1'b0;
+        end else if (~ob_full | ob_ready) begin
+            ob_full    <= spare_full | out_valid;
+            spare_full <= 1'b0;
+        end else if (out_valid & ~spare_full)
+            spare_full <= 1'b1;
+    end
 
     wire adv = ~out_valid | out_ready;
 
@@ -554,12 +572,16 @@ module sbm_collector #(
                     state    <= A_READ;
                 end
 
+            // the pair comes from the bank registers
             A_READ:
+                state <= A_WAIT;
+
+            A_WAIT:
                 state <= A_LATCH;
 
             A_LATCH: begin
-                pair_even <= bank_q[{msg_slot, 1'b0}];
-                pair_odd  <= bank_q[{msg_slot, 1'b1}];
+                pair_even <= rmw_r[{msg_slot, 1'b0}];
+                pair_odd  <= rmw_r[{msg_slot, 1'b1}];
                 state     <= A_PAIR;
             end
 

@@ -98,11 +98,6 @@ module sbm_core #(
     wire [1:0]   pob_kind;
     wire [63:0]  pob_data;
 
-    // outbound messages before the transmit slice
-    wire         cob_valid, cob_ready;
-    wire [1:0]   cob_kind;
-    wire [63:0]  cob_data;
-
     // register bus and events
     wire         reg_wr, reg_rd;
     wire [15:0]  reg_addr;
@@ -218,18 +213,10 @@ module sbm_core #(
         .cand_valid(cand_valid), .cand_ready(cand_ready), .cand(cand),
         .task_valid(task_valid), .task_ready(task_ready), .task_data(task_data),
         .pob_valid(pob_valid), .pob_ready(pob_ready), .pob_kind(pob_kind), .pob_data(pob_data),
-        .ob_valid(cob_valid), .ob_ready(cob_ready), .ob_kind(cob_kind), .ob_data(cob_data),
+        .ob_valid(ob_valid), .ob_ready(ob_ready), .ob_kind(ob_kind), .ob_data(ob_data),
         .ctu_grant(ctu_grant),
         .ctu_slot_busy(ctu_slot_busy), .lane_busy(lane_busy), .lane_fault(lane_fault),
         .ref_users(ref_users)
-    );
-
-    // The transmit FIFO's room test would otherwise reach the collector's
-    // arbitration in the same clock, from the far side of the die.
-    sbm_skid #(.WIDTH(66)) u_ob_slice (
-        .clk(clk), .rst(rst),
-        .in_valid(cob_valid), .in_ready(cob_ready), .in_data({cob_kind, cob_data}),
-        .out_valid(ob_valid), .out_ready(ob_ready), .out_data({ob_kind, ob_data})
     );
 
     // ---------------------------------------------------------------
