@@ -8,7 +8,12 @@ module sbm_scheduler #(
     parameter ORDER_DEPTH = 8
 ) (
     input  wire                 clk,
+    // The reset copies assert asynchronously and the input registers
+    // reset synchronously. rst is a register released on a clock edge,
+    // so both are safe.
+    /* verilator lint_off SYNCASYNCNET */
     input  wire                 rst,
+    /* verilator lint_on SYNCASYNCNET */
 
     // parameter banks
     input  wire [319:0]         pp_bank0,
@@ -97,6 +102,31 @@ module sbm_scheduler #(
     integer s, k, r;
 
     // ---------------------------------------------------------------
+    // Reset copies
+    // ---------------------------------------------------------------
+    // Every group of registers has its own copy of the unit reset, so no
+    // single net reaches them all. The copies assert with rst and release
+    // one clock after it. The input registers use rst itself, so that an
+    // input in the first clock after reset is taken, and it reaches the
+    // groups once they are out of reset. The keep attribute stops
+    // synthesis from merging the copies.
+    reg rst_event, rst_table, rst_prefetch, rst_dispatch, rst_lanes;
+
+    initial begin
+        rst_event    = 1'b1;
+        rst_table    = 1'b1;
+        rst_prefetch = 1'b1;
+        rst_dispatch = 1'b1;
+        rst_lanes    = 1'b1;
+    end
+
+    (* keep *) always @(posedge clk or posedge rst) if (rst) rst_event    <= 1'b1; else rst_event    <= 1'b0;
+    (* keep *) always @(posedge clk or posedge rst) if (rst) rst_table    <= 1'b1; else rst_table    <= 1'b0;
+    (* keep *) always @(posedge clk or posedge rst) if (rst) rst_prefetch <= 1'b1; else rst_prefetch <= 1'b0;
+    (* keep *) always @(posedge clk or posedge rst) if (rst) rst_dispatch <= 1'b1; else rst_dispatch <= 1'b0;
+    (* keep *) always @(posedge clk or posedge rst) if (rst) rst_lanes    <= 1'b1; else rst_lanes    <= 1'b0;
+
+    // ---------------------------------------------------------------
     // Parameter bank copies
     // ---------------------------------------------------------------
     // The parser loads a bank long before any event names it, so copies
@@ -123,10 +153,25 @@ module sbm_scheduler #(
         valid_early <= pp_valid & {2{~rst}};
         bank0       <= bank0_early;
         bank1       <= bank1_early;
-        bank_valid  <= valid_early & {2{~rst}};
-        loaded[0]   <= ~rst & valid_early[0] & (~bank_valid[0] | (sign_early[0] != sign[0]));
-        loaded[1]   <= ~rst & valid_early[1] & (~bank_valid[1] | (sign_early[1] != sign[1]));
+        bank_valid  <= valid_early & {2{~rst_event}};
+        loaded[0]   <= ~rst_event & valid_early[0] & (~bank_valid[0] | (sign_early[0] != sign[0]));
+        loaded[1]   <= ~rst_event & valid_early[1] & (~bank_valid[1] | (sign_early[1] != sign[1]));
     end
+
+    // picture height and collocated grid rows of each bank, in step with
+    // the second copy
+    wire [11:0] height_early [0:1];
+    reg  [11:0] pic_height   [0:1];
+    reg  [7:0]  pic_grid     [0:1];
+
+    assign height_early[0] = bank0_early[`PP_HEIGHT];
+    assign height_early[1] = bank1_early[`PP_HEIGHT];
+
+    always @(posedge clk)
+        for (k = 0; k < 2; k = k + 1) begin
+            pic_height[k] <= height_early[k];
+            pic_grid[k]   <= height_early[k][11:4] + {7'd0, |height_early[k][3:0]};
+        end
 
     // ---------------------------------------------------------------
     // Slot table
@@ -216,7 +261,7 @@ module sbm_scheduler #(
         result_sent_q <= result_sent & {2{~rst}};
         win_ready_q   <= win_ready & {2{~rst}};
         win_fail_q    <= win_fail & {2{~rst}};
-        slot_finished <= rst ? 2'b00 : {finish[1], finish[0]};
+        slot_finished <= rst_table ? 2'b00 : {finish[1], finish[0]};
     end
 
     // ---------------------------------------------------------------
@@ -230,19 +275,14 @@ module sbm_scheduler #(
     reg [1:0]  ev1_kind;
     reg        ev1_slot;
     reg [63:0] ev1_hdr;
+    reg [4:0]  ev1_row_next;
 
     always @(posedge clk) begin
-        if (rst) begin
-            ev1_valid <= 1'b0;
-            ev1_kind  <= 2'd0;
-            ev1_slot  <= 1'b0;
-            ev1_hdr   <= 64'd0;
-        end else begin
-            ev1_valid <= ctu_ev_valid & ~flush;
-            ev1_kind  <= ctu_ev_kind;
-            ev1_slot  <= ctu_ev_slot;
-            ev1_hdr   <= ctu_ev_hdr;
-        end
+        ev1_valid    <= ctu_ev_valid & ~flush & ~rst;
+        ev1_kind     <= ctu_ev_kind;
+        ev1_slot     <= ctu_ev_slot;
+        ev1_hdr      <= ctu_ev_hdr;
+        ev1_row_next <= {1'b0, ctu_ev_hdr[`CH_CTU_Y]} + 5'd1;
     end
 
     // bank decode for the header
@@ -255,7 +295,8 @@ module sbm_scheduler #(
     wire [1:0]   ev_idx1    = ev_pp[`PP_CACHED_L1];
     wire [1:0]   ev_cidx    = ev_pp[`PP_COL_REF_IDX];
     wire         ev_col_l1  = ~ev_pp[`PP_COL_FROM_L0] & ~ev_p_slice;
-    wire [11:0]  ev_height  = ev_pp[`PP_HEIGHT];
+    wire [11:0]  ev_height  = pic_height[ev1_hdr[`CH_BANK]];
+    wire [7:0]   grid_rows  = pic_grid[ev1_hdr[`CH_BANK]];
 
     wire [1:0]  ev_slot0    = ev_pp[`PP_REF_SLOT_L0(ev_idx0)];
     wire [1:0]  ev_slot1    = ev_pp[`PP_REF_SLOT_L1(ev_idx1)];
@@ -265,11 +306,10 @@ module sbm_scheduler #(
     wire [15:0] ev_pocc     = ev_col_l1 ? ev_pp[`PP_REF_POC_L1(ev_cidx)] : ev_pp[`PP_REF_POC_L0(ev_cidx)];
 
     // rows the CTU needs: window rows for luma, the CTU's grid rows
-    wire [11:0] ev_y0       = {1'b0, ev1_hdr[`CH_CTU_Y], 7'd0};
-    wire [11:0] ev_win_end  = ev_y0 + 12'd160;
+    // The window ends 160 rows below the CTU's top and the grid 8 rows.
+    wire [11:0] ev_win_end  = {ev1_row_next, 7'd32};
     wire [11:0] need_luma   = (ev_win_end > ev_height) ? ev_height : ev_win_end;
-    wire [7:0]  grid_rows   = ev_height[11:4] + {7'd0, |ev_height[3:0]};
-    wire [7:0]  grid_end    = {1'b0, ev1_hdr[`CH_CTU_Y], 3'd0} + 8'd8;
+    wire [7:0]  grid_end    = {ev1_row_next, 3'd0};
     wire [7:0]  need_motion = (grid_end > grid_rows) ? grid_rows : grid_end;
 
     // the decoded header waits one clock, then meets the slot state
@@ -284,7 +324,7 @@ module sbm_scheduler #(
     reg        evd_l1, evd_col_use, evd_nocand;
 
     always @(posedge clk) begin
-        evd_valid       <= ev1_valid & ~flush & ~rst;
+        evd_valid       <= ev1_valid & ~flush & ~rst_event;
         evd_kind        <= ev1_kind;
         evd_slot        <= ev1_slot;
         evd_hdr         <= ev1_hdr;
@@ -324,33 +364,18 @@ module sbm_scheduler #(
     reg        ev2_pops;
 
     always @(posedge clk) begin
-        if (rst) begin
-            ev2_valid   <= 1'b0;
-            ev2_kind    <= 2'd0;
-            ev2_slot    <= 1'b0;
-            ev2_hdr     <= 64'd0;
-            ev2_ctx     <= 3'd0;
-            ev2_ref_l0  <= 2'd0;
-            ev2_ref_l1  <= 2'd0;
-            ev2_ref_col <= 2'd0;
-            ev2_uses_l1 <= 1'b0;
-            ev2_nocand  <= 1'b0;
-            ev2_drop_hit <= 1'b0;
-            ev2_pops    <= 1'b0;
-        end else begin
-            ev2_valid   <= evd_valid & ~flush;
-            ev2_kind    <= evd_kind;
-            ev2_slot    <= evd_slot;
-            ev2_hdr     <= evd_hdr;
-            ev2_ctx     <= {stored1, stored0, storedc};
-            ev2_ref_l0  <= evd_slot0;
-            ev2_ref_l1  <= evd_slot1;
-            ev2_ref_col <= evd_slotc;
-            ev2_uses_l1 <= evd_l1;
-            ev2_nocand  <= evd_nocand;
-            ev2_drop_hit <= evd_drop_hit;
-            ev2_pops    <= (evd_kind == 2'd0) | ((evd_kind == 2'd2) & ~evd_drop_hit);
-        end
+        ev2_valid   <= evd_valid & ~flush & ~rst_event;
+        ev2_kind    <= evd_kind;
+        ev2_slot    <= evd_slot;
+        ev2_hdr     <= evd_hdr;
+        ev2_ctx     <= {stored1, stored0, storedc};
+        ev2_ref_l0  <= evd_slot0;
+        ev2_ref_l1  <= evd_slot1;
+        ev2_ref_col <= evd_slotc;
+        ev2_uses_l1 <= evd_l1;
+        ev2_nocand  <= evd_nocand;
+        ev2_drop_hit <= evd_drop_hit;
+        ev2_pops    <= (evd_kind == 2'd0) | ((evd_kind == 2'd2) & ~evd_drop_hit);
     end
 
     // A rewrite after the slot state was compared counts as well.
@@ -393,7 +418,7 @@ module sbm_scheduler #(
 
     // the head leaves from registers, one clock behind the queue
     always @(posedge clk) begin
-        order_valid    <= order_any & ~rst;
+        order_valid    <= order_any & ~rst_event;
         order_has_slot <= order_mem[order_rd][65];
         order_slot     <= order_mem[order_rd][64];
         order_hdr      <= order_mem[order_rd][63:0];
@@ -401,7 +426,7 @@ module sbm_scheduler #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_event) begin
             order_rd    <= {ORDER_BITS{1'b0}};
             order_wr    <= {ORDER_BITS{1'b0}};
             order_count <= {(ORDER_BITS+1){1'b0}};
@@ -497,7 +522,7 @@ module sbm_scheduler #(
     // within four clocks of a change of pf_valid or pf_target.
     wire       settled      = pf_settle == 3'd0;
     wire       refetch_done = refetch_on & settled & ((refetch_need & ~(win_ready_q | win_fail_q)) == 2'b00);
-    wire       pf_moved     = ev_pop | (result_sent_q != 2'b00) | refetch_done;
+    wire       pf_moved     = refetch_done || ev_pop || (result_sent_q != 2'b00);
 
     // Every input of the grant decision below restarts the settle count
     // when it rises, so the decision is taken from registers one clock
@@ -507,7 +532,7 @@ module sbm_scheduler #(
     reg grant_slot;
 
     always @(posedge clk) begin
-        grant_open <= ~rst & ~refetch_on & pf_named & order_room;
+        grant_open <= ~rst_prefetch & ~refetch_on & pf_named & order_room;
         grant_slot <= pred_slot;
     end
 
@@ -522,12 +547,12 @@ module sbm_scheduler #(
                                      : {pred_slot, pf_y, pf_x, pf_bank};
 
     always @(posedge clk) begin
-        pf_valid  <= pf_named & ~rst;
+        pf_valid  <= pf_named & ~rst_prefetch;
         pf_target <= pf_next;
     end
 
     always @(posedge clk) begin
-        if (rst | flush | count_restart) begin
+        if (rst_prefetch | flush | count_restart) begin
             grant_failed <= 2'b00;
             refetch      <= 2'b00;
         end else begin
@@ -550,8 +575,8 @@ module sbm_scheduler #(
     assign slot_free = exposed & ~release_slot;
 
     always @(posedge clk) begin
-        if (rst | flush | count_restart)
-            release_slot <= (rst | (promise_count == 2'd0)) ? 2'b00 : promised_mask;
+        if (rst_prefetch | flush | count_restart)
+            release_slot <= (rst_prefetch | (promise_count == 2'd0)) ? 2'b00 : promised_mask;
         else if (drop_bare & (promise_count != 2'd0))
             release_slot <= promise_slot[0] ? 2'b10 : 2'b01;
         else
@@ -559,7 +584,7 @@ module sbm_scheduler #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_prefetch) begin
             fresh         <= 2'b00;
             older_fresh   <= 1'b0;
             last_bank     <= 1'b0;
@@ -689,8 +714,12 @@ module sbm_scheduler #(
 
     wire older_done = ~used[first_slot] | flushed[first_slot] | ~derives[first_slot] | nocand[first_slot] |
                       ~cu_more[first_slot];
-    wire cu_slot    = can_cu[first_slot] ? first_slot : ~first_slot;
-    wire cu_avail   = can_cu[first_slot] | (can_cu[~first_slot] & older_done);
+
+    // The slot choice is registered a clock ahead of the issue. Only an
+    // issue or a flush can take a slot's CUs away, so an issue waits one
+    // clock after each issue and after a flush, until the choice has
+    // seen them.
+    reg  cu_go, cu_slot, cu_issued, flush_q;
 
     reg [1:0]  req_full;
     reg [15:0] req_data [0:1];
@@ -698,7 +727,14 @@ module sbm_scheduler #(
     reg        next_engine;
 
     wire eng_take   = ~req_full[next_engine] ? next_engine : ~next_engine;
-    wire cu_issue   = cu_avail & (req_full != 2'b11);
+    wire cu_issue   = cu_go & ~cu_issued & ~flush_q & (req_full != 2'b11);
+
+    always @(posedge clk) begin
+        cu_go     <= ~rst_dispatch & (can_cu[first_slot] | (can_cu[~first_slot] & older_done));
+        cu_slot   <= can_cu[first_slot] ? first_slot : ~first_slot;
+        cu_issued <= ~rst_dispatch & cu_issue;
+        flush_q   <= ~rst_dispatch & flush;
+    end
     wire [15:0] cu_word = {hdr[cu_slot][`CH_CTU_Y], hdr[cu_slot][`CH_CTU_X],
                            hdr[cu_slot][`CH_BANK], cu_next[cu_slot][5:0], cu_slot};
 
@@ -706,7 +742,7 @@ module sbm_scheduler #(
 
     always @(posedge clk) begin
         for (k = 0; k < 2; k = k + 1)
-            if (rst) begin
+            if (rst_dispatch) begin
                 cu_more[k]  <= 1'b0;
                 ncu_less[k] <= 7'd0;
             end else if (ev_header & (ev2_slot == k[0])) begin
@@ -721,7 +757,7 @@ module sbm_scheduler #(
     assign cu_ctx       = {req_ctx[1], req_ctx[0]};
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_dispatch) begin
             req_full    <= 2'b00;
             req_data[0] <= 16'd0;
             req_data[1] <= 16'd0;
@@ -768,12 +804,16 @@ module sbm_scheduler #(
     assign task_in[0] = ibuf_head[0];
     assign task_in[1] = ibuf_head[1];
 
+    // task_ready is a register, so that neither the reset nor the
+    // dispatch reaches the engines in the same clock.
+    reg  [1:0] task_room;
     wire [1:0] task_held = {ibuf_count[1] != 2'd0, ibuf_count[0] != 2'd0};
-    assign task_ready    = {ibuf_count[1] != 2'd2, ibuf_count[0] != 2'd2} & {2{~rst}};
+    wire [1:0] task_push = task_valid & task_room;
+    assign task_ready    = task_room;
 
     always @(posedge clk) begin
         for (k = 0; k < 2; k = k + 1) begin
-            case ({task_valid[k] & task_ready[k], task_pop[k]})
+            case ({task_push[k], task_pop[k]})
             2'b10: begin
                 if (ibuf_count[k] == 2'd0) begin
                     ibuf_head[k]      <= task_data[`TASK_W*k +: `TASK_W];
@@ -802,9 +842,17 @@ module sbm_scheduler #(
             end
             default: ;
             endcase
-            if (rst)
+            if (rst_dispatch)
                 ibuf_count[k] <= 2'd0;
         end
+    end
+
+    // room for one more after this clock
+    always @(posedge clk) begin
+        for (k = 0; k < 2; k = k + 1)
+            task_room[k] <= ~rst_dispatch &
+                            ((ibuf_count[k] == 2'd0) | ((ibuf_count[k] == 2'd1) & ~(task_push[k] & ~task_pop[k])) |
+                             ((ibuf_count[k] == 2'd2) & task_pop[k]));
     end
 
     // Tasks that cannot change a result are dropped here: those of a
@@ -827,100 +875,76 @@ module sbm_scheduler #(
 
     reg elder;
 
-    function [LANES-1:0] lowest;
-        input [LANES-1:0] pool;
-        integer b;
-        begin
-            lowest = {LANES{1'b0}};
-            for (b = LANES - 1; b >= 0; b = b - 1)
-                if (pool[b])
-                    lowest = {{(LANES-1){1'b0}}, 1'b1} << b;
-        end
-    endfunction
-
-    function [LANES-1:0] highest;
-        input [LANES-1:0] pool;
-        integer b;
-        begin
-            highest = {LANES{1'b0}};
-            for (b = 0; b < LANES; b = b + 1)
-                if (pool[b])
-                    highest = {{(LANES-1){1'b0}}, 1'b1} << b;
-        end
-    endfunction
-
-    function [2*LANES-1:0] lowest2;
-        input [2*LANES-1:0] pool;
-        integer b;
-        begin
-            lowest2 = {(2*LANES){1'b0}};
-            for (b = 2*LANES - 1; b >= 0; b = b - 1)
-                if (pool[b])
-                    lowest2 = {{(2*LANES-1){1'b0}}, 1'b1} << b;
-        end
-    endfunction
-
-    function [2*LANES-1:0] highest2;
-        input [2*LANES-1:0] pool;
-        integer b;
-        begin
-            highest2 = {(2*LANES){1'b0}};
-            for (b = 0; b < 2*LANES; b = b + 1)
-                if (pool[b])
-                    highest2 = {{(2*LANES-1){1'b0}}, 1'b1} << b;
-        end
-    endfunction
+    `include "sbm_lowest.vh"
 
     // Lanes are chosen one clock ahead from registered state. A chosen
     // lane stays empty until it is filled, because only a placement
-    // fills it. The elder picks
-    // from the low end and the other engine from the high end, and the
-    // other engine yields when both land on the one empty lane.
+    // fills it. Each engine takes a lane of its own kind first (hold_aff),
+    // then any empty lane. The elder picks from the low end and the other
+    // engine from the high end, so the two land on one lane only when a
+    // single lane is empty. That case is registered beside the targets,
+    // and the other engine then yields.
     reg  [LANES-1:0] target0, target1;
+    reg              target_any, target_clash, target_elder;
 
-    wire [1:0]       task_place = task_live & {target1 != 0, target0 != 0};
-    wire [LANES-1:0] pick0      = task_place[0] ? target0 : {LANES{1'b0}};
-    wire [LANES-1:0] pick1      = task_place[1] ? target1 : {LANES{1'b0}};
-
-    // next targets, {target1, target0}, from the lanes left empty. A
-    // lane of the engine's own kind goes first, then any empty lane.
-    function [2*LANES-1:0] choose;
-        input [LANES-1:0] avail;
-        input [LANES-1:0] aff;
-        input             older_is_1;
-        reg   [LANES-1:0] own_old, own_new, next_old, try_new, next_new;
-        reg   [2*LANES-1:0] order_old, order_new;
-        begin
-            own_old   = avail & (older_is_1 ? aff : ~aff);
-            own_new   = avail & (older_is_1 ? ~aff : aff);
-            order_old = lowest2({avail, own_old});
-            order_new = highest2({own_new, avail});
-            next_old  = order_old[LANES-1:0] | order_old[2*LANES-1:LANES];
-            try_new   = order_new[LANES-1:0] | order_new[2*LANES-1:LANES];
-            next_new  = ((try_new & next_old) != 0) ? {LANES{1'b0}} : try_new;
-            choose    = older_is_1 ? {next_old, next_new} : {next_new, next_old};
-        end
-    endfunction
+    wire [1:0]       task_place = task_live & {2{target_any}} &
+                                  ~{target_clash & ~target_elder, target_clash & target_elder};
+    wire [LANES-1:0] pick0      = {LANES{task_place[0]}} & target0;
+    wire [LANES-1:0] pick1      = {LANES{task_place[1]}} & target1;
 
     // The targets of this clock are left out whether or not a task is
     // placed on them, so the choice does not wait for the placement. An
     // unused target can be chosen again a clock later.
-    wire [2*LANES-1:0] choice = choose(~hold_full & ~target0 & ~target1, hold_aff, elder);
+    wire [LANES-1:0] avail = ~hold_full & ~target0 & ~target1;
+    wire [LANES-1:0] kind0 = avail & ~hold_aff;
+    wire [LANES-1:0] kind1 = avail &  hold_aff;
+    wire             any0  = kind0 != 0;
+    wire             any1  = kind1 != 0;
+
+    // picks for engine 0 and engine 1 as the elder and as the other
+    wire [LANES-1:0] low0  = any0 ? lowest(kind0)  : lowest(kind1);
+    wire [LANES-1:0] high0 = any0 ? highest(kind0) : highest(kind1);
+    wire [LANES-1:0] low1  = any1 ? lowest(kind1)  : lowest(kind0);
+    wire [LANES-1:0] high1 = any1 ? highest(kind1) : highest(kind0);
+
+    // more than one lane in the pool
+    function several;
+        input [LANES-1:0] pool;
+        integer b;
+        reg     found;
+        begin
+            several = 1'b0;
+            found   = pool[0];
+            for (b = 1; b < LANES; b = b + 1) begin
+                several = several | (found & pool[b]);
+                found   = found | pool[b];
+            end
+        end
+    endfunction
+
+    // exactly one lane empty
+    wire             single = (avail != 0) & ~several(avail);
 
     always @(posedge clk) begin
-        if (rst) begin
-            target0 <= {LANES{1'b0}};
-            target1 <= {LANES{1'b0}};
+        if (rst_lanes) begin
+            target0      <= {LANES{1'b0}};
+            target1      <= {LANES{1'b0}};
+            target_any   <= 1'b0;
+            target_clash <= 1'b0;
+            target_elder <= 1'b0;
         end else begin
-            target0 <= choice[LANES-1:0];
-            target1 <= choice[2*LANES-1:LANES];
+            target0      <= elder ? high0 : low0;
+            target1      <= elder ? low1 : high1;
+            target_any   <= any0 | any1;
+            target_clash <= single;
+            target_elder <= elder;
         end
     end
 
     assign task_pop = task_place | task_drop;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst_dispatch)
             elder <= 1'b0;
         else if (cu_taken_now == 2'b01)
             elder <= 1'b1;
@@ -929,29 +953,30 @@ module sbm_scheduler #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_lanes) begin
             hold_full <= {LANES{1'b0}};
-            for (k = 0; k < LANES; k = k + 1) begin
-                hold_aff[k]  <= k[0];
-                hold_task[k] <= {`TASK_W{1'b0}};
-            end
+            for (k = 0; k < LANES; k = k + 1)
+                hold_aff[k] <= k[0];
         end else begin
             for (k = 0; k < LANES; k = k + 1) begin
                 if (hold_full[k] & lane_task_ready[k])
                     hold_full[k] <= 1'b0;
-                if (task_place[0] & pick0[k]) begin
+                if (pick0[k]) begin
                     hold_full[k] <= 1'b1;
                     hold_aff[k]  <= 1'b0;
-                    hold_task[k] <= task_in[0];
                 end
-                if (task_place[1] & pick1[k]) begin
+                if (pick1[k]) begin
                     hold_full[k] <= 1'b1;
                     hold_aff[k]  <= 1'b1;
-                    hold_task[k] <= task_in[1];
                 end
             end
         end
     end
+
+    always @(posedge clk)
+        for (k = 0; k < LANES; k = k + 1)
+            if (pick0[k] | pick1[k])
+                hold_task[k] <= pick1[k] ? task_in[1] : task_in[0];
 
     assign lane_task_valid = hold_full;
     generate
@@ -975,7 +1000,7 @@ module sbm_scheduler #(
                           + {1'b0, task_place[1] & (tk_slot[1] == s[0])};
             taken_add[s] <= {1'b0, cu_taken_now[0] & (req_data[0][0] == s[0])}
                           + {1'b0, cu_taken_now[1] & (req_data[1][0] == s[0])};
-            if (rst) begin
+            if (rst_table) begin
                 seen_add[s]  <= 2'd0;
                 sent_add[s]  <= 2'd0;
                 taken_add[s] <= 2'd0;
@@ -984,7 +1009,7 @@ module sbm_scheduler #(
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_table) begin
             first_slot <= 1'b0;
             for (s = 0; s < 2; s = s + 1) begin
                 used[s]     <= 1'b0;

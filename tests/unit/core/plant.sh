@@ -47,13 +47,14 @@ plant core-collector-test rtl/core/sbm_collector.v 's/base\[23\] | op3_out, sum/
 plant core-collector-test rtl/core/sbm_collector.v 's/(entry\[32\] \& (~ctx_bits\[2\] | hit_bits\[2\]))/(entry[32] \& ~ctx_bits[2])/'
 plant core-collector-test rtl/core/sbm_collector.v 's/wire \[8:0\]  msg_length = {msg_ncu, 2.b00} + 9.d1;/wire [8:0] msg_length = {msg_ncu, 2'"'"'b00};/'
 plant core-collector-test rtl/core/sbm_collector.v 's/ \& msg_valid \& ~(head_valid \& head_flushed);/ \& msg_valid;/'
-plant core-scheduler-test rtl/core/sbm_scheduler.v 's/, ibuf_count\[0\] != 2.d2} \& {2{~rst}};/, ibuf_count[0] != 2'"'"'d2};/'
+plant core-scheduler-test rtl/core/sbm_scheduler.v 's/task_room\[k\] <= ~rst_dispatch \&/task_room[k] <=/'
 plant core-collector-test rtl/core/sbm_collector.v 's/assign lres_ready = lres_in_ready \& {LANES{~rst}};/assign lres_ready = lres_in_ready;/'
 plant core-scheduler-test rtl/core/sbm_scheduler.v '0,/if (flush | count_restart) begin/s//if (flush) begin/'
 plant core-scheduler-test rtl/core/sbm_scheduler.v 's/assign slot_free = exposed \& ~release_slot;/assign slot_free = exposed;/'
 plant core-scheduler-test rtl/core/sbm_scheduler.v 's/<= {~good\[cu_slot\], ctx\[cu_slot\] \& ~hit\[cu_slot\]};/<= {1'"'"'b0, ctx[cu_slot] \& ~hit[cu_slot]};/'
 plant core-efficiency-test rtl/core/sbm_costing.v 's/localparam PORT = i % 2;/localparam PORT = 0;/'
-plant core-efficiency-uni-test rtl/core/sbm_scheduler.v 's/order_new = highest2({own_new, avail});/order_new = highest2({own_new, {LANES{1'"'"'b0}}});/'
+plant core-efficiency-uni-test rtl/core/sbm_scheduler.v 's/? highest(kind0) : highest(kind1);/? highest(kind0) : {LANES{1'"'"'b0}};/; s/? highest(kind1) : highest(kind0);/? highest(kind1) : {LANES{1'"'"'b0}};/'
+plant core-scheduler-test rtl/core/sbm_scheduler.v 's/pf_moved     = refetch_done || ev_pop || (result_sent_q != 2.b00);/pf_moved     = 1'"'"'b0;/'
 
 echo "planted faults caught $caught, missed $missed"
 [ "$missed" -eq 0 ]

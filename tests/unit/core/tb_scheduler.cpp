@@ -37,11 +37,13 @@ struct Config {
     int load_clocks = 300;
     int header_wait = 40;                  // longest wait from grant to header
     long block_from = -1, block_to = -1;   // caches not ready
+    long fail_from = -1, fail_to = -1;     // caches answer with a failure
     long flush_at = -1;                    // flush, or restart at training
     bool restart = false;
     long rewrite_at = -1;                  // rewrite of reference slot 2
     int after_flush = 0;                   // CTUs of the plan sent after a flush
     double min_busy = 0.0;
+    bool cache_lag = true;                 // win_ready two clocks behind the target
     long max_cycles = 400000;
 };
 
@@ -69,6 +71,7 @@ struct Tb {
     std::map<int, int> promised;           // CTU message index -> slot
     std::map<int, size_t> plan_of;         // CTU message index -> plan entry
     int slot_ctu[2] = {-1, -1};            // CTU message index per slot
+    long header_at[2] = {-1, -1};          // clock of each slot's header
     std::deque<int> expect_order;          // indices awaiting a report
     std::map<int, int> expect_status;
     int grants = 0;
@@ -83,6 +86,8 @@ struct Tb {
     long pf_ready_at = 0;
     long pf_changed_at = 0;
     bool win_ok = false;
+    bool win_seen[2] = {false, false};
+    long failed_answers = 0;
     long blocked_waits = 0;
 
     // collocated loader
@@ -211,9 +216,17 @@ struct Tb {
         bool blocked = cycle >= cfg.block_from && cycle < cfg.block_to;
         if (blocked && t.pf_valid && cycle >= pf_ready_at)
             ++blocked_waits;
-        win_ok = t.pf_valid && cycle >= pf_ready_at && !blocked;
-        t.win_ready = win_ok ? 3 : 0;
-        t.win_fail = 0;
+        // The caches register the target and answer from a register, so
+        // win_ready follows a change of target two clocks late.
+        win_seen[1] = win_seen[0];
+        win_seen[0] = t.pf_valid && cycle >= pf_ready_at && !blocked;
+        win_ok = cfg.cache_lag ? win_seen[1] : win_seen[0];
+        // while rows are missing the caches answer with a failure
+        bool failing = cycle >= cfg.fail_from && cycle < cfg.fail_to;
+        t.win_ready = (win_ok && !failing) ? 3 : 0;
+        t.win_fail = (win_ok && failing) ? 3 : 0;
+        if (win_ok && failing)
+            ++failed_answers;
 
         // collocated loader
         t.ctu_col_req_ready = col_busy == 0;
@@ -287,12 +300,16 @@ struct Tb {
         if (cycle == cfg.rewrite_at) {
             t.slot_rewrite = 4;
             int users = 0;
-            for (int s = 0; s < 2; ++s)
-                if ((t.slot_busy >> s) & 1) {
+            for (int s = 0; s < 2; ++s) {
+                // A header three clocks old is in the last stage of the
+                // event pipeline, which takes the rewrite as well.
+                bool busy = (t.slot_busy >> s) & 1;
+                if (busy || header_at[s] == cycle - 3) {
                     const Picture &p = cfg.pictures[cfg.ctus[plan_of[slot_ctu[s]]].picture];
                     expect_hit[slot_ctu[s]] = p.p_slice ? 0 : 4;
-                    users += p.p_slice ? 0 : 1;
+                    users += (busy && !p.p_slice) ? 1 : 0;
                 }
+            }
             check.expect((int)get_bits(t.ref_users, 6, 3) == users, "rewrite: %d users of slot 2, expected %d",
                          (int)get_bits(t.ref_users, 6, 3), users);
             check.expect(users > 0, "rewrite: no CTU in use at the rewrite");
@@ -386,6 +403,7 @@ struct Tb {
             t.ctu_ev_slot = host_slot;
             t.ctu_ev_hdr = hdr | uint64_t(plan.kind == BAD_HEADER ? plan.header_status : 0) << 53;
             slot_ctu[host_slot] = uid(host_index);
+            header_at[host_slot] = cycle;
             expect_order.push_back(uid(host_index));
             expect_status[uid(host_index)] = plan.kind == BAD_HEADER ? plan.header_status :
                                              plan.kind == LATE_DROP ? 1 : plan.kind == BAD_AT_END ? 5 : 0;
@@ -778,6 +796,21 @@ int main(int argc, char **argv)
         tb.run();
         check.expect(tb.blocked_waits > 0, "gating: no grant was waiting on the caches");
         check.expect(tb.reports == 4, "gating: %d reports", tb.reports);
+    }
+    {   // Windows granted while their rows were missing are named again
+        // at the header. The pointer's own target returns when that
+        // answer is in, and its grant must wait for a fresh answer.
+        Config cfg;
+        cfg.name = "refetch";
+        add_picture(cfg, {0, 8, 320, 768, 256, false});
+        for (auto &c : cfg.ctus)
+            c.ntask = random_cus(2, 8);
+        cfg.header_wait = 8;
+        cfg.fail_from = 0;
+        cfg.fail_to = 1500;
+        Tb tb(check, cfg);
+        tb.run();
+        check.expect(tb.failed_answers > 0, "refetch: the caches never answered with a failure");
     }
     {   // statuses from the parser, dropped CTUs with and without a slot
         Config cfg;
