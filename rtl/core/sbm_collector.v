@@ -387,7 +387,6 @@ module sbm_collector #(
     localparam A_PAIR  = 4'd6;
     localparam A_END   = 4'd7;
     localparam A_PASS  = 4'd8;
-    localparam A_WAIT  = 4'd9;
 
     reg [3:0]  state;
     reg [32:0] pair_even, pair_odd;
@@ -540,6 +539,7 @@ module sbm_collector #(
                     hit          <= slot_hit_q[3*head_slot +: 3];
                     asm_slot     <= head_slot;
                     asm_on       <= head_has_slot;
+                    asm_addr     <= 8'd0;
                     state        <= A_HEAD;
                 end else if (pass_ok)
                     state <= A_PASS;
@@ -568,20 +568,19 @@ module sbm_collector #(
                     out_data  <= {55'd0, cu_ncand, cu};
                     ncand    <= cu_ncand;
                     pair     <= 2'd0;
-                    asm_addr <= {cu, 2'd0};
-                    state    <= A_READ;
+                    state    <= A_LATCH;
                 end
 
-            // the pair comes from the bank registers
             A_READ:
-                state <= A_WAIT;
-
-            A_WAIT:
                 state <= A_LATCH;
 
+            // The pair is taken from the registered bank outputs, and the
+            // next pair's read starts at once. At least two clocks pass
+            // before the next A_LATCH, one for the EBR and one for rmw_r.
             A_LATCH: begin
                 pair_even <= rmw_r[{msg_slot, 1'b0}];
                 pair_odd  <= rmw_r[{msg_slot, 1'b1}];
+                asm_addr  <= (pair == 2'd2) ? {cu + 6'd1, 2'd0} : {cu, pair + 2'd1};
                 state     <= A_PAIR;
             end
 
@@ -594,9 +593,8 @@ module sbm_collector #(
                         cu    <= cu + 6'd1;
                         state <= ({1'b0, cu} == msg_ncu - 7'd1) ? A_END : A_CU;
                     end else begin
-                        pair     <= pair + 2'd1;
-                        asm_addr <= {cu, pair + 2'd1};
-                        state    <= A_READ;
+                        pair  <= pair + 2'd1;
+                        state <= A_READ;
                     end
                 end
 

@@ -341,14 +341,23 @@ module sbm_scheduler #(
         evd_nocand      <= ev_nocand;
     end
 
-    wire stored0 = (slot_poc[16*evd_slot0 +: 16] == evd_poc0) &
-                   (slot_wm_luma[12*evd_slot0 +: 12] >= evd_need_luma);
-    wire stored1 = ~evd_l1 |
-                   ((slot_poc[16*evd_slot1 +: 16] == evd_poc1) &
-                    (slot_wm_luma[12*evd_slot1 +: 12] >= evd_need_luma));
-    wire storedc = ~evd_col_use |
-                   ((slot_poc[16*evd_slotc +: 16] == evd_pocc) &
-                    (slot_wm_motion[8*evd_slotc +: 8] >= evd_need_motion));
+    // Every reference slot is compared and the header's slots then pick
+    // the results, so no multiplexer stands in front of the compares.
+    wire [3:0] luma_ok, motion_ok, poc0_ok, poc1_ok, pocc_ok;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : stored
+            assign luma_ok[g]   = slot_wm_luma[12*g +: 12] >= evd_need_luma;
+            assign motion_ok[g] = slot_wm_motion[8*g +: 8] >= evd_need_motion;
+            assign poc0_ok[g]   = slot_poc[16*g +: 16] == evd_poc0;
+            assign poc1_ok[g]   = slot_poc[16*g +: 16] == evd_poc1;
+            assign pocc_ok[g]   = slot_poc[16*g +: 16] == evd_pocc;
+        end
+    endgenerate
+
+    wire stored0 = poc0_ok[evd_slot0] & luma_ok[evd_slot0];
+    wire stored1 = ~evd_l1 | (poc1_ok[evd_slot1] & luma_ok[evd_slot1]);
+    wire storedc = ~evd_col_use | (pocc_ok[evd_slotc] & motion_ok[evd_slotc]);
 
     wire       evd_drop_hit;
 
@@ -395,8 +404,8 @@ module sbm_scheduler #(
     // the same slot opens it and writes the index that the drop will meet.
     wire [7:0] evd_index  = evd_hdr[`CH_INDEX];
     wire       evd_bypass = ev_header & (ev2_slot == evd_slot);
-    wire       evd_same   = evd_bypass ? (ev2_hdr[`CH_INDEX] == evd_index)
-                                       : (hdr[evd_slot][`CH_INDEX] == evd_index);
+    wire [1:0] evd_match  = {hdr[1][`CH_INDEX] == evd_index, hdr[0][`CH_INDEX] == evd_index};
+    wire       evd_same   = evd_bypass ? (ev2_hdr[`CH_INDEX] == evd_index) : evd_match[evd_slot];
     wire       evd_closes = (ev_complete | drop_slot) & (ev2_slot == evd_slot);
     wire       evd_open   = ~result_sent_q[evd_slot] &
                             (evd_bypass | (used[evd_slot] & ~closed[evd_slot] & ~evd_closes));
