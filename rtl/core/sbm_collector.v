@@ -148,11 +148,9 @@ module sbm_collector #(
 
     always @(posedge clk) begin
         if (rst) begin
-            lane_next <= {LANES{1'b0}};
             lane_any  <= 1'b0;
             rr_mask   <= {LANES{1'b1}};
         end else begin
-            lane_next <= (cand_held == 2'b00) ? lres_pick1 : {LANES{1'b0}};
             lane_any  <= lres_more;
             // lanes above the one chosen go first next time
             if (lres_more)
@@ -161,7 +159,14 @@ module sbm_collector #(
     end
 
     // The result multiplexer has its own copy of the lane choice, so the
-    // skid buffers and the multiplexer do not share one wide net.
+    // skid buffers and the multiplexer do not share one wide net. Both
+    // copies are kept, or synthesis would merge them.
+    (* keep *) always @(posedge clk)
+        if (rst)
+            lane_next <= {LANES{1'b0}};
+        else
+            lane_next <= (cand_held == 2'b00) ? lres_pick1 : {LANES{1'b0}};
+
     (* keep *) always @(posedge clk)
         if (rst)
             lane_pick <= {LANES{1'b0}};
