@@ -123,16 +123,7 @@ module sbm_collector #(
     // clock ahead into a register, leaving out the lane taken in that
     // clock, and a record waits for a lane already chosen.
 
-    function [LANES-1:0] lowest;
-        input [LANES-1:0] pool;
-        integer b;
-        begin
-            lowest = {LANES{1'b0}};
-            for (b = LANES - 1; b >= 0; b = b - 1)
-                if (pool[b])
-                    lowest = {{(LANES-1){1'b0}}, 1'b1} << b;
-        end
-    endfunction
+    `include "sbm_lowest.vh"
 
     // lanes above the lowest one in the pool, as a prefix OR
     function [LANES-1:0] above_lowest;
@@ -147,6 +138,7 @@ module sbm_collector #(
 
     reg  [LANES-1:0] rr_mask;
     reg  [LANES-1:0] lane_next;
+    reg  [LANES-1:0] lane_pick;
     reg              lane_any;
 
     wire [LANES-1:0] lres_free  = lres_held & ~lane_next;
@@ -156,17 +148,30 @@ module sbm_collector #(
 
     always @(posedge clk) begin
         if (rst) begin
-            lane_next <= {LANES{1'b0}};
             lane_any  <= 1'b0;
             rr_mask   <= {LANES{1'b1}};
         end else begin
-            lane_next <= lres_more ? lres_pick1 : {LANES{1'b0}};
             lane_any  <= lres_more;
             // lanes above the one chosen go first next time
             if (lres_more)
                 rr_mask <= (lres_high != 0) ? above_lowest(lres_high) : above_lowest(lres_free);
         end
     end
+
+    // The result multiplexer has its own copy of the lane choice, so the
+    // skid buffers and the multiplexer do not share one wide net. Both
+    // copies are kept, or synthesis would merge them.
+    (* keep *) always @(posedge clk)
+        if (rst)
+            lane_next <= {LANES{1'b0}};
+        else
+            lane_next <= (cand_held == 2'b00) ? lres_pick1 : {LANES{1'b0}};
+
+    (* keep *) always @(posedge clk)
+        if (rst)
+            lane_pick <= {LANES{1'b0}};
+        else
+            lane_pick <= (cand_held == 2'b00) ? lres_pick1 : {LANES{1'b0}};
 
     wire               take_lres = lane_any;
     wire               take_cand = (cand_held != 2'b00) & ~lane_any & ~rst;
@@ -182,7 +187,7 @@ module sbm_collector #(
     always @(*) begin
         lres_pick = {`LRES_W{1'b0}};
         for (k = 0; k < LANES; k = k + 1)
-            if (lres_grant[k])
+            if (lane_pick[k])
                 lres_pick = lres_q[`LRES_W*k +: `LRES_W];
     end
 
@@ -404,18 +409,35 @@ module sbm_collector #(
     reg [2:0]  hit;
     reg        nocand;
 
-    // The outbound stream leaves through a skid buffer, so ob_ready
-    // meets only its registers.
+    // The outbound stream leaves from a head register with one spare
+    // entry behind it. ob_ready comes from the transmit FIFO across the
+    // die, so it only enables the head register and sets the two flags.
     reg         out_valid;
     reg  [1:0]  out_kind;
     reg  [63:0] out_data;
     wire        out_ready;
 
-    sbm_skid #(.WIDTH(66)) out_skid (
-        .clk(clk), .rst(rst),
-        .in_valid(out_valid), .in_ready(out_ready), .in_data({out_kind, out_data}),
-        .out_valid(ob_valid), .out_ready(ob_ready), .out_data({ob_kind, ob_data})
-    );
+    reg         ob_full, spare_full;
+    reg  [65:0] ob_head, spare;
+
+    assign out_ready = ~spare_full;
+    assign ob_valid  = ob_full;
+    assign {ob_kind, ob_data} = ob_head;
+
+    always @(posedge clk) begin
+        if (~ob_full | ob_ready)
+            ob_head <= spare_full ? spare : {out_kind, out_data};
+        if (~spare_full)
+            spare <= {out_kind, out_data};
+        if (rst) begin
+            ob_full    <= 1'b0;
+            spare_full <= 1'b0;
+        end else if (~ob_full | ob_ready) begin
+            ob_full    <= spare_full | out_valid;
+            spare_full <= 1'b0;
+        end else if (out_valid & ~spare_full)
+            spare_full <= 1'b1;
+    end
 
     wire adv = ~out_valid | out_ready;
 
@@ -522,6 +544,7 @@ module sbm_collector #(
                     hit          <= slot_hit_q[3*head_slot +: 3];
                     asm_slot     <= head_slot;
                     asm_on       <= head_has_slot;
+                    asm_addr     <= 8'd0;
                     state        <= A_HEAD;
                 end else if (pass_ok)
                     state <= A_PASS;
@@ -550,16 +573,19 @@ module sbm_collector #(
                     out_data  <= {55'd0, cu_ncand, cu};
                     ncand    <= cu_ncand;
                     pair     <= 2'd0;
-                    asm_addr <= {cu, 2'd0};
-                    state    <= A_READ;
+                    state    <= A_LATCH;
                 end
 
             A_READ:
                 state <= A_LATCH;
 
+            // The pair is taken from the registered bank outputs, and the
+            // next pair's read starts at once. At least two clocks pass
+            // before the next A_LATCH, one for the EBR and one for rmw_r.
             A_LATCH: begin
-                pair_even <= bank_q[{msg_slot, 1'b0}];
-                pair_odd  <= bank_q[{msg_slot, 1'b1}];
+                pair_even <= rmw_r[{msg_slot, 1'b0}];
+                pair_odd  <= rmw_r[{msg_slot, 1'b1}];
+                asm_addr  <= (pair == 2'd2) ? {cu + 6'd1, 2'd0} : {cu, pair + 2'd1};
                 state     <= A_PAIR;
             end
 
@@ -572,9 +598,8 @@ module sbm_collector #(
                         cu    <= cu + 6'd1;
                         state <= ({1'b0, cu} == msg_ncu - 7'd1) ? A_END : A_CU;
                     end else begin
-                        pair     <= pair + 2'd1;
-                        asm_addr <= {cu, pair + 2'd1};
-                        state    <= A_READ;
+                        pair  <= pair + 2'd1;
+                        state <= A_READ;
                     end
                 end
 
