@@ -28,10 +28,13 @@ module sbm_ctu_store #(
 );
 
     // ---------------------------------------------------------------
-    // Write port register
+    // Write port registers
     // ---------------------------------------------------------------
-    // Parser writes are registered on entry. A slot is read only after
-    // its header event, which leaves the parser after the last write.
+    // Parser writes are registered on entry with no logic in front, and
+    // the array strobes and addresses are decoded into a second register,
+    // so that a RAM port sees one multiplexer level. A slot is read only
+    // after its header event, which leaves the parser after the last
+    // write and takes more than two clocks to reach a reader.
     reg        wr_en;
     reg        wr_slot;
     reg        wr_is_job;
@@ -39,11 +42,13 @@ module sbm_ctu_store #(
     reg [63:0] wr_data;
 
     always @(posedge clk) begin
-        wr_en     <= cs_wr_en & ~rst;
+        wr_en     <= cs_wr_en;
         wr_slot   <= cs_wr_slot;
         wr_is_job <= cs_wr_job;
         wr_addr   <= cs_wr_addr;
         wr_data   <= cs_wr_data;
+        if (rst)
+            wr_en <= 1'b0;
     end
 
     // ---------------------------------------------------------------
@@ -61,11 +66,30 @@ module sbm_ctu_store #(
     wire       wr_main = wr_job & ~wr_beat[5];
     wire       wr_tail = wr_job & (wr_beat[5:2] == 4'b1000) & (wr_beat[1:0] != 2'b11);
 
+    // job write strobes and addresses
+    reg [1:0]  main_we;
+    reg [1:0]  tail_we;
+    reg [10:0] main_waddr;
+    reg [7:0]  tail_waddr;
+    reg [63:0] job_wdata;
+
+    always @(posedge clk) begin
+        main_we    <= {wr_main & wr_slot, wr_main & ~wr_slot};
+        tail_we    <= {wr_tail & wr_slot, wr_tail & ~wr_slot};
+        main_waddr <= {wr_cu, wr_beat[4:0]};
+        tail_waddr <= {wr_cu, wr_beat[1:0]};
+        job_wdata  <= wr_data;
+    end
+
     wire [12:0] jr_addr0 = jr_addr[12:0];
     wire [12:0] jr_addr1 = jr_addr[25:13];
 
-    reg  [1:0] jr_slot_q;
-    reg  [1:0] jr_tail_q;
+    // The RAM outputs are registered before the slot and array choice,
+    // because the block RAM clock-to-output time leaves no room for
+    // logic and a route to the engines. A beat leaves two clocks after
+    // its address.
+    reg  [1:0] jr_slot_q, jr_slot_qq;
+    reg  [1:0] jr_tail_q, jr_tail_qq;
     wire [63:0] main_a [0:1];
     wire [63:0] main_b [0:1];
     wire [63:0] tail_a [0:1];
@@ -79,14 +103,14 @@ module sbm_ctu_store #(
             (* no_rw_check *)
             reg [63:0] tail_mem [0:255];
             reg [63:0] main_qa, main_qb, tail_qa, tail_qb;
+            reg [63:0] main_qa_r, main_qb_r, tail_qa_r, tail_qb_r;
 
-            wire wsel = wr_slot == s;
-            wire [10:0] main_addr_a = (wr_main & wsel) ? {wr_cu, wr_beat[4:0]} : {jr_addr0[11:6], jr_addr0[4:0]};
-            wire [7:0]  tail_addr_a = (wr_tail & wsel) ? {wr_cu, wr_beat[1:0]} : {jr_addr0[11:6], jr_addr0[1:0]};
+            wire [10:0] main_addr_a = main_we[s] ? main_waddr : {jr_addr0[11:6], jr_addr0[4:0]};
+            wire [7:0]  tail_addr_a = tail_we[s] ? tail_waddr : {jr_addr0[11:6], jr_addr0[1:0]};
 
             always @(posedge clk) begin
-                if (wr_main & wsel)
-                    main_mem[main_addr_a] <= wr_data;
+                if (main_we[s])
+                    main_mem[main_addr_a] <= job_wdata;
                 main_qa <= main_mem[main_addr_a];
             end
 
@@ -94,28 +118,37 @@ module sbm_ctu_store #(
                 main_qb <= main_mem[{jr_addr1[11:6], jr_addr1[4:0]}];
 
             always @(posedge clk) begin
-                if (wr_tail & wsel)
-                    tail_mem[tail_addr_a] <= wr_data;
+                if (tail_we[s])
+                    tail_mem[tail_addr_a] <= job_wdata;
                 tail_qa <= tail_mem[tail_addr_a];
             end
 
             always @(posedge clk)
                 tail_qb <= tail_mem[{jr_addr1[11:6], jr_addr1[1:0]}];
 
-            assign main_a[s] = main_qa;
-            assign main_b[s] = main_qb;
-            assign tail_a[s] = tail_qa;
-            assign tail_b[s] = tail_qb;
+            always @(posedge clk) begin
+                main_qa_r <= main_qa;
+                main_qb_r <= main_qb;
+                tail_qa_r <= tail_qa;
+                tail_qb_r <= tail_qb;
+            end
+
+            assign main_a[s] = main_qa_r;
+            assign main_b[s] = main_qb_r;
+            assign tail_a[s] = tail_qa_r;
+            assign tail_b[s] = tail_qb_r;
         end
     endgenerate
 
     always @(posedge clk) begin
-        jr_slot_q <= {jr_addr1[12], jr_addr0[12]};
-        jr_tail_q <= {jr_addr1[5], jr_addr0[5]};
+        jr_slot_q  <= {jr_addr1[12], jr_addr0[12]};
+        jr_tail_q  <= {jr_addr1[5], jr_addr0[5]};
+        jr_slot_qq <= jr_slot_q;
+        jr_tail_qq <= jr_tail_q;
     end
 
-    assign jr_data[63:0]   = jr_tail_q[0] ? tail_a[jr_slot_q[0]] : main_a[jr_slot_q[0]];
-    assign jr_data[127:64] = jr_tail_q[1] ? tail_b[jr_slot_q[1]] : main_b[jr_slot_q[1]];
+    assign jr_data[63:0]   = jr_tail_qq[0] ? tail_a[jr_slot_qq[0]] : main_a[jr_slot_qq[0]];
+    assign jr_data[127:64] = jr_tail_qq[1] ? tail_b[jr_slot_qq[1]] : main_b[jr_slot_qq[1]];
 
     // ---------------------------------------------------------------
     // Luma
@@ -131,6 +164,21 @@ module sbm_ctu_store #(
     wire       wr_luma = wr_en & ~wr_is_job;
     wire [1:0] row_even = wr_row[1:0];
     wire [1:0] row_odd  = wr_row[1:0] + 2'd2;
+
+    // column write strobes, addresses and data
+    reg [15:0]  col_we;
+    reg [79:0]  col_waddr;
+    reg [127:0] col_wdata;
+    integer     wc;
+
+    always @(posedge clk)
+        for (wc = 0; wc < 8; wc = wc + 1) begin
+            col_we[wc]              <= wr_luma & ~wr_slot & ((row_even == wc / 2) | (row_odd == wc / 2));
+            col_we[8 + wc]          <= wr_luma &  wr_slot & ((row_even == wc / 2) | (row_odd == wc / 2));
+            col_waddr[10 * wc +: 10] <= {wr_row[6:2], wr_x8, row_odd == wc / 2};
+            col_wdata[16 * wc +: 16] <= (row_odd == wc / 2) ? wr_data[32 + 16 * (wc % 2) +: 16]
+                                                            : wr_data[16 * (wc % 2) +: 16];
+        end
 
     // request capture by phase
     reg  [1:0]  rq_valid;
@@ -175,19 +223,12 @@ module sbm_ctu_store #(
                 reg [15:0] mem [0:1023];
                 reg [15:0] qa, qb, qa_r, qb_r;
 
-                localparam integer ROW_INT = c / 2;
-                localparam [1:0]  ROW = ROW_INT[1:0];
-                wire even_hit = row_even == ROW;
-                wire odd_hit  = row_odd  == ROW;
-                wire we = wr_luma & (wr_slot == s) & (even_hit | odd_hit);
-                wire [9:0]  waddr = {wr_row[6:2], wr_x8, odd_hit};
-                wire [15:0] wdata = odd_hit ? wr_data[32 + 16 * (c % 2) +: 16]
-                                            : wr_data[16 * (c % 2) +: 16];
-                wire [9:0]  addr_a = we ? waddr : rq_sb[9:0];
+                wire        we     = col_we[8 * s + c];
+                wire [9:0]  addr_a = we ? col_waddr[10 * c +: 10] : rq_sb[9:0];
 
                 always @(posedge clk) begin
                     if (we)
-                        mem[addr_a] <= wdata;
+                        mem[addr_a] <= col_wdata[16 * c +: 16];
                     qa <= mem[addr_a];
                     qa_r <= qa;
                 end

@@ -106,34 +106,38 @@ module sbm_col_scale #(
     reg               s1_avail;
     reg signed [17:0] s1_mvx;
     reg signed [17:0] s1_mvy;
+    reg        [17:0] s1_magx;
+    reg        [17:0] s1_magy;
     reg signed [15:0] s1_diff;
     reg        [7:0]  s1_td;
     reg               s1_list;
 
     wire signed [15:0] sel_diff = sl_use_l1 ? pdiff1 : pdiff0;
+    wire signed [17:0] sel_mvx  = sl_use_l1 ? mv1[17:0]  : mv0[17:0];
+    wire signed [17:0] sel_mvy  = sl_use_l1 ? mv1[35:18] : mv0[35:18];
 
     always @(posedge clk) begin
         s1_tag   <= sl_tag;
         s1_list  <= sl_list;
         s1_avail <= sl_avail;
-        s1_mvx   <= sl_use_l1 ? mv1[17:0]  : mv0[17:0];
-        s1_mvy   <= sl_use_l1 ? mv1[35:18] : mv0[35:18];
+        s1_mvx   <= sel_mvx;
+        s1_mvy   <= sel_mvy;
+        s1_magx  <= sel_mvx[17] ? ~sel_mvx : sel_mvx;
+        s1_magy  <= sel_mvy[17] ? ~sel_mvy : sel_mvy;
         s1_diff  <= sel_diff;
         s1_td    <= (~sel_diff[15] & (|sel_diff[14:7]))  ? 8'h7F :
                     ( sel_diff[15] & ~(&sel_diff[14:7])) ? 8'h80 : sel_diff[7:0];
     end
 
     // ---- motion buffer compression --------------------------------
-    // ITU-T H.266, clause 8.5.2.15, split over two stages: the exponent
-    // first, then the rounding and mask. The result can reach 2^17, so
-    // it carries one extra bit until the final clip.
+    // ITU-T H.266, clause 8.5.2.15, split over three stages: the
+    // magnitude, the exponent, then the rounding and mask. The result can
+    // reach 2^17, so it carries one extra bit until the final clip.
     function [3:0] exponent;
-        input signed [17:0] v;
-        reg   [17:0] mag;
+        input [17:0] mag;
         integer      k;
         integer      e;
         begin
-            mag = v[17] ? ~v : v;
             e = 0;
             for (k = 5; k < 17; k = k + 1)
                 if (mag[k])
@@ -174,8 +178,8 @@ module sbm_col_scale #(
         s2_same  <= (col_diff == cur_diff) || (col_diff == 17'sd0);
         s2_mvx   <= s1_mvx;
         s2_mvy   <= s1_mvy;
-        s2_fx    <= exponent(s1_mvx);
-        s2_fy    <= exponent(s1_mvy);
+        s2_fx    <= exponent(s1_magx);
+        s2_fy    <= exponent(s1_magy);
     end
 
     // ---- reciprocal of td -----------------------------------------
@@ -296,8 +300,34 @@ module sbm_col_scale #(
         s5_dsf   <= dsf;
     end
 
-    wire signed [17:0] s5_mvx18 = s5_mvx[17:0];
-    wire signed [17:0] s5_mvy18 = s5_mvy[17:0];
+    // The operands are registered again, so that the registers in
+    // front of the multipliers feed nothing else and are placed beside
+    // them.
+    reg               sm_valid;
+    reg [TAG_W-1:0]   sm_tag;
+    reg               sm_avail;
+    reg               sm_same;
+    reg signed [18:0] sm_mvx;
+    reg signed [18:0] sm_mvy;
+    reg               sm_bigx;
+    reg               sm_bigy;
+    reg signed [12:0] sm_dsf;
+    reg               sm_list;
+
+    always @(posedge clk) begin
+        sm_tag   <= s5_tag;
+        sm_list  <= s5_list;
+        sm_avail <= s5_avail;
+        sm_same  <= s5_same;
+        sm_mvx   <= s5_mvx;
+        sm_mvy   <= s5_mvy;
+        sm_bigx  <= s5_bigx;
+        sm_bigy  <= s5_bigy;
+        sm_dsf   <= s5_dsf;
+    end
+
+    wire signed [17:0] sm_mvx18 = sm_mvx[17:0];
+    wire signed [17:0] sm_mvy18 = sm_mvy[17:0];
 
     // ---- scaled vector --------------------------------------------
     reg               s6_valid;
@@ -314,17 +344,17 @@ module sbm_col_scale #(
     reg               s6_list;
 
     always @(posedge clk) begin
-        s6_tag   <= s5_tag;
-        s6_list  <= s5_list;
-        s6_avail <= s5_avail;
-        s6_same  <= s5_same;
-        s6_mvx   <= s5_mvx;
-        s6_mvy   <= s5_mvy;
-        s6_bigx  <= s5_bigx;
-        s6_bigy  <= s5_bigy;
-        s6_dsf   <= s5_dsf;
-        s6_px    <= s5_dsf * s5_mvx18;
-        s6_py    <= s5_dsf * s5_mvy18;
+        s6_tag   <= sm_tag;
+        s6_list  <= sm_list;
+        s6_avail <= sm_avail;
+        s6_same  <= sm_same;
+        s6_mvx   <= sm_mvx;
+        s6_mvy   <= sm_mvy;
+        s6_bigx  <= sm_bigx;
+        s6_bigy  <= sm_bigy;
+        s6_dsf   <= sm_dsf;
+        s6_px    <= sm_dsf * sm_mvx18;
+        s6_py    <= sm_dsf * sm_mvy18;
     end
 
     // The products go straight into registers, and the +2^17 case is
@@ -386,6 +416,7 @@ module sbm_col_scale #(
             s3_valid  <= 1'b0;
             s4_valid  <= 1'b0;
             s5_valid  <= 1'b0;
+            sm_valid  <= 1'b0;
             s6_valid  <= 1'b0;
             s7_valid  <= 1'b0;
             out_valid <= 1'b0;
@@ -397,7 +428,8 @@ module sbm_col_scale #(
             s3_valid  <= s2_valid;
             s4_valid  <= s3_valid;
             s5_valid  <= s4_valid;
-            s6_valid  <= s5_valid;
+            sm_valid  <= s5_valid;
+            s6_valid  <= sm_valid;
             s7_valid  <= s6_valid;
             out_valid <= s7_valid;
         end

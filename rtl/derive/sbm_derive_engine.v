@@ -200,23 +200,25 @@ module sbm_derive_engine (
     reg         fetch_valid;
     reg [5:0]   fetch_beat_d;
 
-    // jr_data follows the registered address by one clock and is
-    // registered on entry, because the store's RAM has no output
-    // register. A beat therefore lands two clocks after its address.
-    // Write enables are decoded one clock ahead, because each one
-    // steers 64 flip-flops.
+    // jr_data follows the registered address by two clocks and is
+    // registered on entry, so a beat lands three clocks after its
+    // address. Write enables are decoded one clock ahead, because each
+    // one steers 64 flip-flops.
     reg  [63:0] jr_beat;
-    wire [5:0]  aff_offset = fetch_beat_d - `CU_BEATS_FIXED;
+    reg         fetch_valid_d;
+    reg  [5:0]  fetch_beat_dd;
+    wire [5:0]  aff_offset = fetch_beat_dd - `CU_BEATS_FIXED;
     reg  [18:0] fetch_we;
     integer     wb;
 
     always @(posedge clk) begin
-        jr_beat      <= jr_data;
-        fetch_beat_d <= addr_beat;
+        jr_beat       <= jr_data;
+        fetch_beat_d  <= addr_beat;
+        fetch_beat_dd <= fetch_beat_d;
         for (wb = 0; wb < `CU_BEATS_FIXED; wb = wb + 1)
-            fetch_we[wb] <= fetch_valid && (fetch_beat_d == wb[5:0]);
+            fetch_we[wb] <= fetch_valid_d && (fetch_beat_dd == wb[5:0]);
         for (wb = 0; wb < 4; wb = wb + 1)
-            fetch_we[`CU_BEATS_FIXED + wb] <= fetch_valid && (fetch_beat_d >= `CU_BEATS_FIXED) &&
+            fetch_we[`CU_BEATS_FIXED + wb] <= fetch_valid_d && (fetch_beat_dd >= `CU_BEATS_FIXED) &&
                                                (aff_offset[1:0] == wb[1:0]);
         for (wb = 0; wb < `CU_BEATS_FIXED; wb = wb + 1)
             if (fetch_we[wb])
@@ -287,8 +289,16 @@ module sbm_derive_engine (
     wire [1:0]  a1_r1   = nba[`NB_A1][`NBA_REF1];
     wire [15:0] col_poc = col_from_l0 ? ref_poc0[16*col_ref_idx +: 16]
                                       : ref_poc1[16*col_ref_idx +: 16];
-    wire a1_l0_hit = a1_pf[0] & (ref_poc0[16*a1_r0 +: 16] == col_poc);
-    wire a1_l1_hit = a1_pf[1] & ~slice_p & (ref_poc1[16*a1_r1 +: 16] == col_poc);
+
+    // The POCs are picked on one clock and compared on the next, so that
+    // the reference multiplexers and the 16-bit compares do not share a
+    // clock.
+    reg  [1:0]  a1_pf_q;
+    reg  [15:0] a1_poc0;
+    reg  [15:0] a1_poc1;
+    reg  [15:0] col_poc_q;
+    wire a1_l0_hit = a1_pf_q[0] & (a1_poc0 == col_poc_q);
+    wire a1_l1_hit = a1_pf_q[1] & ~slice_p & (a1_poc1 == col_poc_q);
 
     // ITU-T H.266, clause 8.5.2.14 with rightShift 4
     function signed [13:0] round4;
@@ -606,7 +616,9 @@ module sbm_derive_engine (
 
     wire [2:0] prod_shift = prod_step[1] ? inh_sh : n_sw;
 
-    // operands are registered in front of the multipliers
+    // The operands are registered twice in front of the multipliers.
+    // The second copy feeds nothing but the multiplier, so it is placed
+    // beside it, and the route from the operand logic gets its own clock.
     reg               opd_valid;
     reg [1:0]         opd_step;
     reg signed [17:0] opd_hx;
@@ -614,6 +626,13 @@ module sbm_derive_engine (
     reg signed [12:0] opd_b;
     reg signed [12:0] opd_ox;
     reg signed [12:0] opd_oy;
+    reg               dsp_valid;
+    reg [1:0]         dsp_step;
+    reg signed [17:0] dsp_hx;
+    reg signed [17:0] dsp_hy;
+    reg signed [12:0] dsp_b;
+    reg signed [12:0] dsp_ox;
+    reg signed [12:0] dsp_oy;
 
     always @(posedge clk) begin
         opd_step   <= mul_t;
@@ -622,11 +641,17 @@ module sbm_derive_engine (
         opd_b      <= mul_b;
         opd_ox     <= mul_ax[0] ? mul_b : 13'sd0;
         opd_oy     <= mul_ay[0] ? mul_b : 13'sd0;
-        half_step  <= opd_step;
-        half_x     <= opd_hx * opd_b;
-        half_y     <= opd_hy * opd_b;
-        odd_x      <= opd_ox;
-        odd_y      <= opd_oy;
+        dsp_step   <= opd_step;
+        dsp_hx     <= opd_hx;
+        dsp_hy     <= opd_hy;
+        dsp_b      <= opd_b;
+        dsp_ox     <= opd_ox;
+        dsp_oy     <= opd_oy;
+        half_step  <= dsp_step;
+        half_x     <= dsp_hx * dsp_b;
+        half_y     <= dsp_hy * dsp_b;
+        odd_x      <= dsp_ox;
+        odd_y      <= dsp_oy;
         prod_step  <= half_step;
         prod_x     <= ($signed({half_x[31], half_x}) <<< 1) + $signed({{20{odd_x[12]}}, odd_x});
         prod_y     <= ($signed({half_y[31], half_y}) <<< 1) + $signed({{20{odd_y[12]}}, odd_y});
@@ -744,11 +769,14 @@ module sbm_derive_engine (
     reg [1:0] sel_p, sel_q, sel_r;
     reg       sel_three;
     reg       sel_ok0, sel_ok1;
+    reg [1:0] sel_add, sel_sub;
     reg       sel_k23, sel_k4, sel_k6;
     always @(posedge clk) begin
         sel_p     <= set_p;
         sel_q     <= set_q;
         sel_r     <= set_r;
+        sel_add   <= (const_k == 3'd4) ? set_q : set_r;
+        sel_sub   <= (const_k == 3'd4) ? set_r : set_q;
         sel_three <= set_three;
         sel_ok0   <= ok_tab0[const_k];
         sel_ok1   <= ok_tab1[const_k];
@@ -811,6 +839,14 @@ module sbm_derive_engine (
     end
 
     // ---- candidate assembly ---------------------------------------
+    // The list is complete once it is full and no request or append is
+    // in flight. The test is registered, and it holds once true, because
+    // a full list issues no more requests.
+    reg zero_quiet;
+
+    always @(posedge clk)
+        zero_quiet <= list_full && !req_valid && !app_valid;
+
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -938,6 +974,8 @@ module sbm_derive_engine (
     reg [4:0]  bx_hv;
     reg        set_fb;
     reg        set_write;
+    reg [1:0]  set_we;
+    reg        set_go;
     reg signed [32:0] t_hx;
     reg signed [32:0] t_vx;
     reg signed [32:0] t_hy;
@@ -1036,6 +1074,26 @@ module sbm_derive_engine (
         end
     endfunction
 
+    // Unsigned a >= b, written out bit by bit. Yosys would build the
+    // operator as a carry chain behind the limit table, while as plain
+    // logic the table and the compare fold into a few LUT levels.
+    function at_least;
+        input [4:0] a;
+        input [4:0] b;
+        reg         greater;
+        reg         equal;
+        integer     k;
+        begin
+            greater = 1'b0;
+            equal   = 1'b1;
+            for (k = 4; k >= 0; k = k - 1) begin
+                greater = greater | (equal & a[k] & ~b[k]);
+                equal   = equal & ~(a[k] ^ b[k]);
+            end
+            at_least = greater | equal;
+        end
+    endfunction
+
     // ---- affine field datapath ------------------------------------
     // Every stage is loaded on every clock, so no control signal
     // reaches these registers. The operands (set_cp, e_six, e_dir and
@@ -1091,9 +1149,9 @@ module sbm_derive_engine (
 
         // fallback decision, both gradient terms of the start
         if (set_bi)
-            set_fb <= (bx_h >= limit(bx_w, 1'b1));
+            set_fb <= at_least(bx_h, limit(bx_w, 1'b1));
         else
-            set_fb <= (bx_h >= limit(bx_w, 1'b0)) || (bx_hv >= limit(bx_wv, 1'b0));
+            set_fb <= at_least(bx_h, limit(bx_w, 1'b0)) || at_least(bx_hv, limit(bx_wv, 1'b0));
         start_x  <= sx18(set_cp[0 +: 18]) <<< 7;
         start_y  <= sx18(set_cp[18 +: 18]) <<< 7;
         centre_x <= t_hx + t_hy;
@@ -1101,8 +1159,11 @@ module sbm_derive_engine (
         corner_x <= (sx26(d_hx) <<< 1) + (sx26(d_hy) <<< 1);
         corner_y <= (sx26(d_vx) <<< 1) + (sx26(d_vy) <<< 1);
 
-        // step 7 strobe, decoded a clock ahead
-        set_write <= (emit_state == EM_SETUP) && (set_step == 4'd6);
+        // step 7 and 8 strobes, decoded a clock ahead
+        set_write  <= (emit_state == EM_SETUP) && (set_step == 4'd6);
+        set_we[0]  <= (emit_state == EM_SETUP) && (set_step == 4'd6) && !set_list;
+        set_we[1]  <= (emit_state == EM_SETUP) && (set_step == 4'd6) &&  set_list;
+        set_go     <= (emit_state == EM_SETUP) && (set_step == 4'd7) && !(set_write && !set_list && e_dir[1]);
     end
 
     // ---- task issue -----------------------------------------------
@@ -1240,7 +1301,9 @@ module sbm_derive_engine (
             rp_first    <= 1'b0;
             rp_second   <= 1'b0;
             fetch_valid <= 1'b0;
+            fetch_valid_d <= 1'b0;
             opd_valid   <= 1'b0;
+            dsp_valid   <= 1'b0;
             half_valid  <= 1'b0;
             prod_valid  <= 1'b0;
             add_valid   <= 1'b0;
@@ -1252,8 +1315,10 @@ module sbm_derive_engine (
             rp_first    <= rd_valid;
             rp_second   <= rp_first;
             fetch_valid <= addr_valid;
+            fetch_valid_d <= fetch_valid;
             opd_valid   <= (state == ST_INH_MUL) && (mul_step >= 4'd1) && (mul_step <= 4'd6);
-            half_valid  <= opd_valid;
+            dsp_valid   <= opd_valid;
+            half_valid  <= dsp_valid;
             prod_valid  <= half_valid;
             add_valid   <= prod_valid;
             ap1_valid   <= issue;
@@ -1349,7 +1414,7 @@ module sbm_derive_engine (
                     addr_beat  <= fetch_beat;
                 end
                 fetch_beat <= fetch_beat + 6'd1;
-                if (fetch_beat == fetch_end + 6'd2)
+                if (fetch_beat == fetch_end + 6'd3)
                     state <= (state == ST_FETCH) ? ST_PREP0 : ST_INH_MUL;
             end
 
@@ -1367,6 +1432,10 @@ module sbm_derive_engine (
                 rot_shift <= 4'd7 + {1'b0, hdr[`CU_LOG2W]} - {1'b0, hdr[`CU_LOG2H]};
                 max_cand  <= (max_cand > 3'd5) ? 3'd5 : max_cand;
                 list_full <= (max_cand == 3'd0);
+                a1_pf_q   <= a1_pf;
+                a1_poc0   <= ref_poc0[16*a1_r0 +: 16];
+                a1_poc1   <= ref_poc1[16*a1_r1 +: 16];
+                col_poc_q <= col_poc;
                 state     <= ST_PREP1;
             end
 
@@ -1562,7 +1631,7 @@ module sbm_derive_engine (
             end
 
             // ---- control points of one list --------------------------
-            // 0 differences, 1-4 products, 5-8 sums, 9 round, 10 clip
+            // 0 differences, 1-6 operands, points written on 9, 11, 13
             ST_INH_MUL: begin
                 mul_step <= mul_step + 4'd1;
                 if (mul_step == 4'd0) begin
@@ -1589,12 +1658,12 @@ module sbm_derive_engine (
                     cp_inh_we <= 6'd1 << (n_list ? 3'd3 + {1'b0, rnd_point} : {1'b0, rnd_point});
                 end
 
-                if (mul_step == 4'd12) begin
-                    n_list <= 1'b1;
-                    mul_step   <= (!n_list && n_pf[1]) ? 4'd0 : 4'd13;
+                if (mul_step == 4'd13) begin
+                    n_list   <= 1'b1;
+                    mul_step <= (!n_list && n_pf[1]) ? 4'd0 : 4'd14;
                 end
 
-                if (mul_step == 4'd13) begin
+                if (mul_step == 4'd14) begin
                     req_inherit <= 1'b1;
                     req_idx   <= count;
                     count     <= count + 3'd1;
@@ -1626,8 +1695,8 @@ module sbm_derive_engine (
                         g_p    <= g_list ? q_mv1[sel_p] : q_mv0[sel_p];
                         g_q    <= g_list ? q_mv1[sel_q] : q_mv0[sel_q];
                         g_r    <= g_list ? q_mv1[sel_r] : q_mv0[sel_r];
-                        g_add  <= g_list ? q_mv1[sel_k4 ? sel_q : sel_r] : q_mv0[sel_k4 ? sel_q : sel_r];
-                        g_sub  <= g_list ? q_mv1[sel_k4 ? sel_r : sel_q] : q_mv0[sel_k4 ? sel_r : sel_q];
+                        g_add  <= g_list ? q_mv1[sel_add] : q_mv0[sel_add];
+                        g_sub  <= g_list ? q_mv1[sel_sub] : q_mv0[sel_sub];
                     end
 
                     // derived corner before rounding and clipping
@@ -1690,7 +1759,7 @@ module sbm_derive_engine (
 
             // ---- zero candidates -------------------------------------
             ST_ZERO:
-                if (list_full && !req_valid && !app_valid) begin
+                if (zero_quiet) begin
                     state <= (count == 3'd0) ? ST_IDLE : ST_HANDOFF;
                 end else if (!list_full) begin
                     req_zero <= 1'b1;
@@ -1775,31 +1844,12 @@ module sbm_derive_engine (
             // result for the list.
             EM_SETUP: begin
                 set_step <= set_step + 4'd1;
-                if (set_write) begin
-                    row_x[set_list] <= start_x + (set_fb ? centre_x : corner_x);
-                    row_y[set_list] <= start_y + (set_fb ? centre_y : corner_y);
-                    if (set_fb) begin
-                        step_ix[set_list] <= 33'sd0;
-                        step_iy[set_list] <= 33'sd0;
-                        step_jx[set_list] <= 33'sd0;
-                        step_jy[set_list] <= 33'sd0;
-                    end else begin
-                        step_ix[set_list] <= sx26(d_hx) <<< 2;
-                        step_iy[set_list] <= sx26(d_vx) <<< 2;
-                        step_jx[set_list] <= sx26(d_hy) <<< 2;
-                        step_jy[set_list] <= sx26(d_vy) <<< 2;
-                    end
-                    // list 1 follows list 0 of a bi-predicted candidate
-                    if (!set_list && e_dir[1]) begin
-                        set_list <= 1'b1;
-                        set_step <= 4'd0;
-                    end
+                // list 1 follows list 0 of a bi-predicted candidate
+                if (set_write && !set_list && e_dir[1]) begin
+                    set_list <= 1'b1;
+                    set_step <= 4'd0;
                 end
-                if (set_step == 4'd8) begin
-                    for (q = 0; q < 2; q = q + 1) begin
-                        col_x[q] <= row_x[q];
-                        col_y[q] <= row_y[q];
-                    end
+                if (set_go) begin
                     running    <= 1'b1;
                     emit_state <= EM_RUN;
                 end
@@ -1813,19 +1863,9 @@ module sbm_derive_engine (
                         e_j     <= e_j + 5'd1;
                         row_end <= (e_nx_last == 5'd0);
                         col_end <= (e_j + 5'd1 == e_ny_last);
-                        for (q = 0; q < 2; q = q + 1) begin
-                            row_x[q] <= row_x[q] + step_jx[q];
-                            row_y[q] <= row_y[q] + step_jy[q];
-                            col_x[q] <= row_x[q] + step_jx[q];
-                            col_y[q] <= row_y[q] + step_jy[q];
-                        end
                     end else begin
                         e_i     <= e_i + 5'd1;
                         row_end <= (e_i + 5'd1 == e_nx_last);
-                        for (q = 0; q < 2; q = q + 1) begin
-                            col_x[q] <= col_x[q] + step_ix[q];
-                            col_y[q] <= col_y[q] + step_iy[q];
-                        end
                     end
                     if (run_last) begin
                         running    <= 1'b0;
@@ -1837,5 +1877,36 @@ module sbm_derive_engine (
             endcase
         end
     end
+
+    // ---- vector accumulators --------------------------------------
+    // Each register has an enable of at most four registered terms,
+    // because issue reaches every one of them.
+    integer list;
+
+    always @(posedge clk)
+        for (list = 0; list < 2; list = list + 1) begin
+            if (set_we[list]) begin
+                row_x[list] <= start_x + (set_fb ? centre_x : corner_x);
+                row_y[list] <= start_y + (set_fb ? centre_y : corner_y);
+            end else if (issue && row_end) begin
+                row_x[list] <= row_x[list] + step_jx[list];
+                row_y[list] <= row_y[list] + step_jy[list];
+            end
+
+            if (set_go) begin
+                col_x[list] <= row_x[list];
+                col_y[list] <= row_y[list];
+            end else if (issue) begin
+                col_x[list] <= row_end ? row_x[list] + step_jx[list] : col_x[list] + step_ix[list];
+                col_y[list] <= row_end ? row_y[list] + step_jy[list] : col_y[list] + step_iy[list];
+            end
+
+            if (set_we[list]) begin
+                step_ix[list] <= set_fb ? 33'sd0 : sx26(d_hx) <<< 2;
+                step_iy[list] <= set_fb ? 33'sd0 : sx26(d_vx) <<< 2;
+                step_jx[list] <= set_fb ? 33'sd0 : sx26(d_hy) <<< 2;
+                step_jy[list] <= set_fb ? 33'sd0 : sx26(d_vy) <<< 2;
+            end
+        end
 
 endmodule

@@ -25,7 +25,6 @@ module sbm_derive_slice #(
 
     wire take = in_valid & in_ready;
     wire move = ~out_valid | out_ready;
-    wire load = move & (spare_full | take);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -43,11 +42,14 @@ module sbm_derive_slice #(
         end
     end
 
-    // out_ready reaches the data registers only through their enables
+    // The data registers are enabled by move and by the empty spare
+    // alone, so out_ready reaches them through one LUT and in_valid not
+    // at all. The output takes a word it does not need while out_valid
+    // falls, and the spare follows the input while it is empty.
     always @(posedge clk) begin
-        if (load)
+        if (move)
             out_data <= spare_full ? spare : in_data;
-        if (take && !move)
+        if (!spare_full)
             spare <= in_data;
     end
 

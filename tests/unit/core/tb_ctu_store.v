@@ -50,7 +50,10 @@ module tb_ctu_store;
     reg [2:0]   exp_lane  [0:1][0:4095];
     reg         exp_valid [0:1][0:4095];
     reg [63:0]  exp_jr    [0:1];
+    reg [63:0]  exp_jr_d  [0:1];
+    reg [12:0]  a0_d, a1_d;
     reg         exp_jr_on;
+    reg         exp_jr_on_d;
 
     function [127:0] block;
         input integer s, by, bx;
@@ -103,20 +106,27 @@ module tb_ctu_store;
         end
 
         // ---- engine reads ------------------------------------------
-        exp_jr_on = 1'b0;
+        // A beat leaves two clocks after its address.
+        exp_jr_on   = 1'b0;
+        exp_jr_on_d = 1'b0;
         for (t = 0; t < 4000; t = t + 1) begin
             @(negedge clk);
-            if (exp_jr_on) begin
+            if (exp_jr_on_d) begin
                 checks = checks + 2;
-                if (jr_data[63:0] !== exp_jr[0]) begin
+                if (jr_data[63:0] !== exp_jr_d[0]) begin
                     errors = errors + 1;
-                    if (errors < 10) $display("engine 0 read %h: got %h, expected %h", a0, jr_data[63:0], exp_jr[0]);
+                    if (errors < 10) $display("engine 0 read %h: got %h, expected %h", a0_d, jr_data[63:0], exp_jr_d[0]);
                 end
-                if (jr_data[127:64] !== exp_jr[1]) begin
+                if (jr_data[127:64] !== exp_jr_d[1]) begin
                     errors = errors + 1;
-                    if (errors < 10) $display("engine 1 read %h: got %h, expected %h", a1, jr_data[127:64], exp_jr[1]);
+                    if (errors < 10) $display("engine 1 read %h: got %h, expected %h", a1_d, jr_data[127:64], exp_jr_d[1]);
                 end
             end
+            exp_jr_d[0] = exp_jr[0];
+            exp_jr_d[1] = exp_jr[1];
+            exp_jr_on_d = exp_jr_on;
+            a0_d = a0;
+            a1_d = a1;
             a0 = {$random(seed)} % 2 * 4096 + {$random(seed)} % 64 * 64 + {$random(seed)} % 35;
             a1 = {$random(seed)} % 2 * 4096 + {$random(seed)} % 64 * 64 + {$random(seed)} % 35;
             jr_addr = {a1, a0};

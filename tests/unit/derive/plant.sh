@@ -10,7 +10,7 @@ model_lib=$3
 
 # file|original text|faulty text
 faults='sbm_col_scale.v|q = (p + 32'"'"'sd127 + |q = (p + 32'"'"'sd128 + 
-sbm_derive_engine.v|set_fb <= (bx_h >= limit(bx_w, 1'"'"'b1));|set_fb <= (bx_h > limit(bx_w, 1'"'"'b1));
+sbm_derive_engine.v|set_fb <= at_least(bx_h, limit(bx_w, 1'"'"'b1));|set_fb <= at_least(bx_h, limit(bx_w, 1'"'"'b1) + 5'"'"'d1);
 sbm_derive_engine.v|(pick_bottom[6:0] == 7'"'"'d0)|(pick_bottom[5:0] == 6'"'"'d0)
 sbm_derive_engine.v|3'"'"'d4:    begin set_p = 2'"'"'d1;|3'"'"'d4:    begin set_p = 2'"'"'d0;
 sbm_derive_engine.v|localparam FIFO_DEPTH = 16;|localparam FIFO_DEPTH = 4;

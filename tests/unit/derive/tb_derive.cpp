@@ -452,6 +452,7 @@ private:
     int       colPending_ = -1;
     int       colRow_ = 0, colFirst_ = 0, colCount_ = 0, colBeat_ = 0, colDelay_ = 0;
     uint64_t  jrNext_[2] = {0, 0};
+    uint64_t  jrRam_[2]  = {0, 0};
     Stream    stream_[2];
     std::deque<Expected*> queue_[2];
     int       readyPercent_ = 70;
@@ -468,7 +469,8 @@ ColAccess Bench::accessor(const Picture& p, bool stored)
 
 void Bench::drive_inputs()
 {
-    // CTU store read, one clock after the address
+    // CTU store read: the RAM takes the address on this edge, and its
+    // output register passes the beat on the next
     for (int e = 0; e < 2; ++e) {
         const uint32_t addr = (top_->jr_addr >> (13 * e)) & 0x1FFF;
         jrNext_[e] = store_[(addr >> 12) & 1][(addr >> 6) & 63][addr & 63];
@@ -905,8 +907,10 @@ int Bench::run()
             const bool cuAccept = (top_->cu_req_valid & top_->cu_req_ready) != 0;
             drive_inputs();
             tick();
-            for (int e = 0; e < 2; ++e)
-                put_bits(top_->jr_data.data(), 64 * e, 64, jrNext_[e]);
+            for (int e = 0; e < 2; ++e) {
+                put_bits(top_->jr_data.data(), 64 * e, 64, jrRam_[e]);
+                jrRam_[e] = jrNext_[e];
+            }
 
             if (colAccept)
                 top_->ctu_col_req_valid = 0;
