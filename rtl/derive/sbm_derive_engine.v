@@ -594,40 +594,38 @@ module sbm_derive_engine (
     // The 19-bit difference is split into its upper 18 bits, which fit
     // one multiplier, and its lowest bit, added back a stage later.
     reg               half_valid;
-    reg [1:0]         half_step;
+    reg [2:0]         half_shift;
     reg signed [31:0] half_x;
     reg signed [31:0] half_y;
     reg signed [12:0] odd_x;
     reg signed [12:0] odd_y;
     reg               prod_valid;
-    reg [1:0]         prod_step;
+    reg [2:0]         prod_shift;
     reg signed [32:0] prod_x;
     reg signed [32:0] prod_y;
     reg               add_valid;
-    reg [1:0]         add_step;
     reg signed [32:0] add_x;
     reg signed [32:0] add_y;
     reg signed [32:0] acc_x, acc_y;
     reg signed [32:0] acc_base_x, acc_base_y;
     reg [2:0]         acc_count;
     reg               rnd_go;
+    reg [5:0]         rnd_we;
     reg [1:0]         rnd_point;
     reg signed [25:0] rnd_x, rnd_y;
-
-    wire [2:0] prod_shift = prod_step[1] ? inh_sh : n_sw;
 
     // The operands are registered twice in front of the multipliers.
     // The second copy feeds nothing but the multiplier, so it is placed
     // beside it, and the route from the operand logic gets its own clock.
     reg               opd_valid;
-    reg [1:0]         opd_step;
+    reg [2:0]         opd_shift;
     reg signed [17:0] opd_hx;
     reg signed [17:0] opd_hy;
     reg signed [12:0] opd_b;
     reg signed [12:0] opd_ox;
     reg signed [12:0] opd_oy;
     reg               dsp_valid;
-    reg [1:0]         dsp_step;
+    reg [2:0]         dsp_shift;
     reg signed [17:0] dsp_hx;
     reg signed [17:0] dsp_hy;
     reg signed [12:0] dsp_b;
@@ -635,27 +633,26 @@ module sbm_derive_engine (
     reg signed [12:0] dsp_oy;
 
     always @(posedge clk) begin
-        opd_step   <= mul_t;
+        opd_shift  <= mul_t[1] ? inh_sh : n_sw;
         opd_hx     <= mul_ax[18:1];
         opd_hy     <= mul_ay[18:1];
         opd_b      <= mul_b;
         opd_ox     <= mul_ax[0] ? mul_b : 13'sd0;
         opd_oy     <= mul_ay[0] ? mul_b : 13'sd0;
-        dsp_step   <= opd_step;
+        dsp_shift  <= opd_shift;
         dsp_hx     <= opd_hx;
         dsp_hy     <= opd_hy;
         dsp_b      <= opd_b;
         dsp_ox     <= opd_ox;
         dsp_oy     <= opd_oy;
-        half_step  <= dsp_step;
+        half_shift <= dsp_shift;
         half_x     <= dsp_hx * dsp_b;
         half_y     <= dsp_hy * dsp_b;
         odd_x      <= dsp_ox;
         odd_y      <= dsp_oy;
-        prod_step  <= half_step;
+        prod_shift <= half_shift;
         prod_x     <= ($signed({half_x[31], half_x}) <<< 1) + $signed({{20{odd_x[12]}}, odd_x});
         prod_y     <= ($signed({half_y[31], half_y}) <<< 1) + $signed({{20{odd_y[12]}}, odd_y});
-        add_step   <= prod_step;
         add_x      <= prod_x <<< prod_shift;
         add_y      <= prod_y <<< prod_shift;
     end
@@ -812,7 +809,8 @@ module sbm_derive_engine (
 
     // control points of the list: Const1 {r, q, p}, Const2 {c, q, p},
     // Const3 {q, c, p}, Const4 {q, p, c}, Const5 {0, q, p}, Const6 {0, c, p}
-    wire [35:0]  inh_point = clip_mv(rnd_x, rnd_y);
+    reg  [35:0]  inh_point;
+    reg  [107:0] g_point;
     wire [107:0] g_half   = !g_ok ? 108'd0 :
                           {(const_k == 3'd1) ? g_r : (const_k == 3'd2) ? g_c :
                            (sel_k23 | sel_k4) ? g_q : g_zero,
@@ -827,13 +825,15 @@ module sbm_derive_engine (
     reg [1:0] cp_cst_we;
 
     always @(posedge clk) begin
+        inh_point <= clip_mv(rnd_x, rnd_y);
+        g_point   <= g_half;
         for (cp_k = 0; cp_k < 6; cp_k = cp_k + 1)
             if (cp_inh_we[cp_k])
                 n_cp[36*cp_k +: 36] <= inh_point;
         if (cp_cst_we[0])
-            n_cp[107:0] <= g_half;
+            n_cp[107:0] <= g_point;
         if (cp_cst_we[1])
-            n_cp[215:108] <= g_half;
+            n_cp[215:108] <= g_point;
         if (cp_clear)
             n_cp <= 216'd0;
     end
@@ -1099,7 +1099,7 @@ module sbm_derive_engine (
     // reaches these registers. The operands (set_cp, e_six, e_dir and
     // the shifts) hold still through steps 0 to 7 of a list, so stage k
     // is valid on the clock after step k.
-    wire set_bi = (e_dir == 2'b11);
+    reg set_bi;
 
     always @(posedge clk) begin
         // control point differences
@@ -1351,6 +1351,7 @@ module sbm_derive_engine (
             req_zero    <= 1'b0;
             cp_clear    <= 1'b0;
             cp_inh_we   <= 6'd0;
+            rnd_we      <= 6'd0;
             cp_cst_we   <= 2'b00;
             count      <= 3'd0;
             list_bank  <= 1'b0;
@@ -1362,7 +1363,8 @@ module sbm_derive_engine (
             req_const   <= 1'b0;
             req_zero    <= 1'b0;
             cp_clear    <= 1'b0;
-            cp_inh_we   <= 6'd0;
+            cp_inh_we   <= rnd_we;
+            rnd_we      <= 6'd0;
             cp_cst_we   <= 2'b00;
             if (state != ST_INH_A && state != ST_INH_B)
                 pk_step <= 2'd0;
@@ -1631,7 +1633,7 @@ module sbm_derive_engine (
             end
 
             // ---- control points of one list --------------------------
-            // 0 differences, 1-6 operands, points written on 9, 11, 13
+            // 0 differences, 1-6 operands, points written on 10, 12, 14
             ST_INH_MUL: begin
                 mul_step <= mul_step + 4'd1;
                 if (mul_step == 4'd0) begin
@@ -1648,22 +1650,22 @@ module sbm_derive_engine (
                     acc_count <= acc_count + 3'd1;
                 end
 
-                // a point is rounded on the clock after its second sum
-                // and written a clock later
+                // a point is rounded on the clock after its second sum,
+                // clipped on the next and written on the one after
                 rnd_go    <= add_valid & acc_count[0];
                 rnd_point <= acc_count[2:1];
                 if (rnd_go) begin
-                    rnd_x     <= round7(acc_x);
-                    rnd_y     <= round7(acc_y);
-                    cp_inh_we <= 6'd1 << (n_list ? 3'd3 + {1'b0, rnd_point} : {1'b0, rnd_point});
-                end
-
-                if (mul_step == 4'd13) begin
-                    n_list   <= 1'b1;
-                    mul_step <= (!n_list && n_pf[1]) ? 4'd0 : 4'd14;
+                    rnd_x  <= round7(acc_x);
+                    rnd_y  <= round7(acc_y);
+                    rnd_we <= 6'd1 << (n_list ? 3'd3 + {1'b0, rnd_point} : {1'b0, rnd_point});
                 end
 
                 if (mul_step == 4'd14) begin
+                    n_list   <= 1'b1;
+                    mul_step <= (!n_list && n_pf[1]) ? 4'd0 : 4'd15;
+                end
+
+                if (mul_step == 4'd15) begin
                     req_inherit <= 1'b1;
                     req_idx   <= count;
                     count     <= count + 3'd1;
@@ -1731,12 +1733,12 @@ module sbm_derive_engine (
                         g_ry <= sel_k6 ? round7(g_uy) : (sel_k23 | sel_k4) ? g_ty[25:0] : g_sy[25:0];
                     end
 
-                    4'd6: begin
-                        g_c       <= clip_mv(g_rx, g_ry);
-                        cp_cst_we <= g_list ? 2'b10 : 2'b01;
-                    end
+                    4'd6:
+                        g_c <= clip_mv(g_rx, g_ry);
 
+                    // the point is registered, then written a clock later
                     4'd7: begin
+                        cp_cst_we <= g_list ? 2'b10 : 2'b01;
                         if (!g_list) begin
                             g_list   <= 1'b1;
                             cst_step <= 4'd1;
@@ -1819,6 +1821,7 @@ module sbm_derive_engine (
             EM_REC: begin
                 e_type <= c_type[e_addr];
                 e_dir  <= c_dir[e_addr];
+                set_bi <= (c_dir[e_addr] == 2'b11);
                 e_six  <= c_six[e_addr];
                 e_cp   <= c_cp[e_addr];
                 set_list <= ~c_dir[e_addr][0];

@@ -20,6 +20,9 @@ module sbm_derive_slice #(
     // spare register, and in_ready falls on the next clock. Every port
     // of the slice is a flop, so neither side's logic reaches the other
     // in one clock. in_ready stays low until the clock after reset.
+    // The common sbm_skid is not used here, because it decodes valid and
+    // ready from its count, which the block's port rule forbids, and it
+    // puts its data registers on the reset net.
     reg [WIDTH-1:0] spare;
     reg             spare_full;
 
