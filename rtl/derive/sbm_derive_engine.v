@@ -766,7 +766,11 @@ module sbm_derive_engine (
     reg [1:0] sel_p, sel_q, sel_r;
     reg       sel_three;
     reg       sel_ok0, sel_ok1;
-    reg [1:0] sel_add, sel_sub;
+    // Yosys recurses without end extracting the sequencer's state
+    // machine when these two are taken for state machines of their own,
+    // so they are kept as plain registers.
+    (* fsm_encoding = "none" *) reg [1:0] sel_add;
+    (* fsm_encoding = "none" *) reg [1:0] sel_sub;
     reg       sel_k23, sel_k4, sel_k6;
     always @(posedge clk) begin
         sel_p     <= set_p;
