@@ -200,23 +200,25 @@ module sbm_derive_engine (
     reg         fetch_valid;
     reg [5:0]   fetch_beat_d;
 
-    // jr_data follows the registered address by one clock and is
-    // registered on entry, because the store's RAM has no output
-    // register. A beat therefore lands two clocks after its address.
-    // Write enables are decoded one clock ahead, because each one
-    // steers 64 flip-flops.
+    // jr_data follows the registered address by two clocks and is
+    // registered on entry, so a beat lands three clocks after its
+    // address. Write enables are decoded one clock ahead, because each
+    // one steers 64 flip-flops.
     reg  [63:0] jr_beat;
-    wire [5:0]  aff_offset = fetch_beat_d - `CU_BEATS_FIXED;
+    reg         fetch_valid_d;
+    reg  [5:0]  fetch_beat_dd;
+    wire [5:0]  aff_offset = fetch_beat_dd - `CU_BEATS_FIXED;
     reg  [18:0] fetch_we;
     integer     wb;
 
     always @(posedge clk) begin
-        jr_beat      <= jr_data;
-        fetch_beat_d <= addr_beat;
+        jr_beat       <= jr_data;
+        fetch_beat_d  <= addr_beat;
+        fetch_beat_dd <= fetch_beat_d;
         for (wb = 0; wb < `CU_BEATS_FIXED; wb = wb + 1)
-            fetch_we[wb] <= fetch_valid && (fetch_beat_d == wb[5:0]);
+            fetch_we[wb] <= fetch_valid_d && (fetch_beat_dd == wb[5:0]);
         for (wb = 0; wb < 4; wb = wb + 1)
-            fetch_we[`CU_BEATS_FIXED + wb] <= fetch_valid && (fetch_beat_d >= `CU_BEATS_FIXED) &&
+            fetch_we[`CU_BEATS_FIXED + wb] <= fetch_valid_d && (fetch_beat_dd >= `CU_BEATS_FIXED) &&
                                                (aff_offset[1:0] == wb[1:0]);
         for (wb = 0; wb < `CU_BEATS_FIXED; wb = wb + 1)
             if (fetch_we[wb])
@@ -287,8 +289,16 @@ module sbm_derive_engine (
     wire [1:0]  a1_r1   = nba[`NB_A1][`NBA_REF1];
     wire [15:0] col_poc = col_from_l0 ? ref_poc0[16*col_ref_idx +: 16]
                                       : ref_poc1[16*col_ref_idx +: 16];
-    wire a1_l0_hit = a1_pf[0] & (ref_poc0[16*a1_r0 +: 16] == col_poc);
-    wire a1_l1_hit = a1_pf[1] & ~slice_p & (ref_poc1[16*a1_r1 +: 16] == col_poc);
+
+    // The POCs are picked on one clock and compared on the next, so that
+    // the reference multiplexers and the 16-bit compares do not share a
+    // clock.
+    reg  [1:0]  a1_pf_q;
+    reg  [15:0] a1_poc0;
+    reg  [15:0] a1_poc1;
+    reg  [15:0] col_poc_q;
+    wire a1_l0_hit = a1_pf_q[0] & (a1_poc0 == col_poc_q);
+    wire a1_l1_hit = a1_pf_q[1] & ~slice_p & (a1_poc1 == col_poc_q);
 
     // ITU-T H.266, clause 8.5.2.14 with rightShift 4
     function signed [13:0] round4;
@@ -584,53 +594,65 @@ module sbm_derive_engine (
     // The 19-bit difference is split into its upper 18 bits, which fit
     // one multiplier, and its lowest bit, added back a stage later.
     reg               half_valid;
-    reg [1:0]         half_step;
+    reg [2:0]         half_shift;
     reg signed [31:0] half_x;
     reg signed [31:0] half_y;
     reg signed [12:0] odd_x;
     reg signed [12:0] odd_y;
     reg               prod_valid;
-    reg [1:0]         prod_step;
+    reg [2:0]         prod_shift;
     reg signed [32:0] prod_x;
     reg signed [32:0] prod_y;
     reg               add_valid;
-    reg [1:0]         add_step;
     reg signed [32:0] add_x;
     reg signed [32:0] add_y;
     reg signed [32:0] acc_x, acc_y;
     reg signed [32:0] acc_base_x, acc_base_y;
     reg [2:0]         acc_count;
     reg               rnd_go;
+    reg [5:0]         rnd_we;
     reg [1:0]         rnd_point;
     reg signed [25:0] rnd_x, rnd_y;
 
-    wire [2:0] prod_shift = prod_step[1] ? inh_sh : n_sw;
-
-    // operands are registered in front of the multipliers
+    // The operands are registered twice in front of the multipliers.
+    // The second copy feeds nothing but the multiplier, so it is placed
+    // beside it, and the route from the operand logic gets its own clock.
     reg               opd_valid;
-    reg [1:0]         opd_step;
+    reg [2:0]         opd_shift;
     reg signed [17:0] opd_hx;
     reg signed [17:0] opd_hy;
     reg signed [12:0] opd_b;
     reg signed [12:0] opd_ox;
     reg signed [12:0] opd_oy;
+    reg               dsp_valid;
+    reg [2:0]         dsp_shift;
+    reg signed [17:0] dsp_hx;
+    reg signed [17:0] dsp_hy;
+    reg signed [12:0] dsp_b;
+    reg signed [12:0] dsp_ox;
+    reg signed [12:0] dsp_oy;
 
     always @(posedge clk) begin
-        opd_step   <= mul_t;
+        opd_shift  <= mul_t[1] ? inh_sh : n_sw;
         opd_hx     <= mul_ax[18:1];
         opd_hy     <= mul_ay[18:1];
         opd_b      <= mul_b;
         opd_ox     <= mul_ax[0] ? mul_b : 13'sd0;
         opd_oy     <= mul_ay[0] ? mul_b : 13'sd0;
-        half_step  <= opd_step;
-        half_x     <= opd_hx * opd_b;
-        half_y     <= opd_hy * opd_b;
-        odd_x      <= opd_ox;
-        odd_y      <= opd_oy;
-        prod_step  <= half_step;
+        dsp_shift  <= opd_shift;
+        dsp_hx     <= opd_hx;
+        dsp_hy     <= opd_hy;
+        dsp_b      <= opd_b;
+        dsp_ox     <= opd_ox;
+        dsp_oy     <= opd_oy;
+        half_shift <= dsp_shift;
+        half_x     <= dsp_hx * dsp_b;
+        half_y     <= dsp_hy * dsp_b;
+        odd_x      <= dsp_ox;
+        odd_y      <= dsp_oy;
+        prod_shift <= half_shift;
         prod_x     <= ($signed({half_x[31], half_x}) <<< 1) + $signed({{20{odd_x[12]}}, odd_x});
         prod_y     <= ($signed({half_y[31], half_y}) <<< 1) + $signed({{20{odd_y[12]}}, odd_y});
-        add_step   <= prod_step;
         add_x      <= prod_x <<< prod_shift;
         add_y      <= prod_y <<< prod_shift;
     end
@@ -744,11 +766,18 @@ module sbm_derive_engine (
     reg [1:0] sel_p, sel_q, sel_r;
     reg       sel_three;
     reg       sel_ok0, sel_ok1;
+    // Yosys recurses without end extracting the sequencer's state
+    // machine when these two are taken for state machines of their own,
+    // so they are kept as plain registers.
+    (* fsm_encoding = "none" *) reg [1:0] sel_add;
+    (* fsm_encoding = "none" *) reg [1:0] sel_sub;
     reg       sel_k23, sel_k4, sel_k6;
     always @(posedge clk) begin
         sel_p     <= set_p;
         sel_q     <= set_q;
         sel_r     <= set_r;
+        sel_add   <= (const_k == 3'd4) ? set_q : set_r;
+        sel_sub   <= (const_k == 3'd4) ? set_r : set_q;
         sel_three <= set_three;
         sel_ok0   <= ok_tab0[const_k];
         sel_ok1   <= ok_tab1[const_k];
@@ -784,7 +813,8 @@ module sbm_derive_engine (
 
     // control points of the list: Const1 {r, q, p}, Const2 {c, q, p},
     // Const3 {q, c, p}, Const4 {q, p, c}, Const5 {0, q, p}, Const6 {0, c, p}
-    wire [35:0]  inh_point = clip_mv(rnd_x, rnd_y);
+    reg  [35:0]  inh_point;
+    reg  [107:0] g_point;
     wire [107:0] g_half   = !g_ok ? 108'd0 :
                           {(const_k == 3'd1) ? g_r : (const_k == 3'd2) ? g_c :
                            (sel_k23 | sel_k4) ? g_q : g_zero,
@@ -799,18 +829,28 @@ module sbm_derive_engine (
     reg [1:0] cp_cst_we;
 
     always @(posedge clk) begin
+        inh_point <= clip_mv(rnd_x, rnd_y);
+        g_point   <= g_half;
         for (cp_k = 0; cp_k < 6; cp_k = cp_k + 1)
             if (cp_inh_we[cp_k])
                 n_cp[36*cp_k +: 36] <= inh_point;
         if (cp_cst_we[0])
-            n_cp[107:0] <= g_half;
+            n_cp[107:0] <= g_point;
         if (cp_cst_we[1])
-            n_cp[215:108] <= g_half;
+            n_cp[215:108] <= g_point;
         if (cp_clear)
             n_cp <= 216'd0;
     end
 
     // ---- candidate assembly ---------------------------------------
+    // The list is complete once it is full and no request or append is
+    // in flight. The test is registered, and it holds once true, because
+    // a full list issues no more requests.
+    reg zero_quiet;
+
+    always @(posedge clk)
+        zero_quiet <= list_full && !req_valid && !app_valid;
+
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -938,6 +978,8 @@ module sbm_derive_engine (
     reg [4:0]  bx_hv;
     reg        set_fb;
     reg        set_write;
+    reg [1:0]  set_we;
+    reg        set_go;
     reg signed [32:0] t_hx;
     reg signed [32:0] t_vx;
     reg signed [32:0] t_hy;
@@ -1036,12 +1078,32 @@ module sbm_derive_engine (
         end
     endfunction
 
+    // Unsigned a >= b, written out bit by bit. Yosys would build the
+    // operator as a carry chain behind the limit table, while as plain
+    // logic the table and the compare fold into a few LUT levels.
+    function at_least;
+        input [4:0] a;
+        input [4:0] b;
+        reg         greater;
+        reg         equal;
+        integer     k;
+        begin
+            greater = 1'b0;
+            equal   = 1'b1;
+            for (k = 4; k >= 0; k = k - 1) begin
+                greater = greater | (equal & a[k] & ~b[k]);
+                equal   = equal & ~(a[k] ^ b[k]);
+            end
+            at_least = greater | equal;
+        end
+    endfunction
+
     // ---- affine field datapath ------------------------------------
     // Every stage is loaded on every clock, so no control signal
     // reaches these registers. The operands (set_cp, e_six, e_dir and
     // the shifts) hold still through steps 0 to 7 of a list, so stage k
     // is valid on the clock after step k.
-    wire set_bi = (e_dir == 2'b11);
+    reg set_bi;
 
     always @(posedge clk) begin
         // control point differences
@@ -1091,9 +1153,9 @@ module sbm_derive_engine (
 
         // fallback decision, both gradient terms of the start
         if (set_bi)
-            set_fb <= (bx_h >= limit(bx_w, 1'b1));
+            set_fb <= at_least(bx_h, limit(bx_w, 1'b1));
         else
-            set_fb <= (bx_h >= limit(bx_w, 1'b0)) || (bx_hv >= limit(bx_wv, 1'b0));
+            set_fb <= at_least(bx_h, limit(bx_w, 1'b0)) || at_least(bx_hv, limit(bx_wv, 1'b0));
         start_x  <= sx18(set_cp[0 +: 18]) <<< 7;
         start_y  <= sx18(set_cp[18 +: 18]) <<< 7;
         centre_x <= t_hx + t_hy;
@@ -1101,8 +1163,11 @@ module sbm_derive_engine (
         corner_x <= (sx26(d_hx) <<< 1) + (sx26(d_hy) <<< 1);
         corner_y <= (sx26(d_vx) <<< 1) + (sx26(d_vy) <<< 1);
 
-        // step 7 strobe, decoded a clock ahead
-        set_write <= (emit_state == EM_SETUP) && (set_step == 4'd6);
+        // step 7 and 8 strobes, decoded a clock ahead
+        set_write  <= (emit_state == EM_SETUP) && (set_step == 4'd6);
+        set_we[0]  <= (emit_state == EM_SETUP) && (set_step == 4'd6) && !set_list;
+        set_we[1]  <= (emit_state == EM_SETUP) && (set_step == 4'd6) &&  set_list;
+        set_go     <= (emit_state == EM_SETUP) && (set_step == 4'd7) && !(set_write && !set_list && e_dir[1]);
     end
 
     // ---- task issue -----------------------------------------------
@@ -1240,7 +1305,9 @@ module sbm_derive_engine (
             rp_first    <= 1'b0;
             rp_second   <= 1'b0;
             fetch_valid <= 1'b0;
+            fetch_valid_d <= 1'b0;
             opd_valid   <= 1'b0;
+            dsp_valid   <= 1'b0;
             half_valid  <= 1'b0;
             prod_valid  <= 1'b0;
             add_valid   <= 1'b0;
@@ -1252,8 +1319,10 @@ module sbm_derive_engine (
             rp_first    <= rd_valid;
             rp_second   <= rp_first;
             fetch_valid <= addr_valid;
+            fetch_valid_d <= fetch_valid;
             opd_valid   <= (state == ST_INH_MUL) && (mul_step >= 4'd1) && (mul_step <= 4'd6);
-            half_valid  <= opd_valid;
+            dsp_valid   <= opd_valid;
+            half_valid  <= dsp_valid;
             prod_valid  <= half_valid;
             add_valid   <= prod_valid;
             ap1_valid   <= issue;
@@ -1286,6 +1355,7 @@ module sbm_derive_engine (
             req_zero    <= 1'b0;
             cp_clear    <= 1'b0;
             cp_inh_we   <= 6'd0;
+            rnd_we      <= 6'd0;
             cp_cst_we   <= 2'b00;
             count      <= 3'd0;
             list_bank  <= 1'b0;
@@ -1297,7 +1367,8 @@ module sbm_derive_engine (
             req_const   <= 1'b0;
             req_zero    <= 1'b0;
             cp_clear    <= 1'b0;
-            cp_inh_we   <= 6'd0;
+            cp_inh_we   <= rnd_we;
+            rnd_we      <= 6'd0;
             cp_cst_we   <= 2'b00;
             if (state != ST_INH_A && state != ST_INH_B)
                 pk_step <= 2'd0;
@@ -1349,7 +1420,7 @@ module sbm_derive_engine (
                     addr_beat  <= fetch_beat;
                 end
                 fetch_beat <= fetch_beat + 6'd1;
-                if (fetch_beat == fetch_end + 6'd2)
+                if (fetch_beat == fetch_end + 6'd3)
                     state <= (state == ST_FETCH) ? ST_PREP0 : ST_INH_MUL;
             end
 
@@ -1367,6 +1438,10 @@ module sbm_derive_engine (
                 rot_shift <= 4'd7 + {1'b0, hdr[`CU_LOG2W]} - {1'b0, hdr[`CU_LOG2H]};
                 max_cand  <= (max_cand > 3'd5) ? 3'd5 : max_cand;
                 list_full <= (max_cand == 3'd0);
+                a1_pf_q   <= a1_pf;
+                a1_poc0   <= ref_poc0[16*a1_r0 +: 16];
+                a1_poc1   <= ref_poc1[16*a1_r1 +: 16];
+                col_poc_q <= col_poc;
                 state     <= ST_PREP1;
             end
 
@@ -1562,7 +1637,7 @@ module sbm_derive_engine (
             end
 
             // ---- control points of one list --------------------------
-            // 0 differences, 1-4 products, 5-8 sums, 9 round, 10 clip
+            // 0 differences, 1-6 operands, points written on 10, 12, 14
             ST_INH_MUL: begin
                 mul_step <= mul_step + 4'd1;
                 if (mul_step == 4'd0) begin
@@ -1579,22 +1654,22 @@ module sbm_derive_engine (
                     acc_count <= acc_count + 3'd1;
                 end
 
-                // a point is rounded on the clock after its second sum
-                // and written a clock later
+                // a point is rounded on the clock after its second sum,
+                // clipped on the next and written on the one after
                 rnd_go    <= add_valid & acc_count[0];
                 rnd_point <= acc_count[2:1];
                 if (rnd_go) begin
-                    rnd_x     <= round7(acc_x);
-                    rnd_y     <= round7(acc_y);
-                    cp_inh_we <= 6'd1 << (n_list ? 3'd3 + {1'b0, rnd_point} : {1'b0, rnd_point});
+                    rnd_x  <= round7(acc_x);
+                    rnd_y  <= round7(acc_y);
+                    rnd_we <= 6'd1 << (n_list ? 3'd3 + {1'b0, rnd_point} : {1'b0, rnd_point});
                 end
 
-                if (mul_step == 4'd12) begin
-                    n_list <= 1'b1;
-                    mul_step   <= (!n_list && n_pf[1]) ? 4'd0 : 4'd13;
+                if (mul_step == 4'd14) begin
+                    n_list   <= 1'b1;
+                    mul_step <= (!n_list && n_pf[1]) ? 4'd0 : 4'd15;
                 end
 
-                if (mul_step == 4'd13) begin
+                if (mul_step == 4'd15) begin
                     req_inherit <= 1'b1;
                     req_idx   <= count;
                     count     <= count + 3'd1;
@@ -1626,8 +1701,8 @@ module sbm_derive_engine (
                         g_p    <= g_list ? q_mv1[sel_p] : q_mv0[sel_p];
                         g_q    <= g_list ? q_mv1[sel_q] : q_mv0[sel_q];
                         g_r    <= g_list ? q_mv1[sel_r] : q_mv0[sel_r];
-                        g_add  <= g_list ? q_mv1[sel_k4 ? sel_q : sel_r] : q_mv0[sel_k4 ? sel_q : sel_r];
-                        g_sub  <= g_list ? q_mv1[sel_k4 ? sel_r : sel_q] : q_mv0[sel_k4 ? sel_r : sel_q];
+                        g_add  <= g_list ? q_mv1[sel_add] : q_mv0[sel_add];
+                        g_sub  <= g_list ? q_mv1[sel_sub] : q_mv0[sel_sub];
                     end
 
                     // derived corner before rounding and clipping
@@ -1662,12 +1737,12 @@ module sbm_derive_engine (
                         g_ry <= sel_k6 ? round7(g_uy) : (sel_k23 | sel_k4) ? g_ty[25:0] : g_sy[25:0];
                     end
 
-                    4'd6: begin
-                        g_c       <= clip_mv(g_rx, g_ry);
-                        cp_cst_we <= g_list ? 2'b10 : 2'b01;
-                    end
+                    4'd6:
+                        g_c <= clip_mv(g_rx, g_ry);
 
+                    // the point is registered, then written a clock later
                     4'd7: begin
+                        cp_cst_we <= g_list ? 2'b10 : 2'b01;
                         if (!g_list) begin
                             g_list   <= 1'b1;
                             cst_step <= 4'd1;
@@ -1690,7 +1765,7 @@ module sbm_derive_engine (
 
             // ---- zero candidates -------------------------------------
             ST_ZERO:
-                if (list_full && !req_valid && !app_valid) begin
+                if (zero_quiet) begin
                     state <= (count == 3'd0) ? ST_IDLE : ST_HANDOFF;
                 end else if (!list_full) begin
                     req_zero <= 1'b1;
@@ -1750,6 +1825,7 @@ module sbm_derive_engine (
             EM_REC: begin
                 e_type <= c_type[e_addr];
                 e_dir  <= c_dir[e_addr];
+                set_bi <= (c_dir[e_addr] == 2'b11);
                 e_six  <= c_six[e_addr];
                 e_cp   <= c_cp[e_addr];
                 set_list <= ~c_dir[e_addr][0];
@@ -1775,31 +1851,12 @@ module sbm_derive_engine (
             // result for the list.
             EM_SETUP: begin
                 set_step <= set_step + 4'd1;
-                if (set_write) begin
-                    row_x[set_list] <= start_x + (set_fb ? centre_x : corner_x);
-                    row_y[set_list] <= start_y + (set_fb ? centre_y : corner_y);
-                    if (set_fb) begin
-                        step_ix[set_list] <= 33'sd0;
-                        step_iy[set_list] <= 33'sd0;
-                        step_jx[set_list] <= 33'sd0;
-                        step_jy[set_list] <= 33'sd0;
-                    end else begin
-                        step_ix[set_list] <= sx26(d_hx) <<< 2;
-                        step_iy[set_list] <= sx26(d_vx) <<< 2;
-                        step_jx[set_list] <= sx26(d_hy) <<< 2;
-                        step_jy[set_list] <= sx26(d_vy) <<< 2;
-                    end
-                    // list 1 follows list 0 of a bi-predicted candidate
-                    if (!set_list && e_dir[1]) begin
-                        set_list <= 1'b1;
-                        set_step <= 4'd0;
-                    end
+                // list 1 follows list 0 of a bi-predicted candidate
+                if (set_write && !set_list && e_dir[1]) begin
+                    set_list <= 1'b1;
+                    set_step <= 4'd0;
                 end
-                if (set_step == 4'd8) begin
-                    for (q = 0; q < 2; q = q + 1) begin
-                        col_x[q] <= row_x[q];
-                        col_y[q] <= row_y[q];
-                    end
+                if (set_go) begin
                     running    <= 1'b1;
                     emit_state <= EM_RUN;
                 end
@@ -1813,19 +1870,9 @@ module sbm_derive_engine (
                         e_j     <= e_j + 5'd1;
                         row_end <= (e_nx_last == 5'd0);
                         col_end <= (e_j + 5'd1 == e_ny_last);
-                        for (q = 0; q < 2; q = q + 1) begin
-                            row_x[q] <= row_x[q] + step_jx[q];
-                            row_y[q] <= row_y[q] + step_jy[q];
-                            col_x[q] <= row_x[q] + step_jx[q];
-                            col_y[q] <= row_y[q] + step_jy[q];
-                        end
                     end else begin
                         e_i     <= e_i + 5'd1;
                         row_end <= (e_i + 5'd1 == e_nx_last);
-                        for (q = 0; q < 2; q = q + 1) begin
-                            col_x[q] <= col_x[q] + step_ix[q];
-                            col_y[q] <= col_y[q] + step_iy[q];
-                        end
                     end
                     if (run_last) begin
                         running    <= 1'b0;
@@ -1837,5 +1884,36 @@ module sbm_derive_engine (
             endcase
         end
     end
+
+    // ---- vector accumulators --------------------------------------
+    // Each register has an enable of at most four registered terms,
+    // because issue reaches every one of them.
+    integer list;
+
+    always @(posedge clk)
+        for (list = 0; list < 2; list = list + 1) begin
+            if (set_we[list]) begin
+                row_x[list] <= start_x + (set_fb ? centre_x : corner_x);
+                row_y[list] <= start_y + (set_fb ? centre_y : corner_y);
+            end else if (issue && row_end) begin
+                row_x[list] <= row_x[list] + step_jx[list];
+                row_y[list] <= row_y[list] + step_jy[list];
+            end
+
+            if (set_go) begin
+                col_x[list] <= row_x[list];
+                col_y[list] <= row_y[list];
+            end else if (issue) begin
+                col_x[list] <= row_end ? row_x[list] + step_jx[list] : col_x[list] + step_ix[list];
+                col_y[list] <= row_end ? row_y[list] + step_jy[list] : col_y[list] + step_iy[list];
+            end
+
+            if (set_we[list]) begin
+                step_ix[list] <= set_fb ? 33'sd0 : sx26(d_hx) <<< 2;
+                step_iy[list] <= set_fb ? 33'sd0 : sx26(d_vx) <<< 2;
+                step_jx[list] <= set_fb ? 33'sd0 : sx26(d_hy) <<< 2;
+                step_jy[list] <= set_fb ? 33'sd0 : sx26(d_vy) <<< 2;
+            end
+        end
 
 endmodule

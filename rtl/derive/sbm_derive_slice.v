@@ -20,12 +20,14 @@ module sbm_derive_slice #(
     // spare register, and in_ready falls on the next clock. Every port
     // of the slice is a flop, so neither side's logic reaches the other
     // in one clock. in_ready stays low until the clock after reset.
+    // The common sbm_skid is not used here, because it decodes valid and
+    // ready from its count, which the block's port rule forbids, and it
+    // puts its data registers on the reset net.
     reg [WIDTH-1:0] spare;
     reg             spare_full;
 
     wire take = in_valid & in_ready;
     wire move = ~out_valid | out_ready;
-    wire load = move & (spare_full | take);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -43,11 +45,14 @@ module sbm_derive_slice #(
         end
     end
 
-    // out_ready reaches the data registers only through their enables
+    // The data registers are enabled by move and by the empty spare
+    // alone, so out_ready reaches them through one LUT and in_valid not
+    // at all. The output takes a word it does not need while out_valid
+    // falls, and the spare follows the input while it is empty.
     always @(posedge clk) begin
-        if (load)
+        if (move)
             out_data <= spare_full ? spare : in_data;
-        if (take && !move)
+        if (!spare_full)
             spare <= in_data;
     end
 
