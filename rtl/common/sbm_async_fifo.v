@@ -66,8 +66,11 @@ module sbm_async_fifo #(
             wr_rd_bin <= gray2bin(wr_rd_gray);
     end
 
-    wire wr_full = (wr_bin[ADDR_WIDTH] != wr_rd_bin[ADDR_WIDTH]) &&
-                   (wr_bin[ADDR_WIDTH-1:0] == wr_rd_bin[ADDR_WIDTH-1:0]);
+    // The full flag is registered from the next write pointer and the
+    // read pointer of this clock, so wr_ready leaves two registers and a
+    // writer across the die sees no compare. A read that frees the last
+    // place shows one clock later.
+    reg  wr_full;
     assign wr_ready = wr_peer_up && !wr_full;
 
     // Room for two more words, for writers that register their push.
@@ -85,8 +88,11 @@ module sbm_async_fifo #(
         if (wr_rst_all) begin
             wr_bin        <= {(ADDR_WIDTH+1){1'b0}};
             wr_commit_bin <= {(ADDR_WIDTH+1){1'b0}};
+            wr_full       <= 1'b0;
         end else begin
-            wr_bin <= wr_bin_next;
+            wr_bin  <= wr_bin_next;
+            wr_full <= (wr_bin_next[ADDR_WIDTH] != wr_rd_bin[ADDR_WIDTH]) &&
+                       (wr_bin_next[ADDR_WIDTH-1:0] == wr_rd_bin[ADDR_WIDTH-1:0]);
             if (PACKET == 0 || (wr_commit && (wr_ready || !wr_valid)))
                 wr_commit_bin <= wr_bin_next;
         end
