@@ -131,7 +131,7 @@ module sbm_parser #(
                                rxq_kind == `RXK_BAD_FRAME;
     wire        consume;
     wire        take       = rxq_valid && rxq_ready;
-    wire        push       = entry_valid && skid_count != 2'd2;
+    wire        push       = entry_valid && !skid_count[1];
 
     // Head data select, split over a true and an inverted copy of the
     // read side so that each copy drives half of the multiplexers.
@@ -922,7 +922,7 @@ module sbm_parser #(
                 ctu_ev_hdr   <= event_hdr;
             end
 
-            // ---- take hold, cleared a clock after the engines end ----
+            // ---- take hold ----------------------------------------
             held <= drop_open || ctu_drop_more || ref_drop_more || reply_busy ||
                     (link_up && (watchdog >= watchdog_limit ||
                      (bad_run >= bad_run_limit && bad_run_limit != 8'd0)));
@@ -1211,7 +1211,7 @@ module sbm_parser #(
                     head_clear   <= 1'b0;
                 end
 
-                // ---- frame header ----------------------------
+                // ---- frame header ---------------------------------
                 if (take_header) begin
                     beats_left   <= h_length;
                     frame_beat   <= 9'd0;
@@ -1255,7 +1255,7 @@ module sbm_parser #(
                     endcase
                 end
 
-                // ---- payload beat ----------------------------
+                // ---- payload beat ---------------------------------
                 if (take_beat) begin
                     frame_beat  <= frame_beat + 1'b1;
                     frame_first <= 1'b0;
@@ -1335,7 +1335,7 @@ module sbm_parser #(
                     reply_loaded <= 1'b0;
                 end
 
-                // ---- end of a good frame ---------------------
+                // ---- end of a good frame --------------------------
                 if (take_end) begin
                     bad_run  <= 8'd0;
                     mode     <= M_IGNORE;
@@ -1359,7 +1359,7 @@ module sbm_parser #(
                     end
                 end
 
-                // ---- idle word counts ------------------------
+                // ---- idle word counts -----------------------------
                 if (take_counts) begin
                     if (counts_seq_differs) begin
                         ev_seq_gap   <= 1'b1;
@@ -1381,7 +1381,7 @@ module sbm_parser #(
                     end
                 end
 
-                // ---- training without a flush (rx reset alone) -
+                // ---- training without a flush (rx reset alone) ----
                 if (take_up) begin
                     count_restart <= 1'b1;
                     expected_seq  <= 7'd0;
@@ -1398,7 +1398,7 @@ module sbm_parser #(
                     end
                 end
 
-                // ---- bad frames ------------------------------
+                // ---- bad frames -----------------------------------
                 if (take_bad) begin
                     ev_bad_frames <= bad_delta;
                     bad_seen      <= head_data[7:0];
