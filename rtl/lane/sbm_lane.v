@@ -435,17 +435,7 @@ module sbm_lane #(
     reg  [59:0]       h1_base;
     reg  [44:0]       h1_diff;
     reg  [31:0]       h1_cur;
-    reg  [19:0]       h1_fx;
     integer           r;
-
-    // Each multiplier gets its own copy of the fraction, because the
-    // multipliers are spread over the DSP row.
-    generate
-        for (g = 0; g < 5; g = g + 1) begin : h1_fraction
-            (* keep *) always @(posedge clk)
-                h1_fx[4*g +: 4] <= col_ctx[4:1];
-        end
-    endgenerate
 
     always @(posedge clk) begin
         h1_v   <= busy & ~rst;
@@ -460,6 +450,34 @@ module sbm_lane #(
             h1_cur[8*r +: 8] <= cur[8*(4*r+column[10 +: 2]) +: 8];
     end
 
+    // ---- h1m: multiplier inputs ------------------------------------
+    // The placer spreads a lane's multipliers along the DSP row, so the
+    // differences and a copy of the fraction per multiplier are
+    // registered once more on their way there.
+    reg               h1m_v;
+    reg  [CTX_W-1:0]  h1m_ctx;
+    reg  [1:0]        h1m_col;
+    reg  [59:0]       h1m_base;
+    reg  [44:0]       h1m_diff;
+    reg  [31:0]       h1m_cur;
+    reg  [19:0]       h1m_fx;
+
+    always @(posedge clk) begin
+        h1m_v    <= h1_v & ~rst;
+        h1m_ctx  <= h1_ctx;
+        h1m_col  <= h1_col;
+        h1m_cur  <= h1_cur;
+        h1m_base <= h1_base;
+        h1m_diff <= h1_diff;
+    end
+
+    generate
+        for (g = 0; g < 5; g = g + 1) begin : h1m_fraction
+            (* keep *) always @(posedge clk)
+                h1m_fx[4*g +: 4] <= h1_ctx[4:1];
+        end
+    endgenerate
+
     // ---- h2: horizontal products -----------------------------------
     // Products and sums take separate clocks, because a combinational
     // MULT18X18D alone uses 3 ns of the 7.1 ns period.
@@ -472,13 +490,13 @@ module sbm_lane #(
     integer           hr;
 
     always @(posedge clk) begin
-        h2_v    <= h1_v & ~rst;
-        h2_ctx  <= h1_ctx;
-        h2_col  <= h1_col;
-        h2_cur  <= h1_cur;
-        h2_base <= h1_base;
+        h2_v    <= h1m_v & ~rst;
+        h2_ctx  <= h1m_ctx;
+        h2_col  <= h1m_col;
+        h2_cur  <= h1m_cur;
+        h2_base <= h1m_base;
         for (hr = 0; hr < 5; hr = hr + 1)
-            h2_prod[14*hr +: 14] <= $signed({1'b0, h1_fx[4*hr +: 4]}) * $signed(h1_diff[9*hr +: 9]);
+            h2_prod[14*hr +: 14] <= $signed({1'b0, h1m_fx[4*hr +: 4]}) * $signed(h1m_diff[9*hr +: 9]);
     end
 
     // ---- h3: horizontal sums ---------------------------------------
@@ -505,15 +523,7 @@ module sbm_lane #(
     reg  [63:0]       v1_base;
     reg  [51:0]       v1_diff;
     reg  [31:0]       v1_cur;
-    reg  [15:0]       v1_fy;
     integer           vd;
-
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : v1_fraction
-            (* keep *) always @(posedge clk)
-                v1_fy[4*g +: 4] <= h3_ctx[8:5];
-        end
-    endgenerate
 
     always @(posedge clk) begin
         v1_v   <= h3_v & ~rst;
@@ -526,6 +536,31 @@ module sbm_lane #(
         end
     end
 
+    // ---- v1m: multiplier inputs ------------------------------------
+    reg               v1m_v;
+    reg  [CTX_W-1:0]  v1m_ctx;
+    reg  [1:0]        v1m_col;
+    reg  [63:0]       v1m_base;
+    reg  [51:0]       v1m_diff;
+    reg  [31:0]       v1m_cur;
+    reg  [15:0]       v1m_fy;
+
+    always @(posedge clk) begin
+        v1m_v    <= v1_v & ~rst;
+        v1m_ctx  <= v1_ctx;
+        v1m_col  <= v1_col;
+        v1m_cur  <= v1_cur;
+        v1m_base <= v1_base;
+        v1m_diff <= v1_diff;
+    end
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : v1m_fraction
+            (* keep *) always @(posedge clk)
+                v1m_fy[4*g +: 4] <= v1_ctx[8:5];
+        end
+    endgenerate
+
     // ---- v2: vertical products -------------------------------------
     reg               v2a_v;
     reg  [CTX_W-1:0]  v2a_ctx;
@@ -536,13 +571,13 @@ module sbm_lane #(
     integer           vp;
 
     always @(posedge clk) begin
-        v2a_v    <= v1_v & ~rst;
-        v2a_ctx  <= v1_ctx;
-        v2a_col  <= v1_col;
-        v2a_cur  <= v1_cur;
-        v2a_base <= v1_base;
+        v2a_v    <= v1m_v & ~rst;
+        v2a_ctx  <= v1m_ctx;
+        v2a_col  <= v1m_col;
+        v2a_cur  <= v1m_cur;
+        v2a_base <= v1m_base;
         for (vp = 0; vp < 4; vp = vp + 1)
-            v2a_prod[17*vp +: 17] <= $signed({1'b0, v1_fy[4*vp +: 4]}) * $signed(v1_diff[13*vp +: 13]);
+            v2a_prod[17*vp +: 17] <= $signed({1'b0, v1m_fy[4*vp +: 4]}) * $signed(v1m_diff[13*vp +: 13]);
     end
 
     // ---- v3: vertical sums and rounding ----------------------------
