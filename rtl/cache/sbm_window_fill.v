@@ -160,7 +160,9 @@ module sbm_window_fill #(
 
     // The target is registered on entry and compared with the window of
     // each CTU slot a clock ahead, so the target test starts from flops.
-    // pf_moved holds the outputs low in the clock the test is late.
+    // pf_moved holds the outputs low in the clock the test is late. The
+    // entry registers take this unit's reset, so synthesis does not share
+    // them with the other list's cache across the die.
     reg          pf_valid_q;
     reg  [9:0]   pf_target_q;
     reg  [1:0]   pf_same;
@@ -175,8 +177,8 @@ module sbm_window_fill #(
     assign tgt_load[1] = pf_valid_q & ~pf_same[1] & pf_slot;
 
     always @(posedge clk) begin
-        pf_valid_q  <= pf_valid;
-        pf_target_q <= pf_target;
+        pf_valid_q  <= pf_valid & ~rst;
+        pf_target_q <= rst ? 10'd0 : pf_target;
         pf_moved    <= (pf_valid != pf_valid_q) | (pf_target != pf_target_q);
         for (n = 0; n < 2; n = n + 1)
             pf_same[n] <= ~rst & (tgt_load[n] ? pf_target[8:0] == pf_target_q[8:0] :
@@ -185,7 +187,7 @@ module sbm_window_fill #(
     end
 
     always @(posedge clk) begin
-        slot_free_q <= slot_free;
+        slot_free_q <= slot_free & {2{~rst}};
         tgt_new     <= 1'b0;
         if (rst) begin
             tgt_valid <= 2'b00;
@@ -621,24 +623,31 @@ module sbm_window_fill #(
     reg  [5:0]   drain_col;
 
     wire         req_half  = req_block_row[0];
+    reg  [5:0]   req_hot [0:1];
     wire         half_ok  = ~half_busy[req_half] |
                             ((half_owner[req_half] == req_block_row) & ~half_closed[req_half]);
 
     // The fill slot's watermark, POC and generation are picked into
-    // registers, so the request test starts from flops. The picks lag a
-    // start by one clock and their compares by two, and no test is taken
-    // in those clocks.
+    // registers, so the request test starts from flops. While the
+    // sequencer scans they follow the strip choice, so they are current
+    // in the first fill clock, and the POC and generation compares a clock
+    // later, in which no test is taken.
     reg  [11:0]  fill_wm;
+    reg  [15:0]  fill_poc_now;
     reg          fill_poc_same;
     reg  [7:0]   fill_gen_now;
+    reg          fill_gen_same;
     reg  [3:0]   rewrite_q;
     reg          fill_fresh;
-    reg          fill_fresh2;
+
+    wire [1:0]   test_slot = (state == SCAN) ? start_slot : fill_slot;
 
     always @(posedge clk) begin
-        fill_wm       <= pick12(slot_wm_luma, fill_slot);
-        fill_poc_same <= pick16(slot_poc, fill_slot) == fill_poc;
-        fill_gen_now  <= pick8(slot_gen, fill_slot);
+        fill_wm       <= pick12(slot_wm_luma, test_slot);
+        fill_poc_now  <= pick16(slot_poc, test_slot);
+        fill_poc_same <= fill_poc_now == fill_poc;
+        fill_gen_now  <= pick8(slot_gen, test_slot);
+        fill_gen_same <= fill_gen_now == fill_gen;
         rewrite_q     <= slot_rewrite & {4{~rst}};
     end
 
@@ -663,14 +672,16 @@ module sbm_window_fill #(
         wm_ok    <= fill_wm > req_picture_row;
         req_left <= req_row < 8'd192;
         req_room <= half_ok;
+        req_hot[0] <= req_half ? 6'd0 : 6'd1 << req_bank_row;
+        req_hot[1] <= req_half ? 6'd1 << req_bank_row : 6'd0;
         req_gap  <= req_go;
-        req_ok   <= (state == FILL) & ~fill_fresh & ~fill_fresh2 & req_more & req_room & wm_ok & poc_ok &
+        req_ok   <= (state == FILL) & ~fill_fresh & req_more & req_room & wm_ok & poc_ok &
                     ~req_go & ~req_gap & ~gen_lost_q & ~wait_lost_q & (~fill_req_valid | fill_req_rdy) & ~rst;
     end
 
-    wire         gen_lost = (~fill_fresh & (fill_gen_now != fill_gen)) | rewrite_q[fill_slot];
+    wire         gen_lost = (~fill_fresh & ~fill_gen_same) | rewrite_q[fill_slot];
 
-    // A lost generation stops the requests two clocks late, which keeps
+    // A lost generation stops the requests three clocks late, which keeps
     // the slot pick out of their clock enables. A request made in those
     // clocks carries the old generation and its beats return stale.
     // A fill of a window that is no longer named is ended while it waits
@@ -678,7 +689,7 @@ module sbm_window_fill #(
     // the slot is rewritten and no other window could be fetched.
     always @(posedge clk) begin
         gen_lost_q  <= (state == FILL) & gen_lost;
-        wait_lost_q <= (state == FILL) & ~fill_fresh & ~fill_fresh2 & ~fill_ahead & fill_moved & req_more &
+        wait_lost_q <= (state == FILL) & ~fill_fresh & ~fill_ahead & fill_moved & req_more &
                        ~(wm_ok & poc_ok) & ~rst;
         stopping    <= (state == FILL) & (gen_lost_q | wait_lost_q) & ~rst;
     end
@@ -814,22 +825,25 @@ module sbm_window_fill #(
 
     // ---- settle and rescan -----------------------------------------
     // Both counters carry a registered flag for zero, so the start test
-    // reads no count.
+    // reads no count. A target settles 11 clocks after tgt_new, which
+    // with the entry register keeps the outputs low for 13 clocks after
+    // a target change, and the strip choice is ready two clocks before.
     always @(posedge clk) begin
         if (rst) begin
-            settle      <= 4'd12;
+            settle      <= 4'd11;
             settled     <= 1'b0;
             rescan      <= 3'd0;
             rescan_done <= 1'b0;
         end else begin
             if (tgt_new)
-                settle <= 4'd12;
+                settle <= 4'd11;
             else if (settle != 4'd0)
                 settle <= settle - 4'd1;
             settled <= ~tgt_new & (settle <= 4'd1);
-            // The strip table reaches the strip choice three clocks later.
+            // The strip table reaches the strip choice three clocks after
+            // it is written.
             if (finish)
-                rescan <= 3'd5;
+                rescan <= 3'd4;
             else if (rescan != 3'd0)
                 rescan <= rescan - 3'd1;
             rescan_done <= ~finish & (rescan <= 3'd1);
@@ -913,7 +927,6 @@ module sbm_window_fill #(
             stop           <= 1'b0;
             fill_moved     <= 1'b0;
             fill_fresh     <= 1'b0;
-            fill_fresh2    <= 1'b0;
             for (hh = 0; hh < 2; hh = hh + 1) begin
                 half_count[hh]  <= 6'd0;
                 half_expect[hh]  <= 6'd0;
@@ -922,7 +935,6 @@ module sbm_window_fill #(
         end else begin
             // ---- start a strip -------------------------------------
             fill_fresh  <= start_go;
-            fill_fresh2 <= fill_fresh;
             if (start_go)
                 state <= FILL;
             if (state == SCAN) begin
@@ -963,7 +975,8 @@ module sbm_window_fill #(
                     half_owner[req_half] <= req_block_row;
                 end
                 half_expect[req_half]          <= half_expect[req_half] + 6'd8;
-                half_rows[req_half][req_bank_row]  <= 1'b1;
+                half_rows[0]                   <= half_rows[0] | req_hot[0];
+                half_rows[1]                   <= half_rows[1] | req_hot[1];
                 if (req_bank_row == 3'd5)
                     half_closed[req_half] <= 1'b1;
             end
