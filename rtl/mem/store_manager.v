@@ -240,7 +240,17 @@ module store_manager (
     reg       commit_valid;
     reg [1:0] commit_slot;
     reg       commit_kind;
-    reg [7:0] commit_gen;
+    reg       commit_gen_ok;
+
+    // Whether each buffer's generation is still its slot's, a clock
+    // ahead of the commit stage. A generation that moves in between
+    // also clears the slot's marks, so no stale match can advance one.
+    reg [7:0] buf_gen_ok;
+    integer   g;
+
+    always @(posedge clk)
+        for (g = 0; g < 8; g = g + 1)
+            buf_gen_ok[g] <= buf_gen[g] == gen[buf_slot[g]];
 
     reg       free_found;
     reg [2:0] free_index;
@@ -507,11 +517,12 @@ module store_manager (
     reg [2:0]  end_buffer;
     reg [8:0]  end_beats;
     reg        end_fits;
-    reg        end_next;
+    reg  [7:0] end_next;
     reg  [7:0] end_lower;
     reg        end_cancel;
 
-    wire        end_in_order = end_fits && end_next && !end_cancel;
+    wire [7:0]  end_order    = {8{end_fits && !end_cancel}} & end_next;
+    wire        end_in_order = end_order != 8'd0;
     wire [7:0]  end_below    = {8{end_fits && !end_cancel}} & end_lower;
 
     // A row below the watermark also lowers the commit mark when that
@@ -737,26 +748,26 @@ module store_manager (
     wire [5:0]  merge_chunk_up  = merge_chunk + 6'd1;
     wire        track_more      = track_filled != track_head + 6'd1;
 
-    // generation of a sub-header's block
+    // Generation of a sub-header's block. Each slot's next generation
+    // is a register that steps with the generation, so no adder sits
+    // before the buffer's generation.
     reg  [7:0] head_gen;
     reg  [7:0] gen_next [0:3];
-    integer    h;
 
-    always @(*) begin
-        for (h = 0; h < 4; h = h + 1)
-            gen_next[h] = gen[h] + 8'd1;
+    always @(*)
         head_gen = (head_renews != 4'd0) ? gen_next[rbdata[`RB_SLOT]] : gen[rbdata[`RB_SLOT]];
-    end
 
-    // commits that advance a mark this clock, per kind and slot
+    // Commits that advance a mark this clock, per kind and slot. A
+    // commit mark never passes its watermark, so the cap is an equality
+    // test and no carry chain sits in front of the mark's enable.
     integer    n;
 
     always @(*)
         for (n = 0; n < 4; n = n + 1) begin
             commit_step[n]     = commit_valid && !commit_kind && commit_slot == n[1:0] &&
-                                 commit_gen == gen[n] && commit_luma[n] < wm_luma[n];
+                                 commit_gen_ok && commit_luma[n] != wm_luma[n];
             commit_step[4 + n] = commit_valid && commit_kind && commit_slot == n[1:0] &&
-                                 commit_gen == gen[n] && commit_motion[n] < wm_motion[n];
+                                 commit_gen_ok && commit_motion[n] != wm_motion[n];
         end
 
     // ---------------------------------------------------------------
@@ -797,6 +808,7 @@ module store_manager (
             sdram_up_q        <= 1'b0;
             for (b = 0; b < 4; b = b + 1) begin
                 gen[b]           <= 8'd0;
+                gen_next[b]      <= 8'd1;
                 poc[b]           <= 16'd0;
                 wm_luma[b]       <= 12'd0;
                 wm_motion[b]     <= 8'd0;
@@ -817,7 +829,7 @@ module store_manager (
             commit_index      <= 3'd0;
             commit_slot       <= 2'd0;
             commit_kind       <= 1'b0;
-            commit_gen        <= 8'd0;
+            commit_gen_ok     <= 1'b0;
             buf_sent          <= 8'd0;
             buf_handed        <= 8'd0;
             buf_wait_a        <= 8'd0;
@@ -851,7 +863,7 @@ module store_manager (
             end_buffer        <= 3'd0;
             end_beats         <= 9'd0;
             end_fits          <= 1'b0;
-            end_next          <= 1'b0;
+            end_next          <= 8'd0;
             end_lower         <= 8'd0;
             commit_stepped    <= 8'd0;
             end_commit_above  <= 8'd0;
@@ -909,7 +921,7 @@ module store_manager (
             commit_valid <= commit_found && buf_counted[commit_index];
             commit_slot  <= buf_slot[commit_index];
             commit_kind  <= buf_kind[commit_index];
-            commit_gen   <= buf_gen[commit_index];
+            commit_gen_ok <= buf_gen_ok[commit_index];
             if (commit_found) begin
                 buf_busy[commit_index]   <= 1'b0;
                 buf_sent[commit_index]   <= 1'b0;
@@ -940,14 +952,18 @@ module store_manager (
                     width_beats[end_slot] <= end_beats[7:0];
                 if (end_in_order) begin
                     buf_counted[end_buffer] <= 1'b1;
-                    if (end_kind)
-                        wm_motion[end_slot] <= end_row[7:0] + 8'd1;
-                    else
-                        wm_luma[end_slot] <= {1'b0, end_row} + 12'd1;
                 end else if (end_kind) begin
                     stop_motion[end_slot] <= 1'b1;
                 end else begin
                     stop_luma[end_slot] <= 1'b1;
+                end
+
+                // per slot, so each watermark sees its own one-hot bit
+                for (b = 0; b < 4; b = b + 1) begin
+                    if (end_order[4 + b])
+                        wm_motion[b] <= end_row[7:0] + 8'd1;
+                    if (end_order[b])
+                        wm_luma[b] <= {1'b0, end_row} + 12'd1;
                 end
 
                 // A row below the watermark overwrites a stored row, so
@@ -1038,7 +1054,7 @@ module store_manager (
                 end_buffer <= rbf ? head_buffer : open_buffer;
                 end_beats  <= in_beats;
                 end_fits   <= in_fits;
-                end_next   <= |(open_select & mark_equal & ~mark_stop);
+                end_next   <= open_select & mark_equal & ~mark_stop;
                 end_lower  <= open_select & mark_above;
                 for (b = 0; b < 4; b = b + 1) begin
                     end_commit_above[b]       <= commit_luma[b] > {1'b0, open_row};
@@ -1067,6 +1083,10 @@ module store_manager (
                     buf_busy[open_buffer] <= 1'b0;
                 end
             end
+            for (b = 0; b < 4; b = b + 1)
+                if (renew[b] || flush_q || sdram_lost)
+                    gen_next[b] <= gen_next[b] + 8'd1;
+
             if (sdram_lost) begin
                 for (b = 0; b < 8; b = b + 1)
                     if (buf_handed[b] && !(commit_found && commit_index == b[2:0])) begin
@@ -1354,6 +1374,8 @@ module store_manager (
 
 `ifndef SYNTHESIS
     // ---- simulation checks ---------------------------------------
+    integer q;
+
     always @(posedge clk) begin
         if (sdram_up && ((a_beat_valid && a_bursts == 5'd0) || (b_beat_valid && b_bursts == 5'd0)))
             $display("STORE MANAGER ERROR: beat with no burst outstanding at %0t", $realtime);
@@ -1363,6 +1385,12 @@ module store_manager (
             $display("STORE MANAGER ERROR: more than 16 bursts outstanding at %0t", $realtime);
         if (take_head != (rb_take && !rbd && rbf && !rb_cut))
             $display("STORE MANAGER ERROR: sub-header flag out of step at %0t", $realtime);
+        for (q = 0; q < 4; q = q + 1) begin
+            if (commit_luma[q] > wm_luma[q] || commit_motion[q] > wm_motion[q])
+                $display("STORE MANAGER ERROR: commit mark above its watermark at %0t", $realtime);
+            if (gen_next[q] != gen[q] + 8'd1)
+                $display("STORE MANAGER ERROR: next generation out of step at %0t", $realtime);
+        end
         if (renew != ({4{take_head}} & head_renews))
             $display("STORE MANAGER ERROR: slot renewal out of step at %0t", $realtime);
         if (take_head && head_renews != head_renews_now)

@@ -46,7 +46,7 @@ plant channel tests/unit/mem/run_check.sh 's/"387 3.5 1.0"/"135 3.5 1.0"/'
 plant channel rtl/mem/sdram_channel.v "s/assign hiz_next = !((pend_valid \&\& pend_write \&\& ok_write) || wseq_active);/assign hiz_next = !((pend_valid \&\& pend_write) || wseq_active);/"
 
 # ---- store manager ------------------------------------------------
-plant store rtl/mem/store_manager.v "s/end_next   <= |(open_select \& mark_equal \& ~mark_stop);/end_next <= |(open_select \& ~mark_stop);/"
+plant store rtl/mem/store_manager.v "s/end_next   <= open_select \& mark_equal \& ~mark_stop;/end_next <= open_select \& ~mark_stop;/"
 plant store rtl/mem/store_manager.v "s/gen\[b\]           <= gen_next\[b\];/gen[b] <= gen[b];/"
 plant store rtl/mem/store_manager.v "s/^                         take_drop,/                         1'b0,/"
 plant store rtl/mem/store_manager.v "s/wire fill_committed_now = fill_slot_done\[fq_slot\];/wire fill_committed_now = 1'b1;/"
