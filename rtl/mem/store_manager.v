@@ -213,13 +213,19 @@ module store_manager (
     reg        stop_motion  [0:3];
     reg [7:0]  width_beats  [0:3];
 
+    // The luma watermarks and generations leave through their own
+    // copies, kept apart from the ones that the decisions here read, so
+    // the placer can take each copy toward the caches and scheduler.
+    (* keep *) reg [11:0] wm_luma_port [0:3];
+    (* keep *) reg [7:0]  gen_port     [0:3];
+
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : slot_out
-            assign slot_wm_luma[12*s +: 12]  = wm_luma[s];
+            assign slot_wm_luma[12*s +: 12]  = wm_luma_port[s];
             assign slot_wm_motion[8*s +: 8]  = wm_motion[s];
             assign slot_poc[16*s +: 16]      = poc[s];
-            assign slot_gen[8*s +: 8]        = gen[s];
+            assign slot_gen[8*s +: 8]        = gen_port[s];
         end
     endgenerate
 
@@ -773,6 +779,28 @@ module store_manager (
     // ---------------------------------------------------------------
     // Sequential logic
     // ---------------------------------------------------------------
+    // port copies, with the same events and order as the slot state
+    integer    o;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            for (o = 0; o < 4; o = o + 1) begin
+                wm_luma_port[o] <= 12'd0;
+                gen_port[o]     <= 8'd0;
+            end
+        end else begin
+            for (o = 0; o < 4; o = o + 1) begin
+                if (renew[o] || flush_q || sdram_lost)
+                    gen_port[o] <= gen_port[o] + 8'd1;
+                if (renew[o] || flush_q || sdram_lost)
+                    wm_luma_port[o] <= 12'd0;
+                else if (end_valid && end_below[o])
+                    wm_luma_port[o] <= {1'b0, end_row};
+                else if (end_valid && end_order[o])
+                    wm_luma_port[o] <= {1'b0, end_row} + 12'd1;
+            end
+        end
+
     reg  [12:0] retire_events;
     reg  [12:0] retire_events_q;
     reg  [3:0]  retire_count;
@@ -1388,6 +1416,8 @@ module store_manager (
         for (q = 0; q < 4; q = q + 1) begin
             if (commit_luma[q] > wm_luma[q] || commit_motion[q] > wm_motion[q])
                 $display("STORE MANAGER ERROR: commit mark above its watermark at %0t", $realtime);
+            if (gen_port[q] != gen[q] || wm_luma_port[q] != wm_luma[q])
+                $display("STORE MANAGER ERROR: slot port copy out of step at %0t", $realtime);
             if (gen_next[q] != gen[q] + 8'd1)
                 $display("STORE MANAGER ERROR: next generation out of step at %0t", $realtime);
         end
