@@ -1414,6 +1414,14 @@ module sbm_derive_engine (
 
             // ---- read job record beats -------------------------------
             ST_FETCH, ST_INH_FETCH: begin
+                // At the CTU-row boundary the model is anchored at the
+                // CU top, so the vertical offsets are 0 and h. They are
+                // set here from the registered test, because the compare
+                // is too deep to steer the registers on its own clock.
+                if (state == ST_INH_FETCH && n_boundary) begin
+                    n_dy0 <= 13'sd0;
+                    n_dy2 <= $signed({5'd0, cb_h});
+                end
                 if (fetch_beat < fetch_end) begin
                     jr_addr    <= {cu_slot, cu_idx, fetch_beat};
                     addr_valid <= 1'b1;
@@ -1615,13 +1623,7 @@ module sbm_derive_engine (
                     n_dy2      <= $signed({2'b00, ycb}) + $signed({5'd0, cb_h}) - $signed({2'b00, pick_y});
                     pk_step    <= 2'd3;
                 end else begin
-                    // At the CTU-row boundary the model is anchored at
-                    // the CU top, so the vertical offsets are 0 and h.
                     n_boundary <= pick_boundary;
-                    if (pick_boundary) begin
-                        n_dy0 <= 13'sd0;
-                        n_dy2 <= $signed({5'd0, cb_h});
-                    end
                     n_pf       <= nb_pf(pick_a);
                     n_ref0     <= pick_a[`NBA_REF0];
                     n_ref1     <= pick_a[`NBA_REF1];
