@@ -122,12 +122,6 @@ module sdram_channel #(
 
     wire        ready_core;
 
-    // The port readies fall three clocks after ready, so a request that
-    // the store manager sends before it sees ready fall is still taken.
-    // It is then lost with the sdram side, which that reset reports.
-    reg  [1:0]  ready_tail;
-    reg         port_ready;
-
     reg         req_in_valid;
     reg  [22:0] req_in;
     reg         wb_in_en;
@@ -150,8 +144,8 @@ module sdram_channel #(
     wire        done_valid;
     wire [2:0]  done_queue_data;
 
-    assign rd_req_ready    = port_ready;
-    assign blk_ready       = port_ready;
+    assign rd_req_ready    = ready_core;
+    assign blk_ready       = ready_core;
     assign ready           = ready_core;
     assign rd_rsp_valid    = rsp_out_valid;
     assign rd_rsp_data     = rsp_out_data;
@@ -160,8 +154,6 @@ module sdram_channel #(
 
     always @(posedge clk_core or posedge rst_side) begin
         if (rst_side) begin
-            ready_tail    <= 2'd0;
-            port_ready    <= 1'b0;
             req_in_valid  <= 1'b0;
             wb_in_en      <= 1'b0;
             blk_in_valid  <= 1'b0;
@@ -171,11 +163,9 @@ module sdram_channel #(
             rsp_credit_ok <= 1'b1;
             done_out      <= 1'b0;
         end else begin
-            ready_tail    <= {ready_tail[0], ready_core};
-            port_ready    <= ready_core || ready_tail != 2'd0;
-            req_in_valid  <= rd_req_valid && port_ready;
+            req_in_valid  <= rd_req_valid && ready_core;
             wb_in_en      <= wb_wr_en;
-            blk_in_valid  <= blk_valid && port_ready;
+            blk_in_valid  <= blk_valid && ready_core;
             pop_in        <= rd_rsp_pop;
             rsp_out_valid <= rsp_send;
             done_out      <= done_valid;

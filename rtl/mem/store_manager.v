@@ -122,12 +122,10 @@ module store_manager (
     // Inputs from the channels and the other core units are registered
     // before any logic uses them. The channels sit by their pins, so
     // only wire crosses the die between the two register stages.
-    // The readies come from a register in each channel and take a
-    // second register here. The first stage is shared by the three ports
-    // and lands beside the channel, so only the second one feeds the
-    // issue and merge logic. The port readies fall three clocks after the
-    // channel's ready, so the issue also waits for the ready and stops
-    // sending while the port still takes.
+    // The readies come straight from each channel's synchronizer and
+    // take a second register here. The first stage is shared by the three
+    // ports and lands beside the channel, so only the second one feeds
+    // the issue and merge logic.
     reg        a_up, b_up;
     reg        a_req_ready_port, b_req_ready_port;
     reg        a_blk_ready_port, b_blk_ready_port;
@@ -174,10 +172,10 @@ module store_manager (
             a_blk_ready_port <= cha_blk_ready;
             b_blk_ready_port <= chb_blk_ready;
             sdram_up         <= a_up && b_up;
-            a_req_ready      <= a_req_ready_port && a_up;
-            b_req_ready      <= b_req_ready_port && b_up;
-            a_blk_ready      <= a_blk_ready_port && a_up;
-            b_blk_ready      <= b_blk_ready_port && b_up;
+            a_req_ready      <= a_req_ready_port;
+            b_req_ready      <= b_req_ready_port;
+            a_blk_ready      <= a_blk_ready_port;
+            b_blk_ready      <= b_blk_ready_port;
             a_done           <= cha_blk_done;
             b_done           <= chb_blk_done;
             a_beat_valid     <= cha_rd_rsp_valid;
@@ -323,9 +321,9 @@ module store_manager (
     wire [5:0]  desc_chunks_b = desc_out[5:0];
 
     // A record leaves as a one-clock pulse from the port register while
-    // the channel shows ready. One sent as ready falls is still taken by
-    // the port and lost with the channel, which the SDRAM loss below
-    // accounts for.
+    // the channel shows ready. One sent in the two clocks after ready
+    // falls meets a low port ready and is lost with the channel, which
+    // the SDRAM loss below accounts for.
     wire take_a   = !desc_empty && !head_sent_a && a_blk_ready;
     wire take_b   = !desc_empty && !head_sent_b && desc_has_b && b_blk_ready;
     wire desc_pop = !desc_empty && (head_sent_a || take_a) &&

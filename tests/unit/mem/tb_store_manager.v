@@ -397,14 +397,26 @@ module tb_store_manager;
         end
     endtask
 
-    // Every request and block record must meet a high ready at the
-    // channel's port, or the store manager counts a transfer that never
-    // took place.
+    // A request or block record may meet a low port ready only in the
+    // clocks before the store manager sees ready fall (interface section
+    // 13.4); it is lost with the channel. Any later one is a transfer the
+    // store manager counts but the port never took.
     integer port_misses = 0;
-    always @(posedge clk_core)
-        if ((a_rd_req_valid && !a_rd_req_ready) || (b_rd_req_valid && !b_rd_req_ready) ||
-            (a_blk_valid && !a_blk_ready) || (b_blk_valid && !b_blk_ready))
+    integer late_misses = 0;
+    integer a_low_age = 0;
+    integer b_low_age = 0;
+    always @(posedge clk_core) begin
+        a_low_age = a_rd_req_ready ? 0 : a_low_age + 1;
+        b_low_age = b_rd_req_ready ? 0 : b_low_age + 1;
+        if ((a_rd_req_valid && !a_rd_req_ready) || (a_blk_valid && !a_blk_ready)) begin
             port_misses = port_misses + 1;
+            if (a_low_age > 3) late_misses = late_misses + 1;
+        end
+        if ((b_rd_req_valid && !b_rd_req_ready) || (b_blk_valid && !b_blk_ready)) begin
+            port_misses = port_misses + 1;
+            if (b_low_age > 3) late_misses = late_misses + 1;
+        end
+    end
 
     task wait_committed;
         begin
@@ -719,7 +731,8 @@ module tb_store_manager;
         // Fills of a lost generation are issued at once, one every few
         // clocks. The sdram domain is reset at six phases of that
         // stream, so reads are sent in each of the clocks around the fall
-        // of ready. None may meet a low ready at the port.
+        // of ready. None may meet a port whose ready has been low for
+        // longer than the store manager takes to see it.
         for (count = 0; count < 6; count = count + 1) begin
             for (row = 0; row < 40; row = row + 1) begin
                 queue_fill(1, 8'd200, 0, row, row, 1'b0, 1'b0, 1'b0);
@@ -736,7 +749,8 @@ module tb_store_manager;
             while (!(a_ready && b_ready))
                 @(posedge clk_core);
         end
-        expect_value("requests sent to a port not ready", port_misses, 0);
+        $display("requests sent as ready fell: %0d", port_misses);
+        expect_value("requests sent to a port long not ready", late_misses, 0);
         store_block(0, 1'b0, 0, 1'b1, 16'd61, 3100);
         store_block(0, 1'b0, 1, 1'b0, 16'd61, 3101);
         wait_committed;
