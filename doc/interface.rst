@@ -452,7 +452,7 @@ cs_wr_job            1      1 job record beat, 0 luma beat
 cs_wr_addr           12     luma: row * 16 + beat; job: CU * 64 + beat
 cs_wr_data           64     beat
 jr_addr[e]           13     engine e read: {slot, CU[5:0], beat[5:0]}
-jr_data[e]           64     beat, one clock after jr_addr
+jr_data[e]           64     beat, two clocks after jr_addr
 lb_req_valid[i]      1      lane i asks for a current 4x4 block
 lb_req_slot[i]       1      CTU slot
 lb_req_sb[i]         10     {y, x} of the 4x4 block, 4-sample units
@@ -1074,7 +1074,7 @@ The next record is offered on the clock after the last task is issued,
 so the emitter gives 64 tasks in 74 clocks for a uni-predicted affine
 candidate of a 32x32 CU. A flagged candidate takes 1 clock. Over the 27
 runs of ``make derive-test``, the first record of a CU leaves on average
-107 clocks and at most 682 clocks after the latest of its ``cu_req``
+110 clocks and at most 706 clocks after the latest of its ``cu_req``
 transfer, the engine's last task of the previous CU and the previous
 CU's first record. The last term is needed because a CU can wait in the
 request slice (section 12.3) until the previous list is handed over. The
@@ -1145,7 +1145,7 @@ cand_valid/ready, cand              record slice per engine, 1 clock from the
 task_valid/ready, task_data         task slice per engine, after the task FIFO
 jr_addr                             engine register
 jr_data                             registered on entry, so a beat reaches
-                                    the record two clocks after its address
+                                    the record three clocks after its address
 ctu_col_req_*                       one-entry request register with a flop
                                     ready (section 12.1)
 ctu_col_ready                       register (section 12.1)
@@ -1211,7 +1211,11 @@ place among the beats. A sub-header waits at least two clocks, because
 its buffer and its POC compare are prepared a clock ahead from the
 entry that becomes the head. A flush that acts in the clock a
 sub-header is taken stops the slot, so that block is refused at its
-end as if the flush had come first. Out of reset, ``rb_ready`` falls
+end as if the flush had come first. A sub-header that is still waiting
+in the slice when a flush acts was sent before the flush, so the flush
+cuts its block. The sub-header is then taken without a buffer, its
+credit is returned as for a block cut by a flush, and the block's beats
+are dropped. Out of reset, ``rb_ready`` falls
 only when the slice is full. That happens while a sub-header waits for
 one of the eight block buffers, which a host within its credits never
 sees, and for a clock when a sub-header follows another one directly
@@ -1278,8 +1282,13 @@ took the request. ``fill_req_rdy`` and
 ``col_req_rdy`` are registers, low for the clock after each take and
 while a request of their kind is held.
 A fill for a row that is never committed therefore waits until the slot
-is rewritten. A collocated run is issued at once, except that it waits
-while its grid row is received but not yet committed. Runs and fills
+is rewritten. A collocated run is issued from the third clock after its
+take, except that it waits while its grid row is received but not yet
+committed. Both checks compare against the generations and marks of
+the clock before, so a request can still be issued in the two clocks
+after a row below the watermark lowers its slot's commit mark. That
+row's block is then still in the write buffer, and the lowering pulses
+``slot_rewrite``. Runs and fills
 are answered in the order they were accepted, on ``fill_rsp`` and
 ``col_rsp``, with every beat of a fill and exactly ``2 * count`` beats
 of a run. Bit 79 of a fill beat is set when the request's generation
@@ -1345,8 +1354,11 @@ and the store manager treats it as part of the sdram reset (section
 The channel does not count read credits. The store manager keeps at
 most 16 bursts outstanding per channel, from the clock it sends a burst
 to the clock it merges the burst's last beat, so the 16-entry read
-queue and the 64-beat response queue never refuse a word. It sends a
-burst only while its count of the clock before was below 15.
+queue and the 64-beat response queue never refuse a word. Its count
+takes each burst from the port register and each retirement a clock
+after the merge, and a burst is sent only while the count of the clock
+before was below 14, which covers the three bursts that the count may
+not yet show.
 
 Read data is pushed. The channel sends a beat only while it holds one
 of 8 beat credits into an 8-beat buffer per channel in the store
@@ -1677,8 +1689,9 @@ register file, costing block, derivation block, store manager) through a
 reset copy of its own (``sbm_reset_local``), which asserts with the
 domain reset and releases one clock after it. Units with further copies
 inside them release one clock later again. The outbound message stream
-passes a two-entry slice (``sbm_skid``) between the collector and the
-transmit FIFO, which adds one clock to every message.
+leaves the collector's own output stage, a head register with one spare
+entry behind it, straight for the transmit FIFO. The FIFO's ``wr_ready``
+is a register, so ``ob_ready`` only enables that head register.
 
 14.5 Register map
 -----------------
@@ -1768,7 +1781,8 @@ col        5      strip ``s``
 15.2 Prefetch and fill
 ----------------------
 
-``pf_valid`` is a level. While it is high the cache works on the target
+``pf_valid`` is a level. A fill starts only while it is high, and the
+target is registered on entry. While it is high the cache works on the target
 ``pf_target``, which also becomes the window of CTU slot
 ``pf_target[9]``. A CTU slot keeps its window until ``slot_free`` of that
 slot rises, which releases the window, or until another target names the
@@ -1971,7 +1985,8 @@ lb_data_valid        2      bus p valid
 ===================  =====  ==================================================
 
 The request of lane ``i`` is taken while ``tdm_phase`` equals ``i div 2``
-and its block appears 4 clocks later. The parser writes only a slot that
+and its block appears 4 clocks later. A write reaches the arrays two
+clocks after ``cs_wr_en``. The parser writes only a slot that
 the scheduler has freed, so a write never meets a read of its slot. The
 arrays carry ``no_rw_check`` for this reason.
 
@@ -2058,7 +2073,8 @@ register, preferring a lane that it fed last, and the other engine gets
 the highest one in the same clock. This keeps the engines out of step,
 so one derives its next list while the other feeds the lanes. The
 registers are chosen one clock ahead from registered state, leaving out
-those filled in that clock.
+those filled in that clock. The CU to issue is also chosen a clock
+ahead, so an issue waits one clock after each issue and after a flush.
 
 A task is dropped, and never reaches a lane, when its CTU is flushed,
 or when the collocated grid or a list that the task uses was rewritten
