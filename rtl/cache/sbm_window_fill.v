@@ -807,6 +807,21 @@ module sbm_window_fill #(
     wire         blk_load   = pick_valid & ~blk_valid;
     wire         blk_step   = drain_active & (~pick_valid | blk_load);
     wire         drain_end  = blk_step & (drain_block == drain_last);
+
+    // The block stage's 430 data registers take their enables from kept
+    // copies of drain_active, pick_valid and blk_valid, loaded with the
+    // same next state. Otherwise the placer puts drain_active beside
+    // those loads and its own next-state loop spans the die (seen at
+    // -3.8 ns across 85 rows).
+    reg          drain_active_copy, pick_valid_copy, blk_valid_copy;
+    wire         blk_load_copy = pick_valid_copy & ~blk_valid_copy;
+    wire         blk_step_copy = drain_active_copy & (~pick_valid_copy | blk_load_copy);
+
+    (* keep *) always @(posedge clk) begin
+        drain_active_copy <= ~rst & (drain_go | (drain_active & ~drain_end));
+        pick_valid_copy   <= ~rst & ((blk_step & ~bad) | (pick_valid & ~blk_load));
+        blk_valid_copy    <= ~rst & (blk_load | (blk_valid & ~blk_take));
+    end
     integer      bx, by, hh, q;
     reg  signed [7:0] column;
 
@@ -852,7 +867,7 @@ module sbm_window_fill #(
 
     // ---- data path of the block stages -----------------------------
     always @(posedge clk) begin
-        if (blk_load) begin
+        if (blk_load_copy) begin
             blk_addr  <= pick_addr;
             blk_en    <= pick_en;
             for (by = 0; by < 6; by = by + 1)
@@ -864,7 +879,7 @@ module sbm_window_fill #(
                         default: blk_data[8*(6*by+bx) +: 8] <= pick_span[by][8*((bx+6)%8) +: 8];
                     endcase
         end
-        if (blk_step) begin
+        if (blk_step_copy) begin
             pick_addr  <= {drain_row, drain_col};
             pick_shift <= drain_shift;
             for (by = 0; by < 6; by = by + 1) begin
