@@ -22,6 +22,7 @@ module sdram_model #(
     parameter real    T_POWERUP_NS   = 100000.0,
     parameter real    T_AC_NS        = 5.4,
     parameter real    T_OH_NS        = 2.7,
+    parameter real    BOARD_DELAY_NS = 0.0,
     parameter integer PAGES          = 8192,
     parameter integer FATAL_ON_ERROR = 0,
     parameter         NAME           = "sdram"
@@ -377,6 +378,26 @@ module sdram_model #(
     endtask
 
     // ---------------------------------------------------------------
+    // Board delay
+    // ---------------------------------------------------------------
+    // BOARD_DELAY_NS is the round trip from the controller's pins, put
+    // on the read data alone because the clock, commands and write data
+    // take the same kind of output path. It can make a drive time longer
+    // than a period, and Verilator evaluates the right-hand side of an
+    // intra-assignment delay only when the delay ends, so each change
+    // then waits in its own process with its value.
+    task automatic drive_after;
+        input real   delay;
+        input [31:0] word;
+        input [3:0]  enable;
+        begin
+            #(delay);
+            dq_drive  <= word;
+            dq_enable <= enable;
+        end
+    endtask
+
+    // ---------------------------------------------------------------
     // Clock edge
     // ---------------------------------------------------------------
     reg [3:0]  command;
@@ -586,10 +607,20 @@ module sdram_model #(
         if (rd_ap && cycle >= rd_ap_last)
             rd_ap = 1'b0;
 
-        if (dq_enable != 4'd0)
-            dq_drive <= #(T_OH_NS) 32'hxxxxxxxx;
-        dq_drive  <= #(T_AC_NS) launch_word;
-        dq_enable <= #(T_AC_NS) launch_enable;
+        if (BOARD_DELAY_NS == 0.0) begin
+            if (dq_enable != 4'd0)
+                dq_drive <= #(T_OH_NS) 32'hxxxxxxxx;
+            dq_drive  <= #(T_AC_NS) launch_word;
+            dq_enable <= #(T_AC_NS) launch_enable;
+        end else begin
+            if (launched_enable != 4'd0)
+                fork
+                    drive_after(T_OH_NS + BOARD_DELAY_NS, 32'hxxxxxxxx, launched_enable);
+                join_none
+            fork
+                drive_after(T_AC_NS + BOARD_DELAY_NS, launch_word, launch_enable);
+            join_none
+        end
 
         launched_enable = launch_enable;
         cke_previous    = cke;

@@ -178,12 +178,20 @@ module tb_top;
     wire [55:0] tx_word;
     wire        tx_word_start;
 
+    // Without pin and board delay, read data is valid at 63 to 301
+    // degrees of capture phase instead of the board's 378 to 418, and
+    // the default phase samples the bus between tOH and tAC. The RTL
+    // therefore runs at 270 degrees. The netlist keeps the default, so
+    // its memories add the board's round trip instead, at the middle of
+    // the assumed ranges (Subblock-Merge Coprocessor: SDRAM Channels,
+    // section 5.1): 3.5 ns to the clock pad and 0.8 ns of flight each way.
 `ifdef TB_GATE
+    localparam real BOARD_DELAY_NS = 3.5 + 0.8 + 0.8;
+
     sbm_top dut (
 `else
-    // The pins and the board carry no delay here, so read data is valid
-    // at 63 to 301 degrees of capture phase instead of the board's 378
-    // to 418. The default would sample the bus between tOH and tAC.
+    localparam real BOARD_DELAY_NS = 0.0;
+
     sbm_top #(.LANES (LANES), .GRADE (GRADE), .CAPTURE_PHASE_A (270), .CAPTURE_PHASE_B (270)) dut (
 `endif
         .ref_clk       (ref_clk),
@@ -223,12 +231,12 @@ module tb_top;
         .sdram_b_dq    (sdram_b_dq)
     );
 
-    sdram_model #(.NAME ("sdram_a")) memory_a (
+    sdram_model #(.NAME ("sdram_a"), .BOARD_DELAY_NS (BOARD_DELAY_NS)) memory_a (
         .clk (sdram_a_clk), .cke (sdram_a_cke), .cs_n (sdram_a_cs_n), .ras_n (sdram_a_ras_n),
         .cas_n (sdram_a_cas_n), .we_n (sdram_a_we_n), .ba (sdram_a_ba), .a (sdram_a_a),
         .dqm (sdram_a_dqm), .dq (sdram_a_dq));
 
-    sdram_model #(.NAME ("sdram_b")) memory_b (
+    sdram_model #(.NAME ("sdram_b"), .BOARD_DELAY_NS (BOARD_DELAY_NS)) memory_b (
         .clk (sdram_b_clk), .cke (sdram_b_cke), .cs_n (sdram_b_cs_n), .ras_n (sdram_b_ras_n),
         .cas_n (sdram_b_cas_n), .we_n (sdram_b_we_n), .ba (sdram_b_ba), .a (sdram_b_a),
         .dqm (sdram_b_dqm), .dq (sdram_b_dq));

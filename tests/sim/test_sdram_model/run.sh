@@ -79,5 +79,6 @@ plant refi_check     refi  "s/\$realtime - ref_time > T_REFI_NS/\$realtime - ref
 plant refi_wipe      refi_reinit "/lost_count    = lost_count + 1;/,/forget_all;/s/forget_all;/;/"
 plant refi_restart   refi_nopall "s/init_state    = I_PALL;/init_state    = I_REFRESH;/"
 plant reinit_count   refi_short  "s/init_refreshes >= 2) begin/init_refreshes >= 1) begin/"
+plant board_delay    legal       "s/drive_after(T_AC_NS + BOARD_DELAY_NS,/drive_after(T_AC_NS,/"
 
 exit $failed

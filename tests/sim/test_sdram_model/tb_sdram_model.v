@@ -217,6 +217,61 @@ module tb_sdram_model;
     endtask
 
     // ---------------------------------------------------------------
+    // Board delay
+    // ---------------------------------------------------------------
+    // A second device on its own bus takes the same commands and adds a
+    // round trip longer than a period to its read data. In the legal
+    // case its bus must show what the first bus showed exactly that
+    // much earlier, just after each edge and just before the output
+    // hold ends, whenever the bench drives neither bus.
+    localparam real BOARD_NS = 10.1;
+
+    wire [31:0] dq_board;
+    reg         compare_board = 1'b0;
+    integer     board_compared = 0;
+
+    assign dq_board = dq_oe ? dq_out : 32'bz;
+
+    sdram_model #(.NAME("board"), .BOARD_DELAY_NS(BOARD_NS)) board (
+        .clk   (clk),
+        .cke   (cke),
+        .cs_n  (select_n),
+        .ras_n (command[2]),
+        .cas_n (command[1]),
+        .we_n  (command[0]),
+        .ba    (ba),
+        .a     (a),
+        .dqm   (dqm),
+        .dq    (dq_board)
+    );
+
+    task automatic check_board;
+        input real offset;
+        reg [31:0] direct;
+        reg        quiet;
+        begin
+            #(offset);
+            direct = dq;
+            quiet  = !dq_oe;
+            #(BOARD_NS);
+            if (quiet && !dq_oe && board.dq_enable != 4'd0) begin
+                board_compared = board_compared + 1;
+                if (dq_board !== direct) begin
+                    $display("FAIL: delayed bus %h at %0t, expected %h", dq_board, $realtime, direct);
+                    failures = failures + 1;
+                end
+            end
+        end
+    endtask
+
+    always @(posedge clk)
+        if (compare_board)
+            fork
+                check_board(0.1);
+                check_board(2.6);
+            join_none
+
+    // ---------------------------------------------------------------
     // Initialisation
     // ---------------------------------------------------------------
     task init_sequence;
@@ -295,6 +350,9 @@ module tb_sdram_model;
             dut.poke(2'd0, 13'd5, 8'h30, 32'hdead_beef, 4'hf);
             dut.poke(2'd0, 13'd5, 8'h36, 32'h0123_4567, 4'hf);
             dut.poke(2'd0, 13'd5, 8'h38, 32'h1111_1111, 4'hf);
+            board.poke(2'd0, 13'd5, 8'h30, 32'hdead_beef, 4'hf);
+            board.poke(2'd0, 13'd5, 8'h36, 32'h0123_4567, 4'hf);
+            board.poke(2'd0, 13'd5, 8'h38, 32'h1111_1111, 4'hf);
             write_burst(2'd0, 13'd5, 8'h35, 1'b0, 32'h0000_f0c0);
             wait_edges(9);
             want = pattern(2'd0, 13'd5, 8'h36);
@@ -429,8 +487,14 @@ module tb_sdram_model;
         end else begin
             initialise(13'h033);
             if (name == "legal") begin
+                compare_board = 1'b1;
                 legal_traffic;
                 expected_errors = 0;
+                wait_ns(2.0 * BOARD_NS);
+                if (board_compared < 40) begin
+                    $display("FAIL: %0d samples of the delayed bus compared", board_compared);
+                    failures = failures + 1;
+                end
             end else if (name == "trcd") begin
                 issue(C_ACT, 2'd0, 13'd1);
                 issue(C_READ, 2'd0, 13'd0);
