@@ -66,16 +66,20 @@ module sbm_async_fifo #(
             wr_rd_bin <= gray2bin(wr_rd_gray);
     end
 
-    // The full flag is registered from the next write pointer and the
-    // read pointer of this clock, so wr_ready leaves two registers and a
-    // writer across the die sees no compare. A read that frees the last
-    // place shows one clock later.
+    // The full flag is registered, so wr_ready leaves two registers and
+    // a writer across the die sees no compare. Both outcomes are compared
+    // from registers and the push only picks one, so a late push meets no
+    // adder. Places freed by a read or a discard show one clock later,
+    // which only holds a word back.
     reg  wr_full;
     assign wr_ready = wr_peer_up && !wr_full;
 
     // Room for two more words, for writers that register their push.
     wire [ADDR_WIDTH:0] wr_used = wr_bin - wr_rd_bin;
     assign wr_room  = wr_peer_up && wr_used <= (1 << ADDR_WIDTH) - 2;
+
+    wire wr_full_held   = wr_used == (1 << ADDR_WIDTH);
+    wire wr_full_pushed = wr_used == (1 << ADDR_WIDTH) - 1;
 
     // A discard rewinds to the last commit point, and a word pushed in
     // the same clock lands at that point. A commit whose own push is
@@ -91,8 +95,7 @@ module sbm_async_fifo #(
             wr_full       <= 1'b0;
         end else begin
             wr_bin  <= wr_bin_next;
-            wr_full <= (wr_bin_next[ADDR_WIDTH] != wr_rd_bin[ADDR_WIDTH]) &&
-                       (wr_bin_next[ADDR_WIDTH-1:0] == wr_rd_bin[ADDR_WIDTH-1:0]);
+            wr_full <= wr_push ? wr_full_pushed : wr_full_held;
             if (PACKET == 0 || (wr_commit && (wr_ready || !wr_valid)))
                 wr_commit_bin <= wr_bin_next;
         end
