@@ -173,10 +173,10 @@ module sbm_ctu_store #(
 
     always @(posedge clk)
         for (wc = 0; wc < 8; wc = wc + 1) begin
-            col_we[wc]              <= wr_luma & ~wr_slot & ((row_even == wc / 2) | (row_odd == wc / 2));
-            col_we[8 + wc]          <= wr_luma &  wr_slot & ((row_even == wc / 2) | (row_odd == wc / 2));
-            col_waddr[10 * wc +: 10] <= {wr_row[6:2], wr_x8, row_odd == wc / 2};
-            col_wdata[16 * wc +: 16] <= (row_odd == wc / 2) ? wr_data[32 + 16 * (wc % 2) +: 16]
+            col_we[wc]              <= wr_luma & ~wr_slot & ((row_even == wc[2:1]) | (row_odd == wc[2:1]));
+            col_we[8 + wc]          <= wr_luma &  wr_slot & ((row_even == wc[2:1]) | (row_odd == wc[2:1]));
+            col_waddr[10 * wc +: 10] <= {wr_row[6:2], wr_x8, row_odd == wc[2:1]};
+            col_wdata[16 * wc +: 16] <= (row_odd == wc[2:1]) ? wr_data[32 + 16 * (wc % 2) +: 16]
                                                             : wr_data[16 * (wc % 2) +: 16];
         end
 
