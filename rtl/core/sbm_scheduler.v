@@ -371,9 +371,13 @@ module sbm_scheduler #(
     reg        ev2_nocand;
     reg        ev2_drop_hit;
     reg        ev2_pops;
+    reg        ev2_opens, ev2_closes;
 
     always @(posedge clk) begin
         ev2_valid   <= evd_valid & ~flush & ~rst_event;
+        ev2_opens   <= evd_valid & ~flush & ~rst_event & (evd_kind == 2'd0);
+        ev2_closes  <= evd_valid & ~flush & ~rst_event &
+                       ((evd_kind == 2'd1) | ((evd_kind == 2'd2) & evd_drop_hit));
         ev2_kind    <= evd_kind;
         ev2_slot    <= evd_slot;
         ev2_hdr     <= evd_hdr;
@@ -402,11 +406,30 @@ module sbm_scheduler #(
     // A drop is matched to its slot one stage early, against the slot
     // state that the event in stage 2 leaves behind. A header there for
     // the same slot opens it and writes the index that the drop will meet.
+    // The compares are taken a clock ahead, when the drop is in stage 1:
+    // the slot's index as the event then in stage 2 leaves it, the index
+    // of the event then in stage d, which moves to stage 2 with it, and
+    // whether the two events name the same slot. The index field is
+    // written only by a header and by rst_table, as the table block
+    // below makes them.
+    wire [7:0] ev1_index  = ev1_hdr[`CH_INDEX];
     wire [7:0] evd_index  = evd_hdr[`CH_INDEX];
-    wire       evd_bypass = ev_header & (ev2_slot == evd_slot);
-    wire [1:0] evd_match  = {hdr[1][`CH_INDEX] == evd_index, hdr[0][`CH_INDEX] == evd_index};
-    wire       evd_same   = evd_bypass ? (ev2_hdr[`CH_INDEX] == evd_index) : evd_match[evd_slot];
-    wire       evd_closes = (ev_complete | drop_slot) & (ev2_slot == evd_slot);
+    wire [7:0] next_index0 = rst_table ? 8'd0 :
+                             (ev_header & (ev2_slot == 1'b0)) ? ev2_hdr[`CH_INDEX] : hdr[0][`CH_INDEX];
+    wire [7:0] next_index1 = rst_table ? 8'd0 :
+                             (ev_header & (ev2_slot == 1'b1)) ? ev2_hdr[`CH_INDEX] : hdr[1][`CH_INDEX];
+    reg  [1:0] evd_match;
+    reg        evd_same_ev2, evd_on_ev2;
+
+    always @(posedge clk) begin
+        evd_match    <= {next_index1 == ev1_index, next_index0 == ev1_index};
+        evd_same_ev2 <= evd_index == ev1_index;
+        evd_on_ev2   <= evd_slot == ev1_slot;
+    end
+
+    wire       evd_bypass = ev2_opens & ~flush & evd_on_ev2;
+    wire       evd_same   = evd_bypass ? evd_same_ev2 : evd_match[evd_slot];
+    wire       evd_closes = ev2_closes & ~flush & evd_on_ev2;
     wire       evd_open   = ~result_sent_q[evd_slot] &
                             (evd_bypass | (used[evd_slot] & ~closed[evd_slot] & ~evd_closes));
     assign     evd_drop_hit = evd_open & evd_same;
