@@ -189,6 +189,7 @@ module sbm_scheduler #(
     reg        nocand   [0:1];
     reg        col_todo [0:1];
     reg        col_wait [0:1];
+    reg        col_armed[0:1];
     reg        col_ok   [0:1];
     reg [6:0]  cu_next  [0:1];
     reg [6:0]  cu_done  [0:1];
@@ -727,6 +728,12 @@ module sbm_scheduler #(
 
     wire col_accept = ctu_col_req_valid & ctu_col_req_ready;
 
+    // The loader sits with the derivation engines, across the die, so its
+    // ready is registered here before it meets the slot state.
+    reg [1:0] col_ready_q;
+    always @(posedge clk)
+        col_ready_q <= ctu_col_ready;
+
     // ---------------------------------------------------------------
     // CU dispatch
     // ---------------------------------------------------------------
@@ -1005,10 +1012,17 @@ module sbm_scheduler #(
         end
     end
 
+    // A lane's holding register is loaded in every clock that the lane is
+    // a target, placed or not, so its enable and select come from the
+    // target registers alone and the drop decisions stay off its 90-odd
+    // enables. A target is never full (only a placement fills a lane, and
+    // a lane is no target in the clock after it was one), so no held task
+    // is overwritten, and a lane that both engines target takes the data
+    // of the engine that does not yield.
     always @(posedge clk)
         for (k = 0; k < LANES; k = k + 1)
-            if (pick0[k] | pick1[k])
-                hold_task[k] <= pick1[k] ? task_in[1] : task_in[0];
+            if (target0[k] | target1[k])
+                hold_task[k] <= (target1[k] & ~(target_clash & ~target_elder)) ? task_in[1] : task_in[0];
 
     assign lane_task_valid = hold_full;
     generate
@@ -1057,6 +1071,7 @@ module sbm_scheduler #(
                 nocand[s]   <= 1'b0;
                 col_todo[s] <= 1'b0;
                 col_wait[s] <= 1'b0;
+                col_armed[s] <= 1'b0;
                 col_ok[s]   <= 1'b0;
                 cu_next[s]  <= 7'd0;
                 cu_done[s]  <= 7'd0;
@@ -1078,14 +1093,20 @@ module sbm_scheduler #(
                     hdr[s][`CH_STATUS] <= ev2_hdr[`CH_STATUS];
                 end
 
-                // collocated load
+                // collocated load: the loader's ready is read from its
+                // entry register, from the second clock after the accept,
+                // when the fall at the accepting edge has reached it
                 if (col_accept & (col_pick == s[0])) begin
-                    col_todo[s] <= 1'b0;
-                    col_wait[s] <= 1'b1;
+                    col_todo[s]  <= 1'b0;
+                    col_wait[s]  <= 1'b1;
+                    col_armed[s] <= 1'b0;
                 end
-                if (col_wait[s] & ctu_col_ready[s]) begin
-                    col_wait[s] <= 1'b0;
-                    col_ok[s]   <= 1'b1;
+                if (col_wait[s] & ~col_armed[s])
+                    col_armed[s] <= 1'b1;
+                if (col_wait[s] & col_armed[s] & col_ready_q[s]) begin
+                    col_wait[s]  <= 1'b0;
+                    col_armed[s] <= 1'b0;
+                    col_ok[s]    <= 1'b1;
                 end
 
                 // progress counters
@@ -1128,6 +1149,7 @@ module sbm_scheduler #(
                     col_todo[s] <= (ev2_hdr[`CH_STATUS] == 3'd0) | (ev2_hdr[`CH_STATUS] == 3'd3);
                     nocand[s]   <= ev2_nocand;
                     col_wait[s] <= 1'b0;
+                    col_armed[s] <= 1'b0;
                     col_ok[s]   <= 1'b0;
                     cu_next[s]  <= 7'd0;
                     cu_done[s]  <= 7'd0;
@@ -1165,5 +1187,16 @@ module sbm_scheduler #(
             assign ref_users[3*g +: 3] = {2'b00, uses[0]} + {2'b00, uses[1]};
         end
     endgenerate
+
+`ifndef SYNTHESIS
+    // ---- simulation checks ----------------------------------------
+    // the rules that the holding registers' enables rest on
+    always @(posedge clk) begin
+        if (!rst_lanes && ((target0 | target1) & hold_full) != {LANES{1'b0}})
+            $display("SCHEDULER ERROR: a full lane is a target at %0t", $realtime);
+        if (!rst_lanes && (target0 & target1) != {LANES{1'b0}} && !target_clash)
+            $display("SCHEDULER ERROR: both engines target a lane without a clash at %0t", $realtime);
+    end
+`endif
 
 endmodule
