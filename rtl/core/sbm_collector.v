@@ -358,10 +358,21 @@ module sbm_collector #(
     // Result assembly
     // ---------------------------------------------------------------
     // The scheduler's order and slot state are registered on entry. With
-    // its own output and input registers they lag up to four clocks behind
-    // an order_pop or result_sent, so the assembly waits that long after
-    // every message before it looks at the order queue again.
-    localparam [2:0] GAP_CLOCKS = 3'd4;
+    // its own output and input registers and the second register of
+    // order_pop and result_sent below, they lag up to five clocks behind
+    // the assembly's pulse, so the assembly waits that long after every
+    // message before it looks at the order queue again.
+    localparam [2:0] GAP_CLOCKS = 3'd5;
+
+    // The scheduler sits across the die, so each pulse leaves a second
+    // register that the placer may put beside it.
+    reg        pop_pulse;
+    reg  [1:0] sent_pulse;
+
+    always @(posedge clk) begin
+        order_pop   <= pop_pulse & ~rst;
+        result_sent <= sent_pulse & {2{~rst}};
+    end
 
     reg         head_valid, head_has_slot, head_slot, head_flushed;
     reg  [63:0] head_order_hdr;
@@ -513,14 +524,14 @@ module sbm_collector #(
             asm_on       <= 1'b0;
             asm_slot     <= 1'b0;
             asm_addr     <= 8'd0;
-            order_pop    <= 1'b0;
-            result_sent  <= 2'b00;
+            pop_pulse    <= 1'b0;
+            sent_pulse  <= 2'b00;
             out_valid     <= 1'b0;
             out_kind      <= 2'd0;
             out_data      <= 64'd0;
         end else begin
-            order_pop   <= 1'b0;
-            result_sent <= 2'b00;
+            pop_pulse   <= 1'b0;
+            sent_pulse <= 2'b00;
             if (gap != 3'd0)
                 gap <= gap - 3'd1;
             if (state != A_IDLE || !msg_valid)
@@ -608,9 +619,9 @@ module sbm_collector #(
                     out_valid  <= 1'b1;
                     out_kind   <= 2'd2;
                     out_data   <= 64'd0;
-                    order_pop <= 1'b1;
+                    pop_pulse <= 1'b1;
                     if (msg_has_slot)
-                        result_sent[msg_slot] <= 1'b1;
+                        sent_pulse[msg_slot] <= 1'b1;
                     asm_on    <= 1'b0;
                     gap       <= GAP_CLOCKS;
                     state     <= A_IDLE;
