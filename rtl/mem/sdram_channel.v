@@ -378,8 +378,23 @@ module sdram_channel #(
     reg [31:0] wseq_high;
     reg [9:0]  wseq_addr;
     reg [2:0]  prefetch_step;
+    integer    beat_part;
 
     wire prefetch_ok    = (prefetch_step == 3'd4);
+
+    // wseq_beat is loaded at words 1, 3 and 5 of a burst and at prefetch
+    // step 3. The enable reaches 64 registers spread along the DQ pins,
+    // so it leaves registers of its own, one per 16 bits, set a clock
+    // ahead from sequencer registers. The command choice stays off it: a
+    // WRITE never issues at word 0, 2 or 4, because the next write's
+    // prefetch starts at word 3 and needs four clocks, and no CAS issues
+    // at prefetch step 2, which a WRITE leaves only at step 4. The
+    // simulation check at the end of the module compares the enable with
+    // its definition.
+    (* keep *) reg [3:0] beat_load;
+    wire beat_load_next = (wseq_active && (wseq_word == 3'd0 || wseq_word == 3'd2 || wseq_word == 3'd4)) ||
+                          (prefetch_step == 3'd2 && !load_pending);
+    wire beat_load_def  = (wseq_active && wseq_word[0] && wseq_word != 3'd7) || prefetch_step == 3'd3;
     wire hiz_next;
     wire prefetch_start = pend_valid && pend_write && (prefetch_step == 3'd0) &&
                           (!wseq_active || wseq_word >= 3'd3);
@@ -696,6 +711,7 @@ module sdram_channel #(
             wseq_word   <= 3'd0;
             wb_rd_q     <= 64'd0;
             wseq_beat   <= 64'd0;
+            beat_load   <= 4'd0;
             wseq_high   <= 32'd0;
             wseq_addr   <= 10'd0;
             prefetch_step <= 3'd0;
@@ -729,8 +745,10 @@ module sdram_channel #(
                 wseq_addr <= {pend_buffer, pend_chunk, 2'd1};
 
             wb_rd_q <= wb_rd_data;
-            if ((wseq_active && wseq_word[0] && wseq_word != 3'd7) || prefetch_step == 3'd3)
-                wseq_beat <= wb_rd_q;
+            beat_load <= {4{beat_load_next}};
+            for (beat_part = 0; beat_part < 4; beat_part = beat_part + 1)
+                if (beat_load[beat_part])
+                    wseq_beat[16*beat_part +: 16] <= wb_rd_q[16*beat_part +: 16];
 
             // burst words
             if (wseq_active && wseq_word[0])
@@ -948,6 +966,8 @@ module sdram_channel #(
     end
 
     always @(posedge clk_sdram) begin
+        if (!rst_control && beat_load != {4{beat_load_def}})
+            $display("SDRAM CHANNEL ERROR: write beat enable out of step at %0t", $realtime);
         // a full queue, not one held by a reset of its other side
         if (rsp_push && !rsp_wr_ready && response_queue.wr_peer_up)
             $display("SDRAM CHANNEL ERROR: response queue overflow at %0t", $realtime);
