@@ -2062,7 +2062,11 @@ that read it.
 CUs of the older CTU go first, and a CU of the younger CTU goes out only
 when every CU of the older one has. Each engine has a one-entry request
 register, filled in turn, and a CU waits until ``ctu_col_ready`` of its
-slot has risen after the grid request.
+slot has risen after the grid request. The scheduler registers
+``ctu_col_ready`` on entry and reads it from the second clock after the
+request was accepted, when the fall at the accepting edge has reached
+that register, so the slot counts as loaded one clock after the loader
+sets its bit.
 
 The tasks of each engine enter a two-entry buffer, so ``task_ready`` is
 a register. Each lane has a one-entry holding register in front of its
@@ -2149,10 +2153,12 @@ result_sent          2      one-clock pulse per slot: its RESULT is sent
 ===================  =====  ==================================================
 
 Every signal above leaves a register and is registered again where it
-enters. The scheduler updates the order signals and ``slot_finished`` 3
-clocks after an ``order_pop`` or ``result_sent`` pulse, and the
-collector's registered view follows one clock later. The collector
-therefore looks at the result queue no earlier than 5 clocks after it
+enters. ``order_pop`` and ``result_sent`` leave two registers in series,
+so that the second may sit beside the scheduler. The scheduler updates
+the order signals and ``slot_finished`` 3 clocks after an ``order_pop``
+or ``result_sent`` pulse at its ports, 4 after the collector's first
+register, and the collector's registered view follows one clock later. The collector
+therefore looks at the result queue no earlier than 6 clocks after it
 reports a CTU.
 
 16.7 Core ports

@@ -9,9 +9,13 @@ import concurrent.futures
 import glob
 import hashlib
 import os
+import re
 import shutil
 import subprocess
 import sys
+
+# an error line of the RTL's simulation checks
+RTL_ERROR = re.compile(r"^[A-Z][A-Z ]* ERROR: ")
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
@@ -143,6 +147,11 @@ def run_case(name, variant, binary, args):
         lines = log.read().splitlines()
     verdict = lines[-1] if lines else "no verdict"
     detail = verdict.split(": ", 1)[1] if ": " in verdict else verdict
+    # The RTL's own simulation checks print "UNIT ERROR: text" lines.
+    with open(os.path.join(folder, "sim.log"), errors="replace") as log:
+        errors = [line.strip() for line in log if RTL_ERROR.search(line)]
+    if errors:
+        return name, variant, False, f"{len(errors)} RTL check lines, first: {errors[0]}"
     return name, variant, status == 0, detail
 
 
