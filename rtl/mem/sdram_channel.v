@@ -966,7 +966,7 @@ module sdram_channel #(
     end
 
     always @(posedge clk_sdram) begin
-        if (!rst_control && beat_load != {4{beat_load_def}})
+        if (beat_load != {4{beat_load_def}})
             $display("SDRAM CHANNEL ERROR: write beat enable out of step at %0t", $realtime);
         // a full queue, not one held by a reset of its other side
         if (rsp_push && !rsp_wr_ready && response_queue.wr_peer_up)
