@@ -279,6 +279,18 @@ Setup at the device      4.0 - 0.8 - 0.9 = 2.3 ns against 1.5 ns           0.8 n
 Hold at the device       4.0 + 0.8 - 0.9 = 3.9 ns against 0.8 ns           3.1 ns
 =======================  ================================================  ========
 
+Inside the channel, each beat passes the buffer's output register and
+then ``wseq_beat`` before the DQ registers. ``wseq_beat`` is loaded at
+words 1, 3 and 5 of a burst and at prefetch step 3, and its 64
+registers lie along the DQ pins, so the load enable leaves four kept
+registers of its own, set a clock ahead from the sequencer's registers
+alone. The terms rest on two rules of reachable state: no WRITE issues
+at word 0, 2 or 4, because the next write's prefetch starts at word 3
+and needs four clocks, and no CAS issues at prefetch step 2. A
+simulation check compares the registers with the enable's definition
+on every clock; the channel testbench fails on it when the word-4 term
+is planted as word 5.
+
 6 Clock crossings
 =================
 

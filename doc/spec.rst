@@ -770,23 +770,26 @@ included.
 8.6 Resources
 -------------
 
-The figures below are those of the whole-design placement of commit
-38ebfbe (grade 8, seven lanes), after packing. A TRELLIS_COMB cell is one
+The figures below are those of the whole-design placements of commit
+223f7d0 after packing: grade 8 with seven lanes, and the grade-7 build
+with eight lanes, which did not legalise. A TRELLIS_COMB cell is one
 LUT4 or one half of a carry or distributed-RAM slice.
 
-==============  ======  ======  =====
-Resource        Used    Of      Share
-==============  ======  ======  =====
-TRELLIS_COMB    63,348  83,640  75 %
-TRELLIS_FF      46,433  83,640  55 %
-DP16KD          150     208     72 %
-MULT18X18D      75      156     48 %
-==============  ======  ======  =====
+==============  =========  =================  ==================
+Resource        Available  Grade 8, 7 lanes   Grade 7, 8 lanes
+==============  =========  =================  ==================
+TRELLIS_COMB    83,640     65,378 (78 %)      67,423 (80 %)
+TRELLIS_FF      83,640     59,902 (71 %)      62,685 (74 %)
+DP16KD          208        150 (72 %)         150 (72 %)
+MULT18X18D      156        73 (46 %)          82 (52 %)
+==============  =========  =================  ==================
 
-The requirement's estimate of 48,900 LUTs is exceeded by about 30 %,
+The requirement's estimate of 48,900 LUTs is exceeded by about a third,
 chiefly by the two derivation engines (9,300 TRELLIS_COMB each out of
-context) and the two window caches (8,034 each). The grade-7 image adds
-one lane, about 2,000 TRELLIS_COMB and 9 multipliers. The first
+context, before the timing rework) and the two window caches (8,034
+each). The boundary and decision registers of the timing rework added
+about 13,000 flip-flops against commit 38ebfbe (46,433). The eighth
+lane adds about 2,000 TRELLIS_COMB and 9 multipliers. The first
 placement (commit cc3b954) used 94 % of the LUTs and did not route.
 
 9 Errors and mode changes

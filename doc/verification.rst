@@ -27,6 +27,10 @@ recovering the two outbound pairs from the outbound clock. Verilator 5
 is used with ``--timing``. Both SDRAM channels run at a capture phase
 of 270 degrees, because the testbench has no pin or board delay and the
 board's default phase would sample the read data outside its window.
+The netlist run of ``top-gate`` keeps the design's default phase, and
+its SDRAM models add the board's round trip instead, 5.1 ns at the
+middle of the assumed ranges (Subblock-Merge Coprocessor: SDRAM
+Channels, section 5.1).
 
 The parts of the testbench are listed below.
 
@@ -235,7 +239,9 @@ The runner (``tests/top/run_cases.py``) frames each case with
 ``sbm_model frame``, runs four cases at a time, compares, and prints
 one line per case and a closing line ``N passed, N failed``. A case
 folder without ``host.txt``, ``expect.txt`` or ``cands.txt`` counts as
-failed. The known misses are read from ``tests/top/known_misses.txt``.
+failed, and so does a run whose simulator log holds an error line of
+the RTL's own simulation checks (a line that starts with the unit's name
+in capitals and ``ERROR:``, such as ``SDRAM CHANNEL ERROR:``). The known misses are read from ``tests/top/known_misses.txt``.
 A listed miss is reported as a miss and counted as failed without
 failing the target. A failure that is not listed fails the target, and
 so does a listed case that passes or is not run.
@@ -340,6 +346,9 @@ whole run, comparison      planted RTL fault (section 8.3)                FAIL, 
 whole run, ports in reset  ``+port_plant`` in reset_core, a receive FIFO  FAIL, 3 testbench
                            transfer inside the core reset
 whole run, CTU rate        1080p worst_case (section 8.2)                 FAIL, rate
+whole run, RTL checks      the SDRAM write-beat enable set at word 5      FAIL, 8 messages,
+                           instead of 4, in a copy of the repository      231 tasks and 4,080
+                                                                          RTL check lines
 unknown-value monitor      ``+x_plant`` drives cand_ready unknown for     FAIL, 11 errors
                            100 ns
 =========================  =============================================  =====================
@@ -353,72 +362,73 @@ which runs in CI. The others were run by hand as described.
 8.1 top-test
 ------------
 
-``make top-compare-test top-test`` was run on a clean export of the
-repository after the capture phase of section 1 was set. Ten runs pass
-and fifteen fail as listed misses, so the target passes. The table below
-gives the failures of each run by kind, each message, candidate or
-candidate's task set counted once, the messages that never arrived,
-and the worst CTU latency of the run.
+``make test``, which runs ``top-compare-test`` and ``top-test``, was run
+at 223f7d0. All 25 runs pass against the model and no case is a listed
+miss. The table below gives the messages of each run, the RESULTs among
+them, and the worst CTU latency.
 
-======================  =========  =====  =====  ====================  ========
-Case                    Messages   Cands  Tasks  Other                 Latency
-======================  =========  =====  =====  ====================  ========
-ld_basic                0          0      0      pass                  116.3 us
-ra_basic                5          0      0      5 tb errors           116.5 us
-ra_basic (bit level)    5          0      0      5 tb errors           116.6 us
-worst_case              0          0      0      pass                  206.3 us
-clock_loss              1          0      0                            70.3 us
-crc_burst               1          0      0                            70.3 us
-bad_frame_ctu           0          0      0      pass                  70.3 us
-bad_frame_ref           8, 4 lost  1      0      run end, 8 tb errors  80.2 us
-lost_picture_start      0          0      0      pass                  70.3 us
-lost_last_frame         0          0      0      pass                  70.3 us
-slot_rewrite_in_use     0          85     82                           70.3 us
-missing_ref_rows        0          0      0      pass                  80.2 us
-picture_change_queued   5          0      0      5 tb errors           70.3 us
-idle_start              0          0      0      pass                  70.3 us
-realign                 4, 4 lost  3      0      run end               70.3 us
-reset_rx                1          0      0                            70.3 us
-reset_core              0          0      0      pass                  70.3 us
-reset_tx                1          0      0                            70.3 us
-reset_sdram             1          10     10     2 SDRAM               70.3 us
-cx_fill_before_commit   2          0      0                            206.0 us
-cx_flush_result_order   3          0      0                            34.7 us
-cx_lost_first_block     0          0      0      pass                  27.2 us
-cx_retag_in_flight      1          5      5                            56.4 us
-cx_rewrite_during_fill  0          70     70                           34.7 us
-cx_stale_fill_waits     0          0      0      pass                  4.7 us
-======================  =========  =====  =====  ====================  ========
+======================  ========  =======  ========
+Case                    Messages  RESULTs  Latency
+======================  ========  =======  ========
+ld_basic                26        18       122.4 us
+ra_basic                16        8        136.3 us
+ra_basic (bit level)    16        8        139.0 us
+worst_case              12        4        203.2 us
+clock_loss              19        10       97.5 us
+crc_burst               19        10       97.6 us
+bad_frame_ctu           16        8        83.5 us
+bad_frame_ref           32        24       83.6 us
+lost_picture_start      16        8        83.5 us
+lost_last_frame         16        8        83.5 us
+slot_rewrite_in_use     16        8        83.5 us
+missing_ref_rows        32        24       83.6 us
+picture_change_queued   16        8        83.5 us
+idle_start              12        4        83.5 us
+realign                 18        10       83.5 us
+reset_rx                18        10       83.5 us
+reset_core              18        9        83.5 us
+reset_tx                19        10       97.0 us
+reset_sdram             16        8        83.5 us
+cx_fill_before_commit   10        2        204.6 us
+cx_flush_result_order   14        5        52.5 us
+cx_lost_first_block     12        4        27.8 us
+cx_retag_in_flight      16        8        39.5 us
+cx_rewrite_during_fill  10        2        35.9 us
+cx_stale_fill_waits     10        2        4.8 us
+======================  ========  =======  ========
 
-The 25 runs took 8 minutes on 4 cores, including both builds. Every
-run saw the power-up FLUSH, and no run had an unparsed line, an
+Every run saw the power-up FLUSH, and no run had an unparsed line, an
 outbound framing error or a crossing transfer in reset. Before the
-capture phase was set, SADs differed in every case and no case passed.
-The runs of sections 8.3 and 8.4 date from then, except the coverage
-run.
+testbench's capture phase was set (section 1), SADs differed in every
+case and no case passed; the planted fault of section 8.3 dates from
+then.
 
 8.2 Full-length run
 -------------------
 
-The runner was run as ``top-rate`` runs it, on the 1080p worst_case of
-two pictures (270 CTUs) written by the generator command of the model's
-full-size target into the build folder. The run after the capture phase
-was set passes and took 5 minutes on one core. Its figures, and those
-of the run before, are given below.
+``make top-rate`` was run at 223f7d0 on the 1080p worst_case of two
+pictures (270 CTUs) that the model's full-size target writes into the
+build folder. It passes. Its figures, and those of the first run
+before the testbench's capture phase was set, are given below.
 
 ==========================  ==================  =================  =====================
-Figure                      With capture phase  Before             Required
+Figure                      223f7d0             Before the phase   Required
 ==========================  ==================  =================  =====================
-CTU rate                    8,142 CTUs/s        6,642 CTUs/s       at least 8,100 CTUs/s
-Lane efficiency, 7 lanes    82.3 %              67.1 %             reported only
-Worst CTU latency           207.8 us            263.8 us           at most 250 us
+CTU rate                    8,158 CTUs/s        6,642 CTUs/s       at least 8,100 CTUs/s
+Lane efficiency, 7 lanes    82.4 %              67.1 %             reported only
+Worst CTU latency           206.2 us            263.8 us           at most 250 us
 Messages differing          0 of 278            270 of 278         none
 Candidates, tasks compared  86,400, 5,010,980   86,400, 5,010,980  none may differ
 ==========================  ==================  =================  =====================
 
-The lane efficiency of 82.3 % is below the 90.3 % that the lane budget
-assumes, while the CTU rate is met with 0.5 % of margin. Only grade 8
-with 7 lanes was run.
+The lane efficiency of 82.4 % over the whole run is below the 90.3 %
+that the lane budget assumes, while the CTU rate is met with 0.7 % of
+margin. The core efficiency bench (``make core-test``) measures 90.6 %
+in the steady state of its uni-prediction load and 100.0 % on its
+bi-prediction loads at the same commit. The full-length figure counts
+busy lane-clocks over every core clock from the first to the last busy
+clock of any lane, idle ones included; what makes up the difference
+between the two figures was not analysed. Only grade 8 with 7 lanes was run.
 
 8.3 Planted RTL fault
 ---------------------
@@ -443,18 +453,18 @@ the model before, into a failure, and the RESULTs carry the flag.
 8.4 Other targets
 -----------------
 
-``top-icarus`` passes since the nets that Icarus found used before
-their declaration were moved (commits a13ce3b and, after the timing
-rework, 743be15). The run of 45 us checked
-3,670 core, 4,369 sdram and 2,709 tx clocks with no unknown control
-output, and with ``+x_plant`` it failed with 11 errors.
+The targets below were run at 223f7d0.
 
-``top-coverage`` was last run on a clean export of 2172d59, after the
-timing rework. It measured 95.8 % of 4,712 RTL lines over the 24
+``top-icarus`` passes. The run of 45 us checked 3,670 core, 4,369
+sdram and 2,709 tx clocks with no unknown control output, and with
+``+x_plant`` it failed with 11 errors when that plant was last run
+(section 7).
+
+``top-coverage`` measured 96.5 % of 5,158 RTL lines over the 24
 word-link runs and the bit-level run of ra_basic, against the target of
-90 %. The table below lists the files under 90 %. The constant
-functions of ``sbm_link_crc.vh`` run only at elaboration, so their
-lines count as never reached.
+90 %, with every run passing. The table below lists the files under
+90 %. The constant functions of ``sbm_link_crc.vh`` run only at
+elaboration, so their lines count as never reached.
 
 ========================  =====  ===  ======
 File                      Lines  Hit  Cover
@@ -467,21 +477,16 @@ rtl/link/sbm_rx_align.v   51     44   86.3 %
 Coverage is Verilator's line coverage only. Branch, toggle and
 expression coverage were not measured.
 
-``top-gate`` was run on the netlist of the whole-design synthesis of
-``flow.mk`` (grade 8, 7 lanes), written out as Verilog. The library's
-DP16KD has ports and parameters but no behaviour, so on the first run
-every block RAM read zero and the power-up FLUSH went out with message
-type 0. ``tests/top/gate_cells.v`` therefore models DP16KD, with its
-contents loaded from INITVAL, and was checked against synthesized RAMs
-and ROMs in the 9, 18 and 36-bit modes. The OUTREG and READBEFOREWRITE
-modes were not checked on their own. The Verilator model of the netlist
-is built at -O0 in about 10 minutes on 2 cores and simulates 2.8 us a
-second.
-
-With that model ra_basic ran to its end on the netlist in 8 minutes. It
-fails as the RTL does, with the same 8 RESULTs differing (M1 and M2),
-while the power-up FLUSH, every REG_DATA and the latency bound hold
-(worst 154.5 us). All 17 outbound messages of the netlist run are
-identical to those of the RTL runs of ra_basic at word and bit level.
-The derivation trace is not compared on the netlist, which has no core
-hierarchy.
+``top-gate`` runs ra_basic at bit level on the netlist of the
+whole-design synthesis of ``flow.mk`` (grade 8, 7 lanes), written out
+as Verilog. The library's DP16KD has ports and parameters but no
+behaviour, so ``tests/top/gate_cells.v`` models DP16KD, with its
+contents loaded from INITVAL; it was checked against synthesized RAMs
+and ROMs in the 9, 18 and 36-bit modes, and the OUTREG and
+READBEFOREWRITE modes were not checked on their own. The Verilator
+model of the netlist is built at -O0. ra_basic passes on the netlist:
+all 16 messages, 8 of them RESULTs, equal the model's, and the worst
+CTU latency is 136.2 us. The derivation trace is not compared on the
+netlist, which has no core hierarchy. Before the SDRAM models had the
+board's round trip, the netlist's default capture phase sampled outside
+the read window and 8 RESULTs differed.
