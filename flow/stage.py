@@ -7,7 +7,9 @@
 The key is a SHA-256 over the named input files, the command line and
 the versions of the tools it calls. The stage's folder is
 BUILD/NAME-KEY; a stage whose folder holds a stamp is not run again. The
-folder of the most recent run is linked as BUILD/NAME.
+folder of the most recent run is linked as BUILD/NAME. Calls on the same
+key take a lock on BUILD/NAME-KEY.lock in turn, so a second call waits
+for the first and then finds its stamp instead of running beside it.
 
 With --keep-failed, a run that fails with exit status 1 keeps its folder and link and
 writes a failed mark in place of the stamp. A later call on the same
@@ -16,6 +18,7 @@ read the folder (timing sign-off of a seed that misses a clock) find
 it. Deleting the folder runs the stage afresh.
 """
 import argparse
+import fcntl
 import hashlib
 import os
 import subprocess
@@ -66,6 +69,8 @@ def main():
     failed = os.path.join(folder, "failed")
     link = os.path.join(args.build, args.name)
     os.makedirs(folder, exist_ok=True)
+    lock = open(folder + ".lock", "w")
+    fcntl.flock(lock, fcntl.LOCK_EX)
 
     def relink():
         if os.path.islink(link) or os.path.exists(link):

@@ -48,6 +48,15 @@ for round in 1 2; do
 done
 expect "plain failure runs every time" 2 "$(wc -l < "$work/plain.count")"
 
+# ---- two calls on one key at once run it once ---------------------
+echo three > "$work/input"
+for call in 1 2; do
+    $stage both --build "$work" --inputs "$work/input" \
+        -- sh -c 'echo run >> "$0.count"; sleep 2' "$work/both" > /dev/null &
+done
+wait
+expect "concurrent calls run once" 1 "$(wc -l < "$work/both.count")"
+
 if [ $fails -ne 0 ]; then
     echo "stage test: FAIL ($fails)"
     exit 1
