@@ -267,14 +267,29 @@ The generation test now stops requests one clock later (c17, final). A
 request made in that clock carries the old generation, so its beats come
 back stale and the strip is fetched again, as before.
 
+## 5a After the timing rework
+
+`make window-ooc` was run again at 5fdffe4, after the cache fill and
+the lane were reworked for the whole device (decisions registered a
+clock ahead, fills only while the prefetch is valid, the lane's
+multiplier inputs registered beside the DSP row). Every placement meets
+140 MHz:
+
+| Unit | TRELLIS_COMB | TRELLIS_FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| cache (`LANES=7`) | 8,088 | 6,888 | 212.31 MHz | 211.95 MHz | 196.62 MHz |
+| lane (`LANE=3`) | 1,860 | 2,640 | 184.13 MHz | 183.49 MHz | 183.25 MHz |
+
+The cache now maps to 54 TRELLIS_COMB more than in the final run of
+section 5.
+
 ## 6 Failed or unchecked
 
 - The cache misses the 5,000 TRELLIS_COMB target with 8,034 (section 3).
   Two caches and seven lanes come to about 30,000 LUTs, where the
   architecture's estimate has 26,000.
-- These are out-of-context figures. The full device, with both caches,
-  seven lanes, the broadcast across the die and the pins, has not been
-  placed here.
+- These are out-of-context figures. The whole device is placed in the
+  full-size runs (`pnr_full_first.md` to `pnr_full_fourth.md`).
 - Only `LANES=7` for the cache and `LANE=3` for the lane were placed.
   Other lane counts were simulated but not placed.
 - Hold timing and the unit ports were not checked: out of context the
