@@ -352,14 +352,17 @@ hold-noclk      FAIL     constraints without the clk_b frequency
 The open points of the plan and its checks are listed below.
 
 - The routed figures of section 3.1 come from the top level placed with
-  the stand-in core of the pin-plan build. The whole design at 2172d59
-  (seed 3) passes the crossing check with a worst bus skew of 0.990 ns
-  (the grants) and fixed-phase slacks of at least 0.991 ns, and seeds 1,
-  2 and 4 pass as well (``runs/pnr_full_third.md``). The table was not
-  refilled from those runs.
+  the stand-in core of the pin-plan build. The whole design at 5fdffe4
+  (seed 2, the committed seed, which meets every clock) passes the
+  crossing check with a worst bus skew of 0.790 ns and fixed-phase
+  slacks of at least 1.461 ns, and its hold check passes with a worst
+  slack of 0.317 ns (``runs/pnr_full_fourth.md``). The table was not
+  refilled from that run.
 - Channel A's DQ pins spread over 66 columns, so its DQ-side registers
-  are held in a placement strip beside them (``constr/sbm.floorplan``).
-  Without the strip the fixed-phase hops failed by up to 1.07 ns.
+  are held in a placement strip beside them (``constr/sbm.floorplan``),
+  and channel B's in a box by its pins in the lower-right corner.
+  Without the strip the fixed-phase hops failed by up to 1.07 ns, and
+  without the box one placement reached only 84 MHz on capture clock B.
 - nextpnr 0.11 reports the fixed-phase hops as cross-domain paths with
   no requirement, so placement does not protect their margins. They are
   checked only after routing, by the crossing check.

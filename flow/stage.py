@@ -7,7 +7,9 @@
 The key is a SHA-256 over the named input files, the command line and
 the versions of the tools it calls. The stage's folder is
 BUILD/NAME-KEY; a stage whose folder holds a stamp is not run again. The
-folder of the most recent run is linked as BUILD/NAME. Calls on the same
+folder of the most recent run is linked as BUILD/NAME; the link is
+removed while a run is under way, so a run that is killed or crashes
+leaves none. Calls on the same
 key take a lock on BUILD/NAME-KEY.lock in turn, so a second call waits
 for the first and then finds its stamp instead of running beside it.
 
@@ -93,6 +95,10 @@ def main():
     if not os.path.exists(stamp):
         if os.path.exists(failed):
             os.remove(failed)
+        # The link leaves the previous run while this one runs, so a run
+        # that is killed or crashes leaves no link to another run's files.
+        if os.path.islink(link) or os.path.exists(link):
+            os.remove(link)
         env = dict(os.environ)
         env["STAGE_DIR"] = folder
         for pair in args.env:

@@ -40,6 +40,14 @@ for round in 1 2; do
     expect "crash exit, round $round" 1 $?
 done
 expect "crash runs every time" 2 "$(wc -l < "$work/crash.count")"
+[ ! -e "$work/crash" ] || { echo "stage test: a crash left a link"; fails=$((fails + 1)); }
+
+# ---- a crash after a passing run leaves no link to the old run ------
+$stage relink --build "$work" --inputs "$work/input" -- true > /dev/null
+echo four > "$work/input"
+$stage relink --build "$work" --inputs "$work/input" -- sh -c 'exit 2' 2> /dev/null
+[ ! -e "$work/relink" ] || { echo "stage test: a crash kept the link to an earlier run"; fails=$((fails + 1)); }
+echo three > "$work/input"
 
 # ---- without the flag a failure runs again ------------------------
 for round in 1 2; do

@@ -38,7 +38,7 @@ also needs Debian's `rumur`.
 |---|---|
 | `make ci` | The CI test command (`.ci/run` calls it): lint, every model and unit test, the top-level testbench on the committed cases, whole-design synthesis, packing for the device, and the planted faults |
 | `make test` | Model tests, unit testbenches and the top-level testbench only |
-| `make synth`, `make pack`, `make pnr`, `make bit` | Flow stages for `GRADE=8 LANES=7 SEED=3` by default; each stage runs once per distinct input content under `build/flow/` |
+| `make synth`, `make pack`, `make pnr`, `make bit` | Flow stages for `GRADE=8 LANES=7 SEED=2` by default; each stage runs once per distinct input content under `build/flow/`, and a place-and-route run that misses a clock keeps its folder for sign-off |
 | `make model` | Murphi runs of both protocol models (outside CI) |
 | `make release` | Every full-size result from committed files: full-size cases, place and route on four seeds, bitstream, hold and crossing sign-off, coverage and full-length rates |
 
@@ -47,14 +47,11 @@ also needs Debian's `rumur`.
 ## Status
 
 The figures below come from the commit named with each, and `runs/`
-holds the records. The place-and-route figures come from 2172d59. The
-latest code commit, 743be15, changes only the order of three wire
-declarations in the scheduler, which Icarus needs; a Yosys equivalence
-check of the scheduler between the two commits passes (5,666 of 5,666
-points proven), although the synthesized netlist differs by 51 LUTs
-because the mapping depends on that order. Later commits change
-documents and the committed seed only. CI (`.ci/run`) passed on clean
-clones of 2172d59 (20 minutes) and 743be15 (21 minutes).
+holds the records. The code figures come from 5fdffe4, the last
+commit that changes the RTL; later commits change the flow scripts and
+documents only. The place-and-route figures come from the fourth
+full-size run (`runs/pnr_full_fourth.md`). CI (`.ci/run`) passed on a
+clean clone of cabccf0, whose RTL is that of 5fdffe4, in 18 minutes.
 
 The table below gives each target of the requirements and its state.
 Figures name the run that made them; "open" means not met or not yet
@@ -62,18 +59,19 @@ shown.
 
 | Target | State | Figure and source |
 |---|---|---|
-| Candidate derivation bit-exact to the model | met at unit level | `make derive-test`: every candidate record and subblock task of 27 runs equal to the model |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation | `make top-test`: all 25 cases pass at 2172d59 (the CI run), one of them at bit level through the I/O primitive models |
-| 8,100 CTUs/s at 1080p, worst-case load | met in simulation (grade 8, 7 lanes), 0.9 % margin | `make top-rate` at 2172d59: 8,173 CTUs/s over 270 CTUs, all 86,400 candidates and 5,010,980 tasks equal to the model |
-| 250 us CTU latency | met in simulation | every top-level case within 250 us; `make top-rate` at 2172d59: worst 206.7 us |
-| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on the core efficiency bench | `make core-test` at 2172d59: 100.0 % bi, 90.5 % uni (steady); 82.6 % on the 1080p full-length run, whose CTU rate is still met |
-| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | open for the core clock | seed 3 at 2172d59 routed: core 95.68 MHz, sdram 146.93 MHz, rx, tx, capture and ref clocks met; seeds 1, 2 and 4: core 85.81, 84.58 and 73.71 MHz (`runs/pnr_full_third.md`) |
-| Hold on every clock, crossings bounded | met on the routed design | `flow/signoff/hold.py` and `cdc.py` pass on seeds 1 to 4 at 2172d59 (worst hold slack 0.304 ns, 0.359 ns on seed 3), run by hand because the make targets need a passing place-and-route stage |
+| Candidate derivation bit-exact to the model | met at unit level | `make derive-test` at cabccf0 (the CI run): every candidate record and subblock task of 27 runs equal to the model |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation | `make top-test` at cabccf0 (the CI run): all 25 cases pass, one of them at bit level through the I/O primitive models |
+| 8,100 CTUs/s at 1080p, worst-case load | met in simulation (grade 8, 7 lanes), 0.7 % margin | `make top-rate` at 5fdffe4: 8,158 CTUs/s over 270 CTUs, all 86,400 candidates and 5,010,980 tasks equal to the model |
+| 250 us CTU latency | met in simulation | every top-level case within 250 us; `make top-rate` at 5fdffe4: worst 206.2 us |
+| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on the core efficiency bench | `make core-test` at cabccf0 (the CI run): 100.0 % bi, 90.6 % uni (steady); 82.4 % on the 1080p full-length run, whose CTU rate is still met |
+| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met on seed 2; open on the other seeds | seed 2 at 5fdffe4 routed: core 112.12 MHz, sdram 148.70 MHz, rx, tx, capture and reference clocks met, and packed into a bitstream by `make bit`; seeds 3 and 4: core 103.03 and 87.15 MHz; seed 1 stopped in legalisation (`runs/pnr_full_fourth.md`) |
+| Hold on every clock, crossings bounded | met on the committed seed | `make signoff-hold signoff-cdc` at 5fdffe4, seed 2: worst hold slack 0.317 ns, worst bus skew 0.790 ns, fixed-phase slacks of at least 1.461 ns; `make signoff-hold-seeds`: hold passes on seeds 2, 3 and 4 (seed 1 has no routed design); the crossing check was run on seed 2 only |
 | Every port with pin and I/O standard | met | `make lpf-check` |
-| 90 % RTL line coverage | met | `make top-coverage` at 2172d59: 95.8 % over the 25 cases (`doc/verification.rst` section 8.4) |
-| No unknown control output after reset (Icarus) | met | `make top-icarus` at 743be15 (it failed to elaborate at 2172d59) |
+| 90 % RTL line coverage | met | `make top-coverage` at 223f7d0: 96.5 % of 5,158 lines over the 25 cases (Verification, section 8.4) |
+| No unknown control output after reset (Icarus) | met | `make top-icarus` at 223f7d0 |
+| Gate-level smoke case | met | `make top-gate` at 223f7d0: ra_basic at bit level on the synthesized netlist, all 16 messages equal the model's |
 | Murphi models of the slot protocol and window fill | met | `make model` (`runs/murphi.md`) |
-| Grade-7 image | not started | |
+| Grade-7 image (8 lanes at 95 MHz) | open | placement did not legalise in five attempts at 223f7d0 (`runs/pnr_full_fourth.md`, known issue 8) |
 | Per-8x8 SAD results | not started | |
 
 ## Known issues
@@ -81,62 +79,76 @@ shown.
 The list below gives every missed target, failing check and part not
 yet built, with its reason.
 
-1. **The core clock misses 105 MHz on the whole device.** Three
-   attempts have missed it: the area rework of the second run (62.55
-   MHz at 38ebfbe), registers on every unit boundary with a reset copy
-   per unit (85.60 MHz at ba53af4), and shorter paths inside the
-   scheduler, lanes, caches, parser and store manager (95.68 MHz at
-   2172d59, seed 3, 29 endpoints failing by up to 0.93 ns,
-   `runs/pnr_full_third.md`). Every unit meets 140 MHz alone. The
-   remaining paths are control decisions of 7 to 11 cells (the parser's
-   drop and busy decisions, the lane's intake move, the cache fill's
-   target test) that the whole die stretches by 40 to 60 %, and the
-   static placer's result varies by seed from 73.71 to 95.68 MHz on one
-   netlist. The sdram clock is met on every seed (128.12 to
-   149.59 MHz). The flow records a place-and-route stage only when it
-   passes, so `make bit` and the `signoff-*` targets find no run and
-   start placement again; the sign-off scripts and ecppack were run by
-   hand on the seed directories, and seed 3's routed configuration
-   packs into a bitstream without error.
-2. **Placement regions.** Regions for five control units did not
-   legalise in 20 minutes and were dropped. Only channel A's DQ-side
-   registers are held in a strip by their pins, because nextpnr does not
-   time the fixed-phase hops and placed them across the die.
+1. **The core clock is met on one seed of four.** Seed 2 of 5fdffe4
+   meets every clock (core 112.12 MHz); seeds 3 and 4 of the same
+   netlist reach 103.03 and 87.15 MHz, and seed 1 did not finish strict
+   legalisation in 70 minutes. Both misses are the collector's pulse
+   register, whose set logic drives the flip-flop's LSR input and which
+   the placer put beside the scheduler, 94 columns from that logic.
+   Five rounds of fixes, each from the routed setup report, brought the
+   best seed from 95.68 MHz (2172d59) to 112.12 MHz; the last rounds'
+   failures were paths of two to nine cells that the placer spread
+   across the die, most of them ending at a logic-driven LSR input
+   (`runs/pnr_full_fourth.md`). The release targets place four seeds;
+   `make signoff-hold-seeds` requires the committed seed and one other
+   to pass hold, and a seed that misses a clock is signed off only by
+   hand.
+2. **Placement regions.** The floorplan (`constr/sbm.floorplan`) holds
+   only the DQ-side registers of both SDRAM channels beside their pins,
+   because nextpnr does not time the fixed-phase hops and placed them
+   across the die. Regions for the control units (five boxes in the
+   third run, four looser ones in the fourth) did not legalise in 20
+   minutes and were dropped.
 3. **Realignment after a lost link clock** waits for the receive PLL to
    lock again, and the ECP5 data sheet gives a maximum lock time of
    15 ms against the 1 ms limit of the requirements. The receiver keeps
    its PLL on the forwarded word clock in this release, and the pin plan
    keeps that clock pin usable as a data input for a receiver whose PLL
-   runs from the reference clock (`doc/design_review.rst`, row C1). The
-   host's rule of training again when no register answer follows
-   training (row F3) is not modelled in any test.
+   runs from the reference clock (Design Review, row C1). The host's
+   rule of training again when no register answer follows training
+   (row F3) is not modelled in any test.
 4. **Interface timing rests on assumed figures.** The SDRAM read
-   capture margin is 0.35 to 0.55 ns (`doc/sdram.rst`), the LVDS
-   receive margin 113 ps (`doc/spec.rst` section 7.2), and the IDDR71B
-   bit order is taken from a public board measurement, not from a
-   Lattice document. The capture phases must be set on the board. The
-   PLL limits are those of the Project Trellis calculator, because the
-   data sheet's table was not read here.
-5. **Weaknesses of the boundary registers, found by reasoning and not
-   covered by a test.** A reference block accepted into the store
-   manager's input slice but held there (a sub-header waiting for a free
-   buffer) is processed after a later flush. A read request sent in the
-   two clocks after a channel's ready falls is lost and counted as part
-   of the SDRAM reset. The cache fill's bank span lags the other bank
+   capture margin is 0.35 to 0.55 ns (SDRAM Channels), the LVDS receive
+   margin 113 ps (Specification, section 7.2), and the IDDR71B bit order
+   is taken from a public board measurement, not from a Lattice
+   document. The capture phases must be set on the board. The PLL
+   limits are those of the Project Trellis calculator, because the data
+   sheet's table was not read here.
+5. **Weaknesses found by reasoning and not covered by a test.** A
+   reference block accepted into the store manager's input slice but
+   held there (a sub-header waiting for a free buffer) is processed
+   after a later flush. The cache fill's bank span lags the other bank
    fields by one clock, which is safe only while two bank loads are at
-   least two clocks apart. A fill that starts in the clock the prefetch
-   valid falls runs on for the window still named. Removing the
-   scheduler's prefetch-target change detection is not caught by its
-   unit testbench. Several signals still meet logic across a boundary
-   by design (`doc/interface.rst` section 16).
-6. **Resource estimates exceeded.** The CTU store uses 40 block RAMs
-   against 16 (the job records were not in the estimate), and the store
-   manager about 2,800 LUTs against 1,500. The design uses 80 % of the
-   LUT sites.
+   least two clocks apart. Several signals still meet logic across a
+   unit boundary by design (Interfaces, section 16). The store
+   testbench's check that no request is sent more than three clocks
+   after a channel's ready falls has not been seen to fail on a planted
+   fault. The lanes' holding registers and the SDRAM write-beat enable
+   rest on rules of reachable state (a target lane is never full, no
+   WRITE issues at words 0, 2 or 4 of a burst) that simulation checks
+   in the RTL test on every run but that no proof covers.
+6. **Resource estimates exceeded.** The design uses 65,378 TRELLIS_COMB
+   (78 %) and 59,902 TRELLIS_FF (71 %) at 223f7d0, against the
+   requirement's estimate of 48,900 LUTs; the CTU store uses 40 block
+   RAMs against 16 (the job records were not in the estimate), and the
+   store manager maps to 2,155 LUT4 and 346 CCU2C alone (synth_ecp5
+   -nowidelut at 5fdffe4) against an estimate of 1,500 LUTs
+   (Specification, section 8.6).
 7. **Derivation reference.** The model and its hand-worked tests come
    from one reading of ITU-T H.266 clause 8.5.5, cross-checked against
    a public decoder's behaviour. No conformance bitstream was run.
-8. **Not rerun since the timing rework:** the gate-level smoke case
-   (`make top-gate`, passed at 38ebfbe).
-9. **Not built yet:** the grade-7 image (eight lanes at 95 MHz) and the
-   per-8x8 SAD results.
+8. **The grade-7 image is not built.** Five placements of the
+   eight-lane build at 223f7d0 (67,423 TRELLIS_COMB, 80 %; 62,685
+   TRELLIS_FF, 74 %) failed to legalise: the static placer with the
+   floorplan and without it stopped after 50 and 58 minutes of strict
+   legalisation, and the heap placer gave up on a flip-flop after 3.1
+   million and 0.8 million attempts and had not finished its initial
+   placement after 55 minutes with 25 million (`runs/pnr_full_fourth.md`).
+   The cause was not found; the slices' shared clock, enable and reset
+   are the suspected limit.
+9. **Lane efficiency on the full-length run** is 82.4 % against the
+   90.3 % that the lane budget assumes (Verification, section 8.2),
+   while the core efficiency bench reaches 90.6 % and the CTU rate is
+   met with 0.7 % of margin. What makes up the difference was not
+   analysed.
+10. **Not built yet:** the per-8x8 SAD results.
