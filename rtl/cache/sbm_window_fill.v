@@ -806,7 +806,13 @@ module sbm_window_fill #(
     // from the cache ports reaches no wide clock enable.
     wire         blk_load   = pick_valid & ~blk_valid;
     wire         blk_step   = drain_active & (~pick_valid | blk_load);
-    wire         drain_end  = blk_step & (drain_block == drain_last);
+    // drain_at_last holds drain_block == drain_last, kept beside the two
+    // counters, so the end of a drain is one gate from registers and the
+    // next-state loop of drain_active stays short (seen at -0.44 ns
+    // across the die through the four-bit compare). A simulation check
+    // at the end of the module compares it with the counters.
+    reg          drain_at_last;
+    wire         drain_end  = blk_step & drain_at_last;
 
     // The block stage's 430 data registers take their enables from kept
     // copies of drain_active, pick_valid and blk_valid, loaded with the
@@ -936,6 +942,7 @@ module sbm_window_fill #(
             half_busy         <= 2'b00;
             half_closed       <= 2'b00;
             drain_active      <= 1'b0;
+            drain_at_last     <= 1'b0;
             blk_valid      <= 1'b0;
             pick_valid       <= 1'b0;
             bad            <= 1'b0;
@@ -1008,6 +1015,7 @@ module sbm_window_fill #(
                 drain_half      <= drain_next;
                 drain_block      <= 4'd0;
                 drain_last   <= (strip_offset(fill_pos) == 3'd4) ? 4'd11 : 4'd10;
+                drain_at_last <= 1'b0;
                 drain_start  <= -$signed({4'd0, strip_offset(fill_pos)});
                 drain_place  <= block_place(-$signed({4'd0, strip_offset(fill_pos)}));
                 drain_row      <= half_owner[drain_next];
@@ -1024,6 +1032,7 @@ module sbm_window_fill #(
                 if (!bad)
                     pick_valid <= 1'b1;
                 drain_block     <= drain_block + 4'd1;
+                drain_at_last   <= (drain_block + 4'd1) == drain_last;
                 drain_col     <= drain_col + 6'd1;
                 drain_start <= drain_start + 7'sd6;
                 drain_place <= block_place(drain_start + 7'sd6);
@@ -1049,5 +1058,12 @@ module sbm_window_fill #(
                 if (rewrite_q[strip_slot[q]]) strip_valid[q] <= 1'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    // ---- simulation checks ----------------------------------------
+    always @(posedge clk)
+        if (!rst && drain_active && drain_at_last != (drain_block == drain_last))
+            $display("WINDOW FILL ERROR: drain end flag out of step at %0t", $realtime);
+`endif
 
 endmodule
