@@ -16,7 +16,21 @@ yosys proc
 setattr -set keep 1 {sbm_reset_local/t:$adff}
 select -assert-min 1 sbm_reset_local/a:keep
 
-synth_ecp5 -top $top -nowidelut -json $out/netlist.json
+# Synchronous resets whose condition is logic go into the data logic,
+# not onto LSR: the placer had left such registers far from the logic
+# driving their LSR, and most paths that failed on the whole die ended
+# there. Resets from the unit reset copies keep LSR.
+synth_ecp5 -top $top -nowidelut -run :map_ffs
+select $top
+write_json -selected $out/pre_ffs.json
+select -clear
+exec python3 flow/srst_select.py $out/pre_ffs.json $out/srst.ys $top >@ stdout
+script $out/srst.ys
+select -assert-min 1 %
+dffunmap -srst-only %
+select -clear
+file delete $out/pre_ffs.json
+synth_ecp5 -top $top -nowidelut -json $out/netlist.json -run map_ffs:
 
 tee -q -o $out/utilization.txt stat
 tee -q -o $out/hierarchy.txt stat -top $top
