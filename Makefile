@@ -5,7 +5,7 @@
 BUILD   ?= build
 LANES   ?= 7
 GRADE   ?= 8
-SEED    ?= 2
+SEED    ?= 4
 
 .PHONY: all ci test lint model faults release clean
 all: test

@@ -364,7 +364,8 @@ which runs in CI. The others were run by hand as described.
 
 ``make test``, which runs ``top-compare-test`` and ``top-test``, was run
 at 223f7d0. All 25 runs pass against the model and no case is a listed
-miss. The table below gives the messages of each run, the RESULTs among
+miss; they pass again in the CI runs of the later commits that the
+README names. The table below gives the messages of each run, the RESULTs among
 them, and the worst CTU latency.
 
 ======================  ========  =======  ========
@@ -408,8 +409,10 @@ then.
 
 ``make top-rate`` was run at 223f7d0 on the 1080p worst_case of two
 pictures (270 CTUs) that the model's full-size target writes into the
-build folder. It passes. Its figures, and those of the first run
-before the testbench's capture phase was set, are given below.
+build folder. It passes, and it was run again at 5fdffe4 and b17d3a2
+with the same rate, latency and efficiency. Its figures, and those of
+the first run before the testbench's capture phase was set, are given
+below.
 
 ==========================  ==================  =================  =====================
 Figure                      223f7d0             Before the phase   Required
@@ -453,14 +456,15 @@ the model before, into a failure, and the RESULTs carry the flag.
 8.4 Other targets
 -----------------
 
-The targets below were run at 223f7d0.
+The targets below were run at 223f7d0 and again at b17d3a2 (``top-gate``
+on the netlist of 4c8fb41); the figures are those of the later run.
 
 ``top-icarus`` passes. The run of 45 us checked 3,670 core, 4,369
 sdram and 2,709 tx clocks with no unknown control output, and with
 ``+x_plant`` it failed with 11 errors when that plant was last run
 (section 7).
 
-``top-coverage`` measured 96.5 % of 5,158 RTL lines over the 24
+``top-coverage`` measured 96.4 % of 5,195 RTL lines over the 24
 word-link runs and the bit-level run of ra_basic, against the target of
 90 %, with every run passing. The table below lists the files under
 90 %. The constant functions of ``sbm_link_crc.vh`` run only at

@@ -47,11 +47,14 @@ also needs Debian's `rumur`.
 ## Status
 
 The figures below come from the commit named with each, and `runs/`
-holds the records. The code figures come from 5fdffe4, the last
-commit that changes the RTL; later commits change the flow scripts and
-documents only. The place-and-route figures come from the fourth
-full-size run (`runs/pnr_full_fourth.md`). CI (`.ci/run`) passed on a
-clean clone of cabccf0, whose RTL is that of 5fdffe4, in 18 minutes.
+holds the records. The place-and-route figures come from 4c8fb41, the
+last commit that changes the RTL or the synthesis flow (the fourth
+full-size run, `runs/pnr_full_fourth.md`); later commits change
+documents and the committed seed only. The simulation figures come
+from b17d3a2, whose RTL is that of 4c8fb41, or from the earlier commit
+named with them. CI (`.ci/run`) passed on a clean clone of cabccf0, whose RTL is that of
+5fdffe4, in 18 minutes; the CI run of the landing commit is not yet
+recorded here.
 
 The table below gives each target of the requirements and its state.
 Figures name the run that made them; "open" means not met or not yet
@@ -59,19 +62,19 @@ shown.
 
 | Target | State | Figure and source |
 |---|---|---|
-| Candidate derivation bit-exact to the model | met at unit level | `make derive-test` at cabccf0 (the CI run): every candidate record and subblock task of 27 runs equal to the model |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation | `make top-test` at cabccf0 (the CI run): all 25 cases pass, one of them at bit level through the I/O primitive models |
-| 8,100 CTUs/s at 1080p, worst-case load | met in simulation (grade 8, 7 lanes), 0.7 % margin | `make top-rate` at 5fdffe4: 8,158 CTUs/s over 270 CTUs, all 86,400 candidates and 5,010,980 tasks equal to the model |
-| 250 us CTU latency | met in simulation | every top-level case within 250 us; `make top-rate` at 5fdffe4: worst 206.2 us |
-| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on the core efficiency bench | `make core-test` at cabccf0 (the CI run): 100.0 % bi, 90.6 % uni (steady); 82.4 % on the 1080p full-length run, whose CTU rate is still met |
-| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met on seed 2; open on the other seeds | seed 2 at 5fdffe4 routed: core 112.12 MHz, sdram 148.70 MHz, rx, tx, capture and reference clocks met, and packed into a bitstream by `make bit`; seeds 3 and 4: core 103.03 and 87.15 MHz; seed 1 stopped in legalisation (`runs/pnr_full_fourth.md`) |
-| Hold on every clock, crossings bounded | met on the committed seed | `make signoff-hold signoff-cdc` at 5fdffe4, seed 2: worst hold slack 0.317 ns, worst bus skew 0.790 ns, fixed-phase slacks of at least 1.461 ns; `make signoff-hold-seeds`: hold passes on seeds 2, 3 and 4 (seed 1 has no routed design); the crossing check was run on seed 2 only |
+| Candidate derivation bit-exact to the model | met at unit level | `make derive-test` at cabccf0 (the CI run, RTL of 5fdffe4): every candidate record and subblock task of 27 runs equal to the model |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation | `make top-test` at cabccf0 (the CI run, RTL of 5fdffe4): all 25 cases pass, one of them at bit level through the I/O primitive models |
+| 8,100 CTUs/s at 1080p, worst-case load | met in simulation (grade 8, 7 lanes), 0.7 % margin | `make top-rate` at b17d3a2: 8,158 CTUs/s over 270 CTUs, all 86,400 candidates and 5,010,980 tasks equal to the model |
+| 250 us CTU latency | met in simulation | every top-level case within 250 us; `make top-rate` at b17d3a2: worst 206.2 us |
+| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on the core efficiency bench | `make core-test` at cabccf0 (the CI run, RTL of 5fdffe4): 100.0 % bi, 90.6 % uni (steady); 82.4 % on the 1080p full-length run, whose CTU rate is still met |
+| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met on seeds 4 and 2 of four | seed 4 (committed) at 4c8fb41 routed: core 120.19 MHz, sdram 138.03 MHz; seed 2: core 110.80 MHz, sdram 127.36 MHz; rx, tx, capture and reference clocks met on both; seed 4 packed into a bitstream by `make bit`; seeds 1 and 3 miss by 0.10 ns (sdram) and 0.18 ns (core) on one endpoint each (`runs/pnr_full_fourth.md`) |
+| Hold on every clock, crossings bounded | met on the committed seed and one other | `make signoff-hold-seeds` at 4c8fb41: hold passes on all four seeds (worst 0.317 ns, seed 4); `make signoff-cdc` on seeds 4 and 2: worst bus skew 0.770 and 0.890 ns, fixed-phase slacks of at least 1.381 ns |
 | Every port with pin and I/O standard | met | `make lpf-check` |
-| 90 % RTL line coverage | met | `make top-coverage` at 223f7d0: 96.5 % of 5,158 lines over the 25 cases (Verification, section 8.4) |
-| No unknown control output after reset (Icarus) | met | `make top-icarus` at 223f7d0 |
-| Gate-level smoke case | met | `make top-gate` at 223f7d0: ra_basic at bit level on the synthesized netlist, all 16 messages equal the model's |
+| 90 % RTL line coverage | met | `make top-coverage` at b17d3a2: 96.4 % of 5,195 lines over the 25 cases (Verification, section 8.4) |
+| No unknown control output after reset (Icarus) | met | `make top-icarus` at b17d3a2 |
+| Gate-level smoke case | met | `make top-gate` at 4c8fb41: ra_basic at bit level on the synthesized netlist, all 16 messages equal the model's |
 | Murphi models of the slot protocol and window fill | met | `make model` (`runs/murphi.md`) |
-| Grade-7 image (8 lanes at 95 MHz) | open | placement did not legalise in five attempts at 223f7d0 (`runs/pnr_full_fourth.md`, known issue 8) |
+| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open for the sdram clock | seed 1 at 4c8fb41 routed: core 97.19 MHz, sdram 118.51 MHz (missed by 0.438 ns on 11 endpoints), hold and crossings pass (`runs/pnr_full_fourth.md`, known issue 8) |
 | Per-8x8 SAD results | not started | |
 
 ## Known issues
@@ -79,20 +82,16 @@ shown.
 The list below gives every missed target, failing check and part not
 yet built, with its reason.
 
-1. **The core clock is met on one seed of four.** Seed 2 of 5fdffe4
-   meets every clock (core 112.12 MHz); seeds 3 and 4 of the same
-   netlist reach 103.03 and 87.15 MHz, and seed 1 did not finish strict
-   legalisation in 70 minutes. Both misses are the collector's pulse
-   register, whose set logic drives the flip-flop's LSR input and which
-   the placer put beside the scheduler, 94 columns from that logic.
-   Five rounds of fixes, each from the routed setup report, brought the
-   best seed from 95.68 MHz (2172d59) to 112.12 MHz; the last rounds'
-   failures were paths of two to nine cells that the placer spread
-   across the die, most of them ending at a logic-driven LSR input
-   (`runs/pnr_full_fourth.md`). The release targets place four seeds;
-   `make signoff-hold-seeds` requires the committed seed and one other
-   to pass hold, and a seed that misses a clock is signed off only by
-   hand.
+1. **Two seeds of four miss by one endpoint each.** Seeds 4 and 2 of
+   4c8fb41 meet every clock; seed 1 misses the sdram clock by 0.10 ns
+   (channel A's read-word push into its response queue, 9 cells) and
+   seed 3 the core clock by 0.18 ns (the parser's CTU look-ahead into
+   its bank-busy test, 10 cells). Six rounds of fixes, each from the
+   routed setup report, went from the third run's best core clock of
+   95.68 MHz to two meeting seeds; the last round moved logic-driven
+   synchronous resets off LSR, where most of the earlier failing paths
+   ended (`runs/pnr_full_fourth.md`). The static placer still varies by
+   seed (103.05 to 120.19 MHz on the core clock of one netlist).
 2. **Placement regions.** The floorplan (`constr/sbm.floorplan`) holds
    only the DQ-side registers of both SDRAM channels beside their pins,
    because nextpnr does not time the fixed-phase hops and placed them
@@ -127,8 +126,8 @@ yet built, with its reason.
    rest on rules of reachable state (a target lane is never full, no
    WRITE issues at words 0, 2 or 4 of a burst) that simulation checks
    in the RTL test on every run but that no proof covers.
-6. **Resource estimates exceeded.** The design uses 65,378 TRELLIS_COMB
-   (78 %) and 59,902 TRELLIS_FF (71 %) at 223f7d0, against the
+6. **Resource estimates exceeded.** The design uses 66,356 TRELLIS_COMB
+   (79 %) and 59,917 TRELLIS_FF (72 %) at 4c8fb41, against the
    requirement's estimate of 48,900 LUTs; the CTU store uses 40 block
    RAMs against 16 (the job records were not in the estimate), and the
    store manager maps to 2,155 LUT4 and 346 CCU2C alone (synth_ecp5
@@ -137,15 +136,18 @@ yet built, with its reason.
 7. **Derivation reference.** The model and its hand-worked tests come
    from one reading of ITU-T H.266 clause 8.5.5, cross-checked against
    a public decoder's behaviour. No conformance bitstream was run.
-8. **The grade-7 image is not built.** Five placements of the
-   eight-lane build at 223f7d0 (67,423 TRELLIS_COMB, 80 %; 62,685
-   TRELLIS_FF, 74 %) failed to legalise: the static placer with the
-   floorplan and without it stopped after 50 and 58 minutes of strict
-   legalisation, and the heap placer gave up on a flip-flop after 3.1
-   million and 0.8 million attempts and had not finished its initial
-   placement after 55 minutes with 25 million (`runs/pnr_full_fourth.md`).
-   The cause was not found; the slices' shared clock, enable and reset
-   are the suspected limit.
+8. **The grade-7 image misses the sdram clock.** Five placements of
+   the eight-lane build at 223f7d0 failed to legalise (static placer
+   stopped after 50 and 58 minutes, heap placer unable to place a
+   flip-flop with a logic-driven reset). With those resets off LSR, seed
+   1 of 4c8fb41 (68,475 TRELLIS_COMB, 82 %) places and routes: the core
+   clock reaches 97.19 MHz against 95 MHz, and the sdram clock 118.51 MHz
+   against 125 MHz, missed by 0.438 ns on 11 endpoints in both SDRAM
+   channels' command choice (8 LUT levels) and read-word push. These are
+   logic-depth paths that grade 8 meets with 0.148 and 0.755 ns of sdram
+   slack on its meeting seeds; pipelining the command choice is the next
+   step
+   (`runs/pnr_full_fourth.md`).
 9. **Lane efficiency on the full-length run** is 82.4 % against the
    90.3 % that the lane budget assumes (Verification, section 8.2),
    while the core efficiency bench reaches 90.6 % and the CTU rate is

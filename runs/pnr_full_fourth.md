@@ -62,8 +62,11 @@ side by side with `make pnr-seeds`.
   registers, because on round C seed 4 its new carry path had cost the
   sdram clock; the CTU store's row-half compare made two bits wide.
 - Round E, 5fdffe4: the fixes that the reports of round D named, listed
-  below. Later commits up to the record change the stage runner and
-  documents only.
+  below.
+- Round F, 4c8fb41: logic-driven synchronous resets mapped into the data
+  logic instead of LSR, and the fill's drain-end flag kept in a register
+  (b17d3a2), from the reports of round E. Later commits change documents
+  only.
 
 The run folders of rounds A to C were on a build machine that has
 since been replaced, so their figures below are those read from their
@@ -91,6 +94,10 @@ reports at the time, and the excerpts further down come from round D.
 | E, 5fdffe4 | 2 | 112.12 MHz | 148.70 MHz | every clock met |
 | E, 5fdffe4 | 3 | 103.03 MHz | 142.05 MHz | core missed by 0.18 ns (1 endpoint) |
 | E, 5fdffe4 | 4 | 87.15 MHz | 141.12 MHz | core missed by 1.95 ns (11 endpoints) |
+| F, 4c8fb41 | 1 | 111.99 MHz | 123.46 MHz | sdram missed by 0.10 ns (1 endpoint) |
+| F, 4c8fb41 | 2 | 110.80 MHz | 127.36 MHz | every clock met |
+| F, 4c8fb41 | 3 | 103.05 MHz | 147.34 MHz | core missed by 0.18 ns (1 endpoint) |
+| F, 4c8fb41 | 4 | 120.19 MHz | 138.03 MHz | every clock met |
 
 Round B's seeds 1 and 4 and round C's seed 3 passed the hold and
 crossing checks and packed into bitstreams with ecppack.
@@ -152,9 +159,9 @@ changed.
 
 ## Round E: result
 
-Seed 2 of 5fdffe4 meets every clock, and it is now the committed seed
-(`SEED ?= 2`). Its routing took 2,891 s of router1, with the machine
-also running CI for part of it. From its setup report:
+Seed 2 of 5fdffe4 meets every clock. Its routing took 2,891 s of
+router1, with the machine also running CI for part of it. From its
+setup report:
 
 ```
 clock               period endpoints worst slack       fmax  failing
@@ -182,15 +189,8 @@ verdict: PASS
 
 `make bit SEED=2` packs it into a 1.78 MB compressed bitstream. After
 packing the design uses 65,367 TRELLIS_COMB (78 %), 59,917 TRELLIS_FF
-(72 %), 150 DP16KD (72 %) and 73 MULT18X18D (47 %).
-
-The picture below is seed 2 of 5fdffe4.
-
-![placement](pnr_full_fourth.png)
-
-The colours are those of the earlier records: caches red, lanes orange,
-derivation green, scheduler, collector and CTU store blue, store manager
-and SDRAM channels purple, link cyan.
+(72 %), 150 DP16KD (72 %) and 73 MULT18X18D (47 %). Seed 1 was stopped
+after 70 minutes of strict legalisation.
 
 Seeds 3 and 4 both fail on one path, the collector's pulse register:
 
@@ -210,6 +210,72 @@ design (3,949 of 59,902 in the round-D netlist). Synthesis maps a synchronous
 reset or set whose condition is logic onto LSR, and the placer leaves
 those registers far from the logic that drives LSR.
 
+## Round F: logic-driven resets off LSR
+
+Synthesis maps a synchronous reset onto the flip-flop's LSR input. Where
+the reset condition is logic rather than a unit reset copy, each such
+condition makes a reset net of its own: the round-D netlist had 379
+logic-driven LSR nets reaching 3,949 flip-flops, out of 1,287 control
+sets. `flow/srst_select.py` now lists, between Yosys's gate mapping and
+its flip-flop mapping, every such flip-flop (and every flip-flop whose
+reset waits for its enable, which the ECP5 can only build with logic in
+front of LSR), and `dffunmap -srst-only` puts their resets into the data
+logic. On the grade-8 netlist it moves 3,792 of 5,570 sync-reset
+flip-flops, at a cost of 989 TRELLIS_COMB: 66,356 (79 %) against 65,367,
+with 59,917 TRELLIS_FF as before. Logic-driven LSR nets fall to 39 (199
+flip-flops) and control sets to 967. These counts were made by
+a script run by hand on the netlists and not kept. `make top-gate` passes on the new
+netlist (ra_basic, all 16 messages equal to the model's).
+
+All four seeds placed and routed, each in 977 to 1,293 s of router1,
+and seeds 2 and 4 meet every clock. Seed 4 is now the committed seed
+(`SEED ?= 4`). From its setup report:
+
+```
+clock               period endpoints worst slack       fmax  failing
+clk_core             9.524    107939    1.204 ns 120.19 MHz        0
+clk_rx              12.500      1845    4.491 ns 124.86 MHz        0
+clk_sdram            8.000      3914    0.755 ns 138.03 MHz        0
+clk_sdram_cap_a      8.000        64    2.107 ns 169.69 MHz        0
+clk_sdram_cap_b      8.000        64    2.147 ns 170.85 MHz        0
+clk_tx              12.500      1482    4.277 ns 121.61 MHz        0
+```
+
+`make signoff-hold-seeds` passes on all four seeds (worst slack 0.317 ns
+on seed 4, a cache bank address), and the crossing check passes on
+seeds 4 and 2 (worst bus skew 0.770 and 0.890 ns). Seed 4's fixed-phase
+hops:
+
+```
+cap_a    sdram    phase       32      4.306  1.645  sdram_a.dq_word <- sdram_a.dq_pad[30].pad$IOL
+cap_b    sdram    phase       32      5.481  1.607  sdram_b.dq_word <- sdram_b.dq_pad[10].pad$IOL
+sdram    cap_a    phase       32      2.131  3.732  sdram_a.write_half.dq_out_half <- sdram_a.dq_out_q
+sdram    cap_a    phase       32      1.381  3.802  sdram_a.write_half.enable[].half.q <- sdram_a.dq_hiz_s
+worst bus skew: 0.770 ns of 9.524 ns, link_tx.fifo
+verdict: PASS
+```
+
+`make bit SEED=4` packs seed 4 into a bitstream. The two misses are a
+single endpoint each, both on paths of logic depth rather than
+distance:
+
+```
+seed 3  clk_core  -0.180 ns  10 cells  u_parser.read_side -> h_ctu -> ... -> pp_busy
+seed 1  clk_sdram -0.100 ns   9 cells  sdram_a.word_valid -> ... -> response_queue.wr_push
+```
+
+The parser's CTU look-ahead was already within 0.6 ns of 112 MHz on a
+round-D seed, and the read-word push of the SDRAM channel also limits
+grade 7 (below). Neither was changed.
+
+The picture below is seed 4 of 4c8fb41.
+
+![placement](pnr_full_fourth.png)
+
+The colours are those of the earlier records: caches red, lanes orange,
+derivation green, scheduler, collector and CTU store blue, store manager
+and SDRAM channels purple, link cyan.
+
 ## Other attempts
 
 - The heap placer (`--placer heap`) on a round-A netlist gave no better
@@ -224,7 +290,8 @@ The grade-7 build (`LANES=8 GRADE=7`, the core clock at 95 MHz in the
 run's own copy of the LPF) was synthesized from 223f7d0 and packed into
 67,423 TRELLIS_COMB (80 %), 62,685 TRELLIS_FF (74 %), 150 DP16KD and 82
 MULT18X18D, against 65,378, 59,902, 150 and 73 for grade 8 with seven
-lanes. Five placements were tried, and none reached routing:
+lanes. Five placements of that netlist were tried, and none reached
+routing:
 
 | Placer | Floorplan | Result |
 |---|---|---|
@@ -234,20 +301,48 @@ lanes. Five placements were tried, and none reached routing:
 | heap, `--placer-heap-cell-placement-timeout 32` | none | `ERROR: Unable to find legal placement for cell 'core.u_costing.u_scheduler.hold_aff_TRELLIS_FF_Q' of type 'TRELLIS_FF' after 786721 attempts` |
 | heap, `--placer-heap-cell-placement-timeout 1` (25,175,040 attempts a cell) | none | still in its initial placement after 55 minutes; stopped |
 
-The grade-8 netlist, at 78 % of the LUTs and 71 % of the flip-flops,
-is placed by the same static placer, strict legalisation included,
-in about ten minutes (round D: 45 minutes for the whole run, of which
-531 s of detailed placement and 1,005 to 1,693 s of routing). What makes the eighth lane's
-netlist fail was not analysed further: the heap placer's failure on a
-flip-flop suggests that the slices' shared clock, enable and reset
-leave too few legal sites, but no count of control sets was made. The
-grade-7 image is therefore not built.
+Both flip-flops that the heap placer could not place take a clock
+enable and a synchronous reset driven by logic. With the logic-driven
+resets moved off LSR (round F), the grade-7 netlist of 4c8fb41 (68,475
+TRELLIS_COMB, 82 %; 62,700 TRELLIS_FF, 75 %) placed with the flow's
+static placer and floorplan in the same time as grade 8, and seed 1
+routed in 1,630 s of router1. It meets the core clock and misses the
+sdram clock:
+
+```
+clock               period endpoints worst slack       fmax  failing
+clk_core            10.526    112794    0.237 ns  97.19 MHz        0
+clk_rx              12.500      1845    2.553 ns 100.53 MHz        0
+clk_sdram            8.000      3914   -0.438 ns 118.51 MHz       11
+clk_sdram_cap_a      8.000        64    2.096 ns 169.38 MHz        0
+clk_sdram_cap_b      8.000        64    1.668 ns 157.93 MHz        0
+clk_tx              12.500      1482    2.236 ns  97.43 MHz        0
+
+failing endpoints of clk_sdram, by launch and capture unit
+   count    worst  launch -> capture
+       6   -0.438  sdram_b -> sdram_b
+       1   -0.256  sdram_a -> sdram_a.response_queue
+       4   -0.213  sdram_a -> sdram_a
+```
+
+The worst path is channel B's command choice, ten cells within six
+columns and five rows: 2.12 ns of logic and 6.31 ns of routing through
+eight LUTs, from a pending-bank register into the command registers. The
+others are channel A's read-word push into its response queue (nine
+cells). These are paths of logic depth that grade 7's slower LUTs and
+routing no longer fit into 8 ns; the sdram clock of grade 8 has 0.148
+and 0.755 ns of slack on round F's meeting seeds. The hold check passes on this
+placement (worst 0.363 ns) and so does the crossing check (worst bus
+skew 0.810 ns), run with the run's own LPF. Seeds 2 to 4 of the grade-7
+netlist were started after this record and are not in it. The grade-7
+image is therefore not built.
 
 ## Not checked
 
-- Only seed 2 of 5fdffe4 was signed off for crossings and packed; the
-  hold check passed on seeds 2, 3 and 4 (`make signoff-hold-seeds`;
-  seed 1 has no routed design).
+- Of round E, only seed 2 was signed off for crossings and packed; the
+  hold check passed on seeds 2, 3 and 4 (seed 1 has no routed design).
+  Of round F, seeds 4 and 2 were signed off for crossings, all four
+  for hold, and seed 4 was packed.
 - The routed designs were not simulated; the netlist run of
   `make top-gate` uses the synthesized netlist, without routing delays.
 - Placement regions for the control units were not tried again after
