@@ -52,9 +52,9 @@ last commit that changes the RTL or the synthesis flow (the fourth
 full-size run, `runs/pnr_full_fourth.md`); later commits change
 documents and the committed seed only. The simulation figures come
 from b17d3a2, whose RTL is that of 4c8fb41, or from the earlier commit
-named with them. CI (`.ci/run`) passed on a clean clone of cabccf0, whose RTL is that of
-5fdffe4, in 18 minutes; the CI run of the landing commit is not yet
-recorded here.
+named with them. CI (`.ci/run`) passed on a clean clone of 04dc1c5, whose RTL and flow
+are those of 4c8fb41, in 32 minutes with three place-and-route runs
+beside it on the machine.
 
 The table below gives each target of the requirements and its state.
 Figures name the run that made them; "open" means not met or not yet
@@ -62,11 +62,11 @@ shown.
 
 | Target | State | Figure and source |
 |---|---|---|
-| Candidate derivation bit-exact to the model | met at unit level | `make derive-test` at cabccf0 (the CI run, RTL of 5fdffe4): every candidate record and subblock task of 27 runs equal to the model |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation | `make top-test` at cabccf0 (the CI run, RTL of 5fdffe4): all 25 cases pass, one of them at bit level through the I/O primitive models |
+| Candidate derivation bit-exact to the model | met at unit level | `make derive-test` at 04dc1c5 (the CI run): every candidate record and subblock task of 27 runs equal to the model |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation | `make top-test` at 04dc1c5 (the CI run): all 25 cases pass, one of them at bit level through the I/O primitive models |
 | 8,100 CTUs/s at 1080p, worst-case load | met in simulation (grade 8, 7 lanes), 0.7 % margin | `make top-rate` at b17d3a2: 8,158 CTUs/s over 270 CTUs, all 86,400 candidates and 5,010,980 tasks equal to the model |
 | 250 us CTU latency | met in simulation | every top-level case within 250 us; `make top-rate` at b17d3a2: worst 206.2 us |
-| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on the core efficiency bench | `make core-test` at cabccf0 (the CI run, RTL of 5fdffe4): 100.0 % bi, 90.6 % uni (steady); 82.4 % on the 1080p full-length run, whose CTU rate is still met |
+| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on the core efficiency bench | `make core-test` at 04dc1c5 (the CI run): 100.0 % bi, 90.6 % uni (steady); 82.4 % on the 1080p full-length run, whose CTU rate is still met |
 | Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met on seeds 4 and 2 of four | seed 4 (committed) at 4c8fb41 routed: core 120.19 MHz, sdram 138.03 MHz; seed 2: core 110.80 MHz, sdram 127.36 MHz; rx, tx, capture and reference clocks met on both; seed 4 packed into a bitstream by `make bit`; seeds 1 and 3 miss by 0.10 ns (sdram) and 0.18 ns (core) on one endpoint each (`runs/pnr_full_fourth.md`) |
 | Hold on every clock, crossings bounded | met on the committed seed and one other | `make signoff-hold-seeds` at 4c8fb41: hold passes on all four seeds (worst 0.317 ns, seed 4); `make signoff-cdc` on seeds 4 and 2: worst bus skew 0.770 and 0.890 ns, fixed-phase slacks of at least 1.381 ns |
 | Every port with pin and I/O standard | met | `make lpf-check` |
