@@ -76,7 +76,7 @@ shown.
 | No unknown control output after reset (Icarus) | met | `make top-icarus` at b17d3a2 |
 | Gate-level smoke case | met | `make top-gate` at 4c8fb41: ra_basic at bit level on the synthesized netlist, all 16 messages equal the model's |
 | Murphi models of the slot protocol and window fill | met | `make model` (`runs/murphi.md`) |
-| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open for the sdram clock | seed 1 at 4c8fb41 routed: core 97.19 MHz, sdram 118.51 MHz (missed by 0.438 ns on 11 endpoints), hold and crossings pass (`runs/pnr_full_fourth.md`, known issue 8) |
+| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open for the sdram clock | seed 1 at 4c8fb41 routed: core 97.19 MHz, sdram 118.51 MHz (missed by 0.438 ns on 11 endpoints), hold and crossings pass; seed 2: core 92.92 MHz, sdram 102.91 MHz (`runs/pnr_full_fourth.md`, known issue 8) |
 | Per-8x8 SAD results | not started | |
 
 ## Known issues
@@ -148,7 +148,8 @@ yet built, with its reason.
    channels' command choice (8 LUT levels) and read-word push. These are
    logic-depth paths that grade 8 meets with 0.148 and 0.755 ns of sdram
    slack on its meeting seeds; pipelining the command choice is the next
-   step
+   step. Seed 2 misses both clocks (core 92.92 MHz, sdram 102.91 MHz);
+   seeds 3 and 4 were stopped while still routing after an hour
    (`runs/pnr_full_fourth.md`).
 9. **Lane efficiency on the full-length run** is 82.4 % against the
    90.3 % that the lane budget assumes (Verification, section 8.2),

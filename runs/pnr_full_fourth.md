@@ -333,9 +333,26 @@ cells). These are paths of logic depth that grade 7's slower LUTs and
 routing no longer fit into 8 ns; the sdram clock of grade 8 has 0.148
 and 0.755 ns of slack on round F's meeting seeds. The hold check passes on this
 placement (worst 0.363 ns) and so does the crossing check (worst bus
-skew 0.810 ns), run with the run's own LPF. Seeds 2 to 4 of the grade-7
-netlist were started after this record and are not in it. The grade-7
-image is therefore not built.
+skew 0.810 ns), run with the run's own LPF.
+
+Seeds 2 to 4 of the same netlist ran afterwards, beside CI. Seed 2
+routed in 3,414 s and misses both clocks, the sdram clock by more:
+
+```
+clock               period endpoints worst slack       fmax  failing
+clk_core            10.526    112794   -0.236 ns  92.92 MHz        2
+clk_sdram            8.000      3914   -1.717 ns 102.91 MHz       55
+
+failing endpoints of clk_sdram, by launch and capture unit
+   count    worst  launch -> capture
+      16   -1.717  sdram_a -> sdram_a.response_queue
+      33   -0.932  sdram_a -> sdram_a
+       6   -0.535  sdram_b -> sdram_b
+```
+
+Seeds 3 and 4 were still routing after an hour (27,000 and 42,000
+overused wires) and were stopped when this record was written. The
+grade-7 image is therefore not built.
 
 ## Not checked
 
