@@ -70,7 +70,7 @@ side by side with `make pnr-seeds`.
 
 The run folders of rounds A to C were on a build machine that has
 since been replaced, so their figures below are those read from their
-reports at the time, and the excerpts further down come from round D.
+reports at the time, and the excerpts further down come from rounds D to F.
 
 | Netlist | Seed | core (105 MHz) | sdram (125 MHz) | Result |
 |---|---|---|---|---|
