@@ -10,6 +10,10 @@ SEED    ?= 4
 .PHONY: all ci test lint model faults release clean
 all: test
 
+# An error line of the RTL's own simulation checks ("UNIT ERROR: text"),
+# which the unit benches fail on; the top-level runner uses the same form.
+RTL_CHECK_LINE := '^[A-Z][A-Z ]* ERROR: '
+
 # ---- per-area rules -----------------------------------------------
 TEST_TARGETS    :=
 LINT_TARGETS    :=

@@ -47,7 +47,6 @@ $stage relink --build "$work" --inputs "$work/input" -- true > /dev/null
 echo four > "$work/input"
 $stage relink --build "$work" --inputs "$work/input" -- sh -c 'exit 2' 2> /dev/null
 [ ! -e "$work/relink" ] || { echo "stage test: a crash kept the link to an earlier run"; fails=$((fails + 1)); }
-echo three > "$work/input"
 
 # ---- without the flag a failure runs again ------------------------
 for round in 1 2; do

@@ -35,7 +35,7 @@ define core_vtb
 	$(CORE_BUILD)/$(1)$(4)/tb_$(1) > $(CORE_BUILD)/$(1)$(4)/run.log || { tail -24 $(CORE_BUILD)/$(1)$(4)/run.log; exit 1; }
 	tail -8 $(CORE_BUILD)/$(1)$(4)/run.log
 	grep -q '^PASS tb_$(1)' $(CORE_BUILD)/$(1)$(4)/run.log
-	! grep -m4 -E '^[A-Z][A-Z ]* ERROR: ' $(CORE_BUILD)/$(1)$(4)/run.log
+	! grep -m4 -E $(RTL_CHECK_LINE) $(CORE_BUILD)/$(1)$(4)/run.log
 endef
 
 core-test: core-store-test core-scheduler-test core-collector-test core-efficiency-test core-efficiency-uni-test

@@ -53,8 +53,7 @@ window-cache-test:
 	    grep '^fill clocks' $$dir/seed$$seed.log; \
 	    tail -1 $$dir/seed$$seed.log; \
 	    grep -q '^PASS tb_window_cache' $$dir/seed$$seed.log || exit 1; \
-	    if grep -qE '^[A-Z][A-Z ]* ERROR: ' $$dir/seed$$seed.log; then \
-	      grep -m4 -E '^[A-Z][A-Z ]* ERROR: ' $$dir/seed$$seed.log; exit 1; fi; \
+	    ! grep -m4 -E $(RTL_CHECK_LINE) $$dir/seed$$seed.log || exit 1; \
 	  done; \
 	done
 	@dir=$(WINDOW_BUILD)/cache-$(WINDOW_CACHE_KEY)-7-nolookahead; \

@@ -14,7 +14,7 @@ import shutil
 import subprocess
 import sys
 
-# an error line of the RTL's simulation checks
+# an error line of the RTL's simulation checks (RTL_CHECK_LINE of the Makefile)
 RTL_ERROR = re.compile(r"^[A-Z][A-Z ]* ERROR: ")
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
