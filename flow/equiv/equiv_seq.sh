@@ -8,6 +8,9 @@
 # and equiv_induct -seq 3, and fails unless every point is proven.
 # Signals are paired by name, so a register added in the gate has no
 # gold partner and is proven through the cones of the points it feeds.
+# EQUIV_DEFINES adds read_verilog options to both sides, for example
+# -DSDRAM_FABRIC_IO for a unit that instantiates I/O primitives, and
+# EQUIV_FILES names the files of the submodules that both sides share.
 set -euo pipefail
 file=$1 module=$2 base=$3 work=${4:-build/equiv/$module}
 mkdir -p "$work"
@@ -17,8 +20,10 @@ grep -q "^module ${module}_gold" "$work/gold.v" || { echo "equiv_seq: module $mo
 grep -q "^module ${module}_gate" "$work/gate.v" || { echo "equiv_seq: module $module not found in $file"; exit 2; }
 includes=$(for d in rtl/*/; do printf ' -I%s' "$d"; done)
 cat > "$work/equiv.ys" <<YS
-read_verilog$includes $work/gold.v $work/gate.v
+read_verilog ${EQUIV_DEFINES:-}$includes $work/gold.v $work/gate.v ${EQUIV_FILES:-}
 hierarchy -check
+setattr -mod -unset keep_hierarchy *
+flatten
 proc
 async2sync
 opt_clean

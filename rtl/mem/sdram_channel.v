@@ -807,28 +807,39 @@ module sdram_channel #(
         end
     endgenerate
 
+    // The word flags are registers set a clock ahead from the shift
+    // register, so the response queue's push and the 32 low-word enables
+    // start at flip-flops.
     reg [READ_LATENCY+7:0] read_shift;
+    reg                    word_valid;
     reg                    pack_half;
+    reg                    pack_load;
+    reg                    pair_push;
     reg [31:0]             pack_low;
-    wire                   word_valid = |read_shift[READ_LATENCY+7:READ_LATENCY];
+    wire                   word_valid_next = core_up && |read_shift[READ_LATENCY+6:READ_LATENCY-1];
+    wire                   pack_half_next  = pack_half ^ word_valid;
 
     always @(posedge clk_sdram or posedge rst_control) begin
         if (rst_control) begin
             read_shift <= {(READ_LATENCY+8){1'b0}};
+            word_valid <= 1'b0;
             pack_half  <= 1'b0;
+            pack_load  <= 1'b0;
+            pair_push  <= 1'b0;
             pack_low   <= 32'd0;
         end else begin
             read_shift <= core_up ? {read_shift[READ_LATENCY+6:0], cmd_read}
                                   : {(READ_LATENCY+8){1'b0}};
-            if (word_valid) begin
-                pack_half <= !pack_half;
-                if (!pack_half)
-                    pack_low <= dq_word;
-            end
+            word_valid <= word_valid_next;
+            pack_half  <= pack_half_next;
+            pack_load  <= word_valid_next && !pack_half_next;
+            pair_push  <= word_valid_next && pack_half_next;
+            if (pack_load)
+                pack_low <= dq_word;
         end
     end
 
-    assign rsp_push      = word_valid && pack_half;
+    assign rsp_push      = pair_push;
     assign rsp_push_data = {dq_word, pack_low};
 
     // ---------------------------------------------------------------
