@@ -11,6 +11,8 @@
 # EQUIV_DEFINES adds read_verilog options to both sides, for example
 # -DSDRAM_FABRIC_IO for a unit that instantiates I/O primitives, and
 # EQUIV_FILES names the files of the submodules that both sides share.
+# EQUIV_SEQ (default 3) sets the clocks that both proofs look back,
+# which a shift register whose length changed needs in full.
 set -euo pipefail
 file=$1 module=$2 base=$3 work=${4:-build/equiv/$module}
 mkdir -p "$work"
@@ -32,8 +34,8 @@ memory_map
 opt_clean
 equiv_make ${module}_gold ${module}_gate equiv
 hierarchy -top equiv
-equiv_simple -seq 3
-equiv_induct -seq 3
+equiv_simple -seq ${EQUIV_SEQ:-3}
+equiv_induct -seq ${EQUIV_SEQ:-3}
 equiv_status -assert
 YS
 if yosys -q -l "$work/equiv.log" "$work/equiv.ys" > /dev/null 2>&1; then

@@ -810,7 +810,7 @@ module sdram_channel #(
     // The word flags are registers set a clock ahead from the shift
     // register, so the response queue's push and the 32 low-word enables
     // start at flip-flops.
-    reg [READ_LATENCY+7:0] read_shift;
+    reg [READ_LATENCY+6:0] read_shift;
     reg                    word_valid;
     reg                    pack_half;
     reg                    pack_load;
@@ -821,15 +821,15 @@ module sdram_channel #(
 
     always @(posedge clk_sdram or posedge rst_control) begin
         if (rst_control) begin
-            read_shift <= {(READ_LATENCY+8){1'b0}};
+            read_shift <= {(READ_LATENCY+7){1'b0}};
             word_valid <= 1'b0;
             pack_half  <= 1'b0;
             pack_load  <= 1'b0;
             pair_push  <= 1'b0;
             pack_low   <= 32'd0;
         end else begin
-            read_shift <= core_up ? {read_shift[READ_LATENCY+6:0], cmd_read}
-                                  : {(READ_LATENCY+8){1'b0}};
+            read_shift <= core_up ? {read_shift[READ_LATENCY+5:0], cmd_read}
+                                  : {(READ_LATENCY+7){1'b0}};
             word_valid <= word_valid_next;
             pack_half  <= pack_half_next;
             pack_load  <= word_valid_next && !pack_half_next;
