@@ -454,10 +454,11 @@ module sbm_parser #(
     reg          ctu_behind;
     reg          ref_behind;
     reg  [7:0]   ref_gap_count;
-    wire [7:0]   ctu_resume = ctu_behind                  ? ctu_next :
-                              !is_ctu_frame               ? h_ctu :
-                              ctu_of_open                 ? ctu_next :
-                                                            ctu_following;
+
+    // The drop clock resumes at the header's own CTU index when the
+    // header is not a CTU frame. Otherwise the count is kept, or moved
+    // past the CTU that the frame names.
+    wire [7:0]   ctu_kept         = (ctu_behind || ctu_of_open) ? ctu_next : ctu_following;
     wire         ctu_resume_moves = !ctu_behind &&
                                     (!is_ctu_frame ? ctu_ahead != 8'd0 :
                                                      !ctu_of_open && ctu_ahead != 8'hFF);
@@ -765,6 +766,52 @@ module sbm_parser #(
         end
     end
 
+    // ---- message counts -------------------------------------------
+    // ctu_next, ctu_drop_end and ref_next follow the priority of the main
+    // sequence, but the header fields enter at the last multiplexer, so
+    // the head select stays two LUT levels from these registers. Through
+    // the sequence's own order, h_ctu was the deepest core-clock path of
+    // the routed die.
+    wire       restart_wait   = link_wait && !tx_restart_seen && head_kinds[`RXK_LINK_UP];
+    wire       drop_setup     = link_up && head_valid && head_kinds[`RXK_HEADER] &&
+                                head_checked && head_drops && !drop_busy;
+    wire       up_clears      = link_up && take_up;
+    wire       header_ref_arm = type_ref && !type_ctu_header && !type_jobs && !type_luma &&
+                                !type_pic && !type_reg_write && !type_reg_read;
+
+    wire       ctu_header_moves = link_up && take_header && type_ctu_header &&
+                                  !ctu_behind && length_one;
+    wire       ctu_counts_moves = link_up && take_counts && counts_ctu_gap;
+    wire       ctu_from_header  = drop_setup && !ctu_behind && !is_ctu_frame;
+
+    wire [7:0] ctu_next_base = up_clears        ? 8'd0          :
+                               ctu_header_moves ? ctu_following :
+                               drop_setup       ? ctu_kept      :
+                               restart_wait     ? 8'd0          : ctu_next;
+    wire [7:0] ctu_next_update =
+        (ctu_from_header && !up_clears && !ctu_counts_moves && !ctu_header_moves) ? h_ctu :
+        (ctu_counts_moves && !up_clears)                                          ? head_data[15:8] :
+                                                                                    ctu_next_base;
+
+    wire [7:0] ctu_drop_end_base = drop_setup   ? ctu_kept :
+                                   restart_wait ? 8'd0     : ctu_drop_end;
+    wire [7:0] ctu_drop_end_update =
+        (ctu_from_header && !ctu_counts_moves) ? h_ctu           :
+        ctu_counts_moves                       ? head_data[15:8] : ctu_drop_end_base;
+
+    wire       ref_header_moves = link_up && take_header && header_ref_arm &&
+                                  !ref_behind && !length_zero;
+    wire       ref_counts_moves = link_up && take_counts && !counts_ref_ahead[7];
+    wire       ref_from_header  = drop_setup && !ref_behind;
+
+    wire [7:0] ref_next_base = up_clears                   ? 8'd0          :
+                               ref_header_moves            ? ref_following :
+                               restart_wait && !drop_setup ? 8'd0          : ref_next;
+    wire [7:0] ref_next_update =
+        (ref_from_header && !up_clears && !ref_counts_moves && !ref_header_moves) ? h_ref :
+        (ref_counts_moves && !up_clears)                                          ? head_data[23:16] :
+                                                                                    ref_next_base;
+
     // ---- main sequence --------------------------------------------
     integer part;
 
@@ -922,6 +969,10 @@ module sbm_parser #(
                 ctu_ev_hdr   <= event_hdr;
             end
 
+            ctu_next     <= ctu_next_update;
+            ctu_drop_end <= ctu_drop_end_update;
+            ref_next     <= ref_next_update;
+
             // ---- take hold ----------------------------------------
             held <= drop_open || ctu_drop_more || ref_drop_more || reply_busy ||
                     (link_up && (watchdog >= watchdog_limit ||
@@ -1013,10 +1064,7 @@ module sbm_parser #(
                     link_up       <= 1'b1;
                     count_restart <= 1'b1;
                     expected_seq  <= 7'd0;
-                    ctu_next      <= 8'd0;
-                    ref_next      <= 8'd0;
                     ctu_drop_next <= 8'd0;
-                    ctu_drop_end  <= 8'd0;
                     ctu_drop_more <= 1'b0;
                     bad_seen      <= 8'd0;
                     bad_run       <= 8'd0;
@@ -1098,12 +1146,9 @@ module sbm_parser #(
                     if (type_ctu_header && open)
                         drop_open <= 1'b1;
                     ctu_drop_next <= ctu_next;
-                    ctu_drop_end  <= ctu_resume;
                     ctu_drop_more <= ctu_resume_moves;
-                    ctu_next      <= ctu_resume;
                     ref_drops     <= ref_behind ? 8'd0 : ref_gap_count;
                     ref_drop_more <= !ref_behind && ref_gap_count != 8'd0;
-                    ref_next      <= ref_behind ? ref_next : h_ref;
                 end
 
                 if (head_is_beat && ctu_hold && !ctu_matched) begin
@@ -1221,10 +1266,8 @@ module sbm_parser #(
                     ctu_hold     <= type_ctu_header && !ctu_behind && length_one;
                     case (1'b1)
                     type_ctu_header:
-                        if (!ctu_behind && length_one) begin
-                            mode     <= M_CTU;
-                            ctu_next <= ctu_following;
-                        end
+                        if (!ctu_behind && length_one)
+                            mode <= M_CTU;
                     type_jobs:
                         if (ctu_of_open) begin
                             mode          <= M_JOBS;
@@ -1247,10 +1290,8 @@ module sbm_parser #(
                     type_reg_read:
                         if (length_one) mode <= M_REGR;
                     type_ref:
-                        if (!ref_behind && !length_zero) begin
-                            mode     <= M_REF;
-                            ref_next <= ref_following;
-                        end
+                        if (!ref_behind && !length_zero)
+                            mode <= M_REF;
                     default: ;
                     endcase
                 end
@@ -1370,14 +1411,11 @@ module sbm_parser #(
                         held <= 1'b1;
                     if (counts_ctu_gap) begin
                         ctu_drop_next <= ctu_next;
-                        ctu_drop_end  <= head_data[15:8];
                         ctu_drop_more <= 1'b1;
-                        ctu_next      <= head_data[15:8];
                     end
                     if (!counts_ref_ahead[7]) begin
                         ref_drops     <= counts_ref_ahead;
                         ref_drop_more <= counts_ref_ahead != 8'd0;
-                        ref_next      <= head_data[23:16];
                     end
                 end
 
@@ -1385,8 +1423,6 @@ module sbm_parser #(
                 if (take_up) begin
                     count_restart <= 1'b1;
                     expected_seq  <= 7'd0;
-                    ctu_next      <= 8'd0;
-                    ref_next      <= 8'd0;
                     bad_seen      <= 8'd0;
                     bad_run       <= 8'd0;
                     named         <= 2'b00;
