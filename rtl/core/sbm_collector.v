@@ -123,8 +123,6 @@ module sbm_collector #(
     // clock ahead into a register, leaving out the lane taken in that
     // clock, and a record waits for a lane already chosen.
 
-    `include "sbm_lowest.vh"
-
     // lanes above the lowest one in the pool, as a prefix OR
     function [LANES-1:0] above_lowest;
         input [LANES-1:0] pool;
@@ -141,10 +139,21 @@ module sbm_collector #(
     reg  [LANES-1:0] lane_pick;
     reg              lane_any;
 
+    // rr_mask is loaded with the lanes above the one loaded into
+    // lane_next, so the two never overlap. The upper pool and both
+    // prefix ORs are taken from lres_held alone, which keeps lane_next
+    // out of all but each lane's own term.
     wire [LANES-1:0] lres_free  = lres_held & ~lane_next;
-    wire [LANES-1:0] lres_high  = lres_free & rr_mask;
-    wire [LANES-1:0] lres_pick1 = (lres_high != 0) ? lowest(lres_high) : lowest(lres_free);
-    wire             lres_more  = (lres_free != 0) & (cand_held == 2'b00);
+    wire [LANES-1:0] lres_high  = lres_held & rr_mask;
+    wire [LANES-1:0] high_below = above_lowest(lres_high);
+    wire [LANES-1:0] held_below = above_lowest(lres_held);
+    wire             high_any   = lres_high != 0;
+    wire             cand_idle  = cand_held == 2'b00;
+    wire             lres_more  = (lres_free != 0) & cand_idle;
+
+    // both pools decided per lane in parallel
+    wire [LANES-1:0] lres_pick1 = lres_free & ((rr_mask & ~high_below) |
+                                               (~rr_mask & ~held_below & {LANES{~high_any}}));
 
     always @(posedge clk) begin
         if (rst) begin
@@ -154,7 +163,7 @@ module sbm_collector #(
             lane_any  <= lres_more;
             // lanes above the one chosen go first next time
             if (lres_more)
-                rr_mask <= (lres_high != 0) ? above_lowest(lres_high) : above_lowest(lres_free);
+                rr_mask <= high_any ? high_below : held_below;
         end
     end
 
@@ -165,13 +174,13 @@ module sbm_collector #(
         if (rst)
             lane_next <= {LANES{1'b0}};
         else
-            lane_next <= (cand_held == 2'b00) ? lres_pick1 : {LANES{1'b0}};
+            lane_next <= cand_idle ? lres_pick1 : {LANES{1'b0}};
 
     (* keep *) always @(posedge clk)
         if (rst)
             lane_pick <= {LANES{1'b0}};
         else
-            lane_pick <= (cand_held == 2'b00) ? lres_pick1 : {LANES{1'b0}};
+            lane_pick <= cand_idle ? lres_pick1 : {LANES{1'b0}};
 
     wire               take_lres = lane_any;
     wire               take_cand = (cand_held != 2'b00) & ~lane_any & ~rst;
