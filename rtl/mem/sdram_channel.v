@@ -78,23 +78,24 @@ module sdram_channel #(
                                        ((CAPTURE_FRACT > 180) ? 1 : 0);
     localparam [12:0]  MODE_VALUE   = 13'h0033;
 
-    // Minimum command spacings, loaded as spacing minus one.
-    localparam [3:0] N_ACT_CAS = T_RCD[3:0] - 4'd1;
-    localparam [3:0] N_ACT_PRE = T_RAS[3:0] - 4'd1;
-    localparam [3:0] N_ACT_ACT = T_RC[3:0] - 4'd1;
-    localparam [3:0] N_ACT_ANY = T_RRD[3:0] - 4'd1;
-    localparam [3:0] N_PRE_ACT = T_RP[3:0] - 4'd1;
-    localparam [3:0] N_RD_RD   = BURST[3:0] - 4'd1;
-    localparam [3:0] N_RD_PRE  = BURST[3:0] - 4'd1;
-    localparam [3:0] N_WR_WR   = BURST[3:0] - 4'd1;
-    localparam [3:0] N_WR_RD   = BURST[3:0] - 4'd1;
-    localparam [3:0] N_WR_PRE  = BURST[3:0] - 4'd1 + T_WR[3:0];
-    localparam [3:0] N_REF_ACT = T_RFC[3:0] - 4'd1;
-    localparam [3:0] N_MRS_ACT = T_MRD[3:0] - 4'd1;
+    // Minimum command spacings. The counters load a clock after the
+    // command, so each spacing is loaded minus two.
+    localparam [3:0] N_ACT_CAS = T_RCD[3:0] - 4'd2;
+    localparam [3:0] N_ACT_PRE = T_RAS[3:0] - 4'd2;
+    localparam [3:0] N_ACT_ACT = T_RC[3:0] - 4'd2;
+    localparam [3:0] N_ACT_ANY = T_RRD[3:0] - 4'd2;
+    localparam [3:0] N_PRE_ACT = T_RP[3:0] - 4'd2;
+    localparam [3:0] N_RD_RD   = BURST[3:0] - 4'd2;
+    localparam [3:0] N_RD_PRE  = BURST[3:0] - 4'd2;
+    localparam [3:0] N_WR_WR   = BURST[3:0] - 4'd2;
+    localparam [3:0] N_WR_RD   = BURST[3:0] - 4'd2;
+    localparam [3:0] N_WR_PRE  = BURST[3:0] - 4'd2 + T_WR[3:0];
+    localparam [3:0] N_REF_ACT = T_RFC[3:0] - 4'd2;
+    localparam [3:0] N_MRS_ACT = T_MRD[3:0] - 4'd2;
 
     // Read to write leaves one idle clock after the device releases the
     // bus (last word at CL + 7, release tOH + tHZ later).
-    localparam [3:0] N_RD_WR   = CAS_LATENCY[3:0] + BURST[3:0] + 4'd1;
+    localparam [3:0] N_RD_WR   = CAS_LATENCY[3:0] + BURST[3:0];
 
     // ---------------------------------------------------------------
     // Local resets
@@ -307,8 +308,10 @@ module sdram_channel #(
     // ---------------------------------------------------------------
     // Bank state and spacing
     // ---------------------------------------------------------------
-    // Each spacing counter keeps a registered "allowed" flag, so the
-    // command choice reads flags and never compares counts.
+    // Bank state and spacing counters take each command a clock late,
+    // from the did_* registers, and no command may issue in that clock.
+    // The command choice then reads registered "allowed" flags only,
+    // already narrowed to the pending burst's bank.
     reg        bank_open [0:3];
     reg [12:0] bank_row  [0:3];
     reg [3:0]  wait_cas  [0:3];
@@ -317,12 +320,27 @@ module sdram_channel #(
     reg [3:0]  wait_act_any;
     reg [3:0]  wait_read;
     reg [3:0]  wait_write;
-    reg [3:0]  ok_cas;
-    reg [3:0]  ok_pre;
-    reg [3:0]  ok_act;
+    reg [3:0]  ok_cas_next;
+    reg [3:0]  ok_pre_next;
+    reg [3:0]  ok_act_next;
+    reg [3:0]  act_load [0:3];
+    reg        pend_ok_cas;
+    reg        pend_ok_pre;
+    reg        pend_ok_act;
+    reg        all_ok_pre;
+    reg        all_ok_act;
     reg        ok_act_any;
     reg        ok_read;
     reg        ok_write;
+
+    reg        issued;
+    reg        did_act;
+    reg        did_pre;
+    reg        did_pall;
+    reg        did_cas;
+    reg        did_read;
+    reg        did_ref;
+    reg        did_mrs;
 
     // ---------------------------------------------------------------
     // Arbiter and pending burst
@@ -406,17 +424,17 @@ module sdram_channel #(
     // The issue conditions exclude one another (init before run, refresh
     // before bursts, and one bank state per pending burst), so the
     // commands are one-hot without a priority chain.
-    wire pend_ready  = run && pend_valid && !pend_fresh && !refresh_due;
-    wire bank_ok_cas = |(ok_cas & pend_select);
-    wire bank_ok_pre = |(ok_pre & pend_select);
-    wire bank_ok_act = |(ok_act & pend_select);
+    // pend_armed is run, a valid and looked-up pending burst and no
+    // refresh due, set a clock ahead.
+    reg  pend_armed;
+    wire pend_ready = pend_armed && !issued;
 
-    wire issue_cas  = pend_ready && pend_hit && bank_ok_cas &&
+    wire issue_cas  = pend_ready && pend_hit && pend_ok_cas &&
                       (pend_write ? (ok_write && prefetch_ok) : ok_read);
-    wire issue_pre  = pend_ready && pend_open && !pend_hit && bank_ok_pre;
-    wire issue_act  = pend_ready && !pend_open && bank_ok_act && ok_act_any;
-    wire issue_pall = run && refresh_due && !refresh_closed && (&ok_pre);
-    wire issue_ref  = run && refresh_due && refresh_closed && (&ok_act);
+    wire issue_pre  = pend_ready && pend_open && !pend_hit && pend_ok_pre;
+    wire issue_act  = pend_ready && !pend_open && pend_ok_act && ok_act_any;
+    wire issue_pall = run && refresh_due && !refresh_closed && all_ok_pre && !issued;
+    wire issue_ref  = run && refresh_due && refresh_closed && all_ok_act && !issued;
 
     wire cmd_act   = issue_act;
     wire cmd_pre   = issue_pre;
@@ -469,6 +487,9 @@ module sdram_channel #(
     integer b;
 
     // ---- power-up and refresh -------------------------------------
+    // the REFRESH clears the request a clock late, as the counters do
+    wire refresh_due_next = run && (did_ref ? 1'b0 : (refresh_count == 11'd0) || refresh_due);
+
     always @(posedge clk_sdram or posedge rst_control) begin
         if (rst_control) begin
             init_step      <= I_WAIT;
@@ -501,19 +522,16 @@ module sdram_channel #(
             if (mrs_sent[1])
                 run <= 1'b1;
 
+            refresh_due <= refresh_due_next;
             if (run) begin
-                if (refresh_count == 11'd0) begin
+                if (refresh_count == 11'd0)
                     refresh_count <= REFRESH_INTERVAL[10:0];
-                    refresh_due   <= 1'b1;
-                end else begin
+                else
                     refresh_count <= refresh_count - 11'd1;
-                end
-                if (issue_pall)
+                if (did_pall)
                     refresh_closed <= 1'b1;
-                if (issue_ref) begin
-                    refresh_due    <= 1'b0;
+                if (did_ref)
                     refresh_closed <= 1'b0;
-                end
             end
         end
     end
@@ -521,7 +539,44 @@ module sdram_channel #(
     // ---- bank state and spacing counters --------------------------
     // Counters load without a max() against the remaining count. That
     // holds because tRAS + tRP covers tRC and every burst spacing covers
-    // the previous one, checked at elaboration below.
+    // the previous one, checked at elaboration below. The pending burst
+    // cannot change in the clock after its command, so pend_select
+    // still names the bank that the did_* registers act on.
+    always @(*) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            act_load[b] = did_act ? N_ACT_ACT : did_ref ? N_REF_ACT :
+                          did_mrs ? N_MRS_ACT : N_PRE_ACT;
+            ok_cas_next[b] = (did_act && pend_select[b]) ? (N_ACT_CAS == 4'd0) :
+                                                           (wait_cas[b] <= 4'd1);
+            ok_pre_next[b] = ((did_act || did_cas) && pend_select[b]) ? 1'b0 :
+                                                                        (wait_pre[b] <= 4'd1);
+            ok_act_next[b] = (((did_act || did_pre) && pend_select[b]) || did_pall || did_ref || did_mrs) ?
+                             (act_load[b] == 4'd0) : (wait_act[b] <= 4'd1);
+        end
+    end
+
+    always @(posedge clk_sdram or posedge rst_control) begin
+        if (rst_control) begin
+            issued   <= 1'b0;
+            did_act  <= 1'b0;
+            did_pre  <= 1'b0;
+            did_pall <= 1'b0;
+            did_cas  <= 1'b0;
+            did_read <= 1'b0;
+            did_ref  <= 1'b0;
+            did_mrs  <= 1'b0;
+        end else begin
+            issued   <= issue_cas || issue_pre || issue_act || issue_pall || issue_ref;
+            did_act  <= cmd_act;
+            did_pre  <= cmd_pre;
+            did_pall <= cmd_pall;
+            did_cas  <= issue_cas;
+            did_read <= cmd_read;
+            did_ref  <= cmd_ref;
+            did_mrs  <= cmd_mrs;
+        end
+    end
+
     always @(posedge clk_sdram or posedge rst_control) begin
         if (rst_control) begin
             for (b = 0; b < 4; b = b + 1) begin
@@ -531,9 +586,11 @@ module sdram_channel #(
                 wait_pre[b]  <= 4'd0;
                 wait_act[b]  <= 4'd0;
             end
-            ok_cas       <= 4'hf;
-            ok_pre       <= 4'hf;
-            ok_act       <= 4'hf;
+            pend_ok_cas  <= 1'b1;
+            pend_ok_pre  <= 1'b1;
+            pend_ok_act  <= 1'b1;
+            all_ok_pre   <= 1'b1;
+            all_ok_act   <= 1'b1;
             wait_act_any <= 4'd0;
             wait_read    <= 4'd0;
             wait_write   <= 4'd0;
@@ -542,40 +599,36 @@ module sdram_channel #(
             ok_write     <= 1'b1;
         end else begin
             for (b = 0; b < 4; b = b + 1) begin
-                if (cmd_pall || (cmd_pre && pend_select[b]))
+                if (did_pall || (did_pre && pend_select[b]))
                     bank_open[b] <= 1'b0;
-                else if (cmd_act && pend_select[b]) begin
+                else if (did_act && pend_select[b]) begin
                     bank_open[b] <= 1'b1;
                     bank_row[b]  <= pend_row;
                 end
 
-                if (cmd_act && pend_select[b]) begin
+                if (did_act && pend_select[b])
                     wait_cas[b] <= N_ACT_CAS;
-                    ok_cas[b]   <= (N_ACT_CAS == 4'd0);
-                end else begin
+                else
                     wait_cas[b] <= (wait_cas[b] == 4'd0) ? 4'd0 : wait_cas[b] - 4'd1;
-                    ok_cas[b]   <= (wait_cas[b] <= 4'd1);
-                end
 
-                if ((cmd_act || issue_cas) && pend_select[b]) begin
-                    wait_pre[b] <= cmd_act ? N_ACT_PRE : cmd_read ? N_RD_PRE : N_WR_PRE;
-                    ok_pre[b]   <= 1'b0;
-                end else begin
+                if ((did_act || did_cas) && pend_select[b])
+                    wait_pre[b] <= did_act ? N_ACT_PRE : did_read ? N_RD_PRE : N_WR_PRE;
+                else
                     wait_pre[b] <= (wait_pre[b] == 4'd0) ? 4'd0 : wait_pre[b] - 4'd1;
-                    ok_pre[b]   <= (wait_pre[b] <= 4'd1);
-                end
 
-                if ((cmd_act || cmd_pre) && pend_select[b] || cmd_pall || cmd_ref || cmd_mrs) begin
-                    wait_act[b] <= cmd_act ? N_ACT_ACT : cmd_ref ? N_REF_ACT :
-                                   cmd_mrs ? N_MRS_ACT : N_PRE_ACT;
-                    ok_act[b]   <= 1'b0;
-                end else begin
+                if ((did_act || did_pre) && pend_select[b] || did_pall || did_ref || did_mrs)
+                    wait_act[b] <= act_load[b];
+                else
                     wait_act[b] <= (wait_act[b] == 4'd0) ? 4'd0 : wait_act[b] - 4'd1;
-                    ok_act[b]   <= (wait_act[b] <= 4'd1);
-                end
             end
 
-            if (cmd_act) begin
+            pend_ok_cas <= |(ok_cas_next & pend_select);
+            pend_ok_pre <= |(ok_pre_next & pend_select);
+            pend_ok_act <= |(ok_act_next & pend_select);
+            all_ok_pre  <= &ok_pre_next;
+            all_ok_act  <= &ok_act_next;
+
+            if (did_act) begin
                 wait_act_any <= N_ACT_ANY;
                 ok_act_any   <= (N_ACT_ANY == 4'd0);
             end else begin
@@ -583,9 +636,9 @@ module sdram_channel #(
                 ok_act_any   <= (wait_act_any <= 4'd1);
             end
 
-            if (issue_cas) begin
-                wait_read  <= cmd_read ? N_RD_RD : N_WR_RD;
-                wait_write <= cmd_read ? N_RD_WR : N_WR_WR;
+            if (did_cas) begin
+                wait_read  <= did_read ? N_RD_RD : N_WR_RD;
+                wait_write <= did_read ? N_RD_WR : N_WR_WR;
                 ok_read    <= 1'b0;
                 ok_write   <= 1'b0;
             end else begin
@@ -605,12 +658,13 @@ module sdram_channel #(
 
     // The pending burst spends its first clock looking up its bank, which
     // is hidden behind the burst on the bus.
-    wire lookup_open = bank_open[pend_bank] && !cmd_pall;
+    wire lookup_open = bank_open[pend_bank] && !cmd_pall && !did_pall;
     wire lookup_hit  = lookup_open && (bank_row[pend_bank] == pend_row);
 
     always @(posedge clk_sdram or posedge rst_control) begin
         if (rst_control) begin
             pend_valid        <= 1'b0;
+            pend_armed        <= 1'b0;
             pend_fresh        <= 1'b0;
             pend_open         <= 1'b0;
             pend_hit          <= 1'b0;
@@ -631,6 +685,8 @@ module sdram_channel #(
             block_left        <= 6'd0;
             block_next        <= 5'd0;
         end else begin
+            pend_armed <= run && core_up && pend_valid && !refresh_due_next;
+
             if (blq_pop) begin
                 write_waiting <= 1'b1;
                 block_buffer  <= blq_data[23:21];
@@ -962,8 +1018,17 @@ module sdram_channel #(
 
 `ifndef SYNTHESIS
     // ---- simulation checks ----------------------------------------
+    // ok_cas_now is the per-bank CAS flag that pend_ok_cas narrows
+    reg [3:0] ok_cas_now;
+    always @(posedge clk_sdram or posedge rst_control)
+        if (rst_control)
+            ok_cas_now <= 4'hf;
+        else
+            ok_cas_now <= ok_cas_next;
+
     initial begin
-        if (T_RAS + T_RP < T_RC || T_RCD + BURST < T_RAS || T_RP < 1 || T_RFC < 1 || T_MRD < 1)
+        if (T_RAS + T_RP < T_RC || T_RCD + BURST < T_RAS || T_RCD < 2 || T_RP < 2 ||
+            T_RRD < 2 || T_RFC < 2 || T_MRD < 2)
             $display("SDRAM CHANNEL ERROR: device timing outside what the counters assume");
     end
 
@@ -976,7 +1041,19 @@ module sdram_channel #(
             $display("SDRAM CHANNEL ERROR: response credit returned twice at %0t", $realtime);
     end
 
+    // The delayed bank update rests on one pending burst per command and
+    // on pend_armed matching its definition wherever it can issue.
+    reg [3:0] select_issued;
     always @(posedge clk_sdram) begin
+        select_issued <= pend_select;
+        if ((did_act || did_pre || did_cas) && pend_select != select_issued)
+            $display("SDRAM CHANNEL ERROR: pending bank changed under its command at %0t", $realtime);
+        if (!issued &&
+            pend_armed != (run && pend_valid && !pend_fresh && !refresh_due))
+            $display("SDRAM CHANNEL ERROR: pending burst armed out of step at %0t", $realtime);
+        if (!issued && !pend_fresh &&
+            pend_ok_cas != |(ok_cas_now & pend_select))
+            $display("SDRAM CHANNEL ERROR: bank CAS flag out of step at %0t", $realtime);
         if (beat_load != {4{beat_load_def}})
             $display("SDRAM CHANNEL ERROR: write beat enable out of step at %0t", $realtime);
         // a full queue, not one held by a reset of its other side
