@@ -14,6 +14,9 @@ REG_FLUSH_COUNT = 0x40
 REG_FLUSH_REASON = 0x44
 FLUSH_CORE_RESET = 3
 
+IDLE_CAUSES = ("in flight", "task waiting", "derivation", "CTU tail", "message arriving",
+               "collocated or refetch", "RESULT pending", "grant wait", "REF_BLOCK", "other")
+
 TRACE_INFO = {"RUN", "W", "X", "DONE", "OUTTRAIN", "RESTART", "FLUSH", "D", "RXQ", "XCHECK", "FIRST"}
 
 
@@ -77,7 +80,7 @@ def read_cands(path):
 def read_trace(path, failures):
     trace = {"messages": [], "headers": {}, "complete": [], "cands": {}, "tasks": {},
              "last_words": [], "end": None, "sdram": {}, "resets": [], "cuts": [],
-             "junk": [], "outtrain": [], "lanes": None}
+             "junk": [], "outtrain": [], "lanes": None, "idle": None}
     with open(path, errors="replace") as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -106,6 +109,8 @@ def read_trace(path, failures):
                     trace["last_words"].append((time_ns, int(args[0], 16)))
                 elif kind == "LANES":
                     trace["lanes"] = tuple(int(a) for a in args[:3])
+                elif kind == "IDLE":
+                    trace["idle"] = [int(a) for a in args]
                 elif kind == "SDRAM":
                     trace["sdram"][args[0]] = int(args[1])
                 elif kind == "END":
@@ -341,6 +346,17 @@ def main():
         busy, span, lanes = trace["lanes"]
         print(f"  lane efficiency {100.0 * busy / (span * lanes):.1f} % ({busy} busy lane-clocks "
               f"over {span} clocks of {lanes} lanes)")
+        idle = trace["idle"]
+        if idle is None:
+            failures.add("trace", "LANES line without its IDLE line")
+        elif len(idle) != len(IDLE_CAUSES) or busy + sum(idle) != span * lanes:
+            failures.add("trace", f"IDLE line of {len(idle)} causes totalling {sum(idle)} "
+                         f"for {span * lanes - busy} idle lane-clocks")
+        else:
+            costing = busy + sum(idle[:4])
+            print(f"  lane efficiency while a CTU is costing {100.0 * busy / costing:.1f} % "
+                  f"({busy} over {costing} lane-clocks)")
+            print("  idle lane-clocks: " + ", ".join(f"{count} {name}" for count, name in zip(idle, IDLE_CAUSES)))
     if args.rate:
         good = [t for t, kind, beats in messages if kind == MSG_RESULT and beats and beats[0] >> 31 & 0xF == 0]
         if len(good) < 2:

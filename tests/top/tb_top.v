@@ -423,6 +423,7 @@ module tb_top;
     reg [7:0]  in_ctu;
     integer    luma_frames = 0;
     reg        driver_done = 1'b0;
+    reg        host_wait_grant = 1'b0;
     real       hold_start;
 
     // Words change on the falling edge, half a period from the edge
@@ -466,9 +467,11 @@ module tb_top;
                 train_run = 0;
                 in_type = w[15:8];
                 hold_start = $realtime;
+                host_wait_grant = in_type == `MSG_CTU_HEADER;
                 if (in_type == `MSG_CTU_HEADER)
                     while (!granted(ctu_grant, w[39:32]) && $realtime - hold_start < 2.0e6)
                         send_idle;
+                host_wait_grant = 1'b0;
                 if (in_type == `MSG_REF_BLOCK)
                     while (!granted(ref_grant, w[47:40]) && $realtime - hold_start < 2.0e6)
                         send_idle;
@@ -780,6 +783,85 @@ module tb_top;
         end
     end
 
+    // ---- idle lane-clocks by cause --------------------------------
+    // Each idle lane-clock of the span takes the first cause that holds:
+    //   0 job or patch in flight   1 task in scheduler or lane intake
+    //   2 CUs left to derive       3 no CU left in the costing CTU
+    //   4 CTU message arriving     5 collocated load or window refetch
+    //   6 RESULT pending           7 host waits for a CTU grant
+    //   8 host sends REF_BLOCK     9 anything else
+    // Causes 0 to 3 leave the lanes idle while a CTU is costing. Idle
+    // clocks after the last busy one are held back, so the sums cover
+    // exactly the span of the lane efficiency.
+    localparam IDLE_CAUSES = 10;
+
+    integer idle_sum [0:IDLE_CAUSES-1];
+    integer idle_held [0:IDLE_CAUSES-1];
+    integer cause, idle_cause;
+
+    wire [LANES-1:0] lane_job, lane_intake;
+    genvar lane_index;
+    generate
+        for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin : lane_state
+            assign lane_job[lane_index]    = dut.core.u_costing.lane[lane_index].u_lane.job_full |
+                                             (|dut.core.u_costing.lane[lane_index].u_lane.ctx_valid);
+            assign lane_intake[lane_index] = dut.core.u_costing.lane[lane_index].u_lane.intake_full |
+                                             dut.core.u_costing.lane[lane_index].u_lane.next_valid |
+                                             dut.core.u_costing.u_scheduler.hold_full[lane_index];
+        end
+    endgenerate
+
+    initial
+        for (cause = 0; cause < IDLE_CAUSES; cause = cause + 1) begin
+            idle_sum[cause]  = 0;
+            idle_held[cause] = 0;
+        end
+
+    reg [1:0] slot_used, slot_closed, slot_waits, slot_costing, slot_more;
+
+    always @(posedge dut.clk_core) begin
+        slot_used    = {dut.core.u_costing.u_scheduler.used[1], dut.core.u_costing.u_scheduler.used[0]} &
+                       ~{dut.core.u_costing.u_scheduler.flushed[1], dut.core.u_costing.u_scheduler.flushed[0]};
+        slot_closed  = slot_used & {dut.core.u_costing.u_scheduler.closed[1], dut.core.u_costing.u_scheduler.closed[0]} &
+                       ~{dut.core.u_costing.u_scheduler.finish[1], dut.core.u_costing.u_scheduler.finish[0]};
+        slot_waits   = {~dut.core.u_costing.u_scheduler.col_ok[1] | dut.core.u_costing.u_scheduler.refetch[1],
+                        ~dut.core.u_costing.u_scheduler.col_ok[0] | dut.core.u_costing.u_scheduler.refetch[0]};
+        slot_costing = slot_closed & ~slot_waits;
+        slot_more    = {dut.core.u_costing.u_scheduler.cu_more[1], dut.core.u_costing.u_scheduler.cu_more[0]};
+        if (lane_busy_sum > 0 || |dut.core.lane_busy) begin
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                if (!dut.core.lane_busy[lane]) begin
+                    if (lane_job[lane])
+                        idle_cause = 0;
+                    else if (slot_costing != 2'b00 && (lane_intake[lane] || |dut.core.u_costing.u_scheduler.task_live))
+                        idle_cause = 1;
+                    else if ((slot_costing & slot_more) != 2'b00)
+                        idle_cause = 2;
+                    else if (slot_costing != 2'b00)
+                        idle_cause = 3;
+                    else if ((slot_used & ~{dut.core.u_costing.u_scheduler.closed[1],
+                                            dut.core.u_costing.u_scheduler.closed[0]}) != 2'b00)
+                        idle_cause = 4;
+                    else if ((slot_closed & slot_waits) != 2'b00)
+                        idle_cause = 5;
+                    else if (slot_used != 2'b00)
+                        idle_cause = 6;
+                    else if (host_wait_grant)
+                        idle_cause = 7;
+                    else if (in_words_left > 0 && in_type == `MSG_REF_BLOCK)
+                        idle_cause = 8;
+                    else
+                        idle_cause = 9;
+                    idle_held[idle_cause] = idle_held[idle_cause] + 1;
+                end
+            if (|dut.core.lane_busy)
+                for (cause = 0; cause < IDLE_CAUSES; cause = cause + 1) begin
+                    idle_sum[cause]  = idle_sum[cause] + idle_held[cause];
+                    idle_held[cause] = 0;
+                end
+        end
+    end
+
     always @(posedge dut.clk_core) begin
         if (dut.core.ctu_ev_valid) begin
             case (dut.core.ctu_ev_kind)
@@ -970,6 +1052,10 @@ module tb_top;
 `endif
 `ifndef TB_GATE
             $fwrite(trace, "%0d LANES %0d %0d %0d\n", $time, lane_busy_sum, lane_last, LANES);
+            $fwrite(trace, "%0d IDLE", $time);
+            for (cause = 0; cause < IDLE_CAUSES; cause = cause + 1)
+                $fwrite(trace, " %0d", idle_sum[cause]);
+            $fwrite(trace, "\n");
 `endif
             $fwrite(trace, "%0d SDRAM sdram_a %0d\n", $time, memory_a.error_count);
             $fwrite(trace, "%0d SDRAM sdram_b %0d\n", $time, memory_b.error_count);

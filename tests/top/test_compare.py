@@ -47,7 +47,8 @@ def fabricate(case_dir):
                 index = int(fields[2], 16) >> 23 & 0xFF
                 lines.append(f"{time_ns - 90000} L {index:02x}")
             lines.append(f"{time_ns} M " + " ".join(fields[1:]))
-    lines += [f"{time_ns} LANES 1000 2000 7", f"{time_ns} SDRAM sdram_a 0", f"{time_ns} SDRAM sdram_b 0",
+    lines += [f"{time_ns} LANES 1000 2000 7", f"{time_ns} IDLE 9000 1000 1000 1000 500 0 0 0 500 0",
+              f"{time_ns} SDRAM sdram_a 0", f"{time_ns} SDRAM sdram_b 0",
               f"{time_ns} END done 0 messages 0 errors"]
     return lines
 
@@ -115,6 +116,9 @@ def main():
         ("no power-up FLUSH", base, expect, [], 1),
         ("testbench error line", base[:3] + ["5 ERROR grant withheld for 2 ms"] + base[3:], expect, plain, 1),
         ("CTU rate below the bound", base, expect, plain + ["--rate", "1000000"], 1),
+        ("no IDLE line", [l for l in base if " IDLE " not in l], expect, plain, 1),
+        ("IDLE causes not adding up", replace_first(base, "IDLE", lambda l: l.replace(" 9000 ", " 9001 ")),
+         expect, plain, 1),
     ]
 
     failed = 0
