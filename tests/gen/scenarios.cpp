@@ -140,6 +140,37 @@ void run_from(Stream& stream, int k, const std::function<bool(int)>& special = s
     }
 }
 
+// As run_from, but each picture's own reference rows go out spread over
+// the gaps before its CTU headers, as an encoder streams its
+// reconstruction, and the rest after its last CTU
+void run_streaming(Stream& stream)
+{
+    for (int k = 0; k < stream.pictures(); ++k) {
+        stream.code(k);
+        if (k == 0) {
+            stream.send_reference(k);
+            continue;
+        }
+        int slot = stream.reserve(k);
+        if (slot < 0) {
+            stream.send_picture(k);
+            continue;
+        }
+        stream.writer().settle(1 << slot, -1);
+        std::vector<Beats> blocks = stream.reference_blocks(k, slot);
+        size_t sent = 0;
+        stream.send_picture(k, [&](int ctu, int stage) {
+            if (stage == BEFORE_HEADER) {
+                size_t due = blocks.size() * static_cast<size_t>(ctu) / static_cast<size_t>(stream.ctus());
+                stream.send_blocks(blocks, sent, due);
+                sent = due;
+            }
+            return int(GO_ON);
+        });
+        stream.send_blocks(blocks, sent, blocks.size());
+    }
+}
+
 // Recovery after a FLUSH: training, every live slot rewritten, and the
 // picture sent again from its start. The CTU grant restarts at
 // training, and a picture start is the one point from which host and
@@ -266,7 +297,7 @@ std::map<std::string, Scenario> scenarios()
         }};
 
     all["worst_case"] = {256, 128, 400, true, worst_plan,
-        [](Stream& stream) { run_from(stream, 0); },
+        [](Stream& stream) { run_streaming(stream); },
         [](const SystemModel& model) {
             Outcome out = outcome(model);
             // CTUs cut by the picture edge may hold fewer CUs
