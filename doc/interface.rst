@@ -271,6 +271,7 @@ CTU grant and the reference-block grant (section 5).
 Type    Name             Payload
 ======  ===============  ======================================================
 0x81    RESULT           1 CTU beat, then 4 beats for each CU
+0x82    BLOCK_SADS       per-8x8 results, section 4.1 (not sent by this release)
 0x83    REG_DATA         1 beat: [15:0] address, [47:16] data
 0x84    FLUSH            1 beat: [3:0] reason, [11:4] CTU messages dropped,
                          [19:12] flush count
@@ -310,6 +311,32 @@ Bits        Field
 
 Flush reasons are 1 lost link clock, 2 CRC burst, 3 core reset, 4 tx
 reset.
+
+4.1 Per-8x8 results
+-------------------
+
+The per-8x8 change adds message type 0x82, BLOCK_SADS, which returns the
+SAD of every 8x8 block of each CU's best candidate (specification,
+section 2.4). This release does not send it yet. One BLOCK_SADS follows
+each RESULT of status 0 or 3, before any other message, and fits one
+frame. Its payload is laid out as follows.
+
+===============  ==========================================================
+Beats            Content
+===============  ==========================================================
+1                the CTU beat of the RESULT, unchanged
+1 per CU         [5:0] CU index, [8:6] best candidate index (7 when none),
+                 [17:9] number n of 8x8 blocks reported (0 when none)
+ceil(n / 4)      the n block SADs of that CU, four a beat, block k in bits
+per CU           [16(k mod 4) + 15 : 16(k mod 4)], unused fields zero
+===============  ==========================================================
+
+CUs follow in CU index order, each with its block beats. A CU of W x H
+samples with a best candidate reports n = (W / 8) (H / 8) blocks in
+raster order within the CU. A block SAD is at most 64 x 255 = 16,320.
+The CUs of a CTU cover at most 256 blocks in all, and each CU leaves at
+most three fields unused, so a message has at most 1 + 64 + 64 + 48 =
+177 beats, or 205 words with header and CRC.
 
 5 Credits
 =========

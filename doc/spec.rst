@@ -128,6 +128,19 @@ Status  Name                  Set when
                               CTU_LUMA frames are not in row order
 ======  ====================  ==================================================
 
+2.4 Per-8x8 results
+-------------------
+
+The per-8x8 change returns, for each CU, the SAD of every 8x8 block of
+its best candidate, for the host's partition pruning. This release does
+not build it yet. The best candidate is the costed candidate with no
+flag set and the smallest SAD, the lowest candidate index winning a
+tie. A CU without such a candidate reports none. The SAD of a block is
+the sum of ``|p - cur|`` over its 64 samples, as in section 2.1, so
+the block SADs of a CU add up to its best candidate's SAD in the
+RESULT. The message layout is given in section 4.1 of the interface
+document.
+
 3 Candidate derivation
 ======================
 
@@ -714,15 +727,15 @@ L, shortest CTU message           4 + 20 + 8 x 296 = 2,392 words        29.90 us
 R, longest RESULT                 296 outbound words of 50 ns           14.80 us
 bound 2S - L + R                                                        231.8 us
 margin for pipeline delays        collocated load 1.5 us, CRC, FIFOs    18.2 us
-later per-8x8 result, R           589 words in two frames               29.5 us
-later bound                                                             246.5 us
+per-8x8 change, R                 296 + 205 outbound words              25.05 us
+per-8x8 bound                                                           242.1 us
 ================================  ====================================  ==========
 
 The requirement calls 250 us two CTU periods, which are 246.9 us. The
 external figure of 250 us is kept. The gated grant keeps the window
 fill out of the bound (section 8.2). The bound holds only while the
 lane efficiency of section 8.1 keeps S within one period. With S above 132.5 us the first release would miss
-250 us, and the per-8x8 result leaves only 3.5 us of margin.
+250 us, and the per-8x8 change leaves 7.9 us of margin for pipeline delays.
 
 8.4 Link loads
 --------------
@@ -793,6 +806,36 @@ logic-driven synchronous resets into the data logic about 1,000
 TRELLIS_COMB. The eighth lane adds about 2,100 TRELLIS_COMB and 9
 multipliers. The first
 placement (commit cc3b954) used 94 % of the LUTs and did not route.
+
+8.7 Per-8x8 change
+------------------
+
+The per-8x8 change (section 2.4) is planned as follows. The derivation
+emits a candidate's tasks in raster order of its 4x4 subblocks, so the
+four tasks of an 8x8 block arrive as two pairs one subblock row apart.
+A work item of up to 64 tasks holds whole row pairs of its candidate,
+because every CU width from 2 to 32 subblocks divides 64 into an even
+number of rows, so one lane costs all four tasks of a block. Each lane
+keeps the upper-pair SADs of the blocks of its current row pair (at
+most 16) and reports one record per 8x8 block, which adds the block's
+position in the CTU to the lane result record.
+
+==========================  ==========  ==========  ===================================
+Figure                      Grade 8     Grade 7     Basis
+==========================  ==========  ==========  ===================================
+lane records per clock      0.44        0.50        one per 4 tasks, 4 clocks a task
+collector inputs per clock  at most 1   at most 1   one record or lane result a clock
+block memory                2,560 x 14  2,560 x 14  2 slots x 5 candidates x 256 blocks
+outbound words per CTU      501         501         RESULT 296, BLOCK_SADS 205
+outbound link use           20 %        20 %        501 x 50 ns per 123.46 us
+==========================  ==========  ==========  ===================================
+
+The collector adds each block record to its candidate's SAD as before
+and writes the block SAD into the block memory, three DP16KD. The
+candidate record gains the CU's position and size in 8x8 units, so the
+result assembly reads the best candidate's blocks in raster order when
+it sends the BLOCK_SADS after the RESULT, and knows the frame length in
+advance. The transmitter is unchanged apart from the message type.
 
 9 Errors and mode changes
 =========================
