@@ -16,15 +16,20 @@ yosys proc
 setattr -set keep 1 {sbm_reset_local/t:$adff}
 select -assert-min 1 sbm_reset_local/a:keep
 
+# The control units are mapped apart from the datapath. ABC9 maps a
+# module against its own longest path and relaxes every shorter one up
+# to it, so inside the flat design the units' decision logic took up to
+# nine LUT levels behind the derivation engines' arithmetic.
+setattr -mod -set keep_hierarchy 1 *sdram_channel* *sbm_parser* *sbm_collector* *sbm_scheduler* *store_manager*
+select -assert-mod-count 5 A:keep_hierarchy *sdram_pin_ff* %d
+
 # Synchronous resets whose condition is logic go into the data logic,
 # not onto LSR: the placer had left such registers far from the logic
 # driving their LSR, and most paths that failed on the whole die ended
 # there. Resets from the unit reset copies keep LSR.
 synth_ecp5 -top $top -nowidelut -run :map_ffs
-select $top
-write_json -selected $out/pre_ffs.json
-select -clear
-exec python3 flow/srst_select.py $out/pre_ffs.json $out/srst.ys $top >@ stdout
+write_json $out/pre_ffs.json
+exec python3 flow/srst_select.py $out/pre_ffs.json $out/srst.ys >@ stdout
 script $out/srst.ys
 select -assert-min 1 %
 dffunmap -srst-only %
