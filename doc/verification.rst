@@ -407,31 +407,43 @@ then.
 8.2 Full-length run
 -------------------
 
-``make top-rate`` was run at 223f7d0 on the 1080p worst_case of two
-pictures (270 CTUs) that the model's full-size target writes into the
-build folder. It passes, and it was run again at 5fdffe4 and b17d3a2
-with the same rate, latency and efficiency. Its figures, and those of
-the first run before the testbench's capture phase was set, are given
-below.
+``make top-rate`` runs the 1080p worst_case of two pictures (270 CTUs)
+that the model's full-size target writes into the build folder. Up to
+commit 2f93bec the generator sent each picture's 1,148 reference
+blocks after its last CTU, so the lanes stood idle for the 4 ms of that
+upload between the pictures. From a987a30 it spreads them over the gaps
+before the picture's CTU headers, as an encoder streams its
+reconstruction. The testbench splits every idle lane-clock of the span
+into one cause, and the comparison reports the lane efficiency while a
+CTU is costing (causes: job in flight, task waiting, derivation, CTU
+tail). The figures of the runs are given below.
 
-==========================  ==================  =================  =====================
-Figure                      223f7d0             Before the phase   Required
-==========================  ==================  =================  =====================
-CTU rate                    8,158 CTUs/s        6,642 CTUs/s       at least 8,100 CTUs/s
-Lane efficiency, 7 lanes    82.4 %              67.1 %             reported only
-Worst CTU latency           206.2 us            263.8 us           at most 250 us
-Messages differing          0 of 278            270 of 278         none
-Candidates, tasks compared  86,400, 5,010,980   86,400, 5,010,980  none may differ
-==========================  ==================  =================  =====================
+==========================  ==================  ==================  =====================
+Figure                      a987a30             2f93bec             Required
+                                                (upload between
+                                                pictures)
+==========================  ==================  ==================  =====================
+CTU rate                    9,226 CTUs/s        8,158 CTUs/s        at least 8,100 CTUs/s
+Lane efficiency, span       93.2 %              82.4 %              reported only
+Lane efficiency, costing    96.1 %              96.1 %              90.3 % (section 8.1
+                                                                    of the specification)
+Worst CTU latency           206.1 us            206.2 us            at most 250 us
+Messages differing          0 of 278            0 of 278            none
+Candidates, tasks compared  86,400, 5,010,980   86,400, 5,010,980   none may differ
+==========================  ==================  ==================  =====================
 
-The lane efficiency of 82.4 % over the whole run is below the 90.3 %
-that the lane budget assumes, while the CTU rate is met with 0.7 % of
-margin. The core efficiency bench (``make core-test``) measures 90.6 %
-in the steady state of its uni-prediction load and 100.0 % on its
-bi-prediction loads at the same commit. The full-length figure counts
-busy lane-clocks over every core clock from the first to the last busy
-clock of any lane, idle ones included; what makes up the difference
-between the two figures was not analysed. Only grade 8 with 7 lanes was run.
+In the run of a987a30 the idle lane-clocks are 614,593 with a CTU
+message still arriving, 482,876 with a job or patch in flight in the
+lane, 178,537 waiting for derivation, 123,172 with a task waiting in
+the scheduler or the lane's intake, 37,046 at a CTU's tail, 28,630 with
+the host waiting for a grant, 4,095 with a RESULT pending and 182
+others. The 30 CTUs of the bottom row are cut to 56 rows by the picture
+edge and have a quarter of the tasks of a full CTU, so derivation, not
+the lanes, sets their pace, and most of the costing idle time falls
+there. The core efficiency bench (``make core-test``) reaches 90.6 % in
+the steady state of its uni-prediction load. The stream is
+uni-predicted throughout, so bi-prediction and grade 7 (8 lanes at 95
+MHz) were not run at full length.
 
 8.3 Planted RTL fault
 ---------------------
