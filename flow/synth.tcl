@@ -28,7 +28,9 @@ select -assert-mod-count 5 A:keep_hierarchy *sdram_pin_ff* %d
 # driving their LSR, and most paths that failed on the whole die ended
 # there. Resets from the unit reset copies keep LSR.
 synth_ecp5 -top $top -nowidelut -run :map_ffs
-write_json $out/pre_ffs.json
+select $top A:keep_hierarchy %u
+write_json -selected $out/pre_ffs.json
+select -clear
 exec python3 flow/srst_select.py $out/pre_ffs.json $out/srst.ys >@ stdout
 script $out/srst.ys
 select -assert-min 1 %
