@@ -317,26 +317,31 @@ reset.
 
 The per-8x8 change adds message type 0x82, BLOCK_SADS, which returns the
 SAD of every 8x8 block of each CU's best candidate (specification,
-section 2.4). This release does not send it yet. One BLOCK_SADS follows
-each RESULT of status 0 or 3, before any other message, and fits one
-frame. Its payload is laid out as follows.
+section 2.4). This release does not send it yet. A BLOCK_SADS follows
+each RESULT of status 0 or 3, before any other message. Its payload is
+laid out as follows.
 
 ===============  ==========================================================
 Beats            Content
 ===============  ==========================================================
 1                the CTU beat of the RESULT, unchanged
 1 per CU         [5:0] CU index, [8:6] best candidate index (7 when none),
-                 [17:9] number n of 8x8 blocks reported (0 when none)
+                 [17:9] number n of 8x8 blocks reported (0 when none),
+                 [63:18] zero
 ceil(n / 4)      the n block SADs of that CU, four a beat, block k in bits
 per CU           [16(k mod 4) + 15 : 16(k mod 4)], unused fields zero
 ===============  ==========================================================
 
-CUs follow in CU index order, each with its block beats. A CU of W x H
-samples with a best candidate reports n = (W / 8) (H / 8) blocks in
-raster order within the CU. A block SAD is at most 64 x 255 = 16,320.
-The CUs of a CTU cover at most 256 blocks in all, and each CU leaves at
-most three fields unused, so a message has at most 1 + 64 + 64 + 48 =
-177 beats, or 205 words with header and CRC.
+Every CU of the RESULT is listed, in CU index order, each with its block
+beats. A CU of W x H samples with a best candidate reports n = (W / 8)
+(H / 8) blocks in raster order within the CU. A block SAD is at most
+64 x 255 = 16,320. A message longer than 320 beats is split into
+several BLOCK_SADS frames. Each frame starts with the CTU beat and
+carries whole CUs, as many as fit in 320 beats. CU jobs may overlap.
+Within the four CTU areas (1,024 blocks) of the host rule in section
+4.6 of the specification, a message has at most 1 + 64 + 256 + 48 = 369
+beats, each CU leaving at most three fields unused, and two frames
+carry it in at most 368 + 60 = 428 words with headers and CRCs.
 
 5 Credits
 =========
@@ -1105,11 +1110,12 @@ runs of ``make derive-test``, the first record of a CU leaves on average
 transfer, the engine's last task of the previous CU and the previous
 CU's first record. The last term is needed because a CU can wait in the
 request slice (section 12.3) until the previous list is handed over. The
-8x8 blocks of all CUs of a CTU number at most 256, so the scans of a
-CTU take at most 2 x 256 clocks in all, and the rest of a list takes
-at most about 200 clocks. An engine with 32 CUs of a CTU therefore needs
-at most about 32 x 200 + 512 = 6,912 clocks for its lists, within the
-12,963 clocks of a CTU period at 105 MHz even without the overlap.
+8x8 blocks of all CUs of a CTU number at most 1,024 under the host rule
+of four CTU areas, so the scans of a CTU take at most 2 x 1,024 clocks
+in all, and the rest of a list takes at most about 200 clocks. An
+engine with 32 CUs of a CTU therefore needs at most about 32 x 200 +
+2,048 = 8,448 clocks for its lists, within the 12,963 clocks of a CTU
+period at 105 MHz even without the overlap.
 
 The efficiency bench of the costing block models each engine with a
 203-clock list for a 32x32 CU, overlapped with the emission of the

@@ -399,6 +399,9 @@ violations that it can and does not stall on any of them.
   of a picture follows the PICTURE_START of its bank.
 - Reference rows and grid rows of a slot are sent in order from row 0,
   the first one marked as the first block of a new picture.
+- The CU jobs of a CTU may overlap, but their areas total at most four
+  CTUs (1,024 blocks of 8x8). The rates and the latency bound of section
+  8 hold only then. A larger CTU is costed correctly but more slowly.
 
 5 Clocks and resets
 ===================
@@ -727,15 +730,19 @@ L, shortest CTU message           4 + 20 + 8 x 296 = 2,392 words        29.90 us
 R, longest RESULT                 296 outbound words of 50 ns           14.80 us
 bound 2S - L + R                                                        231.8 us
 margin for pipeline delays        collocated load 1.5 us, CRC, FIFOs    18.2 us
-per-8x8 change, R                 296 + 205 outbound words              25.05 us
-per-8x8 bound                                                           242.1 us
+per-8x8 bound, L and R of one     64 CUs over 1,024 blocks: L 3,478     239.6 us
+message                           words, R 296 + 428 outbound words
 ================================  ====================================  ==========
 
 The requirement calls 250 us two CTU periods, which are 246.9 us. The
 external figure of 250 us is kept. The gated grant keeps the window
 fill out of the bound (section 8.2). The bound holds only while the
 lane efficiency of section 8.1 keeps S within one period. With S above 132.5 us the first release would miss
-250 us, and the per-8x8 change leaves 7.9 us of margin for pipeline delays.
+250 us. The per-8x8 change adds up to 428 outbound words, more than the
+18.2 us margin allows against the shortest message. L and R are then
+taken from one message. A CU adds 120 bytes (0.21 us) to the CTU message
+and at most 46 bytes (0.33 us) to its results, so the bound grows with
+the CU count and is largest for 64 CUs, which leaves 10.4 us of margin.
 
 8.4 Link loads
 --------------
@@ -820,22 +827,26 @@ keeps the upper-pair SADs of the blocks of its current row pair (at
 most 16) and reports one record per 8x8 block, which adds the block's
 position in the CTU to the lane result record.
 
-==========================  ==========  ==========  ===================================
-Figure                      Grade 8     Grade 7     Basis
-==========================  ==========  ==========  ===================================
-lane records per clock      0.44        0.50        one per 4 tasks, 4 clocks a task
-collector inputs per clock  at most 1   at most 1   one record or lane result a clock
-block memory                2,560 x 14  2,560 x 14  2 slots x 5 candidates x 256 blocks
-outbound words per CTU      501         501         RESULT 296, BLOCK_SADS 205
-outbound link use           20 %        20 %        501 x 50 ns per 123.46 us
-==========================  ==========  ==========  ===================================
+==========================  ===========  ===========  ==================================
+Figure                      Grade 8      Grade 7      Basis
+==========================  ===========  ===========  ==================================
+lane records per clock      0.44         0.50         one per 4 tasks, 4 clocks a task
+collector inputs per clock  at most 1    at most 1    one record or lane result a clock
+block memory                10,240 x 14  10,240 x 14  2 slots x 5 candidates x 1,024
+                                                      blocks
+outbound words per CTU      724          724          RESULT 296, BLOCK_SADS 428
+outbound link use           30 %         30 %         724 x 50 ns per 123.46 us
+==========================  ===========  ===========  ==================================
 
 The collector adds each block record to its candidate's SAD as before
-and writes the block SAD into the block memory, three DP16KD. The
-candidate record gains the CU's position and size in 8x8 units, so the
-result assembly reads the best candidate's blocks in raster order when
-it sends the BLOCK_SADS after the RESULT, and knows the frame length in
-advance. The transmitter is unchanged apart from the message type.
+and writes the block SAD into the block memory, ten DP16KD. CU jobs
+overlap, so a block is addressed by its CU's block base (the block
+counts of the CUs before it, in CU index order) and its raster index
+within the CU. The candidate record gains the CU's position and size in
+8x8 units for that, and the result assembly reads the best candidate's
+blocks in raster order when it sends the BLOCK_SADS after the RESULT,
+knowing each frame's length in advance. The transmitter is unchanged
+apart from the message type.
 
 9 Errors and mode changes
 =========================
