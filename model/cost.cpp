@@ -3,6 +3,7 @@
 // ===================================================================
 #include "cost.h"
 
+#include <algorithm>
 #include <cstdlib>
 
 namespace sbm {
@@ -41,6 +42,7 @@ CandidateCost cost_candidate(const Candidate& cand, const CuJob& cu, int ctuX0, 
     CandidateCost cost;
     int columns = 1 << (cu.log2w - 2);
     int rows    = 1 << (cu.log2h - 2);
+    cost.blocks.assign(columns * rows / 4, 0);
     for (int sy = 0; sy < rows; ++sy)
         for (int sx = 0; sx < columns; ++sx) {
             const SbMv& sb = cand.sb[sy * columns + sx];
@@ -54,14 +56,19 @@ CandidateCost cost_candidate(const Candidate& cand, const CuJob& cu, int ctuX0, 
                     cost.outside = true;
                 predict_subblock(*ref[list], xs, ys, sb.mv[list], pred[list]);
             }
+            uint32_t sad = 0;
             for (int k = 0; k < 16; ++k) {
                 int p = sb.dir == 3 ? bi_average(pred[0][k], pred[1][k]) : pred[sb.dir == 2 ? 1 : 0][k];
                 int c = current[(ys - ctuY0 + k / 4) * 128 + (xs - ctuX0 + k % 4)];
-                cost.sad += static_cast<uint32_t>(std::abs(p - c));
+                sad += static_cast<uint32_t>(std::abs(p - c));
             }
+            cost.sad += sad;
+            cost.blocks[(sy / 2) * (columns / 2) + sx / 2] += sad;
         }
-    if (cost.outside)
+    if (cost.outside) {
         cost.sad = 0;
+        std::fill(cost.blocks.begin(), cost.blocks.end(), 0u);
+    }
     return cost;
 }
 

@@ -5,6 +5,7 @@
 #define SBM_COST_H
 
 #include <cstdint>
+#include <vector>
 
 #include "motion.h"
 
@@ -41,9 +42,12 @@ inline int bi_average(int p0, int p1) { return (p0 + p1 + 1) >> 1; }
 // CTU whose top-left sample is (ctuX0, ctuY0).
 bool patch_in_window(int xs, int ys, const Mv& mv, int ctuX0, int ctuY0);
 
+// blocks holds the SAD of each 8x8 block of the CU in raster order,
+// zeroed with sad when the candidate leaves the window.
 struct CandidateCost {
-    uint32_t sad     = 0;
-    bool     outside = false;
+    uint32_t              sad     = 0;
+    bool                  outside = false;
+    std::vector<uint32_t> blocks;
 };
 
 // current holds the CTU's 128x128 luma. ref[X] may be null for a list

@@ -390,9 +390,8 @@ CandidateResult unpack_candidate_result(uint32_t word)
     return result;
 }
 
-Beats pack_result(const CtuResult& result)
+static Beat pack_ctu_beat(const CtuResult& result)
 {
-    Beats beats;
     Beat head = 0;
     put_bits(head, 7, 0, result.pictureNumber);
     put_bits(head, 11, 8, result.ctuX);
@@ -400,7 +399,25 @@ Beats pack_result(const CtuResult& result)
     put_bits(head, 22, 16, result.cus.size());
     put_bits(head, 30, 23, result.index);
     put_bits(head, 34, 31, result.status);
-    beats.push_back(head);
+    return head;
+}
+
+// Returns the number of CUs that the beat announces
+static int unpack_ctu_beat(Beat head, CtuResult& result)
+{
+    result = CtuResult();
+    result.pictureNumber = static_cast<int>(get_bits(head, 7, 0));
+    result.ctuX          = static_cast<int>(get_bits(head, 11, 8));
+    result.ctuY          = static_cast<int>(get_bits(head, 15, 12));
+    result.index         = static_cast<int>(get_bits(head, 30, 23));
+    result.status        = static_cast<int>(get_bits(head, 34, 31));
+    return static_cast<int>(get_bits(head, 22, 16));
+}
+
+Beats pack_result(const CtuResult& result)
+{
+    Beats beats;
+    beats.push_back(pack_ctu_beat(result));
     for (const CuResult& cu : result.cus) {
         Beat cuBeat = 0;
         put_bits(cuBeat, 5, 0, cu.cuIndex);
@@ -423,14 +440,7 @@ bool unpack_result(const Beats& beats, CtuResult& result)
 {
     if (beats.empty())
         return false;
-    Beat head = beats[0];
-    result = CtuResult();
-    result.pictureNumber = static_cast<int>(get_bits(head, 7, 0));
-    result.ctuX          = static_cast<int>(get_bits(head, 11, 8));
-    result.ctuY          = static_cast<int>(get_bits(head, 15, 12));
-    int count            = static_cast<int>(get_bits(head, 22, 16));
-    result.index         = static_cast<int>(get_bits(head, 30, 23));
-    result.status        = static_cast<int>(get_bits(head, 34, 31));
+    int count = unpack_ctu_beat(beats[0], result);
     if (beats.size() != static_cast<size_t>(1 + 4 * count))
         return false;
     for (int i = 0; i < count; ++i) {
@@ -445,6 +455,56 @@ bool unpack_result(const Beats& beats, CtuResult& result)
             cu.candidates.push_back(unpack_candidate_result(
                 static_cast<uint32_t>(get_bits(beat, 32 * (k & 1) + 31, 32 * (k & 1)))));
         }
+        result.cus.push_back(cu);
+    }
+    return true;
+}
+
+std::vector<Beats> pack_block_sads(const CtuResult& result)
+{
+    Beat head = pack_ctu_beat(result);
+    std::vector<Beats> frames(1, Beats{head});
+    for (const CuResult& cu : result.cus) {
+        Beats group;
+        Beat cuBeat = 0;
+        put_bits(cuBeat, 5, 0, cu.cuIndex);
+        put_bits(cuBeat, 8, 6, cu.best);
+        put_bits(cuBeat, 17, 9, cu.blockSads.size());
+        group.push_back(cuBeat);
+        for (size_t k = 0; k < cu.blockSads.size(); ++k) {
+            int low = 16 * (k % 4);
+            if (low == 0)
+                group.push_back(0);
+            put_bits(group.back(), low + 15, low, cu.blockSads[k]);
+        }
+
+        // whole CUs only, a new frame when this one would pass 320 beats
+        if (frames.back().size() + group.size() > static_cast<size_t>(kMaxFrameBeats))
+            frames.push_back(Beats{head});
+        frames.back().insert(frames.back().end(), group.begin(), group.end());
+    }
+    return frames;
+}
+
+bool unpack_block_sads(const Beats& beats, CtuResult& result)
+{
+    if (beats.empty())
+        return false;
+    unpack_ctu_beat(beats[0], result);
+    size_t pos = 1;
+    while (pos < beats.size()) {
+        CuResult cu;
+        Beat cuBeat = beats[pos++];
+        cu.cuIndex = static_cast<int>(get_bits(cuBeat, 5, 0));
+        cu.best    = static_cast<int>(get_bits(cuBeat, 8, 6));
+        size_t blocks = static_cast<size_t>(get_bits(cuBeat, 17, 9));
+        if ((cu.best == kNoBestCandidate) != (blocks == 0) || pos + (blocks + 3) / 4 > beats.size())
+            return false;
+        for (size_t k = 0; k < blocks; ++k) {
+            int low = 16 * (k % 4);
+            cu.blockSads.push_back(static_cast<uint32_t>(get_bits(beats[pos + k / 4], low + 15, low)));
+        }
+        pos += (blocks + 3) / 4;
         result.cus.push_back(cu);
     }
     return true;

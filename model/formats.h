@@ -51,6 +51,7 @@ enum MessageType {
     MSG_REG_WRITE     = 0x07,
     MSG_REG_READ      = 0x08,
     MSG_RESULT        = 0x81,
+    MSG_BLOCK_SADS    = 0x82,
     MSG_REG_DATA      = 0x83,
     MSG_FLUSH         = 0x84,
 };
@@ -147,9 +148,14 @@ struct CandidateResult {
     int      dir   = 0;
 };
 
+constexpr int kNoBestCandidate = 7;
+
+// best and blockSads travel in BLOCK_SADS only
 struct CuResult {
     int cuIndex = 0;
     std::vector<CandidateResult> candidates;
+    int                   best = kNoBestCandidate;
+    std::vector<uint32_t> blockSads;
 };
 
 struct CtuResult {
@@ -165,6 +171,12 @@ uint32_t        pack_candidate_result(const CandidateResult& result);
 CandidateResult unpack_candidate_result(uint32_t word);
 Beats pack_result(const CtuResult& result);
 bool  unpack_result(const Beats& beats, CtuResult& result);
+
+// BLOCK_SADS repeats the RESULT's CTU beat, then each CU's best index
+// and block SADs, in frames of whole CUs up to 320 beats. Unpacking
+// reads the CUs of one frame and leaves the candidate lists empty.
+std::vector<Beats> pack_block_sads(const CtuResult& result);
+bool               unpack_block_sads(const Beats& beats, CtuResult& result);
 
 enum FlushReason { FLUSH_CLOCK_LOST = 1, FLUSH_CRC_BURST = 2, FLUSH_CORE_RESET = 3, FLUSH_TX_RESET = 4 };
 

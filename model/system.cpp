@@ -6,6 +6,7 @@
 #include <algorithm>
 #include <cinttypes>
 #include <cstdio>
+#include <utility>
 
 #include "cost.h"
 #include "motion.h"
@@ -366,6 +367,9 @@ void SystemModel::emit_result(const CtuResult& result)
 {
     messages_.push_back({MSG_RESULT, pack_result(result)});
     ++counters_.results;
+    if (blockSads_ && (result.status == ST_GOOD || result.status == ST_OUT_OF_ORDER))
+        for (Beats& frame : pack_block_sads(result))
+            messages_.push_back({MSG_BLOCK_SADS, std::move(frame)});
 }
 
 void SystemModel::drop_current(int status)
@@ -505,8 +509,9 @@ void SystemModel::complete_current()
             CandidateResult candResult;
             candResult.type = cand.type;
             candResult.dir  = cand.dir;
+            CandidateCost cost;
             if (tasks > 0) {
-                CandidateCost cost = cost_candidate(cand, cu, x0, y0, job.luma.data(), refs);
+                cost = cost_candidate(cand, cu, x0, y0, job.luma.data(), refs);
                 if (cost.outside)
                     flags |= RF_OUTSIDE;
                 else
@@ -517,6 +522,13 @@ void SystemModel::complete_current()
                 ++counters_.flaggedCandidates;
             else
                 ++counters_.costedCandidates;
+
+            // Best candidate, the earlier one winning a tie
+            bool first = cuResult.best == kNoBestCandidate;
+            if (tasks > 0 && !flags && (first || candResult.sad < cuResult.candidates[cuResult.best].sad)) {
+                cuResult.best      = static_cast<int>(k);
+                cuResult.blockSads = std::move(cost.blocks);
+            }
             cuResult.candidates.push_back(candResult);
         }
         result.cus.push_back(cuResult);
@@ -602,12 +614,13 @@ bool SystemModel::reset(const std::string& domain, std::string& error)
 }
 
 // ---- case files ---------------------------------------------------
-bool run_case(const std::string& caseDir, const std::string& outDir, std::string& error)
+bool run_case(const std::string& caseDir, const std::string& outDir, std::string& error, bool blockSads)
 {
     std::vector<HostEvent> events;
     if (!read_host_file(caseDir + "/host.txt", events, error))
         return false;
     SystemModel model;
+    model.set_block_sads(blockSads);
     if (!model.run(events, error))
         return false;
 

@@ -76,6 +76,9 @@ class SystemModel {
 public:
     SystemModel();
 
+    // BLOCK_SADS is off by default because the RTL does not send it yet
+    void set_block_sads(bool enabled) { blockSads_ = enabled; }
+
     // False with a message for a line the model cannot decide or read
     bool run(const std::vector<HostEvent>& events, std::string& error);
 
@@ -137,6 +140,7 @@ private:
     ReferenceStore store_;
     double         nowUs_     = 0;
     int            lineNumber_ = 0;
+    bool           blockSads_  = false;
 
     bool           waitingTraining_ = false;
     int            badRun_          = 0;
@@ -159,7 +163,8 @@ private:
 };
 
 // Reads CASE_DIR/host.txt and writes expect.txt and cands.txt to outDir
-bool run_case(const std::string& caseDir, const std::string& outDir, std::string& error);
+bool run_case(const std::string& caseDir, const std::string& outDir, std::string& error,
+              bool blockSads = false);
 
 }  // namespace sbm
 
