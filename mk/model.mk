@@ -25,7 +25,7 @@ MODEL_CASES := ld_basic ra_basic worst_case clock_loss crc_burst bad_frame_ctu \
                cx_flush_result_order cx_stale_fill_waits cx_retag_in_flight cx_rewrite_during_fill
 MODEL_FULL_CASES := ld_basic ra_basic worst_case
 
-TEST_TARGETS    += model-test model-cases-check
+TEST_TARGETS    += model-test model-cases-check model-block-sads-test
 RELEASE_TARGETS += model-full-cases
 
 .SECONDARY: $(addsuffix .o,$(MODEL_TEST_BINS))
@@ -107,6 +107,31 @@ model-full-cases: $(SBM_MODEL_BIN) $(SBM_GEN_BIN)
 	  $(SBM_GEN_BIN) $$name $(MODEL_BUILD)/full/$$name --width 1920 --height 1080 && \
 	  $(SBM_MODEL_BIN) run $(MODEL_BUILD)/full/$$name || exit 1; \
 	done
+
+# ---- per-8x8 results ----------------------------------------------
+# Every case runs and is checked before the target fails, so one run
+# shows all of them.
+MODEL_BLOCK_CASES := ra_basic ld_basic worst_case clock_loss
+
+# worst_case sends every message in two frames, clock_loss in one
+MODEL_BLOCK_FAULT_CASES := clock_loss worst_case
+
+.PHONY: model-block-sads-test
+model-block-sads-test: $(SBM_MODEL_BIN)
+	@failed=0; \
+	for name in $(MODEL_BLOCK_CASES); do \
+	  out=$(MODEL_BUILD)/block_sads/$$name; \
+	  rm -rf $$out && mkdir -p $$out; \
+	  echo "== $$name"; \
+	  $(SBM_MODEL_BIN) run tests/cases/$$name $$out --block-sads || { failed=1; continue; }; \
+	  python3 tests/model/check_block_sads.py $$out/expect.txt tests/cases/$$name/host.txt \
+	    $$out/cands.txt || failed=1; \
+	done; \
+	echo "== checker on planted faults"; \
+	python3 tests/model/test_check_block_sads.py \
+	  $(foreach name,$(MODEL_BLOCK_FAULT_CASES),$(MODEL_BUILD)/block_sads/$(name)/expect.txt \
+	    tests/cases/$(name)/host.txt $(MODEL_BUILD)/block_sads/$(name)/cands.txt) || failed=1; \
+	exit $$failed
 
 # ---- planted faults -----------------------------------------------
 # Every fault of tests/model/system_mutants.txt must fail a unit test,
