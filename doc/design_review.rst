@@ -12,8 +12,9 @@ Subblock-Merge Coprocessor: Design Review
 The plan was reviewed by working concrete cases through it and
 recomputing its budgets, and each fault below was shown with its
 failing case. Rows R1 to R7 come from the review of the plan, rows C1
-to C4 from a second review, and rows F1 to F4 from the recomputation of
-the budgets and limits for the specification. Each row names the
+to C4 from a second review, rows F1 to F4 from the recomputation of
+the budgets and limits for the specification, and rows P1 to P7 from
+the review of the per-8x8 change. Each row names the
 generated case under ``tests/cases/`` or the make target that covers
 it, and says where that test does not exist yet.
 
@@ -126,6 +127,48 @@ it, and says where that test does not exist yet.
 |      |                                              |          | and its settings for these frequencies   |                                      |
 |      |                                              |          | are the ones used. The data sheet table  |                                      |
 |      |                                              |          | was not read here.                       |                                      |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| P1   | The scheduler places single tasks on any     | High     | The emitter sends each candidate's tasks | None yet; the per-8x8 change is not  |
+|      | free lane, so the four tasks of an 8x8 block |          | in 2x2 groups, one 8x8 block at a time,  | built. Both efficiency benches (make |
+|      | went to two to four lanes for all 51,200     |          | the scheduler keeps a group on one lane  | core-test) must be run again.        |
+|      | blocks of a uni-predicted efficiency-bench   |          | and the lane closes one record per group |                                      |
+|      | CTU. A per-lane block sum is then partial,   |          | (specification, section 8.7).            |                                      |
+|      | and one record per task would need 1.59      |          |                                          |                                      |
+|      | collector inputs a clock.                    |          |                                          |                                      |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| P2   | CU jobs overlap: worst_case sends four       | High     | Blocks addressed by CU block base and    | make model-block-sads-test:          |
+|      | partitions of 16 CUs, 1,024 blocks a         |          | index within the CU in a 10,240-entry    | worst_case in two frames, and the    |
+|      | candidate. Blocks addressed by CTU position  |          | memory, BLOCK_SADS split into frames of  | checker's fragment of 2,359 blocks   |
+|      | collide, the message outgrows one 320-beat   |          | whole CUs, and a host rule of four CTU   | in three.                            |
+|      | frame (321 beats), and 64 CUs of 128x128     |          | areas (specification, sections 4.6 and   |                                      |
+|      | would need 4,161 beats.                      |          | 8.7; interface, section 4.1). A CTU over |                                      |
+|      |                                              |          | the rule gets status 5 once the change   |                                      |
+|      |                                              |          | is built.                                |                                      |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| P3   | With 1,024 blocks, 2S - L + R against the    | Medium   | L and R taken from one message: largest  | Arithmetic only; the top-level       |
+|      | shortest message gives 252.7 us.             |          | for 64 CUs, 239.6 us (specification,     | latency check will cover it once     |
+|      |                                              |          | section 8.3).                            | BLOCK_SADS is sent.                  |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| P4   | A CU may sit at a 4-sample position (an 8x16 | Medium   | Block rows and columns are taken         | None yet; no generated case has such |
+|      | CU at x = 4 from a ternary split), so its    |          | relative to the CU origin in 4-sample    | a CU.                                |
+|      | 8x8 blocks are off the CTU's 8x8 grid.       |          | units, which the candidate record        |                                      |
+|      |                                              |          | carries (specification, section 8.7).    |                                      |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| P5   | The slot is released at the end of the       | Medium   | Best index and block count latched in    | None yet; the per-8x8 change is not  |
+|      | RESULT, but the collector reads the block    |          | the RESULT pass, the release kept where  | built.                               |
+|      | memory for the BLOCK_SADS afterwards; a new  |          | it is, and the slot's first dispatch     |                                      |
+|      | CTU in that slot could overwrite it.         |          | held until its BLOCK_SADS is read, with  |                                      |
+|      |                                              |          | a simulation check.                      |                                      |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| P6   | The frame length cannot come from CU sizes   | Low      | Block counts computed in the RESULT pass | None yet.                            |
+|      | alone, because a CU whose candidates are all |          | (as P5).                                 |                                      |
+|      | flagged reports no blocks.                   |          |                                          |                                      |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| P7   | A status-3 RESULT is followed by a           | Low      | Kept for every RESULT that carries CUs,  | None yet.                            |
+|      | BLOCK_SADS of empty CUs, up to 76 words, and |          | so the host pairs them without a status  |                                      |
+|      | a transmitter reset between the two messages |          | test. A RESULT without its BLOCK_SADS    |                                      |
+|      | may leave a RESULT alone.                    |          | before a FLUSH is to be discarded by the |                                      |
+|      |                                              |          | host.                                    |                                      |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 
 2 Open items

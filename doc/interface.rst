@@ -343,6 +343,11 @@ Within the four CTU areas (1,024 blocks) of the host rule in section
 beats, each CU leaving at most three fields unused, and two frames
 carry it in at most 368 + 60 = 428 words with headers and CRCs.
 
+A RESULT of status 3 carries only flagged candidates, so its BLOCK_SADS
+lists every CU with no blocks. A transmitter reset can fall between a
+RESULT and its BLOCK_SADS, and the host discards a RESULT whose
+BLOCK_SADS did not arrive before the FLUSH.
+
 5 Credits
 =========
 

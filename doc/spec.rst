@@ -401,7 +401,8 @@ violations that it can and does not stall on any of them.
   the first one marked as the first block of a new picture.
 - The CU jobs of a CTU may overlap, but their areas total at most four
   CTUs (1,024 blocks of 8x8). The rates and the latency bound of section
-  8 hold only then. A larger CTU is costed correctly but more slowly.
+  8 hold only then. A larger CTU is costed correctly but more slowly,
+  and gets status 5 once the per-8x8 change is built.
 
 5 Clocks and resets
 ===================
@@ -817,15 +818,13 @@ placement (commit cc3b954) used 94 % of the LUTs and did not route.
 8.7 Per-8x8 change
 ------------------
 
-The per-8x8 change (section 2.4) is planned as follows. The derivation
-emits a candidate's tasks in raster order of its 4x4 subblocks, so the
-four tasks of an 8x8 block arrive as two pairs one subblock row apart.
-A work item of up to 64 tasks holds whole row pairs of its candidate,
-because every CU width from 2 to 32 subblocks divides 64 into an even
-number of rows, so one lane costs all four tasks of a block. Each lane
-keeps the upper-pair SADs of the blocks of its current row pair (at
-most 16) and reports one record per 8x8 block, which adds the block's
-position in the CTU to the lane result record.
+The per-8x8 change (section 2.4) is planned as follows. The scheduler
+places single tasks on whichever lane falls free, so the tasks of one
+8x8 block reach several lanes. The derivation will therefore emit each
+candidate's tasks in 2x2 groups, one 8x8 block at a time, the scheduler
+will keep a group on one lane, and the lane will report one record per
+group with the block's position in 4-sample units. Both efficiency
+benches must be run again on that placement.
 
 ==========================  ===========  ===========  ==================================
 Figure                      Grade 8      Grade 7      Basis
@@ -840,13 +839,16 @@ outbound link use           30 %         30 %         724 x 50 ns per 123.46 us
 
 The collector adds each block record to its candidate's SAD as before
 and writes the block SAD into the block memory, ten DP16KD. CU jobs
-overlap, so a block is addressed by its CU's block base (the block
-counts of the CUs before it, in CU index order) and its raster index
-within the CU. The candidate record gains the CU's position and size in
-8x8 units for that, and the result assembly reads the best candidate's
-blocks in raster order when it sends the BLOCK_SADS after the RESULT,
-knowing each frame's length in advance. The transmitter is unchanged
-apart from the message type.
+overlap and may sit at 4-sample positions, so a block is addressed by
+its CU's block base (the block counts of the CUs before it, in CU index
+order) and its row and column relative to the CU origin. The candidate
+record gains the CU's origin in 4-sample units and its size for that.
+The result assembly latches each CU's best candidate and block count
+while it sends the RESULT, so it knows each BLOCK_SADS frame's length,
+and reads the blocks afterwards. The slot is still released at the end
+of the RESULT, and the slot's next CTU dispatches no task until its
+BLOCK_SADS has been read. A CTU whose CU jobs exceed 1,024 blocks gets
+status 5. The transmitter is unchanged apart from the message type.
 
 9 Errors and mode changes
 =========================
