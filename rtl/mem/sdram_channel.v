@@ -100,14 +100,18 @@ module sdram_channel #(
     // ---------------------------------------------------------------
     // Local resets
     // ---------------------------------------------------------------
-    // The controller, the pin registers and the core side each take
-    // their own copy, so no reset net runs from the clock block to
-    // every register of the channel.
+    // The controller, the pin registers, the sdram side of the crossing
+    // queues and the core side each take their own copy, so no reset
+    // net runs from the clock block to every register of the channel.
+    // A queue's reset synchronizer fed from the controller's copy, which
+    // reaches every controller register, missed the grade-7 sdram clock.
     wire rst_control;
     wire rst_pins;
     wire rst_side;
+    wire rst_queues;
 
     sbm_reset_local reset_control (.clk (clk_sdram), .rst_in (rst_sdram), .rst (rst_control));
+    sbm_reset_local reset_queues  (.clk (clk_sdram), .rst_in (rst_sdram), .rst (rst_queues));
     sbm_reset_local reset_pins    (.clk (clk_sdram), .rst_in (rst_sdram), .rst (rst_pins));
     sbm_reset_local reset_side    (.clk (clk_core),  .rst_in (rst_core),  .rst (rst_side));
 
@@ -218,7 +222,7 @@ module sdram_channel #(
         .wr_clk (clk_core),    .wr_rst (rst_side),
         .wr_valid (req_in_valid), .wr_ready (rdq_wr_ready), .wr_room (unused_room[0]), .wr_data (req_in),
         .wr_commit (1'b1), .wr_discard (1'b0),
-        .rd_clk (clk_sdram),   .rd_rst (rst_control),
+        .rd_clk (clk_sdram),   .rd_rst (rst_queues),
         .rd_valid (rdq_valid), .rd_ready (rdq_pop), .rd_data (rdq_data)
     );
 
@@ -233,13 +237,13 @@ module sdram_channel #(
         .wr_clk (clk_core),    .wr_rst (rst_side),
         .wr_valid (blk_in_valid), .wr_ready (blq_wr_ready), .wr_room (unused_room[1]), .wr_data (blk_in),
         .wr_commit (1'b1), .wr_discard (1'b0),
-        .rd_clk (clk_sdram),   .rd_rst (rst_control),
+        .rd_clk (clk_sdram),   .rd_rst (rst_queues),
         .rd_valid (blq_valid), .rd_ready (blq_pop), .rd_data (blq_data)
     );
 
     wire done_ready;
     sbm_async_fifo #(.WIDTH(3), .ADDR_WIDTH(3)) done_queue (
-        .wr_clk (clk_sdram),   .wr_rst (rst_control),
+        .wr_clk (clk_sdram),   .wr_rst (rst_queues),
         .wr_valid (done_push), .wr_ready (done_ready), .wr_room (unused_room[2]), .wr_data (done_buffer),
         .wr_commit (1'b1), .wr_discard (1'b0),
         .rd_clk (clk_core),    .rd_rst (rst_side),
@@ -247,7 +251,7 @@ module sdram_channel #(
     );
 
     sbm_async_fifo #(.WIDTH(64), .ADDR_WIDTH(6)) response_queue (
-        .wr_clk (clk_sdram),   .wr_rst (rst_control),
+        .wr_clk (clk_sdram),   .wr_rst (rst_queues),
         .wr_valid (rsp_push),  .wr_ready (rsp_wr_ready), .wr_room (unused_room[3]), .wr_data (rsp_push_data),
         .wr_commit (1'b1), .wr_discard (1'b0),
         .rd_clk (clk_core),    .rd_rst (rst_side),
