@@ -302,7 +302,7 @@ module sbm_lane #(
     reg  [CTX_FRAMES-1:0] ctx_valid;
     reg  [10:0]           cur_q [0:CUR_FRAMES-1];
     reg  [CUR_FRAMES-1:0] cur_valid;
-    integer               f;
+    integer               f, h;
     wire                  end_run = job_last | ~(intake_full & intake_same);
     wire [CTX_W-1:0]      ctx_new = {job_slot, job_idx, job_cu, ~job_inside[job_list], end_run,
                                      job_end, job_bi, job_second, ~job_second, req_list,
@@ -327,7 +327,7 @@ module sbm_lane #(
     always @(posedge clk)
         if (cur_cycle) begin
             cur_q[0] <= {job_slot, job_sb};
-            for (f = 1; f < CUR_FRAMES; f = f + 1) cur_q[f] <= cur_q[f-1];
+            for (h = 1; h < CUR_FRAMES; h = h + 1) cur_q[h] <= cur_q[h-1];
         end
 
     // The current block is asked for CUR_FRAMES after the first patch,
