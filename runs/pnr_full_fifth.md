@@ -60,7 +60,7 @@ MULT18X18D; grade 7 uses 68,807 (82 %), 63,850 (76 %), 150 and 82.
 | 8, 4 (committed) | 110.00 MHz | 171.06 MHz | 1,651 s | every clock met |
 | 7, 1 | 101.93 MHz | 147.12 MHz | 2,493 s | every clock met |
 | 7, 2 | 99.62 MHz | 116.90 MHz | 2,072 s | sdram missed by 0.554 ns (1 endpoint) |
-| 7, 3 | none | none | | stopped while routing for round H |
+| 7, 3 | none | none | over 3,600 s | stopped while routing, 24,000 wires overused |
 
 The grade-8 figures against round F are as follows.
 
@@ -112,6 +112,6 @@ channel B's bank lookup (pend_bank into the pending burst's hit flag,
 
 ## Not checked
 
-- Grade-7 seed 3 of round G was stopped with 42,000 overused wires
-  after 48 minutes of routing.
+- Grade-7 seed 3 of round G was stopped with 24,000 overused wires
+  after 62 minutes of routing, when round H started.
 - The crossing check was not run on grade-8 seeds 1 and 2.
