@@ -792,15 +792,15 @@ included.
 -------------
 
 The figures below are those of the whole-design placements of commit
-4c8fb41 after packing: grade 8 with seven lanes, and grade 7 with eight
-lanes. A TRELLIS_COMB cell is one LUT4 or one half of a carry or
-distributed-RAM slice.
+f2d1541 (round G) after packing: grade 8 with seven lanes, and grade 7
+with eight lanes. A TRELLIS_COMB cell is one LUT4 or one half of a carry
+or distributed-RAM slice.
 
 ==============  =========  =================  ==================
 Resource        Available  Grade 8, 7 lanes   Grade 7, 8 lanes
 ==============  =========  =================  ==================
-TRELLIS_COMB    83,640     66,356 (79 %)      68,475 (82 %)
-TRELLIS_FF      83,640     59,917 (72 %)      62,700 (75 %)
+TRELLIS_COMB    83,640     66,651 (79 %)      68,807 (82 %)
+TRELLIS_FF      83,640     61,068 (73 %)      63,850 (76 %)
 DP16KD          208        150 (72 %)         150 (72 %)
 MULT18X18D      156        73 (47 %)          82 (53 %)
 ==============  =========  =================  ==================
@@ -809,11 +809,13 @@ The requirement's estimate of 48,900 LUTs is exceeded by about a third,
 chiefly by the two derivation engines (9,300 TRELLIS_COMB each out of
 context, before the timing rework) and the two window caches (8,088
 each). The boundary and decision registers of the timing rework added
-about 13,500 flip-flops against commit 38ebfbe (46,433), and moving the
+about 13,500 flip-flops against commit 38ebfbe (46,433), moving the
 logic-driven synchronous resets into the data logic about 1,000
-TRELLIS_COMB. The eighth lane adds about 2,100 TRELLIS_COMB and 9
-multipliers. The first
-placement (commit cc3b954) used 94 % of the LUTs and did not route.
+TRELLIS_COMB, and mapping the five control units as modules of their
+own about 1,150 flip-flops, which synthesis no longer merges across
+their boundaries. The eighth lane adds about 2,100 TRELLIS_COMB and 9
+multipliers. The first placement (commit cc3b954) used 94 % of the
+LUTs and did not route.
 
 8.7 Per-8x8 change
 ------------------
