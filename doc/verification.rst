@@ -468,15 +468,16 @@ the model before, into a failure, and the RESULTs carry the flag.
 8.4 Other targets
 -----------------
 
-The targets below were run at 223f7d0 and again at b17d3a2 (``top-gate``
-on the netlist of 4c8fb41); the figures are those of the later run.
+The targets below were run at 223f7d0, at b17d3a2 and again at ecddf04
+(``top-gate`` on that commit's netlist, whose five control units are
+mapped as modules of their own); the figures are those of the last run.
 
 ``top-icarus`` passes. The run of 45 us checked 3,670 core, 4,369
 sdram and 2,709 tx clocks with no unknown control output, and with
 ``+x_plant`` it failed with 11 errors when that plant was last run
 (section 7).
 
-``top-coverage`` measured 96.4 % of 5,195 RTL lines over the 24
+``top-coverage`` measured 96.4 % of 5,240 RTL lines over the 24
 word-link runs and the bit-level run of ra_basic, against the target of
 90 %, with every run passing. The table below lists the files under
 90 %. The constant functions of ``sbm_link_crc.vh`` run only at

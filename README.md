@@ -72,9 +72,9 @@ shown.
 | Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met on all four seeds | round G at f2d1541: seed 4 (committed) core 110.00 MHz, sdram 171.06 MHz; seeds 1 to 3 core 123.30 to 127.49 MHz, sdram 165.13 to 174.49 MHz; rx, tx, capture and reference clocks met on all; seed 4 packed by `make bit` |
 | Hold on every clock, crossings bounded | met on the committed seed and others | round G: hold passes on all four grade-8 seeds (worst 0.311 ns); the crossing check passes on seeds 4 and 3 (worst bus skew 0.908 and 1.607 ns) |
 | Every port with pin and I/O standard | met | `make lpf-check` |
-| 90 % RTL line coverage | met | `make top-coverage` at b17d3a2: 96.4 % of 5,195 lines over the 25 cases (Verification, section 8.4) |
+| 90 % RTL line coverage | met | `make top-coverage` at ecddf04: 96.4 % of 5,240 lines over the 25 cases (Verification, section 8.4) |
 | No unknown control output after reset (Icarus) | met | `make top-icarus` at ecddf04 |
-| Gate-level smoke case | met | `make top-gate` at 4c8fb41: ra_basic at bit level on the synthesized netlist, all 16 messages equal the model's |
+| Gate-level smoke case | met | `make top-gate` at ecddf04: ra_basic at bit level on the synthesized netlist, all 16 messages equal the model's |
 | Murphi models of the slot protocol and window fill | met | `make model` (`runs/murphi.md`) |
 | Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | met on one seed of three | round G at f2d1541: seed 1 core 101.93 MHz, sdram 147.12 MHz, hold and crossings pass, packs with ecppack; seed 2 misses the sdram clock by 0.554 ns on one reset-release endpoint (known issue 1) |
 | Per-8x8 SAD results | specified and modelled, RTL not built | Specification, sections 2.4 and 8.7; Interfaces, section 4.1; `make model-block-sads-test`; review rows P1 to P7 (known issue 8) |
