@@ -352,11 +352,11 @@ hold-noclk      FAIL     constraints without the clk_b frequency
 The open points of the plan and its checks are listed below.
 
 - The routed figures of section 3.1 come from the top level placed with
-  the stand-in core of the pin-plan build. The whole design at f2d1541
-  (round G, seed 4, the committed seed, which meets every clock) passes
+  the stand-in core of the pin-plan build. The whole design at ecddf04
+  (round H, seed 4, the committed seed, which meets every clock) passes
   the crossing check with a worst bus skew of 0.908 ns and fixed-phase
-  slacks of at least 1.440 ns, and its hold check passes with a worst
-  slack of 0.359 ns (``runs/pnr_full_fifth.md``). The table was not
+  slacks of at least 1.372 ns, and its hold check passes with a worst
+  slack of 0.317 ns (``runs/pnr_full_fifth.md``). The table was not
   refilled from that run.
 - Channel A's DQ pins spread over 66 columns, so its DQ-side registers
   are held in a placement strip beside them (``constr/sbm.floorplan``),

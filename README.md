@@ -50,13 +50,12 @@ also needs Debian's `rumur`.
 ## Status
 
 The figures below come from the commit named with each, and `runs/`
-holds the records. The place-and-route figures come from round G of
-the fifth full-size run (`runs/pnr_full_fifth.md`), at f2d1541, whose
-RTL and flow are those of deff525. The later commits 293a8a7 and
-ecddf04 change the RTL (the SDRAM queues' reset copy and a lane loop
-variable) for round H. CI (`.ci/run`) passed on a clean clone of
-e45cf6c in 33 minutes with seven place-and-route runs beside it on the
-machine.
+holds the records. The place-and-route figures come from round H of
+the fifth full-size run (`runs/pnr_full_fifth.md`), at ecddf04, the
+last commit that changes the RTL or the flow; later commits change
+documents only. CI (`.ci/run`) passed on a clean clone of e45cf6c in 33
+minutes with seven place-and-route runs beside it on the machine; its
+RTL differs from ecddf04 by the SDRAM queues' reset copy.
 
 The table below gives each target of the requirements and its state.
 Figures name the run that made them; "open" means not met or not yet
@@ -69,14 +68,14 @@ shown.
 | 8,100 CTUs/s at 1080p, worst-case load | met in simulation (grade 8, 7 lanes), 13.9 % margin | `make top-rate` at a987a30: 9,226 CTUs/s over 270 CTUs with each picture's reference rows streamed between its CTU headers, all 86,400 candidates and 5,010,980 tasks equal to the model (Verification, section 8.2) |
 | 250 us CTU latency | met in simulation | every top-level case within 250 us; `make top-rate` at a987a30: worst 206.1 us |
 | Lane efficiency 90.3 % (7 lanes at 105 MHz) | met | `make top-rate` at a987a30: 96.1 % while a CTU is costing, 93.2 % over the whole run; `make core-test` in the CI run of e45cf6c: 100.0 % bi, 90.6 % uni (steady) |
-| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met on all four seeds | round G at f2d1541: seed 4 (committed) core 110.00 MHz, sdram 171.06 MHz; seeds 1 to 3 core 123.30 to 127.49 MHz, sdram 165.13 to 174.49 MHz; rx, tx, capture and reference clocks met on all; seed 4 packed by `make bit` |
-| Hold on every clock, crossings bounded | met on the committed seed and others | round G: hold passes on all four grade-8 seeds (worst 0.311 ns); the crossing check passes on seeds 4 and 3 (worst bus skew 0.908 and 1.607 ns) |
+| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met on all four seeds | round H at ecddf04: seed 4 (committed) core 115.71 MHz, sdram 157.06 MHz; seeds 1 to 3 core 115.47 to 128.14 MHz, sdram 172.74 to 175.59 MHz; rx, tx, capture and reference clocks met on all; seed 4 packed by `make bit` (round G at f2d1541 met on all four seeds too) |
+| Hold on every clock, crossings bounded | met on the committed seed and others | round H: hold passes on all four grade-8 seeds (worst 0.311 ns) and on grade-7 seed 4 (0.228 ns); the crossing check passes on grade-8 seeds 4 and 1 (worst bus skew 0.908 and 1.173 ns) and grade-7 seed 4 (0.971 ns) |
 | Every port with pin and I/O standard | met | `make lpf-check` |
 | 90 % RTL line coverage | met | `make top-coverage` at ecddf04: 96.4 % of 5,240 lines over the 25 cases (Verification, section 8.4) |
 | No unknown control output after reset (Icarus) | met | `make top-icarus` at ecddf04 |
 | Gate-level smoke case | met | `make top-gate` at ecddf04: ra_basic at bit level on the synthesized netlist, all 16 messages equal the model's |
 | Murphi models of the slot protocol and window fill | met | `make model` (`runs/murphi.md`) |
-| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | met on one seed of three | round G at f2d1541: seed 1 core 101.93 MHz, sdram 147.12 MHz, hold and crossings pass, packs with ecppack; seed 2 misses the sdram clock by 0.554 ns on one reset-release endpoint (known issue 1) |
+| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | met on three seeds of four, the committed one included | round H at ecddf04: seed 4 (committed) core 95.75 MHz, sdram 137.29 MHz, packed by `make bit GRADE=7 LANES=8 SEED=4`; seeds 1 and 2 core 111.92 and 107.37 MHz, sdram 125.36 and 153.99 MHz; seed 3 misses the core clock by 0.198 ns (known issue 1) |
 | Per-8x8 SAD results | specified and modelled, RTL not built | Specification, sections 2.4 and 8.7; Interfaces, section 4.1; `make model-block-sads-test`; review rows P1 to P7 (known issue 8) |
 
 ## Known issues
@@ -84,15 +83,14 @@ shown.
 The list below gives every missed target, failing check and part not
 yet built, with its reason.
 
-1. **Grade 7 meets every clock on one seed of three.** Seed 1 of round
-   G meets every clock. Seed 2 misses the sdram clock by 0.554 ns on a
-   single path, the release of the controller's reset copy into a
-   crossing queue's reset synchronizer; 293a8a7 gives the queues a copy
-   of their own, and round H is placing it. Seed 3 was stopped while
-   routing with 24,000 wires overused after 62 minutes. The static
-   placer's result still varies by seed on both grades (grade-8 core
-   110.00 to 127.49 MHz on one netlist), and the eight-lane image fills
-   82 % of the LUTs (`runs/pnr_full_fifth.md`).
+1. **Grade 7 has thin margins.** In round H, seeds 4, 1 and 2 meet
+   every clock, seed 4 (committed) with 0.082 ns of core slack and seed
+   1 with 0.023 ns of sdram slack; seed 3 misses the core clock by
+   0.198 ns on the scheduler's lane choice (target register through
+   the single-lane test, 8 cells). Hold and crossings were checked on
+   seed 4 only. The static placer's result varies by seed on both
+   grades (grade-8 core 115.47 to 128.14 MHz on one netlist), and the
+   eight-lane image fills 82 % of the LUTs (`runs/pnr_full_fifth.md`).
 2. **Placement regions.** The floorplan (`constr/sbm.floorplan`) holds
    only the DQ-side registers of both SDRAM channels beside their pins,
    because nextpnr does not time the fixed-phase hops and placed them

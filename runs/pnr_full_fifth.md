@@ -110,8 +110,52 @@ channel B's bank lookup (pend_bank into the pending burst's hit flag,
 6 LUTs, 0.22 ns of slack at 125 MHz), and a lane's multiplier output
 (0.49 ns of slack at 95 MHz).
 
+## Round H results (ecddf04)
+
+Round H adds the queues' reset copy (293a8a7) and gives the lane's two
+frame loops their own loop variables (ecddf04). Grade 8 uses 66,659
+TRELLIS_COMB and 61,070 TRELLIS_FF. Four seeds of each grade ran side
+by side.
+
+| Grade, seed | core | sdram | Router1 | Result |
+|---|---|---|---|---|
+| 8, 1 | 128.14 MHz | 172.74 MHz | 1,477 s | every clock met |
+| 8, 2 | 115.47 MHz | 175.59 MHz | 1,656 s | every clock met |
+| 8, 3 | 128.01 MHz | 173.22 MHz | 1,184 s | every clock met |
+| 8, 4 (committed) | 115.71 MHz | 157.06 MHz | 1,425 s | every clock met |
+| 7, 1 | 111.92 MHz | 125.36 MHz | 2,625 s | every clock met (sdram slack 0.023 ns) |
+| 7, 2 | 107.37 MHz | 153.99 MHz | 3,358 s | every clock met |
+| 7, 3 | 93.25 MHz | 140.37 MHz | 2,694 s | core missed by 0.198 ns (3 endpoints) |
+| 7, 4 (committed) | 95.75 MHz | 137.29 MHz | 1,884 s | every clock met (core slack 0.082 ns) |
+
+`make signoff-hold-seeds` passes on all four grade-8 seeds (worst
+0.311 ns), the crossing check on seeds 4 and 1 (worst bus skew 0.908
+and 1.173 ns, seed 4's fixed-phase slacks at least 1.372 ns), and `make
+bit SEED=4` packs seed 4. On grade 7, seed 4 passes hold (worst
+0.228 ns) and the crossing check (worst bus skew 0.971 ns) with its
+run's LPF, and `make bit GRADE=7 LANES=8 SEED=4` packs it. The picture
+`pnr_full_fifth.png` is grade-8 seed 4 of round H.
+
+Grade-7 seed 3 misses on the scheduler's lane choice, eight cells from
+its target register through the single-lane test back into the target
+registers:
+
+```
+worst clk_core core.u_costing -> core.u_costing: -0.198 ns, 8 cells
+    core.u_costing.u_scheduler.target1_TRELLIS_FF_Q
+    core.u_costing.u_scheduler.target0_LUT4_C
+    core.u_costing.u_scheduler.single_LUT4_Z_A_...
+    core.u_costing.u_scheduler.target1_TRELLIS_FF_Q_3
+```
+
+This path was not changed in round H. Grade 7 thus meets every clock on
+three seeds of four, the committed one included, with 0.082 ns of core
+slack on that one.
+
 ## Not checked
 
 - Grade-7 seed 3 of round G was stopped with 24,000 overused wires
   after 62 minutes of routing, when round H started.
-- The crossing check was not run on grade-8 seeds 1 and 2.
+- In round G the crossing check was not run on grade-8 seeds 1 and 2,
+  and in round H not on grade-8 seeds 2 and 3 or grade-7 seeds 1 to 3,
+  whose hold check was not run either.
