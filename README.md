@@ -118,17 +118,14 @@ yet built, with its reason.
    after a later flush. The cache fill's bank span lags the other bank
    fields by one clock, which is safe only while two bank loads are at
    least two clocks apart. Several signals still meet logic across a
-   unit boundary by design (Interfaces, section 16). The store
-   testbench's check that no request is sent more than three clocks
-   after a channel's ready falls has not been seen to fail on a planted
-   fault. The lanes' holding registers and the SDRAM write-beat enable
-   rest on rules of reachable state (a target lane is never full, no
-   WRITE issues at words 0, 2 or 4 of a burst) that simulation checks
-   in the RTL test on every run but that no proof covers. The same holds
-   for the SDRAM channels' delayed bank update, which rests on one
-   pending burst per command and on the registered issue flags matching
-   their definitions (four simulation checks, each seen to fail on a
-   planted fault).
+   unit boundary by design (Interfaces, section 16). The lanes' holding
+   registers and the SDRAM write-beat enable rest on rules of reachable
+   state (a target lane is never full, no WRITE issues at words 0, 2 or
+   4 of a burst) that simulation checks in the RTL test on every run but
+   that no proof covers. The same holds for the SDRAM channels' delayed
+   bank update, which rests on one pending burst per command and on the
+   registered issue flags matching their definitions (four simulation
+   checks, each seen to fail on a planted fault).
 6. **Resource estimates exceeded.** The design uses 66,651 TRELLIS_COMB
    (79 %) and 61,068 TRELLIS_FF (73 %) on grade 8 at f2d1541, and 68,807
    (82 %) and 63,850 (76 %) on grade 7, against the requirement's
