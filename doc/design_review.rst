@@ -130,10 +130,10 @@ it, and says where that test does not exist yet.
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | P1   | The scheduler places single tasks on any     | High     | The emitter sends each candidate's tasks | None yet; the per-8x8 change is not  |
 |      | free lane, so the four tasks of an 8x8 block |          | in 2x2 groups, one 8x8 block at a time,  | built. Both efficiency benches (make |
-|      | went to two to four lanes for all 51,200     |          | the scheduler keeps a group on one lane  | core-test) must be run again.        |
-|      | blocks of a uni-predicted efficiency-bench   |          | and the lane closes one record per group |                                      |
-|      | CTU. A per-lane block sum is then partial,   |          | (specification, section 8.7).            |                                      |
-|      | and one record per task would need 1.59      |          |                                          |                                      |
+|      | went to two to four lanes for all 51,200     |          | as one record of four tasks, so the      | core-test) must be run again.        |
+|      | blocks of a uni-predicted efficiency-bench   |          | scheduler keeps a group on one lane and  |                                      |
+|      | CTU. A per-lane block sum is then partial,   |          | the lane closes one record per group     |                                      |
+|      | and one record per task would need 1.59      |          | (specification, section 8.7).            |                                      |
 |      | collector inputs a clock.                    |          |                                          |                                      |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | P2   | CU jobs overlap: worst_case sends four       | High     | Blocks addressed by CU block base and    | make model-block-sads-test:          |
