@@ -34,7 +34,15 @@ signoff-hold-seeds:
 	  fi; \
 	done; [ -z "$$committed_failed" ] && [ $$passed -ge 1 ]
 
-RELEASE_TARGETS += signoff-setup signoff-hold signoff-cdc signoff-hold-seeds
+# The release runs the checks only after every seed has ended, so that
+# 'make -j release' reads no routed folder before its run is written. A
+# seed that misses a clock does not stop the checks of the others.
+.PHONY: signoff-release
+signoff-release:
+	-$(MAKE) pnr-seeds
+	$(MAKE) -k signoff-setup signoff-hold signoff-cdc signoff-hold-seeds
+
+RELEASE_TARGETS += signoff-release
 
 # ---- bench designs and self-test ----------------------------------
 BENCH_RTL := flow/signoff/bench_top.v $(addprefix rtl/common/,sbm_async_fifo.v sbm_bus_sync.v \
