@@ -52,10 +52,13 @@ also needs Debian's `rumur`.
 The figures below come from the commit named with each, and `runs/`
 holds the records. The place-and-route figures come from round H of
 the fifth full-size run (`runs/pnr_full_fifth.md`), at ecddf04, the
-last commit that changes the RTL or the flow; later commits change
-documents only. CI (`.ci/run`) passed on a clean clone of e45cf6c in 33
-minutes with seven place-and-route runs beside it on the machine; its
-RTL differs from ecddf04 by the SDRAM queues' reset copy.
+last commit that changes the RTL, the constraints or the synthesis and
+place-and-route scripts. Later commits change documents, tests and the
+order of the release's sign-off checks. `make release` at 8229e0f, run
+on an empty build folder, gave back every figure of round H on both
+grades (`runs/release_rebuild.md`). CI (`.ci/run`) passed on a clean
+clone of 76af8db in 27 minutes, and on one of e45cf6c in 33 minutes
+with seven place-and-route runs beside it.
 
 The table below gives each target of the requirements and its state.
 Figures name the run that made them; "open" means not met or not yet
@@ -146,7 +149,9 @@ yet built, with its reason.
    from the documents verifies on four cases. The review showed that the
    scheduler spreads the four tasks of an 8x8 block over several lanes,
    so the derivation must first emit tasks in 8x8 groups and the
-   scheduler keep a group on one lane; the lane, collector and
+   scheduler keep a group on one lane. A group is to travel as one
+   record of four tasks, estimated by count at about 5,000 flip-flops
+   and 3,000 LUTs (Specification, section 8.7). The lane, collector and
    transmitter changes follow, and both grades must then be closed
    again.
 
