@@ -56,9 +56,9 @@ last commit that changes the RTL, the constraints or the synthesis and
 place-and-route scripts. Later commits change documents, tests and the
 order of the release's sign-off checks. `make release` at 8229e0f, run
 on an empty build folder, gave back every figure of round H on both
-grades (`runs/release_rebuild.md`). CI (`.ci/run`) passed on a clean
-clone of 76af8db in 27 minutes, and on one of e45cf6c in 33 minutes
-with seven place-and-route runs beside it.
+grades (`runs/release_rebuild.md`). CI (`.ci/run`) passed on clean
+clones of 76af8db in 27 minutes and of 8d93848 (the sign-off order,
+the store plant and this record) in 29 minutes.
 
 The table below gives each target of the requirements and its state.
 Figures name the run that made them; "open" means not met or not yet
