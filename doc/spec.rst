@@ -833,21 +833,21 @@ candidate, slot, position, direction, last flag and block address and
 four vector pairs of 72 bits, 321 bits in all. The scheduler then
 dispatches groups as it dispatches tasks today, a group can never be
 split by a drop or a flush, and a lane needs a new group only every 16
-clocks (uni) or 32 (bi), which relieves the lane choice that limits
-grade 7 (Design Review, row P1). The cost, counted from the register
+clocks (uni) or 32 (bi), which relieves the scheduler's lane choice,
+the path that limits grade 7. The cost, counted from the register
 widths and not yet synthesized, is about 5,000 flip-flops (each lane's
 holding register and a group register in the lane that replaces its
 two-entry skid buffer, the engines' packing registers and output
 slices, and the scheduler's engine buffers) and about 3,000 LUTs for
 the wider dispatch multiplexers and the lane's choice of task within
-the group. Grade 7 would then fill about 86 % of the LUTs. Keeping single tasks
-and binding each engine to one lane for the four tasks of a group costs
-few registers, but a group can start only on a lane with room for four
-tasks, and the lane's registered room signal reaches the scheduler two
-clocks late. The lane buffer would have to grow to cover that, a drop
-or flush inside a group would leave a partial block, and the engine
-would stall behind a slow lane. The grouped record was chosen for
-these reasons.
+the group. Grade 7 would then fill about 86 % of the LUTs. Keeping
+single tasks and binding each engine to one lane for the four tasks of
+a group costs few registers, but a group can start only on a lane with
+room for four tasks, and the lane's registered room signal reaches the
+scheduler two clocks late. The lane buffer would have to grow to cover
+that, a drop or flush inside a group would leave a partial block, and
+the engine would stall behind a slow lane. The grouped record was
+chosen for these reasons.
 
 The block address of a group is its CU's block base plus the group's
 raster index within the CU. The parser computes each CU's block base
