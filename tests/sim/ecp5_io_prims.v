@@ -244,6 +244,43 @@ module CLKDIVF #(
         end
 endmodule
 
+// ---- DELAYF ---------------------------------------------------------
+// Input delay of 128 taps. The tap size and the sense of DIRECTION are
+// assumed (25 ps, 0 adds delay), because no Lattice figure was read for
+// them. LOADN low returns to DEL_VALUE, and a MOVE rise while LOADN is
+// high steps one tap, saturating at either end. The delay is transport,
+// so a move while an edge is in flight keeps every edge.
+module DELAYF #(
+    parameter     DEL_MODE  = "USER_DEFINED",
+    parameter     DEL_VALUE = 0,
+    parameter real TAP_PS   = 25.0
+) (
+    input  wire A,
+    input  wire LOADN,
+    input  wire MOVE,
+    input  wire DIRECTION,
+    output reg  Z,
+    output wire CFLAG
+);
+    integer tap = DEL_VALUE;
+
+    initial Z = 1'b0;
+
+    always @(negedge LOADN)
+        tap = DEL_VALUE;
+
+    always @(posedge MOVE)
+        if (LOADN === 1'b1) begin
+            if (DIRECTION === 1'b0 && tap < 127) tap = tap + 1;
+            if (DIRECTION === 1'b1 && tap > 0)   tap = tap - 1;
+        end
+
+    assign CFLAG = (DIRECTION === 1'b0) ? (tap == 127) : (tap == 0);
+
+    always @(A)
+        Z <= #(tap * TAP_PS / 1000.0) A;
+endmodule
+
 // ---- IDDR71B --------------------------------------------------------
 // The pad is sampled on both ECLK edges. At each SCLK rise, Q shows the
 // seven samples ending at the first ECLK edge after the previous SCLK
