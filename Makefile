@@ -28,11 +28,17 @@ model: $(MODEL_TARGETS)
 release: $(RELEASE_TARGETS)
 
 # ---- continuous integration ---------------------------------------
-# Lint, every test, whole-design synthesis and packing, planted faults
+# Lint, every test, whole-design synthesis and packing, planted faults.
+# Synthesis runs on one core for about 12 minutes and shares no build
+# folder with the tests, so it runs beside them and its log follows.
 ci:
 	$(MAKE) -k lint
-	$(MAKE) -k test
-	$(MAKE) pack
+	mkdir -p $(BUILD)
+	$(MAKE) pack > $(BUILD)/ci-pack.log 2>&1 & pack_pid=$$!; \
+	$(MAKE) -k test; test_status=$$?; \
+	wait $$pack_pid; pack_status=$$?; \
+	cat $(BUILD)/ci-pack.log; echo "ci: test exit $$test_status, pack exit $$pack_status"; \
+	[ $$test_status -eq 0 ] && [ $$pack_status -eq 0 ]
 	$(MAKE) faults
 
 faults:

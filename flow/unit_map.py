@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+# ===================================================================
+# unit_map.py : where each unit lands on the die
+# ===================================================================
+"""Tabulate the placed cells of a routed netlist by unit.
+
+For each unit the table gives its logic cells, flip-flops and block
+RAMs, the tile box that holds 90 % of its logic cells (5th to 95th
+percentile in each axis, so a few strays do not stretch it), and its
+centre. A cell that no prefix matches counts as "other"; more than
+2 % of the logic in "other" fails the run, because the table would
+then hide a unit.
+"""
+import argparse
+import json
+import re
+import sys
+
+# Ordered (pattern, unit); the first match wins
+UNITS = [
+    (r"core\.u_costing\.cache\[(\d+)\]", "window cache {}"),
+    (r"core\.u_costing\.lane\[(\d+)\]", "lane {}"),
+    (r"core\.u_costing\.u_scheduler", "scheduler"),
+    (r"core\.u_costing\.u_collector", "collector"),
+    (r"core\.u_costing\.u_store", "CTU store"),
+    (r"core\.u_costing\.", "costing glue"),
+    (r"core\.u_derive\.u_engine_(\d+)", "derivation engine {}"),
+    (r"core\.u_derive\.", "collocated loader"),
+    (r"core\.u_store_manager", "store manager"),
+    (r"sdram_a", "SDRAM channel A"),
+    (r"sdram_b", "SDRAM channel B"),
+    (r"core\.u_parser", "parser"),
+    (r"core\.u_regfile", "register file"),
+    (r"link_rx", "link receiver"),
+    (r"link_tx", "link transmitter"),
+    (r"clocks", "clocks and resets"),
+    (r"core\.", "core glue"),
+]
+PATTERNS = [(re.compile(pattern), label) for pattern, label in UNITS]
+
+BEL = re.compile(r"X(\d+)/Y(\d+)/")
+LOGIC = {"TRELLIS_COMB", "TRELLIS_SLICE", "LUT4", "CCU2C", "TRELLIS_RAMW"}
+FLOP = {"TRELLIS_FF"}
+BRAM = {"DP16KD"}
+
+
+def unit_of(name):
+    for pattern, label in PATTERNS:
+        match = pattern.match(name)
+        if match:
+            return label.format(*match.groups())
+    return "other"
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(fraction * len(ordered)))]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("routed", help="routed.json written by nextpnr-ecp5")
+    parser.add_argument("--title", default="")
+    args = parser.parse_args()
+
+    with open(args.routed) as handle:
+        netlist = json.load(handle)
+    module = next(iter(netlist["modules"].values()))
+
+    units = {}
+    placed = 0
+    for name, cell in module["cells"].items():
+        bel = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+        if not bel:
+            continue
+        placed += 1
+        kind = cell["type"]
+        entry = units.setdefault(unit_of(name), {"logic": 0, "ff": 0, "bram": 0, "x": [], "y": []})
+        if kind in LOGIC:
+            entry["logic"] += 1
+            entry["x"].append(int(bel.group(1)))
+            entry["y"].append(int(bel.group(2)))
+        elif kind in FLOP:
+            entry["ff"] += 1
+        elif kind in BRAM:
+            entry["bram"] += 1
+    if placed == 0:
+        sys.exit(f"unit_map: no placed cell in {args.routed}")
+
+    total_logic = sum(entry["logic"] for entry in units.values())
+    stray = units.get("other", {}).get("logic", 0)
+
+    def order(label):
+        words = label.split()
+        return (words[:-1], int(words[-1])) if words[-1].isdigit() else (words, -1)
+
+    if args.title:
+        print(args.title)
+    print(f"{'unit':<22} {'logic':>7} {'ff':>7} {'bram':>5}   {'x box':>9} {'y box':>9}   {'centre':>9}")
+    for label in sorted(units, key=order):
+        entry = units[label]
+        if entry["x"]:
+            box_x = f"{percentile(entry['x'], 0.05)}-{percentile(entry['x'], 0.95)}"
+            box_y = f"{percentile(entry['y'], 0.05)}-{percentile(entry['y'], 0.95)}"
+            centre = f"{sum(entry['x']) // len(entry['x'])},{sum(entry['y']) // len(entry['y'])}"
+        else:
+            box_x = box_y = centre = "-"
+        print(f"{label:<22} {entry['logic']:>7} {entry['ff']:>7} {entry['bram']:>5}   "
+              f"{box_x:>9} {box_y:>9}   {centre:>9}")
+    print(f"{'total':<22} {total_logic:>7} {sum(e['ff'] for e in units.values()):>7} "
+          f"{sum(e['bram'] for e in units.values()):>5}")
+
+    if stray > 0.02 * total_logic:
+        sys.exit(f"unit_map: {stray} of {total_logic} logic cells match no unit")
+
+
+if __name__ == "__main__":
+    main()
