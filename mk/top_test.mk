@@ -8,7 +8,7 @@ TOP_BIT_CASES := ra_basic
 TOP_RUN       := python3 tests/top/run_cases.py --model $(SBM_MODEL_BIN) --work $(TOP_BUILD) --jobs $(TOP_JOBS)
 
 TEST_TARGETS += top-compare-test top-test
-RELEASE_TARGETS += top-icarus top-coverage top-gate top-rate
+RELEASE_TARGETS += top-icarus top-coverage top-gate top-rate top-rate-bi top-rate-g7 top-rate-g7-bi
 
 .PHONY: top-compare-test top-test
 
@@ -48,13 +48,29 @@ top-gate: synth $(SBM_MODEL_BIN)
 	$(TOP_RUN) --variant gate --netlist $(TOP_BUILD)/gate/netlist.v --only $(TOP_GATE_CASE) --plusarg +train_cap=4000 \
 	  --timeout 14400
 
-# ---- full-length worst-case load, outside CI ----------------------
-# The 1080p cases come from the model's make target. Lane efficiency,
-# the CTU rate between the first and last RESULT and the worst latency
-# are reported, and the rate must reach 8,100 CTUs a second.
-TOP_RATE_CASE := worst_case
+# ---- full-length worst-case loads, outside CI --------------------
+# The 1080p cases come from the model's make target, uni-predicted
+# (worst_case) and bi-predicted (worst_case_bi), each run on both
+# grades. Lane efficiency, the CTU rate between the first and last
+# RESULT, the worst latency and the measured clocks are reported. The
+# rate must reach 8,100 CTUs a second and the clocks must be the
+# grade's own.
+TOP_RATE_CASE    := worst_case
+TOP_RATE_BI_CASE := worst_case_bi
+TOP_RATE_G8      := --compare=--core-mhz=105
+TOP_RATE_G7      := --lanes 8 --grade 7 --compare=--core-mhz=95
+TOP_RATE_RUN     := $(TOP_RUN) --cases $(MODEL_BUILD)/full --misses /dev/null --timeout 43200 \
+                    --plusarg +limit_us=200000 --compare=--rate=8100 --compare=--sdram-mhz=125
 
-.PHONY: top-rate
+.PHONY: top-rate top-rate-bi top-rate-g7 top-rate-g7-bi
 top-rate: model-full-cases $(SBM_MODEL_BIN)
-	$(TOP_RUN) --work $(TOP_BUILD)/rate --cases $(MODEL_BUILD)/full --only $(TOP_RATE_CASE) --misses /dev/null \
-	  --timeout 14400 --plusarg +limit_us=200000 --compare=--rate=8100
+	$(TOP_RATE_RUN) --work $(TOP_BUILD)/rate --only $(TOP_RATE_CASE) $(TOP_RATE_G8)
+
+top-rate-bi: model-full-cases $(SBM_MODEL_BIN)
+	$(TOP_RATE_RUN) --work $(TOP_BUILD)/rate-bi --only $(TOP_RATE_BI_CASE) $(TOP_RATE_G8)
+
+top-rate-g7: model-full-cases $(SBM_MODEL_BIN)
+	$(TOP_RATE_RUN) --work $(TOP_BUILD)/rate-g7 --only $(TOP_RATE_CASE) $(TOP_RATE_G7)
+
+top-rate-g7-bi: model-full-cases $(SBM_MODEL_BIN)
+	$(TOP_RATE_RUN) --work $(TOP_BUILD)/rate-g7-bi --only $(TOP_RATE_BI_CASE) $(TOP_RATE_G7)

@@ -193,6 +193,7 @@ struct Scenario {
     Builder build;
     std::function<std::string(const SystemModel&)> check;
     std::function<std::string(const Stream&)> streamCheck = {};
+    std::function<void(StreamOptions&)> tune = {};
 };
 
 // Results and flushes of a model run
@@ -940,6 +941,55 @@ void add_counterexamples(std::map<std::string, Scenario>& all)
         }};
 }
 
+// ---- full-length loads ---------------------------------------------
+// Random access with both lists on every CU: POC 4 refers to POC 0 in
+// both lists, and POC 2 to POC 0 and 4. Each picture's collocated
+// picture is the list-1 reference.
+std::vector<PlanPicture> worst_bi_plan()
+{
+    std::vector<PlanPicture> plan{intra_picture()};
+    const int rows[2][3] = {{4, 0, 0}, {2, 0, 4}};
+    for (const auto& row : rows) {
+        PlanPicture picture;
+        picture.setup.poc       = row[0];
+        picture.setup.numRef[0] = 1;
+        picture.setup.numRef[1] = 1;
+        picture.setup.refPoc[0][0] = row[1];
+        picture.setup.refPoc[1][0] = row[2];
+        plan.push_back(picture);
+    }
+    return plan;
+}
+
+void add_rate_loads(std::map<std::string, Scenario>& all)
+{
+    // Every candidate costs both lists, so 64 CUs over twice the CTU
+    // area give the worst CTU of 327,680 interpolated samples, as the
+    // four-times area of worst_case does with one list.
+    all["worst_case_bi"] = {256, 128, 200, true, worst_bi_plan,
+        [](Stream& stream) { run_streaming(stream); },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            bool full = out.statuses.size() == 1 && out.statuses[ST_GOOD] > 0;
+            size_t most = 0;
+            for (const CtuResult& result : out.results) {
+                most = std::max(most, result.cus.size());
+                for (const CuResult& cu : result.cus) {
+                    full &= cu.candidates.size() == 5;
+                    for (const CandidateResult& cand : cu.candidates)
+                        full &= cand.flags == 0 && cand.dir == 3;
+                }
+            }
+            return expect(full && most == 64, "64 CUs per whole CTU, five bi-predicted candidates each, none flagged");
+        },
+        {},
+        [](StreamOptions& options) {
+            options.field.biPercent    = 100;
+            options.field.intraPercent = 0;
+            options.trials.worstPercent = 200;
+        }};
+}
+
 int usage()
 {
     std::fprintf(stderr, "usage: sbm_gen NAME OUT_DIR [--width W] [--height H] [--area PERCENT] [--seed S]\n");
@@ -976,6 +1026,7 @@ int main(int argc, char** argv)
 
     std::map<std::string, Scenario> all = scenarios();
     add_counterexamples(all);
+    add_rate_loads(all);
     auto found = all.find(name);
     if (found == all.end()) {
         std::fprintf(stderr, "sbm_gen: unknown scenario %s\n", name.c_str());
@@ -993,6 +1044,8 @@ int main(int argc, char** argv)
         options.field.refZeroPercent = 100;
         options.field.intraPercent   = 4;
     }
+    if (scenario.tune)
+        scenario.tune(options);
 
     Stream stream(options, scenario.plan());
     start_link(stream);

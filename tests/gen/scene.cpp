@@ -238,19 +238,25 @@ std::vector<Leaf> ctu_trials(const CodedPicture& coded, int ctuX, int ctuY, cons
     int regionH = std::min(128, coded.height - y0);
     std::vector<Leaf> trials;
 
-    // Worst case: four partitions of 16 CUs of 1024 samples each
+    // Worst case: 64 CUs over four times the CTU area, in four
+    // partitions of 16 CUs of 1024 samples, or over twice the area in
+    // two partitions of 32 CUs of 512 samples
     if (style.worstCase && regionW == 128 && regionH == 128) {
-        const int shapes[4][2] = {{5, 5}, {6, 4}, {4, 6}, {5, 5}};
-        for (int pass = 0; pass < 4; ++pass) {
-            int w = 1 << shapes[pass][0], h = 1 << shapes[pass][1];
+        const int quarters[4][2] = {{5, 5}, {6, 4}, {4, 6}, {5, 5}};
+        const int halves[2][2]   = {{5, 4}, {4, 5}};
+        bool half   = style.worstPercent == 200;
+        int  passes = half ? 2 : 4;
+        for (int pass = 0; pass < passes; ++pass) {
+            const int* shape = half ? halves[pass] : quarters[pass];
+            int w = 1 << shape[0], h = 1 << shape[1];
             for (int y = 0; y < 128; y += h)
                 for (int x = 0; x < 128; x += w)
-                    trials.push_back(Leaf{x0 + x, y0 + y, shapes[pass][0], shapes[pass][1]});
+                    trials.push_back(Leaf{x0 + x, y0 + y, shape[0], shape[1]});
         }
         return trials;
     }
 
-    long target = static_cast<long>(style.worstCase ? 400 : style.areaPercent) * regionW * regionH / 100;
+    long target = static_cast<long>(style.worstCase ? style.worstPercent : style.areaPercent) * regionW * regionH / 100;
     long area = 0;
     std::vector<Leaf> pool;
     for (const CodedCu& cu : coded.cus)

@@ -100,8 +100,9 @@ CodedPicture code_picture(const Scene& scene, const PictureSetup& setup, const F
 
 // ---- CU jobs ------------------------------------------------------
 struct TrialStyle {
-    int  areaPercent = 150;
-    bool worstCase   = false;
+    int  areaPercent  = 150;
+    bool worstCase    = false;
+    int  worstPercent = 400;
 };
 
 std::vector<Leaf> ctu_trials(const CodedPicture& coded, int ctuX, int ctuY, const TrialStyle& style, Rng& rng);

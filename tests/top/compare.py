@@ -80,7 +80,7 @@ def read_cands(path):
 def read_trace(path, failures):
     trace = {"messages": [], "headers": {}, "complete": [], "cands": {}, "tasks": {},
              "last_words": [], "end": None, "sdram": {}, "resets": [], "cuts": [],
-             "junk": [], "outtrain": [], "lanes": None, "idle": None}
+             "junk": [], "outtrain": [], "lanes": None, "idle": None, "clocks": None, "refs": None}
     with open(path, errors="replace") as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -111,6 +111,10 @@ def read_trace(path, failures):
                     trace["lanes"] = tuple(int(a) for a in args[:3])
                 elif kind == "IDLE":
                     trace["idle"] = [int(a) for a in args]
+                elif kind == "CLOCKS":
+                    trace["clocks"] = tuple(int(a) for a in args[:3])
+                elif kind == "REFS":
+                    trace["refs"] = tuple(int(a) for a in args[:2])
                 elif kind == "SDRAM":
                     trace["sdram"][args[0]] = int(args[1])
                 elif kind == "END":
@@ -302,6 +306,8 @@ def main():
     parser.add_argument("--no-power-up-flush", action="store_true")
     parser.add_argument("--rate", type=float, default=0.0,
                         help="fail below this many good CTUs a second between the first and last RESULT")
+    parser.add_argument("--core-mhz", type=float, default=0.0, help="fail unless the core clock ran at this rate")
+    parser.add_argument("--sdram-mhz", type=float, default=0.0, help="fail unless the sdram clock ran at this rate")
     args = parser.parse_args()
 
     failures = Failure()
@@ -342,6 +348,23 @@ def main():
     measured, worst = measure_latency(messages, trace["last_words"], args.latency_us, failures)
 
     results = sum(1 for _, kind, _ in messages if kind == MSG_RESULT)
+    if trace["clocks"] and trace["clocks"][2] > 0:
+        core_edges, sdram_edges, span_ns = trace["clocks"]
+        rates = {"core": 1e3 * core_edges / span_ns, "sdram": 1e3 * sdram_edges / span_ns}
+        print(f"  clocks core {rates['core']:.3f} MHz, sdram {rates['sdram']:.3f} MHz")
+    for name, wanted in (("core", args.core_mhz), ("sdram", args.sdram_mhz)):
+        if not wanted:
+            continue
+        if not trace["clocks"] or trace["clocks"][2] <= 0:
+            failures.add("clocks", f"no CLOCKS line to check the {name} clock against {wanted:g} MHz")
+        elif abs(rates[name] - wanted) > 1e-3 * wanted:
+            failures.add("clocks", f"{name} clock ran at {rates[name]:.3f} MHz, not {wanted:g} MHz")
+    if trace["refs"] and trace["refs"][0]:
+        words, held = trace["refs"]
+        print(f"  reference words {words}, {held} ({100.0 * held / words:.1f} %) sent while the next CTU "
+              f"was not granted")
+    if args.rate and not (trace["lanes"] and trace["lanes"][1]):
+        failures.add("rate", "no LANES line, no lane efficiency")
     if trace["lanes"] and trace["lanes"][1]:
         busy, span, lanes = trace["lanes"]
         print(f"  lane efficiency {100.0 * busy / (span * lanes):.1f} % ({busy} busy lane-clocks "

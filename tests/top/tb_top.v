@@ -426,6 +426,10 @@ module tb_top;
     reg        host_wait_grant = 1'b0;
     real       hold_start;
 
+    // reference words, and those sent while the next CTU is not granted
+    integer    ref_words = 0;
+    integer    ref_words_held = 0;
+
     // Words change on the falling edge, half a period from the edge
     // that samples them, so the forwarded clock and the data never race
     // through the clock's assign chain.
@@ -449,6 +453,11 @@ module tb_top;
         input [55:0] w;
         begin
             if (in_words_left > 0) begin
+                if (in_type == `MSG_REF_BLOCK) begin
+                    ref_words = ref_words + 1;
+                    if (!granted(ctu_grant, host_ctus))
+                        ref_words_held = ref_words_held + 1;
+                end
                 send(w);
                 in_words_left = in_words_left - 1;
                 if (in_words_left == 0 && in_type == `MSG_CTU_LUMA && luma_frames == 8)
@@ -783,6 +792,19 @@ module tb_top;
         end
     end
 
+    // ---- clock rates ----------------------------------------------
+    // Edges are counted from 50 us, when every PLL model has locked.
+    localparam real CLOCK_COUNT_NS = 50000.0;
+
+    integer core_edges = 0;
+    integer sdram_edges = 0;
+
+    always @(posedge dut.clk_core)
+        if ($realtime >= CLOCK_COUNT_NS) core_edges = core_edges + 1;
+
+    always @(posedge dut.clk_sdram)
+        if ($realtime >= CLOCK_COUNT_NS) sdram_edges = sdram_edges + 1;
+
     // ---- idle lane-clocks by cause --------------------------------
     // Each idle lane-clock of the span takes the first cause that holds:
     //   0 job or patch in flight   1 task in scheduler or lane intake
@@ -1056,7 +1078,10 @@ module tb_top;
             for (cause = 0; cause < IDLE_CAUSES; cause = cause + 1)
                 $fwrite(trace, " %0d", idle_sum[cause]);
             $fwrite(trace, "\n");
+            $fwrite(trace, "%0d CLOCKS %0d %0d %0.0f\n", $time, core_edges, sdram_edges,
+                    $realtime - CLOCK_COUNT_NS);
 `endif
+            $fwrite(trace, "%0d REFS %0d %0d\n", $time, ref_words, ref_words_held);
             $fwrite(trace, "%0d SDRAM sdram_a %0d\n", $time, memory_a.error_count);
             $fwrite(trace, "%0d SDRAM sdram_b %0d\n", $time, memory_b.error_count);
             $fwrite(trace, "%0d END %0s %0d messages %0d errors\n", $time, how, messages, errors);

@@ -48,6 +48,7 @@ def fabricate(case_dir):
                 lines.append(f"{time_ns - 90000} L {index:02x}")
             lines.append(f"{time_ns} M " + " ".join(fields[1:]))
     lines += [f"{time_ns} LANES 1000 2000 7", f"{time_ns} IDLE 9000 1000 1000 1000 500 0 0 0 500 0",
+              f"{time_ns} CLOCKS 105000 125000 1000000",
               f"{time_ns} SDRAM sdram_a 0", f"{time_ns} SDRAM sdram_b 0",
               f"{time_ns} END done 0 messages 0 errors"]
     return lines
@@ -119,6 +120,11 @@ def main():
         ("no IDLE line", [l for l in base if " IDLE " not in l], expect, plain, 1),
         ("IDLE causes not adding up", replace_first(base, "IDLE", lambda l: l.replace(" 9000 ", " 9001 ")),
          expect, plain, 1),
+        ("clocks of the build", base, expect, plain + ["--core-mhz", "105", "--sdram-mhz", "125"], 0),
+        ("core clock of the other grade", base, expect, plain + ["--core-mhz", "95"], 1),
+        ("no CLOCKS line", [l for l in base if " CLOCKS " not in l], expect, plain + ["--core-mhz", "105"], 1),
+        ("rate run without LANES line", [l for l in base if " LANES " not in l and " IDLE " not in l], expect,
+         plain + ["--rate", "1"], 1),
     ]
 
     failed = 0
