@@ -389,6 +389,20 @@ def main():
             print(f"  CTU rate {rate:.0f} CTUs/s over {len(good)} good RESULTs, against {args.rate:.0f}")
             if rate < args.rate:
                 failures.add("rate", f"{rate:.0f} CTUs/s is below {args.rate:.0f}")
+        # Rows between the first and the last of a picture hold only
+        # whole CTUs at full load, away from picture changes.
+        rows = {}
+        for t, kind, beats in messages:
+            if kind == MSG_RESULT and beats and beats[0] >> 31 & 0xF == 0:
+                rows.setdefault(beats[0] & 0xFF, []).append((t, beats[0] >> 12 & 0xF))
+        inner = []
+        for picture in sorted(rows):
+            last = max(y for _, y in rows[picture])
+            times = [t for t, y in rows[picture] if 0 < y < last]
+            if len(times) > 1:
+                inner.append((len(times) - 1) / ((times[-1] - times[0]) * 1e-9))
+        if inner:
+            print("  CTU rate of the inner rows " + ", ".join(f"{r:.0f}" for r in inner) + " CTUs/s, picture by picture")
     worst_text = f"{worst[0]:.1f} us (CTU {worst[1]:02x})" if worst else "none"
     print(f"  {len(messages)} messages ({results} RESULT) for {len(expected)}, {compared} candidates "
           f"and {tasks} tasks compared, {ignored} CTUs of candidates not completed, "
