@@ -46,6 +46,7 @@ Outbound monitor       decodes idle words and frames, checks CRC-8, CRC-32 and
 Derivation monitor     records CTU events, candidate records and subblock tasks
                        of both engines from the core hierarchy
 Lane monitor           counts busy lane-clocks for the lane efficiency
+Clock counter          counts core and sdram clock edges from 50 us to the end
 Unknown-value monitor  Icarus only, checks control outputs after each reset
 =====================  ===========================================================
 
@@ -175,6 +176,10 @@ Candidates                  for each CTU that completes with status 0 or 3, ever
                             field, and each candidate's subblock tasks as a set
 Latency                     every RESULT whose CTU's last input word was sent
                             ends at most 250 us after that word
+Rate (full-length runs)     good RESULTs at least 8,100 a second from the first to
+                            the last, and a LANES line present
+Clocks (full-length runs)   core and sdram clocks from the CLOCKS line within 0.1 %
+                            of the grade's own (105 or 95 MHz, and 125 MHz)
 ==========================  ==========================================================
 
 The model starts after power-up, while the power-up reset of the core
@@ -199,6 +204,9 @@ Line                                            Event
 ``S serial cu idx x y mv0 mv1 dir``             subblock task
 ``FIRST domain clocks``                         first transfer after a reset line
 ``LANES busy span lanes``                       lane occupancy at the end
+``CLOCKS core sdram span``                      clock edges counted over span ns
+``REFS words held``                             REF_BLOCK words, those sent while
+                                                the next CTU was not yet granted
 ``SDRAM name errors``                           error count of a device model
 ``END reason``                                  end of the run
 ``ERROR``, ``UNPARSED``, ``JUNK``, ``CUT``      failures found by the testbench
@@ -230,9 +238,12 @@ top-icarus        no       ra_basic in Icarus for 45 us with training cut to
 top-coverage      no       every case with line coverage, and ra_basic at bit
                            level, RTL lines against 90 %
 top-gate          no       ra_basic at bit level on the synthesized netlist
-top-rate          no       the 1080p worst_case from the model's full-size cases,
-                           lane efficiency, CTU rate against 8,100 a second and
-                           the worst latency
+top-rate          no       the 1080p worst_case from the model's full-size cases
+                           on grade 8 (7 lanes at 105 MHz), lane efficiency, CTU
+                           rate against 8,100 a second, worst latency, clocks
+top-rate-bi       no       as top-rate with the bi-predicted worst_case_bi
+top-rate-g7       no       as top-rate on grade 7 (8 lanes at 95 MHz)
+top-rate-g7-bi    no       worst_case_bi on grade 7
 ================  =======  ===================================================
 
 The runner (``tests/top/run_cases.py``) frames each case with
@@ -340,12 +351,17 @@ comparison, SDRAM          SDRAM error count 1                            FAIL, 
 comparison, testbench      an ERROR line                                  FAIL, 1 testbench
 comparison, power-up       no power-up FLUSH                              FAIL, 1 power-up
 comparison, rate           rate bound above the run's rate                FAIL, 1 rate
+comparison, rate           a rate run without its LANES line              FAIL, 1 rate
+comparison, clocks         core clock checked against the other grade's,  FAIL, 1 clocks
+                           and no CLOCKS line
 runner, known misses       unlisted failure, listed miss that passes,     target fails
                            listed miss not run
 whole run, comparison      planted RTL fault (section 8.3)                FAIL, new failures
 whole run, ports in reset  ``+port_plant`` in reset_core, a receive FIFO  FAIL, 3 testbench
                            transfer inside the core reset
 whole run, CTU rate        1080p worst_case (section 8.2)                 FAIL, rate
+whole run, clocks          the trace of top-rate-g7 compared against a    FAIL, 1 clocks
+                           105 MHz core (section 8.2)
 whole run, RTL checks      the SDRAM write-beat enable set at word 5      FAIL, 8 messages,
                            instead of 4, in a copy of the repository      231 tasks and 4,080
                                                                           RTL check lines
@@ -404,46 +420,129 @@ testbench's capture phase was set (section 1), SADs differed in every
 case and no case passed; the planted fault of section 8.3 dates from
 then.
 
-8.2 Full-length run
--------------------
+8.2 Full-length runs
+--------------------
 
-``make top-rate`` runs the 1080p worst_case of two pictures (270 CTUs)
-that the model's full-size target writes into the build folder. Up to
-commit 2f93bec the generator sent each picture's 1,148 reference
-blocks after its last CTU, so the lanes stood idle for the 4 ms of that
-upload between the pictures. From a987a30 it spreads them over the gaps
-before the picture's CTU headers, as an encoder streams its
-reconstruction. The testbench splits every idle lane-clock of the span
-into one cause, and the comparison reports the lane efficiency while a
-CTU is costing (causes: job in flight, task waiting, derivation, CTU
-tail). The figures of the runs are given below.
+The full-length targets run two costed 1080p pictures (270 CTUs) from
+the model's full-size cases on the word-link build of each grade. In
+worst_case both pictures are P pictures with one reference, and every
+whole CTU has 64 CUs over four times its area, each with five costed
+candidates. worst_case_bi is random access. POC 4 refers to POC 0 in
+both lists, POC 2 refers to POC 0 in list 0 and to POC 4 in list 1,
+every CU is bi-predicted, and 64 CUs of 512 samples cover twice the CTU
+area. Every whole CTU of either case therefore has the worst load of
+327,680 interpolated samples. The 15 CTUs of the bottom row of a
+picture are cut to 56 rows. The first costed picture streams its own
+reference rows in the gaps before its CTU headers, as an encoder sends
+its reconstruction, and the second is no reference and sends none.
 
-==========================  ==================  ==================  =====================
-Figure                      a987a30             2f93bec             Required
-                                                (upload between
-                                                pictures)
-==========================  ==================  ==================  =====================
-CTU rate                    9,226 CTUs/s        8,158 CTUs/s        at least 8,100 CTUs/s
-Lane efficiency, span       93.2 %              82.4 %              reported only
-Lane efficiency, costing    96.1 %              96.1 %              90.3 % (section 8.1
-                                                                    of the specification)
-Worst CTU latency           206.1 us            206.2 us            at most 250 us
-Messages differing          0 of 278            0 of 278            none
-Candidates, tasks compared  86,400, 5,010,980   86,400, 5,010,980   none may differ
-==========================  ==================  ==================  =====================
+The testbench splits every idle lane-clock of the span into one cause,
+and the comparison reports the lane efficiency while a CTU is costing
+(causes: job in flight, task waiting, derivation, CTU tail). It also
+reports the CTU rate of the inner rows of each picture, the rows
+between its first and its last, which hold only whole CTUs away from
+picture changes. The targets fail unless the core and sdram clocks
+counted by the testbench are those of the grade.
 
-In the run of a987a30 the idle lane-clocks are 614,593 with a CTU
-message still arriving, 482,876 with a job or patch in flight in the
-lane, 178,537 waiting for derivation, 123,172 with a task waiting in
-the scheduler or the lane's intake, 37,046 at a CTU's tail, 28,630 with
-the host waiting for a grant, 4,095 with a RESULT pending and 182
-others. The 30 CTUs of the bottom row are cut to 56 rows by the picture
-edge and have a quarter of the tasks of a full CTU, so derivation, not
-the lanes, sets their pace, and most of the costing idle time falls
-there. The core efficiency bench (``make core-test``) reaches 90.6 % in
-the steady state of its uni-prediction load. The stream is
-uni-predicted throughout, so bi-prediction and grade 7 (8 lanes at 95
-MHz) were not run at full length.
+The four targets were run at 8e6cad2, all at once and each on one
+core, after one ``make model-full-cases``. Their figures are given
+below. The inner-row rates are those of the first and the second
+costed picture.
+
+=========================  ============  ============  ============  ==============  ===================
+Figure                     top-rate      top-rate-bi   top-rate-g7   top-rate-g7-bi  Required
+=========================  ============  ============  ============  ==============  ===================
+Grade, lanes               8, 7          8, 7          7, 8          7, 8
+Prediction                 uni           bi            uni           bi
+Core clock, measured       105.000 MHz   105.000 MHz   95.000 MHz    95.000 MHz      grade 8 105 MHz,
+                                                                                     grade 7 95 MHz
+SDRAM clock, measured      125.000 MHz   125.000 MHz   125.000 MHz   125.000 MHz     125 MHz
+CTU rate (CTUs/s)          9,226         8,846         8,450         8,728           at least 8,100
+Inner rows (CTUs/s)        8,844, 8,916  8,621, 8,630  8,002, 8,194  8,532, 8,541    reported only
+Worst CTU latency          206.1 us      185.4 us      226.6 us      173.1 us        at most 250 us
+Lane efficiency, costing   96.1 %        95.8 %        84.7 %        94.8 %          grade 8 90.3 %,
+                                                                                     grade 7 87.3 %
+Lane efficiency, span      93.2 %        91.1 %        82.5 %        87.0 %          reported only
+Messages differing         0 of 278      0 of 278      0 of 278      0 of 278        none
+Candidates compared        86,400        86,400        86,400        86,400          none may differ
+Tasks compared             5,010,980     2,555,800     5,010,980     2,555,800       none may differ
+Wall time                  335 s         330 s         345 s         327 s
+=========================  ============  ============  ============  ==============  ===================
+
+The lane efficiencies required are those of section 8.1 of the
+specification. The idle lane-clocks of each run are split by cause in
+the table below. No run had an idle lane-clock for a collocated load,
+a window refetch or a REF_BLOCK.
+
+===================  ==========  ===========  ===========  ==============
+Cause                top-rate    top-rate-bi  top-rate-g7  top-rate-g7-bi
+===================  ==========  ===========  ===========  ==============
+job in flight        482,876     264,193      2,527,621    340,239
+task waiting         123,172     288,666      820,626      248,273
+derivation           178,537     278,483      234,864      391,162
+CTU tail             37,046      62,822       44,769       136,070
+message arriving     614,593     957,712      583,792      1,838,856
+RESULT pending       4,095       29,211       4,680        27,480
+grant wait           28,630      104,188      29,416       76,624
+other                182         1,092        200          600
+===================  ==========  ===========  ===========  ==============
+
+Every target passes. Grade 7 with uni-prediction has the least margin.
+Its lanes reach 84.7 % while costing, below the 87.3 % that 8 lanes at
+95 MHz need for a worst CTU in every period, and its inner rows run at
+8,002 CTUs/s in the picture that streams reference rows and 8,194 in
+the other. The 1080p rate of 8,450 CTUs/s is met because a bottom-row
+CTU costs about a quarter of a whole one. A sustained stream of whole
+worst CTUs, which the 2.65 Gsamples/s of the requirements describes,
+falls 1.2 % short on grade 7 while reference rows stream.
+
+The cause is the task supply. A uni-predicted task is one 4x4 patch and
+keeps its lane busy for one TDM frame of 4 clocks, so 8 lanes take 2
+tasks a clock, which is the peak of the two derivation engines. A
+diagnostic run of top-rate-g7 at c287076, with probes in a copy of the
+testbench, counted both engines sending a task in 70.3 % of the clocks
+of the span, one in 23.2 % and neither in 6.4 %, or 1.64 tasks a clock.
+A full scheduler held an engine back in under 0.1 % of the clocks, so
+the lanes took every task as it came, and the supply of 82 % of what
+they can take sets the span efficiency of 82.5 %. A task that reaches
+its lane after the frame's decision clock waits for the next frame, so
+that frame passes without a patch. Of the 2,527,621 job-in-flight
+lane-clocks, 2,357,496 fall while the lane holds a job not yet issued
+and 170,125 while only patches are in flight. The window fill writes of
+list 0 (195,840, or 725 a CTU) must take a lane's slot on grade 7,
+because all eight slots of a frame belong to lanes, and they stalled
+47,837 frames, about 191,000 lane-clocks. On grade 8 the 7 lanes need
+1.75 tasks a clock, and a full scheduler held the two engines back in
+4.6 and 8.7 % of the clocks. A bi-predicted task takes two frames, so 8
+lanes need one task a clock and grade 7 reaches 94.8 %.
+
+The host sent 96.5 to 99.2 % of the 635,992 reference words of each run
+while the next CTU was not yet granted (the REFS line), so the
+reference rows of the first costed picture travel in the grant wait.
+The second costed picture sends no rows in any run.
+
+The core clock follows GRADE. ``sbm_top`` sets CORE_MHZ to 105 on grade
+8 and 95 on grade 7, and the core PLL of ``sbm_clocks`` divides the
+25 MHz reference by 5, multiplies it by CORE_MHZ / 5 in the feedback
+and divides the VCO by 6 (570 MHz and 95 MHz on grade 7). The SDRAM PLL
+gives 125 MHz on both grades. The PLL model takes its VCO period from
+the measured input period and these dividers, and the runner hands
+LANES and GRADE to the testbench, which passes them to ``sbm_top``. The
+trace of top-rate-g7 starts with ``RUN lanes 8 grade 7`` and counted
+3,537,522 core and 4,654,634 sdram edges in 37,237,073 ns (95.000 and
+125.000 MHz). Compared against a 105 MHz core it fails (section 7).
+
+Each run took 5.5 to 6 minutes of one core, after a testbench build of
+about a minute and 25 s for the full-size cases. The first run of
+top-rate, at 873873d, failed with 6,642 CTUs/s and a worst latency of
+263.8 us (section 7). Up to 2f93bec the generator sent the reference
+rows of a picture after its last CTU, and the lanes stood idle for the
+4 ms of that upload (8,158 CTUs/s on grade 8).
+
+The runs use the word link, the RTL and SDRAM models without board
+delay. They were not run at bit level, on the netlist or with a host
+clock drift other than the default, and the second costed picture of
+each case writes no reference.
 
 8.3 Planted RTL fault
 ---------------------
