@@ -48,7 +48,7 @@ top-gate: synth $(SBM_MODEL_BIN)
 	$(TOP_RUN) --variant gate --netlist $(TOP_BUILD)/gate/netlist.v --only $(TOP_GATE_CASE) --plusarg +train_cap=4000 \
 	  --timeout 14400
 
-# ---- full-length worst-case loads, outside CI --------------------
+# ---- full-length worst-case loads, outside CI ---------------------
 # The 1080p cases come from the model's make target, uni-predicted
 # (worst_case) and bi-predicted (worst_case_bi), each run on both
 # grades. Lane efficiency, the CTU rate between the first and last

@@ -941,7 +941,7 @@ void add_counterexamples(std::map<std::string, Scenario>& all)
         }};
 }
 
-// ---- full-length loads ---------------------------------------------
+// ---- full-length loads --------------------------------------------
 // Random access with both lists on every CU: POC 4 refers to POC 0 in
 // both lists, and POC 2 to POC 0 and 4. Each picture's collocated
 // picture is the list-1 reference.
