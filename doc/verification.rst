@@ -516,6 +516,15 @@ because all eight slots of a frame belong to lanes, and they stalled
 4.6 and 8.7 % of the clocks. A bi-predicted task takes two frames, so 8
 lanes need one task a clock and grade 7 reaches 94.8 %.
 
+The core's costing bench (``tests/unit/core/tb_efficiency.cpp``), whose
+engine models send one task a clock each with 9 clocks between
+candidates, gives the same picture. Built with 8 lanes as
+``core-efficiency8-test`` builds it, at 36954bd, and run uni-predicted
+(``+dir=1``), it reached 79.4 % in the steady state against its 87.3 %
+target and failed. Bi-predicted it reached 100.0 %. ``make core-test``
+runs the uni-predicted load with 7 lanes only, so no make target holds
+this failure.
+
 The host sent 96.5 to 99.2 % of the 635,992 reference words of each run
 while the next CTU was not yet granted (the REFS line), so the
 reference rows of the first costed picture travel in the grant wait.
