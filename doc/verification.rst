@@ -542,7 +542,11 @@ trace of top-rate-g7 starts with ``RUN lanes 8 grade 7`` and counted
 125.000 MHz). Compared against a 105 MHz core it fails (section 7).
 
 Each run took 5.5 to 6 minutes of one core, after a testbench build of
-about a minute and 25 s for the full-size cases. The first run of
+about a minute and 25 s for the full-size cases. The four targets ran
+again from a clean clone of 50b0cd3 on an empty build folder, as one
+``make -j4 TOP_JOBS=1`` of all four, in 517 s with the model, the
+full-size cases and four testbench builds, and every figure of the
+table came back unchanged. The first run of
 top-rate, at 873873d, failed with 6,642 CTUs/s and a worst latency of
 263.8 us (section 7). Up to 2f93bec the generator sent the reference
 rows of a picture after its last CTU, and the lanes stood idle for the
