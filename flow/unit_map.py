@@ -7,9 +7,9 @@
 For each unit the table gives its logic cells, flip-flops and block
 RAMs, the tile box that holds 90 % of its logic cells (5th to 95th
 percentile in each axis, so a few strays do not stretch it), and its
-centre. A cell that no prefix matches counts as "other"; more than
-2 % of the logic in "other" fails the run, because the table would
-then hide a unit.
+centre. A cell that no prefix matches counts as "other", and more
+than 2 % of the logic in "other" fails the run, because the table
+would then hide a unit.
 """
 import argparse
 import json
@@ -67,6 +67,41 @@ def main():
         netlist = json.load(handle)
     module = next(iter(netlist["modules"].values()))
 
+    # Carry cells that nextpnr splits off lose their names, so they take
+    # the unit of the named cells that share their nets.
+    owner = {}
+    for name, cell in module["cells"].items():
+        if not name.startswith("$"):
+            for bits in cell.get("connections", {}).values():
+                for bit in bits:
+                    owner.setdefault(bit, unit_of(name))
+
+    def unit_by_nets(cell):
+        votes = {}
+        for bits in cell.get("connections", {}).values():
+            for bit in bits:
+                if bit in owner:
+                    votes[owner[bit]] = votes.get(owner[bit], 0) + 1
+        return max(votes, key=votes.get) if votes else "other"
+
+    # a chain of such cells is followed one link a pass
+    unnamed = {name: cell for name, cell in module["cells"].items() if name.startswith("$")}
+    found = {}
+    for _ in range(64):
+        progress = False
+        for name, cell in unnamed.items():
+            if name in found:
+                continue
+            unit = unit_by_nets(cell)
+            if unit != "other":
+                found[name] = unit
+                progress = True
+                for bits in cell.get("connections", {}).values():
+                    for bit in bits:
+                        owner.setdefault(bit, unit)
+        if not progress:
+            break
+
     units = {}
     placed = 0
     for name, cell in module["cells"].items():
@@ -75,7 +110,8 @@ def main():
             continue
         placed += 1
         kind = cell["type"]
-        entry = units.setdefault(unit_of(name), {"logic": 0, "ff": 0, "bram": 0, "x": [], "y": []})
+        unit = found.get(name, "other") if name.startswith("$") else unit_of(name)
+        entry = units.setdefault(unit, {"logic": 0, "ff": 0, "bram": 0, "x": [], "y": []})
         if kind in LOGIC:
             entry["logic"] += 1
             entry["x"].append(int(bel.group(1)))
