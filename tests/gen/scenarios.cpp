@@ -940,6 +940,8 @@ void add_counterexamples(std::map<std::string, Scenario>& all)
         }};
 }
 
+void add_recovery_cases(std::map<std::string, Scenario>& all);
+
 int usage()
 {
     std::fprintf(stderr, "usage: sbm_gen NAME OUT_DIR [--width W] [--height H] [--area PERCENT] [--seed S]\n");
@@ -976,6 +978,7 @@ int main(int argc, char** argv)
 
     std::map<std::string, Scenario> all = scenarios();
     add_counterexamples(all);
+    add_recovery_cases(all);
     auto found = all.find(name);
     if (found == all.end()) {
         std::fprintf(stderr, "sbm_gen: unknown scenario %s\n", name.c_str());
@@ -1049,3 +1052,58 @@ int main(int argc, char** argv)
     }
     return 0;
 }
+
+// ---- recovery and credit cases ------------------------------------
+namespace {
+
+void corrupt_burst(Stream& stream, int frames)
+{
+    for (int i = 0; i < frames; ++i) {
+        stream.writer().corrupt_next();
+        stream.writer().frame(MSG_REG_READ, Beats{pack_reg_read(REG_ID)});
+    }
+}
+
+void add_recovery_cases(std::map<std::string, Scenario>& all)
+{
+    // The SDRAM reset keeps every block buffer busy for about 100 us,
+    // and the credits restart at 8 after the CRC burst, so the first
+    // block of POC 1 waits in the store manager's input slice for a
+    // buffer when the lost clock flushes.
+    all["flush_held_block"] = {256, 128, 50, false, [] { return low_delay_plan(2, "B"); },
+        [](Stream& stream) {
+            run_from(stream, 0, [&](int k) {
+                if (k != 2)
+                    return false;
+                stream.writer().comment("plusarg +held_cuts=1");
+                stream.writer().settle(-1, -1);
+                stream.writer().reset("sdram");
+                std::vector<Beats> early = stream.reference_blocks(0, stream.slot_of_poc(0));
+                stream.send_blocks(early, 0, 8);
+                corrupt_burst(stream, 8);
+                stream.recover_training(false);
+
+                std::vector<Beats> held = stream.reference_blocks(1, stream.slot_of_poc(1));
+                stream.send_blocks(held, 0, 1);
+                stream.writer().idle(64);
+                stream.writer().clock_stop(200);
+
+                stream.recover_training(true);
+                stream.rewrite_live(2);
+                stream.send_picture(2);
+                return true;
+            });
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            std::map<std::pair<int, int>, std::pair<int, int>> counts = stored_flags(out);
+            bool right = out.flushes.size() == 2 && out.flushes[0].reason == FLUSH_CRC_BURST &&
+                         out.flushes[1].reason == FLUSH_CLOCK_LOST && out.statuses[ST_GOOD] == 4 &&
+                         out.statuses.size() == 1;
+            for (int x = 0; x < 2; ++x)
+                right &= none_flagged(counts[{2, x}]);
+            return expect(right, "FLUSHes for the CRC burst and the lost clock, POC 2 costed from the resent slots");
+        }};
+}
+
+}  // namespace

@@ -123,9 +123,12 @@ def run_case(name, variant, binary, args):
     expect = os.path.join(case_dir, "expect.txt")
     with open(expect) as handle:
         messages = sum(1 for line in handle if line.startswith("M"))
+    # A scenario asks for its own testbench options in host.txt.
+    with open(os.path.join(case_dir, "host.txt")) as handle:
+        case_plusargs = [line.split()[2] for line in handle if line.startswith("# plusarg ")]
     trace = os.path.join(folder, "trace.txt")
     # The testbench counts the power-up FLUSH, which expect.txt leaves out.
-    command = [binary, f"+words={words}", f"+trace={trace}", f"+messages={messages + 1}"] + args.plusarg
+    command = [binary, f"+words={words}", f"+trace={trace}", f"+messages={messages + 1}"] + case_plusargs + args.plusarg
     if variant.startswith("coverage"):
         command.append(f"+verilator+coverage+file+{os.path.join(folder, 'coverage.dat')}")
     try:

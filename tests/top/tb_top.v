@@ -995,6 +995,27 @@ module tb_top;
             $fwrite(trace, "%0d RXQ %0d %016h\n", $time, dut.rxq_kind, dut.rxq_data);
 `endif
 
+`ifndef TB_GATE
+    // ---- reference blocks held at a flush -------------------------
+    // Counts flushes that find a sub-header in the store manager's
+    // input slice with no free block buffer. +held_cuts=N fails a run
+    // that shows fewer, so a case built for that meeting proves it.
+    integer held_cuts = 0;
+    integer held_cuts_wanted = 0;
+
+    always @(posedge dut.clk_core)
+        if (dut.core.u_store_manager.flush_q && dut.core.u_store_manager.rbv &&
+            dut.core.u_store_manager.rbf && !dut.core.u_store_manager.rbd &&
+            !dut.core.u_store_manager.rb_cut && !dut.core.u_store_manager.free_found) begin
+            held_cuts = held_cuts + 1;
+            $display("TB: flush with a sub-header waiting for a block buffer at %0t", $realtime);
+        end
+
+    initial
+        if (!$value$plusargs("held_cuts=%d", held_cuts_wanted))
+            held_cuts_wanted = 0;
+`endif
+
     // ===============================================================
     // Run
     // ===============================================================
@@ -1047,6 +1068,10 @@ module tb_top;
     task finish_run;
         input [8*16-1:0] how;
         begin
+`ifndef TB_GATE
+            if (held_cuts < held_cuts_wanted)
+                note_error("no flush met a held sub-header");
+`endif
 `ifdef TB_XCHECK
             $fwrite(trace, "%0d XCHECK core %0d sdram %0d tx %0d\n", $time, x_core, x_sdram, x_tx);
 `endif
