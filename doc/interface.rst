@@ -1247,9 +1247,10 @@ acts one clock after the parser presents it. A data beat taken at once
 by the intake also waits exactly one clock, which keeps a flush in its
 place among the beats. A sub-header waits at least two clocks, because
 its buffer and its POC compare are prepared a clock ahead from the
-entry that becomes the head. A flush that acts in the clock a
-sub-header is taken stops the slot, so that block is refused at its
-end as if the flush had come first. A sub-header that is still waiting
+entry that becomes the head. The parser sends no further beat of a
+block after a flush, so a sub-header taken in the clock a flush acts
+loses its block at once, with its buffer and its credit returned as
+for a block open at the flush. A sub-header that is still waiting
 in the slice when a flush acts was sent before the flush, so the flush
 cuts its block. The sub-header is then taken without a buffer, its
 credit is returned as for a block cut by a flush, and the block's beats

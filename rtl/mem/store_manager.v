@@ -349,8 +349,8 @@ module store_manager (
     // data beat waits here exactly one clock when the intake takes it at
     // once, which is also the delay of flush_q, so a flush keeps its
     // place among the beats. A sub-header waits at least two clocks. A
-    // flush in the clock it is taken stops its slot, so that block is
-    // refused as if the flush had come first. An entry that a flush
+    // flush in the clock it is taken closes that block at once, because
+    // the parser sends none of its later beats. An entry that a flush
     // finds waiting behind the head is marked cut. A cut sub-header is
     // taken without a buffer and returns its credit, so its block is
     // lost to the flush as one already open would be.
@@ -391,6 +391,7 @@ module store_manager (
     wire       take_head = rb_sub && head_allowed;
     wire       take_data = rb_take && !rbd && !rbf && open_valid;
     wire       take_end  = rb_take && !rbd && rbl && (rbf ? !rb_cut : open_valid);
+    wire       flush_cuts_head = flush_q && take_head && !rbl;
 
     // head entry loaded from the port or from the second entry
     wire       head_from_port = rb_push && (rb_take ? rb_count == 2'd1 : rb_count == 2'd0);
@@ -815,7 +816,7 @@ module store_manager (
         retire_events = {commit_found && !buf_stale[commit_index],
                          take_drop,
                          end_valid && !end_fits,
-                         (flush_q || sdram_lost) && open_valid && !take_end,
+                         ((flush_q || sdram_lost) && open_valid && !take_end) || flush_cuts_head,
                          sdram_lost && !desc_empty && (take_a || take_b) &&
                              !buf_handed[desc_buffer] && !buf_stale[desc_buffer],
                          8'd0};
@@ -1062,6 +1063,13 @@ module store_manager (
                     stop_motion[b]   <= !rbdata[`RB_FIRST];
                     slot_rewrite[b]  <= 1'b1;
                 end
+
+            // The parser drops the rest of a block at a flush, so a
+            // sub-header taken as the flush acts frees its buffer at once.
+            if (flush_cuts_head) begin
+                open_valid            <= 1'b0;
+                buf_busy[head_buffer] <= 1'b0;
+            end
 
             if (take_data) begin
                 open_beats <= open_count[7:0];
@@ -1419,6 +1427,10 @@ module store_manager (
             if (gen_next[q] != gen[q] + 8'd1)
                 $display("STORE MANAGER ERROR: next generation out of step at %0t", $realtime);
         end
+        for (q = 0; q < 8; q = q + 1)
+            if (buf_busy[q] && !buf_sent[q] && !(open_valid && open_buffer == q[2:0]) &&
+                !(end_valid && end_buffer == q[2:0]))
+                $display("STORE MANAGER ERROR: block buffer %0d held by no block at %0t", q, $realtime);
         if (renew != ({4{take_head}} & head_renews))
             $display("STORE MANAGER ERROR: slot renewal out of step at %0t", $realtime);
         if (take_head && head_renews != head_renews_now)

@@ -58,6 +58,8 @@ plant store rtl/mem/store_manager.v "s/(open_first || |(open_slot_select \& widt
 plant store rtl/mem/store_manager.v "s/end_lower  <= open_select \& mark_above;/end_lower <= 8'd0;/"
 plant store rtl/mem/store_manager.v "s/mark_stop\[m\]      = stop_luma\[m\];/mark_stop[m] = stop_luma[m] | stop_motion[m];/;s/mark_stop\[4 + m\]  = stop_motion\[m\];/mark_stop[4 + m] = stop_motion[m] | stop_luma[m];/"
 plant store rtl/mem/store_manager.v "s/wire        beat_ready = !sdram_up || (merge_from_b/wire beat_ready = (merge_from_b/"
+plant store rtl/mem/store_manager.v "s/    wire       flush_cuts_head = flush_q \&\& take_head \&\& !rbl;/    wire       flush_cuts_head = 1'b0;/"
+plant store rtl/mem/store_manager.v "s/                rb_cut      <= rb_cut || flush_q;/                rb_cut      <= rb_cut;/"
 plant store rtl/mem/store_manager.v "s/^            a_req_ready      <= a_req_ready_port;/            a_req_ready <= a_req_ready_port | a_req_late; a_req_late <= a_req_ready_port;/;s/^            b_req_ready      <= b_req_ready_port;/            b_req_ready <= b_req_ready_port | b_req_late; b_req_late <= b_req_ready_port;/;s/^    reg        a_req_ready, b_req_ready;/    reg        a_req_ready, b_req_ready; reg a_req_late = 1'b0, b_req_late = 1'b0;/"
 plant store rtl/mem/sdram_channel.v "s/read_shift <= core_up ? {read_shift\[READ_LATENCY+6:0\], cmd_read}/read_shift <= 1'b1 ? {read_shift[READ_LATENCY+6:0], cmd_read}/"
 plant store rtl/mem/store_manager.v "s/rb_entry\[\([01]\)\]\[\`RB_POC\] != poc\[e\]/1'b0/"

@@ -468,6 +468,22 @@ module tb_store_manager;
     // Sequence
     // ---------------------------------------------------------------
     integer row, slot, beat, x, count, first_entry, grant_before, gen_before;
+
+    integer taken_at_flush = 0;
+
+    task restart_credits;
+        begin
+            @(posedge clk_core);
+            count_restart <= 1'b1;
+            @(posedge clk_core);
+            count_restart <= 1'b0;
+            repeat (2) @(posedge clk_core);
+            blocks_started = 0;
+        end
+    endtask
+    always @(posedge clk_core)
+        if (dut.take_head && dut.flush_q)
+            taken_at_flush = taken_at_flush + 1;
     integer rewrites_before;
 
     initial begin
@@ -825,6 +841,64 @@ module tb_store_manager;
             store_block(3, 1'b0, row, 1'b0, 16'd62, 3200 + row);
         wait_requests;
         expect_value("runs answered around the waiting fill", col_done, col_tail);
+
+        // ---- flush of a sub-header held for a buffer --------------
+        // Eight blocks wait in the buffers while the sdram side is held
+        // in reset, and a restart grants eight more. The first of those
+        // waits in the slice for a buffer. The flush acts while it waits
+        // in the first pass, and in the clock a commit lets it be taken
+        // in the second. The parser sends no beat of the block after
+        // the flush, so the store manager must drop the block, free its
+        // buffer and keep the slot stopped.
+        for (count = 0; count < 2; count = count + 1) begin
+            wait_committed;
+            @(posedge clk_sdram);
+            rst_sdram <= 1'b1;
+            while (a_ready || b_ready)
+                @(posedge clk_core);
+            repeat (8) @(posedge clk_core);
+            restart_credits;
+            for (row = 0; row < 8; row = row + 1)
+                send_block(1, 1'b0, row, row == 0, 16'd80, BEATS, 4000 + row);
+            restart_credits;
+            taken_at_flush = 0;
+            fork
+                begin : held_sender
+                    send_block(2, 1'b0, 0, 1'b1, 16'd81, BEATS, 4100);
+                end
+                begin
+                    repeat (50) @(posedge clk_sdram);
+                    if (count == 1) begin
+                        rst_sdram <= 1'b0;
+                        @(negedge clk_core);
+                        while (!dut.commit_found)
+                            @(negedge clk_core);
+                    end
+                    @(posedge clk_core);
+                    disable held_sender;
+                    flush    <= 1'b1;
+                    rb_valid <= 1'b0;
+                    rb_first <= 1'b0;
+                    rb_last  <= 1'b0;
+                    @(posedge clk_core);
+                    flush     <= 1'b0;
+                    rst_sdram <= 1'b0;
+                end
+            join
+            repeat (4) @(posedge clk_core);
+            expect_value("sub-header taken as the flush acts", taken_at_flush, count);
+            expect_value("block open after the flush", dut.open_valid, 0);
+            wait_committed;
+            restart_credits;
+            for (row = 0; row < 10; row = row + 1)
+                store_block(2, 1'b0, row, row == 0, 16'd82, 4200 + row);
+            wait_committed;
+            expect_value("watermark after a flush of a held block", wm_luma(2), 10);
+            expect_value("grant after a flush of a held block", ref_grant, (8 + blocks_started) & 255);
+            for (row = 0; row < 10; row = row + 1)
+                queue_fill(2, gen_of(2), 0, row, row, 1'b0, 1'b1, 1'b1);
+            wait_requests;
+        end
 
         // ---- verdict ----------------------------------------------
         $display("device errors %0d %0d, sub-header stalls %0d",
