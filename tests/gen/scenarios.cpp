@@ -1064,6 +1064,9 @@ void corrupt_burst(Stream& stream, int frames)
     }
 }
 
+// One CTU period at 8,100 CTUs a second
+constexpr double kCtuPeriodUs = 1.0e6 / 8100.0;
+
 void add_recovery_cases(std::map<std::string, Scenario>& all)
 {
     // The SDRAM reset keeps every block buffer busy for about 100 us,
@@ -1103,6 +1106,72 @@ void add_recovery_cases(std::map<std::string, Scenario>& all)
             for (int x = 0; x < 2; ++x)
                 right &= none_flagged(counts[{2, x}]);
             return expect(right, "FLUSHes for the CRC burst and the lost clock, POC 2 costed from the resent slots");
+        }};
+
+    // POC 1 is written while its own worst CTUs cost. After each CTU
+    // message the blocks fill the rest of a CTU period on the link, 9,877
+    // words at 80 MHz, so CTU messages and blocks use the whole link.
+    all["ref_full_rate"] = {512, 128, 400, true, worst_plan,
+        [](Stream& stream) {
+            stream.code(0);
+            stream.send_reference(0);
+            stream.code(1);
+            int slot = stream.reserve(1);
+            std::vector<Beats> blocks = stream.reference_blocks(1, slot);
+            stream.writer().settle(1 << slot, -1);
+            size_t sent = 0;
+            double start = 0;
+            stream.send_picture(1, [&](int, int stage) {
+                if (stage == BEFORE_HEADER)
+                    start = stream.writer().now();
+                if (stage != AFTER_LUMA + kLumaFrames - 1)
+                    return int(GO_ON);
+                while (sent < blocks.size() && stream.writer().now() - start < kCtuPeriodUs) {
+                    stream.send_blocks(blocks, sent, sent + 1);
+                    ++sent;
+                }
+                return int(GO_ON);
+            });
+            stream.send_blocks(blocks, sent, blocks.size());
+            stream.code(2);
+            stream.send_picture(2);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            std::map<std::pair<int, int>, std::pair<int, int>> counts = stored_flags(out);
+            bool right = out.statuses[ST_GOOD] == 8 && out.statuses.size() == 1 && counts.size() == 8;
+            for (int x = 0; x < 4; ++x)
+                right &= none_flagged(counts[{2, x}]);
+            return expect(right && out.registers[REG_BAD_FRAMES] == 0 && out.registers[REG_BLOCK_DROPPED] == 0,
+                          "8 good worst CTUs, POC 2 costed from POC 1 with no flag, no bad frame or dropped block");
+        }};
+
+    // Each costed picture starts after a long idle gap, and its two worst
+    // CTUs follow as fast as the grants allow.
+    all["idle_start_worst"] = {256, 128, 400, true, worst_plan,
+        [](Stream& stream) {
+            run_from(stream, 0, [&](int k) {
+                if (k == 0)
+                    return false;
+                stream.writer().idle(4000);
+                stream.writer().wait(300);
+                stream.send_picture(k);
+                stream.send_reference(k);
+                return true;
+            });
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            bool full = out.statuses[ST_GOOD] == 4 && out.statuses.size() == 1;
+            for (const CtuResult& result : out.results) {
+                full &= result.cus.size() == 64;
+                for (const CuResult& cu : result.cus) {
+                    full &= cu.candidates.size() == 5;
+                    for (const CandidateResult& cand : cu.candidates)
+                        full &= cand.flags == 0;
+                }
+            }
+            return expect(full, "4 good CTUs of 64 CUs, five costed candidates each, none flagged");
         }};
 }
 

@@ -276,6 +276,10 @@ def measure_latency(messages, last_words, bound_us, failures):
         index = beats[0] >> 23 & 0xFF
         candidates = [n for n, (t, i) in enumerate(last_words) if i == index and t < time_ns and n not in matched]
         if not candidates:
+            # A CTU that reports its CUs arrived whole, so its last word was sent.
+            if beats[0] >> 31 & 0xF in (0, 3):
+                failures.add("latency", f"CTU {index:02x}: RESULT of status {beats[0] >> 31 & 0xF} "
+                             f"with no last input word, latency not measured")
             continue
         number = candidates[-1]
         matched.add(number)

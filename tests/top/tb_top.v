@@ -445,6 +445,13 @@ module tb_top;
         end
     endtask
 
+    // +credit_plant sends every reference block without waiting for its
+    // grant, so that the credit check is seen to fail.
+    reg     credit_plant = 1'b0;
+    integer credit_waits = 0;
+    real    credit_wait_ns = 0.0;
+    initial credit_plant = $test$plusargs("credit_plant");
+
     task send_stream_word;
         input [55:0] w;
         begin
@@ -472,9 +479,13 @@ module tb_top;
                     while (!granted(ctu_grant, w[39:32]) && $realtime - hold_start < 2.0e6)
                         send_idle;
                 host_wait_grant = 1'b0;
-                if (in_type == `MSG_REF_BLOCK)
+                if (in_type == `MSG_REF_BLOCK && !credit_plant) begin
+                    if (!granted(ref_grant, w[47:40]))
+                        credit_waits = credit_waits + 1;
                     while (!granted(ref_grant, w[47:40]) && $realtime - hold_start < 2.0e6)
                         send_idle;
+                    credit_wait_ns = credit_wait_ns + ($realtime - hold_start);
+                end
                 if ($realtime - hold_start >= 2.0e6) begin
                     $fwrite(trace, "%0d ERROR grant withheld for 2 ms, type %02h CTU %02h block %02h\n",
                             $time, in_type, w[39:32], w[47:40]);
@@ -1014,6 +1025,31 @@ module tb_top;
     initial
         if (!$value$plusargs("held_cuts=%d", held_cuts_wanted))
             held_cuts_wanted = 0;
+
+    // ---- reference-block credits ----------------------------------
+    // Every block that reaches the store manager, a dropped one too,
+    // must hold a credit of the grant in force there. The store manager
+    // shows the restarted grant a few clocks after count_restart, so the
+    // check takes 8 until then.
+    integer   credit_blocks = 0;
+    integer   credit_settle = 0;
+    reg [7:0] credit_grant;
+    reg [7:0] credit_left;
+
+    always @(posedge dut.clk_core) begin
+        credit_grant = credit_settle > 0 ? 8'd8 : dut.ref_grant;
+        credit_left  = credit_grant - credit_blocks[7:0];
+        if (dut.core.count_restart) begin
+            credit_blocks = 0;
+            credit_settle = 4;
+        end else if (credit_settle > 0)
+            credit_settle = credit_settle - 1;
+        if (dut.core.rb_valid && dut.core.rb_ready && (dut.core.rb_first || dut.core.rb_drop)) begin
+            if (credit_left == 8'd0 || credit_left > 8'd128)
+                note_error("reference block beyond the credits");
+            credit_blocks = credit_blocks + 1;
+        end
+    end
 `endif
 
     // ===============================================================
@@ -1068,6 +1104,8 @@ module tb_top;
     task finish_run;
         input [8*16-1:0] how;
         begin
+            $display("TB: %0d reference blocks waited for a credit, %0.1f us in all",
+                     credit_waits, credit_wait_ns / 1000.0);
 `ifndef TB_GATE
             if (held_cuts < held_cuts_wanted)
                 note_error("no flush met a held sub-header");

@@ -107,6 +107,7 @@ def main():
         ("candidate type changed", replace_first(base, "C", change_type), expect, plain, 1),
         ("one task missing", [line for n, line in enumerate(base) if n != 5], expect, plain, 1),
         ("RESULT 300 us late", late_result(base), expect, plain, 1),
+        ("last input word missing", [l for l in base if l.split()[1] != "L"], expect, plain, 1),
         ("SDRAM model error", replace_first(base, "SDRAM", lambda l: l[:-1] + "1"), expect, plain, 1),
         ("no END line", base[:-1], expect, plain, 1),
         ("time-out", base[:-1] + [base[-1].replace(" done ", " timeout ")], expect, plain, 1),
