@@ -1802,7 +1802,11 @@ like a CTU-row change. When a parameter bank is loaded (``pp_valid``
 rises or its picture number changes), its offset becomes ``(O' + R' *
 S') mod 6``, where ``O'``, ``R'`` and ``S'`` are the offset, CTU-row
 count and strip count of the other bank. The offset is 0 when the other
-bank is not loaded.
+bank is not loaded. The offset is computed three clocks after the load,
+from the other bank's registered offset and span, so loads one clock
+apart are placed correctly. The two banks must never be loaded in the
+same clock, which the parser's one PICTURE_START at a time ensures, and
+a simulation check in the cache reports such a load.
 
 Every strip buffer carries a tag, listed below. A window is resident when
 each of its strips inside the picture has a complete buffer whose tag

@@ -1064,6 +1064,12 @@ module sbm_window_fill #(
     always @(posedge clk)
         if (!rst && drain_active && drain_at_last != (drain_block == drain_last))
             $display("WINDOW FILL ERROR: drain end flag out of step at %0t", $realtime);
+
+    // A ring offset takes the other bank's offset and span, so the two
+    // banks must never load in the same clock. One clock apart is enough.
+    always @(posedge clk)
+        if (!rst && loaded == 2'b11)
+            $display("WINDOW FILL ERROR: both parameter banks loaded in one clock at %0t", $realtime);
 `endif
 
 endmodule

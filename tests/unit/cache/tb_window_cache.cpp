@@ -98,7 +98,9 @@ public:
         wm_growth = -1;
         set_bank(0, 10, 0);
         set_bank(1, 77, 0);
-        dut->pp_valid = 3;
+        // The parser loads one bank at a time, so bank 1 follows a clock
+        // after the reset.
+        dut->pp_valid = 1;
         dut->slot_free = 3;
         // A target is named throughout reset, and nothing may move.
         target(0, 0, 0, 0);
@@ -113,6 +115,9 @@ public:
         }
         dut->pf_valid = 0;
         dut->rst = 0;
+        step();
+        dut->pp_valid = 3;
+        for (int i = 0; i < 4; i++) step();
         named = false;
     }
 
@@ -543,6 +548,7 @@ int main(int argc, char **argv) {
     requests = b.fill_requests;
     for (int i = 0; i < 100000 && b.fill_requests < requests + 30; i++) b.step();
     b.dut->rst = 1;
+    b.dut->pp_valid = 1;
     for (int i = 0; i < 3; i++) {
         b.step();
         if (i > 0 && (b.dut->fill_req_valid || b.dut->win_valid || b.dut->win_stall || b.dut->win_ready)) {
@@ -552,6 +558,8 @@ int main(int argc, char **argv) {
     }
     for (auto &p : b.slots[0].pix) p = (uint8_t)b.rng.next();
     b.dut->rst = 0;
+    b.step();
+    b.dut->pp_valid = 3;
     b.fill_queue.clear();
     b.fill_beat = 0;
     b.expected[0].clear();
