@@ -1146,6 +1146,34 @@ void add_recovery_cases(std::map<std::string, Scenario>& all)
                           "8 good worst CTUs, POC 2 costed from POC 1 with no flag, no bad frame or dropped block");
         }};
 
+    // A CRC burst flushes between two pictures, with no CTU in flight.
+    // After training the host rewrites the live slots and goes on with
+    // the next picture, in the other parameter bank, from its
+    // PICTURE_START. Its third and fourth CTUs show whether the windows
+    // were fetched for that picture.
+    all["flush_between_pictures"] = {512, 128, 50, false, [] { return low_delay_plan(2, "B"); },
+        [](Stream& stream) {
+            run_from(stream, 0, [&](int k) {
+                if (k != 2)
+                    return false;
+                stream.writer().settle(-1, -1);
+                corrupt_burst(stream, 8);
+                stream.recover_training(false);
+                stream.rewrite_live(2);
+                stream.send_picture(2);
+                return true;
+            });
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            std::map<std::pair<int, int>, std::pair<int, int>> counts = stored_flags(out);
+            bool right = out.flushes.size() == 1 && out.flushes[0].reason == FLUSH_CRC_BURST &&
+                         out.flushes[0].dropped == 0 && out.statuses[ST_GOOD] == 8 && out.statuses.size() == 1;
+            for (int x = 0; x < 4; ++x)
+                right &= none_flagged(counts[{2, x}]);
+            return expect(right, "one FLUSH naming no CTU, POC 2 costed from the rewritten slots");
+        }};
+
     // Each costed picture starts after a long idle gap, and its two worst
     // CTUs follow as fast as the grants allow.
     all["idle_start_worst"] = {256, 128, 400, true, worst_plan,
