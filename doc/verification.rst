@@ -564,6 +564,12 @@ until the next sub-header replaced the open block. From then on seven
 buffers served eight credits. Commit 354156e closes that block at once
 and returns its credit.
 
+The close adds one term to a buffer's busy flag and to the credit
+events. Placed alone with ``make mem-store-timing`` (static placer,
+140 MHz, seed 1), the store manager reaches 174.92 MHz with 3,514
+TRELLIS_COMB and 1,667 TRELLIS_FF at 852f30e, against 173.31 MHz,
+3,537 and 1,667 at b373743. One seed was run on each.
+
 A simulation check in the store manager now reports a busy block buffer
 that is neither open, being judged nor sent. The store testbench holds
 a sub-header for a buffer and flushes once while it waits and once in
