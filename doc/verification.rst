@@ -555,8 +555,8 @@ idle words before the stop.
 9.2 Held reference blocks
 -------------------------
 
-The input slice has cut a sub-header that a flush finds waiting since
-8f0d569, so flush_held_block passed on the design as it stood. One
+Since 8f0d569 the input slice cuts a sub-header that a flush finds
+waiting, so flush_held_block passed on the design as it stood. One
 clock remained open. A sub-header taken in the clock that the flush
 acts opened its block after the flush had closed the open one, and the
 parser sends no later beat of that block, so its buffer stayed busy
