@@ -990,6 +990,8 @@ void add_rate_loads(std::map<std::string, Scenario>& all)
         }};
 }
 
+void add_recovery_cases(std::map<std::string, Scenario>& all);
+
 int usage()
 {
     std::fprintf(stderr, "usage: sbm_gen NAME OUT_DIR [--width W] [--height H] [--area PERCENT] [--seed S]\n");
@@ -1027,6 +1029,8 @@ int main(int argc, char** argv)
     std::map<std::string, Scenario> all = scenarios();
     add_counterexamples(all);
     add_rate_loads(all);
+
+    add_recovery_cases(all);
     auto found = all.find(name);
     if (found == all.end()) {
         std::fprintf(stderr, "sbm_gen: unknown scenario %s\n", name.c_str());
@@ -1102,3 +1106,155 @@ int main(int argc, char** argv)
     }
     return 0;
 }
+
+// ---- recovery and credit cases ------------------------------------
+namespace {
+
+void corrupt_burst(Stream& stream, int frames)
+{
+    for (int i = 0; i < frames; ++i) {
+        stream.writer().corrupt_next();
+        stream.writer().frame(MSG_REG_READ, Beats{pack_reg_read(REG_ID)});
+    }
+}
+
+// One CTU period at 8,100 CTUs a second
+constexpr double kCtuPeriodUs = 1.0e6 / 8100.0;
+
+void add_recovery_cases(std::map<std::string, Scenario>& all)
+{
+    // The SDRAM reset keeps every block buffer busy for about 100 us,
+    // and the credits restart at 8 after the CRC burst, so the first
+    // block of POC 1 waits in the store manager's input slice for a
+    // buffer when the lost clock flushes.
+    all["flush_held_block"] = {256, 128, 50, false, [] { return low_delay_plan(2, "B"); },
+        [](Stream& stream) {
+            run_from(stream, 0, [&](int k) {
+                if (k != 2)
+                    return false;
+                stream.writer().comment("plusarg +held_cuts=1");
+                stream.writer().settle(-1, -1);
+                stream.writer().reset("sdram");
+                std::vector<Beats> early = stream.reference_blocks(0, stream.slot_of_poc(0));
+                stream.send_blocks(early, 0, 8);
+                corrupt_burst(stream, 8);
+                stream.recover_training(false);
+
+                std::vector<Beats> held = stream.reference_blocks(1, stream.slot_of_poc(1));
+                stream.send_blocks(held, 0, 1);
+                stream.writer().idle(64);
+                stream.writer().clock_stop(200);
+
+                stream.recover_training(true);
+                stream.rewrite_live(2);
+                stream.send_picture(2);
+                return true;
+            });
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            std::map<std::pair<int, int>, std::pair<int, int>> counts = stored_flags(out);
+            bool right = out.flushes.size() == 2 && out.flushes[0].reason == FLUSH_CRC_BURST &&
+                         out.flushes[1].reason == FLUSH_CLOCK_LOST && out.statuses[ST_GOOD] == 4 &&
+                         out.statuses.size() == 1;
+            for (int x = 0; x < 2; ++x)
+                right &= none_flagged(counts[{2, x}]);
+            return expect(right, "FLUSHes for the CRC burst and the lost clock, POC 2 costed from the resent slots");
+        }};
+
+    // POC 1 is written while its own worst CTUs cost. After each CTU
+    // message the blocks fill the rest of a CTU period on the link, 9,877
+    // words at 80 MHz, so CTU messages and blocks use the whole link.
+    all["ref_full_rate"] = {512, 128, 400, true, worst_plan,
+        [](Stream& stream) {
+            stream.code(0);
+            stream.send_reference(0);
+            stream.code(1);
+            int slot = stream.reserve(1);
+            std::vector<Beats> blocks = stream.reference_blocks(1, slot);
+            stream.writer().settle(1 << slot, -1);
+            size_t sent = 0;
+            double start = 0;
+            stream.send_picture(1, [&](int, int stage) {
+                if (stage == BEFORE_HEADER)
+                    start = stream.writer().now();
+                if (stage != AFTER_LUMA + kLumaFrames - 1)
+                    return int(GO_ON);
+                while (sent < blocks.size() && stream.writer().now() - start < kCtuPeriodUs) {
+                    stream.send_blocks(blocks, sent, sent + 1);
+                    ++sent;
+                }
+                return int(GO_ON);
+            });
+            stream.send_blocks(blocks, sent, blocks.size());
+            stream.code(2);
+            stream.send_picture(2);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            std::map<std::pair<int, int>, std::pair<int, int>> counts = stored_flags(out);
+            bool right = out.statuses[ST_GOOD] == 8 && out.statuses.size() == 1 && counts.size() == 8;
+            for (int x = 0; x < 4; ++x)
+                right &= none_flagged(counts[{2, x}]);
+            return expect(right && out.registers[REG_BAD_FRAMES] == 0 && out.registers[REG_BLOCK_DROPPED] == 0,
+                          "8 good worst CTUs, POC 2 costed from POC 1 with no flag, no bad frame or dropped block");
+        }};
+
+    // A CRC burst flushes between two pictures, with no CTU in flight.
+    // After training the host rewrites the live slots and goes on with
+    // the next picture, in the other parameter bank, from its
+    // PICTURE_START. Its third and fourth CTUs show whether the windows
+    // were fetched for that picture.
+    all["flush_between_pictures"] = {512, 128, 50, false, [] { return low_delay_plan(2, "B"); },
+        [](Stream& stream) {
+            run_from(stream, 0, [&](int k) {
+                if (k != 2)
+                    return false;
+                stream.writer().settle(-1, -1);
+                corrupt_burst(stream, 8);
+                stream.recover_training(false);
+                stream.rewrite_live(2);
+                stream.send_picture(2);
+                return true;
+            });
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            std::map<std::pair<int, int>, std::pair<int, int>> counts = stored_flags(out);
+            bool right = out.flushes.size() == 1 && out.flushes[0].reason == FLUSH_CRC_BURST &&
+                         out.flushes[0].dropped == 0 && out.statuses[ST_GOOD] == 8 && out.statuses.size() == 1;
+            for (int x = 0; x < 4; ++x)
+                right &= none_flagged(counts[{2, x}]);
+            return expect(right, "one FLUSH naming no CTU, POC 2 costed from the rewritten slots");
+        }};
+
+    // Each costed picture starts after a long idle gap, and its two worst
+    // CTUs follow as fast as the grants allow.
+    all["idle_start_worst"] = {256, 128, 400, true, worst_plan,
+        [](Stream& stream) {
+            run_from(stream, 0, [&](int k) {
+                if (k == 0)
+                    return false;
+                stream.writer().idle(4000);
+                stream.writer().wait(300);
+                stream.send_picture(k);
+                stream.send_reference(k);
+                return true;
+            });
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            bool full = out.statuses[ST_GOOD] == 4 && out.statuses.size() == 1;
+            for (const CtuResult& result : out.results) {
+                full &= result.cus.size() == 64;
+                for (const CuResult& cu : result.cus) {
+                    full &= cu.candidates.size() == 5;
+                    for (const CandidateResult& cand : cu.candidates)
+                        full &= cand.flags == 0;
+                }
+            }
+            return expect(full, "4 good CTUs of 64 CUs, five costed candidates each, none flagged");
+        }};
+}
+
+}  // namespace
