@@ -1029,8 +1029,8 @@ int main(int argc, char** argv)
     std::map<std::string, Scenario> all = scenarios();
     add_counterexamples(all);
     add_rate_loads(all);
-
     add_recovery_cases(all);
+
     auto found = all.find(name);
     if (found == all.end()) {
         std::fprintf(stderr, "sbm_gen: unknown scenario %s\n", name.c_str());
