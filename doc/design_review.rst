@@ -52,10 +52,18 @@ it, and says where that test does not exist yet.
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R5   | Fills have strict priority and no write      | High     | 16 KB write buffer and a running         | make mem-store-test (credits,        |
 |      | credit exists, so writes stop for 49 to      |          | reference-block grant, one credit per    | refused and lost blocks),            |
-|      | 105 us at every CTU end while 6 to 23 KB of  |          | 2 KB block committed or dropped. The     | tests/cases/bad_frame_ref. A         |
-|      | reference luma arrives. The 8 KB buffer      |          | credits bound the buffer, so writes may  | top-level case with references at    |
-|      | overflows and a slot becomes valid with      |          | again wait for fills (see F1).           | the full spare link rate during      |
-|      | wrong samples.                               |          |                                          | worst costing does not exist yet.    |
+|      | 105 us at every CTU end while 6 to 23 KB of  |          | 2 KB block committed or dropped. The     | tests/cases/bad_frame_ref, and       |
+|      | reference luma arrives. The 8 KB buffer      |          | credits bound the buffer, so writes may  | tests/cases/ref_full_rate at the top |
+|      | overflows and a slot becomes valid with      |          | again wait for fills (see F1).           | level (make top-test): POC 1 is sent |
+|      | wrong samples.                               |          |                                          | at the full spare link rate during   |
+|      |                                              |          |                                          | worst costing with no bad frame or   |
+|      |                                              |          |                                          | dropped block, and POC 2 is costed   |
+|      |                                              |          |                                          | from it unflagged and equal to the   |
+|      |                                              |          |                                          | model. The testbench fails any block |
+|      |                                              |          |                                          | beyond the credits (seen to fail     |
+|      |                                              |          |                                          | with +credit_plant). The design      |
+|      |                                              |          |                                          | holds such a block and does not      |
+|      |                                              |          |                                          | report it to the host.               |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R6   | A realign resets the rx side of the          | High     | Crossing FIFOs reset from both sides and | tests/cases/reset_rx, reset_core,    |
 |      | rx-to-core FIFO in mid-traffic (read pointer |          | pass traffic only when both halves run.  | reset_tx and reset_sdram at the top  |
@@ -66,9 +74,18 @@ it, and says where that test does not exist yet.
 |      |                                              |          |                                          | top level does not force.            |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R7   | Six lanes at 111 MHz and seven at 95 MHz     | Medium   | Lane count is a build parameter up to 8. | make window-lane-efficiency (one     |
-|      | need 99.6 % and 99.8 % lane efficiency,      |          | Grade 8 runs 7 lanes at 105 MHz (90.3    | lane). The full-width and            |
-|      | which no scheduler reaches, and the TDM      |          | %), grade 7 runs 8 at 95 MHz (87.3 %, up | full-length runs on both grades do   |
-|      | frame had no slot for an eighth lane.        |          | to 93.1 % when fills stall lanes).       | not exist yet.                       |
+|      | need 99.6 % and 99.8 % lane efficiency,      |          | Grade 8 runs 7 lanes at 105 MHz (90.3    | lane); make core-test at 7 lanes,    |
+|      | which no scheduler reaches, and the TDM      |          | %), grade 7 runs 8 at 95 MHz (87.3 %, up | and at 8 lanes bi-predicted only.    |
+|      | frame had no slot for an eighth lane.        |          | to 93.1 % when fills stall lanes).       | Full-length runs on both grades at   |
+|      |                                              |          |                                          | 8e6cad2 (make top-rate, top-rate-bi, |
+|      |                                              |          |                                          | top-rate-g7, top-rate-g7-bi): 96.1,  |
+|      |                                              |          |                                          | 95.8, 84.7 and 94.8 % while costing, |
+|      |                                              |          |                                          | 8,450 to 9,226 CTUs/s. Grade 7 uni-  |
+|      |                                              |          |                                          | predicted misses 87.3 % because the  |
+|      |                                              |          |                                          | two derivation engines supply 1.64   |
+|      |                                              |          |                                          | of the 2 tasks a clock that 8 lanes  |
+|      |                                              |          |                                          | take (Verification, section 8.2), a  |
+|      |                                              |          |                                          | listed miss.                         |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | C1   | A link clock stops. The rx PLL runs from the | High     | None in the first release, which keeps   | tests/cases/clock_loss and realign   |
 |      | forwarded word clock, so recovery waits for  |          | this receiver. The case stays open with  | cover recovery with an instant lock. |
@@ -88,12 +105,16 @@ it, and says where that test does not exist yet.
 |      | in the same bank and return wrong SADs with  |          | neither loaded bank returns status 2.    |                                      |
 |      | status 0.                                    |          |                                          |                                      |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| C4   | A picture starts from idle and two worst     | High     | The CTU grant waits until the windows of | tests/cases/idle_start, make         |
-|      | CTUs follow back to back. The first waits F3 |          | the next CTU are resident or cannot be   | core-scheduler-test (no grant before |
-|      | = 76.3 us for its three strips after it      |          | filled, so no CTU waits for fills after  | the windows are ready, gating        |
-|      | arrives, and the second's results leave 76.3 |          | it arrives. Bound 231.8 us. The spare    | scenario). The top-level latency     |
-|      | + 2 x 123.5 - 59.8 + 14.8 = 278 us after its |          | sixth strip keeps row and picture        | check does not exist yet.            |
-|      | last word.                                   |          | changes at two strips (see F2).          |                                      |
+| C4   | A picture starts from idle and two worst     | High     | The CTU grant waits until the windows of | tests/cases/idle_start and           |
+|      | CTUs follow back to back. The first waits F3 |          | the next CTU are resident or cannot be   | idle_start_worst at the top level    |
+|      | = 76.3 us for its three strips after it      |          | filled, so no CTU waits for fills after  | (make top-test), the latter with two |
+|      | arrives, and the second's results leave 76.3 |          | it arrives. Bound 231.8 us. The spare    | worst CTUs back to back after 350 us |
+|      | + 2 x 123.5 - 59.8 + 14.8 = 278 us after its |          | sixth strip keeps row and picture        | idle, twice, at 138.4 to 206.5 us;   |
+|      | last word.                                   |          | changes at two strips (see F2).          | compare.py checks 250 us on every    |
+|      |                                              |          |                                          | RESULT and fails a good RESULT whose |
+|      |                                              |          |                                          | latency was not measured; make core- |
+|      |                                              |          |                                          | scheduler-test (no grant before the  |
+|      |                                              |          |                                          | windows are ready, gating scenario). |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | F1   | 1080p60 with worst CTUs (64 CUs, five affine | High     | Block writes wait while any fill or      | make mem-test: a channel check fails |
 |      | blocks each, L = 61.9 us). The host sends    |          | collocated read waits (specification,    | when a write is chosen while an      |
@@ -101,8 +122,15 @@ it, and says where that test does not exist yet.
 |      | waits for the grant, so three block buffers  |          | three fills is dropped from the SDRAM    | manager case queues a fill for rows  |
 |      | are in use and one write follows every three |          | channel.                                 | not yet sent while collocated runs   |
 |      | fills. F2 grows to 75.8 us, F2 + L to        |          |                                          | keep both channels reading. The      |
-|      | 137.6 us, and the CTU period to (F2 + L + S) |          |                                          | full-length run with references in   |
-|      | / 2 = 130.5 us, or 7,660 CTUs a second.      |          |                                          | the grant wait does not exist yet.   |
+|      | 137.6 us, and the CTU period to (F2 + L + S) |          |                                          | full-length runs at 8e6cad2 (make    |
+|      | / 2 = 130.5 us, or 7,660 CTUs a second.      |          |                                          | top-rate, top-rate-bi, top-rate-g7,  |
+|      |                                              |          |                                          | top-rate-g7-bi) send the first       |
+|      |                                              |          |                                          | costed picture's reference rows, 8.5 |
+|      |                                              |          |                                          | a CTU, while the next CTU waits for  |
+|      |                                              |          |                                          | its grant (96.5 to 99.2 % of the     |
+|      |                                              |          |                                          | reference words), at 8,450 to 9,226  |
+|      |                                              |          |                                          | CTUs/s. The second costed picture    |
+|      |                                              |          |                                          | sends no rows.                       |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | F2   | 1080p60 at the lane efficiency of section    | Medium   | The cache fetches ahead, in raster       | make window-cache-test: fill time of |
 |      | 8.1. The cache fills only the strips of its  |          | order, the first strip of the next       | row and picture changes with and     |
