@@ -236,6 +236,22 @@ module sbm_costing #(
                 .win_stall(win_stall[l]),
                 .win_valid(win_valid[l]), .win_lane(win_lane[l]), .win_data(win_data[l])
             );
+
+`ifndef SYNTHESIS
+            // ---- simulation check ------------------------------------
+            // A patch read must meet the window of the CTU in its slot
+            integer n;
+
+            always @(posedge clk)
+                for (n = 0; n < LANES; n = n + 1)
+                    if (!rst_cache[l] && rd_valid[n] &&
+                        (!u_cache.fill.tgt_valid[lane_win_slot[n]] ||
+                         u_cache.fill.tgt_bank[lane_win_slot[n]] != slot_hdr[64*lane_win_slot[n] + `CH_BANK] ||
+                         u_cache.fill.tgt_col[lane_win_slot[n]]  != slot_ctu_x[4*lane_win_slot[n] +: 4] ||
+                         u_cache.fill.tgt_row[lane_win_slot[n]]  != slot_ctu_y[4*lane_win_slot[n] +: 4]))
+                        $display("COSTING ERROR: lane %0d reads list %0d for slot %0d from another window at %0t",
+                                 n, l, lane_win_slot[n], $realtime);
+`endif
         end
     endgenerate
 
