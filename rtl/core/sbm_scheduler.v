@@ -489,6 +489,13 @@ module sbm_scheduler #(
     reg         older_fresh;
     reg         last_bank;
 
+    // The target that a flush restarts is a guess until the first header.
+    // Grants made on the guess are counted, so that a load which moves the
+    // target to another picture can skip the CTUs that they promise.
+    reg         pf_guess;
+    reg  [2:0]  guess_grants;
+    reg  [2:0]  pf_skip;
+
 
     // prefetch pointer
     reg        pf_on;
@@ -545,6 +552,18 @@ module sbm_scheduler #(
     // CTU's own window is named again and its CUs wait for it.
     reg  [1:0] grant_failed;
     reg  [1:0] refetch;
+
+    // Window promised to each slot
+    // A header that is not the CTU granted for its slot, or whose bank was
+    // loaded or reference slot rewritten since the grant, is refetched the
+    // same way. The lanes would otherwise read strips of another picture
+    // with no flag.
+    reg  [8:0] granted       [0:1];
+    reg  [1:0] granted_valid;
+    reg  [3:0] bank_windows  [0:1];
+    wire [8:0] ev2_window  = {ev2_hdr[`CH_CTU_Y], ev2_hdr[`CH_CTU_X], ev2_hdr[`CH_BANK]};
+    wire       ev2_good    = ev2_hdr[`CH_STATUS] == 3'd0;
+    wire       ev2_stale   = ev2_good & (~granted_valid[ev2_slot] | (granted[ev2_slot] != ev2_window));
     wire       refetch_on   = |refetch;
     wire       refetch_slot = ~refetch[0];
     wire [1:0] refetch_need = {uses_l1[refetch_slot], 1'b1};
@@ -565,16 +584,17 @@ module sbm_scheduler #(
     reg grant_slot;
 
     always @(posedge clk) begin
-        grant_open <= ~rst_prefetch & ~refetch_on & pf_named & order_room;
+        grant_open <= ~rst_prefetch & ~refetch_on & pf_named & order_room & (pf_skip == 3'd0);
         grant_slot <= pred_slot;
     end
 
     wire grant = grant_open & settled &
                  ((pf_need & ~(win_ready_q | win_fail_q)) == 2'b00);
+    wire [2:0] skip_count = guess_grants + {2'b00, grant};
 
     // The target reaches the caches one clock late and their answer is
     // registered here, so the settle time covers both registers.
-    assign     pf_named = refetch_on | (pf_on & (open_mask != 2'b00));
+    assign     pf_named = refetch_on | (pf_on & (open_mask != 2'b00) & (pf_skip == 3'd0));
     assign     pf_next  = refetch_on ? {refetch_slot, hdr[refetch_slot][`CH_CTU_Y], hdr[refetch_slot][`CH_CTU_X],
                                         hdr[refetch_slot][`CH_BANK]}
                                      : {pred_slot, pf_y, pf_x, pf_bank};
@@ -592,12 +612,39 @@ module sbm_scheduler #(
             if (grant)
                 grant_failed[grant_slot] <= |(pf_need & win_fail_q & ~win_ready_q);
             if (ev_header) begin
-                refetch[ev2_slot]      <= grant_failed[ev2_slot];
+                refetch[ev2_slot]      <= grant_failed[ev2_slot] | ev2_stale;
                 grant_failed[ev2_slot] <= 1'b0;
             end
             if (refetch_done)
                 refetch[refetch_slot] <= 1'b0;
         end
+    end
+
+    // reference slots read by each bank's windows
+    wire [1:0] win_slot0_l0 = bank0[`PP_REF_SLOT_L0(bank0[`PP_CACHED_L0])];
+    wire [1:0] win_slot0_l1 = bank0[`PP_REF_SLOT_L1(bank0[`PP_CACHED_L1])];
+    wire [1:0] win_slot1_l0 = bank1[`PP_REF_SLOT_L0(bank1[`PP_CACHED_L0])];
+    wire [1:0] win_slot1_l1 = bank1[`PP_REF_SLOT_L1(bank1[`PP_CACHED_L1])];
+
+    always @(posedge clk) begin
+        bank_windows[0] <= (4'b0001 << win_slot0_l0) |
+                           ((bank0[`PP_NREF_L1] != 3'd0) ? (4'b0001 << win_slot0_l1) : 4'b0000);
+        bank_windows[1] <= (4'b0001 << win_slot1_l0) |
+                           ((bank1[`PP_NREF_L1] != 3'd0) ? (4'b0001 << win_slot1_l1) : 4'b0000);
+    end
+
+    always @(posedge clk) begin
+        if (rst_prefetch | flush | count_restart)
+            granted_valid <= 2'b00;
+        else
+            for (k = 0; k < 2; k = k + 1)
+                if (grant & (grant_slot == k[0])) begin
+                    granted[k]       <= pf_target[8:0];
+                    granted_valid[k] <= 1'b1;
+                end else if ((ev_header & (ev2_slot == k[0])) | loaded[granted[k][0]] |
+                             ((slot_rewrite & bank_windows[granted[k][0]]) != 4'b0000) |
+                             (drop_bare & (promise_count != 2'd0) & (promise_slot[0] == k[0])))
+                    granted_valid[k] <= 1'b0;
     end
 
     // A promise that ends without a header leaves the caches holding a
@@ -621,6 +668,9 @@ module sbm_scheduler #(
             fresh         <= 2'b00;
             older_fresh   <= 1'b0;
             last_bank     <= 1'b0;
+            pf_guess      <= 1'b0;
+            guess_grants  <= 3'd0;
+            pf_skip       <= 3'd0;
             pf_on         <= 1'b0;
             pf_bank       <= 1'b0;
             pf_x          <= 4'd0;
@@ -648,12 +698,23 @@ module sbm_scheduler #(
             if (ev_header)
                 last_bank <= ev2_hdr[`CH_BANK];
 
+            // guess after a flush
+            if (flush | count_restart) begin
+                pf_guess     <= 1'b1;
+                guess_grants <= 3'd0;
+            end else if (ev_header) begin
+                pf_guess     <= 1'b0;
+                guess_grants <= 3'd0;
+            end else if (grant & pf_guess & (guess_grants != 3'd7))
+                guess_grants <= guess_grants + 3'd1;
+
             // pointer moves
             if (flush | count_restart) begin
                 // After training the host sends the interrupted picture
                 // again from its start, and its PICTURE_START may repeat
                 // the bank exactly.
                 pf_on       <= 1'b0;
+                pf_skip     <= 3'd0;
                 fresh       <= {last_bank, ~last_bank} & bank_valid;
                 older_fresh <= last_bank;
                 pf_settle   <= PF_SETTLE;
@@ -662,6 +723,15 @@ module sbm_scheduler #(
                 fresh[pf_bank] <= 1'b0;
                 pf_x      <= 4'd0;
                 pf_y      <= 4'd0;
+                pf_skip   <= pf_guess ? skip_count : 3'd0;
+                pf_settle <= PF_SETTLE;
+            end else if (pf_on & pf_guess & loaded[~pf_bank]) begin
+                // the host goes on with the picture in the other bank
+                fresh[~pf_bank] <= 1'b0;
+                pf_bank   <= ~pf_bank;
+                pf_x      <= 4'd0;
+                pf_y      <= 4'd0;
+                pf_skip   <= skip_count;
                 pf_settle <= PF_SETTLE;
             end else if (~pf_on & (fresh != 2'b00)) begin
                 // no grant without pf_on, so the start does not wait on it
@@ -670,7 +740,21 @@ module sbm_scheduler #(
                 fresh[(fresh == 2'b11) ? older_fresh : fresh[1]] <= 1'b0;
                 pf_x      <= 4'd0;
                 pf_y      <= 4'd0;
+                pf_skip   <= pf_guess ? skip_count : 3'd0;
                 pf_settle <= PF_SETTLE;
+            end else if (pf_skip != 3'd0) begin
+                // CTUs already granted on the guess, passed without a grant
+                if (settled) begin
+                    pf_skip   <= pf_last ? 3'd0 : pf_skip - 3'd1;
+                    pf_settle <= PF_SETTLE;
+                    if (pf_last)
+                        pf_on <= 1'b0;
+                    else if (pf_last_x) begin
+                        pf_x <= 4'd0;
+                        pf_y <= pf_y + 4'd1;
+                    end else
+                        pf_x <= pf_x + 4'd1;
+                end
             end else if (grant) begin
                 pf_settle <= PF_SETTLE;
                 if (pf_last)

@@ -39,6 +39,7 @@ struct Config {
     long block_from = -1, block_to = -1;   // caches not ready
     long fail_from = -1, fail_to = -1;     // caches answer with a failure
     long flush_at = -1;                    // flush, or restart at training
+    long load_after_flush = 0;             // hold the next picture start after a flush
     bool restart = false;
     long rewrite_at = -1;                  // rewrite of reference slot 2
     int after_flush = 0;                   // CTUs of the plan sent after a flush
@@ -89,6 +90,14 @@ struct Tb {
     bool win_seen[2] = {false, false};
     long failed_answers = 0;
     long blocked_waits = 0;
+
+    // window held for each CTU slot, as the caches keep it
+    int window[2] = {-1, -1};
+    bool window_answered[2] = {false, false};
+    int slot_free_last = 0;
+    long reload_at = -1;                   // picture start after the flush
+    int guess_grants = 0;
+    long window_errors = 0;
 
     // collocated loader
     int col_busy = 0;
@@ -223,6 +232,14 @@ struct Tb {
         win_ok = cfg.cache_lag ? win_seen[1] : win_seen[0];
         // while rows are missing the caches answer with a failure
         bool failing = cycle >= cfg.fail_from && cycle < cfg.fail_to;
+        if (t.pf_valid) {
+            int s = (t.pf_target >> 9) & 1;
+            if (window[s] != (int)(t.pf_target & 0x1ff))
+                window_answered[s] = false;
+            window[s] = t.pf_target & 0x1ff;
+            if (win_ok)
+                window_answered[s] = true;
+        }
         t.win_ready = (win_ok && !failing) ? 3 : 0;
         t.win_fail = (win_ok && failing) ? 3 : 0;
         if (win_ok && failing)
@@ -325,10 +342,13 @@ struct Tb {
         if (loaded < (int)cfg.pictures.size()) {
             const Picture &p = cfg.pictures[loaded];
             bool ahead_ok = loaded < 2 || next_ctu_started_picture(loaded - 2);
-            bool session_ok = !(cfg.flush_at >= 0 && !flushed_session && loaded == (int)cfg.pictures.size() - 1);
+            bool session_ok = !(cfg.flush_at >= 0 && !flushed_session && loaded == (int)cfg.pictures.size() - 1) &&
+                              !(flushed_session && cycle < cfg.flush_at + cfg.load_after_flush);
             if (!((t.pp_busy >> p.bank) & 1) && ahead_ok && session_ok) {
                 load_picture(p);
                 ++loaded;
+                if (flushed_session && reload_at < 0)
+                    reload_at = cycle;
             }
         }
 
@@ -366,7 +386,7 @@ struct Tb {
 
         switch (host_state) {
         case 0:
-            if (host_index < grants) {
+            if (host_index < grants && plan.picture < loaded) {
                 host_state = 1;
                 host_time = cycle + 5 + rand() % cfg.header_wait;
             }
@@ -449,6 +469,11 @@ struct Tb {
     void observe_edge()
     {
         auto &t = *top;
+        // a rising slot_free releases the slot's window
+        for (int s = 0; s < 2; ++s)
+            if (((t.slot_free & ~slot_free_last) >> s) & 1)
+                window[s] = -1;
+        slot_free_last = t.slot_free;
         if (release_by >= 0) {
             bool high = (t.slot_free >> release_slot) & 1;
             if (release_state == 0 && !high)
@@ -477,12 +502,17 @@ struct Tb {
             // register, so the slot promised must have been named longer.
             check.expect(cycle - pf_changed_at >= 4, "grant %d only %ld clocks after the target changed", grants,
                          cycle - pf_changed_at);
+            // Grants after a flush name the picture of the last header
+            // until the next picture start has reached the scheduler.
+            bool guess = cfg.load_after_flush > 0 && flushed_session && (reload_at < 0 || cycle < reload_at + 8);
+            if (guess)
+                ++guess_grants;
             if (grant_pos < cfg.ctus.size()) {
                 int x, y;
                 ctu_position(grant_pos, x, y);
                 const Picture &p = cfg.pictures[cfg.ctus[grant_pos].picture];
                 int tx = (pf_last >> 1) & 15, ty = (pf_last >> 5) & 15, tb = pf_last & 1;
-                check.expect(tx == x && ty == y && tb == p.bank,
+                check.expect(guess || (tx == x && ty == y && tb == p.bank),
                              "grant %d for CTU (%d,%d) bank %d, expected (%d,%d) bank %d",
                              grants, tx, ty, tb, x, y, p.bank);
                 promised[grants] = (pf_last >> 9) & 1;
@@ -567,6 +597,19 @@ struct Tb {
                 uint64_t key = get_bits(t.lane_task, k * TASK_W, 9) | slot << 9;
                 int index = slot_ctu[slot];
                 ++tasks_taken[index];
+                // the lane reads the window held for the slot
+                if (plan_of.count(index)) {
+                    int x, y;
+                    ctu_position(plan_of[index], x, y);
+                    int bank = cfg.pictures[cfg.ctus[plan_of[index]].picture].bank;
+                    int want = y << 5 | x << 1 | bank;
+                    if (window[slot] != want || !window_answered[slot]) {
+                        if (window_errors++ < 4)
+                            check.expect(false, "CTU %d: task on window %03x of slot %d, CTU is %03x%s", index % 1000,
+                                         window[slot] & 0x1ff, (int)slot, want,
+                                         window_answered[slot] ? "" : " (not answered)");
+                    }
+                }
                 ++task_count;
                 if (first_task < 0)
                     first_task = cycle;
@@ -848,6 +891,24 @@ int main(int argc, char **argv)
         Tb tb(check, cfg);
         tb.run();
         check.expect(tb.flushed_reports == 0, "restart: %d CTUs reported as flushed", tb.flushed_reports);
+    }
+    {   // A flush after the last CTU of a picture. Grants follow the
+        // guess before the next picture starts in the other bank, and
+        // every task must still read its own CTU's window.
+        Config cfg;
+        cfg.name = "flush between pictures";
+        add_picture(cfg, {0, 50, 800, 512, 128, false});
+        add_picture(cfg, {1, 51, 801, 512, 256, false});
+        for (auto &c : cfg.ctus)
+            c.ntask = random_cus(2, 8);
+        cfg.flush_at = 6000;
+        cfg.after_flush = 8;
+        cfg.load_after_flush = 1500;
+        Tb tb(check, cfg);
+        tb.run();
+        check.expect(tb.guess_grants > 0, "flush between pictures: no grant before the picture start");
+        check.expect(tb.reports == 12 && tb.flushed_reports == 0, "flush between pictures: %d reports, %d flushed",
+                     tb.reports, tb.flushed_reports);
     }
     {   // worst-case load: 64 CUs, five bi candidates of 64 tasks
         Config cfg;
