@@ -698,11 +698,8 @@ module sbm_scheduler #(
             if (ev_header)
                 last_bank <= ev2_hdr[`CH_BANK];
 
-            // guess after a flush
-            if (flush | count_restart) begin
-                pf_guess     <= 1'b1;
-                guess_grants <= 3'd0;
-            end else if (ev_header) begin
+            // guess after a flush, set below
+            if (ev_header) begin
                 pf_guess     <= 1'b0;
                 guess_grants <= 3'd0;
             end else if (grant & pf_guess & (guess_grants != 3'd7))
@@ -713,11 +710,13 @@ module sbm_scheduler #(
                 // After training the host sends the interrupted picture
                 // again from its start, and its PICTURE_START may repeat
                 // the bank exactly.
-                pf_on       <= 1'b0;
-                pf_skip     <= 3'd0;
-                fresh       <= {last_bank, ~last_bank} & bank_valid;
-                older_fresh <= last_bank;
-                pf_settle   <= PF_SETTLE;
+                pf_on        <= 1'b0;
+                pf_guess     <= 1'b1;
+                guess_grants <= 3'd0;
+                pf_skip      <= 3'd0;
+                fresh        <= {last_bank, ~last_bank} & bank_valid;
+                older_fresh  <= last_bank;
+                pf_settle    <= PF_SETTLE;
             end else if (pf_on & loaded[pf_bank]) begin
                 // the current bank was loaded again: restart its picture
                 fresh[pf_bank] <= 1'b0;

@@ -55,6 +55,8 @@ plant core-scheduler-test rtl/core/sbm_scheduler.v 's/<= {~good\[cu_slot\], ctx\
 plant core-efficiency-test rtl/core/sbm_costing.v 's/localparam PORT = i % 2;/localparam PORT = 0;/'
 plant core-efficiency-uni-test rtl/core/sbm_scheduler.v 's/? highest(kind0) : highest(kind1);/? highest(kind0) : {LANES{1'"'"'b0}};/; s/? highest(kind1) : highest(kind0);/? highest(kind1) : {LANES{1'"'"'b0}};/'
 plant core-scheduler-test rtl/core/sbm_scheduler.v 's/pf_moved     = refetch_done || ev_pop || (result_sent_q != 2.b00);/pf_moved     = 1'"'"'b0;/'
+plant core-scheduler-test rtl/core/sbm_scheduler.v 's/<= grant_failed\[ev2_slot\] | ev2_stale;/<= grant_failed[ev2_slot];/'
+plant core-scheduler-test rtl/core/sbm_scheduler.v 's/end else if (pf_on \& pf_guess \& loaded\[~pf_bank\]) begin/end else if (1'"'"'b0) begin/'
 
 echo "planted faults caught $caught, missed $missed"
 [ "$missed" -eq 0 ]
