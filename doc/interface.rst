@@ -1882,6 +1882,13 @@ Both outputs may keep their value for one clock after ``pf_valid`` or
 ``pf_target`` changes, and then stay low for at least 12 clocks while a
 new target settles.
 
+A flush changes nothing in the cache itself. The slot generations that
+advance at the flush make every strip's tag stale, so every window after
+it is fetched again. The windows of the promises that the flush ends are
+released by the drop of their ``slot_free`` bits, and a slot named by a
+refetch takes the header's own window like any other target (section
+16.2).
+
 15.3 Slots and stalls
 ---------------------
 
@@ -2084,7 +2091,26 @@ changes, and a load of the bank under the target restarts it at (0, 0).
 A flush and ``count_restart`` from the parser (training) set the grant
 to 0 and end every promise, and the target restarts at (0, 0) of the bank
 of the last CTU header, because the host sends that picture again from
-its start (section 11.5).
+its start (section 11.5). The host may instead go on with the picture in
+the other bank, so the restart is a guess until the next header. While
+it holds, a load of the other bank moves the target to (0, 0) of that
+bank, and a load of either bank restarts the target past the CTUs
+granted since the flush, because the host spends those grants on the
+first CTUs of the picture it loads. The pointer passes these CTUs one
+per settle time, with ``pf_valid`` low and no grant. A PICTURE_START
+that repeats the other bank exactly is not a load, and the target then
+stays on the guess.
+
+Every grant records the target that it promised to its slot. A header
+of status 0 is refetched like one whose grant failed when its slot holds
+no such record or the record differs from the header's bank, column or
+row. The record is dropped at a flush or ``count_restart``, when its
+promise ends without a header, when its bank is loaded, and when
+``slot_rewrite`` names a reference slot that the bank's windows read
+(the cached slot of list 0, and of list 1 when the bank has list 1
+references). A CTU is therefore never costed on a window filled for
+another bank or position, or filled before its bank was loaded or its
+reference slot rewritten. The guesses above cost only rate.
 
 16.3 Stored rows and rewrites
 -----------------------------
