@@ -496,7 +496,6 @@ module sbm_scheduler #(
     reg  [2:0]  guess_grants;
     reg  [2:0]  pf_skip;
 
-
     // prefetch pointer
     reg        pf_on;
     reg        pf_bank;
@@ -552,21 +551,21 @@ module sbm_scheduler #(
     // CTU's own window is named again and its CUs wait for it.
     reg  [1:0] grant_failed;
     reg  [1:0] refetch;
+    wire       refetch_on   = |refetch;
+    wire       refetch_slot = ~refetch[0];
+    wire [1:0] refetch_need = {uses_l1[refetch_slot], 1'b1};
 
-    // Window promised to each slot
-    // A header that is not the CTU granted for its slot, or whose bank was
+    // A header that is not the CTU granted to its slot, or whose bank was
     // loaded or reference slot rewritten since the grant, is refetched the
-    // same way. The lanes would otherwise read strips of another picture
+    // same way, because the lanes would read strips of another picture
     // with no flag.
     reg  [8:0] granted       [0:1];
     reg  [1:0] granted_valid;
     reg  [3:0] bank_windows  [0:1];
-    wire [8:0] ev2_window  = {ev2_hdr[`CH_CTU_Y], ev2_hdr[`CH_CTU_X], ev2_hdr[`CH_BANK]};
-    wire       ev2_good    = ev2_hdr[`CH_STATUS] == 3'd0;
-    wire       ev2_stale   = ev2_good & (~granted_valid[ev2_slot] | (granted[ev2_slot] != ev2_window));
-    wire       refetch_on   = |refetch;
-    wire       refetch_slot = ~refetch[0];
-    wire [1:0] refetch_need = {uses_l1[refetch_slot], 1'b1};
+    wire [8:0] ev2_window = {ev2_hdr[`CH_CTU_Y], ev2_hdr[`CH_CTU_X], ev2_hdr[`CH_BANK]};
+    wire       ev2_good   = ev2_hdr[`CH_STATUS] == 3'd0;
+    wire       ev2_stale  = ev2_good & (~granted_valid[ev2_slot] | (granted[ev2_slot] != ev2_window));
+
     // The target is decoded from the pointer, the slot table, the
     // promises and the refetch bits. The settle count restarts in the
     // clock in which any of them changes, so the target decode stays out
