@@ -2097,7 +2097,8 @@ it holds, a load of the other bank moves the target to (0, 0) of that
 bank, and a load of either bank restarts the target past the CTUs
 granted since the flush, because the host spends those grants on the
 first CTUs of the picture it loads. The pointer passes these CTUs one
-per settle time, with ``pf_valid`` low and no grant. A PICTURE_START
+per settle time, without a grant and without naming them to the caches.
+A PICTURE_START
 that repeats the other bank exactly is not a load, and the target then
 stays on the guess.
 
