@@ -26,9 +26,10 @@ FREQUENCY NET "clk_core" 105 MHZ;
 # ===================================================================
 # rx clock domain: inbound link, bank 6
 # ===================================================================
-# The forwarded word clock sits on the lower-left PLL input pair, which
-# is a C/D pair and can also take an IDDR71B.
-FREQUENCY PORT "rx_clk_p" 80 MHZ;
+# The word-clock pair is read as a ninth data lane through DELAYF and
+# IDDR71B, and the rx clocks come from the reference, so the pin carries
+# no clock constraint. It stays on the lower-left PLL input pair, a C/D
+# pair, which the forwarded-clock build (SBM_RX_FWD_PLL) feeds to the PLL.
 FREQUENCY NET  "clk_rx"   80 MHZ;
 FREQUENCY NET  "eclk_rx"  280 MHZ;
 LOCATE COMP "rx_clk_p"     SITE "W2";

@@ -28,10 +28,11 @@ sdram     ``clk_sdram``        sdram PLL (lower right), CLKOP  125 MHz  125 MHz 
 cap_a     ``clk_sdram_cap_a``  sdram PLL, CLKOS                125 MHz  125 MHz  DQ input, output and enable registers of
                                                                                  channel A
 cap_b     ``clk_sdram_cap_b``  sdram PLL, CLKOS2               125 MHz  125 MHz  DQ registers of channel B
-eclk_rx   ``eclk_rx``          rx PLL (lower left), CLKOS,     280 MHz  280 MHz  IDDR71B of the eight inbound pairs
-                               through ECLKSYNCB
-rx        ``clk_rx``           CLKDIVF 3.5 of eclk_rx          80 MHz   80 MHz   word alignment, deframing, CRC, write
-                                                                                 half of the receive FIFO
+eclk_rx   ``eclk_rx``          rx PLL (lower left) from ref,   280 MHz  280 MHz  IDDR71B of the nine inbound lanes (eight
+                               CLKOP, through ECLKSYNCB                          data pairs and the word clock)
+rx        ``clk_rx``           CLKDIVF 3.5 of eclk_rx          80 MHz   80 MHz   delay training and tracking (DELAYF
+                                                                                 controls), word alignment, deframing,
+                                                                                 CRC, write half of the receive FIFO
 eclk_tx   ``eclk_tx``          tx PLL (upper right), CLKOP,    280 MHz  280 MHz  ODDR71B of the two outbound pairs and the
                                through ECLKSYNCB                                 forwarded clock
 tx        ``clk_tx``           CLKDIVF 3.5 of eclk_tx          80 MHz   80 MHz   framer, read half of the transmit FIFO,
@@ -49,7 +50,13 @@ capture clock are timed against that phase (section 4).
 
 The edge clocks and their divided word clocks meet only inside the
 IDDR71B and ODDR71B cells, whose gearboxes are aligned by the start-up
-sequence of section 2.2. Every other pair of clocks is asynchronous and
+sequence of section 2.2. The rx clocks come from the reference and keep
+running when the link stops, and the link is mesochronous to them: the
+board takes the host's link clock from the same oscillator (pin and
+clock plan, section 2.3), and the receiver's delays follow the phase.
+In the ``SBM_RX_FWD_PLL`` build the rx PLL runs from the forwarded word
+clock (CLKI_DIV 2, CLKFB_DIV 7) and its edge clock is CLKOS, moved by
+``RX_SAMPLE_STEPS``. Every other pair of clocks is asynchronous and
 is crossed only through the synchronizers of section 3.
 
 2 Resets
@@ -72,10 +79,13 @@ sdram    reset pin, sdram PLL out of lock  All slots are lost, reads in flight a
                                            not current and refresh stops, so the devices are
                                            initialised again. The reference-block grant
                                            advances for each block lost. No FLUSH is sent.
-rx       reset pin, rx gearing not         The receiver and its FIFO half restart. The open
-         started (rx PLL out of lock),     CTU message is dropped (status 1) at training,
-         realign request from the parser   slots and banks are kept, and the parser drops words
-                                           until the first header after training.
+rx       reset pin, rx gearing not         The receiver and its FIFO half restart and the
+         started (rx PLL out of lock),     delays are trained again. The open CTU message is
+         realign request from the parser   dropped (status 1) at training, slots and banks are
+                                           kept, and the parser drops words until the first
+                                           header after training. The receiver's status
+                                           registers keep their values, because their reset
+                                           is the core reset.
 tx       reset pin, tx gearing not         Outbound frames in progress are lost. The core
          started (tx PLL out of lock)      flushes the CTUs in flight (status 4), drops all
                                            slots and sends a FLUSH of reason 4 after training.
@@ -156,6 +166,11 @@ Grants                          core   tx     held value     16    0.497
 Grant request                   core   tx     two-flop       1
 Grant acknowledge               tx     core   two-flop       1
 Word clock heartbeat            rx     core   two-flop       1
+Receiver status                 rx     core   held value     133
+Receiver status request         rx     core   two-flop       1
+Receiver status acknowledge     core   rx     two-flop       1
+Core reset into receiver        core   rx     reset release  3
+status
 tx reset seen                   tx     core   two-flop       1
 Realign                         core   rx     reset release  3
 Read queue write pointer        core   sdram  gray pointer   5     0.345
@@ -197,7 +212,11 @@ DQ output enables     falling       1.322 ns   4.467 ns
 Three inputs enter without a launch register and are not in the list:
 the reset pin, which every ``sbm_reset_sync`` takes asynchronously, the
 PLL lock outputs, which pass a two-flop synchronizer on the reference
-clock, and the forwarded word clock, which feeds only the rx PLL.
+clock, and the word-clock pin, which is sampled by its IDDR71B like a
+data pair (it feeds only the rx PLL in the ``SBM_RX_FWD_PLL`` build).
+The receiver status rows and the core reset into the receiver were
+added with the trained receiver, and no routed run has measured their
+skew yet.
 
 3.2 Bit skew bound
 ------------------
@@ -372,3 +391,7 @@ The open points of the plan and its checks are listed below.
   resets tx on sdram PLL lock loss, which the clock module does not do.
 - Skew on global clocks is zero in the delay model (section 5.3), so
   the hold margin on those clocks carries no allowance for it.
+- The trained receiver's crossings (receiver status, core reset into
+  the receiver) and its DELAYF control paths have not been through a
+  routed run or the sign-off checks. The DELAYF cells have no timing
+  arcs in nextpnr's model that this plan has checked.

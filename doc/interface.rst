@@ -30,9 +30,14 @@ outbound link 2 data pairs and one forwarded word clock, all LVDS at
 2.5 V. Each pair carries 7 bits per word clock period (80 MHz word clock,
 560 Mb/s per pair). The forwarded clock toggles in the 7-bit pattern
 ``1100011`` (first bit first), which marks the word boundary for the
-host. The receiver does not sample the clock pair, which only feeds its
-PLL. It finds the word boundary of each data pair by slipping until the
-pair reads the training pattern of section 2.1.
+host. The coprocessor's receiver reads the inbound clock pair as a ninth
+lane and tracks its phase, but it takes its own clocks from the board
+reference (section 14.1). The host's link clock must therefore come from
+the oscillator that drives the coprocessor's reference, so that only the
+phase wanders. The receiver finds the word boundary of each data pair by
+slipping until the pair reads the training pattern of section 2.1. In
+the ``SBM_RX_FWD_PLL`` build the clock pair only feeds the receive PLL
+and the host clock may be independent.
 
 The table below gives the bit order on the inbound link. Bit time 0 is
 the first bit after the word boundary.
@@ -57,7 +62,8 @@ sends training words. Both are listed below.
 ========  ===================================================================
 Word      Content
 ========  ===================================================================
-TRAIN     every pair sends ``1111000`` in each word (byte pattern not used)
+TRAIN     every pair sends ``1111000`` in each word (byte pattern not used).
+          A training run lasts at least 1,152 words.
 IDLE      byte 0 = ``0x3C``, byte 1 = next frame sequence number [6:0],
           byte 2 = CTU count, byte 3 = reference-block count,
           byte 4 = ``0x00``, byte 5 = ``0x00``, byte 6 = CRC-8 of bytes 0..5
@@ -66,6 +72,13 @@ IDLE      byte 0 = ``0x3C``, byte 1 = next frame sequence number [6:0],
 The counts in an idle word have the meaning given for the frame header in
 section 2.2 (host to FPGA) or section 4 (FPGA to host). An idle word with
 a bad CRC-8 is ignored.
+
+Every training run from the host lasts at least 1,152 words (14.4 us),
+the time that the receiver needs to sweep its nine delays, return to the
+chosen taps, align the words and count 16 training words. The length is
+derived in section 4.4 of the specification. The word clock keeps
+running through training and traffic. A constant clock pair for 4 words
+is taken as a lost clock.
 
 2.2 Frame
 ---------
@@ -310,7 +323,7 @@ Bits        Field
 ==========  ============================================================
 
 Flush reasons are 1 lost link clock, 2 CRC burst, 3 core reset, 4 tx
-reset.
+reset, 5 receiver retrain.
 
 4.1 Per-8x8 results
 -------------------
@@ -384,8 +397,9 @@ Kind   Name             Data
                         [23:16] reference-block count
 4      BAD_FRAME        [7:0] running count of bad frames
 5      LINK_UP          none, training complete
-6      LINK_DOWN        [1:0] cause: 2 alignment lost (a lost clock is
-                        found by the core's watchdog, not here)
+6      LINK_DOWN        [1:0] cause: 2 alignment lost, 3 receiver retrain
+                        (a lost clock is found by the core's watchdog,
+                        not here)
 =====  ===============  ========================================================
 
 6.2 Candidate record (derivation to collector)
@@ -702,9 +716,13 @@ reset, and restarts its outbound sequence numbers at 0 (section 14.2). RESULTs o
 CTUs precede the FLUSH, and the FLUSH of a core reset names 0 dropped
 CTU messages (section 11.5).
 
-The receive PLL may relock later than the host's training run, so after
-training the host reads a register, and when no REG_DATA comes within
-100 us it trains again.
+A receiver retrain (section 14.1) ends the link with LINK_DOWN cause 3
+and is flushed like a lost clock, with FLUSH reason 5. The cause stays
+readable in RX_STATUS (section 14.5) until a core reset.
+
+A training sweep can fail, and at power-up the PLLs lock at a time the
+host does not see, so after training the host reads a register, and when
+no REG_DATA comes within 100 us it trains again.
 
 A reference block that names a POC other than the slot's starts a
 rewrite of the slot as a first block would, but the slot's watermarks
@@ -1498,7 +1516,8 @@ register file sit inside the core.
 ==============  ===========  ===================================================
 Module          Clocks       Job
 ==============  ===========  ===================================================
-sbm_link_rx     rx, core     IDDR71B, bit slip, deframer, receive FIFO
+sbm_link_rx     rx, core     DELAYF, IDDR71B, trainer, bit slip, deframer,
+                             receive FIFO
 sbm_link_tx     core, tx     transmit FIFO, framer, ODDR71B
 sbm_parser      core         message decode, drop rules, flush, REG_DATA replies
 sbm_regfile     core         registers of section 14.5
@@ -1508,16 +1527,114 @@ sbm_clocks      all          PLLs, gearing start-up, domain resets
 14.1 Receiver
 -------------
 
-Each inbound pair has an IDDR71B on the 280 MHz receive edge clock,
-which delivers seven bits per word clock. Word alignment is done in the
-fabric on the training pattern of section 2.1, because nextpnr-ecp5 does
-not route ALIGNWD of IDDR71B and does not let the forwarded clock pair
-feed both the PLL and an IDDR71B. Each pair keeps its last three words
+The receiver reads nine lanes, the eight data pairs (lanes 0 to 7) and
+the word-clock pair ``rx_clk_p`` (lane 8). Each pin passes a DELAYF and
+an IDDR71B on the 280 MHz receive edge clock, which delivers seven bits
+per word clock with the first bit at bit 6 of the lane word. The trainer
+(``sbm_rx_train``) sets every delay at each release of the rx reset and
+then tracks the phase of the link on lane 8. Its state is listed below,
+and it is readable as RX_STATUS[1:0] (section 14.5) and, in simulation,
+as ``dut.link_rx.trainer.state`` of ``sbm_top``.
+
+=====  =====================  ==================================================
+State  Name                   Receiver
+=====  =====================  ==================================================
+0      waiting for clock      all delays held at tap 0 (LOADN low), heartbeat
+                              stopped
+1      sweeping               all nine delays stepped together from tap 0 to 127
+2      aligning               delays returned to the chosen taps, then word
+                              alignment
+3      tracking               words delivered to the deframer, delays follow
+                              lane 8
+=====  =====================  ==================================================
+
+The DELAYF cells are built with DEL_MODE ``USER_DEFINED`` and DEL_VALUE
+0, so LOADN low returns a delay to tap 0. A rising edge of MOVE while
+LOADN is high steps one tap, DIRECTION 0 adding delay and DIRECTION 1
+removing it (assumed sense), and the delay stops at taps 0 and 127. The
+trainer holds MOVE high for one word clock and low for at least one
+before the next, changes DIRECTION at least one word clock before a
+MOVE, and keeps its own count of every tap. CFLAG is used only at the
+end of a sweep, where every delay must show it (tap 127 with DIRECTION
+0).
+
+The trainer leaves state 0 when lane 8 has shown a word other than
+``0000000`` and ``1111111`` for 4 words in a row and every data pair has
+shown training for 4 words in a row. A data pair shows training when its
+lane word holds one circular block of three to five ones, which is what
+``1111000`` gives with a bit edge beside a sample, and which no idle word
+gives on pairs 4 and 5. The sweep then spends 6 words on each tap. In
+word 0 of the slot of tap t (t = 1 to 127) every delay steps up, the lane
+words sampled at the pins in words 2 to 5 are the check words (they
+reach the trainer three words later), and the verdict is ready in word 3
+of the next slot. A lane passes a tap when its 4 check words are equal
+and are a rotation of ``1111000`` (lane 8 sends ``1100011``, a rotation
+of the same word). The sweep is judged in word 2 of the slot after the
+verdict of tap 127, 777 words after it began. Passing taps in a row with the same word form a run,
+which is one copy of the lane's eye.
+
+Each data pair chooses a tap by the rules below, in this order. Centres
+are rounded down, and of two choices equally near tap 64 the lower one
+is kept.
+
+- A run of at least ``EYE_MIN`` = 16 taps that touches neither tap 0 nor
+  tap 127 is a whole eye, and its centre nearest tap 64 is chosen.
+- Without a whole eye, a run of at least 16 taps cut by an end of the
+  range is placed ``HALF_UI`` = 35 taps from its inner edge, at its last
+  tap less 35 for a run from tap 0 (last tap at least 35) or at its first
+  tap plus 35 for a run to tap 127 (first tap at most 92). The nearest of
+  these to tap 64 is chosen. The value is half a bit time at the assumed
+  25 ps tap.
+
+Lane 8 chooses an edge. An edge lies between the last tap of one run and
+the first tap of the next run with another word, at the midpoint of the
+two taps. The edge nearest tap 64 is chosen, and the words of its lower
+run (R_low) and of its upper run (R_high) are kept.
+
+A lane without a choice, or whose CFLAG is low at the end, fails the
+sweep. Its bit is set in RX_STATUS[16:8], RX_TRAIN_FAILS counts the
+sweep, and the trainer returns to state 0, where it waits for training
+again before the next sweep. When every lane has its choice the trainer
+enters state 2, sets DIRECTION to 1 and steps each delay down one tap
+every 2 words until it reaches its choice, 254 words at most. The data
+pairs then keep their offsets from lane 8 in taps.
+
+Word alignment is done in the fabric on the training pattern of section
+2.1, because nextpnr-ecp5 does not route ALIGNWD of IDDR71B. It starts
+once every delay is at its choice. Each pair keeps its last three words
 and searches the newest two for ``1111000``. A hit counts only in a word
 where every pair sees the pattern, and a pair locks after 8 hits in a
 row at the same offset. Once all pairs are locked, each pair is read
 with its own offset relative to pair 0, so a pair may lead or lag pair 0
-by up to 3 bit times.
+by up to 3 bit times, and the trainer enters state 3.
+
+Tracking starts at the end of the return. Lane 8 sits on its edge, and
+each word that it reads votes: R_low for one tap more delay, R_high for
+one tap less, any other word for neither. The votes are summed over
+windows of 16 words. A sum of +8 or more steps all nine delays up by one
+tap, and -8 or less steps them all down, so every data pair keeps its
+offset. The events below end tracking.
+
+===================  ========================================  ==================================
+Event                Condition                                 Outcome
+===================  ========================================  ==================================
+range end            a step would take any delay below tap 0   step not made, RX_STATUS[3] set,
+                     or above tap 127                          retrain
+drift alarm          the net steps of lane 8 over a window of  RX_STATUS[2] set, retrain
+                     8,192 words (102.4 us) reach 8 taps or
+                     more either way
+clock lost           lane 8 reads ``0000000`` or ``1111111``   RX_STATUS[4] set, state 0, the
+                     for 4 words in a row, in states 1 to 3    heartbeat stops
+===================  ========================================  ==================================
+
+The drift windows run back to back from the start of tracking, and the
+net steps of the last whole window are kept in RX_DRIFT[7:0], limited to
++-127. A retrain returns the trainer to state 0. When the deframer has
+the link up, a retrain also makes it write LINK_DOWN cause 3, which
+discards a frame in progress, and the parser then flushes with reason 5.
+A delay is never walked back through a bit time in traffic. After a lost
+clock the core's watchdog flushes with reason 1, and the trainer starts
+again once lane 8 and training are back.
 
 The deframer brings the link up after 16 training words in a row and
 writes LINK_UP. Between frames it takes idle words, training words and
@@ -1528,16 +1645,18 @@ receive FIFO as it arrives and committed with its END only when its
 CRC-32 is good. A bad frame, or one that finds the FIFO full, is
 discarded and replaced by a BAD_FRAME entry. Thirty-two words in a row
 that are none of the above end the link with LINK_DOWN cause 2, and in
-training they restart the pattern search. Cause 1 is never written,
-since a lost clock stops the receiver and is seen by the core's
-watchdog.
+training they restart the pattern search. Cause 3 is written on a
+retrain of the trainer. Cause 1 is never written, since a lost clock
+stops the heartbeat and is seen by the core's watchdog.
 
 Training from the host while the link is up is a realign without an rx
 reset. After 16 training words in a row between frames, the deframer
 writes LINK_UP again and restarts the running count of bad frames at 0.
 It writes one LINK_UP per training run. A run that begins inside a frame
 is taken as payload until that frame's CRC word, so the host must train
-for longer than the longest frame (368 words) plus 16 words.
+for longer than the longest frame (368 words) plus 16 words, which the
+minimum run of section 2.1 covers. The trainer stays in state 3 through
+such a run.
 
 The receive FIFO holds 1024 entries. A committed frame reaches its core
 side at most one frame length of rx clocks after its END, because the
@@ -1551,14 +1670,34 @@ rxq_valid      1      entry (section 6.1)
 rxq_ready      1      from the parser
 rxq_kind       3      entry kind
 rxq_data       64     entry data
-rx_heartbeat   1      toggles every 8 rx word clocks while the rx domain runs,
-                      synchronized to the core clock
+rx_heartbeat   1      toggles every 8 rx word clocks while the trainer is out
+                      of state 0, synchronized to the core clock
+rx_status      32     RX_STATUS, section 14.5
+rx_train_fails 32     RX_TRAIN_FAILS
+rx_drift       32     RX_DRIFT
+rx_taps_low    32     RX_TAPS_LOW
+rx_taps_high   32     RX_TAPS_HIGH
+rx_eyes        32     RX_EYES
 =============  =====  ========================================================
 
-With ``SBM_WORD_LINK`` defined, the PHY and the aligner are left out,
-``rx_clk_p`` is the rx word clock and the deframer takes 56-bit words
-from ``rx_word`` and ``rx_word_valid`` of ``sbm_top``. ``tx_word`` and
-``tx_word_start`` then show each outbound word and its first beat.
+The six status words cross to the core clock as one held value with a
+request and acknowledge handshake, so a register shows the trainer a few
+core clocks late, and the fields of one read are from one moment. The
+sticky bits, the failed pairs, RX_TRAIN_FAILS, RX_DRIFT[7:0] and RX_EYES
+are kept in rx registers whose reset is the core reset brought into the
+rx clock, so a realign or a retrain does not clear them.
+
+With ``SBM_RX_FWD_PLL`` defined, the receiver of the first release is
+built instead. The clock pair feeds the rx PLL only, the eight data
+pairs enter their IDDR71B without a delay, the sample phase is the fixed
+``RX_SAMPLE_STEPS``, and the heartbeat runs while the rx domain runs.
+The status words then read 0.
+
+With ``SBM_WORD_LINK`` defined, the PHY, the trainer and the aligner are
+left out, ``rx_clk_p`` is the rx word clock and the deframer takes 56-bit
+words from ``rx_word`` and ``rx_word_valid`` of ``sbm_top``. ``tx_word``
+and ``tx_word_start`` then show each outbound word and its first beat.
+The status words read 0.
 
 14.2 Transmitter
 ----------------
@@ -1690,8 +1829,8 @@ reset alone. It drops the open CTU message with status 1 and restarts
 sequence numbers, counts and raster order.
 
 A flush starts on a core reset (reason 3), a tx reset (4), a clock-loss
-watchdog time-out (1), a bad-frame run (2) or LINK_DOWN (1 or 2 by its
-cause). The parser pulses ``flush``, asserts ``realign``, sends FLUSH
+watchdog time-out (1), a bad-frame run (2) or LINK_DOWN (1, 2 or 5 for
+causes 1, 2 and 3). The parser pulses ``flush``, asserts ``realign``, sends FLUSH
 with the number of occupied slots as the dropped count, ignores every
 entry until LINK_UP, then pulses ``count_restart``. The watchdog counts
 core clocks without a change of ``rx_heartbeat`` while the link is up.
@@ -1705,14 +1844,17 @@ turns the rule off.
 ``sbm_top`` has the parameters ``LANES`` (6 to 8), ``GRADE`` (8 or 7),
 ``CORE_MHZ`` (105 on grade 8, 95 on grade 7) and ``CAPTURE_PHASE_A`` and
 ``CAPTURE_PHASE_B`` in degrees (section 13). Its ports are the pins of
-``doc/pins.rst``. It connects ``sbm_core`` as listed below, all in the
-core clock domain.
+``doc/pins.rst``, and ``rx_clk_p`` goes to the receiver as lane 8 (to
+the rx PLL in the ``SBM_RX_FWD_PLL`` build). It connects ``sbm_core`` as
+listed below, all in the core clock domain.
 
 ===================================  ========================================
 Signal                               Connection
 ===================================  ========================================
 clk, rst                             ``clk_core`` and its reset
 rxq_*, rx_heartbeat                  from the receiver, section 14.1
+rx_status, rx_train_fails,           from the receiver, to the register file
+rx_drift, rx_taps_*, rx_eyes
 realign                              to the rx reset of ``sbm_clocks``
 tx_restarted                         from the transmitter
 ob_*, ctu_grant, ref_grant           to the transmitter, section 14.2
@@ -1745,7 +1887,9 @@ cleared by a core reset only and wraps at 2^32.
 Address  Name             Access  Reset         Content
 =======  ===============  ======  ============  ===============================
 0x0000   ID               R       0x5342_4D43   ``SBMC``
-0x0004   VERSION          R       0x0001_0000   [31:16] major, [15:0] minor
+0x0004   VERSION          R       0x0001_0001   [31:16] major, [15:0] minor,
+                                                0x0001_0000 in the
+                                                ``SBM_RX_FWD_PLL`` build
 0x0008   BUILD            R       --            [3:0] lanes, [7:4] grade
 0x0010   BAD_RUN_LIMIT    R/W     4             [7:0] bad frames that flush,
                                                 0 disables
@@ -1764,7 +1908,37 @@ Address  Name             Access  Reset         Content
 0x0044   FLUSH_REASON     R       0             [3:0] reason of the last flush
 0x0048   LINK_STATE       R       0             [1:0] 0 flushing, 1 waiting
                                                 for training, 2 up
+0x0050   RX_STATUS        R       0             [1:0] trainer state (section
+                                                14.1), [2] drift alarm seen,
+                                                [3] range end seen, [4]
+                                                clock lost seen, [16:8]
+                                                lanes that failed the last
+                                                sweep (bit 8 + p for lane p,
+                                                bit 16 the word-clock
+                                                lane), cleared by a passing
+                                                sweep
+0x0054   RX_TRAIN_FAILS   R       0             sweeps that failed
+0x0058   RX_DRIFT         R       0             [7:0] net taps of lane 8 in
+                                                the last whole drift window,
+                                                signed, limited to +-127,
+                                                [14:8] present tap of lane 8
+0x005C   RX_TAPS_LOW      R       0             present taps of data pairs 0
+                                                to 3 in [6:0], [14:8],
+                                                [22:16] and [30:24]
+0x0060   RX_TAPS_HIGH     R       0             present taps of data pairs 4
+                                                to 7, same layout
+0x0064   RX_EYES          R       0             [7:0] narrowest and [15:8]
+                                                widest chosen data eye of
+                                                the last passing sweep, in
+                                                taps
 =======  ===============  ======  ============  ===============================
+
+The RX registers show the receiver of section 14.1 and read 0 in the
+``SBM_RX_FWD_PLL`` and ``SBM_WORD_LINK`` builds. RX_STATUS[4:2],
+RX_STATUS[16:8], RX_TRAIN_FAILS, RX_DRIFT[7:0] and RX_EYES are cleared
+by a core reset only, and the other fields restart with the rx domain.
+A chosen eye cut by an end of the delay range is given by its measured
+part.
 
 15 Window cache and lanes
 =========================
@@ -2211,6 +2385,8 @@ Signal                 Width  Meaning
 rxq_valid/ready        1      receive FIFO read side (section 6.1)
 rxq_kind, rxq_data     3, 64  entry
 rx_heartbeat           1      toggles with rx activity, for the watchdog
+rx_status, rx_eyes     32     two of the six receiver status words of
+                              section 14.1, each 32 bits
 count_restart          1      to the transmitter, restart the counts
 realign                1      to the receiver
 tx_restarted           1      from the transmitter

@@ -52,7 +52,8 @@ the differential buffer. Inputs use the on-die 100 ohm termination.
 =================  =====  ===  =====  ======================================
 Port               Pin    PIO  Row    Notes
 =================  =====  ===  =====  ======================================
-rx_clk_p           W2     C    92     Lower-left PLL input (LLC_GPLL0T_IN)
+rx_clk_p           W2     C    92     Word clock, read as lane 8; lower-left
+                                      PLL input (LLC_GPLL0T_IN)
 rx_data_p[0]       V3     A    92
 rx_data_p[1]       V1     A    89
 rx_data_p[2]       U1     C    89
@@ -77,23 +78,16 @@ tx_data_p[1]       D25    A    17
 2.1 Receive clock source
 ------------------------
 
-The receive PLL is fed by the forwarded word clock. Its relock after a
-lost word clock can take longer than the 1 ms realignment limit, because
-the data sheet's maximum PLL lock time is longer, so the receive PLL may
-later have to run from the reference clock instead. The pin plan allows
-this without moving a pin:
+The receive PLL (lower left) is fed from the reference clock (A12,
+PCLKT0_0), which is a primary clock input and reaches the PLL over the
+primary clock network as it reaches the other three. The word-clock
+pair (W2/W3) is a C/D pair of bank 6, on which IDDR71B is available, so
+it is read through its own DELAYF and IDDR71B as a ninth lane. Every
+inbound pin feeds exactly one DELAYF, and nextpnr-ecp5 accepts an
+IDDR71B only where its D input has no other load. No pin moved for this.
 
-- the forwarded clock pair (W2/W3) is a C/D pair of bank 6, on which
-  IDDR71B is available, so it can become a ninth data input sampled for
-  the word boundary;
-- the reference clock (A12, PCLKT0_0) is a primary clock input and
-  already reaches three PLLs through the primary clock network, so it can
-  reach the lower-left PLL the same way.
-
-In the current build the forwarded clock feeds only the PLL, because
-nextpnr-ecp5 0.11 refuses an IDDR71B whose D input has any other load.
-Word alignment is therefore taken from the training pattern on the data
-pairs (section 14.1 of the interface document), not from the clock pair.
+In the ``SBM_RX_FWD_PLL`` build the same pin feeds the receive PLL
+instead, and the data pairs enter their IDDR71B without a delay.
 
 2.2 SDRAM pins
 --------------
@@ -114,6 +108,35 @@ B, bank 3  dq[31:14], dqm[3:0], a[12:0], ba[1:0], clk, cke, cs_n, ras_n,
            spare, the last two being the lower-right PLL input pair
 =========  ===========================================================
 
+2.3 Board requirement: one oscillator
+-------------------------------------
+
+The default receiver is mesochronous. The board must drive the FPGA's
+25 MHz reference (``ref_clk``) and the host's 80 MHz link clock from one
+oscillator, so that both have the same frequency and only their phase
+wanders with temperature and supply. The figures below bind the board.
+They are a requirement of this design on the board and need the board
+owner's confirmation, which has not been given.
+
+=========================================  ===========================================
+Figure                                     Value
+=========================================  ===========================================
+frequency offset, host link clock to ref   0 (one oscillator)
+phase wander of the inbound link against   below 2 taps (50 ps) per drift window
+the reference                              of 8,192 words (102.4 us)
+total phase wander after training          below 27 taps (675 ps) either way
+drift alarm                                8 taps (200 ps) or more of net
+                                           movement in one window, about 2 ppm
+=========================================  ===========================================
+
+Wander between 2 and 8 taps a window is tracked and not reported. A
+steady frequency offset shows as a drift alarm (RX_STATUS[2]) and a
+link error with FLUSH reason 5 within one window of the link coming up,
+so a board that breaks the rule is found at bring-up. A board with an
+independent host clock needs the ``SBM_RX_FWD_PLL`` build. The receiver
+counts taps, and the figures in picoseconds rest on the assumed 25 ps
+tap (Specification, section 7.2).
+
 3 Clocks
 ========
 
@@ -126,7 +149,7 @@ Clock      PLL          Input      CLKI_DIV  CLKFB_DIV  DIV   VCO    Output
 =========  ===========  =========  ========  =========  ====  =====  ===========
 core       Upper left   25 MHz     5         21 (19)    6     630    105 (95) MHz
 sdram      Lower right  25 MHz     1         5          5     625    125 MHz
-eclk_rx    Lower left   80 MHz     2         7          2     560    280 MHz
+eclk_rx    Lower left   25 MHz     5         56         2     560    280 MHz
 eclk_tx    Upper right  25 MHz     5         56         2     560    280 MHz
 =========  ===========  =========  ========  =========  ====  =====  ===========
 
@@ -134,9 +157,13 @@ The grade-7 core values are in parentheses (``CORE_MHZ`` of ``sbm_top``).
 Each edge clock passes an ECLKSYNCB and a CLKDIVF dividing by 3.5 to
 give the 80 MHz word clocks ``clk_rx`` and ``clk_tx``.
 
-The receive edge clock is CLKOS, shifted from the feedback output by
-``RX_SAMPLE_STEPS`` eighths of the VCO period (4, half a bit time), so
-that its edges fall in the middle of the bits of an edge-aligned link.
+The receive edge clock is CLKOP, as on the transmit side, and the
+receiver finds its sample points with its delays. In the
+``SBM_RX_FWD_PLL`` build the receive PLL takes the 80 MHz word clock
+with CLKI_DIV 2 and CLKFB_DIV 7, and the edge clock is CLKOS, shifted
+from the feedback output by ``RX_SAMPLE_STEPS`` eighths of the VCO
+period (4, half a bit time), so that its edges fall in the middle of
+the bits of an edge-aligned link.
 The two SDRAM capture clocks are CLKOS and CLKOS2 of the sdram PLL. The
 channel's ``CAPTURE_PHASE`` in degrees is set as ``(CAPTURE_PHASE mod
 360) / 9`` steps of 200 ps, and the whole periods are left to the
@@ -217,7 +244,8 @@ any of the following:
 - an IO_TYPE whose voltage differs from its bank's VCCIO line;
 - an LVDS output off the A pin of a left or right pair, an LVDS input off
   a true pin, or any port on the complement pin of an LVDS pair;
-- a missing FREQUENCY for one of the ten clocks.
+- a missing FREQUENCY for one of the nine clocks. The word-clock pin
+  has none, because it is a data input of the default build.
 
 ``make link-plant`` moves one LVDS output to LVCMOS33 and deletes one
 LOCATE in a copy of the LPF, and the check fails on both.
@@ -251,5 +279,9 @@ the deframer.
   registers in the fabric.
 - The LPF constrains the core clock to 105 MHz, the grade-8 figure. A
   grade-7 run must replace that line with 95 MHz in its own copy.
-- The receive sampling phase is a fixed PLL setting. Skew within a bit
-  is not tracked, and the eye margin has not been budgeted.
+- The one-oscillator board requirement of section 2.3 is not yet
+  confirmed by the board owner.
+- In the ``SBM_RX_FWD_PLL`` build the receive sampling phase is a fixed
+  PLL setting, and skew within a bit is not tracked.
+- The ``make link-pnr`` figures of section 6 predate the trained
+  receiver and were not run again.

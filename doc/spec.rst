@@ -33,6 +33,7 @@ Parameter            Grade 8     Grade 7     Meaning
 ``CORE_MHZ``         105         95          core clock
 ``GRADE``            8           7           speed grade, read back by the host
 ``RX_SAMPLE_STEPS``  4           4           rx sample edge, eighths of a bit
+                                             (``SBM_RX_FWD_PLL`` build only)
 capture phase A, B   393.75      393.75      degrees, in steps of 11.25 (7.1)
 ===================  ==========  ==========  ====================================
 
@@ -279,6 +280,14 @@ padded to a whole word, and a CRC word. Between frames each side sends
 idle words. Bit order, framing fields and message payloads are given in
 sections 1 to 4 of the interface document.
 
+The default receiver reads the inbound word clock as a ninth lane and
+takes its own clocks from the 25 MHz reference, so the link is
+mesochronous and the board must drive the reference and the host's link
+clock from one oscillator (pin and clock plan, section 2.3). The build
+option ``SBM_RX_FWD_PLL`` keeps the earlier receiver, whose PLL runs from
+the forwarded word clock at a fixed sample phase, for a board with an
+independent host clock.
+
 4.2 Payload efficiency
 ----------------------
 
@@ -312,18 +321,50 @@ a frame with a bad CRC-32, is a bad frame.
 4.4 Training and realignment
 ----------------------------
 
-A training word sends ``1111000`` on each pair. The receiver finds the
-pattern on each pair, aligns the pairs to pair 0 (up to three bit times
-of skew either way) and brings the link up on the first other word
-after at least 16 training words. Sequence numbers and counts restart
-at 0 on both sides after training.
+A training word sends ``1111000`` on each data pair, and the word-clock
+pair always sends ``1100011``, which is a rotation of the same pattern.
+Each of the nine inbound pairs passes a DELAYF of 128 taps before its
+IDDR71B. After every release of the rx reset the receiver waits for
+edges on the word-clock pair and for training on every data pair, then
+sweeps all nine delays together from tap 0 to tap 127 and sets each
+pair on the eye copy nearest tap 64 (interface document, section 14.1).
+The data pairs are then aligned to pair 0 (up to three bit times of
+skew either way), and the link comes up on the first other word after
+at least 16 training words. Sequence numbers and counts restart at 0 on
+both sides after training.
+
+The training run must cover every step of that sequence, so its minimum
+length follows from the receiver's figures as listed below. The tap
+count, the six words a tap and the two words a tap of the return are
+fixed by the RTL. The margin covers a gearbox latency other than the
+three words of the simulation model.
+
+==========================================================  ===========
+Step                                                        Words
+==========================================================  ===========
+training seen on every pair (4 words and 4 of pipeline)     8
+sweep, 128 taps of 6 words, and the choice after the last  777
+return to the chosen taps, 2 words a tap, at most 127 taps  255
+word alignment, 8 hits in a row and the deskew              16
+training words counted by the deframer                      16
+sum                                                         1,072
+margin                                                      80
+minimum training run                                        1,152
+==========================================================  ===========
+
+A training run of at least 1,152 words (14.4 us) is therefore sent at
+every training. A run sent while the link is up, without an rx reset,
+may begin inside a frame and is taken as payload until that frame's CRC
+word, which needs 368 + 16 = 384 words and is covered by the same
+minimum.
 
 The host trains at power-up, after each FLUSH and after it loses the
-outbound link. After training it sends a REG_READ of LINK_STATE
-(interface document, section 14.5). When no REG_DATA arrives within
-100 us, it trains again. The retry is needed because the receiver cannot
-see training that ends before its PLL has locked (section 9.2), and
-without it the link would stay down.
+outbound link. At power-up it waits for the power-up FLUSH (reason 3),
+which follows the lock of every PLL. After training it sends a REG_READ
+of LINK_STATE (interface document, section 14.5). When no REG_DATA
+arrives within 100 us, it trains again. The retry covers a sweep that
+failed and, in the ``SBM_RX_FWD_PLL`` build, training that ends before
+the receive PLL has locked on the forwarded clock (section 9.2).
 
 4.5 Messages
 ------------
@@ -422,15 +463,17 @@ ref             board oscillator, bank 0             25 MHz       25 MHz
 core            PLL upper left, from ref             105 MHz      95 MHz
 sdram           PLL lower right, from ref            125 MHz      125 MHz
 capture A, B    same PLL, one phase per channel      125 MHz      125 MHz
-eclk_rx, rx     PLL lower left from the forwarded    280, 80 MHz  280, 80 MHz
-                word clock, then CLKDIVF 3.5
+eclk_rx, rx     PLL lower left from ref, then        280, 80 MHz  280, 80 MHz
+                CLKDIVF 3.5
 eclk_tx, tx     PLL upper right from ref, then       280, 80 MHz  280, 80 MHz
                 CLKDIVF 3.5
 ==============  ===================================  ===========  ===========
 
-The rx sample clock is the PLL output moved by ``RX_SAMPLE_STEPS``
-eighths of a bit (default 4, mid-bit). Each capture clock is the sdram
-clock moved by the capture phase of its channel (section 7.1). Domains
+The rx PLL has the settings of the tx PLL. In the ``SBM_RX_FWD_PLL``
+build it runs from the forwarded word clock instead, and its sample
+clock is the PLL output moved by ``RX_SAMPLE_STEPS`` eighths of a bit
+(default 4, mid-bit). Each capture clock is the sdram clock moved by
+the capture phase of its channel (section 7.1). Domains
 cross only through gray-coded FIFOs, two-flop synchronizers for
 quasi-static levels, and request and acknowledge handshakes for pulses
 and held values such as the grants. The crossings are listed in section
@@ -455,11 +498,13 @@ PLL    Input                CLKI_DIV  Phase detector  Feedback            VCO
 =====  ===================  ========  ==============  ==================  ==========
 core   ref, 25 MHz          5         5 MHz           CLKOP, 105 (95)     630 (570)
 sdram  ref, 25 MHz          1         25 MHz          CLKOP, 125 MHz      625
-rx     word clock, 80 MHz   2         40 MHz          CLKOP, 280 MHz      560
+rx     ref, 25 MHz          5         5 MHz           CLKOP, 280 MHz      560
 tx     ref, 25 MHz          5         5 MHz           CLKOP, 280 MHz      560
 =====  ===================  ========  ==============  ==================  ==========
 
-The grade-7 values are in parentheses.
+The grade-7 values are in parentheses. The ``SBM_RX_FWD_PLL`` build
+feeds the rx PLL from the 80 MHz word clock with CLKI_DIV 2 (40 MHz at
+the phase detector) and CLKFB_DIV 7.
 
 5.2 Resets
 ----------
@@ -473,8 +518,9 @@ sees the outcome given in section 11.5 of the interface document.
 =======  ===============================  ==========================================
 Domain   Also reset by                    Effect
 =======  ===============================  ==========================================
-rx       a realign (lost clock, CRC       receiver and its FIFO half restart. The
-         burst, link down)                open CTU message is dropped (status 1) at
+rx       a realign (lost clock, CRC       receiver and its FIFO half restart and the
+         burst, link down, receiver       delays are trained again. The
+         retrain)                         open CTU message is dropped (status 1) at
                                           training, slots and banks are kept, and
                                           the parser drops words until the first
                                           header after training.
@@ -494,9 +540,9 @@ sdram    nothing else                     all slots are lost (generations advanc
                                           are initialised again. No FLUSH is sent.
 =======  ===============================  ==========================================
 
-A lost link clock or a CRC burst does not reset the core. It flushes the
-CTUs in flight, advances all slot generations, sends a FLUSH (reason 1
-or 2) and realigns the receiver.
+A lost link clock, a CRC burst or a receiver retrain does not reset the
+core. It flushes the CTUs in flight, advances all slot generations,
+sends a FLUSH (reason 1, 2 or 5) and realigns the receiver.
 
 5.3 Crossing FIFOs and ports in reset
 -------------------------------------
@@ -580,10 +626,69 @@ leaves a window of 0.4 ns, which holds one or two settings of the
 7.2 LVDS link
 -------------
 
-The unit interval at 560 Mb/s is 1,786 ps. The inbound data is edge
-aligned with the forwarded clock, and the rx PLL places the sample
-edge ``RX_SAMPLE_STEPS`` eighths of a bit (223 ps a step) after the
-regenerated bit edge. The figures of the budget are listed below.
+The unit interval at 560 Mb/s is 1,786 ps. Each inbound pair passes a
+DELAYF before its IDDR71B, and training places every data pair at the
+centre of its own eye, measured in taps, while the word-clock pair sits
+on a bit edge and tracks the phase of the link (section 4.4). The skew
+between the host's clock and data, the skew between pairs on the board
+and the insertion offset of the edge clock are static, so training
+removes them. What is left is the jitter, the capture window, the error
+of the chosen centre and any drift of a data pair against the clock
+pair after training. The figures of the budget are listed below.
+
+===============================================  ==========  ==================================
+Figure                                           Value       Source
+===============================================  ==========  ==================================
+DELAYF tap                                       25 ps       assumed, no Lattice figure read
+DELAYF taps                                      128         ECP5 primitive (DEL_VALUE 0..127)
+tap size drift after training                    5 %         assumed (voltage and temperature)
+host transmitter jitter, peak to peak            150 ps      assumed
+IDDR71B setup plus hold                          300 ps      assumed (data sheet figure not
+                                                             retrieved)
+rx PLL output jitter                             100 ps      assumed
+drift between pairs after training               +-100 ps    assumed (board and buffers,
+                                                             voltage and temperature)
+narrowest eye accepted by training (EYE_MIN)     16 taps     RTL, 400 ps at the assumed tap
+===============================================  ==========  ==================================
+
+The receive budget of the trained receiver is worked out below. The
+centre error terms act on one side of the eye, so they are taken from
+the half eye.
+
+================================================  ==========================  ========
+Step                                              Arithmetic                  ps
+================================================  ==========================  ========
+eye at the FPGA pins after jitter                 1786 - 150                  1,636
+less capture window and PLL jitter                1636 - 300 - 100            1,236
+half eye                                          1236 / 2                    618
+less rounding of the centre (half a tap)          618 - 12.5                  605.5
+less tracking dither (one tap)                    605.5 - 25                  580.5
+less drift between pairs after training           580.5 - 100                 480.5
+less tap size drift on the largest offset         480.5 - 0.05 x 127 x 25     321.8
+margin each side of the sample point                                          321.8
+================================================  ==========================  ========
+
+The largest offset between a data pair and the word-clock pair is the
+whole range (127 taps), which makes the tap size term the largest. The
+margin of 322 ps a side rests on the assumed figures above and replaces
+the 113 ps of the fixed-phase receiver. A pair whose measured eye is
+narrower than 16 taps fails the sweep and is reported (interface
+document, section 14.5).
+
+Tracking moves every delay by at most one tap per 16 words, which
+follows up to 25 ps per 200 ns (125 ppm). The chosen taps lie within 36
+taps of tap 64 when a bit time spans 71 taps (the assumed tap), so at
+least 27 taps (675 ps) of common wander are tracked in each direction
+before a delay would leave its range and the receiver retrains. The
+board requirement on the wander (pin and clock plan, section 2.3) is
+below 2 taps (50 ps) per drift window of 8,192 words (102.4 us), and a
+window with 8 taps or more of net movement (200 ps, about 2 ppm) is
+reported as a drift alarm.
+
+The ``SBM_RX_FWD_PLL`` build keeps the fixed-phase budget below. The
+inbound data is edge aligned with the forwarded clock, and the rx PLL
+places the sample edge ``RX_SAMPLE_STEPS`` eighths of a bit (223 ps a
+step) after the regenerated bit edge.
 
 =============================================  =========  ================================
 Figure                                         Value      Source
@@ -616,11 +721,8 @@ less insertion offset spread                713 - 600                    113
 ==========================================  ===========================  ========
 
 The margin of 113 ps rests on assumed figures, chiefly the insertion
-offset, which no tool reports here. ``RX_SAMPLE_STEPS`` is a build
-parameter, and it must be set from a phase sweep on the board, as the
-SDRAM capture phase is. A receiver with a per-pair phase search would
-remove the offset term and need only the 3/8 UI eye of the technical
-note (670 ps), against the 936 ps left after the capture window.
+offset, which no tool reports here. ``RX_SAMPLE_STEPS`` must then be set
+from a phase sweep on the board, as the SDRAM capture phase is.
 
 Outbound, the clock and both data pairs leave ODDR71B cells of one
 bank, so only skews enter. With an assumed 200 ps FPGA output skew, 150
@@ -897,6 +999,10 @@ lost link clock             the core watchdog (default 1,050 core clocks, 10 us 
                             sent and the receiver realigns (section 9.2).
 CRC burst                   a run of bad frames of the register length (default 4)
                             acts as a lost clock, with FLUSH reason 2.
+receiver retrain            a delay that would leave its range in traffic, or a
+                            drift alarm, ends the link with LINK_DOWN cause 3. It
+                            acts as a lost clock, with FLUSH reason 5, and the
+                            cause stays in RX_STATUS.
 single bad frame            its CTU message returns status 1, or the reference
                             block it carried is dropped and stops the slot's
                             watermark at that row until the slot is rewritten.
@@ -924,22 +1030,51 @@ lost final frame            the missing frame is found from the sequence number 
 9.2 Realignment time
 --------------------
 
-Realignment after a CRC burst keeps the rx PLL locked. It takes the
-receiver reset, at least 16 training words (0.2 us) and the host's
-reaction, well within 1 ms.
+The rx PLL runs from the reference and stays locked whatever the link
+does, so no PLL lock lies on the path of a realignment. After a lost
+word clock the steps below run in order. Times are from the last edge
+of the word clock, for a clock that returns at once. A clock that stays
+away for longer adds its absence, and the realignment then takes the
+host reaction and the training run after its return.
 
-After a lost clock the rx PLL must lock again on the forwarded word
-clock. Its maximum lock time is 15 ms (ECP5 and ECP5-5G Family Data
-Sheet, sysCLOCK PLL Timing table), and the recovery takes the watchdog
-(10 us), the lock (up to 15 ms), the gearing start and 16 training
-words, so up to about 15.01 ms against the 1 ms of the requirement. The
-data sheet gives no lower bound, so the 1 ms realignment is not
-guaranteed after a lost clock. This case is open in the first release,
-which keeps this receiver. The host retry of section 4.4 makes recovery
-certain whatever the lock time. A receiver whose PLL runs from the
-reference clock does not relock and would meet 1 ms. It needs per-pair
-phase selection, and it reads the word clock as data on the same pin
-(section 6).
+==================================================  ===============  ===========
+Step                                                Figure           Time
+==================================================  ===============  ===========
+loss seen on the word-clock pair, heartbeat stops   4 words and      0.1 us
+                                                    4 of pipeline
+core watchdog                                       1,050 core       10.0 us
+                                                    clocks (default)
+flush, realign held and rx reset released           64 core clocks   0.7 us
+                                                    and 3 rx clocks
+FLUSH frame to the host                             transmit FIFO,   1.0 us
+                                                    4 words of 50 ns
+host reaction                                       assumed          20.0 us
+training run, with the sweep of all nine pairs      1,152 words      14.4 us
+in parallel, word alignment and training words
+first frame                                                          0.1 us
+total                                                                46.3 us
+==================================================  ===============  ===========
+
+The total of 46.3 us is below the 1 ms of the requirement, and a host
+may take up to 973 us to react before the limit is reached. The host
+reaction is the generator's own wait and is marked assumed. The training
+run is the minimum of section 4.4, in which the sweep takes 777 words
+(9.7 us). Realignment after a CRC burst or a receiver retrain takes the
+same steps without the clock loss and the watchdog.
+
+A sweep that fails restarts at once, and the host's retry of section 4.4
+sends another training run after 100 us, so one failed sweep adds up to
+100 us and one training run (114.4 us in all). That still leaves the
+total well below 1 ms.
+
+In the ``SBM_RX_FWD_PLL`` build, the rx PLL must lock again on the
+forwarded word clock. Its maximum lock time is 15 ms (ECP5 and ECP5-5G
+Family Data Sheet, sysCLOCK PLL Timing table), so the recovery takes the
+watchdog (10 us), the lock (up to 15 ms), the gearing start and 16
+training words, up to about 15.01 ms against the 1 ms of the
+requirement. The 1 ms realignment is not guaranteed in that build after
+a lost clock, which stays open there (design review row C1). The host
+retry of section 4.4 makes recovery certain whatever the lock time.
 
 10 Design review
 ================

@@ -22,20 +22,22 @@ link-test:
 
 # ---- lint ---------------------------------------------------------
 LINK_MEM  := $(filter-out rtl/mem/store_manager.v,$(wildcard rtl/mem/*.v))
-LINK_RTL  := rtl/link/sbm_link_rx.v rtl/link/sbm_link_tx.v rtl/link/sbm_rx_phy.v \
+LINK_RTL  := rtl/link/sbm_link_rx.v rtl/link/sbm_link_tx.v rtl/link/sbm_rx_phy.v rtl/link/sbm_rx_train.v \
              rtl/link/sbm_rx_align.v rtl/link/sbm_rx_deframe.v rtl/link/sbm_tx_frame.v \
              rtl/link/sbm_tx_phy.v rtl/link/sbm_link_crc.v rtl/link/sbm_parser.v \
              rtl/link/sbm_regfile.v
 LINK_LINT := verilator --lint-only -Wall --timing --timescale 1ns/1ps -Irtl/common -Irtl/link \
              tests/unit/link/lint.vlt tests/sim/ecp5_io_prims.v
 
-# The top level is linted with the stand-in core in both link builds and
+# The top level is linted with the stand-in core in all three link builds and
 # once with the real core, whose own files are linted in rtl_core.mk. The
 # word-link build bypasses the gearing, so its pins and edge clocks are
 # left unused there by design. Testbenches are linted with the waivers of
 # lint_tb.vlt for behavioural coding.
 link-lint:
 	$(LINK_LINT) --top-module sbm_top rtl/top/sbm_top.v rtl/top/clocks.v $(LINK_RTL) \
+	  $(LINK_COMMON) $(LINK_MEM) tests/unit/mem/io_cells.v tests/unit/link/stub_core.v
+	$(LINK_LINT) -DSBM_RX_FWD_PLL --top-module sbm_top rtl/top/sbm_top.v rtl/top/clocks.v $(LINK_RTL) \
 	  $(LINK_COMMON) $(LINK_MEM) tests/unit/mem/io_cells.v tests/unit/link/stub_core.v
 	$(LINK_LINT) -DSBM_WORD_LINK -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module sbm_top rtl/top/sbm_top.v rtl/top/clocks.v $(LINK_RTL) \
 	  $(LINK_COMMON) $(LINK_MEM) tests/unit/mem/io_cells.v tests/unit/link/stub_core.v
@@ -48,10 +50,12 @@ link-lint:
 	$(LINK_LINT) -GPACKET=1 --top-module sbm_async_fifo $(LINK_COMMON)
 	$(LINK_LINT) --top-module sbm_pulse_sync $(LINK_COMMON)
 	$(LINK_LINT) --top-module sbm_bus_sync rtl/common/sbm_bus_sync.v rtl/common/sbm_sync.v
-	for tb in tb_async_fifo tb_sync tb_parser tb_link_rx tb_link_tx tb_clocks; do \
+	for tb in tb_async_fifo tb_sync tb_parser tb_link_tx tb_clocks; do \
 	  $(LINK_LINT) tests/unit/link/lint_tb.vlt --top-module $$tb tests/unit/link/$$tb.v \
 	    $(LINK_RTL) $(LINK_COMMON) rtl/top/clocks.v || exit 1; \
 	done
+	$(LINK_LINT) -DSBM_RX_FWD_PLL tests/unit/link/lint_tb.vlt --top-module tb_link_rx tests/unit/link/tb_link_rx.v \
+	  $(LINK_RTL) $(LINK_COMMON) rtl/top/clocks.v
 
 # ---- out-of-context timing ----------------------------------------
 # The parser and the register file are each placed and routed alone at
@@ -90,6 +94,26 @@ link-ooc:
 	  done; \
 	done; \
 	[ $$fail = 0 ] || { echo "FAIL out-of-context timing at $(LINK_OOC_FREQ) MHz"; exit 1; }
+
+# The receiver trainer runs on the 80 MHz rx clock and is placed alone at
+# 107 MHz, a third above it, on the committed seed.
+TRAIN_OOC_FREQ ?= 107
+
+.PHONY: link-train-ooc
+link-train-ooc:
+	mkdir -p $(LINK_BUILD)/ooc
+	yosys -q -l $(LINK_BUILD)/ooc/sbm_rx_train.yosys.log \
+	  -p "read_verilog rtl/link/sbm_rx_train.v" \
+	  -p "synth_ecp5 -top sbm_rx_train -json $(LINK_BUILD)/ooc/sbm_rx_train.json" > /dev/null
+	rm -f $(LINK_BUILD)/ooc/sbm_rx_train.log
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	  --threads 1 --seed $(SEED) --freq $(TRAIN_OOC_FREQ) --json $(LINK_BUILD)/ooc/sbm_rx_train.json \
+	  --log $(LINK_BUILD)/ooc/sbm_rx_train.log > /dev/null 2>&1 || true
+	@grep -E "Info: +(LUT4|TRELLIS_FF):" $(LINK_BUILD)/ooc/sbm_rx_train.log | head -2
+	@line=$$(sed -n '/Routing complete/,$$p' $(LINK_BUILD)/ooc/sbm_rx_train.log | \
+	         grep "Max frequency for clock 'clk'" | tail -1); \
+	echo "sbm_rx_train seed $(SEED): $${line:-no routed timing line}"; \
+	case "$$line" in *"PASS at"*) ;; *) echo "FAIL out-of-context timing at $(TRAIN_OOC_FREQ) MHz"; exit 1 ;; esac
 
 # ---- planted faults -----------------------------------------------
 link-plant:

@@ -17,8 +17,15 @@ top-compare-test:
 	python3 tests/top/test_compare.py ra_basic
 
 # ---- every committed case, word link, and one at bit level --------
+# The trained receiver needs the host clock from the board oscillator,
+# so its bit-level run has no frequency drift. The forwarded-clock
+# receiver keeps the drifting run.
+TOP_BIT_RUN := $(TOP_RUN) --only $(TOP_BIT_CASES)
+
 top-test: $(SBM_MODEL_BIN)
-	$(TOP_RUN) --bit-cases $(TOP_BIT_CASES)
+	$(TOP_RUN)
+	$(TOP_BIT_RUN) --variant bit --plusarg +drift_ppm=0
+	$(TOP_BIT_RUN) --variant bit_fwd_pll
 
 # ---- four-state run of the smallest case --------------------------
 TOP_ICARUS_CASE := ra_basic
@@ -32,7 +39,8 @@ top-icarus: $(SBM_MODEL_BIN)
 # whose own verdict is the target's.
 .PHONY: top-coverage
 top-coverage: $(SBM_MODEL_BIN)
-	-$(TOP_RUN) --variant coverage --bit-cases $(TOP_BIT_CASES)
+	-$(TOP_RUN) --variant coverage
+	-$(TOP_BIT_RUN) --variant coverage_bit --plusarg +drift_ppm=0
 	python3 tests/top/coverage.py --info $(TOP_BUILD)/coverage.info \
 	  $$(ls $(TOP_BUILD)/runs/*.coverage*/coverage.dat 2>/dev/null)
 
@@ -46,6 +54,7 @@ top-gate: synth $(SBM_MODEL_BIN)
 	mkdir -p $(TOP_BUILD)/gate
 	yosys -q -p "read_json $(FLOW_BUILD)/synth-$(DESIGN)/netlist.json; write_verilog -noattr $(TOP_BUILD)/gate/netlist.v"
 	$(TOP_RUN) --variant gate --netlist $(TOP_BUILD)/gate/netlist.v --only $(TOP_GATE_CASE) --plusarg +train_cap=4000 \
+	  --plusarg +drift_ppm=0 \
 	  --timeout 14400
 
 # ---- full-length worst-case load, outside CI ----------------------

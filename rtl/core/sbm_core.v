@@ -17,6 +17,14 @@ module sbm_core #(
     input  wire [63:0]  rxq_data,
     input  wire         rx_heartbeat,
 
+    // receiver status, synchronized to the core clock
+    input  wire [31:0]  rx_status,
+    input  wire [31:0]  rx_train_fails,
+    input  wire [31:0]  rx_drift,
+    input  wire [31:0]  rx_taps_low,
+    input  wire [31:0]  rx_taps_high,
+    input  wire [31:0]  rx_eyes,
+
     // link control
     output wire         count_restart,
     output wire         realign,
@@ -188,7 +196,9 @@ module sbm_core #(
         .ev_bad_frames(ev_bad_frames), .ev_seq_gap(ev_seq_gap), .ev_ctu_dropped(ev_ctu_dropped),
         .ev_block_dropped(ev_block_dropped), .ev_unknown_pic(ev_unknown_pic),
         .ev_pic_rejected(ev_pic_rejected), .ev_flush(ev_flush), .flush_reason(flush_reason),
-        .flush_count(flush_count), .link_state(link_state)
+        .flush_count(flush_count), .link_state(link_state),
+        .rx_status(rx_status), .rx_train_fails(rx_train_fails), .rx_drift(rx_drift),
+        .rx_taps_low(rx_taps_low), .rx_taps_high(rx_taps_high), .rx_eyes(rx_eyes)
     );
 
     // ---------------------------------------------------------------

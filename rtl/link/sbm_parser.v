@@ -97,10 +97,11 @@ module sbm_parser #(
     localparam [3:0] STATUS_ORDER   = `ST_OUT_OF_ORDER;
     localparam [3:0] STATUS_BAD_CU  = `ST_BAD_CU;
 
-    localparam [3:0] R_CLOCK = 4'd1;
-    localparam [3:0] R_CRC   = 4'd2;
-    localparam [3:0] R_CORE  = 4'd3;
-    localparam [3:0] R_TX    = 4'd4;
+    localparam [3:0] R_CLOCK   = 4'd1;
+    localparam [3:0] R_CRC     = 4'd2;
+    localparam [3:0] R_CORE    = 4'd3;
+    localparam [3:0] R_TX      = 4'd4;
+    localparam [3:0] R_RETRAIN = 4'd5;
 
     // ---- input register and skid buffer ---------------------------
     // An entry from the receive FIFO lands in the input register and
@@ -1081,7 +1082,8 @@ module sbm_parser #(
                     pending_reason <= tx_restart_seen ? R_TX :
                                       watchdog_trip ? R_CLOCK :
                                       run_trip      ? R_CRC :
-                                      (head_data[1:0] == 2'd1) ? R_CLOCK : R_CRC;
+                                      (head_data[1:0] == 2'd1) ? R_CLOCK :
+                                      (head_data[1:0] == 2'd3) ? R_RETRAIN : R_CRC;
                     flush_step     <= 3'd0;
                     link_state     <= L_FLUSH;
                     link_flush     <= 1'b1;

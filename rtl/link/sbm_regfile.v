@@ -4,7 +4,11 @@
 module sbm_regfile #(
     parameter LANES            = 7,
     parameter GRADE            = 8,
+`ifdef SBM_RX_FWD_PLL
     parameter [31:0] VERSION   = 32'h0001_0000,
+`else
+    parameter [31:0] VERSION   = 32'h0001_0001,
+`endif
     parameter BAD_RUN_DEFAULT  = 4,
     parameter WATCHDOG_DEFAULT = 1050
 ) (
@@ -29,7 +33,14 @@ module sbm_regfile #(
     input  wire        ev_flush,
     input  wire [3:0]  flush_reason,
     input  wire [7:0]  flush_count,
-    input  wire [1:0]  link_state
+    input  wire [1:0]  link_state,
+
+    input  wire [31:0] rx_status,
+    input  wire [31:0] rx_train_fails,
+    input  wire [31:0] rx_drift,
+    input  wire [31:0] rx_taps_low,
+    input  wire [31:0] rx_taps_high,
+    input  wire [31:0] rx_eyes
 );
 
     // ---- register map ---------------------------------------------
@@ -47,6 +58,12 @@ module sbm_regfile #(
     localparam [15:0] A_FLUSH_COUNT   = 16'h0040;
     localparam [15:0] A_FLUSH_REASON  = 16'h0044;
     localparam [15:0] A_LINK_STATE    = 16'h0048;
+    localparam [15:0] A_RX_STATUS     = 16'h0050;
+    localparam [15:0] A_RX_TRAIN_FAILS = 16'h0054;
+    localparam [15:0] A_RX_DRIFT      = 16'h0058;
+    localparam [15:0] A_RX_TAPS_LOW   = 16'h005C;
+    localparam [15:0] A_RX_TAPS_HIGH  = 16'h0060;
+    localparam [15:0] A_RX_EYES       = 16'h0064;
 
     localparam [31:0] ID = 32'h5342_4D43;
 
@@ -69,10 +86,16 @@ module sbm_regfile #(
     localparam S_FLUSH_COUNT   = 11;
     localparam S_FLUSH_REASON  = 12;
     localparam S_LINK_STATE    = 13;
+    localparam S_RX_STATUS     = 14;
+    localparam S_RX_TRAIN_FAILS = 15;
+    localparam S_RX_DRIFT      = 16;
+    localparam S_RX_TAPS_LOW   = 17;
+    localparam S_RX_TAPS_HIGH  = 18;
+    localparam S_RX_EYES       = 19;
 
     reg        write_seen;
     reg        read_seen;
-    reg [13:0] select;
+    reg [19:0] select;
     reg [15:0] write_data;
     reg [7:0]  bad_frame_events;
     reg        seq_gap_event;
@@ -84,12 +107,18 @@ module sbm_regfile #(
     reg [3:0]  flush_reason_seen;
     reg [7:0]  flush_count_seen;
     reg [1:0]  link_state_seen;
+    reg [31:0] rx_status_seen;
+    reg [31:0] rx_train_fails_seen;
+    reg [31:0] rx_drift_seen;
+    reg [31:0] rx_taps_low_seen;
+    reg [31:0] rx_taps_high_seen;
+    reg [31:0] rx_eyes_seen;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             write_seen        <= 1'b0;
             read_seen         <= 1'b0;
-            select            <= 14'd0;
+            select            <= 20'd0;
             write_data        <= 16'h0;
             bad_frame_events  <= 8'd0;
             seq_gap_event     <= 1'b0;
@@ -101,6 +130,12 @@ module sbm_regfile #(
             flush_reason_seen <= 4'd0;
             flush_count_seen  <= 8'd0;
             link_state_seen   <= 2'd0;
+            rx_status_seen      <= 32'd0;
+            rx_train_fails_seen <= 32'd0;
+            rx_drift_seen       <= 32'd0;
+            rx_taps_low_seen    <= 32'd0;
+            rx_taps_high_seen   <= 32'd0;
+            rx_eyes_seen        <= 32'd0;
         end else begin
             write_seen        <= reg_wr;
             read_seen         <= reg_rd;
@@ -118,6 +153,12 @@ module sbm_regfile #(
             select[S_FLUSH_COUNT]   <= reg_addr == A_FLUSH_COUNT;
             select[S_FLUSH_REASON]  <= reg_addr == A_FLUSH_REASON;
             select[S_LINK_STATE]    <= reg_addr == A_LINK_STATE;
+            select[S_RX_STATUS]      <= reg_addr == A_RX_STATUS;
+            select[S_RX_TRAIN_FAILS] <= reg_addr == A_RX_TRAIN_FAILS;
+            select[S_RX_DRIFT]       <= reg_addr == A_RX_DRIFT;
+            select[S_RX_TAPS_LOW]    <= reg_addr == A_RX_TAPS_LOW;
+            select[S_RX_TAPS_HIGH]   <= reg_addr == A_RX_TAPS_HIGH;
+            select[S_RX_EYES]        <= reg_addr == A_RX_EYES;
             write_data        <= reg_wr_data[15:0];
             bad_frame_events  <= ev_bad_frames;
             seq_gap_event     <= ev_seq_gap;
@@ -129,6 +170,12 @@ module sbm_regfile #(
             flush_reason_seen <= flush_reason;
             flush_count_seen  <= flush_count;
             link_state_seen   <= link_state;
+            rx_status_seen      <= rx_status;
+            rx_train_fails_seen <= rx_train_fails;
+            rx_drift_seen       <= rx_drift;
+            rx_taps_low_seen    <= rx_taps_low;
+            rx_taps_high_seen   <= rx_taps_high;
+            rx_eyes_seen        <= rx_eyes;
         end
     end
 
@@ -185,7 +232,13 @@ module sbm_regfile #(
         ({32{select[S_PIC_REJECTED]}}  & pic_rejected) |
         ({32{select[S_FLUSH_COUNT]}}   & {24'd0, flush_count_seen}) |
         ({32{select[S_FLUSH_REASON]}}  & {28'd0, last_reason}) |
-        ({32{select[S_LINK_STATE]}}    & {30'd0, link_state_seen});
+        ({32{select[S_LINK_STATE]}}    & {30'd0, link_state_seen}) |
+        ({32{select[S_RX_STATUS]}}      & rx_status_seen) |
+        ({32{select[S_RX_TRAIN_FAILS]}} & rx_train_fails_seen) |
+        ({32{select[S_RX_DRIFT]}}       & rx_drift_seen) |
+        ({32{select[S_RX_TAPS_LOW]}}    & rx_taps_low_seen) |
+        ({32{select[S_RX_TAPS_HIGH]}}   & rx_taps_high_seen) |
+        ({32{select[S_RX_EYES]}}        & rx_eyes_seen);
 
     always @(posedge clk or posedge rst) begin
         if (rst)

@@ -13,6 +13,7 @@ module sbm_rx_deframe #(
     input  wire        in_valid,
     input  wire [55:0] in_word,
     input  wire        lanes_locked,
+    input  wire        retrain,
     output wire        relock,
 
     output reg         fifo_valid,
@@ -44,6 +45,7 @@ module sbm_rx_deframe #(
     reg  [22:0] last_counts;
     reg  [7:0]  bad_frames;
     reg         counts_sent;
+    reg         retrain_due;
 
     // ---- word classes, one clock ahead ----------------------------
     reg         word_valid;
@@ -117,7 +119,15 @@ module sbm_rx_deframe #(
         push_commit  = 1'b0;
         push_discard = 1'b0;
         push_data    = {`RXK_END, 64'h0};
-        if (word_valid) begin
+
+        // A retrain by the receiver ends the link at once. A frame in
+        // progress is discarded with it.
+        if (retrain_due) begin
+            push         = 1'b1;
+            push_commit  = 1'b1;
+            push_discard = state != S_LINK;
+            push_data    = {`RXK_LINK_DOWN, 62'h0, 2'd3};
+        end else if (word_valid) begin
             case (state)
             S_TRAIN:
                 if (lanes_locked && is_train && train_count == TRAIN_WORDS - 1) begin
@@ -200,6 +210,16 @@ module sbm_rx_deframe #(
             last_counts <= 23'h0;
             counts_sent <= 1'b0;
             bad_frames  <= 8'd0;
+            retrain_due <= 1'b0;
+        end else if (retrain_due) begin
+            if (!refused) begin
+                retrain_due <= 1'b0;
+                state       <= S_TRAIN;
+                train_count <= 6'd0;
+                junk_count  <= 6'd0;
+            end
+        end else if (retrain && state != S_TRAIN) begin
+            retrain_due <= 1'b1;
         end else if (word_valid) begin
             case (state)
 

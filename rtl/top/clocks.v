@@ -102,7 +102,7 @@ module sbm_clocks #(
     assign clk_rx  = rx_fwd_clk;
     wire   rx_gearing_ready = 1'b1;
     assign phy_rst_rx = 1'b0;
-`else
+`elsif SBM_RX_FWD_PLL
     // ---- rx PLL, lower left, from the forwarded word clock --------
     // CLKOP at 280 MHz closes the loop on the word clock. The edge
     // clock is CLKOS, moved by RX_SAMPLE_STEPS eighths of a bit time
@@ -136,6 +136,46 @@ module sbm_clocks #(
     wire rx_gearing_ready;
 
     ECLKSYNCB rx_eclk_sync (.ECLKI (rx_pll_eclk), .STOP (rx_stop), .ECLKO (eclk_rx));
+    CLKDIVF #(.DIV ("3.5")) rx_divider (
+        .CLKI (eclk_rx), .RST (phy_rst_rx), .ALIGNWD (1'b0), .CDIVX (clk_rx));
+
+    sbm_gearing_start rx_start (
+        .clk        (ref_clk),
+        .reset_n    (reset_n),
+        .pll_lock   (rx_lock),
+        .stop       (rx_stop),
+        .phy_rst    (phy_rst_rx),
+        .ready      (rx_gearing_ready)
+    );
+`else
+    // ---- rx PLL, lower left, 25 MHz to 280 MHz --------------------
+    // The word-clock pin is read as a data lane by the receiver, so
+    // the rx clocks come from the reference and never depend on the
+    // link.
+    wire rx_feedback;
+    wire rx_stop;
+    wire rx_gearing_ready;
+    wire unused_fwd_clk = rx_fwd_clk;
+
+    (* LOC = "PLL_LL0" *)
+    EHXPLLL #(
+        .CLKI_DIV     (5),
+        .CLKFB_DIV    (56),
+        .CLKOP_DIV    (2),
+        .CLKOP_CPHASE (1),
+        .CLKOP_FPHASE (0),
+        .CLKOP_ENABLE ("ENABLED"),
+        .FEEDBK_PATH  ("CLKOP")
+    ) rx_pll (
+        .CLKI (ref_clk), .CLKFB (rx_feedback), .RST (1'b0), .STDBY (1'b0),
+        .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0),
+        .PHASELOADREG (1'b0), .PLLWAKESYNC (1'b0),
+        .ENCLKOP (1'b1), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
+        .CLKOP (rx_feedback), .CLKOS (), .CLKOS2 (), .CLKOS3 (),
+        .LOCK (rx_lock), .INTLOCK (), .REFCLK (), .CLKINTFB ()
+    );
+
+    ECLKSYNCB rx_eclk_sync (.ECLKI (rx_feedback), .STOP (rx_stop), .ECLKO (eclk_rx));
     CLKDIVF #(.DIV ("3.5")) rx_divider (
         .CLKI (eclk_rx), .RST (phy_rst_rx), .ALIGNWD (1'b0), .CDIVX (clk_rx));
 

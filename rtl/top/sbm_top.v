@@ -91,6 +91,7 @@ module sbm_top #(
     wire [2:0]  rxq_kind;
     wire [63:0] rxq_data;
     wire        rx_heartbeat;
+    wire [31:0] rx_status, rx_train_fails, rx_drift, rx_taps_low, rx_taps_high, rx_eyes;
 
     sbm_link_rx link_rx (
         .eclk_rx      (eclk_rx),
@@ -98,6 +99,7 @@ module sbm_top #(
         .rst_rx       (rst_rx),
         .phy_rst_rx   (phy_rst_rx),
         .rx_data_p    (rx_data_p),
+        .rx_clk_p     (rx_clk_p),
 `ifdef SBM_WORD_LINK
         .inject_valid (rx_word_valid),
         .inject_word  (rx_word),
@@ -109,7 +111,13 @@ module sbm_top #(
         .rxq_ready    (rxq_ready),
         .rxq_kind     (rxq_kind),
         .rxq_data     (rxq_data),
-        .rx_heartbeat (rx_heartbeat)
+        .rx_heartbeat   (rx_heartbeat),
+        .rx_status      (rx_status),
+        .rx_train_fails (rx_train_fails),
+        .rx_drift       (rx_drift),
+        .rx_taps_low    (rx_taps_low),
+        .rx_taps_high   (rx_taps_high),
+        .rx_eyes        (rx_eyes)
     );
 
     // ---- outbound link --------------------------------------------
@@ -247,6 +255,12 @@ module sbm_top #(
         .rxq_kind            (rxq_kind),
         .rxq_data            (rxq_data),
         .rx_heartbeat        (rx_heartbeat),
+        .rx_status           (rx_status),
+        .rx_train_fails      (rx_train_fails),
+        .rx_drift            (rx_drift),
+        .rx_taps_low         (rx_taps_low),
+        .rx_taps_high        (rx_taps_high),
+        .rx_eyes             (rx_eyes),
         .count_restart       (),
         .realign             (realign),
         .tx_restarted        (tx_restarted),

@@ -122,7 +122,8 @@ StreamOptions stream_options(const Options& given, int width, int height, int ar
 void start_link(Stream& stream)
 {
     stream.writer().idle(16);
-    stream.writer().train(kRealignWords);
+    stream.writer().wait(kPowerUpWaitUs);
+    stream.writer().train(kTrainingWords);
     stream.writer().idle(8);
 }
 
@@ -175,9 +176,9 @@ void run_streaming(Stream& stream)
 // picture sent again from its start. The CTU grant restarts at
 // training, and a picture start is the one point from which host and
 // coprocessor agree on the next CTU.
-void recover_after_flush(Stream& stream, int k, bool realign)
+void recover_after_flush(Stream& stream, int k)
 {
-    stream.recover_training(realign);
+    stream.recover_training();
     stream.rewrite_live(k);
     stream.send_picture(k);
     stream.send_reference(k);
@@ -331,7 +332,7 @@ std::map<std::string, Scenario> scenarios()
                     return int(GO_ON);
                 });
                 if (!done)
-                    recover_after_flush(stream, k, true);
+                    recover_after_flush(stream, k);
                 return true;
             });
         },
@@ -357,7 +358,7 @@ std::map<std::string, Scenario> scenarios()
                     return stage == AFTER_LUMA + 7 ? int(END_PICTURE) : int(GO_ON);
                 });
                 if (!done)
-                    recover_after_flush(stream, k, true);
+                    recover_after_flush(stream, k);
                 return true;
             });
         },
@@ -587,7 +588,7 @@ std::map<std::string, Scenario> scenarios()
                     return false;
                 bool done = stream.send_picture(k, [&](int ctu, int stage) {
                     if (ctu == kSecondCtu && stage == AFTER_LUMA + 3) {
-                        stream.writer().train(kRealignWords);
+                        stream.writer().train(kTrainingWords);
                         return int(END_NOW);
                     }
                     return int(GO_ON);
@@ -617,7 +618,7 @@ std::map<std::string, Scenario> scenarios()
                     return int(GO_ON);
                 });
                 if (!done) {
-                    stream.recover_training(true);
+                    stream.recover_training();
                     stream.send_picture(k);
                 }
                 stream.send_reference(k);
@@ -647,7 +648,7 @@ std::map<std::string, Scenario> scenarios()
                     return int(GO_ON);
                 });
                 if (!done)
-                    recover_after_flush(stream, k, false);
+                    recover_after_flush(stream, k);
                 return true;
             });
         };
@@ -826,7 +827,7 @@ void add_counterexamples(std::map<std::string, Scenario>& all)
                 stream.writer().corrupt_next();
                 return int(GO_ON);
             }, false, 1);
-            stream.recover_training(true);
+            stream.recover_training();
             stream.send_reference(0, 200, 256, [&] { stream.send_picture(1); });
         },
         [](const SystemModel& model) {

@@ -362,10 +362,10 @@ void Stream::rewrite_live(int k)
     }
 }
 
-void Stream::recover_training(bool realign)
+void Stream::recover_training()
 {
     writer_.wait(20);
-    writer_.train(realign ? kRealignWords : kShortTraining);
+    writer_.train(kTrainingWords);
 }
 
 }  // namespace gen

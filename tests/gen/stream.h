@@ -15,8 +15,11 @@
 
 namespace gen {
 
-constexpr long kRealignWords = 80000;
-constexpr long kShortTraining = 64;
+// Minimum training run of the trained receiver (Specification, section
+// 4.4), used for every training run. At power-up the host first waits
+// for the coprocessor's clocks, which the fixed wait stands in for.
+constexpr long   kTrainingWords = 1152;
+constexpr double kPowerUpWaitUs = 30.0;
 
 using sbm::Beats;
 using sbm::HostEvent;
@@ -134,11 +137,9 @@ public:
     // Rewrites every slot still needed from picture k on, after a flush
     void rewrite_live(int k);
 
-    // Training after the receiver lost alignment lasts the 1 ms
-    // realignment bound, so any receiver that meets it is aligned before
-    // the run ends. After a core or tx reset the receiver is still
-    // aligned and a short run is enough.
-    void recover_training(bool realign);
+    // Every flush resets the receiver, which then sweeps its delays
+    // again, so each recovery sends the minimum training run.
+    void recover_training();
 
     sbm::PicParams params(int k) const;
     const CodedPicture& coded(int poc) const { return coded_.at(poc); }

@@ -31,6 +31,7 @@ GATE_SOURCES = ["tests/top/tb_top.v", "tests/sim/ecp5_io_prims.v", "tests/sim/sd
 VARIANTS = {
     "word": ["-DSBM_WORD_LINK"],
     "bit": ["-DTB_BIT_LINK"],
+    "bit_fwd_pll": ["-DTB_BIT_LINK", "-DSBM_RX_FWD_PLL"],
     "coverage": ["-DSBM_WORD_LINK", "--coverage-line"],
     "coverage_bit": ["-DTB_BIT_LINK", "--coverage-line"],
     "gate": ["-DTB_BIT_LINK", "-DTB_GATE", "-Wno-MULTIDRIVEN", "-Wno-MODDUP"],

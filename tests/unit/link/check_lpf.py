@@ -9,7 +9,7 @@ import sys
 
 VOLTAGE = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVDS": 2.5}
 # Clock frequencies of the grade-8 image, from the specification's clock table
-CLOCKS = {("PORT", "ref_clk"): 25.0, ("PORT", "rx_clk_p"): 80.0, ("NET", "clk_core"): 105.0,
+CLOCKS = {("PORT", "ref_clk"): 25.0, ("NET", "clk_core"): 105.0,
           ("NET", "clk_sdram"): 125.0, ("NET", "clk_sdram_cap_a"): 125.0,
           ("NET", "clk_sdram_cap_b"): 125.0, ("NET", "clk_rx"): 80.0, ("NET", "eclk_rx"): 280.0,
           ("NET", "clk_tx"): 80.0, ("NET", "eclk_tx"): 280.0}

@@ -33,3 +33,6 @@ lint_off -rule UNUSEDPARAM -file "*stub_core.v"
 // ---- gearing resets are asynchronous inputs of the I/O primitives ----
 lint_off -rule SYNCASYNCNET -file "*sbm_top.v"
 lint_off -rule SYNCASYNCNET -file "*clocks.v"
+
+// ---- the sample-phase parameter serves the forwarded-clock build ----
+lint_off -rule UNUSEDPARAM -file "*clocks.v" -match "*RX_SAMPLE_STEPS*"

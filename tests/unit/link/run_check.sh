@@ -31,8 +31,8 @@ sync)
     run sync tests/unit/link/tb_sync.v $common
     ;;
 rx)
-    run rx tests/unit/link/tb_link_rx.v tests/sim/ecp5_io_prims.v rtl/link/sbm_link_rx.v \
-        rtl/link/sbm_rx_phy.v rtl/link/sbm_rx_align.v rtl/link/sbm_rx_deframe.v \
+    run rx -DSBM_RX_FWD_PLL tests/unit/link/tb_link_rx.v tests/sim/ecp5_io_prims.v rtl/link/sbm_link_rx.v \
+        rtl/link/sbm_rx_phy.v rtl/link/sbm_rx_train.v rtl/link/sbm_rx_align.v rtl/link/sbm_rx_deframe.v \
         rtl/link/sbm_link_crc.v rtl/top/clocks.v $common
     ;;
 tx)
@@ -47,6 +47,8 @@ clocks)
         run clocks$grade -Ptb_clocks.GRADE=$grade tests/unit/link/tb_clocks.v tests/sim/ecp5_io_prims.v \
             rtl/top/clocks.v $common
     done
+    run clocks_fwd_pll -DSBM_RX_FWD_PLL tests/unit/link/tb_clocks.v tests/sim/ecp5_io_prims.v \
+        rtl/top/clocks.v $common
     ;;
 top)
     core="rtl/core/sbm_core.v rtl/core/sbm_costing.v rtl/core/sbm_ctu_store.v rtl/core/sbm_scheduler.v

@@ -12,6 +12,12 @@ module sbm_core #(
     input  wire [2:0]  rxq_kind,
     input  wire [63:0] rxq_data,
     input  wire        rx_heartbeat,
+    input  wire [31:0] rx_status,
+    input  wire [31:0] rx_train_fails,
+    input  wire [31:0] rx_drift,
+    input  wire [31:0] rx_taps_low,
+    input  wire [31:0] rx_taps_high,
+    input  wire [31:0] rx_eyes,
     output wire        count_restart,
     output wire        realign,
     input  wire        tx_restarted,
@@ -73,6 +79,7 @@ module sbm_core #(
                     (rxq_valid ? {rxq_data[63:3], rxq_data[2:0] ^ rxq_kind} : 64'h0) ^
                     (cha_rd_rsp_valid ? cha_rd_rsp_data : 64'h0) ^
                     (chb_rd_rsp_valid ? chb_rd_rsp_data : 64'h0) ^
+                    {rx_status, rx_train_fails} ^ {rx_drift, rx_taps_low} ^ {rx_taps_high, rx_eyes} ^
                     {52'h0, rx_heartbeat, tx_restarted, cha_blk_done, chb_blk_done,
                      cha_blk_done_buffer, chb_blk_done_buffer, cha_ready, chb_ready};
             if (!ob_valid || ob_ready) begin

@@ -129,7 +129,9 @@ module tb_clocks;
         measure("clk_tx",  5, 80.0);
         phase_of("capture a", 0, 36.0);
         phase_of("capture b", 1, 135.0);
+`ifdef SBM_RX_FWD_PLL
         rx_sample_point;
+`endif
 
         // realign resets rx alone, and the first rx clock after it runs
         @(posedge clk_core) realign <= 1;
@@ -145,6 +147,7 @@ module tb_clocks;
             $display("FAIL rx still in reset after realign");
         end
 
+`ifdef SBM_RX_FWD_PLL
         // a lost word clock stops the rx PLL and resets rx alone
         fwd_on = 0;
         #500;
@@ -155,6 +158,18 @@ module tb_clocks;
         fwd_on = 1;
         wait (!rst_rx);
         measure("clk_rx again", 3, 80.0);
+
+`else
+        // a lost word clock leaves the reference-fed rx PLL running
+        fwd_on = 0;
+        #500;
+        if (rst_rx || phy_rst_rx || !pll_locked[2]) begin
+            errors = errors + 1;
+            $display("FAIL lost word clock: rst_rx %b phy %b lock %b", rst_rx, phy_rst_rx, pll_locked);
+        end
+        measure("clk_rx, no word clock", 3, 80.0);
+        fwd_on = 1;
+`endif
 
         // the reset pin resets every domain
         reset_n = 0;

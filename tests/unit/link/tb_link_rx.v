@@ -232,10 +232,11 @@ module tb_link_rx;
 
     sbm_link_rx dut (
         .eclk_rx (eclk_rx), .clk_rx (clk_rx), .rst_rx (rst_rx), .phy_rst_rx (phy_rst_rx),
-        .rx_data_p (data_pins), .rx_link_up (rx_link_up),
+        .rx_data_p (data_pins), .rx_clk_p (clock_pin), .rx_link_up (rx_link_up),
         .clk_core (clk_core), .rst_core (rst_core),
         .rxq_valid (rxq_valid), .rxq_ready (rxq_ready), .rxq_kind (rxq_kind), .rxq_data (rxq_data),
-        .rx_heartbeat (rx_heartbeat)
+        .rx_heartbeat (rx_heartbeat),
+        .rx_status (), .rx_train_fails (), .rx_drift (), .rx_taps_low (), .rx_taps_high (), .rx_eyes ()
     );
 
     // ---- checker --------------------------------------------------

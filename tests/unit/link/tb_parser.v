@@ -117,7 +117,9 @@ module tb_parser;
         .ev_bad_frames (ev_bad_frames), .ev_seq_gap (ev_seq_gap), .ev_ctu_dropped (ev_ctu_dropped),
         .ev_block_dropped (ev_block_dropped), .ev_unknown_pic (ev_unknown_pic),
         .ev_pic_rejected (ev_pic_rejected), .ev_flush (ev_flush), .flush_reason (flush_reason),
-        .flush_count (flush_count), .link_state (link_state)
+        .flush_count (flush_count), .link_state (link_state),
+        .rx_status (32'd0), .rx_train_fails (32'd0), .rx_drift (32'd0),
+        .rx_taps_low (32'd0), .rx_taps_high (32'd0), .rx_eyes (32'd0)
     );
 
     // ---- scheduler model and logs ---------------------------------
