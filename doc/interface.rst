@@ -1559,19 +1559,21 @@ end of a sweep, where every delay must show it (tap 127 with DIRECTION
 0).
 
 The trainer leaves state 0 when lane 8 has shown a word other than
-``0000000`` and ``1111111`` for 4 words in a row and every data pair has
-shown training for 4 words in a row. A data pair shows training when its
-lane word holds one circular block of three to five ones, which is what
-``1111000`` gives with a bit edge beside a sample, and which no idle word
-gives on pairs 4 and 5. The sweep then spends 6 words on each tap. In
-word 0 of the slot of tap t (t = 1 to 127) every delay steps up, the lane
-words sampled at the pins in words 2 to 5 are the check words (they
-reach the trainer three words later), and the verdict is ready in word 3
-of the next slot. A lane passes a tap when its 4 check words are equal
-and are a rotation of ``1111000`` (lane 8 sends ``1100011``, a rotation
-of the same word). The sweep is judged in word 2 of the slot after the
-verdict of tap 127, 777 words after it began. Passing taps in a row with the same word form a run,
-which is one copy of the lane's eye.
+``0000000`` and ``1111111`` for 4 words in a row and at least seven of
+the eight data pairs have shown training in each of 4 words in a row. A
+data pair shows training when its lane word holds one circular block of
+three to five ones, which is what ``1111000`` gives with a bit edge
+beside a sample. No idle word shows it on pairs 5 and 6, and one dead
+pair still lets the sweep start and is then reported. The sweep then
+spends 6 words on each tap. In word 0 of the slot of tap t (t = 1 to
+127) every delay steps up, the lane words sampled at the pins in words 2
+to 5 are the check words (they reach the trainer three words later), and
+the verdict is ready in word 3 of the next slot. A lane passes a tap
+when its 4 check words are equal and are a rotation of ``1111000`` (lane
+8 sends ``1100011``, a rotation of the same word). Passing taps in a row
+with the same word form a run, which is one copy of the lane's eye. The
+sweep is judged in word 4 of the slot after the verdict of tap 127, 779
+words after it began.
 
 Each data pair chooses a tap by the rules below, in this order. Centres
 are rounded down, and of two choices equally near tap 64 the lower one
@@ -1924,7 +1926,8 @@ Address  Name             Access  Reset         Content
                                                 [14:8] present tap of lane 8
 0x005C   RX_TAPS_LOW      R       0             present taps of data pairs 0
                                                 to 3 in [6:0], [14:8],
-                                                [22:16] and [30:24]
+                                                [22:16] and [30:24], 127
+                                                through the return
 0x0060   RX_TAPS_HIGH     R       0             present taps of data pairs 4
                                                 to 7, same layout
 0x0064   RX_EYES          R       0             [7:0] narrowest and [15:8]

@@ -325,7 +325,7 @@ A training word sends ``1111000`` on each data pair, and the word-clock
 pair always sends ``1100011``, which is a rotation of the same pattern.
 Each of the nine inbound pairs passes a DELAYF of 128 taps before its
 IDDR71B. After every release of the rx reset the receiver waits for
-edges on the word-clock pair and for training on every data pair, then
+edges on the word-clock pair and for training on the data pairs, then
 sweeps all nine delays together from tap 0 to tap 127 and sets each
 pair on the eye copy nearest tap 64 (interface document, section 14.1).
 The data pairs are then aligned to pair 0 (up to three bit times of
@@ -342,13 +342,13 @@ three words of the simulation model.
 ==========================================================  ===========
 Step                                                        Words
 ==========================================================  ===========
-training seen on every pair (4 words and 4 of pipeline)     8
-sweep, 128 taps of 6 words, and the choice after the last  777
+training seen on the data pairs (4 words, 4 of pipeline)   8
+sweep, 128 taps of 6 words, and the choice after the last  779
 return to the chosen taps, 2 words a tap, at most 127 taps  255
 word alignment, 8 hits in a row and the deskew              16
 training words counted by the deframer                      16
-sum                                                         1,072
-margin                                                      80
+sum                                                         1,074
+margin                                                      78
 minimum training run                                        1,152
 ==========================================================  ===========
 
@@ -1058,7 +1058,7 @@ total                                                                46.3 us
 The total of 46.3 us is below the 1 ms of the requirement, and a host
 may take up to 973 us to react before the limit is reached. The host
 reaction is the generator's own wait and is marked assumed. The training
-run is the minimum of section 4.4, in which the sweep takes 777 words
+run is the minimum of section 4.4, in which the sweep takes 779 words
 (9.7 us). Realignment after a CRC burst or a receiver retrain takes the
 same steps without the clock loss and the watchdog.
 

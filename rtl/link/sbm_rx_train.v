@@ -83,6 +83,13 @@ module sbm_rx_train #(
     endfunction
 
 
+    function [6:0] distance;
+        input [6:0] tap;
+        begin
+            distance = tap[6] ? {1'b0, tap[5:0]} : 7'd64 - tap;
+        end
+    endfunction
+
     integer b, c, r, s;
 
     // ---- lane words -----------------------------------------------
@@ -90,9 +97,11 @@ module sbm_rx_train #(
     wire       clock_flat = clock_word == 7'h00 || clock_word == 7'h7F;
 
     // ---- clock activity and training -------------------------------
-    // A sweep starts only once every data pair reads training, so that
-    // no sweep is spent on idle words between a realign and the host's
-    // training run.
+    // A sweep starts only once seven of the eight data pairs read
+    // training, so that no sweep is spent on idle words between a
+    // realign and the host's training run. Idle words never show it on
+    // pairs 5 and 6, and one dead pair must still reach the sweep to be
+    // reported.
     reg  [1:0] active_run;
     reg  [1:0] flat_run;
     reg  [1:0] train_run;
@@ -101,10 +110,15 @@ module sbm_rx_train #(
     reg        training_seen;
 
     reg [PAIRS-1:0] data_block;
+    reg [3:0]       blocks;
     always @* begin
-        for (b = 0; b < PAIRS; b = b + 1)
+        blocks = 4'd0;
+        for (b = 0; b < PAIRS; b = b + 1) begin
             data_block[b] = is_block(lane_bits[7*b +: 7]);
+            blocks        = blocks + {3'd0, data_block[b]};
+        end
     end
+    wire training_word = blocks >= PAIRS - 1;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -115,8 +129,8 @@ module sbm_rx_train #(
             clock_lost    <= 1'b0;
             training_seen <= 1'b0;
         end else begin
-            train_run     <= !(&data_block) ? 2'd0 : (train_run == 2'd3 ? 2'd3 : train_run + 1'b1);
-            training_seen <= &data_block && train_run == 2'd3;
+            train_run     <= !training_word ? 2'd0 : (train_run == 2'd3 ? 2'd3 : train_run + 1'b1);
+            training_seen <= training_word && train_run == 2'd3;
             active_run <= clock_flat ? 2'd0 : (active_run == 2'd3 ? 2'd3 : active_run + 1'b1);
             flat_run   <= clock_flat ? (flat_run == 2'd3 ? 2'd3 : flat_run + 1'b1) : 2'd0;
             clock_seen <= !clock_flat && active_run == 2'd3;
@@ -139,6 +153,7 @@ module sbm_rx_train #(
     reg  [LANES-1:0] pass;
     reg              verdict;
     reg  [6:0]       verdict_tap;
+    reg  [1:0]       finish;
 
     wire check_first = slot_word == 3'd5;
     wire check_last  = slot_word == 3'd2 && sweep_tap != 8'd0;
@@ -163,7 +178,7 @@ module sbm_rx_train #(
                         same[c]  <= same[c] && lane_bits[7*c +: 7] == first[c];
                 end
             end
-            if (state == S_SWEEP && check_last) begin
+            if (state == S_SWEEP && check_last && finish == 2'd0) begin
                 verdict     <= 1'b1;
                 verdict_tap <= sweep_tap[6:0] - 1'b1;
                 for (c = 0; c < LANES; c = c + 1)
@@ -205,40 +220,76 @@ module sbm_rx_train #(
     reg  [6:0]       clock_low;
     reg  [6:0]       clock_high;
 
-    wire [PAIRS-1:0] offer;
-    wire [PAIRS-1:0] offer_whole;
-    wire [PAIRS-1:0] offer_better;
-    wire [6:0]       offer_tap   [0:PAIRS-1];
-    wire [6:0]       offer_dist  [0:PAIRS-1];
-    wire [7:0]       offer_width [0:PAIRS-1];
+    // ---- offers, two evaluators of four pairs each ------------------
+    // Run ends hold for six words. Each evaluator takes one pair a word
+    // in words 4, 5, 0 and 1 of the slot and writes its choice two
+    // clocks later, so four pairs share one set of adders and no path
+    // holds more than two carry chains.
+    wire [1:0] pick    = (slot_word == 3'd4) ? 2'd0 : (slot_word == 3'd5) ? 2'd1 :
+                         (slot_word == 3'd0) ? 2'd2 : 2'd3;
+    wire       picking = slot_word != 3'd2 && slot_word != 3'd3;
 
-    // ---- distance from tap 64 -------------------------------------
-    function [6:0] distance;
-        input [6:0] tap;
-        begin
-            distance = tap[6] ? {1'b0, tap[5:0]} : 7'd64 - tap;
-        end
-    endfunction
+    reg  [1:0] picked_valid;
+    reg  [1:0] picked_index [0:1];
+    reg  [1:0] picked_top;
+    reg  [6:0] picked_first [0:1];
+    reg  [6:0] picked_last  [0:1];
+
+    reg  [1:0] offer;
+    reg  [1:0] offer_whole;
+    reg  [1:0] offer_index  [0:1];
+    reg  [6:0] offer_tap    [0:1];
+    reg  [6:0] offer_dist   [0:1];
+    reg  [7:0] offer_width  [0:1];
+    wire [1:0] offer_better;
 
     genvar g;
     generate
-        for (g = 0; g < PAIRS; g = g + 1) begin : run
-            wire [6:0] first_tap = ended_start[g];
-            wire [6:0] last_tap  = ended_top[g] ? 7'd127 : ended_last;
-            wire [6:0] span      = last_tap - first_tap;
-            wire [6:0] centre    = first_tap[6:1] + last_tap[6:1] + {6'd0, first_tap[0] & last_tap[0]};
-            wire       from_zero = first_tap == 7'd0;
-            wire [6:0] cut_tap   = from_zero ? last_tap - HALF : first_tap + HALF;
-            wire       cut_fits  = from_zero ? (!ended_top[g] && last_tap >= HALF)
-                                             : first_tap <= 7'd127 - HALF;
+        for (g = 0; g < 2; g = g + 1) begin : evaluator
+            wire [2:0] pair      = {g[0], pick};
+            wire [6:0] span      = picked_last[g] - picked_first[g];
+            wire [6:0] centre    = picked_first[g][6:1] + picked_last[g][6:1] +
+                                   {6'd0, picked_first[g][0] & picked_last[g][0]};
+            wire       from_zero = picked_first[g] == 7'd0;
+            wire [6:0] cut_tap   = from_zero ? picked_last[g] - HALF : picked_first[g] + HALF;
+            wire       cut_fits  = from_zero ? (!picked_top[g] && picked_last[g] >= HALF)
+                                             : picked_first[g] <= 7'd127 - HALF;
+            wire       whole_run = !from_zero && !picked_top[g];
+            wire [6:0] tap_of    = whole_run ? centre : cut_tap;
+            wire [3:0] lane      = {1'b0, g[0], offer_index[g]};
+            wire [2:0] slot      = {g[0], offer_index[g]};
 
-            assign offer_whole[g]  = !from_zero && !ended_top[g];
-            assign offer[g]        = ended[g] && span >= EYE_SPAN && (offer_whole[g] || cut_fits);
-            assign offer_tap[g]    = offer_whole[g] ? centre : cut_tap;
-            assign offer_dist[g]   = distance(offer_tap[g]);
-            assign offer_width[g]  = {1'b0, span} + 8'd1;
-            assign offer_better[g] = !chosen[g] || (offer_whole[g] && !whole[g]) ||
-                                     (offer_whole[g] == whole[g] && offer_dist[g] < best_dist[g]);
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    picked_valid[g] <= 1'b0;
+                    picked_index[g] <= 2'd0;
+                    picked_top[g]   <= 1'b0;
+                    picked_first[g] <= 7'd0;
+                    picked_last[g]  <= 7'd0;
+                    offer[g]        <= 1'b0;
+                    offer_whole[g]  <= 1'b0;
+                    offer_index[g]  <= 2'd0;
+                    offer_tap[g]    <= 7'd0;
+                    offer_dist[g]   <= 7'd0;
+                    offer_width[g]  <= 8'd0;
+                end else begin
+                    picked_valid[g] <= state == S_SWEEP && picking && ended[pair];
+                    picked_index[g] <= pick;
+                    picked_top[g]   <= ended_top[pair];
+                    picked_first[g] <= ended_start[pair];
+                    picked_last[g]  <= ended_top[pair] ? 7'd127 : ended_last;
+
+                    offer[g]        <= picked_valid[g] && span >= EYE_SPAN && (whole_run || cut_fits);
+                    offer_whole[g]  <= whole_run;
+                    offer_index[g]  <= picked_index[g];
+                    offer_tap[g]    <= tap_of;
+                    offer_dist[g]   <= distance(tap_of);
+                    offer_width[g]  <= {1'b0, span} + 8'd1;
+                end
+            end
+
+            assign offer_better[g] = !chosen[lane] || (offer_whole[g] && !whole[slot]) ||
+                                     (offer_whole[g] == whole[slot] && offer_dist[g] < best_dist[lane]);
         end
     endgenerate
 
@@ -280,8 +331,8 @@ module sbm_rx_train #(
         end else begin
 
             // ---- run ends and edges, one clock after the verdict ------
-            // A run still open at tap 127 ends there, marked as cut.
-            ended      <= {PAIRS{1'b0}};
+            // A run still open at tap 127 ends there, marked as cut. Run
+            // ends hold until the next verdict.
             edge_found <= 1'b0;
             if (verdict) begin
                 ended_last <= verdict_tap - 1'b1;
@@ -314,14 +365,14 @@ module sbm_rx_train #(
                 end
             end
 
-            // ---- choices, one clock later ---------------------------
-            for (r = 0; r < PAIRS; r = r + 1)
+            // ---- choices ----------------------------------------------
+            for (r = 0; r < 2; r = r + 1)
                 if (offer[r] && offer_better[r]) begin
-                    chosen[r]    <= 1'b1;
-                    whole[r]     <= offer_whole[r];
-                    target[r]    <= offer_tap[r];
-                    best_dist[r] <= offer_dist[r];
-                    width[r]     <= offer_width[r];
+                    chosen[{1'b0, r[0], offer_index[r]}]    <= 1'b1;
+                    whole[{r[0], offer_index[r]}]           <= offer_whole[r];
+                    target[{1'b0, r[0], offer_index[r]}]    <= offer_tap[r];
+                    best_dist[{1'b0, r[0], offer_index[r]}] <= offer_dist[r];
+                    width[{r[0], offer_index[r]}]           <= offer_width[r];
                 end
             if (edge_found && (!chosen[CLOCK] || distance(edge_tap) < best_dist[CLOCK])) begin
                 chosen[CLOCK]    <= 1'b1;
@@ -376,7 +427,6 @@ module sbm_rx_train #(
     // ===============================================================
     reg  [6:0]       tap [0:LANES-1];
     reg  [LANES-1:0] cflag_seen;
-    reg              finish;
     reg              returning;
     reg              move_phase;
     reg  [6:0]       return_step;
@@ -393,11 +443,13 @@ module sbm_rx_train #(
     wire [LANES-1:0] at_top;
     wire [LANES-1:0] at_bottom;
     wire [LANES-1:0] returned;
+    wire [6:0]       tap_next [0:LANES-1];
     generate
         for (g = 0; g < LANES; g = g + 1) begin : lane
             assign at_top[g]      = tap[g] == 7'd127;
             assign at_bottom[g]   = tap[g] == 7'd0;
             assign returned[g]    = return_step == ~target[g];
+            assign tap_next[g]    = tap[g] + {{6{tracking && step_dir}}, 1'b1};
             assign taps[7*g +: 7] = tap[g];
         end
     endgenerate
@@ -420,7 +472,7 @@ module sbm_rx_train #(
             slot_word       <= 3'd0;
             sweep_tap       <= 8'd0;
             cflag_seen      <= {LANES{1'b0}};
-            finish          <= 1'b0;
+            finish          <= 2'd0;
             returning       <= 1'b0;
             move_phase      <= 1'b0;
             return_step     <= 7'd0;
@@ -455,7 +507,7 @@ module sbm_rx_train #(
                 align_enable    <= 1'b0;
                 tracking        <= 1'b0;
                 returning       <= 1'b0;
-                finish          <= 1'b0;
+                finish          <= 2'd0;
                 for (s = 0; s < LANES; s = s + 1)
                     tap[s] <= 7'd0;
                 if (clock_seen && training_seen) begin
@@ -474,15 +526,18 @@ module sbm_rx_train #(
                 if (slot_word == 3'd5 && sweep_tap < 8'd127) begin
                     delay_move <= {LANES{1'b1}};
                     for (s = 0; s < LANES; s = s + 1)
-                        tap[s] <= tap[s] + 1'b1;
+                        tap[s] <= tap_next[s];
                 end
 
-                // The last verdict is judged two clocks after it leaves
-                // the check pipeline, once the choices have settled.
+                // The sweep is judged in word 4 of the slot after the
+                // last verdict, once both evaluators have written every
+                // pair.
                 if (verdict && verdict_tap == 7'd127)
-                    finish <= 1'b1;
-                if (finish && slot_word == 3'd5) begin
-                    finish <= 1'b0;
+                    finish <= 2'd1;
+                if (finish == 2'd1 && slot_word == 3'd2)
+                    finish <= 2'd2;
+                if (finish == 2'd2 && slot_word == 3'd4) begin
+                    finish <= 2'd0;
                     if (|sweep_fail_mask) begin
                         sweep_failed <= 1'b1;
                         state        <= S_WAIT;
@@ -550,7 +605,7 @@ module sbm_rx_train #(
                     step_pending <= 1'b0;
                     delay_move   <= {LANES{1'b1}};
                     for (s = 0; s < LANES; s = s + 1)
-                        tap[s] <= step_dir ? tap[s] - 1'b1 : tap[s] + 1'b1;
+                        tap[s] <= tap_next[s];
                 end
 
                 // ---- drift window -----------------------------------
