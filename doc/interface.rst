@@ -840,9 +840,9 @@ word. Both lines stay in ``words.txt`` as marks, which the testbench
 skips. An idle word carries the next sequence number and the numbers of
 CTU messages and reference blocks started so far. The receiver brings
 the link up on the first other word after at least 16 training words,
-and a shorter run is ignored. The cases train for 80,000 words (1 ms,
-the realignment bound) at the start and after every loss of alignment,
-and for 64 words after a core or tx reset.
+and a shorter run is ignored. The cases train for 1,152 words, the
+minimum run of section 2.1, at every training. At the start they first
+wait 30 us, which stands in for the host's wait for the power-up FLUSH.
 
 11.2 Timing
 -----------

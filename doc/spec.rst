@@ -518,9 +518,9 @@ sees the outcome given in section 11.5 of the interface document.
 =======  ===============================  ==========================================
 Domain   Also reset by                    Effect
 =======  ===============================  ==========================================
-rx       a realign (lost clock, CRC       receiver and its FIFO half restart and the
-         burst, link down, receiver       delays are trained again. The
-         retrain)                         open CTU message is dropped (status 1) at
+rx       a realign (lost clock, CRC       receiver and its FIFO half restart, and
+         burst, link down, receiver       the delays are trained again. The open
+         retrain)                         CTU message is dropped (status 1) at
                                           training, slots and banks are kept, and
                                           the parser drops words until the first
                                           header after training.

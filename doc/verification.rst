@@ -224,8 +224,10 @@ top-compare-test  yes      the comparison on fabricated traces, one that must
                            pass and thirteen spoiled ones that must fail, and
                            the runner's known-miss rules on five outcomes
 top-test          yes      every case folder of ``tests/cases/`` on the word
-                           link, and ra_basic at bit level
-top-icarus        no       ra_basic in Icarus for 45 us with training cut to
+                           link, ra_basic at bit level without drift, and
+                           ra_basic at bit level with ``SBM_RX_FWD_PLL``
+                           and 300 ppm of drift
+top-icarus        no       ra_basic in Icarus for 60 us with training cut to
                            1,200 words, no unknown control output after reset
 top-coverage      no       every case with line coverage, and ra_basic at bit
                            level, RTL lines against 90 %
@@ -280,20 +282,27 @@ reset_core              core reset alone, FLUSH of reason 3, counters cleared   
 reset_tx                tx reset alone, FLUSH of reason 4                         pass
 reset_sdram             sdram reset alone, slots lost, devices initialised again  pass
 cx_fill_before_commit   fill issued before its rows are committed                 pass
-cx_flush_result_order   flush after an odd number of results                      pass
+cx_flush_result_order   flush after an odd number of results                      miss
 cx_lost_first_block     lost first block of a rewrite                             pass
 cx_retag_in_flight      strip buffer retagged with fills in flight                pass
 cx_rewrite_during_fill  rewrite of a slot while its window is filled              pass
 cx_stale_fill_waits     stale fill waiting for a watermark that never comes       pass
 ======================  ========================================================  =====
 
-Every case passes at commit 99fa995, so ``tests/top/known_misses.txt``
-lists none.
+Every case passed at commit 99fa995. Since the host model trains for
+the minimum run of 1,152 words, cx_flush_result_order is a listed miss
+(section 6).
 
 6 Known misses
 ==============
 
-No case is a known miss. The failures of the earlier runs had the
+cx_flush_result_order is the one known miss. With the minimum training
+run its first CTU arrives 47 us after power-up, before the SDRAM
+channels end their 100 us power-up wait, and after the later CRC-burst
+flush CTU 0 returns an SbTMVP candidate where the model has a zero
+candidate. With a 1,000 us wait at power-up the case passes. The cause
+in the core or the store manager is not traced yet. The failures of the
+earlier runs had the
 causes below, each fixed at its source: the testbench's SDRAM capture phase
 (the testbench has no board delay), the refused PICTURE_START after
 training, rows-not-stored flags and rewrites not passed to the
@@ -309,8 +318,9 @@ any check.
 - For the core, tx and sdram resets the first transfer after release
   is not forced into the first clock (section 2.3).
 - The host does not apply the rule of training again when no REG_DATA
-  follows its training within 100 us. The first training run of every
-  case is 1 ms, which covers the PLL lock of the models.
+  follows its training within 100 us. Every case waits 30 us at
+  power-up before its first training run, which covers the PLL lock of
+  the models.
 - An idle word that the host builds during a hold after a lost frame
   carries the sequence number of the lost frame, so the gap is seen at
   the next header instead of at the idle word.

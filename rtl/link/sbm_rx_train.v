@@ -82,7 +82,7 @@ module sbm_rx_train #(
         end
     endfunction
 
-
+    // ---- distance from tap 64 ---------------------------------------
     function [6:0] distance;
         input [6:0] tap;
         begin
@@ -129,12 +129,12 @@ module sbm_rx_train #(
             clock_lost    <= 1'b0;
             training_seen <= 1'b0;
         end else begin
+            active_run    <= clock_flat ? 2'd0 : (active_run == 2'd3 ? 2'd3 : active_run + 1'b1);
+            flat_run      <= clock_flat ? (flat_run == 2'd3 ? 2'd3 : flat_run + 1'b1) : 2'd0;
             train_run     <= !training_word ? 2'd0 : (train_run == 2'd3 ? 2'd3 : train_run + 1'b1);
+            clock_seen    <= !clock_flat && active_run == 2'd3;
+            clock_lost    <= clock_flat && flat_run == 2'd3;
             training_seen <= training_word && train_run == 2'd3;
-            active_run <= clock_flat ? 2'd0 : (active_run == 2'd3 ? 2'd3 : active_run + 1'b1);
-            flat_run   <= clock_flat ? (flat_run == 2'd3 ? 2'd3 : flat_run + 1'b1) : 2'd0;
-            clock_seen <= !clock_flat && active_run == 2'd3;
-            clock_lost <= clock_flat && flat_run == 2'd3;
         end
     end
 

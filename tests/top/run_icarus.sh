@@ -21,11 +21,11 @@ iverilog -g2012 -DSBM_WORD_LINK -DTB_XCHECK -Irtl/common -Irtl/link -s tb_top -o
 }
 
 # ---- run ----------------------------------------------------------
-# Training is cut to 1200 words so that traffic starts within the short
-# run, 15 us after power-up.
+# The host waits 30 us at power-up and trains for 1,152 words, so
+# traffic starts within the short run, 45 us after power-up.
 "$model" frame "tests/cases/$case_name/host.txt" "$out/words.txt"
 vvp -n "$out/tb" +words="$out/words.txt" +trace="$out/trace.txt" \
-    +train_cap=1200 +limit_us=45 "$@" > "$out/sim.log" 2>&1
+    +train_cap=1200 +limit_us=60 "$@" > "$out/sim.log" 2>&1
 
 # ---- verdict ------------------------------------------------------
 grep -v ' [CS] ' "$out/trace.txt" | grep -E 'ERROR|XCHECK|END' | head -20
