@@ -1665,22 +1665,22 @@ side at most one frame length of rx clocks after its END, because the
 write pointer is published one entry per clock. The core side is the
 stream below.
 
-=============  =====  ========================================================
-Signal         Width  Meaning
-=============  =====  ========================================================
-rxq_valid      1      entry (section 6.1)
-rxq_ready      1      from the parser
-rxq_kind       3      entry kind
-rxq_data       64     entry data
-rx_heartbeat   1      toggles every 8 rx word clocks while the trainer is out
-                      of state 0, synchronized to the core clock
-rx_status      32     RX_STATUS, section 14.5
-rx_train_fails 32     RX_TRAIN_FAILS
-rx_drift       32     RX_DRIFT
-rx_taps_low    32     RX_TAPS_LOW
-rx_taps_high   32     RX_TAPS_HIGH
-rx_eyes        32     RX_EYES
-=============  =====  ========================================================
+==============  =====  ========================================================
+Signal          Width  Meaning
+==============  =====  ========================================================
+rxq_valid       1      entry (section 6.1)
+rxq_ready       1      from the parser
+rxq_kind        3      entry kind
+rxq_data        64     entry data
+rx_heartbeat    1      toggles every 8 rx word clocks while the trainer is out
+                       of state 0, synchronized to the core clock
+rx_status       32     RX_STATUS, section 14.5
+rx_train_fails  32     RX_TRAIN_FAILS
+rx_drift        32     RX_DRIFT
+rx_taps_low     32     RX_TAPS_LOW
+rx_taps_high    32     RX_TAPS_HIGH
+rx_eyes         32     RX_EYES
+==============  =====  ========================================================
 
 The six status words cross to the core clock as one held value with a
 request and acknowledge handshake, so a register shows the trainer a few

@@ -339,18 +339,18 @@ count, the six words a tap and the two words a tap of the return are
 fixed by the RTL. The margin covers a gearbox latency other than the
 three words of the simulation model.
 
-==========================================================  ===========
-Step                                                        Words
-==========================================================  ===========
-training seen on the data pairs (4 words, 4 of pipeline)   8
-sweep, 128 taps of 6 words, and the choice after the last  779
-return to the chosen taps, 2 words a tap, at most 127 taps  255
-word alignment, 8 hits in a row and the deskew              16
-training words counted by the deframer                      16
-sum                                                         1,074
-margin                                                      78
-minimum training run                                        1,152
-==========================================================  ===========
+============================================================  ===========
+Step                                                          Words
+============================================================  ===========
+training seen on the data pairs (4 words, 4 of pipeline)      8
+sweep, 128 taps of 6 words, and the choice after the last     779
+return to the chosen taps, 2 words a tap, at most 127 taps    255
+word alignment, 8 hits in a row and the deskew                16
+training words counted by the deframer                        16
+sum                                                           1,074
+margin                                                        78
+minimum training run                                          1,152
+============================================================  ===========
 
 A training run of at least 1,152 words (14.4 us) is therefore sent at
 every training. A run sent while the link is up, without an rx reset,
@@ -1037,23 +1037,23 @@ of the word clock, for a clock that returns at once. A clock that stays
 away for longer adds its absence, and the realignment then takes the
 host reaction and the training run after its return.
 
-==================================================  ===============  ===========
-Step                                                Figure           Time
-==================================================  ===============  ===========
-loss seen on the word-clock pair, heartbeat stops   4 words and      0.1 us
+==================================================  =================  ===========
+Step                                                Figure             Time
+==================================================  =================  ===========
+loss seen on the word-clock pair, heartbeat stops   4 words and        0.1 us
                                                     4 of pipeline
-core watchdog                                       1,050 core       10.0 us
+core watchdog                                       1,050 core         10.0 us
                                                     clocks (default)
-flush, realign held and rx reset released           64 core clocks   0.7 us
+flush, realign held and rx reset released           64 core clocks     0.7 us
                                                     and 3 rx clocks
-FLUSH frame to the host                             transmit FIFO,   1.0 us
+FLUSH frame to the host                             transmit FIFO,     1.0 us
                                                     4 words of 50 ns
-host reaction                                       assumed          20.0 us
-training run, with the sweep of all nine pairs      1,152 words      14.4 us
+host reaction                                       assumed            20.0 us
+training run, with the sweep of all nine pairs      1,152 words        14.4 us
 in parallel, word alignment and training words
-first frame                                                          0.1 us
-total                                                                46.3 us
-==================================================  ===============  ===========
+first frame                                                            0.1 us
+total                                                                  46.3 us
+==================================================  =================  ===========
 
 The total of 46.3 us is below the 1 ms of the requirement, and a host
 may take up to 973 us to react before the limit is reached. The host
