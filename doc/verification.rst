@@ -300,7 +300,7 @@ cx_flush_result_order is the one known miss. With the minimum training
 run its first CTU arrives 47 us after power-up, before the SDRAM
 channels end their 100 us power-up wait, and after the later CRC-burst
 flush CTU 0 returns an SbTMVP candidate where the model has a zero
-candidate. With a 1,000 us wait at power-up the case passes. The cause
+candidate. It fails with a 90 us wait at power-up and passes with 150 us or 1,000 us. The cause
 in the core or the store manager is not traced yet. The failures of the
 earlier runs had the
 causes below, each fixed at its source: the testbench's SDRAM capture phase
