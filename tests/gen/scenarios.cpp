@@ -1139,14 +1139,14 @@ void add_recovery_cases(std::map<std::string, Scenario>& all)
                 std::vector<Beats> early = stream.reference_blocks(0, stream.slot_of_poc(0));
                 stream.send_blocks(early, 0, 8);
                 corrupt_burst(stream, 8);
-                stream.recover_training(false);
+                stream.recover_training();
 
                 std::vector<Beats> held = stream.reference_blocks(1, stream.slot_of_poc(1));
                 stream.send_blocks(held, 0, 1);
                 stream.writer().idle(64);
                 stream.writer().clock_stop(200);
 
-                stream.recover_training(true);
+                stream.recover_training();
                 stream.rewrite_live(2);
                 stream.send_picture(2);
                 return true;
@@ -1213,7 +1213,7 @@ void add_recovery_cases(std::map<std::string, Scenario>& all)
                     return false;
                 stream.writer().settle(-1, -1);
                 corrupt_burst(stream, 8);
-                stream.recover_training(false);
+                stream.recover_training();
                 stream.rewrite_live(2);
                 stream.send_picture(2);
                 return true;
