@@ -313,8 +313,12 @@ cx_flush_result_order is the one known miss. With the minimum training
 run its first CTU arrives 47 us after power-up, before the SDRAM
 channels end their 100 us power-up wait, and after the later CRC-burst
 flush CTU 0 returns an SbTMVP candidate where the model has a zero
-candidate. It fails with a 90 us wait at power-up and passes with 150 us or 1,000 us. The cause
-in the core or the store manager is not traced yet. The failures of the
+candidate. It fails with a 90 us wait at power-up and passes with 150 us
+or 1,000 us. The store manager starts the collocated run of CTU 0 while
+the channels are not ready and answers its beats with zeros, and then
+issues the run's bursts when the channels come up at 111 us. Their beats
+are merged into the answer of the next request, and every later fill and
+run is answered with the data of the one before it. The failures of the
 earlier runs had the
 causes below, each fixed at its source: the testbench's SDRAM capture phase
 (the testbench has no board delay), the refused PICTURE_START after
