@@ -1353,6 +1353,15 @@ still equals the slot's generation as the beat leaves the store
 manager, and it is clear for every beat answered while the channels
 are not ready.
 
+A fill or run taken while the channels are not ready (at power-up or
+after an sdram reset) is held until the store manager sees both
+channels ready, and it is then issued and answered from the devices.
+Requests already issued when the channels fall are answered at once,
+with zero data for every beat still to come. A run whose bursts are
+being issued at that point is cut, so none of its remaining bursts is
+issued after the channels return. Every beat that a channel sends
+therefore answers the request at the head of the merge.
+
 Where requests meet on one row the outcome is as follows.
 
 ===================================  ==========================================

@@ -293,7 +293,7 @@ reset_core              core reset alone, FLUSH of reason 3, counters cleared   
 reset_tx                tx reset alone, FLUSH of reason 4                         pass
 reset_sdram             sdram reset alone, slots lost, devices initialised again  pass
 cx_fill_before_commit   fill issued before its rows are committed                 pass
-cx_flush_result_order   flush after an odd number of results                      miss
+cx_flush_result_order   flush after an odd number of results                      pass
 cx_lost_first_block     lost first block of a rewrite                             pass
 cx_retag_in_flight      strip buffer retagged with fills in flight                pass
 cx_rewrite_during_fill  rewrite of a slot while its window is filled              pass
@@ -303,23 +303,46 @@ cx_stale_fill_waits     stale fill waiting for a watermark that never comes     
 Every case of the table passes at commit 99fa995. With the cases of
 section 9, all 29 runs of ``make top-test JOBS=2 TOP_JOBS=2`` pass at
 511b141 and again at b365a7e. Since the host model trains for the
-minimum run of 1,152 words, cx_flush_result_order is a listed miss
-(section 6).
+minimum run of 1,152 words, the first CTU of every case arrives before
+the SDRAM channels are ready. cx_flush_result_order was a listed miss
+for that reason until the store manager fix described in section 6.
 
 6 Known misses
 ==============
 
-cx_flush_result_order is the one known miss. With the minimum training
-run its first CTU arrives 47 us after power-up, before the SDRAM
-channels end their 100 us power-up wait, and after the later CRC-burst
-flush CTU 0 returns an SbTMVP candidate where the model has a zero
-candidate. It fails with a 90 us wait at power-up and passes with 150 us
-or 1,000 us. The store manager starts the collocated run of CTU 0 while
-the channels are not ready and answers its beats with zeros, and then
-issues the run's bursts when the channels come up at 111 us. Their beats
-are merged into the answer of the next request, and every later fill and
-run is answered with the data of the one before it. The failures of the
-earlier runs had the
+There is no known miss. The last one, cx_flush_result_order, came from
+the store manager. With the minimum training run the first CTU arrives
+47 us after power-up, before the SDRAM channels end their 100 us
+power-up wait. The store manager started its collocated run while the
+channels were not ready, answered the run's beats with zeros, and still
+issued the run's bursts when the channels came up at 111 us. Their beats
+were merged into the answer of the next request, so every later fill and
+run carried the data of the one before it. After the later CRC-burst
+flush, CTU 0 then returned an SbTMVP candidate where the model has a
+zero candidate. The case failed with a 90 us wait at power-up and passed
+with 150 us or 1,000 us.
+
+A run is now held until both channels are ready, and a run cut by a fall
+of the channels issues no further burst (Interfaces, section 13.3). The
+store manager reports a read beat that waits while no request heads its
+merge. Its testbench sends a run before the channels are ready, and it
+resets the sdram domain while runs are issued. Each half of the fix is a
+planted fault of the store manager testbench. The first two failing
+runs used the RTL of 3c1e696, the third the fix without its cut, and the
+passing runs the fixed RTL. They are listed below.
+
+==============================================  ===========================  ================
+Run                                             Failing RTL                  Fixed RTL
+==============================================  ===========================  ================
+cx_flush_result_order, word level (old RTL)     FAIL, 202 candidates, 4      pass
+                                                messages, 154 tasks
+mem-store-test, run before ready (old RTL)      FAIL, 1,097 failures,        pass
+                                                2,734 error lines
+mem-store-test, sdram reset during runs         FAIL, 48 failures, 167       pass, 2 runs cut
+(fix without the cut)                           error lines
+==============================================  ===========================  ================
+
+The failures of the earlier runs had the
 causes below, each fixed at its source: the testbench's SDRAM capture phase
 (the testbench has no board delay), the refused PICTURE_START after
 training, rows-not-stored flags and rewrites not passed to the

@@ -669,6 +669,12 @@ module store_manager (
     wire chunk_ready = col_chunk[0] ? b_open : a_open;
     wire issue_chunk = col_busy && chunk_ready;
     wire col_done    = issue_chunk && col_chunk_last;
+
+    // A run being issued when the channels fall is cut. The merge answers
+    // its beats with zeros, so a burst issued after the channels return
+    // would have no request left to answer.
+    wire col_cut     = col_busy && !sdram_up;
+    wire col_end     = col_done || col_cut;
     wire issue_a     = issue_fill || (issue_chunk && !col_chunk[0]);
     wire issue_b     = issue_fill || (issue_chunk && col_chunk[0]);
 
@@ -1258,7 +1264,7 @@ module store_manager (
             // Each ready is registered and drops for the clock after a
             // take, so one request at a time sits in each register.
             fill_req_rdy <= running && !fill_take && (!fq_valid || issue_fill);
-            col_req_rdy  <= running && !col_take && (!cq_valid || col_done);
+            col_req_rdy  <= running && !col_take && (!cq_valid || col_end);
 
             if (fill_take) begin
                 fq_valid   <= 1'b1;
@@ -1284,15 +1290,18 @@ module store_manager (
                 cq_row   <= col_req[`CQ_GROW];
                 cq_first <= col_req[`CQ_GCOL];
                 cq_count <= col_req[`CQ_COUNT];
-            end else if (col_done) begin
+            end else if (col_end) begin
                 cq_valid <= 1'b0;
             end
 
             // left high for the clock after an issue, when fq_valid is low
             fill_committed <= fq_clamped && fill_committed_now;
             cq_fresh       <= col_take;
+
+            // A run waits for the channels as a fill waits for the port
+            // readies, because the merge answers zeros while they are down.
             col_committed  <= cq_valid && !col_take && !cq_fresh && !start_col && !col_busy &&
-                              col_committed_now;
+                              col_committed_now && sdram_up;
 
             // ---- issue -------------------------------------------
             cha_rd_req_valid <= issue_a;
@@ -1315,6 +1324,8 @@ module store_manager (
                 if (col_chunk_last)
                     col_busy <= 1'b0;
             end
+            if (col_cut)
+                col_busy <= 1'b0;
 
             // The used count lags the tracker by up to three entries,
             // which the limit of 29 leaves room for.
@@ -1417,6 +1428,8 @@ module store_manager (
             $display("STORE MANAGER ERROR: beat buffer overflow at %0t", $realtime);
         if (a_bursts > 5'd16 || b_bursts > 5'd16)
             $display("STORE MANAGER ERROR: more than 16 bursts outstanding at %0t", $realtime);
+        if (sdram_up && !head_valid && (a_has || b_has))
+            $display("STORE MANAGER ERROR: read beat waiting with no request to answer at %0t", $realtime);
         if (take_head != (rb_take && !rbd && rbf && !rb_cut))
             $display("STORE MANAGER ERROR: sub-header flag out of step at %0t", $realtime);
         for (q = 0; q < 4; q = q + 1) begin

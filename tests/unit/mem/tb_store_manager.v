@@ -335,6 +335,7 @@ module tb_store_manager;
     end
 
     reg [31:0] col_queue  [0:255];
+    reg        col_check  [0:255];
     integer    col_head = 0, col_tail = 0, col_done = 0, col_beats = 0;
     reg [31:0] col_current;
     reg [17:0] col_seen;
@@ -353,6 +354,7 @@ module tb_store_manager;
         input [3:0] count;
         begin
             col_queue[col_tail % 256] = {12'd0, count, first_entry, grid_row, slot};
+            col_check[col_tail % 256] = 1'b1;
             col_tail = col_tail + 1;
         end
     endtask
@@ -364,7 +366,8 @@ module tb_store_manager;
             entry_abs   = col_current[15:9] + col_rsp[68:65];
             expected_beat = shadow[shadow_index(col_current[1:0], 1'b1, col_current[8:2],
                                                 2 * entry_abs + col_rsp[64])];
-            if (col_rsp[68:65] >= col_current[19:16] || col_rsp[63:0] !== expected_beat ||
+            if (col_rsp[68:65] >= col_current[19:16] ||
+                (col_check[col_done % 256] && col_rsp[63:0] !== expected_beat) ||
                 col_seen[2 * col_rsp[68:65] + col_rsp[64]]) begin
                 if (failures < 12)
                     $display("FAIL col run %0d entry %0d second %0d: %h, expected %h",
@@ -470,6 +473,11 @@ module tb_store_manager;
     integer row, slot, beat, x, count, first_entry, grant_before, gen_before;
 
     integer taken_at_flush = 0;
+    integer runs_cut = 0;
+
+    always @(posedge clk_core)
+        if (dut.col_busy && dut.sdram_up_q && !dut.sdram_up)
+            runs_cut = runs_cut + 1;
 
     task restart_credits;
         begin
@@ -496,8 +504,16 @@ module tb_store_manager;
         rst_core = 1'b0;
         repeat (3) @(posedge clk_sdram);
         rst_sdram = 1'b0;
+
+        // ---- collocated run before the channels are ready ---------
+        // The run must wait for the channels and be answered from them.
+        // Its rows were never written, so its data is not checked.
+        queue_col(1, 0, 0, 8);
+        col_check[0] = 1'b0;
         while (!(a_ready && b_ready))
             @(posedge clk_core);
+        expect_value("run answered before the channels", col_done, 0);
+        wait_requests;
         expect_value("grant after reset", ref_grant, 8);
 
         // ---- picture into slot 1, luma and motion ----------------
@@ -841,6 +857,40 @@ module tb_store_manager;
             store_block(3, 1'b0, row, 1'b0, 16'd62, 3200 + row);
         wait_requests;
         expect_value("runs answered around the waiting fill", col_done, col_tail);
+
+        // ---- SDRAM reset while runs are issued --------------------
+        // A run that the reset cuts is answered with zeros and sends no
+        // further burst, so the runs after the channels return stay in
+        // step with their answers.
+        runs_cut = 0;
+        for (count = 0; count < 4; count = count + 1) begin
+            for (row = 0; row < 20; row = row + 1) begin
+                queue_col(3, row % 3, 0, 8);
+                col_check[(col_tail - 1) % 256] = 1'b0;
+            end
+            @(posedge clk_core);
+            while (!dut.col_busy)
+                @(posedge clk_core);
+            repeat (2 * count) @(posedge clk_core);
+            rst_sdram <= 1'b1;
+            repeat (6) @(posedge clk_sdram);
+            rst_sdram <= 1'b0;
+            wait_requests;
+            while (!(a_ready && b_ready))
+                @(posedge clk_core);
+        end
+        $display("runs cut by an sdram reset: %0d", runs_cut);
+        if (runs_cut == 0) begin
+            $display("FAIL no run was being issued as the channels fell");
+            failures = failures + 1;
+        end
+        store_block(3, 1'b0, 0, 1'b1, 16'd63, 3500);
+        for (row = 0; row < 3; row = row + 1)
+            store_block(3, 1'b1, row, 1'b0, 16'd63, 3600 + row);
+        wait_committed;
+        for (count = 0; count < 6; count = count + 1)
+            queue_col(3, count % 3, 0, 8);
+        wait_requests;
 
         // ---- flush of a sub-header held for a buffer --------------
         // Eight blocks wait in the buffers while the sdram side is held
