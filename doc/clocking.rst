@@ -43,9 +43,11 @@ tx        ``clk_tx``           CLKDIVF 3.5 of eclk_tx          80 MHz   80 MHz  
 
 Only clocks of one PLL keep a fixed phase. The capture clocks trail the
 sdram clock by ``CAPTURE_PHASE mod 360`` of their channel, set in
-eighths of the 1.6 ns VCO period (200 ps, 9 degrees). The default of
-396 degrees gives 36 degrees, or 0.8 ns. Paths between sdram and a
-capture clock are timed against that phase (section 4).
+eighths of the 1.6 ns VCO period (200 ps, 9 degrees). The build's
+phase of 414 degrees gives 54 degrees, or 1.2 ns. Paths between sdram
+and a capture clock are timed against that phase (section 4). The DQ
+input delays that calibration sets lie between the pads and the
+capture registers, outside these paths.
 
 The edge clocks and their divided word clocks meet only inside the
 IDDR71B and ODDR71B cells, whose gearboxes are aligned by the start-up

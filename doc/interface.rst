@@ -310,7 +310,7 @@ Bits        Field
 ==========  ============================================================
 
 Flush reasons are 1 lost link clock, 2 CRC burst, 3 core reset, 4 tx
-reset.
+reset and 6 SDRAM calibration failed.
 
 4.1 Per-8x8 results
 -------------------
@@ -706,6 +706,18 @@ The receive PLL may relock later than the host's training run, so after
 training the host reads a register, and when no REG_DATA comes within
 100 us it trains again.
 
+A failed read-capture calibration of either SDRAM channel (SDRAM
+Channels, section 5.7) is reported once with a FLUSH of reason 6. It
+acts as the other flushes do (every CTU in flight is flushed, and the
+parser waits for training), and the store stays invalid until a later
+sdram reset calibrates again and passes. While the store is invalid,
+no slot takes a row. Reference blocks are still taken from the link
+and dropped, each counted in BLOCK_DROPPED, and their credits are
+returned, so the grant keeps moving. Fills and collocated runs are
+answered at once with their data marked not valid, and candidates that
+need stored rows are flagged as such (section 12). A calibration that
+fails again after a later sdram reset sends another FLUSH of reason 6.
+
 A reference block that names a POC other than the slot's starts a
 rewrite of the slot as a first block would, but the slot's watermarks
 stay at 0 until the next first block, because the blocks before it are
@@ -953,6 +965,8 @@ Core reset   none                  0              all lost  cleared  waits for t
 tx reset     status 4, open CTU    open CTUs      all lost  kept     waits for training
 rx reset     status 1 at training  no FLUSH       kept      kept     waits for training
 SDRAM reset  none                  no FLUSH       all lost  kept     goes on
+Calibration  status 4, open CTU    open CTUs      all lost  kept     waits for training
+failed
 ===========  ====================  =============  ========  =======  ==================
 
 11.6 Credits
@@ -985,6 +999,8 @@ byte lane      b mod 4
 A line of 1920 bytes fills 240 of the 256 columns of a page on each
 channel, and a strip row of 64 samples is one burst of eight on each
 channel. The four slots end at SDRAM row 1155 of 8192 in every bank.
+Line 32767 (bank 3, row 8191) is reserved. Each channel's calibration
+writes and reads columns 0 to 7 of it, and no slot reaches it.
 
 12 Derivation block
 ===================
@@ -1269,6 +1285,16 @@ stored row, so the watermark falls to its row and ``slot_rewrite``
 pulses for the slot. A block that never arrived leaves the next row
 missing, so it stops the watermark as well.
 
+The store manager also takes ``cal_failed``, high while either
+channel's calibration status shows done and failed, and registers it on
+entry. While it is high, every sub-header is taken as a cut one: its
+block takes no buffer, its beats are dropped, its credit is returned,
+no slot is renewed and ``ev_cal_dropped`` pulses once for it (counted
+in BLOCK_DROPPED). Fills and collocated runs are issued without waiting
+for the channels and answered as while the channels are not ready.
+Blocks that were already in a buffer stay there until the next sdram
+reset, and training sets the grant afresh (section 13.2).
+
 13.2 Slot state and credits
 ---------------------------
 
@@ -1379,8 +1405,15 @@ blk_done               1      a block's last burst has left the buffer,
 blk_done_buffer        3      its buffer
 wbuf_over_quarter      1      more than 2 of the 8 buffers are in use (not
                               used by the channel)
-ready                  1      the channel is initialised and both halves of
-                              its crossings are out of reset
+ready                  1      the channel is initialised, its read capture
+                              is calibrated and both halves of its crossings
+                              are out of reset
+cal_index              5      DQ bit whose calibration result ``cal_bit``
+                              shows
+cal_status             32     calibration status, laid out as CAL_A
+                              (section 14.5)
+cal_bit                32     result of bit ``cal_index``, laid out as
+                              CAL_BIT (section 14.5)
 =====================  =====  =================================================
 
 ``rd_req_ready`` and ``blk_ready`` are the channel's ``ready``. The
@@ -1471,7 +1504,8 @@ sd_dq                  32     device pins, bidirectional (BB)
 =====================  =====  =================================================
 
 The parameters are ``CAPTURE_PHASE`` (degrees from the device edge that
-presents read data, 0 to 719, default 396), ``INIT_WAIT`` (power-up
+presents read data, 0 to 719, default 414), ``CAL_MIN_TAPS`` (narrowest
+passing window that calibration accepts, default 10), ``INIT_WAIT`` (power-up
 wait in clocks, default 12600), ``REFRESH_INTERVAL`` (clocks, default
 925) and the device timings ``T_RCD``, ``T_RP``, ``T_RAS``, ``T_RC``,
 ``T_RRD``, ``T_WR``, ``T_MRD`` and ``T_RFC`` in clocks. The capture
@@ -1481,7 +1515,10 @@ to 72 or 256 to 360 degrees. Every pin register carries ``syn_useioff``
 and must be placed in the I/O cell of its pin. Each output pin register
 is a separate ``sdram_pin_ff`` instance, kept in the hierarchy, so no
 register drives two pins even when both channels hold equal values. The
-three DQ registers of a pin run on ``clk_capture``.
+three DQ registers of a pin run on ``clk_capture``, and each DQ input
+passes a DELAYF between its pad and its input register. The build's
+capture phase is fixed, and calibration sets the delays (SDRAM
+Channels, sections 5.6 and 5.7).
 
 Each channel makes its own copies of the domain resets with
 ``sbm_reset_local``, one each for the controller, the pin registers and
@@ -1690,8 +1727,12 @@ reset alone. It drops the open CTU message with status 1 and restarts
 sequence numbers, counts and raster order.
 
 A flush starts on a core reset (reason 3), a tx reset (4), a clock-loss
-watchdog time-out (1), a bad-frame run (2) or LINK_DOWN (1 or 2 by its
-cause). The parser pulses ``flush``, asserts ``realign``, sends FLUSH
+watchdog time-out (1), a bad-frame run (2), LINK_DOWN (1 or 2 by its
+cause) or a failed SDRAM calibration (6). The last is taken when
+either channel's status shows done and failed, once per failure. While
+the link is up it waits one clock behind the take hold, and while the
+parser waits for training it goes ahead of LINK_UP. A failure seen
+during another flush is reported by a FLUSH of its own after it. The parser pulses ``flush``, asserts ``realign``, sends FLUSH
 with the number of occupied slots as the dropped count, ignores every
 entry until LINK_UP, then pulses ``count_restart``. The watchdog counts
 core clocks without a change of ``rx_heartbeat`` while the link is up.
@@ -1764,7 +1805,32 @@ Address  Name             Access  Reset         Content
 0x0044   FLUSH_REASON     R       0             [3:0] reason of the last flush
 0x0048   LINK_STATE       R       0             [1:0] 0 flushing, 1 waiting
                                                 for training, 2 up
+0x0070   CAL_A            R       0             calibration of channel A:
+                                                [0] done, [1] failed,
+                                                [2] running, [15:8] narrowest
+                                                window in taps, [22:16]
+                                                lowest centre tap, [30:24]
+                                                highest centre tap
+0x0074   CAL_B            R       0             the same for channel B
+0x0078   CAL_INDEX        R/W     0             [5:0] bit shown in CAL_BIT,
+                                                channel * 32 + DQ bit
+0x007C   CAL_BIT          R       0             bit CAL_INDEX: [6:0] centre
+                                                tap, [14:8] first passing
+                                                tap, [23:16] width in taps,
+                                                all 0 when no tap passed
+0x0080   CAL_RUNS         R       0             calibrations started, [15:0]
+                                                channel A, [31:16] channel B
 =======  ===============  ======  ============  ===============================
+
+Calibration results come from the channels' sdram domain (SDRAM
+Channels, section 6). Done is set when a calibration ends, with failed
+when it failed, and running while it is in progress. The window and
+centre fields, and every CAL_BIT, are valid while done is set. CAL_BIT
+shows the bit of a new CAL_INDEX within 40 core clocks of the write,
+far less than a register round trip over the link. A run is counted
+when running rises, the counts wrap at 2^16, and a core reset clears
+them. BLOCK_DROPPED also counts the blocks dropped while the store is
+invalid after a failed calibration (section 8.3).
 
 15 Window cache and lanes
 =========================

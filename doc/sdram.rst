@@ -26,6 +26,17 @@ the per-channel capture clock from the sdram PLL. Read data is captured
 there and moved to the sdram clock, and write data is moved from the
 sdram clock into it (section 5).
 
+The capture clock runs at one phase, fixed at build time, because it
+also launches the write data. Each DQ input instead passes a DELAYF
+between its pad and its input register. After initialisation, at
+power-up and after every sdram reset, the channel writes a pattern to a
+reserved line, reads it back at every delay tap and sets each DQ bit
+to the centre of its own passing window (section 5.7). The channel
+reports ``ready`` and takes traffic only once calibration has passed.
+A failed calibration leaves ``ready`` low until the next sdram reset.
+The results can be read over the register bus (Subblock-Merge
+Coprocessor: Interfaces, section 14.5).
+
 Each output pin register is a separate ``sdram_pin_ff`` instance that
 synthesis keeps in the hierarchy. Both channels run on one sdram clock
 and reset, and synthesis would otherwise merge registers with equal
@@ -61,6 +72,10 @@ column ``8 * (c div 2) + (o mod 32) div 4``, byte lane ``o mod 4``
 uses 30 bursts (240 columns) of each channel page. The four slots use
 4624 lines, which is rows 0 to 1155 of every bank, about 14 % of each
 device.
+
+Line 32767 (bank 3, device row 8191) is reserved for calibration.
+Each channel writes and reads its own columns 0 to 7 of it, and no
+slot reaches it.
 
 A grid entry is 16 bytes, so entry ``e`` of a grid row is the half of
 chunk ``e div 2`` selected by ``e mod 2``. A collocated run of up to
@@ -164,22 +179,32 @@ the 1000 MB/s raw rate of both channels. The channel testbench measures
 Every figure below is assumed. Both channels use the same figures,
 because both are LVCMOS33 on 3.3 V banks with matched traces. Channel B
 spans banks 3 and 4, so its traces are assumed to be matched to the
-same length as channel A.
+same length as channel A. Where grade 7 differs, its figure is given
+after the grade-8 one.
 
-=========================================  ==============  ========
-Figure                                     Value           Source
-=========================================  ==============  ========
-I/O register or ODDRX1F to pad, min / max  2.5 / 4.5 ns    assumed
-Skew between pads of one channel           0.4 ns          assumed
-Forwarded clock duty-cycle error           0.2 ns          assumed
-Input register setup / hold at the pad     0.3 / 0.9 ns    assumed
-PLL phase error and jitter                 +-0.2 ns        assumed
-Board flight, each way, min / max          0.6 / 1.0 ns    assumed
-Clock to command trace mismatch            0.1 ns          assumed
-Device input setup / hold (tIS / tIH)      1.5 / 0.8 ns    assumed
-Device access time at CL 3 (tAC)           5.4 ns          assumed
-Device output hold (tOH)                   2.7 ns          assumed
-=========================================  ==============  ========
+=========================================  ====================  ========
+Figure                                     Value                 Source
+=========================================  ====================  ========
+I/O register or ODDRX1F to pad, min / max  2.5 / 4.5 ns,         assumed
+                                           grade 7 2.5 / 5.0 ns
+Skew between pads of one channel           0.4 ns                assumed
+Forwarded clock duty-cycle error           0.2 ns                assumed
+Input register setup / hold at the pad,    0.3 / 0.9 ns          assumed
+DELAYF at tap 0 included
+DELAYF step                                25 ps, 128 taps       assumed
+Round-trip drift after calibration         +-0.1 ns              assumed
+PLL phase error and jitter                 +-0.2 ns              assumed
+Board flight, each way, min / max          0.6 / 1.0 ns          assumed
+Clock to command trace mismatch            0.1 ns                assumed
+Device input setup / hold (tIS / tIH)      1.5 / 0.8 ns          assumed
+Device access time at CL 3 (tAC)           5.4 ns                assumed
+Device output hold (tOH)                   2.7 ns                assumed
+=========================================  ====================  ========
+
+The *round trip* ``R`` is the forwarded clock's clock-to-pad time plus
+the flight to the device and back. It is 3.7 to 6.5 ns on grade 8 and
+3.7 to 7.0 ns on grade 7, with 5.1 ns in the middle of the grade-8
+range.
 
 5.2 Commands
 ------------
@@ -187,7 +212,8 @@ Device output hold (tOH)                   2.7 ns          assumed
 Commands, addresses and DQM leave I/O registers on the rising sdram
 edge, and the device samples them on the rising edge of the forwarded
 clock, half a period (4.0 ns) later. Clock and commands take the same
-kind of output path, so only skews enter the budget below.
+kind of output path, so only skews enter the budget below, and it holds
+on both grades.
 
 =======================  ================================================  ========
 Check                    Arithmetic                                        Margin
@@ -199,35 +225,31 @@ Hold at the device       4.0 - 0.4 - 0.2 - 0.1 = 3.3 ns against 0.8 ns     2.5 n
 5.3 Read data
 -------------
 
+Read data is captured in the DQ input registers on the capture clock,
+which runs at a fixed phase chosen at build time (section 5.6). Every
+DQ input passes a DELAYF between its pad and its register, and
+calibration sets each delay (section 5.7). The DELAYF lies outside the
+on-chip paths, so the capture register, its hop to the sdram clock and
+the write path are timed alike at every tap.
+
 Times are taken from the sdram edge at which a READ leaves its I/O
-register, plus 2.5 periods (20 ns), which is the device edge before
-the one that presents word 0. Word 0 is then valid at the FPGA pad from
-the latest start to the earliest end below.
+register, plus 2.5 periods (20 ns), which is the edge before the one at
+which the device presents word 0. Word 0 is valid at the FPGA pad from
+``R + 5.4`` to ``R + 8.0 + 2.7 = R + 10.7`` ns. The capture edge lies at
+``T = 4.0 + P``, where ``P`` is ``CAPTURE_PHASE`` in nanoseconds, counted
+from the edge CL periods after the READ. With a delay ``d`` the input
+register needs ``R + 5.4 + d + 0.3 + 0.2 <= T`` and
+``T <= R + 10.7 + d - 0.9 - 0.2``, so the delays that capture correctly
+are
 
-=====================  ==========================================  =========
-Limit                  Arithmetic                                  Time
-=====================  ==========================================  =========
-Latest valid start     4.5 + 1.0 + 5.4 + 1.0                       11.9 ns
-Earliest end           8.0 + 2.5 + 0.6 + 2.7 + 0.6                 14.4 ns
-Eye at the pad                                                     2.5 ns
-Sampling window        11.9 + 0.3 + 0.2 to 14.4 - 0.9 - 0.2        12.4 to 13.3 ns
-=====================  ==========================================  =========
+``T - R - 9.6 <= d <= T - R - 5.9``.
 
-``CAPTURE_PHASE`` is counted from the sdram edge CL periods after the
-READ leaves (24 ns in the same frame), so the window is 8.4 to 9.3 ns,
-or 378 to 418 degrees. The default is 396 degrees, which leaves 0.4 ns
-to the early limit and 0.5 ns to the late one. The sdram PLL steps the
-capture clock in eighths of its 625 MHz VCO period, 200 ps or 9 degrees
-(Subblock-Merge Coprocessor: Pins, Clocks and Resets, section 3). The
-clock phase is ``CAPTURE_PHASE mod 360`` (36 degrees, 4 steps), and the
-whole period is absorbed by the read latency.
-
-The margin is small and rests on the spread of the output clock-to-pad
-time, which enters the round trip in full. It should be confirmed on
-the board by sweeping the phase, and each channel keeps its own phase
-for that reason. A grade-7 part with 0.5 ns more clock-to-pad leaves a
-0.4 ns window. The read window (18 to 58 degrees of clock phase) lies
-inside the write range of section 5.5.
+This window is 3.7 ns (148 taps) wide, wider than the 3.175 ns that the
+127 steps of the DELAYF cover. A slow part (large ``R``) needs little
+delay and a fast part needs much, so the capture edge must be late
+enough for the slowest part and early enough for the fastest. A
+window is counted from tap 0 when its start lies below it and cut at
+tap 127 when its end lies beyond it.
 
 5.4 Moving data between the sdram and capture clocks
 ----------------------------------------------------
@@ -250,10 +272,10 @@ Above 180 degrees      capture rising, falling capture        sdram, then the ne
 
 The read latency, from the clock at which the READ is chosen to the
 word in the sdram domain, is ``CL + 3 + CAPTURE_PHASE div 360`` clocks,
-plus one when the clock phase exceeds 180 degrees (7 at the default).
+plus one when the clock phase exceeds 180 degrees (7 at 414 degrees).
 The placement of channel A on its pins reports at most 1.9 ns from the
 capture to the sdram clock and 3.0 ns from the sdram clock to the
-falling capture edge, against 7.2 and 4.8 ns available at 36 degrees.
+falling capture edge, against 6.8 and 5.2 ns available at 54 degrees.
 The pin reset copy is released on the sdram clock and reaches the
 capture registers with an unknown phase. That is harmless, because every input
 of those registers equals its reset value for several clocks after the
@@ -270,13 +292,15 @@ PLL phase error (0.2 ns) adds to the skews of section 5.2, so the device
 sees setup ``4.0 - o - 0.9`` and hold ``4.0 + o - 0.9``. Setup holds for
 ``o`` up to 1.6 ns and hold for ``o`` down to -2.3 ns, so the clock phase
 must lie in 0 to 72 or 256 to 360 degrees. The table below gives the
-margins at the default of 36 degrees.
+margins at the chosen clock phase of 54 degrees (section 5.6). Clock
+and data leave through the same kind of output cell, so a grade-7
+part, whose outputs are slower, keeps the same margins.
 
 =======================  ================================================  ========
 Check                    Arithmetic                                        Margin
 =======================  ================================================  ========
-Setup at the device      4.0 - 0.8 - 0.9 = 2.3 ns against 1.5 ns           0.8 ns
-Hold at the device       4.0 + 0.8 - 0.9 = 3.9 ns against 0.8 ns           3.1 ns
+Setup at the device      4.0 - 1.2 - 0.9 = 1.9 ns against 1.5 ns           0.4 ns
+Hold at the device       4.0 + 1.2 - 0.9 = 4.3 ns against 0.8 ns           3.5 ns
 =======================  ================================================  ========
 
 Inside the channel, each beat passes the buffer's output register and
@@ -290,6 +314,101 @@ and needs four clocks, and no CAS issues at prefetch step 2. A
 simulation check compares the registers with the enable's definition
 on every clock; the channel testbench fails on it when the word-4 term
 is planted as word 5.
+
+5.6 Capture phase
+-----------------
+
+The capture clock also clocks the DQ output registers, so its phase
+must stay inside the write range of section 5.5 (clock phase 0 to 72 or
+256 to 360 degrees). The sdram PLL steps it in 9 degrees (200 ps).
+
+The grade-7 slow part (``R = 7.0`` ns) passes ``T - 12.9`` ns of taps, and
+this must reach ``CAL_MIN_TAPS`` (0.25 ns, section 5.7), so ``P`` must be
+at least 9.15 ns. Write setup allows at most 1.6 ns of clock phase, so
+``P`` is at most 9.6 ns. Of the two steps in between, 414 degrees (9.2 ns,
+clock phase 54 degrees) leaves 0.4 ns of write setup margin and a
+13-tap window for the grade-7 slow part, and 423 degrees leaves 0.2 ns
+and 21 taps. ``CAPTURE_PHASE`` is 414 on both channels and both grades,
+because a read window that is too narrow is caught by calibration
+while a write that misses its setup is not. The fastest part
+(``R = 3.7`` ns) starts its window 0.1 ns before tap 0.
+
+The windows at ``T = 13.2`` ns that result are listed below, with the
+tap that calibration chooses.
+
+====================  ==========  ======================  ========  ===============
+Part                  R           Delay window            Taps      Centre, margin
+====================  ==========  ======================  ========  ===============
+Fast, both grades     3.7 ns      -0.1 to 3.6 ns          0 to 127  63, 1.7 ns
+Middle, grade 8       5.1 ns      -1.5 to 2.2 ns          0 to 88   44, 1.1 ns
+Slow, grade 8         6.5 ns      -2.9 to 0.8 ns          0 to 32   16, 0.4 ns
+Slow, grade 7         7.0 ns      -3.4 to 0.3 ns          0 to 12   6, 0.15 ns
+====================  ==========  ======================  ========  ===============
+
+The margin is the distance from the chosen delay to the nearer end of
+the window. Calibration passes for every round trip from 0.65 to
+7.07 ns, which covers both grades. A part or board with a longer round
+trip needs less than no delay and fails calibration. The grade-7 slow
+part is 0.07 ns from that limit, which is the lost slack that the grade-7
+image was expected to show.
+
+The testbench device model has no input setup, hold or jitter, so its
+window runs from ``T - R - 10.7`` to ``T - R - 5.4``. At the middle round
+trip of 5.1 ns it passes taps 0 to about 108, and calibration fails
+when the round trip reaches 7.6 ns (9 taps) or more.
+
+5.7 Calibration
+---------------
+
+Each channel calibrates after its initialisation, at power-up and after
+every sdram reset, and ``ready`` stays low until it has passed. The
+sequence is as follows.
+
+1. Every DELAYF is loaded to tap 0.
+2. One write burst puts the pattern below on the reserved line
+   (section 2).
+3. For each tap from 0 to 127 the burst is read back, every bit of the
+   eight words is compared, and then every delay steps up one tap.
+4. For each DQ bit, the first run of passing taps gives its first and
+   last tap. A run still passing at tap 127 is cut off there.
+5. Calibration fails when a bit has no passing tap or when the
+   narrowest run is shorter than ``CAL_MIN_TAPS``.
+6. Otherwise every delay steps down from 127 to its own centre,
+   ``(first + last) div 2``, and ``ready`` rises.
+
+The pattern words are given below, word 0 first.
+
+=====  ==============
+Word   Value
+=====  ==============
+0      ``0xFFFFFFFF``
+1      ``0x00000000``
+2      ``0xAAAAAAAA``
+3      ``0x55555555``
+4      ``0x00000000``
+5      ``0xFFFFFFFF``
+6      ``0x55555555``
+7      ``0xAAAAAAAA``
+=====  ==============
+
+Every bit sees both levels and both transitions. Word 0 follows an
+idle bus and differs from word 1 in every bit, so a capture one word
+early or late fails on every bit.
+
+``CAL_MIN_TAPS`` is 10 taps (250 ps). After calibration the round trip
+may drift by 0.1 ns, and the chosen centre may lie up to one tap from
+the true centre, because the ends of a run are found to a tap and the
+centre is rounded down. A run of 10 taps keeps 4 whole taps (0.1 ns)
+from the chosen centre to its nearer end, which covers the drift.
+
+A pass takes one read per tap. The read is issued about four clocks
+after it is asked for, its eight words return after the read latency
+of 7 clocks, and the step takes two more, so a tap costs 21 clocks and
+the sweep about 2,700 clocks. Refresh keeps running and delays a few
+taps by up to 15 clocks. The summary takes 34 clocks and the return to
+the centres two clocks per tap above the lowest centre. Calibration
+takes about 22 us from the end of initialisation to ``ready``, and at
+most 25 us.
 
 6 Clock crossings
 =================
@@ -311,7 +430,21 @@ Capture to sdram           capture,     fixed phase, section 5.4
                            sdram
 Write data to capture      sdram,       fixed phase, section 5.4
                            capture
+Calibration status         sdram, core  handshake (``sbm_bus_sync``), 32 bits
+Calibration bit index      core, sdram  handshake (``sbm_bus_sync``), 5 bits
+Calibration bit result     sdram, core  handshake (``sbm_bus_sync``), 32 bits
+DELAYF controls            sdram, pad   registers on the sdram clock, changed
+                                        only while no read data is in flight
 =========================  ===========  =============================================
+
+The calibration words cross as whole values, so the register bus never
+sees a word that is partly old. The status word is sent again after
+every handshake, which takes up to 12 clocks, and a bit result follows
+a change of the index within 40 core clocks. The DELAYF controls are not
+synchronous to the capture clock. ``LOADN`` and ``DIRECTION`` settle
+several clocks before a ``MOVE``, each ``MOVE`` pulse lasts one sdram
+clock, and the next read after a step leaves the controller at least
+six clocks later.
 
 Every core-side port of the channel is registered where it enters the
 channel and again where it leaves the store manager, so the crossings
@@ -345,8 +478,10 @@ Testbench                   What it checks
                             with reads on half the bus over 5 refresh
                             intervals, data against a shadow, zero device
                             errors, the FPGA and the device never driving
-                            DQ together; run at capture phases 135, 270 and
-                            387 with board delays
+                            DQ together; each run calibrates before its
+                            traffic, at capture phases 135, 270 and 387
+                            with board delays and at 414 with the middle
+                            round trip of 5.1 ns
 ``tb_store_manager``        blocks to the devices and back through fills and
                             collocated runs, row clamping, watermark and
                             generation rules (rows out of order, below the
@@ -406,6 +541,34 @@ The channel build still maps with wide LUTs, which the whole-design
 synthesis does not. Built without them, the channel reaches 186.5 and
 192.6 MHz (sdram) on seeds 1 and 2.
 
+
+
+7.1 Calibration rules
+---------------------
+
+The rules below hold at the ports and pins of each channel, and the
+tests of calibration check against them.
+
+* ``ready`` is low from reset until calibration passes. It rises at most
+  25 us after the MODE REGISTER SET of the initialisation, and no port
+  takes a transfer before it rises.
+* Between the MODE REGISTER SET and ``ready`` the device sees exactly one
+  WRITE and 128 READs, all to bank 3, row 8191, column 0, besides
+  refresh and the ACTIVE and PRECHARGE commands that they need. The
+  WRITE carries the pattern of section 5.7 and comes first.
+* When ``ready`` rises, each DELAYF stands at the centre that the
+  results of bit ``i`` report, ``(first + last) div 2``.
+* A calibration fails when a bit has no passing tap or a run is shorter
+  than ``CAL_MIN_TAPS`` (10). ``ready`` then stays low, the status shows
+  done and failed, and the core reports it once with a FLUSH of reason 6
+  (Subblock-Merge Coprocessor: Interfaces, section 8.3).
+* Every sdram reset starts a new calibration, whatever the result of the
+  last one.
+
+With the device model at a board round trip ``R`` and the build's
+capture phase of 414 degrees, bit windows start at tap 0 for every ``R``
+above 2.5 ns and end near tap ``(7.8 - R) / 0.025``. Calibration passes
+up to about 7.5 ns and fails from 7.6 ns, as derived in section 5.6.
 
 8 Run record: pin registers in the whole design
 ===============================================

@@ -33,7 +33,7 @@ Parameter            Grade 8     Grade 7     Meaning
 ``CORE_MHZ``         105         95          core clock
 ``GRADE``            8           7           speed grade, read back by the host
 ``RX_SAMPLE_STEPS``  4           4           rx sample edge, eighths of a bit
-capture phase A, B   393.75      393.75      degrees, in steps of 11.25 (7.1)
+capture phase A, B   414         414         degrees, fixed, in steps of 9 (7.1)
 ===================  ==========  ==========  ====================================
 
 2 Costing
@@ -552,10 +552,16 @@ device row L / 4, and the 32-byte chunks of a line alternate between
 the channels, so a strip row of 64 samples is one burst on each channel
 at once. The address map, device timing and arbitration are in the
 SDRAM channel document, sections 2 to 4, and in section 11.7 of the
-interface document.
+interface document. Line 32767 (bank 3, row 8191) of each channel is
+reserved for calibration.
 
 The I/O budget of both channels, with every figure assumed, is in
-section 5 of the SDRAM channel document. Its results are summarised
+section 5 of the SDRAM channel document. The capture clock of each
+channel runs at a phase fixed at build time, 414 degrees from the
+CAS-latency edge, because it also launches the write data. Each DQ
+input passes a DELAYF of 128 taps of 25 ps between its pad and its
+input register, and the channel calibrates these delays after every
+initialisation before it takes traffic. The results are summarised
 below.
 
 ==========================  =====================  ============================
@@ -563,19 +569,22 @@ Check                       Result                 Note
 ==========================  =====================  ============================
 command setup at device     1.8 ns margin          forwarded inverted clock
 command hold at device      2.5 ns margin
-read data window at FPGA    12.4 to 13.3 ns        0.9 ns wide
-capture phase window        378 to 418 degrees     8.4 to 9.3 ns after the
-                                                   CAS-latency edge
+write setup at device       0.4 ns margin          clock phase 54 degrees
+write hold at device        3.5 ns margin
+read window per DQ bit      3.7 ns                 wider than the 3.175 ns
+                                                   delay range
+round trips calibrated      0.65 to 7.07 ns        grade 8 needs 3.7 to 6.5,
+                                                   grade 7 3.7 to 7.0
+narrowest accepted window   10 taps (250 ps)       ``CAL_MIN_TAPS``
+calibration time            about 22 us            at most 25 us after the
+                                                   device is initialised
 ==========================  =====================  ============================
 
-With the capture step of 11.25 degrees (section 5.1), the settings
-inside the window are 382.5, 393.75, 405 and 416.25 degrees. The
-default becomes 393.75 degrees, which leaves 0.35 ns to the early limit
-and 0.55 ns to the late one. The read margin rests on the spread of the
-output clock-to-pad time, so each channel keeps a separate capture
-phase for a board sweep. A grade-7 part with 0.5 ns more clock-to-pad
-leaves a window of 0.4 ns, which holds one or two settings of the
-250 ps step.
+The grade-7 slow part leaves a window of 13 taps against the 10 that
+calibration requires. A part or board outside the calibrated range
+fails calibration, which is reported to the host as an SDRAM error
+(FLUSH reason 6) and leaves the store invalid until the next sdram
+reset.
 
 7.2 LVDS link
 -------------
@@ -617,8 +626,7 @@ less insertion offset spread                713 - 600                    113
 
 The margin of 113 ps rests on assumed figures, chiefly the insertion
 offset, which no tool reports here. ``RX_SAMPLE_STEPS`` is a build
-parameter, and it must be set from a phase sweep on the board, as the
-SDRAM capture phase is. A receiver with a per-pair phase search would
+parameter, and it must be set from a phase sweep on the board. A receiver with a per-pair phase search would
 remove the offset term and need only the 3/8 UI eye of the technical
 note (670 ps), against the 936 ps left after the capture window.
 

@@ -24,12 +24,11 @@ the serializer. One case also runs at bit level through the behavioural
 PLL, IDDR71B and ODDR71B models of ``tests/sim/ecp5_io_prims.v``, with
 the host driving the forwarded clock and eight pairs at 560 Mb/s and
 recovering the two outbound pairs from the outbound clock. Verilator 5
-is used with ``--timing``. Both SDRAM channels run at a capture phase
-of 270 degrees, because the testbench has no pin or board delay and the
-board's default phase would sample the read data outside its window.
-The netlist run of ``top-gate`` keeps the design's default phase, and
-its SDRAM models add the board's round trip instead, 5.1 ns at the
-middle of the assumed ranges (Subblock-Merge Coprocessor: SDRAM
+is used with ``--timing``. Both SDRAM channels run at the build's
+capture phase of 414 degrees and calibrate their DQ input delays at
+start-up and after each sdram reset, in the RTL and the netlist runs
+alike. The SDRAM models add the board's round trip to the read data,
+5.1 ns at the middle of the assumed ranges (Subblock-Merge Coprocessor: SDRAM
 Channels, section 5.1).
 
 The parts of the testbench are listed below.

@@ -6,9 +6,9 @@ MEM_BUILD  := $(BUILD)/mem
 MEM_COMMON := rtl/common/sbm_sync.v rtl/common/sbm_reset_sync.v \
               rtl/common/sbm_ram_sdp.v rtl/common/sbm_async_fifo.v \
               rtl/common/sbm_bus_sync.v rtl/common/sbm_reset_local.v
-MEM_RTL    := rtl/mem/sdram_channel.v rtl/mem/sdram_pin_ff.v $(MEM_COMMON)
+MEM_RTL    := rtl/mem/sdram_channel.v rtl/mem/sdram_calibrate.v rtl/mem/sdram_pin_ff.v $(MEM_COMMON)
 MEM_STORE  := rtl/mem/store_manager.v
-MEM_SIM    := tests/unit/mem/io_cells.v tests/sim/sdram_model.v
+MEM_SIM    := tests/unit/mem/io_cells.v tests/sim/ecp5_io_prims.v tests/sim/sdram_model.v
 
 TEST_TARGETS += mem-test
 LINT_TARGETS += mem-lint
@@ -27,7 +27,7 @@ mem-store-test:
 # ---- lint ---------------------------------------------------------
 mem-lint:
 	verilator --lint-only -Wall -Irtl/common --top-module sdram_channel \
-	  $(MEM_RTL) tests/unit/mem/io_cells.v
+	  tests/unit/mem/lint.vlt $(MEM_RTL) tests/unit/mem/io_cells.v tests/sim/ecp5_io_prims.v
 	verilator --lint-only -Wall -Irtl/common --top-module store_manager $(MEM_STORE) $(MEM_COMMON)
 	verilator --lint-only -Wall --top-module sbm_reset_sync rtl/common/sbm_reset_sync.v
 
@@ -113,3 +113,31 @@ mem-top-pack:
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(MEM_BUILD)/top_pack/top.json \
 	  --lpf constr/sbm.lpf --pack-only --log $(MEM_BUILD)/top_pack/pack.log -q
 	test "$$(grep -c 'IOLOGIC component sdram_' $(MEM_BUILD)/top_pack/pack.log)" -eq 112
+
+# ---- sign-off scripts on the DQ cells -----------------------------
+# Routes the top level with the stand-in core, the SDRAM pin registers
+# and DELAYFs in their I/O cells and the clocks from the PLLs, then runs
+# the setup, hold and crossing checks of the routed design on it. Only
+# the SDRAM rows matter here: the stand-in core is not a design and its
+# own paths are not judged. The hold report lists every DQ capture
+# register by name, so a DQ cell that the scripts no longer find shows
+# as a missing line.
+MEM_SIGNOFF := $(MEM_BUILD)/signoff
+
+.PHONY: mem-signoff-trial
+mem-signoff-trial:
+	mkdir -p $(MEM_SIGNOFF)
+	yosys -q -l $(MEM_SIGNOFF)/synth.log \
+	  -p "read_verilog -Irtl/common -Irtl/link $(MEM_TOP_RTL)" \
+	  -p "synth_ecp5 -top sbm_top -nowidelut -json $(MEM_SIGNOFF)/top.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed 1 --placer static \
+	  --json $(MEM_SIGNOFF)/top.json --lpf constr/sbm.lpf \
+	  --sdf $(MEM_SIGNOFF)/routed.sdf --write $(MEM_SIGNOFF)/routed.json \
+	  --log $(MEM_SIGNOFF)/pnr.log -q
+	-python3 flow/signoff/setup.py --json $(MEM_SIGNOFF)/routed.json --sdf $(MEM_SIGNOFF)/routed.sdf \
+	  --lpf constr/sbm.lpf --report $(MEM_SIGNOFF)/setup.txt
+	-python3 flow/signoff/hold.py --json $(MEM_SIGNOFF)/routed.json --sdf $(MEM_SIGNOFF)/routed.sdf \
+	  --lpf constr/sbm.lpf --show 'sdram_[ab]\.dq_' --report $(MEM_SIGNOFF)/hold.txt
+	-python3 flow/signoff/cdc.py --json $(MEM_SIGNOFF)/routed.json --sdf $(MEM_SIGNOFF)/routed.sdf \
+	  --lpf constr/sbm.lpf --rules flow/signoff/sbm.cdc --report $(MEM_SIGNOFF)/cdc.txt
+	grep -c 'sdram_[ab]\.dq_capture' $(MEM_SIGNOFF)/hold.txt

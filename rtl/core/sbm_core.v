@@ -65,6 +65,13 @@ module sbm_core #(
     input  wire         chb_ready,
     output wire         wbuf_over_quarter,
 
+    // SDRAM read-capture calibration
+    output wire [4:0]   cal_index,
+    input  wire [31:0]  cal_status_a,
+    input  wire [31:0]  cal_status_b,
+    input  wire [31:0]  cal_bit_a,
+    input  wire [31:0]  cal_bit_b,
+
     // observation
     output wire [1:0]   ctu_slot_busy,
     output wire [LANES-1:0] lane_busy,
@@ -110,6 +117,10 @@ module sbm_core #(
     wire [3:0]   flush_reason;
     wire [7:0]   flush_count;
     wire [1:0]   link_state;
+
+    // SDRAM calibration: done and failed on either channel
+    wire         cal_failed = (cal_status_a[0] && cal_status_a[1]) || (cal_status_b[0] && cal_status_b[1]);
+    wire         ev_cal_dropped;
 
     // reference slot state
     wire [47:0]  slot_wm_luma;
@@ -171,6 +182,7 @@ module sbm_core #(
         .rb_valid(rb_valid), .rb_ready(rb_ready), .rb_first(rb_first), .rb_last(rb_last),
         .rb_drop(rb_drop), .rb_data(rb_data),
         .flush(flush), .count_restart(count_restart), .realign(realign), .tx_restarted(tx_restarted),
+        .sdram_cal_failed(cal_failed),
         .pob_valid(pob_valid), .pob_ready(pob_ready), .pob_kind(pob_kind), .pob_data(pob_data),
         .reg_wr(reg_wr), .reg_rd(reg_rd), .reg_addr(reg_addr), .reg_wr_data(reg_wr_data),
         .reg_rd_data(reg_rd_data), .cfg_bad_run_limit(cfg_bad_run_limit), .cfg_watchdog(cfg_watchdog),
@@ -184,6 +196,9 @@ module sbm_core #(
         .clk(clk), .rst(rst_link),
         .reg_wr(reg_wr), .reg_rd(reg_rd), .reg_addr(reg_addr), .reg_wr_data(reg_wr_data),
         .reg_rd_data(reg_rd_data),
+        .ev_cal_dropped(ev_cal_dropped), .cal_index(cal_index),
+        .cal_status_a(cal_status_a), .cal_status_b(cal_status_b),
+        .cal_bit_a(cal_bit_a), .cal_bit_b(cal_bit_b),
         .cfg_bad_run_limit(cfg_bad_run_limit), .cfg_watchdog(cfg_watchdog),
         .ev_bad_frames(ev_bad_frames), .ev_seq_gap(ev_seq_gap), .ev_ctu_dropped(ev_ctu_dropped),
         .ev_block_dropped(ev_block_dropped), .ev_unknown_pic(ev_unknown_pic),
@@ -243,6 +258,7 @@ module sbm_core #(
         .clk(clk), .rst(rst_store),
         .rb_valid(rb_valid), .rb_ready(rb_ready), .rb_first(rb_first), .rb_last(rb_last),
         .rb_drop(rb_drop), .rb_data(rb_data), .flush(flush), .count_restart(count_restart),
+        .cal_failed(cal_failed), .ev_cal_dropped(ev_cal_dropped),
         .pp_bank0(pp_bank0), .pp_bank1(pp_bank1), .pp_valid(pp_valid),
         .fill_req_valid(fill_req_valid), .fill_req_rdy(fill_req_rdy), .fill_req(fill_req),
         .fill_rsp_valid(fill_rsp_valid), .fill_rsp(fill_rsp),

@@ -48,6 +48,7 @@ module sbm_parser #(
     output reg          count_restart,
     output reg          realign,
     input  wire         tx_restarted,
+    input  wire         sdram_cal_failed,
 
     // ---- outbound messages ----------------------------------------
     output wire         pob_valid,
@@ -101,6 +102,7 @@ module sbm_parser #(
     localparam [3:0] R_CRC   = 4'd2;
     localparam [3:0] R_CORE  = 4'd3;
     localparam [3:0] R_TX    = 4'd4;
+    localparam [3:0] R_SDRAM = 4'd6;
 
     // ---- input register and skid buffer ---------------------------
     // An entry from the receive FIFO lands in the input register and
@@ -218,6 +220,7 @@ module sbm_parser #(
     reg  [1:0]   slot_free_seen;
     reg  [1:0]   pp_busy_seen;
     reg          tx_restart_seen;
+    reg          cal_failed_seen;
     reg          heartbeat_seen;
     reg  [7:0]   bad_run_limit;
     reg  [15:0]  watchdog_limit;
@@ -227,6 +230,7 @@ module sbm_parser #(
             slot_free_seen  <= 2'b00;
             pp_busy_seen    <= 2'b00;
             tx_restart_seen <= 1'b0;
+            cal_failed_seen <= 1'b0;
             heartbeat_seen  <= 1'b0;
             bad_run_limit   <= 8'd0;
             watchdog_limit  <= 16'hFFFF;
@@ -234,6 +238,7 @@ module sbm_parser #(
             slot_free_seen  <= slot_free;
             pp_busy_seen    <= pp_busy;
             tx_restart_seen <= tx_restarted;
+            cal_failed_seen <= sdram_cal_failed;
             heartbeat_seen  <= rx_heartbeat;
             bad_run_limit   <= cfg_bad_run_limit;
             watchdog_limit  <= cfg_watchdog;
@@ -241,6 +246,14 @@ module sbm_parser #(
     end
 
     // ---- link and frame state -------------------------------------
+    // A failed SDRAM calibration is reported once per failure with its
+    // own FLUSH. While the link is up it waits a clock behind held, as
+    // the other trips do.
+    reg          cal_failed_last;
+    reg          cal_flush_due;
+    reg          cal_flush_armed;
+    wire         cal_trip = link_up && cal_flush_due && cal_flush_armed;
+
     reg  [2:0]   flush_step;
     reg  [3:0]   pending_reason;
     reg  [7:0]   realign_count;
@@ -772,7 +785,7 @@ module sbm_parser #(
     // the head select stays two LUT levels from these registers. Through
     // the sequence's own order, h_ctu was the deepest core-clock path of
     // the routed die.
-    wire       restart_wait   = link_wait && !tx_restart_seen && head_kinds[`RXK_LINK_UP];
+    wire       restart_wait   = link_wait && !tx_restart_seen && !cal_flush_due && head_kinds[`RXK_LINK_UP];
     wire       drop_setup     = link_up && head_valid && head_kinds[`RXK_HEADER] &&
                                 head_checked && head_drops && !drop_busy;
     wire       up_clears      = link_up && take_up;
@@ -823,6 +836,9 @@ module sbm_parser #(
             link_wait      <= 1'b0;
             flush_step     <= 3'd0;
             pending_reason <= R_CORE;
+            cal_failed_last <= 1'b0;
+            cal_flush_due  <= 1'b0;
+            cal_flush_armed <= 1'b0;
             realign_count  <= 8'd0;
             realign_done   <= REALIGN_CLOCKS[7:0] == 8'd0;
             flush_dropped  <= 8'd0;
@@ -975,7 +991,7 @@ module sbm_parser #(
 
             // ---- take hold ----------------------------------------
             held <= drop_open || ctu_drop_more || ref_drop_more || reply_busy ||
-                    (link_up && (watchdog >= watchdog_limit ||
+                    (link_up && (cal_flush_due || watchdog >= watchdog_limit ||
                      (bad_run >= bad_run_limit && bad_run_limit != 8'd0)));
 
             // ---- slots taken, until the scheduler shows them used --
@@ -1058,6 +1074,13 @@ module sbm_parser #(
                     link_state     <= L_FLUSH;
                     link_flush     <= 1'b1;
                     link_wait      <= 1'b0;
+                end else if (cal_flush_due) begin
+                    pending_reason <= R_SDRAM;
+                    cal_flush_due  <= 1'b0;
+                    flush_step     <= 3'd0;
+                    link_state     <= L_FLUSH;
+                    link_flush     <= 1'b1;
+                    link_wait      <= 1'b0;
                 end else if (head_kinds[`RXK_LINK_UP]) begin
                     link_state    <= L_UP;
                     link_wait     <= 1'b0;
@@ -1076,11 +1099,14 @@ module sbm_parser #(
 
             // ---- link up ------------------------------------------
             if (link_up) begin
-                if (tx_restart_seen || watchdog_trip || run_trip ||
+                if (tx_restart_seen || watchdog_trip || run_trip || cal_trip ||
                     (head_valid && head_kinds[`RXK_LINK_DOWN])) begin
+                    if (!tx_restart_seen && !watchdog_trip && !run_trip && cal_trip)
+                        cal_flush_due <= 1'b0;
                     pending_reason <= tx_restart_seen ? R_TX :
                                       watchdog_trip ? R_CLOCK :
                                       run_trip      ? R_CRC :
+                                      cal_trip      ? R_SDRAM :
                                       (head_data[1:0] == 2'd1) ? R_CLOCK : R_CRC;
                     flush_step     <= 3'd0;
                     link_state     <= L_FLUSH;
@@ -1450,6 +1476,14 @@ module sbm_parser #(
                         reply_busy <= 1'b0;
                 end
             end
+
+            // ---- SDRAM calibration failure ------------------------
+            // placed last, so a failure seen as another flush starts is
+            // still reported
+            cal_failed_last <= cal_failed_seen;
+            cal_flush_armed <= cal_flush_due;
+            if (cal_failed_seen && !cal_failed_last)
+                cal_flush_due <= 1'b1;
         end
     end
 

@@ -29,7 +29,15 @@ module sbm_regfile #(
     input  wire        ev_flush,
     input  wire [3:0]  flush_reason,
     input  wire [7:0]  flush_count,
-    input  wire [1:0]  link_state
+    input  wire [1:0]  link_state,
+
+    // SDRAM read-capture calibration
+    input  wire        ev_cal_dropped,
+    output reg  [4:0]  cal_index,
+    input  wire [31:0] cal_status_a,
+    input  wire [31:0] cal_status_b,
+    input  wire [31:0] cal_bit_a,
+    input  wire [31:0] cal_bit_b
 );
 
     // ---- register map ---------------------------------------------
@@ -47,6 +55,11 @@ module sbm_regfile #(
     localparam [15:0] A_FLUSH_COUNT   = 16'h0040;
     localparam [15:0] A_FLUSH_REASON  = 16'h0044;
     localparam [15:0] A_LINK_STATE    = 16'h0048;
+    localparam [15:0] A_CAL_A         = 16'h0070;
+    localparam [15:0] A_CAL_B         = 16'h0074;
+    localparam [15:0] A_CAL_INDEX     = 16'h0078;
+    localparam [15:0] A_CAL_BIT       = 16'h007C;
+    localparam [15:0] A_CAL_RUNS      = 16'h0080;
 
     localparam [31:0] ID = 32'h5342_4D43;
 
@@ -69,15 +82,21 @@ module sbm_regfile #(
     localparam S_FLUSH_COUNT   = 11;
     localparam S_FLUSH_REASON  = 12;
     localparam S_LINK_STATE    = 13;
+    localparam S_CAL_A         = 14;
+    localparam S_CAL_B         = 15;
+    localparam S_CAL_INDEX     = 16;
+    localparam S_CAL_BIT       = 17;
+    localparam S_CAL_RUNS      = 18;
 
     reg        write_seen;
     reg        read_seen;
-    reg [13:0] select;
+    reg [18:0] select;
     reg [15:0] write_data;
     reg [7:0]  bad_frame_events;
     reg        seq_gap_event;
     reg        ctu_drop_event;
     reg        block_drop_event;
+    reg        cal_drop_event;
     reg        unknown_pic_event;
     reg        pic_reject_event;
     reg        flush_event;
@@ -89,12 +108,13 @@ module sbm_regfile #(
         if (rst) begin
             write_seen        <= 1'b0;
             read_seen         <= 1'b0;
-            select            <= 14'd0;
+            select            <= 19'd0;
             write_data        <= 16'h0;
             bad_frame_events  <= 8'd0;
             seq_gap_event     <= 1'b0;
             ctu_drop_event    <= 1'b0;
             block_drop_event  <= 1'b0;
+            cal_drop_event    <= 1'b0;
             unknown_pic_event <= 1'b0;
             pic_reject_event  <= 1'b0;
             flush_event       <= 1'b0;
@@ -118,11 +138,17 @@ module sbm_regfile #(
             select[S_FLUSH_COUNT]   <= reg_addr == A_FLUSH_COUNT;
             select[S_FLUSH_REASON]  <= reg_addr == A_FLUSH_REASON;
             select[S_LINK_STATE]    <= reg_addr == A_LINK_STATE;
+            select[S_CAL_A]         <= reg_addr == A_CAL_A;
+            select[S_CAL_B]         <= reg_addr == A_CAL_B;
+            select[S_CAL_INDEX]     <= reg_addr == A_CAL_INDEX;
+            select[S_CAL_BIT]       <= reg_addr == A_CAL_BIT;
+            select[S_CAL_RUNS]      <= reg_addr == A_CAL_RUNS;
             write_data        <= reg_wr_data[15:0];
             bad_frame_events  <= ev_bad_frames;
             seq_gap_event     <= ev_seq_gap;
             ctu_drop_event    <= ev_ctu_dropped;
             block_drop_event  <= ev_block_dropped;
+            cal_drop_event    <= ev_cal_dropped;
             unknown_pic_event <= ev_unknown_pic;
             pic_reject_event  <= ev_pic_rejected;
             flush_event       <= ev_flush;
@@ -161,11 +187,41 @@ module sbm_regfile #(
             bad_frames    <= bad_frames    + {24'd0, bad_frame_events};
             seq_gaps      <= seq_gaps      + {31'd0, seq_gap_event};
             ctu_dropped   <= ctu_dropped   + {31'd0, ctu_drop_event};
-            block_dropped <= block_dropped + {31'd0, block_drop_event};
+            block_dropped <= block_dropped + {31'd0, block_drop_event} + {31'd0, cal_drop_event};
             unknown_pic   <= unknown_pic   + {31'd0, unknown_pic_event};
             pic_rejected  <= pic_rejected  + {31'd0, pic_reject_event};
             if (flush_event)
                 last_reason <= flush_reason_seen;
+        end
+    end
+
+    // ---- calibration results --------------------------------------
+    // Each status word arrives whole from its channel. A run is counted
+    // when the running bit rises, and the counts wrap.
+    reg [31:0] cal_status_a_seen;
+    reg [31:0] cal_status_b_seen;
+    reg [31:0] cal_bit_seen;
+    reg        cal_channel;
+    reg [15:0] cal_runs_a;
+    reg [15:0] cal_runs_b;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cal_index         <= 5'd0;
+            cal_channel       <= 1'b0;
+            cal_status_a_seen <= 32'd0;
+            cal_status_b_seen <= 32'd0;
+            cal_bit_seen      <= 32'd0;
+            cal_runs_a        <= 16'd0;
+            cal_runs_b        <= 16'd0;
+        end else begin
+            if (write_seen && select[S_CAL_INDEX])
+                {cal_channel, cal_index} <= write_data[5:0];
+            cal_status_a_seen <= cal_status_a;
+            cal_status_b_seen <= cal_status_b;
+            cal_bit_seen      <= cal_channel ? cal_bit_b : cal_bit_a;
+            cal_runs_a <= cal_runs_a + {15'd0, cal_status_a[2] && !cal_status_a_seen[2]};
+            cal_runs_b <= cal_runs_b + {15'd0, cal_status_b[2] && !cal_status_b_seen[2]};
         end
     end
 
@@ -185,7 +241,12 @@ module sbm_regfile #(
         ({32{select[S_PIC_REJECTED]}}  & pic_rejected) |
         ({32{select[S_FLUSH_COUNT]}}   & {24'd0, flush_count_seen}) |
         ({32{select[S_FLUSH_REASON]}}  & {28'd0, last_reason}) |
-        ({32{select[S_LINK_STATE]}}    & {30'd0, link_state_seen});
+        ({32{select[S_LINK_STATE]}}    & {30'd0, link_state_seen}) |
+        ({32{select[S_CAL_A]}}         & cal_status_a_seen) |
+        ({32{select[S_CAL_B]}}         & cal_status_b_seen) |
+        ({32{select[S_CAL_INDEX]}}     & {26'd0, cal_channel, cal_index}) |
+        ({32{select[S_CAL_BIT]}}       & cal_bit_seen) |
+        ({32{select[S_CAL_RUNS]}}      & {cal_runs_b, cal_runs_a});
 
     always @(posedge clk or posedge rst) begin
         if (rst)

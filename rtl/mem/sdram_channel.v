@@ -13,7 +13,8 @@
 module sdram_channel #(
     parameter integer INIT_WAIT        = 12600,
     parameter integer REFRESH_INTERVAL = 925,
-    parameter integer CAPTURE_PHASE    = 396,
+    parameter integer CAPTURE_PHASE    = 414,
+    parameter integer CAL_MIN_TAPS     = 10,
     parameter integer T_RCD            = 2,
     parameter integer T_RP             = 2,
     parameter integer T_RAS            = 6,
@@ -64,7 +65,12 @@ module sdram_channel #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire        wbuf_over_quarter,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire        ready
+    output wire        ready,
+
+    // read-capture calibration results (core)
+    input  wire [4:0]  cal_index,
+    output wire [31:0] cal_status,
+    output wire [31:0] cal_bit
 );
 
     // ---------------------------------------------------------------
@@ -77,6 +83,13 @@ module sdram_channel #(
     localparam integer READ_LATENCY  = CAS_LATENCY + 3 + CAPTURE_WHOLE +
                                        ((CAPTURE_FRACT > 180) ? 1 : 0);
     localparam [12:0]  MODE_VALUE   = 13'h0033;
+
+    // Calibration burst, word 0 in the low bits. It goes to the reserved
+    // line, bank 3 row 8191 columns 0 to 7, which no slot reaches.
+    localparam [255:0] CAL_PATTERN  = {32'hAAAA_AAAA, 32'h5555_5555, 32'hFFFF_FFFF, 32'h0000_0000,
+                                       32'h5555_5555, 32'hAAAA_AAAA, 32'h0000_0000, 32'hFFFF_FFFF};
+    localparam [1:0]   CAL_BANK     = 2'd3;
+    localparam [12:0]  CAL_ROW      = 13'd8191;
 
     // Minimum command spacings. The counters load a clock after the
     // command, so each spacing is loaded minus two.
@@ -282,9 +295,11 @@ module sdram_channel #(
         .clk (clk_sdram), .rst (rst_control), .d (core_alive), .q (core_up)
     );
 
+    // The channel takes traffic once initialised and calibrated.
     reg run;
+    reg traffic;
     sbm_sync #(.WIDTH(1)) sync_ready (
-        .clk (clk_core), .rst (rst_side), .d (run), .q (ready_core)
+        .clk (clk_core), .rst (rst_side), .d (traffic), .q (ready_core)
     );
 
     // ---------------------------------------------------------------
@@ -380,7 +395,16 @@ module sdram_channel #(
     wire reads_waiting = read_valid || rdq_valid;
     wire take_write    = write_waiting && !reads_waiting;
     wire take_read     = read_valid;
-    wire load_pending = run && core_up && !pend_valid && (take_write || take_read);
+    wire load_traffic  = traffic && core_up && !pend_valid && (take_write || take_read);
+
+    // Calibration bursts use the pending slot as well and need no core
+    // side.
+    wire cal_active;
+    wire cal_passed;
+    wire cal_request;
+    wire cal_request_write;
+    wire cal_load      = cal_request && !pend_valid;
+    wire load_pending  = load_traffic || cal_load;
 
     // ---------------------------------------------------------------
     // Write data sequencer
@@ -396,6 +420,8 @@ module sdram_channel #(
     reg [2:0]  wseq_buffer;
     reg [2:0]  wseq_word;
     reg [63:0] wb_rd_q;
+    reg [1:0]  pattern_read;
+    reg [1:0]  pattern_beat;
     reg [63:0] wseq_beat;
     reg [31:0] wseq_high;
     reg [9:0]  wseq_addr;
@@ -500,6 +526,7 @@ module sdram_channel #(
             init_count     <= INIT_WAIT[15:0];
             init_fire      <= 1'b0;
             run            <= 1'b0;
+            traffic        <= 1'b0;
             mrs_sent       <= 2'd0;
             refresh_count  <= REFRESH_INTERVAL[10:0];
             refresh_due    <= 1'b0;
@@ -525,6 +552,7 @@ module sdram_channel #(
             mrs_sent <= {mrs_sent[0], init_mrs};
             if (mrs_sent[1])
                 run <= 1'b1;
+            traffic <= run && cal_passed;
 
             refresh_due <= refresh_due_next;
             if (run) begin
@@ -657,7 +685,7 @@ module sdram_channel #(
     // ---- arbiter --------------------------------------------------
     always @(*) begin
         rdq_pop = rdq_valid && (!read_valid || !core_up);
-        blq_pop = run && !write_waiting && blq_valid;
+        blq_pop = traffic && !write_waiting && blq_valid;
     end
 
     // The pending burst spends its first clock looking up its bank, which
@@ -689,7 +717,7 @@ module sdram_channel #(
             block_left        <= 6'd0;
             block_next        <= 5'd0;
         end else begin
-            pend_armed <= run && core_up && pend_valid && !refresh_due_next;
+            pend_armed <= run && (core_up || cal_active) && pend_valid && !refresh_due_next;
 
             if (blq_pop) begin
                 write_waiting <= 1'b1;
@@ -715,11 +743,11 @@ module sdram_channel #(
             if (rdq_pop && core_up) begin
                 read_valid <= 1'b1;
                 read_head  <= rdq_data;
-            end else if (load_pending && take_read) begin
+            end else if (load_traffic && take_read) begin
                 read_valid <= 1'b0;
             end
 
-            if (!core_up) begin
+            if (!core_up && !cal_active) begin
                 read_valid    <= 1'b0;
                 write_waiting <= 1'b0;
                 if (!issue_cas)
@@ -731,8 +759,16 @@ module sdram_channel #(
             else if (load_pending) begin
                 pend_valid <= 1'b1;
                 pend_fresh <= 1'b1;
-                pend_write <= take_write;
-                if (take_write) begin
+                pend_write <= cal_load ? cal_request_write : take_write;
+                if (cal_load) begin
+                    pend_bank   <= CAL_BANK;
+                    pend_select <= 4'd1 << CAL_BANK;
+                    pend_row    <= CAL_ROW;
+                    pend_column <= 8'd0;
+                    pend_buffer <= 3'd0;
+                    pend_chunk  <= 5'd0;
+                    pend_last   <= 1'b0;
+                end else if (take_write) begin
                     pend_bank         <= block_bank;
                     pend_select       <= 4'd1 << block_bank;
                     pend_row          <= block_row;
@@ -770,6 +806,8 @@ module sdram_channel #(
             wseq_buffer <= 3'd0;
             wseq_word   <= 3'd0;
             wb_rd_q     <= 64'd0;
+            pattern_read <= 2'd0;
+            pattern_beat <= 2'd0;
             wseq_beat   <= 64'd0;
             beat_load   <= 4'd0;
             wseq_high   <= 32'd0;
@@ -804,11 +842,16 @@ module sdram_channel #(
             else if (prefetch_step == 3'd1)
                 wseq_addr <= {pend_buffer, pend_chunk, 2'd1};
 
-            wb_rd_q <= wb_rd_data;
+            // During calibration the pattern takes the place of the
+            // buffer, beat by beat as the buffer would have been read.
+            wb_rd_q      <= wb_rd_data;
+            pattern_read <= wseq_addr[1:0];
+            pattern_beat <= pattern_read;
             beat_load <= {4{beat_load_next}};
             for (beat_part = 0; beat_part < 4; beat_part = beat_part + 1)
                 if (beat_load[beat_part])
-                    wseq_beat[16*beat_part +: 16] <= wb_rd_q[16*beat_part +: 16];
+                    wseq_beat[16*beat_part +: 16] <= cal_active ?
+                        CAL_PATTERN[64*pattern_beat + 16*beat_part +: 16] : wb_rd_q[16*beat_part +: 16];
 
             // burst words
             if (wseq_active && wseq_word[0])
@@ -841,9 +884,9 @@ module sdram_channel #(
     // Read capture
     // ---------------------------------------------------------------
     // CAPTURE_PHASE counts from the sdram edge CL clocks after a READ
-    // leaves its pin register and may exceed 360 on a slow board. With
-    // the clock phase above 180 degrees the word passes a falling-edge
-    // stage of the capture clock, so both hops keep half a period.
+    // leaves its pin register and is fixed at build time. With the clock
+    // phase above 180 degrees the word passes a falling-edge stage of the
+    // capture clock, so both hops keep half a period.
     wire [31:0] dq_in;
     reg  [31:0] dq_word;
 
@@ -876,7 +919,8 @@ module sdram_channel #(
     reg                    pack_load;
     reg                    pair_push;
     reg [31:0]             pack_low;
-    wire                   word_valid_next = core_up && |read_shift[READ_LATENCY+6:READ_LATENCY-1];
+    wire                   reads_kept      = core_up || cal_active;
+    wire                   word_valid_next = reads_kept && |read_shift[READ_LATENCY+6:READ_LATENCY-1];
     wire                   pack_half_next  = pack_half ^ word_valid;
 
     always @(posedge clk_sdram or posedge rst_control) begin
@@ -888,12 +932,12 @@ module sdram_channel #(
             pair_push  <= 1'b0;
             pack_low   <= 32'd0;
         end else begin
-            read_shift <= core_up ? {read_shift[READ_LATENCY+5:0], cmd_read}
-                                  : {(READ_LATENCY+7){1'b0}};
+            read_shift <= reads_kept ? {read_shift[READ_LATENCY+5:0], cmd_read}
+                                     : {(READ_LATENCY+7){1'b0}};
             word_valid <= word_valid_next;
             pack_half  <= pack_half_next;
             pack_load  <= word_valid_next && !pack_half_next;
-            pair_push  <= word_valid_next && pack_half_next;
+            pair_push  <= word_valid_next && pack_half_next && !cal_active;
             if (pack_load)
                 pack_low <= dq_word;
         end
@@ -901,6 +945,51 @@ module sdram_channel #(
 
     assign rsp_push      = pair_push;
     assign rsp_push_data = {dq_word, pack_low};
+
+    // ---------------------------------------------------------------
+    // Read-capture calibration
+    // ---------------------------------------------------------------
+    wire        delay_loadn;
+    wire        delay_direction;
+    wire [31:0] delay_move;
+    wire [4:0]  cal_index_sdram;
+    wire [31:0] cal_status_sdram;
+    wire [31:0] cal_bit_sdram;
+
+    sdram_calibrate #(.MIN_TAPS (CAL_MIN_TAPS), .PATTERN (CAL_PATTERN)) calibrate (
+        .clk             (clk_sdram),
+        .rst             (rst_control),
+        .start           (run),
+        .active          (cal_active),
+        .passed          (cal_passed),
+        .request         (cal_request),
+        .request_write   (cal_request_write),
+        .accepted        (cal_load),
+        .word_valid      (word_valid),
+        .word            (dq_word),
+        .delay_loadn     (delay_loadn),
+        .delay_direction (delay_direction),
+        .delay_move      (delay_move),
+        .status_word     (cal_status_sdram),
+        .bit_index       (cal_index_sdram),
+        .bit_word        (cal_bit_sdram)
+    );
+
+    // results cross by handshake, so each word arrives whole
+    sbm_bus_sync #(.WIDTH(5)) sync_cal_index (
+        .src_clk (clk_core),  .src_rst (rst_side),   .src_value (cal_index),
+        .dst_clk (clk_sdram), .dst_rst (rst_queues), .dst_value (cal_index_sdram)
+    );
+
+    sbm_bus_sync #(.WIDTH(32)) sync_cal_status (
+        .src_clk (clk_sdram), .src_rst (rst_queues), .src_value (cal_status_sdram),
+        .dst_clk (clk_core),  .dst_rst (rst_side),   .dst_value (cal_status)
+    );
+
+    sbm_bus_sync #(.WIDTH(32)) sync_cal_bit (
+        .src_clk (clk_sdram), .src_rst (rst_queues), .src_value (cal_bit_sdram),
+        .dst_clk (clk_core),  .dst_rst (rst_side),   .dst_value (cal_bit)
+    );
 
     // ---------------------------------------------------------------
     // I/O cells
@@ -1009,13 +1098,23 @@ module sdram_channel #(
         end
     endgenerate
 
+    // Each DQ input passes a DELAYF between its pad and its input
+    // register, set by the calibration. The on-chip paths are the same
+    // at every setting.
     generate
         for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : dq_pad
 `ifdef SDRAM_FABRIC_IO
             assign dq_in[bit_index] = sd_dq[bit_index];
 `else
+            wire pad_in;
             BB pad (.I(dq_pin_out[bit_index]), .T(dq_hiz_q[bit_index]),
-                    .O(dq_in[bit_index]), .B(sd_dq[bit_index]));
+                    .O(pad_in), .B(sd_dq[bit_index]));
+            /* verilator lint_off PINCONNECTEMPTY */
+            DELAYF #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (0)) delay (
+                .A (pad_in), .LOADN (delay_loadn), .MOVE (delay_move[bit_index]),
+                .DIRECTION (delay_direction), .Z (dq_in[bit_index]), .CFLAG ()
+            );
+            /* verilator lint_on PINCONNECTEMPTY */
 `endif
         end
     endgenerate

@@ -80,7 +80,11 @@ module store_manager (
     input  wire [2:0]   chb_blk_done_buffer,
     input  wire         chb_ready,
 
-    output reg          wbuf_over_quarter
+    output reg          wbuf_over_quarter,
+
+    // a failed calibration of either channel
+    input  wire         cal_failed,
+    output reg          ev_cal_dropped
 );
 
     // ---------------------------------------------------------------
@@ -138,6 +142,7 @@ module store_manager (
     reg [63:0] a_beat_data, b_beat_data;
     reg        flush_q;
     reg        restart_q;
+    reg        store_failed;
     reg [11:0] height;
     reg [11:0] height_last;
     reg        height_set;
@@ -161,6 +166,7 @@ module store_manager (
             b_beat_valid     <= 1'b0;
             flush_q          <= 1'b0;
             restart_q        <= 1'b0;
+            store_failed     <= 1'b0;
             height           <= 12'd0;
             height_last      <= 12'd0;
             height_set       <= 1'b0;
@@ -182,6 +188,7 @@ module store_manager (
             b_beat_valid     <= chb_rd_rsp_valid;
             flush_q          <= flush;
             restart_q        <= count_restart;
+            store_failed     <= cal_failed;
             height           <= pp_valid[0] ? pp_bank0[`PP_HEIGHT] : pp_bank1[`PP_HEIGHT];
             height_last      <= height - 12'd1;
             height_set       <= height != 12'd0;
@@ -386,11 +393,14 @@ module store_manager (
 
     // rb_count stays zero until the first clock after reset, so an
     // entry is only present while running
-    wire       rb_take   = rbv && (rbd || !rbf || head_allowed || rb_cut);
-    wire       take_drop = rb_take && (rbd || (rbf && rb_cut));
-    wire       take_head = rb_sub && head_allowed;
+    // While the store has failed, every sub-header is taken as a cut
+    // one, so its block is dropped and its credit returned.
+    wire       head_cut  = rb_cut || store_failed;
+    wire       rb_take   = rbv && (rbd || !rbf || head_allowed || head_cut);
+    wire       take_drop = rb_take && (rbd || (rbf && head_cut));
+    wire       take_head = rb_sub && head_allowed && !store_failed;
     wire       take_data = rb_take && !rbd && !rbf && open_valid;
-    wire       take_end  = rb_take && !rbd && rbl && (rbf ? !rb_cut : open_valid);
+    wire       take_end  = rb_take && !rbd && rbl && (rbf ? !head_cut : open_valid);
 
     // head entry loaded from the port or from the second entry
     wire       head_from_port = rb_push && (rb_take ? rb_count == 2'd1 : rb_count == 2'd0);
@@ -407,7 +417,7 @@ module store_manager (
                              rb_take ? rb_count == 2'd2 && rb_entry[1][66] && !rb_entry[1][64] &&
                                        !rb_next_cut && !flush_q :
                              rbv && rbf && !rbd && !rb_cut && !flush_q;
-    wire [3:0] renew       = {4{head_allowed}} & head_renew_ready;
+    wire [3:0] renew       = {4{head_allowed && !store_failed}} & head_renew_ready;
 
     always @(*)
         for (e = 0; e < 4; e = e + 1) begin
@@ -455,6 +465,14 @@ module store_manager (
 
     always @(posedge clk)
         head_renews <= renews_next;
+
+    // blocks dropped for a failed store, counted with the link's drops
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            ev_cal_dropped <= 1'b0;
+        else
+            ev_cal_dropped <= rb_take && rbf && !rbd && store_failed && !rb_cut;
+    end
 
     always @(posedge clk) begin
         case ({rb_push, rb_take})
@@ -659,8 +677,10 @@ module store_manager (
     wire fill_committed_now = fill_slot_done[fq_slot];
     wire col_committed_now  = !col_slot_held[cq_slot];
 
-    wire a_open  = a_req_ready && a_room;
-    wire b_open  = b_req_ready && b_room;
+    // A failed store answers every request at once, with no valid data,
+    // so that no fill or run waits for it.
+    wire a_open  = (a_req_ready && a_room) || store_failed;
+    wire b_open  = (b_req_ready && b_room) || store_failed;
     wire fill_can  = fq_valid && fill_committed && a_open && b_open && track_space;
     wire col_can   = cq_valid && col_committed && track_space;
     wire issue_fill = !col_busy && fill_can && !(col_can && prefer_col);
@@ -1409,7 +1429,7 @@ module store_manager (
             $display("STORE MANAGER ERROR: beat buffer overflow at %0t", $realtime);
         if (a_bursts > 5'd16 || b_bursts > 5'd16)
             $display("STORE MANAGER ERROR: more than 16 bursts outstanding at %0t", $realtime);
-        if (take_head != (rb_take && !rbd && rbf && !rb_cut))
+        if (take_head != (rb_take && !rbd && rbf && !head_cut))
             $display("STORE MANAGER ERROR: sub-header flag out of step at %0t", $realtime);
         for (q = 0; q < 4; q = q + 1) begin
             if (commit_luma[q] > wm_luma[q] || commit_motion[q] > wm_motion[q])

@@ -3,8 +3,8 @@
 // ===================================================================
 module sbm_clocks #(
     parameter CORE_MHZ        = 105,
-    parameter CAPTURE_PHASE_A = 396,
-    parameter CAPTURE_PHASE_B = 396,
+    parameter CAPTURE_PHASE_A = 414,
+    parameter CAPTURE_PHASE_B = 414,
     parameter RX_SAMPLE_STEPS = 4
 ) (
     input  wire ref_clk,

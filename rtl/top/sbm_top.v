@@ -7,8 +7,8 @@ module sbm_top #(
     parameter LANES           = 7,
     parameter GRADE           = 8,
     parameter CORE_MHZ        = (GRADE == 8) ? 105 : 95,
-    parameter CAPTURE_PHASE_A = 396,
-    parameter CAPTURE_PHASE_B = 396
+    parameter CAPTURE_PHASE_A = 414,
+    parameter CAPTURE_PHASE_B = 414
 ) (
     // ---- board clock and reset ------------------------------------
     input  wire        ref_clk,
@@ -167,6 +167,9 @@ module sbm_top #(
 
     wire        wbuf_over_quarter;
 
+    wire [4:0]  cal_index;
+    wire [31:0] cal_status_a, cal_status_b, cal_bit_a, cal_bit_b;
+
     sdram_channel #(.CAPTURE_PHASE (CAPTURE_PHASE_A)) sdram_a (
         .clk_sdram         (clk_sdram),
         .rst_sdram         (rst_sdram),
@@ -198,7 +201,10 @@ module sbm_top #(
         .blk_done          (cha_blk_done),
         .blk_done_buffer   (cha_blk_done_buffer),
         .wbuf_over_quarter (wbuf_over_quarter),
-        .ready             (cha_ready)
+        .ready             (cha_ready),
+        .cal_index         (cal_index),
+        .cal_status        (cal_status_a),
+        .cal_bit           (cal_bit_a)
     );
 
     sdram_channel #(.CAPTURE_PHASE (CAPTURE_PHASE_B)) sdram_b (
@@ -232,7 +238,10 @@ module sbm_top #(
         .blk_done          (chb_blk_done),
         .blk_done_buffer   (chb_blk_done_buffer),
         .wbuf_over_quarter (wbuf_over_quarter),
-        .ready             (chb_ready)
+        .ready             (chb_ready),
+        .cal_index         (cal_index),
+        .cal_status        (cal_status_b),
+        .cal_bit           (cal_bit_b)
     );
 
     // ---- core -----------------------------------------------------
@@ -287,6 +296,11 @@ module sbm_top #(
         .chb_blk_done_buffer (chb_blk_done_buffer),
         .chb_ready           (chb_ready),
         .wbuf_over_quarter   (wbuf_over_quarter),
+        .cal_index           (cal_index),
+        .cal_status_a        (cal_status_a),
+        .cal_status_b        (cal_status_b),
+        .cal_bit_a           (cal_bit_a),
+        .cal_bit_b           (cal_bit_b),
         .ctu_slot_busy       (),
         .lane_busy           (),
         .lane_fault          (),

@@ -178,21 +178,16 @@ module tb_top;
     wire [55:0] tx_word;
     wire        tx_word_start;
 
-    // Without pin and board delay, read data is valid at 63 to 301
-    // degrees of capture phase instead of the board's 378 to 418, and
-    // the default phase samples the bus between tOH and tAC. The RTL
-    // therefore runs at 270 degrees. The netlist keeps the default, so
-    // its memories add the board's round trip instead, at the middle of
-    // the assumed ranges (Subblock-Merge Coprocessor: SDRAM Channels,
-    // section 5.1): 3.5 ns to the clock pad and 0.8 ns of flight each way.
-`ifdef TB_GATE
+    // Both builds capture at their own phase, and each memory adds the
+    // board's round trip to its read data at the middle of the assumed
+    // ranges (Subblock-Merge Coprocessor: SDRAM Channels, section 5.1):
+    // 3.5 ns to the clock pad and 0.8 ns of flight each way.
     localparam real BOARD_DELAY_NS = 3.5 + 0.8 + 0.8;
 
+`ifdef TB_GATE
     sbm_top dut (
 `else
-    localparam real BOARD_DELAY_NS = 0.0;
-
-    sbm_top #(.LANES (LANES), .GRADE (GRADE), .CAPTURE_PHASE_A (270), .CAPTURE_PHASE_B (270)) dut (
+    sbm_top #(.LANES (LANES), .GRADE (GRADE)) dut (
 `endif
         .ref_clk       (ref_clk),
         .reset_n       (reset_n),

@@ -52,6 +52,11 @@ module sbm_core #(
     input  wire [2:0]  chb_blk_done_buffer,
     input  wire        chb_ready,
     output wire        wbuf_over_quarter,
+    output wire [4:0]  cal_index,
+    input  wire [31:0] cal_status_a,
+    input  wire [31:0] cal_status_b,
+    input  wire [31:0] cal_bit_a,
+    input  wire [31:0] cal_bit_b,
     output wire [1:0]  ctu_slot_busy,
     output wire [LANES-1:0] lane_busy,
     output wire        lane_fault,
@@ -74,7 +79,8 @@ module sbm_core #(
                     (cha_rd_rsp_valid ? cha_rd_rsp_data : 64'h0) ^
                     (chb_rd_rsp_valid ? chb_rd_rsp_data : 64'h0) ^
                     {52'h0, rx_heartbeat, tx_restarted, cha_blk_done, chb_blk_done,
-                     cha_blk_done_buffer, chb_blk_done_buffer, cha_ready, chb_ready};
+                     cha_blk_done_buffer, chb_blk_done_buffer, cha_ready, chb_ready} ^
+                    {cal_status_a ^ cal_bit_b, cal_status_b ^ cal_bit_a};
             if (!ob_valid || ob_ready) begin
                 ob_valid <= fold[0];
                 ob_kind  <= fold[2:1];
@@ -104,6 +110,7 @@ module sbm_core #(
     assign chb_blk_valid     = fold[11] & chb_blk_ready;
     assign chb_blk           = fold[47:24];
     assign wbuf_over_quarter = fold[12];
+    assign cal_index         = fold[30:26];
     assign count_restart     = fold[13];
     assign ctu_slot_busy     = fold[15:14];
     assign lane_busy         = fold[LANES+15:16];

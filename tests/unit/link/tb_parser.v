@@ -100,7 +100,7 @@ module tb_parser;
         .rb_valid (rb_valid), .rb_ready (rb_ready), .rb_first (rb_first), .rb_last (rb_last),
         .rb_drop (rb_drop), .rb_data (rb_data),
         .flush (flush), .count_restart (count_restart), .realign (realign),
-        .tx_restarted (tx_restarted),
+        .tx_restarted (tx_restarted), .sdram_cal_failed (1'b0),
         .pob_valid (pob_valid), .pob_ready (pob_ready), .pob_kind (pob_kind), .pob_data (pob_data),
         .reg_wr (reg_wr), .reg_rd (reg_rd), .reg_addr (reg_addr), .reg_wr_data (reg_wr_data),
         .reg_rd_data (reg_rd_data), .cfg_bad_run_limit (cfg_bad_run_limit), .cfg_watchdog (cfg_watchdog),
@@ -117,7 +117,9 @@ module tb_parser;
         .ev_bad_frames (ev_bad_frames), .ev_seq_gap (ev_seq_gap), .ev_ctu_dropped (ev_ctu_dropped),
         .ev_block_dropped (ev_block_dropped), .ev_unknown_pic (ev_unknown_pic),
         .ev_pic_rejected (ev_pic_rejected), .ev_flush (ev_flush), .flush_reason (flush_reason),
-        .flush_count (flush_count), .link_state (link_state)
+        .flush_count (flush_count), .link_state (link_state),
+        .ev_cal_dropped (1'b0), .cal_index (), .cal_status_a (32'd0), .cal_status_b (32'd0),
+        .cal_bit_a (32'd0), .cal_bit_b (32'd0)
     );
 
     // ---- scheduler model and logs ---------------------------------

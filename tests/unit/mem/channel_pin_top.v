@@ -43,6 +43,8 @@ module channel_pin_top (
     wire        blk_done;
     wire [2:0]  blk_done_buffer;
     wire        ready;
+    wire [31:0] cal_status;
+    wire [31:0] cal_bit;
 
     sdram_channel channel (
         .clk_sdram (clk_sdram), .rst_sdram (rst_sdram), .clk_capture (clk_capture),
@@ -55,11 +57,12 @@ module channel_pin_top (
         .wb_wr_en (lfsr[25]), .wb_wr_addr (lfsr[35:26]), .wb_wr_data ({lfsr[27:0], lfsr[63:28]}),
         .blk_valid (lfsr[36]), .blk_ready (blk_ready), .blk (lfsr[60:37]),
         .blk_done (blk_done), .blk_done_buffer (blk_done_buffer),
-        .wbuf_over_quarter (lfsr[61]), .ready (ready)
+        .wbuf_over_quarter (lfsr[61]), .ready (ready),
+        .cal_index (lfsr[63:59]), .cal_status (cal_status), .cal_bit (cal_bit)
     );
 
     always @(posedge clk_core)
         observe <= ^{rd_rsp_data, rd_rsp_valid, rd_req_ready, blk_ready, blk_done,
-                     blk_done_buffer, ready};
+                     blk_done_buffer, ready, cal_status, cal_bit};
 
 endmodule

@@ -8,7 +8,7 @@ out=$2
 mkdir -p "$out"
 common="rtl/common/sbm_sync.v rtl/common/sbm_reset_sync.v rtl/common/sbm_ram_sdp.v
         rtl/common/sbm_async_fifo.v rtl/common/sbm_bus_sync.v rtl/common/sbm_reset_local.v"
-sim="tests/unit/mem/io_cells.v tests/sim/sdram_model.v"
+sim="tests/unit/mem/io_cells.v tests/sim/ecp5_io_prims.v tests/sim/sdram_model.v"
 
 # run <name> <top> <iverilog options and files>
 run() {
@@ -28,16 +28,16 @@ run() {
 case $check in
 channel)
     # capture phase, board delay out, board delay in
-    for setting in "135 0.0 0.0" "270 2.0 0.0" "387 3.5 1.0"; do
+    for setting in "135 0.0 0.0" "270 2.0 0.0" "387 3.5 1.0" "414 0.0 5.1"; do
         set -- $setting
         run "channel_$1" tb_sdram_channel -Ptb_sdram_channel.CAPTURE_PHASE=$1 \
             -DBOARD_OUT_NS=$2 -DBOARD_IN_NS=$3 \
-            tests/unit/mem/tb_sdram_channel.v rtl/mem/sdram_channel.v rtl/mem/sdram_pin_ff.v $common $sim
+            tests/unit/mem/tb_sdram_channel.v rtl/mem/sdram_channel.v rtl/mem/sdram_calibrate.v rtl/mem/sdram_pin_ff.v $common $sim
     done
     ;;
 store)
     run store tb_store_manager -Irtl/common \
-        tests/unit/mem/tb_store_manager.v rtl/mem/store_manager.v rtl/mem/sdram_channel.v rtl/mem/sdram_pin_ff.v \
+        tests/unit/mem/tb_store_manager.v rtl/mem/store_manager.v rtl/mem/sdram_channel.v rtl/mem/sdram_calibrate.v rtl/mem/sdram_pin_ff.v \
         $common $sim
     ;;
 *)

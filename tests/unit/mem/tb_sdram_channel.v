@@ -79,7 +79,8 @@ module tb_sdram_channel;
         .wb_wr_en (wb_wr_en), .wb_wr_addr (wb_wr_addr), .wb_wr_data (wb_wr_data),
         .blk_valid (blk_valid), .blk_ready (blk_ready), .blk (blk),
         .blk_done (blk_done), .blk_done_buffer (blk_done_buffer),
-        .wbuf_over_quarter (1'b0), .ready (ready)
+        .wbuf_over_quarter (1'b0), .ready (ready),
+        .cal_index (5'd0), .cal_status (), .cal_bit ()
     );
 
     sdram_model #(

@@ -97,7 +97,7 @@ module tb_store_manager;
         .chb_wb_wr_en (b_wb_wr_en), .chb_wb_wr_addr (b_wb_wr_addr), .chb_wb_wr_data (b_wb_wr_data),
         .chb_blk_valid (b_blk_valid), .chb_blk_ready (b_blk_ready), .chb_blk (b_blk),
         .chb_blk_done (b_blk_done), .chb_blk_done_buffer (b_blk_done_buffer), .chb_ready (b_ready),
-        .wbuf_over_quarter (wbuf_over_quarter)
+        .wbuf_over_quarter (wbuf_over_quarter), .cal_failed (1'b0), .ev_cal_dropped ()
     );
 
     // ---------------------------------------------------------------
@@ -125,7 +125,8 @@ module tb_store_manager;
         .wb_wr_en (a_wb_wr_en), .wb_wr_addr (a_wb_wr_addr), .wb_wr_data (a_wb_wr_data),
         .blk_valid (a_blk_valid), .blk_ready (a_blk_ready), .blk (a_blk),
         .blk_done (a_blk_done), .blk_done_buffer (a_blk_done_buffer),
-        .wbuf_over_quarter (wbuf_over_quarter), .ready (a_ready)
+        .wbuf_over_quarter (wbuf_over_quarter), .ready (a_ready),
+        .cal_index (5'd0), .cal_status (), .cal_bit ()
     );
 
     sdram_channel #(.INIT_WAIT (260), .CAPTURE_PHASE (CAPTURE_PHASE)) channel_b (
@@ -139,7 +140,8 @@ module tb_store_manager;
         .wb_wr_en (b_wb_wr_en), .wb_wr_addr (b_wb_wr_addr), .wb_wr_data (b_wb_wr_data),
         .blk_valid (b_blk_valid), .blk_ready (b_blk_ready), .blk (b_blk),
         .blk_done (b_blk_done), .blk_done_buffer (b_blk_done_buffer),
-        .wbuf_over_quarter (wbuf_over_quarter), .ready (b_ready)
+        .wbuf_over_quarter (wbuf_over_quarter), .ready (b_ready),
+        .cal_index (5'd0), .cal_status (), .cal_bit ()
     );
 
     sdram_model #(.T_POWERUP_NS (2000.0), .NAME ("channel A")) device_a (

@@ -109,10 +109,11 @@ yet built, with its reason.
    rule of training again when no register answer follows training
    (row F3) is not modelled in any test.
 4. **Interface timing rests on assumed figures.** The SDRAM read
-   capture margin is 0.35 to 0.55 ns (SDRAM Channels), the LVDS receive
-   margin 113 ps (Specification, section 7.2), and the IDDR71B bit order
-   is taken from a public board measurement, not from a Lattice
-   document. The capture phases must be set on the board. The PLL
+   capture is calibrated per DQ bit at start-up, and the grade-7 slow
+   part leaves a window of 13 taps against the 10 required (SDRAM
+   Channels, section 5.6). The LVDS receive margin is 113 ps
+   (Specification, section 7.2), and the IDDR71B bit order is taken from
+   a public board measurement, not from a Lattice document. The PLL
    limits are those of the Project Trellis calculator, because the data
    sheet's table was not read here.
 5. **Weaknesses found by reasoning and not covered by a test.** A
