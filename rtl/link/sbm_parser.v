@@ -252,7 +252,6 @@ module sbm_parser #(
     reg          cal_failed_last;
     reg          cal_flush_due;
     reg          cal_flush_armed;
-    wire         cal_trip = link_up && cal_flush_due && cal_flush_armed;
 
     reg  [2:0]   flush_step;
     reg  [3:0]   pending_reason;
@@ -610,6 +609,7 @@ module sbm_parser #(
     reg  link_wait;
     wire watchdog_trip = link_up && watchdog_over;
     wire run_trip      = link_up && run_over;
+    wire cal_trip      = link_up && cal_flush_due && cal_flush_armed;
 
     // The take reads nine registers in two LUT levels. held stops it
     // while the drop engine runs, while a register read is answered

@@ -33,8 +33,8 @@ plant() {
 }
 
 # ---- channel ------------------------------------------------------
-plant channel rtl/mem/sdram_channel.v "s/N_ACT_CAS = T_RCD\[3:0\] - 4'd1/N_ACT_CAS = T_RCD[3:0] - 4'd2/"
-plant channel rtl/mem/sdram_channel.v "s/N_RD_WR   = CAS_LATENCY\[3:0\] + BURST\[3:0\] + 4'd1/N_RD_WR = 4'd6/"
+plant channel rtl/mem/sdram_channel.v "s/N_ACT_CAS = T_RCD\[3:0\] - 4'd2/N_ACT_CAS = T_RCD[3:0] - 4'd3/"
+plant channel rtl/mem/sdram_channel.v "s/N_RD_WR   = CAS_LATENCY\[3:0\] + BURST\[3:0\];/N_RD_WR = 4'd6;/"
 plant channel tests/unit/mem/tb_sdram_channel.v "s/INIT_WAIT     (260)/INIT_WAIT     (100)/"
 plant channel rtl/mem/sdram_channel.v "s/(init_step == I_REF1 || init_step == I_REF2)/(init_step == I_REF1)/"
 plant channel tests/unit/mem/tb_sdram_channel.v "s/INIT_WAIT     (260),/INIT_WAIT (260), .REFRESH_INTERVAL (990),/"
@@ -44,6 +44,7 @@ plant channel rtl/mem/sdram_channel.v "s/wseq_addr <= {wseq_addr\[9:2\], 2'd3};/
 plant channel rtl/mem/sdram_channel.v "s/wire lookup_hit  = lookup_open \&\& (bank_row\[pend_bank\] == pend_row);/wire lookup_hit = lookup_open;/"
 plant channel tests/unit/mem/run_check.sh 's/"387 3.5 1.0"/"135 3.5 1.0"/'
 plant channel rtl/mem/sdram_channel.v "s/assign hiz_next = !((pend_valid \&\& pend_write \&\& ok_write) || wseq_active);/assign hiz_next = !((pend_valid \&\& pend_write) || wseq_active);/"
+plant channel rtl/mem/sdram_calibrate.v "s/delay_direction <= 1'b1;/delay_direction <= 1'b0;/"
 
 # ---- store manager ------------------------------------------------
 plant store rtl/mem/store_manager.v "s/end_next   <= open_select \& mark_equal \& ~mark_stop;/end_next <= open_select \& ~mark_stop;/"
@@ -59,7 +60,7 @@ plant store rtl/mem/store_manager.v "s/end_lower  <= open_select \& mark_above;/
 plant store rtl/mem/store_manager.v "s/mark_stop\[m\]      = stop_luma\[m\];/mark_stop[m] = stop_luma[m] | stop_motion[m];/;s/mark_stop\[4 + m\]  = stop_motion\[m\];/mark_stop[4 + m] = stop_motion[m] | stop_luma[m];/"
 plant store rtl/mem/store_manager.v "s/wire        beat_ready = !sdram_up || (merge_from_b/wire beat_ready = (merge_from_b/"
 plant store rtl/mem/store_manager.v "s/^            a_req_ready      <= a_req_ready_port;/            a_req_ready <= a_req_ready_port | a_req_late; a_req_late <= a_req_ready_port;/;s/^            b_req_ready      <= b_req_ready_port;/            b_req_ready <= b_req_ready_port | b_req_late; b_req_late <= b_req_ready_port;/;s/^    reg        a_req_ready, b_req_ready;/    reg        a_req_ready, b_req_ready; reg a_req_late = 1'b0, b_req_late = 1'b0;/"
-plant store rtl/mem/sdram_channel.v "s/read_shift <= core_up ? {read_shift\[READ_LATENCY+6:0\], cmd_read}/read_shift <= 1'b1 ? {read_shift[READ_LATENCY+6:0], cmd_read}/"
+plant store rtl/mem/sdram_channel.v "s/read_shift <= reads_kept ? {read_shift\[READ_LATENCY+5:0\], cmd_read}/read_shift <= 1'b1 ? {read_shift[READ_LATENCY+5:0], cmd_read}/"
 plant store rtl/mem/store_manager.v "s/rb_entry\[\([01]\)\]\[\`RB_POC\] != poc\[e\]/1'b0/"
 plant store rtl/mem/store_manager.v "s/fill_req_rdy <= running \&\& !fill_take \&\& /fill_req_rdy <= running \&\& /"
 plant store rtl/mem/store_manager.v "s/wire \[9:0\]  data_addr   = {open_buffer, data_index\[7:3\], data_index\[1:0\]};/wire [9:0] data_addr = {open_buffer, data_index[6:2], data_index[1:0]};/"
