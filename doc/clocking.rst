@@ -178,15 +178,26 @@ Read data                       cap    sdram  fixed phase    32
 Write data                      sdram  cap    fixed phase    32
 DQ output enables               sdram  cap    fixed phase    32
 sdram reset into DQ registers   sdram  cap    exception
+Calibration status              sdram  core   held value     25
+Calibration bit result          sdram  core   held value     22
+Calibration bit index           core   sdram  held value     5
+Calibration handshakes          both   both   two-flop       1
+DELAYF controls                 sdram  cap    exception
 FIFO resets, each side          any    any    reset release
 Gearing ready                   ref    rx     reset release  3
 Gearing ready                   ref    tx     reset release  3
 Gearing stop and reset          ref    edge   exception
 ==============================  =====  =====  =============  ====  =========
 
-The fixed-phase hops are timed at the default capture phase of 396
-degrees, with every DQ register in its I/O cell. Their worst slacks over
-both channels are listed below.
+The calibration rows have not yet been routed in the whole design, so
+their skews are left open. In the routed stand-in top level of ``make
+mem-signoff-trial`` their worst bus skew is 1.187 ns of 8 ns.
+
+The fixed-phase hops were timed in round H at that build's capture
+phase of 396 degrees, with every DQ register in its I/O cell. Their
+worst slacks over both channels are listed below. The build's phase is
+now 414 degrees, which leaves the read hop 0.4 ns less and the write
+hops 0.4 ns more.
 
 ====================  ============  =========  ==========
 Hop                   Capture edge  Setup      Hold

@@ -570,6 +570,42 @@ capture phase of 414 degrees, bit windows start at tap 0 for every ``R``
 above 2.5 ns and end near tap ``(7.8 - R) / 0.025``. Calibration passes
 up to about 7.5 ns and fails from 7.6 ns, as derived in section 5.6.
 
+7.2 Calibration runs
+--------------------
+
+The runs below were made on the calibrated channel at 247e146, and the
+stand-in top level on the tree of fb2d647 with the crossing rules of
+``flow/signoff/sbm.cdc`` for the DELAYF controls. Their results are
+listed below.
+
+==============================  ===========================  ============================================
+Run                             Command                      Result
+==============================  ===========================  ============================================
+Channel benches                 ``make mem-test``            all four pass; windows of taps 0 to 63
+                                                             (phase 135), 0 to 103 (270, 2.0 ns), 0 to
+                                                             107 (387, 4.5 ns; 414, 5.1 ns); ``ready``
+                                                             21.5 to 22.2 us after the MODE REGISTER SET
+Channel alone, seed 1           ``make mem-timing``          187.1 MHz (sdram), 181.0 MHz (core) at a
+                                                             166 MHz target
+Whole-design synthesis          ``make synth``               per channel 1955 LUTs, 2339 registers,
+                                                             6 block RAMs and 32 DELAYF
+Packing                         ``make pack``                112 SDRAM I/O cells, 64 of them with their
+                                                             DELAYF, 84 % of the LUTs
+Stand-in top level, routed      ``make mem-signoff-trial``   setup, hold and crossings pass; 192 DQ
+                                                             register endpoints on the capture clocks;
+                                                             read hop 0.551 ns setup slack
+==============================  ===========================  ============================================
+
+The first build of the sequencer reached 159.8 MHz alone, because the
+32-way select of a bit's run fed the summary in one clock. The select
+is now split over two clocks and shared with the read-back. In the
+first crossing check of the routed stand-in top level, the DELAYF
+controls were taken as fixed-phase hops into the DQ cells and failed
+by 2.646 ns. They are now an exception, because they change only while
+no read data is in flight. The whole design was not placed and routed,
+and the calibration's failure path (FLUSH reason 6 and the invalid
+store) was not exercised by these runs.
+
 8 Run record: pin registers in the whole design
 ===============================================
 

@@ -115,13 +115,12 @@ mem-top-pack:
 	test "$$(grep -c 'IOLOGIC component sdram_' $(MEM_BUILD)/top_pack/pack.log)" -eq 112
 
 # ---- sign-off scripts on the DQ cells -----------------------------
-# Routes the top level with the stand-in core, the SDRAM pin registers
-# and DELAYFs in their I/O cells and the clocks from the PLLs, then runs
-# the setup, hold and crossing checks of the routed design on it. Only
-# the SDRAM rows matter here: the stand-in core is not a design and its
-# own paths are not judged. The hold report lists every DQ capture
-# register by name, so a DQ cell that the scripts no longer find shows
-# as a missing line.
+# Routes the top level with the stand-in core, with the SDRAM pin
+# registers and DELAYFs in their I/O cells and the clocks from the PLLs,
+# and runs the setup, hold and crossing checks of the routed design on
+# it. The stand-in core is not a design, but every SDRAM path is the
+# real one. The hold report must list the three registers of each of
+# the 64 DQ cells on its capture clock.
 MEM_SIGNOFF := $(MEM_BUILD)/signoff
 
 .PHONY: mem-signoff-trial
@@ -134,10 +133,10 @@ mem-signoff-trial:
 	  --json $(MEM_SIGNOFF)/top.json --lpf constr/sbm.lpf \
 	  --sdf $(MEM_SIGNOFF)/routed.sdf --write $(MEM_SIGNOFF)/routed.json \
 	  --log $(MEM_SIGNOFF)/pnr.log -q
-	-python3 flow/signoff/setup.py --json $(MEM_SIGNOFF)/routed.json --sdf $(MEM_SIGNOFF)/routed.sdf \
+	python3 flow/signoff/setup.py --json $(MEM_SIGNOFF)/routed.json --sdf $(MEM_SIGNOFF)/routed.sdf \
 	  --lpf constr/sbm.lpf --report $(MEM_SIGNOFF)/setup.txt
-	-python3 flow/signoff/hold.py --json $(MEM_SIGNOFF)/routed.json --sdf $(MEM_SIGNOFF)/routed.sdf \
+	python3 flow/signoff/hold.py --json $(MEM_SIGNOFF)/routed.json --sdf $(MEM_SIGNOFF)/routed.sdf \
 	  --lpf constr/sbm.lpf --show 'sdram_[ab]\.dq_' --report $(MEM_SIGNOFF)/hold.txt
-	-python3 flow/signoff/cdc.py --json $(MEM_SIGNOFF)/routed.json --sdf $(MEM_SIGNOFF)/routed.sdf \
+	python3 flow/signoff/cdc.py --json $(MEM_SIGNOFF)/routed.json --sdf $(MEM_SIGNOFF)/routed.sdf \
 	  --lpf constr/sbm.lpf --rules flow/signoff/sbm.cdc --report $(MEM_SIGNOFF)/cdc.txt
-	grep -c 'sdram_[ab]\.dq_capture' $(MEM_SIGNOFF)/hold.txt
+	test "$$(grep -c 'endpoint clk_sdram_cap_[ab]: sdram_[ab]\.dq_pad' $(MEM_SIGNOFF)/hold.txt)" -eq 192

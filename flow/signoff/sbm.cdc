@@ -28,6 +28,12 @@ reset     *     *   sbm_reset_sync.v  *                     *                   
 release   sdram  cap_a  -       *       *        "sdram reset into the DQ registers"
 release   sdram  cap_b  -       *       *        "sdram reset into the DQ registers"
 
+# The DELAYF controls of the calibration enter the DQ I/O cells untimed.
+# They change only while no read data is in flight, and each MOVE is
+# held for a whole sdram clock.
+exception sdram  cap_a  -  *.calibrate.delay_*  *$IOL  "DELAYF controls of the calibration"
+exception sdram  cap_b  -  *.calibrate.delay_*  *$IOL  "DELAYF controls of the calibration"
+
 # kind    from   to     module  launch  capture  note
 phase     sdram  cap_a  -       *       *        "write data and DQ registers"
 phase     cap_a  sdram  -       *       *        "read data"
