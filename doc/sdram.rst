@@ -247,9 +247,9 @@ are
 This window is 3.7 ns (148 taps) wide, wider than the 3.175 ns that the
 127 steps of the DELAYF cover. A slow part (large ``R``) needs little
 delay and a fast part needs much, so the capture edge must be late
-enough for the slowest part and early enough for the fastest. A
-window is counted from tap 0 when its start lies below it and cut at
-tap 127 when its end lies beyond it.
+enough for the slowest part and early enough for the fastest. A window
+whose start lies below tap 0 is measured from tap 0, and one that
+reaches beyond tap 127 is cut there.
 
 5.4 Moving data between the sdram and capture clocks
 ----------------------------------------------------
@@ -348,14 +348,14 @@ Slow, grade 7         7.0 ns      -3.4 to 0.3 ns          0 to 12   6, 0.15 ns
 The margin is the distance from the chosen delay to the nearer end of
 the window. Calibration passes for every round trip from 0.65 to
 7.07 ns, which covers both grades. A part or board with a longer round
-trip needs less than no delay and fails calibration. The grade-7 slow
-part is 0.07 ns from that limit, which is the lost slack that the grade-7
-image was expected to show.
+trip would need a negative delay and fails calibration. The grade-7
+slow part is 0.07 ns from that limit, so the grade-7 image keeps almost
+no read slack.
 
 The testbench device model has no input setup, hold or jitter, so its
 window runs from ``T - R - 10.7`` to ``T - R - 5.4``. At the middle round
 trip of 5.1 ns it passes taps 0 to about 108, and calibration fails
-when the round trip reaches 7.6 ns (9 taps) or more.
+from 7.6 ns, where fewer than 10 taps pass.
 
 5.7 Calibration
 ---------------
@@ -594,7 +594,19 @@ Packing                         ``make pack``                112 SDRAM I/O cells
 Stand-in top level, routed      ``make mem-signoff-trial``   setup, hold and crossings pass; 192 DQ
                                                              register endpoints on the capture clocks;
                                                              read hop 0.551 ns setup slack
+Channel bench, device model     bench at 414 degrees with    7.5 ns passes with a 12-tap window, 7.6 ns
+round trip 7.5 and 7.6 ns       the model's round trip set   fails with 8 taps (done and failed, ``ready``
+                                by hand                      low)
+Top level, round trip 9.0 ns    ``ra_basic`` with the        one FLUSH of reason 6 at 132.6 us, all 8
+                                testbench's round trip set   CTUs answered with every candidate flagged
+                                by hand                      as rows not stored; the case fails its
+                                                             comparison, as it must
 ==============================  ===========================  ============================================
+
+The bench's own board delay (``BOARD_IN_NS``) is a continuous
+assignment, which swallows words shorter than the delay. Round trips
+above 5.3 ns must therefore be set in the device model, whose delay
+keeps every word.
 
 The first build of the sequencer reached 159.8 MHz alone, because the
 32-way select of a bit's run fed the summary in one clock. The select
@@ -602,9 +614,10 @@ is now split over two clocks and shared with the read-back. In the
 first crossing check of the routed stand-in top level, the DELAYF
 controls were taken as fixed-phase hops into the DQ cells and failed
 by 2.646 ns. They are now an exception, because they change only while
-no read data is in flight. The whole design was not placed and routed,
-and the calibration's failure path (FLUSH reason 6 and the invalid
-store) was not exercised by these runs.
+no read data is in flight. The whole design was not placed and routed.
+The failure path was run only in the two runs by hand above, and the
+BLOCK_DROPPED count and the calibration registers were not read in
+them.
 
 8 Run record: pin registers in the whole design
 ===============================================
