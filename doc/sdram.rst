@@ -533,9 +533,10 @@ Store manager alone, seed 2    140 MHz      147.0 MHz
 Channel A on its pins          125 MHz      172.1 MHz (sdram), 162.2 MHz (core)
 =============================  ===========  =====================================
 
-Synthesis gives about 660 LUTs, 1160 registers and 6 block RAMs per
-channel (4 for the write buffer) and about 2090 LUTs, 1400 registers
-and 64 distributed RAM cells for the store manager.
+Before calibration, synthesis gave about 660 LUTs, 1160 registers and
+6 block RAMs per channel (4 for the write buffer) and about 2090 LUTs,
+1400 registers and 64 distributed RAM cells for the store manager. The
+calibrated channel's figures are in section 7.2.
 
 The channel build still maps with wide LUTs, which the whole-design
 synthesis does not. Built without them, the channel reaches 186.5 and
@@ -573,10 +574,12 @@ up to about 7.5 ns and fails from 7.6 ns, as derived in section 5.6.
 7.2 Calibration runs
 --------------------
 
-The runs below were made on the calibrated channel at 247e146, and the
-stand-in top level on the tree of fb2d647 with the crossing rules of
-``flow/signoff/sbm.cdc`` for the DELAYF controls. Their results are
-listed below.
+The runs below were made on the calibrated channel at 247e146 and
+fb2d647 (which changes the parser's declaration order only), the
+placements of the channel on seed 2 and of the store manager at
+a085c32, and the stand-in top level on the tree of fb2d647 with the
+crossing rules of ``flow/signoff/sbm.cdc`` for the DELAYF controls.
+Their results are listed below.
 
 ==============================  ===========================  ============================================
 Run                             Command                      Result
@@ -585,8 +588,9 @@ Channel benches                 ``make mem-test``            all four pass; wind
                                                              (phase 135), 0 to 103 (270, 2.0 ns), 0 to
                                                              107 (387, 4.5 ns; 414, 5.1 ns); ``ready``
                                                              21.5 to 22.2 us after the MODE REGISTER SET
-Channel alone, seed 1           ``make mem-timing``          187.1 MHz (sdram), 181.0 MHz (core) at a
-                                                             166 MHz target
+Channel alone, seeds 1 and 2    ``make mem-timing``          187.1 and 174.6 MHz (sdram), 181.0 and
+                                                             196.9 MHz (core) at a 166 MHz target
+Store manager alone, seed 1     ``make mem-store-timing``    167.5 MHz at a 140 MHz target
 Whole-design synthesis          ``make synth``               per channel 1955 LUTs, 2339 registers,
                                                              6 block RAMs and 32 DELAYF
 Packing                         ``make pack``                112 SDRAM I/O cells, 64 of them with their
