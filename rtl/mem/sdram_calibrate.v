@@ -18,7 +18,8 @@ module sdram_calibrate #(
     input  wire        word_valid,
     input  wire [31:0] word,
 
-    // DQ input delays
+    // DQ input delays. They are kept because the fabric-only timing
+    // build has no DELAYF to take them, and would drop the sequencer.
     (* keep *) output reg        delay_loadn,
     (* keep *) output reg        delay_direction,
     (* keep *) output reg [31:0] delay_move,
