@@ -44,9 +44,11 @@ tx        ``clk_tx``           CLKDIVF 3.5 of eclk_tx          80 MHz   80 MHz  
 
 Only clocks of one PLL keep a fixed phase. The capture clocks trail the
 sdram clock by ``CAPTURE_PHASE mod 360`` of their channel, set in
-eighths of the 1.6 ns VCO period (200 ps, 9 degrees). The default of
-396 degrees gives 36 degrees, or 0.8 ns. Paths between sdram and a
-capture clock are timed against that phase (section 4).
+eighths of the 1.6 ns VCO period (200 ps, 9 degrees). The build's
+phase of 414 degrees gives 54 degrees, or 1.2 ns. Paths between sdram
+and a capture clock are timed against that phase (section 4). The DQ
+input delays that calibration sets lie between the pads and the
+capture registers, outside these paths.
 
 The edge clocks and their divided word clocks meet only inside the
 IDDR71B and ODDR71B cells, whose gearboxes are aligned by the start-up
@@ -191,15 +193,26 @@ Read data                       cap    sdram  fixed phase    32
 Write data                      sdram  cap    fixed phase    32
 DQ output enables               sdram  cap    fixed phase    32
 sdram reset into DQ registers   sdram  cap    exception
+Calibration status              sdram  core   held value     25
+Calibration bit result          sdram  core   held value     22
+Calibration bit index           core   sdram  held value     5
+Calibration handshakes          both   both   two-flop       1
+DELAYF controls                 sdram  cap    exception
 FIFO resets, each side          any    any    reset release
 Gearing ready                   ref    rx     reset release  3
 Gearing ready                   ref    tx     reset release  3
 Gearing stop and reset          ref    edge   exception
 ==============================  =====  =====  =============  ====  =========
 
-The fixed-phase hops are timed at the default capture phase of 396
-degrees, with every DQ register in its I/O cell. Their worst slacks over
-both channels are listed below.
+The calibration rows have not yet been routed in the whole design, so
+their skews are left open. In the routed stand-in top level of ``make
+mem-signoff-trial`` their worst bus skew is 1.187 ns of 8 ns.
+
+The fixed-phase hops were timed in round H at that build's capture
+phase of 396 degrees, with every DQ register in its I/O cell. Their
+worst slacks over both channels are listed below. The build's phase is
+now 414 degrees, which leaves the read hop 0.4 ns less and the write
+hops 0.4 ns more.
 
 ====================  ============  =========  ==========
 Hop                   Capture edge  Setup      Hold

@@ -40,7 +40,15 @@ module sbm_regfile #(
     input  wire [31:0] rx_drift,
     input  wire [31:0] rx_taps_low,
     input  wire [31:0] rx_taps_high,
-    input  wire [31:0] rx_eyes
+    input  wire [31:0] rx_eyes,
+
+    // SDRAM read-capture calibration
+    input  wire        ev_cal_dropped,
+    output reg  [4:0]  cal_index,
+    input  wire [31:0] cal_status_a,
+    input  wire [31:0] cal_status_b,
+    input  wire [31:0] cal_bit_a,
+    input  wire [31:0] cal_bit_b
 );
 
     // ---- register map ---------------------------------------------
@@ -64,6 +72,11 @@ module sbm_regfile #(
     localparam [15:0] A_RX_TAPS_LOW   = 16'h005C;
     localparam [15:0] A_RX_TAPS_HIGH  = 16'h0060;
     localparam [15:0] A_RX_EYES       = 16'h0064;
+    localparam [15:0] A_CAL_A         = 16'h0070;
+    localparam [15:0] A_CAL_B         = 16'h0074;
+    localparam [15:0] A_CAL_INDEX     = 16'h0078;
+    localparam [15:0] A_CAL_BIT       = 16'h007C;
+    localparam [15:0] A_CAL_RUNS      = 16'h0080;
 
     localparam [31:0] ID = 32'h5342_4D43;
 
@@ -92,15 +105,21 @@ module sbm_regfile #(
     localparam S_RX_TAPS_LOW   = 17;
     localparam S_RX_TAPS_HIGH  = 18;
     localparam S_RX_EYES       = 19;
+    localparam S_CAL_A         = 20;
+    localparam S_CAL_B         = 21;
+    localparam S_CAL_INDEX     = 22;
+    localparam S_CAL_BIT       = 23;
+    localparam S_CAL_RUNS      = 24;
 
     reg        write_seen;
     reg        read_seen;
-    reg [19:0] select;
+    reg [24:0] select;
     reg [15:0] write_data;
     reg [7:0]  bad_frame_events;
     reg        seq_gap_event;
     reg        ctu_drop_event;
     reg        block_drop_event;
+    reg        cal_drop_event;
     reg        unknown_pic_event;
     reg        pic_reject_event;
     reg        flush_event;
@@ -118,12 +137,13 @@ module sbm_regfile #(
         if (rst) begin
             write_seen        <= 1'b0;
             read_seen         <= 1'b0;
-            select            <= 20'd0;
+            select            <= 25'd0;
             write_data        <= 16'h0;
             bad_frame_events  <= 8'd0;
             seq_gap_event     <= 1'b0;
             ctu_drop_event    <= 1'b0;
             block_drop_event  <= 1'b0;
+            cal_drop_event    <= 1'b0;
             unknown_pic_event <= 1'b0;
             pic_reject_event  <= 1'b0;
             flush_event       <= 1'b0;
@@ -159,11 +179,17 @@ module sbm_regfile #(
             select[S_RX_TAPS_LOW]    <= reg_addr == A_RX_TAPS_LOW;
             select[S_RX_TAPS_HIGH]   <= reg_addr == A_RX_TAPS_HIGH;
             select[S_RX_EYES]        <= reg_addr == A_RX_EYES;
+            select[S_CAL_A]          <= reg_addr == A_CAL_A;
+            select[S_CAL_B]          <= reg_addr == A_CAL_B;
+            select[S_CAL_INDEX]      <= reg_addr == A_CAL_INDEX;
+            select[S_CAL_BIT]        <= reg_addr == A_CAL_BIT;
+            select[S_CAL_RUNS]       <= reg_addr == A_CAL_RUNS;
             write_data        <= reg_wr_data[15:0];
             bad_frame_events  <= ev_bad_frames;
             seq_gap_event     <= ev_seq_gap;
             ctu_drop_event    <= ev_ctu_dropped;
             block_drop_event  <= ev_block_dropped;
+            cal_drop_event    <= ev_cal_dropped;
             unknown_pic_event <= ev_unknown_pic;
             pic_reject_event  <= ev_pic_rejected;
             flush_event       <= ev_flush;
@@ -208,11 +234,41 @@ module sbm_regfile #(
             bad_frames    <= bad_frames    + {24'd0, bad_frame_events};
             seq_gaps      <= seq_gaps      + {31'd0, seq_gap_event};
             ctu_dropped   <= ctu_dropped   + {31'd0, ctu_drop_event};
-            block_dropped <= block_dropped + {31'd0, block_drop_event};
+            block_dropped <= block_dropped + {31'd0, block_drop_event} + {31'd0, cal_drop_event};
             unknown_pic   <= unknown_pic   + {31'd0, unknown_pic_event};
             pic_rejected  <= pic_rejected  + {31'd0, pic_reject_event};
             if (flush_event)
                 last_reason <= flush_reason_seen;
+        end
+    end
+
+    // ---- calibration results --------------------------------------
+    // Each status word arrives whole from its channel. A run is counted
+    // when the running bit rises, and the counts wrap.
+    reg [31:0] cal_status_a_seen;
+    reg [31:0] cal_status_b_seen;
+    reg [31:0] cal_bit_seen;
+    reg        cal_channel;
+    reg [15:0] cal_runs_a;
+    reg [15:0] cal_runs_b;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cal_index         <= 5'd0;
+            cal_channel       <= 1'b0;
+            cal_status_a_seen <= 32'd0;
+            cal_status_b_seen <= 32'd0;
+            cal_bit_seen      <= 32'd0;
+            cal_runs_a        <= 16'd0;
+            cal_runs_b        <= 16'd0;
+        end else begin
+            if (write_seen && select[S_CAL_INDEX])
+                {cal_channel, cal_index} <= write_data[5:0];
+            cal_status_a_seen <= cal_status_a;
+            cal_status_b_seen <= cal_status_b;
+            cal_bit_seen      <= cal_channel ? cal_bit_b : cal_bit_a;
+            cal_runs_a <= cal_runs_a + {15'd0, cal_status_a[2] && !cal_status_a_seen[2]};
+            cal_runs_b <= cal_runs_b + {15'd0, cal_status_b[2] && !cal_status_b_seen[2]};
         end
     end
 
@@ -238,7 +294,12 @@ module sbm_regfile #(
         ({32{select[S_RX_DRIFT]}}       & rx_drift_seen) |
         ({32{select[S_RX_TAPS_LOW]}}    & rx_taps_low_seen) |
         ({32{select[S_RX_TAPS_HIGH]}}   & rx_taps_high_seen) |
-        ({32{select[S_RX_EYES]}}        & rx_eyes_seen);
+        ({32{select[S_RX_EYES]}}        & rx_eyes_seen) |
+        ({32{select[S_CAL_A]}}          & cal_status_a_seen) |
+        ({32{select[S_CAL_B]}}          & cal_status_b_seen) |
+        ({32{select[S_CAL_INDEX]}}      & {26'd0, cal_channel, cal_index}) |
+        ({32{select[S_CAL_BIT]}}        & cal_bit_seen) |
+        ({32{select[S_CAL_RUNS]}}       & {cal_runs_b, cal_runs_a});
 
     always @(posedge clk or posedge rst) begin
         if (rst)

@@ -42,6 +42,7 @@ also needs Debian's `rumur`.
 | `make pnr-seeds LANES=8 GRADE=7` | The grade-7 build on four seeds; its run folder's copy of the LPF sets the core clock to 95 MHz, and sign-off takes that copy (`SIGNOFF_LPF=build/flow/pnr-g7-l8-sN/sbm.lpf`) |
 | `flow/equiv/equiv_seq.sh FILE MODULE COMMIT` | Sequential equivalence of a module against its text at an earlier commit (Yosys equiv passes); `EQUIV_FILES`, `EQUIV_DEFINES` and `EQUIV_SEQ` add shared submodule files, defines and look-back clocks |
 | `make model-block-sads-test` | The model's per-8x8 results (`--block-sads`) on four cases against a checker written from the documents, and the checker on planted faults |
+| `make mem-signoff-trial` | The top level with the stand-in core, routed with every SDRAM pin register and DELAYF in its I/O cell, through the setup, hold and crossing checks of the routed design (about 3 minutes, outside CI) |
 | `make model` | Murphi runs of both protocol models (outside CI) |
 | `make release` | Every full-size result from committed files: full-size cases, place and route on four seeds, bitstream, hold and crossing sign-off, coverage and full-length rates |
 
@@ -109,10 +110,11 @@ yet built, with its reason.
    rule of training again when no register answer follows training
    (row F3) is not modelled in any test.
 4. **Interface timing rests on assumed figures.** The SDRAM read
-   capture margin is 0.35 to 0.55 ns (SDRAM Channels), the LVDS receive
-   margin 113 ps (Specification, section 7.2), and the IDDR71B bit order
-   is taken from a public board measurement, not from a Lattice
-   document. The capture phases must be set on the board. The PLL
+   capture is calibrated per DQ bit at start-up, and the grade-7 slow
+   part leaves a window of 13 taps against the 10 required (SDRAM
+   Channels, section 5.6). The LVDS receive margin is 113 ps
+   (Specification, section 7.2), and the IDDR71B bit order is taken from
+   a public board measurement, not from a Lattice document. The PLL
    limits are those of the Project Trellis calculator, because the data
    sheet's table was not read here.
 5. **Weaknesses found by reasoning and not covered by a test.** A
