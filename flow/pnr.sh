@@ -20,7 +20,7 @@ fi
 
 nextpnr-ecp5 --85k --package CABGA554 --speed "$GRADE" \
     --json "$NETLIST" --lpf "$lpf" "${regions[@]}" \
-    --seed "$SEED" --placer static --router "${ROUTER:-router1}" --threads 2 \
+    --seed "$SEED" --placer "${PLACER:-static}" --router "${ROUTER:-router1}" --threads 2 \
     --textcfg "$STAGE_DIR/sbm.config" \
     --report "$STAGE_DIR/report.json" \
     --sdf "$STAGE_DIR/routed.sdf" \

@@ -9,6 +9,8 @@ STAGE       := python3 flow/stage.py
 DESIGN      := g$(GRADE)-l$(LANES)
 SEEDS       ?= 1 2 3 4
 ROUTER      ?= router1
+PLACER      ?= static
+PNR_VARIANT := $(if $(filter static,$(PLACER)),,-$(PLACER))$(if $(filter router1,$(ROUTER)),,-$(ROUTER))
 FLOORPLAN   ?= constr/sbm.floorplan
 PNR_REGIONS := $(if $(filter none,$(FLOORPLAN)),,$(FLOORPLAN) flow/floorplan.py)
 
@@ -48,11 +50,11 @@ pack: synth
 
 # ---- place and route ----------------------------------------------
 pnr: synth
-	$(STAGE) pnr-$(DESIGN)-s$(SEED) --build $(FLOW_BUILD) --keep-failed \
+	$(STAGE) pnr-$(DESIGN)-s$(SEED)$(PNR_VARIANT) --build $(FLOW_BUILD) --keep-failed \
 	    --inputs $(FLOW_BUILD)/synth-$(DESIGN)/netlist.json constr/sbm.lpf $(PNR_REGIONS) \
 	        flow/pnr.sh flow/check_pnr.py flow/signoff/setup.py flow/signoff/routed.py --tools nextpnr-ecp5 \
 	    --env GRADE=$(GRADE) SEED=$(SEED) NETLIST=$(FLOW_BUILD)/synth-$(DESIGN)/netlist.json \
-	        FLOORPLAN=$(FLOORPLAN) ROUTER=$(ROUTER) \
+	        FLOORPLAN=$(FLOORPLAN) ROUTER=$(ROUTER) PLACER=$(PLACER) \
 	    -- flow/pnr.sh
 
 pnr-seeds: synth
@@ -64,8 +66,8 @@ pnr-seed-%:
 # ---- bitstream ----------------------------------------------------
 bit: pnr
 	$(STAGE) bit-$(DESIGN)-s$(SEED) --build $(FLOW_BUILD) \
-	    --inputs $(FLOW_BUILD)/pnr-$(DESIGN)-s$(SEED)/sbm.config --tools ecppack \
-	    -- sh -c 'ecppack --compress $(FLOW_BUILD)/pnr-$(DESIGN)-s$(SEED)/sbm.config $$STAGE_DIR/sbm.bit'
+	    --inputs $(FLOW_BUILD)/pnr-$(DESIGN)-s$(SEED)$(PNR_VARIANT)/sbm.config --tools ecppack \
+	    -- sh -c 'ecppack --compress $(FLOW_BUILD)/pnr-$(DESIGN)-s$(SEED)$(PNR_VARIANT)/sbm.config $$STAGE_DIR/sbm.bit'
 
 RELEASE_TARGETS += pnr-seeds bit
 
