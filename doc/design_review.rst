@@ -13,8 +13,9 @@ The plan was reviewed by working concrete cases through it and
 recomputing its budgets, and each fault below was shown with its
 failing case. Rows R1 to R7 come from the review of the plan, rows C1
 to C4 from a second review, rows F1 to F4 from the recomputation of
-the budgets and limits for the specification, and rows P1 to P7 from
-the review of the per-8x8 change. Each row names the
+the budgets and limits for the specification, rows P1 to P7 from
+the review of the per-8x8 change, and rows L1 to L5 from the review of
+the trained receiver and the SDRAM capture calibration. Each row names the
 generated case under ``tests/cases/`` or the make target that covers
 it, and says where that test does not exist yet.
 
@@ -87,12 +88,16 @@ it, and says where that test does not exist yet.
 |      |                                              |          |                                          | take (Verification, section 8.2), a  |
 |      |                                              |          |                                          | listed miss.                         |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| C1   | A link clock stops. The rx PLL runs from the | High     | None in the first release, which keeps   | tests/cases/clock_loss and realign   |
-|      | forwarded word clock, so recovery waits for  |          | this receiver. The case stays open with  | cover recovery with an instant lock. |
-|      | relock, up to 15 ms against the 1 ms realign |          | its arithmetic (specification, section   | The lock time itself is not          |
-|      | limit.                                       |          | 9.2). The word-clock pin can also be     | simulated.                           |
-|      |                                              |          | read as data, for a receiver whose PLL   |                                      |
-|      |                                              |          | runs from the reference clock.           |                                      |
+| C1   | A link clock stops. The rx PLL runs from the | High     | The default build's receiver runs its    | make top-test: rx_clock_return at    |
+|      | forwarded word clock, so recovery waits for  |          | PLL from the reference and trains a      | bit level, first frame 53.2 us after |
+|      | relock, up to 15 ms against the 1 ms realign |          | DELAYF per pair, with the word clock     | a 200 us stop against 1 ms (listed   |
+|      | limit.                                       |          | read as a ninth lane (rows L1 to L4), so | miss for its bad-frame count only,   |
+|      |                                              |          | no PLL lock is on the realignment path,  | see L3). tests/cases/clock_loss and  |
+|      |                                              |          | which takes about 46 us (specification,  | realign on the word link. In the     |
+|      |                                              |          | section 9.2). The forwarded-clock        | SBM_RX_FWD_PLL build the lock time   |
+|      |                                              |          | receiver stays as the SBM_RX_FWD_PLL     | itself is covered by the late-lock   |
+|      |                                              |          | build, where the case stays open with    | run of F3.                           |
+|      |                                              |          | its arithmetic.                          |                                      |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | C2   | A bad or lost inbound frame that carried the | High     | CTU and block counts in every frame      | tests/cases/bad_frame_ctu,           |
 |      | end of a CTU message or a reference block    |          | header and idle word. Grants advance for | bad_frame_ref and lost_last_frame,   |
@@ -140,13 +145,18 @@ it, and says where that test does not exist yet.
 |      | picture, and the rate falls to 59.5 pictures |          |                                          |                                      |
 |      | a second.                                    |          |                                          |                                      |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| F3   | A link clock stops for 200 us and the rx PLL | High     | After training the host reads LINK_STATE | None yet. The link testbench locks   |
-|      | locks 1.5 ms after it returns, within its    |          | and trains again when no REG_DATA        | the PLL at once, so a delayed-lock   |
-|      | 15 ms maximum. The host trains for 1 ms, as  |          | arrives within 100 us (specification,    | case does not exist yet.             |
-|      | the generated cases do, then sends frames.   |          | section 4.4).                            |                                      |
-|      | The receiver never sees 16 training words    |          |                                          |                                      |
-|      | after lock, so the link stays down with no   |          |                                          |                                      |
-|      | way back short of reconfiguration.           |          |                                          |                                      |
+| F3   | A link clock stops for 200 us and the rx PLL | High     | After training the host reads LINK_STATE | make top-rx: clock_loss in the       |
+|      | locks 1.5 ms after it returns, within its    |          | and trains again when no REG_DATA        | SBM_RX_FWD_PLL build with the PLL    |
+|      | 15 ms maximum. The host trains for 1 ms, as  |          | arrives within 100 us (specification,    | model's lock held off 1.5 ms after   |
+|      | the generated cases do, then sends frames.   |          | section 4.4).                            | its input starts and the host        |
+|      | The receiver never sees 16 training words    |          |                                          | retrying as in the specification,    |
+|      | after lock, so the link stays down with no   |          |                                          | section 4.4 (+host_retry): 13        |
+|      | way back short of reconfiguration.           |          |                                          | retries after power-up and 13 after  |
+|      |                                              |          |                                          | the return, first frame 1,541 us     |
+|      |                                              |          |                                          | after the return. Without the retry  |
+|      |                                              |          |                                          | the link never comes up and the run  |
+|      |                                              |          |                                          | stops at its 20 ms limit. The        |
+|      |                                              |          |                                          | default build has no relock.         |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | F4   | Every build. The core and tx PLLs divide the | None     | None: the case is wrong. The 10 MHz      | make link-test (tb_clocks) checks    |
 |      | 25 MHz reference by 5, so their phase        |          | phase-detector minimum it assumed is not | the output frequencies. The PLL      |
@@ -198,13 +208,70 @@ it, and says where that test does not exist yet.
 |      | may leave a RESULT alone.                    |          | before a FLUSH is to be discarded by the |                                      |
 |      |                                              |          | host.                                    |                                      |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| L1   | DELAYF steps one tap per MOVE or returns to  | High     | Each pair trains to the eye copy nearest | make top-rx: rx_range_end at bit     |
+|      | its build value. A pair at tap 127 must walk |          | tap 64. A delay never wraps in traffic:  | level, a 1,500 ps ramp takes the     |
+|      | back about 71 taps in traffic, sampling the  |          | a move that would leave the range raises | clock lane below tap 0; one FLUSH of |
+|      | transition region for about 34 words, so the |          | LINK_DOWN cause 3, a FLUSH of reason 5   | reason 5, RX_STATUS range end, no    |
+|      | frame in flight fails its CRC and a lost     |          | and a retrain (Interfaces, sections 8.3  | bad frame, all 18 messages equal the |
+|      | reference block stalls a slot's watermark.   |          | and 14.1).                               | model's. A listed miss, because      |
+|      |                                              |          |                                          | after the host's recovery four CTU   |
+|      |                                              |          |                                          | grants are held 2 ms each (also on   |
+|      |                                              |          |                                          | the word link, so in the core). make |
+|      |                                              |          |                                          | link-test (train): range end in the  |
+|      |                                              |          |                                          | trainer testbench.                   |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| L2   | One sample per bit cannot tell the eye       | High     | The word-clock lane is read as a ninth   | make top-rx: rx_wander at bit level, |
+|      | centre from 400 ps off it, so a common drift |          | lane and kept on its edge as the phase   | a 1,000 ps triangle that crosses 80  |
+|      | of 500 ps after training reaches the         |          | detector. All nine delays move with it,  | taps of the range over 2.8 ms with   |
+|      | transition region with no sign before the    |          | keeping the offsets found at training,   | no CRC error or lost frame           |
+|      | first bad frame.                             |          | and the budget carries a term for drift  | (BAD_FRAMES 0, 20 RESULTs equal the  |
+|      |                                              |          | between pairs (Specification, section    | model's). make link-test (train).    |
+|      |                                              |          | 7.2).                                    | The drift between pairs after        |
+|      |                                              |          |                                          | training is in the budget and not    |
+|      |                                              |          |                                          | modelled.                            |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| L3   | 128 taps at two words a tap need 256 words.  | High     | A minimum training run of 1,152 words,   | make top-test: rx_clock_return at    |
+|      | With 16-word training runs and the host's    |          | derived from the sweep in the            | bit level, clock stopped 200 us and  |
+|      | 100 us retry the sweep takes 16 runs, 1.6    |          | specification (section 4.4) and used by  | back with a new phase and new skews; |
+|      | ms, or never ends if it restarts each run.   |          | the host model for every run. The        | first accepted frame 53.2 us after   |
+|      |                                              |          | realignment after a lost clock has no    | the return against 1 ms (a listed    |
+|      |                                              |          | PLL lock on its path (section 9.2).      | miss only for its BAD_FRAMES count:  |
+|      |                                              |          |                                          | the frame cut by the stop is counted |
+|      |                                              |          |                                          | bad, the model counts none).         |
+|      |                                              |          |                                          | rx_phase_steps: eight returns, 34.6  |
+|      |                                              |          |                                          | us each.                             |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| L4   | The host model drives the word clock at 80   | High     | The board drives the FPGA reference and  | make top-rx: rx_drift at bit level,  |
+|      | MHz +-300 ppm against an exact reference. At |          | the host link clock from one oscillator, | a host 3 ppm off; FLUSH of reason 5  |
+|      | 300 ppm the data slip one unit interval      |          | a board requirement that needs the       | at the first whole window (145.5     |
+|      | every 6 us, every slip is a CRC burst and no |          | owner's confirmation (Pins, Clocks and   | us), RX_STATUS drift alarm, no bad   |
+|      | CTU completes.                               |          | Resets). A net drift of 8 taps in 8,192  | frame. make top-test: ra_basic in    |
+|      |                                              |          | words sets the RX_STATUS drift alarm and | the SBM_RX_FWD_PLL build at +-300    |
+|      |                                              |          | retrains. The forwarded-clock receiver   | ppm.                                 |
+|      |                                              |          | stays as the SBM_RX_FWD_PLL build.       |                                      |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| L5   | DQ output registers share the capture clock, | High     | The capture clock stays at 414 degrees   | make top-cal: ra_basic at three or   |
+|      | so a slow part (clock-to-pad 4.5 ns, flight  |          | inside the write range on both grades.   | more board round trips across the    |
+|      | 1.0 ns) puts the read centre at about 101    |          | Each channel calibrates a DELAYF per DQ  | budget, the grade-7 worst case       |
+|      | degrees, where write setup is 0.9 ns against |          | input after initialization and every     | included, each with the CAL          |
+|      | the device's 1.5 ns. Calibration would pass  |          | sdram reset, before any access, and a    | registers checked against the device |
+|      | on its pattern and later writes would be     |          | window under 10 taps fails with FLUSH    | model; round trips outside the range |
+|      | corrupted unflagged.                         |          | reason 6 and the store left invalid      | fail calibration with FLUSH reason   |
+|      |                                              |          | (SDRAM Channels, section 5).             | 6; an sdram reset in traffic         |
+|      |                                              |          |                                          | recalibrates before the first        |
+|      |                                              |          |                                          | access. make mem-cal-test: per-bit   |
+|      |                                              |          |                                          | windows, centres and failures in the |
+|      |                                              |          |                                          | channel bench.                       |
++------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 
 2 Open items
 ============
 
-C1 is open in the first release, because the realignment after a lost
-link clock waits for a PLL lock whose data-sheet maximum is 15 ms. F1
-to F3 change the SDRAM arbitration, the cache look-ahead and the host's
-training procedure, and have no test yet. A row
-whose last column says that a test does not exist yet is a miss until
-that test runs.
+C1 is closed in the default build by the trained receiver and stays
+open in the ``SBM_RX_FWD_PLL`` build, whose realignment after a lost
+link clock waits for a PLL lock with a data-sheet maximum of 15 ms. R7
+is missed by the grade-7 uni-predicted load (84.7 % against 87.3 %).
+The bit-level cases of L1 and L3 are listed misses for the reasons
+given in their rows. P1 to P7 wait for the per-8x8 RTL. A row whose
+last column says that a test does not exist yet is a miss until that
+test runs.
