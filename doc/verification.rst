@@ -304,7 +304,10 @@ section 9, all 29 runs of ``make top-test JOBS=2 TOP_JOBS=2`` pass at
 511b141 and again at b365a7e. Since the host model trains for the
 minimum run of 1,152 words, the first CTU of every case arrives before
 the SDRAM channels are ready. cx_flush_result_order was a listed miss
-for that reason until the store manager fix described in section 6.
+for that reason until the store manager fix described in section 6. At
+f9b69b4, which holds that fix and the calibrated SDRAM channels, all 30
+runs of ``make top-test JOBS=2 TOP_JOBS=2`` pass (the 28 cases at word
+level, and ra_basic at bit level with each receiver).
 
 6 Known misses
 ==============

@@ -69,7 +69,7 @@ plant store rtl/mem/store_manager.v "s/wire \[9:0\]  data_addr   = {open_buffer,
 plant store rtl/mem/store_manager.v "s/            if (desc_pop) begin/            if (desc_pop \&\& !fq_valid) begin/"
 plant store rtl/mem/store_manager.v "s/a_room <= a_bursts < 5'd14;/a_room <= 1'b1;/"
 plant store rtl/mem/store_manager.v "s/head_allowed <= free_found \&\& !take_head \&\& !head_from_port;/head_allowed <= free_found \&\& !take_head;/"
-plant store rtl/mem/store_manager.v "s/col_committed_now \&\& sdram_up;/col_committed_now;/"
+plant store rtl/mem/store_manager.v "s/col_committed_now \&\& (sdram_up || store_failed);/col_committed_now;/"
 plant store rtl/mem/store_manager.v "s/wire col_cut     = col_busy \&\& !sdram_up;/wire col_cut = 1'b0;/"
 
 echo "planted faults caught $caught, missed $missed"
