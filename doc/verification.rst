@@ -344,6 +344,11 @@ mem-store-test, sdram reset during runs         FAIL, 48 failures, 167       pas
 (fix without the cut)                           error lines
 ==============================================  ===========================  ================
 
+The worst CTU latency of the case, reported for CTU message 0, is
+53.7 us with the old RTL, 55.7 us with the fix and 77.9 us at f9b69b4,
+where the channels also calibrate their read capture. All are within
+the 250 us bound.
+
 The failures of the earlier runs had the
 causes below, each fixed at its source: the testbench's SDRAM capture phase
 (the testbench has no board delay), the refused PICTURE_START after
