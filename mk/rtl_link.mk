@@ -13,7 +13,7 @@ LINT_TARGETS += link-lint
 .PHONY: link-test link-lint link-plant
 
 # ---- unit testbenches ---------------------------------------------
-LINK_CHECKS := fifo sync rx tx parser clocks top model lpf
+LINK_CHECKS := fifo sync rx tx parser clocks top model lpf delayf
 
 link-test:
 	for check in $(LINK_CHECKS); do \

@@ -262,7 +262,13 @@ module DELAYF #(
     output reg  Z,
     output wire CFLAG
 );
-    integer tap = DEL_VALUE;
+    localparam DEPTH = 64;
+
+    integer  tap = DEL_VALUE;
+    realtime due   [0:DEPTH-1];
+    reg      level [0:DEPTH-1];
+    integer  head = 0;
+    integer  tail = 0;
 
     initial Z = 1'b0;
 
@@ -277,8 +283,24 @@ module DELAYF #(
 
     assign CFLAG = (DIRECTION === 1'b0) ? (tap == 127) : (tap == 0);
 
-    always @(A)
-        Z <= #(tap * TAP_PS / 1000.0) A;
+    // Edges in flight wait in a queue with the delay they met at the
+    // pin. Verilator takes the right side of a delayed nonblocking
+    // assignment when it matures, so "Z <= #d A" loses every edge that
+    // follows another within d. An edge that a smaller tap would move
+    // ahead of the one before it leaves right after that one.
+    always @(A) begin
+        due[tail % DEPTH]   = $realtime + tap * TAP_PS / 1000.0;
+        level[tail % DEPTH] = A;
+        tail = tail + 1;
+    end
+
+    always begin
+        wait (head != tail);
+        if (due[head % DEPTH] > $realtime)
+            #(due[head % DEPTH] - $realtime);
+        Z = level[head % DEPTH];
+        head = head + 1;
+    end
 endmodule
 
 // ---- IDDR71B --------------------------------------------------------

@@ -75,6 +75,15 @@ model)
         grep -q "^PASS" "$out/$case/model.log"
     done
     ;;
+delayf)
+    run delayf tests/unit/link/tb_delayf.v tests/sim/ecp5_io_prims.v
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+        --top-module tb_delayf -Mdir "$out/obj" tests/unit/link/tb_delayf.v tests/sim/ecp5_io_prims.v \
+        > "$out/build.log" 2>&1
+    "$out/obj/Vtb_delayf" > "$out/delayf_verilator.log"
+    grep -E "^(PASS|FAIL)" "$out/delayf_verilator.log" | tail -1
+    grep -q "^PASS" "$out/delayf_verilator.log"
+    ;;
 lpf)
     python3 tests/unit/link/check_lpf.py constr/sbm.lpf rtl/top/sbm_top.v \
         /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json > "$out/lpf.log"
