@@ -5,6 +5,7 @@
 """Compare one top-level trace with expect.txt and cands.txt."""
 
 import argparse
+import re
 import sys
 
 MSG_RESULT = 0x81
@@ -13,11 +14,13 @@ MSG_FLUSH = 0x84
 REG_FLUSH_COUNT = 0x40
 REG_FLUSH_REASON = 0x44
 FLUSH_CORE_RESET = 3
+FLUSH_RX_RETRAIN = 5
 
 IDLE_CAUSES = ("in flight", "task waiting", "derivation", "CTU tail", "message arriving",
                "collocated or refetch", "RESULT pending", "grant wait", "REF_BLOCK", "other")
 
-TRACE_INFO = {"RUN", "W", "X", "DONE", "OUTTRAIN", "RESTART", "FLUSH", "D", "RXQ", "XCHECK", "FIRST"}
+TRACE_INFO = {"RUN", "W", "X", "DONE", "OUTTRAIN", "RESTART", "FLUSH", "D", "RXQ", "XCHECK", "FIRST", "LINE", "RETURN",
+              "ACCEPT", "RXSTATE", "RXFAILED"}
 
 
 class Failure:
@@ -123,6 +126,8 @@ def read_trace(path, failures):
                     trace["junk"].append(time_ns)
                 elif kind == "OUTTRAIN":
                     trace["outtrain"].append(time_ns)
+                elif kind == "ACCEPT":
+                    print(f"  first frame {args[0]} us after the clock returned")
                 elif kind in ("ERROR", "UNPARSED"):
                     failures.add("testbench", line.strip()[:120])
                 elif kind not in TRACE_INFO:
@@ -217,6 +222,79 @@ def compare_messages(expected, observed, failures, power_up_flush):
     return observed
 
 
+# ---- receiver link errors and registers ----------------------------
+def take_link_errors(observed, bounds, failures):
+    """Takes out FLUSH messages of reason 5, which the model never sends,
+    and gives the FLUSH counts and the FLUSH_COUNT and FLUSH_REASON reads
+    after them the values they would have had without them."""
+    low, high = bounds
+    times = [t for t, kind, beats in observed if kind == MSG_FLUSH and beats and beats[0] & 0xF == FLUSH_RX_RETRAIN]
+    print(f"  {len(times)} receiver-retrain FLUSHes (reason 5)"
+          + (" at " + ", ".join(f"{t / 1000.0:.1f}" for t in times) + " us" if times else ""))
+    if not low <= len(times) <= high:
+        failures.add("link errors", f"{len(times)} FLUSHes of reason 5 for {low} to {high}")
+    kept = []
+    last_reason = None
+    for time_ns, kind, beats in observed:
+        before = sum(1 for t in times if t < time_ns)
+        if kind == MSG_FLUSH and beats:
+            reason = beats[0] & 0xF
+            if reason == FLUSH_RX_RETRAIN:
+                continue
+            count = (beats[0] >> 12 & 0xFF) - before
+            beats = [beats[0] & ~(0xFF << 12) | (count & 0xFF) << 12] + beats[1:]
+            last_reason = reason
+        elif kind == MSG_REG_DATA and beats:
+            address, data = beats[0] & 0xFFFF, beats[0] >> 16 & 0xFFFFFFFF
+            if address == REG_FLUSH_COUNT:
+                data = (data - before) & 0xFFFFFFFF
+            elif address == REG_FLUSH_REASON and data == FLUSH_RX_RETRAIN:
+                data = last_reason if last_reason is not None else 0
+            beats = [beats[0] & ~(0xFFFFFFFF << 16) | data << 16] + beats[1:]
+        kept.append((time_ns, kind, beats))
+    return kept
+
+
+RULE = re.compile(r"^(0x[0-9a-fA-F]+)(?:\[(\d+):(\d+)\])?(==|!=|>=|<=|\|>=)(\S+)$")
+
+
+def check_registers(observed, rules, failures):
+    """Checks the reads of registers that the model does not hold, which
+    it reads as 0, against the rules, and sets them to 0 for the message
+    comparison."""
+    parsed = []
+    for rule in rules:
+        match = RULE.match(rule)
+        if not match:
+            raise ValueError(f"register rule {rule} unparsed")
+        address, high, low, operator, value = match.groups()
+        high = int(high) if high else 31
+        low = int(low) if low else 0
+        parsed.append((int(address, 16), high, low, operator, int(value, 0), rule))
+    read = set()
+    kept = []
+    for time_ns, kind, beats in observed:
+        if kind == MSG_REG_DATA and beats:
+            address, data = beats[0] & 0xFFFF, beats[0] >> 16 & 0xFFFFFFFF
+            matching = [p for p in parsed if p[0] == address]
+            if matching:
+                read.add(address)
+                print(f"  register {address:04x} at {time_ns / 1000.0:.1f} us: {data:08x}")
+                for _, high, low, operator, value, text in matching:
+                    width = high - low + 1
+                    field = data >> low & ((1 << width) - 1)
+                    signed = field - (1 << width) if field >> (width - 1) else field
+                    holds = {"==": field == value, "!=": field != value, ">=": field >= value,
+                             "<=": field <= value, "|>=": abs(signed) >= value}[operator]
+                    if not holds:
+                        failures.add("register", f"{address:04x} at {time_ns} ns reads {data:08x}, against {text}")
+                beats = [beats[0] & 0xFFFF] + beats[1:]
+        kept.append((time_ns, kind, beats))
+    for address in sorted({p[0] for p in parsed} - read):
+        failures.add("register", f"{address:04x} has a rule but was never read")
+    return kept
+
+
 # ---- candidates ---------------------------------------------------
 def compare_candidates(groups, trace, failures):
     derived = [(serial, index) for serial, index, status in trace["complete"] if status in (0, 3)]
@@ -302,6 +380,10 @@ def main():
     parser.add_argument("--no-power-up-flush", action="store_true")
     parser.add_argument("--rate", type=float, default=0.0,
                         help="fail below this many good CTUs a second between the first and last RESULT")
+    parser.add_argument("--link-errors", default="",
+                        help="MIN:MAX FLUSHes of reason 5 (receiver retrain) allowed beside the model's messages")
+    parser.add_argument("--register", action="append", default=[],
+                        help="rule for a register the model reads as 0, such as 0x0050[3:2]==0 or 0x0058[7:0]|>=8")
     args = parser.parse_args()
 
     failures = Failure()
@@ -333,7 +415,17 @@ def main():
             failures.add("outbound", f"frame cut by training at {time_ns} ns without a tx reset")
 
     # ---- outputs ------------------------------------------------------
-    messages = compare_messages(expected, trace["messages"], failures, not args.no_power_up_flush)
+    observed = trace["messages"]
+    try:
+        if args.link_errors:
+            low, high = (int(v) for v in args.link_errors.split(":"))
+            observed = take_link_errors(observed, (low, high), failures)
+        observed = check_registers(observed, args.register, failures)
+    except ValueError as error:
+        print(f"  FAIL input: {error}")
+        print(f"FAIL {args.name}: input error")
+        return 2
+    messages = compare_messages(expected, observed, failures, not args.no_power_up_flush)
     if args.no_candidates:
         print("  derivation trace not compared (netlist run)")
         compared = tasks = ignored = 0

@@ -101,6 +101,27 @@ def main():
         fields[5] = "7"
         return " ".join(fields)
 
+    # A receiver retrain before the register reads: its FLUSH, and the
+    # FLUSH_COUNT and FLUSH_REASON reads that follow it
+    def retrain(lines, reason_read="0000000000050044"):
+        lines = list(lines)
+        first = next(n for n, line in enumerate(lines) if line.endswith("M 83 0000000000000020"))
+        time_ns = int(lines[first].split()[0]) - 50
+        lines.insert(first, f"{time_ns} M 84 0000000000001005")
+        lines = [l.replace("M 83 0000000000000040", "M 83 0000000000010040") for l in lines]
+        return [l.replace("M 83 0000000000000044", "M 83 " + reason_read) for l in lines]
+
+    # A read of RX_STATUS, which the model reads as 0
+    def status_read(lines, value):
+        lines = list(lines)
+        last = max(n for n, line in enumerate(lines) if " M 83 " in line or line.startswith("M 83"))
+        if lines[last].startswith("M"):
+            lines.insert(last + 1, "M 83 0000000000000050")
+        else:
+            time_ns = int(lines[last].split()[0]) + 10
+            lines.insert(last + 1, f"{time_ns} M 83 {value << 16 | 0x50:016x}")
+        return lines
+
     trials = [
         ("matching trace", base, expect, plain, 0),
         ("corrupted expect line", base, spoil_expect(expect), plain, 1),
@@ -119,6 +140,16 @@ def main():
         ("no IDLE line", [l for l in base if " IDLE " not in l], expect, plain, 1),
         ("IDLE causes not adding up", replace_first(base, "IDLE", lambda l: l.replace(" 9000 ", " 9001 ")),
          expect, plain, 1),
+        ("receiver retrain allowed", retrain(base), expect, plain + ["--link-errors", "1:1"], 0),
+        ("receiver retrain not allowed", retrain(base), expect, plain, 1),
+        ("receiver retrain missing", base, expect, plain + ["--link-errors", "1:2"], 1),
+        ("retrain with a wrong FLUSH_REASON", retrain(base, "0000000000020044"), expect,
+         plain + ["--link-errors", "1:1"], 1),
+        ("register rule holds", status_read(base, 0x10003), status_read(expect, 0),
+         plain + ["--register", "0x0050[1:0]==3", "--register", "0x0050[16:8]|>=1"], 0),
+        ("register rule broken", status_read(base, 0x10003), status_read(expect, 0),
+         plain + ["--register", "0x0050[1:0]==2"], 1),
+        ("register rule never read", base, expect, plain + ["--register", "0x0054>=1"], 1),
     ]
 
     failed = 0
