@@ -5,10 +5,12 @@
 TOP_BUILD     := $(BUILD)/top
 TOP_JOBS      ?= 4
 TOP_BIT_CASES := ra_basic
+TOP_RX_CI     := rx_clock_return@bit,rx_narrow_eye@bit,ra_basic@bit_pll
+TOP_RX_RUNS   := crc_burst@bit,rx_wander@bit,rx_range_end@bit,rx_drift@bit,clock_loss@bit_pll_late
 TOP_RUN       := python3 tests/top/run_cases.py --model $(SBM_MODEL_BIN) --work $(TOP_BUILD) --jobs $(TOP_JOBS)
 
 TEST_TARGETS += top-compare-test top-test
-RELEASE_TARGETS += top-icarus top-coverage top-gate top-rate
+RELEASE_TARGETS += top-icarus top-coverage top-gate top-rate top-rx
 
 .PHONY: top-compare-test top-test
 
@@ -16,9 +18,16 @@ RELEASE_TARGETS += top-icarus top-coverage top-gate top-rate
 top-compare-test:
 	python3 tests/top/test_compare.py ra_basic
 
-# ---- every committed case, word link, and one at bit level --------
+# ---- every committed case, word link, and a few at bit level ------
+# The rx_ cases run at bit level only. Their line settings and checks
+# are kept with the runner (BIT_RUNS).
 top-test: $(SBM_MODEL_BIN)
-	$(TOP_RUN) --bit-cases $(TOP_BIT_CASES)
+	$(TOP_RUN) --bit-cases $(TOP_BIT_CASES) --runs $(TOP_RX_CI)
+
+# ---- the rest of the trained receiver's runs, outside CI -----------
+.PHONY: top-rx
+top-rx: $(SBM_MODEL_BIN)
+	$(TOP_RUN) --runs-only --runs $(TOP_RX_RUNS) --timeout 3600
 
 # ---- four-state run of the smallest case --------------------------
 TOP_ICARUS_CASE := ra_basic

@@ -940,6 +940,146 @@ void add_counterexamples(std::map<std::string, Scenario>& all)
         }};
 }
 
+// ---- trained receiver, bit level ----------------------------------
+// These cases run at bit level with the host line settings of the
+// runner. The model holds no receiver registers and reads them as 0.
+constexpr int kRxStatus     = 0x0050;
+constexpr int kRxTrainFails = 0x0054;
+constexpr int kRxDrift      = 0x0058;
+constexpr int kRxTapsLow    = 0x005C;
+constexpr int kRxTapsHigh   = 0x0060;
+constexpr int kRxEyes       = 0x0064;
+
+void read_receiver(Stream& stream)
+{
+    stream.writer().settle(-1, -1);
+    for (int address : {kRxStatus, kRxTrainFails, kRxDrift, kRxTapsLow, kRxTapsHigh, kRxEyes})
+        stream.writer().frame(MSG_REG_READ, Beats{pack_reg_read(address)});
+}
+
+// Picture 0 written again and again into its own slot, as reference
+// traffic that yields no result while the host's phase moves
+void rewrite_first(Stream& stream, double untilUs)
+{
+    int slot = stream.slot_of_poc(0);
+    std::vector<Beats> blocks = stream.reference_blocks(0, slot);
+    while (stream.writer().now() < untilUs)
+        stream.send_blocks(blocks, 0, blocks.size());
+}
+
+// Times in the comments count from the end of the first training run,
+// as the testbench's line settings do
+void note_time(Stream& stream, double begin, const std::string& what)
+{
+    char text[96];
+    std::snprintf(text, sizeof text, "%s at %.1f us", what.c_str(), stream.writer().now() - begin);
+    stream.writer().comment(text);
+}
+
+void add_receiver_cases(std::map<std::string, Scenario>& all)
+{
+    auto three = [] { return low_delay_plan(2, "B"); };
+
+    all["rx_clock_return"] = {256, 128, 50, false, three,
+        [](Stream& stream) {
+            run_from(stream, 0, [&](int k) {
+                if (k != 1)
+                    return false;
+                bool done = stream.send_picture(k, [&](int ctu, int stage) {
+                    if (ctu != kSecondCtu)
+                        return int(GO_ON);
+                    if (stage == BEFORE_HEADER)
+                        stream.writer().settle(-1, -1);
+                    if (stage == AFTER_LUMA + 2) {
+                        stream.writer().clock_stop(200);
+                        return int(END_PICTURE);
+                    }
+                    return int(GO_ON);
+                });
+                if (!done)
+                    recover_after_flush(stream, k, true);
+                return true;
+            });
+            read_receiver(stream);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(has_flush(out, FLUSH_CLOCK_LOST) && out.flushes.size() == 1 && out.statuses[ST_FLUSHED] == 1 &&
+                              out.statuses[ST_GOOD] == 5,
+                          "one FLUSH for the lost clock, one flushed CTU, 5 good");
+        }};
+
+    all["rx_wander"] = {256, 128, 50, false, [] { return low_delay_plan(10, "BBPB"); },
+        [](Stream& stream) {
+            run_from(stream, 0);
+            read_receiver(stream);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(out.statuses[ST_GOOD] == 20 && out.statuses.size() == 1 && out.flushes.empty(),
+                          "20 good CTUs and no FLUSH");
+        }};
+
+    // Reference traffic runs while the host's phase ramps a lane to the
+    // end of its range, and the host trains and rewrites its slot after
+    // the link error, as after any FLUSH.
+    all["rx_range_end"] = {256, 128, 50, false, three,
+        [](Stream& stream) {
+            double begin = stream.writer().now();
+            stream.code(0);
+            stream.send_reference(0);
+            note_time(stream, begin, "ramp traffic");
+            rewrite_first(stream, begin + 1150.0);
+            note_time(stream, begin, "recovery");
+            stream.code(1);
+            recover_after_flush(stream, 1, true);
+            run_from(stream, 2);
+            read_receiver(stream);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(out.statuses[ST_GOOD] == 4 && out.statuses.size() == 1 && out.flushes.empty(),
+                          "4 good CTUs and no FLUSH in the model");
+        }};
+
+    // The host's clock runs off frequency, and the receiver's registers
+    // are read right after the training that follows the drift alarm.
+    all["rx_drift"] = {256, 128, 50, false, three,
+        [](Stream& stream) {
+            double begin = stream.writer().now();
+            stream.code(0);
+            stream.send_reference(0);
+            rewrite_first(stream, begin + 600.0);
+            note_time(stream, begin, "recovery");
+            stream.recover_training(true);
+            read_receiver(stream);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(out.results.empty() && out.flushes.empty() && out.registers[REG_BAD_FRAMES] == 0,
+                          "no result, no FLUSH and no bad frame in the model");
+        }};
+
+    // A long training run while one pair's eye is closed, then a normal
+    // one once it has opened
+    all["rx_narrow_eye"] = {256, 128, 50, false, three,
+        [](Stream& stream) {
+            double begin = stream.writer().now();
+            stream.writer().wait(20);
+            note_time(stream, begin, "narrow-eye training");
+            stream.writer().train(3000);
+            note_time(stream, begin, "end of narrow-eye training");
+            stream.writer().idle(8);
+            stream.recover_training(true);
+            run_from(stream, 0, [&](int k) { return k > 1; });
+            read_receiver(stream);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(out.statuses[ST_GOOD] == 2 && out.statuses.size() == 1, "2 good CTUs");
+        }};
+}
+
 int usage()
 {
     std::fprintf(stderr, "usage: sbm_gen NAME OUT_DIR [--width W] [--height H] [--area PERCENT] [--seed S]\n");
@@ -976,6 +1116,7 @@ int main(int argc, char** argv)
 
     std::map<std::string, Scenario> all = scenarios();
     add_counterexamples(all);
+    add_receiver_cases(all);
     auto found = all.find(name);
     if (found == all.end()) {
         std::fprintf(stderr, "sbm_gen: unknown scenario %s\n", name.c_str());

@@ -20,7 +20,7 @@ IDLE_CAUSES = ("in flight", "task waiting", "derivation", "CTU tail", "message a
                "collocated or refetch", "RESULT pending", "grant wait", "REF_BLOCK", "other")
 
 TRACE_INFO = {"RUN", "W", "X", "DONE", "OUTTRAIN", "RESTART", "FLUSH", "D", "RXQ", "XCHECK", "FIRST", "LINE", "RETURN",
-              "ACCEPT", "RXSTATE", "RXFAILED"}
+              "ACCEPT", "RXSTATE", "RXFAILED", "TRAINED", "PROBE", "RETRY"}
 
 
 class Failure:

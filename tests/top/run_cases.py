@@ -13,6 +13,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 # an error line of the RTL's simulation checks (RTL_CHECK_LINE of the Makefile)
 RTL_ERROR = re.compile(r"^[A-Z][A-Z ]* ERROR: ")
@@ -34,7 +35,50 @@ VARIANTS = {
     "coverage": ["-DSBM_WORD_LINK", "--coverage-line"],
     "coverage_bit": ["-DTB_BIT_LINK", "--coverage-line"],
     "gate": ["-DTB_BIT_LINK", "-DTB_GATE", "-Wno-MULTIDRIVEN", "-Wno-MODDUP"],
+    "bit_pll": ["-DTB_BIT_LINK", "-DSBM_RX_FWD_PLL"],
+    "bit_pll_late": ["-DTB_BIT_LINK", "-DSBM_RX_FWD_PLL", "-DTB_LATE_LOCK"],
 }
+
+# ---- bit-level runs ------------------------------------------------
+# Host line settings and extra checks of each bit-level run, by its
+# label. Phases, skews and jitter are in ps, wander rates in ps/us and
+# times in us from the end of the host's first training run. Skews list
+# data pairs 0 to 7 and then the clock lane.
+BUDGET_SKEWS = "+skew_ps=0,150,-200,300,-100,250,-300,50,0"
+RX_STATE = ["--register", "0x0050[1:0]==3", "--register", "0x0050[16:8]==0"]
+RX_SHOWN = ["--register", "0x0058>=0", "--register", "0x005c>=0", "--register", "0x0060>=0",
+            "--register", "0x0064>=0"]
+
+BIT_RUNS = {
+    "ra_basic@bit": {"plusargs": ["+phase_ps=890", "+wander=triangle", "+wander_ps=500", "+wander_rate=0.45",
+                                  BUDGET_SKEWS]},
+    "crc_burst@bit": {"plusargs": ["+phase_ps=890", "+wander=triangle", "+wander_ps=500", "+wander_rate=0.45",
+                                   BUDGET_SKEWS]},
+    "rx_clock_return@bit": {
+        "plusargs": ["+phase_ps=890", BUDGET_SKEWS, "+return_phase_ps=-200",
+                     "+return_skew_ps=-250,100,300,-150,200,-50,0,-300,0", "+return_bound_us=1000"],
+        "compare": RX_STATE + RX_SHOWN + ["--register", "0x0050[4:2]==4", "--register", "0x0054>=0"]},
+    "rx_wander@bit": {
+        "plusargs": ["+phase_ps=565", "+wander=triangle", "+wander_ps=1000", "+wander_rate=1.4"],
+        "compare": RX_STATE + RX_SHOWN + ["--register", "0x0050[4:2]==0", "--register", "0x0054>=0"]},
+    "rx_range_end@bit": {
+        "plusargs": ["+phase_ps=890", "+wander=ramp", "+wander_ps=1500", "+wander_rate=1.46",
+                     "+wander_start_us=70"],
+        "compare": RX_STATE + RX_SHOWN + ["--link-errors", "1:1", "--register", "0x0050[4:2]==2",
+                                          "--register", "0x0054>=1"]},
+    "rx_drift@bit": {
+        "plusargs": ["+phase_ps=890", "+offset_ppm=3"],
+        "compare": RX_STATE + RX_SHOWN + ["--link-errors", "1:1", "--register", "0x0050[3:2]==1",
+                                          "--register", "0x0054>=1"]},
+    "rx_narrow_eye@bit": {
+        "plusargs": ["+phase_ps=890", "+jitter_ps=750", "+jitter_lines=004", "+jitter_until_us=60",
+                     "+expect_failed_pairs=004"],
+        "compare": RX_STATE + RX_SHOWN + ["--register", "0x0054>=1"]},
+    "clock_loss@bit_pll_late": {"plusargs": ["+host_retry"]},
+}
+
+# Cases written for the bit-level receiver only, left out of word-link runs
+BIT_ONLY = {"rx_clock_return", "rx_wander", "rx_range_end", "rx_drift", "rx_narrow_eye"}
 
 
 def expand(patterns):
@@ -124,23 +168,27 @@ def run_case(name, variant, binary, args):
     with open(expect) as handle:
         messages = sum(1 for line in handle if line.startswith("M"))
     trace = os.path.join(folder, "trace.txt")
+    settings = BIT_RUNS.get(label_of(name, variant), {})
     # The testbench counts the power-up FLUSH, which expect.txt leaves out.
-    command = [binary, f"+words={words}", f"+trace={trace}", f"+messages={messages + 1}"] + args.plusarg
+    command = [binary, f"+words={words}", f"+trace={trace}", f"+messages={messages + 1}"] + args.plusarg + \
+              settings.get("plusargs", [])
     if variant.startswith("coverage"):
         command.append(f"+verilator+coverage+file+{os.path.join(folder, 'coverage.dat')}")
+    started = time.monotonic()
     try:
         with open(os.path.join(folder, "sim.log"), "w") as log:
             status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
     except subprocess.TimeoutExpired:
         return name, variant, False, f"wall-clock time-out after {args.timeout} s"
+    wall = f" ({time.monotonic() - started:.0f} s)"
     if status != 0:
-        return name, variant, False, f"simulator exit status {status}"
+        return name, variant, False, f"simulator exit status {status}{wall}"
 
     compare = [sys.executable, os.path.join(ROOT, "tests/top/compare.py"), trace, expect,
                os.path.join(case_dir, "cands.txt"), "--name", name]
     if variant == "gate":
         compare.append("--no-candidates")
-    compare += args.compare
+    compare += args.compare + settings.get("compare", [])
     with open(os.path.join(folder, "compare.log"), "w") as log:
         status = subprocess.call(compare, stdout=log, stderr=subprocess.STDOUT)
     with open(os.path.join(folder, "compare.log")) as log:
@@ -151,8 +199,12 @@ def run_case(name, variant, binary, args):
     with open(os.path.join(folder, "sim.log"), errors="replace") as log:
         errors = [line.strip() for line in log if RTL_ERROR.search(line)]
     if errors:
-        return name, variant, False, f"{len(errors)} RTL check lines, first: {errors[0]}"
-    return name, variant, status == 0, detail
+        return name, variant, False, f"{len(errors)} RTL check lines, first: {errors[0]}{wall}"
+    return name, variant, status == 0, detail + wall
+
+
+def label_of(name, variant):
+    return name if variant == "word" else f"{name}@{variant}"
 
 
 # ---- known misses -------------------------------------------------
@@ -177,7 +229,10 @@ def summarize(results, misses, partial):
     listed = [label for label, ok, _ in results if not ok and label in misses]
     unlisted = [label for label, ok, _ in results if not ok and label not in misses]
     fixed = [label for label in passed if label in misses]
-    stale = [] if partial else [label for label in misses if label not in {r[0] for r in results}]
+    # A bit-level miss (case@variant) is checked only by a target that
+    # runs it.
+    stale = [] if partial else [label for label in misses
+                                if label not in {r[0] for r in results} and "@" not in label]
 
     lines = [f"MISS {label}: listed ({misses[label]})" for label in sorted(listed)]
     lines += [f"FAIL {label}: not a listed miss" for label in sorted(unlisted)]
@@ -199,6 +254,8 @@ def main():
     parser.add_argument("--variant", default="word", choices=sorted(VARIANTS))
     parser.add_argument("--bit-cases", default="", help="cases also run at bit level, comma separated")
     parser.add_argument("--only", default="", help="run only these cases, comma separated")
+    parser.add_argument("--runs", default="", help="further runs as case@variant, comma separated")
+    parser.add_argument("--runs-only", action="store_true", help="leave out the word-link runs")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200, help="wall-clock seconds per case")
     parser.add_argument("--lanes", type=int, default=7)
@@ -216,9 +273,16 @@ def main():
             print(f"unknown case {', '.join(unknown)}")
             return 1
         names = wanted
-    runs = [(name, args.variant) for name in names]
+    runs = [] if args.runs_only else [(name, args.variant) for name in names
+                                      if name not in BIT_ONLY or args.only]
     bit_variant = "coverage_bit" if args.variant == "coverage" else "bit"
     runs += [(name, bit_variant) for name in args.bit_cases.split(",") if name]
+    for label in (r for r in args.runs.split(",") if r):
+        name, _, variant = label.partition("@")
+        if name not in os.listdir(args.cases) or variant not in VARIANTS:
+            print(f"unknown run {label}")
+            return 1
+        runs.append((name, variant))
     if not runs:
         print("no cases found")
         return 1
@@ -238,11 +302,11 @@ def main():
         futures = [pool.submit(run_case, name, variant, binaries[variant], args) for name, variant in runs]
         for future in concurrent.futures.as_completed(futures):
             name, variant, passed, detail = future.result()
-            label = name if variant == "word" else f"{name}@{variant}"
+            label = label_of(name, variant)
             results.append((label, passed, detail))
             print(f"{'PASS' if passed else 'FAIL'} {label}: {detail}", flush=True)
 
-    lines, status = summarize(results, misses, bool(args.only))
+    lines, status = summarize(results, misses, bool(args.only) or args.runs_only)
     print()
     print("\n".join(lines))
     return status

@@ -4,6 +4,15 @@
 `timescale 1ns/1ps
 `include "sbm_defs.vh"
 
+`ifdef TB_BIT_LINK
+`ifndef SBM_RX_FWD_PLL
+`define TB_MESO_HOST
+`endif
+`endif
+
+// pairs that failed the last sweep, bit 8 the clock lane
+`define TB_RX_FAILED_PAIRS dut.link_rx.trainer.failed_pairs
+
 module tb_top;
 
     parameter LANES = 7;
@@ -101,6 +110,7 @@ module tb_top;
 
     real word_edge_ns = 0.0;
     real word_ppm     = 0.0;
+    real link_start_ns = -1.0;
 
     function real drift_at;
         input real t_ns;
@@ -114,6 +124,7 @@ module tb_top;
     endfunction
 
 `ifdef TB_BIT_LINK
+`ifdef SBM_RX_FWD_PLL
     // ---- bit-level host transmitter -------------------------------
     // Seven bit times per word clock, forwarded clock 1100011, bit t of
     // pair p is word bit 7p + 6 - t. Data and clock change together.
@@ -144,6 +155,148 @@ module tb_top;
         bit_time     = (bit_time + 1) % 7;
         #(word_edge_ns - $realtime);
     end
+`else
+    // ---- bit-level host transmitter, one oscillator ---------------
+    // The host's bit grid runs from the reference's oscillator, 16 words
+    // every 5 reference periods, scaled only by +offset_ppm. Each of the
+    // nine lines (data pairs 0 to 7, clock lane 8) leaves the grid with
+    // its own delay: the common phase and wander, its skew, and its
+    // jitter. Bit t of pair p is word bit 7p + 6 - t, and the clock lane
+    // sends 1100011.
+    localparam [6:0]   CLOCK_BITS = 7'b1100011;
+    localparam real    BIT_NS     = WORD_NS / 7.0;
+    localparam integer HISTORY    = 32;
+    localparam real    LINE_BASE_NS = 4.0;
+
+    wire       rx_clk_line;
+    wire [7:0] rx_data_line;
+    wire [8:0] line_out;
+    reg [55:0] rx_word = TRAIN_WORD;
+    reg [55:0] shift_word = TRAIN_WORD;
+    reg  [8:0] grid_bits = 9'h0;
+    reg  [8:0] grid_history [0:HISTORY-1];
+    integer    bit_time = 0;
+    integer    grid_count = 0;
+    integer    in_pair;
+
+    // ---- link settings --------------------------------------------
+    real       offset_ppm = 0.0;
+    real       phase_ns = 0.0;
+    real       return_phase_ns = 0.0;
+    real       wander_peak_ns = 0.0;
+    real       wander_rate = 0.0;
+    real       wander_start_ns = 0.0;
+    reg [8*16-1:0] wander_shape = "none";
+    real       skew_ns [0:8];
+    real       return_skew_ns [0:8];
+    real       jitter_ns = 0.0;
+    reg  [8:0] jitter_lines = 9'h0;
+    real       jitter_until_ns = 0.0;
+    integer    jitter_seed = 1;
+    reg        skew_change = 1'b0;
+
+    // The frequency offset, like the wander, starts where the host's
+    // first training run ends, so that a case sets its phases there.
+    function real grid_time;
+        input integer n;
+        real t_ns;
+        begin
+            t_ns = n * BIT_NS;
+            if (link_start_ns >= 0.0 && t_ns > link_start_ns)
+                t_ns = t_ns + (t_ns - link_start_ns) * 1.0e-6 * offset_ppm;
+            grid_time = t_ns;
+        end
+    endfunction
+
+    // Wander and the end of jitter count from the end of the host's
+    // first training run. A ramp climbs at the rate to its peak and
+    // stays there. A triangle goes from 0 to the peak, down to minus the
+    // peak and back.
+    function real wander_at;
+        input real t_ns;
+        real travel, peak;
+        begin
+            peak   = wander_peak_ns < 0.0 ? -wander_peak_ns : wander_peak_ns;
+            travel = (t_ns - link_start_ns - wander_start_ns) * wander_rate * 1.0e-6;
+            if (link_start_ns < 0.0 || travel <= 0.0 || peak == 0.0)
+                wander_at = 0.0;
+            else if (wander_shape == "ramp")
+                wander_at = travel < peak ? travel : peak;
+            else if (wander_shape == "triangle") begin
+                travel = travel - 4.0 * peak * $floor(travel / (4.0 * peak));
+                if (travel < peak)             wander_at = travel;
+                else if (travel < 3.0 * peak)  wander_at = 2.0 * peak - travel;
+                else                           wander_at = travel - 4.0 * peak;
+            end else
+                wander_at = 0.0;
+            if (wander_peak_ns < 0.0)
+                wander_at = -wander_at;
+        end
+    endfunction
+
+    // Each jittered edge moves early or late by the whole figure, the
+    // sign drawn from a seeded generator, so the eye closes by twice it.
+    function real line_delay;
+        input integer line;
+        input real    t_ns;
+        real d;
+        begin
+            d = LINE_BASE_NS + phase_ns + wander_at(t_ns) + (skew_change ? return_skew_ns[line] : skew_ns[line]);
+            if (jitter_lines[line] && (link_start_ns < 0.0 || t_ns < link_start_ns + jitter_until_ns))
+                d = d + (($random(jitter_seed) & 1) ? jitter_ns : -jitter_ns);
+            line_delay = d < 0.0 ? 0.0 : d;
+        end
+    endfunction
+
+    // ---- grid -----------------------------------------------------
+    // The oscillator never stops. While the host's clock is stopped the
+    // clock lane sits low and the data pairs hold.
+    always begin
+        #(grid_time(grid_count) - $realtime);
+        if (bit_time == 0) begin
+            shift_word = rx_word;
+            word_clk   = 1'b1;
+        end else if (bit_time == 4)
+            word_clk = 1'b0;
+        if (clock_stopped)
+            grid_bits[8] = 1'b0;
+        else begin
+            grid_bits[8] = CLOCK_BITS[6 - bit_time];
+            for (in_pair = 0; in_pair < 8; in_pair = in_pair + 1)
+                grid_bits[in_pair] = shift_word[7*in_pair + 6 - bit_time];
+        end
+        grid_history[grid_count % HISTORY] = grid_bits;
+        grid_count = grid_count + 1;
+        bit_time   = (bit_time + 1) % 7;
+    end
+
+    // ---- lines ----------------------------------------------------
+    // Every line walks the grid on its own and puts out bit n at its
+    // grid time plus its delay. Delayed nonblocking assignments are not
+    // used, because Verilator takes their right side when they mature.
+    genvar line_index;
+    generate
+        for (line_index = 0; line_index < 9; line_index = line_index + 1) begin : host_line
+            integer n = 0;
+            real    due;
+            reg     level = 1'b0;
+
+            always begin
+                due = grid_time(n) + line_delay(line_index, grid_time(n));
+                if (due > $realtime)
+                    #(due - $realtime);
+                wait (grid_count > n);
+                level = grid_history[n % HISTORY][line_index];
+                n = n + 1;
+            end
+
+            assign line_out[line_index] = level;
+        end
+    endgenerate
+
+    assign rx_data_line = line_out[7:0];
+    assign rx_clk_line  = line_out[8];
+`endif
 `else
     // ---- word-level host clock ------------------------------------
     reg [55:0] rx_word = TRAIN_WORD;
@@ -185,6 +338,18 @@ module tb_top;
     // its memories add the board's round trip instead, at the middle of
     // the assumed ranges (Subblock-Merge Coprocessor: SDRAM Channels,
     // section 5.1): 3.5 ns to the clock pad and 0.8 ns of flight each way.
+`ifdef TB_LATE_LOCK
+    // The rx PLL shows lock 1.5 ms after its input starts, well inside
+    // the data sheet's 15 ms. Lock is held low by force, because a
+    // defparam below the top level does not build in Verilator, and the
+    // model raises it again at its next input edge after the release.
+    always @(posedge dut.clocks.rx_pll.running) begin
+        force dut.clocks.rx_pll.LOCK = 1'b0;
+        #(1500000.0);
+        release dut.clocks.rx_pll.LOCK;
+    end
+`endif
+
 `ifdef TB_GATE
     localparam real BOARD_DELAY_NS = 3.5 + 0.8 + 0.8;
 
@@ -381,7 +546,11 @@ module tb_top;
                    out_state = 0;
                    if (out_word != {24'h0, ~out_crc})
                        note_error("outbound frame CRC-32");
-                   else begin
+                   else if (probe_waiting && out_type == `MSG_REG_DATA && out_beats == 1 &&
+                            {out_payload[1], out_payload[0]} == 16'h0048) begin
+                       probe_answered = 1'b1;
+                       $fwrite(trace, "%0d PROBE answered\n", $time);
+                   end else begin
                        $fwrite(trace, "%0d M %02h", $time, out_type);
                        for (k = 0; k < out_beats; k = k + 1) begin
                            for (j = 0; j < 8; j = j + 1)
@@ -445,6 +614,69 @@ module tb_top;
         end
     endtask
 
+    reg        host_retry = 1'b0;
+    reg        probe_waiting = 1'b0;
+    reg        probe_answered = 1'b0;
+    reg [55:0] probe_header;
+    reg [55:0] probe_payload;
+    reg [31:0] probe_crc;
+    integer    probe_words;
+
+    task first_run_ended;
+        begin
+            if (host_retry && train_run > 0)
+                probe_link(train_run);
+            if (link_start_ns < 0.0 && train_run > 0) begin
+                link_start_ns = $realtime;
+                $fwrite(trace, "%0d TRAINED\n", $time);
+            end
+        end
+    endtask
+
+    // ---- host retry after training ----------------------------------
+    // With +host_retry the host reads LINK_STATE after every training
+    // run and trains again, as long as the run, when no REG_DATA comes
+    // within 100 us. Once answered it sends a short training run, so
+    // the stream's frames start again from sequence number 0. The
+    // answer is traced as PROBE and not counted as a message.
+    task send_training;
+        input integer count;
+        begin
+            for (probe_words = 0; probe_words < count; probe_words = probe_words + 1)
+                send(TRAIN_WORD);
+            ctu_grant = 8'd0;
+            ref_grant = 8'd8;
+            grant_accept_ns = $realtime + GRANT_SETTLE_NS;
+        end
+    endtask
+
+    task probe_link;
+        input integer run_length;
+        begin
+            probe_header  = {16'h0, 7'd0, 1'b0, 8'd1, `MSG_REG_READ, `FRAME_SYNC};
+            probe_header  = {crc8_of(probe_header[47:0]), probe_header[47:0]};
+            probe_payload = 56'h48;
+            probe_crc     = crc32_word(crc32_word(crc32_word(32'hFFFFFFFF, probe_header), probe_payload), 56'h0);
+            probe_answered = 1'b0;
+            while (!probe_answered) begin
+                probe_waiting = 1'b1;
+                send(probe_header);
+                send(probe_payload);
+                send(56'h0);
+                send({24'h0, ~probe_crc});
+                hold_start = $realtime;
+                while (!probe_answered && $realtime - hold_start < 100000.0)
+                    send(idle_word(7'd1, 8'd0, 8'd0));
+                probe_waiting = 1'b0;
+                if (!probe_answered) begin
+                    $fwrite(trace, "%0d RETRY %0d words\n", $time, run_length);
+                    send_training(run_length);
+                end
+            end
+            send_training(64);
+        end
+    endtask
+
     task send_stream_word;
         input [55:0] w;
         begin
@@ -464,6 +696,7 @@ module tb_top;
                 ref_grant = 8'd8;
                 grant_accept_ns = $realtime + GRANT_SETTLE_NS;
             end else if (w[7:0] == `FRAME_SYNC) begin
+                first_run_ended;
                 train_run = 0;
                 in_type = w[15:8];
                 hold_start = $realtime;
@@ -494,6 +727,7 @@ module tb_top;
                 in_words_left = (8 * {w[24], w[23:16]} + 6) / 7 + 1;
                 send(w);
             end else begin
+                first_run_ended;
                 train_run = 0;
                 if (w[7:0] == `IDLE_SYNC) begin
                     stream_idle = w;
@@ -656,6 +890,7 @@ module tb_top;
                             clock_stopped = 1'b1;
                             #(1000.0 * x_arg);
                             clock_stopped = 1'b0;
+                            clock_returned;
                         end else if (x_kind == "reset") begin
                             $fwrite(trace, "%0d X reset %0s\n", $time, token);
                             if      (token == "rx")    reset_request[0] = 1'b1;
@@ -679,6 +914,102 @@ module tb_top;
         begin
             $fwrite(trace, "%0d UNPARSED %0s\n", $time, line);
             errors = errors + 1;
+        end
+    endtask
+
+    // ===============================================================
+    // Link settings and clock return
+    // ===============================================================
+    real    return_ns = -1.0;
+    real    return_bound_us = 0.0;
+    reg     awaiting_accept = 1'b0;
+
+`ifdef TB_MESO_HOST
+    reg [8*128-1:0] list_text;
+    real            setting;
+    integer         list_line;
+    integer         setting_found;
+
+    // comma-separated picoseconds, pairs 0 to 7 then the clock lane
+    task take_skews;
+        input [8*128-1:0] text;
+        input             after_return;
+        integer position, value, sign, digits;
+        reg [7:0] c;
+        begin
+            list_line = 0;
+            value     = 0;
+            sign      = 1;
+            digits    = 0;
+            for (position = 127; position >= -1; position = position - 1) begin
+                c = position >= 0 ? text[8*position +: 8] : ",";
+                if (c == "-" && digits == 0)
+                    sign = -1;
+                else if (c >= "0" && c <= "9") begin
+                    value  = 10 * value + c - "0";
+                    digits = digits + 1;
+                end else if (c == "," && digits > 0 && list_line < 9) begin
+                    if (after_return) return_skew_ns[list_line] = sign * value / 1000.0;
+                    else              skew_ns[list_line]        = sign * value / 1000.0;
+                    list_line = list_line + 1;
+                    value     = 0;
+                    sign      = 1;
+                    digits    = 0;
+                end else if (c != 8'h00)
+                    note_error("skew list unparsed");
+            end
+            if (list_line != 9)
+                note_error("skew list needs nine values");
+        end
+    endtask
+
+    task take_link_settings;
+        begin
+            for (list_line = 0; list_line < 9; list_line = list_line + 1) begin
+                skew_ns[list_line]        = 0.0;
+                return_skew_ns[list_line] = 0.0;
+            end
+            setting_found = $value$plusargs("offset_ppm=%f", offset_ppm);
+            if ($value$plusargs("phase_ps=%f", setting))        phase_ns = setting / 1000.0;
+            if ($value$plusargs("return_phase_ps=%f", setting)) return_phase_ns = setting / 1000.0;
+            setting_found = $value$plusargs("wander=%s", wander_shape);
+            if ($value$plusargs("wander_ps=%f", setting))       wander_peak_ns = setting / 1000.0;
+            setting_found = $value$plusargs("wander_rate=%f", wander_rate);
+            if ($value$plusargs("wander_start_us=%f", setting)) wander_start_ns = 1000.0 * setting;
+            if (wander_shape != "none" && wander_shape != "ramp" && wander_shape != "triangle")
+                note_error("wander is none, ramp or triangle");
+            if ($value$plusargs("skew_ps=%s", list_text)) begin
+                take_skews(list_text, 1'b0);
+                take_skews(list_text, 1'b1);
+            end
+            if ($value$plusargs("return_skew_ps=%s", list_text))
+                take_skews(list_text, 1'b1);
+            if ($value$plusargs("jitter_ps=%f", setting))       jitter_ns = setting / 1000.0;
+            setting_found = $value$plusargs("jitter_lines=%h", jitter_lines);
+            if ($value$plusargs("jitter_until_us=%f", setting)) jitter_until_ns = 1000.0 * setting;
+            else                                               jitter_until_ns = 1.0e12;
+            setting_found = $value$plusargs("jitter_seed=%d", jitter_seed);
+            for (list_line = 0; list_line < 9; list_line = list_line + 1)
+                $fwrite(trace, "0 LINE %0d skew %0d ps after return %0d ps jitter %0d ps\n", list_line,
+                        $rtoi(1000.0 * skew_ns[list_line]), $rtoi(1000.0 * return_skew_ns[list_line]),
+                        jitter_lines[list_line] ? $rtoi(1000.0 * jitter_ns) : 0);
+        end
+    endtask
+`endif
+
+    // The host comes back on the same oscillator with a new phase and
+    // new skews, as a host transmitter does after a restart.
+    task clock_returned;
+        begin
+            return_ns = $realtime;
+            awaiting_accept = 1'b1;
+`ifdef TB_MESO_HOST
+            phase_ns    = phase_ns + return_phase_ns;
+            skew_change = 1'b1;
+            $fwrite(trace, "%0d RETURN phase %0d ps\n", $time, $rtoi(1000.0 * phase_ns));
+`else
+            $fwrite(trace, "%0d RETURN\n", $time);
+`endif
         end
     endtask
 
@@ -753,6 +1084,45 @@ module tb_top;
             end
         end
     end
+
+    // ---- first frame after a clock return ---------------------------
+    // The first frame header that reaches the core after the host's
+    // clock returns ends the realignment. +return_bound_us sets the
+    // bound it is checked against.
+    always @(posedge dut.clk_core)
+        if (awaiting_accept && dut.rxq_valid && dut.rxq_ready && dut.rxq_kind == `RXK_HEADER) begin
+            awaiting_accept = 1'b0;
+            $fwrite(trace, "%0d ACCEPT %0.3f us after the clock returned\n", $time, ($realtime - return_ns) / 1000.0);
+            if (return_bound_us > 0.0 && $realtime - return_ns > 1000.0 * return_bound_us)
+                note_error("first frame after the clock returned is late");
+        end
+
+`ifdef TB_RX_TRAINER
+    // ---- trainer ----------------------------------------------------
+    // State changes of the trainer and the pairs of each failed sweep.
+    // With +expect_failed_pairs=MASK (bit 8 the clock lane) a sweep
+    // must fail on exactly those pairs while the jitter lasts, and no
+    // sweep may pass before it ends.
+    reg [8:0] expect_failed = 9'h0;
+    reg       failed_seen = 1'b0;
+    reg [8:0] failed_pairs;
+
+    always @(dut.link_rx.trainer.state) begin
+        $fwrite(trace, "%0d RXSTATE %0d\n", $time, dut.link_rx.trainer.state);
+        if (expect_failed != 9'h0 && dut.link_rx.trainer.state >= 2'd2 &&
+            (link_start_ns < 0.0 || $realtime < link_start_ns + jitter_until_ns))
+            note_error("a sweep passed with a narrow eye");
+    end
+
+    always @(`TB_RX_FAILED_PAIRS) begin
+        failed_pairs = `TB_RX_FAILED_PAIRS;
+        if (failed_pairs != 9'h0) begin
+            $fwrite(trace, "%0d RXFAILED %03h\n", $time, failed_pairs);
+            if (failed_pairs == expect_failed)
+                failed_seen = 1'b1;
+        end
+    end
+`endif
 
     // +port_plant shows a receive FIFO transfer in the middle of the
     // first core reset, so that the check is seen to fail.
@@ -1011,6 +1381,13 @@ module tb_top;
         if (drift_period_us <= 0.0) drift_period_us = 700.0;
         if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 20000.0;
         if (!$value$plusargs("drain_us=%f", drain_us)) drain_us = 30.0;
+        found = $value$plusargs("return_bound_us=%f", return_bound_us);
+        host_retry = $test$plusargs("host_retry");
+`ifdef TB_RX_TRAINER
+`ifndef TB_GATE
+        found = $value$plusargs("expect_failed_pairs=%h", expect_failed);
+`endif
+`endif
 
         trace = $fopen(trace_path, "w");
         words_file = $fopen(words_path, "r");
@@ -1020,7 +1397,14 @@ module tb_top;
             $fclose(trace);
             $finish;
         end
+`ifdef TB_MESO_HOST
+        take_link_settings;
+        $fwrite(trace, "0 RUN lanes %0d grade %0d offset %0f ppm phase %0d ps %0s wander %0d ps at %0f ps/us\n",
+                LANES, GRADE, offset_ppm, $rtoi(1000.0 * phase_ns), wander_shape, $rtoi(1000.0 * wander_peak_ns),
+                wander_rate);
+`else
         $fwrite(trace, "0 RUN lanes %0d grade %0d drift %0f ppm\n", LANES, GRADE, drift_ppm);
+`endif
 
         #100 reset_n = 1'b1;
         play;
@@ -1047,6 +1431,14 @@ module tb_top;
     task finish_run;
         input [8*16-1:0] how;
         begin
+            if (return_bound_us > 0.0 && (return_ns < 0.0 || awaiting_accept))
+                note_error("no frame accepted after a clock return");
+`ifdef TB_RX_TRAINER
+`ifndef TB_GATE
+            if (expect_failed != 9'h0 && !failed_seen)
+                note_error("no sweep failed on exactly the narrow pairs");
+`endif
+`endif
 `ifdef TB_XCHECK
             $fwrite(trace, "%0d XCHECK core %0d sdram %0d tx %0d\n", $time, x_core, x_sdram, x_tx);
 `endif
