@@ -491,6 +491,11 @@ module tb_top;
     integer     k, j;
     reg         out_trained = 1'b0;
 
+    // host retry
+    reg         host_retry = 1'b0;
+    reg         probe_waiting = 1'b0;
+    reg         probe_answered = 1'b0;
+
     task take_grants;
         input [7:0] ctu;
         input [7:0] ref_count;
@@ -614,14 +619,6 @@ module tb_top;
         end
     endtask
 
-    reg        host_retry = 1'b0;
-    reg        probe_waiting = 1'b0;
-    reg        probe_answered = 1'b0;
-    reg [55:0] probe_header;
-    reg [55:0] probe_payload;
-    reg [31:0] probe_crc;
-    integer    probe_words;
-
     task first_run_ended;
         begin
             if (host_retry && train_run > 0)
@@ -639,6 +636,11 @@ module tb_top;
     // within 100 us. Once answered it sends a short training run, so
     // the stream's frames start again from sequence number 0. The
     // answer is traced as PROBE and not counted as a message.
+    reg [55:0] probe_header;
+    reg [55:0] probe_payload;
+    reg [31:0] probe_crc;
+    integer    probe_words;
+
     task send_training;
         input integer count;
         begin
