@@ -23,7 +23,8 @@ MODEL_CASES := ld_basic ra_basic worst_case clock_loss crc_burst bad_frame_ctu \
                missing_ref_rows picture_change_queued idle_start realign reset_rx \
                reset_core reset_tx reset_sdram cx_lost_first_block cx_fill_before_commit \
                cx_flush_result_order cx_stale_fill_waits cx_retag_in_flight cx_rewrite_during_fill \
-               rx_clock_return rx_wander rx_range_end rx_drift rx_narrow_eye
+               rx_clock_return rx_wander rx_range_end rx_drift rx_narrow_eye \
+               rx_phase_steps
 MODEL_FULL_CASES := ld_basic ra_basic worst_case
 
 TEST_TARGETS    += model-test model-cases-check model-block-sads-test

@@ -6,7 +6,8 @@ TOP_BUILD     := $(BUILD)/top
 TOP_JOBS      ?= 4
 TOP_BIT_CASES := ra_basic
 TOP_RX_CI     := rx_clock_return@bit,rx_narrow_eye@bit,ra_basic@bit_pll
-TOP_RX_RUNS   := crc_burst@bit,rx_wander@bit,rx_range_end@bit,rx_drift@bit,clock_loss@bit_pll_late
+TOP_RX_RUNS   := crc_burst@bit,rx_wander@bit,rx_range_end@bit,rx_drift@bit,rx_phase_steps@bit
+TOP_RX_RUNS   := $(TOP_RX_RUNS),clock_loss@bit_pll_late
 TOP_RUN       := python3 tests/top/run_cases.py --model $(SBM_MODEL_BIN) --work $(TOP_BUILD) --jobs $(TOP_JOBS)
 
 TEST_TARGETS += top-compare-test top-test

@@ -1078,6 +1078,24 @@ void add_receiver_cases(std::map<std::string, Scenario>& all)
             Outcome out = outcome(model);
             return expect(out.statuses[ST_GOOD] == 2 && out.statuses.size() == 1, "2 good CTUs");
         }};
+
+    // Eight clock stops, after each of which the host comes back with a
+    // phase moved on by a fixed step, trains and reads the receiver
+    all["rx_phase_steps"] = {256, 128, 50, false, three,
+        [](Stream& stream) {
+            for (int step = 0; step < 8; ++step) {
+                stream.writer().clock_stop(kMinClockStopUs);
+                stream.recover_training(true);
+                for (int address : {kRxStatus, kRxTapsLow, kRxTapsHigh, kRxEyes})
+                    stream.writer().frame(MSG_REG_READ, Beats{pack_reg_read(address)});
+                stream.writer().idle(16);
+            }
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(out.flushes.size() == 8 && out.registers.count(kRxEyes) == 1,
+                          "eight FLUSHes for the clock stops and the receiver read after each");
+        }};
 }
 
 int usage()

@@ -74,11 +74,14 @@ BIT_RUNS = {
         "plusargs": ["+phase_ps=890", "+jitter_ps=750", "+jitter_lines=004", "+jitter_until_us=60",
                      "+expect_failed_pairs=004"],
         "compare": RX_STATE + RX_SHOWN + ["--register", "0x0054>=1"]},
+    "rx_phase_steps@bit": {
+        "plusargs": ["+phase_ps=890", "+return_phase_ps=225"],
+        "compare": RX_STATE + ["--register", "0x005c>=0", "--register", "0x0060>=0", "--register", "0x0064>=0"]},
     "clock_loss@bit_pll_late": {"plusargs": ["+host_retry"]},
 }
 
 # Cases written for the bit-level receiver only, left out of word-link runs
-BIT_ONLY = {"rx_clock_return", "rx_wander", "rx_range_end", "rx_drift", "rx_narrow_eye"}
+BIT_ONLY = {"rx_clock_return", "rx_wander", "rx_range_end", "rx_drift", "rx_narrow_eye", "rx_phase_steps"}
 
 
 def expand(patterns):
