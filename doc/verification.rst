@@ -220,9 +220,9 @@ keyed on the content of their sources and options.
 ================  =======  ===================================================
 Target            In CI    Content
 ================  =======  ===================================================
-top-compare-test  yes      the comparison on fabricated traces, one that must
-                           pass and thirteen spoiled ones that must fail, and
-                           the runner's known-miss rules on five outcomes
+top-compare-test  yes      the comparison on fabricated traces, three that must
+                           pass and twenty spoiled ones that must fail, and
+                           the runner's known-miss rules on six outcomes
 top-test          yes      every case folder of ``tests/cases/`` on the word
                            link, and ra_basic at bit level
 top-icarus        no       ra_basic in Icarus for 45 us with training cut to
@@ -507,3 +507,81 @@ CTU latency is 136.2 us. The derivation trace is not compared on the
 netlist, which has no core hierarchy. Before the SDRAM models had the
 board's round trip, the netlist's default capture phase sampled outside
 the read window and 8 RESULTs differed.
+
+9 Trained link receiver
+=======================
+
+9.1 Host lines
+--------------
+
+In the default build the bit-level host runs from the oscillator that
+also drives the 25 MHz reference, as the board requirement for the
+trained receiver demands. Its bit grid is 16 words every 5 reference
+periods, so the host word clock is exactly 80 MHz. Each of the nine
+inbound lines (data pairs 0 to 7 and the clock lane) leaves that grid
+with its own delay, the sum of the terms below.
+
+====================  ==========================================================
+Term                  Form
+====================  ==========================================================
+Base                  4 ns, so that no delay becomes negative
+Phase                 ``+phase_ps``, common to every line, moved by
+                      ``+return_phase_ps`` at each return of a stopped clock
+Wander                common to every line, a ramp to a peak or a triangle
+                      between plus and minus the peak, at a given rate
+Skew                  per line, ``+skew_ps`` before the first clock stop and
+                      ``+return_skew_ps`` after it
+Jitter                per edge on the chosen lines, early or late by the whole
+                      figure with the sign drawn from a seeded generator, so
+                      the eye closes by twice the figure
+====================  ==========================================================
+
+A frequency offset (``+offset_ppm``) stretches the grid itself. Wander,
+offset and the end of the jitter count from the end of the host's first
+training run, so that the phases a case sets hold when the receiver
+first trains. A stopped clock holds the clock lane low and the data
+pairs still, while the grid runs on. Every line walks the grid in its
+own process and never uses a delayed nonblocking assignment, because
+Verilator evaluates the right side of one when it matures. The same
+fault made the DELAYF model lose edges at taps above one bit time (71)
+until its edges in flight were queued by hand. ``link-test`` checks the
+model with random bits at taps 0 to 127 in Icarus and Verilator, and
+the model before the change failed it with 118 of 400 bits wrong at tap
+100.
+
+The drifting-clock cases of the default build move the link's phase,
+not its frequency. The trained receiver runs from the reference, and
+its drift alarm takes a net 8 taps in a window of 8,192 words (about
+2 ppm) as a board that breaks the one-oscillator requirement. A host at
+300 ppm would make every case a link-error case, whereas the board
+requirement leaves only the slow phase wander of temperature and
+supply. Wander within the tracked rate is therefore the default build's
+drifting clock, and a frequency offset has its own case (rx_drift). The
+forwarded-clock build (``SBM_RX_FWD_PLL``) keeps the drifting host of
+section 2.1, because its PLL follows the host clock.
+
+The new plusargs are listed below. Phases, skews and jitter are in ps,
+rates in ps/us and times in us.
+
+========================  ========  ==============================================
+Plusarg                   Default   Meaning
+========================  ========  ==============================================
+``+phase_ps=``            0         common phase of the nine lines
+``+offset_ppm=``          0         host clock frequency offset
+``+wander=``              none      ``ramp`` or ``triangle``
+``+wander_ps=``           0         peak, negative for a falling ramp
+``+wander_rate=``         0         rate of the ramp or triangle
+``+wander_start_us=``     0         start of the wander
+``+skew_ps=``             zeros     nine skews, data pairs 0 to 7 then the
+                                    clock lane
+``+return_phase_ps=``     0         phase step at each return of the clock
+``+return_skew_ps=``      as before skews after the first return
+``+jitter_ps=``           0         per-edge jitter
+``+jitter_lines=``        0         lines with jitter, hex mask (bit 8 the clock)
+``+jitter_until_us=``     no end    end of the jitter
+``+jitter_seed=``         1         seed of the jitter signs
+``+return_bound_us=``     none      bound on the first frame after a return
+``+expect_failed_pairs=`` none      pairs that a sweep must fail on, hex mask
+``+host_retry``           off       the host retry rule of the specification,
+                                    section 4.4
+========================  ========  ==============================================

@@ -169,6 +169,7 @@ def main():
         ("listed miss", [("a", True, ""), ("b", False, "x")], misses, 0),
         ("listed miss that passes", [("a", True, ""), ("b", True, "")], misses, 1),
         ("listed miss not run", [("a", True, "")], misses, 1),
+        ("listed bit-level miss of another target", [("a", True, "")], {"b@bit": "reason"}, 0),
     ]
     for name, results, listed, wanted in verdicts:
         lines, status = summarize(results, listed, False)
