@@ -957,14 +957,14 @@ void read_receiver(Stream& stream)
         stream.writer().frame(MSG_REG_READ, Beats{pack_reg_read(address)});
 }
 
-// Picture 0 written again and again into its own slot, as reference
-// traffic that yields no result while the host's phase moves
-void rewrite_first(Stream& stream, double untilUs)
+// PICTURE_START of picture k again and again, as traffic that needs no
+// grant and yields no message while the host's phase moves. A host
+// that stops in the middle of it trains and sends the picture start
+// again in any case.
+void repeat_picture_start(Stream& stream, int k, double untilUs)
 {
-    int slot = stream.slot_of_poc(0);
-    std::vector<Beats> blocks = stream.reference_blocks(0, slot);
     while (stream.writer().now() < untilUs)
-        stream.send_blocks(blocks, 0, blocks.size());
+        stream.writer().frame(MSG_PICTURE_START, pack_picture_start(stream.params(k)));
 }
 
 // Times in the comments count from the end of the first training run,
@@ -1020,18 +1020,18 @@ void add_receiver_cases(std::map<std::string, Scenario>& all)
                           "20 good CTUs and no FLUSH");
         }};
 
-    // Reference traffic runs while the host's phase ramps a lane to the
-    // end of its range, and the host trains and rewrites its slot after
-    // the link error, as after any FLUSH.
+    // Frames run while the host's phase ramps a lane to the end of its
+    // range, and after the link error the host trains, rewrites its
+    // slot and sends the picture, as after any FLUSH.
     all["rx_range_end"] = {256, 128, 50, false, three,
         [](Stream& stream) {
             double begin = stream.writer().now();
             stream.code(0);
             stream.send_reference(0);
-            note_time(stream, begin, "ramp traffic");
-            rewrite_first(stream, begin + 1150.0);
-            note_time(stream, begin, "recovery");
             stream.code(1);
+            note_time(stream, begin, "ramp traffic");
+            repeat_picture_start(stream, 1, begin + 1150.0);
+            note_time(stream, begin, "recovery");
             recover_after_flush(stream, 1, true);
             run_from(stream, 2);
             read_receiver(stream);
@@ -1042,14 +1042,16 @@ void add_receiver_cases(std::map<std::string, Scenario>& all)
                           "4 good CTUs and no FLUSH in the model");
         }};
 
-    // The host's clock runs off frequency, and the receiver's registers
-    // are read right after the training that follows the drift alarm.
+    // The host's clock runs off frequency under a stream of frames, and
+    // the receiver's registers are read right after the training that
+    // follows the drift alarm.
     all["rx_drift"] = {256, 128, 50, false, three,
         [](Stream& stream) {
             double begin = stream.writer().now();
             stream.code(0);
             stream.send_reference(0);
-            rewrite_first(stream, begin + 600.0);
+            stream.code(1);
+            repeat_picture_start(stream, 1, begin + 600.0);
             note_time(stream, begin, "recovery");
             stream.recover_training(true);
             read_receiver(stream);
