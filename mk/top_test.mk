@@ -5,9 +5,9 @@
 TOP_BUILD     := $(BUILD)/top
 TOP_JOBS      ?= 4
 TOP_BIT_CASES := ra_basic
-TOP_RX_CI     := rx_clock_return@bit,rx_narrow_eye@bit,ra_basic@bit_pll
+TOP_RX_CI     := rx_clock_return@bit,rx_narrow_eye@bit,ra_basic@bit_fwd_pll
 TOP_RX_RUNS   := crc_burst@bit,rx_wander@bit,rx_range_end@bit,rx_drift@bit,rx_phase_steps@bit
-TOP_RX_RUNS   := $(TOP_RX_RUNS),clock_loss@bit_pll_late
+TOP_RX_RUNS   := $(TOP_RX_RUNS),clock_loss@bit_fwd_pll_late
 TOP_RUN       := python3 tests/top/run_cases.py --model $(SBM_MODEL_BIN) --work $(TOP_BUILD) --jobs $(TOP_JOBS)
 
 TEST_TARGETS += top-compare-test top-test
@@ -20,8 +20,11 @@ top-compare-test:
 	python3 tests/top/test_compare.py ra_basic
 
 # ---- every committed case, word link, and a few at bit level ------
-# The rx_ cases run at bit level only. Their line settings and checks
-# are kept with the runner (BIT_RUNS).
+# The trained receiver needs the host clock from the board oscillator,
+# so its bit-level runs move the phase and not the frequency. The
+# forwarded-clock receiver keeps the drifting run. The rx_ cases run at
+# bit level only, and the line settings and checks of every bit-level
+# run are kept with the runner (BIT_RUNS).
 top-test: $(SBM_MODEL_BIN)
 	$(TOP_RUN) --bit-cases $(TOP_BIT_CASES) --runs $(TOP_RX_CI)
 
@@ -42,7 +45,8 @@ top-icarus: $(SBM_MODEL_BIN)
 # whose own verdict is the target's.
 .PHONY: top-coverage
 top-coverage: $(SBM_MODEL_BIN)
-	-$(TOP_RUN) --variant coverage --bit-cases $(TOP_BIT_CASES)
+	-$(TOP_RUN) --variant coverage
+	-$(TOP_BIT_RUN) --variant coverage_bit --plusarg +drift_ppm=0
 	python3 tests/top/coverage.py --info $(TOP_BUILD)/coverage.info \
 	  $$(ls $(TOP_BUILD)/runs/*.coverage*/coverage.dat 2>/dev/null)
 
@@ -56,6 +60,7 @@ top-gate: synth $(SBM_MODEL_BIN)
 	mkdir -p $(TOP_BUILD)/gate
 	yosys -q -p "read_json $(FLOW_BUILD)/synth-$(DESIGN)/netlist.json; write_verilog -noattr $(TOP_BUILD)/gate/netlist.v"
 	$(TOP_RUN) --variant gate --netlist $(TOP_BUILD)/gate/netlist.v --only $(TOP_GATE_CASE) --plusarg +train_cap=4000 \
+	  --plusarg +drift_ppm=0 \
 	  --timeout 14400
 
 # ---- full-length worst-case load, outside CI ----------------------

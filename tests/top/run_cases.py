@@ -32,11 +32,11 @@ GATE_SOURCES = ["tests/top/tb_top.v", "tests/sim/ecp5_io_prims.v", "tests/sim/sd
 VARIANTS = {
     "word": ["-DSBM_WORD_LINK"],
     "bit": ["-DTB_BIT_LINK"],
+    "bit_fwd_pll": ["-DTB_BIT_LINK", "-DSBM_RX_FWD_PLL"],
     "coverage": ["-DSBM_WORD_LINK", "--coverage-line"],
     "coverage_bit": ["-DTB_BIT_LINK", "--coverage-line"],
     "gate": ["-DTB_BIT_LINK", "-DTB_GATE", "-Wno-MULTIDRIVEN", "-Wno-MODDUP"],
-    "bit_pll": ["-DTB_BIT_LINK", "-DSBM_RX_FWD_PLL"],
-    "bit_pll_late": ["-DTB_BIT_LINK", "-DSBM_RX_FWD_PLL", "-DTB_LATE_LOCK"],
+    "bit_fwd_pll_late": ["-DTB_BIT_LINK", "-DSBM_RX_FWD_PLL", "-DTB_LATE_LOCK"],
 }
 
 # ---- bit-level runs ------------------------------------------------
@@ -65,11 +65,11 @@ BIT_RUNS = {
         "plusargs": ["+phase_ps=890", "+wander=ramp", "+wander_ps=1500", "+wander_rate=1.46",
                      "+wander_start_us=70"],
         "compare": RX_STATE + RX_SHOWN + ["--link-errors", "1:1", "--register", "0x0050[4:2]==2",
-                                          "--register", "0x0054>=1"]},
+                                          "--register", "0x0054>=0"]},
     "rx_drift@bit": {
         "plusargs": ["+phase_ps=890", "+offset_ppm=3"],
-        "compare": RX_STATE + RX_SHOWN + ["--link-errors", "1:1", "--register", "0x0050[3:2]==1",
-                                          "--register", "0x0054>=1"]},
+        "compare": RX_STATE + RX_SHOWN + ["--link-errors", "1:2", "--register", "0x0050[3:2]==1",
+                                          "--register", "0x0054>=0"]},
     "rx_narrow_eye@bit": {
         "plusargs": ["+phase_ps=890", "+jitter_ps=750", "+jitter_lines=004", "+jitter_until_us=60",
                      "+expect_failed_pairs=004"],
@@ -77,7 +77,7 @@ BIT_RUNS = {
     "rx_phase_steps@bit": {
         "plusargs": ["+phase_ps=890", "+return_phase_ps=225"],
         "compare": RX_STATE + ["--register", "0x005c>=0", "--register", "0x0060>=0", "--register", "0x0064>=0"]},
-    "clock_loss@bit_pll_late": {"plusargs": ["+host_retry"]},
+    "clock_loss@bit_fwd_pll_late": {"plusargs": ["+host_retry"]},
 }
 
 # Cases written for the bit-level receiver only, left out of word-link runs

@@ -11,7 +11,7 @@
 `endif
 
 // pairs that failed the last sweep, bit 8 the clock lane
-`define TB_RX_FAILED_PAIRS dut.link_rx.trainer.failed_pairs
+`define TB_RX_FAILED_PAIRS dut.link_rx.trainer.failed
 
 module tb_top;
 
@@ -1099,7 +1099,7 @@ module tb_top;
                 note_error("first frame after the clock returned is late");
         end
 
-`ifdef TB_RX_TRAINER
+`ifdef TB_MESO_HOST
     // ---- trainer ----------------------------------------------------
     // State changes of the trainer and the pairs of each failed sweep.
     // With +expect_failed_pairs=MASK (bit 8 the clock lane) a sweep
@@ -1385,7 +1385,7 @@ module tb_top;
         if (!$value$plusargs("drain_us=%f", drain_us)) drain_us = 30.0;
         found = $value$plusargs("return_bound_us=%f", return_bound_us);
         host_retry = $test$plusargs("host_retry");
-`ifdef TB_RX_TRAINER
+`ifdef TB_MESO_HOST
 `ifndef TB_GATE
         found = $value$plusargs("expect_failed_pairs=%h", expect_failed);
 `endif
@@ -1435,7 +1435,7 @@ module tb_top;
         begin
             if (return_bound_us > 0.0 && (return_ns < 0.0 || awaiting_accept))
                 note_error("no frame accepted after a clock return");
-`ifdef TB_RX_TRAINER
+`ifdef TB_MESO_HOST
 `ifndef TB_GATE
             if (expect_failed != 9'h0 && !failed_seen)
                 note_error("no sweep failed on exactly the narrow pairs");
