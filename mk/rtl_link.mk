@@ -13,7 +13,7 @@ LINT_TARGETS += link-lint
 .PHONY: link-test link-lint link-plant
 
 # ---- unit testbenches ---------------------------------------------
-LINK_CHECKS := fifo sync rx tx parser clocks top model lpf delayf
+LINK_CHECKS := fifo sync rx tx parser clocks top model lpf delayf train
 
 link-test:
 	for check in $(LINK_CHECKS); do \
@@ -118,6 +118,11 @@ link-train-ooc:
 # ---- planted faults -----------------------------------------------
 link-plant:
 	BUILD=$(LINK_BUILD) sh tests/unit/link/plant.sh
+
+# Each trainer fault must fail the check of tb_rx_train that it names.
+.PHONY: link-train-plant
+link-train-plant:
+	BUILD=$(LINK_BUILD) sh tests/unit/link/plant_train.sh
 
 # ---- pin-plan place and route -------------------------------------
 # Places the top level with a stand-in core (tests/unit/link/stub_core.v)

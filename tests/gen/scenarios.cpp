@@ -997,8 +997,16 @@ void add_receiver_cases(std::map<std::string, Scenario>& all)
                     }
                     return int(GO_ON);
                 });
-                if (!done)
-                    recover_after_flush(stream, k);
+                if (done)
+                    return true;
+
+                // The host reads LINK_STATE right after training, so the
+                // first frame after the return follows the training run.
+                stream.recover_training();
+                stream.writer().frame(MSG_REG_READ, Beats{pack_reg_read(REG_LINK_STATE)});
+                stream.rewrite_live(k);
+                stream.send_picture(k);
+                stream.send_reference(k);
                 return true;
             });
             read_receiver(stream);

@@ -77,6 +77,9 @@ model)
         grep -q "^PASS" "$out/$case/model.log"
     done
     ;;
+train)
+    run rx_train tests/unit/link/tb_rx_train.v rtl/link/sbm_rx_train.v
+    ;;
 delayf)
     run delayf tests/unit/link/tb_delayf.v tests/sim/ecp5_io_prims.v
     verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \

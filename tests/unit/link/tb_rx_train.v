@@ -144,6 +144,7 @@ module tb_rx_train;
     // through IDDR71B and the lane register.
     reg [7*LANES-1:0] pipe_0, pipe_1;
     reg [PAIRS:0]     last_move = 0;
+    reg               last_direction = 1'b0;
 
     assign delay_cflag[0] = delay_direction ? delay[0] == 0 : delay[0] == 127;
     genvar g;
@@ -171,7 +172,10 @@ module tb_rx_train;
                     delay[l] = delay[l] + (delay_direction ? -1 : 1);
             end
         end
-        last_move = delay_move;
+        if (|delay_move && delay_direction !== last_direction)
+            fault("DIRECTION changed with a MOVE");
+        last_move      = delay_move;
+        last_direction = delay_direction;
         lane_bits <= pipe_1;
         pipe_1    <= pipe_0;
         for (l = 0; l < LANES; l = l + 1)
@@ -192,54 +196,80 @@ module tb_rx_train;
     // ===============================================================
     // Reference choice
     // ===============================================================
-    // The taps that pass in a sweep are found from the same maps, and
-    // the choices are made by the rules of the specification: the run
-    // of EYE_MIN taps or more nearest tap 64 that touches neither end,
-    // and for the clock lane the edge between two runs nearest tap 64.
+    // The runs are found from the same maps, and each lane's choice is
+    // made by the rules of the interface document: a whole eye of
+    // EYE_MIN taps or more nearest tap 64, else a run cut by an end
+    // placed HALF_UI taps from its inner edge, lower on a tie; for the
+    // clock lane the edge between two runs nearest tap 64.
+    localparam integer HALF_UI = 35;
+
     integer want [0:LANES-1];
     reg     want_ok [0:LANES-1];
+    reg     want_whole;
 
     function integer away;
         input integer tap;
         away = tap >= 64 ? tap - 64 : 64 - tap;
     endfunction
 
+    task offer;
+        input integer lane;
+        input integer tap;
+        input         whole;
+        begin
+            if (!want_ok[lane] || (whole && !want_whole) ||
+                (whole == want_whole && (away(tap) < away(want[lane]) ||
+                                         (away(tap) == away(want[lane]) && tap < want[lane])))) begin
+                want[lane]    = tap;
+                want_ok[lane] = 1'b1;
+                want_whole    = whole;
+            end
+        end
+    endtask
+
+    task take_run;
+        input integer lane;
+        input integer first;
+        input integer last;
+        begin
+            if (lane != CLOCK && last - first + 1 >= EYE_MIN) begin
+                if (first > 0 && last < 127)
+                    offer(lane, (first + last) / 2, 1'b1);
+                else if (first == 0 && last < 127 && last >= HALF_UI)
+                    offer(lane, last - HALF_UI, 1'b0);
+                else if (first > 0 && last == 127 && first <= 127 - HALF_UI)
+                    offer(lane, first + HALF_UI, 1'b0);
+            end
+        end
+    endtask
+
     task reference_choice;
-        integer lane, tap, start, centre, last, last_region;
+        integer lane, tap, first, last, region;
         reg     running;
         begin
             for (lane = 0; lane < LANES; lane = lane + 1) begin
                 want_ok[lane] = 1'b0;
+                want_whole    = 1'b0;
                 running = 1'b0;
-                last = -1;
-                last_region = -1;
-                for (tap = 0; tap <= 128; tap = tap + 1) begin
-                    if (tap < 128 && stable_at(lane, tap + shift) && running &&
-                        region_at(lane, tap + shift) == last_region) begin
+                last    = -1;
+                region  = -1;
+                for (tap = 0; tap < 128; tap = tap + 1) begin
+                    if (!stable_at(lane, tap + shift)) begin
+                        if (running) take_run(lane, first, tap - 1);
+                        running = 1'b0;
                     end else begin
-                        if (lane != CLOCK && running && start > 0 && tap <= 127 && tap - start >= EYE_MIN) begin
-                            centre = (start + tap - 1) / 2;
-                            if (!want_ok[lane] || away(centre) < away(want[lane])) begin
-                                want[lane] = centre;
-                                want_ok[lane] = 1'b1;
-                            end
-                        end
-                        running = tap < 128 && stable_at(lane, tap + shift);
-                        if (running) begin
-                            if (lane == CLOCK && last >= 0 && region_at(lane, tap + shift) != last_region) begin
-                                centre = (last + tap) / 2;
-                                if (!want_ok[lane] || away(centre) < away(want[lane])) begin
-                                    want[lane] = centre;
-                                    want_ok[lane] = 1'b1;
-                                end
-                            end
-                            start = tap;
-                            last_region = region_at(lane, tap + shift);
-                        end
+                        if (running && region_at(lane, tap + shift) != region)
+                            take_run(lane, first, tap - 1);
+                        if (lane == CLOCK && last >= 0 && region_at(lane, tap + shift) != region)
+                            offer(lane, (last + tap) / 2, 1'b1);
+                        if (!running || region_at(lane, tap + shift) != region)
+                            first = tap;
+                        running = 1'b1;
+                        region  = region_at(lane, tap + shift);
+                        last    = tap;
                     end
-                    if (tap < 128 && stable_at(lane, tap + shift))
-                        last = tap;
                 end
+                if (running) take_run(lane, first, 127);
             end
         end
     endtask
@@ -368,10 +398,8 @@ module tb_rx_train;
             reference_choice;
             for (l = 0; l < LANES; l = l + 1) begin
                 check(want_ok[l], "the map gives every lane a choice");
-                if (want_ok[l] && tap_of(l) != want[l]) begin
-                    $display("    lane %0d at tap %0d, rule gives %0d", l, tap_of(l), want[l]);
-                    check(1'b0, "choice by the rule");
-                end
+                $display("    lane %0d at tap %0d, rule gives %0d", l, tap_of(l), want[l]);
+                check(!want_ok[l] || tap_of(l) == want[l], "choice by the rule");
                 check(delay[l] == tap_of(l), "trainer's tap count equals the delay");
             end
         end
@@ -383,16 +411,17 @@ module tb_rx_train;
         keep_rst = 1'b0;
 
         // ---- choice nearest the middle ----------------------------
-        // Pairs 0 to 2 have two whole runs each, pair 3 a whole run far
-        // from the middle beside a run to tap 127 that is nearer, pair
-        // 4 one run of exactly EYE_MIN, pair 5 a run one tap short of
-        // EYE_MIN nearer the middle than a longer one, pair 6 a run
-        // from tap 0 nearer than a whole run, pair 7 uneven gaps.
+        // Pairs 0 and 1 have whole eyes, pair 2 only runs cut by the
+        // ends, pair 3 a whole eye far from the middle beside a cut run
+        // that would lie nearer, pair 4 one whole eye of exactly
+        // EYE_MIN, pair 5 a run one tap short of EYE_MIN nearer the
+        // middle than a longer one, pair 6 a run from tap 0 beside a
+        // whole eye, pair 7 uneven gaps.
         begin_check("choice");
         clean_maps;
         set_lane(0, 2, 20.0, 4.0, 80.0, 4.0, 0.0, 0.0);
         set_lane(1, 3, 10.0, 2.0, 50.0, 2.0, 100.0, 2.0);
-        set_lane(2, 3, 30.0, 2.0, 75.0, 2.0, 120.0, 2.0);
+        set_lane(2, 1, 70.0, 2.0, 0.0, 0.0, 0.0, 0.0);
         set_lane(3, 2, 8.0, 2.0, 40.0, 2.0, 0.0, 0.0);
         set_lane(4, 2, 50.5, 2.0, 68.5, 2.0, 0.0, 0.0);
         set_lane(5, 3, 54.5, 2.0, 71.5, 2.0, 110.0, 2.0);
@@ -405,16 +434,16 @@ module tb_rx_train;
         end_check("choice");
 
         // ---- ends and EYE_MIN -------------------------------------
-        // Pair 3 has only runs that touch an end, pair 5 only a run of
-        // 14 taps, pair 7 only one of 15: the sweep fails with their
-        // bits, and the count goes up by one a sweep.
+        // Pair 3 has only runs cut by the ends that cannot be placed
+        // (to tap 30 and from tap 95), pair 5 only a whole run of 14
+        // taps and pair 7 one of 15: the sweep fails with their bits,
+        // and the count goes up by one a sweep.
         begin_check("ends and EYE_MIN");
         clean_maps;
-        set_lane(3, 1, 60.0, 2.0, 0.0, 0.0, 0.0, 0.0);
-        set_lane(5, 2, 50.5, 2.0, 66.5, 2.0, 0.0, 0.0);
-        set_lane(7, 2, 50.5, 2.0, 67.5, 2.0, 0.0, 0.0);
+        set_lane(3, 1, 62.5, 64.0, 0.0, 0.0, 0.0, 0.0);
+        set_lane(5, 3, 26.0, 52.0, 66.5, 2.0, 97.5, 60.0);
+        set_lane(7, 3, 26.0, 52.0, 67.5, 2.0, 98.5, 60.0);
         train(2);
-        for (l = 0; l < LANES; l = l + 1) $display("    lane %0d tap %0d state %0d", l, tap_of(l), state);
         check(failed == 9'h0A8, "failed pairs 3, 5 and 7");
         check(fail_count == 2, "two failed sweeps counted");
         check(state != 2'd3, "no tracking after failed sweeps");
