@@ -1058,9 +1058,7 @@ void add_receiver_cases(std::map<std::string, Scenario>& all)
         [](Stream& stream) {
             double begin = stream.writer().now();
             stream.code(0);
-            stream.send_reference(0);
-            stream.code(1);
-            repeat_picture_start(stream, 1, begin + 600.0);
+            repeat_picture_start(stream, 0, begin + 600.0);
             note_time(stream, begin, "recovery");
             stream.recover_training();
             read_receiver(stream);
