@@ -112,13 +112,14 @@ it, and says where that test does not exist yet.
 |      | picture, and the rate falls to 59.5 pictures |          |                                          |                                      |
 |      | a second.                                    |          |                                          |                                      |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| F3   | A link clock stops for 200 us and the rx PLL | High     | After training the host reads LINK_STATE | None yet. The link testbench locks   |
-|      | locks 1.5 ms after it returns, within its    |          | and trains again when no REG_DATA        | the PLL at once, so a delayed-lock   |
-|      | 15 ms maximum. The host trains for 1 ms, as  |          | arrives within 100 us (specification,    | case does not exist yet.             |
-|      | the generated cases do, then sends frames.   |          | section 4.4).                            |                                      |
-|      | The receiver never sees 16 training words    |          |                                          |                                      |
-|      | after lock, so the link stays down with no   |          |                                          |                                      |
-|      | way back short of reconfiguration.           |          |                                          |                                      |
+| F3   | A link clock stops for 200 us and the rx PLL | High     | After training the host reads LINK_STATE | make top-rx: clock_loss at bit level |
+|      | locks 1.5 ms after it returns, within its    |          | and trains again when no REG_DATA        | in the SBM_RX_FWD_PLL build, the rx  |
+|      | 15 ms maximum. The host trains for 1 ms, as  |          | arrives within 100 us (specification,    | PLL's lock held off 1.5 ms after     |
+|      | the generated cases do, then sends frames.   |          | section 4.4).                            | each start, the host retrying as     |
+|      | The receiver never sees 16 training words    |          |                                          | specified. All 19 messages equal     |
+|      | after lock, so the link stays down with no   |          |                                          | the model's. Without the retry the   |
+|      | way back short of reconfiguration.           |          |                                          | link never came up (stopped at       |
+|      |                                              |          |                                          | 20 ms).                              |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | F4   | Every build. The core and tx PLLs divide the | None     | None: the case is wrong. The 10 MHz      | make link-test (tb_clocks) checks    |
 |      | 25 MHz reference by 5, so their phase        |          | phase-detector minimum it assumed is not | the output frequencies. The PLL      |
@@ -176,7 +177,8 @@ it, and says where that test does not exist yet.
 
 C1 is open in the first release, because the realignment after a lost
 link clock waits for a PLL lock whose data-sheet maximum is 15 ms. F1
-to F3 change the SDRAM arbitration, the cache look-ahead and the host's
-training procedure, and have no test yet. A row
+and F2 change the SDRAM arbitration and the cache look-ahead, and have
+no test yet. F3 changes the host's training procedure, and its test
+runs in make top-rx. A row
 whose last column says that a test does not exist yet is a miss until
 that test runs.

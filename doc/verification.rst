@@ -224,7 +224,10 @@ top-compare-test  yes      the comparison on fabricated traces, three that must
                            pass and twenty spoiled ones that must fail, and
                            the runner's known-miss rules on six outcomes
 top-test          yes      every case folder of ``tests/cases/`` on the word
-                           link, and ra_basic at bit level
+                           link except the rx_ cases, and at bit level
+                           ra_basic, rx_clock_return and rx_narrow_eye, and
+                           ra_basic in the forwarded-clock build (section 9)
+top-rx            no       the other bit-level runs of section 9.2
 top-icarus        no       ra_basic in Icarus for 45 us with training cut to
                            1,200 words, no unknown control output after reset
 top-coverage      no       every case with line coverage, and ra_basic at bit
@@ -585,3 +588,115 @@ Plusarg                   Default   Meaning
 ``+host_retry``           off       the host retry rule of the specification,
                                     section 4.4
 ========================  ========  ==============================================
+
+9.2 Cases
+---------
+
+Each case below runs at bit level through the DELAYF, IDDR71B and PLL
+models and is checked by every rule of section 3 against the model.
+The receiver's registers (RX_STATUS to RX_EYES), which the model reads
+as 0, are checked by field rules of the comparison, and a case with a
+link error allows a number of receiver-retrain FLUSHes (reason 5),
+which the model never sends, and corrects the FLUSH counts and reads
+after them. The line settings and rules of every run are kept in the
+runner (``BIT_RUNS`` of ``tests/top/run_cases.py``).
+
+=======================  ===============================  ==================================================
+Run                      Line settings                    Checks beyond section 3
+=======================  ===============================  ==================================================
+ra_basic, crc_burst      phase 890 ps, budget skews,      none
+                         triangle of 500 ps at 0.45 ps/us
+rx_clock_return          phase 890 ps, budget skews;      first frame after the return within 1 ms;
+                         clock stopped 200 us in a CTU    RX_STATUS tracking, clock lost seen, no drift
+                         message, back 200 ps earlier     alarm or range end, no failed pair
+                         with other skews
+rx_wander                phase 565 ps, triangle of        no CRC error or lost frame (model's counters),
+                         1,000 ps (40 taps) at 1.4 ps/us  RX_STATUS tracking with no alarm
+rx_range_end             phase 890 ps, ramp of 1,500 ps   one FLUSH of reason 5; RX_STATUS range end
+                         at 1.46 ps/us from 70 us under   seen and no drift alarm; no bad frame; CTUs
+                         a stream of picture starts       after the host's recovery equal to the model
+rx_drift                 phase 890 ps, 3 ppm, picture     one or two FLUSHes of reason 5; RX_STATUS
+                         starts for 600 us                drift alarm seen and no range end; no bad
+                                                          frame
+rx_narrow_eye            phase 890 ps, pair 2 jittered    a sweep fails on pair 2 alone and none passes
+                         by 750 ps until 60 us            while the jitter lasts; RX_TRAIN_FAILS at
+                                                          least 1; the link then trains
+rx_phase_steps           phase 890 ps, each of eight      RX_STATUS tracking with no failed pair after
+                         returns 225 ps later             every training
+ra_basic (forwarded-     the drifting host of section     none
+clock build)             2.1, +-300 ppm
+clock_loss (forwarded-   drifting host, rx PLL lock held  none; the host retries as in the specification,
+clock build, late lock)  off 1.5 ms after its input       section 4.4 (design review row F3)
+                         starts
+=======================  ===============================  ==================================================
+
+The budget skews are those of the link budget (host clock to data
+200 ps, board 100 ps), spread over the pairs between -300 and +300 ps
+against the clock lane. With the reference-derived sample clock of the
+models a phase of 890 ps puts the first rotation change of every lane
+33 taps into the delay range and 565 ps puts it at 46, where the
+clock-lane edge and the data-pair centres lie equally far from the two
+ends. Wander rates stay below 8 taps a window (1.95 ps/us), so that
+only the frequency case raises the drift alarm.
+
+The case rx_narrow_eye also needs the trainer's failed-pair field,
+which is read by hierarchy (``dut.link_rx.trainer``), because the link
+is down whenever a sweep has failed and the field is cleared by the
+next sweep that passes.
+
+A stream cannot react to the coprocessor, so each case sends what the
+host of the specification would send at the point where the event is
+expected. In rx_range_end and rx_drift the host keeps sending
+PICTURE_START frames while the phase moves, because they need no grant
+and a host that is cut off in the middle of them sends the picture
+start again after training. A reference upload there stalled the host
+on block grants, which stop at the link error. The time of the range
+end follows from the trained positions. At 890 ps the clock lane is
+chosen at tap 33, so the ramp takes it below tap 0 after 825 ps, 635 us
+after the link came up, and the ramp then holds at a phase at which the
+host's training finds whole eyes again.
+
+9.3 Trainer testbench
+---------------------
+
+``tests/unit/link/tb_rx_train.v`` (``link-test``, check ``train``, in
+Icarus) drives ``sbm_rx_train`` alone. Every lane has an eye map of up
+to four rotation boundaries, each with a gap of random words around it,
+and a common shift that moves all maps together. A delay model follows
+the trainer's MOVE pulses as DELAYF does and returns the lane words
+three words later, as the IDDR71B and lane register do. It fails a run
+on a MOVE held for two words, a MOVE while LOADN is low, a DIRECTION
+change in the word of a MOVE and a move past either end. The expected
+choice of each lane is computed in the testbench from the same maps by
+the rules of the interface document (section 14.1). The checks and the
+fault that each was seen to fail on (``make link-train-plant``, which
+plants them in a copy of ``sbm_rx_train.v``) are listed below.
+
+==================  ==============================================  ==============================================
+Check               Content                                         Planted fault, checks that failed
+==================  ==============================================  ==============================================
+choice              nine lanes with whole eyes, cut runs only, a    the nearer choice replaced by the farther:
+                    whole eye beside a nearer cut run, an eye of    choice
+                    exactly 16 taps, a 15-tap eye nearer the
+                    middle than a longer one, uneven gaps; every
+                    tap equal to the rule's
+ends and EYE_MIN    cut runs that cannot be placed (to tap 30,      a run to tap 127 placeable from any first
+                    from tap 95), whole eyes of 14 and 15 taps:     tap: ends and EYE_MIN; eyes of 14 taps taken:
+                    failed pairs 3, 5 and 7, RX_TRAIN_FAILS 2       choice, ends and EYE_MIN, clock lost
+                    after two sweeps; a clock lane without an
+                    edge fails
+offsets and window  30 taps of wander each way at 6 taps a          pair 0 left out of the tracking moves:
+                    window: every delay keeps its offset from the   offsets and window, range end
+                    clock lane, no alarm
+drift alarm         10 taps a window: the alarm at the end of the   alarm as soon as the net count reaches 8:
+                    first whole window (8,192 words), not when      drift alarm
+                    the count reaches 8; RX_DRIFT 9 or 10
+range end           6 taps a window until pair 7 reaches tap 127:   the end test removed: range end (move past
+                    link error, range-end bit, no move past the     tap 127)
+                    end, offsets kept to the end
+clock lost          3 flat clock-lane words kept in tracking, 4     lost after 3 words: clock lost
+                    give the clock-lost bit and state 0
+==================  ==============================================  ==============================================
+
+The run takes 36 s. The DELAYF model has its own check (``delayf``,
+section 9.1).
