@@ -296,8 +296,10 @@ lists none.
 6 Known misses
 ==============
 
-No case is a known miss. The failures of the earlier runs had the
-causes below, each fixed at its source: the testbench's SDRAM capture phase
+The bit-level runs of rx_clock_return and rx_range_end are listed
+misses (section 9.5), and no other case is. The failures of the earlier
+runs had the causes below, each fixed at its source: the testbench's
+SDRAM capture phase
 (the testbench has no board delay), the refused PICTURE_START after
 training, rows-not-stored flags and rewrites not passed to the
 derivation engines, a window granted as failed and never refilled, the
@@ -676,13 +678,13 @@ plants them in a copy of ``sbm_rx_train.v``) are listed below.
 Check               Content                                         Planted fault, checks that failed
 ==================  ==============================================  ==============================================
 choice              nine lanes with whole eyes, cut runs only, a    the nearer choice replaced by the farther:
-                    whole eye beside a nearer cut run, an eye of    choice
+                    whole eye beside a nearer cut run, an eye of    choice, clock lost
                     exactly 16 taps, a 15-tap eye nearer the
                     middle than a longer one, uneven gaps; every
                     tap equal to the rule's
 ends and EYE_MIN    cut runs that cannot be placed (to tap 30,      a run to tap 127 placeable from any first
                     from tap 95), whole eyes of 14 and 15 taps:     tap: ends and EYE_MIN; eyes of 14 taps taken:
-                    failed pairs 3, 5 and 7, RX_TRAIN_FAILS 2       choice, ends and EYE_MIN, clock lost
+                    failed pairs 3, 5 and 7, RX_TRAIN_FAILS 2       choice, ends and EYE_MIN
                     after two sweeps; a clock lane without an
                     edge fails
 offsets and window  30 taps of wander each way at 6 taps a          pair 0 left out of the tracking moves:
@@ -700,3 +702,102 @@ clock lost          3 flat clock-lane words kept in tracking, 4     lost after 3
 
 The run takes 36 s. The DELAYF model has its own check (``delayf``,
 section 9.1).
+
+9.4 Results
+-----------
+
+The runs below were made at cded53f with ``python3 tests/top/run_cases.py
+--jobs 2 --runs-only --runs`` and the ten labels, which are those of
+``top-test`` and ``top-rx``, on a shared machine. Wall times are the
+simulator's own, without the builds (about 1 minute each for the two
+builds of the default and the forwarded-clock testbench).
+
+=======================  ===========  =========  ====  ==================================================
+Run                      Result       Simulated  Wall  Figures
+=======================  ===========  =========  ====  ==================================================
+ra_basic                 pass         1.42 ms    38 s  16 messages, 8 RESULTs
+rx_clock_return          listed miss  1.72 ms    45 s  first frame 53.2 us after the return; RX_STATUS
+                                                       0x13, clock lane at tap 41, data pairs at 65 to
+                                                       89; BAD_FRAMES 1 for 0
+rx_narrow_eye            pass         0.65 ms    13 s  first failed sweep at 40.1 us on pair 2 alone,
+                                                       RX_TRAIN_FAILS 6, then every pair at tap 69
+ra_basic (forwarded      pass         1.42 ms    16 s  16 messages, 8 RESULTs
+clock)
+crc_burst                pass         1.99 ms    59 s  19 messages, FLUSH of reason 2
+rx_wander                pass         2.82 ms    52 s  20 RESULTs, BAD_FRAMES 0, last window -4 taps,
+                                                       80 taps of the range crossed
+rx_range_end             listed miss  9.84 ms    142 s FLUSH of reason 5 at 680.1 us, RX_STATUS 0x0b,
+                                                       BAD_FRAMES 0, all 18 messages equal; four CTU
+                                                       grants held 2 ms each
+rx_drift                 pass         0.71 ms    13 s  FLUSH of reason 5 at 145.4 us (first whole
+                                                       window), RX_STATUS 0x07, window -12 taps
+rx_phase_steps           pass         1.16 ms    18 s  trained after all 8 returns, 34.6 us from each
+                                                       return to the first frame, data pairs at 60,
+                                                       51, 43, 32, 95, 86, 78 and 68
+clock_loss (forwarded    pass         5.11 ms    45 s  13 retries after power-up and 13 after the
+clock, late lock)                                      return, first frame 1,541 us after the return
+=======================  ===========  =========  ====  ==================================================
+
+The time from a clock return to the first accepted frame is 53.2 us in
+rx_clock_return, of which the host's 20 us of idle words and its
+training run of 1,152 words (14.4 us) are the largest part, against
+the 1 ms of the requirement. In rx_phase_steps the host comes back after
+100 us stops, and the fourth and fifth phases leave no whole eye inside
+the range, so the cut runs are placed 35 taps from their inner edge
+(taps 32 and 95), where the link trains and runs.
+
+``make link-test`` passes the ``delayf`` and ``train`` checks at cded53f
+(36 s for ``train``), and ``make link-train-plant`` caught all seven
+faults of section 9.3 there. Without ``+host_retry``
+the late-lock run of clock_loss never brought the link up, and the run
+stopped at its 20 ms limit with the power-up FLUSH alone, as review row
+F3 predicts.
+
+The CI share of these runs is rx_clock_return and rx_narrow_eye (58 s of
+simulation) and the two link-test checks (about 50 s), on top of the
+bit-level runs that ``top-test`` already had.
+
+9.5 Findings and open items
+---------------------------
+
+The runs found the items below. The first was fixed in the test
+models, and the two RTL failures stay as listed misses.
+
+- The DELAYF model lost edges under Verilator at taps above one bit
+  time (section 9.1). Every bit-level run before the fix would have
+  shown corrupted data at high taps that the hardware does not have.
+- In rx_clock_return the frame cut by the clock stop is counted as a bad
+  frame (BAD_FRAMES 1), while the model and the forwarded-clock build
+  count none. The data pairs hold still during the 4 words before the
+  clock lane is seen lost, and the deframer takes those words into the
+  open frame.
+- In rx_range_end each CTU after the host's recovery waits the host's
+  2 ms hold for its grant. The word-link run of the same stream shows
+  the same wait, so the cause is in the core and not in the receiver.
+  The stream trains, rewrites a live slot and sends the PICTURE_START
+  of a picture whose start had already been taken.
+- A probe of rx_drift at 300 ppm, run by hand and not kept as a case,
+  shows that a host far off frequency is caught as a CRC burst (FLUSH of
+  reason 2) 6 us after the offset starts, not as a drift alarm. Tracking
+  follows at most 1 tap in 16 words (125 ppm), and the alarm needs a
+  whole window of 102.4 us. The frames are refused by their CRC, so
+  nothing is accepted silently, but RX_STATUS does not name the cause.
+- A clean simulated eye spans a whole bit time (71 taps), so with the
+  first rule of interface section 14.1 alone, about a fifth of phases
+  would leave no whole eye inside 128 taps. The cut-run rule covers
+  them, and rx_phase_steps shows it at two of its eight phases.
+
+The following was not checked.
+
+- The RX_STATUS failed-pair field is read by hierarchy only, because
+  the link is down while it is set.
+- Tap size and MOVE sense are the assumed figures of the DELAYF model,
+  so every tap position above rests on 25 ps a tap.
+- Wander rates between 6 and 8 taps a window, and a frequency offset
+  below the alarm threshold, were not run at the top level. The trainer
+  testbench runs 6 and 10 taps a window.
+- The default-build cases do not apply the host retry rule, which only
+  the late-lock run uses. Their first training follows a fixed wait of
+  30 us after power-up.
+- Jitter and skew beyond the budget were run only on pair 2 of
+  rx_narrow_eye, and the clock lane was never jittered.

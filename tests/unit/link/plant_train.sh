@@ -31,8 +31,8 @@ plant() {
     fi
 }
 
-plant "choice"             's/offer_dist\[g\] < best_dist\[g\]/offer_dist[g] > best_dist[g]/'
-plant "ends and EYE_MIN"   's/first_tap <= 7.d127 - HALF;/first_tap <= 7'"'"'d127;/'
+plant "choice"             's/offer_dist\[g\] < best_dist\[lane\]/offer_dist[g] > best_dist[lane]/'
+plant "ends and EYE_MIN"   's/picked_first\[g\] <= 7.d127 - HALF;/picked_first[g] <= 7'"'"'d127;/'
 plant "ends and EYE_MIN"   's/span >= EYE_SPAN \&\&/span >= EYE_SPAN - 7'"'"'d2 \&\&/'
 plant "offsets and window" 's/delay_move   <= {LANES{1.b1}};/delay_move   <= {{PAIRS{1'"'"'b1}}, 1'"'"'b0};/'
 plant "range end"          's/if ((step_up \&\& |at_top) || (step_down \&\& |at_bottom)) begin/if (1'"'"'b0) begin/'

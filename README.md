@@ -41,6 +41,7 @@ also needs Debian's `rumur`.
 | `make synth`, `make pack`, `make pnr`, `make bit` | Flow stages for `GRADE=8 LANES=7 SEED=4` by default; each stage runs once per distinct input content under `build/flow/`, and a place-and-route run that misses a clock keeps its folder for sign-off |
 | `make pnr-seeds LANES=8 GRADE=7` | The grade-7 build on four seeds; its run folder's copy of the LPF sets the core clock to 95 MHz, and sign-off takes that copy (`SIGNOFF_LPF=build/flow/pnr-g7-l8-sN/sbm.lpf`) |
 | `flow/equiv/equiv_seq.sh FILE MODULE COMMIT` | Sequential equivalence of a module against its text at an earlier commit (Yosys equiv passes); `EQUIV_FILES`, `EQUIV_DEFINES` and `EQUIV_SEQ` add shared submodule files, defines and look-back clocks |
+| `make top-rx`, `make link-train-plant` | The trained receiver's bit-level runs outside CI (phase wander, range end, drift, phase steps, late PLL lock), and the trainer testbench on seven planted faults |
 | `make model-block-sads-test` | The model's per-8x8 results (`--block-sads`) on four cases against a checker written from the documents, and the checker on planted faults |
 | `make model` | Murphi runs of both protocol models (outside CI) |
 | `make release` | Every full-size result from committed files: full-size cases, place and route on four seeds, bitstream, hold and crossing sign-off, coverage and full-length rates |
