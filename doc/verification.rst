@@ -224,7 +224,7 @@ top-compare-test  yes      the comparison on fabricated traces, three that must
                            pass and twenty spoiled ones that must fail, and
                            the runner's known-miss rules on six outcomes
 top-test          yes      every case folder of ``tests/cases/`` on the word
-                           link except the rx_ cases, and at bit level
+                           link except the ``rx_`` cases, and at bit level
                            ra_basic, rx_clock_return and rx_narrow_eye, and
                            ra_basic in the forwarded-clock build (section 9)
 top-rx            no       the other bit-level runs of section 9.2
@@ -568,28 +568,28 @@ section 2.1, because its PLL follows the host clock.
 The new plusargs are listed below. Phases, skews and jitter are in ps,
 rates in ps/us and times in us.
 
-========================  ========  ==============================================
-Plusarg                   Default   Meaning
-========================  ========  ==============================================
-``+phase_ps=``            0         common phase of the nine lines
-``+offset_ppm=``          0         host clock frequency offset
-``+wander=``              none      ``ramp`` or ``triangle``
-``+wander_ps=``           0         peak, negative for a falling ramp
-``+wander_rate=``         0         rate of the ramp or triangle
-``+wander_start_us=``     0         start of the wander
-``+skew_ps=``             zeros     nine skews, data pairs 0 to 7 then the
-                                    clock lane
-``+return_phase_ps=``     0         phase step at each return of the clock
-``+return_skew_ps=``      as before skews after the first return
-``+jitter_ps=``           0         per-edge jitter
-``+jitter_lines=``        0         lines with jitter, hex mask (bit 8 the clock)
-``+jitter_until_us=``     no end    end of the jitter
-``+jitter_seed=``         1         seed of the jitter signs
-``+return_bound_us=``     none      bound on the first frame after a return
-``+expect_failed_pairs=`` none      pairs that a sweep must fail on, hex mask
-``+host_retry``           off       the host retry rule of the specification,
-                                    section 4.4
-========================  ========  ==============================================
+=========================  ==========  ==============================================
+Plusarg                    Default     Meaning
+=========================  ==========  ==============================================
+``+phase_ps=``             0           common phase of the nine lines
+``+offset_ppm=``           0           host clock frequency offset
+``+wander=``               none        ``ramp`` or ``triangle``
+``+wander_ps=``            0           peak, negative for a falling ramp
+``+wander_rate=``          0           rate of the ramp or triangle
+``+wander_start_us=``      0           start of the wander
+``+skew_ps=``              zeros       nine skews, data pairs 0 to 7 then the
+                                       clock lane
+``+return_phase_ps=``      0           phase step at each return of the clock
+``+return_skew_ps=``       as before   skews after the first return
+``+jitter_ps=``            0           per-edge jitter
+``+jitter_lines=``         0           lines with jitter, hex mask (bit 8 the clock)
+``+jitter_until_us=``      no end      end of the jitter
+``+jitter_seed=``          1           seed of the jitter signs
+``+return_bound_us=``      none        bound on the first frame after a return
+``+expect_failed_pairs=``  none        pairs that a sweep must fail on, hex mask
+``+host_retry``            off         the host retry rule of the specification,
+                                       section 4.4
+=========================  ==========  ==============================================
 
 9.2 Cases
 ---------
@@ -603,34 +603,34 @@ which the model never sends, and corrects the FLUSH counts and reads
 after them. The line settings and rules of every run are kept in the
 runner (``BIT_RUNS`` of ``tests/top/run_cases.py``).
 
-=======================  ===============================  ==================================================
-Run                      Line settings                    Checks beyond section 3
-=======================  ===============================  ==================================================
-ra_basic, crc_burst      phase 890 ps, budget skews,      none
+=======================  =================================  ==================================================
+Run                      Line settings                      Checks beyond section 3
+=======================  =================================  ==================================================
+ra_basic, crc_burst      phase 890 ps, budget skews,        none
                          triangle of 500 ps at 0.45 ps/us
-rx_clock_return          phase 890 ps, budget skews;      first frame after the return within 1 ms;
-                         clock stopped 200 us in a CTU    RX_STATUS tracking, clock lost seen, no drift
-                         message, back 200 ps earlier     alarm or range end, no failed pair
+rx_clock_return          phase 890 ps, budget skews;        first frame after the return within 1 ms;
+                         clock stopped 200 us in a CTU      RX_STATUS tracking, clock lost seen, no drift
+                         message, back 200 ps earlier       alarm or range end, no failed pair
                          with other skews
-rx_wander                phase 565 ps, triangle of        no CRC error or lost frame (model's counters),
-                         1,000 ps (40 taps) at 1.4 ps/us  RX_STATUS tracking with no alarm
-rx_range_end             phase 890 ps, ramp of 1,500 ps   one FLUSH of reason 5; RX_STATUS range end
-                         at 1.46 ps/us from 70 us under   seen and no drift alarm; no bad frame; CTUs
-                         a stream of picture starts       after the host's recovery equal to the model
-rx_drift                 phase 890 ps, 3 ppm, picture     one or two FLUSHes of reason 5; RX_STATUS
-                         starts for 600 us                drift alarm seen and no range end; no bad
-                                                          frame
-rx_narrow_eye            phase 890 ps, pair 2 jittered    a sweep fails on pair 2 alone and none passes
-                         by 750 ps until 60 us            while the jitter lasts; RX_TRAIN_FAILS at
-                                                          least 1; the link then trains
-rx_phase_steps           phase 890 ps, each of eight      RX_STATUS tracking with no failed pair after
-                         returns 225 ps later             every training
-ra_basic (forwarded-     the drifting host of section     none
+rx_wander                phase 565 ps, triangle of          no CRC error or lost frame (model's counters),
+                         1,000 ps (40 taps) at 1.4 ps/us    RX_STATUS tracking with no alarm
+rx_range_end             phase 890 ps, ramp of 1,500 ps     one FLUSH of reason 5; RX_STATUS range end
+                         at 1.46 ps/us from 70 us under     seen and no drift alarm; no bad frame; CTUs
+                         a stream of picture starts         after the host's recovery equal to the model
+rx_drift                 phase 890 ps, 3 ppm, picture       one or two FLUSHes of reason 5; RX_STATUS
+                         starts for 600 us                  drift alarm seen and no range end; no bad
+                                                            frame
+rx_narrow_eye            phase 890 ps, pair 2 jittered      a sweep fails on pair 2 alone and none passes
+                         by 750 ps until 60 us              while the jitter lasts; RX_TRAIN_FAILS at
+                                                            least 1; the link then trains
+rx_phase_steps           phase 890 ps, each of eight        RX_STATUS tracking with no failed pair after
+                         returns 225 ps later               every training
+ra_basic (forwarded-     the drifting host of section       none
 clock build)             2.1, +-300 ppm
-clock_loss (forwarded-   drifting host, rx PLL lock held  none; the host retries as in the specification,
-clock build, late lock)  off 1.5 ms after its input       section 4.4 (design review row F3)
+clock_loss (forwarded-   drifting host, rx PLL lock held    none; the host retries as in the specification,
+clock build, late lock)  off 1.5 ms after its input         section 4.4 (design review row F3)
                          starts
-=======================  ===============================  ==================================================
+=======================  =================================  ==================================================
 
 The budget skews are those of the link budget (host clock to data
 200 ps, board 100 ps), spread over the pairs between -300 and +300 ps
@@ -712,31 +712,31 @@ The runs below were made at cded53f with ``python3 tests/top/run_cases.py
 simulator's own, without the builds (about 1 minute each for the two
 builds of the default and the forwarded-clock testbench).
 
-=======================  ===========  =========  ====  ==================================================
-Run                      Result       Simulated  Wall  Figures
-=======================  ===========  =========  ====  ==================================================
-ra_basic                 pass         1.42 ms    38 s  16 messages, 8 RESULTs
-rx_clock_return          listed miss  1.72 ms    45 s  first frame 53.2 us after the return; RX_STATUS
-                                                       0x13, clock lane at tap 41, data pairs at 65 to
-                                                       89; BAD_FRAMES 1 for 0
-rx_narrow_eye            pass         0.65 ms    13 s  first failed sweep at 40.1 us on pair 2 alone,
-                                                       RX_TRAIN_FAILS 6, then every pair at tap 69
-ra_basic (forwarded      pass         1.42 ms    16 s  16 messages, 8 RESULTs
+=======================  ===========  =========  =====  ==================================================
+Run                      Result       Simulated  Wall   Figures
+=======================  ===========  =========  =====  ==================================================
+ra_basic                 pass         1.42 ms    38 s   16 messages, 8 RESULTs
+rx_clock_return          listed miss  1.72 ms    45 s   first frame 53.2 us after the return; RX_STATUS
+                                                        0x13, clock lane at tap 41, data pairs at 65 to
+                                                        89; BAD_FRAMES 1 for 0
+rx_narrow_eye            pass         0.65 ms    13 s   first failed sweep at 40.1 us on pair 2 alone,
+                                                        RX_TRAIN_FAILS 6, then every pair at tap 69
+ra_basic (forwarded      pass         1.42 ms    16 s   16 messages, 8 RESULTs
 clock)
-crc_burst                pass         1.99 ms    59 s  19 messages, FLUSH of reason 2
-rx_wander                pass         2.82 ms    52 s  20 RESULTs, BAD_FRAMES 0, last window -4 taps,
-                                                       80 taps of the range crossed
-rx_range_end             listed miss  9.84 ms    142 s FLUSH of reason 5 at 680.1 us, RX_STATUS 0x0b,
-                                                       BAD_FRAMES 0, all 18 messages equal; four CTU
-                                                       grants held 2 ms each
-rx_drift                 pass         0.71 ms    13 s  FLUSH of reason 5 at 145.4 us (first whole
-                                                       window), RX_STATUS 0x07, window -12 taps
-rx_phase_steps           pass         1.16 ms    18 s  trained after all 8 returns, 34.6 us from each
-                                                       return to the first frame, data pairs at 60,
-                                                       51, 43, 32, 95, 86, 78 and 68
-clock_loss (forwarded    pass         5.11 ms    45 s  13 retries after power-up and 13 after the
-clock, late lock)                                      return, first frame 1,541 us after the return
-=======================  ===========  =========  ====  ==================================================
+crc_burst                pass         1.99 ms    59 s   19 messages, FLUSH of reason 2
+rx_wander                pass         2.82 ms    52 s   20 RESULTs, BAD_FRAMES 0, last window -4 taps,
+                                                        80 taps of the range crossed
+rx_range_end             listed miss  9.84 ms    142 s  FLUSH of reason 5 at 680.1 us, RX_STATUS 0x0b,
+                                                        BAD_FRAMES 0, all 18 messages equal; four CTU
+                                                        grants held 2 ms each
+rx_drift                 pass         0.71 ms    13 s   FLUSH of reason 5 at 145.4 us (first whole
+                                                        window), RX_STATUS 0x07, window -12 taps
+rx_phase_steps           pass         1.16 ms    18 s   trained after all 8 returns, 34.6 us from each
+                                                        return to the first frame, data pairs at 60,
+                                                        51, 43, 32, 95, 86, 78 and 68
+clock_loss (forwarded    pass         5.11 ms    45 s   13 retries after power-up and 13 after the
+clock, late lock)                                       return, first frame 1,541 us after the return
+=======================  ===========  =========  =====  ==================================================
 
 The time from a clock return to the first accepted frame is 53.2 us in
 rx_clock_return, of which the host's 20 us of idle words and its
