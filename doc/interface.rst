@@ -840,9 +840,9 @@ word. Both lines stay in ``words.txt`` as marks, which the testbench
 skips. An idle word carries the next sequence number and the numbers of
 CTU messages and reference blocks started so far. The receiver brings
 the link up on the first other word after at least 16 training words,
-and a shorter run is ignored. The cases train for 80,000 words (1 ms,
-the realignment bound) at the start and after every loss of alignment,
-and for 64 words after a core or tx reset.
+and a shorter run is ignored. The cases train for 1,152 words, the
+minimum run of section 2.1, at every training. At the start they first
+wait 30 us, which stands in for the host's wait for the power-up FLUSH.
 
 11.2 Timing
 -----------
@@ -1665,22 +1665,22 @@ side at most one frame length of rx clocks after its END, because the
 write pointer is published one entry per clock. The core side is the
 stream below.
 
-=============  =====  ========================================================
-Signal         Width  Meaning
-=============  =====  ========================================================
-rxq_valid      1      entry (section 6.1)
-rxq_ready      1      from the parser
-rxq_kind       3      entry kind
-rxq_data       64     entry data
-rx_heartbeat   1      toggles every 8 rx word clocks while the trainer is out
-                      of state 0, synchronized to the core clock
-rx_status      32     RX_STATUS, section 14.5
-rx_train_fails 32     RX_TRAIN_FAILS
-rx_drift       32     RX_DRIFT
-rx_taps_low    32     RX_TAPS_LOW
-rx_taps_high   32     RX_TAPS_HIGH
-rx_eyes        32     RX_EYES
-=============  =====  ========================================================
+==============  =====  ========================================================
+Signal          Width  Meaning
+==============  =====  ========================================================
+rxq_valid       1      entry (section 6.1)
+rxq_ready       1      from the parser
+rxq_kind        3      entry kind
+rxq_data        64     entry data
+rx_heartbeat    1      toggles every 8 rx word clocks while the trainer is out
+                       of state 0, synchronized to the core clock
+rx_status       32     RX_STATUS, section 14.5
+rx_train_fails  32     RX_TRAIN_FAILS
+rx_drift        32     RX_DRIFT
+rx_taps_low     32     RX_TAPS_LOW
+rx_taps_high    32     RX_TAPS_HIGH
+rx_eyes         32     RX_EYES
+==============  =====  ========================================================
 
 The six status words cross to the core clock as one held value with a
 request and acknowledge handshake, so a register shows the trainer a few
