@@ -320,8 +320,9 @@ any check.
 
 - For the core, tx and sdram resets the first transfer after release
   is not forced into the first clock (section 2.3).
-- The host does not apply the rule of training again when no REG_DATA
-  follows its training within 100 us. Every case waits 30 us at
+- The host applies the rule of training again when no REG_DATA follows
+  its training within 100 us only with ``+host_retry``, which the
+  late-lock run of section 9.2 alone uses. Every case waits 30 us at
   power-up before its first training run, which covers the PLL lock of
   the models.
 - An idle word that the host builds during a hold after a lost frame
