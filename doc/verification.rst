@@ -810,3 +810,6 @@ The following was not checked.
   30 us after power-up.
 - Jitter and skew beyond the budget were run only on pair 2 of
   rx_narrow_eye, and the clock lane was never jittered.
+- The budget's drift between pairs after training (+-100 ps) and its
+  tap size drift (5 %) are not modelled. Skews are static between clock
+  returns, and the DELAYF model keeps 25 ps a tap.
