@@ -302,11 +302,12 @@ cx_flush_result_order is a known miss. With the minimum training
 run its first CTU arrives 47 us after power-up, before the SDRAM
 channels end their 100 us power-up wait, and after the later CRC-burst
 flush CTU 0 returns an SbTMVP candidate where the model has a zero
-candidate. With a 1,000 us wait at power-up the case passes. The cause
-in the core or the store manager is not traced yet. The bit-level runs
-of rx_clock_return and rx_range_end are listed misses as well (section
-9.5). The failures of the earlier runs had the causes below, each fixed
-at its source: the testbench's SDRAM capture phase
+candidate. It fails with a 90 us wait at power-up and passes with
+150 us or 1,000 us. The cause in the core or the store manager is not
+traced yet. The bit-level runs of rx_clock_return and rx_range_end are
+listed misses as well (section 9.5). The failures of the earlier runs
+had the causes below, each fixed at its source: the testbench's SDRAM
+capture phase
 (the testbench has no board delay), the refused PICTURE_START after
 training, rows-not-stored flags and rewrites not passed to the
 derivation engines, a window granted as failed and never refilled, the
