@@ -716,7 +716,7 @@ section 9.1).
 9.4 Results
 -----------
 
-The runs below were made at cded53f with ``python3 tests/top/run_cases.py
+The runs below were made at 190b8da with ``python3 tests/top/run_cases.py
 --jobs 2 --runs-only --runs`` and the ten labels, which are those of
 ``top-test`` and ``top-rx``, on a shared machine. Wall times are the
 simulator's own, without the builds (about 1 minute each for the two
@@ -725,26 +725,26 @@ builds of the default and the forwarded-clock testbench).
 =======================  ===========  =========  =====  ==================================================
 Run                      Result       Simulated  Wall   Figures
 =======================  ===========  =========  =====  ==================================================
-ra_basic                 pass         1.42 ms    38 s   16 messages, 8 RESULTs
-rx_clock_return          listed miss  1.72 ms    45 s   first frame 53.2 us after the return; RX_STATUS
+ra_basic                 pass         1.42 ms    47 s   16 messages, 8 RESULTs
+rx_clock_return          listed miss  1.72 ms    55 s   first frame 53.2 us after the return; RX_STATUS
                                                         0x13, clock lane at tap 41, data pairs at 65 to
                                                         89; BAD_FRAMES 1 for 0
-rx_narrow_eye            pass         0.65 ms    13 s   first failed sweep at 40.1 us on pair 2 alone,
+rx_narrow_eye            pass         0.65 ms    17 s   first failed sweep at 40.2 us on pair 2 alone,
                                                         RX_TRAIN_FAILS 6, then every pair at tap 69
-ra_basic (forwarded      pass         1.42 ms    16 s   16 messages, 8 RESULTs
+ra_basic (forwarded      pass         1.42 ms    21 s   16 messages, 8 RESULTs
 clock)
-crc_burst                pass         1.99 ms    59 s   19 messages, FLUSH of reason 2
-rx_wander                pass         2.82 ms    52 s   20 RESULTs, BAD_FRAMES 0, last window -4 taps,
+crc_burst                pass         1.99 ms    63 s   19 messages, FLUSH of reason 2
+rx_wander                pass         2.82 ms    59 s   20 RESULTs, BAD_FRAMES 0, last window -4 taps,
                                                         80 taps of the range crossed
-rx_range_end             listed miss  9.84 ms    142 s  FLUSH of reason 5 at 680.1 us, RX_STATUS 0x0b,
+rx_range_end             listed miss  9.84 ms    208 s  FLUSH of reason 5 at 680.0 us, RX_STATUS 0x0b,
                                                         BAD_FRAMES 0, all 18 messages equal; four CTU
                                                         grants held 2 ms each
-rx_drift                 pass         0.71 ms    13 s   FLUSH of reason 5 at 145.4 us (first whole
+rx_drift                 pass         0.71 ms    15 s   FLUSH of reason 5 at 145.5 us (first whole
                                                         window), RX_STATUS 0x07, window -12 taps
-rx_phase_steps           pass         1.16 ms    18 s   trained after all 8 returns, 34.6 us from each
+rx_phase_steps           pass         1.16 ms    24 s   trained after all 8 returns, 34.6 us from each
                                                         return to the first frame, data pairs at 60,
                                                         51, 43, 32, 95, 86, 78 and 68
-clock_loss (forwarded    pass         5.11 ms    45 s   13 retries after power-up and 13 after the
+clock_loss (forwarded    pass         5.11 ms    62 s   13 retries after power-up and 13 after the
 clock, late lock)                                       return, first frame 1,541 us after the return
 =======================  ===========  =========  =====  ==================================================
 
@@ -756,16 +756,19 @@ the 1 ms of the requirement. In rx_phase_steps the host comes back after
 the range, so the cut runs are placed 35 taps from their inner edge
 (taps 32 and 95), where the link trains and runs.
 
-``make link-test`` passes the ``delayf`` and ``train`` checks at cded53f
+``make link-test`` passes the ``delayf`` and ``train`` checks at 190b8da
 (36 s for ``train``), and ``make link-train-plant`` caught all seven
 faults of section 9.3 there. Without ``+host_retry``
 the late-lock run of clock_loss never brought the link up, and the run
 stopped at its 20 ms limit with the power-up FLUSH alone, as review row
 F3 predicts.
 
-The CI share of these runs is rx_clock_return and rx_narrow_eye (58 s of
+The CI share of these runs is rx_clock_return and rx_narrow_eye (72 s of
 simulation) and the two link-test checks (about 50 s), on top of the
-bit-level runs that ``top-test`` already had.
+bit-level runs that ``top-test`` already had, so CI grows by about 2
+minutes of one core. ``make top-test TOP_JOBS=2`` at 190b8da took 7.0
+minutes with both testbench builds and passed with the listed misses
+cx_flush_result_order and rx_clock_return.
 
 9.5 Findings and open items
 ---------------------------
