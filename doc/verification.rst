@@ -55,9 +55,12 @@ Unknown-value monitor  Icarus only, checks control outputs after each reset
 2.1 Clocks
 ----------
 
-The reference clock runs at exactly 25 MHz. The host word clock is
+The reference clock runs at exactly 25 MHz. In the word-link build and
+the forwarded-clock build (``SBM_RX_FWD_PLL``) the host word clock is
 80 MHz moved by a triangle of plus and minus 300 ppm with a period of
 700 us, so the ratio between the two domains changes all through a run.
+The bit-level host of the default build runs from the reference's
+oscillator instead (section 9.1).
 Edges are placed on an absolute time grid in real arithmetic, so the
 1 ps time step adds jitter but no frequency error. Host words change on
 the falling edge of the word clock, half a period from the edge that
@@ -642,9 +645,9 @@ clock build, late lock)  off 1.5 ms after its input         section 4.4 (design 
                          starts
 =======================  =================================  ==================================================
 
-The budget skews are those of the link budget (host clock to data
-200 ps, board 100 ps), spread over the pairs between -300 and +300 ps
-against the clock lane. With the reference-derived sample clock of the
+The budget skews are the static skews of the forwarded-clock budget
+(host clock to data 200 ps, board 100 ps, Specification, section 7.2),
+spread over the pairs between -300 and +300 ps against the clock lane. With the reference-derived sample clock of the
 models a phase of 890 ps puts the first rotation change of every lane
 33 taps into the delay range and 565 ps puts it at 46, where the
 clock-lane edge and the data-pair centres lie equally far from the two
