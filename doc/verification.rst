@@ -766,6 +766,24 @@ the late-lock run of clock_loss never brought the link up, and the run
 stopped at its 20 ms limit with the power-up FLUSH alone, as review row
 F3 predicts.
 
+Each check that the runs add was seen to fail on a bad input, as listed
+below. The runs were made by hand at 190b8da on the binaries of the
+runs above.
+
+==========================  ==========================================  =============================
+Check                       Bad input                                   Result
+==========================  ==========================================  =============================
+first frame after a return  rx_clock_return with a bound of 40 us       FAIL, 1 testbench (53.2 us)
+narrow eye                  rx_narrow_eye with no jitter                FAIL, 3 testbench (two states
+                                                                        passed, no failed sweep)
+register rules              the receiver of the first release, before   FAIL, every rule unread or 0
+                            the trained one was merged
+receiver-retrain FLUSHes    the comparison's trials (top-compare-test)  FAIL on too few, too many and
+                                                                        a wrong FLUSH_REASON
+host retry                  the late-lock run without ``+host_retry``   link never up, stopped at
+                                                                        20 ms
+==========================  ==========================================  =============================
+
 The CI share of these runs is rx_clock_return and rx_narrow_eye (72 s of
 simulation) and the two link-test checks (about 50 s), on top of the
 bit-level runs that ``top-test`` already had, so CI grows by about 2
