@@ -164,4 +164,4 @@ yet built, with its reason.
    lies in the core. The receiver's own checks pass in both
    (Verification, section 9.5). A host 300 ppm off frequency is caught
    as a CRC burst, not as a drift alarm. The host retry rule of review
-   row F3 is now run in ``make top-rx`` on the forwarded-clock build.
+   row F3 is now run in `make top-rx` on the forwarded-clock build.
