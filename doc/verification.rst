@@ -55,9 +55,12 @@ Unknown-value monitor  Icarus only, checks control outputs after each reset
 2.1 Clocks
 ----------
 
-The reference clock runs at exactly 25 MHz. The host word clock is
+The reference clock runs at exactly 25 MHz. In the word-link build and
+the forwarded-clock build (``SBM_RX_FWD_PLL``) the host word clock is
 80 MHz moved by a triangle of plus and minus 300 ppm with a period of
 700 us, so the ratio between the two domains changes all through a run.
+The bit-level host of the default build runs from the reference's
+oscillator instead (section 10.1).
 Edges are placed on an absolute time grid in real arithmetic, so the
 1 ps time step adds jitter but no frequency error. Host words change on
 the falling edge of the word clock, half a period from the edge that
@@ -227,13 +230,15 @@ keyed on the content of their sources and options.
 ================  =======  ===================================================
 Target            In CI    Content
 ================  =======  ===================================================
-top-compare-test  yes      the comparison on fabricated traces, one that must
-                           pass and thirteen spoiled ones that must fail, and
-                           the runner's known-miss rules on five outcomes
+top-compare-test  yes      the comparison on fabricated traces, three that must
+                           pass and twenty spoiled ones that must fail, and
+                           the runner's known-miss rules on six outcomes
 top-test          yes      every case folder of ``tests/cases/`` on the word
-                           link, ra_basic at bit level without drift, and
-                           ra_basic at bit level with ``SBM_RX_FWD_PLL``
-                           and 300 ppm of drift
+                           link except the ``rx_`` cases, and at bit level
+                           ra_basic, rx_clock_return and rx_narrow_eye, and
+                           ra_basic with ``SBM_RX_FWD_PLL`` and 300 ppm of
+                           drift (section 10)
+top-rx            no       the other bit-level runs of section 10.2
 top-icarus        no       ra_basic in Icarus for 60 us with training cut to
                            1,200 words, no unknown control output after reset
 top-coverage      no       every case with line coverage, and ra_basic at bit
@@ -312,8 +317,10 @@ level, and ra_basic at bit level with each receiver).
 6 Known misses
 ==============
 
-There is no known miss. The last one, cx_flush_result_order, came from
-the store manager. With the minimum training run the first CTU arrives
+No word-link case is a known miss, and the bit-level runs of
+rx_clock_return and rx_range_end are listed misses (section 10.5).
+The last word-link miss, cx_flush_result_order, came from the store
+manager. With the minimum training run the first CTU arrives
 47 us after power-up, before the SDRAM channels end their 100 us
 power-up wait. The store manager started its collocated run while the
 channels were not ready, answered the run's beats with zeros, and still
@@ -333,25 +340,7 @@ planted fault of the store manager testbench. The first two failing
 runs used the RTL of 3c1e696, the third the fix without its cut, and the
 passing runs the fixed RTL. They are listed below.
 
-==============================================  ===========================  ================
-Run                                             Failing RTL                  Fixed RTL
-==============================================  ===========================  ================
-cx_flush_result_order, word level (old RTL)     FAIL, 202 candidates, 4      pass
-                                                messages, 154 tasks
-mem-store-test, run before ready (old RTL)      FAIL, 1,097 failures,        pass
-                                                2,734 error lines
-mem-store-test, sdram reset during runs         FAIL, 48 failures, 167       pass, 2 runs cut
-(fix without the cut)                           error lines
-==============================================  ===========================  ================
-
-The worst CTU latency of the case, reported for CTU message 0, is
-53.7 us with the old RTL, 55.7 us with the fix and 77.9 us at f9b69b4,
-where the channels also calibrate their read capture. All are within
-the 250 us bound.
-
-The failures of the earlier runs had the
-causes below, each fixed at its source: the testbench's SDRAM capture phase
-(the testbench has no board delay), the refused PICTURE_START after
+==============================================  ===========================  =========(the testbench has no board delay), the refused PICTURE_START after
 training, rows-not-stored flags and rewrites not passed to the
 derivation engines, a window granted as failed and never refilled, the
 FLUSH count of dropped CTUs, training inside a running link without a
@@ -366,8 +355,9 @@ any check.
 
 - For the core, tx and sdram resets the first transfer after release
   is not forced into the first clock (section 2.3).
-- The host does not apply the rule of training again when no REG_DATA
-  follows its training within 100 us. Every case waits 30 us at
+- The host applies the rule of training again when no REG_DATA follows
+  its training within 100 us only with ``+host_retry``, which the
+  late-lock run of section 10.2 alone uses. Every case waits 30 us at
   power-up before its first training run, which covers the PLL lock of
   the models.
 - An idle word that the host builds during a hold after a lost frame
@@ -888,3 +878,316 @@ The items below were not checked by any test.
   simulation. With the testbench's quick loads planted into one clock,
   ``window-cache-test`` fails on that line while its own fill-time
   checks still pass.
+
+10 Trained link receiver
+========================
+
+10.1 Host lines
+---------------
+
+In the default build the bit-level host runs from the oscillator that
+also drives the 25 MHz reference, as the board requirement for the
+trained receiver demands. Its bit grid is 16 words every 5 reference
+periods, so the host word clock is exactly 80 MHz. Each of the nine
+inbound lines (data pairs 0 to 7 and the clock lane) leaves that grid
+with its own delay, the sum of the terms below.
+
+====================  ==========================================================
+Term                  Form
+====================  ==========================================================
+Base                  4 ns, so that no delay becomes negative
+Phase                 ``+phase_ps``, common to every line, moved by
+                      ``+return_phase_ps`` at each return of a stopped clock
+Wander                common to every line, a ramp to a peak or a triangle
+                      between plus and minus the peak, at a given rate
+Skew                  per line, ``+skew_ps`` before the first clock stop and
+                      ``+return_skew_ps`` after it
+Jitter                per edge on the chosen lines, early or late by the whole
+                      figure with the sign drawn from a seeded generator, so
+                      the eye closes by twice the figure
+====================  ==========================================================
+
+A frequency offset (``+offset_ppm``) stretches the grid itself. Wander,
+offset and the end of the jitter count from the end of the host's first
+training run, so that the phases a case sets hold when the receiver
+first trains. A stopped clock holds the clock lane low and the data
+pairs still, while the grid runs on. Every line walks the grid in its
+own process and never uses a delayed nonblocking assignment, because
+Verilator evaluates the right side of one when it matures. The same
+fault made the DELAYF model lose edges at taps above one bit time (71)
+until its edges in flight were queued by hand. ``link-test`` checks the
+model with random bits at taps 0 to 127 in Icarus and Verilator, and
+the model before the change failed it with 118 of 400 bits wrong at tap
+100.
+
+The drifting-clock cases of the default build move the link's phase,
+not its frequency. The trained receiver runs from the reference, and
+its drift alarm takes a net 8 taps in a window of 8,192 words (about
+2 ppm) as a board that breaks the one-oscillator requirement. A host at
+300 ppm would make every case a link-error case, whereas the board
+requirement leaves only the slow phase wander of temperature and
+supply. Wander within the tracked rate is therefore the default build's
+drifting clock, and a frequency offset has its own case (rx_drift). The
+forwarded-clock build (``SBM_RX_FWD_PLL``) keeps the drifting host of
+section 2.1, because its PLL follows the host clock.
+
+The new plusargs are listed below. Phases, skews and jitter are in ps,
+rates in ps/us and times in us.
+
+=========================  ==========  ==============================================
+Plusarg                    Default     Meaning
+=========================  ==========  ==============================================
+``+phase_ps=``             0           common phase of the nine lines
+``+offset_ppm=``           0           host clock frequency offset
+``+wander=``               none        ``ramp`` or ``triangle``
+``+wander_ps=``            0           peak, negative for a falling ramp
+``+wander_rate=``          0           rate of the ramp or triangle
+``+wander_start_us=``      0           start of the wander
+``+skew_ps=``              zeros       nine skews, data pairs 0 to 7 then the
+                                       clock lane
+``+return_phase_ps=``      0           phase step at each return of the clock
+``+return_skew_ps=``       as before   skews after the first return
+``+jitter_ps=``            0           per-edge jitter
+``+jitter_lines=``         0           lines with jitter, hex mask (bit 8 the clock)
+``+jitter_until_us=``      no end      end of the jitter
+``+jitter_seed=``          1           seed of the jitter signs
+``+return_bound_us=``      none        bound on the first frame after a return
+``+expect_failed_pairs=``  none        pairs that a sweep must fail on, hex mask
+``+host_retry``            off         the host retry rule of the specification,
+                                       section 4.4
+=========================  ==========  ==============================================
+
+10.2 Cases
+----------
+
+Each case below runs at bit level through the DELAYF, IDDR71B and PLL
+models and is checked by every rule of section 3 against the model.
+The receiver's registers (RX_STATUS to RX_EYES), which the model reads
+as 0, are checked by field rules of the comparison, and a case with a
+link error allows a number of receiver-retrain FLUSHes (reason 5),
+which the model never sends, and corrects the FLUSH counts and reads
+after them. The line settings and rules of every run are kept in the
+runner (``BIT_RUNS`` of ``tests/top/run_cases.py``).
+
+=======================  =================================  ==================================================
+Run                      Line settings                      Checks beyond section 3
+=======================  =================================  ==================================================
+ra_basic, crc_burst      phase 890 ps, budget skews,        none
+                         triangle of 500 ps at 0.45 ps/us
+rx_clock_return          phase 890 ps, budget skews;        first frame after the return within 1 ms;
+                         clock stopped 200 us in a CTU      RX_STATUS tracking, clock lost seen, no drift
+                         message, back 200 ps earlier       alarm or range end, no failed pair
+                         with other skews
+rx_wander                phase 565 ps, triangle of          no CRC error or lost frame (model's counters),
+                         1,000 ps (40 taps) at 1.4 ps/us    RX_STATUS tracking with no alarm
+rx_range_end             phase 890 ps, ramp of 1,500 ps     one FLUSH of reason 5; RX_STATUS range end
+                         at 1.46 ps/us from 70 us under     seen and no drift alarm; no bad frame; CTUs
+                         a stream of picture starts         after the host's recovery equal to the model
+rx_drift                 phase 890 ps, 3 ppm, picture       one or two FLUSHes of reason 5; RX_STATUS
+                         starts for 600 us                  drift alarm seen and no range end; no bad
+                                                            frame
+rx_narrow_eye            phase 890 ps, pair 2 jittered      a sweep fails on pair 2 alone and none passes
+                         by 750 ps until 60 us              while the jitter lasts; RX_TRAIN_FAILS at
+                                                            least 1; the link then trains
+rx_phase_steps           phase 890 ps, each of eight        RX_STATUS tracking with no failed pair after
+                         returns 225 ps later               every training
+ra_basic (forwarded-     the drifting host of section       none
+clock build)             2.1, +-300 ppm
+clock_loss (forwarded-   drifting host, rx PLL lock held    none; the host retries as in the specification,
+clock build, late lock)  off 1.5 ms after its input         section 4.4 (design review row F3)
+                         starts
+=======================  =================================  ==================================================
+
+The budget skews are the static skews of the forwarded-clock budget
+(host clock to data 200 ps, board 100 ps, Specification, section 7.2),
+spread over the pairs between -300 and +300 ps against the clock lane. With the reference-derived sample clock of the
+models a phase of 890 ps puts the first rotation change of every lane
+33 taps into the delay range and 565 ps puts it at 46, where the
+clock-lane edge and the data-pair centres lie equally far from the two
+ends. Wander rates stay below 8 taps a window (1.95 ps/us), so that
+only the frequency case raises the drift alarm.
+
+The case rx_narrow_eye also needs the trainer's failed-pair field,
+which is read by hierarchy (``dut.link_rx.trainer``), because the link
+is down whenever a sweep has failed and the field is cleared by the
+next sweep that passes.
+
+A stream cannot react to the coprocessor, so each case sends what the
+host of the specification would send at the point where the event is
+expected. In rx_range_end and rx_drift the host keeps sending
+PICTURE_START frames while the phase moves, because they need no grant
+and a host that is cut off in the middle of them sends the picture
+start again after training. A reference upload there stalled the host
+on block grants, which stop at the link error. The time of the range
+end follows from the trained positions. At 890 ps the clock lane is
+chosen at tap 33, so the ramp takes it below tap 0 after 825 ps, 635 us
+after the link came up, and the ramp then holds at a phase at which the
+host's training finds whole eyes again.
+
+10.3 Trainer testbench
+----------------------
+
+``tests/unit/link/tb_rx_train.v`` (``link-test``, check ``train``, in
+Icarus) drives ``sbm_rx_train`` alone. Every lane has an eye map of up
+to four rotation boundaries, each with a gap of random words around it,
+and a common shift that moves all maps together. A delay model follows
+the trainer's MOVE pulses as DELAYF does and returns the lane words
+three words later, as the IDDR71B and lane register do. It fails a run
+on a MOVE held for two words, a MOVE while LOADN is low, a DIRECTION
+change in the word of a MOVE and a move past either end. The expected
+choice of each lane is computed in the testbench from the same maps by
+the rules of the interface document (section 14.1). The checks and the
+fault that each was seen to fail on (``make link-train-plant``, which
+plants them in a copy of ``sbm_rx_train.v``) are listed below.
+
+==================  ==============================================  ==============================================
+Check               Content                                         Planted fault, checks that failed
+==================  ==============================================  ==============================================
+choice              nine lanes with whole eyes, cut runs only, a    the nearer choice replaced by the farther:
+                    whole eye beside a nearer cut run, an eye of    choice, clock lost
+                    exactly 16 taps, a 15-tap eye nearer the
+                    middle than a longer one, uneven gaps; every
+                    tap equal to the rule's
+ends and EYE_MIN    cut runs that cannot be placed (to tap 30,      a run to tap 127 placeable from any first
+                    from tap 95), whole eyes of 14 and 15 taps:     tap: ends and EYE_MIN; eyes of 14 taps taken:
+                    failed pairs 3, 5 and 7, RX_TRAIN_FAILS 2       choice, ends and EYE_MIN
+                    after two sweeps; a clock lane without an
+                    edge fails
+offsets and window  30 taps of wander each way at 6 taps a          pair 0 left out of the tracking moves:
+                    window: every delay keeps its offset from the   offsets and window, range end
+                    clock lane, no alarm
+drift alarm         10 taps a window: the alarm at the end of the   alarm as soon as the net count reaches 8:
+                    first whole window (8,192 words), not when      drift alarm
+                    the count reaches 8; RX_DRIFT 9 or 10
+range end           6 taps a window until pair 7 reaches tap 127:   the end test removed: range end (move past
+                    link error, range-end bit, no move past the     tap 127)
+                    end, offsets kept to the end
+clock lost          3 flat clock-lane words kept in tracking, 4     lost after 3 words: clock lost
+                    give the clock-lost bit and state 0
+==================  ==============================================  ==============================================
+
+The run takes 36 s. The DELAYF model has its own check (``delayf``,
+section 10.1).
+
+10.4 Results
+------------
+
+The runs below were made at 190b8da with ``python3 tests/top/run_cases.py
+--jobs 2 --runs-only --runs`` and the ten labels, which are those of
+``top-test`` and ``top-rx``, on a shared machine. Wall times are the
+simulator's own, without the builds (about 1 minute each for the two
+builds of the default and the forwarded-clock testbench).
+
+=======================  ===========  =========  =====  ==================================================
+Run                      Result       Simulated  Wall   Figures
+=======================  ===========  =========  =====  ==================================================
+ra_basic                 pass         1.42 ms    47 s   16 messages, 8 RESULTs
+rx_clock_return          listed miss  1.72 ms    55 s   first frame 53.2 us after the return; RX_STATUS
+                                                        0x13, clock lane at tap 41, data pairs at 65 to
+                                                        89; BAD_FRAMES 1 for 0
+rx_narrow_eye            pass         0.65 ms    17 s   first failed sweep at 40.2 us on pair 2 alone,
+                                                        RX_TRAIN_FAILS 6, then every pair at tap 69
+ra_basic (forwarded      pass         1.42 ms    21 s   16 messages, 8 RESULTs
+clock)
+crc_burst                pass         1.99 ms    63 s   19 messages, FLUSH of reason 2
+rx_wander                pass         2.82 ms    59 s   20 RESULTs, BAD_FRAMES 0, last window -4 taps,
+                                                        80 taps of the range crossed
+rx_range_end             listed miss  9.84 ms    208 s  FLUSH of reason 5 at 680.0 us, RX_STATUS 0x0b,
+                                                        BAD_FRAMES 0, all 18 messages equal; four CTU
+                                                        grants held 2 ms each
+rx_drift                 pass         0.71 ms    15 s   FLUSH of reason 5 at 145.5 us (first whole
+                                                        window), RX_STATUS 0x07, window -12 taps
+rx_phase_steps           pass         1.16 ms    24 s   trained after all 8 returns, 34.6 us from each
+                                                        return to the first frame, data pairs at 60,
+                                                        51, 43, 32, 95, 86, 78 and 68
+clock_loss (forwarded    pass         5.11 ms    62 s   13 retries after power-up and 13 after the
+clock, late lock)                                       return, first frame 1,541 us after the return
+=======================  ===========  =========  =====  ==================================================
+
+The time from a clock return to the first accepted frame is 53.2 us in
+rx_clock_return, of which the host's 20 us of idle words and its
+training run of 1,152 words (14.4 us) are the largest part, against
+the 1 ms of the requirement. In rx_phase_steps the host comes back after
+100 us stops, and the fourth and fifth phases leave no whole eye inside
+the range, so the cut runs are placed 35 taps from their inner edge
+(taps 32 and 95), where the link trains and runs.
+
+``make link-test`` passes the ``delayf`` and ``train`` checks at 190b8da
+(36 s for ``train``), and ``make link-train-plant`` caught all seven
+faults of section 10.3 there. Without ``+host_retry``
+the late-lock run of clock_loss never brought the link up, and the run
+stopped at its 20 ms limit with the power-up FLUSH alone, as review row
+F3 predicts.
+
+Each check that the runs add was seen to fail on a bad input, as listed
+below. The runs were made by hand at 190b8da on the binaries of the
+runs above.
+
+==========================  ==========================================  =============================
+Check                       Bad input                                   Result
+==========================  ==========================================  =============================
+first frame after a return  rx_clock_return with a bound of 40 us       FAIL, 1 testbench (53.2 us)
+narrow eye                  rx_narrow_eye with no jitter                FAIL, 3 testbench (two states
+                                                                        passed, no failed sweep)
+register rules              the receiver of the first release, before   FAIL, every rule unread or 0
+                            the trained one was merged
+receiver-retrain FLUSHes    the comparison's trials (top-compare-test)  FAIL on too few, too many and
+                                                                        a wrong FLUSH_REASON
+host retry                  the late-lock run without ``+host_retry``   link never up, stopped at
+                                                                        20 ms
+==========================  ==========================================  =============================
+
+The CI share of these runs is rx_clock_return and rx_narrow_eye (72 s of
+simulation) and the two link-test checks (about 50 s), on top of the
+bit-level runs that ``top-test`` already had, so CI grows by about 2
+minutes of one core. ``make top-test TOP_JOBS=2`` at 190b8da took 7.0
+minutes with both testbench builds and passed with the listed misses
+cx_flush_result_order and rx_clock_return.
+
+10.5 Findings and open items
+----------------------------
+
+The runs found the items below. The first was fixed in the test
+models, and the two RTL failures stay as listed misses.
+
+- The DELAYF model lost edges under Verilator at taps above one bit
+  time (section 10.1). Every bit-level run before the fix would have
+  shown corrupted data at high taps that the hardware does not have.
+- In rx_clock_return the frame cut by the clock stop is counted as a bad
+  frame (BAD_FRAMES 1), while the model and the forwarded-clock build
+  count none. The data pairs hold still during the 4 words before the
+  clock lane is seen lost, and the deframer takes those words into the
+  open frame.
+- In rx_range_end each CTU after the host's recovery waits the host's
+  2 ms hold for its grant. The word-link run of the same stream shows
+  the same wait, so the cause is in the core and not in the receiver.
+  The stream trains, rewrites a live slot and sends the PICTURE_START
+  of a picture whose start had already been taken.
+- A probe of rx_drift at 300 ppm, run by hand and not kept as a case,
+  shows that a host far off frequency is caught as a CRC burst (FLUSH of
+  reason 2) 6 us after the offset starts, not as a drift alarm. Tracking
+  follows at most 1 tap in 16 words (125 ppm), and the alarm needs a
+  whole window of 102.4 us. The frames are refused by their CRC, so
+  nothing is accepted silently, but RX_STATUS does not name the cause.
+- A clean simulated eye spans a whole bit time (71 taps), so with the
+  first rule of interface section 14.1 alone, about a fifth of phases
+  would leave no whole eye inside 128 taps. The cut-run rule covers
+  them, and rx_phase_steps shows it at two of its eight phases.
+
+The following was not checked.
+
+- The RX_STATUS failed-pair field is read by hierarchy only, because
+  the link is down while it is set.
+- Tap size and MOVE sense are the assumed figures of the DELAYF model,
+  so every tap position above rests on 25 ps a tap.
+- Wander rates between 6 and 8 taps a window, and a frequency offset
+  below the alarm threshold, were not run at the top level. The trainer
+  testbench runs 6 and 10 taps a window.
+- The default-build cases do not apply the host retry rule, which only
+  the late-lock run uses. Their first training follows a fixed wait of
+  30 us after power-up.
+- Jitter and skew beyond the budget were run only on pair 2 of
+  rx_narrow_eye, and the clock lane was never jittered.
+- The budget's drift between pairs after training (+-100 ps) and its
+  tap size drift (5 %) are not modelled. Skews are static between clock
+  returns, and the DELAYF model keeps 25 ps a tap.

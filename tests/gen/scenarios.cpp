@@ -993,6 +993,172 @@ void add_rate_loads(std::map<std::string, Scenario>& all)
 
 void add_recovery_cases(std::map<std::string, Scenario>& all);
 
+// ---- trained receiver, bit level ----------------------------------
+// These cases run at bit level with the host line settings of the
+// runner. The model holds no receiver registers and reads them as 0.
+constexpr int kRxStatus     = 0x0050;
+constexpr int kRxTrainFails = 0x0054;
+constexpr int kRxDrift      = 0x0058;
+constexpr int kRxTapsLow    = 0x005C;
+constexpr int kRxTapsHigh   = 0x0060;
+constexpr int kRxEyes       = 0x0064;
+
+void read_receiver(Stream& stream)
+{
+    stream.writer().settle(-1, -1);
+    for (int address : {kRxStatus, kRxTrainFails, kRxDrift, kRxTapsLow, kRxTapsHigh, kRxEyes})
+        stream.writer().frame(MSG_REG_READ, Beats{pack_reg_read(address)});
+}
+
+// PICTURE_START of picture k again and again, as traffic that needs no
+// grant and yields no message while the host's phase moves. A host
+// that stops in the middle of it trains and sends the picture start
+// again in any case.
+void repeat_picture_start(Stream& stream, int k, double untilUs)
+{
+    while (stream.writer().now() < untilUs)
+        stream.writer().frame(MSG_PICTURE_START, pack_picture_start(stream.params(k)));
+}
+
+// Times in the comments count from the end of the first training run,
+// as the testbench's line settings do
+void note_time(Stream& stream, double begin, const std::string& what)
+{
+    char text[96];
+    std::snprintf(text, sizeof text, "%s at %.1f us", what.c_str(), stream.writer().now() - begin);
+    stream.writer().comment(text);
+}
+
+void add_receiver_cases(std::map<std::string, Scenario>& all)
+{
+    auto three = [] { return low_delay_plan(2, "B"); };
+
+    all["rx_clock_return"] = {256, 128, 50, false, three,
+        [](Stream& stream) {
+            run_from(stream, 0, [&](int k) {
+                if (k != 1)
+                    return false;
+                bool done = stream.send_picture(k, [&](int ctu, int stage) {
+                    if (ctu != kSecondCtu)
+                        return int(GO_ON);
+                    if (stage == BEFORE_HEADER)
+                        stream.writer().settle(-1, -1);
+                    if (stage == AFTER_LUMA + 2) {
+                        stream.writer().clock_stop(200);
+                        return int(END_PICTURE);
+                    }
+                    return int(GO_ON);
+                });
+                if (done)
+                    return true;
+
+                // The host reads LINK_STATE right after training, so the
+                // first frame after the return follows the training run.
+                stream.recover_training();
+                stream.writer().frame(MSG_REG_READ, Beats{pack_reg_read(REG_LINK_STATE)});
+                stream.rewrite_live(k);
+                stream.send_picture(k);
+                stream.send_reference(k);
+                return true;
+            });
+            read_receiver(stream);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(has_flush(out, FLUSH_CLOCK_LOST) && out.flushes.size() == 1 && out.statuses[ST_FLUSHED] == 1 &&
+                              out.statuses[ST_GOOD] == 5,
+                          "one FLUSH for the lost clock, one flushed CTU, 5 good");
+        }};
+
+    all["rx_wander"] = {256, 128, 50, false, [] { return low_delay_plan(10, "BBPB"); },
+        [](Stream& stream) {
+            run_from(stream, 0);
+            read_receiver(stream);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(out.statuses[ST_GOOD] == 20 && out.statuses.size() == 1 && out.flushes.empty(),
+                          "20 good CTUs and no FLUSH");
+        }};
+
+    // Frames run while the host's phase ramps a lane to the end of its
+    // range, and after the link error the host trains, rewrites its
+    // slot and sends the picture, as after any FLUSH.
+    all["rx_range_end"] = {256, 128, 50, false, three,
+        [](Stream& stream) {
+            double begin = stream.writer().now();
+            stream.code(0);
+            stream.send_reference(0);
+            stream.code(1);
+            note_time(stream, begin, "ramp traffic");
+            repeat_picture_start(stream, 1, begin + 1150.0);
+            note_time(stream, begin, "recovery");
+            recover_after_flush(stream, 1);
+            run_from(stream, 2);
+            read_receiver(stream);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(out.statuses[ST_GOOD] == 4 && out.statuses.size() == 1 && out.flushes.empty(),
+                          "4 good CTUs and no FLUSH in the model");
+        }};
+
+    // The host's clock runs off frequency under a stream of frames, and
+    // the receiver's registers are read right after the training that
+    // follows the drift alarm.
+    all["rx_drift"] = {256, 128, 50, false, three,
+        [](Stream& stream) {
+            double begin = stream.writer().now();
+            stream.code(0);
+            repeat_picture_start(stream, 0, begin + 600.0);
+            note_time(stream, begin, "recovery");
+            stream.recover_training();
+            read_receiver(stream);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(out.results.empty() && out.flushes.empty() && out.registers[REG_BAD_FRAMES] == 0,
+                          "no result, no FLUSH and no bad frame in the model");
+        }};
+
+    // A long training run while one pair's eye is closed, then a normal
+    // one once it has opened
+    all["rx_narrow_eye"] = {256, 128, 50, false, three,
+        [](Stream& stream) {
+            double begin = stream.writer().now();
+            stream.writer().wait(20);
+            note_time(stream, begin, "narrow-eye training");
+            stream.writer().train(3000);
+            note_time(stream, begin, "end of narrow-eye training");
+            stream.writer().idle(8);
+            stream.recover_training();
+            run_from(stream, 0, [&](int k) { return k > 1; });
+            read_receiver(stream);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(out.statuses[ST_GOOD] == 2 && out.statuses.size() == 1, "2 good CTUs");
+        }};
+
+    // Eight clock stops, after each of which the host comes back with a
+    // phase moved on by a fixed step, trains and reads the receiver
+    all["rx_phase_steps"] = {256, 128, 50, false, three,
+        [](Stream& stream) {
+            for (int step = 0; step < 8; ++step) {
+                stream.writer().clock_stop(kMinClockStopUs);
+                stream.recover_training();
+                for (int address : {kRxStatus, kRxTapsLow, kRxTapsHigh, kRxEyes})
+                    stream.writer().frame(MSG_REG_READ, Beats{pack_reg_read(address)});
+                stream.writer().idle(16);
+            }
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(out.flushes.size() == 8 && out.registers.count(kRxEyes) == 1,
+                          "eight FLUSHes for the clock stops and the receiver read after each");
+        }};
+}
+
 int usage()
 {
     std::fprintf(stderr, "usage: sbm_gen NAME OUT_DIR [--width W] [--height H] [--area PERCENT] [--seed S]\n");
@@ -1032,6 +1198,7 @@ int main(int argc, char** argv)
     add_rate_loads(all);
     add_recovery_cases(all);
 
+    add_receiver_cases(all);
     auto found = all.find(name);
     if (found == all.end()) {
         std::fprintf(stderr, "sbm_gen: unknown scenario %s\n", name.c_str());

@@ -41,6 +41,7 @@ also needs Debian's `rumur`.
 | `make synth`, `make pack`, `make pnr`, `make bit` | Flow stages for `GRADE=8 LANES=7 SEED=4` by default; each stage runs once per distinct input content under `build/flow/`, and a place-and-route run that misses a clock keeps its folder for sign-off |
 | `make pnr-seeds LANES=8 GRADE=7` | The grade-7 build on four seeds; its run folder's copy of the LPF sets the core clock to 95 MHz, and sign-off takes that copy (`SIGNOFF_LPF=build/flow/pnr-g7-l8-sN/sbm.lpf`) |
 | `flow/equiv/equiv_seq.sh FILE MODULE COMMIT` | Sequential equivalence of a module against its text at an earlier commit (Yosys equiv passes); `EQUIV_FILES`, `EQUIV_DEFINES` and `EQUIV_SEQ` add shared submodule files, defines and look-back clocks |
+| `make top-rx`, `make link-train-plant` | The trained receiver's bit-level runs outside CI (phase wander, range end, drift, phase steps, late PLL lock), and the trainer testbench on seven planted faults |
 | `make model-block-sads-test` | The model's per-8x8 results (`--block-sads`) on four cases against a checker written from the documents, and the checker on planted faults |
 | `make mem-signoff-trial` | The top level with the stand-in core, routed with every SDRAM pin register and DELAYF in its I/O cell, through the setup, hold and crossing checks of the routed design (about 3 minutes, outside CI) |
 | `make model` | Murphi runs of both protocol models (outside CI) |
@@ -157,3 +158,12 @@ yet built, with its reason.
    transmitter changes follow, and both grades must then be closed
    again.
 
+9. **Trained receiver, two listed misses at bit level.** In
+   rx_clock_return the frame cut by the stopped clock is counted as a
+   bad frame, which the model does not count. In rx_range_end every CTU
+   after the host's recovery waits the host's 2 ms hold for its grant,
+   which the word-link run of the same stream shows too, so the cause
+   lies in the core. The receiver's own checks pass in both
+   (Verification, section 9.5). A host 300 ppm off frequency is caught
+   as a CRC burst, not as a drift alarm. The host retry rule of review
+   row F3 is now run in `make top-rx` on the forwarded-clock build.
