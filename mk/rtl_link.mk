@@ -130,7 +130,7 @@ link-train-plant:
 # nextpnr before the core lands. SDRAM pin registers stay in the fabric
 # here, see the known issues in doc/pins.rst.
 LINK_TOP_RTL := rtl/top/sbm_top.v rtl/top/clocks.v $(LINK_RTL) $(LINK_COMMON) \
-                $(filter-out rtl/mem/store_manager.v,$(wildcard rtl/mem/*.v)) \
+                rtl/common/sbm_reset_local.v $(filter-out rtl/mem/store_manager.v,$(wildcard rtl/mem/*.v)) \
                 tests/unit/link/stub_core.v
 
 .PHONY: link-pnr
