@@ -59,7 +59,8 @@ module sdram_model #(
     localparam integer E_CONTENTION = 14;
     localparam integer E_CKE        = 15;
     localparam integer E_UNKNOWN    = 16;
-    localparam integer CHECKS       = 17;
+    localparam integer E_RESERVED   = 17;
+    localparam integer CHECKS       = 18;
 
     localparam integer CAS_LATENCY  = 3;
     localparam integer BURST        = 8;
@@ -84,6 +85,10 @@ module sdram_model #(
 
     localparam integer NEVER = -1000000;
 
+    // Calibration line: bank 3, device row 8191, columns 0 to 7
+    localparam [1:0]  RESERVED_BANK = 2'd3;
+    localparam [12:0] RESERVED_ROW  = 13'd8191;
+
     // ---------------------------------------------------------------
     // Testbench-visible status
     // ---------------------------------------------------------------
@@ -96,6 +101,11 @@ module sdram_model #(
     integer lost_count;
     integer reinit_count;
     reg [2:0] init_state;
+    real    round_trip_ns;
+    integer reserved_reads;
+    integer reserved_writes;
+    reg     reserved_watch;
+    reg     reserved_only;
 
     // ---------------------------------------------------------------
     // Sparse store
@@ -215,13 +225,23 @@ module sdram_model #(
     // output drivers
     reg [31:0] dq_drive;
     reg [3:0]  dq_enable;
+    reg [31:0] bit_drive;
+    reg [31:0] bit_enable;
+    reg        per_bit;
+    real       bit_skew_ns [0:31];
+    real       bit_blur_ns [0:31];
 
-    assign dq[7:0]   = dq_enable[0] ? dq_drive[7:0]   : 8'bz;
-    assign dq[15:8]  = dq_enable[1] ? dq_drive[15:8]  : 8'bz;
-    assign dq[23:16] = dq_enable[2] ? dq_drive[23:16] : 8'bz;
-    assign dq[31:24] = dq_enable[3] ? dq_drive[31:24] : 8'bz;
+    genvar dq_index;
+    generate
+        for (dq_index = 0; dq_index < 32; dq_index = dq_index + 1) begin : dq_pin
+            assign dq[dq_index] = per_bit ? (bit_enable[dq_index] ? bit_drive[dq_index] : 1'bz)
+                                          : (dq_enable[dq_index / 8] ? dq_drive[dq_index] : 1'bz);
+        end
+    endgenerate
 
     integer index;
+    integer round_trip_both;
+    integer round_trip_own;
 
     initial begin
         error_count      = 0;
@@ -259,7 +279,27 @@ module sdram_model #(
         launched_enable = 4'd0;
         dq_drive        = 32'd0;
         dq_enable       = 4'd0;
+        bit_drive       = 32'd0;
+        bit_enable      = 32'd0;
+        per_bit         = 1'b0;
+        reserved_reads  = 0;
+        reserved_writes = 0;
+        reserved_watch  = 1'b0;
+        reserved_only   = 1'b0;
+        for (index = 0; index < 32; index = index + 1) begin
+            bit_skew_ns[index] = 0.0;
+            bit_blur_ns[index] = 0.0;
+        end
         forget_all;
+
+        // A per-channel round trip overrides the one for both channels.
+        round_trip_ns = BOARD_DELAY_NS;
+        round_trip_both = $value$plusargs("sdram_round_trip_ns=%f", round_trip_ns);
+        round_trip_own  = $value$plusargs({NAME, "_round_trip_ns=%f"}, round_trip_ns);
+        if (round_trip_both || round_trip_own)
+            $display("SDRAM NOTE: %0s read data round trip %0.3f ns", NAME, round_trip_ns);
+        if (round_trip_ns < 0.0)
+            $fatal(1, "%s: negative round trip %0.3f ns", NAME, round_trip_ns);
     end
 
     // ---------------------------------------------------------------
@@ -380,12 +420,14 @@ module sdram_model #(
     // ---------------------------------------------------------------
     // Board delay
     // ---------------------------------------------------------------
-    // BOARD_DELAY_NS is the round trip from the controller's pins, put
-    // on the read data alone because the clock, commands and write data
-    // take the same kind of output path. It can make a drive time longer
-    // than a period, and Verilator evaluates the right-hand side of an
-    // intra-assignment delay only when the delay ends, so each change
-    // then waits in its own process with its value.
+    // The round trip from the controller's pins is put on the read data
+    // alone, because the clock, commands and write data take the same
+    // kind of output path. BOARD_DELAY_NS is the default, and the
+    // plusargs +sdram_round_trip_ns (both channels) and
+    // +NAME_round_trip_ns (this instance) set it per run. It can make a
+    // drive time longer than a period, and Verilator evaluates the
+    // right-hand side of an intra-assignment delay only when the delay
+    // ends, so each change then waits in its own process with its value.
     task automatic drive_after;
         input real   delay;
         input [31:0] word;
@@ -396,6 +438,90 @@ module sdram_model #(
             dq_enable <= enable;
         end
     endtask
+
+    // ---- per-bit timing ---------------------------------------------
+    // A bit's skew moves its whole eye, and its blur takes that much off
+    // each side of the eye (valid from tAC + blur to the next tOH - blur).
+    // Any non-zero figure switches every bit to its own driver.
+    task set_bit_timing;
+        input integer position;
+        input real    skew;
+        input real    blur;
+        begin
+            bit_skew_ns[position] = skew;
+            bit_blur_ns[position] = blur;
+            if (skew != 0.0 || blur != 0.0)
+                per_bit = 1'b1;
+        end
+    endtask
+
+    task automatic bit_after;
+        input integer position;
+        input real    delay;
+        input         value;
+        input         enable;
+        begin
+            #(delay);
+            bit_drive[position]  <= value;
+            bit_enable[position] <= enable;
+        end
+    endtask
+
+    event      bit_launch;
+    reg [31:0] bit_word;
+    reg [3:0]  bit_now;
+    reg [3:0]  bit_before;
+
+    generate
+        for (dq_index = 0; dq_index < 32; dq_index = dq_index + 1) begin : dq_timing
+            always @(bit_launch) begin
+                if (bit_before[dq_index / 8])
+                    fork
+                        bit_after(dq_index, T_OH_NS + round_trip_ns + bit_skew_ns[dq_index] -
+                                  bit_blur_ns[dq_index], 1'bx, 1'b1);
+                    join_none
+                fork
+                    bit_after(dq_index, T_AC_NS + round_trip_ns + bit_skew_ns[dq_index] +
+                              bit_blur_ns[dq_index], bit_word[dq_index], bit_now[dq_index / 8]);
+                join_none
+            end
+        end
+    endgenerate
+
+    // ---------------------------------------------------------------
+    // Calibration line watch
+    // ---------------------------------------------------------------
+    // With the watch on, every MODE REGISTER SET and every call of
+    // hold_reserved allows only the calibration line until the
+    // testbench calls end_reserved, which it does when the channel
+    // reports ready.
+    task watch_reserved;
+        input enable;
+        begin
+            reserved_watch = enable;
+        end
+    endtask
+
+    task hold_reserved;
+        begin
+            reserved_only = 1'b1;
+        end
+    endtask
+
+    task end_reserved;
+        begin
+            reserved_only = 1'b0;
+        end
+    endtask
+
+    function on_reserved;
+        input [1:0]  bank_select;
+        input [12:0] row;
+        input [7:0]  start;
+        begin
+            on_reserved = bank_select == RESERVED_BANK && row == RESERVED_ROW && start[7:3] == 5'd0;
+        end
+    endfunction
 
     // ---------------------------------------------------------------
     // Clock edge
@@ -477,6 +603,8 @@ module sdram_model #(
         case (command)
         C_ACT: begin
             check_access("ACTIVE before initialisation");
+            if (reserved_only && !on_reserved(ba, a, 8'd0))
+                violation(E_RESERVED, "ACTIVE off the calibration line before calibration ends");
             if (bank_open[ba] || ap_pending[ba])
                 violation(E_OPEN, "ACTIVE to an open bank");
             else if (cycle - pre_cycle[ba] < T_RP)
@@ -492,6 +620,10 @@ module sdram_model #(
 
         C_READ: begin
             check_access("READ before initialisation");
+            if (on_reserved(ba, bank_row[ba], a[7:0]))
+                reserved_reads = reserved_reads + 1;
+            else if (reserved_only)
+                violation(E_RESERVED, "READ off the calibration line before calibration ends");
             if (!bank_open[ba] || ap_pending[ba])
                 violation(E_CLOSED, "READ from a closed bank");
             else if (cycle - act_cycle[ba] < T_RCD)
@@ -515,6 +647,10 @@ module sdram_model #(
 
         C_WRITE: begin
             check_access("WRITE before initialisation");
+            if (on_reserved(ba, bank_row[ba], a[7:0]))
+                reserved_writes = reserved_writes + 1;
+            else if (reserved_only)
+                violation(E_RESERVED, "WRITE off the calibration line before calibration ends");
             if (!bank_open[ba] || ap_pending[ba])
                 violation(E_CLOSED, "WRITE to a closed bank");
             else if (cycle - act_cycle[ba] < T_RCD)
@@ -580,6 +716,8 @@ module sdram_model #(
             if (a != MODE_VALUE || ba != 2'd0)
                 violation(E_MODE, "mode other than CL 3, BL 8 sequential");
             mrs_cycle = cycle;
+            if (reserved_watch)
+                reserved_only = 1'b1;
             if (init_state == I_REFRESH && init_refreshes >= 2) begin
                 init_state = I_READY;
                 if (contents_lost) begin
@@ -607,7 +745,12 @@ module sdram_model #(
         if (rd_ap && cycle >= rd_ap_last)
             rd_ap = 1'b0;
 
-        if (BOARD_DELAY_NS == 0.0) begin
+        if (per_bit) begin
+            bit_word   = launch_word;
+            bit_now    = launch_enable;
+            bit_before = launched_enable;
+            -> bit_launch;
+        end else if (round_trip_ns == 0.0) begin
             if (dq_enable != 4'd0)
                 dq_drive <= #(T_OH_NS) 32'hxxxxxxxx;
             dq_drive  <= #(T_AC_NS) launch_word;
@@ -615,10 +758,10 @@ module sdram_model #(
         end else begin
             if (launched_enable != 4'd0)
                 fork
-                    drive_after(T_OH_NS + BOARD_DELAY_NS, 32'hxxxxxxxx, launched_enable);
+                    drive_after(T_OH_NS + round_trip_ns, 32'hxxxxxxxx, launched_enable);
                 join_none
             fork
-                drive_after(T_AC_NS + BOARD_DELAY_NS, launch_word, launch_enable);
+                drive_after(T_AC_NS + round_trip_ns, launch_word, launch_enable);
             join_none
         end
 

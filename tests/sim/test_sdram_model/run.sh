@@ -11,8 +11,12 @@ bench="$here/tb_sdram_model.v"
 out=${1:-build/sdram_model}
 mkdir -p "$out"
 
-cases="legal powerup init mode trcd trp tras trc twr tmrd trfc refi refi_reinit refi_nomrs refi_nopall refi_short
-       closed open notidle contention cke unknown"
+cases="legal bit_skew powerup init mode trcd trp tras trc twr tmrd trfc refi refi_reinit refi_nomrs refi_nopall
+       refi_short closed open notidle contention cke unknown reserved"
+
+# round trips from the plusargs, one for the delayed device alone, and
+# one for both devices with the direct one set back to none
+trips="+board_round_trip_ns=6.3 +sdram_round_trip_ns=3.7,+dut_round_trip_ns=0"
 failed=0
 
 # ---- one case in one simulator -------------------------------------
@@ -20,11 +24,11 @@ run_case() {
     simulator=$1
     name=$2
     shift 2
-    log="$out/$simulator.$name.log"
+    log="$out/$simulator.$name${label:-}.log"
     if "$@" "+case=$name" >"$log" 2>&1 && grep -q "^PASS $name\$" "$log"; then
-        echo "pass  $simulator  $name"
+        echo "pass  $simulator  $name${label:-}"
     else
-        echo "FAIL  $simulator  $name (see $log)"
+        echo "FAIL  $simulator  $name${label:-} (see $log)"
         failed=1
     fi
 }
@@ -34,17 +38,27 @@ iverilog -g2012 -Wall -o "$out/tb.vvp" "$bench" "$model"
 for name in $cases; do
     run_case icarus "$name" vvp -n "$out/tb.vvp"
 done
+for trip in $trips; do
+    label=".$(echo "$trip" | tr -c 'a-z0-9.\n' '_')"
+    run_case icarus legal vvp -n "$out/tb.vvp" $(echo "$trip" | tr ',' ' ')
+done
+label=
 
 # ---- Verilator -----------------------------------------------------
 # Verilator has two-state signals, so the unknown-pin case runs in
 # Icarus only.
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_sdram_model -Mdir "$out/verilator" -o tb \
     "$bench" "$model" >"$out/verilator.build.log" 2>&1
 for name in $cases; do
     [ "$name" = unknown ] && continue
     run_case verilator "$name" "$out/verilator/tb"
 done
+for trip in $trips; do
+    label=".$(echo "$trip" | tr -c 'a-z0-9.\n' '_')"
+    run_case verilator legal "$out/verilator/tb" $(echo "$trip" | tr ',' ' ')
+done
+label=
 
 # ---- planted model faults ------------------------------------------
 # Each fault goes into a copy of the model, and the named case must
@@ -53,6 +67,7 @@ plant() {
     name=$1
     case_name=$2
     expression=$3
+    extra=${4:-}
     sed "$expression" "$model" >"$out/fault_$name.v"
     if cmp -s "$model" "$out/fault_$name.v"; then
         echo "FAIL  fault $name did not apply"
@@ -60,7 +75,7 @@ plant() {
         return
     fi
     iverilog -g2012 -o "$out/fault_$name.vvp" "$bench" "$out/fault_$name.v"
-    if vvp -n "$out/fault_$name.vvp" "+case=$case_name" >"$out/fault_$name.log" 2>&1 &&
+    if vvp -n "$out/fault_$name.vvp" "+case=$case_name" $extra >"$out/fault_$name.log" 2>&1 &&
        grep -q "^PASS $case_name\$" "$out/fault_$name.log"; then
         echo "FAIL  fault $name not caught by case $case_name"
         failed=1
@@ -79,6 +94,13 @@ plant refi_check     refi  "s/\$realtime - ref_time > T_REFI_NS/\$realtime - ref
 plant refi_wipe      refi_reinit "/lost_count    = lost_count + 1;/,/forget_all;/s/forget_all;/;/"
 plant refi_restart   refi_nopall "s/init_state    = I_PALL;/init_state    = I_REFRESH;/"
 plant reinit_count   refi_short  "s/init_refreshes >= 2) begin/init_refreshes >= 1) begin/"
-plant board_delay    legal       "s/drive_after(T_AC_NS + BOARD_DELAY_NS,/drive_after(T_AC_NS,/"
+plant board_delay    legal       "s/drive_after(T_AC_NS + round_trip_ns,/drive_after(T_AC_NS,/"
+plant board_plusarg  legal       's/round_trip_own  = \$value\$plusargs({NAME, "_round_trip_ns=%f"}, round_trip_ns);/round_trip_own  = 0;/' \
+                                 +board_round_trip_ns=6.3
+plant plusarg_both   legal       's/round_trip_both = \$value\$plusargs("sdram_round_trip_ns=%f", round_trip_ns);/round_trip_both = 0;/' \
+                                 "+sdram_round_trip_ns=3.7 +dut_round_trip_ns=0"
+plant bit_skew       bit_skew    "s/bit_skew_ns\[dq_index\] -/0.0 -/"
+plant bit_blur       bit_skew    "s/bit_blur_ns\[position\] = blur;/bit_blur_ns[position] = 0.0;/"
+plant reserved_watch reserved    "s/if (reserved_only \&\& !on_reserved(ba, a, 8'd0))/if (1'b0)/"
 
 exit $failed

@@ -220,15 +220,25 @@ module tb_sdram_model;
     // Board delay
     // ---------------------------------------------------------------
     // A second device on its own bus takes the same commands and adds a
-    // round trip longer than a period to its read data. In the legal
-    // case its bus must show what the first bus showed exactly that
-    // much earlier, just after each edge and just before the output
-    // hold ends, whenever the bench drives neither bus.
+    // round trip longer than a period to its read data, or the one given
+    // by the plusargs. In the legal case each of its bits must show what
+    // the first bus showed that much earlier plus the bit's skew, in the
+    // middle of every eye, whenever the bench drives neither bus. Every
+    // change of a delayed bit must fall exactly where its eye opens or
+    // closes.
     localparam real BOARD_NS = 10.1;
+    localparam real T_AC_NS  = 5.4;
+    localparam real T_OH_NS  = 2.7;
 
     wire [31:0] dq_board;
     reg         compare_board = 1'b0;
     integer     board_compared = 0;
+    integer     board_edges = 0;
+    real        board_ns;
+    real        skew_ns [0:31];
+    real        blur_ns [0:31];
+    real        first_edge = -1.0;
+    integer     found;
 
     assign dq_board = dq_oe ? dq_out : 32'bz;
 
@@ -245,31 +255,124 @@ module tb_sdram_model;
         .dq    (dq_board)
     );
 
-    task automatic check_board;
-        input real offset;
-        reg [31:0] direct;
-        reg        quiet;
+    initial begin
+        board_ns = BOARD_NS;
+        found = $value$plusargs("sdram_round_trip_ns=%f", board_ns);
+        found = $value$plusargs("board_round_trip_ns=%f", board_ns);
+        for (found = 0; found < 32; found = found + 1) begin
+            skew_ns[found] = 0.0;
+            blur_ns[found] = 0.0;
+        end
+    end
+
+    always @(posedge clk)
+        if (first_edge < 0.0)
+            first_edge = $realtime;
+
+    function real eye_phase;
+        input real at;
+        real offset;
         begin
-            #(offset);
-            direct = dq;
-            quiet  = !dq_oe;
-            #(BOARD_NS);
-            if (quiet && !dq_oe && board.dq_enable != 4'd0) begin
-                board_compared = board_compared + 1;
-                if (dq_board !== direct) begin
-                    $display("FAIL: delayed bus %h at %0t, expected %h", dq_board, $realtime, direct);
-                    failures = failures + 1;
+            offset    = at - first_edge;
+            eye_phase = offset - PERIOD * $floor(offset / PERIOD);
+        end
+    endfunction
+
+    function real phase_error;
+        input real phase;
+        input real target;
+        real gap;
+        begin
+            gap = phase - target + 2.0 * PERIOD;
+            gap = gap - PERIOD * $floor(gap / PERIOD);
+            phase_error = (gap > PERIOD / 2.0) ? PERIOD - gap : gap;
+        end
+    endfunction
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : bit_check
+            task automatic sample_eye;
+                reg direct;
+                reg quiet;
+                begin
+                    #(T_AC_NS + (PERIOD + T_OH_NS - T_AC_NS) / 2.0);
+                    direct = dq[bit_index];
+                    quiet  = !dq_oe;
+                    #(board_ns + skew_ns[bit_index]);
+                    if (quiet && !dq_oe && direct !== 1'bz && dq_board[bit_index] !== 1'bz) begin
+                        board_compared = board_compared + 1;
+                        if (dq_board[bit_index] !== direct) begin
+                            $display("FAIL: delayed bit %0d is %b at %0t, expected %b", bit_index,
+                                     dq_board[bit_index], $realtime, direct);
+                            failures = failures + 1;
+                        end
+                    end
                 end
+            endtask
+
+            always @(posedge clk)
+                if (compare_board)
+                    fork
+                        sample_eye;
+                    join_none
+
+            always @(dq_board[bit_index])
+                if (compare_board && !dq_oe && (board.dq_enable != 4'd0 || board.bit_enable != 32'd0)) begin
+                    board_edges = board_edges + 1;
+                    if (phase_error(eye_phase($realtime), T_AC_NS + board_ns + skew_ns[bit_index] +
+                                    blur_ns[bit_index]) > 0.002 &&
+                        phase_error(eye_phase($realtime), T_OH_NS + board_ns + skew_ns[bit_index] -
+                                    blur_ns[bit_index]) > 0.002) begin
+                        $display("FAIL: delayed bit %0d changed at %0t, outside its eye edges", bit_index,
+                                 $realtime);
+                        failures = failures + 1;
+                    end
+                end
+        end
+    endgenerate
+
+    // ---- skewed bits ------------------------------------------------
+    // Skews from 0 to -3.1 ns over the bits, and blur on every third
+    // bit, which narrows its eye by 2 x 0.5 ns. No bit is later than the
+    // bus, because the delayed device would otherwise still drive its
+    // last word when the bench writes after a read.
+    task skew_bits;
+        integer position;
+        begin
+            for (position = 0; position < 32; position = position + 1) begin
+                skew_ns[position] = -0.1 * position;
+                blur_ns[position] = (position % 3 == 1) ? 0.5 : 0.0;
+                board.set_bit_timing(position, skew_ns[position], blur_ns[position]);
             end
         end
     endtask
 
-    always @(posedge clk)
-        if (compare_board)
-            fork
-                check_board(0.1);
-                check_board(2.6);
-            join_none
+    task check_board_counts;
+        begin
+            if (board_compared < 40 * 32 || board_edges < 20 * 32) begin
+                $display("FAIL: %0d samples and %0d edges of the delayed bus checked", board_compared,
+                         board_edges);
+                failures = failures + 1;
+            end
+        end
+    endtask
+
+    // ---- calibration line -------------------------------------------
+    task reserved_traffic;
+        begin
+            issue(C_ACT, 2'd3, 13'd8191);
+            wait_edges(2);
+            write_burst(2'd3, 13'd8191, 8'h00, 1'b0, 32'h0);
+            wait_edges(8);
+            issue(C_READ, 2'd3, 13'h000);
+            wait_edges(8);
+            issue(C_READ, 2'd3, 13'h004);
+            wait_edges(12);
+            issue(C_PRE, 2'd3, 13'd0);
+            wait_edges(2);
+        end
+    endtask
 
     // ---------------------------------------------------------------
     // Initialisation
@@ -486,15 +589,40 @@ module tb_sdram_model;
             expect_check(13, 1, planted);
         end else begin
             initialise(13'h033);
-            if (name == "legal") begin
+            if (name == "legal" || name == "bit_skew") begin
+                if (name == "bit_skew")
+                    skew_bits;
                 compare_board = 1'b1;
                 legal_traffic;
                 expected_errors = 0;
-                wait_ns(2.0 * BOARD_NS);
-                if (board_compared < 40) begin
-                    $display("FAIL: %0d samples of the delayed bus compared", board_compared);
+                wait_ns(2.0 * board_ns + 4.0);
+                check_board_counts;
+            end else if (name == "reserved") begin
+                // the whole line is allowed, then the first access off it
+                // after the MODE REGISTER SET is reported
+                dut.watch_reserved(1'b1);
+                init_sequence(13'h033, 2);
+                reserved_traffic;
+                issue(C_ACT, 2'd0, 13'd1);
+                planted = issued;
+                expect_check(17, 1, planted);
+                if (dut.reserved_reads != 2 || dut.reserved_writes != 1) begin
+                    $display("FAIL: %0d reads and %0d writes counted on the calibration line",
+                             dut.reserved_reads, dut.reserved_writes);
                     failures = failures + 1;
                 end
+                dut.end_reserved;
+                wait_edges(8);
+                issue(C_PRE, 2'd0, 13'd0);
+                wait_edges(2);
+                issue(C_ACT, 2'd2, 13'd4);
+                wait_edges(2);
+                dut.hold_reserved;
+                issue(C_READ, 2'd2, 13'h000);
+                planted = issued;
+                wait_edges(12);
+                expect_check(17, 2, planted);
+                expected_errors = 2;
             end else if (name == "trcd") begin
                 issue(C_ACT, 2'd0, 13'd1);
                 issue(C_READ, 2'd0, 13'd0);
