@@ -9,6 +9,13 @@ TEST_TARGETS += sdram-model-test
 sdram-model-test:
 	tests/sim/test_sdram_model/run.sh $(BUILD)/sdram_model
 
+# ---- DELAYF model -------------------------------------------------
+TEST_TARGETS += delayf-test
+
+.PHONY: delayf-test
+delayf-test:
+	tests/sim/test_delayf/run.sh $(BUILD)/delayf
+
 # ---- Murphi protocol models ---------------------------------------
 # Each run uses four threads, so the runs are kept in one recipe.
 MODEL_TARGETS += murphi

@@ -277,8 +277,24 @@ module DELAYF #(
 
     assign CFLAG = (DIRECTION === 1'b0) ? (tap == 127) : (tap == 0);
 
-    always @(A)
-        Z <= #(tap * TAP_PS / 1000.0) A;
+    // Each change waits in its own process with its value. An
+    // intra-assignment delay would drop shorter pulses, because its
+    // right-hand side is read by Verilator only when the delay ends.
+    task automatic arrive;
+        input real delay;
+        input      value;
+        begin
+            #(delay);
+            Z <= value;
+        end
+    endtask
+
+    always begin
+        @(A);
+        fork
+            arrive(tap * TAP_PS / 1000.0, A);
+        join_none
+    end
 endmodule
 
 // ---- IDDR71B --------------------------------------------------------
