@@ -106,7 +106,8 @@ def frame(case_dir, model, folder):
 
 def run_case(name, variant, binary, args):
     case_dir = os.path.join(args.cases, name)
-    folder = os.path.join(args.work, "runs", f"{name}.{variant}")
+    run_name = f"{name}@{args.tag}" if args.tag else name
+    folder = os.path.join(args.work, "runs", f"{run_name}.{variant}")
     os.makedirs(folder, exist_ok=True)
     for path in ("trace.txt", "sim.log", "compare.log", "coverage.dat"):
         if os.path.exists(os.path.join(folder, path)):
@@ -136,7 +137,7 @@ def run_case(name, variant, binary, args):
     if status != 0:
         return name, variant, False, f"simulator exit status {status}"
 
-    compare = [sys.executable, os.path.join(ROOT, "tests/top/compare.py"), trace, expect,
+    compare = [sys.executable, os.path.join(ROOT, args.checker), trace, expect,
                os.path.join(case_dir, "cands.txt"), "--name", name]
     if variant == "gate":
         compare.append("--no-candidates")
@@ -206,6 +207,8 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--netlist", help="gate-level netlist for the gate variant")
     parser.add_argument("--compare", action="append", default=[], help="extra option for compare.py")
+    parser.add_argument("--tag", default="", help="run label suffix, for a case run again with other plusargs")
+    parser.add_argument("--checker", default="tests/top/compare.py", help="trace checker in place of compare.py")
     args = parser.parse_args()
 
     names = sorted(d for d in os.listdir(args.cases) if os.path.isdir(os.path.join(args.cases, d)))
@@ -238,7 +241,8 @@ def main():
         futures = [pool.submit(run_case, name, variant, binaries[variant], args) for name, variant in runs]
         for future in concurrent.futures.as_completed(futures):
             name, variant, passed, detail = future.result()
-            label = name if variant == "word" else f"{name}@{variant}"
+            run_name = f"{name}@{args.tag}" if args.tag else name
+            label = run_name if variant == "word" else f"{run_name}@{variant}"
             results.append((label, passed, detail))
             print(f"{'PASS' if passed else 'FAIL'} {label}: {detail}", flush=True)
 

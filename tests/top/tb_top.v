@@ -381,6 +381,8 @@ module tb_top;
                    out_state = 0;
                    if (out_word != {24'h0, ~out_crc})
                        note_error("outbound frame CRC-32");
+                   else if (cal_reading && out_type == `MSG_REG_DATA)
+                       cal_take_answer;
                    else begin
                        $fwrite(trace, "%0d M %02h", $time, out_type);
                        for (k = 0; k < out_beats; k = k + 1) begin
@@ -996,6 +998,313 @@ module tb_top;
 `endif
 
     // ===============================================================
+    // Read-capture calibration
+    // ===============================================================
+    // +cal_check reads the calibration registers over the link once the
+    // stream is done and checks them against the device models, and
+    // lets the devices see only the calibration line from each
+    // initialisation or sdram reset until their channel is ready.
+    // +cal_fail=MASK names the channels (1 A, 2 B) whose round trip lies
+    // outside the delay range. +cal_reset_access holds a read request at
+    // both channel ports from the first core clock after an sdram reset
+    // until the channel is ready, and fails if a port takes it.
+    localparam [15:0] REG_CAL_A     = 16'h0070;
+    localparam [15:0] REG_CAL_B     = 16'h0074;
+    localparam [15:0] REG_CAL_INDEX = 16'h0078;
+    localparam [15:0] REG_CAL_BIT   = 16'h007C;
+    localparam [15:0] REG_CAL_RUNS  = 16'h0080;
+    localparam integer CAL_TAPS     = 128;
+    localparam integer CAL_MIN_TAPS = 8;
+    localparam real    TAP_NS       = 0.025;
+
+    reg        cal_check = 1'b0;
+    reg  [1:0] cal_fail = 2'b00;
+    reg        cal_reset_access = 1'b0;
+    reg        cal_reading = 1'b0;
+    reg        cal_answered = 1'b0;
+    reg [63:0] cal_answer;
+    integer    cal_resets = 0;
+    integer    cal_found;
+
+    initial begin
+        cal_check        = $test$plusargs("cal_check");
+        cal_reset_access = $test$plusargs("cal_reset_access");
+        cal_found        = $value$plusargs("cal_fail=%d", cal_fail);
+    end
+
+    // ---- register access over the link ----------------------------
+    // A one-beat frame with the stream's running counts, after which
+    // the host's idle words carry the next sequence number.
+    task send_register_frame;
+        input [7:0]  kind;
+        input [63:0] payload;
+        reg   [55:0] header;
+        reg   [31:0] crc;
+        begin
+            header = {8'h00, host_blocks, host_ctus, host_seq, 1'b0, 8'd1, kind, `FRAME_SYNC};
+            header[55:48] = crc8_of(header[47:0]);
+            crc = crc32_word(32'hFFFFFFFF, header);
+            crc = crc32_word(crc, payload[55:0]);
+            crc = crc32_word(crc, {48'h0, payload[63:56]});
+            send(header);
+            send(payload[55:0]);
+            send({48'h0, payload[63:56]});
+            send({24'h0, ~crc});
+            host_seq = host_seq + 7'd1;
+            stream_idle_valid = 1'b0;
+        end
+    endtask
+
+    task cal_take_answer;
+        integer byte_index;
+        begin
+            for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1)
+                cal_answer[8*byte_index +: 8] = out_payload[byte_index];
+            cal_answered = 1'b1;
+        end
+    endtask
+
+    task register_write;
+        input [15:0] address;
+        input [31:0] data;
+        begin
+            send_register_frame(`MSG_REG_WRITE, {16'h0, data, address});
+        end
+    endtask
+
+    task register_read;
+        input  [15:0] address;
+        output [31:0] data;
+        real          asked;
+        begin
+            cal_reading  = 1'b1;
+            cal_answered = 1'b0;
+            send_register_frame(`MSG_REG_READ, {48'h0, address});
+            asked = $realtime;
+            while (!cal_answered && $realtime - asked < 50000.0)
+                send_idle;
+            data = cal_answer[47:16];
+            if (!cal_answered)
+                note_error("calibration register read without answer");
+            else if (cal_answer[15:0] != address)
+                note_error("calibration register answer for another address");
+            cal_reading = 1'b0;
+        end
+    endtask
+
+`ifndef TB_GATE
+    // ---- calibration line watch ------------------------------------
+    integer held_reads [0:1];
+    integer held_writes [0:1];
+
+    initial begin
+        held_reads[0]  = 0;
+        held_reads[1]  = 0;
+        held_writes[0] = 0;
+        held_writes[1] = 0;
+        #1;
+        if (cal_check) begin
+            memory_a.watch_reserved(1'b1);
+            memory_b.watch_reserved(1'b1);
+        end
+    end
+
+    always @(posedge reset_request[3])
+        if (cal_check) begin
+            cal_resets = cal_resets + 1;
+            memory_a.hold_reserved;
+            memory_b.hold_reserved;
+            held_reads[0]  = memory_a.reserved_reads;
+            held_writes[0] = memory_a.reserved_writes;
+            held_reads[1]  = memory_b.reserved_reads;
+            held_writes[1] = memory_b.reserved_writes;
+        end
+
+    // A channel that turns ready must have read the calibration line at
+    // every tap since it was last held.
+    task calibration_seen;
+        input integer channel;
+        input integer reads;
+        input integer writes;
+        begin
+            $display("CAL NOTE: channel %0s ready at %0.3f us after %0d reads and %0d writes of the calibration line",
+                     channel ? "B" : "A", $realtime / 1000.0, reads - held_reads[channel],
+                     writes - held_writes[channel]);
+            if (reads - held_reads[channel] < CAL_TAPS || writes == held_writes[channel])
+                note_error("channel ready without a calibration sweep");
+            held_reads[channel]  = reads;
+            held_writes[channel] = writes;
+        end
+    endtask
+
+    always @(posedge dut.cha_ready)
+        if (cal_check) begin
+            calibration_seen(0, memory_a.reserved_reads, memory_a.reserved_writes);
+            memory_a.end_reserved;
+        end
+
+    always @(posedge dut.chb_ready)
+        if (cal_check) begin
+            calibration_seen(1, memory_b.reserved_reads, memory_b.reserved_writes);
+            memory_b.end_reserved;
+        end
+
+    // ---- access right after an sdram reset --------------------------
+    // The request is dropped half a clock after ready is seen, so a
+    // port that keeps to its ready never takes it. One that takes it
+    // early shows it at the device pins, or as a read beat that the
+    // store manager never asked for.
+    reg     access_armed = 1'b0;
+    reg     access_held = 1'b0;
+    integer access_clocks = 0;
+
+    always @(posedge reset_request[3])
+        if (cal_reset_access)
+            access_armed = 1'b1;
+
+    always @(posedge dut.clk_core) begin
+        if (access_armed && !access_held && dut.rst_sdram === 1'b0 && !reset_request[3]) begin
+            access_armed  = 1'b0;
+            access_held   = 1'b1;
+            access_clocks = 0;
+            force dut.cha_rd_req_valid = 1'b1;
+            force dut.cha_rd_req       = 23'd0;
+            force dut.chb_rd_req_valid = 1'b1;
+            force dut.chb_rd_req       = 23'd0;
+            $display("CAL NOTE: read request held at both ports from %0.3f us", $realtime / 1000.0);
+        end
+        if (access_held)
+            access_clocks = access_clocks + 1;
+    end
+
+    always @(negedge dut.clk_core)
+        if (access_held && (dut.cha_rd_req_ready || dut.chb_rd_req_ready)) begin
+            release dut.cha_rd_req_valid;
+            release dut.cha_rd_req;
+            release dut.chb_rd_req_valid;
+            release dut.chb_rd_req;
+            access_held = 1'b0;
+            $display("CAL NOTE: request held %0d core clocks, dropped when channel %0s turned ready at %0.3f us",
+                     access_clocks, dut.cha_rd_req_ready ? "A" : "B", $realtime / 1000.0);
+        end
+
+    // ---- capture phase -----------------------------------------------
+    real pin_edge [0:1];
+    real capture_edge [0:1];
+
+    always @(posedge sdram_a_clk) pin_edge[0] = $realtime;
+    always @(posedge sdram_b_clk) pin_edge[1] = $realtime;
+    always @(posedge dut.clk_sdram_cap_a) capture_edge[0] = $realtime;
+    always @(posedge dut.clk_sdram_cap_b) capture_edge[1] = $realtime;
+
+    // Position of a tap's sample in the device's own read cycle, in ns
+    // after the eye of the previous word closed (tOH plus round trip).
+    // The eye is shut from 0 to tAC - tOH.
+    function real eye_position;
+        input integer channel;
+        input integer tap;
+        real          place;
+        begin
+            place = capture_edge[channel] - pin_edge[channel] - TAP_NS * tap -
+                    (channel ? memory_b.round_trip_ns : memory_a.round_trip_ns) - memory_a.T_OH_NS;
+            eye_position = place - 8.0 * $floor(place / 8.0);
+        end
+    endfunction
+
+    function shut;
+        input integer channel;
+        input integer tap;
+        input real    slack;
+        begin
+            shut = eye_position(channel, tap) > slack &&
+                   eye_position(channel, tap) < memory_a.T_AC_NS - memory_a.T_OH_NS - slack;
+        end
+    endfunction
+
+    // ---- read back and check -----------------------------------------
+    reg [31:0] cal_status [0:1];
+    reg [31:0] cal_runs;
+    reg [31:0] cal_bit [0:63];
+    reg [31:0] index_value;
+    integer    channel, dq, tap;
+    integer    narrowest, lowest, highest, first_tap, last_tap;
+
+    task cal_read_back;
+        begin
+            register_read(REG_CAL_A, cal_status[0]);
+            register_read(REG_CAL_B, cal_status[1]);
+            register_read(REG_CAL_RUNS, cal_runs);
+            for (dq = 0; dq < 64; dq = dq + 1) begin
+                register_write(REG_CAL_INDEX, dq);
+                register_read(REG_CAL_INDEX, index_value);
+                if (index_value[5:0] != dq[5:0])
+                    note_error("CAL_INDEX does not read back");
+                register_read(REG_CAL_BIT, cal_bit[dq]);
+            end
+            $display("CAL NOTE: CAL_A %08h CAL_B %08h CAL_RUNS %08h, round trips %0.3f and %0.3f ns",
+                     cal_status[0], cal_status[1], cal_runs, memory_a.round_trip_ns, memory_b.round_trip_ns);
+
+            if (cal_runs[15:0] != 1 + cal_resets || cal_runs[31:16] != 1 + cal_resets)
+                note_error("CAL_RUNS is not one a channel and sdram reset");
+            for (channel = 0; channel < 2; channel = channel + 1) begin
+                if (cal_fail[channel])
+                    check_failed_channel(channel);
+                else
+                    check_passed_channel(channel);
+            end
+        end
+    endtask
+
+    task check_failed_channel;
+        input integer channel;
+        begin
+            if (cal_status[channel][2:0] != 3'b011)
+                note_error("failed calibration not shown as done and failed");
+            if (channel ? dut.chb_ready : dut.cha_ready)
+                note_error("channel ready after a failed calibration");
+        end
+    endtask
+
+    task check_passed_channel;
+        input integer channel;
+        begin
+            narrowest = CAL_TAPS;
+            lowest    = CAL_TAPS;
+            highest   = -1;
+            for (dq = 32 * channel; dq < 32 * channel + 32; dq = dq + 1) begin
+                first_tap = cal_bit[dq][14:8];
+                last_tap  = first_tap + cal_bit[dq][22:16] - 1;
+                $display("CAL NOTE: DQ %0d of channel %0s first tap %0d width %0d centre %0d", dq % 32,
+                         channel ? "B" : "A", first_tap, cal_bit[dq][22:16], cal_bit[dq][6:0]);
+                if (cal_bit[dq][22:16] < CAL_MIN_TAPS || last_tap >= CAL_TAPS)
+                    note_error("calibrated window out of range");
+                if (cal_bit[dq][6:0] != (first_tap + last_tap) / 2)
+                    note_error("calibrated centre is not the window middle");
+                if (cal_bit[dq] != cal_bit[32 * channel])
+                    note_error("equal DQ bits calibrated apart");
+                if (cal_bit[dq][22:16] < narrowest) narrowest = cal_bit[dq][22:16];
+                if (cal_bit[dq][6:0] < lowest)      lowest    = cal_bit[dq][6:0];
+                if (cal_bit[dq][6:0] > highest)     highest   = cal_bit[dq][6:0];
+
+                // the window must be one whole open stretch of the model's eye
+                for (tap = first_tap; tap <= last_tap; tap = tap + 1)
+                    if (shut(channel, tap, TAP_NS))
+                        note_error("calibrated window covers a shut tap of the eye");
+                if (first_tap > 0 && !shut(channel, first_tap - 1, -TAP_NS))
+                    note_error("calibrated window starts inside the eye");
+                if (last_tap < CAL_TAPS - 1 && !shut(channel, last_tap + 1, -TAP_NS))
+                    note_error("calibrated window ends inside the eye");
+            end
+            if (cal_status[channel][2:0] != 3'b001)
+                note_error("passed calibration not shown as done alone");
+            if (cal_status[channel][15:8] != narrowest || cal_status[channel][22:16] != lowest ||
+                cal_status[channel][30:24] != highest)
+                note_error("calibration summary differs from its bits");
+        end
+    endtask
+`endif
+
+    // ===============================================================
     // Run
     // ===============================================================
     real    run_start;
@@ -1029,6 +1338,10 @@ module tb_top;
         run_start = $realtime;
         while (messages < expect_messages && $realtime - run_start < 2.0e6)
             send_idle;
+`ifndef TB_GATE
+        if (cal_check)
+            cal_read_back;
+`endif
         hold_start = $realtime;
         while ($realtime - hold_start < 1000.0 * drain_us)
             send_idle;

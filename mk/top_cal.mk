@@ -1,0 +1,61 @@
+# ===================================================================
+# top_cal.mk : read-capture calibration at the top level
+# ===================================================================
+
+# Read data round trips in ns (SDRAM Channels, section 5): the budget's
+# smallest, middle and grade-7 worst case, and one beyond the delay range
+CAL_TRIP_LOW     := 3.7
+CAL_TRIP_MID     := 5.1
+CAL_TRIP_HIGH    := 7.0
+CAL_TRIP_OUTSIDE := 10.5
+
+CAL_RUN  = $(TOP_RUN) --plusarg +cal_check
+CAL_FAIL = --checker tests/top/check_cal_fail.py
+
+TEST_TARGETS    += top-cal-short
+RELEASE_TARGETS += top-cal
+
+CAL_SHORT := top-cal-high top-cal-outside top-cal-reset
+CAL_FULL  := $(CAL_SHORT) top-cal-low top-cal-mid top-cal-apart top-cal-outside-a top-cal-reset-low \
+             top-cal-ld
+
+.PHONY: top-cal-short top-cal $(CAL_FULL)
+
+# ---- CI subset and the full set -----------------------------------
+top-cal-short: $(CAL_SHORT)
+top-cal: $(CAL_FULL)
+
+# ---- round trips inside the budget --------------------------------
+top-cal-low: $(SBM_MODEL_BIN)
+	$(CAL_RUN) --only ra_basic --tag trip$(CAL_TRIP_LOW) --plusarg +sdram_round_trip_ns=$(CAL_TRIP_LOW)
+
+top-cal-mid: $(SBM_MODEL_BIN)
+	$(CAL_RUN) --only ra_basic --tag trip$(CAL_TRIP_MID) --plusarg +sdram_round_trip_ns=$(CAL_TRIP_MID)
+
+top-cal-high: $(SBM_MODEL_BIN)
+	$(CAL_RUN) --only ra_basic --tag trip$(CAL_TRIP_HIGH) --plusarg +sdram_round_trip_ns=$(CAL_TRIP_HIGH)
+
+top-cal-apart: $(SBM_MODEL_BIN)
+	$(CAL_RUN) --only ra_basic --tag apart --plusarg +sdram_a_round_trip_ns=$(CAL_TRIP_LOW) \
+	  --plusarg +sdram_b_round_trip_ns=$(CAL_TRIP_HIGH)
+
+top-cal-ld: $(SBM_MODEL_BIN)
+	$(CAL_RUN) --only ld_basic --tag trip$(CAL_TRIP_HIGH) --plusarg +sdram_round_trip_ns=$(CAL_TRIP_HIGH)
+
+# ---- round trip beyond the delay range ----------------------------
+top-cal-outside: $(SBM_MODEL_BIN)
+	$(CAL_RUN) --only ra_basic --tag outside $(CAL_FAIL) --plusarg +cal_fail=3 \
+	  --plusarg +sdram_round_trip_ns=$(CAL_TRIP_OUTSIDE)
+
+top-cal-outside-a: $(SBM_MODEL_BIN)
+	$(CAL_RUN) --only ra_basic --tag outside_a $(CAL_FAIL) --plusarg +cal_fail=1 \
+	  --plusarg +sdram_a_round_trip_ns=$(CAL_TRIP_OUTSIDE) --plusarg +sdram_b_round_trip_ns=$(CAL_TRIP_MID)
+
+# ---- sdram reset in mid-traffic, access right after ---------------
+top-cal-reset: $(SBM_MODEL_BIN)
+	$(CAL_RUN) --only reset_sdram --tag trip$(CAL_TRIP_HIGH) --plusarg +cal_reset_access \
+	  --plusarg +sdram_round_trip_ns=$(CAL_TRIP_HIGH)
+
+top-cal-reset-low: $(SBM_MODEL_BIN)
+	$(CAL_RUN) --only reset_sdram --tag trip$(CAL_TRIP_LOW) --plusarg +cal_reset_access \
+	  --plusarg +sdram_round_trip_ns=$(CAL_TRIP_LOW)
