@@ -24,6 +24,13 @@ mem-channel-test:
 mem-store-test:
 	sh tests/unit/mem/run_check.sh store $(MEM_BUILD)/store
 
+# ---- read-capture calibration in the channel ----------------------
+TEST_TARGETS += mem-cal-test
+
+.PHONY: mem-cal-test
+mem-cal-test:
+	sh tests/unit/mem/run_check.sh cal $(MEM_BUILD)/cal
+
 # ---- lint ---------------------------------------------------------
 mem-lint:
 	verilator --lint-only -Wall -Irtl/common --top-module sdram_channel \

@@ -1270,7 +1270,7 @@ module tb_top;
         begin
             narrowest = CAL_TAPS;
             lowest    = CAL_TAPS;
-            highest   = -1;
+            highest   = 0;
             for (dq = 32 * channel; dq < 32 * channel + 32; dq = dq + 1) begin
                 first_tap = cal_bit[dq][14:8];
                 last_tap  = first_tap + cal_bit[dq][22:16] - 1;

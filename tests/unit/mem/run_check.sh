@@ -40,6 +40,9 @@ store)
         tests/unit/mem/tb_store_manager.v rtl/mem/store_manager.v rtl/mem/sdram_channel.v rtl/mem/sdram_pin_ff.v \
         $common $sim
     ;;
+cal)
+    run cal tb_sdram_cal -Irtl/common tests/unit/mem/tb_sdram_cal.v $(ls rtl/mem/sdram_*.v) $common $sim
+    ;;
 *)
     echo "unknown check $check"
     exit 1
