@@ -6,6 +6,7 @@
 
 import argparse
 import concurrent.futures
+import fcntl
 import glob
 import hashlib
 import os
@@ -69,6 +70,14 @@ def build(variant, work, lanes, grade, jobs, netlist=None):
         key = digest(sources + expand(RTL_INCLUDES), " ".join(flags))
     folder = os.path.join(work, "sim", f"{variant}-{key}")
     binary = os.path.join(folder, "obj", "Vtb_top")
+    # Runs started together share one build, made by whichever takes the lock first.
+    os.makedirs(os.path.join(work, "sim"), exist_ok=True)
+    with open(folder + ".lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        return build_locked(folder, binary, flags, sources, jobs, variant)
+
+
+def build_locked(folder, binary, flags, sources, jobs, variant):
     if os.path.exists(os.path.join(folder, "built")):
         return binary
     shutil.rmtree(folder, ignore_errors=True)

@@ -1177,13 +1177,24 @@ module tb_top;
             access_clocks = access_clocks + 1;
     end
 
+    // The request is forced low for a clock before the force ends. A
+    // plain release left the forced value on the net until the next
+    // clock under Verilator, and the port took the request. The store
+    // manager sees ready two clocks late, so it sends nothing meanwhile.
+    reg access_dropping = 1'b0;
+
     always @(negedge dut.clk_core)
-        if (access_held && (dut.cha_rd_req_ready || dut.chb_rd_req_ready)) begin
+        if (access_dropping) begin
             release dut.cha_rd_req_valid;
             release dut.cha_rd_req;
             release dut.chb_rd_req_valid;
             release dut.chb_rd_req;
-            access_held = 1'b0;
+            access_dropping = 1'b0;
+        end else if (access_held && (dut.cha_rd_req_ready || dut.chb_rd_req_ready)) begin
+            force dut.cha_rd_req_valid = 1'b0;
+            force dut.chb_rd_req_valid = 1'b0;
+            access_held     = 1'b0;
+            access_dropping = 1'b1;
             $display("CAL NOTE: request held %0d core clocks, dropped when channel %0s turned ready at %0.3f us",
                      access_clocks, dut.cha_rd_req_ready ? "A" : "B", $realtime / 1000.0);
         end
@@ -1229,8 +1240,13 @@ module tb_top;
     integer    channel, dq, tap;
     integer    narrowest, lowest, highest, first_tap, last_tap;
 
+    // A failed calibration adds a FLUSH that the message count does not
+    // know of, so the case's own answers are let drain first.
     task cal_read_back;
         begin
+            hold_start = $realtime;
+            while ($realtime - hold_start < 20000.0)
+                send_idle;
             register_read(REG_CAL_A, cal_status[0]);
             register_read(REG_CAL_B, cal_status[1]);
             register_read(REG_CAL_RUNS, cal_runs);
