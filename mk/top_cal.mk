@@ -3,11 +3,13 @@
 # ===================================================================
 
 # Read data round trips in ns (SDRAM Channels, section 5): the budget's
-# smallest, middle and grade-7 worst case, and one beyond the delay range
+# smallest, middle and grade-7 worst case, one whose window in the device
+# model is under the minimum, and one that no tap can reach
 CAL_TRIP_LOW     := 3.7
 CAL_TRIP_MID     := 5.1
 CAL_TRIP_HIGH    := 7.0
-CAL_TRIP_OUTSIDE := 10.5
+CAL_TRIP_OUTSIDE := 7.7
+CAL_TRIP_FAR     := 10.5
 
 CAL_RUN  = $(TOP_RUN) --plusarg +cal_check
 CAL_FAIL = --checker tests/top/check_cal_fail.py
@@ -16,8 +18,8 @@ TEST_TARGETS    += top-cal-short
 RELEASE_TARGETS += top-cal
 
 CAL_SHORT := top-cal-high top-cal-outside top-cal-reset
-CAL_FULL  := $(CAL_SHORT) top-cal-low top-cal-mid top-cal-apart top-cal-outside-a top-cal-reset-low \
-             top-cal-ld
+CAL_FULL  := $(CAL_SHORT) top-cal-low top-cal-mid top-cal-apart top-cal-far top-cal-outside-a \
+             top-cal-reset-low top-cal-ld
 
 .PHONY: top-cal-short top-cal $(CAL_FULL)
 
@@ -46,6 +48,10 @@ top-cal-ld: $(SBM_MODEL_BIN)
 top-cal-outside: $(SBM_MODEL_BIN)
 	$(CAL_RUN) --only ra_basic --tag outside $(CAL_FAIL) --plusarg +cal_fail=3 \
 	  --plusarg +sdram_round_trip_ns=$(CAL_TRIP_OUTSIDE)
+
+top-cal-far: $(SBM_MODEL_BIN)
+	$(CAL_RUN) --only ra_basic --tag far $(CAL_FAIL) --plusarg +cal_fail=3 \
+	  --plusarg +sdram_round_trip_ns=$(CAL_TRIP_FAR)
 
 top-cal-outside-a: $(SBM_MODEL_BIN)
 	$(CAL_RUN) --only ra_basic --tag outside_a $(CAL_FAIL) --plusarg +cal_fail=1 \

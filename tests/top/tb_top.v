@@ -1289,16 +1289,16 @@ module tb_top;
             highest   = 0;
             for (dq = 32 * channel; dq < 32 * channel + 32; dq = dq + 1) begin
                 first_tap = cal_bit[dq][14:8];
-                last_tap  = first_tap + cal_bit[dq][22:16] - 1;
+                last_tap  = first_tap + cal_bit[dq][23:16] - 1;
                 $display("CAL NOTE: DQ %0d of channel %0s first tap %0d width %0d centre %0d", dq % 32,
-                         channel ? "B" : "A", first_tap, cal_bit[dq][22:16], cal_bit[dq][6:0]);
-                if (cal_bit[dq][22:16] < CAL_MIN_TAPS || last_tap >= CAL_TAPS)
+                         channel ? "B" : "A", first_tap, cal_bit[dq][23:16], cal_bit[dq][6:0]);
+                if (cal_bit[dq][23:16] < CAL_MIN_TAPS || last_tap >= CAL_TAPS)
                     note_error("calibrated window out of range");
                 if (cal_bit[dq][6:0] != (first_tap + last_tap) / 2)
                     note_error("calibrated centre is not the window middle");
                 if (cal_bit[dq] != cal_bit[32 * channel])
                     note_error("equal DQ bits calibrated apart");
-                if (cal_bit[dq][22:16] < narrowest) narrowest = cal_bit[dq][22:16];
+                if (cal_bit[dq][23:16] < narrowest) narrowest = cal_bit[dq][23:16];
                 if (cal_bit[dq][6:0] < lowest)      lowest    = cal_bit[dq][6:0];
                 if (cal_bit[dq][6:0] > highest)     highest   = cal_bit[dq][6:0];
 

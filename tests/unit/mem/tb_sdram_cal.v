@@ -245,7 +245,7 @@ module tb_sdram_cal;
         begin
             for (dq = 0; dq < 32; dq = dq + 1) begin
                 cal_index <= dq;
-                repeat (24) @(posedge clk_core);
+                repeat (48) @(posedge clk_core);
                 result[dq] = cal_bit;
             end
         end
@@ -262,10 +262,10 @@ module tb_sdram_cal;
             $display("NOTE status %08h", status);
             for (dq = 0; dq < 32; dq = dq + 1) begin
                 first_tap = result[dq][14:8];
-                last_tap  = first_tap + result[dq][22:16] - 1;
-                $display("NOTE DQ %0d first %0d width %0d centre %0d", dq, first_tap, result[dq][22:16],
+                last_tap  = first_tap + result[dq][23:16] - 1;
+                $display("NOTE DQ %0d first %0d width %0d centre %0d", dq, first_tap, result[dq][23:16],
                          result[dq][6:0]);
-                if (result[dq][22:16] != 0) begin
+                if (result[dq][23:16] != 0) begin
                     if (last_tap >= TAPS)
                         fail("window past tap 127");
                     if (result[dq][6:0] != (first_tap + last_tap) / 2)
@@ -278,7 +278,7 @@ module tb_sdram_cal;
                     if (last_tap < TAPS - 1 && !shut(dq, last_tap + 1, -TAP_NS))
                         fail("window ends inside the eye");
                 end
-                if (result[dq][22:16] < narrowest) narrowest = result[dq][22:16];
+                if (result[dq][23:16] < narrowest) narrowest = result[dq][23:16];
                 if (result[dq][6:0] < lowest)      lowest    = result[dq][6:0];
                 if (result[dq][6:0] > highest)     highest   = result[dq][6:0];
             end
@@ -445,10 +445,10 @@ module tb_sdram_cal;
         wait_calibration;
         read_results;
         check_windows(0);
-        if (result[9][22:16] != min_taps - 2 && result[9][22:16] != min_taps - 1 &&
-            result[9][22:16] != min_taps - 3)
+        if (result[9][23:16] != min_taps - 2 && result[9][23:16] != min_taps - 1 &&
+            result[9][23:16] != min_taps - 3)
             fail("narrow bit not measured at two taps below the minimum");
-        if (status[15:8] != result[9][22:16])
+        if (status[15:8] != result[9][23:16])
             fail("narrowest window not the narrow bit");
         repeat (2000) @(posedge clk_core);
         if (ready)
@@ -462,8 +462,8 @@ module tb_sdram_cal;
         wait_calibration;
         read_results;
         check_windows(0);
-        if (result[20][22:16] != 0)
-            fail("shut bit reported with a window");
+        if (result[20] != 32'd0)
+            fail("bit with no passing tap not reported as all zero");
         repeat (2000) @(posedge clk_core);
         if (ready)
             fail("ready after a failed calibration");
