@@ -67,5 +67,17 @@ plant store rtl/mem/store_manager.v "s/            if (desc_pop) begin/         
 plant store rtl/mem/store_manager.v "s/a_room <= a_bursts < 5'd14;/a_room <= 1'b1;/"
 plant store rtl/mem/store_manager.v "s/head_allowed <= free_found \&\& !take_head \&\& !head_from_port;/head_allowed <= free_found \&\& !take_head;/"
 
+# ---- read-capture calibration ------------------------------------
+plant cal rtl/mem/sdram_calibrate.v "s/wire \[6:0\]  sum_centre = sum_total\[7:1\];/wire [6:0] sum_centre = sum_total[7:1] + 7'd1;/"
+plant cal rtl/mem/sdram_calibrate.v "s/                        run_first\[i\] <= tap;/                        run_first[i] <= tap + 7'd1;/"
+plant cal rtl/mem/sdram_calibrate.v "s/if (missing || narrowest < MIN_TAPS\[7:0\])/if (missing || narrowest < MIN_TAPS[7:0] - 8'd3)/"
+plant cal rtl/mem/sdram_calibrate.v "s/delay_move\[i\] <= position > centre\[i\];/delay_move[i] <= position >= centre[i];/"
+plant cal rtl/mem/sdram_calibrate.v "s/if (!measure_missing \&\& measure_centre > highest)/if (!measure_missing \&\& measure_centre < highest)/"
+plant cal rtl/mem/sdram_calibrate.v "s/                    failed  <= 1'b1;//"
+plant cal rtl/mem/sdram_channel.v "s/wire refresh_due_next = run \&\& (/wire refresh_due_next = run \&\& !cal_active \&\& (/"
+plant cal rtl/mem/sdram_channel.v "s/traffic <= run \&\& cal_passed;/traffic <= run;/"
+plant cal rtl/mem/sdram_channel.v "s/req_in_valid  <= rd_req_valid \&\& ready_core;/req_in_valid  <= rd_req_valid;/"
+plant cal tests/unit/mem/tb_sdram_cal.v "s/device.set_bit_timing(position, skew\[position\], blur\[position\]);/device.set_bit_timing(position, skew[position] + 0.1, blur[position]);/"
+
 echo "planted faults caught $caught, missed $missed"
 [ "$missed" -eq 0 ]
