@@ -187,7 +187,9 @@ def summarize(results, misses, partial):
     listed = [label for label, ok, _ in results if not ok and label in misses]
     unlisted = [label for label, ok, _ in results if not ok and label not in misses]
     fixed = [label for label in passed if label in misses]
-    stale = [] if partial else [label for label in misses if label not in {r[0] for r in results}]
+    # A tagged run (case@tag, the tag not a variant) belongs to its own invocation.
+    tagged = {label for label in misses if "@" in label and label.split("@")[1] not in VARIANTS}
+    stale = [] if partial else [label for label in misses if label not in {r[0] for r in results} | tagged]
 
     lines = [f"MISS {label}: listed ({misses[label]})" for label in sorted(listed)]
     lines += [f"FAIL {label}: not a listed miss" for label in sorted(unlisted)]
