@@ -76,6 +76,7 @@ plant cal rtl/mem/sdram_calibrate.v "s/if (!measure_missing \&\& measure_centre 
 plant cal rtl/mem/sdram_calibrate.v "s/                    failed  <= 1'b1;//"
 plant cal rtl/mem/sdram_channel.v "s/wire refresh_due_next = run \&\& (/wire refresh_due_next = run \&\& !cal_active \&\& (/"
 plant cal rtl/mem/sdram_channel.v "s/traffic <= run \&\& cal_passed;/traffic <= run;/"
+plant cal rtl/mem/sdram_channel.v "s/    localparam \[12:0\]  CAL_ROW      = 13'd8191;/    localparam [12:0]  CAL_ROW      = 13'd8190;/"
 plant cal rtl/mem/sdram_channel.v "s/req_in_valid  <= rd_req_valid \&\& ready_core;/req_in_valid  <= rd_req_valid;/"
 plant cal tests/unit/mem/tb_sdram_cal.v "s/device.set_bit_timing(position, skew\[position\], blur\[position\]);/device.set_bit_timing(position, skew[position] + 0.1, blur[position]);/"
 
