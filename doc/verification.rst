@@ -147,6 +147,10 @@ Plusarg                  Default     Meaning
 ``+x_plant``             off         drive cand_ready unknown for 100 ns at 12 us
 ``+port_plant``          off         show a receive FIFO transfer inside the first
                                      core reset
+``+cal_check``           off         calibration checks and register reads (section 9)
+``+cal_fail=``           0           channels expected to fail calibration, 1 A, 2 B
+``+cal_reset_access``    off         hold a read at both channel ports after an sdram
+                                     reset until ready
 =======================  ==========  ================================================
 
 3 Comparison
@@ -232,6 +236,8 @@ top-gate          no       ra_basic at bit level on the synthesized netlist
 top-rate          no       the 1080p worst_case from the model's full-size cases,
                            lane efficiency, CTU rate against 8,100 a second and
                            the worst latency
+top-cal-short     yes      three calibration runs of section 9.2
+top-cal           no       every calibration run of section 9.2
 ================  =======  ===================================================
 
 The runner (``tests/top/run_cases.py``) frames each case with
@@ -305,8 +311,10 @@ and a fill held by a stopped watermark after its target moved on).
 The weaknesses below were found by reasoning and are not covered by
 any check.
 
-- For the core, tx and sdram resets the first transfer after release
-  is not forced into the first clock (section 2.3).
+- For the core and tx resets the first transfer after release is not
+  forced into the first clock (section 2.3). For the sdram reset a
+  request is held at the channel ports from the first clock after the
+  release (section 9.3).
 - The host does not apply the rule of training again when no REG_DATA
   follows its training within 100 us. The first training run of every
   case is 1 ms, which covers the PLL lock of the models.
@@ -506,3 +514,294 @@ CTU latency is 136.2 us. The derivation trace is not compared on the
 netlist, which has no core hierarchy. Before the SDRAM models had the
 board's round trip, the netlist's default capture phase sampled outside
 the read window and 8 RESULTs differed.
+
+9 Read-capture calibration
+==========================
+
+9.1 Device model
+----------------
+
+The SDRAM device model adds the board's round trip to its read data
+alone, because the forwarded clock, the commands and the write data
+take the same kind of output path. The round trip is set per run by the
+plusargs below. The per-channel plusarg takes precedence, and without
+either the instance's ``BOARD_DELAY_NS`` applies, which ``tb_top`` sets
+to 5.1 ns, the middle of the budget (Subblock-Merge Coprocessor: SDRAM
+Channels, section 5.1).
+
+===============================  ==============================================
+Plusarg                          Round trip of
+===============================  ==============================================
+``+sdram_round_trip_ns=R``       both channels
+``+sdram_a_round_trip_ns=R``     channel A (``+NAME_round_trip_ns`` in general)
+``+sdram_b_round_trip_ns=R``     channel B
+===============================  ==============================================
+
+A word is valid at the FPGA pin from ``R + 5.4`` ns after the device
+edge that launches it to ``R + 10.7`` ns, and the model has no setup,
+hold or jitter. The task ``set_bit_timing`` gives one DQ bit a skew,
+which moves its eye, and a blur, which takes that much off each side
+of it. With its watch on, the model allows ACTIVE, READ and WRITE only
+on the calibration line (bank 3, device row 8191, columns 0 to 7) from
+every MODE REGISTER SET, or from a call of ``hold_reserved``, until the
+testbench calls ``end_reserved``. Any other access in that time is a
+device error. The model counts the reads and writes of the line.
+
+``make sdram-model-test`` checks the delay in Icarus and Verilator. A
+second device on the same commands must show every bit of the first
+device's bus, taken in the middle of each eye, exactly one round trip
+plus the bit's skew later, and every change of a delayed bit must fall
+on the opening or closing edge of its eye within 2 ps. This runs at the
+default of 10.1 ns, at ``+board_round_trip_ns=6.3``, at
+``+sdram_round_trip_ns=3.7`` with the first device set back to none by
+its own plusarg, and with skews of 0 to -3.1 ns and a blur of 0.5 ns on
+every third bit. A further case checks the calibration-line watch.
+
+The DELAYF model of ``tests/sim/ecp5_io_prims.v`` delayed its input
+with an intra-assignment delay, whose right-hand side Verilator reads
+only when the delay ends. Every pulse shorter than the delay was lost,
+so above 108 taps the 2.7 ns gap between two words of the device
+vanished in the top-level runs. Each input change now waits in its own
+process. ``make delayf-test`` checks steps, limits and the timing of
+pulses of 0.4 to 5.3 ns at 0 to 127 taps in both simulators.
+
+9.2 Top-level runs
+------------------
+
+Every calibration run is a committed case run once more with
+``+cal_check`` and a round trip, under a tag of its own (``case@tag``),
+and it keeps every check of section 3. The runs are listed below.
+``top-cal-short`` is part of ``make test`` and CI, and ``top-cal`` runs
+all of them at a release.
+
+=====================  ===========  ===========================  =========  ========
+Target                 Case         Round trip                   Expected   In CI
+=====================  ===========  ===========================  =========  ========
+top-cal-low            ra_basic     3.7 ns, smallest             pass       no
+top-cal-mid            ra_basic     5.1 ns, middle               pass       no
+top-cal-high           ra_basic     7.0 ns, grade-7 worst case   pass       yes
+top-cal-apart          ra_basic     A 3.7 ns, B 7.0 ns           pass       no
+top-cal-ld             ld_basic     7.0 ns                       pass       no
+top-cal-reset          reset_sdram  7.0 ns, held request         pass       yes
+top-cal-reset-low      reset_sdram  3.7 ns, held request         pass       no
+top-cal-outside        ra_basic     7.7 ns, both channels        fails      yes
+top-cal-outside-a      ra_basic     A 7.7 ns, B 5.1 ns           fails      no
+top-cal-far            ra_basic     10.5 ns, both channels       fails      no
+=====================  ===========  ===========================  =========  ========
+
+In the device model a round trip of 7.7 ns leaves the word open for
+the first 4 taps, under the minimum of 10, and at 10.5 ns every tap
+sees the word before, so no tap passes. The runs that fail calibration
+are judged by ``tests/top/check_cal_fail.py`` in place of the
+comparison, with ``+cal_fail`` naming the failing channels.
+
+9.3 Checks
+----------
+
+With ``+cal_check`` the testbench adds the checks below to those of
+section 3. Its register reads are REG_READ and REG_WRITE frames that
+the host sends after the case's stream and its own register reads,
+with the stream's sequence number and counts, so the registers are read
+over the link and no hierarchy is read for them. Their REG_DATA
+answers are taken out of the trace, so the comparison sees the case's
+messages alone.
+
+=============================  =============================================================
+Check                          Rule
+=============================  =============================================================
+Calibration line               from each MODE REGISTER SET and each sdram reset until the
+                               channel's ``ready`` rises, the device sees only the
+                               calibration line, and at ``ready`` it has seen at least 128
+                               reads and one write of it since
+CAL_RUNS                       one run a channel, plus one for each sdram reset
+CAL_INDEX                      reads back the bit written, for all 64
+Passed channel                 CAL_A or CAL_B shows done alone, every CAL_BIT has a width of
+                               at least 10 taps ending at or below tap 127, a centre of
+                               (first + last) div 2 and the value of the channel's other
+                               bits, and the status's narrowest width and lowest and
+                               highest centre are those of its bits
+Window against the model       no tap of a bit's window lies more than one tap inside the
+                               model's closed eye at the run's round trip, measured from the
+                               device clock and the capture clock of the channel, and a
+                               window that does not start at tap 0 or end at tap 127 has a
+                               closed tap next to each end, within one tap
+Failed channel                 CAL_A or CAL_B shows done and failed, and ``ready`` is low
+                               at the end of the run
+Held request                   with ``+cal_reset_access``, a read of bank 0, row 0 is
+                               forced onto both channels' request ports from the first core
+                               clock after an sdram reset ends until ``ready`` is seen, and
+                               taken off half a clock later, and a port that took it shows
+                               it as a device access off the calibration line or as a read
+                               beat the store manager never asked for
+=============================  =============================================================
+
+``tests/top/check_cal_fail.py`` checks a run whose calibration failed
+against the outcome that the interfaces give for it (Subblock-Merge
+Coprocessor: Interfaces, section 8.3). The power-up FLUSH comes first,
+and exactly one FLUSH of reason 6 follows it, with a flush count of 2,
+before any RESULT. Every RESULT has the model's CTU beat and CU list,
+and every candidate of a good CTU carries the rows-not-stored flag and
+a SAD of 0. The candidate lists themselves are not compared, because
+the collocated grid is missing as well. The case's register reads give
+the model's values, except that BLOCK_DROPPED counts every reference
+block of the stream, FLUSH_COUNT is two higher and FLUSH_REASON is 6.
+No other message type may appear, the run must end with every
+message in, and the devices must report no error, so no access left the
+calibration line. A case with flushes of its own is refused.
+
+9.4 Unit testbench
+------------------
+
+``tb_sdram_cal`` (``make mem-cal-test``, Icarus) runs one channel at its
+own build-time capture phase against the device model with the watch
+on, and calibrates it again after every reset. The bench predicts each
+bit's open taps from the timing it gave the device, as the top-level
+check does, and reads every result through ``cal_index`` once the
+status has settled. The round trip of the first scenario centres an
+unskewed eye on tap 64. Such round trips lie one period apart, and the
+one nearest 5.1 ns is used (3.55 ns at 414 degrees). The scenarios are
+listed below.
+
+=========================  ==========================================  ================================
+Scenario                   Device timing                               Checks
+=========================  ==========================================  ================================
+Skewed bits                skews of -0.6 to +0.6 ns over DQ 0 to 31,   every window against the eye,
+                           every eye narrowed to 1.7 ns                centres falling with the skew,
+                                                                       five DELAYF taps at their
+                                                                       centres, summary, a refresh in
+                                                                       the sweep, a block written and
+                                                                       read back four times
+Reset in traffic           as above, with reads in flight at the       calibration line only until
+                           reset and a read held at the port from      ready, a new sweep, the held
+                           the first core clock after the release      read answered after it
+Window under the minimum   DQ 9 open for 8 taps, the others whole      done and failed, DQ 9 measured
+                                                                       at 7 to 9 taps and named the
+                                                                       narrowest, ready low
+No passing tap             DQ 20 skewed by -3.0 ns, so that its word   done and failed, DQ 20 all zero,
+                           lies beyond tap 127 and every tap sees      ready low
+                           another word
+Clean eye                  5.1 ns, no skew                             windows, summary, read back
+=========================  ==========================================  ================================
+
+In every scenario the device may report no error. Its refresh check
+(7.8 us) covers refresh during the sweep, which takes about 12 us.
+
+9.5 Failure demonstrations
+--------------------------
+
+Each check was seen to fail on a bad input. The runs are listed below.
+The unit faults are planted in copies by ``make mem-plant``
+(``tests/unit/mem/plant.sh``), and all 11 were caught at d32900f. The
+top-level ones were run by hand, the RTL and testbench faults in
+copies of the repository at 2a546c1.
+
+==============================  ==============================================  ========================================
+Check                           Bad input                                       Result
+==============================  ==============================================  ========================================
+Unit, window against the eye    first passing tap recorded one late             FAIL, window starts inside the eye
+Unit, centre                    centre one above ``(first + last) div 2``       FAIL, centre not the middle
+Unit, minimum width             minimum taken as 7 instead of 10                FAIL, not shown as failed, ready high
+Unit, delays at their centres   centring moves stop one tap low                 FAIL, DQ 0, 7, 13, 22 and 31
+Unit, summary                   highest centre kept as the lowest               FAIL, summary differs from the bits
+Unit, failed flag               failed never set                                FAIL, not shown as done and failed
+Unit, refresh in the sweep      refresh held off while calibrating              FAIL, device refresh error, windows
+Unit, sweep before ready        ready with initialisation alone                 FAIL, ready without a calibration sweep
+Unit, calibration line          pattern written and read at row 8190            FAIL, device reads off the line
+Unit, held read                 port takes requests while not ready             FAIL, held read not answered
+Unit, eye prediction            device skews 0.1 ns off the bench's copy        FAIL, windows cover shut taps
+Top, eye prediction             tap taken as 30 ps in the testbench             FAIL, 1,024 windows cover shut taps
+Top, sweep before ready         ready with initialisation alone                 FAIL, 2 channels ready without a sweep
+Top, held request               the testbench's first release left the          FAIL, beats with no burst outstanding
+                                request on the port one clock after ready
+Top, held request               port takes requests while not ready             FAIL, 42 candidates, 4 messages and
+                                                                                store manager error lines
+Top, failed channel             ``+cal_fail=1`` on a passing run                FAIL, not shown as done and failed,
+                                                                                ready after a failed calibration
+Top, failed outcome             a passing trace (ra_basic at 5.1 ns)            FAIL, 4,353 candidates, 1 flush and
+                                given to ``check_cal_fail.py``                  2 registers
+Top, passed channel             7.7 ns run as a passing case                    FAIL, 64 windows out of range, status,
+                                                                                an extra FLUSH, 2,200 candidates
+Top, every calibration check    the runs of ``top-cal`` on the RTL before       FAIL, every run, with no sweep, CAL
+                                calibration was added (9e0ceeb)                 registers reading 0 and SADs differing
+==============================  ==============================================  ========================================
+
+The held-request fault of the testbench was its own, found while the
+testbench was written. Under Verilator a released force left the
+forced value on the net until the next clock, and the port took the
+request. The testbench now forces the request low for a clock before
+it releases it.
+
+9.6 Results
+-----------
+
+``make top-cal`` was run at 2a546c1 (the calibration RTL of 247e146
+merged), two simulations at a time, in 3 minutes 13 seconds with the
+testbench already built. The table below gives each run's result, the
+calibration it read back (the same on all 32 bits of a channel) and the
+simulator's wall time.
+
+=======================  =============  ====================================  =======  ==========
+Run                      Round trip     Calibration read back                 Result   Wall time
+=======================  =============  ====================================  =======  ==========
+ra_basic@trip3.7         3.7 ns         taps 0 to 127, centre 63              pass     39 s
+ra_basic@trip5.1         5.1 ns         taps 0 to 107, centre 53              pass     36 s
+ra_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     35 s
+ra_basic@apart           A 3.7, B 7.0   A centre 63, B centre 15              pass     37 s
+ld_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     51 s
+reset_sdram@trip7.0      7.0 ns         as at 7.0 ns, twice, CAL_RUNS 2       pass     46 s
+reset_sdram@trip3.7      3.7 ns         as at 3.7 ns, twice, CAL_RUNS 2       pass     42 s
+ra_basic@outside         7.7 ns         failed, narrowest 4 taps              pass     28 s
+ra_basic@outside_a       A 7.7, B 5.1   A failed, B as at 5.1 ns              miss     29 s
+ra_basic@far             10.5 ns        failed, no passing tap                pass     29 s
+=======================  =============  ====================================  =======  ==========
+
+Every passing run matched the model in all its messages, candidates and
+tasks, and its devices saw only the calibration line from each
+initialisation until ready, with 128 reads and one write of it each
+time. In the reset runs the request held from the first core clock
+after the release (1,685.9 us) was taken off when the channels turned
+ready 123.8 us later, 13,002 core clocks at 7.0 ns, and the port never
+took it. Both failing runs sent one FLUSH of reason 6 at 132.6 us,
+during the host's first training, dropped all 408 reference blocks
+and flagged all 2,200 candidates.
+
+``ra_basic@outside_a`` is a known miss. With channel A failed and
+channel B calibrated, the store manager treats the store as failed and
+issues every fill without waiting for the channels, but channel B is
+ready and takes the reads. Its beats are never taken, because the store
+manager merges beats only while both channels are up, so channel B's
+response queue overflows (440 RTL check lines, ``SDRAM CHANNEL ERROR:
+response queue overflow``). The host-visible outcome was as specified
+and ``check_cal_fail.py`` passed it.
+
+``make top-cal-short`` (the 7.0 ns, 7.7 ns and reset runs) took 1
+minute 12 seconds at 2a546c1 with the testbench built, which
+``top-test`` shares under a lock. ``make mem-cal-test`` takes 12
+seconds, ``sdram-model-test`` 45 seconds and ``delayf-test`` 13
+seconds. ``make mem-test``,
+``sdram-model-test`` and ``delayf-test`` pass at d32900f, and
+``make top-test`` passes all 25 runs at 2a546c1 with the testbench of
+this section in place and ``+cal_check`` off.
+
+9.7 Not covered
+---------------
+
+The items below are not checked by any run.
+
+- The device model has no input setup, hold or jitter, and its eye is
+  5.3 ns wide against the 2.5 ns of the budget, so no top-level run
+  reaches the budget's own limits. Narrow windows are shown by the
+  device model's blur in the unit testbench only.
+- Every DQ bit of a top-level run has the same timing, so per-bit
+  windows are checked at unit level only.
+- A calibration that fails after an sdram reset in traffic, and the
+  FLUSH and training that follow it, are not run.
+- No run changes the round trip after calibration (the budget's
+  +-0.1 ns drift).
+- The window of the model is checked from the capture clock's rising
+  edge at the channel's clock input, which assumes the capture register
+  samples on that edge.
+- With every bit failed, CAL_A shows a lowest centre of 127 and a
+  highest of 0. The interfaces give the fields as valid only while done
+  is set and do not say what they hold after a failure, so it is not
+  checked.
