@@ -19,7 +19,7 @@ RELEASE_TARGETS += top-cal
 
 CAL_SHORT := top-cal-high top-cal-outside top-cal-reset
 CAL_FULL  := $(CAL_SHORT) top-cal-low top-cal-mid top-cal-apart top-cal-far top-cal-outside-a \
-             top-cal-reset-low top-cal-ld
+             top-cal-reset-low top-cal-core top-cal-ld
 
 .PHONY: top-cal-short top-cal $(CAL_FULL)
 
@@ -66,6 +66,9 @@ top-cal-outside-a: $(SBM_MODEL_BIN)
 top-cal-reset: $(SBM_MODEL_BIN)
 	$(CAL_RUN) --only reset_sdram --tag trip$(CAL_TRIP_HIGH) --plusarg +cal_reset_access \
 	  --plusarg +sdram_round_trip_ns=$(CAL_TRIP_HIGH)
+
+top-cal-core: $(SBM_MODEL_BIN)
+	$(CAL_RUN) --only reset_core --tag trip$(CAL_TRIP_HIGH) --plusarg +sdram_round_trip_ns=$(CAL_TRIP_HIGH)
 
 top-cal-reset-low: $(SBM_MODEL_BIN)
 	$(CAL_RUN) --only reset_sdram --tag trip$(CAL_TRIP_LOW) --plusarg +cal_reset_access \

@@ -1018,7 +1018,7 @@ module tb_top;
     reg        cal_reading = 1'b0;
     reg        cal_answered = 1'b0;
     reg [63:0] cal_answer;
-    integer    cal_resets = 0;
+    integer    cal_runs_due = 1;
     integer    cal_found;
 
     initial begin
@@ -1104,9 +1104,13 @@ module tb_top;
         end
     end
 
+    // A core reset clears CAL_RUNS, and an sdram reset starts a run.
+    always @(posedge reset_request[1])
+        cal_runs_due = 0;
+
     always @(posedge reset_request[3])
         if (cal_check) begin
-            cal_resets = cal_resets + 1;
+            cal_runs_due = cal_runs_due + 1;
             memory_a.hold_reserved;
             memory_b.hold_reserved;
             held_reads[0]  = memory_a.reserved_reads;
@@ -1115,8 +1119,14 @@ module tb_top;
             held_writes[1] = memory_b.reserved_writes;
         end
 
-    // A channel that turns ready must have read the calibration line at
-    // every tap since it was last held.
+    // A channel that turns ready after power-up or an sdram reset must
+    // have read the calibration line at every tap since. After a core
+    // reset alone its calibration stands, and ready returns without one.
+    reg [1:0] sweep_due = 2'b11;
+
+    always @(posedge reset_request[3])
+        sweep_due = 2'b11;
+
     task calibration_seen;
         input integer channel;
         input integer reads;
@@ -1125,8 +1135,9 @@ module tb_top;
             $display("CAL NOTE: channel %0s ready at %0.3f us after %0d reads and %0d writes of the calibration line",
                      channel ? "B" : "A", $realtime / 1000.0, reads - held_reads[channel],
                      writes - held_writes[channel]);
-            if (reads - held_reads[channel] < CAL_TAPS || writes == held_writes[channel])
+            if (sweep_due[channel] && (reads - held_reads[channel] < CAL_TAPS || writes == held_writes[channel]))
                 note_error("channel ready without a calibration sweep");
+            sweep_due[channel] = 1'b0;
             held_reads[channel]  = reads;
             held_writes[channel] = writes;
         end
@@ -1255,8 +1266,8 @@ module tb_top;
             $display("CAL NOTE: CAL_A %08h CAL_B %08h CAL_RUNS %08h, round trips %0.3f and %0.3f ns",
                      cal_status[0], cal_status[1], cal_runs, memory_a.round_trip_ns, memory_b.round_trip_ns);
 
-            if (cal_runs[15:0] != 1 + cal_resets || cal_runs[31:16] != 1 + cal_resets)
-                note_error("CAL_RUNS is not one a channel and sdram reset");
+            if (cal_runs[15:0] != cal_runs_due || cal_runs[31:16] != cal_runs_due)
+                note_error("CAL_RUNS differs from the runs since the last core reset");
             for (channel = 0; channel < 2; channel = channel + 1) begin
                 if (cal_fail[channel])
                     check_failed_channel(channel);
