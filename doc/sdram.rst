@@ -247,9 +247,9 @@ are
 This window is 3.7 ns (148 taps) wide, wider than the 3.175 ns that the
 127 steps of the DELAYF cover. A slow part (large ``R``) needs little
 delay and a fast part needs much, so the capture edge must be late
-enough for the slowest part and early enough for the fastest. A
-window is counted from tap 0 when its start lies below it and cut at
-tap 127 when its end lies beyond it.
+enough for the slowest part and early enough for the fastest. A window
+whose start lies below tap 0 is measured from tap 0, and one that
+reaches beyond tap 127 is cut there.
 
 5.4 Moving data between the sdram and capture clocks
 ----------------------------------------------------
@@ -348,14 +348,14 @@ Slow, grade 7         7.0 ns      -3.4 to 0.3 ns          0 to 12   6, 0.15 ns
 The margin is the distance from the chosen delay to the nearer end of
 the window. Calibration passes for every round trip from 0.65 to
 7.07 ns, which covers both grades. A part or board with a longer round
-trip needs less than no delay and fails calibration. The grade-7 slow
-part is 0.07 ns from that limit, which is the lost slack that the grade-7
-image was expected to show.
+trip would need a negative delay and fails calibration. The grade-7
+slow part is 0.07 ns from that limit, so the grade-7 image keeps almost
+no read slack.
 
 The testbench device model has no input setup, hold or jitter, so its
 window runs from ``T - R - 10.7`` to ``T - R - 5.4``. At the middle round
 trip of 5.1 ns it passes taps 0 to about 108, and calibration fails
-when the round trip reaches 7.6 ns (9 taps) or more.
+from 7.6 ns, where fewer than 10 taps pass.
 
 5.7 Calibration
 ---------------
@@ -533,9 +533,10 @@ Store manager alone, seed 2    140 MHz      147.0 MHz
 Channel A on its pins          125 MHz      172.1 MHz (sdram), 162.2 MHz (core)
 =============================  ===========  =====================================
 
-Synthesis gives about 660 LUTs, 1160 registers and 6 block RAMs per
-channel (4 for the write buffer) and about 2090 LUTs, 1400 registers
-and 64 distributed RAM cells for the store manager.
+Before calibration, synthesis gave about 660 LUTs, 1160 registers and
+6 block RAMs per channel (4 for the write buffer) and about 2090 LUTs,
+1400 registers and 64 distributed RAM cells for the store manager. The
+calibrated channel's figures are in section 7.2.
 
 The channel build still maps with wide LUTs, which the whole-design
 synthesis does not. Built without them, the channel reaches 186.5 and
@@ -569,6 +570,65 @@ With the device model at a board round trip ``R`` and the build's
 capture phase of 414 degrees, bit windows start at tap 0 for every ``R``
 above 2.5 ns and end near tap ``(7.8 - R) / 0.025``. Calibration passes
 up to about 7.5 ns and fails from 7.6 ns, as derived in section 5.6.
+These figures hold under Icarus Verilog. Under Verilator the DELAYF
+model of ``tests/sim/ecp5_io_prims.v`` reads its input when the delay
+ends, so a change that is followed by another within the delay is
+lost (a 2 ns pulse through a 3 ns delay disappears, while Icarus passes
+it). The bus gap of 2.7 ns between words is then lost at taps above
+108, and windows measured in Verilator runs can reach further than the
+ones derived here.
+
+7.2 Calibration runs
+--------------------
+
+The runs below were made on the calibrated channel at 247e146 and
+fb2d647 (which changes the parser's declaration order only), the
+placements of the channel on seed 2 and of the store manager at
+a085c32, and the stand-in top level on the tree of fb2d647 with the
+crossing rules of ``flow/signoff/sbm.cdc`` for the DELAYF controls.
+Their results are listed below.
+
+==============================  ===========================  ============================================
+Run                             Command                      Result
+==============================  ===========================  ============================================
+Channel benches                 ``make mem-test``            all four pass; windows of taps 0 to 63
+                                                             (phase 135), 0 to 103 (270, 2.0 ns), 0 to
+                                                             107 (387, 4.5 ns; 414, 5.1 ns); ``ready``
+                                                             21.5 to 22.2 us after the MODE REGISTER SET
+Channel alone, seeds 1 and 2    ``make mem-timing``          187.1 and 174.6 MHz (sdram), 181.0 and
+                                                             196.9 MHz (core) at a 166 MHz target
+Store manager alone, seed 1     ``make mem-store-timing``    167.5 MHz at a 140 MHz target
+Whole-design synthesis          ``make synth``               per channel 1955 LUTs, 2339 registers,
+                                                             6 block RAMs and 32 DELAYF
+Packing                         ``make pack``                112 SDRAM I/O cells, 64 of them with their
+                                                             DELAYF, 84 % of the LUTs
+Stand-in top level, routed      ``make mem-signoff-trial``   setup, hold and crossings pass; 192 DQ
+                                                             register endpoints on the capture clocks;
+                                                             read hop 0.551 ns setup slack
+Channel bench, device model     bench at 414 degrees with    7.5 ns passes with a 12-tap window, 7.6 ns
+round trip 7.5 and 7.6 ns       the model's round trip set   fails with 8 taps (done and failed, ``ready``
+                                by hand                      low)
+Top level, round trip 9.0 ns    ``ra_basic`` with the        one FLUSH of reason 6 at 132.6 us, all 8
+                                testbench's round trip set   CTUs answered with every candidate flagged
+                                by hand                      as rows not stored; the case fails its
+                                                             comparison, as it must
+==============================  ===========================  ============================================
+
+The bench's own board delay (``BOARD_IN_NS``) is a continuous
+assignment, which swallows words shorter than the delay. Round trips
+above 5.3 ns must therefore be set in the device model, whose delay
+keeps every word.
+
+The first build of the sequencer reached 159.8 MHz alone, because the
+32-way select of a bit's run fed the summary in one clock. The select
+is now split over two clocks and shared with the read-back. In the
+first crossing check of the routed stand-in top level, the DELAYF
+controls were taken as fixed-phase hops into the DQ cells and failed
+by 2.646 ns. They are now an exception, because they change only while
+no read data is in flight. The whole design was not placed and routed.
+The failure path was run only in the two runs by hand above, and the
+BLOCK_DROPPED count and the calibration registers were not read in
+them.
 
 8 Run record: pin registers in the whole design
 ===============================================
