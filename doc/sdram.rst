@@ -570,13 +570,11 @@ With the device model at a board round trip ``R`` and the build's
 capture phase of 414 degrees, bit windows start at tap 0 for every ``R``
 above 2.5 ns and end near tap ``(7.8 - R) / 0.025``. Calibration passes
 up to about 7.5 ns and fails from 7.6 ns, as derived in section 5.6.
-These figures hold under Icarus Verilog. Under Verilator the DELAYF
-model of ``tests/sim/ecp5_io_prims.v`` reads its input when the delay
-ends, so a change that is followed by another within the delay is
-lost (a 2 ns pulse through a 3 ns delay disappears, while Icarus passes
-it). The bus gap of 2.7 ns between words is then lost at taps above
-108, and windows measured in Verilator runs can reach further than the
-ones derived here.
+These figures hold under Icarus Verilog and Verilator alike. The
+DELAYF model of ``tests/sim/ecp5_io_prims.v`` gives every input change
+its own delayed process, so a change that another follows within the
+delay is kept in both simulators (Subblock-Merge Coprocessor:
+Verification, section 9.1).
 
 7.2 Calibration runs
 --------------------

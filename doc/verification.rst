@@ -584,6 +584,7 @@ top-cal-apart          ra_basic     A 3.7 ns, B 7.0 ns           pass       no
 top-cal-ld             ld_basic     7.0 ns                       pass       no
 top-cal-reset          reset_sdram  7.0 ns, held request         pass       yes
 top-cal-reset-low      reset_sdram  3.7 ns, held request         pass       no
+top-cal-core           reset_core   7.0 ns                       pass       no
 top-cal-outside        ra_basic     7.7 ns, both channels        fails      yes
 top-cal-outside-a      ra_basic     A 7.7 ns, B 5.1 ns           fails      no
 top-cal-far            ra_basic     10.5 ns, both channels       fails      no
@@ -611,9 +612,11 @@ Check                          Rule
 =============================  =============================================================
 Calibration line               from each MODE REGISTER SET and each sdram reset until the
                                channel's ``ready`` rises, the device sees only the
-                               calibration line, and at ``ready`` it has seen at least 128
-                               reads and one write of it since
-CAL_RUNS                       one run a channel, plus one for each sdram reset
+                               calibration line, and at the first ``ready`` after power-up
+                               or an sdram reset it has seen at least 128 reads and one
+                               write of it since
+CAL_RUNS                       one run a channel, plus one for each sdram reset, and none
+                               counted since the last core reset, which clears it
 CAL_INDEX                      reads back the bit written, for all 64
 Passed channel                 CAL_A or CAL_B shows done alone, every CAL_BIT has a width of
                                at least 10 taps ending at or below tap 127, a centre of
@@ -734,8 +737,8 @@ it releases it.
 9.6 Results
 -----------
 
-``make top-cal`` was run at 2a546c1 (the calibration RTL of 247e146
-merged), two simulations at a time, in 3 minutes 13 seconds with the
+``make top-cal`` was run at 01279a6 (the calibration RTL of 247e146
+merged), two simulations at a time, in 4 minutes 13 seconds with the
 testbench already built. The table below gives each run's result, the
 calibration it read back (the same on all 32 bits of a channel) and the
 simulator's wall time.
@@ -743,16 +746,18 @@ simulator's wall time.
 =======================  =============  ====================================  =======  ==========
 Run                      Round trip     Calibration read back                 Result   Wall time
 =======================  =============  ====================================  =======  ==========
-ra_basic@trip3.7         3.7 ns         taps 0 to 127, centre 63              pass     39 s
-ra_basic@trip5.1         5.1 ns         taps 0 to 107, centre 53              pass     36 s
-ra_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     35 s
-ra_basic@apart           A 3.7, B 7.0   A centre 63, B centre 15              pass     37 s
-ld_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     51 s
-reset_sdram@trip7.0      7.0 ns         as at 7.0 ns, twice, CAL_RUNS 2       pass     46 s
-reset_sdram@trip3.7      3.7 ns         as at 3.7 ns, twice, CAL_RUNS 2       pass     42 s
-ra_basic@outside         7.7 ns         failed, narrowest 4 taps              pass     28 s
-ra_basic@outside_a       A 7.7, B 5.1   A failed, B as at 5.1 ns              miss     29 s
-ra_basic@far             10.5 ns        failed, no passing tap                pass     29 s
+ra_basic@trip3.7         3.7 ns         taps 0 to 127, centre 63              pass     37 s
+ra_basic@trip5.1         5.1 ns         taps 0 to 107, centre 53              pass     38 s
+ra_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     40 s
+ra_basic@apart           A 3.7, B 7.0   A centre 63, B centre 15              pass     41 s
+ld_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     56 s
+reset_sdram@trip7.0      7.0 ns         as at 7.0 ns, twice, CAL_RUNS 2       pass     45 s
+reset_sdram@trip3.7      3.7 ns         as at 3.7 ns, twice, CAL_RUNS 2       pass     46 s
+reset_core@trip7.0       7.0 ns         as at 7.0 ns, CAL_RUNS 0 after the    pass     47 s
+                                        core reset
+ra_basic@outside         7.7 ns         failed, narrowest 4 taps              pass     34 s
+ra_basic@outside_a       A 7.7, B 5.1   A failed, B as at 5.1 ns              miss     32 s
+ra_basic@far             10.5 ns        failed, no passing tap                pass     32 s
 =======================  =============  ====================================  =======  ==========
 
 Every passing run matched the model in all its messages, candidates and
@@ -760,8 +765,8 @@ tasks, and its devices saw only the calibration line from each
 initialisation until ready, with 128 reads and one write of it each
 time. In the reset runs the request held from the first core clock
 after the release (1,685.9 us) was taken off when the channels turned
-ready 123.8 us later, 13,002 core clocks at 7.0 ns, and the port never
-took it. Both failing runs sent one FLUSH of reason 6 at 132.6 us,
+ready 123.8 us later (13,002 core clocks at 7.0 ns), and the port
+never took it. Both failing runs sent one FLUSH of reason 6 at 132.6 us,
 during the host's first training, dropped all 408 reference blocks
 and flagged all 2,200 candidates.
 
