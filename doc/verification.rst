@@ -293,12 +293,14 @@ cx_stale_fill_waits     stale fill waiting for a watermark that never comes     
 ======================  ========================================================  =====
 
 Every case passes at commit 99fa995, so ``tests/top/known_misses.txt``
-lists none.
+lists none of them. It lists one calibration run (section 9.6).
 
 6 Known misses
 ==============
 
-No case is a known miss. The failures of the earlier runs had the
+No case of ``top-test`` is a known miss. The calibration run
+``ra_basic@outside_a`` is one, and section 9.6 gives its cause. The
+failures of the earlier runs had the
 causes below, each fixed at its source: the testbench's SDRAM capture phase
 (the testbench has no board delay), the refused PICTURE_START after
 training, rows-not-stored flags and rewrites not passed to the
@@ -804,8 +806,9 @@ The items below are not checked by any run.
 - No run changes the round trip after calibration (the budget's
   +-0.1 ns drift).
 - The window of the model is checked from the capture clock's rising
-  edge at the channel's clock input, which assumes the capture register
-  samples on that edge.
+  edge at the channel's clock input, the edge on which the channel's
+  DQ input registers sample. Their own clock-to-input delay is zero in
+  simulation.
 - With every bit failed, CAL_A shows a lowest centre of 127 and a
   highest of 0. The interfaces give the fields as valid only while done
   is set and do not say what they hold after a failure, so it is not
