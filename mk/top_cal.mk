@@ -24,13 +24,14 @@ CAL_FULL  := $(CAL_SHORT) top-cal-low top-cal-mid top-cal-apart top-cal-far top-
 .PHONY: top-cal-short top-cal $(CAL_FULL)
 
 # ---- CI subset and the full set -----------------------------------
-# Each run simulates on one core, so the runs go two at a time and share
-# one testbench build.
+# Each run simulates on one core, so the runs go two at a time. They
+# share one testbench build, which the first run makes on two cores
+# while the others wait for it.
 top-cal-short: $(SBM_MODEL_BIN)
-	$(MAKE) -j2 TOP_JOBS=1 $(CAL_SHORT)
+	$(MAKE) -j2 TOP_JOBS=2 $(CAL_SHORT)
 
 top-cal: $(SBM_MODEL_BIN)
-	$(MAKE) -j2 -k TOP_JOBS=1 $(CAL_FULL)
+	$(MAKE) -j2 -k TOP_JOBS=2 $(CAL_FULL)
 
 # ---- round trips inside the budget --------------------------------
 top-cal-low: $(SBM_MODEL_BIN)
