@@ -739,27 +739,27 @@ it releases it.
 9.6 Results
 -----------
 
-``make top-cal`` was run at 01279a6 (the calibration RTL of 247e146
-merged), two simulations at a time, in 4 minutes 13 seconds with the
-testbench already built. The table below gives each run's result, the
-calibration it read back (the same on all 32 bits of a channel) and the
-simulator's wall time.
+``make top-cal`` was run at 9cc4e7b (the calibration RTL of the
+``cal`` branch up to d062777 merged), two simulations at a time, in 6
+minutes 43 seconds including the testbench build on two cores. The
+table below gives each run's result, the calibration it read back (the
+same on all 32 bits of a channel) and the simulator's wall time.
 
 =======================  =============  ====================================  =======  ==========
 Run                      Round trip     Calibration read back                 Result   Wall time
 =======================  =============  ====================================  =======  ==========
-ra_basic@trip3.7         3.7 ns         taps 0 to 127, centre 63              pass     37 s
-ra_basic@trip5.1         5.1 ns         taps 0 to 107, centre 53              pass     38 s
-ra_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     40 s
-ra_basic@apart           A 3.7, B 7.0   A centre 63, B centre 15              pass     41 s
-ld_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     56 s
-reset_sdram@trip7.0      7.0 ns         as at 7.0 ns, twice, CAL_RUNS 2       pass     45 s
-reset_sdram@trip3.7      3.7 ns         as at 3.7 ns, twice, CAL_RUNS 2       pass     46 s
-reset_core@trip7.0       7.0 ns         as at 7.0 ns, CAL_RUNS 0 after the    pass     47 s
+ra_basic@trip3.7         3.7 ns         taps 0 to 127, centre 63              pass     45 s
+ra_basic@trip5.1         5.1 ns         taps 0 to 107, centre 53              pass     40 s
+ra_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     42 s
+ra_basic@apart           A 3.7, B 7.0   A centre 63, B centre 15              pass     43 s
+ld_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     58 s
+reset_sdram@trip7.0      7.0 ns         as at 7.0 ns, twice, CAL_RUNS 2       pass     48 s
+reset_sdram@trip3.7      3.7 ns         as at 3.7 ns, twice, CAL_RUNS 2       pass     48 s
+reset_core@trip7.0       7.0 ns         as at 7.0 ns, CAL_RUNS 0 after the    pass     50 s
                                         core reset
-ra_basic@outside         7.7 ns         failed, narrowest 4 taps              pass     34 s
-ra_basic@outside_a       A 7.7, B 5.1   A failed, B as at 5.1 ns              miss     32 s
-ra_basic@far             10.5 ns        failed, no passing tap                pass     32 s
+ra_basic@outside         7.7 ns         failed, narrowest 4 taps              pass     35 s
+ra_basic@outside_a       A 7.7, B 5.1   A failed, B as at 5.1 ns              miss     34 s
+ra_basic@far             10.5 ns        failed, no passing tap                pass     33 s
 =======================  =============  ====================================  =======  ==========
 
 Every passing run matched the model in all its messages, candidates and
@@ -768,9 +768,9 @@ initialisation until ready, with 128 reads and one write of it each
 time. In the reset runs the request held from the first core clock
 after the release (1,685.9 us) was taken off when the channels turned
 ready 123.8 us later (13,002 core clocks at 7.0 ns), and the port
-never took it. Both failing runs sent one FLUSH of reason 6 at 132.6 us,
-during the host's first training, dropped all 408 reference blocks
-and flagged all 2,200 candidates.
+never took it. The three runs whose calibration failed each sent one
+FLUSH of reason 6 at 132.6 us, during the host's first training,
+dropped all 408 reference blocks and flagged all 2,200 candidates.
 
 ``ra_basic@outside_a`` is a known miss. With channel A failed and
 channel B calibrated, the store manager treats the store as failed and
@@ -782,13 +782,14 @@ response queue overflow``). The host-visible outcome was as specified
 and ``check_cal_fail.py`` passed it.
 
 ``make top-cal-short`` (the 7.0 ns, 7.7 ns and reset runs) took 1
-minute 12 seconds at 2a546c1 with the testbench built, which
+minute 17 seconds at 9cc4e7b with the testbench built, which
 ``top-test`` shares under a lock. ``make mem-cal-test`` takes 12
 seconds, ``sdram-model-test`` 45 seconds and ``delayf-test`` 13
-seconds. ``make mem-test``,
-``sdram-model-test`` and ``delayf-test`` pass at d32900f, and
-``make top-test`` passes all 25 runs at 2a546c1 with the testbench of
-this section in place and ``+cal_check`` off.
+seconds, and they add about 2 minutes to CI in all. ``make mem-test``,
+``sdram-model-test`` and ``delayf-test`` pass at d32900f,
+``mem-cal-test`` and the 11 calibration plants pass again at 6c1a79d,
+and ``make top-test`` passes all 25 runs at 2a546c1 with the testbench
+of this section in place and ``+cal_check`` off.
 
 9.7 Not covered
 ---------------
