@@ -148,7 +148,7 @@ Plusarg                  Default     Meaning
 ``+x_plant``             off         drive cand_ready unknown for 100 ns at 12 us
 ``+port_plant``          off         show a receive FIFO transfer inside the first
                                      core reset
-``+cal_check``           off         calibration checks and register reads (section 9)
+``+cal_check``           off         calibration checks and register reads (section 10)
 ``+cal_fail=``           0           channels expected to fail calibration, 1 A, 2 B
 ``+cal_reset_access``    off         hold a read at both channel ports after an sdram
                                      reset until ready
@@ -370,7 +370,7 @@ any check.
 - For the core and tx resets the first transfer after release is not
   forced into the first clock (section 2.3). For the sdram reset a
   request is held at the channel ports from the first clock after the
-  release (section 9.3).
+  release (section 10.3).
 - The host does not apply the rule of training again when no REG_DATA
   follows its training within 100 us. Every case waits 30 us at
   power-up before its first training run, which covers the PLL lock of
