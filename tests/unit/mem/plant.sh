@@ -74,9 +74,9 @@ plant store rtl/mem/store_manager.v "s/wire col_cut     = col_busy \&\& !sdram_u
 
 # ---- read-capture calibration ------------------------------------
 plant cal rtl/mem/sdram_calibrate.v "s/wire \[6:0\]  sum_centre = sum_total\[7:1\];/wire [6:0] sum_centre = sum_total[7:1] + 7'd1;/"
-plant cal rtl/mem/sdram_calibrate.v "s/                        run_first\[i\] <= tap;/                        run_first[i] <= tap + 7'd1;/"
+plant cal rtl/mem/sdram_calibrate.v "s/                next_first = tap;/                next_first = tap + 7'd1;/"
 plant cal rtl/mem/sdram_calibrate.v "s/if (missing || narrowest < MIN_TAPS\[7:0\])/if (missing || narrowest < MIN_TAPS[7:0] - 8'd3)/"
-plant cal rtl/mem/sdram_calibrate.v "s/delay_move\[i\] <= position > centre\[i\];/delay_move[i] <= position >= centre[i];/"
+plant cal rtl/mem/sdram_calibrate.v "s/end else if (moves > 7'd0) begin/end else if (moves >= 7'd0) begin/"
 plant cal rtl/mem/sdram_calibrate.v "s/if (!measure_missing \&\& measure_centre > highest)/if (!measure_missing \&\& measure_centre < highest)/"
 plant cal rtl/mem/sdram_calibrate.v "s/                    failed  <= 1'b1;//"
 plant cal rtl/mem/sdram_channel.v "s/wire refresh_due_next = run \&\& (/wire refresh_due_next = run \&\& !cal_active \&\& (/"
