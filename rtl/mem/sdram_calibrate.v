@@ -62,6 +62,7 @@ module sdram_calibrate #(
 
     reg  [4:0]  walk;
     reg         walking;
+    reg         fetch_valid;
     reg         measure_valid;
     reg  [7:0]  narrowest;
     reg  [6:0]  lowest;
@@ -78,6 +79,7 @@ module sdram_calibrate #(
     // last tap. It is small enough for distributed RAM, read and
     // written one bit per clock.
     reg  [15:0] runs [0:31];
+    reg  [15:0] run_word;
 
     wire [4:0]  run_address = walking ? walk : bit_index;
     wire [15:0] run_read    = runs[run_address];
@@ -122,9 +124,12 @@ module sdram_calibrate #(
             runs[walk] <= {next_state, next_first, next_last};
 
     // ---- read-back and measure ------------------------------------
-    wire [1:0]  sum_state = run_read[15:14];
-    wire [6:0]  sum_first = run_read[13:7];
-    wire [6:0]  sum_last  = run_read[6:0];
+    // The word read is registered before its width and centre are
+    // formed, because the RAM read and both adders do not fit in one
+    // clock at 166 MHz.
+    wire [1:0]  sum_state = run_word[15:14];
+    wire [6:0]  sum_first = run_word[13:7];
+    wire [6:0]  sum_last  = run_word[6:0];
     wire [7:0]  sum_width = {1'b0, sum_last} - {1'b0, sum_first} + 8'd1;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]  sum_total  = {1'b0, sum_first} + {1'b0, sum_last};
@@ -136,12 +141,16 @@ module sdram_calibrate #(
     wire        measure_missing = measure_width == 8'd0;
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
+            run_word <= 16'd0;
             bit_word <= 32'd0;
-        else if (sum_state == RUN_BEFORE)
-            bit_word <= 32'd0;
-        else
-            bit_word <= {8'd0, sum_width, 1'b0, sum_first, 1'b0, sum_centre};
+        end else begin
+            run_word <= run_read;
+            if (sum_state == RUN_BEFORE)
+                bit_word <= 32'd0;
+            else
+                bit_word <= {8'd0, sum_width, 1'b0, sum_first, 1'b0, sum_centre};
+        end
     end
 
     // ---------------------------------------------------------------
@@ -166,6 +175,7 @@ module sdram_calibrate #(
             failed          <= 1'b0;
             walk            <= 5'd0;
             walking         <= 1'b0;
+            fetch_valid     <= 1'b0;
             measure_valid   <= 1'b0;
             narrowest       <= 8'd0;
             lowest          <= 7'd0;
@@ -265,7 +275,7 @@ module sdram_calibrate #(
                     if (!measure_missing && measure_centre > highest)
                         highest <= measure_centre;
                 end
-                if (!walking && !measure_valid)
+                if (!walking && !fetch_valid && !measure_valid)
                     step <= C_DECIDE;
             end
 
@@ -288,7 +298,7 @@ module sdram_calibrate #(
             // have it set by its weight, so the 32 centres need no
             // registers of their own.
             C_PLANE:
-                if (!walking && !measure_valid) begin
+                if (!walking && !fetch_valid && !measure_valid) begin
                     step       <= C_MOVE;
                     moves      <= 7'd1 << plane;
                     move_phase <= 1'b0;
@@ -327,8 +337,8 @@ module sdram_calibrate #(
             endcase
 
             // ---- summary walks ------------------------------------
-            // Each bit is measured as its word is read and collected a
-            // clock behind the walk.
+            // Each bit's word is read, measured and then collected, two
+            // clocks behind the walk.
             if (step == C_SUM || step == C_PLANE) begin
                 if (walking) begin
                     walk <= walk + 5'd1;
@@ -338,7 +348,8 @@ module sdram_calibrate #(
                 if (measure_valid)
                     bit_flags <= {!measure_centre[plane], bit_flags[31:1]};
             end
-            measure_valid <= walking && (step == C_SUM || step == C_PLANE);
+            fetch_valid   <= walking && (step == C_SUM || step == C_PLANE);
+            measure_valid <= fetch_valid;
         end
     end
 
