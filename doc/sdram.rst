@@ -367,8 +367,9 @@ sequence is as follows.
 1. Every DELAYF is loaded to tap 0.
 2. One write burst puts the pattern below on the reserved line
    (section 2).
-3. For each tap from 0 to 127 the burst is read back, every bit of the
-   eight words is compared, and then every delay steps up one tap.
+3. For each tap from 0 to 127 the burst is read back and every bit of
+   the eight words is compared. The 32 results are then taken into the
+   runs, one DQ bit per clock, and every delay steps up one tap.
 4. For each DQ bit, the first run of passing taps gives its first and
    last tap. A run still passing at tap 127 is cut off there.
 5. Calibration fails when a bit has no passing tap or when the
@@ -401,14 +402,26 @@ the true centre, because the ends of a run are found to a tap and the
 centre is rounded down. A run of 10 taps keeps 4 whole taps (0.1 ns)
 from the chosen centre to its nearer end, which covers the drift.
 
+The runs are kept in a distributed RAM of 32 words, one per DQ bit,
+each holding the run state and the first and last tap (16 bits). The
+results of a tap are latched in 32 registers and walked through the
+RAM one bit per clock, so one update path serves every bit. Tap 0
+overwrites every word, and nothing is cleared before a sweep. The
+summary reads the 32 words once more, and ``CAL_BIT`` is read from the
+same RAM. On the way down a bit moves ``127 - centre`` taps, which is
+its centre inverted. The return goes by the seven bit planes of that
+count, from the highest. For each plane the RAM is read once to build
+the mask of the bits that have it set, and those bits then step down
+by the plane's weight, so no centre is held in registers.
+
 A pass takes one read per tap. The read is issued about four clocks
 after it is asked for, its eight words return after the read latency
-of 7 clocks, and the step takes two more, so a tap costs 21 clocks and
-the sweep about 2,700 clocks. Refresh keeps running and delays a few
-taps by up to 15 clocks. The summary takes 34 clocks and the return to
-the centres two clocks per tap above the lowest centre. Calibration
-takes about 22 us from the end of initialisation to ``ready``, and at
-most 25 us.
+of 7 clocks, the walk takes 32 clocks and the step one more, so a tap
+costs 52 clocks and the sweep about 6,660 clocks. Refresh keeps running
+and delays up to eight taps by up to 15 clocks each. The summary takes
+34 clocks. The return takes 127 steps of two clocks and six walks of
+34 clocks, about 460 clocks. Calibration takes about 57 us from the end
+of initialisation to ``ready``, and at most 60 us (7,500 clocks).
 
 6 Clock crossings
 =================
@@ -551,7 +564,7 @@ The rules below hold at the ports and pins of each channel, and the
 tests of calibration check against them.
 
 * ``ready`` is low from reset until calibration passes. It rises at most
-  25 us after the MODE REGISTER SET of the initialisation, and no port
+  60 us after the MODE REGISTER SET of the initialisation, and no port
   takes a transfer before it rises.
 * Between the MODE REGISTER SET and ``ready`` the device sees exactly one
   WRITE and 128 READs, all to bank 3, row 8191, column 0, besides
@@ -619,7 +632,8 @@ keeps every word.
 
 The first build of the sequencer reached 159.8 MHz alone, because the
 32-way select of a bit's run fed the summary in one clock. The select
-is now split over two clocks and shared with the read-back. In the
+was then split over two clocks and shared with the read-back, until the
+run RAM of section 7.3 took its place. In the
 first crossing check of the routed stand-in top level, the DELAYF
 controls were taken as fixed-phase hops into the DQ cells and failed
 by 2.646 ns. They are now an exception, because they change only while

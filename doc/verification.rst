@@ -1066,7 +1066,7 @@ Clean eye                  5.1 ns, no skew                             windows, 
 =========================  ==========================================  ================================
 
 In every scenario the device may report no error. Its refresh check
-(7.8 us) covers refresh during the sweep, which takes about 12 us.
+(7.8 us) covers refresh during the sweep, which takes about 53 us.
 
 10.5 Failure demonstrations
 ---------------------------
