@@ -6,6 +6,7 @@
 
 import argparse
 import concurrent.futures
+import fcntl
 import glob
 import hashlib
 import os
@@ -116,6 +117,14 @@ def build(variant, work, lanes, grade, jobs, netlist=None):
         key = digest(sources + expand(RTL_INCLUDES), " ".join(flags))
     folder = os.path.join(work, "sim", f"{variant}-{key}")
     binary = os.path.join(folder, "obj", "Vtb_top")
+    # Runs started together share one build, made by whichever takes the lock first.
+    os.makedirs(os.path.join(work, "sim"), exist_ok=True)
+    with open(folder + ".lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        return build_locked(folder, binary, flags, sources, jobs, variant)
+
+
+def build_locked(folder, binary, flags, sources, jobs, variant):
     if os.path.exists(os.path.join(folder, "built")):
         return binary
     shutil.rmtree(folder, ignore_errors=True)
@@ -153,7 +162,8 @@ def frame(case_dir, model, folder):
 
 def run_case(name, variant, binary, args):
     case_dir = os.path.join(args.cases, name)
-    folder = os.path.join(args.work, "runs", f"{name}.{variant}")
+    run_name = f"{name}@{args.tag}" if args.tag else name
+    folder = os.path.join(args.work, "runs", f"{run_name}.{variant}")
     os.makedirs(folder, exist_ok=True)
     for path in ("trace.txt", "sim.log", "compare.log", "coverage.dat"):
         if os.path.exists(os.path.join(folder, path)):
@@ -190,7 +200,7 @@ def run_case(name, variant, binary, args):
     if status != 0:
         return name, variant, False, f"simulator exit status {status}{wall}"
 
-    compare = [sys.executable, os.path.join(ROOT, "tests/top/compare.py"), trace, expect,
+    compare = [sys.executable, os.path.join(ROOT, args.checker), trace, expect,
                os.path.join(case_dir, "cands.txt"), "--name", name]
     if variant == "gate":
         compare.append("--no-candidates")
@@ -236,7 +246,7 @@ def summarize(results, misses, partial):
     unlisted = [label for label, ok, _ in results if not ok and label not in misses]
     fixed = [label for label in passed if label in misses]
     # A bit-level miss (case@variant) is checked only by a target that
-    # runs it.
+    # runs it, and a tagged run (case@tag) only by its own invocation.
     stale = [] if partial else [label for label in misses
                                 if label not in {r[0] for r in results} and "@" not in label]
 
@@ -269,6 +279,8 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--netlist", help="gate-level netlist for the gate variant")
     parser.add_argument("--compare", action="append", default=[], help="extra option for compare.py")
+    parser.add_argument("--tag", default="", help="run label suffix, for a case run again with other plusargs")
+    parser.add_argument("--checker", default="tests/top/compare.py", help="trace checker in place of compare.py")
     args = parser.parse_args()
 
     names = sorted(d for d in os.listdir(args.cases) if os.path.isdir(os.path.join(args.cases, d)))
@@ -308,7 +320,7 @@ def main():
         futures = [pool.submit(run_case, name, variant, binaries[variant], args) for name, variant in runs]
         for future in concurrent.futures.as_completed(futures):
             name, variant, passed, detail = future.result()
-            label = label_of(name, variant)
+            label = label_of(f"{name}@{args.tag}" if args.tag else name, variant)
             results.append((label, passed, detail))
             print(f"{'PASS' if passed else 'FAIL'} {label}: {detail}", flush=True)
 

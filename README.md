@@ -164,6 +164,6 @@ yet built, with its reason.
    after the host's recovery waits the host's 2 ms hold for its grant,
    which the word-link run of the same stream shows too, so the cause
    lies in the core. The receiver's own checks pass in both
-   (Verification, section 9.5). A host 300 ppm off frequency is caught
+   (Verification, section 10.5). A host 300 ppm off frequency is caught
    as a CRC burst, not as a drift alarm. The host retry rule of review
    row F3 is now run in `make top-rx` on the forwarded-clock build.
