@@ -287,7 +287,11 @@ module DELAYF #(
     // pin. Verilator takes the right side of a delayed nonblocking
     // assignment when it matures, so "Z <= #d A" loses every edge that
     // follows another within d. An edge that a smaller tap would move
-    // ahead of the one before it leaves right after that one.
+    // ahead of the one before it leaves right after that one. Z changes
+    // by a nonblocking assignment, so a flop clocked at the instant an
+    // edge leaves samples the level before it, whichever process the
+    // simulator runs first (a blocking one moved DQ 0's first passing
+    // tap by one in mem-cal-test under Icarus).
     always @(A) begin
         due[tail % DEPTH]   = $realtime + tap * TAP_PS / 1000.0;
         level[tail % DEPTH] = A;
@@ -298,7 +302,7 @@ module DELAYF #(
         wait (head != tail);
         if (due[head % DEPTH] > $realtime)
             #(due[head % DEPTH] - $realtime);
-        Z = level[head % DEPTH];
+        Z <= level[head % DEPTH];
         head = head + 1;
     end
 endmodule
