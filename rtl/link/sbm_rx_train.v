@@ -109,16 +109,18 @@ module sbm_rx_train #(
     reg        clock_lost;
     reg        training_seen;
 
-    reg [PAIRS-1:0] data_block;
-    reg [3:0]       blocks;
+    reg one_missing;
+    reg two_missing;
     always @* begin
-        blocks = 4'd0;
-        for (b = 0; b < PAIRS; b = b + 1) begin
-            data_block[b] = is_block(lane_bits[7*b +: 7]);
-            blocks        = blocks + {3'd0, data_block[b]};
-        end
+        one_missing = 1'b0;
+        two_missing = 1'b0;
+        for (b = 0; b < PAIRS; b = b + 1)
+            if (!is_block(lane_bits[7*b +: 7])) begin
+                two_missing = two_missing | one_missing;
+                one_missing = 1'b1;
+            end
     end
-    wire training_word = blocks >= PAIRS - 1;
+    wire training_word = !two_missing;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -198,27 +200,34 @@ module sbm_rx_train #(
     // The clock lane chooses the edge between runs of two words that is
     // nearest the middle. The first word of a tap stays in first[] until
     // the next tap's checks begin, so the runs read it from there.
-    reg  [6:0]       run_start [0:LANES-1];
+    reg  [6:0]       run_start [0:PAIRS-1];
     reg  [6:0]       run_word  [0:LANES-1];
     reg  [LANES-1:0] run_active;
+    reg  [PAIRS-1:0] restart;
     reg  [6:0]       last_pass;
 
     reg  [PAIRS-1:0] ended;
     reg  [PAIRS-1:0] ended_top;
-    reg  [6:0]       ended_start [0:PAIRS-1];
-    reg  [6:0]       ended_last;
     reg  [PAIRS-1:0] whole;
     reg              edge_found;
     reg  [6:0]       edge_tap;
     reg  [6:0]       edge_low;
-    reg  [6:0]       edge_high;
 
     reg  [LANES-1:0] chosen;
-    reg  [6:0]       target    [0:LANES-1];
-    reg  [6:0]       best_dist [0:LANES-1];
-    reg  [7:0]       width     [0:PAIRS-1];
+    reg  [6:0]       target [0:LANES-1];
     reg  [6:0]       clock_low;
     reg  [6:0]       clock_high;
+
+    wire [6:0]       ended_last  = verdict_tap - 1'b1;
+    wire             sweep_start = state == S_WAIT && clock_seen && training_seen;
+    wire [PAIRS-1:0] continued;
+
+    genvar g;
+    generate
+        for (g = 0; g < PAIRS; g = g + 1) begin : run
+            assign continued[g] = run_active[g] && pass[g] && first[g] == run_word[g];
+        end
+    endgenerate
 
     // ---- offers, two evaluators of four pairs each ------------------
     // Run ends hold for six words. Each evaluator takes one pair a word
@@ -240,10 +249,11 @@ module sbm_rx_train #(
     reg  [1:0] offer_index  [0:1];
     reg  [6:0] offer_tap    [0:1];
     reg  [6:0] offer_dist   [0:1];
+    reg  [6:0] offer_held   [0:1];
     reg  [7:0] offer_width  [0:1];
     wire [1:0] offer_better;
+    wire [1:0] offer_taken;
 
-    genvar g;
     generate
         for (g = 0; g < 2; g = g + 1) begin : evaluator
             wire [2:0] pair      = {g[0], pick};
@@ -256,6 +266,7 @@ module sbm_rx_train #(
                                              : picked_first[g] <= 7'd127 - HALF;
             wire       whole_run = !from_zero && !picked_top[g];
             wire [6:0] tap_of    = whole_run ? centre : cut_tap;
+            wire [3:0] held_lane = {1'b0, g[0], picked_index[g]};
             wire [3:0] lane      = {1'b0, g[0], offer_index[g]};
             wire [2:0] slot      = {g[0], offer_index[g]};
 
@@ -271,12 +282,13 @@ module sbm_rx_train #(
                     offer_index[g]  <= 2'd0;
                     offer_tap[g]    <= 7'd0;
                     offer_dist[g]   <= 7'd0;
+                    offer_held[g]   <= 7'd0;
                     offer_width[g]  <= 8'd0;
                 end else begin
                     picked_valid[g] <= state == S_SWEEP && picking && ended[pair];
                     picked_index[g] <= pick;
                     picked_top[g]   <= ended_top[pair];
-                    picked_first[g] <= ended_start[pair];
+                    picked_first[g] <= run_start[pair];
                     picked_last[g]  <= ended_top[pair] ? 7'd127 : ended_last;
 
                     offer[g]        <= picked_valid[g] && span >= EYE_SPAN && (whole_run || cut_fits);
@@ -284,46 +296,42 @@ module sbm_rx_train #(
                     offer_index[g]  <= picked_index[g];
                     offer_tap[g]    <= tap_of;
                     offer_dist[g]   <= distance(tap_of);
+                    offer_held[g]   <= distance(target[held_lane]);
                     offer_width[g]  <= {1'b0, span} + 8'd1;
                 end
             end
 
             assign offer_better[g] = !chosen[lane] || (offer_whole[g] && !whole[slot]) ||
-                                     (offer_whole[g] == whole[slot] && offer_dist[g] < best_dist[lane]);
+                                     (offer_whole[g] == whole[slot] && offer_dist[g] < offer_held[g]);
+            assign offer_taken[g]  = offer[g] && offer_better[g] && !sweep_start;
         end
     endgenerate
 
     wire [6:0] edge_mid = last_pass[6:1] + verdict_tap[6:1] + {6'd0, last_pass[0] & verdict_tap[0]};
 
-    wire sweep_start = state == S_WAIT && clock_seen && training_seen;
-
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             run_active <= {LANES{1'b0}};
+            restart    <= {PAIRS{1'b0}};
             ended      <= {PAIRS{1'b0}};
             ended_top  <= {PAIRS{1'b0}};
-            ended_last <= 7'd0;
             whole      <= {PAIRS{1'b0}};
             last_pass  <= 7'd0;
             edge_found <= 1'b0;
             edge_tap   <= 7'd0;
             edge_low   <= 7'd0;
-            edge_high  <= 7'd0;
             chosen     <= {LANES{1'b0}};
             clock_low  <= 7'd0;
             clock_high <= 7'd0;
             for (r = 0; r < LANES; r = r + 1) begin
+                run_word[r] <= 7'd0;
+                target[r]   <= 7'd0;
+            end
+            for (r = 0; r < PAIRS; r = r + 1)
                 run_start[r] <= 7'd0;
-                run_word[r]  <= 7'd0;
-                target[r]    <= 7'd0;
-                best_dist[r] <= 7'd0;
-            end
-            for (r = 0; r < PAIRS; r = r + 1) begin
-                ended_start[r] <= 7'd0;
-                width[r]       <= 8'd0;
-            end
         end else if (sweep_start) begin
             run_active <= {LANES{1'b0}};
+            restart    <= {PAIRS{1'b0}};
             ended      <= {PAIRS{1'b0}};
             whole      <= {PAIRS{1'b0}};
             edge_found <= 1'b0;
@@ -335,21 +343,14 @@ module sbm_rx_train #(
             // ends hold until the next verdict.
             edge_found <= 1'b0;
             if (verdict) begin
-                ended_last <= verdict_tap - 1'b1;
                 for (r = 0; r < PAIRS; r = r + 1) begin
-                    ended_start[r] <= run_start[r];
-                    if (run_active[r] && pass[r] && first[r] == run_word[r]) begin
-                        ended[r]     <= verdict_tap == 7'd127;
-                        ended_top[r] <= 1'b1;
-                    end else begin
-                        ended[r]     <= run_active[r];
-                        ended_top[r] <= 1'b0;
-                    end
+                    ended[r]     <= continued[r] ? verdict_tap == 7'd127 : run_active[r];
+                    ended_top[r] <= continued[r];
+                    restart[r]   <= pass[r] && !continued[r];
                     if (!pass[r])
                         run_active[r] <= 1'b0;
-                    else if (!run_active[r] || first[r] != run_word[r]) begin
+                    else if (!continued[r]) begin
                         run_active[r] <= 1'b1;
-                        run_start[r]  <= verdict_tap;
                         run_word[r]   <= first[r];
                     end
                 end
@@ -358,30 +359,47 @@ module sbm_rx_train #(
                     edge_found <= run_active[CLOCK] && first[CLOCK] != run_word[CLOCK];
                     edge_tap   <= edge_mid;
                     edge_low   <= run_word[CLOCK];
-                    edge_high  <= first[CLOCK];
                     run_active[CLOCK] <= 1'b1;
                     run_word[CLOCK]   <= first[CLOCK];
                     last_pass         <= verdict_tap;
                 end
             end
 
+            // ---- run starts -------------------------------------------
+            // A new run's first tap is written in word 2, after the
+            // evaluators have read the start of the run that it follows.
+            // None is written after tap 127, whose run ends the pairs
+            // may read again before the sweep is judged.
+            if (slot_word == 3'd2 && verdict_tap != 7'd127)
+                for (r = 0; r < PAIRS; r = r + 1)
+                    if (restart[r])
+                        run_start[r] <= verdict_tap;
+
             // ---- choices ----------------------------------------------
             for (r = 0; r < 2; r = r + 1)
-                if (offer[r] && offer_better[r]) begin
-                    chosen[{1'b0, r[0], offer_index[r]}]    <= 1'b1;
-                    whole[{r[0], offer_index[r]}]           <= offer_whole[r];
-                    target[{1'b0, r[0], offer_index[r]}]    <= offer_tap[r];
-                    best_dist[{1'b0, r[0], offer_index[r]}] <= offer_dist[r];
-                    width[{r[0], offer_index[r]}]           <= offer_width[r];
+                if (offer_taken[r]) begin
+                    chosen[{1'b0, r[0], offer_index[r]}] <= 1'b1;
+                    whole[{r[0], offer_index[r]}]        <= offer_whole[r];
+                    target[{1'b0, r[0], offer_index[r]}] <= offer_tap[r];
                 end
-            if (edge_found && (!chosen[CLOCK] || distance(edge_tap) < best_dist[CLOCK])) begin
-                chosen[CLOCK]    <= 1'b1;
-                target[CLOCK]    <= edge_tap;
-                best_dist[CLOCK] <= distance(edge_tap);
-                clock_low        <= edge_low;
-                clock_high       <= edge_high;
+            if (edge_found && (!chosen[CLOCK] || distance(edge_tap) < distance(target[CLOCK]))) begin
+                chosen[CLOCK] <= 1'b1;
+                target[CLOCK] <= edge_tap;
+                clock_low     <= edge_low;
+                clock_high    <= run_word[CLOCK];
             end
         end
+    end
+
+    // ---- chosen eye widths ------------------------------------------
+    reg  [7:0] width_low  [0:3];
+    reg  [7:0] width_high [0:3];
+
+    always @(posedge clk) begin
+        if (offer_taken[0])
+            width_low[offer_index[0]] <= offer_width[0];
+        if (offer_taken[1])
+            width_high[offer_index[1]] <= offer_width[1];
     end
 
     // ===============================================================
@@ -425,7 +443,14 @@ module sbm_rx_train #(
     // ===============================================================
     // Sequence and delay moves
     // ===============================================================
-    reg  [6:0]       tap [0:LANES-1];
+    // All nine delays step together except in the return, so the taps
+    // are kept as one common count. In tracking it is the offset from
+    // the chosen taps, modulo 128, and a range end is seen when it
+    // reaches the room above the highest choice or below the lowest.
+    reg  [6:0]       common;
+    reg              track_view;
+    reg  [6:0]       top_room;
+    reg  [6:0]       bottom_room;
     reg  [LANES-1:0] cflag_seen;
     reg              returning;
     reg              move_phase;
@@ -434,31 +459,34 @@ module sbm_rx_train #(
     reg              step_pending;
     reg              step_dir;
     reg  [12:0]      drift_words;
-    reg  [9:0]       net;
+    reg  [7:0]       net;
     reg              drift_alarm;
     reg              range_end;
     reg              sweep_failed;
     reg              sweep_passed;
 
-    wire [LANES-1:0] at_top;
-    wire [LANES-1:0] at_bottom;
     wire [LANES-1:0] returned;
-    wire [6:0]       tap_next [0:LANES-1];
     generate
         for (g = 0; g < LANES; g = g + 1) begin : lane
-            assign at_top[g]      = tap[g] == 7'd127;
-            assign at_bottom[g]   = tap[g] == 7'd0;
             assign returned[g]    = return_step == ~target[g];
-            assign tap_next[g]    = tap[g] + {{6{tracking && step_dir}}, 1'b1};
-            assign taps[7*g +: 7] = tap[g];
+            assign taps[7*g +: 7] = (target[g] & {7{track_view}}) + common;
         end
     endgenerate
 
+    // The net count of a window stays within +-127, because every
+    // delay stays within its range, so eight bits hold it.
+    localparam [7:0] DRIFT_HIGH = DRIFT_LIMIT[7:0];
+    localparam [7:0] DRIFT_LOW  = 8'd0 - DRIFT_LIMIT[7:0];
+
     wire [LANES-1:0] sweep_fail_mask = ~chosen | ~cflag_seen;
+    wire [LANES-1:0] still_moving    = moving & ~returned;
+    wire [6:0]       common_next     = common + {{6{tracking && step_dir}}, 1'b1};
+    wire             at_top          = common == top_room;
+    wire             at_bottom       = common == bottom_room;
     wire             step_now        = tracking && !step_up && !step_down && step_pending;
     wire             window_end      = tracking && drift_words == DRIFT_LAST;
-    wire [9:0]       net_next        = !step_now ? net : step_dir ? net - 1'b1 : net + 1'b1;
-    wire [9:0]       net_magnitude   = net_next[9] ? -net_next : net_next;
+    wire [7:0]       net_next        = !step_now ? net : step_dir ? net - 1'b1 : net + 1'b1;
+    wire             drift_over      = net_next[7] ? net_next <= DRIFT_LOW : net_next >= DRIFT_HIGH;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -473,6 +501,10 @@ module sbm_rx_train #(
             sweep_tap       <= 8'd0;
             cflag_seen      <= {LANES{1'b0}};
             finish          <= 2'd0;
+            common          <= 7'd0;
+            track_view      <= 1'b0;
+            top_room        <= 7'd0;
+            bottom_room     <= 7'd0;
             returning       <= 1'b0;
             move_phase      <= 1'b0;
             return_step     <= 7'd0;
@@ -481,13 +513,11 @@ module sbm_rx_train #(
             step_pending    <= 1'b0;
             step_dir        <= 1'b0;
             drift_words     <= 13'd0;
-            net             <= 10'd0;
+            net             <= 8'd0;
             drift_alarm     <= 1'b0;
             range_end       <= 1'b0;
             sweep_failed    <= 1'b0;
             sweep_passed    <= 1'b0;
-            for (s = 0; s < LANES; s = s + 1)
-                tap[s] <= 7'd0;
         end else begin
             delay_move   <= {LANES{1'b0}};
             retrain      <= 1'b0;
@@ -508,8 +538,8 @@ module sbm_rx_train #(
                 tracking        <= 1'b0;
                 returning       <= 1'b0;
                 finish          <= 2'd0;
-                for (s = 0; s < LANES; s = s + 1)
-                    tap[s] <= 7'd0;
+                common          <= 7'd0;
+                track_view      <= 1'b0;
                 if (clock_seen && training_seen) begin
                     state       <= S_SWEEP;
                     delay_loadn <= 1'b1;
@@ -525,8 +555,7 @@ module sbm_rx_train #(
                     sweep_tap <= sweep_tap + 1'b1;
                 if (slot_word == 3'd5 && sweep_tap < 8'd127) begin
                     delay_move <= {LANES{1'b1}};
-                    for (s = 0; s < LANES; s = s + 1)
-                        tap[s] <= tap_next[s];
+                    common     <= common_next;
                 end
 
                 // The sweep is judged in word 4 of the slot after the
@@ -556,7 +585,9 @@ module sbm_rx_train #(
 
             // ---- return to the choices, then word alignment ---------
             // Every delay starts at tap 127, so lane l stops after
-            // 127 - target, which is ~target, steps down.
+            // 127 - target, which is ~target, steps down. The first
+            // lane to stop gives the room above the choices, and the
+            // last gives the lowest choice.
             S_ALIGN: begin
                 if (returning) begin
                     move_phase <= !move_phase;
@@ -564,16 +595,19 @@ module sbm_rx_train #(
                         delay_move  <= moving;
                         return_step <= return_step + 1'b1;
                     end else begin
-                        moving <= moving & ~returned;
-                        if ((moving & ~returned) == {LANES{1'b0}}) begin
+                        moving <= still_moving;
+                        if (&moving && |returned)
+                            top_room <= return_step;
+                        if (still_moving == {LANES{1'b0}}) begin
                             returning    <= 1'b0;
                             move_phase   <= 1'b0;
                             align_enable <= 1'b1;
                             tracking     <= 1'b1;
                             drift_words  <= 13'd0;
-                            net          <= 10'd0;
-                            for (s = 0; s < LANES; s = s + 1)
-                                tap[s] <= target[s];
+                            net          <= 8'd0;
+                            common       <= 7'd0;
+                            track_view   <= 1'b1;
+                            bottom_room  <= return_step + 1'b1;
                         end
                     end
                 end else if (aligned)
@@ -591,7 +625,7 @@ module sbm_rx_train #(
             // delay walked back through a bit time would corrupt frames.
             if (tracking) begin
                 if (step_up || step_down) begin
-                    if ((step_up && |at_top) || (step_down && |at_bottom)) begin
+                    if ((step_up && at_top) || (step_down && at_bottom)) begin
                         range_end <= 1'b1;
                         retrain   <= 1'b1;
                         state     <= S_WAIT;
@@ -604,16 +638,15 @@ module sbm_rx_train #(
                 end else if (step_pending) begin
                     step_pending <= 1'b0;
                     delay_move   <= {LANES{1'b1}};
-                    for (s = 0; s < LANES; s = s + 1)
-                        tap[s] <= tap_next[s];
+                    common       <= common_next;
                 end
 
                 // ---- drift window -----------------------------------
                 drift_words <= drift_words + 1'b1;
                 net         <= net_next;
                 if (window_end) begin
-                    net <= 10'd0;
-                    if (net_magnitude >= DRIFT_LIMIT) begin
+                    net <= 8'd0;
+                    if (drift_over) begin
                         drift_alarm <= 1'b1;
                         retrain     <= 1'b1;
                         state       <= S_WAIT;
@@ -638,13 +671,9 @@ module sbm_rx_train #(
     reg        clock_lost_seen;
     reg        eye_walk;
     reg  [3:0] eye_index;
-    reg  [7:0] net_saturated;
 
-    always @* begin
-        net_saturated = net_next[7:0];
-        if (!net_next[9] && net_next > 10'd127) net_saturated = 8'h7F;
-        if (net_next[9] && net_next < 10'h381)  net_saturated = 8'h81;
-    end
+    wire [2:0] eye_read  = sweep_passed ? 3'd0 : eye_index[2:0];
+    wire [7:0] eye_width = eye_read[2] ? width_high[eye_read[1:0]] : width_low[eye_read[1:0]];
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -669,7 +698,7 @@ module sbm_rx_train #(
             if (clock_lost_seen) sticky[2] <= 1'b1;
 
             if (window_end)
-                drift_net <= net_saturated;
+                drift_net <= net_next;
 
             if (sweep_failed) begin
                 failed     <= sweep_fail_mask;
@@ -681,11 +710,11 @@ module sbm_rx_train #(
                 failed        <= {LANES{1'b0}};
                 eye_walk      <= 1'b1;
                 eye_index     <= 4'd1;
-                eye_narrowest <= width[0];
-                eye_widest    <= width[0];
+                eye_narrowest <= eye_width;
+                eye_widest    <= eye_width;
             end else if (eye_walk) begin
-                if (width[eye_index[2:0]] < eye_narrowest) eye_narrowest <= width[eye_index[2:0]];
-                if (width[eye_index[2:0]] > eye_widest)    eye_widest    <= width[eye_index[2:0]];
+                if (eye_width < eye_narrowest) eye_narrowest <= eye_width;
+                if (eye_width > eye_widest)    eye_widest    <= eye_width;
                 eye_index <= eye_index + 1'b1;
                 if (eye_index == PAIRS - 1)
                     eye_walk <= 1'b0;

@@ -31,12 +31,12 @@ plant() {
     fi
 }
 
-plant "choice"             's/offer_dist\[g\] < best_dist\[lane\]/offer_dist[g] > best_dist[lane]/'
+plant "choice"             's/offer_dist\[g\] < offer_held\[g\]/offer_dist[g] > offer_held[g]/'
 plant "ends and EYE_MIN"   's/picked_first\[g\] <= 7.d127 - HALF;/picked_first[g] <= 7'"'"'d127;/'
 plant "ends and EYE_MIN"   's/span >= EYE_SPAN \&\&/span >= EYE_SPAN - 7'"'"'d2 \&\&/'
 plant "offsets and window" 's/delay_move   <= {LANES{1.b1}};/delay_move   <= {{PAIRS{1'"'"'b1}}, 1'"'"'b0};/'
-plant "range end"          's/if ((step_up \&\& |at_top) || (step_down \&\& |at_bottom)) begin/if (1'"'"'b0) begin/'
-plant "drift alarm"        's/^                if (window_end) begin/                if (window_end || net_magnitude >= DRIFT_LIMIT) begin/'
+plant "range end"          's/if ((step_up \&\& at_top) || (step_down \&\& at_bottom)) begin/if (1'"'"'b0) begin/'
+plant "drift alarm"        's/^                if (window_end) begin/                if (window_end || drift_over) begin/'
 plant "clock lost"         's/clock_lost *<= clock_flat \&\& flat_run == 2.d3;/clock_lost <= clock_flat \&\& flat_run >= 2'"'"'d2;/'
 
 echo "planted trainer faults caught $caught, missed $missed"
