@@ -250,7 +250,7 @@ module sbm_rx_train #(
     reg  [6:0] offer_tap    [0:1];
     reg  [6:0] offer_dist   [0:1];
     reg  [6:0] offer_held   [0:1];
-    reg  [7:0] offer_width  [0:1];
+    reg  [6:0] offer_span   [0:1];
     wire [1:0] offer_better;
     wire [1:0] offer_taken;
 
@@ -283,7 +283,7 @@ module sbm_rx_train #(
                     offer_tap[g]    <= 7'd0;
                     offer_dist[g]   <= 7'd0;
                     offer_held[g]   <= 7'd0;
-                    offer_width[g]  <= 8'd0;
+                    offer_span[g]   <= 7'd0;
                 end else begin
                     picked_valid[g] <= state == S_SWEEP && picking && ended[pair];
                     picked_index[g] <= pick;
@@ -297,7 +297,7 @@ module sbm_rx_train #(
                     offer_tap[g]    <= tap_of;
                     offer_dist[g]   <= distance(tap_of);
                     offer_held[g]   <= distance(target[held_lane]);
-                    offer_width[g]  <= {1'b0, span} + 8'd1;
+                    offer_span[g]   <= span;
                 end
             end
 
@@ -391,15 +391,15 @@ module sbm_rx_train #(
         end
     end
 
-    // ---- chosen eye widths ------------------------------------------
-    reg  [7:0] width_low  [0:3];
-    reg  [7:0] width_high [0:3];
+    // ---- spans of the chosen eyes -----------------------------------
+    reg  [6:0] span_low  [0:3];
+    reg  [6:0] span_high [0:3];
 
     always @(posedge clk) begin
         if (offer_taken[0])
-            width_low[offer_index[0]] <= offer_width[0];
+            span_low[offer_index[0]] <= offer_span[0];
         if (offer_taken[1])
-            width_high[offer_index[1]] <= offer_width[1];
+            span_high[offer_index[1]] <= offer_span[1];
     end
 
     // ===============================================================
@@ -465,11 +465,15 @@ module sbm_rx_train #(
     reg              sweep_failed;
     reg              sweep_passed;
 
+    // Each lane's adder gives its tap in tracking and, in the return,
+    // all ones once the lane has come down to its choice.
+    wire [6:0]       addend = returning ? return_step : common;
     wire [LANES-1:0] returned;
     generate
         for (g = 0; g < LANES; g = g + 1) begin : lane
-            assign returned[g]    = return_step == ~target[g];
-            assign taps[7*g +: 7] = (target[g] & {7{track_view}}) + common;
+            wire [6:0] sum = target[g] + addend;
+            assign returned[g]    = &sum;
+            assign taps[7*g +: 7] = track_view ? sum : common;
         end
     endgenerate
 
@@ -673,7 +677,8 @@ module sbm_rx_train #(
     reg  [3:0] eye_index;
 
     wire [2:0] eye_read  = sweep_passed ? 3'd0 : eye_index[2:0];
-    wire [7:0] eye_width = eye_read[2] ? width_high[eye_read[1:0]] : width_low[eye_read[1:0]];
+    wire [6:0] eye_span  = eye_read[2] ? span_high[eye_read[1:0]] : span_low[eye_read[1:0]];
+    wire [7:0] eye_width = {1'b0, eye_span} + 8'd1;
 
     always @(posedge clk or posedge rst) begin
         if (rst)
