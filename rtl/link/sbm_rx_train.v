@@ -90,7 +90,7 @@ module sbm_rx_train #(
         end
     endfunction
 
-    integer b, c, r, s;
+    integer b, c, r;
 
     // ---- lane words -----------------------------------------------
     wire [6:0] clock_word = lane_bits[7*CLOCK +: 7];
