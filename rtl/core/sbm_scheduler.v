@@ -708,12 +708,14 @@ module sbm_scheduler #(
             if (flush | count_restart) begin
                 // After training the host sends the interrupted picture
                 // again from its start, and its PICTURE_START may repeat
-                // the bank exactly.
+                // the bank exactly. Before the first header since reset
+                // last_bank holds its reset value, so the loaded bank is
+                // taken when last_bank names an empty one.
                 pf_on        <= 1'b0;
                 pf_guess     <= 1'b1;
                 guess_grants <= 3'd0;
                 pf_skip      <= 3'd0;
-                fresh        <= {last_bank, ~last_bank} & bank_valid;
+                fresh        <= (bank_valid[last_bank] ? {last_bank, ~last_bank} : 2'b11) & bank_valid;
                 older_fresh  <= last_bank;
                 pf_settle    <= PF_SETTLE;
             end else if (pf_on & loaded[pf_bank]) begin

@@ -892,6 +892,22 @@ int main(int argc, char **argv)
         tb.run();
         check.expect(tb.flushed_reports == 0, "restart: %d CTUs reported as flushed", tb.flushed_reports);
     }
+    {   // Training before the first header since reset, with the picture
+        // in bank 1 and its PICTURE_START sent again unchanged. The grant
+        // must restart in bank 1 although last_bank still names bank 0.
+        Config cfg;
+        cfg.name = "restart before a header";
+        add_picture(cfg, {1, 60, 900, 256, 128, false});
+        add_picture(cfg, {1, 60, 900, 256, 128, false});
+        cfg.ctus.erase(cfg.ctus.begin(), cfg.ctus.begin() + 2);
+        cfg.flush_at = 3000;
+        cfg.restart = true;
+        cfg.after_flush = 2;
+        cfg.max_cycles = 40000;
+        Tb tb(check, cfg);
+        tb.run();
+        check.expect(tb.reports == 2, "restart before a header: %d reports", tb.reports);
+    }
     {   // A flush after the last CTU of a picture. Grants follow the
         // guess before the next picture starts in the other bank, and
         // every task must still read its own CTU's window.
