@@ -213,12 +213,13 @@ it, and says where that test does not exist yet.
 |      | back about 71 taps in traffic, sampling the  |          | a move that would leave the range raises | clock lane below tap 0; one FLUSH of |
 |      | transition region for about 34 words, so the |          | LINK_DOWN cause 3, a FLUSH of reason 5   | reason 5, RX_STATUS range end, no    |
 |      | frame in flight fails its CRC and a lost     |          | and a retrain (Interfaces, sections 8.3  | bad frame, all 18 messages equal the |
-|      | reference block stalls a slot's watermark.   |          | and 14.1).                               | model's. A listed miss, because      |
-|      |                                              |          |                                          | after the host's recovery four CTU   |
-|      |                                              |          |                                          | grants are held 2 ms each (also on   |
-|      |                                              |          |                                          | the word link, so in the core). make |
-|      |                                              |          |                                          | link-test (train): range end in the  |
-|      |                                              |          |                                          | trainer testbench.                   |
+|      | reference block stalls a slot's watermark.   |          | and 14.1).                               | model's. Passes since 734a88e.       |
+|      |                                              |          |                                          | Before that fix of the scheduler,    |
+|      |                                              |          |                                          | four CTU grants were held 2 ms each  |
+|      |                                              |          |                                          | after the host's recovery, on the    |
+|      |                                              |          |                                          | word link too (Verification, section |
+|      |                                              |          |                                          | 10.5). make link-test (train): range |
+|      |                                              |          |                                          | end in the trainer testbench.        |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | L2   | One sample per bit cannot tell the eye       | High     | The word-clock lane is read as a ninth   | make top-rx: rx_wander at bit level, |
 |      | centre from 400 ps off it, so a common drift |          | lane and kept on its edge as the phase   | a 1,000 ps triangle that crosses 80  |
@@ -271,7 +272,7 @@ C1 is closed in the default build by the trained receiver and stays
 open in the ``SBM_RX_FWD_PLL`` build, whose realignment after a lost
 link clock waits for a PLL lock with a data-sheet maximum of 15 ms. R7
 is missed by the grade-7 uni-predicted load (84.7 % against 87.3 %).
-The bit-level cases of L1 and L3 are listed misses for the reasons
-given in their rows. P1 to P7 wait for the per-8x8 RTL. A row whose
-last column says that a test does not exist yet is a miss until that
-test runs.
+The bit-level case of L3 is a listed miss for the reason given in its
+row, and that of L1 passes since 734a88e. P1 to P7 wait for the
+per-8x8 RTL. A row whose last column says that a test does not exist
+yet is a miss until that test runs.

@@ -2346,8 +2346,13 @@ changes, and a load of the bank under the target restarts it at (0, 0).
 A flush and ``count_restart`` from the parser (training) set the grant
 to 0 and end every promise, and the target restarts at (0, 0) of the bank
 of the last CTU header, because the host sends that picture again from
-its start (section 11.5). The host may instead go on with the picture in
-the other bank, so the restart is a guess until the next header. While
+its start (section 11.5). Before the first CTU header since power-up or
+a core reset there is no such bank. The target then restarts in bank 0
+if it is loaded and otherwise in bank 1, and if neither is loaded it
+starts at the next load. A host that trains after its first
+PICTURE_START and before its first CTU therefore gets its grant for the
+picture that it sends again. The host may instead go on with the picture
+in the other bank, so the restart is a guess until the next header. While
 it holds, a load of the other bank moves the target to (0, 0) of that
 bank, and a load of either bank restarts the target past the CTUs
 granted since the flush, because the host spends those grants on the

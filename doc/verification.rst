@@ -320,15 +320,18 @@ f9b69b4, which holds that fix and the calibrated SDRAM channels, all 30
 runs of ``make top-test JOBS=2 TOP_JOBS=2`` pass (the 28 cases at word
 level, and ra_basic at bit level with each receiver).
 
-``tests/top/known_misses.txt`` lists none of these cases. It lists the two
-bit-level receiver runs (section 10.5) and one calibration run (section 11.6).
+``tests/top/known_misses.txt`` lists none of these cases. It lists the
+bit-level run of rx_clock_return (section 10.5) and one calibration run
+(section 11.6).
 
 6 Known misses
 ==============
 
-No word-link case of ``top-test`` is a known miss. The bit-level runs
-of rx_clock_return and rx_range_end are listed misses (section 10.5),
-and so is the calibration run ``ra_basic@outside_a`` (section 11.6).
+No word-link case of ``top-test`` is a known miss. The bit-level run
+of rx_clock_return is a listed miss (section 10.5), and so is the
+calibration run ``ra_basic@outside_a`` (section 11.6). The bit-level run
+of rx_range_end was listed until the scheduler fix of 734a88e and now
+passes (section 10.5).
 The last word-link miss, cx_flush_result_order, came from the store
 manager. With the minimum training run the first CTU arrives
 47 us after power-up, before the SDRAM channels end their 100 us
@@ -1160,7 +1163,8 @@ cx_flush_result_order and rx_clock_return.
 ----------------------------
 
 The runs found the items below. The first was fixed in the test
-models, and the two RTL failures stay as listed misses.
+models and the third in the scheduler, and the failure of
+rx_clock_return stays as a listed miss.
 
 - The DELAYF model lost edges under Verilator at taps above one bit
   time (section 10.1). Every bit-level run before the fix would have
@@ -1170,11 +1174,46 @@ models, and the two RTL failures stay as listed misses.
   count none. The data pairs hold still during the 4 words before the
   clock lane is seen lost, and the deframer takes those words into the
   open frame.
-- In rx_range_end each CTU after the host's recovery waits the host's
-  2 ms hold for its grant. The word-link run of the same stream shows
-  the same wait, so the cause is in the core and not in the receiver.
-  The stream trains, rewrites a live slot and sends the PICTURE_START
-  of a picture whose start had already been taken.
+- In rx_range_end each CTU after the host's recovery waited the host's
+  2 ms hold for its grant, at bit level and on the word link alike. The
+  stream loads picture 1 into bank 1 and sends none of its CTUs before
+  the host trains, after the receiver-retrain FLUSH at bit level and
+  with no FLUSH on the word link. Training restarts the scheduler's
+  prefetch target in the bank of the last CTU header. With no header
+  since power-up that register still held its reset value and named
+  bank 0, which was never loaded, so the target stayed off. The
+  PICTURE_START sent again after training repeated bank 1 exactly and
+  was not a load, so nothing started the target. The grant stayed at 0
+  until the host's hold ran out, and after the two CTUs sent on the
+  hold the host's count stayed ahead of the grant, so every later CTU
+  waited too. A probe added to the scheduler for one word-link run
+  before the fix, and not kept, printed the lines below.
+
+  ::
+
+      1334.9 us  count_restart  bank_valid 2'b10  last_bank 0  fresh 00  pf_on 0
+      3417.3 us  header CTU 0   ctu_grant 0 (held 2 ms)
+      5641.5 us  grant          pf_bank 0 (picture 2)  ctu_grant 0 -> 1
+
+  Since 734a88e the target restarts in the loaded bank when the bank of
+  the last header is not loaded (Interfaces, section 16.2). The
+  scheduler testbench has a restart before the first header, which
+  times out on the RTL before the fix. The results are given below.
+
+  ================  ===============  ==============================
+  Run               Before 734a88e   At 734a88e
+  ================  ===============  ==============================
+  rx_range_end      FAIL, 4 grants   PASS, worst latency 136.0 us
+  (word link)       held 2 ms
+  rx_range_end      listed miss      PASS, worst latency 136.2 us
+  (bit level)
+  ================  ===============  ==============================
+
+  At 734a88e ``make top-test TOP_JOBS=4`` passed 31 of its 32 runs, the
+  listed miss rx_clock_return@bit being the one failure, and ``make
+  top-rx TOP_JOBS=4`` passed all six runs. ``make core-test`` and ``make
+  lint`` pass there too. The planted faults and the whole-design
+  synthesis were not run for this change.
 - A probe of rx_drift at 300 ppm, run by hand and not kept as a case,
   shows that a host far off frequency is caught as a CRC burst (FLUSH of
   reason 2) 6 us after the offset starts, not as a drift alarm. Tracking

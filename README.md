@@ -158,12 +158,14 @@ yet built, with its reason.
    transmitter changes follow, and both grades must then be closed
    again.
 
-9. **Trained receiver, two listed misses at bit level.** In
+9. **Trained receiver, one listed miss at bit level.** In
    rx_clock_return the frame cut by the stopped clock is counted as a
-   bad frame, which the model does not count. In rx_range_end every CTU
-   after the host's recovery waits the host's 2 ms hold for its grant,
-   which the word-link run of the same stream shows too, so the cause
-   lies in the core. The receiver's own checks pass in both
-   (Verification, section 10.5). A host 300 ppm off frequency is caught
+   bad frame, which the model does not count. The receiver's own checks
+   pass (Verification, section 10.5). rx_range_end, listed until
+   734a88e, now passes at word and bit level. Its CTUs waited the
+   host's 2 ms hold for their grants because training before the first
+   CTU header since power-up restarted the scheduler's prefetch target
+   in bank 0, which was never loaded, while the host sent its picture
+   again in bank 1. A host 300 ppm off frequency is caught
    as a CRC burst, not as a drift alarm. The host retry rule of review
    row F3 is now run in `make top-rx` on the forwarded-clock build.
