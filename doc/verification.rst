@@ -155,6 +155,7 @@ Plusarg                  Default     Meaning
 ``+cal_fail=``           0           channels expected to fail calibration, 1 A, 2 B
 ``+cal_reset_access``    off         hold a read at both channel ports after an sdram
                                      reset until ready
+``+first_wait_us=``      0           lengthen the stream's first wait to this many us
 =======================  ==========  ================================================
 
 3 Comparison
@@ -327,8 +328,9 @@ bit-level receiver runs (section 10.5) and one calibration run (section 11.6).
 ==============
 
 No word-link case of ``top-test`` is a known miss. The bit-level runs
-of rx_clock_return and rx_range_end are listed misses (section 10.5),
-and so is the calibration run ``ra_basic@outside_a`` (section 11.6).
+of rx_clock_return and rx_range_end are listed misses (section 10.5).
+The calibration run ``ra_basic@outside_a`` was a listed miss until the
+calibration merge and passes now (section 11.6).
 The last word-link miss, cx_flush_result_order, came from the store
 manager. With the minimum training run the first CTU arrives
 47 us after power-up, before the SDRAM channels end their 100 us
@@ -1283,7 +1285,12 @@ In the device model a round trip of 7.7 ns leaves the word open for
 the first 4 taps, under the minimum of 10, and at 10.5 ns every tap
 sees the word before, so no tap passes. The runs that fail calibration
 are judged by ``tests/top/check_cal_fail.py`` in place of the
-comparison, with ``+cal_fail`` naming the failing channels.
+comparison, with ``+cal_fail`` naming the failing channels. Their host
+waits 250 us at power-up (``+first_wait_us=250``) before it trains.
+A failed calibration is flushed about 165 us after power-up and the
+parser then waits for training, which a host sends after the FLUSH.
+The replayed stream cannot train again in its middle, so it trains once
+after the FLUSH instead.
 
 11.3 Checks
 -----------
@@ -1459,14 +1466,22 @@ never took it. The three runs whose calibration failed each sent one
 FLUSH of reason 6 at 132.6 us, during the host's first training,
 dropped all 408 reference blocks and flagged all 2,200 candidates.
 
-``ra_basic@outside_a`` is a known miss. With channel A failed and
-channel B calibrated, the store manager treats the store as failed and
-issues every fill without waiting for the channels, but channel B is
-ready and takes the reads. Its beats are never taken, because the store
-manager merges beats only while both channels are up, so channel B's
-response queue overflows (440 RTL check lines, ``SDRAM CHANNEL ERROR:
-response queue overflow``). The host-visible outcome was as specified
-and ``check_cal_fail.py`` passed it.
+``ra_basic@outside_a`` was then a known miss. With channel A failed and
+channel B calibrated, channel B's response queue overflowed (440 RTL
+check lines, ``SDRAM CHANNEL ERROR: response queue overflow``), while
+the host-visible outcome was as specified.
+
+After the calibration tests were merged with the trained receiver and
+the store manager's run hold (ba9da3f), and calibration grew to about
+57 us, the failed runs sent their FLUSH of reason 6 at 164.6 us, after
+the host's training had ended at 44.7 us. The parser waited for a
+training that the stream never sent, and every reference block after
+the first eight waited the host's 2 ms hold for its grant, so
+``ra_basic@outside`` failed in CI at 4b78f7e. With the host's 250 us
+wait of section 11.2, ``make top-cal`` passes all 11 runs, each in 34
+to 71 s, ``ra_basic@outside_a`` included, with no RTL check line. Its
+overflow was last seen at 9cc4e7b, whose store manager did not yet hold
+collocated runs for the channels, and it was not traced further.
 
 ``make top-cal-short`` (the 7.0 ns, 7.7 ns and reset runs) took 1
 minute 17 seconds at 9cc4e7b with the testbench built, which
@@ -1491,6 +1506,15 @@ The items below are not checked by any run.
   windows are checked at unit level only.
 - A calibration that fails after an sdram reset in traffic, and the
   FLUSH and training that follow it, are not run.
+- No reference block reaches the store manager before a failed
+  calibration at power-up, because the host of those runs trains after
+  the FLUSH. By reading the RTL, blocks taken before the failure stay
+  in the store manager's queue with their buffers busy until an sdram
+  reset, because a failed channel never takes them. The grant is not
+  held by them, since the host's training after the FLUSH restarts it
+  at 8 and a failed store takes sub-headers without a buffer. A trial
+  change that drops such blocks at the failure was run once and not
+  kept.
 - No run changes the round trip after calibration (the budget's
   +-0.1 ns drift).
 - The window of the model is checked from the capture clock's rising

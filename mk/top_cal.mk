@@ -12,7 +12,9 @@ CAL_TRIP_OUTSIDE := 7.7
 CAL_TRIP_FAR     := 10.5
 
 CAL_RUN  = $(TOP_RUN) --plusarg +cal_check
-CAL_FAIL = --checker tests/top/check_cal_fail.py
+# A failed calibration ends about 165 us after power-up with a FLUSH,
+# after which the host must train, so these hosts wait 250 us first.
+CAL_FAIL = --checker tests/top/check_cal_fail.py --plusarg +first_wait_us=250
 
 TEST_TARGETS    += top-cal-short
 RELEASE_TARGETS += top-cal

@@ -576,6 +576,14 @@ module tb_top;
     integer    words_file;
     integer    line_length;
     integer    wait_us;
+
+    // +first_wait_us=N lengthens the stream's first wait to N us. The
+    // failed-calibration runs use it so that the host trains after the
+    // FLUSH of reason 6, since a replayed stream cannot train again
+    // after a FLUSH as a host would.
+    integer    first_wait_us = 0;
+    reg        first_wait_done = 1'b0;
+    initial if (!$value$plusargs("first_wait_us=%d", first_wait_us)) first_wait_us = 0;
     integer    words_sent = 0;
     integer    train_run = 0;
     reg [8*80-1:0] line;
@@ -894,6 +902,9 @@ module tb_top;
                         if (wait_us < 0)
                             unparsed;
                         else begin
+                            if (!first_wait_done && first_wait_us > wait_us)
+                                wait_us = first_wait_us;
+                            first_wait_done = 1'b1;
                             $fwrite(trace, "%0d W %0d\n", $time, wait_us);
                             hold_start = $realtime;
                             while ($realtime - hold_start < 1000.0 * wait_us)
