@@ -72,6 +72,10 @@ module sdram_calibrate #(
     reg  [6:0]  moves;
     reg         move_phase;
 
+    // The moves reach the DELAYF beside every DQ pin, so they leave
+    // through one more register and the sequence decides them locally.
+    reg  [31:0] move_bits;
+
     // ---------------------------------------------------------------
     // Per-bit runs
     // ---------------------------------------------------------------
@@ -165,7 +169,7 @@ module sdram_calibrate #(
             request_write   <= 1'b0;
             delay_loadn     <= 1'b1;
             delay_direction <= 1'b0;
-            delay_move      <= 32'd0;
+            move_bits       <= 32'd0;
             tap             <= 7'd0;
             wait_count      <= 3'd0;
             words           <= 3'd0;
@@ -249,7 +253,7 @@ module sdram_calibrate #(
                     end else begin
                         step       <= C_STEP;
                         walking    <= 1'b0;
-                        delay_move <= 32'hFFFF_FFFF;
+                        move_bits  <= 32'hFFFF_FFFF;
                     end
                 end
             end
@@ -257,7 +261,7 @@ module sdram_calibrate #(
             // The read after a step leaves the controller at least six
             // clocks later, long after the delays have settled.
             C_STEP: begin
-                delay_move <= 32'd0;
+                move_bits  <= 32'd0;
                 tap        <= tap + 7'd1;
                 step       <= C_READ;
                 request    <= 1'b1;
@@ -307,9 +311,9 @@ module sdram_calibrate #(
             C_MOVE: begin
                 move_phase <= !move_phase;
                 if (move_phase) begin
-                    delay_move <= 32'd0;
+                    move_bits <= 32'd0;
                 end else if (moves > 7'd0) begin
-                    delay_move <= bit_flags;
+                    move_bits  <= bit_flags;
                     moves      <= moves - 7'd1;
                 end else if (plane == 3'd0) begin
                     step <= C_DONE;
@@ -352,6 +356,12 @@ module sdram_calibrate #(
             measure_valid <= fetch_valid;
         end
     end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            delay_move <= 32'd0;
+        else
+            delay_move <= move_bits;
 
     // ---------------------------------------------------------------
     // Results
