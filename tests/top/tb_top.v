@@ -553,6 +553,8 @@ module tb_top;
                    end else if (cal_reading && out_type == `MSG_REG_DATA)
                        cal_take_answer;
                    else begin
+                       if (out_type == `MSG_FLUSH && out_beats == 1 && out_payload[0][3:0] == 4'd6)
+                           cal_flush_seen = 1'b1;
                        $fwrite(trace, "%0d M %02h", $time, out_type);
                        for (k = 0; k < out_beats; k = k + 1) begin
                            for (j = 0; j < 8; j = j + 1)
@@ -701,6 +703,8 @@ module tb_top;
                 if (in_words_left == 0 && in_type == `MSG_CTU_LUMA && luma_frames == 8)
                     $fwrite(trace, "%0d L %02h\n", $time + 7, in_ctu);
             end else if (w == TRAIN_WORD) begin
+                if (cal_fail != 2'b00 && link_start_ns < 0.0 && train_run == 0)
+                    hold_for_cal_flush;
                 if (train_run < train_cap) send(w);
                 train_run = train_run + 1;
                 host_seq    = 7'd0;
@@ -1465,6 +1469,7 @@ module tb_top;
 
     reg        cal_check = 1'b0;
     reg  [1:0] cal_fail = 2'b00;
+    reg        cal_flush_seen = 1'b0;
     reg        cal_reset_access = 1'b0;
     reg        cal_reading = 1'b0;
     reg        cal_answered = 1'b0;
@@ -1477,6 +1482,21 @@ module tb_top;
         cal_reset_access = $test$plusargs("cal_reset_access");
         cal_found        = $value$plusargs("cal_fail=%d", cal_fail);
     end
+
+    // ---- first training after a failed calibration ----------------
+    // The case streams train once, at power-up, and do not follow a
+    // FLUSH that the FPGA sends of its own accord. The host therefore
+    // holds its first training until the FLUSH of reason 6 has come, so
+    // the parser's wait for training ends with the stream's own run.
+    task hold_for_cal_flush;
+        begin
+            hold_start = $realtime;
+            while (!cal_flush_seen && $realtime - hold_start < 1.0e6)
+                send_idle;
+            if (!cal_flush_seen)
+                note_error("no FLUSH of reason 6 within 1 ms of power-up training");
+        end
+    endtask
 
     // ---- register access over the link ----------------------------
     // A one-beat frame with the stream's running counts, after which
