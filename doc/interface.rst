@@ -1309,10 +1309,15 @@ channel's calibration status shows done and failed, and registers it on
 entry. While it is high, every sub-header is taken as a cut one: its
 block takes no buffer, its beats are dropped, its credit is returned,
 no slot is renewed and ``ev_cal_dropped`` pulses once for it (counted
-in BLOCK_DROPPED). Fills and collocated runs are issued without waiting
-for the channels and answered as while the channels are not ready.
-Blocks that were already in a buffer stay there until the next sdram
-reset, and training sets the grant afresh (section 13.2).
+in BLOCK_DROPPED). Fills and collocated runs still wait for their
+commit checks but not for the channels. They are answered as while the
+channels are not ready, in acceptance order, with every beat of a fill
+and exactly ``2 * count`` beats of a run, and no burst is sent to
+either channel. A channel that passed its calibration is ready and
+would otherwise take the bursts, and since its beats are never merged
+its response queue would overflow. Blocks that were already in a buffer
+stay there until the next sdram reset, and training sets the grant
+afresh (section 13.2).
 
 13.2 Slot state and credits
 ---------------------------

@@ -1325,8 +1325,12 @@ module store_manager (
                               col_committed_now && (sdram_up || store_failed);
 
             // ---- issue -------------------------------------------
-            cha_rd_req_valid <= issue_a;
-            chb_rd_req_valid <= issue_b;
+            // A failed store answers from the tracker alone and sends no
+            // burst. A channel that passed its calibration is ready and
+            // would take one, but its beats are merged only while both
+            // channels are up, so its response queue would overflow.
+            cha_rd_req_valid <= issue_a && !store_failed;
+            chb_rd_req_valid <= issue_b && !store_failed;
 
             if (issue_fill) begin
                 track_tail <= track_tail + 6'd1;
@@ -1441,8 +1445,12 @@ module store_manager (
 `ifndef SYNTHESIS
     // ---- simulation checks ---------------------------------------
     integer q;
+    reg     store_failed_q;
 
     always @(posedge clk) begin
+        store_failed_q <= store_failed;
+        if ((cha_rd_req_valid || chb_rd_req_valid) && store_failed && store_failed_q)
+            $display("STORE MANAGER ERROR: read burst sent while the store has failed at %0t", $realtime);
         if (sdram_up && ((a_beat_valid && a_bursts == 5'd0) || (b_beat_valid && b_bursts == 5'd0)))
             $display("STORE MANAGER ERROR: beat with no burst outstanding at %0t", $realtime);
         if ((a_beat_valid && a_wr - a_rd == 4'd8) || (b_beat_valid && b_wr - b_rd == 4'd8))

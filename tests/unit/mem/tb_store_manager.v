@@ -76,6 +76,10 @@ module tb_store_manager;
     wire [23:0] b_blk;
     wire [2:0]  b_blk_done_buffer;
 
+    // failed store, as the core forms it from both channels
+    wire [31:0] a_cal_status, b_cal_status;
+    wire        cal_failed = (a_cal_status[0] && a_cal_status[1]) || (b_cal_status[0] && b_cal_status[1]);
+
     store_manager dut (
         .clk (clk_core), .rst (rst_core),
         .rb_valid (rb_valid), .rb_ready (rb_ready), .rb_first (rb_first), .rb_last (rb_last),
@@ -97,7 +101,7 @@ module tb_store_manager;
         .chb_wb_wr_en (b_wb_wr_en), .chb_wb_wr_addr (b_wb_wr_addr), .chb_wb_wr_data (b_wb_wr_data),
         .chb_blk_valid (b_blk_valid), .chb_blk_ready (b_blk_ready), .chb_blk (b_blk),
         .chb_blk_done (b_blk_done), .chb_blk_done_buffer (b_blk_done_buffer), .chb_ready (b_ready),
-        .wbuf_over_quarter (wbuf_over_quarter), .cal_failed (1'b0), .ev_cal_dropped ()
+        .wbuf_over_quarter (wbuf_over_quarter), .cal_failed (cal_failed), .ev_cal_dropped ()
     );
 
     // ---------------------------------------------------------------
@@ -126,7 +130,7 @@ module tb_store_manager;
         .blk_valid (a_blk_valid), .blk_ready (a_blk_ready), .blk (a_blk),
         .blk_done (a_blk_done), .blk_done_buffer (a_blk_done_buffer),
         .wbuf_over_quarter (wbuf_over_quarter), .ready (a_ready),
-        .cal_index (5'd0), .cal_status (), .cal_bit ()
+        .cal_index (5'd0), .cal_status (a_cal_status), .cal_bit ()
     );
 
     sdram_channel #(.INIT_WAIT (260), .CAPTURE_PHASE (CAPTURE_PHASE)) channel_b (
@@ -141,7 +145,7 @@ module tb_store_manager;
         .blk_valid (b_blk_valid), .blk_ready (b_blk_ready), .blk (b_blk),
         .blk_done (b_blk_done), .blk_done_buffer (b_blk_done_buffer),
         .wbuf_over_quarter (wbuf_over_quarter), .ready (b_ready),
-        .cal_index (5'd0), .cal_status (), .cal_bit ()
+        .cal_index (5'd0), .cal_status (b_cal_status), .cal_bit ()
     );
 
     sdram_model #(.T_POWERUP_NS (2000.0), .NAME ("channel A")) device_a (
@@ -494,6 +498,21 @@ module tb_store_manager;
     always @(posedge clk_core)
         if (dut.take_head && dut.flush_q)
             taken_at_flush = taken_at_flush + 1;
+
+    // bursts that either channel port takes while the store has failed
+    integer failed_bursts = 0;
+    always @(posedge clk_core)
+        if (cal_failed && ((a_rd_req_valid && a_rd_req_ready) || (b_rd_req_valid && b_rd_req_ready)))
+            failed_bursts = failed_bursts + 1;
+
+    task reset_sdram;
+        begin
+            @(posedge clk_sdram);
+            rst_sdram <= 1'b1;
+            repeat (6) @(posedge clk_sdram);
+            rst_sdram <= 1'b0;
+        end
+    endtask
     integer rewrites_before;
 
     initial begin
@@ -951,6 +970,54 @@ module tb_store_manager;
                 queue_fill(2, gen_of(2), 0, row, row, 1'b0, 1'b1, 1'b1);
             wait_requests;
         end
+
+        // ---- channel A fails its calibration ----------------------
+        // Every DQ bit of device A is blurred to an eye under the
+        // minimum window, so after an sdram reset channel A fails and
+        // channel B passes and turns ready. Fills of a lost generation
+        // and runs over both channels' chunks must be answered at once
+        // and in order with no burst taken by either port, and blocks
+        // are dropped with their credits returned.
+        wait_committed;
+        for (i = 0; i < 32; i = i + 1)
+            device_a.set_bit_timing(i, 0.0, 2.6);
+        reset_sdram;
+        count = 0;
+        while (!(b_ready && cal_failed) && count < 100000) begin
+            @(posedge clk_core);
+            count = count + 1;
+        end
+        expect_value("channel B ready and the store failed", b_ready && cal_failed, 1);
+        expect_value("channel A ready after a failed calibration", a_ready, 0);
+        repeat (4) @(posedge clk_core);
+        restart_credits;
+        for (row = 0; row < 24; row = row + 1)
+            queue_fill(2, 8'd201, 0, row, row, 1'b0, 1'b0, 1'b0);
+        for (count = 0; count < 12; count = count + 1) begin
+            queue_col(3, count % 3, count % 5, 8 - count % 4);
+            col_check[(col_tail - 1) % 256] = 1'b0;
+        end
+        wait_requests;
+        for (row = 0; row < 12; row = row + 1)
+            send_block(2, 1'b0, row, row == 0, 16'd90, BEATS, 5000 + row);
+        repeat (10) @(posedge clk_core);
+        expect_value("grant with the store failed", ref_grant, (8 + blocks_started) & 255);
+        expect_value("watermark with the store failed", wm_luma(2), 0);
+        expect_value("bursts taken with the store failed", failed_bursts, 0);
+
+        // calibration passes again, first access after it
+        for (i = 0; i < 32; i = i + 1)
+            device_a.set_bit_timing(i, 0.0, 0.0);
+        reset_sdram;
+        while (!(a_ready && b_ready))
+            @(posedge clk_core);
+        expect_value("store failed after a passing calibration", cal_failed, 0);
+        restart_credits;
+        store_block(2, 1'b0, 0, 1'b1, 16'd91, 5100);
+        store_block(2, 1'b0, 1, 1'b0, 16'd91, 5101);
+        wait_committed;
+        queue_fill(2, gen_of(2), 0, 1, 1, 1'b0, 1'b1, 1'b1);
+        wait_requests;
 
         // ---- verdict ----------------------------------------------
         $display("device errors %0d %0d, sub-header stalls %0d",
