@@ -491,6 +491,12 @@ module tb_top;
     reg         probe_waiting = 1'b0;
     reg         probe_answered = 1'b0;
 
+    // Calibration flags are declared before the monitor and the driver
+    // use them, because Icarus binds no name ahead of its declaration.
+    reg         cal_reading = 1'b0;
+    reg  [1:0]  cal_fail = 2'b00;
+    reg         cal_flush_seen = 1'b0;
+
     task take_grants;
         input [7:0] ctu;
         input [7:0] ref_count;
@@ -1468,10 +1474,7 @@ module tb_top;
     localparam real    TAP_NS       = 0.025;
 
     reg        cal_check = 1'b0;
-    reg  [1:0] cal_fail = 2'b00;
-    reg        cal_flush_seen = 1'b0;
     reg        cal_reset_access = 1'b0;
-    reg        cal_reading = 1'b0;
     reg        cal_answered = 1'b0;
     reg [63:0] cal_answer;
     integer    cal_runs_due = 1;
