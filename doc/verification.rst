@@ -321,15 +321,16 @@ runs of ``make top-test JOBS=2 TOP_JOBS=2`` pass (the 28 cases at word
 level, and ra_basic at bit level with each receiver).
 
 ``tests/top/known_misses.txt`` lists none of these cases. It lists the two
-bit-level receiver runs (section 10.5) and one calibration run (section 11.6).
+bit-level receiver runs (section 10.5).
 
 6 Known misses
 ==============
 
 No word-link case of ``top-test`` is a known miss. The bit-level runs
-of rx_clock_return and rx_range_end are listed misses (section 10.5),
-and so is the calibration run ``ra_basic@outside_a`` (section 11.6).
-The last word-link miss, cx_flush_result_order, came from the store
+of rx_clock_return and rx_range_end are listed misses (section 10.5).
+The calibration run ``ra_basic@outside_a`` was listed until the store
+manager fix of fcddf8d and the testbench hold of fcf9a94 (section
+11.6). The last word-link miss, cx_flush_result_order, came from the store
 manager. With the minimum training run the first CTU arrives
 47 us after power-up, before the SDRAM channels end their 100 us
 power-up wait. The store manager started its collocated run while the
@@ -1285,6 +1286,14 @@ sees the word before, so no tap passes. The runs that fail calibration
 are judged by ``tests/top/check_cal_fail.py`` in place of the
 comparison, with ``+cal_fail`` naming the failing channels.
 
+In those runs the host holds its first training until the FLUSH of
+reason 6 has come, and the run fails when none comes within 1 ms. The
+case streams train once, at power-up, and follow no FLUSH that the
+FPGA sends of its own accord. With the minimum training run of 1,152
+words the link is up at 44.7 us, while a calibration that fails at
+power-up is reported at 164.6 us, so without the hold the parser would
+wait for a training that never comes.
+
 11.3 Checks
 -----------
 
@@ -1378,12 +1387,26 @@ Clean eye                  5.1 ns, no skew                             windows, 
 In every scenario the device may report no error. Its refresh check
 (7.8 us) covers refresh during the sweep, which takes about 53 us.
 
+The store manager testbench (``make mem-store-test``) fails one
+channel in the same way. Every DQ bit of device A gets a blur of
+2.6 ns, which leaves an eye of 0.1 ns, and the sdram domain is reset,
+so channel A fails and channel B passes and turns ready. The store
+manager's ``cal_failed`` is formed from both status words as the core
+forms it. Fills of a lost generation and collocated runs over both
+channels' chunks must then be answered in order, with no burst taken
+by either port, and twelve blocks must return their credits. The blur
+is then removed and, after another sdram reset, a block is stored and
+read back.
+
 11.5 Failure demonstrations
 ---------------------------
 
 Each check was seen to fail on a bad input. The runs are listed below.
 The unit faults are planted in copies by ``make mem-plant``
-(``tests/unit/mem/plant.sh``), and all 11 were caught at d32900f. The
+(``tests/unit/mem/plant.sh``), and all 11 were caught at d32900f. At
+fcddf8d all 48 plants of the target were caught, among them the store
+manager's new one, which sends channel B's bursts while the store has
+failed. The
 top-level ones were run by hand, the RTL and testbench faults in
 copies of the repository at 2a546c1.
 
@@ -1415,6 +1438,11 @@ Top, passed channel             7.7 ns run as a passing case                    
                                                                                 an extra FLUSH, 2,200 candidates
 Top, every calibration check    the runs of ``top-cal`` on the RTL before       FAIL, every run, with no sweep, CAL
                                 calibration was added (9e0ceeb)                 registers reading 0 and SADs differing
+Unit, failed store              the store manager of fcf9a94, which sends       FAIL, 28 bursts taken, 40 lines of
+                                bursts while the store has failed, in the       response queue overflow from channel B
+                                testbench of fcddf8d
+Top, failed store               the same issue in ``ra_basic@outside_a``        FAIL, 64 RTL check lines (burst sent
+                                                                                while the store has failed)
 ==============================  ==============================================  ========================================
 
 The held-request fault of the testbench was its own, found while the
@@ -1426,47 +1454,68 @@ it releases it.
 11.6 Results
 ------------
 
-``make top-cal`` was run at 9cc4e7b (the calibration RTL of the
-``cal`` branch up to d062777 merged), two simulations at a time, in 6
-minutes 43 seconds including the testbench build on two cores. The
-table below gives each run's result, the calibration it read back (the
-same on all 32 bits of a channel) and the simulator's wall time.
+``make top-cal`` was run at fcddf8d with the known miss removed, two
+simulations at a time, in 7 minutes 1 second including the testbench
+build on two cores. The table below gives each run's result, the
+calibration it read back (the same on all 32 bits of a channel) and
+the simulator's wall time.
 
 =======================  =============  ====================================  =======  ==========
 Run                      Round trip     Calibration read back                 Result   Wall time
 =======================  =============  ====================================  =======  ==========
-ra_basic@trip3.7         3.7 ns         taps 0 to 127, centre 63              pass     45 s
-ra_basic@trip5.1         5.1 ns         taps 0 to 107, centre 53              pass     40 s
-ra_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     42 s
-ra_basic@apart           A 3.7, B 7.0   A centre 63, B centre 15              pass     43 s
-ld_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     58 s
-reset_sdram@trip7.0      7.0 ns         as at 7.0 ns, twice, CAL_RUNS 2       pass     48 s
-reset_sdram@trip3.7      3.7 ns         as at 3.7 ns, twice, CAL_RUNS 2       pass     48 s
-reset_core@trip7.0       7.0 ns         as at 7.0 ns, CAL_RUNS 0 after the    pass     50 s
+ra_basic@trip3.7         3.7 ns         taps 0 to 127, centre 63              pass     46 s
+ra_basic@trip5.1         5.1 ns         taps 0 to 107, centre 53              pass     48 s
+ra_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     45 s
+ra_basic@apart           A 3.7, B 7.0   A centre 63, B centre 15              pass     57 s
+ld_basic@trip7.0         7.0 ns         taps 0 to 31, centre 15               pass     77 s
+reset_sdram@trip7.0      7.0 ns         as at 7.0 ns, twice, CAL_RUNS 2       pass     62 s
+reset_sdram@trip3.7      3.7 ns         as at 3.7 ns, twice, CAL_RUNS 2       pass     61 s
+reset_core@trip7.0       7.0 ns         as at 7.0 ns, CAL_RUNS 0 after the    pass     61 s
                                         core reset
-ra_basic@outside         7.7 ns         failed, narrowest 4 taps              pass     35 s
-ra_basic@outside_a       A 7.7, B 5.1   A failed, B as at 5.1 ns              miss     34 s
-ra_basic@far             10.5 ns        failed, no passing tap                pass     33 s
+ra_basic@outside         7.7 ns         failed, narrowest 4 taps              pass     32 s
+ra_basic@outside_a       A 7.7, B 5.1   A failed, B as at 5.1 ns              pass     33 s
+ra_basic@far             10.5 ns        failed, no passing tap                pass     32 s
 =======================  =============  ====================================  =======  ==========
 
 Every passing run matched the model in all its messages, candidates and
 tasks, and its devices saw only the calibration line from each
 initialisation until ready, with 128 reads and one write of it each
-time. In the reset runs the request held from the first core clock
-after the release (1,685.9 us) was taken off when the channels turned
-ready 123.8 us later (13,002 core clocks at 7.0 ns), and the port
-never took it. The three runs whose calibration failed each sent one
-FLUSH of reason 6 at 132.6 us, during the host's first training,
-dropped all 408 reference blocks and flagged all 2,200 candidates.
+time. In reset_sdram@trip7.0 the request held from the first core
+clock after the release (850.1 us) was taken off when the channels
+turned ready 157.9 us later (16,577 core clocks), and the port never
+took it. The three runs whose calibration failed each sent one FLUSH
+of reason 6 at 164.6 us, before the host's held training, dropped all
+408 reference blocks and flagged all 2,200 candidates.
 
-``ra_basic@outside_a`` is a known miss. With channel A failed and
-channel B calibrated, the store manager treats the store as failed and
-issues every fill without waiting for the channels, but channel B is
-ready and takes the reads. Its beats are never taken, because the store
-manager merges beats only while both channels are up, so channel B's
-response queue overflows (440 RTL check lines, ``SDRAM CHANNEL ERROR:
-response queue overflow``). The host-visible outcome was as specified
-and ``check_cal_fail.py`` passed it.
+At 4b78f7e ``ra_basic@outside_a`` was a listed miss and
+``ra_basic@outside`` failed as well. Both ran to the 20 ms limit with
+``grant withheld for 2 ms`` from block 8 on and no RESULT, because the
+FLUSH of reason 6 came after the stream's only training (section
+11.2). With the testbench hold of fcf9a94 both passed on that RTL, so
+the top-level run no longer showed the listed cause. That cause lay in
+the store manager. A failed store answers fills and runs at once, yet
+it still sent their bursts to both channels. Channel B had passed and
+was ready, so it took them, but the store manager merges beats only
+while both channels are up. Channel B's response queue then overflowed,
+as 440 check lines showed at 9cc4e7b. In ra_basic every burst of the
+failed store belongs to a collocated run on channel A, which is not
+ready and takes none, so the case does not reach channel B.
+
+Since fcddf8d a failed store sends no burst at all (Interfaces,
+section 13.1). The store manager testbench shows the overflow on the
+old RTL (section 11.4), and a new check of the store manager reports
+any burst sent while the store has failed, which the old RTL trips 64
+times in ``ra_basic@outside_a``. The results are compared below.
+
+=============================  ===================================  ===================================
+Run                            Before (4b78f7e)                     After (fcddf8d)
+=============================  ===================================  ===================================
+``ra_basic@outside_a``         limit at 20 ms, 9 grant errors,      pass, 33 s
+                               listed miss
+``ra_basic@outside``           limit at 20 ms, 9 grant errors       pass, 32 s
+Store manager testbench,       28 bursts taken, 40 response queue   pass
+channel A failed               overflow lines (old RTL)
+=============================  ===================================  ===================================
 
 ``make top-cal-short`` (the 7.0 ns, 7.7 ns and reset runs) took 1
 minute 17 seconds at 9cc4e7b with the testbench built, which
@@ -1477,6 +1526,14 @@ seconds, and they add about 2 minutes to CI in all. ``make mem-test``,
 ``mem-cal-test`` and the 11 calibration plants pass again at 6c1a79d,
 and ``make top-test`` passes all 25 runs at 2a546c1 with the testbench
 of this section in place and ``+cal_check`` off.
+
+At fcddf8d ``make mem-test`` and ``mem-cal-test`` pass, ``make lint``
+is clean and ``make top-test TOP_JOBS=3`` passes 31 runs, with
+rx_clock_return@bit as its listed miss. ``make top-icarus`` did not
+elaborate at 4b78f7e, because the testbench read ``cal_reading`` ahead
+of its declaration. With the declarations moved in 983d001 it passes,
+and ``top-cal-short``, ``top-cal-outside-a`` and ``top-cal-far`` pass
+again there.
 
 11.7 Not covered
 ----------------
@@ -1491,6 +1548,12 @@ The items below are not checked by any run.
   windows are checked at unit level only.
 - A calibration that fails after an sdram reset in traffic, and the
   FLUSH and training that follow it, are not run.
+- At power-up too, the host's training after a FLUSH of reason 6 is not
+  run, because the host holds its first training until that FLUSH has
+  come (section 11.2).
+- No top-level run has a failed store that would send a burst toward
+  channel B, so the overflow of section 11.6 is shown in the store
+  manager testbench only.
 - No run changes the round trip after calibration (the budget's
   +-0.1 ns drift).
 - The window of the model is checked from the capture clock's rising
