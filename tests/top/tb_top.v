@@ -491,6 +491,12 @@ module tb_top;
     reg         probe_waiting = 1'b0;
     reg         probe_answered = 1'b0;
 
+    // Calibration flags are declared before the monitor and the driver
+    // use them, because Icarus binds no name ahead of its declaration.
+    reg         cal_reading = 1'b0;
+    reg  [1:0]  cal_fail = 2'b00;
+    reg         cal_flush_seen = 1'b0;
+
     task take_grants;
         input [7:0] ctu;
         input [7:0] ref_count;
@@ -553,6 +559,8 @@ module tb_top;
                    end else if (cal_reading && out_type == `MSG_REG_DATA)
                        cal_take_answer;
                    else begin
+                       if (out_type == `MSG_FLUSH && out_beats == 1 && out_payload[0][3:0] == 4'd6)
+                           cal_flush_seen = 1'b1;
                        $fwrite(trace, "%0d M %02h", $time, out_type);
                        for (k = 0; k < out_beats; k = k + 1) begin
                            for (j = 0; j < 8; j = j + 1)
@@ -576,14 +584,6 @@ module tb_top;
     integer    words_file;
     integer    line_length;
     integer    wait_us;
-
-    // +first_wait_us=N lengthens the stream's first wait to N us. The
-    // failed-calibration runs use it so that the host trains after the
-    // FLUSH of reason 6, since a replayed stream cannot train again
-    // after a FLUSH as a host would.
-    integer    first_wait_us = 0;
-    reg        first_wait_done = 1'b0;
-    initial if (!$value$plusargs("first_wait_us=%d", first_wait_us)) first_wait_us = 0;
     integer    words_sent = 0;
     integer    train_run = 0;
     reg [8*80-1:0] line;
@@ -709,6 +709,8 @@ module tb_top;
                 if (in_words_left == 0 && in_type == `MSG_CTU_LUMA && luma_frames == 8)
                     $fwrite(trace, "%0d L %02h\n", $time + 7, in_ctu);
             end else if (w == TRAIN_WORD) begin
+                if (cal_fail != 2'b00 && link_start_ns < 0.0 && train_run == 0)
+                    hold_for_cal_flush;
                 if (train_run < train_cap) send(w);
                 train_run = train_run + 1;
                 host_seq    = 7'd0;
@@ -902,9 +904,6 @@ module tb_top;
                         if (wait_us < 0)
                             unparsed;
                         else begin
-                            if (!first_wait_done && first_wait_us > wait_us)
-                                wait_us = first_wait_us;
-                            first_wait_done = 1'b1;
                             $fwrite(trace, "%0d W %0d\n", $time, wait_us);
                             hold_start = $realtime;
                             while ($realtime - hold_start < 1000.0 * wait_us)
@@ -1475,9 +1474,7 @@ module tb_top;
     localparam real    TAP_NS       = 0.025;
 
     reg        cal_check = 1'b0;
-    reg  [1:0] cal_fail = 2'b00;
     reg        cal_reset_access = 1'b0;
-    reg        cal_reading = 1'b0;
     reg        cal_answered = 1'b0;
     reg [63:0] cal_answer;
     integer    cal_runs_due = 1;
@@ -1488,6 +1485,21 @@ module tb_top;
         cal_reset_access = $test$plusargs("cal_reset_access");
         cal_found        = $value$plusargs("cal_fail=%d", cal_fail);
     end
+
+    // ---- first training after a failed calibration ----------------
+    // The case streams train once, at power-up, and do not follow a
+    // FLUSH that the FPGA sends of its own accord. The host therefore
+    // holds its first training until the FLUSH of reason 6 has come, so
+    // the parser's wait for training ends with the stream's own run.
+    task hold_for_cal_flush;
+        begin
+            hold_start = $realtime;
+            while (!cal_flush_seen && $realtime - hold_start < 1.0e6)
+                send_idle;
+            if (!cal_flush_seen)
+                note_error("no FLUSH of reason 6 within 1 ms of power-up training");
+        end
+    endtask
 
     // ---- register access over the link ----------------------------
     // A one-beat frame with the stream's running counts, after which
