@@ -97,16 +97,30 @@ module sdram_calibrate #(
     // A bit passes a tap when none of its eight words differed. Only
     // the first run counts, and a run still open at tap 127 is cut off
     // there. Tap 0 ignores what the last calibration left behind.
-    wire        walk_pass  = !bit_flags[0];
-    wire [1:0]  walk_state = (tap == 7'd0) ? RUN_BEFORE : run_read[15:14];
+    // A bit's word is written back a clock after it is read, from the
+    // registered read, because the address select, the RAM read and
+    // the update in one clock missed 125 MHz in the full device. The
+    // walk reads a new bit every clock, so no write meets its read.
+    reg         walk_write;
+    reg  [4:0]  walk_address;
+    reg         walk_flag;
+
+    always @(posedge clk) begin
+        walk_write   <= step == C_WALK;
+        walk_address <= walk;
+        walk_flag    <= bit_flags[0];
+    end
+
+    wire        walk_pass  = !walk_flag;
+    wire [1:0]  walk_state = (tap == 7'd0) ? RUN_BEFORE : run_word[15:14];
     reg  [1:0]  next_state;
     reg  [6:0]  next_first;
     reg  [6:0]  next_last;
 
     always @* begin
         next_state = walk_state;
-        next_first = run_read[13:7];
-        next_last  = run_read[6:0];
+        next_first = run_word[13:7];
+        next_last  = run_word[6:0];
         case (walk_state)
         RUN_BEFORE:
             if (walk_pass) begin
@@ -124,8 +138,8 @@ module sdram_calibrate #(
     end
 
     always @(posedge clk)
-        if (step == C_WALK)
-            runs[walk] <= {next_state, next_first, next_last};
+        if (walk_write)
+            runs[walk_address] <= {next_state, next_first, next_last};
 
     // ---- read-back and measure ------------------------------------
     // The word read is registered before its width and centre are
