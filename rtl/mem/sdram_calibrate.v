@@ -75,6 +75,7 @@ module sdram_calibrate #(
     // The moves reach the DELAYF beside every DQ pin, so they leave
     // through one more register and the sequence decides them locally.
     reg  [31:0] move_bits;
+    wire        moves_left = moves > 7'd0;
 
     // ---------------------------------------------------------------
     // Per-bit runs
@@ -183,7 +184,6 @@ module sdram_calibrate #(
             request_write   <= 1'b0;
             delay_loadn     <= 1'b1;
             delay_direction <= 1'b0;
-            move_bits       <= 32'd0;
             tap             <= 7'd0;
             wait_count      <= 3'd0;
             words           <= 3'd0;
@@ -267,7 +267,6 @@ module sdram_calibrate #(
                     end else begin
                         step       <= C_STEP;
                         walking    <= 1'b0;
-                        move_bits  <= 32'hFFFF_FFFF;
                     end
                 end
             end
@@ -275,7 +274,6 @@ module sdram_calibrate #(
             // The read after a step leaves the controller at least six
             // clocks later, long after the delays have settled.
             C_STEP: begin
-                move_bits  <= 32'd0;
                 tap        <= tap + 7'd1;
                 step       <= C_READ;
                 request    <= 1'b1;
@@ -324,17 +322,16 @@ module sdram_calibrate #(
 
             C_MOVE: begin
                 move_phase <= !move_phase;
-                if (move_phase) begin
-                    move_bits <= 32'd0;
-                end else if (moves > 7'd0) begin
-                    move_bits  <= bit_flags;
-                    moves      <= moves - 7'd1;
-                end else if (plane == 3'd0) begin
-                    step <= C_DONE;
-                end else begin
-                    step    <= C_PLANE;
-                    plane   <= plane - 3'd1;
-                    walking <= 1'b1;
+                if (!move_phase) begin
+                    if (moves_left) begin
+                        moves <= moves - 7'd1;
+                    end else if (plane == 3'd0) begin
+                        step <= C_DONE;
+                    end else begin
+                        step    <= C_PLANE;
+                        plane   <= plane - 3'd1;
+                        walking <= 1'b1;
+                    end
                 end
             end
 
@@ -371,11 +368,30 @@ module sdram_calibrate #(
         end
     end
 
+    // ---- DELAYF moves -----------------------------------------------
+    // Every delay steps up after each tap but the last, and in the
+    // return the bits of the plane step down on every other clock. The
+    // decisions come from registers of their own, apart from the
+    // sequence, because the moves fan out to 32 registers.
+    reg walk_end;
+    reg tap_end;
+
+    always @(posedge clk) begin
+        walk_end <= walk == 5'd30;
+        tap_end  <= tap == 7'd127;
+    end
+
+    wire moving_all  = step == C_WALK && walk_end && !tap_end;
+    wire moving_bits = step == C_MOVE && !move_phase && moves_left;
+
     always @(posedge clk or posedge rst)
-        if (rst)
+        if (rst) begin
+            move_bits  <= 32'd0;
             delay_move <= 32'd0;
-        else
+        end else begin
+            move_bits  <= moving_all ? 32'hFFFF_FFFF : moving_bits ? bit_flags : 32'd0;
             delay_move <= move_bits;
+        end
 
     // ---------------------------------------------------------------
     // Results

@@ -77,7 +77,7 @@ plant store rtl/mem/store_manager.v "s/chb_rd_req_valid <= issue_b \&\& !store_f
 plant cal rtl/mem/sdram_calibrate.v "s/wire \[6:0\]  sum_centre = sum_total\[7:1\];/wire [6:0] sum_centre = sum_total[7:1] + 7'd1;/"
 plant cal rtl/mem/sdram_calibrate.v "s/                next_first = tap;/                next_first = tap + 7'd1;/"
 plant cal rtl/mem/sdram_calibrate.v "s/if (missing || narrowest < MIN_TAPS\[7:0\])/if (missing || narrowest < MIN_TAPS[7:0] - 8'd3)/"
-plant cal rtl/mem/sdram_calibrate.v "s/end else if (moves > 7'd0) begin/end else if (moves >= 7'd0) begin/"
+plant cal rtl/mem/sdram_calibrate.v "s/wire        moves_left = moves > 7'd0;/wire        moves_left = moves >= 7'd0;/"
 plant cal rtl/mem/sdram_calibrate.v "s/if (!measure_missing \&\& measure_centre > highest)/if (!measure_missing \&\& measure_centre < highest)/"
 plant cal rtl/mem/sdram_calibrate.v "s/                    failed  <= 1'b1;//"
 plant cal rtl/mem/sdram_channel.v "s/wire refresh_due_next = run \&\& (/wire refresh_due_next = run \&\& !cal_active \&\& (/"
