@@ -637,10 +637,22 @@ run RAM of section 7.3 took its place. In the
 first crossing check of the routed stand-in top level, the DELAYF
 controls were taken as fixed-phase hops into the DQ cells and failed
 by 2.646 ns. They are now an exception, because they change only while
-no read data is in flight. The whole design was not placed and routed.
-The failure path was run only in the two runs by hand above, and the
-BLOCK_DROPPED count and the calibration registers were not read in
-them.
+no read data is in flight. The failure path was run only in the two
+runs by hand above, and the BLOCK_DROPPED count and the calibration
+registers were not read in them.
+
+In the first whole-design place and route with the run RAM (4b78f7e),
+the sequencer missed the sdram clock on every grade-8 seed but one, by
+up to 1.330 ns. The run's read, its update and the write back sat in
+one clock behind the address select, and the step, walk-count carry and
+tap compare fed the 32 move registers beside the DQ pins through up to
+12 cells. A bit's run is now written back a clock after its registered
+read, and the moves are decided from registered walk-end and last-tap
+flags into a local register, which the move registers copy a clock
+later. The moves thus reach the DELAYF two clocks after the last walk
+clock, still long before the next read returns. In the stand-in
+sign-off trial the sdram clock went from 128.5 to 148.4 MHz, with no
+calibration path left within 150 MHz.
 
 8 Run record: pin registers in the whole design
 ===============================================
