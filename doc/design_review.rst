@@ -78,10 +78,10 @@ it, and says where that test does not exist yet.
 |      | need 99.6 % and 99.8 % lane efficiency,      |          | Grade 8 runs 7 lanes at 105 MHz (90.3    | lane); make core-test at 7 lanes,    |
 |      | which no scheduler reaches, and the TDM      |          | %), grade 7 runs 8 at 95 MHz (87.3 %, up | and at 8 lanes bi-predicted only.    |
 |      | frame had no slot for an eighth lane.        |          | to 93.1 % when fills stall lanes).       | Full-length runs on both grades at   |
-|      |                                              |          |                                          | 8e6cad2 (make top-rate, top-rate-bi, |
+|      |                                              |          |                                          | 99fdf75 (make top-rate, top-rate-bi, |
 |      |                                              |          |                                          | top-rate-g7, top-rate-g7-bi): 96.1,  |
-|      |                                              |          |                                          | 95.8, 84.7 and 94.8 % while costing, |
-|      |                                              |          |                                          | 8,450 to 9,226 CTUs/s. Grade 7 uni-  |
+|      |                                              |          |                                          | 95.8, 84.7 and 94.9 % while costing, |
+|      |                                              |          |                                          | 8,450 to 9,227 CTUs/s. Grade 7 uni-  |
 |      |                                              |          |                                          | predicted misses 87.3 % because the  |
 |      |                                              |          |                                          | two derivation engines supply 1.64   |
 |      |                                              |          |                                          | of the 2 tasks a clock that 8 lanes  |
@@ -127,13 +127,13 @@ it, and says where that test does not exist yet.
 |      | waits for the grant, so three block buffers  |          | three fills is dropped from the SDRAM    | manager case queues a fill for rows  |
 |      | are in use and one write follows every three |          | channel.                                 | not yet sent while collocated runs   |
 |      | fills. F2 grows to 75.8 us, F2 + L to        |          |                                          | keep both channels reading. The      |
-|      | 137.6 us, and the CTU period to (F2 + L + S) |          |                                          | full-length runs at 8e6cad2 (make    |
+|      | 137.6 us, and the CTU period to (F2 + L + S) |          |                                          | full-length runs at 99fdf75 (make    |
 |      | / 2 = 130.5 us, or 7,660 CTUs a second.      |          |                                          | top-rate, top-rate-bi, top-rate-g7,  |
 |      |                                              |          |                                          | top-rate-g7-bi) send the first       |
 |      |                                              |          |                                          | costed picture's reference rows, 8.5 |
 |      |                                              |          |                                          | a CTU, while the next CTU waits for  |
 |      |                                              |          |                                          | its grant (96.5 to 99.2 % of the     |
-|      |                                              |          |                                          | reference words), at 8,450 to 9,226  |
+|      |                                              |          |                                          | reference words), at 8,450 to 9,227  |
 |      |                                              |          |                                          | CTUs/s. The second costed picture    |
 |      |                                              |          |                                          | sends no rows.                       |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

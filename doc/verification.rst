@@ -496,10 +496,13 @@ between its first and its last, which hold only whole CTUs away from
 picture changes. The targets fail unless the core and sdram clocks
 counted by the testbench are those of the grade.
 
-The four targets were run at 8e6cad2, all at once and each on one
-core, after one ``make model-full-cases``. Their figures are given
-below. The inner-row rates are those of the first and the second
-costed picture.
+The four targets were last run at 99fdf75 (the receiver, calibration
+and recovery changes, and the scheduler's restart fix), two at a time
+beside place-and-route runs, after one ``make model-full-cases``. Their
+figures are given below. The inner-row rates are those of the first and
+the second costed picture. The RTL changes after 99fdf75 touch only a
+failed store's read bursts and the calibration sequencer's internal
+registers, and these runs were not repeated on them.
 
 =========================  ============  ============  ============  ==============  ===================
 Figure                     top-rate      top-rate-bi   top-rate-g7   top-rate-g7-bi  Required
@@ -509,17 +512,22 @@ Prediction                 uni           bi            uni           bi
 Core clock, measured       105.000 MHz   105.000 MHz   95.000 MHz    95.000 MHz      grade 8 105 MHz,
                                                                                      grade 7 95 MHz
 SDRAM clock, measured      125.000 MHz   125.000 MHz   125.000 MHz   125.000 MHz     125 MHz
-CTU rate (CTUs/s)          9,226         8,846         8,450         8,728           at least 8,100
-Inner rows (CTUs/s)        8,844, 8,916  8,621, 8,630  8,002, 8,194  8,532, 8,541    reported only
-Worst CTU latency          206.1 us      185.4 us      226.6 us      173.1 us        at most 250 us
-Lane efficiency, costing   96.1 %        95.8 %        84.7 %        94.8 %          grade 8 90.3 %,
+CTU rate (CTUs/s)          9,227         8,844         8,450         8,730           at least 8,100
+Inner rows (CTUs/s)        8,844, 8,917  8,620, 8,624  8,002, 8,194  8,532, 8,540    reported only
+Worst CTU latency          206.2 us      186.2 us      226.7 us      173.5 us        at most 250 us
+Lane efficiency, costing   96.1 %        95.8 %        84.7 %        94.9 %          grade 8 90.3 %,
                                                                                      grade 7 87.3 %
 Lane efficiency, span      93.2 %        91.1 %        82.5 %        87.0 %          reported only
 Messages differing         0 of 278      0 of 278      0 of 278      0 of 278        none
 Candidates compared        86,400        86,400        86,400        86,400          none may differ
 Tasks compared             5,010,980     2,555,800     5,010,980     2,555,800       none may differ
-Wall time                  335 s         330 s         345 s         327 s
+Wall time                  955 s         1,040 s       1,098 s       1,170 s
 =========================  ============  ============  ============  ==============  ===================
+
+At 8e6cad2, before the receiver and calibration merges, the same runs
+gave 9,226, 8,846, 8,450 and 8,728 CTUs/s with worst latencies of
+206.1, 185.4, 226.6 and 173.1 us, each in about 330 s on an idle
+machine.
 
 The lane efficiencies required are those of section 8.1 of the
 specification. The idle lane-clocks of each run are split by cause in
@@ -529,14 +537,14 @@ a window refetch or a REF_BLOCK.
 ===================  ==========  ===========  ===========  ==============
 Cause                top-rate    top-rate-bi  top-rate-g7  top-rate-g7-bi
 ===================  ==========  ===========  ===========  ==============
-job in flight        482,876     264,193      2,527,621    340,239
-task waiting         123,172     288,666      820,626      248,273
-derivation           178,537     278,483      234,864      391,162
-CTU tail             37,046      62,822       44,769       136,070
-message arriving     614,593     957,712      583,792      1,838,856
-RESULT pending       4,095       29,211       4,680        27,480
-grant wait           28,630      104,188      29,416       76,624
-other                182         1,092        200          600
+job in flight        481,747     263,383      2,530,685    339,229
+task waiting         123,265     293,772      817,641      247,299
+derivation           178,483     279,755      234,540      384,209
+CTU tail             37,086      64,856       45,046       131,599
+message arriving     614,152     956,914      583,096      1,846,344
+RESULT pending       4,095       27,678       4,680        29,416
+grant wait           28,693      104,160      29,416       76,512
+other                182         1,085        192          600
 ===================  ==========  ===========  ===========  ==============
 
 Every target passes. Grade 7 with uni-prediction has the least margin.
