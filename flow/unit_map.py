@@ -61,6 +61,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("routed", help="routed.json written by nextpnr-ecp5")
     parser.add_argument("--title", default="")
+    parser.add_argument("--rst", action="store_true", help="print a reStructuredText simple table")
     args = parser.parse_args()
 
     with open(args.routed) as handle:
@@ -130,9 +131,7 @@ def main():
         words = label.split()
         return (words[:-1], int(words[-1])) if words[-1].isdigit() else (words, -1)
 
-    if args.title:
-        print(args.title)
-    print(f"{'unit':<22} {'logic':>7} {'ff':>7} {'bram':>5}   {'x box':>9} {'y box':>9}   {'centre':>9}")
+    rows = []
     for label in sorted(units, key=order):
         entry = units[label]
         if entry["x"]:
@@ -141,10 +140,33 @@ def main():
             centre = f"{sum(entry['x']) // len(entry['x'])},{sum(entry['y']) // len(entry['y'])}"
         else:
             box_x = box_y = centre = "-"
-        print(f"{label:<22} {entry['logic']:>7} {entry['ff']:>7} {entry['bram']:>5}   "
-              f"{box_x:>9} {box_y:>9}   {centre:>9}")
-    print(f"{'total':<22} {total_logic:>7} {sum(e['ff'] for e in units.values()):>7} "
-          f"{sum(e['bram'] for e in units.values()):>5}")
+        rows.append((label, f"{entry['logic']:,}" if args.rst else str(entry["logic"]),
+                     f"{entry['ff']:,}" if args.rst else str(entry["ff"]), str(entry["bram"]),
+                     box_x, box_y, centre))
+    total_ff = sum(e["ff"] for e in units.values())
+    total_bram = sum(e["bram"] for e in units.values())
+    if args.rst:
+        rows.append(("total", f"{total_logic:,}", f"{total_ff:,}", str(total_bram), "", "", ""))
+    else:
+        rows.append(("total", str(total_logic), str(total_ff), str(total_bram), "", "", ""))
+
+    if args.title:
+        print(args.title)
+    heads = ("Unit", "Logic", "FF", "BRAM", "x box", "y box", "Centre") if args.rst else \
+            ("unit", "logic", "ff", "bram", "x box", "y box", "centre")
+    if args.rst:
+        widths = [max(len(row[k]) for row in rows + [heads]) for k in range(7)]
+        rule = "  ".join("=" * w for w in widths)
+        print(rule)
+        print("  ".join(h.ljust(w) for h, w in zip(heads, widths)).rstrip())
+        print(rule)
+        for row in rows:
+            print("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
+        print(rule)
+    else:
+        print(f"{heads[0]:<22} {heads[1]:>7} {heads[2]:>7} {heads[3]:>5}   {heads[4]:>9} {heads[5]:>9}   {heads[6]:>9}")
+        for row in rows:
+            print(f"{row[0]:<22} {row[1]:>7} {row[2]:>7} {row[3]:>5}   {row[4]:>9} {row[5]:>9}   {row[6]:>9}".rstrip())
 
     if stray > 0.02 * total_logic:
         sys.exit(f"unit_map: {stray} of {total_logic} logic cells match no unit")
