@@ -172,6 +172,18 @@ module sdram_calibrate #(
         end
     end
 
+    // The last walk clock and the last tap are flagged a clock ahead.
+    // A walk counts every clock and stops only at 0, and the tap holds
+    // through its walk, so the flags equal the compares they replace
+    // and no compare sits in the sequence's own decisions.
+    reg walk_end;
+    reg tap_end;
+
+    always @(posedge clk) begin
+        walk_end <= walk == 5'd30;
+        tap_end  <= tap == 7'd127;
+    end
+
     // ---------------------------------------------------------------
     // Main sequence
     // ---------------------------------------------------------------
@@ -256,8 +268,8 @@ module sdram_calibrate #(
             C_WALK: begin
                 walk      <= walk + 5'd1;
                 bit_flags <= bit_flags >> 1;
-                if (walk == 5'd31) begin
-                    if (tap == 7'd127) begin
+                if (walk_end) begin
+                    if (tap_end) begin
                         step      <= C_SUM;
                         narrowest <= 8'd128;
                         lowest    <= 7'd127;
@@ -357,7 +369,7 @@ module sdram_calibrate #(
             if (step == C_SUM || step == C_PLANE) begin
                 if (walking) begin
                     walk <= walk + 5'd1;
-                    if (walk == 5'd31)
+                    if (walk_end)
                         walking <= 1'b0;
                 end
                 if (measure_valid)
@@ -373,14 +385,6 @@ module sdram_calibrate #(
     // return the bits of the plane step down on every other clock. The
     // decisions come from registers of their own, apart from the
     // sequence, because the moves fan out to 32 registers.
-    reg walk_end;
-    reg tap_end;
-
-    always @(posedge clk) begin
-        walk_end <= walk == 5'd30;
-        tap_end  <= tap == 7'd127;
-    end
-
     wire moving_all  = step == C_WALK && walk_end && !tap_end;
     wire moving_bits = step == C_MOVE && !move_phase && moves_left;
 
@@ -397,5 +401,12 @@ module sdram_calibrate #(
     // Results
     // ---------------------------------------------------------------
     assign status_word = {1'b0, highest, 1'b0, lowest, narrowest, 5'd0, running, failed, done};
+
+`ifndef SYNTHESIS
+    // ---- simulation checks ---------------------------------------
+    always @(posedge clk)
+        if (!rst && ((walking && walk_end != (walk == 5'd31)) || (step == C_WALK && tap_end != (tap == 7'd127))))
+            $display("CALIBRATE ERROR: walk-end or last-tap flag differs from its compare at %0t", $realtime);
+`endif
 
 endmodule
