@@ -416,12 +416,14 @@ by the plane's weight, so no centre is held in registers.
 
 A pass takes one read per tap. The read is issued about four clocks
 after it is asked for, its eight words return after the read latency
-of 7 clocks, the walk takes 32 clocks and the step one more, so a tap
-costs 52 clocks and the sweep about 6,660 clocks. Refresh keeps running
-and delays up to eight taps by up to 15 clocks each. The summary takes
-34 clocks. The return takes 127 steps of two clocks and six walks of
-34 clocks, about 460 clocks. Calibration takes about 57 us from the end
-of initialisation to ``ready``, and at most 60 us (7,500 clocks).
+of 7 clocks and one more through the sequencer's input register, the
+walk takes 32 clocks and the step one more, so a tap costs 53 clocks
+and the sweep about 6,790 clocks. Refresh keeps running and delays up
+to eight taps by up to 15 clocks each. The summary takes 34 clocks.
+The return takes 127 steps of two clocks and six walks of 34 clocks,
+about 460 clocks. Calibration takes about 58 us from the end of
+initialisation to ``ready``, and at most 60 us (7,500 clocks). No test
+checks that bound.
 
 6 Clock crossings
 =================
@@ -653,6 +655,17 @@ later. The moves thus reach the DELAYF two clocks after the last walk
 clock, still long before the next read returns. In the stand-in
 sign-off trial the sdram clock went from 128.5 to 148.4 MHz, with no
 calibration path left within 150 MHz.
+
+The next whole-design run (ea440da) still missed on three grade-8 seeds
+of four, by up to 2.251 ns. Synthesis had shared the last-tap compare
+between the sequence and the move logic, and the placer put that LUT
+46 rows from the sequence, halfway to the move registers. The sequence
+now takes its walk end and last tap from the same registered flags, and
+a simulation check reports a flag that differs from its compare. The
+read words enter the sequencer through registers of their own, because
+the word count's decision behind the channel's packing reached -0.184
+ns, and the packed low word has no reset, whose fan-out from the reset
+copy missed by 0.295 ns on seed 3.
 
 8 Run record: pin registers in the whole design
 ===============================================

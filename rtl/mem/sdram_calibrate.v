@@ -172,6 +172,20 @@ module sdram_calibrate #(
         end
     end
 
+    // Read words enter through registers of their own, apart from the
+    // channel's packing, which sits beside the DQ pins.
+    reg         read_valid;
+    reg  [31:0] read_word;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            read_valid <= 1'b0;
+        else
+            read_valid <= word_valid;
+
+    always @(posedge clk)
+        read_word <= word;
+
     // The last walk clock and the last tap are flagged a clock ahead.
     // A walk counts every clock and stops only at 0, and the tap holds
     // through its walk, so the flags equal the compares they replace
@@ -255,8 +269,8 @@ module sdram_calibrate #(
                 end
 
             C_WAIT:
-                if (word_valid) begin
-                    bit_flags <= bit_flags | (word ^ PATTERN[32*words +: 32]);
+                if (read_valid) begin
+                    bit_flags <= bit_flags | (read_word ^ PATTERN[32*words +: 32]);
                     words     <= words + 3'd1;
                     if (words == 3'd7) begin
                         step    <= C_WALK;

@@ -930,7 +930,6 @@ module sdram_channel #(
             pack_half  <= 1'b0;
             pack_load  <= 1'b0;
             pair_push  <= 1'b0;
-            pack_low   <= 32'd0;
         end else begin
             read_shift <= reads_kept ? {read_shift[READ_LATENCY+5:0], cmd_read}
                                      : {(READ_LATENCY+7){1'b0}};
@@ -938,10 +937,14 @@ module sdram_channel #(
             pack_half  <= pack_half_next;
             pack_load  <= word_valid_next && !pack_half_next;
             pair_push  <= word_valid_next && pack_half_next && !cal_active;
-            if (pack_load)
-                pack_low <= dq_word;
         end
     end
+
+    // The low word is pushed only after a load, so it needs no reset,
+    // which would fan out to it across the die from the reset copy.
+    always @(posedge clk_sdram)
+        if (pack_load)
+            pack_low <= dq_word;
 
     assign rsp_push      = pair_push;
     assign rsp_push_data = {dq_word, pack_low};
