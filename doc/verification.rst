@@ -640,28 +640,31 @@ the model before, into a failure, and the RESULTs carry the flag.
 8.4 Other targets
 -----------------
 
-The targets below were run at 223f7d0, at b17d3a2 and again at ecddf04
-(``top-gate`` on that commit's netlist, whose five control units are
-mapped as modules of their own); the figures are those of the last run.
+The targets below were run at 223f7d0, at b17d3a2, at ecddf04 and
+again at ea440da (``top-gate`` on that commit's netlist, whose five
+control units are mapped as modules of their own); the figures are
+those of the last run. ``top-icarus`` passed again at dbb718d, with
+the same clock counts.
 
-``top-icarus`` passes. The run of 45 us checked 3,670 core, 4,369
-sdram and 2,709 tx clocks with no unknown control output, and with
+``top-icarus`` passes. The run of 60 us checked 5,245 core, 6,244
+sdram and 3,909 tx clocks with no unknown control output, and with
 ``+x_plant`` it failed with 11 errors when that plant was last run
 (section 7).
 
-``top-coverage`` measured 96.4 % of 5,240 RTL lines over the 24
-word-link runs and the bit-level run of ra_basic, against the target of
-90 %, with every run passing. The table below lists the files under
+``top-coverage`` measured 95.9 % of 5,534 RTL lines over 28 runs (the
+word-link cases and the bit-level run of ra_basic), against the target
+of 90 %, with every run passing. The table below lists the files under
 90 %. The constant functions of ``sbm_link_crc.vh`` run only at
 elaboration, so their lines count as never reached.
 
-========================  =====  ===  ======
-File                      Lines  Hit  Cover
-========================  =====  ===  ======
-rtl/link/sbm_link_crc.vh  42     0    0.0 %
-rtl/common/sbm_skid.v     20     17   85.0 %
-rtl/link/sbm_rx_align.v   51     44   86.3 %
-========================  =====  ===  ======
+=========================  =====  ===  ======
+File                       Lines  Hit  Cover
+=========================  =====  ===  ======
+rtl/link/sbm_link_crc.vh   42     0    0.0 %
+rtl/common/sbm_skid.v      20     17   85.0 %
+rtl/link/sbm_rx_deframe.v  159    137  86.2 %
+rtl/core/sbm_costing.v     24     21   87.5 %
+=========================  =====  ===  ======
 
 Coverage is Verilator's line coverage only. Branch, toggle and
 expression coverage were not measured.
@@ -675,7 +678,7 @@ and ROMs in the 9, 18 and 36-bit modes, and the OUTREG and
 READBEFOREWRITE modes were not checked on their own. The Verilator
 model of the netlist is built at -O0. ra_basic passes on the netlist:
 all 16 messages, 8 of them RESULTs, equal the model's, and the worst
-CTU latency is 136.2 us. The derivation trace is not compared on the
+CTU latency is 136.5 us (136.2 us at ecddf04). The derivation trace is not compared on the
 netlist, which has no core hierarchy. Before the SDRAM models had the
 board's round trip, the netlist's default capture phase sampled outside
 the read window and 8 RESULTs differed.
