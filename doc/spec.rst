@@ -622,7 +622,7 @@ read window per DQ bit      3.7 ns                 wider than the 3.175 ns
 round trips calibrated      0.65 to 7.07 ns        grade 8 needs 3.7 to 6.5,
                                                    grade 7 3.7 to 7.0
 narrowest accepted window   10 taps (250 ps)       ``CAL_MIN_TAPS``
-calibration time            about 57 us            at most 60 us after the
+calibration time            about 58 us            at most 60 us after the
                                                    device is initialised
 ==========================  =====================  ============================
 
