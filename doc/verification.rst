@@ -1433,7 +1433,7 @@ Clean eye                  5.1 ns, no skew                             windows, 
 =========================  ==========================================  ================================
 
 In every scenario the device may report no error. Its refresh check
-(7.8 us) covers refresh during the sweep, which takes about 53 us.
+(7.8 us) covers refresh during the sweep, which takes about 54 us.
 
 The store manager testbench (``make mem-store-test``) fails one
 channel in the same way. Every DQ bit of device A gets a blur of
@@ -1506,7 +1506,9 @@ it releases it.
 simulations at a time, in 7 minutes 1 second including the testbench
 build on two cores. The table below gives each run's result, the
 calibration it read back (the same on all 32 bits of a channel) and
-the simulator's wall time.
+the simulator's wall time. All 11 runs passed again at ea440da and at
+dbb718d, where the sequencer's input register moves the FLUSH of the
+failed runs to 165.5 us.
 
 =======================  =============  ====================================  =======  ==========
 Run                      Round trip     Calibration read back                 Result   Wall time
