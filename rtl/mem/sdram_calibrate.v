@@ -396,19 +396,25 @@ module sdram_calibrate #(
 
     // ---- DELAYF moves -----------------------------------------------
     // Every delay steps up after each tap but the last, and in the
-    // return the bits of the plane step down on every other clock. The
-    // decisions come from registers of their own, apart from the
-    // sequence, because the moves fan out to 32 registers.
-    wire moving_all  = step == C_WALK && walk_end && !tap_end;
-    wire moving_bits = step == C_MOVE && !move_phase && moves_left;
+    // return the bits of the plane step down on every other clock. Each
+    // decision is one register beside the sequence, so the 32 move
+    // registers, which the placer pulls toward the DQ pins, see no
+    // logic of the sequence. The plane's mask holds for at least four
+    // clocks after its last move, so it is read a clock late.
+    reg moving_all;
+    reg moving_bits;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            move_bits  <= 32'd0;
-            delay_move <= 32'd0;
+            moving_all  <= 1'b0;
+            moving_bits <= 1'b0;
+            move_bits   <= 32'd0;
+            delay_move  <= 32'd0;
         end else begin
-            move_bits  <= moving_all ? 32'hFFFF_FFFF : moving_bits ? bit_flags : 32'd0;
-            delay_move <= move_bits;
+            moving_all  <= step == C_WALK && walk_end && !tap_end;
+            moving_bits <= step == C_MOVE && !move_phase && moves_left;
+            move_bits   <= moving_all ? 32'hFFFF_FFFF : moving_bits ? bit_flags : 32'd0;
+            delay_move  <= move_bits;
         end
 
     // ---------------------------------------------------------------
@@ -418,9 +424,15 @@ module sdram_calibrate #(
 
 `ifndef SYNTHESIS
     // ---- simulation checks ---------------------------------------
-    always @(posedge clk)
+    reg [31:0] plane_mask;
+
+    always @(posedge clk) begin
+        plane_mask <= bit_flags;
         if (!rst && ((walking && walk_end != (walk == 5'd31)) || (step == C_WALK && tap_end != (tap == 7'd127))))
             $display("CALIBRATE ERROR: walk-end or last-tap flag differs from its compare at %0t", $realtime);
+        if (!rst && moving_bits && bit_flags != plane_mask)
+            $display("CALIBRATE ERROR: plane mask changed under a move at %0t", $realtime);
+    end
 `endif
 
 endmodule
