@@ -667,6 +667,15 @@ the word count's decision behind the channel's packing reached -0.184
 ns, and the packed low word has no reset, whose fan-out from the reset
 copy missed by 0.295 ns on seed 3.
 
+Round M (dbb718d) still missed on seed 4 by 2.345 ns. Synthesis again
+shared the term of walk end and last tap between the sequence and the
+32 move registers, and the placer pulled that LUT toward the DQ pins.
+Each move decision is now one register beside the sequence (cbde9f8),
+so the move registers see only those two flags and the plane mask, and
+a simulation check reports a plane mask that changes under a move. The
+stand-in trial reaches 150.9 MHz on the sdram clock with it. It has not
+been placed in the whole design.
+
 8 Run record: pin registers in the whole design
 ===============================================
 
