@@ -656,7 +656,7 @@ clock, still long before the next read returns. In the stand-in
 sign-off trial the sdram clock went from 128.5 to 148.4 MHz, with no
 calibration path left within 150 MHz.
 
-The next whole-design run (ea440da) still missed on three grade-8 seeds
+The next whole-design run (ea440da) still missed on all four grade-8 seeds
 of four, by up to 2.251 ns. Synthesis had shared the last-tap compare
 between the sequence and the move logic, and the placer put that LUT
 46 rows from the sequence, halfway to the move registers. The sequence
