@@ -657,7 +657,7 @@ sign-off trial the sdram clock went from 128.5 to 148.4 MHz, with no
 calibration path left within 150 MHz.
 
 The next whole-design run (ea440da) still missed on all four grade-8 seeds
-of four, by up to 2.251 ns. Synthesis had shared the last-tap compare
+by up to 2.251 ns. Synthesis had shared the last-tap compare
 between the sequence and the move logic, and the placer put that LUT
 46 rows from the sequence, halfway to the move registers. The sequence
 now takes its walk end and last tap from the same registered flags, and
