@@ -76,7 +76,7 @@ total                70,374  63,082  150
 ===================  ======  ======  ====  =======  =====  ======
 
 No grade-7 run of the current design finished routing (README, known
-issue 1). The grade-7 table comes from a placement without routing
+issue 2). The grade-7 table comes from a placement without routing
 (``--no-route``) of seed 2 at ea440da, whose RTL differs from the
 current one only inside the SDRAM channels' calibration.
 
