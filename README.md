@@ -78,7 +78,7 @@ shown.
 | 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | at 99fdf75: grade 8 9,227 (uni) and 8,844 (bi) CTUs/s, grade 7 8,450 and 8,730, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 CTUs/s (known issue 10) |
 | 250 us CTU latency | met in simulation | every top-level case within 250 us; full-length runs at 99fdf75: worst 206.2, 186.2, 226.7 and 173.5 us |
 | Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 95.8 % (bi) while a CTU is costing at 99fdf75; grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
-| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | open | core met on every seed of rounds J, L and M (116.6 to 133.7 MHz), rx, tx and capture clocks met on all; the sdram clock misses in channel A's calibration sequencer on every seed of rounds L and M, by up to 2.345 ns (known issue 1); round J at 4b78f7e met every clock on seed 1 (sdram 125.13 MHz) |
+| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | open | core met on every routed seed of rounds J, L and M (115.2 to 133.7 MHz), rx, tx and capture clocks met on all; the sdram clock misses in channel A's calibration sequencer on every seed of rounds L and M, by up to 2.345 ns (known issue 1); round J at 4b78f7e met every clock on seed 1 (sdram 125.13 MHz) |
 | Hold on every clock, crossings bounded | open | not run on the current design, which has no seed that meets setup; round H at ecddf04 passed hold on all four grade-8 seeds and crossings on seeds 4 and 1 |
 | Bitstream packs | packs, timing not met | `make pack` in CI; `ecppack` packed the configuration of grade-8 seed 4 of round M at dbb718d, which misses the sdram clock |
 | Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open | no grade-7 clock measured on the current design (known issue 2); round H at ecddf04, before the trained receiver and calibration, met every clock on three seeds of four |
