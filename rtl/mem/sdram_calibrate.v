@@ -428,9 +428,9 @@ module sdram_calibrate #(
 
     always @(posedge clk) begin
         plane_mask <= bit_flags;
-        if (!rst && ((walking && walk_end != (walk == 5'd31)) || (step == C_WALK && tap_end != (tap == 7'd127))))
+        if ((walking && walk_end != (walk == 5'd31)) || (step == C_WALK && tap_end != (tap == 7'd127)))
             $display("CALIBRATE ERROR: walk-end or last-tap flag differs from its compare at %0t", $realtime);
-        if (!rst && moving_bits && bit_flags != plane_mask)
+        if (moving_bits && bit_flags != plane_mask)
             $display("CALIBRATE ERROR: plane mask changed under a move at %0t", $realtime);
     end
 `endif
