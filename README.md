@@ -57,7 +57,8 @@ holds the records. The place-and-route figures come from rounds J, L
 and M of the sixth full-size run (`runs/pnr_full_sixth.md`); round M
 placed dbb718d. The last RTL change, cbde9f8, registers the SDRAM
 calibration's move decisions against round M's miss and has not been
-placed in the whole design. The simulation figures come from cbde9f8,
+placed in the whole design, and a2c2a8e after it changes only a
+simulation check. The simulation figures come from cbde9f8,
 dbb718d, ea440da or 99fdf75 as named. The RTL changes between them
 touch only the SDRAM calibration sequencer's registers, the packed read
 word's reset and a failed store's read bursts. `make ci` passed on a
