@@ -131,6 +131,7 @@ def main():
         words = label.split()
         return (words[:-1], int(words[-1])) if words[-1].isdigit() else (words, -1)
 
+    count = (lambda number: f"{number:,}") if args.rst else str
     rows = []
     for label in sorted(units, key=order):
         entry = units[label]
@@ -140,15 +141,11 @@ def main():
             centre = f"{sum(entry['x']) // len(entry['x'])},{sum(entry['y']) // len(entry['y'])}"
         else:
             box_x = box_y = centre = "-"
-        rows.append((label, f"{entry['logic']:,}" if args.rst else str(entry["logic"]),
-                     f"{entry['ff']:,}" if args.rst else str(entry["ff"]), str(entry["bram"]),
+        rows.append((label, count(entry["logic"]), count(entry["ff"]), str(entry["bram"]),
                      box_x, box_y, centre))
     total_ff = sum(e["ff"] for e in units.values())
     total_bram = sum(e["bram"] for e in units.values())
-    if args.rst:
-        rows.append(("total", f"{total_logic:,}", f"{total_ff:,}", str(total_bram), "", "", ""))
-    else:
-        rows.append(("total", str(total_logic), str(total_ff), str(total_bram), "", "", ""))
+    rows.append(("total", count(total_logic), count(total_ff), str(total_bram), "", "", ""))
 
     if args.title:
         print(args.title)
