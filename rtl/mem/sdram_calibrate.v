@@ -72,9 +72,6 @@ module sdram_calibrate #(
     reg  [6:0]  moves;
     reg         move_phase;
 
-    // The moves reach the DELAYF beside every DQ pin, so they leave
-    // through one more register and the sequence decides them locally.
-    reg  [31:0] move_bits;
     wire        moves_left = moves > 7'd0;
 
     // ---------------------------------------------------------------
@@ -401,8 +398,9 @@ module sdram_calibrate #(
     // registers, which the placer pulls toward the DQ pins, see no
     // logic of the sequence. The plane's mask holds for at least four
     // clocks after its last move, so it is read a clock late.
-    reg moving_all;
-    reg moving_bits;
+    reg        moving_all;
+    reg        moving_bits;
+    reg [31:0] move_bits;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
