@@ -407,13 +407,19 @@ module sdram_calibrate #(
             moving_all  <= 1'b0;
             moving_bits <= 1'b0;
             move_bits   <= 32'd0;
-            delay_move  <= 32'd0;
         end else begin
             moving_all  <= step == C_WALK && walk_end && !tap_end;
             moving_bits <= step == C_MOVE && !move_phase && moves_left;
             move_bits   <= moving_all ? 32'hFFFF_FFFF : moving_bits ? bit_flags : 32'd0;
-            delay_move  <= move_bits;
         end
+
+    // The move registers follow move_bits, which is reset, so they are
+    // low from the first clock of a reset and need no reset of their
+    // own, which would fan out from the reset copy along the DQ pins.
+    initial delay_move = 32'd0;
+
+    always @(posedge clk)
+        delay_move <= move_bits;
 
     // ---------------------------------------------------------------
     // Results

@@ -799,7 +799,6 @@ module sdram_channel #(
             stage_command <= 4'b1111;
             stage_ba    <= 2'd0;
             stage_a     <= 13'd0;
-            dq_out_q    <= 32'd0;
             dq_hiz_s    <= 1'b1;
             wseq_active <= 1'b0;
             wseq_last   <= 1'b0;
@@ -854,10 +853,6 @@ module sdram_channel #(
                         CAL_PATTERN[64*pattern_beat + 16*beat_part +: 16] : wb_rd_q[16*beat_part +: 16];
 
             // burst words
-            if (wseq_active && wseq_word[0])
-                dq_out_q <= wseq_high;
-            else
-                dq_out_q <= wseq_beat[31:0];
             if (!(wseq_active && wseq_word[0]))
                 wseq_high <= wseq_beat[63:32];
 
@@ -879,6 +874,15 @@ module sdram_channel #(
             end
         end
     end
+
+    // The write word is loaded on every clock and reaches the pins only
+    // with the enable, which is reset, so it needs no reset of its own,
+    // which would fan out from the reset copy along the DQ pins.
+    always @(posedge clk_sdram)
+        if (wseq_active && wseq_word[0])
+            dq_out_q <= wseq_high;
+        else
+            dq_out_q <= wseq_beat[31:0];
 
     // ---------------------------------------------------------------
     // Read capture
