@@ -1376,6 +1376,9 @@ Window against the model       no tap of a bit's window lies more than one tap i
                                closed tap next to each end, within one tap
 Failed channel                 CAL_A or CAL_B shows done and failed, and ``ready`` is low
                                at the end of the run
+Calibration time               at a ``ready`` that ends a sweep, at most 60 us have passed
+                               since the channel's last MODE REGISTER SET (SDRAM Channels,
+                               section 7.1); ``+cal_bound_us=N`` sets another bound
 Held request                   with ``+cal_reset_access``, a read of bank 0, row 0 is
                                forced onto both channels' request ports from the first core
                                clock after an sdram reset ends until ``ready`` is seen, and
@@ -1383,6 +1386,12 @@ Held request                   with ``+cal_reset_access``, a read of bank 0, row
                                it as a device access off the calibration line or as a read
                                beat the store manager never asked for
 =============================  =============================================================
+
+The calibration time check was run on top-cal-high at 89829e6: both
+channels were ready 57.684 us after their MODE REGISTER SET, and the
+run passed. The same run with ``+cal_bound_us=50`` failed with one
+error a channel ("channel ready beyond the calibration bound after its
+MRS"), which shows the check tripping.
 
 ``tests/top/check_cal_fail.py`` checks a run whose calibration failed
 against the outcome that the interfaces give for it (Subblock-Merge

@@ -197,6 +197,7 @@ module sdram_model #(
     integer    ap_cycle     [0:3];
 
     integer    mrs_cycle;
+    real       mrs_time_ns;     // time of the last MODE REGISTER SET
     integer    ref_cycle;
     realtime   ref_time;
     reg        refi_flagged;
@@ -266,6 +267,7 @@ module sdram_model #(
         for (index = 0; index < 16; index = index + 1)
             rd_valid[index] = 1'b0;
         mrs_cycle       = NEVER;
+        mrs_time_ns     = 0.0;
         ref_cycle       = NEVER;
         ref_time        = 0.0;
         refi_flagged    = 1'b0;
@@ -716,6 +718,7 @@ module sdram_model #(
             if (a != MODE_VALUE || ba != 2'd0)
                 violation(E_MODE, "mode other than CL 3, BL 8 sequential");
             mrs_cycle = cycle;
+            mrs_time_ns = $realtime;
             if (reserved_watch)
                 reserved_only = 1'b1;
             if (init_state == I_REFRESH && init_refreshes >= 2) begin

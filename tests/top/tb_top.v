@@ -1473,6 +1473,10 @@ module tb_top;
     localparam integer CAL_MIN_TAPS = 8;
     localparam real    TAP_NS       = 0.025;
 
+    // Calibration ends within 60 us of the MODE REGISTER SET (SDRAM
+    // Channels, section 7.1). +cal_bound_us=N sets another bound, which
+    // shows the check failing.
+    real       cal_bound_us = 60.0;
     reg        cal_check = 1'b0;
     reg        cal_reset_access = 1'b0;
     reg        cal_answered = 1'b0;
@@ -1484,6 +1488,8 @@ module tb_top;
         cal_check        = $test$plusargs("cal_check");
         cal_reset_access = $test$plusargs("cal_reset_access");
         cal_found        = $value$plusargs("cal_fail=%d", cal_fail);
+        if ($value$plusargs("cal_bound_us=%f", cal_bound_us))
+            $display("CAL NOTE: calibration bound %0.1f us", cal_bound_us);
     end
 
     // ---- first training after a failed calibration ----------------
@@ -1605,12 +1611,15 @@ module tb_top;
         input integer channel;
         input integer reads;
         input integer writes;
+        input real    mrs_ns;
         begin
-            $display("CAL NOTE: channel %0s ready at %0.3f us after %0d reads and %0d writes of the calibration line",
-                     channel ? "B" : "A", $realtime / 1000.0, reads - held_reads[channel],
-                     writes - held_writes[channel]);
+            $display("CAL NOTE: channel %0s ready at %0.3f us, %0.3f us after its MODE REGISTER SET, after %0d reads and %0d writes of the calibration line",
+                     channel ? "B" : "A", $realtime / 1000.0, ($realtime - mrs_ns) / 1000.0,
+                     reads - held_reads[channel], writes - held_writes[channel]);
             if (sweep_due[channel] && (reads - held_reads[channel] < CAL_TAPS || writes == held_writes[channel]))
                 note_error("channel ready without a calibration sweep");
+            if (sweep_due[channel] && $realtime - mrs_ns > 1000.0 * cal_bound_us)
+                note_error("channel ready beyond the calibration bound after its MRS");
             sweep_due[channel] = 1'b0;
             held_reads[channel]  = reads;
             held_writes[channel] = writes;
@@ -1619,13 +1628,13 @@ module tb_top;
 
     always @(posedge dut.cha_ready)
         if (cal_check) begin
-            calibration_seen(0, memory_a.reserved_reads, memory_a.reserved_writes);
+            calibration_seen(0, memory_a.reserved_reads, memory_a.reserved_writes, memory_a.mrs_time_ns);
             memory_a.end_reserved;
         end
 
     always @(posedge dut.chb_ready)
         if (cal_check) begin
-            calibration_seen(1, memory_b.reserved_reads, memory_b.reserved_writes);
+            calibration_seen(1, memory_b.reserved_reads, memory_b.reserved_writes, memory_b.mrs_time_ns);
             memory_b.end_reserved;
         end
 

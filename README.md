@@ -173,8 +173,7 @@ yet built, with its reason.
    fail on a planted fault). Reference blocks taken before a failed
    calibration stay in the store manager's queue until an sdram reset,
    and a fill of a row never committed in a failed store waits for a
-   commit that never comes (Verification, section 11.7). The
-   calibration's 60 us bound is derived, not checked by a test.
+   commit that never comes (Verification, section 11.7).
 7. **Resource estimates exceeded.** The design uses 69,793
    TRELLIS_COMB (83 %) and 63,016 TRELLIS_FF (75 %) on grade 8 at
    ea440da, and 71,961 (86 %) and 65,799 (78 %) on grade 7, against
