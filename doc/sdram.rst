@@ -423,8 +423,9 @@ to eight taps by up to 15 clocks each. The summary takes 34 clocks.
 The return takes 127 steps of two clocks and six walks of 34 clocks,
 about 460 clocks. Calibration takes about 58 us from the end of
 initialisation to ``ready``, and at most 60 us (7,500 clocks). The
-top-level calibration runs check that bound (Verification, section
-11.3); top-cal-high measured 57.684 us at 89829e6.
+top-level calibration runs check that bound (Subblock-Merge
+Coprocessor: Verification, section 11.3); top-cal-high measured
+57.684 us at 89829e6.
 
 6 Clock crossings
 =================
