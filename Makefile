@@ -29,16 +29,25 @@ release: $(RELEASE_TARGETS)
 
 # ---- continuous integration ---------------------------------------
 # Lint, every test, whole-design synthesis and packing, planted faults.
-# Synthesis runs on one core for about 12 minutes and shares no build
-# folder with the tests, so it runs beside them and its log follows.
+# The model is built first. Then three branches that share no build
+# folder run side by side, each with its log: synthesis and packing on
+# one core for about 12 minutes, the top-level runs (CI_TOP_JOBS at a
+# time) and the model and unit tests.
+CI_TOP_TARGETS := top-cal-short top-compare-test top-test
+CI_TOP_JOBS    ?= 6
+
 ci:
 	$(MAKE) -k lint
 	mkdir -p $(BUILD)
+	$(MAKE) $(SBM_MODEL_LIB) $(SBM_MODEL_BIN) $(SBM_GEN_BIN)
 	$(MAKE) pack > $(BUILD)/ci-pack.log 2>&1 & pack_pid=$$!; \
-	$(MAKE) -k test; test_status=$$?; \
+	$(MAKE) -k TOP_JOBS=$(CI_TOP_JOBS) $(CI_TOP_TARGETS) > $(BUILD)/ci-top.log 2>&1 & top_pid=$$!; \
+	$(MAKE) -k $(filter-out $(CI_TOP_TARGETS),$(TEST_TARGETS)); test_status=$$?; \
+	wait $$top_pid; top_status=$$?; \
 	wait $$pack_pid; pack_status=$$?; \
-	cat $(BUILD)/ci-pack.log; echo "ci: test exit $$test_status, pack exit $$pack_status"; \
-	[ $$test_status -eq 0 ] && [ $$pack_status -eq 0 ]
+	cat $(BUILD)/ci-top.log $(BUILD)/ci-pack.log; \
+	echo "ci: test exit $$test_status, top-level exit $$top_status, pack exit $$pack_status"; \
+	[ $$test_status -eq 0 ] && [ $$top_status -eq 0 ] && [ $$pack_status -eq 0 ]
 	$(MAKE) faults
 
 faults:
