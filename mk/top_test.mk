@@ -41,12 +41,15 @@ top-icarus: $(SBM_MODEL_BIN)
 	sh tests/top/run_icarus.sh $(SBM_MODEL_BIN) $(TOP_ICARUS_CASE) $(TOP_BUILD)/icarus
 
 # ---- line coverage over every case, outside CI --------------------
-# Case failures are reported by the runner but do not stop the report,
-# whose own verdict is the target's.
+# Every case on the word link and TOP_BIT_CASES at bit level. Case
+# failures are reported by the runner but do not stop the report, whose
+# own verdict is the target's; a bit-level run that left no coverage
+# fails the target.
 .PHONY: top-coverage
 top-coverage: $(SBM_MODEL_BIN)
-	-$(TOP_RUN) --variant coverage
-	-$(TOP_BIT_RUN) --variant coverage_bit --plusarg +drift_ppm=0
+	-$(TOP_RUN) --variant coverage --bit-cases $(TOP_BIT_CASES)
+	@test -s $(TOP_BUILD)/runs/$(TOP_BIT_CASES).coverage_bit/coverage.dat || \
+	  { echo "FAIL top-coverage: no bit-level coverage of $(TOP_BIT_CASES)"; exit 1; }
 	python3 tests/top/coverage.py --info $(TOP_BUILD)/coverage.info \
 	  $$(ls $(TOP_BUILD)/runs/*.coverage*/coverage.dat 2>/dev/null)
 
