@@ -651,18 +651,24 @@ sdram and 3,909 tx clocks with no unknown control output, and with
 ``+x_plant`` it failed with 11 errors when that plant was last run
 (section 7).
 
-``top-coverage`` measured 95.9 % of 5,534 RTL lines over 28 runs (the
-word-link cases and the bit-level run of ra_basic), against the target
-of 90 %, with every run passing. The table below lists the files under
-90 %. The constant functions of ``sbm_link_crc.vh`` run only at
-elaboration, so their lines count as never reached.
+``top-coverage`` measured 95.9 % of 5,957 RTL lines over 29 runs (the
+28 word-link cases and the bit-level run of ra_basic) at 60be36b, whose
+RTL is that of 89829e6, against the target of 90 %, with every run
+passing. The earlier figure, 95.9 % of 5,534 lines over 28 runs at
+ea440da, came from the word-link runs alone: from the trained
+receiver's merge until 60be36b the bit-level run's make line called an
+undefined variable, make ignored the error, and this section wrongly
+said that the run was counted. The target now fails when the bit-level
+run leaves no coverage, and did so with the runs taken out. The table
+below lists the files under 90 %. The constant functions of
+``sbm_link_crc.vh`` run only at elaboration, so their lines count as
+never reached.
 
 =========================  =====  ===  ======
 File                       Lines  Hit  Cover
 =========================  =====  ===  ======
 rtl/link/sbm_link_crc.vh   42     0    0.0 %
 rtl/common/sbm_skid.v      20     17   85.0 %
-rtl/link/sbm_rx_deframe.v  159    137  86.2 %
 rtl/core/sbm_costing.v     24     21   87.5 %
 =========================  =====  ===  ======
 

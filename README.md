@@ -86,7 +86,7 @@ shown.
 | Realignment after a lost link clock within 1 ms | met in simulation (default build) | rx_clock_return at bit level: first accepted frame 53.2 us after the clock returns, with no PLL lock on the path (Specification, section 9.2); the forwarded-clock build option keeps the 15 ms PLL relock (known issue 4) |
 | SDRAM read capture calibrated on the board's round trip | met in simulation | `make top-cal`: round trips 3.7, 5.1 and 7.0 ns pass, 7.7 and 10.5 ns fail calibration and are reported with a FLUSH of reason 6; an sdram reset in traffic recalibrates before the first access (Verification, section 11) |
 | Every port with pin and I/O standard | met | `make lpf-check` |
-| 90 % RTL line coverage | met | `make top-coverage` at ea440da: 95.9 % of 5,534 lines over 28 runs (Verification, section 8.4) |
+| 90 % RTL line coverage | met | `make top-coverage` at 60be36b (RTL of 89829e6): 95.9 % of 5,957 lines over 29 runs, the bit-level run of ra_basic included again (Verification, section 8.4) |
 | No unknown control output after reset (Icarus) | met | `make top-icarus` at ea440da and dbb718d |
 | Gate-level smoke case | met | `make top-gate` at ea440da: ra_basic at bit level on the synthesized netlist, all messages equal the model's |
 | Murphi models of the slot protocol and window fill | met | `make model` (`runs/murphi.md`) |
