@@ -239,6 +239,7 @@ module sdram_calibrate #(
             // every delay back to tap 0
             C_LOAD: begin
                 wait_count <= wait_count + 3'd1;
+                bit_flags  <= 32'd0;
                 if (wait_count == 3'd3)
                     delay_loadn <= 1'b1;
                 if (wait_count == 3'd7) begin
@@ -256,13 +257,14 @@ module sdram_calibrate #(
                     tap           <= 7'd0;
                 end
 
-            // one read per tap
+            // One read per tap. The flags are clear here: C_LOAD clears
+            // them and each walk shifts all 32 out. The controller's
+            // accept, which is logic, thus reaches no flag.
             C_READ:
                 if (accepted) begin
                     step      <= C_WAIT;
                     request   <= 1'b0;
                     words     <= 3'd0;
-                    bit_flags <= 32'd0;
                 end
 
             C_WAIT:
@@ -436,6 +438,8 @@ module sdram_calibrate #(
             $display("CALIBRATE ERROR: walk-end or last-tap flag differs from its compare at %0t", $realtime);
         if (moving_bits && bit_flags != plane_mask)
             $display("CALIBRATE ERROR: plane mask changed under a move at %0t", $realtime);
+        if (step == C_READ && bit_flags !== 32'd0)
+            $display("CALIBRATE ERROR: flags not clear before a tap's read at %0t", $realtime);
     end
 `endif
 
