@@ -89,6 +89,19 @@ module sbm_window_fill #(
         end
     endfunction
 
+    // {row, 7'd0} - 32 of a 4-bit row, as a table, so the fill target's
+    // first row needs no carry chain behind the start row's select (the
+    // path that missed the grade-7 core clock).
+    function [11:0] row_top;
+        input [3:0] row;
+        integer     t;
+        begin
+            row_top = 12'd0;
+            for (t = 0; t < 16; t = t + 1)
+                if (row == t) row_top = 128 * t - 32;
+        end
+    endfunction
+
     function [2:0] add_mod6;
         input [2:0] a;
         input [2:0] b;
@@ -576,7 +589,7 @@ module sbm_window_fill #(
     wire [15:0]  start_refpoc = start_ahead ? ahead_refpoc : named_refpoc;
     wire [3:0]   start_row    = start_ahead ? ahead_row    : named_row;
     wire [11:0]  start_height = start_ahead ? ahead_height : named_height;
-    wire [11:0]  start_top    = {1'b0, start_row, 7'd0} - 12'd32;
+    wire [11:0]  start_top    = row_top(start_row);
 
     always @(posedge clk) begin
         if (rst) begin
