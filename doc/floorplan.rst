@@ -40,91 +40,93 @@ cells. They were written by ``flow/unit_map.py --rst``, which also fails
 a run where more than 2 % of the logic matches no unit.
 
 The grade-8 table comes from the routed netlist of the committed seed
-(4) of round M at dbb718d, which misses the sdram clock in channel A's
-calibration sequencer (README, known issue 1).
+(4) of release 1.0 (round N, 89829e6), which meets every clock.
 
 ===================  ======  ======  ====  =======  =====  ======
 Unit                 Logic   FF      BRAM  x box    y box  Centre
 ===================  ======  ======  ====  =======  =====  ======
-CTU store            788     1,618   40    40-89    30-76  69,67
-SDRAM channel A      1,555   1,549   6     48-124   2-84   101,39
-SDRAM channel B      1,468   1,549   6     79-124   69-93  110,86
-clocks and resets    47      34      0     41-121   45-69  79,50
-collector            1,856   1,777   4     58-111   21-36  92,27
-collocated loader    331     282     8     95-119   44-78  109,57
-core glue            626     495     0     68-79    80-91  73,86
-costing glue         265     256     0     94-123   33-66  111,56
-derivation engine 0  9,915   7,447   4     36-113   2-75   80,16
-derivation engine 1  9,880   7,453   4     44-95    25-76  68,47
-lane 0               1,888   2,593   0     15-63    13-81  40,48
-lane 1               1,882   2,590   0     3-62     3-56   29,30
-lane 2               1,884   2,603   0     16-60    3-86   36,50
-lane 3               1,889   2,588   0     5-67     3-61   35,38
-lane 4               1,882   2,597   0     8-83     14-81  45,46
-lane 5               1,874   2,589   0     2-85     13-61  37,37
-lane 6               1,990   2,593   0     20-86    13-87  46,54
-link receiver        3,914   1,764   4     5-65     79-93  37,88
-link transmitter     1,612   624     2     113-124  3-20   118,11
+CTU store            788     1,618   40    10-57    37-75  30,64
+SDRAM channel A      1,467   1,551   6     53-124   2-84   97,25
+SDRAM channel B      1,469   1,551   6     72-124   78-93  108,88
+clocks and resets    47      34      0     49-120   36-53  83,42
+collector            1,856   1,777   4     88-114   21-49  102,37
+collocated loader    329     282     8     96-113   62-81  103,70
+core glue            559     416     0     63-75    75-90  69,85
+costing glue         271     260     0     92-124   35-69  111,60
+derivation engine 0  9,924   7,447   4     13-111   2-78   62,16
+derivation engine 1  9,882   7,453   4     57-91    12-76  74,41
+lane 0               1,890   2,593   0     2-106    14-67  25,40
+lane 1               1,882   2,590   0     29-104   16-60  54,33
+lane 2               1,886   2,603   0     3-104    25-72  42,51
+lane 3               1,886   2,588   0     13-112   9-59   59,33
+lane 4               1,880   2,595   0     2-114    7-69   27,30
+lane 5               1,871   2,589   0     21-117   19-60  54,37
+lane 6               1,992   2,595   0     4-107    20-80  32,53
+link receiver        3,915   1,764   4     3-61     78-93  33,85
+link transmitter     1,619   620     2     114-124  8-29   119,18
 other                0       0       0     -        -      -
-parser               1,812   2,238   0     61-108   62-87  79,74
-register file        105     109     0     65-78    83-90  71,86
-scheduler            3,263   2,936   0     11-103   7-91   72,44
-store manager        3,568   1,669   0     102-123  38-85  114,63
-window cache 0       8,014   6,379   36    3-117    49-89  41,69
-window cache 1       8,066   6,750   36    3-105    23-68  38,42
-total                70,374  63,082  150
+parser               1,899   2,238   0     59-106   57-92  74,72
+register file        172     188     0     64-72    81-89  68,85
+scheduler            3,263   2,936   0     13-112   14-91  77,46
+store manager        3,567   1,669   0     82-122   62-87  103,74
+window cache 0       8,022   6,379   36    14-114   52-92  52,73
+window cache 1       8,057   6,750   36    8-123    31-74  47,46
+total                70,393  63,086  150
 ===================  ======  ======  ====  =======  =====  ======
 
-No grade-7 run of the current design finished routing (README, known
-issue 2). The grade-7 table comes from a placement without routing
-(``--no-route``) of seed 2 at ea440da, whose RTL differs from the
-current one only inside the SDRAM channels' calibration.
+The grade-7 table comes from the routed netlist of seed 4 of round N
+(89829e6), the first grade-7 placement of this design that finished
+routing. It misses the core clock by 0.074 ns and the sdram clock by
+1.726 ns, one endpoint each (README, known issue 2).
 
 ===================  ======  ======  ====  =======  =====  ======
 Unit                 Logic   FF      BRAM  x box    y box  Centre
 ===================  ======  ======  ====  =======  =====  ======
-CTU store            798     1,618   40    34-60    26-85  46,71
-SDRAM channel A      1,464   1,516   6     36-124   4-84   89,44
-SDRAM channel B      1,467   1,516   6     50-124   62-93  105,80
-clocks and resets    47      34      0     5-120    44-67  60,53
-collector            1,990   1,872   4     95-116   4-49   106,21
-collocated loader    327     282     8     90-108   56-83  98,71
-core glue            618     495     0     37-98    62-93  47,86
-costing glue         175     177     0     83-102   50-67  93,59
-derivation engine 0  10,142  7,447   4     53-112   11-84  84,32
-derivation engine 1  9,869   7,453   4     54-91    40-92  69,65
-lane 0               1,895   2,597   0     4-96     2-80   28,40
-lane 1               1,882   2,589   0     34-97    12-62  52,41
-lane 2               1,888   2,593   0     5-104    3-67   33,33
-lane 3               1,885   2,597   0     35-103   12-56  58,32
-lane 4               1,875   2,595   0     3-112    2-74   35,25
-lane 5               1,873   2,591   0     32-117   2-59   63,18
-lane 6               1,883   2,595   0     3-114    2-72   37,27
-lane 7               1,819   2,589   0     38-104   17-62  64,33
-link receiver        3,895   1,764   4     3-33     72-93  15,84
-link transmitter     1,621   624     2     115-124  5-29   119,17
+CTU store            798     1,618   40    32-82    21-63  51,37
+SDRAM channel A      1,463   1,551   6     42-121   3-76   86,38
+SDRAM channel B      1,465   1,551   6     50-124   81-93  99,88
+clocks and resets    47      34      0     9-123    35-44  64,42
+collector            1,990   1,872   4     105-120  5-64   112,33
+collocated loader    327     282     8     74-104   68-91  83,75
+core glue            659     528     0     44-108   76-88  54,82
+costing glue         175     181     0     89-121   60-81  103,71
+derivation engine 0  10,134  7,447   4     34-84    38-83  59,56
+derivation engine 1  9,866   7,453   4     71-103   7-79   88,34
+lane 0               1,892   2,597   0     18-108   13-57  49,38
+lane 1               1,881   2,589   0     21-107   2-29   56,9
+lane 2               1,895   2,595   0     12-110   8-59   43,33
+lane 3               1,882   2,597   0     23-118   3-28   59,10
+lane 4               1,878   2,595   0     17-113   16-59  54,39
+lane 5               1,875   2,591   0     23-123   2-26   66,9
+lane 6               1,880   2,593   0     3-123    3-59   38,25
+lane 7               1,819   2,589   0     13-119   3-27   50,12
+link receiver        3,903   1,764   4     2-43     67-93  22,84
+link transmitter     1,618   620     2     115-124  23-47  119,34
 other                0       0       0     -        -      -
-parser               1,797   2,238   0     42-114   64-91  65,78
-register file        149     147     0     37-50    86-93  43,89
-scheduler            3,401   3,035   0     31-118   4-90   81,39
-store manager        3,592   1,669   0     90-122   42-74  110,57
-window cache 0       8,031   6,242   36    3-106    4-80   39,33
-window cache 1       8,169   6,924   36    5-111    44-86  42,64
-total                72,552  65,799  150
+parser               1,798   2,238   0     47-95    72-93  63,82
+register file        112     114     0     45-54    79-93  49,83
+scheduler            3,401   3,035   0     58-109   9-91   88,51
+store manager        3,591   1,669   0     65-124   53-86  106,67
+window cache 0       8,038   6,244   36    6-103    51-86  39,72
+window cache 1       8,150   6,924   36    3-113    13-91  38,43
+total                72,537  65,871  150
 ===================  ======  ======  ====  =======  =====  ======
 
-The placement follows the data flow on both grades. Derivation engine
-0 fills the top middle and right of the die and engine 1 the middle,
-with the collocated loader and the store manager on the right. The two
-window caches spread over the left half, between the lanes and the
-engines, and the lanes take the left. The scheduler sits in the
-centre, the collector above it and the parser and CTU store below it.
-The transmitter stays at its pins in the upper-right corner and the
-receiver beside its pins in the lower-left corner. The lane and cache
-boxes overlap widely, because the static placer spreads their cells to
-meet its density target. Each SDRAM channel's box reaches from its pins
-toward the store manager, and in rounds L and M channel A's calibration
-sequencer was placed partly near its pins and partly far below them.
+The two grades place the large units differently. On grade 8,
+derivation engine 0 fills the top of the die and engine 1 the middle,
+the two window caches lie across the left and lower half, the lanes
+spread over the left and middle, and the CTU store sits on the left.
+On grade 7, the eight lanes take the top third, engine 0 the centre and
+engine 1 the upper right, and the caches the left half below the lanes.
+On both, the collector, the collocated loader and the store manager
+keep to the right, the parser and register file to the lower middle,
+the transmitter to its pins in the upper-right corner and the receiver
+to its pins in the lower-left corner. The lane and cache boxes overlap
+widely, because the static placer spreads their cells to meet its
+density target. Each SDRAM channel's box reaches from its pins toward
+the store manager. In rounds L and M channel A's calibration sequencer
+was placed partly near its pins and partly far below them; round N's
+misses on the other seeds are recorded in ``runs/pnr_full_seventh.md``.
 
 3 Placement regions
 ===================
@@ -149,16 +151,16 @@ placement"), so both grades use the static placer.
 4 Utilization
 =============
 
-The table below gives the device resources of grade-8 seed 4 of round M
-(dbb718d) and of the grade-7 placement of section 2 (ea440da), out of
+The table below gives the device resources of grade-8 seed 4 of
+release 1.0 and of grade-7 seed 4 of round N (both 89829e6), out of
 83,640 logic cells and flip-flops, 10,455 RAM write ports, 208 block
 RAMs, 156 multipliers, 4 PLLs, 365 I/O, 224 IOLOGIC and 141 SIOLOGIC.
 
 ============  ============  =============  ============  =============
 Resource      Grade 8 used  Grade 8 share  Grade 7 used  Grade 7 share
 ============  ============  =============  ============  =============
-TRELLIS_COMB  69,795        83 %           71,961        86 %
-TRELLIS_FF    63,082        75 %           65,799        78 %
+TRELLIS_COMB  69,814        83 %           71,946        86 %
+TRELLIS_FF    63,086        75 %           65,871        78 %
 TRELLIS_RAMW  579           5 %            591           5 %
 DP16KD        150           72 %           150           72 %
 MULT18X18D    73            46 %           82            52 %
@@ -177,4 +179,5 @@ Each run record under ``runs/`` carries a picture of one placement in
 the colours of ``flow/placement_png.py``: window caches red, lanes
 orange, derivation green, scheduler, collector and CTU store blue,
 store manager and SDRAM channels purple, link cyan. The picture of the
-sixth run's record is grade-8 seed 4 of round M.
+release 1.0 record is grade-8 seed 4 and that of the seventh run's
+record grade-7 seed 4 of round N.

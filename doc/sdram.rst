@@ -675,8 +675,21 @@ shared the term of walk end and last tap between the sequence and the
 Each move decision is now one register beside the sequence (cbde9f8),
 so the move registers see only those two flags and the plane mask, and
 a simulation check reports a plane mask that changes under a move. The
-stand-in trial reaches 150.9 MHz on the sdram clock with it. It has not
-been placed in the whole design.
+stand-in trial reaches 150.9 MHz on the sdram clock with it.
+
+Round N (89829e6) added that change and took the reset off the write
+word and the move registers, which follow reset registers within a
+clock. It met every clock on grade-8 seeds 2 and 4, and release 1.0 is
+made from it. Seeds 1 and 3 still missed, by 0.438 and 0.065 ns on one
+endpoint each, and the two grade-7 seeds that routed by 1.726 and
+0.089 ns. Every one of those paths started at the channel's pending
+slot and passed the accept (``cal_load``). On two of them synthesis had
+merged the accept with the registered read-valid flag in a LUT beside
+the DQ pins, on the way to the 32 per-bit flags, which the accept
+cleared. The flags are now cleared when the delays load (ec72196): each
+walk already shifts all 32 out, and a simulation check reports flags
+that are not clear at a tap's read. The other paths end at sequencer
+registers enabled by the accept.
 
 8 Run record: pin registers in the whole design
 ===============================================
