@@ -52,21 +52,24 @@ also needs Debian's `rumur`.
 
 ## Status
 
+**Release 1.0 is commit 89829e6, grade 8.** `make release` rebuilt it
+from an empty build folder in a clean checkout (`runs/release_1_0.md`):
+every clock met on the committed seed (4) and on seed 2, hold on all
+four seeds, crossings on seeds 4 and 2, the bitstream packed, and every
+release simulation passed. The grade-7 image is not part of release 1.0
+(known issue 2).
+
 The figures below come from the commit named with each, and `runs/`
-holds the records. The place-and-route figures come from rounds J, L
-and M of the sixth full-size run (`runs/pnr_full_sixth.md`); round M
-placed dbb718d. The last RTL change, cbde9f8, registers the SDRAM
-calibration's move decisions against round M's miss and has not been
-placed in the whole design, and a2c2a8e after it changes only a
-simulation check. The simulation figures come from cbde9f8,
-dbb718d, ea440da or 99fdf75 as named. The RTL changes between them
-touch only the SDRAM calibration sequencer's registers, the packed read
-word's reset and a failed store's read bursts. `make ci` passed on a
-clean clone of d85604d with six jobs in 29 minutes, beside
-place-and-route runs; at cbde9f8 `make mem-test`, `mem-cal-test` and
-`top-cal-short` pass, and at dbb718d `mem-plant`, `top-test`, `top-cal` and
-`top-icarus`. `make release` on an empty build folder was last run at
-8229e0f, on round H's design, and has not been run on this one.
+holds the records. Since 89829e6 two RTL changes were made against
+round N's remaining misses: ec72196 clears the SDRAM calibration's
+per-bit flags when the delays load instead of on the controller's
+accept, and 5d54d36 gives the window fill's first request row from a
+table instead of a subtraction (proven equivalent). They are placed in
+round O (`runs/pnr_full_seventh.md`). The other commits since 89829e6
+change tests, the CI target, documents and run records only. At
+5d54d36 `make mem-test`, `mem-cal-test`, `window-test` and
+`window-equiv` pass, and the stand-in sign-off trial passes with the
+sdram clock at 165.15 MHz.
 
 The table below gives each target of the requirements and its state.
 Figures name the run that made them. "Open" means not met or not yet
@@ -75,20 +78,20 @@ shown.
 | Target | State | Figure and source |
 |---|---|---|
 | Candidate derivation bit-exact to the model | met at unit level | `make derive-test` in CI at d85604d: every candidate record and subblock task of 27 runs equal to the model |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation, one listed miss | `make top-test` in CI at d85604d: 31 of 32 runs pass, and the bit-level run of rx_clock_return is a listed miss (known issue 9); `make top-cal` at ea440da and dbb718d: all 11 calibration runs pass |
-| 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | at 99fdf75: grade 8 9,227 (uni) and 8,844 (bi) CTUs/s, grade 7 8,450 and 8,730, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 CTUs/s (known issue 10) |
-| 250 us CTU latency | met in simulation | every top-level case within 250 us; full-length runs at 99fdf75: worst 206.2, 186.2, 226.7 and 173.5 us |
-| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 95.8 % (bi) while a CTU is costing at 99fdf75; grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
-| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | open | core met on every routed seed of rounds J, L and M (115.2 to 133.7 MHz), rx, tx and capture clocks met on all; the sdram clock misses in channel A's calibration sequencer on every seed of rounds L and M, by up to 2.345 ns (known issue 1); round J at 4b78f7e met every clock on seed 1 (sdram 125.13 MHz) |
-| Hold on every clock, crossings bounded | open | not run on the current design, which has no seed that meets setup; round H at ecddf04 passed hold on all four grade-8 seeds and crossings on seeds 4 and 1 |
-| Bitstream packs | packs, timing not met | `make pack` in CI; `ecppack` packed the configuration of grade-8 seed 4 of round M at dbb718d, which misses the sdram clock |
-| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open | no grade-7 clock measured on the current design (known issue 2); round H at ecddf04, before the trained receiver and calibration, met every clock on three seeds of four |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation, one listed miss | `make top-test` in CI at d85604d: 31 of 32 runs pass, and the bit-level run of rx_clock_return is a listed miss (known issue 9); release 1.0 (89829e6): all 11 calibration runs (`make top-cal`) and all 6 receiver runs (`make top-rx`) pass |
+| 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | release 1.0 (89829e6): grade 8 9,226 (uni) and 8,841 (bi) CTUs/s, grade 7 8,449 and 8,727, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 CTUs/s (known issue 10) |
+| 250 us CTU latency | met in simulation | every top-level case within 250 us; full-length runs of release 1.0: worst 206.2, 185.4, 226.7 and 173.1 us |
+| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 95.8 % (bi) while a CTU is costing, release 1.0; grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
+| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met | release 1.0 (89829e6): seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz; seeds 1 and 3 miss the sdram clock by 0.438 and 0.065 ns on one endpoint each (known issue 1) |
+| Hold on every clock, crossings bounded | met on grade 8 | release 1.0: hold on all four seeds (worst 0.263 ns, seed 4), crossings on seeds 4 and 2 (worst bus skew 1.395 ns) |
+| Bitstream packs | met on grade 8 | release 1.0: `make bit` packed seed 4 |
+| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open | round N (89829e6): seed 4 routed with the core clock at 94.34 MHz (0.074 ns short) and the sdram clock 1.726 ns short, seed 2 with the core met (103.89 MHz) and the sdram clock 0.089 ns short; one or two endpoints each (known issue 2) |
 | Realignment after a lost link clock within 1 ms | met in simulation (default build) | rx_clock_return at bit level: first accepted frame 53.2 us after the clock returns, with no PLL lock on the path (Specification, section 9.2); the forwarded-clock build option keeps the 15 ms PLL relock (known issue 4) |
-| SDRAM read capture calibrated on the board's round trip | met in simulation | `make top-cal`: round trips 3.7, 5.1 and 7.0 ns pass, 7.7 and 10.5 ns fail calibration and are reported with a FLUSH of reason 6; an sdram reset in traffic recalibrates before the first access (Verification, section 11) |
+| SDRAM read capture calibrated on the board's round trip | met in simulation | `make top-cal`: round trips 3.7, 5.1 and 7.0 ns pass, 7.7 and 10.5 ns fail calibration and are reported with a FLUSH of reason 6; an sdram reset in traffic recalibrates before the first access; calibration ends 57.684 us after the MODE REGISTER SET at 7.0 ns, checked against 60 us (Verification, section 11) |
 | Every port with pin and I/O standard | met | `make lpf-check` |
 | 90 % RTL line coverage | met | `make top-coverage` at 60be36b (RTL of 89829e6): 95.9 % of 5,957 lines over 29 runs, the bit-level run of ra_basic included again (Verification, section 8.4) |
-| No unknown control output after reset (Icarus) | met | `make top-icarus` at ea440da and dbb718d |
-| Gate-level smoke case | met | `make top-gate` at ea440da: ra_basic at bit level on the synthesized netlist, all messages equal the model's |
+| No unknown control output after reset (Icarus) | met | `make top-icarus`, release 1.0 |
+| Gate-level smoke case | met | `make top-gate`, release 1.0: ra_basic at bit level on the synthesized netlist, all messages equal the model's |
 | Murphi models of the slot protocol and window fill | met | `make model` (`runs/murphi.md`) |
 | Per-8x8 SAD results | specified and modelled, RTL not built | Specification, sections 2.4 and 8.7; Interfaces, section 4.1; `make model-block-sads-test`; review rows P1 to P7 (known issue 8) |
 
@@ -97,48 +100,32 @@ shown.
 The list below gives every missed target, failing check and part not
 yet built, with its reason.
 
-1. **Grade 8 not closed on the current design.** The core, rx, tx and
-   capture clocks meet on every seed, but the sdram clock misses in
-   channel A's calibration sequencer. Three different fixes were placed
-   and each missed (`runs/pnr_full_sixth.md`). Round J (4b78f7e) missed
-   on three seeds of four, by up to 1.330 ns, in the run RAM's walk and
-   the move registers' decision. Round L (ea440da), with the walk's
-   write back a clock later and the moves decided from registered
-   flags, missed on all four, by up to 2.251 ns, through a last-tap
-   compare that synthesis shared between the sequence and the move
-   logic. Round M (dbb718d), with the sequence on the same flags,
-   missed on all three seeds that finished routing, by up to 2.345 ns,
-   inside the sequencer (on seed 4 through the term of walk end and
-   last tap, which synthesis shared again), and on two of them also
-   from the channel's reset copy to registers at the pins. The cause
-   is placement: the 32 move registers sit at channel A's pins along
-   the top edge, and the logic that feeds them is pulled away from the
-   sequence, which lies 50 to 70 rows below.
-   The best figure is round J's seed 1, which met every clock (sdram
-   125.13 MHz, 0.008 ns of slack) at 4b78f7e, before the scheduler's
-   restart fix and the failed-store gate. cbde9f8 registers each move
-   decision beside the sequence (150.9 MHz on the sdram clock in the
-   stand-in trial) and is the next round; holding the sequencer in a
-   placement region near its pins is the fallback.
+1. **Grade 8: two seeds of four miss.** Release 1.0 (89829e6) meets
+   every clock on seeds 4 and 2. Seeds 1 and 3 miss the sdram clock by
+   0.438 and 0.065 ns on one endpoint each, on paths from the SDRAM
+   channel's pending slot through the calibration's accept into the
+   sequencer (`runs/pnr_full_seventh.md`). Rounds J, L and M before it
+   missed on channel A's calibration sequencer with three other fixes
+   (`runs/pnr_full_sixth.md`). ec72196 takes the accept off the
+   per-bit flags, the larger of the two misses; the accept still
+   enables a few sequencer registers directly.
 2. **Grade 7 not closed on the current design.** With the trained
    receiver and the calibration, the eight-lane image fills 86 % of the
-   logic cells (71,961 TRELLIS_COMB and 65,799 flip-flops at ea440da).
-   Three attempts missed. At 89 % (f9b69b4) neither placer found a
-   legal placement. After the calibration and trainer were slimmed to
-   86 % (4b78f7e), three static seeds of four and every HeAP run
-   (with and without the floorplan, and at densities 0.95 and 0.98)
-   failed legalisation, and the one seed that placed still had 60,552
-   overused arcs after 65 minutes of routing. Synthesis with wide LUTs
-   gave no smaller netlist. At ea440da every static seed tried placed
-   legally, but routing was stopped at 67,344 and 135,519 overused arcs
-   when the RTL moved on. The grade-7 run of round M (dbb718d, seed 4) was still in strict
-   legalisation after 35 minutes when the session's runs ended. The best figure is round H's
-   (ecddf04), before the receiver and calibration: every clock met on
-   three seeds of four, core 95.75 MHz on the committed seed. The
-   cause is the size of the eight-lane design against the 85k device;
-   cutting about 3,000 logic cells (the caches' and derivation engines'
-   distributed RAMs into block RAM, 58 of which are free) is the next
-   step (`runs/pnr_full_sixth.md`).
+   logic cells (71,946 TRELLIS_COMB and 65,871 flip-flops at 89829e6).
+   Attempts before round N missed: at 89 % (f9b69b4) neither placer
+   found a legal placement; at 86 % (4b78f7e, ea440da) most seeds
+   failed legalisation or were still far from routed when stopped.
+   In round N (89829e6) two of four static seeds routed, in 44 and 54
+   minutes. Seed 4 missed the 95 MHz core clock by 0.074 ns (window
+   cache 0's fill, a subtraction on a carry chain) and the sdram clock
+   by 1.726 ns (the calibration accept into the per-bit flags), one
+   endpoint each, and seed 2 missed the sdram clock by 0.089 ns on two
+   endpoints of the accept path, with its core clock met at 103.89 MHz.
+   Seed 3 found no legal placement and seed 1 was still legalising after
+   80 minutes. ec72196 and 5d54d36 fix the two paths of seed 4 and are
+   placed in round O. The best figure before the receiver and
+   calibration was round H's (ecddf04), every clock met on three seeds
+   of four. HeAP fails at once on grade 7 with the floorplan's regions.
 3. **Placement regions.** The floorplan (`constr/sbm.floorplan`) holds
    only the DQ-side registers of both SDRAM channels beside their pins,
    because nextpnr does not time the fixed-phase hops and placed them
@@ -174,9 +161,9 @@ yet built, with its reason.
    calibration stay in the store manager's queue until an sdram reset,
    and a fill of a row never committed in a failed store waits for a
    commit that never comes (Verification, section 11.7).
-7. **Resource estimates exceeded.** The design uses 69,793
-   TRELLIS_COMB (83 %) and 63,016 TRELLIS_FF (75 %) on grade 8 at
-   ea440da, and 71,961 (86 %) and 65,799 (78 %) on grade 7, against
+7. **Resource estimates exceeded.** The design uses 69,814
+   TRELLIS_COMB (83 %) and 63,086 TRELLIS_FF (75 %) on grade 8 at
+   89829e6, and 71,946 (86 %) and 65,871 (78 %) on grade 7, against
    the requirement's estimate of 48,900 LUTs. The CTU store uses 40
    block RAMs against 16 (the job records were not in the estimate),
    and the store manager maps to 2,155 LUT4 and 346 CCU2C alone
@@ -211,5 +198,7 @@ yet built, with its reason.
     from one reading of ITU-T H.266 clause 8.5.5, cross-checked against
     a public decoder's behaviour. No conformance bitstream was run.
 12. **CI time.** `make ci` took 29 minutes with six jobs beside
-    place-and-route runs, against the aim of 20 minutes. It was not
-    timed alone on the current design.
+    place-and-route runs at d85604d, and the landed CI at f2268fe took
+    1,550 s, against the aim of 20 minutes. Since 9eb5162 the top-level
+    runs go beside the unit tests and the synthesis instead of after
+    the unit tests.
