@@ -64,8 +64,11 @@ holds the records. Since 89829e6 two RTL changes were made against
 round N's remaining misses: ec72196 clears the SDRAM calibration's
 per-bit flags when the delays load instead of on the controller's
 accept, and 5d54d36 gives the window fill's first request row from a
-table instead of a subtraction (proven equivalent). They are placed in
-round O (`runs/pnr_full_seventh.md`). The other commits since 89829e6
+table instead of a subtraction (proven equivalent). Round O placed them
+(`runs/pnr_full_seventh.md`): grade 8 met every clock on seeds 4 and 1
+(sdram 141.64 and 138.08 MHz) and missed on seeds 2 and 3, hold and
+crossings were not run on it, and grade 7 routed one seed of four (seed
+1, core 0.469 ns and sdram 0.798 ns short). The other commits since 89829e6
 change tests, the CI target, documents and run records only. At
 5d54d36 `make mem-test`, `mem-cal-test`, `window-test` and
 `window-equiv` pass, and the stand-in sign-off trial passes with the
@@ -122,8 +125,12 @@ yet built, with its reason.
    endpoint each, and seed 2 missed the sdram clock by 0.089 ns on two
    endpoints of the accept path, with its core clock met at 103.89 MHz.
    Seed 3 found no legal placement and seed 1 was still legalising after
-   80 minutes. ec72196 and 5d54d36 fix the two paths of seed 4 and are
-   placed in round O. The best figure before the receiver and
+   80 minutes. Round O (5d54d36, with fixes for both paths of seed 4)
+   routed only seed 1, which missed the core clock by 0.469 ns (the
+   parser's flush event into the scheduler) and the sdram clock by
+   0.798 ns (the reset into the channels' reset copies); two seeds found
+   no legal placement and the fourth was stopped in legalisation. The
+   best figure is round N's seed 4. The best figure before the receiver and
    calibration was round H's (ecddf04), every clock met on three seeds
    of four. HeAP fails at once on grade 7 with the floorplan's regions.
 3. **Placement regions.** The floorplan (`constr/sbm.floorplan`) holds

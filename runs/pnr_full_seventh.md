@@ -91,7 +91,41 @@ worst clk_core core.u_costing -> core.u_costing: -0.074 ns, 8 cells
 In the stand-in trial 5d54d36 reached 165.15 MHz on the sdram clock,
 and the trial's hold and crossing checks passed.
 
-Round O places 5d54d36 on both grades.
+## Round O (5d54d36)
+
+| Grade, seed | core | sdram | Result |
+|---|---|---|---|
+| 8, 1 | 125.27 MHz | 138.08 MHz | every clock met |
+| 8, 2 | 100.35 MHz | 121.46 MHz | core missed by 0.441 ns (3 endpoints), sdram by 0.233 ns (13) |
+| 8, 3 | 117.12 MHz | 115.18 MHz | sdram missed by 0.682 ns (8 endpoints) |
+| 8, 4 | 117.00 MHz | 141.64 MHz | every clock met |
+| 7, 1 | 90.95 MHz | 113.66 MHz | core missed by 0.469 ns (2), sdram by 0.798 ns (4); SA placement 731 s, routing 3,148 s |
+| 7, 2 | none | none | no legal placement |
+| 7, 3 | none | none | no legal placement |
+| 7, 4 | none | none | stopped in strict legalisation when the session's runs ended |
+
+Grade 8 met every clock on seeds 4 and 1, with the sdram clock at
+141.64 and 138.08 MHz. Hold and crossings were not run on round O, so
+release 1.0 stays at 89829e6. The misses left:
+
+- Grade-8 seed 3: the accept path into sequencer registers enabled by
+  it (4 cells, -0.682 ns), the path that ec72196 did not change.
+- Grade-8 seed 2: the channel's reset copy to registers at the pins
+  and in the sequencer (-0.233 ns), and window cache 0's fill from the
+  start row into the request row register (-0.441 ns, 9 cells). Synthesis
+  still puts a carry chain there, for the `req_unclamped + 1` of the
+  same register's other input, so the table of 5d54d36 did not remove
+  it.
+- Grade-7 seed 1: the clocks unit's reset into the channels' reset
+  copies (-0.798 ns) and the parser's flush event into the scheduler
+  (-0.469 ns).
+
+Next steps, not yet taken: register the accept inside the sequencer
+(tried at unit level only: mem-cal-test, mem-test, top-cal-high within
+the 60 us bound and the stand-in trial pass, and a simulation check of
+a second accept in the next clock trips on a planted fault), and give
+the fill's request row its first value from registers loaded a clock
+before the select.
 
 The picture is grade-7 seed 4 of round N, the first grade-7 placement
 of this design that finished routing, in the colours of the earlier
