@@ -69,7 +69,9 @@ table instead of a subtraction (proven equivalent). Round O placed them
 (sdram 141.64 and 138.08 MHz) and missed on seeds 2 and 3, hold and
 crossings were not run on it, and grade 7 routed one seed of four (seed
 1, core 0.469 ns and sdram 0.798 ns short). The other commits since 89829e6
-change tests, the CI target, documents and run records only. At
+change tests, the CI target, documents and run records only. `.ci/run`
+passed on a clean clone of f9deee0 in 906 s (31 of 32 top-level runs
+pass, the listed miss rx_clock_return@bit the one failure). At
 5d54d36 `make mem-test`, `mem-cal-test`, `window-test` and
 `window-equiv` pass, and the stand-in sign-off trial passes with the
 sdram clock at 165.15 MHz.
@@ -204,8 +206,8 @@ yet built, with its reason.
 11. **Derivation reference.** The model and its hand-worked tests come
     from one reading of ITU-T H.266 clause 8.5.5, cross-checked against
     a public decoder's behaviour. No conformance bitstream was run.
-12. **CI time.** `make ci` took 29 minutes with six jobs beside
-    place-and-route runs at d85604d, and the landed CI at f2268fe took
-    1,550 s, against the aim of 20 minutes. Since 9eb5162 the top-level
-    runs go beside the unit tests and the synthesis instead of after
-    the unit tests.
+12. **CI time.** Met since the top-level runs go beside the unit tests
+    and the synthesis (9eb5162): `.ci/run` on a clean clone of f9deee0
+    passed in 906 s (15.1 minutes) with an empty HOME, against the aim
+    of 20 minutes, while no other runs were using the machine. Before
+    that, CI took 1,550 s at f2268fe.
