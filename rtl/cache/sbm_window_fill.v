@@ -89,9 +89,10 @@ module sbm_window_fill #(
         end
     endfunction
 
-    // {row, 7'd0} - 32 of a 4-bit row, as a table, so the fill target's
-    // first row needs no carry chain behind the start row's select (the
-    // path that missed the grade-7 core clock).
+    // {row, 7'd0} - 32 of a 4-bit row, as a table, so no subtraction
+    // follows the start row's select. Synthesis still merged the
+    // request row's other input, its + 1, into a carry chain on that
+    // path in one later placement, so the path is not yet free of one.
     function [11:0] row_top;
         input [3:0] row;
         integer     t;
