@@ -691,6 +691,19 @@ walk already shifts all 32 out, and a simulation check reports flags
 that are not clear at a tap's read. The other paths end at sequencer
 registers enabled by the accept.
 
+Round O (5d54d36) placed that change. The accept still missed on
+grade-8 seed 3 (0.682 ns into sequencer registers it enables), and on
+grade-7 seed 1 the release of the one sdram reset register into both
+channels' reset copies missed by 0.798 ns. The sequencer now registers
+the accept (``accept_q``) and acts on it a clock later. The request
+therefore stays high for one clock after its accept; in that clock the
+channel's pending slot is full, since it loaded on the accept and a
+CAS needs it full, so no second burst can be accepted. A simulation
+check reports two accepts on consecutive clocks, and it trips when the
+accept is planted without the pending-slot term (``mem-plant``). Each
+channel also takes its own reset synchronizer (Clock and Reset Plan,
+section 2).
+
 8 Run record: pin registers in the whole design
 ===============================================
 

@@ -195,6 +195,19 @@ module sdram_calibrate #(
         tap_end  <= tap == 7'd127;
     end
 
+    // The controller's accept is logic on its pending slot, so it is
+    // registered before the sequence acts on it. The request thus stays
+    // high for one clock after its accept; the controller's pending slot
+    // is full in that clock, so it cannot accept a second burst there
+    // (checked in simulation below).
+    reg accept_q;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            accept_q <= 1'b0;
+        else
+            accept_q <= accepted;
+
     // ---------------------------------------------------------------
     // Main sequence
     // ---------------------------------------------------------------
@@ -251,17 +264,17 @@ module sdram_calibrate #(
 
             // pattern burst to the reserved line
             C_WRITE:
-                if (accepted) begin
+                if (accept_q) begin
                     step          <= C_READ;
                     request_write <= 1'b0;
                     tap           <= 7'd0;
                 end
 
             // One read per tap. The flags are clear here: C_LOAD clears
-            // them and each walk shifts all 32 out. The controller's
-            // accept, which is logic, thus reaches no flag.
+            // them and each walk shifts all 32 out, so the accept reaches
+            // no flag.
             C_READ:
-                if (accepted) begin
+                if (accept_q) begin
                     step      <= C_WAIT;
                     request   <= 1'b0;
                     words     <= 3'd0;
@@ -440,6 +453,8 @@ module sdram_calibrate #(
             $display("CALIBRATE ERROR: plane mask changed under a move at %0t", $realtime);
         if (step == C_READ && bit_flags !== 32'd0)
             $display("CALIBRATE ERROR: flags not clear before a tap's read at %0t", $realtime);
+        if (accepted && accept_q)
+            $display("CALIBRATE ERROR: a burst accepted in the clock after another at %0t", $realtime);
     end
 `endif
 

@@ -85,6 +85,7 @@ plant cal rtl/mem/sdram_channel.v "s/wire refresh_due_next = run \&\& (/wire ref
 plant cal rtl/mem/sdram_channel.v "s/traffic <= run \&\& cal_passed;/traffic <= run;/"
 plant cal rtl/mem/sdram_channel.v "s/    localparam \[12:0\]  CAL_ROW      = 13'd8191;/    localparam [12:0]  CAL_ROW      = 13'd8190;/"
 plant cal rtl/mem/sdram_channel.v "s/req_in_valid  <= rd_req_valid \&\& ready_core;/req_in_valid  <= rd_req_valid;/"
+plant cal rtl/mem/sdram_channel.v "s/wire cal_load      = cal_request \&\& !pend_valid;/wire cal_load      = cal_request;/"
 plant cal tests/unit/mem/tb_sdram_cal.v "s/device.set_bit_timing(position, skew\[position\], blur\[position\]);/device.set_bit_timing(position, skew[position] + 0.1, blur[position]);/"
 
 echo "planted faults caught $caught, missed $missed"
