@@ -90,9 +90,12 @@ module sbm_window_fill #(
     endfunction
 
     // {row, 7'd0} - 32 of a 4-bit row, as a table, so no subtraction
-    // follows the start row's select. Synthesis still merged the
-    // request row's other input, its + 1, into a carry chain on that
-    // path in one later placement, so the path is not yet free of one.
+    // sits behind a row select. The request row before clamping to the
+    // picture (req_unclamped) takes it from the fill row register in the
+    // fill's first clock, not from the start row's select: synthesis
+    // merges that register's + 1 into a carry chain, and the start
+    // select in front of the chain missed the core clock in a
+    // full-device placement.
     function [11:0] row_top;
         input [3:0] row;
         integer     t;
@@ -923,13 +926,17 @@ module sbm_window_fill #(
             fill_row        <= start_row;
             fill_col        <= start_col;
             fill_last       <= start_height - 12'd1;
-            req_unclamped   <= start_top;
             req_picture_row <= (start_row == 4'd0) ? 12'd0 : start_top;
             req_row         <= 8'd0;
             req_bank_row    <= 3'd0;
             req_block_row   <= 5'd0;
             drain_next      <= 1'b0;
         end
+        // The first request is taken no earlier than the third fill
+        // clock (req_ok needs a FILL clock after the fresh one), so the
+        // unclamped row is loaded in time, and never in a request clock.
+        if (fill_fresh)
+            req_unclamped <= row_top(fill_row);
         if (req_go) begin
             fill_req       <= {3'b000, req_row, req_picture_row, fill_col, 6'd0, fill_gen, fill_slot, fill_pos, LIST[0]};
             // Every window row is fetched, and rows above and below
@@ -1084,6 +1091,12 @@ module sbm_window_fill #(
     always @(posedge clk)
         if (!rst && loaded == 2'b11)
             $display("WINDOW FILL ERROR: both parameter banks loaded in one clock at %0t", $realtime);
+
+    // The unclamped request row loads in the fill's first clock, which
+    // must never be a request clock.
+    always @(posedge clk)
+        if (!rst && fill_fresh && req_go)
+            $display("WINDOW FILL ERROR: a request in the fill's first clock at %0t", $realtime);
 `endif
 
 endmodule

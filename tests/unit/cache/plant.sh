@@ -32,7 +32,9 @@ plant() {
         return
     fi
     timeout 300 "$dir/obj/Vsbm_window_cache" > "$dir/run.log" 2>&1
-    if grep -q '^PASS' "$dir/run.log"; then
+    # A fault is caught by the testbench's verdict or by a check line of
+    # the RTL's own simulation checks.
+    if grep -q '^PASS' "$dir/run.log" && ! grep -qE '^[A-Z][A-Z ]* ERROR: ' "$dir/run.log"; then
         echo "MISSED $name: the testbench passed"
         missed=$((missed + 1))
     else
@@ -50,7 +52,9 @@ plant reset_keeps   sbm_window_fill.v 's/            strip_valid       <= 6.d0;/
 plant no_force      sbm_window_cache.v 's/(wait_clocks == 3.d4)/(wait_clocks == 3'"'"'d7)/'
 plant stall_served  sbm_window_cache.v 's/lane_v\[owner0\] & ~force0;/lane_v[owner0];/'
 plant no_ring_offset sbm_window_fill.v 's/bank_offset\[s\] <= pp_valid_q\[1-s\] ? add_mod6(bank_offset\[1-s\], bank_span\[1-s\]) : 3.d0;/bank_offset[s] <= 3'"'"'d0;/'
-plant top_row       sbm_window_fill.v 's/    wire \[11:0\]  start_top    = {1.b0, start_row, 7.d0} - 12.d32;/    wire [11:0]  start_top    = {1'"'"'b0, start_row, 7'"'"'d0} - 12'"'"'d31;/'
+plant top_row       sbm_window_fill.v 's/if (row == t) row_top = 128 \* t - 32;/if (row == t) row_top = 128 * t - 31;/'
+plant fresh_row     sbm_window_fill.v 's/            req_unclamped <= row_top(fill_row);/            req_unclamped <= 12'"'"'d0;/'
+plant fresh_request sbm_window_fill.v 's/req_ok   <= (state == FILL) \& ~fill_fresh/req_ok   <= ((state == FILL) | start_go) \& ~fill_fresh/'
 plant ahead_wrong_row sbm_window_fill.v 's/ahead_row    <= next_down ? named_row + 4.d1 : 4.d0;/ahead_row    <= next_down ? named_row : 4'"'"'d0;/'
 plant width_floor   sbm_window_fill.v 's/bank_w64\[s\]    <= pp\[74:70\] + {4.d0, |pp\[69:64\]};/bank_w64[s]    <= pp[74:70];/'
 plant bottom_row    sbm_window_fill.v 's/if (!req_unclamped\[11\] \&\& req_picture_row != fill_last)/if (!req_unclamped[11])/'
