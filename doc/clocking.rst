@@ -65,7 +65,13 @@ is crossed only through the synchronizers of section 3.
 ========
 
 Every domain has its own ``sbm_reset_sync``, asserted asynchronously and
-released after three clocks of the domain. Configuration loads the
+released after three clocks of the domain. The sdram domain has one for
+each channel, on the same asynchronous inputs: the channels sit at
+opposite edges of the die, and a single release register's route into
+both channels' reset copies missed the sdram clock on a grade-7
+placement. The two releases may fall one clock apart, which nothing
+relies on, because the channels share no sdram-domain logic and each
+meets the core only through its own crossings. Configuration loads the
 chain asserted, so a domain whose clock has not started stays in reset.
 The table below lists what asserts each reset and what a reset of that
 domain alone does. The host sees the outcome given in the interface

@@ -178,9 +178,10 @@ starts on the same edge-clock phase.
 4 Resets
 ========
 
-Every domain has its own reset synchronizer. The reset is asserted at
-once and released after three clocks of the domain. Its sources are
-listed below.
+Every domain has its own reset synchronizer, and the sdram domain one
+for each channel (Clock and Reset Plan, section 2). The reset is
+asserted at once and released after three clocks of the domain. Its
+sources are listed below.
 
 =========  ==================================================================
 Domain     Asserted by

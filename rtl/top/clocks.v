@@ -18,7 +18,8 @@ module sbm_clocks #(
     output wire clk_sdram,
     output wire clk_sdram_cap_a,
     output wire clk_sdram_cap_b,
-    output wire rst_sdram,
+    output wire rst_sdram_a,
+    output wire rst_sdram_b,
 
     output wire eclk_rx,
     output wire clk_rx,
@@ -229,8 +230,16 @@ module sbm_clocks #(
     sbm_reset_sync core_reset (
         .clk (clk_core), .arst (!reset_n || !core_lock), .rst (rst_core));
 
-    sbm_reset_sync sdram_reset (
-        .clk (clk_sdram), .arst (!reset_n || !sdram_lock), .rst (rst_sdram));
+    // Each SDRAM channel has a reset of its own. The channels sit at
+    // opposite edges of the die, and one reset register's release into
+    // both channels' reset copies missed the sdram clock on the full
+    // device. The two releases may differ by a clock; the channels share
+    // no sdram-domain logic.
+    sbm_reset_sync sdram_reset_a (
+        .clk (clk_sdram), .arst (!reset_n || !sdram_lock), .rst (rst_sdram_a));
+
+    sbm_reset_sync sdram_reset_b (
+        .clk (clk_sdram), .arst (!reset_n || !sdram_lock), .rst (rst_sdram_b));
 
     sbm_reset_sync rx_reset (
         .clk (clk_rx), .arst (!reset_n || !rx_gearing_ready || realign), .rst (rst_rx));

@@ -55,7 +55,7 @@ module sbm_top #(
 
     // ---- clocks and resets ----------------------------------------
     wire clk_core, rst_core;
-    wire clk_sdram, clk_sdram_cap_a, clk_sdram_cap_b, rst_sdram;
+    wire clk_sdram, clk_sdram_cap_a, clk_sdram_cap_b, rst_sdram_a, rst_sdram_b;
     wire eclk_rx, clk_rx, rst_rx, phy_rst_rx;
     wire eclk_tx, clk_tx, rst_tx, phy_rst_tx;
     wire realign;
@@ -74,7 +74,8 @@ module sbm_top #(
         .clk_sdram       (clk_sdram),
         .clk_sdram_cap_a (clk_sdram_cap_a),
         .clk_sdram_cap_b (clk_sdram_cap_b),
-        .rst_sdram       (rst_sdram),
+        .rst_sdram_a     (rst_sdram_a),
+        .rst_sdram_b     (rst_sdram_b),
         .eclk_rx         (eclk_rx),
         .clk_rx          (clk_rx),
         .rst_rx          (rst_rx),
@@ -180,7 +181,7 @@ module sbm_top #(
 
     sdram_channel #(.CAPTURE_PHASE (CAPTURE_PHASE_A)) sdram_a (
         .clk_sdram         (clk_sdram),
-        .rst_sdram         (rst_sdram),
+        .rst_sdram         (rst_sdram_a),
         .clk_capture       (clk_sdram_cap_a),
         .clk_core          (clk_core),
         .rst_core          (rst_core),
@@ -217,7 +218,7 @@ module sbm_top #(
 
     sdram_channel #(.CAPTURE_PHASE (CAPTURE_PHASE_B)) sdram_b (
         .clk_sdram         (clk_sdram),
-        .rst_sdram         (rst_sdram),
+        .rst_sdram         (rst_sdram_b),
         .clk_capture       (clk_sdram_cap_b),
         .clk_core          (clk_core),
         .rst_core          (rst_core),

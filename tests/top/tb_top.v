@@ -793,8 +793,11 @@ module tb_top;
         reset_request[2] = 1'b0;
     end
     always @(posedge reset_request[3]) begin
-        force dut.clocks.sdram_reset.arst = 1'b1;
-        #(RESET_NS) release dut.clocks.sdram_reset.arst;
+        force dut.clocks.sdram_reset_a.arst = 1'b1;
+        force dut.clocks.sdram_reset_b.arst = 1'b1;
+        #(RESET_NS);
+        release dut.clocks.sdram_reset_a.arst;
+        release dut.clocks.sdram_reset_b.arst;
         reset_request[3] = 1'b0;
     end
 `else
@@ -1078,7 +1081,7 @@ module tb_top;
     always @(posedge dut.clk_core) begin
         held_rx    = dut.rst_rx    ? held_rx + 1    : 0;
         held_tx    = dut.rst_tx    ? held_tx + 1    : 0;
-        held_sdram = dut.rst_sdram ? held_sdram + 1 : 0;
+        held_sdram = (dut.rst_sdram_a | dut.rst_sdram_b) ? held_sdram + 1 : 0;
         moved = {dut.cha_rd_req_valid & dut.cha_rd_req_ready | dut.cha_blk_valid & dut.cha_blk_ready,
                  dut.ob_valid & dut.ob_ready,
                  dut.rxq_valid & dut.rxq_ready,
@@ -1092,7 +1095,7 @@ module tb_top;
         if (held_sdram > 4 && moved[3])
             note_error("channel transfer while sdram is in reset");
 
-        in_reset = {dut.rst_sdram, dut.rst_tx, dut.rst_core, dut.rst_rx};
+        in_reset = {dut.rst_sdram_a | dut.rst_sdram_b, dut.rst_tx, dut.rst_core, dut.rst_rx};
         for (domain = 0; domain < 4; domain = domain + 1) begin
             if (reset_request[domain] && !awaiting[domain]) begin
                 awaiting[domain]      = 1'b1;
@@ -1368,7 +1371,7 @@ module tb_top;
         x_check(17, {dut.ctu_grant, dut.ref_grant}, "grants");
     end
 
-    always @(posedge dut.clk_sdram) if (reset_n && dut.rst_sdram === 1'b0) begin
+    always @(posedge dut.clk_sdram) if (reset_n && (dut.rst_sdram_a | dut.rst_sdram_b) === 1'b0) begin
         x_sdram = x_sdram + 1;
         x_check(20, {sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n},
                 "sdram_a command pins");
@@ -1652,7 +1655,7 @@ module tb_top;
             access_armed = 1'b1;
 
     always @(posedge dut.clk_core) begin
-        if (access_armed && !access_held && dut.rst_sdram === 1'b0 && !reset_request[3]) begin
+        if (access_armed && !access_held && (dut.rst_sdram_a | dut.rst_sdram_b) === 1'b0 && !reset_request[3]) begin
             access_armed  = 1'b0;
             access_held   = 1'b1;
             access_clocks = 0;

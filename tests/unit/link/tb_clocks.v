@@ -26,7 +26,10 @@ module tb_clocks;
             #12.5;
     end
 
-    wire clk_core, rst_core, clk_sdram, clk_sdram_cap_a, clk_sdram_cap_b, rst_sdram;
+    wire clk_core, rst_core, clk_sdram, clk_sdram_cap_a, clk_sdram_cap_b, rst_sdram_a, rst_sdram_b;
+    // either SDRAM channel's reset, and both
+    wire rst_sdram     = rst_sdram_a | rst_sdram_b;
+    wire rst_sdram_all = rst_sdram_a & rst_sdram_b;
     wire eclk_rx, clk_rx, rst_rx, phy_rst_rx, eclk_tx, clk_tx, rst_tx, phy_rst_tx;
     wire [3:0] pll_locked;
 
@@ -38,7 +41,8 @@ module tb_clocks;
         .ref_clk (ref_clk), .reset_n (reset_n), .rx_fwd_clk (fwd_clk), .realign (realign),
         .clk_core (clk_core), .rst_core (rst_core),
         .clk_sdram (clk_sdram), .clk_sdram_cap_a (clk_sdram_cap_a), .clk_sdram_cap_b (clk_sdram_cap_b),
-        .rst_sdram (rst_sdram),
+        .rst_sdram_a (rst_sdram_a),
+        .rst_sdram_b (rst_sdram_b),
         .eclk_rx (eclk_rx), .clk_rx (clk_rx), .rst_rx (rst_rx), .phy_rst_rx (phy_rst_rx),
         .eclk_tx (eclk_tx), .clk_tx (clk_tx), .rst_tx (rst_tx), .phy_rst_tx (phy_rst_tx),
         .pll_locked (pll_locked)
@@ -174,7 +178,7 @@ module tb_clocks;
         // the reset pin resets every domain
         reset_n = 0;
         #50;
-        if (!(rst_core && rst_sdram && rst_rx && rst_tx)) begin
+        if (!(rst_core && rst_sdram_all && rst_rx && rst_tx)) begin
             errors = errors + 1;
             $display("FAIL reset pin must reset every domain");
         end
