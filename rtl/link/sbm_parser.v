@@ -45,6 +45,7 @@ module sbm_parser #(
 
     // ---- flush and link control -----------------------------------
     output reg          flush,
+    output reg          flush_sched,
     output reg          count_restart,
     output reg          realign,
     input  wire         tx_restarted,
@@ -825,6 +826,20 @@ module sbm_parser #(
         (ref_from_header && !up_clears && !ref_counts_moves && !ref_header_moves) ? h_ref :
         (ref_counts_moves && !up_clears)                                          ? head_data[23:16] :
                                                                                     ref_next_base;
+
+    // ---- flush copy for the scheduler -----------------------------
+    // The flush pulse of the main sequence, made again in a register of
+    // its own for the scheduler alone, so the placer can set it beside
+    // the scheduler's event stage. A full-device placement missed the
+    // core clock from the one flush register, beside the parser, into
+    // that stage. It is set in the clock that the main sequence sets
+    // flush, from the same terms (link_flush in flush step 0), and the
+    // parser testbench checks that the two never differ.
+    (* keep *) always @(posedge clk or posedge rst)
+        if (rst)
+            flush_sched <= 1'b0;
+        else
+            flush_sched <= link_flush && (flush_step == 3'd0);
 
     // ---- main sequence --------------------------------------------
     integer part;

@@ -68,7 +68,7 @@ module tb_parser;
     reg          rb_hold = 0;
     reg          rb_open = 0;
     wire [63:0]  rb_data;
-    wire         flush, count_restart, realign;
+    wire         flush, flush_sched, count_restart, realign;
     reg          tx_restarted = 0;
     wire         pob_valid;
     reg          pob_ready = 1;
@@ -99,7 +99,7 @@ module tb_parser;
         .ctu_ev_hdr (ctu_ev_hdr), .slot_free (slot_free),
         .rb_valid (rb_valid), .rb_ready (rb_ready), .rb_first (rb_first), .rb_last (rb_last),
         .rb_drop (rb_drop), .rb_data (rb_data),
-        .flush (flush), .count_restart (count_restart), .realign (realign),
+        .flush (flush), .flush_sched (flush_sched), .count_restart (count_restart), .realign (realign),
         .tx_restarted (tx_restarted), .sdram_cal_failed (1'b0),
         .pob_valid (pob_valid), .pob_ready (pob_ready), .pob_kind (pob_kind), .pob_data (pob_data),
         .reg_wr (reg_wr), .reg_rd (reg_rd), .reg_addr (reg_addr), .reg_wr_data (reg_wr_data),
@@ -169,8 +169,13 @@ module tb_parser;
 
     // ---- invariants the parser's timing relies on ------------------
     // A CTU event sent a clock after its take never meets a drop, and a
-    // slot is taken only while slot_free shows it.
+    // slot is taken only while slot_free shows it. The scheduler's flush
+    // copy equals the flush pulse in every clock.
     always @(posedge clk) begin
+        if (flush_sched !== flush) begin
+            errors = errors + 1;
+            $display("%0t FAIL scheduler flush copy differs from flush", $time);
+        end
         if (!rst && parser.event_due && (parser.drop_open || parser.ctu_drop_more)) begin
             errors = errors + 1;
             $display("%0t FAIL CTU event meets a drop", $time);
