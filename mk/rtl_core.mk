@@ -7,7 +7,7 @@ CORE_TB    := tests/unit/core
 CORE_UNITS := rtl/core/sbm_ctu_store.v rtl/core/sbm_scheduler.v rtl/core/sbm_collector.v
 CORE_PEERS := rtl/link/sbm_parser.v rtl/link/sbm_regfile.v \
               $(wildcard rtl/derive/*.v rtl/cache/*.v rtl/lane/*.v) \
-              rtl/mem/store_manager.v rtl/common/sbm_ram_sdp.v
+              rtl/mem/store_manager.v rtl/common/sbm_ram_sdp.v rtl/common/sbm_mux4.v
 CORE_ALL   := rtl/core/sbm_core.v rtl/core/sbm_costing.v $(CORE_UNITS) $(CORE_PEERS)
 
 TEST_TARGETS += core-test

@@ -5,8 +5,8 @@
 WINDOW_BUILD     := $(BUILD)/rtl_window
 WINDOW_CACHE_RTL := rtl/cache/sbm_window_bank.v rtl/cache/sbm_window_addr.v \
                     rtl/cache/sbm_window_mux6.v rtl/cache/sbm_window_rot6.v rtl/cache/sbm_window_rotate.v \
-                    rtl/cache/sbm_window_fill.v rtl/cache/sbm_window_cache.v
-WINDOW_LANE_RTL  := rtl/lane/sbm_lane.v
+                    rtl/cache/sbm_window_fill.v rtl/cache/sbm_window_cache.v rtl/common/sbm_mux4.v
+WINDOW_LANE_RTL  := rtl/lane/sbm_lane.v rtl/common/sbm_mux4.v
 WINDOW_VFLAGS    := -O2 -Wno-fatal -Wno-WIDTH -Irtl/common
 WINDOW_LANES     := 0 3 7
 WINDOW_SEEDS     := 1 2 3
@@ -82,7 +82,7 @@ window-lane-efficiency:
 	grep -q '^PASS tb_lane' $$dir/efficiency.log && \
 	grep -Eq '^lane efficiency: busy [0-9]+ of [0-9]+ clocks' $$dir/efficiency.log
 
-# ---- rotator cells against their model ----------------------------
+# ---- hand-mapped cells against their models ---------------------
 # Each second proof runs on a copy with one LUT4 changed and must fail.
 window-equiv:
 	mkdir -p $(WINDOW_BUILD)/equiv
@@ -98,6 +98,12 @@ window-equiv:
 	! cmp -s rtl/cache/sbm_window_rot6.v $(WINDOW_BUILD)/equiv/rot6_planted.v
 	! sh tests/unit/cache/equiv_cells.sh $(WINDOW_BUILD)/equiv/rot6_planted.v sbm_window_rot6 \
 	    $(WINDOW_BUILD)/equiv/rot6_planted.log
+	sh tests/unit/cache/equiv_cells.sh rtl/common/sbm_mux4.v sbm_mux4 $(WINDOW_BUILD)/equiv/mux4.log
+	sed "s/LUT4 #(.INIT(16'hCACA)) lut_b/LUT4 #(.INIT(16'hACAC)) lut_b/" rtl/common/sbm_mux4.v \
+	    > $(WINDOW_BUILD)/equiv/mux4_planted.v
+	! cmp -s rtl/common/sbm_mux4.v $(WINDOW_BUILD)/equiv/mux4_planted.v
+	! sh tests/unit/cache/equiv_cells.sh $(WINDOW_BUILD)/equiv/mux4_planted.v sbm_mux4 \
+	    $(WINDOW_BUILD)/equiv/mux4_planted.log
 	@echo "PASS window-equiv: cells equal the models, and a changed LUT4 is caught in each"
 
 # ---- planted faults -----------------------------------------------

@@ -12,12 +12,12 @@ mkdir -p "$out"
 case $unit in
 cache)
     top=sbm_window_cache
-    sources="rtl/cache/sbm_window_bank.v rtl/cache/sbm_window_addr.v rtl/cache/sbm_window_mux6.v rtl/cache/sbm_window_rot6.v rtl/cache/sbm_window_rotate.v rtl/cache/sbm_window_fill.v rtl/cache/sbm_window_cache.v"
+    sources="rtl/cache/sbm_window_bank.v rtl/cache/sbm_window_addr.v rtl/cache/sbm_window_mux6.v rtl/cache/sbm_window_rot6.v rtl/cache/sbm_window_rotate.v rtl/cache/sbm_window_fill.v rtl/cache/sbm_window_cache.v rtl/common/sbm_mux4.v"
     params="-set LANES 7 -set LIST 0"
     ;;
 lane)
     top=sbm_lane
-    sources="rtl/lane/sbm_lane.v"
+    sources="rtl/lane/sbm_lane.v rtl/common/sbm_mux4.v"
     params="-set LANE 3"
     ;;
 *)

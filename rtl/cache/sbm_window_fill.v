@@ -888,19 +888,28 @@ module sbm_window_fill #(
         end
     end
 
+    // ---- block shift -----------------------------------------------
+    wire [287:0] blk_shifted;
+
+    generate
+        for (gy = 0; gy < 6; gy = gy + 1) begin : g_shift_row
+            for (gj = 0; gj < 6; gj = gj + 1) begin : g_shift_col
+                sbm_mux4 pick (
+                    .d   ({pick_span[gy][8*((gj+6)%8) +: 8], pick_span[gy][8*((gj+4)%8) +: 8],
+                           pick_span[gy][8*((gj+2)%8) +: 8], pick_span[gy][8*gj +: 8]}),
+                    .sel (pick_shift),
+                    .q   (blk_shifted[8*(6*gy+gj) +: 8])
+                );
+            end
+        end
+    endgenerate
+
     // ---- data path of the block stages -----------------------------
     always @(posedge clk) begin
         if (blk_load_copy) begin
             blk_addr  <= pick_addr;
             blk_en    <= pick_en;
-            for (by = 0; by < 6; by = by + 1)
-                for (bx = 0; bx < 6; bx = bx + 1)
-                    case (pick_shift)
-                        2'd0:    blk_data[8*(6*by+bx) +: 8] <= pick_span[by][8*bx +: 8];
-                        2'd1:    blk_data[8*(6*by+bx) +: 8] <= pick_span[by][8*((bx+2)%8) +: 8];
-                        2'd2:    blk_data[8*(6*by+bx) +: 8] <= pick_span[by][8*((bx+4)%8) +: 8];
-                        default: blk_data[8*(6*by+bx) +: 8] <= pick_span[by][8*((bx+6)%8) +: 8];
-                    endcase
+            blk_data  <= blk_shifted;
         end
         if (blk_step_copy) begin
             pick_addr  <= {drain_row, drain_col};

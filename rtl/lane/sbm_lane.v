@@ -437,17 +437,29 @@ module sbm_lane #(
     reg  [31:0]       h1_cur;
     integer           r;
 
+    // column selects
+    wire [39:0] pick_left, pick_right;
+    wire [31:0] pick_cur;
+
+    generate
+        for (g = 0; g < 5; g = g + 1) begin : column_pick
+            sbm_mux4 left  (.d(patch[40*g +: 32]),     .sel(column[2*g +: 2]), .q(pick_left[8*g +: 8]));
+            sbm_mux4 right (.d(patch[40*g + 8 +: 32]), .sel(column[2*g +: 2]), .q(pick_right[8*g +: 8]));
+        end
+        for (g = 0; g < 4; g = g + 1) begin : cur_pick
+            sbm_mux4 sample (.d(cur[32*g +: 32]), .sel(column[10 +: 2]), .q(pick_cur[8*g +: 8]));
+        end
+    endgenerate
+
     always @(posedge clk) begin
         h1_v   <= busy & ~rst;
         h1_ctx <= col_ctx;
         h1_col <= column[10 +: 2];
         for (r = 0; r < 5; r = r + 1) begin
-            h1_base[12*r +: 12] <= {patch[8*(5*r+column[2*r +: 2]) +: 8], 4'd0};
-            h1_diff[9*r +: 9]   <= {1'b0, patch[8*(5*r+column[2*r +: 2]+1) +: 8]} -
-                                   {1'b0, patch[8*(5*r+column[2*r +: 2]) +: 8]};
+            h1_base[12*r +: 12] <= {pick_left[8*r +: 8], 4'd0};
+            h1_diff[9*r +: 9]   <= {1'b0, pick_right[8*r +: 8]} - {1'b0, pick_left[8*r +: 8]};
         end
-        for (r = 0; r < 4; r = r + 1)
-            h1_cur[8*r +: 8] <= cur[8*(4*r+column[10 +: 2]) +: 8];
+        h1_cur <= pick_cur;
     end
 
     // ---- h1m: multiplier inputs ------------------------------------

@@ -25,7 +25,7 @@ plant() {
         return
     fi
     if ! verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-WIDTH -Irtl/common -GLANES=8 \
-            -CFLAGS "-O2 -DLANE_COUNT=8" --top-module sbm_window_cache "$dir"/rtl/*.v \
+            -CFLAGS "-O2 -DLANE_COUNT=8" --top-module sbm_window_cache "$dir"/rtl/*.v rtl/common/sbm_mux4.v \
             tests/unit/cache/tb_window_cache.cpp -Mdir "$dir/obj" > "$dir/build.log" 2>&1; then
         echo "MISSED $name: the faulty design did not build"
         missed=$((missed + 1))
@@ -44,7 +44,7 @@ plant() {
 
 plant bank_boundary sbm_window_addr.v 's/s6_ltx\[k\] <= k < mx;/s6_ltx[k] <= k <= mx;/'
 plant right_clamp   sbm_window_fill.v 's/bank_wlim\[s\]   <= pp\[75:64\] - 12.d5;/bank_wlim[s]   <= pp[75:64] - 12'"'"'d4;/'
-plant block_shift   sbm_window_fill.v 's/pick_span\[by\]\[8\*((bx+2)%8) +: 8\]/pick_span[by][8*((bx+3)%8) +: 8]/'
+plant block_shift   sbm_window_fill.v 's/pick_span\[gy\]\[8\*((gj+2)%8) +: 8\]/pick_span[gy][8*((gj+3)%8) +: 8]/'
 # Stale beats alone are also refused by the tag check, so this fault
 # drops the generation from the beats, the fill and the tag at once.
 plant no_generation sbm_window_fill.v 's/wire         gen_lost = .*/wire         gen_lost = 1'"'"'b0;/; s/if (!buf_current) bad <= 1.b1;//; s/(strip_gen\[e\] == named_gen)/1'"'"'b1/; s/{ahead_slot, ahead_gen, ahead_row, 5.d0}/{ahead_slot, strip_gen[e], ahead_row, 5'"'"'d0}/'

@@ -24,7 +24,7 @@ plant() {
         return
     fi
     if ! verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-WIDTH -Irtl/common -GLANE=5 \
-            -CFLAGS "-O2 -DLANE_INDEX=5" --top-module sbm_lane "$dir/rtl/sbm_lane.v" \
+            -CFLAGS "-O2 -DLANE_INDEX=5" --top-module sbm_lane "$dir/rtl/sbm_lane.v" rtl/common/sbm_mux4.v \
             tests/unit/lane/tb_lane.cpp -Mdir "$dir/obj" > "$dir/build.log" 2>&1; then
         echo "MISSED $name: the faulty design did not build"
         missed=$((missed + 1))
