@@ -37,7 +37,12 @@ select -assert-min 1 %
 dffunmap -srst-only %
 select -clear
 file delete $out/pre_ffs.json
-synth_ecp5 -top $top -nowidelut -json $out/netlist.json -run map_ffs:
+synth_ecp5 -top $top -nowidelut -json $out/mapped.json -run map_ffs:
 
 tee -q -o $out/utilization.txt stat
 tee -q -o $out/hierarchy.txt stat -top $top
+
+# Carry outputs that nothing reads are disconnected, because nextpnr
+# ends each chain whose last COUT has a net with a pass-out CCU2C.
+exec python3 flow/carry_outs.py $out/mapped.json $out/netlist.json >@ stdout
+file delete $out/mapped.json

@@ -14,7 +14,7 @@ PNR_VARIANT := $(if $(filter static,$(PLACER)),,-$(PLACER))$(if $(filter router1
 FLOORPLAN   ?= constr/sbm.floorplan
 PNR_REGIONS := $(if $(filter none,$(FLOORPLAN)),,$(FLOORPLAN) flow/floorplan.py)
 
-.PHONY: synth pack pnr pnr-seeds bit lint-top flow-stage-test
+.PHONY: synth pack pnr pnr-seeds bit lint-top flow-stage-test flow-carry-test
 
 # ---- lint ---------------------------------------------------------
 # Whole-design lint for integration faults. Each area's own lint target
@@ -36,7 +36,7 @@ LINT_TARGETS += lint-top
 # ---- synthesis ----------------------------------------------------
 synth:
 	$(STAGE) synth-$(DESIGN) --build $(FLOW_BUILD) \
-	    --inputs $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/srst_select.py --tools yosys \
+	    --inputs $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/srst_select.py flow/carry_outs.py --tools yosys \
 	    --env SBM_TOP=sbm_top LANES=$(LANES) GRADE=$(GRADE) "SBM_RTL=$(RTL_FILES)" \
 	    -- sh -c 'yosys -q -l $$STAGE_DIR/synth.log -c flow/synth.tcl'
 
@@ -74,6 +74,14 @@ RELEASE_TARGETS += pnr-seeds bit
 # ---- constraint check ---------------------------------------------
 lpf-check:
 	sh tests/unit/link/run_check.sh lpf $(BUILD)/link/lpf
+
+# ---- carry output pass self-test ----------------------------------
+# An adder whose carry out nobody reads loses its pass-out cell, a
+# comparator keeps its carry, and a netlist without carry cells fails.
+flow-carry-test:
+	sh flow/carry_outs_test.sh $(BUILD)/flow-carry-test
+
+TEST_TARGETS += flow-carry-test
 
 # ---- stage runner self-test ---------------------------------------
 flow-stage-test:
