@@ -42,7 +42,9 @@ synth_ecp5 -top $top -nowidelut -json $out/mapped.json -run map_ffs:
 tee -q -o $out/utilization.txt stat
 tee -q -o $out/hierarchy.txt stat -top $top
 
-# Carry outputs that nothing reads are disconnected, because nextpnr
-# ends each chain whose last COUT has a net with a pass-out CCU2C.
-exec python3 flow/carry_outs.py $out/mapped.json $out/netlist.json >@ stdout
+# nextpnr adds a feed-in CCU2C before a chain whose carry input has a
+# net and a pass-out after one whose last COUT has a net, two logic
+# cells each. The chains are rewritten to need neither where that keeps
+# the logic.
+exec python3 flow/carry_chains.py $out/mapped.json $out/netlist.json >@ stdout
 file delete $out/mapped.json

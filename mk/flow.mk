@@ -36,7 +36,7 @@ LINT_TARGETS += lint-top
 # ---- synthesis ----------------------------------------------------
 synth:
 	$(STAGE) synth-$(DESIGN) --build $(FLOW_BUILD) \
-	    --inputs $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/srst_select.py flow/carry_outs.py --tools yosys \
+	    --inputs $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/srst_select.py flow/carry_chains.py --tools yosys \
 	    --env SBM_TOP=sbm_top LANES=$(LANES) GRADE=$(GRADE) "SBM_RTL=$(RTL_FILES)" \
 	    -- sh -c 'yosys -q -l $$STAGE_DIR/synth.log -c flow/synth.tcl'
 
@@ -75,11 +75,12 @@ RELEASE_TARGETS += pnr-seeds bit
 lpf-check:
 	sh tests/unit/link/run_check.sh lpf $(BUILD)/link/lpf
 
-# ---- carry output pass self-test ----------------------------------
-# An adder whose carry out nobody reads loses its pass-out cell, a
-# comparator keeps its carry, and a netlist without carry cells fails.
+# ---- carry chain pass self-test -----------------------------------
+# The pass is proved on adders, subtracters and comparators, a planted
+# chain head is caught, packing saves two cells a rewrite, and a netlist
+# without carry cells is refused.
 flow-carry-test:
-	sh flow/carry_outs_test.sh $(BUILD)/flow-carry-test
+	sh flow/carry_chains_test.sh $(BUILD)/flow-carry-test
 
 TEST_TARGETS += flow-carry-test
 
