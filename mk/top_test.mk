@@ -61,9 +61,9 @@ TOP_GATE_CASE := ra_basic
 .PHONY: top-gate
 top-gate: synth $(SBM_MODEL_BIN)
 	mkdir -p $(TOP_BUILD)/gate
-	# carry outputs dropped after synthesis become open ports
+	# carry-cell outputs disconnected after synthesis become open ports
 	yosys -q -p "read_json $(FLOW_BUILD)/synth-$(DESIGN)/netlist.json; write_verilog -noattr $(TOP_BUILD)/gate/netlist.raw.v"
-	sed "s/\.COUT(1'hx)/.COUT()/" $(TOP_BUILD)/gate/netlist.raw.v > $(TOP_BUILD)/gate/netlist.v
+	sed -E "s/\.(COUT|S0|S1)\(1'hx\)/.\1()/" $(TOP_BUILD)/gate/netlist.raw.v > $(TOP_BUILD)/gate/netlist.v
 	$(TOP_RUN) --variant gate --netlist $(TOP_BUILD)/gate/netlist.v --only $(TOP_GATE_CASE) --plusarg +train_cap=4000 \
 	  --plusarg +drift_ppm=0 \
 	  --timeout 14400
