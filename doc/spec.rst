@@ -903,18 +903,34 @@ included.
 -------------
 
 The figures below are those of the whole-design placements of commit
-f2d1541 (round G) after packing: grade 8 with seven lanes, and grade 7
+f266124 (round Q) after packing: grade 8 with seven lanes, and grade 7
 with eight lanes. A TRELLIS_COMB cell is one LUT4 or one half of a carry
 or distributed-RAM slice.
 
 ==============  =========  =================  ==================
 Resource        Available  Grade 8, 7 lanes   Grade 7, 8 lanes
 ==============  =========  =================  ==================
-TRELLIS_COMB    83,640     66,651 (79 %)      68,807 (82 %)
-TRELLIS_FF      83,640     61,068 (73 %)      63,850 (76 %)
+TRELLIS_COMB    83,640     65,772 (79 %)      67,643 (81 %)
+TRELLIS_FF      83,640     63,089 (75 %)      65,872 (79 %)
 DP16KD          208        150 (72 %)         150 (72 %)
 MULT18X18D      156        73 (47 %)          82 (53 %)
 ==============  =========  =================  ==================
+
+The packer adds cells of its own to carry chains. It puts a feed-in
+CCU2C before every chain whose carry input has a net, a constant
+included, and a pass-out CCU2C after every chain whose last carry
+output has one, two TRELLIS_COMB each. synth_ecp5 gives every chain
+both, so the 1,061 chains of the grade-7 image at dcce961 cost 4,344
+TRELLIS_COMB beyond their own cells. After synthesis the flow therefore
+disconnects every carry output that nothing reads, and where a chain
+has a constant carry input and an unused last half it moves the halves
+up by one, so the first half makes the constant itself. On that netlist
+the two rewrites save 2,798 TRELLIS_COMB (864 outputs and 506 chain
+heads), and ``make flow-carry-test`` proves the rewrite by SAT on small
+chains. The lane's column selects and the window fill's block shift are
+built from a two-LUT4 and PFUMX cell per bit instead of three LUT4,
+which saves about 1,570 more. Together the grade-7 image went from
+71,946 TRELLIS_COMB (86 %) at 89829e6 to 67,643 (81 %).
 
 The requirement's estimate of 48,900 LUTs is exceeded by about a third,
 chiefly by the two derivation engines (9,300 TRELLIS_COMB each out of
