@@ -462,6 +462,27 @@ module sbm_lane #(
         h1_cur <= pick_cur;
     end
 
+    // ---- delay lines ------------------------------------------------
+    // The current samples and the result key ride through the pipeline
+    // with no logic on the way, so they wait in distributed RAM instead
+    // of 314 flip-flops a lane. Every stage advances on every clock, so
+    // a write pointer that counts every clock and reads 7 and 9 entries
+    // behind it give the 8 clocks from h1 to avg and the 10 from h1 to
+    // s2. The grade-7 image failed placement with the flip-flops at 79 %.
+    reg  [3:0]  delay_wr;
+    reg  [31:0] cur_line [0:15];
+    reg  [9:0]  key_line [0:15];
+    wire [3:0]  cur_rd = delay_wr - 4'd7;
+    wire [3:0]  key_rd = delay_wr - 4'd9;
+
+    initial delay_wr = 4'd0;
+
+    always @(posedge clk) begin
+        delay_wr           <= delay_wr + 4'd1;
+        cur_line[delay_wr] <= h1_cur;
+        key_line[delay_wr] <= h1_ctx[26:17];
+    end
+
     // ---- h1m: multiplier inputs ------------------------------------
     // The placer spreads a lane's multipliers along the DSP row, so the
     // differences and a copy of the fraction per multiplier are
@@ -471,14 +492,12 @@ module sbm_lane #(
     reg  [1:0]        h1m_col;
     reg  [59:0]       h1m_base;
     reg  [44:0]       h1m_diff;
-    reg  [31:0]       h1m_cur;
     reg  [19:0]       h1m_fx;
 
     always @(posedge clk) begin
         h1m_v    <= h1_v & ~rst;
         h1m_ctx  <= h1_ctx;
         h1m_col  <= h1_col;
-        h1m_cur  <= h1_cur;
         h1m_base <= h1_base;
         h1m_diff <= h1_diff;
     end
@@ -498,14 +517,12 @@ module sbm_lane #(
     reg  [1:0]        h2_col;
     reg  [59:0]       h2_base;
     reg  [69:0]       h2_prod;
-    reg  [31:0]       h2_cur;
     integer           hr;
 
     always @(posedge clk) begin
         h2_v    <= h1m_v & ~rst;
         h2_ctx  <= h1m_ctx;
         h2_col  <= h1m_col;
-        h2_cur  <= h1m_cur;
         h2_base <= h1m_base;
         for (hr = 0; hr < 5; hr = hr + 1)
             h2_prod[14*hr +: 14] <= $signed({1'b0, h1m_fx[4*hr +: 4]}) * $signed(h1m_diff[9*hr +: 9]);
@@ -516,14 +533,12 @@ module sbm_lane #(
     reg  [CTX_W-1:0]  h3_ctx;
     reg  [1:0]        h3_col;
     reg  [59:0]       h3_h;
-    reg  [31:0]       h3_cur;
     integer           hs;
 
     always @(posedge clk) begin
         h3_v   <= h2_v & ~rst;
         h3_ctx <= h2_ctx;
         h3_col <= h2_col;
-        h3_cur <= h2_cur;
         for (hs = 0; hs < 5; hs = hs + 1)
             h3_h[12*hs +: 12] <= h2_base[12*hs +: 12] + h2_prod[14*hs +: 12];
     end
@@ -534,14 +549,12 @@ module sbm_lane #(
     reg  [1:0]        v1_col;
     reg  [63:0]       v1_base;
     reg  [51:0]       v1_diff;
-    reg  [31:0]       v1_cur;
     integer           vd;
 
     always @(posedge clk) begin
         v1_v   <= h3_v & ~rst;
         v1_ctx <= h3_ctx;
         v1_col <= h3_col;
-        v1_cur <= h3_cur;
         for (vd = 0; vd < 4; vd = vd + 1) begin
             v1_base[16*vd +: 16] <= {h3_h[12*vd +: 12], 4'd0} + 16'd128;
             v1_diff[13*vd +: 13] <= {1'b0, h3_h[12*(vd+1) +: 12]} - {1'b0, h3_h[12*vd +: 12]};
@@ -554,14 +567,12 @@ module sbm_lane #(
     reg  [1:0]        v1m_col;
     reg  [63:0]       v1m_base;
     reg  [51:0]       v1m_diff;
-    reg  [31:0]       v1m_cur;
     reg  [15:0]       v1m_fy;
 
     always @(posedge clk) begin
         v1m_v    <= v1_v & ~rst;
         v1m_ctx  <= v1_ctx;
         v1m_col  <= v1_col;
-        v1m_cur  <= v1_cur;
         v1m_base <= v1_base;
         v1m_diff <= v1_diff;
     end
@@ -579,14 +590,12 @@ module sbm_lane #(
     reg  [1:0]        v2a_col;
     reg  [63:0]       v2a_base;
     reg  [67:0]       v2a_prod;
-    reg  [31:0]       v2a_cur;
     integer           vp;
 
     always @(posedge clk) begin
         v2a_v    <= v1m_v & ~rst;
         v2a_ctx  <= v1m_ctx;
         v2a_col  <= v1m_col;
-        v2a_cur  <= v1m_cur;
         v2a_base <= v1m_base;
         for (vp = 0; vp < 4; vp = vp + 1)
             v2a_prod[17*vp +: 17] <= $signed({1'b0, v1m_fy[4*vp +: 4]}) * $signed(v1m_diff[13*vp +: 13]);
@@ -597,7 +606,6 @@ module sbm_lane #(
     reg  [CTX_W-1:0]  v2_ctx;
     reg  [1:0]        v2_col;
     reg  [31:0]       v2_p;
-    reg  [31:0]       v2_cur;
     reg  [15:0]       vsum;
     integer           vs;
 
@@ -605,7 +613,6 @@ module sbm_lane #(
         v2_v   <= v2a_v & ~rst;
         v2_ctx <= v2a_ctx;
         v2_col <= v2a_col;
-        v2_cur <= v2a_cur;
         for (vs = 0; vs < 4; vs = vs + 1) begin
             vsum = v2a_base[16*vs +: 16] + v2a_prod[17*vs +: 16];
             v2_p[8*vs +: 8] <= vsum[15:8];
@@ -633,7 +640,7 @@ module sbm_lane #(
     always @(posedge clk) begin
         avg_v   <= v2_v & ~rst;
         avg_ctx <= v2_ctx;
-        avg_cur <= v2_cur;
+        avg_cur <= cur_line[cur_rd];
         for (ar = 0; ar < 4; ar = ar + 1) begin
             avg = {1'b0, list0_hold[96 + 8*ar +: 8]} + {1'b0, v2_p[8*ar +: 8]} + 9'd1;
             avg_pred[8*ar +: 8] <= (v2_bi && v2_second) ? avg[8:1] : v2_p[8*ar +: 8];
@@ -653,13 +660,13 @@ module sbm_lane #(
 
     // ---- absolute differences --------------------------------------
     reg          s1_v;
-    reg  [CTX_W-1:0] s1_ctx;
+    reg  [16:12] s1_ctx;
     reg  [31:0]  s1_abs;
     integer      sr;
 
     always @(posedge clk) begin
         s1_v   <= avg_v & ~rst;
-        s1_ctx <= avg_ctx;
+        s1_ctx <= avg_ctx[16:12];
         for (sr = 0; sr < 4; sr = sr + 1)
             s1_abs[8*sr +: 8] <= (avg_pred[8*sr +: 8] > avg_cur[8*sr +: 8]) ?
                                  avg_pred[8*sr +: 8] - avg_cur[8*sr +: 8] :
@@ -674,7 +681,7 @@ module sbm_lane #(
     reg          s2_emit;
     reg          s2_outside;
     reg  [9:0]   s2_sum;
-    reg  [CTX_W-1:0] s2_ctx;
+    reg  [9:0]   s2_key;
     reg  [1:0]   avg_col, s1_col;
     wire         s1_count = s1_v & ~(s1_ctx[13] & ~s1_ctx[12]);
     wire         s1_done  = s1_v & s1_ctx[14] & (s1_col == 2'd3);
@@ -685,7 +692,7 @@ module sbm_lane #(
         s2_done    <= ~rst & s1_done;
         s2_emit    <= ~rst & s1_done & s1_ctx[15];
         s2_outside <= s1_v & s1_ctx[16];
-        s2_ctx     <= s1_ctx;
+        s2_key     <= key_line[key_rd];
         s2_sum     <= s1_count ? ({2'b00, s1_abs[7:0]} + {2'b00, s1_abs[15:8]}) +
                                  ({2'b00, s1_abs[23:16]} + {2'b00, s1_abs[31:24]}) : 10'd0;
     end
@@ -728,7 +735,7 @@ module sbm_lane #(
 
     always @(posedge clk) begin
         res_push <= ~rst & s2_emit;
-        res_rec  <= {tasks_next, out_next, sad_next, s2_ctx[26:17]};
+        res_rec  <= {tasks_next, out_next, sad_next, s2_key};
         if (res_push)
             res_mem[res_wr] <= res_rec;
     end

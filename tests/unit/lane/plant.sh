@@ -46,6 +46,8 @@ plant window_bottom "s/(dy <= 15'sd155)/(dy <= 15'sd154)/"
 plant stall_ignored "s/stall_hit\[g\] <= |(win_stall \& req_wait);/stall_hit[g] <= 1'b0;/"
 plant negative_mv   "s/\$signed(mv_x)/\$signed({1'b0, mv_x[12:0]})/"
 plant reset_ready   "s/assign task_ready = ~rst \& skid_ready;/assign task_ready = skid_ready;/"
+plant cur_delay     "s/wire \[3:0\]  cur_rd = delay_wr - 4'd7;/wire [3:0]  cur_rd = delay_wr - 4'd6;/"
+plant key_delay     "s/wire \[3:0\]  key_rd = delay_wr - 4'd9;/wire [3:0]  key_rd = delay_wr - 4'd5;/"
 plant fraction_swap "s/fraction <= {next_task\[MV+21:MV+18\], next_task\[MV+3:MV\]};/fraction <= {next_task[MV+3:MV], next_task[MV+21:MV+18]};/"
 
 echo "lane planted faults missed: $missed"
