@@ -84,26 +84,19 @@ window-lane-efficiency:
 
 # ---- hand-mapped cells against their models ---------------------
 # Each second proof runs on a copy with one LUT4 changed and must fail.
+# equiv_cell FILE, MODULE, NAME, LUT
+define equiv_cell
+	sh tests/unit/cache/equiv_cells.sh $(1) $(2) $(WINDOW_BUILD)/equiv/$(3).log
+	sed "s/LUT4 #(.INIT(16'hCACA)) $(4)/LUT4 #(.INIT(16'hACAC)) $(4)/" $(1) > $(WINDOW_BUILD)/equiv/$(3)_planted.v
+	! cmp -s $(1) $(WINDOW_BUILD)/equiv/$(3)_planted.v
+	! sh tests/unit/cache/equiv_cells.sh $(WINDOW_BUILD)/equiv/$(3)_planted.v $(2) $(WINDOW_BUILD)/equiv/$(3)_planted.log
+endef
+
 window-equiv:
 	mkdir -p $(WINDOW_BUILD)/equiv
-	sh tests/unit/cache/equiv_cells.sh rtl/cache/sbm_window_mux6.v sbm_window_mux6 $(WINDOW_BUILD)/equiv/mux6.log
-	sed "s/LUT4 #(.INIT(16'hCACA)) lut_b/LUT4 #(.INIT(16'hACAC)) lut_b/" rtl/cache/sbm_window_mux6.v \
-	    > $(WINDOW_BUILD)/equiv/mux6_planted.v
-	! cmp -s rtl/cache/sbm_window_mux6.v $(WINDOW_BUILD)/equiv/mux6_planted.v
-	! sh tests/unit/cache/equiv_cells.sh $(WINDOW_BUILD)/equiv/mux6_planted.v sbm_window_mux6 \
-	    $(WINDOW_BUILD)/equiv/mux6_planted.log
-	sh tests/unit/cache/equiv_cells.sh rtl/cache/sbm_window_rot6.v sbm_window_rot6 $(WINDOW_BUILD)/equiv/rot6.log
-	sed "s/LUT4 #(.INIT(16'hCACA)) lut_a/LUT4 #(.INIT(16'hACAC)) lut_a/" rtl/cache/sbm_window_rot6.v \
-	    > $(WINDOW_BUILD)/equiv/rot6_planted.v
-	! cmp -s rtl/cache/sbm_window_rot6.v $(WINDOW_BUILD)/equiv/rot6_planted.v
-	! sh tests/unit/cache/equiv_cells.sh $(WINDOW_BUILD)/equiv/rot6_planted.v sbm_window_rot6 \
-	    $(WINDOW_BUILD)/equiv/rot6_planted.log
-	sh tests/unit/cache/equiv_cells.sh rtl/common/sbm_mux4.v sbm_mux4 $(WINDOW_BUILD)/equiv/mux4.log
-	sed "s/LUT4 #(.INIT(16'hCACA)) lut_b/LUT4 #(.INIT(16'hACAC)) lut_b/" rtl/common/sbm_mux4.v \
-	    > $(WINDOW_BUILD)/equiv/mux4_planted.v
-	! cmp -s rtl/common/sbm_mux4.v $(WINDOW_BUILD)/equiv/mux4_planted.v
-	! sh tests/unit/cache/equiv_cells.sh $(WINDOW_BUILD)/equiv/mux4_planted.v sbm_mux4 \
-	    $(WINDOW_BUILD)/equiv/mux4_planted.log
+	$(call equiv_cell,rtl/cache/sbm_window_mux6.v,sbm_window_mux6,mux6,lut_b)
+	$(call equiv_cell,rtl/cache/sbm_window_rot6.v,sbm_window_rot6,rot6,lut_a)
+	$(call equiv_cell,rtl/common/sbm_mux4.v,sbm_mux4,mux4,lut_b)
 	@echo "PASS window-equiv: cells equal the models, and a changed LUT4 is caught in each"
 
 # ---- planted faults -----------------------------------------------
