@@ -461,6 +461,121 @@ Bits        Field
 [44:34]     number of tasks in the run
 ==========  ============================================================
 
+6.5 Subblock group (derivation to scheduler to lane)
+----------------------------------------------------
+
+The subblock group is a record of the per-8x8 change (specification,
+section 8.7) and is not built by the present RTL. It replaces the
+subblock task of section 6.3. A group asks a lane to cost the four 4x4
+subblocks of one 8x8 block of one candidate, and is laid out as follows.
+
+==========  ============================================================
+Bits        Field
+==========  ============================================================
+[5:0]       CU index
+[8:6]       candidate index
+[9]         CTU slot
+[14:10]     x of the group's top-left subblock within the CTU, 4-sample
+            units
+[19:15]     y of the group's top-left subblock within the CTU, 4-sample
+            units
+[21:20]     inter direction of all four subblocks
+[22]        last group of the candidate
+[32:23]     block address (0 to 1,023)
+[68:33]     mvL0 of subblock 0, top-left
+[104:69]    mvL1 of subblock 0
+[140:105]   mvL0 of subblock 1, top-right
+[176:141]   mvL1 of subblock 1
+[212:177]   mvL0 of subblock 2, bottom-left
+[248:213]   mvL1 of subblock 2
+[284:249]   mvL0 of subblock 3, bottom-right
+[320:285]   mvL1 of subblock 3
+==========  ============================================================
+
+The record is 33 bits of fields and four vector pairs of 72 bits, 321
+bits in all, which is the width that the specification counts. The
+fields up to the direction keep their positions in the subblock task,
+so the scheduler's drop decision reads the slot and the direction from
+the same bits. One direction serves the four subblocks, because SbTMVP
+motion is derived per 8x8 block of the CU and an affine or zero
+candidate has a single direction. A vector of a list outside the
+direction is not used.
+
+The groups of a candidate leave in raster order of its 8x8 blocks. For a
+CU of W x H samples at (x4, y4) in 4-sample units, the group in block
+row r and block column c starts at (x4 + 2c, y4 + 2r), and its block
+address is the CU's block base (section 7.8) plus r (W / 8) + c.
+Because positions are in 4-sample units, a group can start at any
+4-sample position. A CU at an odd position (an 8x16 CU at x = 4 from a
+ternary split) is therefore covered by whole groups, and its blocks are
+numbered from the CU origin and not from the CTU's 8x8 grid. A costed
+CTU has at most 1,024 blocks (section 7.8), so the address fits 10 bits.
+The fields will be defined as ``GROUP_W`` and ``GR_*`` in
+``sbm_defs.vh`` beside the task's ``TK_*``.
+
+6.6 Block record (lane to collector)
+------------------------------------
+
+The block record is a record of the per-8x8 change and is not built by
+the present RTL. It replaces the lane result of section 6.4. A lane
+sends one block record for every group, once the SAD of the group's
+fourth subblock is summed. The record is laid out as follows.
+
+==========  ============================================================
+Bits        Field
+==========  ============================================================
+[5:0]       CU index
+[8:6]       candidate index
+[9]         CTU slot
+[19:10]     block address, copied from the group
+[33:20]     SAD of the block (0 to 16,320)
+[34]        a patch of the group lay outside the window
+[35]        last group of the candidate, copied from the group
+==========  ============================================================
+
+The record is 36 bits. A block SAD is at most 64 x 255 = 16,320, which
+14 bits hold. The collector adds the SAD to its candidate's entry and
+ORs the outside bit as it does for a lane result today, and it writes
+the SAD into the block memory (section 7.9). The blocks of a candidate
+flagged outside are written as well, because such a candidate is never
+the best.
+
+Completion is counted in groups. The candidate record announces the
+number of groups of a costed candidate (section 6.7), and each block
+record returns exactly one group. The scheduler therefore adds one to
+the slot's returned count for each record, where it adds the run's task
+count today. Groups seen from the engines and groups placed on lanes are
+counted the same way, and a slot's costing is done under the rules of
+section 16.2 with groups in place of tasks. The block record has no
+count field, and ``lres_seen_count`` of section 16.6 is removed.
+
+The records of one candidate come from several lanes in any order, so
+the last-group bit does not show that a candidate is complete. The lane
+holds back a new group while its groups in flight and its queued records
+could fill its 16-entry result queue. The fields will be defined as
+``BLOCK_W`` and ``BK_*`` in ``sbm_defs.vh``.
+
+6.7 Candidate record of the per-8x8 change (derivation to collector)
+--------------------------------------------------------------------
+
+The per-8x8 change, which the present RTL does not build, widens the
+candidate record of section 6.2 from 35 to 45 bits. The changed and
+added fields are given below.
+
+==========  ============================================================
+Bits        Field
+==========  ============================================================
+[34:24]     number of groups (0 when not costed, at most 256)
+[44:35]     block base of the CU (section 7.8)
+==========  ============================================================
+
+Every other field keeps its position and meaning. The count field keeps
+its width, so ``cand_seen_ntask`` and the scheduler's counters keep
+theirs. A costed candidate has one group per 8x8 block of its CU, so its
+count is the block count n that BLOCK_SADS reports when the candidate is
+the best. The model's ``cands.txt`` still lists 4x4 tasks, and a
+testbench compares this field with a quarter of ``ntask``.
+
 7 Unit boundaries
 =================
 
@@ -637,6 +752,191 @@ ob_kind              2      0 header ([7:0] type, [16:8] length), 1 beat,
 ob_data              64     header fields or payload beat
 ctu_grant            8      CTU grant (section 5), from the scheduler
 ===================  =====  ==================================================
+
+7.8 CU block base (parser to CTU store and derivation)
+------------------------------------------------------
+
+In the per-8x8 change, which the present RTL does not build, the parser
+writes each CU's block base into the header beat of its record (beat 0,
+at ``{CU, 0}``) on its way to the CTU store. The block base is the sum
+of the 8x8 block counts of the CUs before it in CU index order, where a
+CU of W x H samples has (W / 8) (H / 8) blocks. The stored header beat
+is laid out as follows.
+
+==========  ============================================================
+Bits        Field
+==========  ============================================================
+[26:0]      as received (section 3.3)
+[36:27]     block base of the CU (0 to 1,023)
+[63:37]     as received, not read
+==========  ============================================================
+
+Bits [36:27] are free in the present design. Section 3.3 defines bits
+[26:0] of the header beat, and the ``CU_*`` fields of ``sbm_defs.vh``
+end at ``CU_AFFMASK`` [26:22]. The parser copies the beat unchanged into
+job arrays 64 bits wide, its record checks read only bits [26:0], and
+the engines read only ``CU_X4``, ``CU_Y4``, ``CU_LOG2W`` and
+``CU_LOG2H`` of beat 0. Section 3.3 does not ask the host to send bits
+[63:27] as zero, so the parser replaces bits [36:27] instead of merging
+them with what arrived.
+
+The parser keeps the sum of the CTU in an 11-bit register, cleared by
+its CTU_HEADER. Each record header writes the sum as its base and then
+adds its own count of 2^(log2 W + log2 H - 6) blocks (1 to 256). A
+record is at least 15 beats long, so the sum is settled long before the
+next header. When the sum passes 1,024 the CTU gets status 5. This is
+one more condition of the record header check of section 14.3, with
+the same timing and precedence as the others, so it replaces status 0
+or 3 as they do. A costed CTU therefore has every block address below
+1,024, and the base written for a CU after the passing record is not
+used. An engine reads the base with beat 0 and forms the block address
+of each group (section 6.5).
+
+7.9 Block memory and BLOCK_SADS (collector to transmitter)
+----------------------------------------------------------
+
+In the per-8x8 change, which the present RTL does not build, the
+collector keeps every block SAD in a block memory of 10,240 x 14 bits,
+for 2 slots, 5 candidates and 1,024 blocks. The memory is ten DP16KD in
+1024 x 18 mode, one per slot and candidate index, of which bits [13:0]
+are used. Its ports are listed below.
+
+===================  =====  ==================================================
+Signal               Width  Meaning
+===================  =====  ==================================================
+blk_wr_en            1      write strobe, one block record
+blk_wr_addr          14     {slot, candidate index, block address}
+blk_wr_data          14     block SAD
+blk_rd_en            1      read strobe, from the result assembly
+blk_rd_addr          14     {slot, candidate index, block address}
+blk_rd_data          14     block SAD, two clocks after ``blk_rd_addr``
+===================  =====  ==================================================
+
+The slot and candidate index select the DP16KD, and the block address is
+its word address, so candidate indices 5 to 7 are not decoded. Port A
+of each DP16KD writes and port B reads, and the output is registered as
+in the candidate entry arrays. A block is written once for each record,
+in the stage where the record adds its SAD to the candidate's entry, and
+blocks are not cleared. Groups are dropped only for a flushed CTU or a
+rewritten list, which flags the candidate, so every block of a best
+candidate was written in the current CTU. A read and a write never meet
+on one address, because a slot is read only after its costing is done,
+and its next CTU writes nothing until the read-out has ended.
+
+While the RESULT of a CTU of status 0 or 3 is assembled, the collector
+latches for each CU the best candidate, its block count n and the CU's
+block base, into a 64-entry table. The best candidate is the one with
+the smallest SAD among the candidate words of the RESULT that have no
+flag set, the lowest index winning a tie. A CU without a best candidate gets index 7 and n = 0.
+Otherwise n and the block base come from a table of 128 entries at
+``{slot, CU}``, which every record of a costed candidate writes with its
+group count and block base (section 6.7), beside the candidate count of
+section 16.5.
+
+The frame lengths are built in the same pass. A CU takes 1 + ceil(n / 4)
+beats. The first frame starts with the CTU beat and takes CUs in index
+order while its length stays at most 320. The CU that would pass 320
+opens the second frame, which again starts with the CTU beat. A frame
+is closed only when the next CU, at most 65 beats, does not fit, so the
+first frame holds at least 256 beats and the second at most 370 - 256 =
+114 of the 370 beats of the two frames. One or two frames therefore
+carry every BLOCK_SADS, and the assembly keeps two lengths and the index
+of the first CU of the second frame.
+
+Right after the end mark of the RESULT, the BLOCK_SADS enters the
+outbound stream of section 7.7, with no parser message and no other
+RESULT in between. Each frame consists of the entries below, in order.
+
+==========  ============================================================
+Entry       Content
+==========  ============================================================
+header      ``ob_kind`` 0, type 0x82, length of the frame in beats
+CTU beat    the CTU beat of the RESULT, unchanged
+each CU     the CU beat of section 4.1, then ceil(n / 4) block beats
+end         ``ob_kind`` 2
+==========  ============================================================
+
+Block k of a CU is read at ``{slot, best, base + k}``, one read a clock,
+and goes into bits [16(k mod 4) + 13 : 16(k mod 4)] of the CU's block
+beat k div 4. Bits 14 and 15 of every field, and the fields after block
+n - 1, are zero. A frame has at most 322 entries, which the 512-entry
+transmit FIFO of section 14.2 holds whole, so the transmitter needs no
+change.
+
+The slot is still released at the end mark of the RESULT, with
+``result_sent`` as today. The collector raises the slot's bit of
+``blocks_pending`` when it starts that RESULT and lowers it after the
+end mark of the last BLOCK_SADS frame. While the bit is set, the
+scheduler dispatches no CU of the slot, so no record or group of the
+slot's next CTU reaches the collector. A simulation check in the
+collector reports a block record of a slot whose bit is set.
+
+The read-out takes about 1,100 clocks (1,024 block reads and the CU,
+CTU, header and end entries), or 11.6 us at 95 MHz. The transmit FIFO
+does not stall it, because the link sends about 200 of the 633 entries
+of the longest RESULT and BLOCK_SADS in that time, which leaves at most
+about 430 waiting. The next CTU of the slot cannot take the slot before
+it is released, and its CUs wait for its last input word, which comes
+at least 29.9 us after its first (specification, section 8.3). The hold
+therefore costs no rate.
+
+7.10 Ports of the per-8x8 change
+--------------------------------
+
+The per-8x8 change, which the present RTL does not build, alters the
+core unit ports listed below. Every other port keeps its width and
+meaning.
+
+===================  =====  ==================================================
+Signal               Width  Meaning
+===================  =====  ==================================================
+cand                 45     engine to collector, candidate record (6.7)
+task_data            321    engine to scheduler, subblock group (6.5)
+lane_task[i]         321    scheduler to lane i, subblock group
+task_data (lane)     321    lane input, subblock group
+res_data             36     lane to collector, block record (6.6)
+cand_seen_ntask      11     collector to scheduler, groups of the record
+lres_seen_count      none   removed, each ``lres_seen_valid`` returns a group
+blocks_pending       2      collector to scheduler, per slot, BLOCK_SADS of
+                            the slot's last RESULT not read out yet
+cs_wr_data           64     parser to CTU store, [36:27] of a header beat
+                            carry the block base (7.8)
+===================  =====  ==================================================
+
+The scheduler keeps one group in each lane's holding register and places
+a group on one lane whole, as it places a task today. A lane takes a
+group into a group register that replaces its two-entry skid buffer, and
+its ``task_ready`` is a register that is high while that register is
+empty. The lane costs the four subblocks in the order of the record and
+asks for each current 4x4 block as in section 15.4. A lane needs a new
+group every 16 clocks for a uni-predicted group and every 32 for a
+bi-predicted one. ``blocks_pending`` leaves a register and is registered
+again at the scheduler, like the other signals of section 16.6.
+
+7.11 Open points of the per-8x8 change
+--------------------------------------
+
+The points below are not settled by the specification or the design
+review. Each gives the choice that sections 6.5 to 7.10 follow.
+
+- The candidate record could carry the CU's origin and size, for the
+  collector to form block addresses. The group carries the address
+  instead, so the collector needs only the block base, and the count
+  field gives the block count (section 6.7).
+- Section 3.3 leaves bits [63:27] of the CU record header undefined. It
+  should say that the host sends them as zero and that they are ignored,
+  which the model already does. The parser replaces bits [36:27] either
+  way.
+- The design review (row P5) holds the dispatch of tasks. The scheduler
+  holds the dispatch of CUs instead, which is one more term of its CU condition and costs
+  no rate (section 7.9).
+- The last-group bit of the block record is not needed for counting. It
+  is kept for a simulation check in the collector that every costed
+  candidate's last group arrives exactly once, and can be dropped if
+  that check is not built.
+- The model's ``--block-sads`` run does not give status 5 to a CTU above
+  1,024 blocks. The option should also turn on that rule, so that the
+  top-level testbench can compare such a CTU with the RTL.
 
 8 Operating rules
 =================

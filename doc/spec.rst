@@ -952,8 +952,8 @@ places single tasks on whichever lane falls free, so the tasks of one
 8x8 block reach several lanes. The derivation will therefore emit each
 candidate's tasks in 2x2 groups, one 8x8 block at a time, the scheduler
 will keep a group on one lane, and the lane will report one record per
-group with the block's position in 4-sample units. Both efficiency
-benches must be run again on that placement.
+group with the block's address. Both efficiency benches must be run
+again on that placement.
 
 A group will travel as one record of four tasks, 33 bits of CU,
 candidate, slot, position, direction, last flag and block address and
@@ -995,16 +995,20 @@ outbound link use           30 %         30 %         724 x 50 ns per 123.46 us
 
 The collector adds each block record to its candidate's SAD as before
 and writes the block SAD into the block memory, ten DP16KD. CU jobs
-overlap and may sit at 4-sample positions, so a block is addressed by
-its CU's block base (the block counts of the CUs before it, in CU index
-order) and its row and column relative to the CU origin. The candidate
-record gains the CU's origin in 4-sample units and its size for that.
+overlap and may sit at 4-sample positions, so the derivation engine
+addresses a block by its CU's block base (the block counts of the CUs
+before it, in CU index order) and its row and column relative to the CU
+origin, and the group and its block record carry that address. The
+candidate record gains the CU's block base, and its task count becomes
+a group count, which for a costed candidate is the CU's block count.
 The result assembly latches each CU's best candidate and block count
 while it sends the RESULT, so it knows each BLOCK_SADS frame's length,
 and reads the blocks afterwards. The slot is still released at the end
 of the RESULT, and the slot's next CTU dispatches no task until its
 BLOCK_SADS has been read. A CTU whose CU jobs exceed 1,024 blocks gets
 status 5. The transmitter is unchanged apart from the message type.
+The records and ports are given in sections 6.5 to 7.11 of the
+interface document.
 
 9 Errors and mode changes
 =========================
