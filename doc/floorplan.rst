@@ -74,50 +74,53 @@ window cache 1       8,057   6,750   36    8-123    31-74  47,46
 total                70,393  63,086  150
 ===================  ======  ======  ====  =======  =====  ======
 
-The grade-7 table comes from the routed netlist of seed 4 of round N
-(89829e6), the first grade-7 placement of this design that finished
-routing. It misses the core clock by 0.074 ns and the sdram clock by
-1.726 ns, one endpoint each (README, known issue 2).
+The grade-7 table comes from the routed netlist of seed 2 of round R
+(f5736ef), the first grade-7 placement since round N, and the first of
+the image with the lanes' delay lines in distributed RAM. It meets the
+core clock at 95.06 MHz and misses the sdram clock by 0.190 ns on 3
+endpoints (README, known issue 2). Its lanes have about 310 flip-flops
+fewer than round N's.
 
 ===================  ======  ======  ====  =======  =====  ======
 Unit                 Logic   FF      BRAM  x box    y box  Centre
 ===================  ======  ======  ====  =======  =====  ======
-CTU store            798     1,618   40    32-82    21-63  51,37
-SDRAM channel A      1,463   1,551   6     42-121   3-76   86,38
-SDRAM channel B      1,465   1,551   6     50-124   81-93  99,88
-clocks and resets    47      34      0     9-123    35-44  64,42
-collector            1,990   1,872   4     105-120  5-64   112,33
-collocated loader    327     282     8     74-104   68-91  83,75
-core glue            659     528     0     44-108   76-88  54,82
-costing glue         175     181     0     89-121   60-81  103,71
-derivation engine 0  10,134  7,447   4     34-84    38-83  59,56
-derivation engine 1  9,866   7,453   4     71-103   7-79   88,34
-lane 0               1,892   2,597   0     18-108   13-57  49,38
-lane 1               1,881   2,589   0     21-107   2-29   56,9
-lane 2               1,895   2,595   0     12-110   8-59   43,33
-lane 3               1,882   2,597   0     23-118   3-28   59,10
-lane 4               1,878   2,595   0     17-113   16-59  54,39
-lane 5               1,875   2,591   0     23-123   2-26   66,9
-lane 6               1,880   2,593   0     3-123    3-59   38,25
-lane 7               1,819   2,589   0     13-119   3-27   50,12
-link receiver        3,903   1,764   4     2-43     67-93  22,84
-link transmitter     1,618   620     2     115-124  23-47  119,34
+CTU store            798     1,618   40    46-96    23-50  77,44
+SDRAM channel A      1,408   1,552   6     57-124   2-86   94,26
+SDRAM channel B      1,407   1,552   6     66-124   69-93  108,84
+clocks and resets    41      34      0     75-122   38-88  97,47
+collector            1,982   1,872   4     87-118   25-61  107,40
+collocated loader    323     282     8     83-103   19-81  92,45
+core glue            665     538     0     57-101   73-86  66,79
+costing glue         169     177     0     69-112   28-76  94,59
+derivation engine 0  9,577   7,447   4     51-113   3-78   79,17
+derivation engine 1  9,536   7,453   4     3-75     3-74   26,21
+lane 0               1,693   2,283   0     11-101   25-57  64,39
+lane 1               1,689   2,277   0     22-102   29-74  59,49
+lane 2               1,694   2,283   0     26-112   35-61  76,48
+lane 3               1,685   2,277   0     28-114   33-76  62,53
+lane 4               1,690   2,295   0     5-108    18-59  57,39
+lane 5               1,684   2,281   0     23-115   17-75  62,43
+lane 6               1,693   2,285   0     19-116   24-61  72,43
+lane 7               1,887   2,281   0     25-120   30-76  72,51
+link receiver        3,676   1,764   4     4-60     79-93  36,87
+link transmitter     1,609   624     2     117-124  15-47  120,30
 other                0       0       0     -        -      -
-parser               1,798   2,238   0     47-95    72-93  63,82
-register file        112     114     0     45-54    79-93  49,83
-scheduler            3,401   3,035   0     58-109   9-91   88,51
-store manager        3,591   1,669   0     65-124   53-86  106,67
-window cache 0       8,038   6,244   36    6-103    51-86  39,72
-window cache 1       8,150   6,924   36    3-113    13-91  38,43
-total                72,537  65,871  150
+parser               1,762   2,239   0     65-105   53-89  77,69
+register file        90      104     0     57-67    75-85  62,79
+scheduler            3,327   3,035   0     18-103   25-91  74,51
+store manager        3,452   1,669   0     80-123   47-86  107,63
+window cache 0       7,558   6,211   36    4-102    32-88  42,58
+window cache 1       7,772   6,960   36    6-114    61-92  46,78
+total                68,867  63,393  150
 ===================  ======  ======  ====  =======  =====  ======
 
 The two grades place the large units differently. On grade 8,
 derivation engine 0 fills the top of the die and engine 1 the middle,
 the two window caches lie across the left and lower half, the lanes
 spread over the left and middle, and the CTU store sits on the left.
-On grade 7, the eight lanes take the top third, engine 0 the centre and
-engine 1 the upper right, and the caches the left half below the lanes.
+On grade 7 in round R, the two derivation engines take the top of the
+die side by side, the lanes the middle band, and the caches the left
+and lower half.
 On both, the collector, the collocated loader and the store manager
 keep to the right, the parser and register file to the lower middle,
 the transmitter to its pins in the upper-right corner and the receiver
@@ -144,24 +147,27 @@ Regions for the control units were tried in the third and fourth
 full-size runs (five boxes, then four looser ones) and did not legalise
 within 20 minutes, so they were dropped. The static placer keeps most
 control units within a third of the die, but it split channel A's
-calibration sequencer in round L (section 2). With the regions in
-place, the HeAP placer stops at once on grade 7 ("Unable to find legal
-placement"), so both grades use the static placer.
+calibration sequencer in round L (section 2). On round Q's grade-7
+netlist the HeAP placer ran out of legalisation attempts ("Unable to
+find legal placement") with the regions and without them, as did the
+static placer without them, so the regions are not what limits grade 7,
+and both grades use the static placer.
 
 4 Utilization
 =============
 
 The table below gives the device resources of grade-8 seed 4 of
-release 1.0 and of grade-7 seed 4 of round N (both 89829e6), out of
-83,640 logic cells and flip-flops, 10,455 RAM write ports, 208 block
+release 1.0 (89829e6) and of grade-7 seed 2 of round R (f5736ef), out
+of 83,640 logic cells and flip-flops, 10,455 RAM write ports, 208 block
 RAMs, 156 multipliers, 4 PLLs, 365 I/O, 224 IOLOGIC and 141 SIOLOGIC.
+Specification, section 8.6, gives the grade-8 figures of round Q.
 
 ============  ============  =============  ============  =============
 Resource      Grade 8 used  Grade 8 share  Grade 7 used  Grade 7 share
 ============  ============  =============  ============  =============
-TRELLIS_COMB  69,814        83 %           71,946        86 %
-TRELLIS_FF    63,086        75 %           65,871        78 %
-TRELLIS_RAMW  579           5 %            591           5 %
+TRELLIS_COMB  69,814        83 %           68,188        81 %
+TRELLIS_FF    63,086        75 %           63,393        75 %
+TRELLIS_RAMW  579           5 %            679           6 %
 DP16KD        150           72 %           150           72 %
 MULT18X18D    73            46 %           82            52 %
 EHXPLLL       4             100 %          4             100 %
@@ -179,5 +185,5 @@ Each run record under ``runs/`` carries a picture of one placement in
 the colours of ``flow/placement_png.py``: window caches red, lanes
 orange, derivation green, scheduler, collector and CTU store blue,
 store manager and SDRAM channels purple, link cyan. The picture of the
-release 1.0 record is grade-8 seed 4 and that of the seventh run's
-record grade-7 seed 4 of round N.
+release 1.0 record is grade-8 seed 4 and that of the eighth run's
+record grade-7 seed 2 of round R.

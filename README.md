@@ -57,24 +57,28 @@ from an empty build folder in a clean checkout (`runs/release_1_0.md`):
 every clock met on the committed seed (4) and on seed 2, hold on all
 four seeds, crossings on seeds 4 and 2, the bitstream packed, and every
 release simulation passed. The grade-7 image is not part of release 1.0
-(known issue 2).
+(known issue 2). A release run of bd602e1 did not make a new release,
+because seed 4 missed the sdram clock by 0.084 ns
+(`runs/release_run_bd602e1.md`).
 
-The figures below come from the commit named with each, and `runs/`
-holds the records. Since 89829e6 two RTL changes were made against
-round N's remaining misses: ec72196 clears the SDRAM calibration's
-per-bit flags when the delays load instead of on the controller's
-accept, and 5d54d36 gives the window fill's first request row from a
-table instead of a subtraction (proven equivalent). Round O placed them
-(`runs/pnr_full_seventh.md`): grade 8 met every clock on seeds 4 and 1
-(sdram 141.64 and 138.08 MHz) and missed on seeds 2 and 3, hold and
-crossings were not run on it, and grade 7 routed one seed of four (seed
-1, core 0.469 ns and sdram 0.798 ns short). The other commits since 89829e6
-change tests, the CI target, documents and run records only. `.ci/run`
-passed on a clean clone of f9deee0 in 906 s (31 of 32 top-level runs
-pass, the listed miss rx_clock_return@bit the one failure). At
-5d54d36 `make mem-test`, `mem-cal-test`, `window-test` and
-`window-equiv` pass, and the stand-in sign-off trial passes with the
-sdram clock at 165.15 MHz.
+Since 89829e6 the figures below come from the commit named with each,
+and `runs/` holds the records. The RTL changes are, in order:
+
+| Commit | Change | Placed in |
+|---|---|---|
+| ec72196, 5d54d36 | calibration flags cleared at load; fill's first row from a table | round O |
+| b3c4dc4, 3d727ec, 2b60529, 44e916b | registered calibration accept; fill's unclamped row loaded in the fill's first clock; a reset synchronizer per SDRAM channel; a flush copy for the scheduler | round P |
+| 636b879, f266124 | four-to-one LUT4 and PFUMX cell in the lane and the fill; carry chain rewrite after synthesis | round Q, release run of bd602e1 |
+| f5736ef | lane delay lines in distributed RAM | round R, grade 7 only |
+
+Round P (44e916b) met every clock on all four grade-8 seeds, with hold
+and crossings passing on seeds 4 and 2 (`runs/pnr_full_eighth.md`), the
+best grade-8 result so far, but it was not rebuilt as a release. The
+area changes after it took the grade-7 image from 86 % to 81 % of the
+logic cells and its flip-flops from 79 % to 76 %, and in round R
+(f5736ef) all four grade-7 seeds found a legal placement for the first
+time since round N. The later commits change tests, documents and run
+records only. `.ci/run` passed on a clean clone of f9deee0 in 906 s.
 
 The table below gives each target of the requirements and its state.
 Figures name the run that made them. "Open" means not met or not yet
@@ -84,64 +88,59 @@ shown.
 |---|---|---|
 | Candidate derivation bit-exact to the model | met at unit level | `make derive-test` in CI at d85604d: every candidate record and subblock task of 27 runs equal to the model |
 | Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation, one listed miss | `make top-test` in CI at d85604d: 31 of 32 runs pass, and the bit-level run of rx_clock_return is a listed miss (known issue 9); release 1.0 (89829e6): all 11 calibration runs (`make top-cal`) and all 6 receiver runs (`make top-rx`) pass |
-| 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | release 1.0 (89829e6): grade 8 9,226 (uni) and 8,841 (bi) CTUs/s, grade 7 8,449 and 8,727, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 CTUs/s (known issue 10) |
+| 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | release 1.0 (89829e6), and the same figures in the release run of bd602e1: grade 8 9,226 (uni) and 8,841 (bi) CTUs/s, grade 7 8,449 and 8,727, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 CTUs/s (known issue 10) |
 | 250 us CTU latency | met in simulation | every top-level case within 250 us; full-length runs of release 1.0: worst 206.2, 185.4, 226.7 and 173.1 us |
 | Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 95.8 % (bi) while a CTU is costing, release 1.0; grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
-| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met | release 1.0 (89829e6): seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz; seeds 1 and 3 miss the sdram clock by 0.438 and 0.065 ns on one endpoint each (known issue 1) |
+| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met | release 1.0 (89829e6): seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz; seeds 1 and 3 miss the sdram clock by 0.438 and 0.065 ns; round P (44e916b): all four seeds met, worst seed 1 at 112.98 and 125.02 MHz; the release run of bd602e1 missed on seeds 4 and 2 by 0.084 and 0.091 ns (known issue 1) |
 | Hold on every clock, crossings bounded | met on grade 8 | release 1.0: hold on all four seeds (worst 0.263 ns, seed 4), crossings on seeds 4 and 2 (worst bus skew 1.395 ns) |
 | Bitstream packs | met on grade 8 | release 1.0: `make bit` packed seed 4 |
-| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open | round N (89829e6): seed 4 routed with the core clock at 94.34 MHz (0.074 ns short) and the sdram clock 1.726 ns short, seed 2 with the core met (103.89 MHz) and the sdram clock 0.089 ns short; one or two endpoints each (known issue 2) |
+| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open | round R (f5736ef): seed 2 routed with the core clock met (95.06 MHz) and the sdram clock 0.190 ns short on 3 endpoints; round N (89829e6): seed 2 with the core met (103.89 MHz) and the sdram clock 0.089 ns short (known issue 2) |
 | Realignment after a lost link clock within 1 ms | met in simulation (default build) | rx_clock_return at bit level: first accepted frame 53.2 us after the clock returns, with no PLL lock on the path (Specification, section 9.2); the forwarded-clock build option keeps the 15 ms PLL relock (known issue 4) |
 | SDRAM read capture calibrated on the board's round trip | met in simulation | `make top-cal`: round trips 3.7, 5.1 and 7.0 ns pass, 7.7 and 10.5 ns fail calibration and are reported with a FLUSH of reason 6; an sdram reset in traffic recalibrates before the first access; calibration ends 57.684 us after the MODE REGISTER SET at 7.0 ns, checked against 60 us (Verification, section 11) |
 | Every port with pin and I/O standard | met | `make lpf-check` |
 | 90 % RTL line coverage | met | `make top-coverage` at 60be36b (RTL of 89829e6): 95.9 % of 5,957 lines over 29 runs, the bit-level run of ra_basic included again (Verification, section 8.4) |
 | No unknown control output after reset (Icarus) | met | `make top-icarus`, release 1.0 |
-| Gate-level smoke case | met | `make top-gate`, release 1.0: ra_basic at bit level on the synthesized netlist, all messages equal the model's |
+| Gate-level smoke case | met | `make top-gate`, release 1.0: ra_basic at bit level on the synthesized netlist, all messages equal the model's; also on round Q's netlist (f266124, with the carry chain rewrite) at a74d926 |
 | Murphi models of the slot protocol and window fill | met | `make model` (`runs/murphi.md`) |
-| Per-8x8 SAD results | specified and modelled, RTL not built | Specification, sections 2.4 and 8.7; Interfaces, section 4.1; `make model-block-sads-test`; review rows P1 to P7 (known issue 8) |
+| Per-8x8 SAD results | specified, modelled and its internal records fixed, RTL not built | Specification, sections 2.4 and 8.7; Interfaces, sections 4.1 and 6.5 to 7.11; `make model-block-sads-test`; review rows P1 to P7 (known issue 8) |
 
 ## Known issues
 
 The list below gives every missed target, failing check and part not
 yet built, with its reason.
 
-1. **Grade 8: two seeds of four miss.** Release 1.0 (89829e6) meets
-   every clock on seeds 4 and 2. Seeds 1 and 3 miss the sdram clock by
-   0.438 and 0.065 ns on one endpoint each, on paths from the SDRAM
-   channel's pending slot through the calibration's accept into the
-   sequencer (`runs/pnr_full_seventh.md`). Rounds J, L and M before it
-   missed on channel A's calibration sequencer with three other fixes
-   (`runs/pnr_full_sixth.md`). ec72196 takes the accept off the
-   per-bit flags, the larger of the two misses; the accept still
-   enables a few sequencer registers directly.
+1. **Grade 8: release 1.0 meets two seeds of four.** Release 1.0
+   (89829e6) meets every clock on seeds 4 and 2, and seeds 1 and 3 miss
+   the sdram clock by 0.438 and 0.065 ns in the calibration's accept.
+   Round P (44e916b) registered the accept and met every clock on all
+   four seeds, with hold and crossings passing on seeds 4 and 2, but was
+   not rebuilt as a release. The area changes of round Q moved the
+   placement, and the release run of bd602e1 missed on seed 4 (sdram,
+   -0.084 ns, channel A's DQ enable decision into its done queue) and
+   seed 2 (core, -0.091 ns, the collector's reset copy into its
+   candidate take), so it made no release (`runs/release_run_bd602e1.md`).
 2. **Grade 7 not closed on the current design.** With the trained
-   receiver and the calibration, the eight-lane image fills 86 % of the
-   logic cells (71,946 TRELLIS_COMB and 65,871 flip-flops at 89829e6).
-   Attempts before round N missed: at 89 % (f9b69b4) neither placer
-   found a legal placement; at 86 % (4b78f7e, ea440da) most seeds
-   failed legalisation or were still far from routed when stopped.
-   In round N (89829e6) two of four static seeds routed, in 44 and 54
-   minutes. Seed 4 missed the 95 MHz core clock by 0.074 ns (window
-   cache 0's fill, a subtraction on a carry chain) and the sdram clock
-   by 1.726 ns (the calibration accept into the per-bit flags), one
-   endpoint each, and seed 2 missed the sdram clock by 0.089 ns on two
-   endpoints of the accept path, with its core clock met at 103.89 MHz.
-   Seed 3 found no legal placement and seed 1 was still legalising after
-   80 minutes. Round O (5d54d36, with fixes for both paths of seed 4)
-   routed only seed 1, which missed the core clock by 0.469 ns (the
-   parser's flush event into the scheduler) and the sdram clock by
-   0.798 ns (the reset into the channels' reset copies); two seeds found
-   no legal placement and the fourth was stopped in legalisation. The
-   best figure is round N's seed 4. The best figure before the receiver and
-   calibration was round H's (ecddf04), every clock met on three seeds
-   of four. HeAP fails at once on grade 7 with the floorplan's regions.
+   receiver and the calibration the eight-lane image filled 86 % of the
+   logic cells and 79 % of the flip-flops (89829e6). Rounds N and O
+   routed two seeds and one; the rest found no legal placement or were
+   stopped in legalisation. Round P (44e916b) found none on any seed.
+   Round Q (f266124) cut the logic cells to 81 % (carry chain rewrite
+   and a four-to-one mux cell) and still found none, with either placer
+   and without the floorplan, so the flip-flops were the limit. Round R
+   (f5736ef) moved the lanes' delay lines into distributed RAM (75.8 %
+   of the flip-flops), and all four seeds legalised. Seed 2 routed with
+   the core clock met at 95.06 MHz and the sdram clock 0.190 ns short on
+   3 endpoints, from channel A's reset copy into the calibration's move
+   mask, which can lose its reset as the move registers did. The other
+   three seeds were still routing when the session's runs ended
+   (`runs/pnr_full_eighth.md`). Grade 8 was not placed at f5736ef.
 3. **Placement regions.** The floorplan (`constr/sbm.floorplan`) holds
    only the DQ-side registers of both SDRAM channels beside their pins,
    because nextpnr does not time the fixed-phase hops and placed them
    across the die. Regions for the control units (five boxes in the
    third run, four looser ones in the fourth) did not legalise in 20
-   minutes and were dropped. With the regions, the HeAP placer stops at
-   once on grade 7. The calibration sequencer of channel A is not held
+   minutes and were dropped. On round Q's grade-7 netlist the HeAP
+   placer found no legal placement with the regions or without them. The calibration sequencer of channel A is not held
    near its pins and was placed on two sides of the die in round L.
 4. **Forwarded-clock build option.** The default receiver runs its PLL
    from the reference and realigns within 53.2 us of a lost clock's
@@ -170,24 +169,27 @@ yet built, with its reason.
    calibration stay in the store manager's queue until an sdram reset,
    and a fill of a row never committed in a failed store waits for a
    commit that never comes (Verification, section 11.7).
-7. **Resource estimates exceeded.** The design uses 69,814
-   TRELLIS_COMB (83 %) and 63,086 TRELLIS_FF (75 %) on grade 8 at
-   89829e6, and 71,946 (86 %) and 65,871 (78 %) on grade 7, against
-   the requirement's estimate of 48,900 LUTs. The CTU store uses 40
-   block RAMs against 16 (the job records were not in the estimate),
-   and the store manager maps to 2,155 LUT4 and 346 CCU2C alone
-   (synth_ecp5 -nowidelut at 5fdffe4) against an estimate of 1,500
-   LUTs (Specification, section 8.6). Round G's netlist had 1,151 more
-   flip-flops than round F's, most of them from mapping the five
+7. **Resource estimates exceeded.** After packing, the design uses
+   65,772 TRELLIS_COMB (79 %) and 63,089 TRELLIS_FF (75 %) on grade 8
+   at f266124, and 68,188 (82 %) and 63,393 (76 %) on grade 7 at
+   f5736ef, against the requirement's estimate of 48,900 LUTs. The CTU
+   store uses 40 block RAMs against 16 (the job records were not in the
+   estimate), and the store manager maps to 2,155 LUT4 and 346 CCU2C
+   alone (synth_ecp5 -nowidelut at 5fdffe4) against an estimate of
+   1,500 LUTs (Specification, section 8.6). Round G's netlist had 1,151
+   more flip-flops than round F's, most of them from mapping the five
    control units apart (not traced register by register).
 8. **Per-8x8 SAD results: RTL not built.** The change is specified
    (Specification, sections 2.4 and 8.7; Interfaces, section 4.1),
    reviewed (Design Review, rows P1 to P7), and modelled behind
    `sbm_model run ... --block-sads`, whose output a checker written
-   from the documents verifies on four cases. The derivation must first
-   emit tasks in 8x8 groups and the scheduler keep a group on one lane,
+   from the documents verifies on four cases. Its internal records and
+   unit ports are fixed in Interfaces, sections 6.5 to 7.11, with five
+   open points and the choice taken for each. The derivation must emit
+   tasks in 8x8 groups and the scheduler keep a group on one lane,
    estimated at about 5,000 flip-flops and 3,000 LUTs (Specification,
-   section 8.7), which grade 7 has no room for today (issue 2).
+   section 8.7). That would take grade 7 from 76 % to about 82 % of the
+   flip-flops, where round Q found no legal placement (issue 2).
 9. **Trained receiver, one listed miss at bit level.** In
    rx_clock_return the frame cut by the stopped clock is counted as a
    bad frame (BAD_FRAMES 1), which the model does not count. The
