@@ -78,7 +78,8 @@ area changes after it took the grade-7 image from 86 % to 81 % of the
 logic cells and its flip-flops from 79 % to 76 %, and in round R
 (f5736ef) all four grade-7 seeds found a legal placement for the first
 time since round N. The later commits change tests, documents and run
-records only. `.ci/run` passed on a clean clone of f9deee0 in 906 s.
+records only. `.ci/run` passed on a clean clone of 4d22b31 in 1,350 s
+while the release run and the grade-7 routing were using the machine.
 
 The table below gives each target of the requirements and its state.
 Figures name the run that made them. "Open" means not met or not yet
@@ -208,8 +209,10 @@ yet built, with its reason.
 11. **Derivation reference.** The model and its hand-worked tests come
     from one reading of ITU-T H.266 clause 8.5.5, cross-checked against
     a public decoder's behaviour. No conformance bitstream was run.
-12. **CI time.** Met since the top-level runs go beside the unit tests
-    and the synthesis (9eb5162): `.ci/run` on a clean clone of f9deee0
-    passed in 906 s (15.1 minutes) with an empty HOME, against the aim
-    of 20 minutes, while no other runs were using the machine. Before
-    that, CI took 1,550 s at f2268fe.
+12. **CI time.** `.ci/run` on a clean clone of f9deee0 passed in 906 s
+    (15.1 minutes) with an empty HOME, against the aim of 20 minutes,
+    while no other runs were using the machine. On a clean clone of
+    4d22b31 it passed in 1,350 s (22.5 minutes), beside the release run
+    and four grade-7 routing runs, so that figure is not comparable.
+    Before the top-level runs went beside the unit tests (9eb5162), CI
+    took 1,550 s at f2268fe.

@@ -106,7 +106,10 @@ legalisation, the first time since round N, and went on to routing.
 
 | Grade, seed | core | sdram | Result |
 |---|---|---|---|
+| 7, 1 | none | none | still routing when the session's runs were stopped (27,979 overused wires after 6,539 s) |
 | 7, 2 | 95.06 MHz | 122.10 MHz | core met by 0.006 ns; sdram missed by 0.190 ns (3 endpoints); SA placement 826 s, routing 3,601 s |
+| 7, 3 | none | none | still routing when stopped (18,818 overused wires after 6,631 s) |
+| 7, 4 | none | none | still routing when stopped (18,237 overused wires after 6,903 s) |
 
 The grade-8 seeds of round R were stopped while placing and routing, to
 leave the machine to the release run and the grade-7 seeds, so grade 8
