@@ -75,8 +75,8 @@ total                70,393  63,086  150
 ===================  ======  ======  ====  =======  =====  ======
 
 The grade-7 table comes from the routed netlist of seed 2 of round R
-(f5736ef), the first grade-7 placement since round N, and the first of
-the image with the lanes' delay lines in distributed RAM. It meets the
+(f5736ef), the first grade-7 placement that routed since round N, and
+the first of the image with the lanes' delay lines in distributed RAM. It meets the
 core clock at 95.06 MHz and misses the sdram clock by 0.190 ns on 3
 endpoints (README, known issue 2). Its lanes have about 310 flip-flops
 fewer than round N's.

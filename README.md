@@ -76,8 +76,8 @@ and crossings passing on seeds 4 and 2 (`runs/pnr_full_eighth.md`), the
 best grade-8 result so far, but it was not rebuilt as a release. The
 area changes after it took the grade-7 image from 86 % to 81 % of the
 logic cells and its flip-flops from 79 % to 76 %, and in round R
-(f5736ef) all four grade-7 seeds found a legal placement for the first
-time since round N. The later commits change tests, documents and run
+(f5736ef) all four grade-7 seeds found a legal placement, which no
+round had done since the receiver and the calibration were added. The later commits change tests, documents and run
 records only. `.ci/run` passed on a clean clone of 4d22b31 in 1,350 s
 while the release run and the grade-7 routing were using the machine.
 

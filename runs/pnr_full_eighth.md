@@ -102,7 +102,8 @@ as open ports (a74d926).
 
 The lanes' delay lines took the grade-7 image to 68,188 TRELLIS_COMB
 (81.5 %) and 63,393 flip-flops (75.8 %). All four seeds passed strict
-legalisation, the first time since round N, and went on to routing.
+legalisation, which no round had done since the receiver and the
+calibration were added (round N legalised two), and went on to routing.
 
 | Grade, seed | core | sdram | Result |
 |---|---|---|---|
