@@ -119,7 +119,8 @@ yet built, with its reason.
    placement, and the release run of bd602e1 missed on seed 4 (sdram,
    -0.084 ns, channel A's DQ enable decision into its done queue) and
    seed 2 (core, -0.091 ns, the collector's reset copy into its
-   candidate take), so it made no release (`runs/release_run_bd602e1.md`).
+   candidate take), so it made no release, although seeds 1 and 3 met
+   every clock and hold passed on all four (`runs/release_run_bd602e1.md`).
 2. **Grade 7 not closed on the current design.** With the trained
    receiver and the calibration the eight-lane image filled 86 % of the
    logic cells and 79 % of the flip-flops (89829e6). Rounds N and O
@@ -132,9 +133,13 @@ yet built, with its reason.
    of the flip-flops), and all four seeds legalised. Seed 2 routed with
    the core clock met at 95.06 MHz and the sdram clock 0.190 ns short on
    3 endpoints, from channel A's reset copy into the calibration's move
-   mask, which can lose its reset as the move registers did. The other
-   three seeds were still routing when the session's runs ended
-   (`runs/pnr_full_eighth.md`). Grade 8 was not placed at f5736ef.
+   mask, which can lose its reset as the move registers did. Seed 4
+   routed with the core clock met (104.14 MHz) and the sdram clock
+   1.946 ns short on 52 endpoints (a queue reset through a LUT into a
+   reset synchronizer, the sequencer's step into the per-bit flags, and
+   the same move-mask path). Seeds 1 and 3 were still routing when the
+   session's runs ended (`runs/pnr_full_eighth.md`). Grade 8 was not
+   placed at f5736ef.
 3. **Placement regions.** The floorplan (`constr/sbm.floorplan`) holds
    only the DQ-side registers of both SDRAM channels beside their pins,
    because nextpnr does not time the fixed-phase hops and placed them

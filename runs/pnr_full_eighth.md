@@ -107,10 +107,10 @@ calibration were added (round N legalised two), and went on to routing.
 
 | Grade, seed | core | sdram | Result |
 |---|---|---|---|
-| 7, 1 | none | none | still routing when the session's runs were stopped (27,979 overused wires after 6,539 s) |
+| 7, 1 | none | none | still routing when the session's runs were stopped (17,910 overused wires after 8,116 s) |
 | 7, 2 | 95.06 MHz | 122.10 MHz | core met by 0.006 ns; sdram missed by 0.190 ns (3 endpoints); SA placement 826 s, routing 3,601 s |
-| 7, 3 | none | none | still routing when stopped (18,818 overused wires after 6,631 s) |
-| 7, 4 | none | none | still routing when stopped (18,237 overused wires after 6,903 s) |
+| 7, 3 | none | none | still routing when stopped (5,434 overused wires after 8,220 s) |
+| 7, 4 | 104.14 MHz | 100.54 MHz | core met; sdram missed by 1.946 ns (52 endpoints); SA placement 600 s, routing 8,347 s |
 
 The grade-8 seeds of round R were stopped while placing and routing, to
 leave the machine to the release run and the grade-7 seeds, so grade 8
@@ -131,7 +131,22 @@ worst clk_sdram sdram_a.reset_control -> sdram_a.calibrate: -0.190 ns, 2 cells
     sdram_a.calibrate.move_bits_TRELLIS_FF_Q_26
 ```
 
-The miss is channel A's reset copy into the reset of the calibration's
+Seed 4 missed the sdram clock on three groups of paths:
+
+```
+   count    worst  launch -> capture
+       1   -1.946  sdram_b.reset_queues -> sdram_b.response_queue
+      21   -1.216  sdram_a.calibrate -> sdram_a.calibrate
+      29   -0.203  sdram_a.reset_control -> sdram_a.calibrate
+       1   -0.108  sdram_b.response_queue -> sdram_b.response_queue
+```
+
+The worst runs from channel B's queue reset copy through the LUT that
+ORs the two sides' resets of the block queue into the response queue's
+reset synchronizer, and the second from the sequencer's step register
+into the per-bit flags. Both seeds share the move-mask path.
+
+The miss of seed 2 is channel A's reset copy into the reset of the calibration's
 move mask (`move_bits`), which the placer sets beside the DQ pins with
 the move registers. The mask follows the move decisions, which are
 reset, so it can lose its reset as the move registers did in 89829e6.

@@ -17,7 +17,7 @@ on a quieter machine.
 | setup, grade 8, seed 4 (committed) | sdram missed by 0.084 ns (3 endpoints), core met at 114.82 MHz |
 | setup, grade 8, seed 1 | every clock met: core 126.28 MHz (1.605 ns), sdram 136.86 MHz (0.693 ns) |
 | setup, grade 8, seed 2 | core missed by 0.091 ns (3 endpoints), sdram met at 144.30 MHz |
-| setup, grade 8, seed 3 | still routing when the session's runs were stopped (11,826 overused wires after 7,756 s) |
+| setup, grade 8, seed 3 | every clock met: core 115.69 MHz (0.880 ns), sdram 135.23 MHz (0.605 ns); routing 8,527 s |
 | resources, seed 4 | 65,772 TRELLIS_COMB (79 %), 63,089 TRELLIS_FF (75 %), 150 DP16KD, 73 MULT18X18D |
 | `make top-icarus` | pass |
 | `make top-cal` | all 11 runs pass |
@@ -29,10 +29,14 @@ on a quieter machine.
 | `make top-rate-g7` (8 lanes at 95 MHz, uni) | 8,449 CTUs/s, worst 226.7 us, 84.7 %; inner rows 8,002 and 8,194 CTUs/s |
 | `make top-rate-g7-bi` | 8,727 CTUs/s, worst 173.1 us, 94.9 % |
 | full-length comparison | every run: 86,400 candidates and every task equal to the model |
-| hold and crossings, seed 1 (run by hand on the same folder) | pass; worst hold 0.322 ns (a window cache block RAM write enable), worst bus skew 1.041 ns of 9.524 ns (link_tx.sync_grants) |
-| hold and crossings of the other seeds, bitstream | not run: the release's sign-off step waits for every seed, and `make bit` needs the committed seed met |
+| hold, all four seeds | pass; worst 0.322, 0.304, 0.317 and 0.263 ns on seeds 1 to 4 |
+| crossings, seed 4 | pass, worst bus skew 1.533 ns of 9.524 ns (link_rx.fifo) |
+| crossings, seed 1 (run by hand on the same folder) | pass, worst bus skew 1.041 ns (link_tx.sync_grants) |
+| bitstream | not made: `make bit` needs the committed seed met |
 
-No release was made. Seed 1 is the same run as round Q's seed 1, and
+`make release` exited with status 2 after 185 minutes (03:14 to 06:18). No release was
+made: the committed seed missed, although seeds 1 and 3 met every clock
+with hold passing on all four. Seed 1 is the same run as round Q's seed 1, and
 gave the same figures, because the stage folders are keyed on their
 inputs and nextpnr repeats a seed exactly.
 
