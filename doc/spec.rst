@@ -119,8 +119,9 @@ Status  Name                  Set when
                               word name it as never arrived
 2       unknown picture       its picture number matches neither loaded
                               parameter bank
-3       out of order          its address is not the next in raster order
-                              (interface document, section 11.4)
+3       out of order          it is not in raster order as section 11.4 of
+                              the interface document defines it. A later
+                              address of the picture named last is in order.
 4       flushed               it was in flight at a lost link clock, a CRC
                               burst or a transmitter reset
 5       bad CU record         its records do not total the announced count,
@@ -128,6 +129,10 @@ Status  Name                  Set when
                               arrive after the first CTU_LUMA frame, or its
                               CTU_LUMA frames are not in row order
 ======  ====================  ==================================================
+
+When several conditions hold, a CTU that is dropped or flushed returns
+status 1 or 4. Otherwise its status is any one of those whose
+conditions hold.
 
 2.4 Per-8x8 results
 -------------------
@@ -314,9 +319,12 @@ of 490 MB/s after framing is met, which needs 87.5 %.
 The header and each idle word carry a CRC-8 (polynomial 0x07, initial
 value 0, no reflection, no final XOR) over their first six bytes. The
 CRC word carries the IEEE 802.3 CRC-32 over the header and the payload
-bytes including padding. Only frames whose CRC-32 passes reach the core.
-An idle word with a bad CRC-8 is ignored. A header with a bad CRC-8, or
-a frame with a bad CRC-32, is a bad frame.
+bytes including padding. Only frames whose CRC-32 passes reach the core,
+and a frame with a bad CRC-32 is a bad frame. A header or idle word with
+a bad CRC-8 is not taken as one (interface document, section 14.1). A
+frame whose header fails its CRC-8 is therefore not a bad frame. Its
+words count toward the 32 unrecognised words in a row that end the link,
+and not in BAD_FRAMES or in the bad-frame run of section 9.1.
 
 4.4 Training and realignment
 ----------------------------
@@ -362,9 +370,11 @@ The host trains at power-up, after each FLUSH and after it loses the
 outbound link. At power-up it waits for the power-up FLUSH (reason 3),
 which follows the lock of every PLL. After training it sends a REG_READ
 of LINK_STATE (interface document, section 14.5). When no REG_DATA
-arrives within 100 us, it trains again. The retry covers a sweep that
-failed and, in the ``SBM_RX_FWD_PLL`` build, training that ends before
-the receive PLL has locked on the forwarded clock (section 9.2).
+arrives within 100 us, it trains again. The host takes the grants from
+that REG_DATA on (interface document, section 5). The retry covers a
+sweep that failed and, in the ``SBM_RX_FWD_PLL`` build, training that
+ends before the receive PLL has locked on the forwarded clock (section
+9.2).
 
 4.5 Messages
 ------------
@@ -441,9 +451,13 @@ violations that it can and does not stall on any of them.
 - Reference rows and grid rows of a slot are sent in order from row 0,
   the first one marked as the first block of a new picture.
 - The CU jobs of a CTU may overlap, but their areas total at most four
-  CTUs (1,024 blocks of 8x8). The rates and the latency bound of section
-  8 hold only then. A larger CTU is costed correctly but more slowly,
-  and gets status 5 once the per-8x8 change is built.
+  CTUs (1,024 blocks of 8x8). A larger CTU is costed correctly, and it
+  gets status 5 once the per-8x8 change is built.
+- The interpolated samples of a CTU total at most 327,680, a
+  bi-predicted candidate counting both lists. The rates and the latency
+  bound of section 8 hold only then. A CTU with more samples is costed
+  correctly but more slowly. Four CUs of 128x128 with five bi-predicted
+  candidates each keep the area rule and have 655,360 samples.
 
 5 Clocks and resets
 ===================
@@ -1075,17 +1089,44 @@ core watchdog                                       1,050 core         10.0 us
                                                     clocks (default)
 flush, realign held and rx reset released           64 core clocks     0.7 us
                                                     and 3 rx clocks
-FLUSH frame to the host                             transmit FIFO,     1.0 us
-                                                    4 words of 50 ns
+drain of the CTUs being costed                      at most 21,000     200.0 us
+                                                    core clocks
+FLUSH frame to the host, after the RESULTs of       transmit FIFO,     1.4 us
+status 4                                            2 x 4 + 4 words
+                                                    of 50 ns
 host reaction                                       assumed            20.0 us
 training run, with the sweep of all nine pairs      1,152 words        14.4 us
 in parallel, word alignment and training words
 first frame                                                            0.1 us
-total                                                                  46.3 us
+total                                                                  246.7 us
 ==================================================  =================  ===========
 
-The total of 46.3 us is below the 1 ms of the requirement, and a host
-may take up to 973 us to react before the limit is reached. The host
+The FLUSH follows the RESULTs of the CTUs in flight (interface document,
+section 8.3), and a flushed slot reports only when its dispatched CUs
+and tasks have drained (interface document, section 16.2). The flush
+stops the dispatch of CUs, but each derivation engine finishes the CUs
+that it has accepted, which are one in the emitter, one in derivation
+and two in its request slice (interface document, section 12.3). Their
+tasks are dropped one a clock as they leave the engine. The longest
+drain is therefore four CUs of 128x128 on one engine, each with five
+bi-predicted candidates of 1 clock for the record, 17 of affine setup
+and 1,024 of tasks::
+
+    4 x 5 x (1 + 17 + 1,024)                    = 20,840 clocks
+    lanes, counters and collector, allowance    =    160 clocks
+    drain                                       = 21,000 clocks
+
+The lanes meanwhile finish the tasks already placed on them, at most
+five a lane of 8 clocks each, and the derivation of the next CU is
+hidden behind the tasks of the current one. The bound counts CUs and
+not samples, so it holds whether or not the host keeps the sample rule
+of section 4.6. A RESULT that is already leaving when the flush comes
+takes at most 14.8 us, and it is sent while the engines drain. At
+95 MHz the watchdog, the flush and the drain take 11.1, 0.7 and
+221.1 us, and the total is 268.9 us.
+
+The total of 246.7 us is below the 1 ms of the requirement, and a host
+may take up to 773 us to react before the limit is reached. The host
 reaction is the generator's own wait and is marked assumed. The training
 run is the minimum of section 4.4, in which the sweep takes 779 words
 (9.7 us). Realignment after a CRC burst or a receiver retrain takes the
@@ -1094,7 +1135,7 @@ same steps without the clock loss and the watchdog.
 A sweep that fails restarts at once, and the host's retry of section 4.4
 sends another training run after 100 us, so one failed sweep adds up to
 100 us and one training run (114.4 us in all). That still leaves the
-total well below 1 ms.
+total below 1 ms, at 361.1 us.
 
 In the ``SBM_RX_FWD_PLL`` build, the rx PLL must lock again on the
 forwarded word clock. Its maximum lock time is 15 ms (ECP5 and ECP5-5G
