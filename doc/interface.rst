@@ -373,6 +373,12 @@ blocks. A lost frame costs no credit, because every later frame and idle
 word repeats the counts. After training the host's counts and the CTU
 grant restart at 0 and the reference-block grant at 8.
 
+After a FLUSH or a training run, the host takes the grants from the
+REG_DATA of its LINK_STATE read on (specification, section 4.4). Grants
+received before that REG_DATA are not valid, because the FPGA restarts
+its grants only at the end of training and a frame can carry grants up
+to about 10 word clocks old (section 14.2).
+
 6 Internal records
 ==================
 
@@ -966,12 +972,13 @@ A candidate is flagged and returns a SAD of zero when:
 - any of its unclamped 5x5 patches leaves the window of its CTU, which
   for a CTU at (x0, y0) is columns x0 - 64 to x0 + 191 and rows y0 - 32
   to y0 + 159 (outside window);
-- the slot cached for a list it uses was not named with the referenced
-  POC, or did not have every row of the CTU's window (clamped to the
-  picture) received whole before the CTU_HEADER arrived (rows not
-  stored). When the collocated picture's grid rows of the CTU were not
-  received whole before the CTU_HEADER, every collocated entry of the
-  CTU reads as intra and every candidate of the CTU carries this flag;
+- the slot cached for a list it uses was not named with the POC of the
+  cached reference, or did not have every row of the CTU's window
+  (clamped to the picture) received whole before the CTU_HEADER arrived
+  (rows not stored). When the collocated picture's grid rows of the CTU
+  were not received whole before the CTU_HEADER, every collocated entry
+  of the CTU reads as intra and every candidate of the CTU carries this
+  flag;
 - its CTU has a status other than good (error).
 
 8.2 Credits and prefetch
@@ -981,9 +988,14 @@ The CTU grant advances by one when a CTU slot is free and the windows of
 the next CTU in raster order are resident in both caches, or cannot be
 filled because their rows are not stored. After the last CTU of a
 picture, the next CTU is CTU (0, 0) of the picture in the other bank,
-once that bank is loaded. Raster order is defined in section 11.4. A
-CTU whose address is not the next in raster order gets status 3 and is
-not costed.
+once that bank is loaded. A CTU that is not in raster order as section
+11.4 defines it gets status 3 and is not costed. A CTU at a later
+address of the picture named last is in order, even when the CTUs
+between the two were never sent.
+
+Every CTU message takes one CTU credit, whatever its status, and the
+grant goes on in raster order. A CTU of status 2 therefore takes the
+credit that was granted for the next CTU in raster order.
 
 A lost PICTURE_START would hold the grant at the end of the previous
 picture, so the host sends a PICTURE_START again when the grant for the
@@ -1257,8 +1269,9 @@ order, gets status 5.
 A CTU is in raster order when no CTU of its picture has been named since
 the picture's PICTURE_START or since training, or when it follows the
 last CTU named for its picture and that picture is the one named last.
-A CTU message whose header was lost is never named, so the CTU after it
-is still in order. A CTU of status 2 names nothing.
+Every CTU_HEADER of a loaded picture names its address, whatever its
+status, and a CTU of status 2 names nothing. A CTU message whose header
+was lost is never named, so the CTU after it is still in order.
 
 11.5 Drops, flushes and resets
 ------------------------------
@@ -2241,8 +2254,10 @@ Registers are 32 bits wide and addressed in bytes. REG_WRITE to a
 read-only or unknown address is ignored, and REG_READ of an unknown
 address returns 0. The register file registers each of its inputs, the
 address as one select line per register, so a read answers two clocks
-after ``reg_rd`` and a counter follows its event one clock later. The registers are listed below. Every counter is
-cleared by a core reset only and wraps at 2^32.
+after ``reg_rd`` and a counter follows its event one clock later. The
+registers are listed below. Bits outside a register's fields read 0 and
+ignore writes. Every counter is cleared by a core reset only and wraps
+at 2^32.
 
 =======  ===============  ======  ============  ===============================
 Address  Name             Access  Reset         Content
@@ -2260,7 +2275,10 @@ Address  Name             Access  Reset         Content
                                                 least 64
 0x0020   BAD_FRAMES       R       0             frames with a bad CRC or that
                                                 found the FIFO full
-0x0024   SEQ_GAPS         R       0             sequence gaps
+0x0024   SEQ_GAPS         R       0             sequence gaps, including
+                                                the gap that a bad frame
+                                                leaves at the next frame or
+                                                idle word
 0x0028   CTU_DROPPED      R       0             CTU messages dropped
 0x002C   BLOCK_DROPPED    R       0             reference blocks dropped
 0x0030   UNKNOWN_PIC      R       0             CTU_HEADERs of status 2
@@ -2281,7 +2299,9 @@ Address  Name             Access  Reset         Content
 0x0054   RX_TRAIN_FAILS   R       0             sweeps that failed
 0x0058   RX_DRIFT         R       0             [7:0] net taps of lane 8 in
                                                 the last whole drift window,
-                                                signed, limited to +-127,
+                                                signed, positive when the
+                                                delays stepped up (more
+                                                delay), limited to +-127,
                                                 [14:8] present tap of lane 8
 0x005C   RX_TAPS_LOW      R       0             present taps of data pairs 0
                                                 to 3 in [6:0], [14:8],
