@@ -141,6 +141,8 @@ gray pointer        ``sbm_sync`` in ``sbm_async_fifo``  as two-flop for every bi
 held value          ``sbm_bus_sync``                    the held register feeds a destination register
                                                         of ``sbm_bus_sync``, and the bit skew is below
                                                         the bound
+toggle pulse        ``sbm_pulse_sync``                  as two-flop, launched from the source's toggle
+                                                        register
 FIFO storage        ``sbm_ram_sdp`` in a FIFO           the RAM is read only behind a gray pointer of the
                                                         same FIFO
 reset release       ``sbm_reset_sync``                  the path ends on the asynchronous reset of a flop
@@ -148,6 +150,20 @@ reset release       ``sbm_reset_sync``                  the path ends on the asy
                                                         the same reset
 fixed phase         sdram PLL outputs                   setup and hold are met at the PLL phase
 ==================  ==================================  ===================================================
+
+``sbm_pulse_sync`` turns each single-clock source pulse into a toggle,
+and the destination gives one pulse of one clock for every change of
+the toggle that it sees, so each source pulse gives one destination
+pulse. Source pulses must be at least three destination clocks apart.
+Closer pulses can be lost in pairs, because two changes that fall
+between two samples of the destination cancel out. Both resets are
+active high and asynchronous. A reset of the source alone clears the
+toggle and ignores pulses while it lasts. A reset of the destination
+alone clears the synchronizer and the last level seen, and a pulse sent
+during it can be lost. When the toggle was high, a reset of either side
+alone gives one extra destination pulse. No crossing of the image uses
+this form. It is placed in the sign-off bench of section 5.4 and in the
+synchronizer unit testbench.
 
 3.1 Crossing list
 -----------------
@@ -192,7 +208,6 @@ Response queue read pointer     core   sdram  gray pointer   7     0.674
 Queue storage                   core   sdram  FIFO storage
 Queue storage                   sdram  core   FIFO storage
 Write buffer                    core   sdram  exception
-Buffer over a quarter           core   sdram  two-flop       1
 Core running                    core   sdram  two-flop       1
 Channel ready                   sdram  core   two-flop       1
 Read data                       cap    sdram  fixed phase    32
@@ -213,6 +228,10 @@ Gearing stop and reset          ref    edge   exception
 The calibration rows have not yet been routed in the whole design, so
 their skews are left open. In the routed stand-in top level of ``make
 mem-signoff-trial`` their worst bus skew is 1.187 ns of 8 ns.
+
+The store manager's ``wbuf_over_quarter`` output reaches both channels'
+ports, but no channel register reads it (SDRAM Channels, section 4), so
+it is not a crossing.
 
 The fixed-phase hops were timed in round H at that build's capture
 phase of 396 degrees, with every DQ register in its I/O cell. Their
@@ -295,7 +314,7 @@ Target                       Check
 ===========================  ======================================================
 ``make signoff-setup``       setup on every clock of the committed seed, failing
                              endpoints grouped by launch and capture unit
-``make signoff-hold``        hold on every clock of the committed seed (``SEED``, 3)
+``make signoff-hold``        hold on every clock of the committed seed (``SEED``, 4)
 ``make signoff-hold-seeds``  hold on each seed of ``SEEDS``, all reported, passing
                              when the committed seed and one other pass
 ``make signoff-cdc``         crossing list against ``flow/signoff/sbm.cdc``
@@ -404,10 +423,6 @@ The open points of the plan and its checks are listed below.
 - nextpnr 0.11 reports the fixed-phase hops as cross-domain paths with
   no requirement, so placement does not protect their margins. They are
   checked only after routing, by the crossing check.
-- The core and tx PLLs take CLKI_DIV 5 from the 25 MHz reference, a
-  5 MHz phase detector, which the specification (section 5.1) does not
-  accept. The specification also feeds the tx PLL from the sdram PLL and
-  resets tx on sdram PLL lock loss, which the clock module does not do.
 - Skew on global clocks is zero in the delay model (section 5.3), so
   the hold margin on those clocks carries no allowance for it.
 - The trained receiver's crossings (receiver status, core reset into
