@@ -226,11 +226,17 @@ RTL must follow them.
    last first block starts a rewrite. The generation advances, and both
    watermarks fall to zero and stay there until the next first block.
    This covers a lost first block.
-5. After a rewrite while in use, each list of an affected CTU is either
-   costed against the old picture, when its window was resident before
-   the rewrite, or flagged *rows not stored*. The outcome depends on
-   timing, so a testbench accepts both, and never a SAD from the new
-   picture's rows.
+5. A rewrite of a slot after a CTU's last input word and before its
+   RESULT breaks the host rule, and the SADs of that CTU are not
+   specified (Specification, section 2.2). Each list of the CTU that
+   reads the slot is then either costed against the old picture, when
+   its window was resident before the rewrite, or flagged *rows not
+   stored*. The outcome depends on timing, so a testbench accepts both,
+   and never a SAD from the new picture's rows. A rewrite between the
+   CTU_HEADER and the last input word always flags the list
+   (Specification, sections 2.2 and 9.1). The slot model has no last
+   input word, so it checks only that no costed read comes from the new
+   picture, whenever the rewrite falls.
 6. A strip buffer is retagged only when no queued CTU's window names its
    tag and no fill of it is outstanding, because ``fill_rsp`` names the
    buffer and not the tag.
