@@ -156,7 +156,11 @@ yet built, with its reason.
    of the requirements (Design Review, row C1). The default build
    needs the board to drive the FPGA reference and the host's link
    clock from one oscillator, which the board owner has not confirmed
-   (Pins, Clocks and Resets, section 2.3).
+   (Pins, Clocks and Resets, section 2.3). The `SBM_RX_FWD_PLL` image
+   is not synthesized, placed, routed or signed off by the flow, because
+   the synthesis reads the RTL without the define. It is only linted and
+   simulated, so a board that cannot meet the one-oscillator
+   requirement has no timed image.
 5. **Interface timing rests on assumed figures.** The DELAYF tap of
    25 ps and its MOVE sense are assumed in the receiver, the
    calibration and their models. The grade-7 slow part leaves an SDRAM
