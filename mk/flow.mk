@@ -69,7 +69,10 @@ bit: pnr
 	    --inputs $(FLOW_BUILD)/pnr-$(DESIGN)-s$(SEED)$(PNR_VARIANT)/sbm.config --tools ecppack \
 	    -- sh -c 'ecppack --compress $(FLOW_BUILD)/pnr-$(DESIGN)-s$(SEED)$(PNR_VARIANT)/sbm.config $$STAGE_DIR/sbm.bit'
 
-RELEASE_TARGETS += pnr-seeds bit
+# The seeds are run by signoff-release, whose seed rule gives the
+# release its verdict. The committed seed must also route for the
+# bitstream.
+RELEASE_TARGETS += bit
 
 # ---- constraint check ---------------------------------------------
 lpf-check:
