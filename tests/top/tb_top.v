@@ -391,12 +391,26 @@ module tb_top;
         .sdram_b_dq    (sdram_b_dq)
     );
 
-    sdram_model #(.NAME ("sdram_a"), .BOARD_DELAY_NS (BOARD_DELAY_NS)) memory_a (
+    // The four-state build shortens the power-up wait of both channels
+    // and devices (TB_SDRAM_INIT_WAIT sdram clocks), because Icarus
+    // would spend most of its run in the 100 us of NOPs otherwise. The
+    // device's wait is counted from time 0 and the channel's from its
+    // reset release, so the device still catches a channel that cuts
+    // its own wait short.
+`ifdef TB_SDRAM_INIT_WAIT
+    defparam dut.sdram_a.INIT_WAIT = `TB_SDRAM_INIT_WAIT;
+    defparam dut.sdram_b.INIT_WAIT = `TB_SDRAM_INIT_WAIT;
+    localparam real POWERUP_NS = 8.0 * `TB_SDRAM_INIT_WAIT;
+`else
+    localparam real POWERUP_NS = 100000.0;
+`endif
+
+    sdram_model #(.NAME ("sdram_a"), .BOARD_DELAY_NS (BOARD_DELAY_NS), .T_POWERUP_NS (POWERUP_NS)) memory_a (
         .clk (sdram_a_clk), .cke (sdram_a_cke), .cs_n (sdram_a_cs_n), .ras_n (sdram_a_ras_n),
         .cas_n (sdram_a_cas_n), .we_n (sdram_a_we_n), .ba (sdram_a_ba), .a (sdram_a_a),
         .dqm (sdram_a_dqm), .dq (sdram_a_dq));
 
-    sdram_model #(.NAME ("sdram_b"), .BOARD_DELAY_NS (BOARD_DELAY_NS)) memory_b (
+    sdram_model #(.NAME ("sdram_b"), .BOARD_DELAY_NS (BOARD_DELAY_NS), .T_POWERUP_NS (POWERUP_NS)) memory_b (
         .clk (sdram_b_clk), .cke (sdram_b_cke), .cs_n (sdram_b_cs_n), .ras_n (sdram_b_ras_n),
         .cas_n (sdram_b_cas_n), .we_n (sdram_b_we_n), .ba (sdram_b_ba), .a (sdram_b_a),
         .dqm (sdram_b_dqm), .dq (sdram_b_dq));
@@ -1328,11 +1342,17 @@ module tb_top;
     // ===============================================================
     // Unknown control outputs, four-state simulators only
     // ===============================================================
-    // Every output port of the top level and the valid and ready of the
-    // core's streams are checked on each clock of their domain once
-    // that domain is out of reset. The first clock of each unknown
-    // signal is reported.
-    integer x_core = 0, x_sdram = 0, x_tx = 0;
+    // Every output port of the top level, the receiver's FIFO writes and
+    // the valid and ready of the core's streams are checked on each
+    // clock of their domain once that domain is out of reset. The first
+    // clock of each unknown signal is reported. Clocks are also counted
+    // from the first clock with both SDRAM channels ready, and the
+    // traffic behind them is counted, so that the run shows it went
+    // past calibration into block writes, fills and costing.
+    integer x_core = 0, x_sdram = 0, x_rx = 0, x_tx = 0;
+    integer ready_core = 0, ready_sdram = 0, ready_rx = 0, ready_tx = 0;
+    integer blocks_written = 0, fills = 0, collocated_reads = 0, tasks_costed = 0;
+    reg        channels_ready = 1'b0;
     reg [63:0] x_seen = 64'h0;
 
     task x_check;
@@ -1349,8 +1369,23 @@ module tb_top;
         end
     endtask
 
+    // ---- channels ready, traffic ---------------------------------
+    always @(posedge dut.clk_core) begin
+        if (!channels_ready && dut.cha_ready === 1'b1 && dut.chb_ready === 1'b1) begin
+            channels_ready = 1'b1;
+            $fwrite(trace, "%0d XCHECK channels ready\n", $time);
+        end
+        blocks_written   = blocks_written + (dut.cha_blk_done === 1'b1) + (dut.chb_blk_done === 1'b1);
+        fills            = fills + (dut.core.fill_req_valid === 1'b1 && dut.core.fill_req_rdy === 1'b1);
+        collocated_reads = collocated_reads + (dut.core.col_req_valid === 1'b1 && dut.core.col_req_rdy === 1'b1);
+        tasks_costed     = tasks_costed + (dut.core.task_valid[0] === 1'b1 && dut.core.task_ready[0] === 1'b1)
+                                        + (dut.core.task_valid[1] === 1'b1 && dut.core.task_ready[1] === 1'b1);
+    end
+
+    // ---- checks per domain ----------------------------------------
     always @(posedge dut.clk_core) if (reset_n && dut.rst_core === 1'b0) begin
         x_core = x_core + 1;
+        ready_core = ready_core + channels_ready;
         x_check(0,  {dut.rxq_valid, dut.rxq_ready}, "rxq valid, ready");
         x_check(1,  {dut.ob_valid, dut.ob_ready}, "ob valid, ready");
         x_check(2,  {dut.core.cand_valid, dut.core.cand_ready}, "cand valid, ready");
@@ -1373,6 +1408,7 @@ module tb_top;
 
     always @(posedge dut.clk_sdram) if (reset_n && (dut.rst_sdram_a | dut.rst_sdram_b) === 1'b0) begin
         x_sdram = x_sdram + 1;
+        ready_sdram = ready_sdram + channels_ready;
         x_check(20, {sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n},
                 "sdram_a command pins");
         x_check(21, {sdram_a_ba, sdram_a_a}, "sdram_a address pins");
@@ -1385,8 +1421,17 @@ module tb_top;
         x_check(27, sdram_b_clk, "sdram_b_clk");
     end
 
+    always @(posedge dut.clk_rx) if (reset_n && dut.rst_rx === 1'b0) begin
+        x_rx = x_rx + 1;
+        ready_rx = ready_rx + channels_ready;
+        x_check(28, {dut.link_rx.fifo_valid, dut.link_rx.fifo_commit, dut.link_rx.fifo_discard},
+                "rx FIFO write");
+        x_check(29, {dut.link_rx.rx_link_up, dut.link_rx.beat_toggle}, "rx link up, heartbeat");
+    end
+
     always @(posedge dut.clk_tx) if (reset_n && dut.rst_tx === 1'b0) begin
         x_tx = x_tx + 1;
+        ready_tx = ready_tx + channels_ready;
         x_check(30, tx_clk_p, "tx_clk_p");
         x_check(31, tx_data_p, "tx_data_p");
 `ifndef TB_BIT_LINK
@@ -1395,12 +1440,13 @@ module tb_top;
 `endif
     end
 
-    // +x_plant drives one stream's ready unknown for a moment, so that
-    // the check is seen to fail.
+    // +x_plant drives one stream's ready unknown for 100 ns, 1 us after
+    // the channels are ready, so that the check is seen to fail.
     initial
         if ($test$plusargs("x_plant")) begin
-            #12000 force dut.core.cand_ready = 2'bxx;
-            #100   release dut.core.cand_ready;
+            wait (channels_ready);
+            #1000 force dut.core.cand_ready = 2'bxx;
+            #100  release dut.core.cand_ready;
         end
 `endif
 
@@ -1897,7 +1943,12 @@ module tb_top;
 `endif
 `endif
 `ifdef TB_XCHECK
-            $fwrite(trace, "%0d XCHECK core %0d sdram %0d tx %0d\n", $time, x_core, x_sdram, x_tx);
+            $fwrite(trace, "%0d XCHECK clocks core %0d sdram %0d rx %0d tx %0d\n", $time,
+                    x_core, x_sdram, x_rx, x_tx);
+            $fwrite(trace, "%0d XCHECK after-ready core %0d sdram %0d rx %0d tx %0d\n", $time,
+                    ready_core, ready_sdram, ready_rx, ready_tx);
+            $fwrite(trace, "%0d XCHECK traffic blocks %0d fills %0d collocated %0d tasks %0d\n", $time,
+                    blocks_written, fills, collocated_reads, tasks_costed);
 `endif
 `ifndef TB_GATE
             $fwrite(trace, "%0d LANES %0d %0d %0d\n", $time, lane_busy_sum, lane_last, LANES);
