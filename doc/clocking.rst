@@ -286,22 +286,24 @@ sdram to cap_a and cap_b, and back   Timed by the crossing check at the PLL phas
 5 Sign-off checks
 =================
 
-Both checks read the routed netlist (``routed.json``), the routed
+The checks read the routed netlist (``routed.json``), the routed
 delays (``routed.sdf``) and the clock frequencies of ``sbm.lpf`` from a
 place-and-route run. They are run as shown below.
 
-===========================  ======================================================
-Target                       Check
-===========================  ======================================================
-``make signoff-setup``       setup on every clock of the committed seed, failing
-                             endpoints grouped by launch and capture unit
-``make signoff-hold``        hold on every clock of the committed seed (``SEED``, 3)
-``make signoff-hold-seeds``  hold on each seed of ``SEEDS``, all reported, passing
-                             when the committed seed and one other pass
-``make signoff-cdc``         crossing list against ``flow/signoff/sbm.cdc``
-``make signoff-test``        the checks on the two-clock bench and its planted
-                             faults
-===========================  ======================================================
+============================  =====================================================
+Target                        Check
+============================  =====================================================
+``make signoff-setup``        setup on every clock of the committed seed, failing
+                              endpoints grouped by launch and capture unit
+``make signoff-hold``         hold on every clock of the committed seed (``SEED``, 4)
+``make signoff-cdc``          crossing list against ``flow/signoff/sbm.cdc``
+``make signoff-setup-seeds``  nextpnr's clock verdict, setup and crossings on each
+                              seed of ``SEEDS``, under the seed rule (section 5.5)
+``make signoff-hold-seeds``   hold on each seed of ``SEEDS``, under the seed rule
+``make signoff-test``         the checks on the two-clock bench and its planted
+                              faults
+``make signoff-seeds-test``   the seed rule on fabricated reports (section 5.5)
+============================  =====================================================
 
 5.1 Hold
 --------
@@ -382,7 +384,67 @@ hold-nosdf      FAIL     SDF missing
 setup-fast      FAIL     constraints with clk_b at 400 MHz
 setup-noclk     FAIL     constraints without the clk_b frequency
 hold-noclk      FAIL     constraints without the clk_b frequency
+seeds-clean     PASS     seed rule on the clean reports, standing for
+                         seeds 2 and 4 (section 5.5)
+seeds-fast      FAIL     as seeds-clean with seed 2's setup report from
+                         the 400 MHz constraints
 ==============  =======  ==================================================
+
+5.5 Seed rule
+-------------
+
+A release needs every clock and hold met, and the crossings bounded, on
+the committed seed and on at least one of the three others, with all
+four seeds reported. ``flow/signoff/seeds.py`` decides that rule from
+the reports of each seed: nextpnr's own clock verdict (``summary.txt``
+of the run, from ``flow/check_pnr.py``), and the setup, hold and
+crossing reports of this section. A seed counts only when every one of
+its reports passes. It prints a table of every seed and check and fails
+unless the committed seed and another seed pass.
+
+A report is counted as failed when it is missing, when it has no single
+closing verdict line, and when it passes but holds a FAIL, ERROR or
+VIOLATION line, lacks its table, has a clock row that does not parse or
+shows a negative slack. Each target removes a seed's report before its
+check runs, so a check that crashes leaves no earlier report behind.
+
+``make release`` takes its verdict from ``signoff-release``, which runs
+every seed to its end (``pnr-seeds``, whose failure is ignored) and
+then the setup, crossing and hold checks of every seed, and applies the
+rule to all four checks at once, so that the passing seed other than
+the committed one is the same seed for every check. A seed that misses
+is reported and does not fail the release on its own. A committed seed
+that misses fails the rule, and also ``make bit``.
+
+``make signoff-seeds-test`` (in CI) runs the rule on fabricated report
+sets of four seeds, with the committed seed 4. The cases are listed
+below.
+
+======================  =======  ===============================================
+Case                    Verdict  Reports
+======================  =======  ===============================================
+committed-and-one       PASS     seeds 4 and 2 pass, 1 fails setup, 3 crossings
+every-seed              PASS     all four pass
+committed-setup-fails   FAIL     seed 4 fails setup, the others pass
+committed-cdc-fails     FAIL     seed 4 fails the crossing check
+only-committed          FAIL     only seed 4 passes
+checks-split            FAIL     seed 2 passes setup only and seed 3 crossings
+                                 only
+missing-other           FAIL     seed 2's crossing report missing, 1 and 3 fail
+missing-committed       FAIL     seed 4's setup report missing
+cut-report              FAIL     seed 2's setup report cut after three lines
+empty-report            FAIL     seed 3's crossing report empty
+negative-slack-passes   FAIL     a setup report that passes with a negative slack
+failing-rows-pass       FAIL     a setup report with failing endpoints that
+                                 passes
+error-passes            FAIL     a report with an ERROR line that passes
+committed-not-run       FAIL     committed seed 5, not among the seeds
+======================  =======  ===============================================
+
+With missing reports taken as passing, the test misses two cases, and
+with the committed seed left out of the rule it misses three. No
+routed run has been through ``signoff-setup-seeds`` or the rule of
+``signoff-release`` yet.
 
 6 Known issues
 ==============

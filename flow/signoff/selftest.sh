@@ -105,5 +105,23 @@ check setup-fast  FAIL "failing endpoints of clk_b" setup bench-clean "$clean" "
 check setup-noclk FAIL "no FREQUENCY"       setup bench-clean "$clean" "$out/no_clk_b.lpf"
 check hold-noclk  FAIL "no FREQUENCY"       hold bench-clean "$clean" "$out/no_clk_b.lpf"
 
+# ---- seed rule on these reports -----------------------------------
+# The clean bench's reports stand for seeds 2 and 4, so the rule must
+# read the checks' own layout as passing, and then fail once seed 2
+# takes the report of the 400 MHz constraints.
+mkdir -p "$out/seeds"
+for seed in 2 4; do
+    for kind in setup hold cdc; do
+        cp "$out/$kind-clean.txt" "$out/seeds/$kind-s$seed.txt"
+    done
+done
+check seeds-clean PASS "other seeds passing: 2$" python3 flow/signoff/seeds.py --seeds 1 2 3 4 --committed 4 \
+    --check "setup=$out/seeds/setup-s{seed}.txt" --check "hold=$out/seeds/hold-s{seed}.txt" \
+    --check "cdc=$out/seeds/cdc-s{seed}.txt"
+cp "$out/setup-fast.txt" "$out/seeds/setup-s2.txt"
+check seeds-fast  FAIL "other seeds passing: none$" python3 flow/signoff/seeds.py --seeds 1 2 3 4 --committed 4 \
+    --check "setup=$out/seeds/setup-s{seed}.txt" --check "hold=$out/seeds/hold-s{seed}.txt" \
+    --check "cdc=$out/seeds/cdc-s{seed}.txt"
+
 echo "misses: $misses"
 [ $misses -eq 0 ]

@@ -46,7 +46,8 @@ also needs Debian's `rumur`.
 | `make model-block-sads-test` | The model's per-8x8 results (`--block-sads`) on four cases against a checker written from the documents, and the checker on planted faults |
 | `make mem-signoff-trial` | The top level with the stand-in core, routed with every SDRAM pin register and DELAYF in its I/O cell, through the setup, hold and crossing checks of the routed design (about 3 minutes, outside CI) |
 | `make model` | Murphi runs of both protocol models (outside CI) |
-| `make release` | Every full-size result from committed files: full-size cases, place and route on four seeds, bitstream, hold and crossing sign-off, coverage and full-length rates |
+| `make signoff-setup-seeds`, `make signoff-hold-seeds` | nextpnr's clock verdict with the setup and crossing checks, or the hold check, on every seed of `SEEDS`, passing when the committed seed and one other pass (Clock and Reset Plan, section 5.5) |
+| `make release` | Every full-size result from committed files: full-size cases, place and route on four seeds, the committed seed's bitstream, setup, hold and crossing checks on every seed, coverage and full-length rates. Its exit status follows the seed rule, and a seed that misses is reported but fails the release only when it is the committed seed or no other seed passes every check |
 
 `build/` may be a link to a cache folder; nothing under it is committed.
 
