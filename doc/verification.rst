@@ -46,7 +46,9 @@ Derivation monitor     records CTU events, candidate records and subblock tasks
                        of both engines from the core hierarchy
 Lane monitor           counts busy lane-clocks for the lane efficiency
 Clock counter          counts core and sdram clock edges from 50 us to the end
-Unknown-value monitor  Icarus only, checks control outputs after each reset
+Unknown-value monitor  Icarus only, checks control outputs of each domain after
+                       its reset, counts clocks checked after the channels are
+                       ready
 =====================  ===========================================================
 
 2 Host model
@@ -148,7 +150,8 @@ Plusarg                  Default     Meaning
 ``+drift_period_us=``    700         period of the drift triangle
 ``+limit_us=``           20000       simulated time at which the run is stopped
 ``+drain_us=``           30          wait for extra messages at the end
-``+x_plant``             off         drive cand_ready unknown for 100 ns at 12 us
+``+x_plant``             off         drive cand_ready unknown for 100 ns, 1 us after
+                                     both SDRAM channels are ready
 ``+port_plant``          off         show a receive FIFO transfer inside the first
                                      core reset
 ``+cal_check``           off         calibration checks and register reads (section 11)
@@ -243,8 +246,10 @@ top-test          yes      every case folder of ``tests/cases/`` on the word
                            ra_basic with ``SBM_RX_FWD_PLL`` and 300 ppm of
                            drift (section 10)
 top-rx            no       the other bit-level runs of section 10.2
-top-icarus        no       ra_basic in Icarus for 60 us with training cut to
-                           1,200 words, no unknown control output after reset
+top-icarus        no       ra_basic in Icarus with the SDRAM power-up wait
+                           cut to 5 us, no unknown control output after reset,
+                           every domain checked after the channels are ready,
+                           messages against the model (section 8.4)
 top-coverage      no       every case with line coverage, and ra_basic at bit
                            level, RTL lines against 90 %
 top-gate          no       ra_basic at bit level on the synthesized netlist
@@ -379,7 +384,9 @@ any check.
   the next header instead of at the idle word.
 - Only ra_basic runs at bit level, and the reference clock has no
   drift of its own.
-- Four-state checking covers only the first 45 us of one case.
+- Four-state checking covers one case (ra_basic) with the SDRAM
+  power-up wait cut to 625 sdram clocks. The 12,600-clock wait of the
+  build and the resets in traffic are not run in Icarus.
 - The power-up rule of section 3 follows the RTL's reading of the
   specification, that the power-up reset is a core reset and is
   counted. The model does not state it.
@@ -418,7 +425,11 @@ whole run, RTL checks      the SDRAM write-beat enable set at word 5      FAIL, 
                            instead of 4, in a copy of the repository      231 tasks and 4,080
                                                                           RTL check lines
 unknown-value monitor      ``+x_plant`` drives cand_ready unknown for     FAIL, 11 errors
-                           100 ns
+                           100 ns, 1 us after the channels are ready
+four-state run, coverage   ``+limit_us=340``, which ends before the       FAIL, no RESULT
+                           first RESULT
+four-state run, coverage   ``+limit_us=60``, which ends before the        FAIL, channels never
+                           channels are ready                             ready
 =========================  =============================================  =====================
 
 The comparison and runner rows are the trials of ``top-compare-test``,
@@ -640,16 +651,41 @@ the model before, into a failure, and the RESULTs carry the flag.
 8.4 Other targets
 -----------------
 
+``top-icarus`` runs ra_basic in Icarus on the word link, with training
+cut to 1,200 words, the calibration checks on (``+cal_check``) and the
+SDRAM power-up wait cut from 12,600 to 625 sdram clocks in both
+channels and both device models (``TB_SDRAM_INIT_WAIT``). The device
+models count their own 5 us from time 0, so a channel that cut its
+wait short would still be caught. The run fails on an unknown control
+output, any testbench or RTL check error, an SDRAM model error,
+channels that never turn ready, a domain with no clock checked after
+they are ready, no block write, fill, collocated read or costed task,
+no RESULT, or a trace that differs from the model's.
+
+It passes at f6d56e3 in 1,038 s. Both channels calibrate and turn
+ready at 72.97 us, 57.684 us after their MODE REGISTER SET. The run
+then completes 816 block writes, 6,144 window fills, 64 collocated
+reads and 53,428 costed tasks, gives its first RESULT at 350.8 us and
+ends at 1,472.8 us with all 16 messages, 2,200 candidates and every
+task equal to the model's (worst latency 136.3 us). No control output
+was unknown. The clocks checked in each domain are given below.
+
+======  ==============  =================
+Domain  Clocks checked  After ready
+======  ==============  =================
+core    153,584         146,976
+sdram   182,839         174,972
+rx      117,760         111,982
+tx      116,930         111,983
+======  ==============  =================
+
+Each of the three runs of section 7 failed as listed at the same
+commit. With ``+x_plant`` the monitor reported cand_ready at 73.98 us.
+
 The targets below were run at 223f7d0, at b17d3a2, at ecddf04 and
 again at ea440da (``top-gate`` on that commit's netlist, whose five
-control units are mapped as modules of their own); the figures are
-those of the last run. ``top-icarus`` passed again at dbb718d, with
-the same clock counts.
-
-``top-icarus`` passes. The run of 60 us checked 5,245 core, 6,244
-sdram and 3,909 tx clocks with no unknown control output, and with
-``+x_plant`` it failed with 11 errors when that plant was last run
-(section 7).
+control units are mapped as modules of their own). The figures are
+those of the last run.
 
 ``top-coverage`` measured 95.9 % of 5,957 RTL lines over 29 runs (the
 28 word-link cases and the bit-level run of ra_basic) at 60be36b, whose
