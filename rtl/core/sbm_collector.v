@@ -182,8 +182,11 @@ module sbm_collector #(
         else
             lane_pick <= cand_idle ? lres_pick1 : {LANES{1'b0}};
 
+    // The record skids are cleared asynchronously by rst, so cand_held
+    // is low through a reset and the take needs no term of its own. The
+    // reset copy into this wide enable missed the core clock.
     wire               take_lres = lane_any;
-    wire               take_cand = (cand_held != 2'b00) & ~lane_any & ~rst;
+    wire               take_cand = (cand_held != 2'b00) & ~lane_any;
     assign             lres_grant = lane_next;
     assign             cand_grant = ~take_cand ? 2'b00 : cand_held[0] ? 2'b01 : 2'b10;
     // The reference indices of a record are not reported.
