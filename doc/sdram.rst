@@ -370,8 +370,11 @@ sequence is as follows.
 3. For each tap from 0 to 127 the burst is read back and every bit of
    the eight words is compared. The 32 results are then taken into the
    runs, one DQ bit per clock, and every delay steps up one tap.
-4. For each DQ bit, the first run of passing taps gives its first and
-   last tap. A run still passing at tap 127 is cut off there.
+4. For each DQ bit, the first run of at least ``CAL_MIN_TAPS`` passing
+   taps gives its first and last tap. A shorter run is dropped when the
+   next run starts, so a tap that passes by chance below the window does
+   not end the search. A bit with no run that long reports its last
+   run. A run still passing at tap 127 is cut off there.
 5. Calibration fails when a bit has no passing tap or when the
    narrowest run is shorter than ``CAL_MIN_TAPS``.
 6. Otherwise every delay steps down from 127 to its own centre,

@@ -50,12 +50,17 @@ module sdram_calibrate #(
     localparam [1:0] RUN_BEFORE = 2'd0;
     localparam [1:0] RUN_INSIDE = 2'd1;
     localparam [1:0] RUN_AFTER  = 2'd2;
+    localparam [1:0] RUN_SHORT  = 2'd3;
 
     reg  [3:0]  step;
     reg  [6:0]  tap;
     reg  [2:0]  wait_count;
     reg  [2:0]  words;
     reg  [31:0] bit_flags;
+    reg         flags_clear;
+    reg         flags_gather;
+    reg         flags_shift;
+    reg         flags_collect;
     reg         running;
     reg         done;
     reg         failed;
@@ -92,9 +97,12 @@ module sdram_calibrate #(
         for (i = 0; i < 32; i = i + 1)
             runs[i] = 16'd0;
 
-    // A bit passes a tap when none of its eight words differed. Only
-    // the first run counts, and a run still open at tap 127 is cut off
-    // there. Tap 0 ignores what the last calibration left behind.
+    // A bit passes a tap when none of its eight words differed. The
+    // first run of at least MIN_TAPS taps is kept. A shorter run is
+    // kept only until the next run starts, so a chance pass below the
+    // window does not end the search, while a bit whose only run is
+    // short still reports its width. A run still open at tap 127 is cut
+    // off there. Tap 0 ignores what the last calibration left behind.
     // A bit's word is written back a clock after it is read, from the
     // registered read, because the address select, the RAM read and
     // the update in one clock missed 125 MHz in the full device. The
@@ -103,13 +111,22 @@ module sdram_calibrate #(
     reg  [4:0]  walk_address;
     reg         walk_flag;
 
+    // A run that fails at this tap is long enough when it started at
+    // least MIN_TAPS taps earlier. The bound follows the tap, which
+    // holds through its walk.
+    reg         tap_reach_ok;
+    reg  [6:0]  tap_reach;
+
     always @(posedge clk) begin
         walk_write   <= step == C_WALK;
         walk_address <= walk;
         walk_flag    <= bit_flags[0];
+        tap_reach_ok <= tap >= MIN_TAPS[6:0];
+        tap_reach    <= tap - MIN_TAPS[6:0];
     end
 
     wire        walk_pass  = !walk_flag;
+    wire        walk_long  = tap_reach_ok && run_word[13:7] <= tap_reach;
     wire [1:0]  walk_state = (tap == 7'd0) ? RUN_BEFORE : run_word[15:14];
     reg  [1:0]  next_state;
     reg  [6:0]  next_first;
@@ -120,7 +137,7 @@ module sdram_calibrate #(
         next_first = run_word[13:7];
         next_last  = run_word[6:0];
         case (walk_state)
-        RUN_BEFORE:
+        RUN_BEFORE, RUN_SHORT:
             if (walk_pass) begin
                 next_state = RUN_INSIDE;
                 next_first = tap;
@@ -129,8 +146,10 @@ module sdram_calibrate #(
         RUN_INSIDE:
             if (walk_pass)
                 next_last = tap;
-            else
+            else if (walk_long)
                 next_state = RUN_AFTER;
+            else
+                next_state = RUN_SHORT;
         default: ;
         endcase
     end
@@ -223,7 +242,10 @@ module sdram_calibrate #(
             tap             <= 7'd0;
             wait_count      <= 3'd0;
             words           <= 3'd0;
-            bit_flags       <= 32'd0;
+            flags_clear     <= 1'b0;
+            flags_gather    <= 1'b0;
+            flags_shift     <= 1'b0;
+            flags_collect   <= 1'b0;
             running         <= 1'b0;
             done            <= 1'b0;
             failed          <= 1'b0;
@@ -243,6 +265,7 @@ module sdram_calibrate #(
             C_IDLE:
                 if (start) begin
                     step        <= C_LOAD;
+                    flags_clear <= 1'b1;
                     active      <= 1'b1;
                     running     <= 1'b1;
                     delay_loadn <= 1'b0;
@@ -252,11 +275,11 @@ module sdram_calibrate #(
             // every delay back to tap 0
             C_LOAD: begin
                 wait_count <= wait_count + 3'd1;
-                bit_flags  <= 32'd0;
                 if (wait_count == 3'd3)
                     delay_loadn <= 1'b1;
                 if (wait_count == 3'd7) begin
                     step          <= C_WRITE;
+                    flags_clear   <= 1'b0;
                     request       <= 1'b1;
                     request_write <= 1'b1;
                 end
@@ -275,29 +298,32 @@ module sdram_calibrate #(
             // no flag.
             C_READ:
                 if (accept_q) begin
-                    step      <= C_WAIT;
-                    request   <= 1'b0;
-                    words     <= 3'd0;
+                    step         <= C_WAIT;
+                    flags_gather <= 1'b1;
+                    request      <= 1'b0;
+                    words        <= 3'd0;
                 end
 
             C_WAIT:
                 if (read_valid) begin
-                    bit_flags <= bit_flags | (read_word ^ PATTERN[32*words +: 32]);
-                    words     <= words + 3'd1;
+                    words <= words + 3'd1;
                     if (words == 3'd7) begin
-                        step    <= C_WALK;
-                        walking <= 1'b1;
+                        step         <= C_WALK;
+                        flags_gather <= 1'b0;
+                        flags_shift  <= 1'b1;
+                        walking      <= 1'b1;
                     end
                 end
 
             // results of this tap into the runs, one bit per clock
             C_WALK: begin
-                walk      <= walk + 5'd1;
-                bit_flags <= bit_flags >> 1;
+                walk <= walk + 5'd1;
                 if (walk_end) begin
+                    flags_shift <= 1'b0;
                     if (tap_end) begin
-                        step      <= C_SUM;
-                        narrowest <= 8'd128;
+                        step          <= C_SUM;
+                        flags_collect <= 1'b1;
+                        narrowest     <= 8'd128;
                         lowest    <= 7'd127;
                         highest   <= 7'd0;
                         missing   <= 1'b0;
@@ -329,8 +355,10 @@ module sdram_calibrate #(
                     if (!measure_missing && measure_centre > highest)
                         highest <= measure_centre;
                 end
-                if (!walking && !fetch_valid && !measure_valid)
-                    step <= C_DECIDE;
+                if (!walking && !fetch_valid && !measure_valid) begin
+                    step          <= C_DECIDE;
+                    flags_collect <= 1'b0;
+                end
             end
 
             // failed is set a clock ahead of done, so a reader that
@@ -353,9 +381,10 @@ module sdram_calibrate #(
             // registers of their own.
             C_PLANE:
                 if (!walking && !fetch_valid && !measure_valid) begin
-                    step       <= C_MOVE;
-                    moves      <= 7'd1 << plane;
-                    move_phase <= 1'b0;
+                    step          <= C_MOVE;
+                    flags_collect <= 1'b0;
+                    moves         <= 7'd1 << plane;
+                    move_phase    <= 1'b0;
                 end
 
             C_MOVE: begin
@@ -366,9 +395,10 @@ module sdram_calibrate #(
                     end else if (plane == 3'd0) begin
                         step <= C_DONE;
                     end else begin
-                        step    <= C_PLANE;
-                        plane   <= plane - 3'd1;
-                        walking <= 1'b1;
+                        step          <= C_PLANE;
+                        flags_collect <= 1'b1;
+                        plane         <= plane - 3'd1;
+                        walking       <= 1'b1;
                     end
                 end
             end
@@ -398,13 +428,30 @@ module sdram_calibrate #(
                     if (walk_end)
                         walking <= 1'b0;
                 end
-                if (measure_valid)
-                    bit_flags <= {!measure_centre[plane], bit_flags[31:1]};
             end
             fetch_valid   <= walking && (step == C_SUM || step == C_PLANE);
             measure_valid <= fetch_valid;
         end
     end
+
+    // ---- per-bit flags ------------------------------------------------
+    // The flags load from one-hot copies of the steps that write them,
+    // set and cleared with the step itself, because the step decode into
+    // 32 flags missed the sdram clock in a grade-7 placement. C_LOAD
+    // clears them, each tap's read gathers its errors, the walk shifts
+    // them out, and the summary walks collect the move plane.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            bit_flags <= 32'd0;
+        else if (flags_clear)
+            bit_flags <= 32'd0;
+        else if (flags_gather) begin
+            if (read_valid)
+                bit_flags <= bit_flags | (read_word ^ PATTERN[32*words +: 32]);
+        end else if (flags_shift)
+            bit_flags <= bit_flags >> 1;
+        else if (flags_collect && measure_valid)
+            bit_flags <= {!measure_centre[plane], bit_flags[31:1]};
 
     // ---- DELAYF moves -----------------------------------------------
     // Every delay steps up after each tap but the last, and in the
@@ -421,17 +468,23 @@ module sdram_calibrate #(
         if (rst) begin
             moving_all  <= 1'b0;
             moving_bits <= 1'b0;
-            move_bits   <= 32'd0;
         end else begin
             moving_all  <= step == C_WALK && walk_end && !tap_end;
             moving_bits <= step == C_MOVE && !move_phase && moves_left;
-            move_bits   <= moving_all ? 32'hFFFF_FFFF : moving_bits ? bit_flags : 32'd0;
         end
 
-    // The move registers follow move_bits, which is reset, so they are
-    // low from the first clock of a reset and need no reset of their
-    // own, which would fan out from the reset copy along the DQ pins.
-    initial delay_move = 32'd0;
+    // The mask and the move registers have no reset, which would fan out
+    // from the reset copy along the DQ pins. They follow the two reset
+    // decisions, so the moves are low from the third clock of a reset. A
+    // move in the first two is harmless, because calibration starts by
+    // loading every delay to tap 0.
+    initial begin
+        move_bits  = 32'd0;
+        delay_move = 32'd0;
+    end
+
+    always @(posedge clk)
+        move_bits <= moving_all ? 32'hFFFF_FFFF : moving_bits ? bit_flags : 32'd0;
 
     always @(posedge clk)
         delay_move <= move_bits;
@@ -455,6 +508,9 @@ module sdram_calibrate #(
             $display("CALIBRATE ERROR: flags not clear before a tap's read at %0t", $realtime);
         if (accepted && accept_q)
             $display("CALIBRATE ERROR: a burst accepted in the clock after another at %0t", $realtime);
+        if ({flags_clear, flags_gather, flags_shift, flags_collect} !=
+            {step == C_LOAD, step == C_WAIT, step == C_WALK, step == C_SUM || step == C_PLANE})
+            $display("CALIBRATE ERROR: flag step copies differ from the step at %0t", $realtime);
     end
 `endif
 

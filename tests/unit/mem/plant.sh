@@ -82,6 +82,7 @@ plant cal rtl/mem/sdram_calibrate.v "s/if (!measure_missing \&\& measure_centre 
 plant cal rtl/mem/sdram_calibrate.v "s/                    failed  <= 1'b1;//"
 plant cal rtl/mem/sdram_calibrate.v "s/bit_flags <= bit_flags >> 1;/bit_flags <= {bit_flags[0], bit_flags[31:1]};/"
 plant cal rtl/mem/sdram_channel.v "s/wire refresh_due_next = run \&\& (/wire refresh_due_next = run \&\& !cal_active \&\& (/"
+plant cal rtl/mem/sdram_calibrate.v "s/                    flags_shift <= 1'b0;//"
 plant cal rtl/mem/sdram_channel.v "s/traffic <= run \&\& cal_passed;/traffic <= run;/"
 plant cal rtl/mem/sdram_channel.v "s/    localparam \[12:0\]  CAL_ROW      = 13'd8191;/    localparam [12:0]  CAL_ROW      = 13'd8190;/"
 plant cal rtl/mem/sdram_channel.v "s/req_in_valid  <= rd_req_valid \&\& ready_core;/req_in_valid  <= rd_req_valid;/"
