@@ -647,6 +647,8 @@ ctu_ev_slot          1      CTU slot (0 if no slot was allocated)
 ctu_ev_hdr           64     CTU_HEADER beat; [63:56] CTU message index,
                             [55:53] status (section 4), [52] bank
 slot_free            2      from the scheduler: slot may be reused
+slot_live            2      from the scheduler: slot holds a CTU that neither
+                            its RESULT nor a flush has ended
 ===================  =====  ==================================================
 
 A dropped event for a CTU that never got a slot is marked by a CU count
@@ -1272,20 +1274,23 @@ after every training run, because the CTU grant restarts at training
 (section 5) and a picture start is the one point from which both sides
 agree on the next CTU. Flushes and resets act as listed below. RESULTs
 of flushed CTUs precede the FLUSH, whose count is the number of FLUSH
-messages since power-up or the last core reset, this one included.
+messages since power-up or the last core reset, this one included. A
+CTU occupies its slot from its CTU_HEADER until its RESULT, so a FLUSH
+counts a CTU that is still being costed as well as the open one, and
+each of them gets a RESULT of status 4 (section 14.3).
 
-===========  ====================  =============  ========  =======  ==================
-Event        RESULT                FLUSH dropped  Slots     Banks    Parser afterwards
-===========  ====================  =============  ========  =======  ==================
-Lost clock   status 4, open CTU    open CTUs      all lost  kept     waits for training
-CRC burst    status 4, open CTU    open CTUs      all lost  kept     waits for training
-Core reset   none                  0              all lost  cleared  waits for training
-tx reset     status 4, open CTU    open CTUs      all lost  kept     waits for training
-rx reset     status 1 at training  no FLUSH       kept      kept     waits for training
-SDRAM reset  none                  no FLUSH       all lost  kept     goes on
-Calibration  status 4, open CTU    open CTUs      all lost  kept     waits for training
+===========  ========================  ==============  ========  =======  ==================
+Event        RESULT                    FLUSH dropped   Slots     Banks    Parser afterwards
+===========  ========================  ==============  ========  =======  ==================
+Lost clock   status 4, occupied slots  occupied slots  all lost  kept     waits for training
+CRC burst    status 4, occupied slots  occupied slots  all lost  kept     waits for training
+Core reset   none                      0               all lost  cleared  waits for training
+tx reset     status 4, occupied slots  occupied slots  all lost  kept     waits for training
+rx reset     status 1 at training      no FLUSH        kept      kept     waits for training
+SDRAM reset  none                      no FLUSH        all lost  kept     goes on
+Calibration  status 4, occupied slots  occupied slots  all lost  kept     waits for training
 failed
-===========  ====================  =============  ========  =======  ==================
+===========  ========================  ==============  ========  =======  ==================
 
 11.6 Credits
 ------------
@@ -2109,7 +2114,8 @@ pp_bank0, pp_bank1   320    section 7.1
 pp_valid, pp_nobwd   2      section 7.1
 pp_busy              2      section 7.1, from the scheduler
 cs_wr_*                     section 7.2
-ctu_ev_*, slot_free         section 7.3
+ctu_ev_*, slot_free,        section 7.3
+slot_live
 rb_valid/rb_ready    1      reference-block stream to the store manager
 rb_first             1      the beat is a block's sub-header
 rb_last              1      the beat is the block's last beat
@@ -2138,7 +2144,7 @@ another unit reaches a register through at most two LUT levels. The
 reference blocks and the outbound messages each leave through an output
 register with a skid register behind it, so ``rb_valid`` and
 ``pob_valid`` are registers and ``rb_ready`` and ``pob_ready`` only
-enable the output register. ``slot_free``, ``pp_busy``,
+enable the output register. ``slot_free``, ``slot_live``, ``pp_busy``,
 ``tx_restarted``, ``rx_heartbeat`` and the two limits are registered
 before use and act one clock after they change. Beats still held for the
 store manager when the parser enters its flush are discarded, and
@@ -2193,7 +2199,16 @@ the parser waits for training it goes ahead of LINK_UP. A failure seen
 during another flush is reported by a FLUSH of its own after it. The
 parser pulses ``flush``, asserts ``realign``, sends FLUSH
 with the number of occupied slots as the dropped count, ignores every
-entry until LINK_UP, then pulses ``count_restart``. The watchdog counts
+entry until LINK_UP, then pulses ``count_restart``.
+
+A slot is occupied from the take of its CTU_HEADER until the collector
+has assembled its RESULT, unless an earlier flush has dropped it. The
+parser counts the slots that it has taken and the scheduler has not yet
+shown, the slot of the open CTU message and the slots that
+``slot_live`` shows. ``slot_live`` falls 4 clocks after the collector
+queues the last beat of a RESULT and the parser's copy a clock later,
+so a flush that starts within 5 clocks of that beat still counts the
+CTU. The watchdog counts
 core clocks without a change of ``rx_heartbeat`` while the link is up.
 The bad-frame run is the number of bad frames since the last good END,
 taken from the running count in BAD_FRAME entries, and a limit of 0

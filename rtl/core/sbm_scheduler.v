@@ -27,6 +27,7 @@ module sbm_scheduler #(
     input  wire                 ctu_ev_slot,
     input  wire [63:0]          ctu_ev_hdr,
     output wire [1:0]           slot_free,
+    output reg  [1:0]           slot_live,
     input  wire                 flush,
     input  wire                 count_restart,
 
@@ -1259,6 +1260,15 @@ module sbm_scheduler #(
             end
         end
     end
+
+    // Slots whose CTU neither its RESULT nor a flush has ended, for the
+    // parser's FLUSH count. They leave a register, and lag the table by a
+    // clock, which the parser's own slot flags cover.
+    always @(posedge clk)
+        if (rst_table)
+            slot_live <= 2'b00;
+        else
+            slot_live <= {used[1] & ~flushed[1], used[0] & ~flushed[0]};
 
     // ---------------------------------------------------------------
     // Reference slot users

@@ -34,6 +34,7 @@ module sbm_parser #(
     output reg          ctu_ev_slot,
     output reg  [63:0]  ctu_ev_hdr,
     input  wire [1:0]   slot_free,
+    input  wire [1:0]   slot_live,
 
     // ---- reference blocks -----------------------------------------
     output wire         rb_valid,
@@ -220,6 +221,7 @@ module sbm_parser #(
     // one clock late is only taken one clock late, and a slot taken here
     // stays pending until the registered copy shows it used.
     reg  [1:0]   slot_free_seen;
+    reg  [1:0]   slot_live_seen;
     reg  [1:0]   pp_busy_seen;
     reg          tx_restart_seen;
     reg          cal_failed_seen;
@@ -230,6 +232,7 @@ module sbm_parser #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             slot_free_seen  <= 2'b00;
+            slot_live_seen  <= 2'b00;
             pp_busy_seen    <= 2'b00;
             tx_restart_seen <= 1'b0;
             cal_failed_seen <= 1'b0;
@@ -238,6 +241,7 @@ module sbm_parser #(
             watchdog_limit  <= 16'hFFFF;
         end else begin
             slot_free_seen  <= slot_free;
+            slot_live_seen  <= slot_live;
             pp_busy_seen    <= pp_busy;
             tx_restart_seen <= tx_restarted;
             cal_failed_seen <= sdram_cal_failed;
@@ -518,6 +522,11 @@ module sbm_parser #(
     wire [1:0]   slot_open      = slot_free_seen & ~slot_pending;
     wire         slot_available = slot_open != 2'b00;
     wire         new_slot       = !slot_open[0];
+
+    // A FLUSH counts every slot that holds a CTU not yet answered or
+    // flushed. A slot taken here counts before the scheduler shows it.
+    wire [1:0]   slot_occupied  = slot_live_seen | slot_pending |
+                                  {open && open_slot, open && !open_slot};
     wire [2:0]   c_status = !matched_known                      ? STATUS_UNKNOWN[2:0] :
                             !in_order                           ? STATUS_ORDER[2:0]   :
                             (c_ncu == 7'd0 || c_ncu > 7'd64)    ? STATUS_BAD_CU[2:0]  :
@@ -1040,7 +1049,7 @@ module sbm_parser #(
                     realign_done  <= REALIGN_CLOCKS[7:0] == 8'd0;
                     flush_reason  <= pending_reason;
                     flush_count   <= flush_count + 1'b1;
-                    flush_dropped <= {7'd0, open};
+                    flush_dropped <= {6'd0, &slot_occupied, ^slot_occupied};
                     ev_flush      <= 1'b1;
                     open          <= 1'b0;
                     slot_pending  <= 2'b00;

@@ -63,6 +63,7 @@ module tb_parser;
     reg  [1:0]   occupied = 0;
     reg  [1:0]   held = 0;
     wire [1:0]   slot_free = ~occupied & ~held;
+    reg  [1:0]   live = 0;
     wire         rb_valid, rb_first, rb_last, rb_drop;
     reg          rb_ready = 1;
     reg          rb_hold = 0;
@@ -96,7 +97,7 @@ module tb_parser;
         .cs_wr_en (cs_wr_en), .cs_wr_slot (cs_wr_slot), .cs_wr_job (cs_wr_job),
         .cs_wr_addr (cs_wr_addr), .cs_wr_data (cs_wr_data),
         .ctu_ev_valid (ctu_ev_valid), .ctu_ev_kind (ctu_ev_kind), .ctu_ev_slot (ctu_ev_slot),
-        .ctu_ev_hdr (ctu_ev_hdr), .slot_free (slot_free),
+        .ctu_ev_hdr (ctu_ev_hdr), .slot_free (slot_free), .slot_live (live),
         .rb_valid (rb_valid), .rb_ready (rb_ready), .rb_first (rb_first), .rb_last (rb_last),
         .rb_drop (rb_drop), .rb_data (rb_data),
         .flush (flush), .flush_sched (flush_sched), .count_restart (count_restart), .realign (realign),
@@ -125,6 +126,8 @@ module tb_parser;
     );
 
     // ---- scheduler model and logs ---------------------------------
+    // A slot is live from its header until its RESULT, which the bench
+    // sends by hand, or until a flush.
     reg [66:0] events [0:255];
     integer    event_count = 0;
     reg [63:0] job_mem  [0:1][0:4095];
@@ -140,13 +143,17 @@ module tb_parser;
         if (ctu_ev_valid) begin
             events[event_count] = {ctu_ev_kind, ctu_ev_slot, ctu_ev_hdr};
             event_count = event_count + 1;
-            if (ctu_ev_kind == 2'd0) occupied[ctu_ev_slot] <= 1'b1;
+            if (ctu_ev_kind == 2'd0) begin
+                occupied[ctu_ev_slot] <= 1'b1;
+                live[ctu_ev_slot]     <= 1'b1;
+            end
             if (ctu_ev_kind == 2'd1 || (ctu_ev_kind == 2'd2 && ctu_ev_hdr[`CH_NCU] != 7'd0))
                 occupied[ctu_ev_slot] <= 1'b0;
         end
         if (flush) begin
             flushes = flushes + 1;
             occupied <= 2'b00;
+            live     <= 2'b00;
         end
         if (cs_wr_en) begin
             cs_writes = cs_writes + 1;
@@ -383,6 +390,34 @@ module tb_parser;
         end
     endfunction
 
+    function [7:0] last_flush_dropped;
+        input dummy;
+        integer m;
+        begin
+            last_flush_dropped = 8'hFF;
+            for (m = 0; m + 1 < message_count; m = m + 1)
+                if (messages[m][65:64] == 2'd0 && messages[m][7:0] == `MSG_FLUSH)
+                    last_flush_dropped = messages[m+1][11:4];
+        end
+    endfunction
+
+    task tx_reset_flush;
+        begin
+            @(posedge clk) tx_restarted <= 1;
+            @(posedge clk) tx_restarted <= 0;
+            wait_training;
+            repeat (40) @(posedge clk);
+        end
+    endtask
+
+    task train;
+        begin
+            seq = 0;
+            entry(`RXK_LINK_UP, 64'h0);
+            drain;
+        end
+    endtask
+
     // ---- sequence -------------------------------------------------
     integer e, first_event, first_block;
     reg [63:0] hdr;
@@ -545,6 +580,40 @@ module tb_parser;
         repeat (40) @(posedge clk);
         check(flushes == 4 && last_flush_reason(0) == 4'd4 && flush_count == 8'd4, "tx reset flush");
         check(block_count == first_block, "held block beats dropped at a flush");
+
+        // The FLUSH counts the CTUs still in their slots: one whole CTU
+        // waiting for its RESULT, and one more with only its header in.
+        // The scheduler holds slot 0 until the RESULT.
+        train;
+        ctu_message(8'd0, 8'd5, 4'd0, 4'd0, 5'd0, 1'b0, 1'b0, 8'd0);
+        drain;
+        held = 2'b01;
+        header(`MSG_CTU_HEADER, 9'd1, 8'd1, 8'd0);
+        entry(`RXK_BEAT, {41'h0, 7'd2, 4'd0, 4'd1, 8'd5});
+        entry(`RXK_END, 64'h0);
+        drain;
+        check(parser.open && parser.open_slot && live == 2'b11, "second CTU open in slot 1");
+        tx_reset_flush;
+        held = 2'b00;
+        check(last_flush_reason(0) == 4'd4 && last_flush_dropped(0) == 8'd2,
+              "FLUSH counts a costed and an open CTU");
+
+        // one CTU being costed, none open
+        train;
+        ctu_message(8'd0, 8'd5, 4'd0, 4'd0, 5'd0, 1'b0, 1'b0, 8'd0);
+        drain;
+        check(!parser.open && live == 2'b01, "CTU in its slot, none open");
+        tx_reset_flush;
+        check(last_flush_dropped(0) == 8'd1, "FLUSH counts a CTU being costed");
+
+        // a CTU whose RESULT has gone is not counted
+        train;
+        ctu_message(8'd0, 8'd5, 4'd0, 4'd0, 5'd0, 1'b0, 1'b0, 8'd0);
+        drain;
+        live = 2'b00;
+        repeat (4) @(posedge clk);
+        tx_reset_flush;
+        check(last_flush_dropped(0) == 8'd0, "FLUSH leaves out an answered CTU");
 
         $display("tb_parser: %0d events, %0d store writes, %0d block beats, %0d messages, %0d flushes",
                  event_count, cs_writes, block_count, message_count, flushes);
