@@ -50,7 +50,7 @@ link-lint:
 	$(LINK_LINT) -GPACKET=1 --top-module sbm_async_fifo $(LINK_COMMON)
 	$(LINK_LINT) --top-module sbm_pulse_sync $(LINK_COMMON)
 	$(LINK_LINT) --top-module sbm_bus_sync rtl/common/sbm_bus_sync.v rtl/common/sbm_sync.v
-	for tb in tb_async_fifo tb_sync tb_parser tb_link_tx tb_clocks; do \
+	for tb in tb_async_fifo tb_sync tb_pulse_reset tb_parser tb_link_tx tb_clocks; do \
 	  $(LINK_LINT) tests/unit/link/lint_tb.vlt --top-module $$tb tests/unit/link/$$tb.v \
 	    $(LINK_RTL) $(LINK_COMMON) rtl/top/clocks.v || exit 1; \
 	done

@@ -29,6 +29,7 @@ fifo)
     ;;
 sync)
     run sync tests/unit/link/tb_sync.v $common
+    run pulse_reset tests/unit/link/tb_pulse_reset.v $common
     ;;
 rx)
     run rx -DSBM_RX_FWD_PLL tests/unit/link/tb_link_rx.v tests/sim/ecp5_io_prims.v rtl/link/sbm_link_rx.v \
