@@ -106,6 +106,8 @@ module sdram_model #(
     integer reserved_writes;
     reg     reserved_watch;
     reg     reserved_only;
+    reg     undefined_random;
+    reg [31:0] undefined_state;
 
     // ---------------------------------------------------------------
     // Sparse store
@@ -288,6 +290,8 @@ module sdram_model #(
         reserved_writes = 0;
         reserved_watch  = 1'b0;
         reserved_only   = 1'b0;
+        undefined_random = 1'b0;
+        undefined_state  = 32'h2545F491;
         for (index = 0; index < 32; index = index + 1) begin
             bit_skew_ns[index] = 0.0;
             bit_blur_ns[index] = 0.0;
@@ -302,6 +306,9 @@ module sdram_model #(
             $display("SDRAM NOTE: %0s read data round trip %0.3f ns", NAME, round_trip_ns);
         if (round_trip_ns < 0.0)
             $fatal(1, "%s: negative round trip %0.3f ns", NAME, round_trip_ns);
+
+        if ($test$plusargs("sdram_undefined_random") || $test$plusargs({NAME, "_undefined_random"}))
+            set_undefined_random(1'b1);
     end
 
     // ---------------------------------------------------------------
@@ -420,6 +427,50 @@ module sdram_model #(
     endtask
 
     // ---------------------------------------------------------------
+    // Data between two eyes
+    // ---------------------------------------------------------------
+    // From tOH after one edge to tAC after the next the output is
+    // undefined. It is driven unknown by default, which both simulators
+    // fail to match against any pattern. With +sdram_undefined_random
+    // (both channels), +NAME_undefined_random or set_undefined_random,
+    // each undefined stretch instead carries a word of a xorshift
+    // sequence seeded from NAME, so that a capture there can pass by
+    // chance as it can on a board.
+    localparam [63:0] NAME_BITS = NAME;
+
+    task set_undefined_random;
+        input enable;
+        integer character;
+        begin
+            undefined_random = enable;
+            undefined_state  = 32'h2545F491;
+            for (character = 0; character < 8; character = character + 1)
+                undefined_state = undefined_state * 32'd33 + {24'd0, NAME_BITS[8*character +: 8]};
+            if (undefined_state == 32'd0)
+                undefined_state = 32'h2545F491;
+            if (enable)
+                $display("SDRAM NOTE: %0s drives pseudo-random data outside its read eye", NAME);
+        end
+    endtask
+
+    function [31:0] undefined_word;
+        input integer unused;
+        reg   [31:0] state;
+        begin
+            if (undefined_random) begin
+                state = undefined_state;
+                state = state ^ (state << 13);
+                state = state ^ (state >> 17);
+                state = state ^ (state << 5);
+                undefined_state = state;
+                undefined_word  = state;
+            end else begin
+                undefined_word = 32'hxxxxxxxx;
+            end
+        end
+    endfunction
+
+    // ---------------------------------------------------------------
     // Board delay
     // ---------------------------------------------------------------
     // The round trip from the controller's pins is put on the read data
@@ -471,6 +522,7 @@ module sdram_model #(
 
     event      bit_launch;
     reg [31:0] bit_word;
+    reg [31:0] bit_undefined;
     reg [3:0]  bit_now;
     reg [3:0]  bit_before;
 
@@ -480,7 +532,7 @@ module sdram_model #(
                 if (bit_before[dq_index / 8])
                     fork
                         bit_after(dq_index, T_OH_NS + round_trip_ns + bit_skew_ns[dq_index] -
-                                  bit_blur_ns[dq_index], 1'bx, 1'b1);
+                                  bit_blur_ns[dq_index], bit_undefined[dq_index], 1'b1);
                     join_none
                 fork
                     bit_after(dq_index, T_AC_NS + round_trip_ns + bit_skew_ns[dq_index] +
@@ -749,19 +801,20 @@ module sdram_model #(
             rd_ap = 1'b0;
 
         if (per_bit) begin
+            bit_undefined = undefined_word(0);
             bit_word   = launch_word;
             bit_now    = launch_enable;
             bit_before = launched_enable;
             -> bit_launch;
         end else if (round_trip_ns == 0.0) begin
             if (dq_enable != 4'd0)
-                dq_drive <= #(T_OH_NS) 32'hxxxxxxxx;
+                dq_drive <= #(T_OH_NS) undefined_word(0);
             dq_drive  <= #(T_AC_NS) launch_word;
             dq_enable <= #(T_AC_NS) launch_enable;
         end else begin
             if (launched_enable != 4'd0)
                 fork
-                    drive_after(T_OH_NS + round_trip_ns, 32'hxxxxxxxx, launched_enable);
+                    drive_after(T_OH_NS + round_trip_ns, undefined_word(0), launched_enable);
                 join_none
             fork
                 drive_after(T_AC_NS + round_trip_ns, launch_word, launch_enable);

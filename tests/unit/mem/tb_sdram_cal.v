@@ -476,6 +476,41 @@ module tb_sdram_cal;
         check_windows(1);
         write_and_read(13, 2);
 
+        // fast parts, with chance passes below the window
+        device.set_undefined_random(1'b1);
+        set_timing(0.65, 0.0, 0.0);
+        restart;
+        wait_calibration;
+        read_results;
+        check_windows(1);
+        check_delays;
+        if (ready)
+            write_and_read(14, 2);
+        else
+            fail("not ready, so nothing read back");
+
+        set_timing(1.9, 0.0, 0.0);
+        restart;
+        wait_calibration;
+        read_results;
+        check_windows(1);
+        check_delays;
+        if (ready)
+            write_and_read(15, 2);
+        else
+            fail("not ready, so nothing read back");
+
+        // past the slow end of the range, chance passes above the window
+        set_timing(7.61, 0.0, 0.0);
+        restart;
+        wait_calibration;
+        if (status[2:0] != 3'b011)
+            fail("round trip past the range not shown as done and failed");
+        repeat (2000) @(posedge clk_core);
+        if (ready)
+            fail("ready after a failed calibration");
+        device.set_undefined_random(1'b0);
+
         if (device.error_count != 0)
             fail("device reported timing or protocol errors");
         if (failures == 0)
