@@ -33,7 +33,7 @@ release: $(RELEASE_TARGETS)
 # folder run side by side, each with its log: synthesis and packing on
 # one core for about 12 minutes, the top-level runs (CI_TOP_JOBS at a
 # time) and the model and unit tests.
-CI_TOP_TARGETS := top-cal-short top-compare-test top-test
+CI_TOP_TARGETS := top-cal-short top-compare-test top-test top-fill-g7
 CI_TOP_JOBS    ?= 6
 
 ci:

@@ -25,7 +25,7 @@ MODEL_CASES := ld_basic ra_basic worst_case clock_loss crc_burst bad_frame_ctu \
                cx_flush_result_order cx_stale_fill_waits cx_retag_in_flight cx_rewrite_during_fill \
                flush_held_block ref_full_rate idle_start_worst flush_between_pictures \
                rx_clock_return rx_wander rx_range_end rx_drift rx_narrow_eye \
-               rx_phase_steps
+               rx_phase_steps fill_rate
 MODEL_FULL_CASES := ld_basic ra_basic worst_case worst_case_bi
 
 TEST_TARGETS    += model-test model-cases-check model-block-sads-test

@@ -28,6 +28,15 @@ top-compare-test:
 top-test: $(SBM_MODEL_BIN)
 	$(TOP_RUN) --bit-cases $(TOP_BIT_CASES) --runs $(TOP_RX_CI)
 
+# ---- window fill times on grade 7 ---------------------------------
+# top-test runs fill_rate on the grade-8 build. Grade 7 has its own
+# build (8 lanes, 95 MHz core), and its runs keep a folder of their own.
+TEST_TARGETS += top-fill-g7
+
+.PHONY: top-fill-g7
+top-fill-g7: $(SBM_MODEL_BIN)
+	$(TOP_RUN) --work $(TOP_BUILD)/g7 --only fill_rate $(TOP_RATE_G7) --compare=--sdram-mhz=125
+
 # ---- the rest of the trained receiver's runs, outside CI -----------
 .PHONY: top-rx
 top-rx: $(SBM_MODEL_BIN)

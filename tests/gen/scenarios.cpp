@@ -1423,6 +1423,39 @@ void add_recovery_cases(std::map<std::string, Scenario>& all)
             }
             return expect(full, "4 good CTUs of 64 CUs, five costed candidates each, none flagged");
         }};
+
+    // A B picture caching both lists starts once the devices have long
+    // been idle, so its first grant waits for three strips of each list
+    // and every later grant for the strips of one CTU step. Its worst
+    // CTUs cost longer than a fill, so each fill starts at the RESULT
+    // that frees its slot. The comparison checks the grant times.
+    all["fill_rate"] = {640, 160, 200, true, [] { return low_delay_plan(1, "B"); },
+        [](Stream& stream) {
+            stream.writer().comment("compare --fill-rate");
+            run_from(stream, 0, [&](int k) {
+                if (k == 0)
+                    return false;
+                stream.writer().idle(4000);
+                stream.writer().wait(300);
+                stream.send_picture(k);
+                return true;
+            });
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            bool right = out.statuses[ST_GOOD] == 10 && out.statuses.size() == 1 && out.flushes.empty();
+            for (const CtuResult& result : out.results)
+                for (const CuResult& cu : result.cus)
+                    for (const CandidateResult& cand : cu.candidates)
+                        right &= cand.flags == 0;
+            return expect(right, "10 good CTUs of one B picture, none flagged, no FLUSH");
+        },
+        {},
+        [](StreamOptions& options) {
+            options.field.biPercent     = 100;
+            options.field.intraPercent  = 0;
+            options.trials.worstPercent = 200;
+        }};
 }
 
 }  // namespace

@@ -16,6 +16,12 @@ REG_FLUSH_REASON = 0x44
 FLUSH_CORE_RESET = 3
 FLUSH_RX_RETRAIN = 5
 
+# Window fill times (Specification, section 8.2): F3 from a PICTURE_START
+# at idle to the picture's first CTU grant, F2 for a CTU in the middle of
+# a row from the RESULT that frees its slot to its grant
+FILL_F3_US = 76.3
+FILL_F2_US = 50.9
+
 IDLE_CAUSES = ("in flight", "task waiting", "derivation", "CTU tail", "message arriving",
                "collocated or refetch", "RESULT pending", "grant wait", "REF_BLOCK", "other")
 
@@ -83,7 +89,8 @@ def read_cands(path):
 def read_trace(path, failures):
     trace = {"messages": [], "headers": {}, "complete": [], "cands": {}, "tasks": {},
              "last_words": [], "end": None, "sdram": {}, "resets": [], "cuts": [],
-             "junk": [], "outtrain": [], "lanes": None, "idle": None, "clocks": None, "refs": None}
+             "junk": [], "outtrain": [], "lanes": None, "idle": None, "clocks": None, "refs": None,
+             "grants": [], "picture_starts": []}
     with open(path, errors="replace") as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -110,6 +117,10 @@ def read_trace(path, failures):
                     trace["tasks"].setdefault((serial, cu, idx), []).append((y, x, mv0, mv1))
                 elif kind == "L":
                     trace["last_words"].append((time_ns, int(args[0], 16)))
+                elif kind == "G":
+                    trace["grants"].append((time_ns, int(args[0], 16)))
+                elif kind == "P":
+                    trace["picture_starts"].append(time_ns)
                 elif kind == "LANES":
                     trace["lanes"] = tuple(int(a) for a in args[:3])
                 elif kind == "IDLE":
@@ -375,6 +386,62 @@ def measure_latency(messages, last_words, bound_us, failures):
     return measured, worst
 
 
+# ---- window fill times --------------------------------------------
+def grant_time(grants, index, after_ns):
+    """Time of the first CTU grant after after_ns that covers index."""
+    for time_ns, grant in grants:
+        if time_ns > after_ns and (grant - index) & 0xFF in range(1, 128):
+            return time_ns
+    return None
+
+
+def check_fill(trace, messages, failures):
+    grants = trace["grants"]
+    starts = trace["picture_starts"]
+    if not starts:
+        failures.add("fill", "no PICTURE_START in the trace, F3 not measured")
+    for start in starts:
+        first = next((t for t, _ in grants if t > start), None)
+        if first is None:
+            failures.add("fill", f"no CTU grant after the PICTURE_START at {start} ns")
+            continue
+        fill_us = (first - start) / 1000.0
+        print(f"  first CTU grant {fill_us:.1f} us after the PICTURE_START at {start / 1000.0:.1f} us "
+              f"(F3 {FILL_F3_US} us)")
+        if fill_us > FILL_F3_US:
+            failures.add("fill", f"first CTU grant {fill_us:.1f} us after the PICTURE_START, over F3")
+
+    # CTU n + 2 takes the slot that CTU n frees and fills after the
+    # fill of CTU n + 1, so its fill starts at the later of the two.
+    results = {}
+    for time_ns, kind, beats in messages:
+        if kind == MSG_RESULT and beats and beats[0] >> 31 & 0xF == 0:
+            head = beats[0]
+            results[head >> 23 & 0xFF] = (time_ns, head & 0xFF, head >> 8 & 0xF, head >> 12 & 0xF)
+    columns = {}
+    for _, picture, x, _ in results.values():
+        columns[picture] = max(columns.get(picture, 0), x + 1)
+    measured = []
+    for index, (result_ns, picture, x, y) in sorted(results.items()):
+        later = results.get((index + 2) & 0xFF)
+        if later is None or later[1:] != (picture, x + 2, y) or x + 2 > columns[picture] - 2:
+            continue
+        granted_ns = grant_time(grants, (index + 2) & 0xFF, 0)
+        before_ns = grant_time(grants, (index + 1) & 0xFF, 0)
+        if granted_ns is None or before_ns is None:
+            failures.add("fill", f"CTU {(index + 2) & 0xFF:02x} has no grant in the trace")
+            continue
+        fill_us = (granted_ns - max(result_ns, before_ns)) / 1000.0
+        measured.append(fill_us)
+        print(f"  CTU {(index + 2) & 0xFF:02x} ({x + 2}, {y}) granted {(granted_ns - result_ns) / 1000.0:.1f} us "
+              f"after the RESULT of CTU {index:02x}, {fill_us:.1f} us after its fill could start (F2 {FILL_F2_US} us)")
+        if fill_us > FILL_F2_US:
+            failures.add("fill", f"CTU {(index + 2) & 0xFF:02x} granted {fill_us:.1f} us after its fill could "
+                         f"start, over F2")
+    if not measured:
+        failures.add("fill", "no CTU in the middle of a row, F2 not measured")
+
+
 # ---- main ---------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -392,6 +459,8 @@ def main():
     parser.add_argument("--sdram-mhz", type=float, default=0.0, help="fail unless the sdram clock ran at this rate")
     parser.add_argument("--link-errors", default="",
                         help="MIN:MAX FLUSHes of reason 5 (receiver retrain) allowed beside the model's messages")
+    parser.add_argument("--fill-rate", action="store_true",
+                        help="check the first grant after each PICTURE_START against F3 and mid-row grants against F2")
     parser.add_argument("--register", action="append", default=[],
                         help="rule for a register the model reads as 0, such as 0x0050[3:2]==0 or 0x0058[7:0]|>=8")
     args = parser.parse_args()
@@ -442,6 +511,8 @@ def main():
     else:
         compared, tasks, ignored = compare_candidates(groups, trace, failures)
     measured, worst = measure_latency(messages, trace["last_words"], args.latency_us, failures)
+    if args.fill_rate:
+        check_fill(trace, messages, failures)
 
     results = sum(1 for _, kind, _ in messages if kind == MSG_RESULT)
     if trace["clocks"] and trace["clocks"][2] > 0:

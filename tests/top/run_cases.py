@@ -180,9 +180,11 @@ def run_case(name, variant, binary, args):
     expect = os.path.join(case_dir, "expect.txt")
     with open(expect) as handle:
         messages = sum(1 for line in handle if line.startswith("M"))
-    # A scenario asks for its own testbench options in host.txt.
+    # A scenario asks for its own testbench and comparison options in host.txt.
     with open(os.path.join(case_dir, "host.txt")) as handle:
-        case_plusargs = [line.split()[2] for line in handle if line.startswith("# plusarg ")]
+        case_lines = [line.split() for line in handle if line.startswith(("# plusarg ", "# compare "))]
+    case_plusargs = [fields[2] for fields in case_lines if fields[1] == "plusarg"]
+    case_compare = [fields[2] for fields in case_lines if fields[1] == "compare"]
     trace = os.path.join(folder, "trace.txt")
     settings = BIT_RUNS.get(label_of(name, variant), {})
     # The testbench counts the power-up FLUSH, which expect.txt leaves out.
@@ -204,7 +206,7 @@ def run_case(name, variant, binary, args):
                os.path.join(case_dir, "cands.txt"), "--name", name]
     if variant == "gate":
         compare.append("--no-candidates")
-    compare += args.compare + settings.get("compare", [])
+    compare += args.compare + settings.get("compare", []) + case_compare
     with open(os.path.join(folder, "compare.log"), "w") as log:
         status = subprocess.call(compare, stdout=log, stderr=subprocess.STDOUT)
     with open(os.path.join(folder, "compare.log")) as log:

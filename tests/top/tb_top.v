@@ -502,6 +502,8 @@ module tb_top;
         input [7:0] ref_count;
         begin
             if ($realtime >= grant_accept_ns) begin
+                if (ctu != ctu_grant)
+                    $fwrite(trace, "%0d G %02h\n", $time, ctu);
                 ctu_grant = ctu;
                 ref_grant = ref_count;
             end
@@ -708,6 +710,8 @@ module tb_top;
                 in_words_left = in_words_left - 1;
                 if (in_words_left == 0 && in_type == `MSG_CTU_LUMA && luma_frames == 8)
                     $fwrite(trace, "%0d L %02h\n", $time + 7, in_ctu);
+                if (in_words_left == 0 && in_type == `MSG_PICTURE_START)
+                    $fwrite(trace, "%0d P\n", $time + 7);
             end else if (w == TRAIN_WORD) begin
                 if (cal_fail != 2'b00 && link_start_ns < 0.0 && train_run == 0)
                     hold_for_cal_flush;

@@ -54,6 +54,36 @@ def fabricate(case_dir):
     return lines
 
 
+def fabricate_fill(first_us, next_us, picture_start=True):
+    """Trace and expect lines of one picture row of five CTUs whose grants
+    come first_us after the PICTURE_START and, for the others, next_us
+    after their fill could start."""
+    start_ns = 1000000
+    events = [(0, "RUN lanes 7 grade 8 drift 300.000000 ppm"), (11000, "OUTTRAIN")]
+    if picture_start:
+        events.append((start_ns, "P"))
+    expect = []
+    granted = []
+    results = []
+    for index in range(5):
+        if index == 0:
+            grant_ns = start_ns + int(first_us * 1000)
+        elif index == 1:
+            grant_ns = granted[0] + int(next_us * 1000)
+        else:
+            grant_ns = max(results[index - 2], granted[index - 1]) + int(next_us * 1000)
+        granted.append(grant_ns)
+        result_ns = grant_ns + 150000
+        results.append(result_ns)
+        head = 1 | index << 8 | index << 23
+        events += [(grant_ns, f"G {index + 1:02x}"), (result_ns - 100000, f"L {index:02x}"),
+                   (result_ns, f"M 81 {head:016x}")]
+        expect.append(f"M 81 {head:016x}")
+    end_ns = results[-1] + 1000
+    events += [(end_ns, "SDRAM sdram_a 0"), (end_ns, "SDRAM sdram_b 0"), (end_ns, "END done 0 messages 0 errors")]
+    return [f"{t} {text}" for t, text in sorted(events, key=lambda e: e[0])], expect
+
+
 def run(trace_lines, expect_lines, cands_path, options, folder):
     trace = os.path.join(folder, "trace.txt")
     expect = os.path.join(folder, "expect.txt")
@@ -159,10 +189,27 @@ def main():
         ("register rule never read", base, expect, plain + ["--register", "0x0054>=1"], 1),
     ]
 
+    # ---- window fill times ---------------------------------------------
+    fill = plain + ["--fill-rate"]
+    fill_trials = [
+        ("fill times within F3 and F2", fabricate_fill(70.0, 45.0), fill, 0),
+        ("first grant over F3", fabricate_fill(80.0, 45.0), fill, 1),
+        ("mid-row grant over F2", fabricate_fill(70.0, 55.0), fill, 1),
+        ("no PICTURE_START", fabricate_fill(70.0, 45.0, picture_start=False), fill, 1),
+        ("slow fills without the fill check", fabricate_fill(80.0, 55.0), plain, 0),
+    ]
+
     failed = 0
     with tempfile.TemporaryDirectory() as folder:
         for name, trace_lines, expect_lines, options, wanted in trials:
             status, verdict = run(trace_lines, expect_lines, cands, options, folder)
+            ok = status == wanted
+            failed += not ok
+            print(f"{'ok  ' if ok else 'BAD '} {name}: exit {status}, {verdict}")
+        for name, (trace_lines, expect_lines), options, wanted in fill_trials:
+            with open(os.path.join(folder, "cands.txt"), "w"):
+                pass
+            status, verdict = run(trace_lines, expect_lines, os.path.join(folder, "cands.txt"), options, folder)
             ok = status == wanted
             failed += not ok
             print(f"{'ok  ' if ok else 'BAD '} {name}: exit {status}, {verdict}")
@@ -183,7 +230,7 @@ def main():
         ok = status == wanted
         failed += not ok
         print(f"{'ok  ' if ok else 'BAD '} runner, {name}: status {status}, {lines[-1]}")
-    total = len(trials) + len(verdicts)
+    total = len(trials) + len(fill_trials) + len(verdicts)
     print(f"{'PASS' if failed == 0 else 'FAIL'} test_compare: {total - failed} of {total} as intended")
     return 1 if failed else 0
 
