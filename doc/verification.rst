@@ -186,7 +186,23 @@ Rate (full-length runs)     good RESULTs at least 8,100 a second from the first 
                             the last, and a LANES line present
 Clocks (full-length runs)   core and sdram clocks from the CLOCKS line within 0.1 %
                             of the grade's own (105 or 95 MHz, and 125 MHz)
+Fill times (``fill_rate``)  the first CTU grant after each PICTURE_START comes at
+                            most F3 after the last word of the PICTURE_START, and
+                            the grant of CTU n + 2, where it lies in the middle of
+                            its row two columns after CTU n, at most F2 after the
+                            later of the RESULT of CTU n and the grant of CTU n + 1
 ==========================  ==========================================================
+
+F3 (76.3 us) and F2 (50.9 us) are the fill times of section 8.2 of the
+specification. Each is held once, in ``compare.py``. A case turns the
+fill check on with a ``# compare --fill-rate`` line in its host.txt,
+which the runner hands to the comparison. Grants and RESULTs are timed
+where the host decodes them, so the outbound path counts against the
+limits. The fill of CTU n + 2 cannot start before CTU n frees its slot
+or before the fill of CTU n + 1 ends, which is why the later of the two
+is taken. A run with the check on fails when it has no PICTURE_START or
+no CTU in the middle of a row to measure, and the comparison prints
+every figure that it measured.
 
 The model starts after power-up, while the power-up reset of the core
 sends a FLUSH of reason 3 with count 1. The comparison requires that
@@ -206,6 +222,10 @@ Line                                            Event
 ``H serial ctu status slot``                    CTU header event of the parser
 ``K serial ctu status``                         CTU complete event
 ``D slot ctu``                                  CTU dropped event
+``G grant``                                     CTU grant taken by the host, when
+                                                it changes
+``P``                                           last word of a PICTURE_START, as
+                                                the deframer samples it
 ``C serial cu idx type dir ref0 ref1 flags n``  candidate record
 ``S serial cu idx x y mv0 mv1 dir``             subblock task
 ``FIRST domain clocks``                         first transfer after a reset line
@@ -234,9 +254,11 @@ keyed on the content of their sources and options.
 ================  =======  ===================================================
 Target            In CI    Content
 ================  =======  ===================================================
-top-compare-test  yes      the comparison on fabricated traces, three that must
-                           pass and twenty spoiled ones that must fail, and
-                           the runner's known-miss rules on six outcomes
+top-compare-test  yes      the comparison on fabricated traces, six that must
+                           pass and 27 spoiled ones that must fail, among them
+                           a row of five CTUs whose grants come within F3 and
+                           F2 or beyond one of them, and the runner's
+                           known-miss rules on six outcomes
 top-test          yes      every case folder of ``tests/cases/`` on the word
                            link except the ``rx_`` cases, and at bit level
                            ra_basic, rx_clock_return and rx_narrow_eye, and
@@ -254,9 +276,15 @@ top-rate          no       the 1080p worst_case from the model's full-size cases
 top-rate-bi       no       as top-rate with the bi-predicted worst_case_bi
 top-rate-g7       no       as top-rate on grade 7 (8 lanes at 95 MHz)
 top-rate-g7-bi    no       worst_case_bi on grade 7
-top-cal-short     yes      three calibration runs of section 11.2
+top-fill-g7       yes      fill_rate on grade 7 (8 lanes at 95 MHz), in a run
+                           folder of its own
+top-cal-short     yes      four calibration runs of section 11.2
 top-cal           no       every calibration run of section 11.2
 ================  =======  ===================================================
+
+``top-fill-g7`` adds a testbench build of about 1 minute on two cores
+and a run of about 1 minute to CI. fill_rate takes about 1 minute in
+``top-test`` as well.
 
 The runner (``tests/top/run_cases.py``) frames each case with
 ``sbm_model frame``, runs four cases at a time, compares, and prints
@@ -308,10 +336,12 @@ cx_lost_first_block     lost first block of a rewrite                           
 cx_retag_in_flight      strip buffer retagged with fills in flight                pass
 cx_rewrite_during_fill  rewrite of a slot while its window is filled              pass
 cx_stale_fill_waits     stale fill waiting for a watermark that never comes       pass
+fill_rate               first grant from idle within F3, mid-row grants within    fails
+                        F2, on grade 8 here and on grade 7 in ``top-fill-g7``
 ======================  ========================================================  =====
 
-Every case of the table passes at commit 99fa995. With the cases of
-section 9, all 29 runs of ``make top-test JOBS=2 TOP_JOBS=2`` pass at
+Every case of the table but fill_rate passes at commit 99fa995. With
+the cases of section 9, all 29 runs of ``make top-test JOBS=2 TOP_JOBS=2`` pass at
 511b141 and again at b365a7e. Since the host model trains for the
 minimum run of 1,152 words, the first CTU of every case arrives before
 the SDRAM channels are ready. cx_flush_result_order was a listed miss
@@ -322,6 +352,40 @@ level, and ra_basic at bit level with each receiver).
 
 ``tests/top/known_misses.txt`` lists none of these cases. It lists the
 bit-level run of rx_clock_return (section 10.5).
+
+fill_rate fails on the RTL of d13a036 and matches the model in every
+other rule. The fill times that it measured there are listed below.
+
+=====================================  ==========  ==========  =======
+Figure                                 Grade 8     Grade 7     Limit
+=====================================  ==========  ==========  =======
+first grant after the PICTURE_START    89.2 us     98.6 us     76.3 us
+CTU (2, 0) and (3, 0), row 0           45.0 us     51.2 us     50.9 us
+CTU (2, 1), row 1                      60.0 us     66.3 us     50.9 us
+CTU (3, 1), row 1                      54.1 us     61.0 us     50.9 us
+=====================================  ==========  ==========  =======
+
+The plan also holds the unit and calibration checks below, which cover
+rules that no case of the table reaches.
+
+======================  =====================  =======================================  =========================
+Check                   Target                 Rule                                     State at d13a036
+======================  =====================  =======================================  =========================
+``tb_pulse_reset``      ``link-test``, check   one destination pulse per source pulse,  fails, one extra pulse
+                        ``sync``               none after a reset of either side alone  after each lone reset, at
+                                               with no pulse in flight, at 200 to 25,   every ratio (10 errors)
+                                               25 to 200, 105 to 125, 125 to 105 and
+                                               80 to 95 MHz
+Fast parts in           ``mem-cal-test``       calibration passes at 0.65 and 1.9 ns    fails at 0.65 and 1.9 ns
+``tb_sdram_cal``                               and fails at 7.61 ns, with random data   (section 11.4)
+                                               outside the eye
+``ra_basic@fastest_a``  ``top-cal-fastest-a``  both channels pass with channel A at     fails, FLUSH of reason 6
+                        (CI)                   0.65 ns and random data outside the eye  at 165.5 us
+``ra_basic@trip1.9``    ``top-cal-fast``       both channels pass at 1.9 ns             fails, as above
+``ra_basic@slowest``    ``top-cal-slowest``    both channels fail at 7.61 ns            pass
+======================  =====================  =======================================  =========================
+
+None of these failures is a listed miss.
 
 6 Known misses
 ==============
@@ -1283,7 +1347,14 @@ Plusarg                          Round trip of
 
 A word is valid at the FPGA pin from ``R + 5.4`` ns after the device
 edge that launches it to ``R + 10.7`` ns, and the model has no setup,
-hold or jitter. The task ``set_bit_timing`` gives one DQ bit a skew,
+hold or jitter. Between two words the output is undefined (SDRAM
+Channels, sections 5.1 and 5.3). The model drives it unknown by
+default, which never matches the pattern in either simulator. With
+``+sdram_undefined_random`` (both channels), ``+NAME_undefined_random``
+or the task ``set_undefined_random`` it drives a word of a xorshift
+sequence seeded from the instance name instead, one word for each
+undefined stretch, so that a tap outside the eye passes by chance with a
+probability of about 1 in 256 for each bit, as it can on a board. The task ``set_bit_timing`` gives one DQ bit a skew,
 which moves its eye, and a blur, which takes that much off each side
 of it. With its watch on, the model allows ACTIVE, READ and WRITE only
 on the calibration line (bank 3, device row 8191, columns 0 to 7) from
@@ -1332,7 +1403,19 @@ top-cal-core           reset_core   7.0 ns                       pass       no
 top-cal-outside        ra_basic     7.7 ns, both channels        fails      yes
 top-cal-outside-a      ra_basic     A 7.7 ns, B 5.1 ns           fails      no
 top-cal-far            ra_basic     10.5 ns, both channels       fails      no
+top-cal-fastest-a      ra_basic     A 0.65 ns, B 5.1 ns, random  pass       yes
+top-cal-fast           ra_basic     1.9 ns, random               pass       no
+top-cal-slowest        ra_basic     7.61 ns, random              fails      no
 =====================  ===========  ===========================  =========  ========
+
+The last three runs have the devices drive random data outside the eye
+(section 11.1). At 0.65 and 1.9 ns every tap below the window samples
+undefined data, so a channel passes only if calibration does not take a
+chance pass there as its window, and at 7.61 ns the window in the
+device model is about 8 taps, under the minimum, with chance passes above it.
+The two runs that must pass stop at 4 ms of simulated time, about three
+times what ra_basic needs, because a channel that fails leaves the host
+without grants until the 20 ms limit.
 
 In the device model a round trip of 7.7 ns leaves the word open for
 the first 4 taps, under the minimum of 10, and at 10.5 ns every tap
@@ -1445,7 +1528,16 @@ No passing tap             DQ 20 skewed by -3.0 ns, so that its word   done and 
                            lies beyond tap 127 and every tap sees      ready low
                            another word
 Clean eye                  5.1 ns, no skew                             windows, summary, read back
+Fast parts                 0.65 and 1.9 ns, no skew, random data       windows, summary, delays at
+                           outside the eye                             their centres, read back
+Past the range             7.61 ns, random data outside the eye        done and failed, ready low
 =========================  ==========================================  ================================
+
+On the RTL of d13a036 the fast parts fail. At 0.65 ns 10 bits take a
+first run of 1 tap somewhere in taps 0 to 68 as their window, against
+the eye's taps 74 to 127, and the channel shows done and failed. At
+1.9 ns 2 bits do the same against taps 24 to 127. The run past the
+range fails calibration as it must.
 
 In every scenario the device may report no error. Its refresh check
 (7.8 us) covers refresh during the sweep, which takes about 54 us.

@@ -42,7 +42,8 @@ also needs Debian's `rumur`.
 | `make pnr-seeds LANES=8 GRADE=7` | The grade-7 build on four seeds; its run folder's copy of the LPF sets the core clock to 95 MHz, and sign-off takes that copy (`SIGNOFF_LPF=build/flow/pnr-g7-l8-sN/sbm.lpf`) |
 | `flow/equiv/equiv_seq.sh FILE MODULE COMMIT` | Sequential equivalence of a module against its text at an earlier commit (Yosys equiv passes); `EQUIV_FILES`, `EQUIV_DEFINES` and `EQUIV_SEQ` add shared submodule files, defines and look-back clocks |
 | `make top-rx`, `make link-train-plant` | The trained receiver's bit-level runs outside CI (phase wander, range end, drift, phase steps, late PLL lock), and the trainer testbench on seven planted faults |
-| `make top-cal-short`, `make top-cal` | The SDRAM read-capture calibration at the top level: three runs in CI (grade-7 worst round trip, a round trip outside the range, an sdram reset in traffic) and eleven at a release (Verification, section 11) |
+| `make top-cal-short`, `make top-cal` | The SDRAM read-capture calibration at the top level: four runs in CI (grade-7 worst round trip, a round trip outside the range, an sdram reset in traffic, channel A at 0.65 ns with random data outside the eye) and fourteen at a release (Verification, section 11) |
+| `make top-fill-g7` | The fill_rate case on the grade-7 build, in `make test` and CI; `top-test` runs it on grade 8 (Verification, sections 3 and 5) |
 | `make model-block-sads-test` | The model's per-8x8 results (`--block-sads`) on four cases against a checker written from the documents, and the checker on planted faults |
 | `make mem-signoff-trial` | The top level with the stand-in core, routed with every SDRAM pin register and DELAYF in its I/O cell, through the setup, hold and crossing checks of the routed design (about 3 minutes, outside CI) |
 | `make model` | Murphi runs of both protocol models (outside CI) |
