@@ -1176,6 +1176,18 @@ Flush or core reset              every CTU
 SDRAM reset                      every CTU
 ===============================  ============================================
 
+A CRC burst is the one exception, because its flush reaches the parser
+within a few words. The CUs of a CTU are dispatched only after its
+last input word, and no build produces more than 3,360 samples a
+microsecond (8 lanes of 4 samples a clock at 105 MHz), so a CTU of N
+interpolated samples is still costing N / 3,360 us after its last input
+word. The model flushes a CTU with the burst when the burst ends more
+than 2 us before that time, which leaves 2 us for the receive path. The
+CTU then gets a RESULT of status 4 with no CU in
+place of its costed one, is left out of ``cands.txt`` and is counted in
+the FLUSH. The model cannot see a frame that the host holds for a
+grant, so the generator keeps such frames out of that interval.
+
 The model assumes reset values of 4 for the bad-frame run limit and
 10 us for the clock watchdog, and it refuses a clock stop shorter than
 100 us. The cases use runs of eight bad frames and stops of 200 us, so

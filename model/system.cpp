@@ -420,7 +420,6 @@ void SystemModel::complete_current()
 {
     ctuOpen_ = false;
     CtuJob& job = current_;
-    recent_.push_back({nowUs_, job.bank, slots_used(job)});
 
     CtuResult result;
     result.pictureNumber = job.header.pictureNumber;
@@ -428,8 +427,27 @@ void SystemModel::complete_current()
     result.ctuY          = job.header.ctuY;
     result.index         = job.index;
     result.status        = job.status;
+
+    // Kept until the result bound has passed
+    RecentCtu recent;
+    recent.lastWordUs     = nowUs_;
+    recent.bank           = job.bank;
+    recent.slots          = slots_used(job);
+    recent.flushed        = result;
+    recent.flushed.status = ST_FLUSHED;
+    recent.firstMessage   = messages_.size();
+    recent.firstLine      = candidateLines_.size();
+    long samples = 0;
+    auto remember = [&] {
+        recent.costingUs    = samples / kFastestSamplesPerUs;
+        recent.messageCount = messages_.size() - recent.firstMessage;
+        recent.lineCount    = candidateLines_.size() - recent.firstLine;
+        recent_.push_back(recent);
+    };
+
     if (job.status != ST_GOOD && job.status != ST_OUT_OF_ORDER) {
         emit_result(result);
+        remember();
         return;
     }
 
@@ -498,6 +516,7 @@ void SystemModel::complete_current()
             int columns = 1 << (cu.log2w - 2);
             for (int i = 0; i < tasks; ++i) {
                 const SbMv& sb = cand.sb[i];
+                samples += 16 * ((sb.dir & 1) + (sb.dir >> 1 & 1));
                 Mv mv0 = (sb.dir & 1) ? sb.mv[0] : Mv();
                 Mv mv1 = (sb.dir & 2) ? sb.mv[1] : Mv();
                 std::snprintf(text, sizeof text, "S %02x %02x %09" PRIx64 " %09" PRIx64,
@@ -534,6 +553,7 @@ void SystemModel::complete_current()
         result.cus.push_back(cuResult);
     }
     emit_result(result);
+    remember();
 }
 
 // ---- flushes and resets -------------------------------------------
@@ -557,18 +577,43 @@ bool SystemModel::check_settled(int slots, int bank, const char* what, std::stri
     return true;
 }
 
+// A CTU whose lanes cannot have finished by the time a CRC burst reaches
+// the parser is flushed like the open one, and its RESULT, already
+// queued, becomes a RESULT of status 4. Later CTUs go first, so the
+// places of the earlier ones stay valid.
+int SystemModel::flush_costing()
+{
+    int flushed = 0;
+    for (size_t i = recent_.size(); i-- > 0;) {
+        const RecentCtu& ctu = recent_[i];
+        if (nowUs_ - ctu.lastWordUs + kReceivePathUs >= ctu.costingUs)
+            continue;
+        auto first = messages_.begin() + static_cast<long>(ctu.firstMessage);
+        messages_.erase(first, first + static_cast<long>(ctu.messageCount));
+        auto line = candidateLines_.begin() + static_cast<long>(ctu.firstLine);
+        candidateLines_.erase(line, line + static_cast<long>(ctu.lineCount));
+        messages_.insert(messages_.begin() + static_cast<long>(ctu.firstMessage),
+                         OutMessage{MSG_RESULT, pack_result(ctu.flushed)});
+        recent_.erase(recent_.begin() + static_cast<long>(i));
+        ++flushed;
+    }
+    return flushed;
+}
+
 bool SystemModel::flush(int reason, std::string& error)
 {
     if (waitingTraining_ && reason <= FLUSH_CRC_BURST)
         return true;
+    FlushMessage message;
+    message.reason = reason;
+    if (reason == FLUSH_CRC_BURST)
+        message.dropped = flush_costing();
     if (!check_settled(-1, -1, "flush", error))
         return false;
 
-    FlushMessage message;
-    message.reason = reason;
     if (ctuOpen_) {
         drop_current(ST_FLUSHED);
-        message.dropped = 1;
+        ++message.dropped;
     }
     store_.invalidate_all();
     registers_.flushCount  = (registers_.flushCount + 1) & 0xff;

@@ -53,6 +53,11 @@ struct Registers {
 constexpr double kResultBoundUs   = 250.0;
 constexpr double kMinClockStopUs  = 100.0;
 
+// Costing rate that no build exceeds (8 lanes of 4 samples a clock at
+// 105 MHz), and the delay allowed from a frame's last word to the parser
+constexpr double kFastestSamplesPerUs = 8 * 4 * 105.0;
+constexpr double kReceivePathUs       = 2.0;
+
 struct OutMessage {
     int   type = 0;
     Beats beats;
@@ -103,6 +108,10 @@ private:
         double lastWordUs = 0;
         int    bank       = -1;
         int    slots      = 0;
+        double costingUs  = 0;  // lower bound from its interpolated samples
+        CtuResult flushed;      // its RESULT should a flush meet it costing
+        size_t firstMessage = 0, messageCount = 0;
+        size_t firstLine    = 0, lineCount    = 0;
     };
 
     // link and parser
@@ -130,6 +139,7 @@ private:
 
     // errors, flushes and resets
     bool check_settled(int slots, int bank, const char* what, std::string& error);
+    int  flush_costing();
     bool flush(int reason, std::string& error);
     bool reset(const std::string& domain, std::string& error);
 

@@ -515,6 +515,75 @@ static void test_crc_burst()
     CHECK(run(broken, third, error) && third.messages().empty() && third.counters().badFrames == 4);
 }
 
+// ---- CRC burst while a CTU is costed ------------------------------
+static void burst(Host& host)
+{
+    for (int i = 0; i < 4; ++i) {
+        host.add(HostEvent::CORRUPT);
+        host.frame(MSG_REG_WRITE, Beats{0});
+    }
+}
+
+static void test_burst_while_costing()
+{
+    // One 128x128 CU of two candidates is 32,768 samples, at least 9.75 us
+    CuJob whole;
+    whole.log2w = 7;
+    whole.log2h = 7;
+    Host host = started();
+    ctu_header(host, 1, 0);
+    ctu_body(host, 0, 90, &whole);
+
+    Host costing = host;
+    burst(costing);
+    SystemModel model;
+    std::string error;
+    CHECK(run(costing, model, error));
+    CHECK(model.messages().size() == 2 && model.candidate_lines().empty());
+    if (model.messages().size() == 2) {
+        CtuResult flushed;
+        CHECK(unpack_result(model.messages()[0].beats, flushed) && flushed.status == ST_FLUSHED &&
+              flushed.index == 0 && flushed.cus.empty());
+        FlushMessage flush = unpack_flush(model.messages()[1].beats[0]);
+        CHECK(flush.reason == FLUSH_CRC_BURST && flush.dropped == 1);
+    }
+
+    // the next CTU message open as well
+    Host open = host;
+    ctu_header(open, 1, 1);
+    open.frame(MSG_CU_JOBS, [] { Beats jobs; pack_cu_job(plain_cu(1), 1, 0, jobs); return jobs; }());
+    burst(open);
+    SystemModel second;
+    CHECK(run(open, second, error));
+    std::vector<CtuResult> out = results(second);
+    CHECK(out.size() == 2 && second.messages().size() == 3);
+    if (out.size() == 2 && second.messages().size() == 3) {
+        CHECK(out[0].status == ST_FLUSHED && out[0].index == 0 && out[1].status == ST_FLUSHED && out[1].index == 1);
+        CHECK(unpack_flush(second.messages()[2].beats[0]).dropped == 2);
+    }
+
+    // later, the CTU may have finished
+    Host late = host;
+    late.add(HostEvent::WAIT, 0, 10);
+    burst(late);
+    SystemModel third;
+    CHECK(!run(late, third, error) && error.find("flush") != std::string::npos);
+
+    // a CTU of 128 samples may be done before the burst arrives
+    Host small = started();
+    ctu_header(small, 1, 0);
+    ctu_body(small, 0, 90);
+    burst(small);
+    SystemModel fourth;
+    CHECK(!run(small, fourth, error));
+
+    // a lost clock is seen only after the watchdog
+    Host stop = host;
+    stop.add(HostEvent::CLOCK_STOP, 0, 150);
+    SystemModel fifth;
+    CHECK(!run(stop, fifth, error));
+}
+
 // ---- outcomes that depend on timing are refused -------------------
 static void test_ambiguous()
 {
@@ -643,6 +712,7 @@ int main()
     test_outside_window();
     test_statuses();
     test_crc_burst();
+    test_burst_while_costing();
     test_ambiguous();
     test_busy_bank();
     test_registers();
