@@ -177,9 +177,10 @@ Outbound words              every word after the first outbound training is an
                             sdram reset line
 Messages                    RESULTs in CTU order, REG_DATA and FLUSH each in their
                             own order, beat for beat, none missing, none extra
-Candidates                  for each CTU that completes with status 0 or 3, every
-                            candidate record of every CU in index order, field by
-                            field, and each candidate's subblock tasks as a set
+Candidates                  for each CTU that completes with status 0 or 3 and is
+                            not answered with status 4, every candidate record of
+                            every CU in index order, field by field, and each
+                            candidate's subblock tasks as a set
 Latency                     every RESULT whose CTU's last input word was sent
                             ends at most 250 us after that word
 Rate (full-length runs)     good RESULTs at least 8,100 a second from the first to
@@ -222,6 +223,9 @@ Candidates are tied to CTUs through the parser's CTU events. A header
 event that takes a slot starts a new CTU, and candidate and task
 records carry the slot. Candidates of CTUs that never complete, such
 as a CTU dropped or flushed while open, are counted and not compared.
+So are those of a CTU flushed while it is costed, which completes with
+status 0 and is answered with status 4. The first RESULT of its index
+after its complete event is taken as its own.
 A task's vector for a list that the task does not use is taken as zero,
 as in ``cands.txt``.
 

@@ -99,7 +99,7 @@ def read_trace(path, failures):
                 elif kind == "H":
                     trace["headers"][int(args[0])] = (int(args[1], 16), int(args[2]))
                 elif kind == "K":
-                    trace["complete"].append((int(args[0]), int(args[1], 16), int(args[2])))
+                    trace["complete"].append((int(args[0]), int(args[1], 16), int(args[2]), time_ns))
                 elif kind == "C":
                     serial, cu, idx = int(args[0]), int(args[1], 16), int(args[2], 16)
                     record = tuple(int(f, 16) for f in args[3:9])
@@ -300,8 +300,18 @@ def check_registers(observed, rules, failures):
 
 
 # ---- candidates ---------------------------------------------------
+def answered_as_flushed(messages, index, after_ns):
+    for time_ns, kind, beats in messages:
+        if kind == MSG_RESULT and beats and time_ns > after_ns and beats[0] >> 23 & 0xFF == index:
+            return beats[0] >> 31 & 0xF == 4
+    return False
+
+
 def compare_candidates(groups, trace, failures):
-    derived = [(serial, index) for serial, index, status in trace["complete"] if status in (0, 3)]
+    # A CTU flushed while it is costed completes with status 0 or 3 and
+    # is answered with status 4, so its candidates are not compared.
+    derived = [(serial, index) for serial, index, status, time_ns in trace["complete"]
+               if status in (0, 3) and not answered_as_flushed(trace["messages"], index, time_ns)]
     ignored = set(trace["cands"]) - {serial for serial, _ in derived}
     if len(derived) != len(groups):
         failures.add("candidates", f"{len(derived)} CTUs derived for {len(groups)} expected")

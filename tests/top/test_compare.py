@@ -123,6 +123,16 @@ def main():
             lines.insert(last + 1, f"{time_ns} M 83 {value << 16 | 0x50:016x}")
         return lines
 
+    # A CTU that completes with status 0 and is answered with status 4
+    # (flushed while costed), or with status 0 but missing from cands.txt
+    def flushed_while_costed(lines, status):
+        ctu = ["20000 H 99 7f 0 0", "20010 C 99 00 0 4 1 0 0 0 004", "20020 K 99 7f 0", "20100 L 7f",
+               f"30000 M 81 {status << 31 | 0x7f << 23:016x}"]
+        return lines[:2] + ctu + lines[2:]
+
+    flushed_expect = [f"M 81 {4 << 31 | 0x7f << 23:016x}"] + expect
+    answered_expect = [f"M 81 {0x7f << 23:016x}"] + expect
+
     trials = [
         ("matching trace", base, expect, plain, 0),
         ("corrupted expect line", base, spoil_expect(expect), plain, 1),
@@ -137,6 +147,8 @@ def main():
         ("extra message", base[:-4] + ["99999999 M 83 0000000000000000"] + base[-4:], expect, plain, 1),
         ("missing message", [l for l in base if not l.endswith("M 83 0000000000000020")], expect, plain, 1),
         ("no power-up FLUSH", base, expect, [], 1),
+        ("CTU flushed while costed", flushed_while_costed(base, 4), flushed_expect, plain, 0),
+        ("derived CTU answered but not in cands.txt", flushed_while_costed(base, 0), answered_expect, plain, 1),
         ("testbench error line", base[:3] + ["5 ERROR grant withheld for 2 ms"] + base[3:], expect, plain, 1),
         ("CTU rate below the bound", base, expect, plain + ["--rate", "1000000"], 1),
         ("no IDLE line", [l for l in base if " IDLE " not in l], expect, plain, 1),
