@@ -78,6 +78,10 @@ model-test: $(SBM_MODEL_LIB)
 	exit $$failed
 
 # ---- cases --------------------------------------------------------
+# Grant, refetch and flush-count cases
+MODEL_CASES += grant_lost_header grant_bad_header grant_both_banks refetch_far_column \
+               refetch_next_picture flush_costing flush_costing_open
+
 model-cases: $(SBM_MODEL_BIN) $(SBM_GEN_BIN)
 	for name in $(MODEL_CASES); do \
 	  mkdir -p tests/cases/$$name && \

@@ -992,6 +992,7 @@ void add_rate_loads(std::map<std::string, Scenario>& all)
 }
 
 void add_recovery_cases(std::map<std::string, Scenario>& all);
+void add_grant_cases(std::map<std::string, Scenario>& all);
 
 // ---- trained receiver, bit level ----------------------------------
 // These cases run at bit level with the host line settings of the
@@ -1197,6 +1198,7 @@ int main(int argc, char** argv)
     add_counterexamples(all);
     add_rate_loads(all);
     add_recovery_cases(all);
+    add_grant_cases(all);
 
     add_receiver_cases(all);
     auto found = all.find(name);
@@ -1207,8 +1209,8 @@ int main(int argc, char** argv)
     const Scenario& scenario = found->second;
     StreamOptions options = stream_options(given, scenario.width, scenario.height, scenario.area, 1);
     if (options.width % 64 || options.width < 128 || options.width > 1920 || options.height % 8 ||
-        options.height < 128 || options.height > 1088) {
-        std::fprintf(stderr, "sbm_gen: picture size must be a multiple of 64 by 8, 128x128 to 1920x1088\n");
+        options.height < 8 || options.height > 1088) {
+        std::fprintf(stderr, "sbm_gen: picture size must be a multiple of 64 by 8, 128x8 to 1920x1088\n");
         return 2;
     }
     options.trials.worstCase = scenario.worst;
@@ -1423,6 +1425,191 @@ void add_recovery_cases(std::map<std::string, Scenario>& all)
             }
             return expect(full, "4 good CTUs of 64 CUs, five costed candidates each, none flagged");
         }};
+}
+
+}  // namespace
+
+// ---- grants, refetches and flush counts ---------------------------
+namespace {
+
+// Time after a PICTURE_START for both CTU grants of a picture whose rows
+// are stored, with the SDRAM channels still starting after power-up
+constexpr double kGrantWaitUs = 400.0;
+
+PlanPicture b_picture(int poc, int ref0, int ref1)
+{
+    PlanPicture picture;
+    picture.setup.poc       = poc;
+    picture.setup.numRef[0] = 1;
+    picture.setup.numRef[1] = 1;
+    picture.setup.refPoc[0][0] = ref0;
+    picture.setup.refPoc[1][0] = ref1;
+    return picture;
+}
+
+// Good RESULTs with a costed candidate, as (picture, column) in order
+std::vector<std::pair<int, int>> costed_ctus(const Outcome& out)
+{
+    std::vector<std::pair<int, int>> ctus;
+    for (const CtuResult& result : out.results) {
+        bool costed = false;
+        for (const CuResult& cu : result.cus)
+            for (const CandidateResult& cand : cu.candidates)
+                costed |= cand.flags == 0;
+        if (result.status == ST_GOOD && costed)
+            ctus.emplace_back(result.pictureNumber, result.ctuX);
+    }
+    return ctus;
+}
+
+HookAction after_ctu(int last, int ctu, int stage)
+{
+    return ctu == last && stage == AFTER_LUMA + kLumaFrames - 1 ? END_PICTURE : GO_ON;
+}
+
+void add_grant_cases(std::map<std::string, Scenario>& all)
+{
+    // The first CTU message after the power-up training loses its
+    // header, or has it refused for its CRC, after its grant has come.
+    // The counts drop it, and the picture in the other bank follows.
+    auto first_header = [](bool lost) {
+        return [lost](Stream& stream) {
+            stream.writer().frame(MSG_REG_READ, Beats{pack_reg_read(REG_LINK_STATE)});
+            stream.code(0);
+            stream.send_reference(0);
+            stream.code(2);
+            stream.code(3);
+            stream.send_picture(2, [&](int, int stage) {
+                if (stage == BEFORE_HEADER) {
+                    stream.writer().wait(kGrantWaitUs);
+                    if (lost)
+                        stream.writer().lose_next();
+                    else
+                        stream.writer().corrupt_next();
+                }
+                return int(GO_ON);
+            });
+            stream.send_picture(3);
+        };
+    };
+    auto first_header_check = [](bool lost) {
+        return [lost](const SystemModel& model) {
+            Outcome out = outcome(model);
+            std::vector<std::pair<int, int>> costed = costed_ctus(out);
+            bool right = out.results.size() == 2 && out.results[0].status == ST_DROPPED && out.results[0].index == 0 &&
+                         costed == std::vector<std::pair<int, int>>{{3, 0}} &&
+                         out.registers[REG_CTU_DROPPED] == 1 &&
+                         out.registers[lost ? REG_SEQ_GAPS : REG_BAD_FRAMES] == 1;
+            return expect(right, "the first CTU message dropped by counts, the next picture's CTU costed");
+        };
+    };
+    auto one_reference = [] {
+        return std::vector<PlanPicture>{intra_at(0), p_picture(1, {0}), p_picture(2, {0}), p_picture(3, {0})};
+    };
+    all["grant_lost_header"] = {128, 64, 50, false, one_reference, first_header(true), first_header_check(true)};
+    all["grant_bad_header"]  = {128, 64, 50, false, one_reference, first_header(false), first_header_check(false)};
+
+    // Both banks are loaded before the first CTU after training, and the
+    // two pictures cache different slots. With two CTUs a picture the
+    // first CTU waits on a window of the other picture.
+    all["grant_both_banks"] = {256, 64, 50, false,
+        [] { return std::vector<PlanPicture>{intra_at(0), intra_at(4), p_picture(2, {0}), p_picture(3, {4})}; },
+        [](Stream& stream) {
+            for (int k = 0; k < 4; ++k)
+                stream.code(k);
+            stream.send_reference(0);
+            stream.send_reference(1);
+            stream.writer().frame(MSG_PICTURE_START, pack_picture_start(stream.params(2)));
+            stream.writer().frame(MSG_PICTURE_START, pack_picture_start(stream.params(3)));
+            stream.send_picture(2, Hook(), false);
+            stream.send_picture(3, Hook(), false);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(costed_ctus(out) == std::vector<std::pair<int, int>>{{2, 0}, {2, 1}, {3, 0}, {3, 1}},
+                          "both CTUs of both pictures costed");
+        },
+        [](const Stream& stream) {
+            return expect(stream.slot_of_poc(0) != stream.slot_of_poc(4), "the two pictures caching different slots");
+        }};
+
+    // A 1920x8 B picture. CTU (0, 0) is answered, and the next message,
+    // sent on the grant made for CTU (1, 0), is CTU (9, 0).
+    all["refetch_far_column"] = {1920, 8, 50, false,
+        [] { return std::vector<PlanPicture>{intra_at(0), p_picture(4, {0}), b_picture(2, 0, 4)}; },
+        [](Stream& stream) {
+            for (int k = 0; k < 3; ++k)
+                stream.code(k);
+            stream.send_reference(0);
+            stream.send_reference(1);
+            stream.send_picture(2, [](int ctu, int stage) { return int(after_ctu(0, ctu, stage)); });
+            stream.writer().settle(-1, -1);
+            stream.send_picture(2, [](int ctu, int stage) { return int(after_ctu(9, ctu, stage)); }, false, 9);
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(costed_ctus(out) == std::vector<std::pair<int, int>>{{2, 0}, {2, 9}} &&
+                              out.results.size() == 2,
+                          "CTUs (0, 0) and (9, 0) costed");
+        }};
+
+    // A B picture is left after its CTU (0, 0), and the other bank's
+    // picture starts on the next credit. The picture is 512 wide, so
+    // that windows named ahead of the grants reach the strip buffers that
+    // the next picture's first CTU needs.
+    all["refetch_next_picture"] = {512, 64, 50, false,
+        [] {
+            return std::vector<PlanPicture>{intra_at(0), p_picture(4, {0}), b_picture(2, 0, 4), b_picture(3, 0, 4)};
+        },
+        [](Stream& stream) {
+            for (int k = 0; k < 4; ++k)
+                stream.code(k);
+            stream.send_reference(0);
+            stream.send_reference(1);
+            stream.send_picture(2, [](int ctu, int stage) { return int(after_ctu(0, ctu, stage)); });
+            stream.send_picture(3, [](int ctu, int stage) { return int(after_ctu(0, ctu, stage)); });
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            return expect(costed_ctus(out) == std::vector<std::pair<int, int>>{{2, 0}, {3, 0}} &&
+                              out.results.size() == 2,
+                          "CTU (0, 0) of both pictures costed");
+        }};
+
+    // A CRC burst meets CTU (0, 0) while its lanes are busy, with the
+    // next CTU message not started or open. The host waits for both
+    // credits first, so no frame is held between the CTU's last word and
+    // the burst.
+    auto burst_while_costing = [](bool open) {
+        return [open](Stream& stream) {
+            stream.code(0);
+            stream.send_reference(0);
+            stream.code(1);
+            stream.send_picture(1, [&](int ctu, int stage) {
+                if (ctu == 0 && stage == BEFORE_HEADER)
+                    stream.writer().wait(kGrantWaitUs);
+                bool burst = open ? ctu == 1 && stage == AFTER_JOBS : ctu == 0 && stage == AFTER_LUMA + kLumaFrames - 1;
+                if (!burst)
+                    return int(GO_ON);
+                corrupt_burst(stream, 8);
+                return int(END_NOW);
+            });
+            stream.recover_training();
+        };
+    };
+    auto burst_check = [](bool open) {
+        return [open](const SystemModel& model) {
+            Outcome out = outcome(model);
+            int dropped = open ? 2 : 1;
+            bool right = static_cast<int>(out.results.size()) == dropped && out.statuses[ST_FLUSHED] == dropped &&
+                         out.flushes.size() == 1 && out.flushes[0].reason == FLUSH_CRC_BURST &&
+                         out.flushes[0].dropped == dropped;
+            return expect(right, open ? "CTUs 0 and 1 flushed, FLUSH naming 2" : "CTU 0 flushed, FLUSH naming 1");
+        };
+    };
+    auto one_p = [] { return std::vector<PlanPicture>{intra_at(0), p_picture(1, {0})}; };
+    all["flush_costing"]      = {256, 64, 50, false, one_p, burst_while_costing(false), burst_check(false)};
+    all["flush_costing_open"] = {256, 64, 50, false, one_p, burst_while_costing(true), burst_check(true)};
 }
 
 }  // namespace
