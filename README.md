@@ -221,3 +221,16 @@ yet built, with its reason.
     and four grade-7 routing runs, so that figure is not comparable.
     Before the top-level runs went beside the unit tests (9eb5162), CI
     took 1,550 s at f2268fe.
+13. **Seven top-level cases fail on the RTL of d13a036.**
+    grant_lost_header, grant_bad_header and grant_both_banks stop the
+    CTU grant after a training, because the scheduler's guess of the
+    next picture skips its target after a first CTU message dropped
+    without its header, and moves it on a second PICTURE_START ahead of
+    the first CTU (Interfaces, section 16.2). refetch_far_column and
+    refetch_next_picture get no RESULT for a CTU sent on a grant made for
+    another position, because its refetch waits for strip buffers that
+    the window cache holds for a CTU slot that stays free.
+    flush_costing and flush_costing_open get a FLUSH that leaves out the
+    CTU being costed, because the parser counts only the open CTU
+    message. None is a listed miss, so `make top-test` and CI fail until
+    the RTL is mended (Verification, section 9.6).
