@@ -562,9 +562,9 @@ static void test_burst_while_costing()
         CHECK(unpack_flush(second.messages()[2].beats[0]).dropped == 2);
     }
 
-    // later, the CTU may have finished
+    // 8.5 us later, inside the margin for the receive path
     Host late = host;
-    late.add(HostEvent::WAIT, 0, 10);
+    late.add(HostEvent::WAIT, 0, 8.5);
     burst(late);
     SystemModel third;
     CHECK(!run(late, third, error) && error.find("flush") != std::string::npos);
