@@ -324,10 +324,10 @@ module sdram_calibrate #(
                         step          <= C_SUM;
                         flags_collect <= 1'b1;
                         narrowest     <= 8'd128;
-                        lowest    <= 7'd127;
-                        highest   <= 7'd0;
-                        missing   <= 1'b0;
-                        plane     <= 3'd6;
+                        lowest        <= 7'd127;
+                        highest       <= 7'd0;
+                        missing       <= 1'b0;
+                        plane         <= 3'd6;
                     end else begin
                         step       <= C_STEP;
                         walking    <= 1'b0;
