@@ -43,7 +43,7 @@ plant rx     rtl/link/sbm_rx_deframe.v   's/push         = train_count == TRAIN_
 plant rx     rtl/link/sbm_rx_align.v     's/if (delta\[lane\] <= 3.d3)/if (delta[lane] <= 3'"'"'d2)/'
 plant tx     rtl/link/sbm_tx_frame.v     's/next_word  <= {24.h0, ~crc};/next_word  <= {24'"'"'h0, crc};/'
 plant tx     rtl/link/sbm_tx_phy.v       's/.D0   (lane_bits\[7\*p + 6\]),/.D0   (lane_bits[7*p + 0]),/'
-plant parser rtl/link/sbm_parser.v       's/ctu_drop_end  <= head_data\[15:8\];/ctu_drop_end  <= ctu_next;/'
+plant parser rtl/link/sbm_parser.v       's/ctu_counts_moves                       ? head_data\[15:8\] :/ctu_counts_moves                       ? ctu_next        :/'
 plant parser rtl/link/sbm_parser.v       's/flush_sched <= link_flush \&\& (flush_step == 3.d0);/flush_sched <= link_flush \&\& (flush_step == 3'"'"'d1);/'
 plant parser rtl/link/sbm_parser.v       's/flush_dropped <= {6.d0, \&slot_occupied, ^slot_occupied};/flush_dropped <= {7'"'"'d0, open};/'
 plant parser rtl/link/sbm_regfile.v      's/({32{select\[S_ID\]}}            \& ID) |/({32{select[S_ID]}}            \& VERSION) |/'
