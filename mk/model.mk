@@ -25,7 +25,7 @@ MODEL_CASES := ld_basic ra_basic worst_case clock_loss crc_burst bad_frame_ctu \
                cx_flush_result_order cx_stale_fill_waits cx_retag_in_flight cx_rewrite_during_fill \
                flush_held_block ref_full_rate idle_start_worst flush_between_pictures \
                rx_clock_return rx_wander rx_range_end rx_drift rx_narrow_eye \
-               rx_phase_steps
+               rx_phase_steps fill_rate
 MODEL_FULL_CASES := ld_basic ra_basic worst_case worst_case_bi
 
 TEST_TARGETS    += model-test model-cases-check model-block-sads-test
@@ -78,6 +78,10 @@ model-test: $(SBM_MODEL_LIB)
 	exit $$failed
 
 # ---- cases --------------------------------------------------------
+# Grant, refetch and flush-count cases
+MODEL_CASES += grant_lost_header grant_bad_header grant_both_banks refetch_far_column \
+               refetch_next_picture flush_costing flush_costing_open
+
 model-cases: $(SBM_MODEL_BIN) $(SBM_GEN_BIN)
 	for name in $(MODEL_CASES); do \
 	  mkdir -p tests/cases/$$name && \
