@@ -2643,40 +2643,60 @@ the slot named when it was granted. A dropped event without a slot ends
 the oldest promise, and a flush or ``count_restart`` ends every promise.
 The ``slot_free`` bit of a slot whose promise ended that way drops for one
 clock, so the caches release the window fetched for it (section 15.2).
+The same drop releases a window named for a slot that holds neither a
+CTU nor a grant record, once the target names the other slot. Such a
+window was named ahead of a grant that did not come, or for a promise
+that a refetch overtook, and it would otherwise pin strips that the
+other slot's fill needs.
 
 The prefetch target walks the picture in raster order. After the last
 CTU of a picture it moves to CTU (0, 0) of the bank loaded next. A bank
 counts as loaded when ``pp_valid`` rises or its picture number or POC
 changes, and a load of the bank under the target restarts it at (0, 0).
+A PICTURE_START that repeats a bank exactly is not a load. Except during
+the guess described below, a load of the other bank only marks that bank
+as the next one.
+
+The target follows the CTUs that the host sends. A header of a known
+picture (any status but 2) whose slot holds no grant record, or a record
+of another bank, column or row, moves the pointer to the header's CTU.
+The pointer then passes that CTU and one more for each promise still
+open, one per settle time, without a grant and without naming them to
+the caches. Passes beyond the last CTU of the picture go on in the next
+picture. The other bank is next after the header's picture when it was
+loaded after the header's bank, and otherwise the next load is awaited.
+
 A flush and ``count_restart`` from the parser (training) set the grant
-to 0 and end every promise, and the target restarts at (0, 0) of the bank
-of the last CTU header, because the host sends that picture again from
-its start (section 11.5). Before the first CTU header since power-up or
-a core reset there is no such bank. The target then restarts in bank 0
-if it is loaded and otherwise in bank 1, and if neither is loaded it
-starts at the next load. A host that trains after its first
-PICTURE_START and before its first CTU therefore gets its grant for the
-picture that it sends again. The host may instead go on with the picture
-in the other bank, so the restart is a guess until the next header. While
-it holds, a load of the other bank moves the target to (0, 0) of that
-bank, and a load of either bank restarts the target past the CTUs
-granted since the flush, because the host spends those grants on the
-first CTUs of the picture it loads. The pointer passes these CTUs one
-per settle time, without a grant and without naming them to the caches.
-A PICTURE_START
-that repeats the other bank exactly is not a load, and the target then
-stays on the guess.
+to 0 and end every promise. The host then sends its picture again from
+its start (section 11.5), so the target restarts at (0, 0) of the bank
+of the last CTU header. A host that had finished that picture goes on
+with the next one instead. The picture counts as finished when no CTU
+is in a slot or promised and the pointer has left it. The target then
+restarts at (0, 0) of the pointer's bank when the pointer was already in
+the next picture. Otherwise the next picture may not be loaded yet, and
+the target restarts on the finished picture as a guess, which ends at
+the next header or load. A load of the other bank during the guess moves
+the target to (0, 0) of that bank. A load of either bank during the
+guess starts the target past the CTUs of the promises still open,
+because the host spends those grants on the first CTUs of the picture
+that it loads. Before the first CTU header since power-up or a core
+reset, the target restarts in bank 0 if it is loaded and otherwise in
+bank 1, and if neither is loaded it starts at the next load.
 
 Every grant records the target that it promised to its slot. A header
 of status 0 is refetched like one whose grant failed when its slot holds
 no such record or the record differs from the header's bank, column or
 row. The record is dropped at a flush or ``count_restart``, when its
-promise ends without a header, when its bank is loaded, and when
+promise ends without a header, when its bank is loaded, when
 ``slot_rewrite`` names a reference slot that the bank's windows read
 (the cached slot of list 0, and of list 1 when the bank has list 1
-references). A CTU is therefore never costed on a window filled for
-another bank or position, or filled before its bank was loaded or its
-reference slot rewritten. The guesses above cost only rate.
+references), and while the other slot is refetched and its own slot
+holds no CTU. No grant is made while a refetch is named. When both slots
+wait for a refetch, the older CTU is refetched first, because the
+younger one dispatches no CU before it. A CTU is therefore never costed
+on a window filled for another bank or position, or filled before its
+bank was loaded or its reference slot rewritten. A wrong restart after
+a flush costs only rate.
 
 16.3 Stored rows and rewrites
 -----------------------------

@@ -897,13 +897,10 @@ The items below were not checked by any test.
   watermark would stop at that row.
 - A host that sends, after a flush, an exact repeat of the other bank's
   PICTURE_START is not seen to load that bank. The target then stays on
-  the guess, and every CTU of that picture is refetched at its header.
-  Its results stay correct, but each CTU waits for its fills. A bank
-  loaded again with the same picture number and POC but other reference
-  slots is not seen as a load either.
-- More grants on the guess than the picture has CTUs end the skip at
-  the picture's last CTU, and the rest are not skipped in the next
-  picture.
+  the guess until the first header of that picture, which is refetched
+  and waits for its fills, and the grants follow the host from there. A
+  bank loaded again with the same picture number and POC but other
+  reference slots is not seen as a load either.
 - The window fill's ring offset needs the two parameter banks never to
   load in the same clock. The cache now reports such a load in
   simulation. With the testbench's quick loads planted into one clock,

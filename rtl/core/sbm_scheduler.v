@@ -488,12 +488,15 @@ module sbm_scheduler #(
     reg  [1:0]  fresh;
     reg         older_fresh;
     reg         last_bank;
+    reg         last_load;
+    reg         header_seen;
 
-    // The target that a flush restarts is a guess until the first header.
-    // Grants made on the guess are counted, so that a load which moves the
-    // target to another picture can skip the CTUs that they promise.
+    // A flush after the host finished its picture restarts the target on
+    // that picture as a guess, because the next picture may not be loaded
+    // yet. The guess ends at the next header or load. pf_skip counts CTUs
+    // that the pointer passes without a grant, because grants already made
+    // will be spent on them.
     reg         pf_guess;
-    reg  [2:0]  guess_grants;
     reg  [2:0]  pf_skip;
 
     // prefetch pointer
@@ -551,8 +554,10 @@ module sbm_scheduler #(
     // CTU's own window is named again and its CUs wait for it.
     reg  [1:0] grant_failed;
     reg  [1:0] refetch;
+    // The older CTU is refetched first. A younger CTU cannot dispatch
+    // before it, so the older one must never wait for its strips.
     wire       refetch_on   = |refetch;
-    wire       refetch_slot = ~refetch[0];
+    wire       refetch_slot = refetch[first_slot] ? first_slot : ~first_slot;
     wire [1:0] refetch_need = {uses_l1[refetch_slot], 1'b1};
 
     // A header that is not the CTU granted to its slot, or whose bank was
@@ -564,7 +569,13 @@ module sbm_scheduler #(
     reg  [3:0] bank_windows  [0:1];
     wire [8:0] ev2_window = {ev2_hdr[`CH_CTU_Y], ev2_hdr[`CH_CTU_X], ev2_hdr[`CH_BANK]};
     wire       ev2_good   = ev2_hdr[`CH_STATUS] == 3'd0;
-    wire       ev2_stale  = ev2_good & (~granted_valid[ev2_slot] | (granted[ev2_slot] != ev2_window));
+    wire       ev2_named  = ev2_hdr[`CH_STATUS] != 3'd2;
+    wire       ev2_other  = ~granted_valid[ev2_slot] | (granted[ev2_slot] != ev2_window);
+    wire       ev2_stale  = ev2_good & ev2_other;
+
+    // A header that names a CTU other than its grant moves the pointer
+    // behind it, so the grants follow the CTUs that the host sends.
+    wire       resync     = ev_header & ev2_named & ev2_other;
 
     // The target is decoded from the pointer, the slot table, the
     // promises and the refetch bits. The settle count restarts in the
@@ -589,7 +600,9 @@ module sbm_scheduler #(
 
     wire grant = grant_open & settled &
                  ((pf_need & ~(win_ready_q | win_fail_q)) == 2'b00);
-    wire [2:0] skip_count = guess_grants + {2'b00, grant};
+
+    // promises still open after this clock
+    wire [1:0] promises_left = promise_count + {1'b0, grant} - {1'b0, promise_pop & (promise_count != 2'd0)};
 
     // The target reaches the caches one clock late and their answer is
     // registered here, so the settle time covers both registers.
@@ -642,7 +655,8 @@ module sbm_scheduler #(
                     granted_valid[k] <= 1'b1;
                 end else if ((ev_header & (ev2_slot == k[0])) | loaded[granted[k][0]] |
                              ((slot_rewrite & bank_windows[granted[k][0]]) != 4'b0000) |
-                             (drop_bare & (promise_count != 2'd0) & (promise_slot[0] == k[0])))
+                             (drop_bare & (promise_count != 2'd0) & (promise_slot[0] == k[0])) |
+                             (refetch_on & (refetch_slot != k[0]) & ~used[k]))
                     granted_valid[k] <= 1'b0;
     end
 
@@ -653,22 +667,46 @@ module sbm_scheduler #(
 
     assign slot_free = exposed & ~release_slot;
 
+    // Windows without a CTU or a grant
+    // A window named for a free slot ahead of its grant, or for a promise
+    // that a refetch overtook, is released as soon as the other slot is
+    // named. It would otherwise pin strips that the named fill needs.
+    reg  [1:0] window_named;
+    wire [1:0] window_kept  = {used[1] | granted_valid[1], used[0] | granted_valid[0]};
+    wire [1:0] window_stale = window_named & ~window_kept & {2{pf_valid}} & {~pf_target[9], pf_target[9]};
+
     always @(posedge clk) begin
         if (rst_prefetch | flush | count_restart)
             release_slot <= (rst_prefetch | (promise_count == 2'd0)) ? 2'b00 : promised_mask;
         else if (drop_bare & (promise_count != 2'd0))
-            release_slot <= promise_slot[0] ? 2'b10 : 2'b01;
+            release_slot <= (promise_slot[0] ? 2'b10 : 2'b01) | window_stale;
         else
-            release_slot <= 2'b00;
+            release_slot <= window_stale;
     end
+
+    always @(posedge clk)
+        for (k = 0; k < 2; k = k + 1)
+            if (rst_prefetch)
+                window_named[k] <= 1'b0;
+            else if (pf_valid & (pf_target[9] == k[0]))
+                window_named[k] <= 1'b1;
+            else if (window_stale[k] | release_slot[k] | result_sent_q[k])
+                window_named[k] <= 1'b0;
+
+    // The host has finished the picture of the last header when no CTU
+    // is in a slot or promised and the pointer has left that picture.
+    wire host_done    = header_seen & (promise_count == 2'd0) & ~used[0] & ~used[1] &
+                        (~pf_on | (pf_bank != last_bank));
+    wire restart_bank = (host_done & pf_on) ? pf_bank : last_bank;
 
     always @(posedge clk) begin
         if (rst_prefetch) begin
             fresh         <= 2'b00;
             older_fresh   <= 1'b0;
             last_bank     <= 1'b0;
+            last_load     <= 1'b0;
+            header_seen   <= 1'b0;
             pf_guess      <= 1'b0;
-            guess_grants  <= 3'd0;
             pf_skip       <= 3'd0;
             pf_on         <= 1'b0;
             pf_bank       <= 1'b0;
@@ -689,63 +727,83 @@ module sbm_scheduler #(
             // fresh banks in load order
             for (k = 0; k < 2; k = k + 1)
                 if (loaded[k]) begin
-                    fresh[k] <= 1'b1;
+                    fresh[k]  <= 1'b1;
+                    last_load <= k[0];
                     if (~fresh[1-k])
                         older_fresh <= k[0];
                 end
 
-            if (ev_header)
-                last_bank <= ev2_hdr[`CH_BANK];
+            if (ev_header & ev2_named) begin
+                last_bank   <= ev2_hdr[`CH_BANK];
+                header_seen <= 1'b1;
+            end
 
-            // guess after a flush, set below
-            if (ev_header) begin
-                pf_guess     <= 1'b0;
-                guess_grants <= 3'd0;
-            end else if (grant & pf_guess & (guess_grants != 3'd7))
-                guess_grants <= guess_grants + 3'd1;
+            if (ev_header)
+                pf_guess <= 1'b0;
 
             // pointer moves
             if (flush | count_restart) begin
-                // After training the host sends the interrupted picture
-                // again from its start, and its PICTURE_START may repeat
-                // the bank exactly. Before the first header since reset
-                // last_bank holds its reset value, so the loaded bank is
-                // taken when last_bank names an empty one.
-                pf_on        <= 1'b0;
-                pf_guess     <= 1'b1;
-                guess_grants <= 3'd0;
-                pf_skip      <= 3'd0;
-                fresh        <= (bank_valid[last_bank] ? {last_bank, ~last_bank} : 2'b11) & bank_valid;
-                older_fresh  <= last_bank;
-                pf_settle    <= PF_SETTLE;
+                // After training the host sends its picture again from the
+                // start, and its PICTURE_START may repeat the bank exactly.
+                // A host that had finished the picture of the last header
+                // goes on with the next one, which is the pointer's own
+                // picture when it is loaded, and a guess otherwise. Before
+                // the first header since reset the loaded bank is taken.
+                pf_skip     <= 3'd0;
+                pf_settle   <= PF_SETTLE;
+                pf_guess    <= host_done & ~pf_on;
+                pf_on       <= host_done & ~pf_on;
+                pf_bank     <= last_bank;
+                pf_x        <= 4'd0;
+                pf_y        <= 4'd0;
+                fresh       <= (host_done & ~pf_on) ? 2'b00 :
+                               (bank_valid[restart_bank] ? {restart_bank, ~restart_bank} : 2'b11) & bank_valid;
+                older_fresh <= restart_bank;
+            end else if (resync) begin
+                // The pointer passes the header's CTU and those of the
+                // promises still open. The other bank is next when it was
+                // loaded after the header's bank.
+                pf_on     <= 1'b1;
+                pf_bank   <= ev2_hdr[`CH_BANK];
+                pf_x      <= ev2_hdr[`CH_CTU_X];
+                pf_y      <= ev2_hdr[`CH_CTU_Y];
+                pf_skip   <= {1'b0, promises_left} + 3'd1;
+                pf_settle <= PF_SETTLE;
+                fresh[ev2_hdr[`CH_BANK]]  <= 1'b0;
+                fresh[~ev2_hdr[`CH_BANK]] <= loaded[~ev2_hdr[`CH_BANK]] |
+                                             (bank_valid[~ev2_hdr[`CH_BANK]] & (last_load != ev2_hdr[`CH_BANK]));
             end else if (pf_on & loaded[pf_bank]) begin
                 // the current bank was loaded again: restart its picture
                 fresh[pf_bank] <= 1'b0;
+                pf_guess  <= 1'b0;
                 pf_x      <= 4'd0;
                 pf_y      <= 4'd0;
-                pf_skip   <= pf_guess ? skip_count : 3'd0;
+                pf_skip   <= pf_guess ? {1'b0, promises_left} : 3'd0;
                 pf_settle <= PF_SETTLE;
             end else if (pf_on & pf_guess & loaded[~pf_bank]) begin
                 // the host goes on with the picture in the other bank
                 fresh[~pf_bank] <= 1'b0;
+                pf_guess  <= 1'b0;
                 pf_bank   <= ~pf_bank;
                 pf_x      <= 4'd0;
                 pf_y      <= 4'd0;
-                pf_skip   <= skip_count;
+                pf_skip   <= {1'b0, promises_left};
                 pf_settle <= PF_SETTLE;
             end else if (~pf_on & (fresh != 2'b00)) begin
                 // no grant without pf_on, so the start does not wait on it
                 pf_on     <= 1'b1;
+                pf_guess  <= 1'b0;
                 pf_bank   <= (fresh == 2'b11) ? older_fresh : fresh[1];
                 fresh[(fresh == 2'b11) ? older_fresh : fresh[1]] <= 1'b0;
                 pf_x      <= 4'd0;
                 pf_y      <= 4'd0;
-                pf_skip   <= pf_guess ? skip_count : 3'd0;
+                pf_skip   <= pf_guess ? {1'b0, promises_left} : pf_skip;
                 pf_settle <= PF_SETTLE;
-            end else if (pf_skip != 3'd0) begin
-                // CTUs already granted on the guess, passed without a grant
+            end else if (pf_on & (pf_skip != 3'd0)) begin
+                // CTUs promised already, passed without a grant. The count
+                // carries over into the next picture.
                 if (settled) begin
-                    pf_skip   <= pf_last ? 3'd0 : pf_skip - 3'd1;
+                    pf_skip   <= pf_skip - 3'd1;
                     pf_settle <= PF_SETTLE;
                     if (pf_last)
                         pf_on <= 1'b0;

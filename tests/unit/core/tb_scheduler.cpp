@@ -98,6 +98,7 @@ struct Tb {
     long reload_at = -1;                   // picture start after the flush
     int guess_grants = 0;
     long window_errors = 0;
+    long stale_since[2] = {-1, -1};        // window held for a slot with no CTU or grant
 
     // collocated loader
     int col_busy = 0;
@@ -474,6 +475,24 @@ struct Tb {
             if (((t.slot_free & ~slot_free_last) >> s) & 1)
                 window[s] = -1;
         slot_free_last = t.slot_free;
+
+        // A window held for a slot without a CTU or an outstanding grant
+        // must be released once the other slot is named, or it would pin
+        // strips that the named fill needs.
+        for (int s = 0; s < 2; ++s) {
+            bool live = ((t.slot_busy >> s) & 1) != 0;
+            for (auto &p : promised)
+                live |= p.first >= host_index && p.second == s;
+            bool other_named = t.pf_valid && ((t.pf_target >> 9) & 1) != s;
+            if (window[s] < 0 || live || !other_named)
+                stale_since[s] = -1;
+            else if (stale_since[s] < 0)
+                stale_since[s] = cycle;
+            else if (cycle - stale_since[s] == 8)
+                check.expect(false, "window %03x of free slot %d still held 8 clocks after slot %d was named",
+                             window[s], s, 1 - s);
+        }
+
         if (release_by >= 0) {
             bool high = (t.slot_free >> release_slot) & 1;
             if (release_state == 0 && !high)
@@ -925,6 +944,37 @@ int main(int argc, char **argv)
         check.expect(tb.guess_grants > 0, "flush between pictures: no grant before the picture start");
         check.expect(tb.reports == 12 && tb.flushed_reports == 0, "flush between pictures: %d reports, %d flushed",
                      tb.reports, tb.flushed_reports);
+    }
+    {   // Training before the first header, then a picture of one CTU
+        // whose header is lost, then the next picture in the other bank.
+        // The grant spent on the dropped message must not make the
+        // pointer pass the next picture's only CTU.
+        Config cfg;
+        cfg.name = "restart, first header lost";
+        add_picture(cfg, {0, 70, 910, 128, 128, false}, {BARE_DROP});
+        add_picture(cfg, {1, 71, 911, 128, 128, false});
+        cfg.flush_at = 40;
+        cfg.restart = true;
+        cfg.after_flush = 2;
+        cfg.max_cycles = 40000;
+        Tb tb(check, cfg);
+        tb.run();
+        check.expect(tb.reports == 2, "restart, first header lost: %d reports", tb.reports);
+    }
+    {   // Training before the first header, then both banks loaded before
+        // the first CTU. The grants must follow the first picture to its
+        // end before they move to the second.
+        Config cfg;
+        cfg.name = "restart, both banks loaded";
+        add_picture(cfg, {0, 72, 912, 128, 128, false});
+        add_picture(cfg, {1, 73, 913, 128, 128, false});
+        cfg.flush_at = 40;
+        cfg.restart = true;
+        cfg.after_flush = 2;
+        cfg.max_cycles = 40000;
+        Tb tb(check, cfg);
+        tb.run();
+        check.expect(tb.reports == 2, "restart, both banks loaded: %d reports", tb.reports);
     }
     {   // worst-case load: 64 CUs, five bi candidates of 64 tasks
         Config cfg;
