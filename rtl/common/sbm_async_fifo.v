@@ -39,14 +39,22 @@ module sbm_async_fifo #(
 
     // ---- both-side reset ------------------------------------------
     // Either side's reset holds both halves in reset, and each half
-    // only moves traffic once it has seen the other half running.
-    wire wr_rst_all;
-    wire rd_rst_all;
+    // only moves traffic once it has seen the other half running. Each
+    // reset reaches a synchronizer of its own on each side straight from
+    // its register, and the outputs are ORed behind them. A single OR in
+    // front of the synchronizers was shared by every queue of a channel
+    // and placed far from most of them (seen at -1.9 ns on grade 7).
+    wire wr_own_rst, wr_other_rst;
+    wire rd_own_rst, rd_other_rst;
+    wire wr_rst_all = wr_own_rst | wr_other_rst;
+    wire rd_rst_all = rd_own_rst | rd_other_rst;
     wire wr_peer_up;
     wire rd_peer_up;
 
-    sbm_reset_sync wr_reset (.clk(wr_clk), .arst(wr_rst | rd_rst), .rst(wr_rst_all));
-    sbm_reset_sync rd_reset (.clk(rd_clk), .arst(rd_rst | wr_rst), .rst(rd_rst_all));
+    sbm_reset_sync wr_reset_own   (.clk(wr_clk), .arst(wr_rst), .rst(wr_own_rst));
+    sbm_reset_sync wr_reset_other (.clk(wr_clk), .arst(rd_rst), .rst(wr_other_rst));
+    sbm_reset_sync rd_reset_own   (.clk(rd_clk), .arst(rd_rst), .rst(rd_own_rst));
+    sbm_reset_sync rd_reset_other (.clk(rd_clk), .arst(wr_rst), .rst(rd_other_rst));
 
     sbm_sync #(.WIDTH(1)) wr_sees_rd (.clk(wr_clk), .rst(wr_rst_all), .d(1'b1), .q(wr_peer_up));
     sbm_sync #(.WIDTH(1)) rd_sees_wr (.clk(rd_clk), .rst(rd_rst_all), .d(1'b1), .q(rd_peer_up));
