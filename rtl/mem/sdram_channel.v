@@ -416,6 +416,7 @@ module sdram_channel #(
     // only after its first beat sits in wseq_beat and the second is in
     // wb_rd_q, and the next write's prefetch starts at word 3.
     reg        wseq_active;
+    reg        wseq_end;
     reg        wseq_last;
     reg [2:0]  wseq_buffer;
     reg [2:0]  wseq_word;
@@ -801,6 +802,7 @@ module sdram_channel #(
             stage_a     <= 13'd0;
             dq_hiz_s    <= 1'b1;
             wseq_active <= 1'b0;
+            wseq_end    <= 1'b0;
             wseq_last   <= 1'b0;
             wseq_buffer <= 3'd0;
             wseq_word   <= 3'd0;
@@ -857,11 +859,13 @@ module sdram_channel #(
                 wseq_high <= wseq_beat[63:32];
 
             // A WRITE may come at the last word of the burst before it.
-            done_push <= 1'b0;
-            if (wseq_active && wseq_word == 3'd7) begin
-                done_push   <= wseq_last;
+            // wseq_end marks word 7 from a register set at word 6, where no
+            // WRITE can issue, so the done push is one gate from registers
+            // (seen at -0.084 ns through three LUTs from the sequencer).
+            wseq_end  <= wseq_active && wseq_word == 3'd6;
+            done_push <= wseq_end && wseq_last;
+            if (wseq_end)
                 done_buffer <= wseq_buffer;
-            end
             if (cmd_write) begin
                 wseq_active <= 1'b1;
                 wseq_word   <= 3'd0;
@@ -1166,6 +1170,8 @@ module sdram_channel #(
             $display("SDRAM CHANNEL ERROR: bank CAS flag out of step at %0t", $realtime);
         if (beat_load != {4{beat_load_def}})
             $display("SDRAM CHANNEL ERROR: write beat enable out of step at %0t", $realtime);
+        if (wseq_end != (wseq_active && wseq_word == 3'd7))
+            $display("SDRAM CHANNEL ERROR: write burst end flag out of step at %0t", $realtime);
         // a full queue, not one held by a reset of its other side
         if (rsp_push && !rsp_wr_ready && response_queue.wr_peer_up)
             $display("SDRAM CHANNEL ERROR: response queue overflow at %0t", $realtime);

@@ -45,6 +45,7 @@ plant channel rtl/mem/sdram_channel.v "s/wire lookup_hit  = lookup_open \&\& (ba
 plant channel tests/unit/mem/run_check.sh 's/"387 3.5 1.0"/"135 3.5 1.0"/'
 plant channel rtl/mem/sdram_channel.v "s/assign hiz_next = !((pend_valid \&\& pend_write \&\& ok_write) || wseq_active);/assign hiz_next = !((pend_valid \&\& pend_write) || wseq_active);/"
 plant channel rtl/mem/sdram_calibrate.v "s/delay_direction <= 1'b1;/delay_direction <= 1'b0;/"
+plant channel rtl/mem/sdram_channel.v "s/wseq_end  <= wseq_active \&\& wseq_word == 3'd6;/wseq_end  <= wseq_active \&\& wseq_word == 3'd5;/"
 
 # ---- store manager ------------------------------------------------
 plant store rtl/mem/store_manager.v "s/end_next   <= open_select \& mark_equal \& ~mark_stop;/end_next <= open_select \& ~mark_stop;/"
