@@ -30,7 +30,7 @@ module sbm_window_cache #(
     input  wire               fill_req_rdy,
     output wire [47:0]        fill_req,
     input  wire               fill_rsp_valid,
-    input  wire [79:0]        fill_rsp,
+    input  wire [142:0]       fill_rsp,
 
     // ---- lane requests ---------------------------------------------
     input  wire [LANES-1:0]   rd_valid,
@@ -61,7 +61,7 @@ module sbm_window_cache #(
     wire         req_ready;
     wire [47:0]  req_data;
     reg          rsp_valid_q;
-    reg  [79:0]  rsp_q;
+    reg  [142:0] rsp_q;
 
     sbm_skid #(.WIDTH(48)) fill_skid (
         .clk(clk), .rst(rst),

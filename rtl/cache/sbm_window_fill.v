@@ -27,7 +27,7 @@ module sbm_window_fill #(
     input  wire          fill_req_rdy,
     output reg  [47:0]   fill_req,
     input  wire          fill_rsp_valid,
-    input  wire [79:0]   fill_rsp,
+    input  wire [142:0]  fill_rsp,
 
     output reg  [11:0]   par_wlim0,
     output reg  [2:0]    par_base0,
@@ -713,25 +713,25 @@ module sbm_window_fill #(
 
     // ---- arrivals --------------------------------------------------
     reg          rsp_valid;
-    reg  [63:0]  rsp_data;
-    reg  [2:0]   rsp_beat;
+    reg  [127:0] rsp_data;
+    reg  [1:0]   rsp_beat;
     reg  [3:0]   rsp_place;
     reg          rsp_current;
 
     always @(posedge clk) begin
-        rsp_valid   <= fill_rsp_valid & (fill_rsp[67] == LIST[0]) &
-                     (fill_rsp[70:68] == fill_pos) & (state == FILL) & ~rst;
-        rsp_data    <= fill_rsp[63:0];
-        rsp_beat    <= fill_rsp[66:64];
-        rsp_place   <= row_place(fill_rsp[78:71]);
-        rsp_current <= fill_rsp[79];
+        rsp_valid   <= fill_rsp_valid & (fill_rsp[130] == LIST[0]) &
+                     (fill_rsp[133:131] == fill_pos) & (state == FILL) & ~rst;
+        rsp_data    <= fill_rsp[127:0];
+        rsp_beat    <= fill_rsp[129:128];
+        rsp_place   <= row_place(fill_rsp[141:134]);
+        rsp_current <= fill_rsp[142];
     end
 
     reg          buf_valid;
     reg          buf_current;
     reg          buf_half;
-    reg  [3:0]   buf_addr;
-    reg  [63:0]  buf_data;
+    reg  [2:0]   buf_addr;
+    reg  [127:0] buf_data;
     reg  [5:0]   buf_we;
     integer      row;
 
@@ -767,15 +767,19 @@ module sbm_window_fill #(
     generate
         for (gj = 0; gj < 8; gj = gj + 1) begin : g_lane
             wire [2:0] beat = drain_place[4:2] + {2'b00, gj < {drain_place[1:0], 1'b0}};
-            wire [3:0] rd_addr = {drain_half, beat};
+            wire [2:0] rd_addr = {drain_half, beat[1:0]};
 
             for (gy = 0; gy < 6; gy = gy + 1) begin : g_row
-                reg  [7:0] mem [0:15];
+                reg  [7:0] mem_low  [0:7];
+                reg  [7:0] mem_high [0:7];
 
                 always @(posedge clk)
-                    if (buf_we[gy]) mem[buf_addr] <= buf_data[8*gj +: 8];
+                    if (buf_we[gy]) begin
+                        mem_low[buf_addr]  <= buf_data[8*gj +: 8];
+                        mem_high[buf_addr] <= buf_data[64 + 8*gj +: 8];
+                    end
 
-                assign span[gy][8*gj +: 8] = mem[rd_addr];
+                assign span[gy][8*gj +: 8] = beat[2] ? mem_high[rd_addr] : mem_low[rd_addr];
             end
         end
     endgenerate
@@ -1026,7 +1030,7 @@ module sbm_window_fill #(
                     half_busy[req_half]  <= 1'b1;
                     half_owner[req_half] <= req_block_row;
                 end
-                half_expect[req_half]          <= half_expect[req_half] + 6'd8;
+                half_expect[req_half]          <= half_expect[req_half] + 6'd4;
                 half_rows[0]                   <= half_rows[0] | req_hot[0];
                 half_rows[1]                   <= half_rows[1] | req_hot[1];
                 if (req_bank_row == 3'd5)

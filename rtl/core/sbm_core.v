@@ -141,7 +141,7 @@ module sbm_core #(
     wire         fill_req_valid, fill_req_rdy;
     wire [47:0]  fill_req;
     wire         fill_rsp_valid;
-    wire [79:0]  fill_rsp;
+    wire [142:0] fill_rsp;
     wire         col_req_valid, col_req_rdy;
     wire [31:0]  col_req;
     wire         col_rsp_valid;

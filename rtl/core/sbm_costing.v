@@ -39,7 +39,7 @@ module sbm_costing #(
     input  wire         fill_req_rdy,
     output wire [47:0]  fill_req,
     input  wire         fill_rsp_valid,
-    input  wire [79:0]  fill_rsp,
+    input  wire [142:0] fill_rsp,
 
     // derivation
     output wire         ctu_col_req_valid,

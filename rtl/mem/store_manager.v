@@ -30,7 +30,7 @@ module store_manager (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [47:0]  fill_req,
     output reg          fill_rsp_valid,
-    output reg  [79:0]  fill_rsp,
+    output reg  [142:0] fill_rsp,
     input  wire         col_req_valid,
     output reg          col_req_rdy,
     input  wire [31:0]  col_req,
@@ -754,25 +754,32 @@ module store_manager (
     // The beat's channel, whether it ends the request, and whether its
     // chunk is the run's last are registers, set a clock ahead from
     // the beat count, so a merge decision reads registers only.
-    reg  [2:0]  merge_beat;
+    reg  [1:0]  merge_beat;
     reg  [5:0]  merge_chunk;
     reg         merge_from_b;
     reg         merge_final;
     reg         merge_chunk_last;
     reg         head_retire;
 
-    wire        beat_ready = !sdram_up || (merge_from_b ? b_has : a_has);
+    // A fill takes beat k of channel A and beat k + 4 of channel B in one
+    // clock, because one beat a core clock is less than both channels
+    // deliver. A collocated run takes one beat a clock.
+    wire        pair_ready = !sdram_up || (a_has && b_has);
+    wire        one_ready  = !sdram_up || (merge_from_b ? b_has : a_has);
+    wire        beat_ready = t_col ? one_ready : pair_ready;
     wire        merge_take = head_valid && beat_ready;
-    wire [63:0] beat_data  = !sdram_up ? 64'd0 : merge_from_b ? b_beats[b_rd[2:0]] : a_beats[a_rd[2:0]];
-    wire        pop_a      = merge_take && sdram_up && !merge_from_b;
-    wire        pop_b      = merge_take && sdram_up && merge_from_b;
+    wire [63:0] a_data     = sdram_up ? a_beats[a_rd[2:0]] : 64'd0;
+    wire [63:0] b_data     = sdram_up ? b_beats[b_rd[2:0]] : 64'd0;
+    wire [63:0] beat_data  = merge_from_b ? b_data : a_data;
+    wire        pop_a      = merge_take && sdram_up && (!t_col || !merge_from_b);
+    wire        pop_b      = merge_take && sdram_up && (!t_col || merge_from_b);
 
     wire [6:0]  entry      = {merge_chunk, merge_beat[1]};
     wire [6:0]  entry_rel  = entry - t_first;
     wire        entry_in   = (entry >= t_first) && (entry_rel < {3'd0, t_count});
     wire        head_done  = merge_take && merge_final;
     wire        head_load  = (!head_valid || head_done) && track_ready;
-    wire        burst_end  = merge_beat[1:0] == 2'd3;
+    wire        burst_end  = merge_beat == 2'd3;
 
     // next entry of the tracker and the beat after this one
     wire [45:0] track_next      = track[track_head[4:0]];
@@ -1269,14 +1276,14 @@ module store_manager (
             b_wr             <= 4'd0;
             b_rd             <= 4'd0;
             head_valid       <= 1'b0;
-            merge_beat       <= 3'd0;
+            merge_beat       <= 2'd0;
             merge_chunk      <= 6'd0;
             merge_from_b     <= 1'b0;
             merge_final      <= 1'b0;
             merge_chunk_last <= 1'b0;
             head_retire      <= 1'b0;
             fill_rsp_valid   <= 1'b0;
-            fill_rsp         <= 80'd0;
+            fill_rsp         <= 143'd0;
             col_rsp_valid    <= 1'b0;
             col_rsp          <= 69'd0;
         end else begin
@@ -1411,29 +1418,28 @@ module store_manager (
                 end else begin
                     fill_rsp_valid <= 1'b1;
                     fill_rsp       <= {sdram_up && (t_gen == gen[t_slot]), t_srow, t_strip,
-                                       t_list, merge_beat, beat_data};
+                                       t_list, merge_beat, b_data, a_data};
                 end
 
-                merge_beat <= merge_beat + 3'd1;
+                merge_beat <= merge_beat + 2'd1;
                 if (t_col) begin
-                    merge_final <= merge_beat[1:0] == 2'd2 && merge_chunk_last;
-                    if (merge_beat[1:0] == 2'd3) begin
-                        merge_beat       <= 3'd0;
+                    merge_final <= merge_beat == 2'd2 && merge_chunk_last;
+                    if (merge_beat == 2'd3) begin
+                        merge_beat       <= 2'd0;
                         merge_chunk      <= merge_chunk_up;
                         merge_from_b     <= merge_chunk_up[0];
                         merge_chunk_last <= merge_chunk_up == t_chunk1;
                     end
                 end else begin
-                    merge_final  <= merge_beat == 3'd6;
-                    merge_from_b <= merge_beat[2] || merge_beat[1:0] == 2'd3;
+                    merge_final <= merge_beat == 2'd2;
                 end
                 if (merge_final)
-                    merge_beat <= 3'd0;
+                    merge_beat <= 2'd0;
             end
 
             // a new head starts at its first chunk and beat
             if (head_load) begin
-                merge_beat       <= 3'd0;
+                merge_beat       <= 2'd0;
                 merge_chunk      <= track_next[39:34];
                 merge_from_b     <= track_next[0] && track_next[34];
                 merge_final      <= 1'b0;

@@ -61,6 +61,7 @@ plant bottom_row    sbm_window_fill.v 's/if (!req_unclamped\[11\] \&\& req_pictu
 plant unclamped_row sbm_window_fill.v 's/fill_req       <= {3.b000, req_row, req_picture_row,/fill_req       <= {3'"'"'b000, req_row, req_unclamped,/'
 plant offset_early  sbm_window_fill.v 's/                if (loaded_q2\[s\])$/                if (loaded[s])/'
 plant start_on_drop sbm_window_fill.v 's/(state == SCAN) \& start_q \& pf_valid \& ~pf_moved \&/(state == SCAN) \& start_q \& ~pf_moved \&/'
+plant high_beats    sbm_window_fill.v 's/mem_high\[buf_addr\] <= buf_data\[64 + 8\*gj +: 8\];/mem_high[buf_addr] <= buf_data[8*gj +: 8];/'
 
 echo "window cache planted faults missed: $missed"
 test $missed -eq 0

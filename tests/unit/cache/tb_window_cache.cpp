@@ -162,20 +162,21 @@ public:
         if (!fill_queue.empty() && cycle >= fill_due && !rng.chance(15)) {
             const FillReq &q = fill_queue.front();
             bool current = q.gen == slots[q.slot].gen;
-            for (int w = 0; w < 3; w++) dut->fill_rsp[w] = 0;
-            for (int k = 0; k < 8; k++) {
-                int x = q.x0 + 8 * fill_beat + k;
+            for (int w = 0; w < 5; w++) dut->fill_rsp[w] = 0;
+            // beat k from the first half of the strip row, beat k + 4 from the second
+            for (int k = 0; k < 16; k++) {
+                int x = q.x0 + 8 * fill_beat + 24 * (k / 8) + k;
                 uint8_t v = current ? slots[q.slot].at(x, q.row) : (uint8_t)rng.next();
                 put_bits(dut->fill_rsp, 8 * k, 8, v);
             }
-            put_bits(dut->fill_rsp, 64, 3, fill_beat);
-            put_bits(dut->fill_rsp, 67, 1, 0);
-            put_bits(dut->fill_rsp, 68, 3, q.strip);
-            put_bits(dut->fill_rsp, 71, 8, q.srow);
-            put_bits(dut->fill_rsp, 79, 1, current);
+            put_bits(dut->fill_rsp, 128, 2, fill_beat);
+            put_bits(dut->fill_rsp, 130, 1, 0);
+            put_bits(dut->fill_rsp, 131, 3, q.strip);
+            put_bits(dut->fill_rsp, 134, 8, q.srow);
+            put_bits(dut->fill_rsp, 142, 1, current);
             if (!current) stale_beats++;
             dut->fill_rsp_valid = 1;
-            if (++fill_beat == 8) {
+            if (++fill_beat == 4) {
                 fill_beat = 0;
                 fill_queue.pop_front();
                 fill_due = cycle + rng.range(0, 6);

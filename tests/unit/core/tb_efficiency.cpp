@@ -138,17 +138,19 @@ struct Tb {
             set_bits(t.slot_gen, 8 * r, 8, 1);
         }
 
-        // fills: eight beats a request, paced by the SDRAM time per row
+        // fills: four beat pairs a request, paced by the SDRAM time per row
         t.fill_req_rdy = fills.size() < 8;
         t.fill_rsp_valid = 0;
         if (!fills.empty() && fills.front().start <= cycle) {
             uint64_t req = fills.front().req;
             uint64_t list = req & 1, strip = (req >> 1) & 7, srow = (req >> 37) & 0xff;
-            VlWide<3> rsp;
+            VlWide<5> rsp;
             rsp[0] = 0x01010101u * (cycle & 0xff);
             rsp[1] = 0x02020202u;
-            rsp[2] = uint32_t(fill_beat) | uint32_t(list) << 3 | uint32_t(strip) << 4 |
-                     uint32_t(srow) << 7 | 1u << 15;
+            rsp[2] = 0x03030303u;
+            rsp[3] = 0x04040404u;
+            rsp[4] = uint32_t(fill_beat) | uint32_t(list) << 2 | uint32_t(strip) << 3 |
+                     uint32_t(srow) << 6 | 1u << 14;
             t.fill_rsp = rsp;
             t.fill_rsp_valid = 1;
         }
@@ -237,7 +239,7 @@ struct Tb {
             fill_next = start + opt.fill_spacing;
             fills.push_back({start, req});
         }
-        if (t.fill_rsp_valid && ++fill_beat == 8) {
+        if (t.fill_rsp_valid && ++fill_beat == 4) {
             fill_beat = 0;
             fills.pop_front();
         }

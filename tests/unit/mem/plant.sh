@@ -73,6 +73,7 @@ plant store rtl/mem/store_manager.v "s/head_allowed <= free_found \&\& !take_hea
 plant store rtl/mem/store_manager.v "s/col_committed_now \&\& (sdram_up || store_failed);/col_committed_now;/"
 plant store rtl/mem/store_manager.v "s/wire col_cut     = col_busy \&\& !sdram_up;/wire col_cut = 1'b0;/"
 plant store rtl/mem/store_manager.v "s/chb_rd_req_valid <= issue_b \&\& !store_failed;/chb_rd_req_valid <= issue_b;/"
+plant store rtl/mem/store_manager.v "s/t_list, merge_beat, b_data, a_data};/t_list, merge_beat, a_data, b_data};/"
 
 # ---- read-capture calibration ------------------------------------
 plant cal rtl/mem/sdram_calibrate.v "s/wire \[6:0\]  sum_centre = sum_total\[7:1\];/wire [6:0] sum_centre = sum_total[7:1] + 7'd1;/"

@@ -44,7 +44,7 @@ module tb_store_manager;
     wire        fill_req_rdy;
     reg  [47:0] fill_req = 48'd0;
     wire        fill_rsp_valid;
-    wire [79:0] fill_rsp;
+    wire [142:0] fill_rsp;
     reg         col_req_valid = 1'b0;
     wire        col_req_rdy;
     reg  [31:0] col_req = 32'd0;
@@ -164,6 +164,9 @@ module tb_store_manager;
     // Index {slot, kind, row[5:0], beat[3:0]}, rows below 64 only.
     reg [63:0] shadow [0:8191];
     integer    failures = 0;
+    integer    fills_before;
+    real       rate_start;
+    real       bus_use;
     integer    i;
 
     function [12:0] shadow_index;
@@ -308,8 +311,9 @@ module tb_store_manager;
         end
     endtask
 
-    reg [47:0] request;
-    reg [63:0] expected_beat;
+    reg [47:0]  request;
+    reg [63:0]  expected_beat;
+    reg [127:0] expected_pair;
     always @(posedge clk_core) begin
         if (fill_rsp_valid) begin
             if (fill_done == fill_tail) begin
@@ -317,20 +321,21 @@ module tb_store_manager;
                 failures = failures + 1;
             end else begin
                 request       = fill_queue[fill_done % 1024];
-                expected_beat = shadow[fill_expect[fill_done % 1024] + fill_beat];
-                if (fill_rsp[66:64] != fill_beat[2:0] || fill_rsp[67] != request[0] ||
-                    fill_rsp[70:68] != request[3:1] || fill_rsp[78:71] != request[44:37] ||
-                    (fill_rsp[79] != fill_current[fill_done % 1024] && !fill_any[fill_done % 1024]) ||
-                    (fill_check[fill_done % 1024] && fill_rsp[63:0] !== expected_beat)) begin
+                expected_pair = {shadow[fill_expect[fill_done % 1024] + fill_beat + 4],
+                                 shadow[fill_expect[fill_done % 1024] + fill_beat]};
+                if (fill_rsp[129:128] != fill_beat[1:0] || fill_rsp[130] != request[0] ||
+                    fill_rsp[133:131] != request[3:1] || fill_rsp[141:134] != request[44:37] ||
+                    (fill_rsp[142] != fill_current[fill_done % 1024] && !fill_any[fill_done % 1024]) ||
+                    (fill_check[fill_done % 1024] && fill_rsp[127:0] !== expected_pair)) begin
                     if (failures < 12)
-                        $display("FAIL fill %0d beat %0d: rsp %h, expected data %h current %0d",
-                                 fill_done, fill_beat, fill_rsp, expected_beat,
+                        $display("FAIL fill %0d beats %0d and %0d: rsp %h, expected data %h current %0d",
+                                 fill_done, fill_beat, fill_beat + 4, fill_rsp, expected_pair,
                                  fill_current[fill_done % 1024]);
                     failures = failures + 1;
                 end
-                if (!fill_rsp[79])
-                    fills_stale = fills_stale + (fill_beat == 7);
-                if (fill_beat == 7) begin
+                if (!fill_rsp[142])
+                    fills_stale = fills_stale + (fill_beat == 3);
+                if (fill_beat == 3) begin
                     fill_beat = 0;
                     fill_done = fill_done + 1;
                 end else begin
@@ -560,6 +565,21 @@ module tb_store_manager;
                            row & 1, 1'b1, 1'b1);
         wait_requests;
         $display("fills checked %0d", fill_done);
+
+        // ---- fill rate --------------------------------------------
+        // Fills of both lists back to back must keep the buses at least
+        // 95 % busy, at 8 clocks a burst.
+        fills_before = fill_done;
+        rate_start   = $realtime;
+        for (row = 0; row < 6 * HEIGHT; row = row + 1)
+            queue_fill(1, 8'd1, 64 * (row % 2), row % HEIGHT, row % HEIGHT, (row / 2) & 1, 1'b1, 1'b1);
+        wait_requests;
+        bus_use = 8.0 * SDRAM_PERIOD * (fill_done - fills_before) / ($realtime - rate_start);
+        $display("fill rate: %0d fills at %0.1f %% of the bus", fill_done - fills_before, 100.0 * bus_use);
+        if (bus_use < 0.95) begin
+            $display("FAIL fill rate below 95 %% of the bus");
+            failures = failures + 1;
+        end
 
         // ---- collocated runs --------------------------------------
         for (row = 0; row < 3; row = row + 1)
