@@ -696,10 +696,11 @@ fill_req             48     [0] list, [3:1] strip buffer, [5:4] ref slot,
                             64 (x0, multiple of 64), [36:25] picture row
                             (clamped by the store manager), [44:37] row in
                             strip (0 to 191)
-fill_rsp_valid       1      data beat (no ready: the cache always accepts)
-fill_rsp             80     [63:0] 8 samples, [66:64] beat (0 to 7),
-                            [67] list, [70:68] strip buffer, [78:71] row in
-                            strip, [79] generation still current
+fill_rsp_valid       1      beat pair (no ready: the cache always accepts)
+fill_rsp             143    [63:0] beat k, [127:64] beat k + 4 (8
+                            samples each), [129:128] k (0 to 3), [130]
+                            list, [133:131] strip buffer, [141:134] row in
+                            strip, [142] generation still current
 col_req_valid/rdy    1      one run of grid entries
 col_req              32     [1:0] ref slot, [8:2] grid row, [15:9] first
                             grid column, [19:16] entry count (1 to 9)
@@ -714,8 +715,11 @@ slot_rewrite         4      one-clock pulse on the events of 13.2
 ref_grant            8      reference-block grant (section 5)
 ===================  =====  ==================================================
 
-Fill responses for one request arrive in beat order but requests may be
-answered out of order between the two lists.
+A strip row arrives as four beat pairs in the order of k, on
+consecutive clocks unless a channel's beat is late. Beat k holds
+samples 8k to 8k + 7 of the row and comes from channel A, and beat
+k + 4 holds samples 32 + 8k to 32 + 8k + 7 from channel B. Requests
+may be answered out of order between the two lists.
 
 7.6 Window cache and lanes
 --------------------------
@@ -1611,8 +1615,8 @@ block takes no buffer, its beats are dropped, its credit is returned,
 no slot is renewed and ``ev_cal_dropped`` pulses once for it (counted
 in BLOCK_DROPPED). Fills and collocated runs still wait for their
 commit checks but not for the channels. They are answered as while the
-channels are not ready, in acceptance order, with every beat of a fill
-and exactly ``2 * count`` beats of a run, and no burst is sent to
+channels are not ready, in acceptance order, with the four beat pairs
+of a fill and exactly ``2 * count`` beats of a run, and no burst is sent to
 either channel. A channel that passed its calibration is ready and
 would otherwise take the bursts, and since its beats are never merged
 its response queue would overflow. Blocks that were already in a buffer
@@ -1678,11 +1682,11 @@ after a row below the watermark lowers its slot's commit mark. That
 row's block is then still in the write buffer, and the lowering pulses
 ``slot_rewrite``. Runs and fills
 are answered in the order they were accepted, on ``fill_rsp`` and
-``col_rsp``, with every beat of a fill and exactly ``2 * count`` beats
-of a run. Bit 79 of a fill beat is set when the request's generation
-still equals the slot's generation as the beat leaves the store
-manager, and it is clear for every beat answered while the channels
-are not ready.
+``col_rsp``, with the four beat pairs of a fill and exactly
+``2 * count`` beats of a run. Bit 142 of a fill pair is set when the
+request's generation still equals the slot's generation as the pair
+leaves the store manager, and it is clear for every pair answered
+while the channels are not ready.
 
 A fill or run taken while the channels are not ready (at power-up or
 after an sdram reset) is held until the store manager sees both
@@ -1701,7 +1705,7 @@ Where requests meet on one row the outcome is as follows.
 Meeting                              Outcome
 ===================================  ==========================================
 Fill and the write of its row        the fill waits for the commit
-Fill and a rewrite of its slot       the fill is answered with bit 79 clear
+Fill and a rewrite of its slot       the fill is answered with bit 142 clear
 Collocated run and its row's write   the run waits for the commit
 Two fills, or a fill and a run       answered in acceptance order
 Block writes of one slot             written in arrival order
@@ -2405,9 +2409,11 @@ the POC of the cached index and ``slot_wm_luma`` is above the requested
 picture row. At most two block rows of six strip rows are requested
 ahead of the writes, so ``fill_rsp`` never needs a ready. Requests leave
 through a two-entry skid buffer, and ``fill_rsp`` is registered as it
-enters the cache. Beats are collected into 6 x 6 blocks, which are
-written with one enable per bank.
-A beat whose ``fill_rsp[79]`` is low is dropped, and a change of
+enters the cache. Both beats of a pair are written in one clock, so
+beats 0 to 3 and 4 to 7 of a strip row are collected in separate
+memories, and they are read out as 6 x 6 blocks, which are written
+with one enable per bank.
+A pair whose ``fill_rsp[142]`` is low is dropped, and a change of
 ``slot_gen`` or a ``slot_rewrite`` pulse for the slot ends the fill. The
 strip is then left invalid and fetched again, or reported as not stored.
 

@@ -170,6 +170,15 @@ load of 398 MB/s fills, 124 MB/s writes and 47 MB/s motion is 57 % of
 the 1000 MB/s raw rate of both channels. The channel testbench measures
 98 % bus use on reads that rotate over the banks.
 
+Both channels together return 1.19 beats of 64 bits a core clock at
+105 MHz and 1.32 at 95 MHz, more than one beat a clock can carry. The
+store manager therefore merges a fill's beats in pairs, beat k of
+channel A with beat k + 4 of channel B, and each window cache writes
+both beats of a pair in one clock. A strip row then takes four core
+clocks on the core side against 8 sdram clocks on the buses, and the
+fill rate is set by the buses. The store manager testbench requires at
+least 95 % bus use for fills of both lists queued back to back.
+
 5 I/O timing budget
 ===================
 
