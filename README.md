@@ -222,3 +222,12 @@ yet built, with its reason.
     and four grade-7 routing runs, so that figure is not comparable.
     Before the top-level runs went beside the unit tests (9eb5162), CI
     took 1,550 s at f2268fe.
+13. **Window fill times just above F3 and F2.** Fills are merged as
+    beat pairs since 6e942f9, and idle_start's first CTU grant came
+    76.3 to 76.5 us after its PICTURE_START on grade 8 and 76.4 to
+    76.7 us on grade 7, against 89 and 99 us before. The fill_rate
+    check still fails: F3 is 76.4 us on grade 7 (76.3 us on grade 8),
+    and CTU (2, 1) is granted 51.5 us (grade 8) and 51.6 us (grade 7)
+    after its fill could start, against F2 = 50.9 us
+    (Specification, section 8.2). The F2 excess was not traced
+    (`runs/fill_rate.md`).
