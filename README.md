@@ -227,16 +227,12 @@ yet built, with its reason.
     and four grade-7 routing runs, so that figure is not comparable.
     Before the top-level runs went beside the unit tests (9eb5162), CI
     took 1,550 s at f2268fe.
-13. **Seven top-level cases fail on the RTL of d13a036.**
-    grant_lost_header, grant_bad_header and grant_both_banks stop the
-    CTU grant after a training, because the scheduler's guess of the
-    next picture skips its target after a first CTU message dropped
-    without its header, and moves it on a second PICTURE_START ahead of
-    the first CTU (Interfaces, section 16.2). refetch_far_column and
-    refetch_next_picture get no RESULT for a CTU sent on a grant made for
-    another position, because its refetch waits for strip buffers that
-    the window cache holds for a CTU slot that stays free.
-    flush_costing and flush_costing_open get a FLUSH that leaves out the
-    CTU being costed, because the parser counts only the open CTU
-    message. None is a listed miss, so `make top-test` and CI fail until
-    the RTL is mended (Verification, section 9.6).
+13. **Window fill times just above F3 and F2.** Fills are merged as
+    beat pairs since 6e942f9, and idle_start's first CTU grant came
+    76.3 to 76.5 us after its PICTURE_START on grade 8 and 76.4 to
+    76.7 us on grade 7, against 89 and 99 us before. The fill_rate
+    check still fails: F3 is 76.4 us on grade 7 (76.3 us on grade 8),
+    and CTU (2, 1) is granted 51.5 us (grade 8) and 51.6 us (grade 7)
+    after its fill could start, against F2 = 50.9 us
+    (Specification, section 8.2). The F2 excess was not traced
+    (`runs/fill_rate.md`).
