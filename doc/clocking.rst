@@ -157,11 +157,11 @@ the toggle that it sees, so each source pulse gives one destination
 pulse. Source pulses must be at least three destination clocks apart.
 Closer pulses can be lost in pairs, because two changes that fall
 between two samples of the destination cancel out. Both resets are
-active high and asynchronous. A reset of the source alone clears the
-toggle and ignores pulses while it lasts. A reset of the destination
-alone clears the synchronizer and the last level seen, and a pulse sent
-during it can be lost. When the toggle was high, a reset of either side
-alone gives one extra destination pulse. No crossing of the image uses
+active high. The toggle, its synchronizer and the last level seen carry
+no reset and start equal at configuration, so a reset of either side
+alone never makes a destination pulse. A source reset ignores pulses
+while it lasts. A destination reset holds the output low, and a pulse
+that arrives during it is lost. No crossing of the image uses
 this form. It is placed in the sign-off bench of section 5.4 and in the
 synchronizer unit testbench.
 

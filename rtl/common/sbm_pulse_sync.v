@@ -17,7 +17,7 @@ module sbm_pulse_sync (
     // pulse that arrives then is lost.
 
     // ---- source toggle --------------------------------------------
-    // Pulses closer than three destination clocks apart merge into one.
+    // Pulses closer than three destination clocks apart can cancel in pairs.
     reg  src_toggle;
     wire dst_toggle;
     reg  dst_last;
