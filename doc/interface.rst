@@ -368,7 +368,7 @@ The FPGA sends two running counts modulo 256. The CTU grant is the number
 of CTU messages that the host may have started in total. The
 reference-block grant is 8 plus the number of blocks committed to SDRAM
 or dropped. The host may start CTU message ``n`` only while
-``(grant - n) mod 256`` lies between 1 and 128, and likewise for
+``(grant - n) mod 256`` lies between 1 and 127, and likewise for
 blocks. A lost frame costs no credit, because every later frame and idle
 word repeats the counts. After training the host's counts and the CTU
 grant restart at 0 and the reference-block grant at 8.
