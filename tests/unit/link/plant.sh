@@ -33,7 +33,7 @@ plant() {
     fi
 }
 
-plant fifo   rtl/common/sbm_async_fifo.v 's/.arst(rd_rst | wr_rst)/.arst(rd_rst)/'
+plant fifo   rtl/common/sbm_async_fifo.v 's/.arst(wr_rst), .rst(rd_other_rst)/.arst(1'\''b0), .rst(rd_other_rst)/'
 plant fifo   rtl/common/sbm_async_fifo.v 's/? wr_commit_bin : wr_bin;/? wr_bin : wr_bin;/'
 plant sync   rtl/common/sbm_bus_sync.v    's/dst_value   <= held;/dst_value   <= dst_value;/'
 plant sync   rtl/common/sbm_pulse_sync.v  's/dst_pulse <= dst_toggle ^ dst_last;/dst_pulse <= dst_toggle \& ~dst_last;/'
