@@ -975,6 +975,16 @@ header compare taken out of the refetch    core-scheduler-test     FAIL, 4 error
 move to the other bank taken out           core-scheduler-test     FAIL, 6 grant errors
 =========================================  ======================  =============================
 
+Since the grants follow the host's headers and pictures, a header
+resynchronizes the pointer, so the move to the other bank only saves
+the refetch of the first windows, and the "flush between pictures"
+scenario no longer failed with that move taken out (``core-plant`` gave
+it as its one miss). The scenario "flush between pictures, quick picture
+start" loads the other bank two clocks after the flush, before the
+guessed window is resident. With the move taken out it fails with one
+error, grant 0 naming CTU (0, 0) of bank 0 where bank 1 was loaded; with
+the move in place it passes.
+
 At 511b141 the case passes with 17 messages and 8 RESULTs equal to the
 model's, 565 candidates and 22,860 tasks compared and a worst latency
 of 122.4 us. ``make core-test`` gives the lane efficiencies of before

@@ -945,6 +945,26 @@ int main(int argc, char **argv)
         check.expect(tb.reports == 12 && tb.flushed_reports == 0, "flush between pictures: %d reports, %d flushed",
                      tb.reports, tb.flushed_reports);
     }
+    {   // The same flush, with the next picture start arriving a few
+        // clocks after it, before the guessed picture's window is resident.
+        // The pointer must move to the picture just loaded, so that the
+        // first grant after it names that picture's CTU (0, 0) and no
+        // header has to refetch its window.
+        Config cfg;
+        cfg.name = "flush between pictures, quick picture start";
+        add_picture(cfg, {0, 50, 800, 512, 128, false});
+        add_picture(cfg, {1, 51, 801, 512, 256, false});
+        for (auto &c : cfg.ctus)
+            c.ntask = random_cus(2, 8);
+        cfg.flush_at = 6000;
+        cfg.after_flush = 8;
+        cfg.load_after_flush = 2;
+        Tb tb(check, cfg);
+        tb.run();
+        check.expect(tb.reports == 12 && tb.flushed_reports == 0,
+                     "flush between pictures, quick picture start: %d reports, %d flushed", tb.reports,
+                     tb.flushed_reports);
+    }
     {   // Training before the first header, then a picture of one CTU
         // whose header is lost, then the next picture in the other bank.
         // The grant spent on the dropped message must not make the
