@@ -243,16 +243,21 @@ def read_misses(path):
 # ---- verdict ------------------------------------------------------
 def summarize(results, misses, partial):
     """Report lines and exit status for (label, passed, detail) results."""
+    # The coverage build runs the word-level testbench, so a word-level
+    # miss stands for its coverage run too.
+    def entry(label):
+        return label[:-len("@coverage")] if label.endswith("@coverage") else label
+
     passed = [label for label, ok, _ in results if ok]
-    listed = [label for label, ok, _ in results if not ok and label in misses]
-    unlisted = [label for label, ok, _ in results if not ok and label not in misses]
-    fixed = [label for label in passed if label in misses]
+    listed = [label for label, ok, _ in results if not ok and entry(label) in misses]
+    unlisted = [label for label, ok, _ in results if not ok and entry(label) not in misses]
+    fixed = [label for label in passed if entry(label) in misses]
     # A bit-level miss (case@variant) is checked only by a target that
     # runs it, and a tagged run (case@tag) only by its own invocation.
     stale = [] if partial else [label for label in misses
-                                if label not in {r[0] for r in results} and "@" not in label]
+                                if label not in {entry(r[0]) for r in results} and "@" not in label]
 
-    lines = [f"MISS {label}: listed ({misses[label]})" for label in sorted(listed)]
+    lines = [f"MISS {label}: listed ({misses[entry(label)]})" for label in sorted(listed)]
     lines += [f"FAIL {label}: not a listed miss" for label in sorted(unlisted)]
     lines += [f"FAIL {label}: listed as a miss but passed, update the list" for label in sorted(fixed)]
     lines += [f"FAIL {label}: listed as a miss but not run" for label in sorted(stale)]

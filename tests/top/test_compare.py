@@ -236,6 +236,11 @@ def main():
         ("listed miss that passes", [("a", True, ""), ("b", True, "")], misses, 1),
         ("listed miss not run", [("a", True, "")], misses, 1),
         ("listed bit-level miss of another target", [("a", True, "")], {"b@bit": "reason"}, 0),
+        ("listed miss in the coverage build", [("a@coverage", True, ""), ("b@coverage", False, "x")], misses, 0),
+        ("listed miss passing in the coverage build", [("b@coverage", True, "")], misses, 1),
+        ("unlisted failure in the coverage build", [("a@coverage", False, "x"), ("b@coverage", False, "x")],
+         misses, 1),
+        ("listed bit-level miss in the coverage build", [("b@coverage", False, "x")], {"b@bit": "reason"}, 1),
     ]
     for name, results, listed, wanted in verdicts:
         lines, status = summarize(results, listed, False)
