@@ -234,5 +234,15 @@ yet built, with its reason.
     check still fails: F3 is 76.4 us on grade 7 (76.3 us on grade 8),
     and CTU (2, 1) is granted 51.5 us (grade 8) and 51.6 us (grade 7)
     after its fill could start, against F2 = 50.9 us
-    (Specification, section 8.2). The F2 excess was not traced
-    (`runs/fill_rate.md`).
+    (Specification, section 8.2). A trace at 0a36fa1 found every
+    window of two strips spanning 50.9 to 51.6 us from its naming to
+    its grant, with the READs 8 clocks apart in 764 of 773 intervals.
+    The derivation of F2 leaves out a fixed 0.34 to 0.39 us before the
+    first READ and 0.45 to 0.59 us after the last burst, 0.27 to
+    0.43 us at the strip change, and the collocated runs of the CTU
+    before (0.38 us at (2, 1)). The check sees only (2, 1), because it
+    starts the other fills at the end of a RESULT at the pins, after
+    the slot was released. A lag of one list at each strip start was
+    measured and made both figures worse (`runs/fill_rate.md`,
+    section 5). The rate and latency targets are met in simulation
+    with these fill times.
