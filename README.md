@@ -180,7 +180,17 @@ yet built, with its reason.
    fail on a planted fault). Reference blocks taken before a failed
    calibration stay in the store manager's queue until an sdram reset,
    and a fill of a row never committed in a failed store waits for a
-   commit that never comes (Verification, section 11.7).
+   commit that never comes (Verification, section 11.7). Found by
+   reading the RTL and not simulated: a CTU_HEADER still in the
+   scheduler's three event stages when a flush starts is discarded
+   there, while the parser counts its slot in the FLUSH, so that CTU
+   may get no RESULT; a CTU whose RESULT is being assembled when a
+   flush starts keeps its status but is counted as dropped; and the
+   window of slot 0 may be released early while a grant for slot 1 is
+   promised (no clash was found in the scheduler testbench). The
+   top-level testbench's host takes grants 2 us after a training run
+   rather than from the REG_DATA of its LINK_STATE read (Interfaces,
+   section 5).
 7. **Resource estimates exceeded.** After packing, the design uses
    65,772 TRELLIS_COMB (79 %) and 63,089 TRELLIS_FF (75 %) on grade 8
    at f266124, and 68,188 (82 %) and 63,393 (76 %) on grade 7 at
