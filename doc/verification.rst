@@ -575,13 +575,12 @@ between its first and its last, which hold only whole CTUs away from
 picture changes. The targets fail unless the core and sdram clocks
 counted by the testbench are those of the grade.
 
-The four targets were last run at 99fdf75 (the receiver, calibration
-and recovery changes, and the scheduler's restart fix), two at a time
-beside place-and-route runs, after one ``make model-full-cases``. Their
+The four targets were last run at c0b5adf (the grant, refetch, flush
+count, calibration and beat-pair fill changes), four at a time beside
+place-and-route runs, after one ``make model-full-cases``. Their
 figures are given below. The inner-row rates are those of the first and
-the second costed picture. The RTL changes after 99fdf75 touch only a
-failed store's read bursts and the calibration sequencer's internal
-registers, and these runs were not repeated on them.
+the second costed picture. The later commits change tests and
+documents only.
 
 =========================  ============  ============  ============  ==============  ===================
 Figure                     top-rate      top-rate-bi   top-rate-g7   top-rate-g7-bi  Required
@@ -591,22 +590,23 @@ Prediction                 uni           bi            uni           bi
 Core clock, measured       105.000 MHz   105.000 MHz   95.000 MHz    95.000 MHz      grade 8 105 MHz,
                                                                                      grade 7 95 MHz
 SDRAM clock, measured      125.000 MHz   125.000 MHz   125.000 MHz   125.000 MHz     125 MHz
-CTU rate (CTUs/s)          9,227         8,844         8,450         8,730           at least 8,100
-Inner rows (CTUs/s)        8,844, 8,917  8,620, 8,624  8,002, 8,194  8,532, 8,540    reported only
-Worst CTU latency          206.2 us      186.2 us      226.7 us      173.5 us        at most 250 us
-Lane efficiency, costing   96.1 %        95.8 %        84.7 %        94.9 %          grade 8 90.3 %,
+CTU rate (CTUs/s)          9,237         9,104         8,462         9,253           at least 8,100
+Inner rows (CTUs/s)        8,844, 8,919  8,868, 8,867  8,002, 8,194  9,033, 9,036    reported only
+Worst CTU latency          206.2 us      193.7 us      226.6 us      186.9 us        at most 250 us
+Lane efficiency, costing   96.1 %        97.0 %        84.7 %        95.6 %          grade 8 90.3 %,
                                                                                      grade 7 87.3 %
-Lane efficiency, span      93.2 %        91.1 %        82.5 %        87.0 %          reported only
+Lane efficiency, span      93.3 %        93.8 %        82.6 %        92.2 %          reported only
 Messages differing         0 of 278      0 of 278      0 of 278      0 of 278        none
 Candidates compared        86,400        86,400        86,400        86,400          none may differ
 Tasks compared             5,010,980     2,555,800     5,010,980     2,555,800       none may differ
-Wall time                  955 s         1,040 s       1,098 s       1,170 s
 =========================  ============  ============  ============  ==============  ===================
 
-At 8e6cad2, before the receiver and calibration merges, the same runs
-gave 9,226, 8,846, 8,450 and 8,728 CTUs/s with worst latencies of
-206.1, 185.4, 226.6 and 173.1 us, each in about 330 s on an idle
-machine.
+Each run took 2,244 to 2,398 s of wall time on the loaded machine. At
+99fdf75, before the beat-pair fills, the same runs gave 9,227, 8,844,
+8,450 and 8,730 CTUs/s with worst latencies of 206.2, 186.2, 226.7 and
+173.5 us. The bi-predicted runs gained most, with the grant wait of
+top-rate-bi down from 104,160 to 84,483 lane-clocks. The cause of the
+gain was not traced further.
 
 The lane efficiencies required are those of section 8.1 of the
 specification. The idle lane-clocks of each run are split by cause in
@@ -616,21 +616,21 @@ a window refetch or a REF_BLOCK.
 ===================  ==========  ===========  ===========  ==============
 Cause                top-rate    top-rate-bi  top-rate-g7  top-rate-g7-bi
 ===================  ==========  ===========  ===========  ==============
-job in flight        481,747     263,383      2,530,685    339,229
-task waiting         123,265     293,772      817,641      247,299
-derivation           178,483     279,755      234,540      384,209
-CTU tail             37,086      64,856       45,046       131,599
-message arriving     614,152     956,914      583,096      1,846,344
-RESULT pending       4,095       27,678       4,680        29,416
-grant wait           28,693      104,160      29,416       76,512
-other                182         1,085        192          600
+job in flight        480,552     255,365      2,525,236    329,719
+task waiting         123,349     182,068      822,970      219,391
+derivation           178,383     150,616      234,870      307,699
+CTU tail             36,890      33,766       44,828       94,479
+message arriving     595,273     622,818      554,336      714,984
+RESULT pending       4,095       22,512       4,680        13,440
+grant wait           25,095      84,483       24,200       49,592
+other                182         903          200          400
 ===================  ==========  ===========  ===========  ==============
 
 Every target passes. Grade 7 with uni-prediction has the least margin.
 Its lanes reach 84.7 % while costing, below the 87.3 % that 8 lanes at
 95 MHz need for a worst CTU in every period, and its inner rows run at
 8,002 CTUs/s in the picture that streams reference rows and 8,194 in
-the other. The 1080p rate of 8,450 CTUs/s is met because a bottom-row
+the other. The 1080p rate of 8,462 CTUs/s is met because a bottom-row
 CTU costs about a quarter of a whole one. A sustained stream of whole
 worst CTUs, which the 2.65 Gsamples/s of the requirements describes,
 falls 1.2 % short on grade 7 while reference rows stream.
@@ -730,41 +730,36 @@ channels that never turn ready, a domain with no clock checked after
 they are ready, no block write, fill, collocated read or costed task,
 no RESULT, or a trace that differs from the model's.
 
-It passes at f6d56e3 in 1,038 s. Both channels calibrate and turn
+It passes at c0b5adf in 2,832 s beside place-and-route runs (1,038 s
+at f6d56e3 on a quieter machine). Both channels calibrate and turn
 ready at 72.97 us, 57.684 us after their MODE REGISTER SET. The run
 then completes 816 block writes, 6,144 window fills, 64 collocated
-reads and 53,428 costed tasks, gives its first RESULT at 350.8 us and
-ends at 1,472.8 us with all 16 messages, 2,200 candidates and every
-task equal to the model's (worst latency 136.3 us). No control output
-was unknown. The clocks checked in each domain are given below.
+reads and 53,428 costed tasks, gives its first RESULT at 337.8 us
+(350.8 us at f6d56e3) and ends at 1,425.5 us with all 16 messages,
+2,200 candidates and every task equal to the model's (worst latency
+136.1 us). No control output was unknown. The clocks checked in each
+domain are given below.
 
 ======  ==============  =================
 Domain  Clocks checked  After ready
 ======  ==============  =================
-core    153,584         146,976
-sdram   182,839         174,972
-rx      117,760         111,982
-tx      116,930         111,983
+core    148,617         142,009
+sdram   176,926         169,059
+rx      113,975         108,197
+tx      113,145         108,198
 ======  ==============  =================
 
-Each of the three runs of section 7 failed as listed at the same
-commit. With ``+x_plant`` the monitor reported cand_ready at 73.98 us.
+Each of the three runs of section 7 failed as listed at f6d56e3. With
+``+x_plant`` the monitor reported cand_ready at 73.98 us.
 
-The targets below were run at 223f7d0, at b17d3a2, at ecddf04 and
-again at ea440da (``top-gate`` on that commit's netlist, whose five
-control units are mapped as modules of their own). The figures are
-those of the last run.
-
-``top-coverage`` measured 95.9 % of 5,957 RTL lines over 29 runs (the
-28 word-link cases and the bit-level run of ra_basic) at 60be36b, whose
-RTL is that of 89829e6, against the target of 90 %, with every run
-passing. The earlier figure, 95.9 % of 5,534 lines over 28 runs at
-ea440da, came from the word-link runs alone: from the trained
-receiver's merge until 60be36b the bit-level run's make line called an
-undefined variable, make ignored the error, and this section wrongly
-said that the run was counted. The target now fails when the bit-level
-run leaves no coverage, and did so with the runs taken out. The table
-below lists the files under 90 %. The constant functions of
+``top-coverage`` measured 95.7 % of 6,036 RTL lines over 37 runs (36
+word-link cases and the bit-level run of ra_basic) at c0b5adf, against
+the target of 90 %. fill_rate failed its fill-time check in the
+coverage build as it does in ``top-test`` (section 6), and its lines
+are counted. The figure at 60be36b (RTL of 89829e6) was 95.9 % of 5,957
+lines over 29 runs. The target fails when the bit-level run leaves no
+coverage, and did so with the runs taken out. The table below lists the
+files under 90 % at c0b5adf. The constant functions of
 ``sbm_link_crc.vh`` run only at elaboration, so their lines count as
 never reached.
 
@@ -773,6 +768,7 @@ File                       Lines  Hit  Cover
 =========================  =====  ===  ======
 rtl/link/sbm_link_crc.vh   42     0    0.0 %
 rtl/common/sbm_skid.v      20     17   85.0 %
+rtl/link/sbm_rx_deframe.v  159    137  86.2 %
 rtl/core/sbm_costing.v     24     21   87.5 %
 =========================  =====  ===  ======
 
@@ -787,9 +783,10 @@ contents loaded from INITVAL; it was checked against synthesized RAMs
 and ROMs in the 9, 18 and 36-bit modes, and the OUTREG and
 READBEFOREWRITE modes were not checked on their own. The Verilator
 model of the netlist is built at -O0. ra_basic passes on the netlist:
-all 16 messages, 8 of them RESULTs, equal the model's, and the worst
-CTU latency is 136.5 us (136.2 us at ecddf04). The derivation trace is not compared on the
-netlist, which has no core hierarchy. Before the SDRAM models had the
+all 16 messages, 8 of them RESULTs, equal the model's at c0b5adf
+(1,862 s), and the worst CTU latency is 139.0 us (136.5 us at
+ea440da). The derivation trace is not compared on the netlist, which
+has no core hierarchy. Before the SDRAM models had the
 board's round trip, the netlist's default capture phase sampled outside
 the read window and 8 RESULTs differed.
 
