@@ -91,19 +91,19 @@ shown.
 |---|---|---|
 | Candidate derivation bit-exact to the model | met at unit level | `make derive-test` in CI at d85604d: every candidate record and subblock task of 27 runs equal to the model |
 | Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation, one listed miss | `make top-test` in CI at d85604d: 31 of 32 runs pass, and the bit-level run of rx_clock_return is a listed miss (known issue 9); release 1.0 (89829e6): all 11 calibration runs (`make top-cal`) and all 6 receiver runs (`make top-rx`) pass |
-| 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | release 1.0 (89829e6), and the same figures in the release run of bd602e1: grade 8 9,226 (uni) and 8,841 (bi) CTUs/s, grade 7 8,449 and 8,727, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 CTUs/s (known issue 10) |
-| 250 us CTU latency | met in simulation | every top-level case within 250 us; full-length runs of release 1.0: worst 206.2, 185.4, 226.7 and 173.1 us |
-| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 95.8 % (bi) while a CTU is costing, release 1.0; grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
+| 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | release run of c0b5adf: grade 8 9,237 (uni) and 9,104 (bi) CTUs/s, grade 7 8,462 and 9,253, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 CTUs/s (known issue 10) |
+| 250 us CTU latency | met in simulation | every top-level case within 250 us; full-length runs of the release run of c0b5adf: worst 206.2, 193.7, 226.6 and 186.9 us |
+| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 97.0 % (bi) while a CTU is costing, release run of c0b5adf; grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
 | Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met | `make release` decides the seed rule from each seed's reports since ac1fe1d, and no routed run has used it yet (Clock and Reset Plan, section 5.5); release 1.0 (89829e6), judged by reading the reports: seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz; seeds 1 and 3 miss the sdram clock by 0.438 and 0.065 ns; round P (44e916b): all four seeds met, worst seed 1 at 112.98 and 125.02 MHz; the release run of bd602e1 missed on seeds 4 and 2 by 0.084 and 0.091 ns (known issue 1) |
 | Hold on every clock, crossings bounded | met on grade 8 | release 1.0: hold on all four seeds (worst 0.263 ns, seed 4), crossings on seeds 4 and 2 (worst bus skew 1.395 ns) |
 | Bitstream packs | met on grade 8 | release 1.0: `make bit` packed seed 4 |
 | Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open | round R (f5736ef): seed 2 routed with the core clock met (95.06 MHz) and the sdram clock 0.190 ns short on 3 endpoints; round N (89829e6): seed 2 with the core met (103.89 MHz) and the sdram clock 0.089 ns short (known issue 2) |
 | Realignment after a lost link clock within 1 ms | met in simulation (default build) | rx_clock_return at bit level: first accepted frame 53.2 us after the clock returns, with no PLL lock on the path (Specification, section 9.2); the forwarded-clock build option keeps the 15 ms PLL relock (known issue 4) |
-| SDRAM read capture calibrated on the board's round trip | met in simulation | `make top-cal`: round trips 3.7, 5.1 and 7.0 ns pass, 7.7 and 10.5 ns fail calibration and are reported with a FLUSH of reason 6; an sdram reset in traffic recalibrates before the first access; calibration ends 57.684 us after the MODE REGISTER SET at 7.0 ns, checked against 60 us (Verification, section 11) |
+| SDRAM read capture calibrated on the board's round trip | met in simulation | `make top-cal`, all 14 runs as intended in the release run of c0b5adf: round trips 0.65 (with random data outside the eye), 1.9, 3.7, 5.1 and 7.0 ns pass, 7.61, 7.7 and 10.5 ns fail calibration and are reported with a FLUSH of reason 6; an sdram reset in traffic recalibrates before the first access; calibration ends 57.684 us after the MODE REGISTER SET at 7.0 ns, checked against 60 us (Verification, section 11) |
 | Every port with pin and I/O standard | met | `make lpf-check` |
-| 90 % RTL line coverage | met | `make top-coverage` at 60be36b (RTL of 89829e6): 95.9 % of 5,957 lines over 29 runs, the bit-level run of ra_basic included again (Verification, section 8.4) |
-| No unknown control output after reset (Icarus) | met | `make top-icarus` at f6d56e3 in 1,038 s: ra_basic with the SDRAM power-up wait cut to 625 sdram clocks, through calibration, ready at 73.0 us, block writes, fills, costing and all 8 RESULTs (the first at 350.8 us), every message equal to the model's, with 146,976 core, 174,972 sdram, 111,982 rx and 111,983 tx clocks checked after ready (Verification, section 8.4) |
-| Gate-level smoke case | met | `make top-gate`, release 1.0: ra_basic at bit level on the synthesized netlist, all messages equal the model's; also on round Q's netlist (f266124, with the carry chain rewrite) at a74d926 |
+| 90 % RTL line coverage | met | `make top-coverage`, release run of c0b5adf: 95.7 % of 6,036 lines over 37 runs, the bit-level run of ra_basic included (Verification, section 8.4) |
+| No unknown control output after reset (Icarus) | met | `make top-icarus`, release run of c0b5adf: ra_basic with the SDRAM power-up wait cut to 625 sdram clocks, through calibration, ready at 73.0 us, block writes, fills, costing and all 8 RESULTs (the first at 337.8 us), every message equal to the model's, with 142,009 core, 169,059 sdram, 108,197 rx and 108,198 tx clocks checked after ready (Verification, section 8.4) |
+| Gate-level smoke case | met | `make top-gate`, release run of c0b5adf: ra_basic at bit level on that commit's synthesized netlist, all 16 messages equal the model's |
 | Murphi models of the slot protocol and window fill | met | `make model` (`runs/murphi.md`) |
 | Per-8x8 SAD results | specified, modelled and its internal records fixed, RTL not built | Specification, sections 2.4 and 8.7; Interfaces, sections 4.1 and 6.5 to 7.11; `make model-block-sads-test`; review rows P1 to P7 (known issue 8) |
 
