@@ -1655,9 +1655,12 @@ The unit faults are planted in copies by ``make mem-plant``
 (``tests/unit/mem/plant.sh``), and all 11 were caught at d32900f. At
 fcddf8d all 48 plants of the target were caught, among them the store
 manager's new one, which sends channel B's bursts while the store has
-failed. The
-top-level ones were run by hand, the RTL and testbench faults in
-copies of the repository at 2a546c1.
+failed. At 0a36fa1 the target caught 52 of its 53 plants, and the
+merge-ready fault no longer applied to the beat-pair merge. Re-aimed at
+the pair and single-beat ready lines (2a92c77), it was run alone and
+caught by the store manager testbench's time-out. The top-level ones
+were run by hand, the RTL and testbench faults in copies of the
+repository at 2a546c1.
 
 ==============================  ==============================================  ========================================
 Check                           Bad input                                       Result
