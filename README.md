@@ -90,7 +90,7 @@ shown.
 | Target | State | Figure and source |
 |---|---|---|
 | Candidate derivation bit-exact to the model | met at unit level | `make derive-test` in CI at d85604d: every candidate record and subblock task of 27 runs equal to the model |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation, one listed miss | `make top-test` in CI at d85604d: 31 of 32 runs pass, and the bit-level run of rx_clock_return is a listed miss (known issue 9); release 1.0 (89829e6): all 11 calibration runs (`make top-cal`) and all 6 receiver runs (`make top-rx`) pass |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation, two listed misses | `make top-test` in CI on a clean clone of 2a92c77: 38 of 40 runs pass, and the bit-level run of rx_clock_return (known issue 9) and fill_rate (known issue 13) are listed misses, as is fill_rate in `make top-fill-g7`; release run of c0b5adf: all 14 calibration runs (`make top-cal`) and all 6 receiver runs (`make top-rx`) as intended |
 | 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | release run of c0b5adf: grade 8 9,237 (uni) and 9,104 (bi) CTUs/s, grade 7 8,462 and 9,253, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 CTUs/s (known issue 10) |
 | 250 us CTU latency | met in simulation | every top-level case within 250 us; full-length runs of the release run of c0b5adf: worst 206.2, 193.7, 226.6 and 186.9 us |
 | Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 97.0 % (bi) while a CTU is costing, release run of c0b5adf; grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
@@ -192,9 +192,11 @@ yet built, with its reason.
    rather than from the REG_DATA of its LINK_STATE read (Interfaces,
    section 5).
 7. **Resource estimates exceeded.** After packing, the design uses
-   65,772 TRELLIS_COMB (79 %) and 63,089 TRELLIS_FF (75 %) on grade 8
-   at f266124, and 68,188 (82 %) and 63,393 (76 %) on grade 7 at
-   f5736ef, against the requirement's estimate of 48,900 LUTs. The CTU
+   68,410 TRELLIS_COMB (81 %), 61,220 TRELLIS_FF (73 %), 848
+   TRELLIS_RAMW and 150 DP16KD on grade 8 at c0b5adf, and 70,497
+   (84 %) and 63,693 (76 %) on grade 7, against the requirement's
+   estimate of 48,900 LUTs. The beat-pair fills added about 1,950
+   TRELLIS_COMB in the window caches. The CTU
    store uses 40 block RAMs against 16 (the job records were not in the
    estimate), and the store manager maps to 2,155 LUT4 and 346 CCU2C
    alone (synth_ecp5 -nowidelut at 5fdffe4) against an estimate of
@@ -230,13 +232,13 @@ yet built, with its reason.
 11. **Derivation reference.** The model and its hand-worked tests come
     from one reading of ITU-T H.266 clause 8.5.5, cross-checked against
     a public decoder's behaviour. No conformance bitstream was run.
-12. **CI time.** `.ci/run` on a clean clone of f9deee0 passed in 906 s
-    (15.1 minutes) with an empty HOME, against the aim of 20 minutes,
-    while no other runs were using the machine. On a clean clone of
-    4d22b31 it passed in 1,350 s (22.5 minutes), beside the release run
-    and four grade-7 routing runs, so that figure is not comparable.
-    Before the top-level runs went beside the unit tests (9eb5162), CI
-    took 1,550 s at f2268fe.
+12. **CI time.** `.ci/run` on a clean clone of d13a036 passed in
+    1,182 s (19.7 minutes) with an empty HOME, against the aim of 20
+    minutes, while no other runs were using the machine. On a clean
+    clone of 2a92c77 it passed in 3,152 s beside seven place-and-route
+    runs, so that figure is not comparable. The cases added since
+    d13a036 (seven top-level cases, the grade-7 fill run and the
+    calibration cases) have not been timed on a quiet machine.
 13. **Window fill times just above F3 and F2.** Fills are merged as
     beat pairs since 6e942f9, and idle_start's first CTU grant came
     76.3 to 76.5 us after its PICTURE_START on grade 8 and 76.4 to
