@@ -63,6 +63,22 @@ release simulation passed. The grade-7 image is not part of release 1.0
 because seed 4 missed the sdram clock by 0.084 ns
 (`runs/release_run_bd602e1.md`).
 
+The RTL of c0b5adf mends two CTU grant hangs (a lost first header after
+a training, and both banks loaded before the first CTU), a refetch that
+waited for ever on a window named for the other, free slot, the FLUSH
+count of a CTU flushed while it is costed, a calibration that took a
+chance pass below the read window as its run, and a pulse synchronizer
+that made a pulse when one side alone was reset. It also merges window
+fills as beat pairs. Each mend has a case that failed before it and
+passes now (Verification, sections 9.6 and 11). The release run of
+c0b5adf passed every simulation target, but none of its eight seeds
+finished routing before the session's runs had to end, so it was not
+signed off and made no bitstream (`runs/release_run_c0b5adf.md`, known
+issue 1). The placed figures below are therefore those of release 1.0
+and earlier rounds, whose RTL lacks these mends. The commits after
+c0b5adf change tests, documents and run records only, and `.ci/run`
+passed on a clean clone of 2a92c77.
+
 Since 89829e6 the figures below come from the commit named with each,
 and `runs/` holds the records. The RTL changes are, in order:
 
@@ -72,6 +88,7 @@ and `runs/` holds the records. The RTL changes are, in order:
 | b3c4dc4, 3d727ec, 2b60529, 44e916b | registered calibration accept; fill's unclamped row loaded in the fill's first clock; a reset synchronizer per SDRAM channel; a flush copy for the scheduler | round P |
 | 636b879, f266124 | four-to-one LUT4 and PFUMX cell in the lane and the fill; carry chain rewrite after synthesis | round Q, release run of bd602e1 |
 | f5736ef | lane delay lines in distributed RAM | round R, grade 7 only |
+| 6caee18, 0758ec1, 7d2cda8, d2f863f, 853ea94, 1be26ac, 6cf6ebf, 6e942f9 | grants that follow the host's headers and pictures; FLUSH count of occupied slots; calibration search past short runs; pulse synchronizer without reset; collector take without reset; per-side FIFO reset synchronizers; done-queue push a clock ahead; beat-pair fills | release run of c0b5adf, placed but not routed |
 
 Round P (44e916b) met every clock on all four grade-8 seeds, with hold
 and crossings passing on seeds 4 and 2 (`runs/pnr_full_eighth.md`), the
@@ -79,9 +96,7 @@ best grade-8 result so far, but it was not rebuilt as a release. The
 area changes after it took the grade-7 image from 86 % to 81 % of the
 logic cells and its flip-flops from 79 % to 76 %, and in round R
 (f5736ef) all four grade-7 seeds found a legal placement, which no
-round had done since the receiver and the calibration were added. The later commits change tests, documents and run
-records only. `.ci/run` passed on a clean clone of 4d22b31 in 1,350 s
-while the release run and the grade-7 routing were using the machine.
+round had done since the receiver and the calibration were added.
 
 The table below gives each target of the requirements and its state.
 Figures name the run that made them. "Open" means not met or not yet
@@ -94,10 +109,10 @@ shown.
 | 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | release run of c0b5adf: grade 8 9,237 (uni) and 9,104 (bi) CTUs/s, grade 7 8,462 and 9,253, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 CTUs/s (known issue 10) |
 | 250 us CTU latency | met in simulation | every top-level case within 250 us; full-length runs of the release run of c0b5adf: worst 206.2, 193.7, 226.6 and 186.9 us |
 | Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 97.0 % (bi) while a CTU is costing, release run of c0b5adf; grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
-| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met | `make release` decides the seed rule from each seed's reports since ac1fe1d, and no routed run has used it yet (Clock and Reset Plan, section 5.5); release 1.0 (89829e6), judged by reading the reports: seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz; seeds 1 and 3 miss the sdram clock by 0.438 and 0.065 ns; round P (44e916b): all four seeds met, worst seed 1 at 112.98 and 125.02 MHz; the release run of bd602e1 missed on seeds 4 and 2 by 0.084 and 0.091 ns (known issue 1) |
-| Hold on every clock, crossings bounded | met on grade 8 | release 1.0: hold on all four seeds (worst 0.263 ns, seed 4), crossings on seeds 4 and 2 (worst bus skew 1.395 ns) |
-| Bitstream packs | met on grade 8 | release 1.0: `make bit` packed seed 4 |
-| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open | round R (f5736ef): seed 2 routed with the core clock met (95.06 MHz) and the sdram clock 0.190 ns short on 3 endpoints; round N (89829e6): seed 2 with the core met (103.89 MHz) and the sdram clock 0.089 ns short (known issue 2) |
+| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met at release 1.0, open at c0b5adf | `make release` decides the seed rule from each seed's reports since ac1fe1d, and no routed run has used it yet (Clock and Reset Plan, section 5.5); release 1.0 (89829e6), judged by reading the reports: seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz; seeds 1 and 3 miss the sdram clock by 0.438 and 0.065 ns; round P (44e916b): all four seeds met, worst seed 1 at 112.98 and 125.02 MHz; the release run of bd602e1 missed on seeds 4 and 2 by 0.084 and 0.091 ns; the release run of c0b5adf did not finish routing on any seed (known issue 1) |
+| Hold on every clock, crossings bounded | met on grade 8 at release 1.0, not run at c0b5adf | release 1.0: hold on all four seeds (worst 0.263 ns, seed 4), crossings on seeds 4 and 2 (worst bus skew 1.395 ns) |
+| Bitstream packs | met on grade 8 at release 1.0, not made at c0b5adf | release 1.0: `make bit` packed seed 4 |
+| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open | c0b5adf: all four seeds placed, none routed; round R (f5736ef): seed 2 routed with the core clock met (95.06 MHz) and the sdram clock 0.190 ns short on 3 endpoints; round N (89829e6): seed 2 with the core met (103.89 MHz) and the sdram clock 0.089 ns short (known issue 2) |
 | Realignment after a lost link clock within 1 ms | met in simulation (default build) | rx_clock_return at bit level: first accepted frame 53.2 us after the clock returns, with no PLL lock on the path (Specification, section 9.2); the forwarded-clock build option keeps the 15 ms PLL relock (known issue 4) |
 | SDRAM read capture calibrated on the board's round trip | met in simulation | `make top-cal`, all 14 runs as intended in the release run of c0b5adf: round trips 0.65 (with random data outside the eye), 1.9, 3.7, 5.1 and 7.0 ns pass, 7.61, 7.7 and 10.5 ns fail calibration and are reported with a FLUSH of reason 6; an sdram reset in traffic recalibrates before the first access; calibration ends 57.684 us after the MODE REGISTER SET at 7.0 ns, checked against 60 us (Verification, section 11) |
 | Every port with pin and I/O standard | met | `make lpf-check` |
@@ -112,8 +127,15 @@ shown.
 The list below gives every missed target, failing check and part not
 yet built, with its reason.
 
-1. **Grade 8: release 1.0 meets two seeds of four.** Release 1.0
-   (89829e6) meets every clock on seeds 4 and 2, and seeds 1 and 3 miss
+1. **Grade 8: the current RTL is not routed, and release 1.0 meets
+   two seeds of four.** In the release run of c0b5adf all four seeds
+   placed legally, but none finished routing in about two hours, with
+   37,319 to 73,133 arcs of about 323,700 left on seeds 1, 2 and 4, and
+   seed 3 making no progress. The placer's estimates of the core clock
+   were 71.06 to 82.30 MHz against 105 MHz. The cause was not traced
+   (`runs/release_run_c0b5adf.md`). So the repairs of c0b5adf have no
+   timed image. Release 1.0 (89829e6) meets every clock on seeds 4
+   and 2, and seeds 1 and 3 miss
    the sdram clock by 0.438 and 0.065 ns in the calibration's accept.
    Round P (44e916b) registered the accept and met every clock on all
    four seeds, with hold and crossings passing on seeds 4 and 2, but was
@@ -142,6 +164,10 @@ yet built, with its reason.
    the same move-mask path). Seeds 1 and 3 were still routing when the
    session's runs ended (`runs/pnr_full_eighth.md`). Grade 8 was not
    placed at f5736ef.
+   At c0b5adf, with 84 % of the logic cells and 76 % of the
+   flip-flops, all four grade-7 seeds placed legally, and none finished
+   routing in 103 to 113 minutes (52,617 to 182,248 arcs left,
+   `runs/release_run_c0b5adf.md`).
 3. **Placement regions.** The floorplan (`constr/sbm.floorplan`) holds
    only the DQ-side registers of both SDRAM channels beside their pins,
    because nextpnr does not time the fixed-phase hops and placed them

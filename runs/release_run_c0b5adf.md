@@ -44,11 +44,61 @@ its coverage-build run too (0009c7b).
 
 ## Layout
 
-LAYOUT_RESULTS
+All eight seeds found a legal placement, grade 7 among them at 84 %
+of the logic cells. The packed design is given below.
+
+| Grade | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|
+| 8, 7 lanes | 68,410 (81 %) | 61,220 (73 %) | 848 | 150 (72 %) | 73 |
+| 7, 8 lanes | 70,497 (84 %) | 63,693 (76 %) | 871 | 150 (72 %) | 82 |
+
+No seed finished routing before the session's runs had to end. The
+router's last progress lines, read at 17:32 UTC, are listed below with
+the placer's estimate of the core and sdram clocks. The estimates come
+before routing and are not a timing result.
+
+| Grade, seed | Placer estimate, core and sdram | Routing time | Arcs left of about 323,700 |
+|---|---|---|---|
+| 8, 1 | 72.96, 78.68 MHz | 6,873 s | 37,319 |
+| 8, 2 | 71.06, 73.25 MHz | 7,258 s | 69,258 |
+| 8, 3 | 76.44, 73.56 MHz | stopped at 2,273 s | 323,736 |
+| 8, 4 (committed) | 82.30, 82.30 MHz | 7,051 s | 73,133 |
+| 7, 1 | 63.65, 59.13 MHz | 6,738 s | 118,951 |
+| 7, 2 | 73.20, 67.88 MHz | 6,801 s | 62,214 |
+| 7, 3 | 74.36, 72.08 MHz | 6,185 s | 52,617 |
+| 7, 4 | 67.67, 78.47 MHz | 6,303 s | 182,248 |
+
+Seed 3 of grade 8 made no progress. Every batch of 1,000 arcs ripped
+up nearly as many, each batch took up to 352 s, and the count of arcs
+left stayed at 323,736 for 2,273 s, so it was stopped at 16:13 to free
+the run for sign-off of the others:
+
+```
+Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
+Info:      10000 |     9822        177 |  989    11 |    323736|     317.60    1920.93|
+Info:      11000 |    10815        184 |  993     7 |    323736|     352.07    2273.01|
+```
+
+The other seeds slowed in the same way as their count fell, with
+single batches of 190 to 600 s (grade 8 seed 1 at 83,404 arcs, grade 7
+seed 4 throughout). The release run of bd602e1 routed its seeds in up
+to 5,733 s beside other routing runs, and release 1.0 routed its four
+seeds within its 72-minute run. This suggests that the netlist of
+c0b5adf is harder to route, although CI and the release simulations
+shared the machine for the first two hours of routing. The cause was
+not traced. The beat-pair fills, which
+doubled the window caches' distributed RAM and widened the fill bus to
+143 bits, are the largest change in the netlist. A window cache placed
+alone still reaches 188.50 to 193.35 MHz and a lane 173.70 to
+186.12 MHz on seeds 1 to 3 (`make window-ooc` on the RTL of c0b5adf,
+against 140 MHz), so neither unit is slow on its own.
 
 ## What failed
 
-FAILED_ITEMS
+- No seed of either grade routed, so the release rule (every clock
+  and hold on the committed seed and one other) was not met and
+  `make release` did not reach its sign-off and bitstream steps.
+- fill_rate is a listed miss (README, known issue 13).
 
 ## Not checked
 
