@@ -927,43 +927,28 @@ int main(int argc, char **argv)
         tb.run();
         check.expect(tb.reports == 2, "restart before a header: %d reports", tb.reports);
     }
-    {   // A flush after the last CTU of a picture. Grants follow the
-        // guess before the next picture starts in the other bank, and
-        // every task must still read its own CTU's window.
+    // A flush after the last CTU of a picture. Grants follow the guess
+    // before the next picture starts in the other bank, and every task
+    // must still read its own CTU's window. A picture start two clocks
+    // after the flush comes before the guessed window is resident, so
+    // the pointer must move to the picture just loaded and the first
+    // grant name its CTU (0, 0) with no refetch.
+    for (long hold : {1500L, 2L}) {
         Config cfg;
-        cfg.name = "flush between pictures";
+        cfg.name = hold > 2 ? "flush between pictures" : "flush between pictures, quick picture start";
         add_picture(cfg, {0, 50, 800, 512, 128, false});
         add_picture(cfg, {1, 51, 801, 512, 256, false});
         for (auto &c : cfg.ctus)
             c.ntask = random_cus(2, 8);
         cfg.flush_at = 6000;
         cfg.after_flush = 8;
-        cfg.load_after_flush = 1500;
+        cfg.load_after_flush = hold;
         Tb tb(check, cfg);
         tb.run();
-        check.expect(tb.guess_grants > 0, "flush between pictures: no grant before the picture start");
-        check.expect(tb.reports == 12 && tb.flushed_reports == 0, "flush between pictures: %d reports, %d flushed",
+        if (hold > 2)
+            check.expect(tb.guess_grants > 0, "%s: no grant before the picture start", cfg.name);
+        check.expect(tb.reports == 12 && tb.flushed_reports == 0, "%s: %d reports, %d flushed", cfg.name,
                      tb.reports, tb.flushed_reports);
-    }
-    {   // The same flush, with the next picture start arriving a few
-        // clocks after it, before the guessed picture's window is resident.
-        // The pointer must move to the picture just loaded, so that the
-        // first grant after it names that picture's CTU (0, 0) and no
-        // header has to refetch its window.
-        Config cfg;
-        cfg.name = "flush between pictures, quick picture start";
-        add_picture(cfg, {0, 50, 800, 512, 128, false});
-        add_picture(cfg, {1, 51, 801, 512, 256, false});
-        for (auto &c : cfg.ctus)
-            c.ntask = random_cus(2, 8);
-        cfg.flush_at = 6000;
-        cfg.after_flush = 8;
-        cfg.load_after_flush = 2;
-        Tb tb(check, cfg);
-        tb.run();
-        check.expect(tb.reports == 12 && tb.flushed_reports == 0,
-                     "flush between pictures, quick picture start: %d reports, %d flushed", tb.reports,
-                     tb.flushed_reports);
     }
     {   // Training before the first header, then a picture of one CTU
         // whose header is lost, then the next picture in the other bank.
