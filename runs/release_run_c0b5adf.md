@@ -93,6 +93,17 @@ alone still reaches 188.50 to 193.35 MHz and a lane 173.70 to
 186.12 MHz on seeds 1 to 3 (`make window-ooc` on the RTL of c0b5adf,
 against 140 MHz), so neither unit is slow on its own.
 
+The picture is grade-8 seed 4, from a placement-only rerun of the same
+netlist and seed (`--no-route`), which gave the same placer estimates.
+Its colours are those of the earlier records: caches red, lanes orange,
+derivation green, scheduler, collector and CTU store blue, store
+manager and SDRAM channels purple, link cyan. Most of the window caches
+fill the upper left, but part of them sits at the right edge beside the
+store manager, so some cache logic lies across the die from the rest.
+Whether that is where the router is congested was not checked.
+
+![placement](release_run_c0b5adf.png)
+
 ## What failed
 
 - No seed of either grade routed, so the release rule (every clock
@@ -103,7 +114,6 @@ against 140 MHz), so neither unit is slow on its own.
 ## Not checked
 
 - No seed of either grade routed, so setup, hold and crossings were
-  not checked on the routed design, no bitstream was packed and no
-  placement picture was made.
+  not checked on the routed design and no bitstream was packed.
 - The placer's timing figures are estimates before routing and are
   given only to show how far each seed was from its clocks.
