@@ -221,6 +221,9 @@ def run_case(name, variant, binary, args):
     return name, variant, status == 0, detail + wall
 
 
+COVERAGE_OF = {"coverage": "word", "coverage_bit": "bit"}
+
+
 def label_of(name, variant):
     return name if variant == "word" else f"{name}@{variant}"
 
@@ -243,10 +246,11 @@ def read_misses(path):
 # ---- verdict ------------------------------------------------------
 def summarize(results, misses, partial):
     """Report lines and exit status for (label, passed, detail) results."""
-    # The coverage build runs the word-level testbench, so a word-level
-    # miss stands for its coverage run too.
+    # A coverage run is the word-level or bit-level run with coverage
+    # on, so the miss listed for that run stands for it too.
     def entry(label):
-        return label[:-len("@coverage")] if label.endswith("@coverage") else label
+        name, _, variant = label.partition("@")
+        return label_of(name, COVERAGE_OF.get(variant, variant or "word"))
 
     passed = [label for label, ok, _ in results if ok]
     listed = [label for label, ok, _ in results if not ok and entry(label) in misses]

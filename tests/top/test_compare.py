@@ -241,6 +241,9 @@ def main():
         ("unlisted failure in the coverage build", [("a@coverage", False, "x"), ("b@coverage", False, "x")],
          misses, 1),
         ("listed bit-level miss in the coverage build", [("b@coverage", False, "x")], {"b@bit": "reason"}, 1),
+        ("listed bit-level miss in the bit-level coverage run", [("b@coverage_bit", False, "x")],
+         {"b@bit": "reason"}, 0),
+        ("unlisted failure in the bit-level coverage run", [("b@coverage_bit", False, "x")], misses, 1),
     ]
     for name, results, listed, wanted in verdicts:
         lines, status = summarize(results, listed, False)
