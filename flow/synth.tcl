@@ -11,10 +11,23 @@ foreach file $::env(SBM_RTL) {
 }
 hierarchy -top $top -chparam LANES $::env(LANES) -chparam GRADE $::env(GRADE)
 
-# unit reset copies stay apart
+# Unit reset copies and reset synchronizers stay apart. Synchronizers
+# with the same clock and asynchronous input are equal logic, and
+# without keep one register drove both SDRAM channels' resets, and both
+# gearing starts, across the die. The chain registers of the flattened
+# design are counted here and again in the netlist.
 yosys proc
 setattr -set keep 1 {sbm_reset_local/t:$adff}
 select -assert-min 1 sbm_reset_local/a:keep
+setattr -set keep 1 {sbm_reset_sync/t:$adff}
+select -assert-min 1 sbm_reset_sync/a:keep
+design -push-copy
+flatten
+select {t:$adff} {a:src=*sbm_reset_sync.v*} %i
+select -assert-min 1 %
+write_json -selected $out/reset_syncs.json
+select -clear
+design -pop
 
 # The control units are mapped apart from the datapath. ABC9 maps a
 # module against its own longest path and relaxes every shorter one up
@@ -47,4 +60,5 @@ tee -q -o $out/hierarchy.txt stat -top $top
 # cells each. The chains are rewritten to need neither where that keeps
 # the logic.
 exec python3 flow/carry_chains.py $out/mapped.json $out/netlist.json >@ stdout
+exec python3 flow/reset_syncs.py $out/reset_syncs.json $out/netlist.json >@ stdout
 file delete $out/mapped.json
