@@ -10,8 +10,8 @@ DESIGN      := g$(GRADE)-l$(LANES)
 SEEDS       ?= 1 2 3 4
 ROUTER      ?= router1
 PLACER      ?= static
-PNR_VARIANT := $(if $(filter static,$(PLACER)),,-$(PLACER))$(if $(filter router1,$(ROUTER)),,-$(ROUTER))
 FLOORPLAN   ?= constr/sbm.floorplan
+PNR_VARIANT := $(if $(filter static,$(PLACER)),,-$(PLACER))$(if $(filter router1,$(ROUTER)),,-$(ROUTER))$(if $(filter constr/sbm.floorplan,$(FLOORPLAN)),,-$(basename $(notdir $(FLOORPLAN))))
 PNR_REGIONS := $(if $(filter none,$(FLOORPLAN)),,$(FLOORPLAN) flow/floorplan.py)
 
 .PHONY: synth pack pnr pnr-seeds bit lint-top flow-stage-test flow-carry-test
@@ -36,7 +36,7 @@ LINT_TARGETS += lint-top
 # ---- synthesis ----------------------------------------------------
 synth:
 	$(STAGE) synth-$(DESIGN) --build $(FLOW_BUILD) \
-	    --inputs $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/srst_select.py flow/carry_chains.py --tools yosys \
+	    --inputs $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/srst_select.py flow/carry_chains.py flow/reset_syncs.py --tools yosys \
 	    --env SBM_TOP=sbm_top LANES=$(LANES) GRADE=$(GRADE) "SBM_RTL=$(RTL_FILES)" \
 	    -- sh -c 'yosys -q -l $$STAGE_DIR/synth.log -c flow/synth.tcl'
 
