@@ -92,3 +92,11 @@ flow-stage-test:
 	bash flow/stage_test.sh $(BUILD)/flow-stage-test
 
 TEST_TARGETS += flow-stage-test
+
+# ---- reset synchronizer check self-test ---------------------------
+# Kept synchronizers pass with every chain flip-flop counted, a unit
+# kept as its own module counted per instance, and merged ones fail.
+flow-reset-syncs-test:
+	sh flow/reset_syncs_test.sh $(BUILD)/flow-reset-syncs-test
+
+TEST_TARGETS += flow-reset-syncs-test
