@@ -75,9 +75,20 @@ c0b5adf passed every simulation target, but none of its eight seeds
 finished routing before the session's runs had to end, so it was not
 signed off and made no bitstream (`runs/release_run_c0b5adf.md`, known
 issue 1). The placed figures below are therefore those of release 1.0
-and earlier rounds, whose RTL lacks these mends. The commits after
-c0b5adf change tests, documents and run records only, and `.ci/run`
-passed on a clean clone of 2a92c77.
+and earlier rounds, whose RTL lacks these mends.
+
+The ninth full-size run (`runs/pnr_full_ninth.md`) routed c0b5adf's
+netlist again on a quiet machine and it stalled as before, so the load
+was not the cause. Two causes were found and fixed in the flow, not in
+the RTL: synthesis had merged equal reset synchronizers (one register
+drove both gearing starts across the die, and both SDRAM channels'
+resets), and the placer had stacked both window caches' fill buffers,
+rotators and lane ports in one area that router2's congestion map showed
+as the only hot spot. Since 0c15928 synthesis keeps every synchronizer
+and checks the count, and since 6335f05 the floorplan holds each
+cache's block RAM in rows of its own. Routing of the new netlist had not
+finished on any seed when the session's runs had to end (known issue
+1). The RTL has not changed since c0b5adf.
 
 Since 89829e6 the figures below come from the commit named with each,
 and `runs/` holds the records. The RTL changes are, in order:
@@ -89,6 +100,7 @@ and `runs/` holds the records. The RTL changes are, in order:
 | 636b879, f266124 | four-to-one LUT4 and PFUMX cell in the lane and the fill; carry chain rewrite after synthesis | round Q, release run of bd602e1 |
 | f5736ef | lane delay lines in distributed RAM | round R, grade 7 only |
 | 6caee18, 0758ec1, 7d2cda8, d2f863f, 853ea94, 1be26ac, 6cf6ebf, 6e942f9 | grants that follow the host's headers and pictures; FLUSH count of occupied slots; calibration search past short runs; pulse synchronizer without reset; collector take without reset; per-side FIFO reset synchronizers; done-queue push a clock ahead; beat-pair fills | release run of c0b5adf, placed but not routed |
+| 0c15928, 6335f05 (flow, not RTL) | reset synchronizers kept apart by synthesis; each window cache's block RAM in rows of its own | ninth run, round T: placed, routing unfinished |
 
 Round P (44e916b) met every clock on all four grade-8 seeds, with hold
 and crossings passing on seeds 4 and 2 (`runs/pnr_full_eighth.md`), the
@@ -109,10 +121,10 @@ shown.
 | 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | release run of c0b5adf: grade 8 9,237 (uni) and 9,104 (bi) CTUs/s, grade 7 8,462 and 9,253, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 CTUs/s (known issue 10) |
 | 250 us CTU latency | met in simulation | every top-level case within 250 us; full-length runs of the release run of c0b5adf: worst 206.2, 193.7, 226.6 and 186.9 us |
 | Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 97.0 % (bi) while a CTU is costing, release run of c0b5adf; grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
-| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met at release 1.0, open at c0b5adf | `make release` decides the seed rule from each seed's reports since ac1fe1d, and no routed run has used it yet (Clock and Reset Plan, section 5.5); release 1.0 (89829e6), judged by reading the reports: seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz; seeds 1 and 3 miss the sdram clock by 0.438 and 0.065 ns; round P (44e916b): all four seeds met, worst seed 1 at 112.98 and 125.02 MHz; the release run of bd602e1 missed on seeds 4 and 2 by 0.084 and 0.091 ns; the release run of c0b5adf did not finish routing on any seed (known issue 1) |
-| Hold on every clock, crossings bounded | met on grade 8 at release 1.0, not run at c0b5adf | release 1.0: hold on all four seeds (worst 0.263 ns, seed 4), crossings on seeds 4 and 2 (worst bus skew 1.395 ns) |
-| Bitstream packs | met on grade 8 at release 1.0, not made at c0b5adf | release 1.0: `make bit` packed seed 4 |
-| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open | c0b5adf: all four seeds placed, none routed; round R (f5736ef): seed 2 routed with the core clock met (95.06 MHz) and the sdram clock 0.190 ns short on 3 endpoints; round N (89829e6): seed 2 with the core met (103.89 MHz) and the sdram clock 0.089 ns short (known issue 2) |
+| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met at release 1.0, open for the current RTL (c0b5adf) | `make release` decides the seed rule from each seed's reports since ac1fe1d, and no routed run has used it yet (Clock and Reset Plan, section 5.5); release 1.0 (89829e6), judged by reading the reports: seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz; seeds 1 and 3 miss the sdram clock by 0.438 and 0.065 ns; round P (44e916b): all four seeds met, worst seed 1 at 112.98 and 125.02 MHz; the release run of bd602e1 missed on seeds 4 and 2 by 0.084 and 0.091 ns; the release run of c0b5adf and the ninth run (rounds S and T, up to 0c15928 and 6335f05) did not finish routing on any seed (known issue 1) |
+| Hold on every clock, crossings bounded | met on grade 8 at release 1.0, not run on the current RTL | release 1.0: hold on all four seeds (worst 0.263 ns, seed 4), crossings on seeds 4 and 2 (worst bus skew 1.395 ns) |
+| Bitstream packs | met on grade 8 at release 1.0, not made for the current RTL | release 1.0: `make bit` packed seed 4 |
+| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open | c0b5adf and round T (6335f05): all four seeds placed, none routed; round R (f5736ef): seed 2 routed with the core clock met (95.06 MHz) and the sdram clock 0.190 ns short on 3 endpoints; round N (89829e6): seed 2 with the core met (103.89 MHz) and the sdram clock 0.089 ns short (known issue 2) |
 | Realignment after a lost link clock within 1 ms | met in simulation (default build) | rx_clock_return at bit level: first accepted frame 53.2 us after the clock returns, with no PLL lock on the path (Specification, section 9.2); the forwarded-clock build option keeps the 15 ms PLL relock (known issue 4) |
 | SDRAM read capture calibrated on the board's round trip | met in simulation | `make top-cal`, all 14 runs as intended in the release run of c0b5adf: round trips 0.65 (with random data outside the eye), 1.9, 3.7, 5.1 and 7.0 ns pass, 7.61, 7.7 and 10.5 ns fail calibration and are reported with a FLUSH of reason 6; an sdram reset in traffic recalibrates before the first access; calibration ends 57.684 us after the MODE REGISTER SET at 7.0 ns, checked against 60 us (Verification, section 11) |
 | Every port with pin and I/O standard | met | `make lpf-check` |
@@ -129,12 +141,30 @@ yet built, with its reason.
 
 1. **Grade 8: the current RTL is not routed, and release 1.0 meets
    two seeds of four.** In the release run of c0b5adf all four seeds
-   placed legally, but none finished routing in about two hours, with
-   37,319 to 73,133 arcs of about 323,700 left on seeds 1, 2 and 4, and
-   seed 3 making no progress. The placer's estimates of the core clock
-   were 71.06 to 82.30 MHz against 105 MHz. The cause was not traced
-   (`runs/release_run_c0b5adf.md`). So the repairs of c0b5adf have no
-   timed image. Release 1.0 (89829e6) meets every clock on seeds 4
+   placed legally, but none finished routing in about two hours
+   (`runs/release_run_c0b5adf.md`). Routed again on a quiet machine
+   (round S of `runs/pnr_full_ninth.md`) the same seeds behaved the same
+   way, with 17,813 to 56,652 arcs of about 323,700 still left after
+   11,700 to 14,100 s on seeds 1, 2 and 4 and none on seed 3. Two causes
+   were found. Synthesis had merged equal reset synchronizers, so one
+   register drove both gearing starts across the die (router1 spent
+   seed 4's first 8,000 iterations on four arcs of it) and both SDRAM
+   channels' resets; 0c15928 keeps them and checks the count. And the
+   placer had stacked both window caches' fill buffers, rotators and
+   lane ports in one area, the only hot spot of router2's congestion
+   map; 6335f05 holds each cache's block RAM in rows of its own. With
+   both (round T), seeds 2 and 4 had 59,107 and 91,170 arcs left after
+   3,400 s of routing against 129,564 and 142,572 in round S, but no
+   seed finished before the session's runs had to end, and seeds 1
+   and 3 stalled at their first arcs as round S's seeds 3 and 4 had, for
+   a reason not traced. The placer's core-clock estimates stayed at 73
+   to 91 MHz against 105 MHz. So the repairs of c0b5adf have no timed
+   image. Next: route round T's seeds 2 and 4 to the end on a machine
+   with nothing else running, trace the first-arc stall with a `--debug`
+   route of seed 1's placement, and place the netlist without the
+   beat-pair fills or without the lanes' distributed-RAM delay lines to
+   see which of the two adds the congestion.
+   Release 1.0 (89829e6) meets every clock on seeds 4
    and 2, and seeds 1 and 3 miss
    the sdram clock by 0.438 and 0.065 ns in the calibration's accept.
    Round P (44e916b) registered the accept and met every clock on all
@@ -145,6 +175,9 @@ yet built, with its reason.
    seed 2 (core, -0.091 ns, the collector's reset copy into its
    candidate take), so it made no release, although seeds 1 and 3 met
    every clock and hold passed on all four (`runs/release_run_bd602e1.md`).
+   Their synthesis did not keep the reset synchronizers either, so
+   they were probably merged there too; those netlists were not
+   checked.
 2. **Grade 7 not closed on the current design.** With the trained
    receiver and the calibration the eight-lane image filled 86 % of the
    logic cells and 79 % of the flip-flops (89829e6). Rounds N and O
@@ -168,10 +201,19 @@ yet built, with its reason.
    flip-flops, all four grade-7 seeds placed legally, and none finished
    routing in 103 to 113 minutes (52,617 to 182,248 arcs left,
    `runs/release_run_c0b5adf.md`).
+   In round T (0c15928 with the floorplan of 6335f05) all four grade-7
+   seeds placed again, with core-clock estimates of 58 to 72 MHz against
+   95 MHz, and none had finished routing when the session's runs ended
+   (120,332 to 188,519 arcs left after 3,400 to 4,300 s of routing, `runs/pnr_full_ninth.md`).
 3. **Placement regions.** The floorplan (`constr/sbm.floorplan`) holds
-   only the DQ-side registers of both SDRAM channels beside their pins,
+   the DQ-side registers of both SDRAM channels beside their pins,
    because nextpnr does not time the fixed-phase hops and placed them
-   across the die. Regions for the control units (five boxes in the
+   across the die, and since 6335f05 the block RAM of each window cache
+   in rows of its own (list 0 in row 22, list 1 in rows 70 and 82).
+   Boxes over each cache's whole logic (about 15,000 cells) were tried
+   first and no run of eight finished strict legalisation in 30 to 49
+   minutes (`runs/pnr_full_ninth.md`). Whether the bank rows lower the
+   congestion enough to route has not been shown (known issue 1). Regions for the control units (five boxes in the
    third run, four looser ones in the fourth) did not legalise in 20
    minutes and were dropped. On round Q's grade-7 netlist the HeAP
    placer found no legal placement with the regions or without them. The calibration sequencer of channel A is not held
