@@ -71,7 +71,11 @@ opposite edges of the die, and a single release register's route into
 both channels' reset copies missed the sdram clock on a grade-7
 placement. The two releases may fall one clock apart, which nothing
 relies on, because the channels share no sdram-domain logic and each
-meets the core only through its own crossings. Configuration loads the
+meets the core only through its own crossings. Synthesis would merge
+such equal synchronizers (it did so in the netlist of c0b5adf), so
+the flow marks their chain registers keep and fails synthesis when the
+netlist holds a different number of chain flip-flops than the design
+(``flow/reset_syncs.py``). Configuration loads the
 chain asserted, so a domain whose clock has not started stays in reset.
 The table below lists what asserts each reset and what a reset of that
 domain alone does. The host sees the outcome given in the interface

@@ -143,6 +143,19 @@ the sdram clock and the capture clocks, so without the boxes it placed
 those registers for their timed side only, and one placement put
 channel B's half-cycle output registers 55 columns from their pins.
 
+The same set holds the block RAM of each window cache in rows of its
+own: list 0's 36 banks in block RAM row 22, list 1's in rows 70 and 82,
+leaving row 46 to the CTU store. The die has block RAM in rows 22, 46,
+70 and 82 (52 sites each) and multipliers in rows 10, 34 and 58. Without
+these boxes the placer spread both caches' banks over rows 22, 46 and
+70 and stacked both caches' fill buffers, rotators and lane ports in one
+area of the upper left, the only hot spot of router2's congestion map,
+and no seed routed (``runs/pnr_full_ninth.md``). Each bank box holds
+108 cells; boxes over each cache's whole logic (about 15,000 cells) did
+not finish strict legalisation in 30 to 49 minutes. Whether the bank
+boxes are enough for the design to route was not shown: no seed with
+them had finished routing when that run ended.
+
 Regions for the control units were tried in the third and fourth
 full-size runs (five boxes, then four looser ones) and did not legalise
 within 20 minutes, so they were dropped. The static placer keeps most
