@@ -79,16 +79,19 @@ and earlier rounds, whose RTL lacks these mends.
 
 The ninth full-size run (`runs/pnr_full_ninth.md`) routed c0b5adf's
 netlist again on a quiet machine and it stalled as before, so the load
-was not the cause. Two causes were found and fixed in the flow, not in
-the RTL: synthesis had merged equal reset synchronizers (one register
+was not the cause. Two causes were found, and the flow, not the RTL,
+now addresses both: synthesis had merged equal reset synchronizers (one register
 drove both gearing starts across the die, and both SDRAM channels'
 resets), and the placer had stacked both window caches' fill buffers,
 rotators and lane ports in one area that router2's congestion map showed
-as the only hot spot. Since 0c15928 synthesis keeps every synchronizer
+as the only hot spot. Whether that is enough to route is not yet
+shown. Since 0c15928 synthesis keeps every synchronizer
 and checks the count, and since 6335f05 the floorplan holds each
 cache's block RAM in rows of its own. Routing of the new netlist had not
 finished on any seed when the session's runs had to end (known issue
-1). The RTL has not changed since c0b5adf.
+1). The RTL has not changed since c0b5adf, and `.ci/run` passed on a
+clean clone of 2c6534c; the commits after it change documents and run
+records only.
 
 Since 89829e6 the figures below come from the commit named with each,
 and `runs/` holds the records. The RTL changes are, in order:
@@ -304,7 +307,8 @@ yet built, with its reason.
     1,182 s (19.7 minutes) with an empty HOME, against the aim of 20
     minutes, while no other runs were using the machine. On a clean
     clone of 2a92c77 it passed in 3,152 s beside seven place-and-route
-    runs, so that figure is not comparable. The cases added since
+    runs, and on a clean clone of 2c6534c in 3,056 s beside ten, so
+    those figures are not comparable. The cases added since
     d13a036 (seven top-level cases, the grade-7 fill run and the
     calibration cases) have not been timed on a quiet machine.
 13. **Window fill times just above F3 and F2.** Fills are merged as
