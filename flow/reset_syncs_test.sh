@@ -4,9 +4,10 @@
 # ===================================================================
 # Two synchronizers on the same clock and input at the top, and a unit
 # kept as a module of its own with one synchronizer, instanced twice.
-# With keep on the chain registers (as flow/synth.tcl sets it) the check
-# must pass with 12 of 12 flip-flops; without it synthesis merges the
-# equal chains and the check must fail.
+# The keep and the count are the procedures of flow/reset_syncs.tcl that
+# flow/synth.tcl runs. With keep on the chain registers the check must
+# pass with 12 of 12 flip-flops; without it synthesis merges the equal
+# chains and the check must fail.
 set -eu
 out=$1
 rm -rf "$out" && mkdir -p "$out"
@@ -34,14 +35,9 @@ read_verilog rtl/common/sbm_reset_sync.v
 read_verilog $out/pair.v
 hierarchy -top pair
 yosys proc
-if {$keep} { setattr -set keep 1 {sbm_reset_sync/t:\$adff} }
-design -push-copy
-flatten
-select {t:\$adff} {a:src=*sbm_reset_sync.v*} %i
-select -assert-min 1 %
-write_json -selected $dir/reset_syncs.json
-select -clear
-design -pop
+source flow/reset_syncs.tcl
+if {$keep} { reset_syncs_keep }
+reset_syncs_count $dir
 setattr -mod -set keep_hierarchy 1 unit
 synth_ecp5 -top pair -nowidelut -json $dir/netlist.json
 TCL

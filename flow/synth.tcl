@@ -19,15 +19,9 @@ hierarchy -top $top -chparam LANES $::env(LANES) -chparam GRADE $::env(GRADE)
 yosys proc
 setattr -set keep 1 {sbm_reset_local/t:$adff}
 select -assert-min 1 sbm_reset_local/a:keep
-setattr -set keep 1 {sbm_reset_sync/t:$adff}
-select -assert-min 1 sbm_reset_sync/a:keep
-design -push-copy
-flatten
-select {t:$adff} {a:src=*sbm_reset_sync.v*} %i
-select -assert-min 1 %
-write_json -selected $out/reset_syncs.json
-select -clear
-design -pop
+source flow/reset_syncs.tcl
+reset_syncs_keep
+reset_syncs_count $out
 
 # The control units are mapped apart from the datapath. ABC9 maps a
 # module against its own longest path and relaxes every shorter one up

@@ -36,7 +36,7 @@ LINT_TARGETS += lint-top
 # ---- synthesis ----------------------------------------------------
 synth:
 	$(STAGE) synth-$(DESIGN) --build $(FLOW_BUILD) \
-	    --inputs $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/srst_select.py flow/carry_chains.py flow/reset_syncs.py --tools yosys \
+	    --inputs $(RTL_FILES) $(RTL_HEADERS) flow/synth.tcl flow/srst_select.py flow/carry_chains.py flow/reset_syncs.tcl flow/reset_syncs.py --tools yosys \
 	    --env SBM_TOP=sbm_top LANES=$(LANES) GRADE=$(GRADE) "SBM_RTL=$(RTL_FILES)" \
 	    -- sh -c 'yosys -q -l $$STAGE_DIR/synth.log -c flow/synth.tcl'
 
