@@ -90,8 +90,11 @@ and checks the count, and since 6335f05 the floorplan holds each
 cache's block RAM in rows of its own. Routing of the new netlist had not
 finished on any seed when the session's runs had to end (known issue
 1). The RTL has not changed since c0b5adf, and `.ci/run` passed on a
-clean clone of 2c6534c; the commits after it change documents and run
-records only.
+clean clone of 2c6534c. The commits after it change documents and run
+records, except 486c19b, which moves the synchronizer keep and count
+into a Tcl file that synthesis and its self-test share; after it the
+self-test and the front of synthesis on the grade-8 RTL (144 chain
+bits) were rerun, but not CI or a whole synthesis.
 
 Since 89829e6 the figures below come from the commit named with each,
 and `runs/` holds the records. The RTL changes are, in order:
