@@ -143,18 +143,32 @@ the sdram clock and the capture clocks, so without the boxes it placed
 those registers for their timed side only, and one placement put
 channel B's half-cycle output registers 55 columns from their pins.
 
-The same set holds the block RAM of each window cache in rows of its
-own: list 0's 36 banks in block RAM row 22, list 1's in rows 70 and 82,
-leaving row 46 to the CTU store. The die has block RAM in rows 22, 46,
-70 and 82 (52 sites each) and multipliers in rows 10, 34 and 58. Without
-these boxes the placer spread both caches' banks over rows 22, 46 and
-70 and stacked both caches' fill buffers, rotators and lane ports in one
-area of the upper left, the only hot spot of router2's congestion map,
-and no seed routed (``runs/pnr_full_ninth.md``). Each bank box holds
-108 cells; boxes over each cache's whole logic (about 15,000 cells) did
-not finish strict legalisation in 30 to 49 minutes. Whether the bank
-boxes are enough for the design to route was not shown: no seed with
-them had finished routing when that run ended.
+The same set holds the block RAM of each window cache in two block RAM
+rows within columns 2 to 60: list 0's 36 banks in rows 22 and 46, list
+1's in rows 70 and 82. The die has block RAM in rows 22, 46, 70 and 82
+(52 sites each) and multipliers in rows 10, 34 and 58. A cache reads all
+36 banks on both ports every clock (576 bits to its rotators), writes
+288 bits of fill data to all of them and sends each bank column and row
+its address part, so its logic gathers around its banks, and the size
+of that area sets how much of the traffic one band of rows has to carry.
+
+The forms below were placed and routed in the ninth and tenth
+full-size runs (``runs/pnr_full_ninth.md``, ``runs/pnr_full_tenth.md``),
+and ``flow/wire_demand.py`` gave each placement's wire-demand estimate. Without bank boxes the placer spread
+both caches' banks over rows 22, 46 and 70 and stacked both caches'
+fill buffers, rotators and lane ports in one area of the upper left,
+the only hot spot of router2's congestion map, and no seed routed
+(``runs/pnr_full_ninth.md``). With each cache's banks in a row of its
+own (list 0 in row 22, list 1 in rows 70 and 82) the caches separated,
+but list 0's banks spanned 85 columns and its traffic ran along a band
+a few rows high, where the estimate peaked (178.2 on seed 4). In two
+rows on the left half the peak is 136.7 and no cache net leads the
+hottest tiles; list 1 on the right half instead gave 152.2. With the
+committed form all four grade-8 seeds routed, in 80 to 122 minutes, and
+three of them met every clock; with one row no seed had finished in up
+to 74 minutes of routing, and two had stalled at their first arcs. Each
+bank box holds 108 cells; boxes over each cache's whole logic (about
+15,000 cells) did not finish strict legalisation in 30 to 49 minutes.
 
 Regions for the control units were tried in the third and fourth
 full-size runs (five boxes, then four looser ones) and did not legalise
