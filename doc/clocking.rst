@@ -229,9 +229,12 @@ Gearing ready                   ref    tx     reset release  3
 Gearing stop and reset          ref    edge   exception
 ==============================  =====  =====  =============  ====  =========
 
-The calibration rows have not yet been routed in the whole design, so
-their skews are left open. In the routed stand-in top level of ``make
-mem-signoff-trial`` their worst bus skew is 1.187 ns of 8 ns.
+The table leaves the calibration rows' skews open. In the tenth
+full-size run (``runs/pnr_full_tenth.md``), over its four grade-8 seeds
+and both channels, the worst bus skews are 1.250 ns for the status, 1.331 ns for
+the bit result and 0.666 ns for the bit index, each of 8 ns. In the
+routed stand-in top level of ``make mem-signoff-trial`` their worst bus
+skew is 1.187 ns of 8 ns.
 
 The store manager's ``wbuf_over_quarter`` output reaches both channels'
 ports, but no channel register reads it (SDRAM Channels, section 4), so

@@ -74,27 +74,35 @@ passes now (Verification, sections 9.6 and 11). The release run of
 c0b5adf passed every simulation target, but none of its eight seeds
 finished routing before the session's runs had to end, so it was not
 signed off and made no bitstream (`runs/release_run_c0b5adf.md`, known
-issue 1). The placed figures below are therefore those of release 1.0
-and earlier rounds, whose RTL lacks these mends.
+issue 1).
 
-The ninth full-size run (`runs/pnr_full_ninth.md`) routed c0b5adf's
-netlist again on a quiet machine and it stalled as before, so the load
-was not the cause. Two causes were found, and the flow, not the RTL,
-now addresses both: synthesis had merged equal reset synchronizers (one register
-drove both gearing starts across the die, and both SDRAM channels'
-resets), and the placer had stacked both window caches' fill buffers,
-rotators and lane ports in one area that router2's congestion map showed
-as the only hot spot. Whether that is enough to route is not yet
-shown. Since 0c15928 synthesis keeps every synchronizer
-and checks the count, and since 6335f05 the floorplan holds each
-cache's block RAM in rows of its own. Routing of the new netlist had not
-finished on any seed when the session's runs had to end (known issue
-1). The RTL has not changed since c0b5adf, and `.ci/run` passed on a
-clean clone of 2c6534c. The commits after it change documents and run
-records, except 486c19b, which moves the synchronizer keep and count
-into a Tcl file that synthesis and its self-test share; after it the
-self-test and the front of synthesis on the grade-8 RTL (144 chain
-bits) were rerun, but not CI or a whole synthesis.
+The ninth full-size run (`runs/pnr_full_ninth.md`) found two causes of
+the stalls, and the flow, not the RTL, addresses both: since 0c15928
+synthesis keeps every reset synchronizer apart and checks the count (one
+merged register had driven both gearing starts across the die and both
+SDRAM channels' resets), and the floorplan holds each window cache's
+block RAM in rows of its own, so that the two caches are no longer
+stacked in one area.
+
+**The current RTL routes and meets timing on grade 8** (tenth run,
+`runs/pnr_full_tenth.md`). With one row of banks a cache's traffic ran
+along a band a few rows high, where the placement's wire-demand
+estimate (`flow/wire_demand.py`) peaked. Since e1b5db0 each cache's 36
+banks sit in two block RAM rows on the left half of the die (peak 136.7
+against 178.2 on seed 4). `make pnr` on all four seeds of the netlist
+synthesized from af86fb1 (equal to 0c15928's) routed every seed, in
+4,810 to 7,291 s of routing. Seeds 4 (the committed seed), 2 and 3 meet every
+clock, hold and the crossing checks. Seed 4 reaches 119.20 MHz core and
+137.34 MHz sdram, and `make bit` packed it. Seed 1 misses the core
+clock by 0.313 ns on four endpoints of the collector's round-robin. So
+the seed rule holds on the flow's own stage folders. `make release`,
+which rebuilds everything from an empty build folder and runs the
+release simulations, was not run at this commit, so no new release is
+declared. The RTL has not changed since c0b5adf, whose release run
+passed every simulation target, and `.ci/run` passed on a clean clone
+of af86fb1 (2,891 s) and of e1b5db0 (2,728 s), both beside
+place-and-route runs. The commits after e1b5db0 change documents and
+run records only.
 
 Since 89829e6 the figures below come from the commit named with each,
 and `runs/` holds the records. The RTL changes are, in order:
@@ -107,6 +115,7 @@ and `runs/` holds the records. The RTL changes are, in order:
 | f5736ef | lane delay lines in distributed RAM | round R, grade 7 only |
 | 6caee18, 0758ec1, 7d2cda8, d2f863f, 853ea94, 1be26ac, 6cf6ebf, 6e942f9 | grants that follow the host's headers and pictures; FLUSH count of occupied slots; calibration search past short runs; pulse synchronizer without reset; collector take without reset; per-side FIFO reset synchronizers; done-queue push a clock ahead; beat-pair fills | release run of c0b5adf, placed but not routed |
 | 0c15928, 6335f05 (flow, not RTL) | reset synchronizers kept apart by synthesis; each window cache's block RAM in rows of its own | ninth run, round T: placed, routing unfinished |
+| e1b5db0 (flow, not RTL) | each window cache's block RAM in two rows on the left half | tenth run, round U: all four grade-8 seeds routed, seeds 4, 2 and 3 pass every check |
 
 Round P (44e916b) met every clock on all four grade-8 seeds, with hold
 and crossings passing on seeds 4 and 2 (`runs/pnr_full_eighth.md`), the
@@ -127,10 +136,10 @@ shown.
 | 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | release run of c0b5adf: grade 8 9,237 (uni) and 9,104 (bi) CTUs/s, grade 7 8,462 and 9,253, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 CTUs/s (known issue 10) |
 | 250 us CTU latency | met in simulation | every top-level case within 250 us; full-length runs of the release run of c0b5adf: worst 206.2, 193.7, 226.6 and 186.9 us |
 | Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 97.0 % (bi) while a CTU is costing, release run of c0b5adf; grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
-| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met at release 1.0, open for the current RTL (c0b5adf) | `make release` decides the seed rule from each seed's reports since ac1fe1d, and no routed run has used it yet (Clock and Reset Plan, section 5.5); release 1.0 (89829e6), judged by reading the reports: seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz; seeds 1 and 3 miss the sdram clock by 0.438 and 0.065 ns; round P (44e916b): all four seeds met, worst seed 1 at 112.98 and 125.02 MHz; the release run of bd602e1 missed on seeds 4 and 2 by 0.084 and 0.091 ns; the release run of c0b5adf and the ninth run (rounds S and T, up to 0c15928 and 6335f05) did not finish routing on any seed (known issue 1) |
-| Hold on every clock, crossings bounded | met on grade 8 at release 1.0, not run on the current RTL | release 1.0: hold on all four seeds (worst 0.263 ns, seed 4), crossings on seeds 4 and 2 (worst bus skew 1.395 ns) |
-| Bitstream packs | met on grade 8 at release 1.0, not made for the current RTL | release 1.0: `make bit` packed seed 4 |
-| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open | c0b5adf and round T (6335f05): all four seeds placed, none routed; round R (f5736ef): seed 2 routed with the core clock met (95.06 MHz) and the sdram clock 0.190 ns short on 3 endpoints; round N (89829e6): seed 2 with the core met (103.89 MHz) and the sdram clock 0.089 ns short (known issue 2) |
+| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met at release 1.0 and, on three seeds of four, for the current RTL (tenth run); no release rebuilt yet | tenth run, round U (netlist of af86fb1, floorplan of e1b5db0, `make signoff-setup-seeds`): seed 4 core 119.20 MHz, sdram 137.34 MHz; seed 2 117.92 and 146.07 MHz; seed 3 105.27 and 140.27 MHz; seed 1 misses the core clock by 0.313 ns on 4 endpoints (101.66 MHz); `make signoff-setup-seeds SEEDS="1 2 3 4"`: "committed seed 4 passes, other seeds passing: 2 3"; release 1.0 (89829e6): seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz, seeds 1 and 3 miss the sdram clock by 0.438 and 0.065 ns; the release runs of bd602e1 and c0b5adf and the ninth run did not make a signed-off image (known issue 1) |
+| Hold on every clock, crossings bounded | met on grade 8 at release 1.0 and on all four seeds of the current RTL (tenth run) | tenth run: hold on all four seeds (worst 0.304 ns, seed 3), crossings on all four (worst bus skew 1.917 ns, seed 2); `make signoff-hold-seeds`: committed seed 4 and seeds 1 to 3 pass; release 1.0: hold on all four seeds (worst 0.263 ns, seed 4), crossings on seeds 4 and 2 |
+| Bitstream packs | met on grade 8 at release 1.0 and for the current RTL | tenth run: `make bit` packed seed 4 (and seed 2); release 1.0: `make bit` packed seed 4 |
+| Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open | tenth run: seed 4 with the floorplan of e1b5db0 had 92,241 arcs left after 7,477 s of routing and was stopped; c0b5adf and round T (6335f05): all four seeds placed, none routed; round R (f5736ef): seed 2 routed with the core clock met (95.06 MHz) and the sdram clock 0.190 ns short on 3 endpoints; round N (89829e6): seed 2 with the core met (103.89 MHz) and the sdram clock 0.089 ns short (known issue 2) |
 | Realignment after a lost link clock within 1 ms | met in simulation (default build) | rx_clock_return at bit level: first accepted frame 53.2 us after the clock returns, with no PLL lock on the path (Specification, section 9.2); the forwarded-clock build option keeps the 15 ms PLL relock (known issue 4) |
 | SDRAM read capture calibrated on the board's round trip | met in simulation | `make top-cal`, all 14 runs as intended in the release run of c0b5adf: round trips 0.65 (with random data outside the eye), 1.9, 3.7, 5.1 and 7.0 ns pass, 7.61, 7.7 and 10.5 ns fail calibration and are reported with a FLUSH of reason 6; an sdram reset in traffic recalibrates before the first access; calibration ends 57.684 us after the MODE REGISTER SET at 7.0 ns, checked against 60 us (Verification, section 11) |
 | Every port with pin and I/O standard | met | `make lpf-check` |
@@ -145,45 +154,41 @@ shown.
 The list below gives every missed target, failing check and part not
 yet built, with its reason.
 
-1. **Grade 8: the current RTL is not routed, and release 1.0 meets
-   two seeds of four.** In the release run of c0b5adf all four seeds
-   placed legally, but none finished routing in about two hours
-   (`runs/release_run_c0b5adf.md`). Routed again on a quiet machine
-   (round S of `runs/pnr_full_ninth.md`) the same seeds behaved the same
-   way, with 17,813 to 56,652 arcs of about 323,700 still left after
-   11,700 to 14,100 s on seeds 1, 2 and 4 and none on seed 3. Two causes
-   were found. Synthesis had merged equal reset synchronizers, so one
-   register drove both gearing starts across the die (router1 spent
-   seed 4's first 8,000 iterations on four arcs of it) and both SDRAM
-   channels' resets; 0c15928 keeps them and checks the count. And the
-   placer had stacked both window caches' fill buffers, rotators and
-   lane ports in one area, the only hot spot of router2's congestion
-   map; 6335f05 holds each cache's block RAM in rows of its own. With
-   both (round T), seeds 2 and 4 had 59,107 and 91,170 arcs left after
-   3,400 s of routing against 129,564 and 142,572 in round S, but no
-   seed finished before the session's runs had to end, and seeds 1
-   and 3 stalled at their first arcs as round S's seeds 3 and 4 had, for
-   a reason not traced. The placer's core-clock estimates stayed at 73
-   to 91 MHz against 105 MHz. So the repairs of c0b5adf have no timed
-   image. Next: route round T's seeds 2 and 4 to the end on a machine
-   with nothing else running, trace the first-arc stall with a `--debug`
-   route of seed 1's placement, and place the netlist without the
-   beat-pair fills or without the lanes' distributed-RAM delay lines to
-   see which of the two adds the congestion.
+1. **Grade 8: the current RTL is signed off on the flow's stage
+   folders but not rebuilt as a release, and its routing is slow and
+   fragile.** In the tenth run (`runs/pnr_full_tenth.md`) the netlist of
+   af86fb1 with the floorplan of e1b5db0 routed on all four seeds, and
+   seeds 4, 2 and 3 pass every clock, hold and crossing check; seed 1
+   misses the core clock by 0.313 ns on four endpoints (the collector's
+   lane-result ready terms through five LUTs, spread over 76 columns,
+   into the clock enable of its round-robin mask). Seed 3 meets the core
+   clock by 0.025 ns, on a path from derivation engine 0's reset copy,
+   placed 67 columns from the engine, through the engine's state LUT
+   into a clock enable (also the worst core path of seed 2). `make
+   release` was not run at this commit, because routing alone takes 80
+   to 122 minutes a seed. router1 stalls at its first arcs where a reset
+   net crosses the die to several LSR inputs of one far tile:
+   `core.rst_link` (2,833 sinks, driven from X9/Y85, where its register
+   sat with the link receiver FIFO's reset chain) on round T's seed 1,
+   and `rst_core` to the transmit FIFO's reset chain on round U's seed
+   2, which recovered after about 600 s. Round T's seeds 1 and 3 and
+   round S's seeds 3 and 4 never recovered. The design was not changed
+   for this. Registered reset copies placed with their units, or fewer
+   asynchronously reset flip-flops in the parser, would shorten those
+   nets. router2 did not converge on either floorplan.
    Release 1.0 (89829e6) meets every clock on seeds 4
    and 2, and seeds 1 and 3 miss
    the sdram clock by 0.438 and 0.065 ns in the calibration's accept.
    Round P (44e916b) registered the accept and met every clock on all
    four seeds, with hold and crossings passing on seeds 4 and 2, but was
-   not rebuilt as a release. The area changes of round Q moved the
-   placement, and the release run of bd602e1 missed on seed 4 (sdram,
-   -0.084 ns, channel A's DQ enable decision into its done queue) and
-   seed 2 (core, -0.091 ns, the collector's reset copy into its
-   candidate take), so it made no release, although seeds 1 and 3 met
-   every clock and hold passed on all four (`runs/release_run_bd602e1.md`).
-   Their synthesis did not keep the reset synchronizers either, so
-   they were probably merged there too; those netlists were not
-   checked.
+   not rebuilt as a release. The release run of bd602e1 missed on seed 4
+   (sdram, -0.084 ns) and seed 2 (core, -0.091 ns) and made no release
+   (`runs/release_run_bd602e1.md`). The release run of c0b5adf and the
+   ninth run (`runs/pnr_full_ninth.md`) routed no seed; the ninth run
+   found the merged reset synchronizers (fixed in 0c15928) and the
+   stacked window caches (6335f05, then e1b5db0). The netlists of round
+   P and bd602e1 did not keep the reset synchronizers either, so they
+   were probably merged there too; they were not checked.
 2. **Grade 7 not closed on the current design.** With the trained
    receiver and the calibration the eight-lane image filled 86 % of the
    logic cells and 79 % of the flip-flops (89829e6). Rounds N and O
@@ -211,19 +216,30 @@ yet built, with its reason.
    seeds placed again, with core-clock estimates of 58 to 72 MHz against
    95 MHz, and none had finished routing when the session's runs ended
    (120,332 to 188,519 arcs left after 3,400 to 4,300 s of routing, `runs/pnr_full_ninth.md`).
+   With the floorplan of e1b5db0, seed 4 had 143,642 arcs left after
+   3,600 s of routing (round T: 170,898 after 3,389 s) and 92,241 after
+   7,477 s, when it was stopped
+   (`runs/pnr_full_tenth.md`); seeds 1 to 3 were not run.
 3. **Placement regions.** The floorplan (`constr/sbm.floorplan`) holds
    the DQ-side registers of both SDRAM channels beside their pins,
    because nextpnr does not time the fixed-phase hops and placed them
-   across the die, and since 6335f05 the block RAM of each window cache
-   in rows of its own (list 0 in row 22, list 1 in rows 70 and 82).
-   Boxes over each cache's whole logic (about 15,000 cells) were tried
-   first and no run of eight finished strict legalisation in 30 to 49
-   minutes (`runs/pnr_full_ninth.md`). Whether the bank rows lower the
-   congestion enough to route has not been shown (known issue 1). Regions for the control units (five boxes in the
-   third run, four looser ones in the fourth) did not legalise in 20
-   minutes and were dropped. On round Q's grade-7 netlist the HeAP
-   placer found no legal placement with the regions or without them. The calibration sequencer of channel A is not held
-   near its pins and was placed on two sides of the die in round L.
+   across the die, and since e1b5db0 the block RAM of each window cache
+   in two block RAM rows on the left half of the die (list 0 in rows 22
+   and 46, list 1 in rows 70 and 82). The routed result rests on these
+   boxes: with one row of banks each (6335f05) no seed finished routing,
+   and with list 1 on the right half router1 left 130,367 arcs after
+   1,800 s against 138,706 with one row and 137,629 with the committed
+   form, which then went ahead (`runs/pnr_full_tenth.md`). Boxes over
+   each cache's whole logic (about 15,000 cells) did not finish strict
+   legalisation in 30 to 49 minutes (`runs/pnr_full_ninth.md`). Regions
+   for the control units (five boxes in the third run, four looser ones
+   in the fourth) did not legalise in 20 minutes and were dropped. The
+   HeAP placer found no legal placement on round Q's grade-7 netlist,
+   and none on grade 8 with the floorplan of 6335f05 and
+   `--placer-heap-beta 0.7`. Reset copies are not held near their
+   units, and the placer puts some of them across the die (known issue
+   1). The calibration sequencer of channel A is not held near its pins
+   and was placed on two sides of the die in round L.
 4. **Forwarded-clock build option.** The default receiver runs its PLL
    from the reference and realigns within 53.2 us of a lost clock's
    return. The build option `SBM_RX_FWD_PLL` for a board with an
@@ -310,8 +326,10 @@ yet built, with its reason.
     1,182 s (19.7 minutes) with an empty HOME, against the aim of 20
     minutes, while no other runs were using the machine. On a clean
     clone of 2a92c77 it passed in 3,152 s beside seven place-and-route
-    runs, and on a clean clone of 2c6534c in 3,056 s beside ten, so
-    those figures are not comparable. The cases added since
+    runs, on a clean clone of 2c6534c in 3,056 s beside ten, on one of
+    af86fb1 in 2,891 s beside four and three syntheses, and on one of
+    e1b5db0 in 2,728 s beside up to seven, so those figures are not
+    comparable. The cases added since
     d13a036 (seven top-level cases, the grade-7 fill run and the
     calibration cases) have not been timed on a quiet machine.
 13. **Window fill times just above F3 and F2.** Fills are merged as
