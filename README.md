@@ -40,6 +40,7 @@ also needs Debian's `rumur`.
 | `make test` | Model tests, unit testbenches and the top-level testbench only |
 | `make synth`, `make pack`, `make pnr`, `make bit` | Flow stages for `GRADE=8 LANES=7 SEED=4` by default; each stage runs once per distinct input content under `build/flow/`, and a place-and-route run that misses a clock keeps its folder for sign-off |
 | `make pnr-seeds LANES=8 GRADE=7` | The grade-7 build on four seeds; its run folder's copy of the LPF sets the core clock to 95 MHz, and sign-off takes that copy (`SIGNOFF_LPF=build/flow/pnr-g7-l8-sN/sbm.lpf`) |
+| `python3 flow/wire_demand.py build/flow/pnr-g8-l7-s4/routed.json --png MAP.png` | Wire-demand estimate of a placed or routed netlist: peak and percentiles of the map, the net groups in its hottest tiles, the longest nets, and a picture of the map (Floorplan, section 3) |
 | `flow/equiv/equiv_seq.sh FILE MODULE COMMIT` | Sequential equivalence of a module against its text at an earlier commit (Yosys equiv passes); `EQUIV_FILES`, `EQUIV_DEFINES` and `EQUIV_SEQ` add shared submodule files, defines and look-back clocks |
 | `make top-rx`, `make link-train-plant` | The trained receiver's bit-level runs outside CI (phase wander, range end, drift, phase steps, late PLL lock), and the trainer testbench on seven planted faults |
 | `make top-cal-short`, `make top-cal` | The SDRAM read-capture calibration at the top level: four runs in CI (grade-7 worst round trip, a round trip outside the range, an sdram reset in traffic, channel A at 0.65 ns with random data outside the eye) and fourteen at a release (Verification, section 11) |
