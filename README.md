@@ -105,8 +105,9 @@ whose RESULT is being assembled (known issue 6); their mends change
 the RTL, and the layout will be redone on it. The RTL has not changed since c0b5adf, whose release run
 passed every simulation target, and `.ci/run` passed on a clean clone
 of af86fb1 (2,891 s) and of e1b5db0 (2,728 s), both beside
-place-and-route runs. The commits after e1b5db0 change documents and
-run records only.
+place-and-route runs, and of 98c7e38 (2,442 s) with nothing else
+running. The commits after e1b5db0 change documents and run records
+only.
 
 Since 89829e6 the figures below come from the commit named with each,
 and `runs/` holds the records. The RTL changes are, in order:
@@ -340,9 +341,11 @@ yet built, with its reason.
     runs, on a clean clone of 2c6534c in 3,056 s beside ten, on one of
     af86fb1 in 2,891 s beside four and three syntheses, and on one of
     e1b5db0 in 2,728 s beside up to seven, so those figures are not
-    comparable. The cases added since
-    d13a036 (seven top-level cases, the grade-7 fill run and the
-    calibration cases) have not been timed on a quiet machine.
+    comparable. With nothing else running, a clean clone of 98c7e38
+    passed in 2,442 s (40.7 minutes), twice the aim: the cases added
+    since d13a036 (seven top-level cases, the grade-7 fill run and the
+    calibration cases) account for the rise, but their times were not
+    taken one by one.
 13. **Window fill times just above F3 and F2.** Fills are merged as
     beat pairs since 6e942f9, and idle_start's first CTU grant came
     76.3 to 76.5 us after its PICTURE_START on grade 8 and 76.4 to
