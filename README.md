@@ -342,10 +342,9 @@ yet built, with its reason.
     af86fb1 in 2,891 s beside four and three syntheses, and on one of
     e1b5db0 in 2,728 s beside up to seven, so those figures are not
     comparable. With nothing else running, a clean clone of 98c7e38
-    passed in 2,442 s (40.7 minutes), twice the aim: the cases added
-    since d13a036 (seven top-level cases, the grade-7 fill run and the
-    calibration cases) account for the rise, but their times were not
-    taken one by one.
+    passed in 2,442 s (40.7 minutes), twice the aim. Since d13a036
+    CI gained seven top-level cases, the grade-7 fill run and the
+    calibration cases; how much of the rise each adds was not measured.
 13. **Window fill times just above F3 and F2.** Fills are merged as
     beat pairs since 6e942f9, and idle_start's first CTU grant came
     76.3 to 76.5 us after its PICTURE_START on grade 8 and 76.4 to
