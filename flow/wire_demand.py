@@ -21,11 +21,10 @@ import argparse
 import collections
 import json
 import re
-import struct
 import sys
-import zlib
 
-BEL = re.compile(r"X(\d+)/Y(\d+)/")
+from placement_png import BEL, write_png
+
 SKIP = ("$glbnet", "$PACKER")
 
 
@@ -57,24 +56,16 @@ def group_of(name):
     return ".".join(re.sub(r"\[\d+\]", "", name).split(".")[:5])
 
 
-def write_png(path, grid, scale=4):
-    height, width = len(grid), len(grid[0])
+def write_map(path, grid, scale=4):
     peak = max(max(row) for row in grid) or 1.0
-    rows = []
+    pixels = []
     for row in grid:
-        line = b"".join(bytes((int(255 * v / peak), 0, 255 - int(255 * v / peak))) * scale for v in row)
-        rows += [line] * scale
-    raw = b"".join(b"\0" + line for line in rows)
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n")
-        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width * scale, height * scale, 8, 2, 0, 0, 0)))
-        handle.write(chunk(b"IDAT", zlib.compress(raw, 6)))
-        handle.write(chunk(b"IEND", b""))
+        line = []
+        for v in row:
+            red = int(255 * v / peak)
+            line += [(red, 0, 255 - red)] * scale
+        pixels += [line] * scale
+    write_png(path, len(grid[0]) * scale, len(grid) * scale, pixels)
 
 
 def main():
@@ -139,7 +130,7 @@ def main():
     for length, pins, name in nets[:8]:
         print(f"  {length:4d} {pins:5d}  {name}")
     if args.png:
-        write_png(args.png, smooth)
+        write_map(args.png, smooth)
 
 
 if __name__ == "__main__":
