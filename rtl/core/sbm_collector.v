@@ -376,6 +376,12 @@ module sbm_collector #(
     // message before it looks at the order queue again.
     localparam [2:0] GAP_CLOCKS = 3'd5;
 
+    // A parser message passes after it has waited PASS_CLOCKS in idle. A
+    // header that meets a flush in the scheduler's event stages is queued
+    // up to 6 clocks after the parser's FLUSH could reach this point, and
+    // its RESULT must still precede the FLUSH.
+    localparam [2:0] PASS_CLOCKS = 3'd6;
+
     // The scheduler sits across the die, so each pulse leaves a second
     // register that the placer may put beside it.
     reg        pop_pulse;
@@ -419,7 +425,9 @@ module sbm_collector #(
     reg [3:0]  state;
     reg [32:0] pair_even, pair_odd;
     reg [2:0]  gap;
-    reg [1:0]  pass_wait;
+    reg [2:0]  pass_wait;
+    reg        pass_flush;
+    reg [7:0]  flushed_count;
     reg        msg_slot;
     reg        msg_has_slot;
     reg [23:0] msg_place;
@@ -484,7 +492,7 @@ module sbm_collector #(
     // Parser messages wait while flushed CTUs are still to be reported. A
     // flush marks the order queue in the clock before the parser's next
     // word, so a message waits until the registered view has caught up.
-    wire pass_ok = (gap == 3'd0) & (pass_wait == 2'd3) & msg_valid & ~(head_valid & head_flushed);
+    wire pass_ok = (gap == 3'd0) & (pass_wait == PASS_CLOCKS) & msg_valid & ~(head_valid & head_flushed);
     assign msg_take = (state == A_PASS) & adv & ~rst;
 
     // candidate result words
@@ -521,7 +529,9 @@ module sbm_collector #(
         if (rst) begin
             state        <= A_IDLE;
             gap          <= 3'd0;
-            pass_wait    <= 2'd0;
+            pass_wait    <= 3'd0;
+            pass_flush   <= 1'b0;
+            flushed_count <= 8'd0;
             msg_slot     <= 1'b0;
             msg_has_slot <= 1'b0;
             msg_place    <= 24'd0;
@@ -547,9 +557,9 @@ module sbm_collector #(
             if (gap != 3'd0)
                 gap <= gap - 3'd1;
             if (state != A_IDLE || !msg_valid)
-                pass_wait <= 2'd0;
-            else if (pass_wait != 2'd3)
-                pass_wait <= pass_wait + 2'd1;
+                pass_wait <= 3'd0;
+            else if (pass_wait != PASS_CLOCKS)
+                pass_wait <= pass_wait + 3'd1;
             if (out_valid & out_ready)
                 out_valid <= 1'b0;
 
@@ -569,6 +579,8 @@ module sbm_collector #(
                     asm_on       <= head_has_slot;
                     asm_addr     <= 8'd0;
                     state        <= A_HEAD;
+                    if (head_status == `ST_FLUSHED)
+                        flushed_count <= flushed_count + 8'd1;
                 end else if (pass_ok)
                     state <= A_PASS;
 
@@ -639,11 +651,21 @@ module sbm_collector #(
                     state     <= A_IDLE;
                 end
 
+            // The FLUSH's dropped count is the number of RESULTs of
+            // status 4 sent since the last FLUSH, so that the count and
+            // the statuses come from one decision per CTU.
             A_PASS:
                 if (adv & msg_valid) begin
                     out_valid <= 1'b1;
                     out_kind  <= msg_kind;
                     out_data  <= msg_data;
+                    if (msg_kind == 2'd0)
+                        pass_flush <= msg_data[7:0] == `MSG_FLUSH;
+                    if ((msg_kind == 2'd1) & pass_flush) begin
+                        out_data[11:4] <= flushed_count;
+                        flushed_count  <= 8'd0;
+                        pass_flush     <= 1'b0;
+                    end
                     if (msg_kind == 2'd2) begin
                         gap   <= GAP_CLOCKS;
                         state <= A_IDLE;

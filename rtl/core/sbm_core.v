@@ -101,7 +101,7 @@ module sbm_core #(
     wire         ctu_ev_valid, ctu_ev_slot;
     wire [1:0]   ctu_ev_kind;
     wire [63:0]  ctu_ev_hdr;
-    wire [1:0]   slot_free, slot_live;
+    wire [1:0]   slot_free;
     wire         flush, flush_sched;
 
     // reference blocks
@@ -186,7 +186,7 @@ module sbm_core #(
         .cs_wr_en(cs_wr_en), .cs_wr_slot(cs_wr_slot), .cs_wr_job(cs_wr_job),
         .cs_wr_addr(cs_wr_addr), .cs_wr_data(cs_wr_data),
         .ctu_ev_valid(ctu_ev_valid), .ctu_ev_kind(ctu_ev_kind), .ctu_ev_slot(ctu_ev_slot),
-        .ctu_ev_hdr(ctu_ev_hdr), .slot_free(slot_free), .slot_live(slot_live),
+        .ctu_ev_hdr(ctu_ev_hdr), .slot_free(slot_free),
         .rb_valid(rb_valid), .rb_ready(rb_ready), .rb_first(rb_first), .rb_last(rb_last),
         .rb_drop(rb_drop), .rb_data(rb_data),
         .flush(flush), .flush_sched(flush_sched), .count_restart(count_restart), .realign(realign), .tx_restarted(tx_restarted),
@@ -225,7 +225,7 @@ module sbm_core #(
         .cs_wr_en(cs_wr_en), .cs_wr_slot(cs_wr_slot), .cs_wr_job(cs_wr_job),
         .cs_wr_addr(cs_wr_addr), .cs_wr_data(cs_wr_data),
         .ctu_ev_valid(ctu_ev_valid), .ctu_ev_kind(ctu_ev_kind), .ctu_ev_slot(ctu_ev_slot),
-        .ctu_ev_hdr(ctu_ev_hdr), .slot_free(slot_free), .slot_live(slot_live),
+        .ctu_ev_hdr(ctu_ev_hdr), .slot_free(slot_free),
         .flush(flush_sched), .count_restart(count_restart),
         .slot_wm_luma(slot_wm_luma), .slot_wm_motion(slot_wm_motion), .slot_poc(slot_poc),
         .slot_gen(slot_gen), .slot_rewrite(slot_rewrite),

@@ -26,7 +26,6 @@ module sbm_costing #(
     input  wire         ctu_ev_slot,
     input  wire [63:0]  ctu_ev_hdr,
     output wire [1:0]   slot_free,
-    output wire [1:0]   slot_live,
     input  wire         flush,
     input  wire         count_restart,
 
@@ -163,7 +162,7 @@ module sbm_costing #(
         .clk(clk), .rst(rst_scheduler),
         .pp_bank0(pp_bank0), .pp_bank1(pp_bank1), .pp_valid(pp_valid), .pp_busy(pp_busy),
         .ctu_ev_valid(ctu_ev_valid), .ctu_ev_kind(ctu_ev_kind), .ctu_ev_slot(ctu_ev_slot),
-        .ctu_ev_hdr(ctu_ev_hdr), .slot_free(slot_free), .slot_live(slot_live),
+        .ctu_ev_hdr(ctu_ev_hdr), .slot_free(slot_free),
         .flush(flush), .count_restart(count_restart),
         .slot_wm_luma(slot_wm_luma), .slot_wm_motion(slot_wm_motion), .slot_poc(slot_poc),
         .slot_rewrite(slot_rewrite), .ref_users(ref_users),

@@ -27,7 +27,6 @@ module sbm_scheduler #(
     input  wire                 ctu_ev_slot,
     input  wire [63:0]          ctu_ev_hdr,
     output wire [1:0]           slot_free,
-    output reg  [1:0]           slot_live,
     input  wire                 flush,
     input  wire                 count_restart,
 
@@ -272,15 +271,19 @@ module sbm_scheduler #(
     // The event is registered, the bank and reference slots are looked
     // up, the slot state is compared, and then the tables are updated.
     // Events carry no ready, so a burst of drops is taken one per clock.
+    // An event that meets a flush in the stages is marked lost. A lost
+    // header still queues its CTU, flushed and without a slot, so that
+    // every header the parser took gets a RESULT of status 4.
 
-    reg        ev1_valid;
+    reg        ev1_valid, ev1_lost;
     reg [1:0]  ev1_kind;
     reg        ev1_slot;
     reg [63:0] ev1_hdr;
     reg [4:0]  ev1_row_next;
 
     always @(posedge clk) begin
-        ev1_valid    <= ctu_ev_valid & ~flush & ~rst;
+        ev1_valid    <= ctu_ev_valid & ~rst;
+        ev1_lost     <= flush;
         ev1_kind     <= ctu_ev_kind;
         ev1_slot     <= ctu_ev_slot;
         ev1_hdr      <= ctu_ev_hdr;
@@ -315,7 +318,7 @@ module sbm_scheduler #(
     wire [7:0]  need_motion = (grid_end > grid_rows) ? grid_rows : grid_end;
 
     // the decoded header waits one clock, then meets the slot state
-    reg        evd_valid;
+    reg        evd_valid, evd_lost;
     reg [1:0]  evd_kind;
     reg        evd_slot;
     reg [63:0] evd_hdr;
@@ -326,7 +329,8 @@ module sbm_scheduler #(
     reg        evd_l1, evd_col_use, evd_nocand;
 
     always @(posedge clk) begin
-        evd_valid       <= ev1_valid & ~flush & ~rst_event;
+        evd_valid       <= ev1_valid & ~rst_event;
+        evd_lost        <= ev1_lost | flush;
         evd_kind        <= ev1_kind;
         evd_slot        <= ev1_slot;
         evd_hdr         <= ev1_hdr;
@@ -363,7 +367,7 @@ module sbm_scheduler #(
 
     wire       evd_drop_hit;
 
-    reg        ev2_valid;
+    reg        ev2_valid, ev2_lost;
     reg [1:0]  ev2_kind;
     reg        ev2_slot;
     reg [63:0] ev2_hdr;
@@ -376,9 +380,10 @@ module sbm_scheduler #(
     reg        ev2_opens, ev2_closes;
 
     always @(posedge clk) begin
-        ev2_valid   <= evd_valid & ~flush & ~rst_event;
-        ev2_opens   <= evd_valid & ~flush & ~rst_event & (evd_kind == 2'd0);
-        ev2_closes  <= evd_valid & ~flush & ~rst_event &
+        ev2_valid   <= evd_valid & ~rst_event;
+        ev2_lost    <= evd_lost | flush;
+        ev2_opens   <= evd_valid & ~evd_lost & ~flush & ~rst_event & (evd_kind == 2'd0);
+        ev2_closes  <= evd_valid & ~evd_lost & ~flush & ~rst_event &
                        ((evd_kind == 2'd1) | ((evd_kind == 2'd2) & evd_drop_hit));
         ev2_kind    <= evd_kind;
         ev2_slot    <= evd_slot;
@@ -398,12 +403,14 @@ module sbm_scheduler #(
                           slot_rewrite[ev2_ref_col]};
 
     // A drop names a slot CTU only when that slot holds the same index.
-    wire ev_header   = ev2_valid & ~flush & (ev2_kind == 2'd0);
-    wire ev_complete = ev2_valid & ~flush & (ev2_kind == 2'd1);
-    wire ev_drop     = ev2_valid & ~flush & (ev2_kind == 2'd2);
+    wire ev_live     = ev2_valid & ~ev2_lost & ~flush;
+    wire ev_header   = ev_live & (ev2_kind == 2'd0);
+    wire ev_complete = ev_live & (ev2_kind == 2'd1);
+    wire ev_drop     = ev_live & (ev2_kind == 2'd2);
     wire drop_slot   = ev_drop & ev2_drop_hit;
     wire drop_bare   = ev_drop & ~ev2_drop_hit;
-    wire ev_pop      = ev2_valid & ~flush & ev2_pops;
+    wire ev_pop      = ev_live & ev2_pops;
+    wire ev_lost     = ev2_valid & (ev2_lost | flush) & (ev2_kind == 2'd0);
 
     // A drop is matched to its slot one stage early, against the slot
     // state that the event in stage 2 leaves behind. A header there for
@@ -444,7 +451,7 @@ module sbm_scheduler #(
     reg [ORDER_BITS-1:0] order_rd, order_wr;
     reg [ORDER_BITS:0]   order_count;
 
-    wire order_push = ev_pop;
+    wire order_push = ev_pop | ev_lost;
     wire [ORDER_BITS-1:0] order_rd_next = order_rd + 1'b1;
     wire [ORDER_BITS-1:0] order_wr_next = order_wr + 1'b1;
 
@@ -468,7 +475,7 @@ module sbm_scheduler #(
         end else begin
             if (order_push) begin
                 order_mem[order_wr] <= {ev_header, ev2_slot, ev2_hdr};
-                order_fl[order_wr]  <= 1'b0;
+                order_fl[order_wr]  <= ev_lost;
                 order_wr            <= order_wr_next;
             end
             if (order_pop_q & order_any)
@@ -964,12 +971,13 @@ module sbm_scheduler #(
     // ---------------------------------------------------------------
     // Task dispatch
     // ---------------------------------------------------------------
-    // The engine with the older CU picks a lane first. This keeps the
-    // engines out of step, so that one derives its next list while the
-    // other feeds the lanes, instead of both deriving at once.
+    // The engine whose next task belongs to the older CTU picks a lane
+    // first, so a younger CTU never stretches the costing of the CTU
+    // ahead of it. When both or neither serve the older CTU, the engine
+    // with the older CU picks first. This keeps the engines out of step,
+    // so that one derives its next list while the other feeds the lanes.
 
     reg [LANES-1:0]        hold_full;
-    reg [LANES-1:0]        hold_aff;
     reg [`TASK_W-1:0]      hold_task [0:LANES-1];
 
     // Each engine's tasks enter a two-entry buffer, so that task_ready
@@ -1061,11 +1069,10 @@ module sbm_scheduler #(
 
     // Lanes are chosen one clock ahead from registered state. A chosen
     // lane stays empty until it is filled, because only a placement
-    // fills it. Each engine takes a lane of its own kind first (hold_aff),
-    // then any empty lane. The elder picks from the low end and the other
-    // engine from the high end, so the two land on one lane only when a
-    // single lane is empty. That case is registered beside the targets,
-    // and the other engine then yields.
+    // fills it. Either engine may take any empty lane. The elder picks
+    // from the low end and the other engine from the high end, so the two
+    // land on one lane only when a single lane is empty. That case is
+    // registered beside the targets, and the other engine then yields.
     reg  [LANES-1:0] target0, target1;
     reg              target_any, target_clash, target_elder;
 
@@ -1077,17 +1084,9 @@ module sbm_scheduler #(
     // The targets of this clock are left out whether or not a task is
     // placed on them, so the choice does not wait for the placement. An
     // unused target can be chosen again a clock later.
-    wire [LANES-1:0] avail = ~hold_full & ~target0 & ~target1;
-    wire [LANES-1:0] kind0 = avail & ~hold_aff;
-    wire [LANES-1:0] kind1 = avail &  hold_aff;
-    wire             any0  = kind0 != 0;
-    wire             any1  = kind1 != 0;
-
-    // picks for engine 0 and engine 1 as the elder and as the other
-    wire [LANES-1:0] low0  = any0 ? lowest(kind0)  : lowest(kind1);
-    wire [LANES-1:0] high0 = any0 ? highest(kind0) : highest(kind1);
-    wire [LANES-1:0] low1  = any1 ? lowest(kind1)  : lowest(kind0);
-    wire [LANES-1:0] high1 = any1 ? highest(kind1) : highest(kind0);
+    wire [LANES-1:0] avail      = ~hold_full & ~target0 & ~target1;
+    wire [LANES-1:0] avail_low  = lowest(avail);
+    wire [LANES-1:0] avail_high = highest(avail);
 
     // more than one lane in the pool
     function several;
@@ -1115,9 +1114,9 @@ module sbm_scheduler #(
             target_clash <= 1'b0;
             target_elder <= 1'b0;
         end else begin
-            target0      <= elder ? high0 : low0;
-            target1      <= elder ? low1 : high1;
-            target_any   <= any0 | any1;
+            target0      <= elder ? avail_high : avail_low;
+            target1      <= elder ? avail_low : avail_high;
+            target_any   <= avail != 0;
             target_clash <= single;
             target_elder <= elder;
         end
@@ -1125,8 +1124,16 @@ module sbm_scheduler #(
 
     assign task_pop = task_place | task_drop;
 
+    // head tasks of the older CTU
+    wire [1:0] head_old = task_held & {task_in[1][`TK_SLOT] == first_slot,
+                                       task_in[0][`TK_SLOT] == first_slot};
+
     always @(posedge clk) begin
         if (rst_dispatch)
+            elder <= 1'b0;
+        else if (head_old == 2'b10)
+            elder <= 1'b1;
+        else if (head_old == 2'b01)
             elder <= 1'b0;
         else if (cu_taken_now == 2'b01)
             elder <= 1'b1;
@@ -1135,24 +1142,15 @@ module sbm_scheduler #(
     end
 
     always @(posedge clk) begin
-        if (rst_lanes) begin
+        if (rst_lanes)
             hold_full <= {LANES{1'b0}};
-            for (k = 0; k < LANES; k = k + 1)
-                hold_aff[k] <= k[0];
-        end else begin
+        else
             for (k = 0; k < LANES; k = k + 1) begin
                 if (hold_full[k] & lane_task_ready[k])
                     hold_full[k] <= 1'b0;
-                if (pick0[k]) begin
+                if (pick0[k] | pick1[k])
                     hold_full[k] <= 1'b1;
-                    hold_aff[k]  <= 1'b0;
-                end
-                if (pick1[k]) begin
-                    hold_full[k] <= 1'b1;
-                    hold_aff[k]  <= 1'b1;
-                end
             end
-        end
     end
 
     // A lane's holding register is loaded in every clock that the lane is
@@ -1318,15 +1316,6 @@ module sbm_scheduler #(
             end
         end
     end
-
-    // Slots whose CTU neither its RESULT nor a flush has ended, for the
-    // parser's FLUSH count. They leave a register, and lag the table by a
-    // clock, which the parser's own slot flags cover.
-    always @(posedge clk)
-        if (rst_table)
-            slot_live <= 2'b00;
-        else
-            slot_live <= {used[1] & ~flushed[1], used[0] & ~flushed[0]};
 
     // ---------------------------------------------------------------
     // Reference slot users

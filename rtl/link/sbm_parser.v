@@ -34,7 +34,6 @@ module sbm_parser #(
     output reg          ctu_ev_slot,
     output reg  [63:0]  ctu_ev_hdr,
     input  wire [1:0]   slot_free,
-    input  wire [1:0]   slot_live,
 
     // ---- reference blocks -----------------------------------------
     output wire         rb_valid,
@@ -221,7 +220,6 @@ module sbm_parser #(
     // one clock late is only taken one clock late, and a slot taken here
     // stays pending until the registered copy shows it used.
     reg  [1:0]   slot_free_seen;
-    reg  [1:0]   slot_live_seen;
     reg  [1:0]   pp_busy_seen;
     reg          tx_restart_seen;
     reg          cal_failed_seen;
@@ -232,7 +230,6 @@ module sbm_parser #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             slot_free_seen  <= 2'b00;
-            slot_live_seen  <= 2'b00;
             pp_busy_seen    <= 2'b00;
             tx_restart_seen <= 1'b0;
             cal_failed_seen <= 1'b0;
@@ -241,7 +238,6 @@ module sbm_parser #(
             watchdog_limit  <= 16'hFFFF;
         end else begin
             slot_free_seen  <= slot_free;
-            slot_live_seen  <= slot_live;
             pp_busy_seen    <= pp_busy;
             tx_restart_seen <= tx_restarted;
             cal_failed_seen <= sdram_cal_failed;
@@ -263,7 +259,6 @@ module sbm_parser #(
     reg  [3:0]   pending_reason;
     reg  [7:0]   realign_count;
     reg          realign_done;
-    reg  [7:0]   flush_dropped;
     reg  [6:0]   expected_seq;
     reg  [7:0]   ctu_next;
     reg  [7:0]   ref_next;
@@ -523,10 +518,6 @@ module sbm_parser #(
     wire         slot_available = slot_open != 2'b00;
     wire         new_slot       = !slot_open[0];
 
-    // A FLUSH counts every slot that holds a CTU not yet answered or
-    // flushed. A slot taken here counts before the scheduler shows it.
-    wire [1:0]   slot_occupied  = slot_live_seen | slot_pending |
-                                  {open && open_slot, open && !open_slot};
     wire [2:0]   c_status = !matched_known                      ? STATUS_UNKNOWN[2:0] :
                             !in_order                           ? STATUS_ORDER[2:0]   :
                             (c_ncu == 7'd0 || c_ncu > 7'd64)    ? STATUS_BAD_CU[2:0]  :
@@ -725,7 +716,8 @@ module sbm_parser #(
             3'd2: begin
                 pob_put      = 1'b1;
                 pob_put_kind = 2'd1;
-                pob_put_data = {44'h0, flush_count, flush_dropped, flush_reason};
+                // dropped count filled in by the collector
+                pob_put_data = {44'h0, flush_count, 8'h0, flush_reason};
             end
             3'd3: begin
                 pob_put      = 1'b1;
@@ -866,7 +858,6 @@ module sbm_parser #(
             cal_flush_armed <= 1'b0;
             realign_count  <= 8'd0;
             realign_done   <= REALIGN_CLOCKS[7:0] == 8'd0;
-            flush_dropped  <= 8'd0;
             flush_reason   <= 4'd0;
             flush_count    <= 8'd0;
             expected_seq   <= 7'd0;
@@ -1049,7 +1040,6 @@ module sbm_parser #(
                     realign_done  <= REALIGN_CLOCKS[7:0] == 8'd0;
                     flush_reason  <= pending_reason;
                     flush_count   <= flush_count + 1'b1;
-                    flush_dropped <= {6'd0, &slot_occupied, ^slot_occupied};
                     ev_flush      <= 1'b1;
                     open          <= 1'b0;
                     slot_pending  <= 2'b00;
