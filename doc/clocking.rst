@@ -316,18 +316,6 @@ The checks read the routed netlist (``routed.json``), the routed
 delays (``routed.sdf``) and the clock frequencies of ``sbm.lpf`` from a
 place-and-route run. They are run as shown below.
 
-Target                       Check
-===========================  ======================================================
-``make signoff-setup``       setup on every clock of the committed seed, failing
-                             endpoints grouped by launch and capture unit
-``make signoff-hold``        hold on every clock of the committed seed (``SEED``, 4)
-``make signoff-hold-seeds``  hold on each seed of ``SEEDS``, all reported, passing
-                             when the committed seed and one other pass
-``make signoff-cdc``         crossing list against ``flow/signoff/sbm.cdc``
-``make signoff-test``        the checks on the two-clock bench and its planted
-                             faults
-===========================  ======================================================
-=======
 ============================  =====================================================
 Target                        Check
 ============================  =====================================================
@@ -480,9 +468,14 @@ committed-not-run       FAIL     committed seed 5, not among the seeds
 ======================  =======  ===============================================
 
 With missing reports taken as passing, the test misses two cases, and
-with the committed seed left out of the rule it misses three. No
-routed run has been through ``signoff-setup-seeds`` or the rule of
-``signoff-release`` yet.
+with the committed seed left out of the rule it misses three.
+
+``make signoff-setup-seeds`` and ``make signoff-hold-seeds`` were run
+with ``SEEDS="1 2 3 4"`` on the four grade-8 seeds of the tenth run
+(``runs/pnr_full_tenth.md``). Both passed the rule: seed 4 and seeds 2
+and 3 pass setup and crossings, seed 1 misses the core clock by
+0.313 ns, and all four pass hold. ``signoff-release`` has not been run
+on a routed design yet.
 
 6 Known issues
 ==============
