@@ -653,8 +653,6 @@ ctu_ev_slot          1      CTU slot (0 if no slot was allocated)
 ctu_ev_hdr           64     CTU_HEADER beat; [63:56] CTU message index,
                             [55:53] status (section 4), [52] bank
 slot_free            2      from the scheduler: slot may be reused
-slot_live            2      from the scheduler: slot holds a CTU that neither
-                            its RESULT nor a flush has ended
 ===================  =====  ==================================================
 
 A dropped event for a CTU that never got a slot is marked by a CU count
@@ -1304,20 +1302,32 @@ after every training run, because the CTU grant restarts at training
 agree on the next CTU. Flushes and resets act as listed below. RESULTs
 of flushed CTUs precede the FLUSH, whose count is the number of FLUSH
 messages since power-up or the last core reset, this one included. A
-CTU occupies its slot from its CTU_HEADER until its RESULT, so a FLUSH
-counts a CTU that is still being costed as well as the open one, and
-each of them gets a RESULT of status 4 (section 14.3).
+CTU occupies its slot from its CTU_HEADER until its RESULT. A flush
+gives a RESULT of status 4 to every CTU whose CTU_HEADER the parser has
+taken, or whose drop is queued, and whose RESULT the collector has not
+yet begun, the CTUs being costed as well as the open one. The FLUSH's
+dropped count is the number of these RESULTs, that is, of the RESULTs
+of status 4 since the previous FLUSH. A CTU whose RESULT has begun
+keeps its status and is not counted.
+
+A CTU message whose CTU_HEADER has not reached the parser when a flush
+starts gets no RESULT and is not counted. At a lost clock this can
+befall a message whose CTU_HEADER ended up to one frame length of rx
+clocks before the loss, because a committed frame reaches the core side
+up to that long after its END (section 14.1). After a FLUSH the host
+takes every CTU message that it sent before the FLUSH and that was not
+answered as dropped.
 
 ===========  ========================  ==============  ========  =======  ==================
 Event        RESULT                    FLUSH dropped   Slots     Banks    Parser afterwards
 ===========  ========================  ==============  ========  =======  ==================
-Lost clock   status 4, occupied slots  occupied slots  all lost  kept     waits for training
-CRC burst    status 4, occupied slots  occupied slots  all lost  kept     waits for training
+Lost clock   status 4, CTUs in flight  those RESULTs   all lost  kept     waits for training
+CRC burst    status 4, CTUs in flight  those RESULTs   all lost  kept     waits for training
 Core reset   none                      0               all lost  cleared  waits for training
-tx reset     status 4, occupied slots  occupied slots  all lost  kept     waits for training
+tx reset     status 4, CTUs in flight  those RESULTs   all lost  kept     waits for training
 rx reset     status 1 at training      no FLUSH        kept      kept     waits for training
 SDRAM reset  none                      no FLUSH        all lost  kept     goes on
-Calibration  status 4, occupied slots  occupied slots  all lost  kept     waits for training
+Calibration  status 4, CTUs in flight  those RESULTs   all lost  kept     waits for training
 failed
 ===========  ========================  ==============  ========  =======  ==================
 
@@ -2143,8 +2153,7 @@ pp_bank0, pp_bank1   320    section 7.1
 pp_valid, pp_nobwd   2      section 7.1
 pp_busy              2      section 7.1, from the scheduler
 cs_wr_*                     section 7.2
-ctu_ev_*, slot_free,        section 7.3
-slot_live
+ctu_ev_*, slot_free         section 7.3
 rb_valid/rb_ready    1      reference-block stream to the store manager
 rb_first             1      the beat is a block's sub-header
 rb_last              1      the beat is the block's last beat
@@ -2173,7 +2182,7 @@ another unit reaches a register through at most two LUT levels. The
 reference blocks and the outbound messages each leave through an output
 register with a skid register behind it, so ``rb_valid`` and
 ``pob_valid`` are registers and ``rb_ready`` and ``pob_ready`` only
-enable the output register. ``slot_free``, ``slot_live``, ``pp_busy``,
+enable the output register. ``slot_free``, ``pp_busy``,
 ``tx_restarted``, ``rx_heartbeat`` and the two limits are registered
 before use and act one clock after they change. Beats still held for the
 store manager when the parser enters its flush are discarded, and
@@ -2227,17 +2236,10 @@ While the link is up it waits one clock behind the take hold, and while
 the parser waits for training it goes ahead of LINK_UP. A failure seen
 during another flush is reported by a FLUSH of its own after it. The
 parser pulses ``flush``, asserts ``realign``, sends FLUSH
-with the number of occupied slots as the dropped count, ignores every
-entry until LINK_UP, then pulses ``count_restart``.
-
-A slot is occupied from the take of its CTU_HEADER until the collector
-has assembled its RESULT, unless an earlier flush has dropped it. The
-parser counts the slots that it has taken and the scheduler has not yet
-shown, the slot of the open CTU message and the slots that
-``slot_live`` shows. ``slot_live`` falls 4 clocks after the collector
-queues the last beat of a RESULT and the parser's copy a clock later,
-so a flush that starts within 5 clocks of that beat still counts the
-CTU. The watchdog counts
+with a dropped count of 0, ignores every entry until LINK_UP, then
+pulses ``count_restart``. The collector fills in the dropped count as
+it passes the FLUSH (section 16.5), so the count follows the status
+that each CTU's RESULT gets. The watchdog counts
 core clocks without a change of ``rx_heartbeat`` while the link is up.
 The bad-frame run is the number of bad frames since the last good END,
 taken from the running count in BAD_FRAME entries, and a limit of 0
@@ -2669,7 +2671,9 @@ dropped, other index   a RESULT of status 1 and no CU is queued
 costing done           the collector may report the CTU
 RESULT sent            the slot is free and ``slot_free`` rises
 flush                  every used slot gets status 4, no CU is dispatched
-                       and tasks of the slot are dropped
+                       and tasks of the slot are dropped, every queued CTU
+                       is marked flushed, and a header still in the event
+                       stages queues its CTU flushed and without a slot
 =====================  =======================================================
 
 Costing is done when the slot is closed (or flushed), every dispatched
@@ -2780,12 +2784,16 @@ The tasks of each engine enter a two-entry buffer, so ``task_ready`` is
 a register. Each lane has a one-entry holding register in front of its
 ``task_valid``, and the lane's own skid buffer behind it. A lane
 therefore holds up to five tasks, which covers the clock that its
-registered ready needs to reach the scheduler. The engine with the older CU gets the lowest empty
-register, preferring a lane that it fed last, and the other engine gets
-the highest one in the same clock. This keeps the engines out of step,
-so one derives its next list while the other feeds the lanes. The
-registers are chosen one clock ahead from registered state, leaving out
-those filled in that clock. The CU to issue is also chosen a clock
+registered ready needs to reach the scheduler. The elder engine gets
+the lowest empty register and the other engine the highest one in the
+same clock, so they meet only when a single register is empty, and then
+the elder takes it. The elder is the engine whose next task belongs to
+the older CTU. When both or neither do, it is the engine with the older
+CU, which keeps the engines out of step, so one derives its next list
+while the other feeds the lanes. A younger CTU therefore never takes a
+lane that the older CTU's next task could take. The registers are
+chosen one clock ahead from registered state, leaving out those filled
+in that clock. The CU to issue is also chosen a clock
 ahead, so an issue waits one clock after each issue and after a flush.
 
 A task is dropped, and never reaches a lane, when its CTU is flushed,
@@ -2827,9 +2835,15 @@ SAD                    the sum of the lane results, or 0 when a flag is set
 Parser messages pass between messages of the collector. While the head
 of the result queue is a flushed CTU, parser messages wait, so the
 RESULTs of flushed CTUs precede the FLUSH. A parser message waits at
-least 3 clocks, because a flush marks the queue in the clock before the
-parser offers its next word and the mark reaches the collector 2 clocks
-later.
+least 6 clocks in idle, because a header that meets the flush in the
+scheduler's event stages is queued up to 3 clocks after the flush
+pulse and reaches the collector's view of the queue 3 clocks later,
+while the FLUSH can reach the collector 2 clocks after the pulse.
+
+The collector counts the RESULTs of status 4 that it begins. As it
+passes a FLUSH, it writes that count into the dropped field (bits
+[11:4] of the FLUSH's beat) and clears it, so the dropped count equals
+the RESULTs of status 4 sent since the previous FLUSH.
 
 16.6 Scheduler to collector
 ---------------------------
@@ -2849,7 +2863,8 @@ lres_seen_count      11     its task count
 order_valid          1      the result queue is not empty
 order_has_slot       1      the head CTU has a slot
 order_slot           1      its slot
-order_flushed        1      the head was queued before a flush
+order_flushed        1      the head was flushed (queued before a flush, or a
+                            header that met it in the event stages)
 order_hdr            64     ``ctu_ev_hdr`` of a head without a slot
 order_pop            1      one-clock pulse: the head was reported
 slot_finished        2      per slot, costing done
