@@ -63,7 +63,6 @@ module tb_parser;
     reg  [1:0]   occupied = 0;
     reg  [1:0]   held = 0;
     wire [1:0]   slot_free = ~occupied & ~held;
-    reg  [1:0]   live = 0;
     wire         rb_valid, rb_first, rb_last, rb_drop;
     reg          rb_ready = 1;
     reg          rb_hold = 0;
@@ -97,7 +96,7 @@ module tb_parser;
         .cs_wr_en (cs_wr_en), .cs_wr_slot (cs_wr_slot), .cs_wr_job (cs_wr_job),
         .cs_wr_addr (cs_wr_addr), .cs_wr_data (cs_wr_data),
         .ctu_ev_valid (ctu_ev_valid), .ctu_ev_kind (ctu_ev_kind), .ctu_ev_slot (ctu_ev_slot),
-        .ctu_ev_hdr (ctu_ev_hdr), .slot_free (slot_free), .slot_live (live),
+        .ctu_ev_hdr (ctu_ev_hdr), .slot_free (slot_free),
         .rb_valid (rb_valid), .rb_ready (rb_ready), .rb_first (rb_first), .rb_last (rb_last),
         .rb_drop (rb_drop), .rb_data (rb_data),
         .flush (flush), .flush_sched (flush_sched), .count_restart (count_restart), .realign (realign),
@@ -126,8 +125,6 @@ module tb_parser;
     );
 
     // ---- scheduler model and logs ---------------------------------
-    // A slot is live from its header until its RESULT, which the bench
-    // sends by hand, or until a flush.
     reg [66:0] events [0:255];
     integer    event_count = 0;
     reg [63:0] job_mem  [0:1][0:4095];
@@ -143,17 +140,14 @@ module tb_parser;
         if (ctu_ev_valid) begin
             events[event_count] = {ctu_ev_kind, ctu_ev_slot, ctu_ev_hdr};
             event_count = event_count + 1;
-            if (ctu_ev_kind == 2'd0) begin
+            if (ctu_ev_kind == 2'd0)
                 occupied[ctu_ev_slot] <= 1'b1;
-                live[ctu_ev_slot]     <= 1'b1;
-            end
             if (ctu_ev_kind == 2'd1 || (ctu_ev_kind == 2'd2 && ctu_ev_hdr[`CH_NCU] != 7'd0))
                 occupied[ctu_ev_slot] <= 1'b0;
         end
         if (flush) begin
             flushes = flushes + 1;
             occupied <= 2'b00;
-            live     <= 2'b00;
         end
         if (cs_wr_en) begin
             cs_writes = cs_writes + 1;
@@ -390,16 +384,36 @@ module tb_parser;
         end
     endfunction
 
-    function [7:0] last_flush_dropped;
+    function [63:0] last_flush_beat;
         input dummy;
         integer m;
         begin
-            last_flush_dropped = 8'hFF;
+            last_flush_beat = {64{1'b1}};
             for (m = 0; m + 1 < message_count; m = m + 1)
                 if (messages[m][65:64] == 2'd0 && messages[m][7:0] == `MSG_FLUSH)
-                    last_flush_dropped = messages[m+1][11:4];
+                    last_flush_beat = messages[m+1][63:0];
         end
     endfunction
+
+    // The parser leaves the dropped field at 0 for the collector to fill
+    // in, so every FLUSH beat holds only the reason and the running count.
+    task check_flush_beats;
+        integer m, n;
+        reg [63:0] beat;
+        begin
+            n = 0;
+            for (m = 0; m + 2 < message_count; m = m + 1)
+                if (messages[m][65:64] == 2'd0 && messages[m][7:0] == `MSG_FLUSH) begin
+                    n = n + 1;
+                    beat = messages[m+1][63:0];
+                    check(messages[m+1][65:64] === 2'd1 && messages[m+2][65:64] === 2'd2,
+                          "FLUSH is one beat and an end");
+                    check(beat[11:4] === 8'd0, "FLUSH dropped field left at 0");
+                    check(beat[19:12] === n[7:0] && beat[63:20] === 44'd0, "FLUSH count follows the FLUSHes");
+                end
+            check(n == flushes, "one FLUSH message per flush");
+        end
+    endtask
 
     task tx_reset_flush;
         begin
@@ -581,9 +595,8 @@ module tb_parser;
         check(flushes == 4 && last_flush_reason(0) == 4'd4 && flush_count == 8'd4, "tx reset flush");
         check(block_count == first_block, "held block beats dropped at a flush");
 
-        // The FLUSH counts the CTUs still in their slots: one whole CTU
-        // waiting for its RESULT, and one more with only its header in.
-        // The scheduler holds slot 0 until the RESULT.
+        // A FLUSH with a costed and an open CTU in the slots still sends
+        // 0 dropped. The scheduler holds slot 0 until the RESULT.
         train;
         ctu_message(8'd0, 8'd5, 4'd0, 4'd0, 5'd0, 1'b0, 1'b0, 8'd0);
         drain;
@@ -592,28 +605,21 @@ module tb_parser;
         entry(`RXK_BEAT, {41'h0, 7'd2, 4'd0, 4'd1, 8'd5});
         entry(`RXK_END, 64'h0);
         drain;
-        check(parser.open && parser.open_slot && live == 2'b11, "second CTU open in slot 1");
+        check(parser.open && parser.open_slot && occupied == 2'b10, "second CTU open in slot 1");
         tx_reset_flush;
         held = 2'b00;
-        check(last_flush_reason(0) == 4'd4 && last_flush_dropped(0) == 8'd2,
-              "FLUSH counts a costed and an open CTU");
+        check(last_flush_beat(0) === {44'd0, 8'd5, 8'd0, 4'd4}, "FLUSH beat with a costed and an open CTU");
 
         // one CTU being costed, none open
         train;
         ctu_message(8'd0, 8'd5, 4'd0, 4'd0, 5'd0, 1'b0, 1'b0, 8'd0);
         drain;
-        check(!parser.open && live == 2'b01, "CTU in its slot, none open");
+        check(!parser.open && events[event_count - 1][66:65] == 2'd1, "CTU complete, none open");
         tx_reset_flush;
-        check(last_flush_dropped(0) == 8'd1, "FLUSH counts a CTU being costed");
+        check(last_flush_beat(0) === {44'd0, 8'd6, 8'd0, 4'd4}, "FLUSH beat with a CTU being costed");
+        check(flush_count == 8'd6, "six flushes counted");
 
-        // a CTU whose RESULT has gone is not counted
-        train;
-        ctu_message(8'd0, 8'd5, 4'd0, 4'd0, 5'd0, 1'b0, 1'b0, 8'd0);
-        drain;
-        live = 2'b00;
-        repeat (4) @(posedge clk);
-        tx_reset_flush;
-        check(last_flush_dropped(0) == 8'd0, "FLUSH leaves out an answered CTU");
+        check_flush_beats;
 
         $display("tb_parser: %0d events, %0d store writes, %0d block beats, %0d messages, %0d flushes",
                  event_count, cs_writes, block_count, message_count, flushes);
