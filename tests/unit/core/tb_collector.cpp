@@ -9,6 +9,7 @@
 #include <cstdlib>
 #include <deque>
 #include <memory>
+#include <string>
 #include <vector>
 
 static const int LANES = 7;
@@ -26,6 +27,12 @@ struct Ctu {
     bool has_slot = true, flushed = false, nocand = false;
     int ctx, hit;
     std::vector<std::vector<Cand>> cus;
+
+    // parser messages offered as the CTU comes up for the order queue
+    bool reply_after = false;
+    bool flush_after = false;
+    int flush_lead = 0;                    // clocks from the FLUSH to the order entry
+    bool offered = false, counted = false;
 };
 
 typedef std::vector<std::pair<int, uint64_t>> Message;   // (kind, data)
@@ -34,7 +41,9 @@ struct Tb {
     std::unique_ptr<VerilatedContext> context;
     std::unique_ptr<Vsbm_collector> top;
     Checker &check;
+    const char *name;
     long cycle = 0;
+    bool steady = false;                   // parser messages offered without gaps
 
     std::vector<Ctu> ctus;
     std::deque<Message> expect_results;
@@ -43,6 +52,14 @@ struct Tb {
     bool in_message = false;
     int results_out = 0;
     std::deque<int> flush_after;           // RESULTs that must precede each FLUSH
+
+    // dropped counts
+    int flushes = 0;
+    int flushed_pending = 0;               // flushed CTUs queued since the last FLUSH
+    int last_flushed = 0;                  // order position of the last flushed CTU
+    int flushed_seen = 0;                  // status 4 RESULTs out since the last FLUSH
+    int flush_checks = 0;
+    long release_at = -1;
 
     // sources
     std::deque<std::pair<uint64_t, int>> cand_queue[2];  // records per engine, with an id
@@ -60,7 +77,7 @@ struct Tb {
     bool slot_fed[2] = {false, false};
     bool slot_busy[2] = {false, false};
 
-    Tb(Checker &c) : check(c)
+    Tb(Checker &c, const char *n) : check(c), name(n)
     {
         context.reset(new VerilatedContext);
         top.reset(new Vsbm_collector(context.get()));
@@ -165,7 +182,7 @@ struct Tb {
             }
 
         // parser messages
-        t.pr_valid = !parser_queue.empty() && (rand() % 2);
+        t.pr_valid = !parser_queue.empty() && (steady || (rand() % 2));
         if (!parser_queue.empty()) {
             t.pr_kind = parser_queue.front().first;
             t.pr_data = parser_queue.front().second;
@@ -181,7 +198,7 @@ struct Tb {
             t.order_slot = ctu.slot;
             t.order_flushed = ctu.flushed;
             t.order_hdr = uint64_t(ctu.picnum) | uint64_t(ctu.x) << 8 | uint64_t(ctu.y) << 12 |
-                          uint64_t(ctu.cus.size()) << 16 | uint64_t(ctu.has_slot ? ctu.status : 1) << 53 |
+                          uint64_t(ctu.cus.size()) << 16 | uint64_t(ctu.status) << 53 |
                           uint64_t(ctu.index) << 56;
         }
         t.slot_finished = 0;
@@ -248,12 +265,24 @@ struct Tb {
             if (t.ob_kind == 2) {
                 in_message = false;
                 bool result = (current[0].second & 0xff) == 0x81;
+                bool flush = (current[0].second & 0xff) == 0x84;
                 if (result)
                     ++results_out;
-                if ((current[0].second & 0xff) == 0x84 && check.expect(!flush_after.empty(), "unexpected FLUSH")) {
-                    check.expect(results_out >= flush_after.front(), "FLUSH after %d RESULTs, before the flushed CTU",
-                                 results_out);
+                if (result && current.size() > 1 && field(current[1].second, 31, 4) == 4)
+                    ++flushed_seen;
+                if (flush && check.expect(!flush_after.empty(), "%s: unexpected FLUSH", name)) {
+                    check.expect(results_out >= flush_after.front(), "%s: FLUSH after %d RESULTs, before the flushed CTU",
+                                 name, results_out);
                     flush_after.pop_front();
+                }
+
+                // dropped count against the RESULTs of status 4 since the last FLUSH
+                if (flush && current.size() > 1) {
+                    int dropped = field(current[1].second, 4, 8);
+                    check.expect(dropped == flushed_seen, "%s: FLUSH drops %d, %d RESULTs of status 4 before it",
+                                 name, dropped, flushed_seen);
+                    flushed_seen = 0;
+                    ++flush_checks;
                 }
                 auto &queue = result ? expect_results : expect_parser;
                 if (check.expect(!queue.empty(), "unexpected message type %02x", int(current[0].second & 0xff))) {
@@ -261,7 +290,7 @@ struct Tb {
                     bool same = want.size() == current.size();
                     for (size_t i = 0; same && i < want.size(); ++i)
                         same = want[i] == current[i];
-                    if (!check.expect(same, "message %02x differs", int(current[0].second & 0xff))) {
+                    if (!check.expect(same, "%s: message %02x differs", name, int(current[0].second & 0xff))) {
                         for (size_t i = 0; i < std::max(want.size(), current.size()); ++i)
                             printf("  %2zu  got %d:%016llx  want %d:%016llx\n", i,
                                    i < current.size() ? current[i].first : -1,
@@ -290,22 +319,54 @@ struct Tb {
         if (released < ctus.size()) {
             Ctu &ctu = ctus[released];
             if (!ctu.has_slot || !slot_busy[ctu.slot]) {
-                if (ctu.has_slot)
-                    slot_busy[ctu.slot] = true;
-                feed(ctu);
-                expect_results.push_back(expect_result(ctu));
-                ++released;
-
-                // the parser sends its FLUSH as the flushed CTU is queued
-                if (ctu.flushed) {
-                    Message m = {{0, 0x184}, {1, 0x0101014}, {2, 0}};
-                    for (auto &w : m)
-                        parser_queue.push_back(w);
-                    expect_parser.push_back(m);
-                    flush_after.push_back(released);
+                if (!ctu.offered) {
+                    ctu.offered = true;
+                    if (ctu.reply_after)
+                        queue_reply(released);
+                    if (ctu.flush_after)
+                        queue_flush(ctu);
+                    release_at = cycle + ctu.flush_lead;
+                }
+                if (cycle >= release_at) {
+                    if (ctu.has_slot)
+                        slot_busy[ctu.slot] = true;
+                    feed(ctu);
+                    expect_results.push_back(expect_result(ctu));
+                    ++released;
+                    if (ctu.flushed) {
+                        last_flushed = released;
+                        if (!ctu.counted)
+                            ++flushed_pending;
+                    }
                 }
             }
         }
+    }
+
+    // ---- parser messages -------------------------------------------
+    void queue_reply(int i)
+    {
+        Message m = {{0, 0x183}, {1, uint64_t(0x1234 + i) | uint64_t(0xabcd0000u + i) << 16}, {2, 0}};
+        for (auto &w : m)
+            parser_queue.push_back(w);
+        expect_parser.push_back(m);
+    }
+
+    // The parser sends the dropped field as 0. The collector must write
+    // the flushed CTUs queued since the last FLUSH into it, this CTU too
+    // when it is flushed, even though it is queued after the FLUSH.
+    void queue_flush(Ctu &ctu)
+    {
+        ++flushes;
+        Message m = {{0, 0x184}, {1, uint64_t(flushes) << 12 | 4}, {2, 0}};
+        for (auto &w : m)
+            parser_queue.push_back(w);
+        int dropped = flushed_pending + (ctu.flushed ? 1 : 0);
+        m[1].second |= uint64_t(dropped) << 4;
+        expect_parser.push_back(m);
+        flush_after.push_back(ctu.flushed ? int(released) + 1 : last_flushed);
+        ctu.counted = ctu.flushed;
+        flushed_pending = 0;
     }
 
     int run()
@@ -340,11 +401,70 @@ struct Tb {
                 break;
         }
         check.expect(expect_results.empty() && expect_parser.empty(),
-                     "time-out with %zu results and %zu parser messages outstanding",
-                     expect_results.size(), expect_parser.size());
+                     "%s: time-out with %zu results and %zu parser messages outstanding",
+                     name, expect_results.size(), expect_parser.size());
+        check.expect(flush_checks == flushes, "%s: %d of %d FLUSHes seen", name, flush_checks, flushes);
         return 0;
     }
 };
+
+// ---- scenarios ----------------------------------------------------
+static Ctu make_ctu(int i)
+{
+    Ctu c;
+    c.index = i % 256;
+    c.slot = i % 2;
+    c.picnum = 40 + i / 10;
+    c.x = i % 15;
+    c.y = (i / 15) % 9;
+    c.status = 0;
+    c.ctx = 7;
+    c.hit = 0;
+    switch (i % 10) {
+    case 3: c.ctx = 5; break;                 // list 0 rows missing
+    case 4: c.ctx = 6; break;                 // collocated rows missing
+    case 5: c.hit = 4; break;                 // list 1 slot rewritten
+    case 6: c.status = 3; break;              // out of order
+    case 7: c.has_slot = false; c.status = 1; break;
+    case 8: c.flushed = i > 30; break;
+    case 9: c.nocand = i > 30; break;
+    default: break;
+    }
+    int ncu = (i == 0) ? 64 : 1 + rand() % 12;
+    c.cus.resize(ncu);
+    for (auto &cu : c.cus) {
+        int ncand = c.nocand ? 0 : 1 + rand() % 5;
+        for (int k = 0; k < ncand; ++k) {
+            Cand cand;
+            cand.type = rand() % 5;
+            cand.dir = 1 + rand() % 3;
+            cand.flags = (rand() % 8 == 0) ? (1 << (rand() % 4)) : 0;
+            cand.ntask = (cand.flags & 1) ? 0 : rand() % 300;
+            cu.push_back(cand);
+        }
+    }
+    return c;
+}
+
+// a header that met the flush in the scheduler's event stages
+static Ctu lost_header(int i, int lead)
+{
+    Ctu c = make_ctu(i);
+    c.has_slot = false;
+    c.flushed = true;
+    c.flush_after = true;
+    c.flush_lead = lead;
+    return c;
+}
+
+static void run_directed(Checker &check, const char *name, const std::vector<Ctu> &ctus)
+{
+    Tb tb(check, name);
+    tb.steady = true;
+    tb.ctus = ctus;
+    tb.run();
+    printf("%s: %d RESULTs, %d FLUSHes\n", name, tb.results_out, tb.flush_checks);
+}
 
 int main(int argc, char **argv)
 {
@@ -352,50 +472,46 @@ int main(int argc, char **argv)
     Checker check("tb_collector");
     srand(5);
 
-    Tb tb(check);
-    for (int i = 0; i < 60; ++i) {
-        Ctu c;
-        c.index = i % 256;
-        c.slot = i % 2;
-        c.picnum = 40 + i / 10;
-        c.x = i % 15;
-        c.y = (i / 15) % 9;
-        c.status = 0;
-        c.ctx = 7;
-        c.hit = 0;
-        switch (i % 10) {
-        case 3: c.ctx = 5; break;                 // list 0 rows missing
-        case 4: c.ctx = 6; break;                 // collocated rows missing
-        case 5: c.hit = 4; break;                 // list 1 slot rewritten
-        case 6: c.status = 3; break;              // out of order
-        case 7: c.has_slot = false; c.status = 1; break;
-        case 8: c.flushed = i > 30; break;
-        case 9: c.nocand = i > 30; break;
-        default: break;
-        }
-        int ncu = (i == 0) ? 64 : 1 + rand() % 12;
-        c.cus.resize(ncu);
-        for (auto &cu : c.cus) {
-            int ncand = c.nocand ? 0 : 1 + rand() % 5;
-            for (int k = 0; k < ncand; ++k) {
-                Cand cand;
-                cand.type = rand() % 5;
-                cand.dir = 1 + rand() % 3;
-                cand.flags = (rand() % 8 == 0) ? (1 << (rand() % 4)) : 0;
-                cand.ntask = (cand.flags & 1) ? 0 : rand() % 300;
-                cu.push_back(cand);
-            }
-        }
-        tb.ctus.push_back(c);
+    // Mixed stream. FLUSHes follow CTU 20 (none dropped), 38 (one in
+    // its slot), 49 (48 and 49 flushed) and 58 (one without a slot).
+    {
+        Tb tb(check, "stream");
+        for (int i = 0; i < 60; ++i) {
+            Ctu c = make_ctu(i);
+            c.flush_after = i == 20 || i == 38 || i == 49 || i == 58;
+            c.flushed |= i == 49;
+            c.has_slot &= i != 58;
+            tb.ctus.push_back(c);
 
-        // a register read answer now and then
-        if (i % 7 == 2) {
-            Message m = {{0, 0x183}, {1, uint64_t(0x1234 + i) | uint64_t(0xabcd0000u + i) << 16}, {2, 0}};
-            for (auto &w : m)
-                tb.parser_queue.push_back(w);
-            tb.expect_parser.push_back(m);
+            // a register read answer now and then
+            if (i % 7 == 2)
+                tb.queue_reply(i);
         }
+        tb.run();
+        printf("stream: %d RESULTs, %d FLUSHes\n", tb.results_out, tb.flush_checks);
     }
-    tb.run();
+
+    // The FLUSH is offered up to 6 clocks before the lost header reaches
+    // the order input, and must still follow its RESULT.
+    for (int lead = 0; lead <= 6; ++lead) {
+        std::string name = "lost header " + std::to_string(lead) + " clocks after the FLUSH";
+        run_directed(check, name.c_str(), {lost_header(100, lead)});
+    }
+
+    {
+        Ctu costed = make_ctu(110);
+        costed.flushed = true;
+        run_directed(check, "flushed CTU and a lost header", {costed, lost_header(111, 6)});
+    }
+    {
+        Ctu lost = lost_header(120, 0);
+        lost.reply_after = true;
+        run_directed(check, "REG_DATA between the RESULT and its FLUSH", {lost});
+    }
+    {
+        Ctu quiet = make_ctu(131);
+        quiet.flush_after = true;
+        run_directed(check, "two FLUSHes", {lost_header(130, 2), quiet});
+    }
     return check.finish();
 }
