@@ -792,6 +792,188 @@ struct Tb {
     }
 };
 
+// ---- directed checks ----------------------------------------------
+// A bare scheduler driven clock by clock, for checks that need exact
+// event timing or a chosen lane state. Unset inputs stay 0.
+struct Bench {
+    std::unique_ptr<VerilatedContext> context;
+    std::unique_ptr<Vsbm_scheduler> top;
+
+    Bench()
+    {
+        context.reset(new VerilatedContext);
+        top.reset(new Vsbm_scheduler(context.get()));
+        top->rst = 1;
+        for (int i = 0; i < 4; ++i)
+            clock();
+        top->rst = 0;
+        for (int i = 0; i < 10; ++i)
+            clock();
+    }
+
+    void clock()
+    {
+        top->clk = 1;
+        top->eval();
+        top->clk = 0;
+        top->eval();
+        top->ctu_ev_valid = 0;
+        top->flush = 0;
+        top->order_pop = 0;
+        top->lane_task_ready = 0;
+    }
+
+    void event(int kind, int slot, uint64_t hdr)
+    {
+        top->ctu_ev_valid = 1;
+        top->ctu_ev_kind = kind;
+        top->ctu_ev_slot = slot;
+        top->ctu_ev_hdr = hdr;
+    }
+};
+
+static uint64_t header_word(int index, int ncu, int status)
+{
+    return uint64_t(9) | uint64_t(index & 15) << 8 | uint64_t(3) << 12 | uint64_t(ncu) << 16 |
+           uint64_t(status) << 53 | uint64_t(index) << 56;
+}
+
+// An event offered `ahead` clocks before the flush pulse is in the
+// event stages at the flush for ahead 0 to 3, and queued before it for 4.
+static void events_at_flush(Checker &check)
+{
+    const char *kinds[3] = {"header", "complete", "drop"};
+    for (int kind = 0; kind < 3; ++kind)
+        for (int ahead = 0; ahead <= 4; ++ahead) {
+            Bench b;
+            auto &t = *b.top;
+            int index = 0x40 + 8 * kind + ahead;
+            uint64_t hdr = header_word(index, kind == 2 ? 0 : 3, kind == 2 ? 1 : 0);
+            for (int c = 0; c <= ahead; ++c) {
+                if (c == 0)
+                    b.event(kind, 0, hdr);
+                t.flush = c == ahead;
+                b.clock();
+            }
+
+            // the entry, if any, within 8 clocks
+            int entries = 0;
+            for (int c = 0; c < 8 && !t.order_valid; ++c)
+                b.clock();
+            bool queued = kind == 0 || (kind == 2 && ahead == 4);
+            if (t.order_valid) {
+                ++entries;
+                bool slot_entry = kind == 0 && ahead == 4;
+
+                // An entry queued before the flush shows its mark a clock
+                // after order_valid. A lost header must show it at once.
+                if (ahead == 4) {
+                    b.clock();
+                    b.clock();
+                }
+                check.expect(t.order_flushed, "%s %d clocks before the flush: entry not flushed", kinds[kind], ahead);
+                check.expect(t.order_has_slot == slot_entry, "%s %d clocks before the flush: has_slot %d",
+                             kinds[kind], ahead, t.order_has_slot);
+                check.expect(t.order_hdr == hdr, "%s %d clocks before the flush: entry for CTU %d, expected %d",
+                             kinds[kind], ahead, int(t.order_hdr >> 56), index);
+                if (!slot_entry)
+                    check.expect(t.slot_busy == 0, "%s %d clocks before the flush: slot held", kinds[kind], ahead);
+                t.order_pop = 1;
+                b.clock();
+                for (int c = 0; c < 8; ++c) {
+                    entries += t.order_valid && c == 7;
+                    b.clock();
+                }
+            }
+            check.expect(entries == (queued ? 1 : 0), "%s %d clocks before the flush: %d order entries",
+                         kinds[kind], ahead, entries);
+        }
+
+    // two headers in the stages queue two entries, in order
+    Bench b;
+    auto &t = *b.top;
+    b.event(0, 0, header_word(0x61, 2, 0));
+    b.clock();
+    b.clock();
+    b.event(0, 1, header_word(0x62, 2, 0));
+    t.flush = 1;
+    b.clock();
+    for (int want = 0x61; want <= 0x62; ++want) {
+        for (int c = 0; c < 8 && !t.order_valid; ++c)
+            b.clock();
+        check.expect(t.order_valid && t.order_flushed && !t.order_has_slot && int(t.order_hdr >> 56) == want,
+                     "two lost headers: entry %d valid %d flushed %d has_slot %d", int(t.order_hdr >> 56),
+                     t.order_valid, t.order_flushed, t.order_has_slot);
+        t.order_pop = 1;
+        b.clock();
+        for (int c = 0; c < 4; ++c)
+            b.clock();
+    }
+    check.expect(!t.order_valid && t.slot_busy == 0, "two lost headers: queue or slots left in use");
+    printf("events at a flush: 15 single events and one pair of headers\n");
+}
+
+// With every lane full and both engines holding tasks, one lane is
+// freed at a time. The engine with the older CTU's task must take it,
+// whichever engine that is, and two free lanes go one to each engine.
+static void older_ctu_first(Checker &check)
+{
+    for (int older = 0; older < 2; ++older) {
+        Bench b;
+        auto &t = *b.top;
+
+        // the CTU in slot 1 is the older one
+        b.event(0, 1, header_word(1, 4, 0));
+        b.clock();
+        for (int c = 0; c < 4; ++c)
+            b.clock();
+        b.event(0, 0, header_word(2, 4, 0));
+        b.clock();
+        for (int c = 0; c < 8; ++c)
+            b.clock();
+        check.expect(t.slot_busy == 3, "older CTU first: slots in use %d", t.slot_busy);
+
+        // engine e sends tasks of slot 1 when it serves the older CTU
+        for (int e = 0; e < 2; ++e) {
+            uint64_t word[2] = {0, 0};
+            set_bits(word, 0, 6, e);
+            set_bits(word, 9, 1, e == older);
+            set_bits(word, 20, 2, 3);
+            for (int bit = 0; bit < 64; ++bit)
+                set_bits(t.task_data, e * TASK_W + bit, 1, (word[0] >> bit) & 1);
+        }
+        t.task_valid = 3;
+        for (int c = 0; c < 40; ++c)
+            b.clock();
+        check.expect(t.lane_task_valid == (1 << LANES) - 1 && t.task_ready == 0,
+                     "older CTU first: lanes %02x, task_ready %d", t.lane_task_valid, t.task_ready);
+
+        for (int round = 0; round < 8; ++round) {
+            int lane = (3 * round + 1) % LANES;
+            t.lane_task_ready = 1 << lane;
+            b.clock();
+            for (int c = 0; c < 6; ++c)
+                b.clock();
+            check.expect((t.lane_task_valid >> lane) & 1, "older CTU first: lane %d not refilled", lane);
+            int slot = get_bits(t.lane_task, lane * TASK_W + 9, 1);
+            int engine = get_bits(t.lane_task, lane * TASK_W, 6);
+            check.expect(slot == 1 && engine == older,
+                         "older CTU first, engine %d: the single free lane %d took engine %d's task of slot %d",
+                         older, lane, engine, slot);
+        }
+
+        // two free lanes
+        t.lane_task_ready = (1 << 2) | (1 << 5);
+        b.clock();
+        for (int c = 0; c < 6; ++c)
+            b.clock();
+        int slots = get_bits(t.lane_task, 2 * TASK_W + 9, 1) + get_bits(t.lane_task, 5 * TASK_W + 9, 1);
+        check.expect(((t.lane_task_valid >> 2) & 1) && ((t.lane_task_valid >> 5) & 1) && slots == 1,
+                     "older CTU first, engine %d: two free lanes took %d tasks of the older CTU", older, slots);
+    }
+    printf("older CTU first: 8 single free lanes and one pair, with either engine serving it\n");
+}
+
 // ---- scenarios ----------------------------------------------------
 static std::vector<std::vector<int>> random_cus(int ncu, int max_task)
 {
@@ -992,5 +1174,8 @@ int main(int argc, char **argv)
         Tb tb(check, cfg);
         tb.run();
     }
+
+    events_at_flush(check);
+    older_ctu_first(check);
     return check.finish();
 }
