@@ -45,7 +45,7 @@ plant tx     rtl/link/sbm_tx_frame.v     's/next_word  <= {24.h0, ~crc};/next_wo
 plant tx     rtl/link/sbm_tx_phy.v       's/.D0   (lane_bits\[7\*p + 6\]),/.D0   (lane_bits[7*p + 0]),/'
 plant parser rtl/link/sbm_parser.v       's/ctu_counts_moves                       ? head_data\[15:8\] :/ctu_counts_moves                       ? ctu_next        :/'
 plant parser rtl/link/sbm_parser.v       's/flush_sched <= link_flush \&\& (flush_step == 3.d0);/flush_sched <= link_flush \&\& (flush_step == 3'"'"'d1);/'
-plant parser rtl/link/sbm_parser.v       's/flush_dropped <= {6.d0, \&slot_occupied, ^slot_occupied};/flush_dropped <= {7'"'"'d0, open};/'
+plant parser rtl/link/sbm_parser.v       's/pob_put_data = {44.h0, flush_count, 8.h0, flush_reason};/pob_put_data = {44'"'"'h0, flush_count, 8'"'"'h1, flush_reason};/'
 plant parser rtl/link/sbm_regfile.v      's/({32{select\[S_ID\]}}            \& ID) |/({32{select[S_ID]}}            \& VERSION) |/'
 plant clocks rtl/top/clocks.v             's/parameter RX_SAMPLE_STEPS = 4/parameter RX_SAMPLE_STEPS = 0/'
 plant clocks rtl/top/clocks.v             's/.arst (!reset_n || !rx_gearing_ready || realign)/.arst (!reset_n || !rx_gearing_ready)/'
