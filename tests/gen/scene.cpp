@@ -238,6 +238,12 @@ std::vector<Leaf> ctu_trials(const CodedPicture& coded, int ctuX, int ctuY, cons
     int regionH = std::min(128, coded.height - y0);
     std::vector<Leaf> trials;
 
+    // CUs of 128x128, each over the whole CTU
+    if (style.wholeCtuCus > 0 && regionW == 128 && regionH == 128) {
+        trials.assign(static_cast<size_t>(style.wholeCtuCus), Leaf{x0, y0, 7, 7});
+        return trials;
+    }
+
     // Worst case: 64 CUs over four times the CTU area, in four
     // partitions of 16 CUs of 1024 samples, or over twice the area in
     // two partitions of 32 CUs of 512 samples

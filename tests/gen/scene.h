@@ -103,6 +103,7 @@ struct TrialStyle {
     int  areaPercent  = 150;
     bool worstCase    = false;
     int  worstPercent = 400;
+    int  wholeCtuCus  = 0;
 };
 
 std::vector<Leaf> ctu_trials(const CodedPicture& coded, int ctuX, int ctuY, const TrialStyle& style, Rng& rng);

@@ -176,8 +176,8 @@ PicParams Stream::params(int k) const
     pic.colRefIdx       = picture.colRefIdx;
     pic.cachedRefIdx[0] = picture.cached[0];
     pic.cachedRefIdx[1] = picture.cached[1];
-    pic.sbtmvpEnabled   = true;
-    pic.affineEnabled   = true;
+    pic.sbtmvpEnabled   = picture.sbtmvp;
+    pic.affineEnabled   = picture.affine;
     pic.sixParamEnabled = picture.sixParam;
     pic.maxNumSubblockMergeCand = picture.maxCand;
     pic.width           = options_.width;

@@ -73,6 +73,8 @@ struct PlanPicture {
     int  cached[2]    = {0, 0};
     int  maxCand      = 5;
     bool sixParam     = true;
+    bool sbtmvp       = true;
+    bool affine       = true;
 };
 
 enum Stage {
