@@ -82,6 +82,9 @@ model-test: $(SBM_MODEL_LIB)
 MODEL_CASES += grant_lost_header grant_bad_header grant_both_banks refetch_far_column \
                refetch_next_picture flush_costing flush_costing_open
 
+# Latency of a CTU whose last CU shares the lanes with the next CTU
+MODEL_CASES += latency_ctu_behind
+
 model-cases: $(SBM_MODEL_BIN) $(SBM_GEN_BIN)
 	for name in $(MODEL_CASES); do \
 	  mkdir -p tests/cases/$$name && \

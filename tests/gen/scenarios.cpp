@@ -993,6 +993,7 @@ void add_rate_loads(std::map<std::string, Scenario>& all)
 
 void add_recovery_cases(std::map<std::string, Scenario>& all);
 void add_grant_cases(std::map<std::string, Scenario>& all);
+void add_latency_cases(std::map<std::string, Scenario>& all);
 
 // ---- trained receiver, bit level ----------------------------------
 // These cases run at bit level with the host line settings of the
@@ -1199,6 +1200,7 @@ int main(int argc, char** argv)
     add_rate_loads(all);
     add_recovery_cases(all);
     add_grant_cases(all);
+    add_latency_cases(all);
 
     add_receiver_cases(all);
     auto found = all.find(name);
@@ -1643,6 +1645,58 @@ void add_grant_cases(std::map<std::string, Scenario>& all)
     auto one_p = [] { return std::vector<PlanPicture>{intra_at(0), p_picture(1, {0})}; };
     all["flush_costing"]      = {256, 64, 50, false, one_p, burst_while_costing(false), burst_check(false)};
     all["flush_costing_open"] = {256, 64, 50, false, one_p, burst_while_costing(true), burst_check(true)};
+}
+
+}  // namespace
+
+// ---- latency ------------------------------------------------------
+namespace {
+
+void add_latency_cases(std::map<std::string, Scenario>& all)
+{
+    // Three CTUs of a B picture, each of two 128x128 CUs with five
+    // bi-predicted zero candidates (SbTMVP and affine off), or 327,680
+    // interpolated samples, the most that the latency bound covers. CTU
+    // (0, 0) waits for both grants, so that CTU (1, 0) follows it at
+    // once, and CTU (2, 0) goes out on its grant. The second CUs of CTUs
+    // (0, 0) and (1, 0) then run on one engine in turn, while the other
+    // engine costs the first CU of the CTU after each.
+    all["latency_ctu_behind"] = {384, 128, 50, false,
+        [] {
+            PlanPicture picture = b_picture(1, 0, 0);
+            picture.colFromL0 = true;
+            picture.sbtmvp    = false;
+            picture.affine    = false;
+            return std::vector<PlanPicture>{intra_at(0), picture};
+        },
+        [](Stream& stream) {
+            // read round trips of the run that found the case
+            stream.writer().comment("plusarg +sdram_a_round_trip_ns=5.58");
+            stream.writer().comment("plusarg +sdram_b_round_trip_ns=5.07");
+            stream.code(0);
+            stream.send_reference(0);
+            stream.code(1);
+            stream.send_picture(1, [&](int ctu, int stage) {
+                if (ctu == 0 && stage == BEFORE_HEADER)
+                    stream.writer().wait(kGrantWaitUs);
+                return int(GO_ON);
+            });
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            bool right = out.results.size() == 3 && out.statuses[ST_GOOD] == 3;
+            for (const CtuResult& result : out.results) {
+                right &= result.cus.size() == 2;
+                for (const CuResult& cu : result.cus) {
+                    right &= cu.candidates.size() == 5;
+                    for (const CandidateResult& cand : cu.candidates)
+                        right &= cand.type == CAND_ZERO && cand.dir == 3 && cand.flags == 0;
+                }
+            }
+            return expect(right, "3 good CTUs of two CUs, five costed bi-predicted zero candidates each");
+        },
+        {},
+        [](StreamOptions& options) { options.trials.wholeCtuCus = 2; }};
 }
 
 }  // namespace
