@@ -184,6 +184,9 @@ Candidates                  for each CTU that completes with status 0 or 3 and i
                             not answered with status 4, every candidate record of
                             every CU in index order, field by field, and each
                             candidate's subblock tasks as a set
+FLUSH counts                the dropped count of every FLUSH equals the number of
+                            RESULTs of status 4 since the FLUSH before it, and no
+                            RESULT of status 4 comes after the last FLUSH
 Latency                     every RESULT whose CTU's last input word was sent
                             ends at most 250 us after that word
 Rate (full-length runs)     good RESULTs at least 8,100 a second from the first to
@@ -214,6 +217,15 @@ FLUSH as the first message and removes it. Until the first core reset
 of a case it then adds one to the FLUSH counts of the expected FLUSH
 messages and of a read of FLUSH_COUNT, and expects reason 3 where the
 model reads FLUSH_REASON as 0.
+
+The FLUSH counts are checked on the messages as the host received them,
+before the power-up FLUSH and the FLUSHes of reason 5 are taken out,
+because each of them names the CTUs that it flushed (none at power-up).
+The rule follows Interfaces, sections 4 and 11.5. Section 14.3 still
+lets a flush that starts within 5 clocks of a RESULT's last beat count
+that CTU, and the comparison does not accept that count.
+Calibration-failure runs use their own checker (section 11), which
+does not apply the rule.
 
 The trace has one event a line, each starting with the time in ns.
 Its lines are listed below.
@@ -261,11 +273,11 @@ keyed on the content of their sources and options.
 ================  =======  ===================================================
 Target            In CI    Content
 ================  =======  ===================================================
-top-compare-test  yes      the comparison on fabricated traces, six that must
-                           pass and 27 spoiled ones that must fail, among them
+top-compare-test  yes      the comparison on fabricated traces, eight that must
+                           pass and 31 spoiled ones that must fail, among them
                            a row of five CTUs whose grants come within F3 and
                            F2 or beyond one of them, and the runner's
-                           known-miss rules on six outcomes
+                           known-miss rules on 12 outcomes
 top-test          yes      every case folder of ``tests/cases/`` on the word
                            link except the ``rx_`` cases, and at bit level
                            ra_basic, rx_clock_return and rx_narrow_eye, and
@@ -477,6 +489,9 @@ comparison, outputs        one message extra, one message missing         FAIL, 
 comparison, SDRAM          SDRAM error count 1                            FAIL, 1 sdram
 comparison, testbench      an ERROR line                                  FAIL, 1 testbench
 comparison, power-up       no power-up FLUSH                              FAIL, 1 power-up
+comparison, FLUSH counts   a FLUSH naming 1 dropped with no RESULT of     FAIL, 1 flush count
+                           status 4 before it, a RESULT of status 4 with
+                           no FLUSH after it, a reason-5 FLUSH naming 1
 comparison, rate           rate bound above the run's rate                FAIL, 1 rate
 comparison, rate           a rate run without its LANES line              FAIL, 1 rate
 comparison, clocks         core clock checked against the other grade's,  FAIL, 1 clocks

@@ -237,6 +237,27 @@ def compare_messages(expected, observed, failures, power_up_flush):
     return observed
 
 
+# ---- FLUSH counts -------------------------------------------------
+def check_flush_counts(messages, failures):
+    """Checks the dropped count of every FLUSH in the trace against the
+    RESULTs of status 4 since the FLUSH before it."""
+    flushed = []
+    for time_ns, kind, beats in messages:
+        if not beats:
+            continue
+        if kind == MSG_RESULT and beats[0] >> 31 & 0xF == 4:
+            flushed.append(beats[0] >> 23 & 0xFF)
+        elif kind == MSG_FLUSH:
+            dropped = beats[0] >> 4 & 0xFF
+            if dropped != len(flushed):
+                named = " (CTU " + ", ".join(f"{index:02x}" for index in flushed) + ")" if flushed else ""
+                failures.add("flush count", f"FLUSH of reason {beats[0] & 0xF} at {time_ns} ns names {dropped} "
+                             f"dropped after {len(flushed)} RESULTs of status 4{named}")
+            flushed = []
+    if flushed:
+        failures.add("flush count", f"{len(flushed)} RESULTs of status 4 with no FLUSH after them")
+
+
 # ---- receiver link errors and registers ----------------------------
 def take_link_errors(observed, bounds, failures):
     """Takes out FLUSH messages of reason 5, which the model never sends,
@@ -505,6 +526,7 @@ def main():
 
     # ---- outputs ------------------------------------------------------
     observed = trace["messages"]
+    check_flush_counts(observed, failures)
     try:
         if args.link_errors:
             low, high = (int(v) for v in args.link_errors.split(":"))

@@ -84,6 +84,10 @@ def fabricate_fill(first_us, next_us, picture_start=True):
     return [f"{t} {text}" for t, text in sorted(events, key=lambda e: e[0])], expect
 
 
+def flush_beat(dropped, count, reason=2):
+    return reason | dropped << 4 | count << 12
+
+
 def run(trace_lines, expect_lines, cands_path, options, folder):
     trace = os.path.join(folder, "trace.txt")
     expect = os.path.join(folder, "expect.txt")
@@ -134,11 +138,11 @@ def main():
 
     # A receiver retrain before the register reads: its FLUSH, and the
     # FLUSH_COUNT and FLUSH_REASON reads that follow it
-    def retrain(lines, reason_read="0000000000050044"):
+    def retrain(lines, reason_read="0000000000050044", retrain_beat="0000000000001005"):
         lines = list(lines)
         first = next(n for n, line in enumerate(lines) if line.endswith("M 83 0000000000000020"))
         time_ns = int(lines[first].split()[0]) - 50
-        lines.insert(first, f"{time_ns} M 84 0000000000001005")
+        lines.insert(first, f"{time_ns} M 84 {retrain_beat}")
         lines = [l.replace("M 83 0000000000000040", "M 83 0000000000010040") for l in lines]
         return [l.replace("M 83 0000000000000044", "M 83 " + reason_read) for l in lines]
 
@@ -154,14 +158,24 @@ def main():
         return lines
 
     # A CTU that completes with status 0 and is answered with status 4
-    # (flushed while costed), or with status 0 but missing from cands.txt
+    # (flushed while costed) before its FLUSH, or with status 0 but
+    # missing from cands.txt
     def flushed_while_costed(lines, status):
         ctu = ["20000 H 99 7f 0 0", "20010 C 99 00 0 4 1 0 0 0 004", "20020 K 99 7f 0", "20100 L 7f",
                f"30000 M 81 {status << 31 | 0x7f << 23:016x}"]
+        if status == 4:
+            ctu.append(f"30010 M 84 {flush_beat(1, 1):016x}")
         return lines[:2] + ctu + lines[2:]
 
-    flushed_expect = [f"M 81 {4 << 31 | 0x7f << 23:016x}"] + expect
+    flushed_expect = [f"M 81 {4 << 31 | 0x7f << 23:016x}", f"M 84 {flush_beat(1, 1):016x}"] + expect
     answered_expect = [f"M 81 {0x7f << 23:016x}"] + expect
+
+    # A FLUSH of reason 2 naming the given count, with no RESULT before it
+    def lone_flush(lines, dropped):
+        return lines[:2] + [f"20000 M 84 {flush_beat(dropped, 1):016x}"] + lines[2:]
+
+    def lone_flushed_result(lines):
+        return lines[:2] + [f"20000 M 81 {4 << 31 | 0x7f << 23:016x}"] + lines[2:]
 
     trials = [
         ("matching trace", base, expect, plain, 0),
@@ -199,6 +213,13 @@ def main():
         ("register rule broken", status_read(base, 0x10003), status_read(expect, 0),
          plain + ["--register", "0x0050[1:0]==2"], 1),
         ("register rule never read", base, expect, plain + ["--register", "0x0054>=1"], 1),
+        ("FLUSH naming no CTU", lone_flush(base, 0), [f"M 84 {flush_beat(0, 1):016x}"] + expect, plain, 0),
+        ("FLUSH naming a CTU with no RESULT of status 4", lone_flush(base, 1),
+         [f"M 84 {flush_beat(1, 1):016x}"] + expect, plain, 1),
+        ("RESULT of status 4 with no FLUSH after it", lone_flushed_result(base),
+         [f"M 81 {4 << 31 | 0x7f << 23:016x}"] + expect, plain, 1),
+        ("receiver retrain naming a CTU", retrain(base, retrain_beat="0000000000001015"), expect,
+         plain + ["--link-errors", "1:1"], 1),
     ]
 
     # ---- window fill times ---------------------------------------------
