@@ -1204,7 +1204,12 @@ than 2 us before that time, which leaves 2 us for the receive path. The
 CTU then gets a RESULT of status 4 with no CU in
 place of its costed one, is left out of ``cands.txt`` and is counted in
 the FLUSH. The model cannot see a frame that the host holds for a
-grant, so the generator keeps such frames out of that interval.
+grant, so the generator keeps such frames out of that interval. A CTU
+with nothing to cost (no interpolated sample) keeps its RESULT and is
+not counted when a burst comes after its last input word. That RESULT
+leaves within microseconds of the word, so a burst in that time races
+it, and only a case whose comparison accepts both outcomes sends one
+there (flush_result_race).
 
 The model assumes reset values of 4 for the bad-frame run limit and
 10 us for the clock watchdog, and it refuses a clock stop shorter than

@@ -586,6 +586,15 @@ int SystemModel::flush_costing()
     int flushed = 0;
     for (size_t i = recent_.size(); i-- > 0;) {
         const RecentCtu& ctu = recent_[i];
+
+        // A CTU with nothing to cost keeps its RESULT. In the first
+        // microseconds after its last input word the burst races that
+        // RESULT, and only a case whose comparison takes both outcomes
+        // may send a burst there.
+        if (ctu.costingUs == 0) {
+            recent_.erase(recent_.begin() + static_cast<long>(i));
+            continue;
+        }
         if (nowUs_ - ctu.lastWordUs + kReceivePathUs >= ctu.costingUs)
             continue;
         auto first = messages_.begin() + static_cast<long>(ctu.firstMessage);

@@ -582,6 +582,23 @@ static void test_burst_while_costing()
     stop.add(HostEvent::CLOCK_STOP, 0, 150);
     SystemModel fifth;
     CHECK(!run(stop, fifth, error));
+
+    // a CTU with nothing to cost keeps its RESULT, and the FLUSH names none
+    Host costless = started(5);
+    ctu_header(costless, 1, 0);
+    ctu_body(costless, 0, 90);
+    burst(costless);
+    SystemModel sixth;
+    CHECK(run(costless, sixth, error));
+    out = results(sixth);
+    CHECK(out.size() == 1 && sixth.messages().size() == 2);
+    if (out.size() == 1 && sixth.messages().size() == 2) {
+        CHECK(out[0].status == ST_GOOD && out[0].cus.size() == 1);
+        for (const CandidateResult& c : out[0].cus[0].candidates)
+            CHECK(c.flags == RF_NOT_STORED);
+        FlushMessage flush = unpack_flush(sixth.messages()[1].beats[0]);
+        CHECK(flush.reason == FLUSH_CRC_BURST && flush.dropped == 0);
+    }
 }
 
 // ---- outcomes that depend on timing are refused -------------------
