@@ -227,6 +227,18 @@ that CTU, and the comparison does not accept that count.
 Calibration-failure runs use their own checker (section 11), which
 does not apply the rule.
 
+A case turns on the race tolerance with a ``# compare --flush-race``
+line. A RESULT of status 0 or 3 whose candidates all carry a flag (a
+CTU with nothing to cost) and that expect.txt places directly before a
+FLUSH of reason 2 is then also accepted as a RESULT of status 4 with
+the same CTU beat and no CU, when that FLUSH names exactly one more CTU
+dropped than the model's. The CTU's candidates are then left out. All
+other messages are compared as usual, and the FLUSH count rule applies
+to either outcome. The model answers such a CTU (Interfaces, section
+11.2), so a CTU that the model flushes is never accepted as answered,
+because expect.txt holds no CU to compare it with. A run with the
+option fails when expect.txt has no racing RESULT.
+
 The trace has one event a line, each starting with the time in ns.
 Its lines are listed below.
 
@@ -273,11 +285,12 @@ keyed on the content of their sources and options.
 ================  =======  ===================================================
 Target            In CI    Content
 ================  =======  ===================================================
-top-compare-test  yes      the comparison on fabricated traces, eight that must
-                           pass and 31 spoiled ones that must fail, among them
+top-compare-test  yes      the comparison on fabricated traces, ten that must
+                           pass and 36 spoiled ones that must fail, among them
                            a row of five CTUs whose grants come within F3 and
-                           F2 or beyond one of them, and the runner's
-                           known-miss rules on 12 outcomes
+                           F2 or beyond one of them and a CTU that races a
+                           FLUSH, and the runner's known-miss rules on 12
+                           outcomes
 top-test          yes      every case folder of ``tests/cases/`` on the word
                            link except the ``rx_`` cases, and at bit level
                            ra_basic, rx_clock_return and rx_narrow_eye, and
@@ -492,6 +505,9 @@ comparison, power-up       no power-up FLUSH                              FAIL, 
 comparison, FLUSH counts   a FLUSH naming 1 dropped with no RESULT of     FAIL, 1 flush count
                            status 4 before it, a RESULT of status 4 with
                            no FLUSH after it, a reason-5 FLUSH naming 1
+comparison, race           with ``--flush-race``, the racing CTU          FAIL, 1 flush count,
+                           answered with its FLUSH naming 1, or flushed   1 message
+                           with it naming 0
 comparison, rate           rate bound above the run's rate                FAIL, 1 rate
 comparison, rate           a rate run without its LANES line              FAIL, 1 rate
 comparison, clocks         core clock checked against the other grade's,  FAIL, 1 clocks

@@ -13,6 +13,7 @@ MSG_REG_DATA = 0x83
 MSG_FLUSH = 0x84
 REG_FLUSH_COUNT = 0x40
 REG_FLUSH_REASON = 0x44
+FLUSH_CRC_BURST = 2
 FLUSH_CORE_RESET = 3
 FLUSH_RX_RETRAIN = 5
 
@@ -258,6 +259,50 @@ def check_flush_counts(messages, failures):
         failures.add("flush count", f"{len(flushed)} RESULTs of status 4 with no FLUSH after them")
 
 
+def nothing_costed(beats):
+    """True when every candidate of a RESULT carries a flag."""
+    for cu in range(1, len(beats) - 3, 4):
+        for number in range(beats[cu] >> 6 & 7):
+            if not beats[cu + 1 + number // 2] >> (32 * (number % 2) + 23) & 0xF:
+                return False
+    return True
+
+
+def accept_flush_race(expected, observed, failures):
+    """Lets a RESULT with nothing costed that the model places directly
+    before a FLUSH of reason 2 come as a RESULT of status 4 with no CU
+    instead, with the FLUSH naming one more CTU dropped. Returns the
+    expected messages for the outcome seen and the places, among the
+    model's RESULTs of status 0 and 3, of the CTUs seen flushed."""
+    results = [beats for _, kind, beats in observed if kind == MSG_RESULT]
+    adjusted = list(expected)
+    flushed = []
+    racing = 0
+    derived = 0
+    ordinal = 0
+    for number, (kind, beats) in enumerate(expected):
+        if kind != MSG_RESULT or not beats:
+            continue
+        status = beats[0] >> 31 & 0xF
+        following = expected[number + 1] if number + 1 < len(expected) else None
+        if (status in (0, 3) and nothing_costed(beats) and following and following[0] == MSG_FLUSH
+                and following[1] and following[1][0] & 0xF == FLUSH_CRC_BURST):
+            racing += 1
+            head = beats[0] & ~(0xF << 31 | 0x7F << 16) | 4 << 31
+            if ordinal < len(results) and results[ordinal] == [head]:
+                dropped = following[1][0] >> 4 & 0xFF
+                adjusted[number] = (MSG_RESULT, [head])
+                adjusted[number + 1] = (MSG_FLUSH, [following[1][0] & ~(0xFF << 4) | (dropped + 1 & 0xFF) << 4])
+                flushed.append(derived)
+        if status in (0, 3):
+            derived += 1
+        ordinal += 1
+    print(f"  {racing} RESULTs racing a FLUSH of reason 2, {len(flushed)} of them flushed")
+    if not racing:
+        failures.add("race", "no RESULT with nothing costed directly before a FLUSH of reason 2 in expect.txt")
+    return adjusted, flushed
+
+
 # ---- receiver link errors and registers ----------------------------
 def take_link_errors(observed, bounds, failures):
     """Takes out FLUSH messages of reason 5, which the model never sends,
@@ -492,6 +537,9 @@ def main():
                         help="MIN:MAX FLUSHes of reason 5 (receiver retrain) allowed beside the model's messages")
     parser.add_argument("--fill-rate", action="store_true",
                         help="check the first grant after each PICTURE_START against F3 and mid-row grants against F2")
+    parser.add_argument("--flush-race", action="store_true",
+                        help="accept a RESULT with nothing costed directly before a FLUSH of reason 2 also as "
+                             "flushed and counted")
     parser.add_argument("--register", action="append", default=[],
                         help="rule for a register the model reads as 0, such as 0x0050[3:2]==0 or 0x0058[7:0]|>=8")
     args = parser.parse_args()
@@ -536,6 +584,14 @@ def main():
         print(f"  FAIL input: {error}")
         print(f"FAIL {args.name}: input error")
         return 2
+    if args.flush_race:
+        expected, flushed = accept_flush_race(expected, observed, failures)
+        derived = sum(1 for kind, beats in expected
+                      if kind == MSG_RESULT and beats and beats[0] >> 31 & 0xF in (0, 3))
+        if not args.no_candidates and derived + len(flushed) != len(groups):
+            failures.add("race", f"cands.txt holds {len(groups)} CTUs for {derived + len(flushed)} RESULTs "
+                         f"of status 0 or 3 in expect.txt")
+        groups = [group for number, group in enumerate(groups) if number not in flushed]
     messages = compare_messages(expected, observed, failures, not args.no_power_up_flush)
     if args.no_candidates:
         print("  derivation trace not compared (netlist run)")

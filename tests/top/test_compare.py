@@ -170,12 +170,32 @@ def main():
     flushed_expect = [f"M 81 {4 << 31 | 0x7f << 23:016x}", f"M 84 {flush_beat(1, 1):016x}"] + expect
     answered_expect = [f"M 81 {0x7f << 23:016x}"] + expect
 
+    # A CTU with nothing to cost whose RESULT races a FLUSH of reason 2:
+    # the model answers it, and the trace shows it answered or flushed,
+    # with the FLUSH naming the given count
+    answered_head = 0x7f << 23 | 1 << 16
+    answered_beats = [answered_head, 1 << 6, 1 << 25 | 4 << 27 | 1 << 30, 0, 0]
+    flushed_head = 4 << 31 | 0x7f << 23
+
+    def race(lines, flushed, dropped):
+        result = f"{flushed_head:016x}" if flushed else " ".join(f"{b:016x}" for b in answered_beats)
+        ctu = ["20000 H 99 7f 0 0", "20010 C 99 00 0 4 1 0 0 4 000", "20020 K 99 7f 0", "20100 L 7f",
+               f"26000 M 81 {result}", f"26010 M 84 {flush_beat(dropped, 1):016x}"]
+        return lines[:2] + ctu + lines[2:]
+
+    race_expect = ["M 81 " + " ".join(f"{b:016x}" for b in answered_beats), f"M 84 {flush_beat(0, 1):016x}"] + expect
+    costed_expect = [race_expect[0].replace(f"{answered_beats[2]:016x}", f"{4 << 27 | 1 << 30 | 640:016x}")] + \
+        race_expect[1:]
+    with open(cands) as handle:
+        race_cands = "C 7f 00 0 4 1 0 0 4 000\n" + handle.read()
+    race_option = plain + ["--flush-race"]
+
     # A FLUSH of reason 2 naming the given count, with no RESULT before it
     def lone_flush(lines, dropped):
         return lines[:2] + [f"20000 M 84 {flush_beat(dropped, 1):016x}"] + lines[2:]
 
     def lone_flushed_result(lines):
-        return lines[:2] + [f"20000 M 81 {4 << 31 | 0x7f << 23:016x}"] + lines[2:]
+        return lines[:2] + [f"20000 M 81 {flushed_head:016x}"] + lines[2:]
 
     trials = [
         ("matching trace", base, expect, plain, 0),
@@ -217,9 +237,20 @@ def main():
         ("FLUSH naming a CTU with no RESULT of status 4", lone_flush(base, 1),
          [f"M 84 {flush_beat(1, 1):016x}"] + expect, plain, 1),
         ("RESULT of status 4 with no FLUSH after it", lone_flushed_result(base),
-         [f"M 81 {4 << 31 | 0x7f << 23:016x}"] + expect, plain, 1),
+         [f"M 81 {flushed_head:016x}"] + expect, plain, 1),
         ("receiver retrain naming a CTU", retrain(base, retrain_beat="0000000000001015"), expect,
          plain + ["--link-errors", "1:1"], 1),
+        ("race option with no racing RESULT", base, expect, race_option, 1),
+    ]
+
+    # ---- a RESULT racing a FLUSH ---------------------------------------
+    race_trials = [
+        ("racing CTU answered as the model", race(base, False, 0), race_expect, race_option, 0),
+        ("racing CTU flushed and counted", race(base, True, 1), race_expect, race_option, 0),
+        ("racing CTU flushed without the race option", race(base, True, 1), race_expect, plain, 1),
+        ("racing CTU answered and counted", race(base, False, 1), race_expect, race_option, 1),
+        ("racing CTU flushed and not counted", race(base, True, 0), race_expect, race_option, 1),
+        ("costed CTU before the FLUSH seen flushed", race(base, True, 1), costed_expect, race_option, 1),
     ]
 
     # ---- window fill times ---------------------------------------------
@@ -236,6 +267,13 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         for name, trace_lines, expect_lines, options, wanted in trials:
             status, verdict = run(trace_lines, expect_lines, cands, options, folder)
+            ok = status == wanted
+            failed += not ok
+            print(f"{'ok  ' if ok else 'BAD '} {name}: exit {status}, {verdict}")
+        with open(os.path.join(folder, "race_cands.txt"), "w") as handle:
+            handle.write(race_cands)
+        for name, trace_lines, expect_lines, options, wanted in race_trials:
+            status, verdict = run(trace_lines, expect_lines, os.path.join(folder, "race_cands.txt"), options, folder)
             ok = status == wanted
             failed += not ok
             print(f"{'ok  ' if ok else 'BAD '} {name}: exit {status}, {verdict}")
@@ -271,7 +309,7 @@ def main():
         ok = status == wanted
         failed += not ok
         print(f"{'ok  ' if ok else 'BAD '} runner, {name}: status {status}, {lines[-1]}")
-    total = len(trials) + len(fill_trials) + len(verdicts)
+    total = len(trials) + len(race_trials) + len(fill_trials) + len(verdicts)
     print(f"{'PASS' if failed == 0 else 'FAIL'} test_compare: {total - failed} of {total} as intended")
     return 1 if failed else 0
 
