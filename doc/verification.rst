@@ -515,6 +515,8 @@ comparison, clocks         core clock checked against the other grade's,  FAIL, 
 runner, known misses       unlisted failure, listed miss that passes,     target fails
                            listed miss not run
 whole run, comparison      planted RTL fault (section 8.3)                FAIL, new failures
+whole run, FLUSH counts    flush_result_race at b1349f1 (section 9.6)     FAIL, 4 flush count,
+                                                                          4 message
 whole run, ports in reset  ``+port_plant`` in reset_core, a receive FIFO  FAIL, 3 testbench
                            transfer inside the core reset
 whole run, CTU rate        1080p worst_case (section 8.2)                 FAIL, rate
@@ -1024,13 +1026,14 @@ top-level case restarts after a flush into another bank.
 9.6 Grants, refetches and flush counts
 --------------------------------------
 
-The seven cases below follow the rules of Specification 2.3, 4.6 and
-9.1 and Interfaces 8.2, 8.3 and 14.3. After a training the CTU grant
+The eight cases below follow the rules of Specification 2.3, 4.6 and
+9.1 and Interfaces 8.2, 8.3, 11.5 and 14.3. After a training the CTU grant
 must follow the pictures that the host sends, including after a first
 CTU message that is dropped before its header is taken and after two
 PICTURE_STARTs ahead of the first CTU. A CTU that arrives on a grant made
 for another position must be answered within 250 us. A FLUSH must count
-every occupied CTU slot, including that of a CTU still being costed.
+every occupied CTU slot, including that of a CTU still being costed,
+and no CTU that is answered.
 None of the cases is a listed miss, so ``top-test`` fails until the
 design passes them. Their results on the RTL of d13a036 are listed
 below, each from ``python3 tests/top/run_cases.py --model
@@ -1059,6 +1062,10 @@ flush_costing           256x64   400 us wait, CTU (0, 0), then eight bad   FAIL,
                                                                            for 1
 flush_costing_open      256x64   as flush_costing with the header and      FAIL, FLUSH naming 1 dropped for 2
                                  CU_JOBS of CTU (1, 0) before the burst
+flush_result_race       128x64   BAD_RUN_LIMIT 1, CTU (0, 0) of a P        FAIL at b1349f1 in steps 11 to 14,
+                                 picture whose reference was never         RESULT of status 0 with its 4 CUs,
+                                 stored, one bad REG_READ frame, training  then a FLUSH of reason 2 naming 1
+                                 and the CTU again, 21 times               dropped
 ======================  =======  ========================================  ===================================
 
 In the grant cases the host waits 400 us after the PICTURE_START, so
@@ -1069,6 +1076,34 @@ flushed while it is costed requires (Interfaces, section 11.2). CTU
 (0, 0) has 20,480 interpolated samples, which keep it costing for at
 least 6.1 us, and the burst ends 0.2 us (0.55 us with the open message)
 after its last word in link time.
+
+flush_result_race sweeps one bad frame across the RESULT of a CTU that
+has nothing to cost. Its cached slot is named in the PICTURE_START and
+never written, so its four CUs have every candidate flagged as rows not
+stored, and its RESULT ends 7.0 us after its last word. With a
+bad-frame run limit of 1 the bad REG_READ frame flushes at once. Its
+start moves by 8 idle words (100 ns) a step, from 4.2 us after the
+CTU's last word (step 0) to 6.2 us (step 20), so the host stream needs
+no wait finer than its whole-microsecond ``W``. After each training the
+CTU is sent again without a PICTURE_START, which would have to wait out
+the 250 us result bound first. The case asks for the race tolerance of
+section 3, so in each step the CTU may be flushed and counted or
+answered and not counted. It runs on the word link only, which reaches
+the race, in 91 s. The steps at b1349f1 are listed below, with times
+from the CTU's last word.
+
+========  ===============  ============================  ===========  =======
+Steps     Bad frame start  RESULT                        FLUSH names  Verdict
+========  ===============  ============================  ===========  =======
+0 to 10   4.2 to 5.2 us    status 4, ends 4.8 to 5.8 us  1 dropped    pass
+11 to 14  5.3 to 5.6 us    status 0, 4 CUs, ends 7.0 us  1 dropped    fail
+15 to 20  5.7 to 6.2 us    status 0, 4 CUs, ends 7.0 us  0 dropped    pass
+========  ===============  ============================  ===========  =======
+
+In steps 11 to 14 the collector has begun the RESULT when the flush
+starts, so the CTU keeps its status, while the parser counts its slot
+because the scheduler shows it live until 4 clocks after the RESULT's
+last beat (Interfaces, section 14.3).
 
 9.7 Open items
 --------------

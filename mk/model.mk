@@ -80,7 +80,7 @@ model-test: $(SBM_MODEL_LIB)
 # ---- cases --------------------------------------------------------
 # Grant, refetch and flush-count cases
 MODEL_CASES += grant_lost_header grant_bad_header grant_both_banks refetch_far_column \
-               refetch_next_picture flush_costing flush_costing_open
+               refetch_next_picture flush_costing flush_costing_open flush_result_race
 
 model-cases: $(SBM_MODEL_BIN) $(SBM_GEN_BIN)
 	for name in $(MODEL_CASES); do \

@@ -1495,6 +1495,12 @@ std::vector<std::pair<int, int>> costed_ctus(const Outcome& out)
     return ctus;
 }
 
+// Sweep of a bad frame across a RESULT: 21 steps of 8 words (100 ns)
+// from 336 words (4.2 us) after the CTU's last input word
+constexpr int  kRaceSteps      = 21;
+constexpr long kRaceFirstWords = 336;
+constexpr long kRaceStepWords  = 8;
+
 HookAction after_ctu(int last, int ctu, int stage)
 {
     return ctu == last && stage == AFTER_LUMA + kLumaFrames - 1 ? END_PICTURE : GO_ON;
@@ -1643,6 +1649,50 @@ void add_grant_cases(std::map<std::string, Scenario>& all)
     auto one_p = [] { return std::vector<PlanPicture>{intra_at(0), p_picture(1, {0})}; };
     all["flush_costing"]      = {256, 64, 50, false, one_p, burst_while_costing(false), burst_check(false)};
     all["flush_costing_open"] = {256, 64, 50, false, one_p, burst_while_costing(true), burst_check(true)};
+
+    // CTU (0, 0) of a picture whose reference was never stored has
+    // nothing to cost, so its RESULT follows its last input word within
+    // microseconds. With a bad-frame run limit of 1, one bad REG_READ
+    // frame flushes, and each step starts it 100 ns (8 words) later,
+    // from 4.2 to 6.2 us after that word, across the RESULT's assembly.
+    // The CTU is sent again after each training without a PICTURE_START,
+    // which would have to wait out the result bound.
+    all["flush_result_race"] = {128, 64, 10, false, one_p,
+        [](Stream& stream) {
+            stream.writer().comment("compare --flush-race");
+            stream.writer().frame(MSG_REG_WRITE, Beats{pack_reg_write(REG_BAD_RUN_LIMIT, 1)});
+            stream.code(0);
+            stream.code(1);
+            stream.assign(0, 0);
+            for (int step = 0; step < kRaceSteps; ++step) {
+                if (step > 0)
+                    stream.recover_training();
+                stream.send_picture(1, [&](int, int stage) {
+                    if (stage != AFTER_LUMA + kLumaFrames - 1)
+                        return int(GO_ON);
+                    stream.writer().idle(kRaceFirstWords + kRaceStepWords * step);
+                    stream.writer().corrupt_next();
+                    stream.writer().frame(MSG_REG_READ, Beats{pack_reg_read(REG_ID)});
+                    return int(END_NOW);
+                }, step == 0);
+            }
+            stream.recover_training();
+        },
+        [](const SystemModel& model) {
+            Outcome out = outcome(model);
+            bool right = out.results.size() == kRaceSteps && out.flushes.size() == kRaceSteps &&
+                         out.registers[REG_BAD_FRAMES] == kRaceSteps;
+            for (const CtuResult& result : out.results) {
+                right &= result.status == ST_GOOD && result.cus.size() == 4;
+                for (const CuResult& cu : result.cus)
+                    for (const CandidateResult& cand : cu.candidates)
+                        right &= cand.flags == RF_NOT_STORED;
+            }
+            for (const FlushMessage& flush : out.flushes)
+                right &= flush.reason == FLUSH_CRC_BURST && flush.dropped == 0;
+            return expect(right, "21 RESULTs of 4 CUs with every candidate flagged, each before a FLUSH of "
+                                 "reason 2 naming none");
+        }};
 }
 
 }  // namespace
