@@ -1089,8 +1089,8 @@ CTU is sent again without a PICTURE_START, which would have to wait out
 the 250 us result bound first. The case asks for the race tolerance of
 section 3, so in each step the CTU may be flushed and counted or
 answered and not counted. It runs on the word link only, which reaches
-the race, in 91 s. The steps at b1349f1 are listed below, with times
-from the CTU's last word.
+the race, in about 50 s (91 s beside a full top-test). The steps at
+b1349f1 are listed below, with times from the CTU's last word.
 
 ========  ===============  ============================  ===========  =======
 Steps     Bad frame start  RESULT                        FLUSH names  Verdict
