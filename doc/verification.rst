@@ -184,6 +184,9 @@ Candidates                  for each CTU that completes with status 0 or 3 and i
                             not answered with status 4, every candidate record of
                             every CU in index order, field by field, and each
                             candidate's subblock tasks as a set
+FLUSH counts                the dropped count of every FLUSH equals the number of
+                            RESULTs of status 4 since the FLUSH before it, and no
+                            RESULT of status 4 comes after the last FLUSH
 Latency                     every RESULT whose CTU's last input word was sent
                             ends at most 250 us after that word
 Rate (full-length runs)     good RESULTs at least 8,100 a second from the first to
@@ -214,6 +217,27 @@ FLUSH as the first message and removes it. Until the first core reset
 of a case it then adds one to the FLUSH counts of the expected FLUSH
 messages and of a read of FLUSH_COUNT, and expects reason 3 where the
 model reads FLUSH_REASON as 0.
+
+The FLUSH counts are checked on the messages as the host received them,
+before the power-up FLUSH and the FLUSHes of reason 5 are taken out,
+because each of them names the CTUs that it flushed (none at power-up).
+The rule follows Interfaces, sections 4 and 11.5. Section 14.3 still
+lets a flush that starts within 5 clocks of a RESULT's last beat count
+that CTU, and the comparison does not accept that count.
+Calibration-failure runs use their own checker (section 11), which
+does not apply the rule.
+
+A case turns on the race tolerance with a ``# compare --flush-race``
+line. A RESULT of status 0 or 3 whose candidates all carry a flag (a
+CTU with nothing to cost) and that expect.txt places directly before a
+FLUSH of reason 2 is then also accepted as a RESULT of status 4 with
+the same CTU beat and no CU, when that FLUSH names exactly one more CTU
+dropped than the model's. The CTU's candidates are then left out. All
+other messages are compared as usual, and the FLUSH count rule applies
+to either outcome. The model answers such a CTU (Interfaces, section
+11.2), so a CTU that the model flushes is never accepted as answered,
+because expect.txt holds no CU to compare it with. A run with the
+option fails when expect.txt has no racing RESULT.
 
 The trace has one event a line, each starting with the time in ns.
 Its lines are listed below.
@@ -261,11 +285,12 @@ keyed on the content of their sources and options.
 ================  =======  ===================================================
 Target            In CI    Content
 ================  =======  ===================================================
-top-compare-test  yes      the comparison on fabricated traces, six that must
-                           pass and 27 spoiled ones that must fail, among them
+top-compare-test  yes      the comparison on fabricated traces, ten that must
+                           pass and 36 spoiled ones that must fail, among them
                            a row of five CTUs whose grants come within F3 and
-                           F2 or beyond one of them, and the runner's
-                           known-miss rules on six outcomes
+                           F2 or beyond one of them and a CTU that races a
+                           FLUSH, and the runner's known-miss rules on 12
+                           outcomes
 top-test          yes      every case folder of ``tests/cases/`` on the word
                            link except the ``rx_`` cases, and at bit level
                            ra_basic, rx_clock_return and rx_narrow_eye, and
@@ -477,6 +502,12 @@ comparison, outputs        one message extra, one message missing         FAIL, 
 comparison, SDRAM          SDRAM error count 1                            FAIL, 1 sdram
 comparison, testbench      an ERROR line                                  FAIL, 1 testbench
 comparison, power-up       no power-up FLUSH                              FAIL, 1 power-up
+comparison, FLUSH counts   a FLUSH naming 1 dropped with no RESULT of     FAIL, 1 flush count
+                           status 4 before it, a RESULT of status 4 with
+                           no FLUSH after it, a reason-5 FLUSH naming 1
+comparison, race           with ``--flush-race``, the racing CTU          FAIL, 1 flush count,
+                           answered with its FLUSH naming 1, or flushed   1 message
+                           with it naming 0
 comparison, rate           rate bound above the run's rate                FAIL, 1 rate
 comparison, rate           a rate run without its LANES line              FAIL, 1 rate
 comparison, clocks         core clock checked against the other grade's,  FAIL, 1 clocks
@@ -484,6 +515,8 @@ comparison, clocks         core clock checked against the other grade's,  FAIL, 
 runner, known misses       unlisted failure, listed miss that passes,     target fails
                            listed miss not run
 whole run, comparison      planted RTL fault (section 8.3)                FAIL, new failures
+whole run, FLUSH counts    flush_result_race at b1349f1 (section 9.6)     FAIL, 4 flush count,
+                                                                          4 message
 whole run, ports in reset  ``+port_plant`` in reset_core, a receive FIFO  FAIL, 3 testbench
                            transfer inside the core reset
 whole run, CTU rate        1080p worst_case (section 8.2)                 FAIL, rate
@@ -994,13 +1027,14 @@ top-level case restarts after a flush into another bank.
 9.6 Grants, refetches and flush counts
 --------------------------------------
 
-The seven cases below follow the rules of Specification 2.3, 4.6 and
-9.1 and Interfaces 8.2, 8.3 and 14.3. After a training the CTU grant
+The eight cases below follow the rules of Specification 2.3, 4.6 and
+9.1 and Interfaces 8.2, 8.3, 11.5 and 14.3. After a training the CTU grant
 must follow the pictures that the host sends, including after a first
 CTU message that is dropped before its header is taken and after two
 PICTURE_STARTs ahead of the first CTU. A CTU that arrives on a grant made
 for another position must be answered within 250 us. A FLUSH must count
-every occupied CTU slot, including that of a CTU still being costed.
+every occupied CTU slot, including that of a CTU still being costed,
+and no CTU that is answered.
 None of the cases is a listed miss, so ``top-test`` fails until the
 design passes them. Their results on the RTL of d13a036 are listed
 below, each from ``python3 tests/top/run_cases.py --model
@@ -1029,6 +1063,10 @@ flush_costing           256x64   400 us wait, CTU (0, 0), then eight bad   FAIL,
                                                                            for 1
 flush_costing_open      256x64   as flush_costing with the header and      FAIL, FLUSH naming 1 dropped for 2
                                  CU_JOBS of CTU (1, 0) before the burst
+flush_result_race       128x64   BAD_RUN_LIMIT 1, CTU (0, 0) of a P        FAIL at b1349f1 in steps 11 to 14,
+                                 picture whose reference was never         RESULT of status 0 with its 4 CUs,
+                                 stored, one bad REG_READ frame, training  then a FLUSH of reason 2 naming 1
+                                 and the CTU again, 21 times               dropped
 ======================  =======  ========================================  ===================================
 
 In the grant cases the host waits 400 us after the PICTURE_START, so
@@ -1040,24 +1078,6 @@ flushed while it is costed requires (Interfaces, section 11.2). CTU
 least 6.1 us, and the burst ends 0.2 us (0.55 us with the open message)
 after its last word in link time.
 
-9.7 CTU latency with shared lanes
----------------------------------
-
-latency_ctu_behind checks the 250 us bound on CTUs of 327,680
-interpolated samples, the most that the bound covers (Specification,
-section 4.6). A B picture of 384x128 refers to POC 0 in both lists, with
-SbTMVP and affine off, so every CU has five bi-predicted zero
-candidates. Each of its three CTUs has two CUs of 128x128. CTU (0, 0)
-is held until both CTU grants are in, CTU (1, 0) follows it at once,
-and CTU (2, 0) is sent on its grant. The SDRAM read round trips are
-5.58 ns on channel A and 5.07 ns on channel B. The case is not a listed
-miss, so ``top-test`` fails until the design passes it.
-
-The run on the RTL of b1349f1, from ``python3 tests/top/run_cases.py
---model build/model/sbm_model --only latency_ctu_behind``, gave the
-latencies below. It takes about 45 s for 1,218.5 us of simulated time.
-
-=========  ================  ===========  ========
 CTU        Last input word   RESULT end   Latency
 =========  ================  ===========  ========
 (0, 0)     692.6 us          880.2 us     187.6 us
@@ -1104,7 +1124,53 @@ third CTU needs two new strips, gave 202.3 to 213.0 us. Three CUs a CTU
 form. None of these variants is a case.
 
 9.8 Open items
---------------
+=======
+flush_result_race sweeps one bad frame across the RESULT of a CTU that
+has nothing to cost. Its cached slot is named in the PICTURE_START and
+never written, so its four CUs have every candidate flagged as rows not
+stored, and its RESULT ends 7.0 us after its last word. With a
+bad-frame run limit of 1 the bad REG_READ frame flushes at once. Its
+start moves by 8 idle words (100 ns) a step, from 4.2 us after the
+CTU's last word (step 0) to 6.2 us (step 20), so the host stream needs
+no wait finer than its whole-microsecond ``W``. After each training the
+CTU is sent again without a PICTURE_START, which would have to wait out
+the 250 us result bound first. The case asks for the race tolerance of
+section 3, so in each step the CTU may be flushed and counted or
+answered and not counted. It runs on the word link only, which reaches
+the race, in about 50 s (91 s beside a full top-test). The steps at
+b1349f1 are listed below, with times from the CTU's last word.
+
+========  ===============  ============================  ===========  =======
+Steps     Bad frame start  RESULT                        FLUSH names  Verdict
+========  ===============  ============================  ===========  =======
+0 to 10   4.2 to 5.2 us    status 4, ends 4.8 to 5.8 us  1 dropped    pass
+11 to 14  5.3 to 5.6 us    status 0, 4 CUs, ends 7.0 us  1 dropped    fail
+15 to 20  5.7 to 6.2 us    status 0, 4 CUs, ends 7.0 us  0 dropped    pass
+========  ===============  ============================  ===========  =======
+
+In steps 11 to 14 the collector has begun the RESULT when the flush
+starts, so the CTU keeps its status, while the parser counts its slot
+because the scheduler shows it live until 4 clocks after the RESULT's
+last beat (Interfaces, section 14.3).
+
+9.7 CTU latency with shared lanes
+---------------------------------
+
+latency_ctu_behind checks the 250 us bound on CTUs of 327,680
+interpolated samples, the most that the bound covers (Specification,
+section 4.6). A B picture of 384x128 refers to POC 0 in both lists, with
+SbTMVP and affine off, so every CU has five bi-predicted zero
+candidates. Each of its three CTUs has two CUs of 128x128. CTU (0, 0)
+is held until both CTU grants are in, CTU (1, 0) follows it at once,
+and CTU (2, 0) is sent on its grant. The SDRAM read round trips are
+5.58 ns on channel A and 5.07 ns on channel B. The case is not a listed
+miss, so ``top-test`` fails until the design passes it.
+
+The run on the RTL of b1349f1, from ``python3 tests/top/run_cases.py
+--model build/model/sbm_model --only latency_ctu_behind``, gave the
+latencies below. It takes about 45 s for 1,218.5 us of simulated time.
+
+=========  ================  ===========  =--------------
 
 The items below were not checked by any test.
 

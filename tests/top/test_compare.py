@@ -84,6 +84,10 @@ def fabricate_fill(first_us, next_us, picture_start=True):
     return [f"{t} {text}" for t, text in sorted(events, key=lambda e: e[0])], expect
 
 
+def flush_beat(dropped, count, reason=2):
+    return reason | dropped << 4 | count << 12
+
+
 def run(trace_lines, expect_lines, cands_path, options, folder):
     trace = os.path.join(folder, "trace.txt")
     expect = os.path.join(folder, "expect.txt")
@@ -134,11 +138,11 @@ def main():
 
     # A receiver retrain before the register reads: its FLUSH, and the
     # FLUSH_COUNT and FLUSH_REASON reads that follow it
-    def retrain(lines, reason_read="0000000000050044"):
+    def retrain(lines, reason_read="0000000000050044", retrain_beat="0000000000001005"):
         lines = list(lines)
         first = next(n for n, line in enumerate(lines) if line.endswith("M 83 0000000000000020"))
         time_ns = int(lines[first].split()[0]) - 50
-        lines.insert(first, f"{time_ns} M 84 0000000000001005")
+        lines.insert(first, f"{time_ns} M 84 {retrain_beat}")
         lines = [l.replace("M 83 0000000000000040", "M 83 0000000000010040") for l in lines]
         return [l.replace("M 83 0000000000000044", "M 83 " + reason_read) for l in lines]
 
@@ -154,14 +158,44 @@ def main():
         return lines
 
     # A CTU that completes with status 0 and is answered with status 4
-    # (flushed while costed), or with status 0 but missing from cands.txt
+    # (flushed while costed) before its FLUSH, or with status 0 but
+    # missing from cands.txt
     def flushed_while_costed(lines, status):
         ctu = ["20000 H 99 7f 0 0", "20010 C 99 00 0 4 1 0 0 0 004", "20020 K 99 7f 0", "20100 L 7f",
                f"30000 M 81 {status << 31 | 0x7f << 23:016x}"]
+        if status == 4:
+            ctu.append(f"30010 M 84 {flush_beat(1, 1):016x}")
         return lines[:2] + ctu + lines[2:]
 
-    flushed_expect = [f"M 81 {4 << 31 | 0x7f << 23:016x}"] + expect
+    flushed_expect = [f"M 81 {4 << 31 | 0x7f << 23:016x}", f"M 84 {flush_beat(1, 1):016x}"] + expect
     answered_expect = [f"M 81 {0x7f << 23:016x}"] + expect
+
+    # A CTU with nothing to cost whose RESULT races a FLUSH of reason 2:
+    # the model answers it, and the trace shows it answered or flushed,
+    # with the FLUSH naming the given count
+    answered_head = 0x7f << 23 | 1 << 16
+    answered_beats = [answered_head, 1 << 6, 1 << 25 | 4 << 27 | 1 << 30, 0, 0]
+    flushed_head = 4 << 31 | 0x7f << 23
+
+    def race(lines, flushed, dropped):
+        result = f"{flushed_head:016x}" if flushed else " ".join(f"{b:016x}" for b in answered_beats)
+        ctu = ["20000 H 99 7f 0 0", "20010 C 99 00 0 4 1 0 0 4 000", "20020 K 99 7f 0", "20100 L 7f",
+               f"26000 M 81 {result}", f"26010 M 84 {flush_beat(dropped, 1):016x}"]
+        return lines[:2] + ctu + lines[2:]
+
+    race_expect = ["M 81 " + " ".join(f"{b:016x}" for b in answered_beats), f"M 84 {flush_beat(0, 1):016x}"] + expect
+    costed_expect = [race_expect[0].replace(f"{answered_beats[2]:016x}", f"{4 << 27 | 1 << 30 | 640:016x}")] + \
+        race_expect[1:]
+    with open(cands) as handle:
+        race_cands = "C 7f 00 0 4 1 0 0 4 000\n" + handle.read()
+    race_option = plain + ["--flush-race"]
+
+    # A FLUSH of reason 2 naming the given count, with no RESULT before it
+    def lone_flush(lines, dropped):
+        return lines[:2] + [f"20000 M 84 {flush_beat(dropped, 1):016x}"] + lines[2:]
+
+    def lone_flushed_result(lines):
+        return lines[:2] + [f"20000 M 81 {flushed_head:016x}"] + lines[2:]
 
     trials = [
         ("matching trace", base, expect, plain, 0),
@@ -199,6 +233,24 @@ def main():
         ("register rule broken", status_read(base, 0x10003), status_read(expect, 0),
          plain + ["--register", "0x0050[1:0]==2"], 1),
         ("register rule never read", base, expect, plain + ["--register", "0x0054>=1"], 1),
+        ("FLUSH naming no CTU", lone_flush(base, 0), [f"M 84 {flush_beat(0, 1):016x}"] + expect, plain, 0),
+        ("FLUSH naming a CTU with no RESULT of status 4", lone_flush(base, 1),
+         [f"M 84 {flush_beat(1, 1):016x}"] + expect, plain, 1),
+        ("RESULT of status 4 with no FLUSH after it", lone_flushed_result(base),
+         [f"M 81 {flushed_head:016x}"] + expect, plain, 1),
+        ("receiver retrain naming a CTU", retrain(base, retrain_beat="0000000000001015"), expect,
+         plain + ["--link-errors", "1:1"], 1),
+        ("race option with no racing RESULT", base, expect, race_option, 1),
+    ]
+
+    # ---- a RESULT racing a FLUSH ---------------------------------------
+    race_trials = [
+        ("racing CTU answered as the model", race(base, False, 0), race_expect, race_option, 0),
+        ("racing CTU flushed and counted", race(base, True, 1), race_expect, race_option, 0),
+        ("racing CTU flushed without the race option", race(base, True, 1), race_expect, plain, 1),
+        ("racing CTU answered and counted", race(base, False, 1), race_expect, race_option, 1),
+        ("racing CTU flushed and not counted", race(base, True, 0), race_expect, race_option, 1),
+        ("costed CTU before the FLUSH seen flushed", race(base, True, 1), costed_expect, race_option, 1),
     ]
 
     # ---- window fill times ---------------------------------------------
@@ -215,6 +267,13 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         for name, trace_lines, expect_lines, options, wanted in trials:
             status, verdict = run(trace_lines, expect_lines, cands, options, folder)
+            ok = status == wanted
+            failed += not ok
+            print(f"{'ok  ' if ok else 'BAD '} {name}: exit {status}, {verdict}")
+        with open(os.path.join(folder, "race_cands.txt"), "w") as handle:
+            handle.write(race_cands)
+        for name, trace_lines, expect_lines, options, wanted in race_trials:
+            status, verdict = run(trace_lines, expect_lines, os.path.join(folder, "race_cands.txt"), options, folder)
             ok = status == wanted
             failed += not ok
             print(f"{'ok  ' if ok else 'BAD '} {name}: exit {status}, {verdict}")
@@ -250,7 +309,7 @@ def main():
         ok = status == wanted
         failed += not ok
         print(f"{'ok  ' if ok else 'BAD '} runner, {name}: status {status}, {lines[-1]}")
-    total = len(trials) + len(fill_trials) + len(verdicts)
+    total = len(trials) + len(race_trials) + len(fill_trials) + len(verdicts)
     print(f"{'PASS' if failed == 0 else 'FAIL'} test_compare: {total - failed} of {total} as intended")
     return 1 if failed else 0
 
