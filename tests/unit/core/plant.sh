@@ -53,10 +53,17 @@ plant core-scheduler-test rtl/core/sbm_scheduler.v '0,/if (flush | count_restart
 plant core-scheduler-test rtl/core/sbm_scheduler.v 's/assign slot_free = exposed \& ~release_slot;/assign slot_free = exposed;/'
 plant core-scheduler-test rtl/core/sbm_scheduler.v 's/<= {~good\[cu_slot\], ctx\[cu_slot\] \& ~hit\[cu_slot\]};/<= {1'"'"'b0, ctx[cu_slot] \& ~hit[cu_slot]};/'
 plant core-efficiency-test rtl/core/sbm_costing.v 's/localparam PORT = i % 2;/localparam PORT = 0;/'
-plant core-efficiency-uni-test rtl/core/sbm_scheduler.v 's/? highest(kind0) : highest(kind1);/? highest(kind0) : {LANES{1'"'"'b0}};/; s/? highest(kind1) : highest(kind0);/? highest(kind1) : {LANES{1'"'"'b0}};/'
+plant core-efficiency-uni-test rtl/core/sbm_scheduler.v 's/wire \[LANES-1:0\] avail_high = highest(avail);/wire [LANES-1:0] avail_high = {LANES{1'"'"'b0}};/'
 plant core-scheduler-test rtl/core/sbm_scheduler.v 's/pf_moved     = refetch_done || ev_pop || (result_sent_q != 2.b00);/pf_moved     = 1'"'"'b0;/'
 plant core-scheduler-test rtl/core/sbm_scheduler.v 's/<= grant_failed\[ev2_slot\] | ev2_stale;/<= grant_failed[ev2_slot];/'
 plant core-scheduler-test rtl/core/sbm_scheduler.v 's/end else if (pf_on \& pf_guess \& loaded\[~pf_bank\]) begin/end else if (1'"'"'b0) begin/'
+plant core-collector-test rtl/core/sbm_collector.v 's/flushed_count  <= 8.d0;/flushed_count  <= flushed_count;/'
+plant core-collector-test rtl/core/sbm_collector.v 's/out_data\[11:4\] <= flushed_count;/out_data[11:4] <= msg_data[11:4];/'
+plant core-collector-test rtl/core/sbm_collector.v 's/localparam \[2:0\] PASS_CLOCKS = 3.d6;/localparam [2:0] PASS_CLOCKS = 3'"'"'d3;/'
+plant core-scheduler-test rtl/core/sbm_scheduler.v 's/wire order_push = ev_pop | ev_lost;/wire order_push = ev_pop;/'
+plant core-scheduler-test rtl/core/sbm_scheduler.v 's/order_fl\[order_wr\]  <= ev_lost;/order_fl[order_wr]  <= 1'"'"'b0;/'
+plant core-scheduler-test rtl/core/sbm_scheduler.v 's/else if (head_old == 2.b10)/else if (1'"'"'b0)/; s/else if (head_old == 2.b01)/else if (1'"'"'b0)/'
+plant core-scheduler-test rtl/core/sbm_scheduler.v 's/wire \[LANES-1:0\] avail_high = highest(avail);/wire [LANES-1:0] avail_high = {LANES{1'"'"'b0}};/'
 
 echo "planted faults caught $caught, missed $missed"
 [ "$missed" -eq 0 ]
