@@ -221,9 +221,7 @@ model reads FLUSH_REASON as 0.
 The FLUSH counts are checked on the messages as the host received them,
 before the power-up FLUSH and the FLUSHes of reason 5 are taken out,
 because each of them names the CTUs that it flushed (none at power-up).
-The rule follows Interfaces, sections 4 and 11.5. Section 14.3 still
-lets a flush that starts within 5 clocks of a RESULT's last beat count
-that CTU, and the comparison does not accept that count.
+The rule follows Interfaces, sections 4 and 11.5.
 Calibration-failure runs use their own checker (section 11), which
 does not apply the rule.
 
