@@ -106,8 +106,11 @@ CTU is affected and the coprocessor does not stall.
 2.3 CTU status
 --------------
 
-Each CTU message is answered by one RESULT. Its status is set as
-follows. Statuses other than 0 and 3 carry no CU.
+Each CTU message is answered by one RESULT, except a message whose
+CTU_HEADER has not reached the parser when a flush starts, which gets
+none and is not counted in the FLUSH (Subblock-Merge Coprocessor:
+Interfaces, section 11.5). Its status is set as follows. Statuses
+other than 0 and 3 carry no CU.
 
 ======  ====================  ==================================================
 Status  Name                  Set when
