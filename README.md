@@ -139,7 +139,7 @@ shown.
 | Candidate derivation bit-exact to the model | met at unit level | `make derive-test` in CI at d85604d: every candidate record and subblock task of 27 runs equal to the model |
 | Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation, two listed misses | `make top-test` in CI on a clean clone of 2a92c77: 38 of 40 runs pass, and the bit-level run of rx_clock_return (known issue 9) and fill_rate (known issue 13) are listed misses, as is fill_rate in `make top-fill-g7`; release run of c0b5adf: all 14 calibration runs (`make top-cal`) and all 6 receiver runs (`make top-rx`) as intended |
 | 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | release run of c0b5adf: grade 8 9,237 (uni) and 9,104 (bi) CTUs/s, grade 7 8,462 and 9,253, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 CTUs/s (known issue 10) |
-| 250 us CTU latency | open: missed by latency_ctu_behind, an input found at af86fb1, met on the project's other cases | 264.8 us on a three-CTU bi-predicted input within the sample rule (known issue 14), which latency_ctu_behind misses at 260.6 us at b1349f1; every other top-level case of the project within 250 us; full-length runs of the release run of c0b5adf: worst 206.2, 193.7, 226.6 and 186.9 us |
+| 250 us CTU latency | met in simulation on every case of the project | latency_ctu_behind (three CTUs of 327,680 interpolated samples, the input that was answered in 264.8 us at af86fb1) at 6ded595: 130.4, 199.4 and 154.4 us (Verification, section 9.7); every other top-level case within 250 us; full-length runs: see the rate row |
 | Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 97.0 % (bi) while a CTU is costing, release run of c0b5adf; grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
 | Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met at release 1.0 and, on three seeds of four, for the current RTL (tenth run); no release rebuilt yet | tenth run, round U (netlist of af86fb1, floorplan of e1b5db0, `make signoff-setup-seeds`): seed 4 core 119.20 MHz, sdram 137.34 MHz; seed 2 117.92 and 146.07 MHz; seed 3 105.27 and 140.27 MHz; seed 1 misses the core clock by 0.313 ns on 4 endpoints (101.66 MHz); `make signoff-setup-seeds SEEDS="1 2 3 4"`: "committed seed 4 passes, other seeds passing: 2 3"; release 1.0 (89829e6): seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz, seeds 1 and 3 miss the sdram clock by 0.438 and 0.065 ns; the release runs of bd602e1 and c0b5adf and the ninth run did not make a signed-off image (known issue 1) |
 | Hold on every clock, crossings bounded | met on grade 8 at release 1.0 and on all four seeds of the current RTL (tenth run) | tenth run: hold on all four seeds (worst 0.304 ns, seed 3), crossings on all four (worst bus skew 1.917 ns, seed 2); `make signoff-hold-seeds`: committed seed 4 and seeds 1 to 3 pass; release 1.0: hold on all four seeds (worst 0.263 ns, seed 4), crossings on seeds 4 and 2 |
@@ -276,20 +276,22 @@ yet built, with its reason.
    calibration stay in the store manager's queue until an sdram reset,
    and a fill of a row never committed in a failed store waits for a
    commit that never comes (Verification, section 11.7). Found by
-   reading the RTL and not simulated: a CTU_HEADER still in the
-   scheduler's three event stages when a flush starts is discarded
-   there, while the parser counts its slot in the FLUSH, so that CTU
-   may get no RESULT; and the window of slot 0 may be released early
-   while a grant for slot 1 is promised (no clash was found in the
-   scheduler testbench). A CTU whose RESULT is being assembled when a
-   flush starts keeps its status but is counted as dropped, because
-   the parser counts the slots that the scheduler still shows live
-   (until 4 clocks after the RESULT's last beat): a top-level run at
-   af86fb1, not yet one of the project's cases, showed it with a bad
-   REG_READ frame started 1.975 us before a RESULT was due (the RESULT
-   came with status 0 and the FLUSH of reason 2 then counted one CTU
-   dropped). Interfaces, section 14.3 allows that count and section
-   11.5 does not. Not mended. The
+   reading the RTL and not simulated: the window of slot 0 may be
+   released early while a grant for slot 1 is promised (no clash was
+   found in the scheduler testbench). The task dispatch gives a single
+   free lane to the engine serving the older CTU, but when two or more
+   lanes are free the other engine still takes one, so a younger CTU
+   can slow an older one while lanes are scarce. The latency bound of
+   Specification, section 8.3 assumes that it does not. No proof covers
+   this, and latency_ctu_behind guards one input only, whose latencies
+   move with the host's timing (Verification, section 9.7). The unit
+   testbench does not reach the tie of that rule, when both engines or
+   neither serve the older CTU. A header that meets a flush in the
+   scheduler's event stages reaches the collector's order input up to 4
+   clocks after the FLUSH reaches the collector, which holds a parser
+   message for 6 clocks, so 2 clocks are left. The collector testbench
+   passes with the header up to 6 clocks behind the FLUSH and fails at
+   7. The
    top-level testbench's host takes grants 2 us after a training run
    rather than from the REG_DATA of its LINK_STATE read (Interfaces,
    section 5).
@@ -364,23 +366,3 @@ yet built, with its reason.
     measured and made both figures worse (`runs/fill_rate.md`,
     section 5). The rate and latency targets are met in simulation
     with these fill times.
-14. **CTU latency above 250 us when the lanes favour a younger CTU.**
-    A top-level run at af86fb1 answered a CTU 264.8 us after its last
-    input word: a B picture of 384x128 with one reference in each list,
-    three CTUs of two 128x128 CUs with five bi-predicted zero candidates
-    each (327,680 interpolated samples, within the sample rule of
-    Specification, section 4.6), each message sent as soon as its grant
-    arrived. The cause is in the scheduler's task dispatch: each
-    derivation engine first takes the lanes it filled last, so the split
-    of about six lanes to one stays where it started, and the elder
-    flag, which only settles a clash over one free lane, follows the
-    engines' CU takes, so once both engines hold CUs of the next CTU it
-    can name the younger CTU's engine while the other still emits the
-    older CTU's tasks. The last CU of a CTU then runs on one lane. The
-    bound of Specification, section 8.3 (231.8 us) assumes that an older
-    CTU's costing is not stretched by a younger one. Not mended; the RTL
-    and layout above do not include a mend. The case latency_ctu_behind
-    holds this input with CTU (0, 0) held until both grants are in, and
-    fails at b1349f1 with CTU (1, 0) at 260.6 us (Verification, section
-    9.7). It is not a listed miss, so `make top-test` fails until the
-    mend.
