@@ -795,15 +795,100 @@ A strip row of one list is one burst of 8 on each channel, so the fill
 time of a window update is set by strip rows. A CTU in the middle of a
 row needs two new strips per list (768 strip rows), and a CTU at the
 left edge of a picture needs three (1,152). At 8 clocks of 125 MHz a
-burst, 98 % bus use on bank-rotating reads and 1.4 % refresh, these
-take the times below.
+burst, 98 % bus use on bank-rotating reads and 1.4 % refresh, the
+bursts take the times below.
 
 =====================  ===========  ==========  ==========
 Update                 Strip rows   Bus time    With losses
 =====================  ===========  ==========  ==========
-two strips (F2)        768          49.2 us     50.9 us
-three strips (F3)      1,152        73.7 us     76.3 us
+two strips             768          49.2 us     50.9 us
+three strips           1,152        73.7 us     76.3 us
 =====================  ===========  ==========  ==========
+
+A fill also has fixed parts that its bursts do not hide: the start
+before the first READ, the restart at each strip change, the tail after
+the last burst and, mid-row, the collocated runs of the CTU before.
+They are built from the pipeline stages below, each counted in clocks
+of the clock that runs it. A synchronizer crossing counts four clocks
+of the reading side (the phase, two flip-flops, and one more when the
+first flip-flop resolves late).
+
+=====  =====================================================  ======  ===========
+Stage  Path                                                   Clock   Clocks
+=====  =====================================================  ======  ===========
+1      target entry and settle in the window fill             core    14
+2      strip choice to the first row request                  core    5
+3      skid buffers of the cache port and the shared port     core    2
+4      store manager take, clamp, commit check and issue      core    4
+5      channel port register, read queue write and pointer    core    3
+6      read queue crossing                                    sdram   4
+7      pending burst, bank look-up, PRE, ACT, READ to the     sdram   10
+       pin register
+8      block write burst that took the channel first          sdram   13
+9      end of the last burst to its last word pair in the     sdram   6
+       response queue
+10     response queue crossing                                core    4
+11     merge, cache port and collection buffer to a full      core    9
+       half
+12     drain of the last half (11 blocks) to the end of the   core    48 (grade 8)
+       strip                                                          135 (grade 7)
+13     end of the strip to the grant                          core    7
+14     end of the strip to the next strip's pointer in the    core    19
+       read queue
+15     bank load to the naming of the first target            core    5
+16     collocated runs of the longest CTU (8 runs of 3        sdram   192
+       bursts on channel A)
+=====  =====================================================  ======  ===========
+
+Stage 8 is taken because block writes use the channel whenever no read
+waits, which includes the gap before a fill's first request. A block of
+the collection buffer is written into the banks in a lane slot that
+carries no read, and the last half of a strip is drained while the
+lanes cost the CTU before. On grade 8 one slot in every four clocks
+belongs to no lane, so a block waits at most 4 clocks. On grade 7 every
+slot belongs to a lane, and a block that has waited 4 clocks forces a
+bubble, which reaches the banks 6 clocks later, so a block takes 12
+clocks when no lane leaves its slot free. A strip change leaves the bus
+idle for at most one list's own restart, because the other list's
+bursts cover the rest.
+
+The parts are combined from the stages as listed below. The two link
+paths are the largest seen in bit-level simulation traces of fill_rate
+and are not derived from the RTL.
+
+==============================================  =========  =========
+Part                                            Grade 8    Grade 7
+==============================================  =========  =========
+start, stages 1 to 8                            0.48 us    0.51 us
+strip change, stages 9 to 12, 14 and 6 to 8     1.03 us    2.02 us
+tail, stages 9 to 13                            0.70 us    1.68 us
+collocated runs of the CTU before, stage 16     1.54 us    1.54 us
+end of the PICTURE_START to the bank load       0.28 us    0.29 us
+bank load to the naming, stage 15               0.05 us    0.05 us
+grant to its decode at the host                 0.25 us    0.28 us
+==============================================  =========  =========
+
+F2 runs from the naming of a mid-row target to its grant. It holds the
+start, the bursts of two strips, one strip change, the tail and the
+collocated runs of the CTU before. F3 runs from the last word of a
+PICTURE_START at idle to the grant at the host. It holds both link
+paths, the naming, the start, the bursts of three strips, two strip
+changes and the tail, and no collocated runs, since no CTU is costed
+before it. The sums are given below, rounded up.
+
+==========  ==========  ==========
+Fill        Grade 8     Grade 7
+==========  ==========  ==========
+F2          54.7 us     56.7 us
+F3          80.2 us     83.2 us
+==========  ==========  ==========
+
+Grade 7 sets both figures, so F2 is 56.7 us and F3 is 83.2 us on either
+grade. At the bus rate a list brings a new half every 0.77 us. Grade 8
+drains it in 0.46 us at most, but forced bubbles alone take 1.42 us on
+grade 7. At the load of section 8.1 the grade-7 lanes leave about one
+slot free in every four clocks, which drains a half in time on average
+but not by rule, and F2 and F3 hold on grade 7 only while they do.
 
 The CTU grant waits for the windows of the next CTU, so a CTU does not
 wait for its fills after it arrives. The fill for CTU n can start only
@@ -811,11 +896,13 @@ when CTU n - 2 frees its slot and its strips. With S the costing time of
 a CTU and L the time to receive one, the CTU period in steady state is
 max(S, (F + L + S) / 2), which equals S when F + L is at most S. The
 longest CTU message (64 CUs, all five affine blocks each) takes 4,948
-words, or 61.9 us, and its collocated runs add 1.5 us. Mid-row, F2 + L =
-114.3 us against S = 123.5 us, which leaves 9.2 us.
+words, or L = 61.9 us. Its collocated runs share the bus with the fill
+of the next CTU and are counted in F2, not in L. Mid-row, F2 + L =
+118.6 us against S = 123.5 us, which leaves 4.9 us, so the period stays
+S and the worst CTU keeps the rate of 8,100 CTUs a second.
 
 At a row change and a picture change the first CTU would need F3 after
-the slot frees, and F3 + L = 139.7 us would cost 16.2 us at each such
+the slot frees, and F3 + L = 145.1 us would cost 21.6 us at each such
 CTU, 9 times per 1080p picture. The sixth strip buffer avoids this.
 The last CTU of a row, or of a picture, has a window of only three
 strips, so while it and the CTU before it are resident one strip buffer
@@ -828,17 +915,19 @@ second-last CTU of the current one completes.
 
 Block writes wait while any fill or collocated read waits in the
 channel. A write that shared the bus with fills, one after every three,
-would stretch F2 to 75.8 us whenever three block buffers were in use,
-and F2 + L would reach 137.6 us. The credits of section 4.6 bound the
-write buffer, so it cannot overflow. The fills of a CTU take at most
-50.9 us of each period of 123.5 us, which leaves about 72 us for
-writes. A block takes about 2 us of each channel, so there is room for
-more than 30 blocks against the 8.5 that 1080p60 needs.
+would stretch the bursts of F2 from 50.9 us to 75.8 us whenever three
+block buffers were in use, so F2 would reach 81.6 us and F2 + L
+143.5 us. The credits of section 4.6 bound the write buffer, so it
+cannot overflow. The fills of a CTU take at most 56.7 us of each period
+of 123.5 us, which leaves about 66 us for writes. A block takes about
+2 us of each channel, so there is room for more than 30 blocks against
+the 8.5 that 1080p60 needs.
 
-From idle, the first CTU of a picture is granted F3 (76.3 us) after its
-bank is loaded and its reference rows are stored. A CTU whose rows
-arrive between its grant and its CTU_HEADER waits only for the fills of
-those last rows, a few microseconds.
+From idle, the first CTU of a picture whose reference rows are stored
+is granted at most F3 (83.2 us) after the last word of its
+PICTURE_START. A CTU whose rows arrive between its grant and its
+CTU_HEADER waits only for the fills of those last rows, a few
+microseconds.
 
 8.3 CTU latency
 ---------------
