@@ -17,11 +17,11 @@ FLUSH_CRC_BURST = 2
 FLUSH_CORE_RESET = 3
 FLUSH_RX_RETRAIN = 5
 
-# Window fill times (Specification, section 8.2): F3 from a PICTURE_START
-# at idle to the picture's first CTU grant, F2 for a CTU in the middle of
-# a row from the RESULT that frees its slot to its grant
-FILL_F3_US = 76.3
-FILL_F2_US = 50.9
+# Window fill times (Specification, section 8.2), set by grade 7: F3 from
+# the last word of a PICTURE_START at idle to the first CTU grant, F2 for a
+# CTU in the middle of a row from the start of its fill to its grant
+FILL_F3_US = 83.2
+FILL_F2_US = 56.7
 
 IDLE_CAUSES = ("in flight", "task waiting", "derivation", "CTU tail", "message arriving",
                "collocated or refetch", "RESULT pending", "grant wait", "REF_BLOCK", "other")
