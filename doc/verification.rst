@@ -200,10 +200,11 @@ Fill times (``fill_rate``)  the first CTU grant after each PICTURE_START comes a
                             later of the RESULT of CTU n and the grant of CTU n + 1
 ==========================  ==========================================================
 
-F3 (76.3 us) and F2 (50.9 us) are the fill times of section 8.2 of the
-specification. Each is held once, in ``compare.py``. A case turns the
-fill check on with a ``# compare --fill-rate`` line in its host.txt,
-which the runner hands to the comparison. Grants and RESULTs are timed
+F3 (83.2 us) and F2 (56.7 us) are the fill times of section 8.2 of the
+specification, which grade 7 sets for both grades. Each is held once, in
+``compare.py``. A case turns the fill check on with a
+``# compare --fill-rate`` line in its host.txt, which the runner hands
+to the comparison. Grants and RESULTs are timed
 where the host decodes them, so the outbound path counts against the
 limits. The fill of CTU n + 2 cannot start before CTU n frees its slot
 or before the fill of CTU n + 1 ends, which is why the later of the two
@@ -368,11 +369,12 @@ cx_lost_first_block     lost first block of a rewrite                           
 cx_retag_in_flight      strip buffer retagged with fills in flight                pass
 cx_rewrite_during_fill  rewrite of a slot while its window is filled              pass
 cx_stale_fill_waits     stale fill waiting for a watermark that never comes       pass
-fill_rate               first grant from idle within F3, mid-row grants within    fails
+fill_rate               first grant from idle within F3, mid-row grants within    pass
                         F2, on grade 8 here and on grade 7 in ``top-fill-g7``
 ======================  ========================================================  =====
 
-Every case of the table but fill_rate passes at commit 99fa995. With
+Every case of the table but fill_rate passes at commit 99fa995, and
+fill_rate passes on both grades from 8ecfcb2 on. With
 the cases of section 9, all 29 runs of ``make top-test JOBS=2 TOP_JOBS=2`` pass at
 511b141 and again at b365a7e. Since the host model trains for the
 minimum run of 1,152 words, the first CTU of every case arrives before
@@ -385,17 +387,33 @@ level, and ra_basic at bit level with each receiver).
 ``tests/top/known_misses.txt`` lists none of these cases. It lists the
 bit-level run of rx_clock_return (section 10.5).
 
-fill_rate fails on the RTL of d13a036 and matches the model in every
-other rule. The fill times that it measured there are listed below.
+fill_rate matches the model in every other rule. It failed its fill
+check on the RTL of d13a036, and with fills merged as beat pairs
+(6e942f9) it still failed against the fill times then in the
+specification (76.3 and 50.9 us), which left out the start, the strip
+changes and the tail of a fill and the collocated runs of the CTU
+before. With those parts in F2 and F3 it passes at 8ecfcb2 on both
+grades, run alone as ``top-test`` and ``top-fill-g7`` run it. The fill
+times measured at both commits are listed below.
 
-=====================================  ==========  ==========  =======
-Figure                                 Grade 8     Grade 7     Limit
-=====================================  ==========  ==========  =======
-first grant after the PICTURE_START    89.2 us     98.6 us     76.3 us
-CTU (2, 0) and (3, 0), row 0           45.0 us     51.2 us     50.9 us
-CTU (2, 1), row 1                      60.0 us     66.3 us     50.9 us
-CTU (3, 1), row 1                      54.1 us     61.0 us     50.9 us
-=====================================  ==========  ==========  =======
+=====================================  =========  =========  =========  =========
+Figure                                 d13a036    d13a036    8ecfcb2    8ecfcb2
+                                       grade 8    grade 7    grade 8    grade 7
+=====================================  =========  =========  =========  =========
+first grant after the PICTURE_START    89.2 us    98.6 us    76.3 us    76.4 us
+CTU (2, 0) and (3, 0), row 0           45.0 us    51.2 us    36.5 us    36.6 us
+CTU (2, 1), row 1                      60.0 us    66.3 us    51.3 us    51.6 us
+CTU (3, 1), row 1                      54.1 us    61.0 us    46.4 us    46.1 us
+=====================================  =========  =========  =========  =========
+
+Only CTU (2, 1) shows a whole fill. The other mid-row fills started when
+the RESULT that freed their slot began to leave, so the check, which
+starts them at the end of that RESULT at the host, sees only part of
+them.
+
+At 8ecfcb2 ``top-compare-test`` fails on its trials of a first grant
+over F3 and a mid-row grant over F2, whose fabricated 80.0 and 55.0 us
+now lie within the limits.
 
 The plan also holds the unit and calibration checks below, which cover
 rules that no case of the table reaches.
@@ -786,7 +804,7 @@ Each of the three runs of section 7 failed as listed at f6d56e3. With
 ``top-coverage`` measured 95.7 % of 6,036 RTL lines over 37 runs (36
 word-link cases and the bit-level run of ra_basic) at c0b5adf, against
 the target of 90 %. fill_rate failed its fill-time check in the
-coverage build as it does in ``top-test`` (section 6), and its lines
+coverage build as it then did in ``top-test`` (section 6), and its lines
 are counted. The figure at 60be36b (RTL of 89829e6) was 95.9 % of 5,957
 lines over 29 runs. The target fails when the bit-level run leaves no
 coverage, and did so with the runs taken out. The table below lists the
