@@ -805,13 +805,15 @@ two strips             768          49.2 us     50.9 us
 three strips           1,152        73.7 us     76.3 us
 =====================  ===========  ==========  ==========
 
-A fill also has fixed parts that its bursts do not hide: the start
-before the first READ, the restart at each strip change, the tail after
-the last burst and, mid-row, the collocated runs of the CTU before.
-They are built from the pipeline stages below, each counted in clocks
-of the clock that runs it. A synchronizer crossing counts four clocks
-of the reading side (the phase, two flip-flops, and one more when the
-first flip-flop resolves late).
+The scheduler names the window of the next CTU to both caches as their
+target and grants the CTU once both windows are resident. A fill also
+has fixed parts that its bursts do not hide: the start before the first
+READ, the restart at each strip change, the tail after the last burst
+and, mid-row, the collocated runs of the CTU before. They are built from
+the pipeline stages below, each counted in clocks of the clock that runs
+it. A synchronizer crossing counts four clocks of the reading side (the
+phase, two flip-flops, and one more when the first flip-flop resolves
+late).
 
 =====  =====================================================  ======  ===========
 Stage  Path                                                   Clock   Clocks
@@ -840,17 +842,18 @@ Stage  Path                                                   Clock   Clocks
        bursts on channel A)
 =====  =====================================================  ======  ===========
 
-Stage 8 is taken because block writes use the channel whenever no read
-waits, which includes the gap before a fill's first request. A block of
-the collection buffer is written into the banks in a lane slot that
-carries no read, and the last half of a strip is drained while the
-lanes cost the CTU before. On grade 8 one slot in every four clocks
-belongs to no lane, so a block waits at most 4 clocks. On grade 7 every
-slot belongs to a lane, and a block that has waited 4 clocks forces a
-bubble, which reaches the banks 6 clocks later, so a block takes 12
-clocks when no lane leaves its slot free. A strip change leaves the bus
-idle for at most one list's own restart, because the other list's
-bursts cover the rest.
+Each cache collects the rows of a strip in a buffer of two halves of six
+rows, and writes a full half into its banks as 10 or 11 blocks of 6x6
+samples, each in a lane slot that carries no read. The last half of a
+strip is written while the lanes cost the CTU before. On grade 8 one
+slot in every four clocks belongs to no lane, so a block waits at most 4
+clocks. On grade 7 every slot belongs to a lane, and a block that has
+waited 4 clocks forces a bubble, which reaches the banks 6 clocks later,
+so a block takes 12 clocks when no lane leaves its slot free. Stage 8 is
+taken because block writes use the channel whenever no read waits, which
+includes the gap before a fill's first request. A strip change leaves
+the bus idle for at most one list's own restart, because the other
+list's bursts cover the rest.
 
 The parts are combined from the stages as listed below. The two link
 paths are the largest seen in bit-level simulation traces of fill_rate
