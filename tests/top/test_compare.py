@@ -12,6 +12,9 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 COMPARE = os.path.join(ROOT, "tests/top/compare.py")
 
+sys.path.insert(0, os.path.join(ROOT, "tests/top"))
+import compare  # noqa: E402
+
 
 def fabricate(case_dir):
     """Trace lines that a perfect run of the case would write."""
@@ -254,13 +257,16 @@ def main():
     ]
 
     # ---- window fill times ---------------------------------------------
+    # slow grants 3 us beyond the comparison's own F3 and F2
     fill = plain + ["--fill-rate"]
+    slow_first = compare.FILL_F3_US + 3.0
+    slow_next = compare.FILL_F2_US + 3.0
     fill_trials = [
         ("fill times within F3 and F2", fabricate_fill(70.0, 45.0), fill, 0),
-        ("first grant over F3", fabricate_fill(80.0, 45.0), fill, 1),
-        ("mid-row grant over F2", fabricate_fill(70.0, 55.0), fill, 1),
+        ("first grant over F3", fabricate_fill(slow_first, 45.0), fill, 1),
+        ("mid-row grant over F2", fabricate_fill(70.0, slow_next), fill, 1),
         ("no PICTURE_START", fabricate_fill(70.0, 45.0, picture_start=False), fill, 1),
-        ("slow fills without the fill check", fabricate_fill(80.0, 55.0), plain, 0),
+        ("slow fills without the fill check", fabricate_fill(slow_first, slow_next), plain, 0),
     ]
 
     failed = 0
