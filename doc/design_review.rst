@@ -112,9 +112,9 @@ it, and says where that test does not exist yet.
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | C4   | A picture starts from idle and two worst     | High     | The CTU grant waits until the windows of | tests/cases/idle_start and           |
 |      | CTUs follow back to back. The first waits F3 |          | the next CTU are resident or cannot be   | idle_start_worst at the top level    |
-|      | = 76.3 us for its three strips after it      |          | filled, so no CTU waits for fills after  | (make top-test), the latter with two |
-|      | arrives, and the second's results leave 76.3 |          | it arrives. Bound 231.8 us. The spare    | worst CTUs back to back after 350 us |
-|      | + 2 x 123.5 - 59.8 + 14.8 = 278 us after its |          | sixth strip keeps row and picture        | idle, twice, at 138.4 to 206.5 us;   |
+|      | = 83.2 us for its three strips after it      |          | filled, so no CTU waits for fills after  | (make top-test), the latter with two |
+|      | arrives, and the second's results leave 83.2 |          | it arrives. Bound 231.8 us. The spare    | worst CTUs back to back after 350 us |
+|      | + 2 x 123.5 - 59.8 + 14.8 = 285 us after its |          | sixth strip keeps row and picture        | idle, twice, at 138.4 to 206.5 us;   |
 |      | last word.                                   |          | changes at two strips (see F2).          | compare.py checks 250 us on every    |
 |      |                                              |          |                                          | RESULT and fails a good RESULT whose |
 |      |                                              |          |                                          | latency was not measured; make core- |
@@ -126,9 +126,9 @@ it, and says where that test does not exist yet.
 |      | its 8.5 reference rows per CTU while it      |          | section 8.2). The one write after every  | accepted read waits, and a store     |
 |      | waits for the grant, so three block buffers  |          | three fills is dropped from the SDRAM    | manager case queues a fill for rows  |
 |      | are in use and one write follows every three |          | channel.                                 | not yet sent while collocated runs   |
-|      | fills. F2 grows to 75.8 us, F2 + L to        |          |                                          | keep both channels reading. The      |
-|      | 137.6 us, and the CTU period to (F2 + L + S) |          |                                          | full-length runs at 99fdf75 (make    |
-|      | / 2 = 130.5 us, or 7,660 CTUs a second.      |          |                                          | top-rate, top-rate-bi, top-rate-g7,  |
+|      | fills. F2 grows to 81.6 us, F2 + L to        |          |                                          | keep both channels reading. The      |
+|      | 143.5 us, and the CTU period to (F2 + L + S) |          |                                          | full-length runs at 99fdf75 (make    |
+|      | / 2 = 133.5 us, or 7,490 CTUs a second.      |          |                                          | top-rate, top-rate-bi, top-rate-g7,  |
 |      |                                              |          |                                          | top-rate-g7-bi) send the first       |
 |      |                                              |          |                                          | costed picture's reference rows, 8.5 |
 |      |                                              |          |                                          | a CTU, while the next CTU waits for  |
@@ -141,8 +141,8 @@ it, and says where that test does not exist yet.
 |      | 8.1. The cache fills only the strips of its  |          | order, the first strip of the next       | row and picture changes with and     |
 |      | named target, so the first CTU of each row   |          | target into the strip buffer left spare  | without the look-ahead.              |
 |      | and picture waits for three strips. F3 + L = |          | by a three-strip window (specification,  |                                      |
-|      | 139.7 us costs 16.2 us nine times per        |          | section 8.2).                            |                                      |
-|      | picture, and the rate falls to 59.5 pictures |          |                                          |                                      |
+|      | 145.1 us costs 21.6 us nine times per        |          | section 8.2).                            |                                      |
+|      | picture, and the rate falls to 59.3 pictures |          |                                          |                                      |
 |      | a second.                                    |          |                                          |                                      |
 +------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | F3   | A link clock stops for 200 us and the rx PLL | High     | After training the host reads LINK_STATE | make top-rx: clock_loss in the       |

@@ -162,7 +162,7 @@ A write burst already chosen goes ahead of a read that arrives after
 it, and the block's next burst waits again. Writes therefore use the
 gaps between the fill bursts of successive CTUs, and the write buffer
 is bounded by the block credits rather than by the arbiter. The fills
-of a CTU take at most 50.9 us of each CTU period of 123.5 us, which
+of a CTU take at most 56.7 us of each CTU period of 123.5 us, which
 leaves room for far more blocks than 1080p60 sends (Subblock-Merge
 Coprocessor: Specification, section 8.2). Each change from reads to
 writes costs the read-to-write spacing of 13 clocks. The requirement's

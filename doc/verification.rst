@@ -411,9 +411,8 @@ the RESULT that freed their slot began to leave, so the check, which
 starts them at the end of that RESULT at the host, sees only part of
 them.
 
-At 8ecfcb2 ``top-compare-test`` fails on its trials of a first grant
-over F3 and a mid-row grant over F2, whose fabricated 80.0 and 55.0 us
-now lie within the limits.
+The trials of ``top-compare-test`` fabricate the slow grants 3 us
+beyond the comparison's own F3 and F2.
 
 The plan also holds the unit and calibration checks below, which cover
 rules that no case of the table reaches.
