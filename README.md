@@ -347,22 +347,24 @@ yet built, with its reason.
     passed in 2,442 s (40.7 minutes), twice the aim. Since d13a036
     CI gained seven top-level cases, the grade-7 fill run and the
     calibration cases; how much of the rise each adds was not measured.
-13. **Window fill times just above F3 and F2.** Fills are merged as
-    beat pairs since 6e942f9, and idle_start's first CTU grant came
-    76.3 to 76.5 us after its PICTURE_START on grade 8 and 76.4 to
-    76.7 us on grade 7, against 89 and 99 us before. The fill_rate
-    check still fails: F3 is 76.4 us on grade 7 (76.3 us on grade 8),
-    and CTU (2, 1) is granted 51.5 us (grade 8) and 51.6 us (grade 7)
-    after its fill could start, against F2 = 50.9 us
-    (Specification, section 8.2). A trace at 0a36fa1 found every
-    window of two strips spanning 50.9 to 51.6 us from its naming to
-    its grant, with the READs 8 clocks apart in 764 of 773 intervals.
-    The derivation of F2 leaves out a fixed 0.34 to 0.39 us before the
-    first READ and 0.45 to 0.59 us after the last burst, 0.27 to
-    0.43 us at the strip change, and the collocated runs of the CTU
-    before (0.38 us at (2, 1)). The check sees only (2, 1), because it
-    starts the other fills at the end of a RESULT at the pins, after
-    the slot was released. A lag of one list at each strip start was
-    measured and made both figures worse (`runs/fill_rate.md`,
-    section 5). The rate and latency targets are met in simulation
-    with these fill times.
+13. **Window fills on grade 7 rest on free lane slots.** Specification,
+    section 8.2 builds F2 and F3 from the bursts and the pipeline stages
+    of the RTL (the start, each strip change, the tail, the collocated
+    runs of the CTU before and, for F3, the two link paths, which are
+    taken from bit-level traces and not derived). Grade 7 sets F2 =
+    56.7 us and F3 = 83.2 us (grade 8: 54.7 and 80.2 us), and the
+    mid-row margin of F2 + L against S is 4.9 us. fill_rate passes at
+    8ecfcb2 on both grades, run alone: the first grant came 76.3 us
+    (grade 8) and 76.4 us (grade 7) after the PICTURE_START, and CTU
+    (2, 1) 51.3 and 51.6 us after its fill could start. On grade 7
+    every cache slot belongs to a lane, so a block that finds no free
+    slot is written in a forced bubble, at most one every 12 core
+    clocks. A half then takes 1.42 us against the 0.77 us in which its
+    list brings the next, so a fill whose lanes left no slot free would
+    be bound by the writes, and F2 and F3 hold on grade 7 only while the
+    lanes leave about one slot in four free. In fill_rate no block
+    waited more than 4 clocks on either grade. B pictures of 88 to 160
+    rows were granted up to 80.1 us after their PICTURE_START at the
+    pins, under F3 but about 0.4 us above what the fixed parts give
+    with idle lanes (79.5 and 79.7 us), and that was not traced. The
+    fill check sees a whole F2 only at CTU (2, 1).
