@@ -138,9 +138,9 @@ shown.
 |---|---|---|
 | Candidate derivation bit-exact to the model | met at unit level | `make derive-test` in CI at d85604d: every candidate record and subblock task of 27 runs equal to the model |
 | Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation, two listed misses | `make top-test` in CI on a clean clone of 2a92c77: 38 of 40 runs pass, and the bit-level run of rx_clock_return (known issue 9) and fill_rate (known issue 13) are listed misses, as is fill_rate in `make top-fill-g7`; release run of c0b5adf: all 14 calibration runs (`make top-cal`) and all 6 receiver runs (`make top-rx`) as intended |
-| 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | release run of c0b5adf: grade 8 9,237 (uni) and 9,104 (bi) CTUs/s, grade 7 8,462 and 9,253, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 CTUs/s (known issue 10) |
-| 250 us CTU latency | met in simulation on every case of the project | latency_ctu_behind (three CTUs of 327,680 interpolated samples, the input that was answered in 264.8 us at af86fb1) at 6ded595: 130.4, 199.4 and 154.4 us (Verification, section 9.7); every other top-level case within 250 us; full-length runs: see the rate row |
-| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 97.0 % (bi) while a CTU is costing, release run of c0b5adf; grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
+| 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | `make top-rate`, `top-rate-bi`, `top-rate-g7` and `top-rate-g7-bi` on the RTL of 8bc938e: grade 8 9,239 (uni) and 9,152 (bi) CTUs/s, grade 7 8,461 and 9,300, worst latency 205.3, 192.4, 226.6 and 185.2 us, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 and 8,194 CTUs/s (known issue 10); release run of c0b5adf: 9,237, 9,104, 8,462 and 9,253 |
+| 250 us CTU latency | met in simulation on every case of the project | latency_ctu_behind (three CTUs of 327,680 interpolated samples, the input that was answered in 264.8 us at af86fb1) at 6ded595: 130.4, 199.4 and 154.4 us (Verification, section 9.7); every other top-level case within 250 us; full-length runs on the RTL of 8bc938e: worst 205.3, 192.4, 226.6 and 185.2 us |
+| Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 97.6 % (bi) while a CTU is costing, full-length runs on the RTL of 8bc938e (grade 7 bi 96.1 %); grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
 | Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met at release 1.0 and, on three seeds of four, for the current RTL (tenth run); no release rebuilt yet | tenth run, round U (netlist of af86fb1, floorplan of e1b5db0, `make signoff-setup-seeds`): seed 4 core 119.20 MHz, sdram 137.34 MHz; seed 2 117.92 and 146.07 MHz; seed 3 105.27 and 140.27 MHz; seed 1 misses the core clock by 0.313 ns on 4 endpoints (101.66 MHz); `make signoff-setup-seeds SEEDS="1 2 3 4"`: "committed seed 4 passes, other seeds passing: 2 3"; release 1.0 (89829e6): seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz, seeds 1 and 3 miss the sdram clock by 0.438 and 0.065 ns; the release runs of bd602e1 and c0b5adf and the ninth run did not make a signed-off image (known issue 1) |
 | Hold on every clock, crossings bounded | met on grade 8 at release 1.0 and on all four seeds of the current RTL (tenth run) | tenth run: hold on all four seeds (worst 0.304 ns, seed 3), crossings on all four (worst bus skew 1.917 ns, seed 2); `make signoff-hold-seeds`: committed seed 4 and seeds 1 to 3 pass; release 1.0: hold on all four seeds (worst 0.263 ns, seed 4), crossings on seeds 4 and 2 |
 | Bitstream packs | met on grade 8 at release 1.0 and for the current RTL | tenth run: `make bit` packed seed 4 (and seed 2); release 1.0: `make bit` packed seed 4 |
