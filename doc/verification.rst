@@ -623,12 +623,11 @@ between its first and its last, which hold only whole CTUs away from
 picture changes. The targets fail unless the core and sdram clocks
 counted by the testbench are those of the grade.
 
-The four targets were last run at c0b5adf (the grant, refetch, flush
-count, calibration and beat-pair fill changes), four at a time beside
+The four targets were last run on the RTL of 8bc938e (lanes given
+first to the engine serving the older CTU), four at a time beside
 place-and-route runs, after one ``make model-full-cases``. Their
 figures are given below. The inner-row rates are those of the first and
-the second costed picture. The later commits change tests and
-documents only.
+the second costed picture.
 
 =========================  ============  ============  ============  ==============  ===================
 Figure                     top-rate      top-rate-bi   top-rate-g7   top-rate-g7-bi  Required
@@ -638,23 +637,22 @@ Prediction                 uni           bi            uni           bi
 Core clock, measured       105.000 MHz   105.000 MHz   95.000 MHz    95.000 MHz      grade 8 105 MHz,
                                                                                      grade 7 95 MHz
 SDRAM clock, measured      125.000 MHz   125.000 MHz   125.000 MHz   125.000 MHz     125 MHz
-CTU rate (CTUs/s)          9,237         9,104         8,462         9,253           at least 8,100
-Inner rows (CTUs/s)        8,844, 8,919  8,868, 8,867  8,002, 8,194  9,033, 9,036    reported only
-Worst CTU latency          206.2 us      193.7 us      226.6 us      186.9 us        at most 250 us
-Lane efficiency, costing   96.1 %        97.0 %        84.7 %        95.6 %          grade 8 90.3 %,
+CTU rate (CTUs/s)          9,239         9,152         8,461         9,300           at least 8,100
+Inner rows (CTUs/s)        8,844, 8,920  8,916, 8,922  8,002, 8,194  9,084, 9,084    reported only
+Worst CTU latency          205.3 us      192.4 us      226.6 us      185.2 us        at most 250 us
+Lane efficiency, costing   96.1 %        97.6 %        84.7 %        96.1 %          grade 8 90.3 %,
                                                                                      grade 7 87.3 %
-Lane efficiency, span      93.3 %        93.8 %        82.6 %        92.2 %          reported only
+Lane efficiency, span      93.3 %        94.3 %        82.6 %        92.7 %          reported only
 Messages differing         0 of 278      0 of 278      0 of 278      0 of 278        none
 Candidates compared        86,400        86,400        86,400        86,400          none may differ
 Tasks compared             5,010,980     2,555,800     5,010,980     2,555,800       none may differ
 =========================  ============  ============  ============  ==============  ===================
 
-Each run took 2,244 to 2,398 s of wall time on the loaded machine. At
-99fdf75, before the beat-pair fills, the same runs gave 9,227, 8,844,
-8,450 and 8,730 CTUs/s with worst latencies of 206.2, 186.2, 226.7 and
-173.5 us. The bi-predicted runs gained most, with the grant wait of
-top-rate-bi down from 104,160 to 84,483 lane-clocks. The cause of the
-gain was not traced further.
+Each run took 1,548 to 1,684 s of wall time on the loaded machine. At
+c0b5adf, before the change of the task dispatch, the same runs gave
+9,237, 9,104, 8,462 and 9,253 CTUs/s with worst latencies of 206.2,
+193.7, 226.6 and 186.9 us. At 99fdf75, before the beat-pair fills, they
+gave 9,227, 8,844, 8,450 and 8,730 CTUs/s.
 
 The lane efficiencies required are those of section 8.1 of the
 specification. The idle lane-clocks of each run are split by cause in
@@ -664,13 +662,13 @@ a window refetch or a REF_BLOCK.
 ===================  ==========  ===========  ===========  ==============
 Cause                top-rate    top-rate-bi  top-rate-g7  top-rate-g7-bi
 ===================  ==========  ===========  ===========  ==============
-job in flight        480,552     255,365      2,525,236    329,719
-task waiting         123,349     182,068      822,970      219,391
-derivation           178,383     150,616      234,870      307,699
-CTU tail             36,890      33,766       44,828       94,479
-message arriving     595,273     622,818      554,336      714,984
-RESULT pending       4,095       22,512       4,680        13,440
-grant wait           25,095      84,483       24,200       49,592
+job in flight        465,098     203,134      2,425,832    246,506
+task waiting         131,706     87,046       914,765      153,655
+derivation           181,567     180,512      243,163      351,781
+CTU tail             36,568      39,725       44,216       77,538
+message arriving     594,685     621,285      557,648      728,240
+RESULT pending       4,095       22,876       4,680        11,416
+grant wait           25,074      84,581       24,464       49,704
 other                182         903          200          400
 ===================  ==========  ===========  ===========  ==============
 
@@ -678,7 +676,7 @@ Every target passes. Grade 7 with uni-prediction has the least margin.
 Its lanes reach 84.7 % while costing, below the 87.3 % that 8 lanes at
 95 MHz need for a worst CTU in every period, and its inner rows run at
 8,002 CTUs/s in the picture that streams reference rows and 8,194 in
-the other. The 1080p rate of 8,462 CTUs/s is met because a bottom-row
+the other. The 1080p rate of 8,461 CTUs/s is met because a bottom-row
 CTU costs about a quarter of a whole one. A sustained stream of whole
 worst CTUs, which the 2.65 Gsamples/s of the requirements describes,
 falls 1.2 % short on grade 7 while reference rows stream.
