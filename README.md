@@ -137,7 +137,7 @@ shown.
 | Target | State | Figure and source |
 |---|---|---|
 | Candidate derivation bit-exact to the model | met at unit level | `make derive-test` in CI at d85604d: every candidate record and subblock task of 27 runs equal to the model |
-| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation, two listed misses | `make top-test` in CI on a clean clone of 2a92c77: 38 of 40 runs pass, and the bit-level run of rx_clock_return (known issue 9) and fill_rate (known issue 13) are listed misses, as is fill_rate in `make top-fill-g7`; release run of c0b5adf: all 14 calibration runs (`make top-cal`) and all 6 receiver runs (`make top-rx`) as intended |
+| Top-level testbench against the model (short frames, stalls, errors, resets, drifting clocks) | met in simulation, one listed miss | `.ci/run` on a clean clone of 30653ea: `make top-test` 41 of 42 runs pass, the bit-level run of rx_clock_return is a listed miss (known issue 9), and fill_rate passes on both grades (`top-test`, `top-fill-g7`); release run of c0b5adf: all 14 calibration runs (`make top-cal`) and all 6 receiver runs (`make top-rx`) as intended |
 | 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | `make top-rate`, `top-rate-bi`, `top-rate-g7` and `top-rate-g7-bi` on the RTL of 8bc938e: grade 8 9,239 (uni) and 9,152 (bi) CTUs/s, grade 7 8,461 and 9,300, worst latency 205.3, 192.4, 226.6 and 185.2 us, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 and 8,194 CTUs/s (known issue 10); release run of c0b5adf: 9,237, 9,104, 8,462 and 9,253 |
 | 250 us CTU latency | met in simulation on every case of the project | latency_ctu_behind (three CTUs of 327,680 interpolated samples, the input that was answered in 264.8 us at af86fb1) at 6ded595: 130.4, 199.4 and 154.4 us (Verification, section 9.7); every other top-level case within 250 us; full-length runs on the RTL of 8bc938e: worst 205.3, 192.4, 226.6 and 185.2 us |
 | Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 97.6 % (bi) while a CTU is costing, full-length runs on the RTL of 8bc938e (grade 7 bi 96.1 %); grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
