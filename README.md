@@ -85,29 +85,39 @@ SDRAM channels' resets), and the floorplan holds each window cache's
 block RAM in rows of its own, so that the two caches are no longer
 stacked in one area.
 
-**The current RTL routes and meets timing on grade 8** (tenth run,
-`runs/pnr_full_tenth.md`). With one row of banks a cache's traffic ran
-along a band a few rows high, where the placement's wire-demand
-estimate (`flow/wire_demand.py`) peaked. Since e1b5db0 each cache's 36
-banks sit in two block RAM rows on the left half of the die (peak 136.7
-against 178.2 on seed 4). `make pnr` on all four seeds of the netlist
-synthesized from af86fb1 (equal to 0c15928's) routed every seed, in
-4,810 to 7,291 s of routing. Seeds 4 (the committed seed), 2 and 3 meet every
-clock, hold and the crossing checks. Seed 4 reaches 119.20 MHz core and
-137.34 MHz sdram, and `make bit` packed it. Seed 1 misses the core
-clock by 0.313 ns on four endpoints of the collector's round-robin. So
-the seed rule holds on the flow's own stage folders. `make release`,
-which rebuilds everything from an empty build folder and runs the
-release simulations, was not run at this commit, so no new release is
-declared. Two faults found at af86fb1 are not yet mended, a CTU latency
-of 264.8 us (known issue 14) and a FLUSH count that includes a CTU
-whose RESULT is being assembled (known issue 6); their mends change
-the RTL, and the layout will be redone on it. The RTL has not changed since c0b5adf, whose release run
-passed every simulation target, and `.ci/run` passed on a clean clone
-of af86fb1 (2,891 s) and of e1b5db0 (2,728 s), both beside
-place-and-route runs, and of 98c7e38 (2,442 s) with nothing else
-running. The commits after e1b5db0 change documents and run records
-only.
+**The current RTL (8bc938e) routes on every grade-8 seed, but its
+committed seed misses the sdram clock, so it is not signed off**
+(eleventh run, `runs/pnr_full_eleventh.md`). 8bc938e gives a single
+free lane to the derivation engine serving the older CTU, which mends
+the 264.8 us CTU latency found at af86fb1 (latency_ctu_behind now
+answers its CTUs within 199.4 us), and takes the FLUSH count from the
+collector, so that it equals the RESULTs of status 4 before the FLUSH
+(flush_result_race, `runs/dispatch_and_flush_count.md`). With the flow
+and floorplan of the tenth run unchanged, `make pnr-seeds` routed all
+four seeds in 5,068 to 8,961 s. Seeds 2 and 3 meet every clock, hold
+and the crossing checks (seed 2: 129.20 MHz core, 149.39 MHz sdram),
+and `make bit` packed seed 3. The committed seed 4 meets core (122.67
+MHz), hold and crossings but misses the sdram clock by 0.366 ns on 12
+endpoints, all reached from channel A's control reset copy, which was
+placed across the die from its sinks (known issue 1). Seed 1 misses the
+core clock by 0.235 ns on the collector's round-robin, as in the tenth
+run. `make signoff-setup-seeds` therefore fails the seed rule
+("committed seed 4 fails, other seeds passing: 2 3"), and `make
+signoff-hold-seeds` passes it on all four seeds.
+
+The last layout that passed the seed rule is the tenth run
+(`runs/pnr_full_tenth.md`): the netlist synthesized from af86fb1, whose
+RTL is that of c0b5adf, with the floorplan of e1b5db0. There seeds 4, 2
+and 3 met every clock, hold and the crossing checks, seed 4 reached
+119.20 MHz core and 137.34 MHz sdram, and `make bit` packed it. That
+RTL still has the latency and FLUSH-count faults that 8bc938e mends.
+`make release`, which rebuilds everything from an empty build folder
+and runs the release simulations, has not been run on either, so no
+new release is declared.
+
+Every simulation figure in the table below that names 8bc938e or a
+later commit was made on the mended RTL, and `.ci/run` passed on a
+clean clone of 30653ea in 2,192 s beside the place-and-route runs.
 
 Since 89829e6 the figures below come from the commit named with each,
 and `runs/` holds the records. The RTL changes are, in order:
@@ -121,6 +131,7 @@ and `runs/` holds the records. The RTL changes are, in order:
 | 6caee18, 0758ec1, 7d2cda8, d2f863f, 853ea94, 1be26ac, 6cf6ebf, 6e942f9 | grants that follow the host's headers and pictures; FLUSH count of occupied slots; calibration search past short runs; pulse synchronizer without reset; collector take without reset; per-side FIFO reset synchronizers; done-queue push a clock ahead; beat-pair fills | release run of c0b5adf, placed but not routed |
 | 0c15928, 6335f05 (flow, not RTL) | reset synchronizers kept apart by synthesis; each window cache's block RAM in rows of its own | ninth run, round T: placed, routing unfinished |
 | e1b5db0 (flow, not RTL) | each window cache's block RAM in two rows on the left half | tenth run, round U: all four grade-8 seeds routed, seeds 4, 2 and 3 pass every check |
+| 8bc938e | a single free lane goes to the engine serving the older CTU, no lane affinity; FLUSH count from the collector; a header meeting a flush in the event stages gets a RESULT of status 4 | eleventh run, round V: all four grade-8 seeds routed, seeds 2 and 3 pass every check, committed seed 4 misses sdram by 0.366 ns |
 
 Round P (44e916b) met every clock on all four grade-8 seeds, with hold
 and crossings passing on seeds 4 and 2 (`runs/pnr_full_eighth.md`), the
@@ -141,9 +152,9 @@ shown.
 | 8,100 CTUs/s at 1080p, worst-case load | met in simulation on both grades, uni- and bi-predicted | `make top-rate`, `top-rate-bi`, `top-rate-g7` and `top-rate-g7-bi` on the RTL of 8bc938e: grade 8 9,239 (uni) and 9,152 (bi) CTUs/s, grade 7 8,461 and 9,300, worst latency 205.3, 192.4, 226.6 and 185.2 us, every candidate and task equal to the model (Verification, section 8.2); grade 7 uni-predicted has inner rows at 8,002 and 8,194 CTUs/s (known issue 10); release run of c0b5adf: 9,237, 9,104, 8,462 and 9,253 |
 | 250 us CTU latency | met in simulation on every case of the project | latency_ctu_behind (three CTUs of 327,680 interpolated samples, the input that was answered in 264.8 us at af86fb1) at 6ded595: 130.4, 199.4 and 154.4 us (Verification, section 9.7); every other top-level case within 250 us; full-length runs on the RTL of 8bc938e: worst 205.3, 192.4, 226.6 and 185.2 us |
 | Lane efficiency 90.3 % (7 lanes at 105 MHz) | met on grade 8 | 96.1 % (uni) and 97.6 % (bi) while a CTU is costing, full-length runs on the RTL of 8bc938e (grade 7 bi 96.1 %); grade 7 uni-predicted reaches 84.7 % against 87.3 % (known issue 10) |
-| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | met at release 1.0 and, on three seeds of four, for the current RTL (tenth run); no release rebuilt yet | tenth run, round U (netlist of af86fb1, floorplan of e1b5db0, `make signoff-setup-seeds`): seed 4 core 119.20 MHz, sdram 137.34 MHz; seed 2 117.92 and 146.07 MHz; seed 3 105.27 and 140.27 MHz; seed 1 misses the core clock by 0.313 ns on 4 endpoints (101.66 MHz); `make signoff-setup-seeds SEEDS="1 2 3 4"`: "committed seed 4 passes, other seeds passing: 2 3"; release 1.0 (89829e6): seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz, seeds 1 and 3 miss the sdram clock by 0.438 and 0.065 ns; the release runs of bd602e1 and c0b5adf and the ninth run did not make a signed-off image (known issue 1) |
-| Hold on every clock, crossings bounded | met on grade 8 at release 1.0 and on all four seeds of the current RTL (tenth run) | tenth run: hold on all four seeds (worst 0.304 ns, seed 3), crossings on all four (worst bus skew 1.917 ns, seed 2); `make signoff-hold-seeds`: committed seed 4 and seeds 1 to 3 pass; release 1.0: hold on all four seeds (worst 0.263 ns, seed 4), crossings on seeds 4 and 2 |
-| Bitstream packs | met on grade 8 at release 1.0 and for the current RTL | tenth run: `make bit` packed seed 4 (and seed 2); release 1.0: `make bit` packed seed 4 |
+| Every clock met on the grade-8 device (core 105 MHz, sdram 125 MHz) | open for the current RTL: the committed seed misses the sdram clock (eleventh run); met at release 1.0 and for the RTL before 8bc938e (tenth run) | eleventh run, round V (RTL of 8bc938e, floorplan of e1b5db0): seed 4 (committed) core 122.67 MHz, sdram 119.53 MHz, -0.366 ns on 12 endpoints from channel A's control reset copy; seed 2 129.20 and 149.39 MHz; seed 3 119.52 and 139.37 MHz; seed 1 misses the core clock by 0.235 ns on 7 endpoints (102.47 MHz); `make signoff-setup-seeds SEEDS="1 2 3 4"`: "committed seed 4 fails, other seeds passing: 2 3" (known issue 1); tenth run (netlist of af86fb1): seed 4 119.20 and 137.34 MHz, seeds 2 and 3 met, seed 1 short by 0.313 ns, seed rule passed; release 1.0 (89829e6): seed 4 core 115.17 MHz, sdram 137.87 MHz, seed 2 119.60 and 135.76 MHz |
+| Hold on every clock, crossings bounded | met on grade 8 on all four seeds of the current RTL (eleventh run), and at release 1.0 | eleventh run: hold on all four seeds (worst 0.304 ns, seed 4), crossings on all four (worst bus skew 2.239 ns, seed 1); `make signoff-hold-seeds`: committed seed 4 and seeds 1 to 3 pass; release 1.0: hold on all four seeds (worst 0.263 ns, seed 4), crossings on seeds 4 and 2 |
+| Bitstream packs | met on grade 8 at release 1.0; for the current RTL on seed 3 only | eleventh run: `make -o synth -o pnr bit SEED=3` packed seed 3, and the committed seed 4 was not packed because it misses the sdram clock; tenth run: `make bit` packed seed 4; release 1.0: `make bit` packed seed 4 |
 | Grade-7 image (8 lanes at 95 MHz, sdram 125 MHz) | open | tenth run: seed 4 with the floorplan of e1b5db0 had 92,241 arcs left after 7,477 s of routing and was stopped; c0b5adf and round T (6335f05): all four seeds placed, none routed; round R (f5736ef): seed 2 routed with the core clock met (95.06 MHz) and the sdram clock 0.190 ns short on 3 endpoints; round N (89829e6): seed 2 with the core met (103.89 MHz) and the sdram clock 0.089 ns short (known issue 2) |
 | Realignment after a lost link clock within 1 ms | met in simulation (default build) | rx_clock_return at bit level: first accepted frame 53.2 us after the clock returns, with no PLL lock on the path (Specification, section 9.2); the forwarded-clock build option keeps the 15 ms PLL relock (known issue 4) |
 | SDRAM read capture calibrated on the board's round trip | met in simulation | `make top-cal`, all 14 runs as intended in the release run of c0b5adf: round trips 0.65 (with random data outside the eye), 1.9, 3.7, 5.1 and 7.0 ns pass, 7.61, 7.7 and 10.5 ns fail calibration and are reported with a FLUSH of reason 6; an sdram reset in traffic recalibrates before the first access; calibration ends 57.684 us after the MODE REGISTER SET at 7.0 ns, checked against 60 us (Verification, section 11) |
@@ -159,19 +170,27 @@ shown.
 The list below gives every missed target, failing check and part not
 yet built, with its reason.
 
-1. **Grade 8: the current RTL is signed off on the flow's stage
-   folders but not rebuilt as a release, and its routing is slow and
-   fragile.** In the tenth run (`runs/pnr_full_tenth.md`) the netlist of
-   af86fb1 with the floorplan of e1b5db0 routed on all four seeds, and
-   seeds 4, 2 and 3 pass every clock, hold and crossing check; seed 1
-   misses the core clock by 0.313 ns on four endpoints (the collector's
-   lane-result ready terms through five LUTs, spread over 76 columns,
-   into the clock enable of its round-robin mask). Seed 3 meets the core
-   clock by 0.025 ns, on a path from derivation engine 0's reset copy,
-   placed 67 columns from the engine, through the engine's state LUT
-   into a clock enable (also the worst core path of seed 2). `make
-   release` was not run at this commit, because routing alone takes 80
-   to 122 minutes a seed. router1 stalls at its first arcs where a reset
+1. **Grade 8: the current RTL is not signed off, and routing is slow
+   and fragile.** In the eleventh run (`runs/pnr_full_eleventh.md`) the
+   RTL of 8bc938e with the floorplan of e1b5db0 routed on all four
+   seeds in 5,068 to 8,961 s. Seeds 2 and 3 pass every clock, hold and
+   crossing check. The committed seed 4 misses the sdram clock by
+   0.366 ns on 12 endpoints, all LSR inputs reached without logic from
+   channel A's control reset copy `sdram_a.reset_control.rst`, which was
+   placed at X108/Y88 while its 668 sinks lie around X103/Y20 and 74 of
+   them left of X40 (7.68 ns of routing). Seed 1 misses the core clock
+   by 0.235 ns on the collector's round-robin (the lane-result ready
+   terms through five LUTs into the clock enable of its mask), as it did
+   by 0.313 ns in the tenth run. So the seed rule fails on setup. No
+   second layout with that reset copy held near its sinks was run. In
+   the tenth run (`runs/pnr_full_tenth.md`) the netlist of af86fb1, the
+   RTL before 8bc938e, routed on all four seeds with seeds 4, 2 and 3
+   passing every check. Seed 3 of that run met the core clock by
+   0.025 ns, on a path from derivation engine 0's reset copy, placed 67
+   columns from the engine, through the engine's state LUT into a clock
+   enable (also the worst core path of its seed 2). `make
+   release` was not run on either, because routing alone takes 80
+   to 150 minutes a seed. router1 stalls at its first arcs where a reset
    net crosses the die to several LSR inputs of one far tile:
    `core.rst_link` (2,833 sinks, driven from X9/Y85, where its register
    sat with the link receiver FIFO's reset chain) on round T's seed 1,
