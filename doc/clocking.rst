@@ -474,8 +474,12 @@ with the committed seed left out of the rule it misses three.
 with ``SEEDS="1 2 3 4"`` on the four grade-8 seeds of the tenth run
 (``runs/pnr_full_tenth.md``). Both passed the rule: seed 4 and seeds 2
 and 3 pass setup and crossings, seed 1 misses the core clock by
-0.313 ns, and all four pass hold. ``signoff-release`` has not been run
-on a routed design yet.
+0.313 ns, and all four pass hold. On the eleventh run
+(``runs/pnr_full_eleventh.md``, RTL of 8bc938e) ``signoff-setup-seeds``
+failed the rule, because the committed seed 4 misses the sdram clock by
+0.366 ns while seeds 2 and 3 pass, and ``signoff-hold-seeds`` passed
+on all four seeds. ``signoff-release`` has not been run on a routed
+design yet.
 
 6 Known issues
 ==============
