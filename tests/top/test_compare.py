@@ -291,7 +291,6 @@ def main():
             failed += not ok
             print(f"{'ok  ' if ok else 'BAD '} {name}: exit {status}, {verdict}")
     # ---- known-miss rules of the runner --------------------------------
-    sys.path.insert(0, os.path.join(ROOT, "tests/top"))
     from run_cases import summarize
     misses = {"b": "reason"}
     verdicts = [
